@@ -389,3 +389,65 @@ on the design before the fix.
      - None in the design. The acquisition tick is stated as an exception in
        README known issues.
      - ``tb_acceptance_unplug_vc1_frame_intervals``
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1 (the per-frame embedded-data packet and balanced
+failover) was reviewed in the same way before any of it was built. The
+reading of release 1.0 by a board team added cases X1 to X6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - Frame starts at line periods 740 and 745 (vc0, vc1) and 750 and 755
+       (vc2, vc3) with a frame-period boundary at 750 let two channels begin
+       a frame in each period, yet all four send lines from 755 to 1460, 82.7 %
+       of each lane, and then nothing for about 765 line periods. With phases
+       0, 187, 375 and 562 no sliding-window rule can be met at all.
+     - medium
+     - In failover the carrying port sends alternate channels in the order
+       of their frame-start phase, so never more than three channels are
+       inside a sent frame.
+     - open
+   * - R13
+     - On the carrying port vc0, vc2 and vc3 send from lines 0, 375 and 1312
+       of the 1500-line cycle and vc1 relocks at line 450 or 1200. Either way
+       four channels send together, and restoring the order by an extra skip
+       takes a frame from a channel whose camera never moved.
+     - high
+     - The order is restored only by sending one extra frame, never by an
+       extra skip, so no channel skips two frames in a row.
+     - open
+   * - R14
+     - A snapshot written into its own FIFO at the frame start tick parts
+       from its frame when a byte reset completes between the tick and the
+       acceptance of the start entry, up to a line period later.
+     - medium
+     - The snapshot travels only inside the frame's start entry of the line
+       SRAM, its words ahead of the first line.
+     - open
+   * - R15
+     - Three payload words per channel turn each port's four-input word
+       multiplexer into a sixteen-input one, about 320 LUT4 for two ports
+       against a tenth of 1543.
+     - medium
+     - The payload words go through the line SRAM's data path and the port
+       reads them like line words.
+     - open
+   * - R16
+     - The scheduler sees each frame start one to three line periods after
+       its tick. Two cameras 1 ppm apart stay within two line periods of each
+       other for about 5000 frames and the order seen could swap on any of
+       them, each swap forcing a rebalance.
+     - medium
+     - The order comes from a dec line-period count stamped into the frame
+       start entry, with a hysteresis of several line periods.
+     - open
