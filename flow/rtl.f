@@ -30,6 +30,7 @@ rtl/ks_csi_sequencer.sv
 rtl/ks_csi_gearbox.sv
 rtl/ks_csi_phy.sv
 rtl/ks_csi_port.sv
+rtl/ks_port_balance.sv
 rtl/ks_port_sched.sv
 rtl/ks_i2c_slave.sv
 rtl/ks_regfile.sv
