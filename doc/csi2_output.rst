@@ -21,6 +21,9 @@ Packet                    Data type Data field or payload
 frame start               0x00      frame number
 generic short packet      0x08      reason bits, only if the frame is flagged
                                     at its start
+embedded data             0x12      16 bytes of *Embedded data*, only if the
+                                    channel's bit of ``EMBEDDED_ENABLE`` was
+                                    set at the frame start
 720 lines                 0x1E      2560 bytes, Cb Y Cr Y from pixel 0
 generic short packet      0x08      reason bits, only if the frame is flagged
                                     at its end
@@ -30,8 +33,10 @@ frame end                 0x01      frame number
 A frame cut short at a relock has fewer lines, as *Frame timing* states.
 Packets of different virtual channels interleave. A port serves the channels
 round robin, one line SRAM entry at a time, and an entry is the frame start
-with its generic packet and first line, a further line, or the last line with
-its generic packet and frame end.
+with its generic packet, embedded data and first line, a further line, or the
+last line with its generic packet and frame end. A receiver that checks the
+data type must accept 0x12 besides the types of *Specification*, *CSI-2
+output*.
 
 Bytes and lanes
 ~~~~~~~~~~~~~~~
@@ -40,8 +45,10 @@ Byte i of a packet is sent on data lane i mod 4, each byte least significant
 bit first. The header bytes are the data identifier (virtual channel in bits
 7:6, data type in bits 5:0), the word count or data field low byte, its high
 byte, and the ECC. The ECC and the payload CRC are those of the CSI-2
-specification, the CRC low byte first. A line packet is 2566 bytes: lanes 0
-and 1 carry 642 bytes, lanes 2 and 3 carry 641.
+specification, the CRC low byte first. A line packet is 2566 bytes, so lanes
+0 and 1 carry 642 bytes and lanes 2 and 3 carry 641. An embedded-data packet
+is 22 bytes and splits in the same way, 6 bytes on lanes 0 and 1 and 5 on
+lanes 2 and 3.
 
 Bursts
 ~~~~~~
@@ -58,10 +65,12 @@ HS request      LP-01                            ``t_lpx``
 bridge          LP-00                            ``t_hs_prepare``
 HS zero         HS-0                             ``t_hs_zero``
 sync            00011101 in time order           1
-packet          bytes of the packet              1 for a short packet, 642
-                                                 for a line
+packet          bytes of the packet              1 for a short packet, 6
+                                                 for embedded data, 642 for
+                                                 a line
 trail           inverse of the lane's last bit   ``t_hs_trail``, one more on
-                                                 lanes 2 and 3 after a line
+                                                 lanes 2 and 3 after a long
+                                                 packet
 stop            LP-11                            ``t_hs_exit`` before the next
                                                  HS request
 =============== ================================ ===========================
@@ -98,9 +107,10 @@ A D-PHY count takes effect only while the port is idle, with every data lane
 in LP-11. A count written while a burst is in progress takes effect from the
 next burst, and every burst uses one consistent set of counts.
 
-The channel enable is applied by the frame timer at its frame start. A frame
-that the timer started is sent even if you clear the enable before its
-packets leave. The port map, the port-down bits and the decimation are
+The channel enable and the embedded-data enable are applied by the frame
+timer at its frame start. A frame that the timer started is sent even if you
+clear the enable before its packets leave, and it keeps or lacks its
+embedded-data packet as decided at its start. The port map, the port-down bits and the decimation are
 applied when the port scheduler takes the frame start entry, between 1 and 3
 line periods after the timer's frame start. A write that lands inside that
 window can take effect at this frame or at the next one.

@@ -156,7 +156,7 @@ Address         Registers                      Domain of the contents
 0x0000-0x0004   identification                 fixed
 0x0010-0x0013   PLL lock, reset and memory     ref, mem
                 status, soft resets
-0x0020-0x0025   channel and port settings      copied to dec and byte
+0x0020-0x0026   channel and port settings      copied to dec and byte
 0x0030-0x003B   D-PHY counts                   copied to byte
 0x0040-0x0041   interrupt status and enable    ref
 0x0100-0x017F   channel c at 0x0100 + 0x20 c:  dec and byte
@@ -206,6 +206,8 @@ Address Name                 Access Reset   Bits
 0x0023  ``PORT_ENABLE``      RW     0x00    0 port A, 1 port B enabled
 0x0024  ``PORT_MAP``         RW     0x0C    c: port of channel c (0 A, 1 B)
 0x0025  ``PORT_DOWN``        RW     0x00    0 port A, 1 port B reported down
+0x0026  ``EMBEDDED_ENABLE``  RW     0x0F    c: frames of channel c carry the
+                                            embedded-data packet
 ======= ==================== ====== ======= ==================================
 
 The D-PHY counts are in byte cycles of 13.468 ns. Their reset values are
@@ -325,6 +327,104 @@ which its last byte enters the gearbox. A packet whose link goes down
 the port enable never abandons a packet, because the burst in progress
 finishes first. A packet lost to a reset of the byte domain itself is counted
 in neither, because the counting logic is in reset too.
+
+Embedded data
+-------------
+
+Every frame of channel c that is sent while bit c of ``EMBEDDED_ENABLE`` is
+set carries one embedded-data packet. It is a CSI-2 long packet of data type
+0x12 (embedded 8-bit non-image data) on the channel's virtual channel, with a
+word count of 16, and it is placed after the frame start and the start
+generic packet and before the first line (see *CSI-2 output*, *Packets*). The
+frame timer applies the enable at its frame start tick in the same way as
+``CH_ENABLE``, so a frame carries the packet from its start or not at all.
+
+Snapshot
+~~~~~~~~
+
+All 16 bytes are one snapshot, taken in dec on the frame timer's frame start
+tick. This is the dec cycle after the ``line_tick`` on which the timer starts
+the frame and fixes its frame number. The decoder's status bits, gain and
+clamp level are the values held in the decoder's registers on that cycle. The
+frame timer's parity and field count include the update made by the line tick
+that starts the frame, and the store ready bit is the field store state that
+this line tick used. The snapshot travels with the frame's first
+line SRAM entry, so a reset of dec or byte can never pair it with another
+frame.
+
+Payload
+~~~~~~~
+
+Multi-byte fields are little-endian, with the least significant byte first.
+
+===== ================= ======================================================
+Byte  Field             Contents
+===== ================= ======================================================
+0     format            0x01, the layout of this table
+1     lock state        bits as in the table below
+2-3   gain              ``gain`` of ``ks_cgs``, unsigned Q1.15 (32768 is a
+                        gain of 1)
+4-5   clamp level       ``blank`` of ``ks_cgs``, the blanking level in quarter
+                        ADC codes, 12 bits zero-extended
+6-9   field count       fields taken from a VS end since the dec reset
+10-11 frame number      the data field of the frame's frame start packet
+12    reason            the reason bits of the start generic packet, 0 when
+                        the frame has none
+13-15 reserved          0
+===== ================= ======================================================
+
+===== ================= ======================================================
+Bit   Lock state        Set when
+===== ================= ======================================================
+0     sync              ``status_signal``, a sync was seen within the last 8
+                        lines
+1     line lock         ``status_line_lock``
+2     carrier lock      ``status_carrier``
+3     parity            the frame timer is in a bottom field
+5:4   timer state       0 no signal, 1 acquiring, 2 locked, as in
+                        ``CH_STATUS``
+6     store ready       the field store was ready on every cycle since the
+                        previous line tick
+7     reserved          always 0
+===== ================= ======================================================
+
+The lock bits and the timer state are those that ``CH_STATUS`` shows, taken
+in the cycle of the snapshot. The timer enters and leaves Locked on the frame
+start tick itself, after the snapshot, so bits 5:4 show the state from before
+that tick. The first live frame after acquisition therefore carries state 1.
+
+The field count starts at 0 when dec leaves reset and wraps from 0xFFFFFFFF
+to 0. It counts every field start that the frame timer takes from the end of
+a broad-line run, including a change of vertical phase and the third stray at
+one position. A field started by the flywheel and a stray VS end that moves
+nothing are not counted, so a count that stands still while frames arrive
+shows a camera without vertical sync.
+
+Contents by kind of frame
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A live frame normally carries 0x6F in byte 1 (sync, line lock, carrier lock,
+bottom field, state 2, store ready) and 0 in byte 12. While line lock searches
+for a sync, gain and clamp level hold their reset values 32768 and 896, so a
+frame without a camera carries 0x8000 and 0x0380 in bytes 2 to 5.
+
+============================ =========== ========= ===========================
+Frame                        Timer state Reason    Notes
+============================ =========== ========= ===========================
+live                         2           0x00
+first live frame after       1           0x00      byte 1 normally 0x5F
+acquisition
+flagged, no signal           0           0x01      camera absent or lost
+flagged, acquiring           1           0x01      sync and line lock can
+                                                   already be set
+flagged, field store not     0 to 2      0x02      bit 6 clear, reason 0x03
+ready                                              when the camera is not
+                                                   locked either
+relock cut                   as at start as at     the cut shows only in the
+                                         start     end generic packet (0x10)
+test pattern                 of the      0x00      with or without a camera
+                             input
+============================ =========== ========= ===========================
 
 Counters
 --------
