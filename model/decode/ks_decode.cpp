@@ -54,6 +54,20 @@ struct TiltRecord {
     int64_t mean = 0;
 };
 
+// Cycles from the sample whose push changes a value to the edge at which the
+// RTL register shows it
+constexpr uint64_t kGainLatency = 1;
+constexpr uint64_t kBlankLatency = 1;
+constexpr uint64_t kLineLockLatency = 5;
+constexpr uint64_t kCarrierLatency = 7;
+constexpr uint64_t kSignalLatency = 5;
+constexpr uint64_t kRegisterHistory = 65536;
+
+struct RegisterChange {
+    uint64_t sample = 0;
+    Registers values;
+};
+
 }  // namespace
 
 struct Decoder::State {
@@ -152,6 +166,11 @@ struct Decoder::State {
     History chroma_v{32};
     DecodedLine line;
     int pending_cr = 128;
+
+    // register values after each sample that changed one of them
+    std::deque<RegisterChange> register_log;
+    bool register_log_cut = false;
+    void log_registers();
 
     void comb_and_remodulate(Decoder &decoder);
     void remodulate(Decoder &decoder, int64_t q);
@@ -474,6 +493,28 @@ void Decoder::push(uint16_t adc_code)
         s.clamp_done = false;
         s.burst_a = s.burst_b = 0;
     }
+    s.log_registers();
+}
+
+void Decoder::State::log_registers()
+{
+    Registers now;
+    now.gain = uint16_t(gain);
+    now.blank = uint16_t(blank);
+    now.status.line_lock = locked;
+    now.status.carrier = since_carrier < kCarrierLines;
+    now.status.signal = since_sync < kSignalLines;
+    if (!register_log.empty()) {
+        const Registers &last = register_log.back().values;
+        if (last.gain == now.gain && last.blank == now.blank && last.status.line_lock == now.status.line_lock
+            && last.status.carrier == now.status.carrier && last.status.signal == now.status.signal)
+            return;
+    }
+    register_log.push_back({t - 1, now});
+    while (register_log.size() > 1 && register_log[1].sample + kRegisterHistory < t) {
+        register_log.pop_front();
+        register_log_cut = true;
+    }
 }
 
 // three-line comb on the newest baseband sample, then the droop compensator and half-band
@@ -664,6 +705,35 @@ Status Decoder::status() const
 }
 
 uint64_t Decoder::samples() const { return state_->t; }
+
+Registers Decoder::registers_at(uint64_t cycle) const
+{
+    const std::deque<RegisterChange> &log = state_->register_log;
+
+    // find the newest change that the register shows at this cycle
+    auto value_at = [&](uint64_t latency) -> const Registers & {
+        static const Registers reset_values = [] {
+            Registers values;
+            values.gain = uint16_t(kGainReset);
+            values.blank = uint16_t(kBlankReset);
+            return values;
+        }();
+        for (auto change = log.rbegin(); change != log.rend(); ++change)
+            if (change->sample + latency <= cycle)
+                return change->values;
+        if (state_->register_log_cut)
+            throw std::logic_error("decode model: register history no longer holds that cycle");
+        return reset_values;
+    };
+
+    Registers registers;
+    registers.gain = value_at(kGainLatency).gain;
+    registers.blank = value_at(kBlankLatency).blank;
+    registers.status.line_lock = value_at(kLineLockLatency).status.line_lock;
+    registers.status.carrier = value_at(kCarrierLatency).status.carrier;
+    registers.status.signal = value_at(kSignalLatency).status.signal;
+    return registers;
+}
 
 void Decoder::dump(Stage stage, const std::string &path)
 {

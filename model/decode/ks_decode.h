@@ -41,6 +41,13 @@ struct Status {
     bool signal = false;
 };
 
+// Clamp, gain and status registers of ks_decoder as they stand in one dec cycle
+struct Registers {
+    uint16_t gain = 0;
+    uint16_t blank = 0;
+    Status status;
+};
+
 // stage dumps for the RTL unit tests, formats in the decode chain chapter
 enum class Stage { cgs, line_lock, chroma, resampler };
 
@@ -59,6 +66,12 @@ public:
 
     Status status() const;
     uint64_t samples() const;
+
+    // Register values that logic beside ks_decoder samples at the clock edge of
+    // a cycle, where cycle c has sample c at adc_code, as in the decoder unit
+    // bench. The cycle must be at most 65536 samples behind the last one pushed
+    // and not later than the last sample pushed.
+    Registers registers_at(uint64_t cycle) const;
 
     // write a stage's outputs to a text file from now on
     void dump(Stage stage, const std::string &path);

@@ -3,6 +3,8 @@
 #include "ks_decode.h"
 #include "ks_system.h"
 
+#include <algorithm>
+
 namespace ks {
 namespace sys {
 
@@ -17,13 +19,18 @@ ChannelModel::ChannelModel(int channel, int active_lines) : channel_(channel), a
 
 ChannelModel::~ChannelModel() {
     while (!recent_.empty()) {
+        finish_snapshot(recent_.front());
         if (on_entry)
-            on_entry(recent_.front());
+            on_entry(recent_.front().entry);
         recent_.pop_front();
     }
 }
 
 void ChannelModel::reset() {
+    // take the snapshots that the old decoder can still give
+    for (Pending& pending : recent_)
+        finish_snapshot(pending);
+
     timer_.reset(new FrameTimer(active_));
     decoder_.reset(new DecoderHolder);
     decoder_->decoder.on_tick = [this](const decode::LineTick& tick) {
@@ -50,9 +57,9 @@ void ChannelModel::handle_tick(uint8_t kind, bool locked, uint64_t sample) {
 
     // a blend line issued on one of the two ticks before a store drop may end in black words
     if (!input.store_ready && store_ready_seen_)
-        for (auto& entry : recent_)
-            if (entry.blend && entry.tick + 2 >= ticks_)
-                entry.unpredictable = true;
+        for (auto& pending : recent_)
+            if (pending.entry.blend && pending.entry.tick + 2 >= ticks_)
+                pending.entry.unpredictable = true;
 
     store_ready_seen_ = store_ready;
     write_pending_ = false;
@@ -66,29 +73,50 @@ void ChannelModel::handle_tick(uint8_t kind, bool locked, uint64_t sample) {
     flagged_frames += out.flagged;
 
     for (const Command& command : out.commands) {
-        Entry entry;
+        Pending pending;
+        Entry& entry = pending.entry;
         entry.tag = command.tag;
         entry.bytes = deinterlacer_->build(command);
         entry.blend = command.op == Op::blend;
         entry.tick = ticks_;
         entry.sample = sample;
-        recent_.push_back(std::move(entry));
+        if (entry.tag.frame_start) {
+            int64_t cycle = int64_t(sample + kSnapshotCycles) + stamp_offset;
+            entry.tag.stamp = uint16_t(uint64_t(std::max<int64_t>(cycle, 0)) / kStampCycles % kStampLines);
+        }
+        pending.timer = command.snapshot;
+        recent_.push_back(std::move(pending));
     }
     if (on_tick)
         on_tick(ticks_, out);
     ++ticks_;
 
-    while (!recent_.empty() && recent_.front().tick + 3 <= ticks_) {
+    while (!recent_.empty() && recent_.front().entry.tick + 3 <= ticks_) {
+        finish_snapshot(recent_.front());
         if (on_entry)
-            on_entry(recent_.front());
+            on_entry(recent_.front().entry);
         recent_.pop_front();
     }
 }
 
-void ChannelModel::handle_line(const uint8_t* y, const uint8_t* c) {
-    if (write_pending_)
-        deinterlacer_->write_line(write_buffer_, write_line_, y, c);
-    write_pending_ = false;
+// The decoder part of the snapshot comes from its registers a cycle after the
+// RTL's line_tick, which the decoder model reaches only after its own tick.
+void ChannelModel::finish_snapshot(Pending& pending) {
+    Entry& entry = pending.entry;
+    if (!entry.tag.has_embedded || !entry.embedded.empty())
+        return;
+    uint64_t cycle = entry.sample + kSnapshotCycles;
+    const decode::Decoder& decoder = decoder_->decoder;
+    if (decoder.samples() <= cycle)
+        entry.embedded_unpredictable = true;
+    decode::Registers registers = decoder.registers_at(std::min(cycle, decoder.samples() - 1));
+    DecoderSnapshot snapshot;
+    snapshot.signal = registers.status.signal;
+    snapshot.line_lock = registers.status.line_lock;
+    snapshot.carrier = registers.status.carrier;
+    snapshot.gain = registers.gain;
+    snapshot.blank = registers.blank;
+    entry.embedded = embedded_payload(snapshot, pending.timer, entry.tag);
 }
 
 std::vector<ExpectedPacket> entry_packets(const Entry& entry) {
@@ -98,6 +126,8 @@ std::vector<ExpectedPacket> entry_packets(const Entry& entry) {
         packets.push_back({0x00, tag.frame_number, {}, false});
     if (tag.flag_start)
         packets.push_back({0x08, tag.reason, {}, false});
+    if (tag.has_embedded)
+        packets.push_back({kEmbeddedType, 0, entry.embedded, entry.embedded_unpredictable});
     if (tag.has_line)
         packets.push_back({0x1E, 0, entry.bytes, entry.unpredictable});
     if (tag.flag_end)

@@ -7,13 +7,13 @@
 namespace ks {
 namespace sys {
 
-uint32_t Tag::pack() const {
-    return uint32_t(has_line) << 25 | uint32_t(frame_start) << 24 | uint32_t(frame_end) << 23 |
-           uint32_t(flag_start) << 22 | uint32_t(flag_end) << 21 | uint32_t(reason & 0x1F) << 16 |
-           frame_number;
+uint64_t Tag::pack() const {
+    return uint64_t(stamp & 0x7FF) << 27 | uint64_t(has_embedded) << 26 | uint64_t(has_line) << 25 |
+           uint64_t(frame_start) << 24 | uint64_t(frame_end) << 23 | uint64_t(flag_start) << 22 |
+           uint64_t(flag_end) << 21 | uint64_t(reason & 0x1F) << 16 | frame_number;
 }
 
-Tag Tag::unpack(uint32_t bits) {
+Tag Tag::unpack(uint64_t bits) {
     Tag tag;
     tag.has_line = (bits >> 25) & 1;
     tag.frame_start = (bits >> 24) & 1;
@@ -22,7 +22,32 @@ Tag Tag::unpack(uint32_t bits) {
     tag.flag_end = (bits >> 21) & 1;
     tag.reason = (bits >> 16) & 0x1F;
     tag.frame_number = uint16_t(bits);
+    tag.has_embedded = (bits >> 26) & 1;
+    tag.stamp = (bits >> 27) & 0x7FF;
     return tag;
+}
+
+std::vector<uint8_t> embedded_payload(const DecoderSnapshot& decoder, const TimerSnapshot& timer, const Tag& tag) {
+    std::vector<uint8_t> bytes(kEmbeddedBytes, 0);
+    bytes[0] = kEmbeddedFormat;
+    bytes[1] = uint8_t(decoder.signal | decoder.line_lock << 1 | decoder.carrier << 2 | timer.bottom << 3 |
+                       (timer.state & 3) << 4 | timer.store_ready << 6);
+    bytes[2] = uint8_t(decoder.gain);
+    bytes[3] = uint8_t(decoder.gain >> 8);
+    bytes[4] = uint8_t(decoder.blank);
+    bytes[5] = uint8_t((decoder.blank >> 8) & 0x0F);
+    for (int i = 0; i < 4; ++i)
+        bytes[6 + i] = uint8_t(timer.field_count >> (8 * i));
+    bytes[10] = uint8_t(tag.frame_number);
+    bytes[11] = uint8_t(tag.frame_number >> 8);
+    bytes[12] = tag.flag_start ? tag.reason : 0;
+    return bytes;
+}
+
+void ChannelModel::handle_line(const uint8_t* y, const uint8_t* c) {
+    if (write_pending_)
+        deinterlacer_->write_line(write_buffer_, write_line_, y, c);
+    write_pending_ = false;
 }
 
 FrameTimer::FrameTimer(int active_lines)
@@ -32,6 +57,7 @@ TickOutput FrameTimer::tick(const TickInput& input) {
     TickOutput out;
     const int slot = 2 * field_;
     const int lines = 2 * active_;
+    const bool locked_before = timer_locked_;
 
     // signal counters
     unlocked_ticks_ = input.locked ? 0 : std::min(unlocked_ticks_ + 1, 8);
@@ -79,6 +105,7 @@ TickOutput FrameTimer::tick(const TickInput& input) {
         position_ = position_ + 1;
     } else if (vs_end) {
         field_start = true;
+        ++field_count_;
         if (!phase_valid_) {
             top_ = marker_top;
             phase_valid_ = true;
@@ -189,6 +216,13 @@ TickOutput FrameTimer::tick(const TickInput& input) {
         start = frame_position_ == 0;
     }
 
+    // the snapshot sees the lock from before this tick's update
+    TimerSnapshot snapshot;
+    snapshot.bottom = !top_;
+    snapshot.state = !signal_ ? 0 : locked_before ? 2 : 1;
+    snapshot.store_ready = input.store_ready;
+    snapshot.field_count = field_count_;
+
     bool was_locked = timer_locked_;
     if (!camera_locked || !input.store_ready)
         timer_locked_ = false;
@@ -199,6 +233,7 @@ TickOutput FrameTimer::tick(const TickInput& input) {
         frame_sent_ = settings.valid && settings.enable;
         frame_pattern_ = settings.pattern_enable;
         frame_pattern_kind_ = settings.pattern_kind;
+        frame_embedded_ = settings.embedded_enable;
         broken_ = false;
         break_reason_ = 0;
         frame_m_ = m_;
@@ -255,6 +290,10 @@ TickOutput FrameTimer::tick(const TickInput& input) {
             if (line == 0 && !frame_live_ && !frame_pattern_) {
                 tag.flag_start = true;
                 tag.reason = frame_start_reason_;
+            }
+            if (line == 0) {
+                tag.has_embedded = frame_embedded_;
+                command.snapshot = snapshot;
             }
             if (tag.frame_end && broken_ && !frame_pattern_) {
                 tag.flag_end = true;

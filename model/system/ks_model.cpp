@@ -45,6 +45,7 @@ void usage() {
                  "  --glitch C=FIELD      field sent with the wrong parity marker\n"
                  "  --pattern C=KIND      test pattern on channel C\n"
                  "  --disable C           channel C off\n"
+                 "  --no-embedded C       channel C sends no embedded-data packet\n"
                  "  --port-map C=P        port of channel C, 0 for A\n"
                  "  --port-down P         port P reported down\n"
                  "  --store-ready-tick T  field store ready from tick T on\n");
@@ -107,6 +108,8 @@ Options parse(int argc, char** argv) {
             int c = std::atoi(next()) & 3;
             options.channel[c].enable = false;
             options.ports.channel_enable[c] = false;
+        } else if (flag == "--no-embedded") {
+            options.channel[std::atoi(next()) & 3].embedded_enable = false;
         } else if (flag == "--port-map") {
             int c = channel_of(next(), value);
             options.ports.map[c] = uint8_t(std::atoi(value.c_str()) & 1);

@@ -16,6 +16,20 @@ constexpr int kWidth = 1280;
 constexpr int kLineBytes = 2 * kWidth;
 constexpr int kDelay = 6;
 
+// embedded-data packet
+constexpr uint8_t kEmbeddedType = 0x12;
+constexpr int kEmbeddedBytes = 16;
+constexpr uint8_t kEmbeddedFormat = 0x01;
+
+// The RTL raises line_tick 92 dec cycles after the model's tick sample, and
+// the frame timer's slot step follows one cycle later.
+constexpr uint64_t kTickCycles = 92;
+constexpr uint64_t kSnapshotCycles = kTickCycles + 1;
+
+// dec line-period counter of the stamp
+constexpr uint64_t kStampCycles = 3600;
+constexpr uint64_t kStampLines = 1500;
+
 enum Reason : uint8_t {
     kNoSignal = 0x01,
     kStoreNotReady = 0x02,
@@ -32,9 +46,11 @@ struct Tag {
     bool flag_end = false;
     uint8_t reason = 0;
     uint16_t frame_number = 0;
+    bool has_embedded = false;
+    uint16_t stamp = 0;
 
-    uint32_t pack() const;
-    static Tag unpack(uint32_t bits);
+    uint64_t pack() const;
+    static Tag unpack(uint64_t bits);
 };
 
 enum class Op : uint8_t { bare_end = 0, black = 1, pattern = 2, blend = 3, copy = 4 };
@@ -44,6 +60,7 @@ struct ChannelSettings {
     bool enable = true;
     bool pattern_enable = false;
     uint8_t pattern_kind = 0;
+    bool embedded_enable = true;
 };
 
 // What the frame timer sees on one line_tick
@@ -54,6 +71,14 @@ struct TickInput {
     ChannelSettings settings;
 };
 
+// Frame timer's part of the embedded-data snapshot
+struct TimerSnapshot {
+    bool bottom = false;
+    uint8_t state = 0;  // before the frame start tick's own update
+    bool store_ready = false;
+    uint32_t field_count = 0;
+};
+
 struct Command {
     Op op = Op::black;
     int line = 0;  // output line j
@@ -61,6 +86,7 @@ struct Command {
     uint8_t pattern_kind = 0;
     uint16_t m = 0;  // top field index of the frame
     bool bob = false;
+    TimerSnapshot snapshot;  // of a frame start
 };
 
 struct TickOutput {
@@ -87,6 +113,7 @@ class FrameTimer {
     bool camera_locked() const { return signal_ && phase_valid_ && confirmed_; }
     bool top() const { return top_; }
     uint16_t m() const { return m_; }
+    uint32_t field_count() const { return field_count_; }
 
   private:
     int active_;
@@ -132,6 +159,8 @@ class FrameTimer {
     uint8_t break_reason_ = 0;
     bool timer_locked_ = false;
     uint16_t frame_number_ = 0;
+    bool frame_embedded_ = false;
+    uint32_t field_count_ = 0;
 };
 
 // One channel's field buffers and output line arithmetic
@@ -166,7 +195,19 @@ struct Entry {
     bool blend = false;          // a blend line 2k
     uint64_t tick = 0;           // tick count of the channel when issued
     uint64_t sample = 0;         // ADC sample of that tick
+    std::vector<uint8_t> embedded;
+    bool embedded_unpredictable = false;  // the decoder was reset before its snapshot
 };
+
+// Payload of the embedded-data packet
+struct DecoderSnapshot {
+    bool signal = false;
+    bool line_lock = false;
+    bool carrier = false;
+    uint16_t gain = 0;
+    uint16_t blank = 0;
+};
+std::vector<uint8_t> embedded_payload(const DecoderSnapshot& decoder, const TimerSnapshot& timer, const Tag& tag);
 
 // Decoder, frame timer and de-interlacer of one channel, fed with ADC codes
 class ChannelModel {
@@ -183,6 +224,11 @@ class ChannelModel {
     // Restart the decoder and timer as a dec-domain reset does
     void reset();
 
+    // dec cycles counted by the stamp counter when the decoder's sample 0 is at
+    // its input, so that a stamp is (sample + kSnapshotCycles + stamp_offset)
+    // line periods
+    int64_t stamp_offset = 0;
+
     std::function<void(const Entry&)> on_entry;
     std::function<void(uint64_t tick, const TickOutput&)> on_tick;
 
@@ -193,9 +239,13 @@ class ChannelModel {
     uint64_t relocks = 0, flagged_frames = 0;
 
   private:
-    struct Pending;
+    struct Pending {
+        Entry entry;
+        TimerSnapshot timer;
+    };
     void handle_tick(uint8_t kind, bool locked, uint64_t sample);
     void handle_line(const uint8_t* y, const uint8_t* c);
+    void finish_snapshot(Pending& pending);
 
     int channel_;
     int active_;
@@ -208,7 +258,7 @@ class ChannelModel {
     bool write_pending_ = false;
     int write_buffer_ = 0;
     int write_line_ = 0;
-    std::deque<Entry> recent_;
+    std::deque<Pending> recent_;
     bool store_ready_seen_ = false;
 };
 

@@ -63,6 +63,8 @@ struct Frame {
     uint8_t start_reason = 0, end_reason = 0;
     bool bare_end = false;
     std::vector<Op> ops;
+    bool has_embedded = false;
+    TimerSnapshot snapshot;
 };
 
 // Frame timer with a record of frames and their sequence rules
@@ -101,7 +103,11 @@ struct Bench {
             Frame frame;
             frame.number = tag.frame_number;
             frame.start_tick = tick_count;
+            frame.has_embedded = tag.has_embedded;
+            frame.snapshot = command.snapshot;
             frames.push_back(frame);
+        } else if (tag.has_embedded) {
+            ++errors;
         }
         if (!open) {
             ++errors;
@@ -343,6 +349,94 @@ int main(int argc, char** argv) {
         bench.take(command);
         bench.take(command);
         check("timer_sequence_check_negative", bench.errors == 1, "doubled frame start counted");
+    }
+
+    // embedded snapshot of live frames: state before the tick, two fields a frame
+    {
+        std::printf("embedded snapshot\n");
+        Bench bench;
+        bench.camera.line = 100;
+        bench.run(40 * kField);
+        int live = 0, first_live_state = -1, wrong = 0;
+        std::string note;
+        for (size_t i = 0; i < bench.frames.size(); ++i) {
+            const Frame& frame = bench.frames[i];
+            bool is_live = !frame.flag_start && frame.lines == 2 * kActive;
+            if (!frame.has_embedded)
+                ++wrong;
+            if (!is_live)
+                continue;
+            if (live++ == 0) {
+                first_live_state = frame.snapshot.state;
+                continue;
+            }
+            uint32_t step = frame.snapshot.field_count - bench.frames[i - 1].snapshot.field_count;
+            if (frame.snapshot.state != 2 || !frame.snapshot.bottom || !frame.snapshot.store_ready || step != 2) {
+                if (!wrong)
+                    note = ", frame " + std::to_string(frame.number) + " state " + std::to_string(frame.snapshot.state) +
+                           " fields " + std::to_string(step);
+                ++wrong;
+            }
+        }
+        check("embedded_live_snapshot", live >= 5 && first_live_state == 1 && wrong == 0 && bench.errors == 0,
+              std::to_string(live) + " live frames, first in state " + std::to_string(first_live_state) + note);
+
+        // a lost camera stops the count and the state falls to no signal
+        bench.camera.present = false;
+        uint32_t before = bench.timer.field_count();
+        size_t from = bench.frames.size();
+        bench.run(10 * kField);
+        bool still = bench.frames.size() > from + 2;
+        for (size_t i = from + 2; i < bench.frames.size(); ++i)
+            still &= bench.frames[i].snapshot.field_count == before && bench.frames[i].snapshot.state == 0;
+        check("embedded_count_without_camera", still, std::to_string(before) + " fields");
+    }
+
+    // the enable is taken at the frame start
+    {
+        Bench bench;
+        bench.camera.line = 100;
+        bench.run(10 * kField + 5);
+        bench.settings.embedded_enable = false;
+        size_t switched = bench.frames.size();
+        bench.run(6 * kField);
+        bool kept = bench.frames[switched - 1].has_embedded;
+        bool off = bench.frames.size() > switched;
+        for (size_t i = switched; i < bench.frames.size(); ++i)
+            off &= !bench.frames[i].has_embedded;
+        check("embedded_enable_at_frame_start", kept && off && bench.errors == 0, describe(bench));
+    }
+
+    // payload bytes and the 38-bit tag
+    {
+        DecoderSnapshot decoder;
+        decoder.signal = true;
+        decoder.carrier = true;
+        decoder.gain = 0x8123;
+        decoder.blank = 0x0ABC;
+        TimerSnapshot timer;
+        timer.bottom = true;
+        timer.state = 1;
+        timer.store_ready = false;
+        timer.field_count = 0x01020304;
+        Tag tag;
+        tag.frame_start = true;
+        tag.flag_start = true;
+        tag.reason = kNoSignal | kStoreNotReady;
+        tag.frame_number = 0x1234;
+        std::vector<uint8_t> want = {0x01, 0x1D, 0x23, 0x81, 0xBC, 0x0A, 0x04, 0x03,
+                                     0x02, 0x01, 0x34, 0x12, 0x03, 0x00, 0x00, 0x00};
+        check("embedded_payload_layout", embedded_payload(decoder, timer, tag) == want);
+        tag.flag_start = false;
+        check("embedded_payload_reason_unflagged", embedded_payload(decoder, timer, tag)[12] == 0);
+
+        tag.has_embedded = true;
+        tag.stamp = 0x5A5;
+        uint64_t bits = tag.pack();
+        Tag back = Tag::unpack(bits);
+        check("tag_38_bits", bits >> 26 == (0x5A5u << 1 | 1) && back.stamp == 0x5A5 && back.has_embedded &&
+                                 back.frame_number == 0x1234 && back.reason == 3 && (bits & 0x3FFFFFF) == (Tag{tag}.pack() & 0x3FFFFFF),
+              std::to_string(bits));
     }
 
     // blend arithmetic
