@@ -388,10 +388,10 @@ Bit   Lock state        Set when
 7     reserved          always 0
 ===== ================= ======================================================
 
-The lock bits and the timer state are those that ``CH_STATUS`` shows, taken
-in the cycle of the snapshot. The timer enters and leaves Locked on the frame
-start tick itself, after the snapshot, so bits 5:4 show the state from before
-that tick. The first live frame after acquisition therefore carries state 1.
+The lock bits are those that ``CH_STATUS`` shows, taken in the cycle of the
+snapshot. The timer state is the one that the frame start tick leaves, so a
+live frame always carries state 2, and every other frame carries 1 while the
+timer sees a signal and 0 without one.
 
 The field count starts at 0 when dec leaves reset and wraps from 0xFFFFFFFF
 to 0. It counts every field start that the frame timer takes from the end of
@@ -412,18 +412,16 @@ frame without a camera carries 0x8000 and 0x0380 in bytes 2 to 5.
 Frame                        Timer state Reason    Notes
 ============================ =========== ========= ===========================
 live                         2           0x00
-first live frame after       1           0x00      byte 1 normally 0x5F
-acquisition
 flagged, no signal           0           0x01      camera absent or lost
 flagged, acquiring           1           0x01      sync and line lock can
                                                    already be set
-flagged, field store not     0 to 2      0x02      bit 6 clear, reason 0x03
+flagged, field store not     0 or 1      0x02      bit 6 clear, reason 0x03
 ready                                              when the camera is not
                                                    locked either
 relock cut                   as at start as at     the cut shows only in the
                                          start     end generic packet (0x10)
-test pattern                 of the      0x00      with or without a camera
-                             input
+test pattern                 0 to 2      0x00      state 2 when the camera
+                                                   would give a live frame
 ============================ =========== ========= ===========================
 
 Counters

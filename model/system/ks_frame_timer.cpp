@@ -57,7 +57,6 @@ TickOutput FrameTimer::tick(const TickInput& input) {
     TickOutput out;
     const int slot = 2 * field_;
     const int lines = 2 * active_;
-    const bool locked_before = timer_locked_;
 
     // signal counters
     unlocked_ticks_ = input.locked ? 0 : std::min(unlocked_ticks_ + 1, 8);
@@ -216,10 +215,10 @@ TickOutput FrameTimer::tick(const TickInput& input) {
         start = frame_position_ == 0;
     }
 
-    // the snapshot sees the lock from before this tick's update
+    // a frame start leaves the timer locked exactly when the frame is live
     TimerSnapshot snapshot;
     snapshot.bottom = !top_;
-    snapshot.state = !signal_ ? 0 : locked_before ? 2 : 1;
+    snapshot.state = !signal_ ? 0 : usable ? 2 : 1;
     snapshot.store_ready = input.store_ready;
     snapshot.field_count = field_count_;
 

@@ -74,7 +74,7 @@ struct TickInput {
 // Frame timer's part of the embedded-data snapshot
 struct TimerSnapshot {
     bool bottom = false;
-    uint8_t state = 0;  // before the frame start tick's own update
+    uint8_t state = 0;  // as the frame start tick leaves it
     bool store_ready = false;
     uint32_t field_count = 0;
 };

@@ -351,7 +351,7 @@ int main(int argc, char** argv) {
         check("timer_sequence_check_negative", bench.errors == 1, "doubled frame start counted");
     }
 
-    // embedded snapshot of live frames: state before the tick, two fields a frame
+    // embedded snapshot of live frames: locked, bottom field, two fields a frame
     {
         std::printf("embedded snapshot\n");
         Bench bench;
@@ -378,7 +378,7 @@ int main(int argc, char** argv) {
                 ++wrong;
             }
         }
-        check("embedded_live_snapshot", live >= 5 && first_live_state == 1 && wrong == 0 && bench.errors == 0,
+        check("embedded_live_snapshot", live >= 5 && first_live_state == 2 && wrong == 0 && bench.errors == 0,
               std::to_string(live) + " live frames, first in state " + std::to_string(first_live_state) + note);
 
         // a lost camera stops the count and the state falls to no signal
