@@ -11,6 +11,7 @@ enum DataType : uint8_t {
     kFrameStart = 0x00,
     kFrameEnd = 0x01,
     kGenericShort1 = 0x08,
+    kEmbedded8 = 0x12,
     kYuv422 = 0x1E,
 };
 

@@ -14,7 +14,8 @@ enum LpCode { kLp00 = 0, kLp01 = 1, kLp10 = 2, kLp11 = 3 };
 const char* kLaneName[4] = {"data0", "data1", "data2", "data3"};
 
 bool allowed_type(uint8_t type) {
-    return type == kFrameStart || type == kFrameEnd || type == kGenericShort1 || type == kYuv422;
+    return type == kFrameStart || type == kFrameEnd || type == kGenericShort1 || type == kEmbedded8 ||
+           type == kYuv422;
 }
 
 }  // namespace
@@ -342,15 +343,56 @@ void Csi2Receiver::parse_packets(const std::vector<uint8_t>& stream, uint64_t ti
                 count("crc", time_ps);
                 continue;
             }
-            if (packet.data_type == kYuv422 && size != 2560)
+            if ((packet.data_type == kYuv422 && size != 2560) || (packet.data_type == kEmbedded8 && size != 16))
                 count("word_count", time_ps);
         }
+        track_frame(packet, time_ps);
         ++packets_;
         if (on_packet)
             on_packet(packet, time_ps);
     }
     if (offset != stream.size())
         count("lane_length", time_ps);
+}
+
+// One embedded-data packet between the frame start (and its generic packet)
+// and the first line. An out-of-place packet still counts as the frame's own,
+// so one fault moves one counter.
+void Csi2Receiver::track_frame(const Packet& packet, uint64_t time_ps) {
+    ChannelFrame& frame = frames_[packet.virtual_channel & 3];
+    switch (packet.data_type) {
+    case kFrameStart:
+        frame = ChannelFrame();
+        frame.open = true;
+        frame.number = packet.word_count;
+        break;
+    case kGenericShort1:
+        if (frame.open && !frame.line_seen && frame.embedded > 0)
+            count("embedded_misplaced", time_ps);
+        break;
+    case kEmbedded8:
+        if (!frame.open || frame.line_seen)
+            count("embedded_misplaced", time_ps);
+        else if (frame.embedded > 0)
+            count("embedded_repeated", time_ps);
+        ++frame.embedded;
+        break;
+    case kYuv422:
+        frame.line_seen = true;
+        break;
+    case kFrameEnd:
+        if (frame.open) {
+            bool expected = !embedded_expected || embedded_expected(packet.virtual_channel, frame.number);
+            if (expected && frame.embedded == 0)
+                count("embedded_missing", time_ps);
+            else if (!expected && frame.embedded > 0)
+                count("embedded_unexpected", time_ps);
+        }
+        frame = ChannelFrame();
+        break;
+    default:
+        break;
+    }
 }
 
 }  // namespace ks

@@ -52,6 +52,10 @@ class Csi2Receiver {
     std::function<void(uint64_t)> on_clock_start;
     std::function<void(const std::string&, uint64_t)> on_error;
 
+    // Whether a frame must carry one embedded-data packet, asked at its frame
+    // end; every frame must when it is not set.
+    std::function<bool(int channel, uint16_t frame_number)> embedded_expected;
+
     // Error counters by kind; a kind is listed only once it has moved.
     const std::map<std::string, uint64_t>& errors() const { return errors_; }
     uint64_t error_total() const;
@@ -93,6 +97,7 @@ class Csi2Receiver {
     void finish_lane(int index, uint64_t time_ps);
     void merge_burst(uint64_t time_ps);
     void parse_packets(const std::vector<uint8_t>& stream, uint64_t time_ps);
+    void track_frame(const Packet& packet, uint64_t time_ps);
 
     std::string name_;
     DphyLimits limits_;
@@ -111,6 +116,15 @@ class Csi2Receiver {
 
     std::array<Lane, 4> lanes_{};
     bool burst_open_ = false;
+
+    // frame in progress of each virtual channel
+    struct ChannelFrame {
+        bool open = false;
+        uint16_t number = 0;
+        int embedded = 0;
+        bool line_seen = false;
+    };
+    std::array<ChannelFrame, 4> frames_{};
 
     std::map<std::string, uint64_t> errors_;
     std::map<std::string, double> timing_min_;

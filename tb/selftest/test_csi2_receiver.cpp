@@ -1,5 +1,6 @@
 // CSI-2 receiver self-test
 
+#include <algorithm>
 #include <cstdio>
 #include <functional>
 #include <string>
@@ -57,6 +58,24 @@ struct Bench {
     }
 };
 
+Packet embedded_packet(uint8_t channel, uint16_t number, size_t size = 16) {
+    Packet packet;
+    packet.virtual_channel = channel;
+    packet.data_type = kEmbedded8;
+    packet.payload.assign(size, 0);
+    packet.payload[0] = 0x01;
+    packet.payload[10] = uint8_t(number);
+    packet.payload[11] = uint8_t(number >> 8);
+    return packet;
+}
+
+// A flagged frame of two lines in the order of the output chapter
+std::vector<Packet> embedded_frame(uint8_t channel, uint16_t number) {
+    return {short_packet(channel, kFrameStart, number), short_packet(channel, kGenericShort1, 0x01),
+            embedded_packet(channel, number), line_packet(channel, 1), line_packet(channel, 2),
+            short_packet(channel, kFrameEnd, number)};
+}
+
 bool same(const Packet& a, const Packet& b) {
     return a.virtual_channel == b.virtual_channel && a.data_type == b.data_type &&
            (a.is_long() ? a.payload == b.payload : a.word_count == b.word_count);
@@ -89,6 +108,7 @@ int main(int argc, char** argv) {
         for (uint8_t channel = 0; channel < 4; ++channel) {
             sent.push_back(short_packet(channel, kFrameStart, 1 + channel));
             sent.push_back(short_packet(channel, kGenericShort1, 0x01));
+            sent.push_back(embedded_packet(channel, 1 + channel));
             for (int line = 0; line < 3; ++line)
                 sent.push_back(line_packet(channel, line));
             sent.push_back(short_packet(channel, kFrameEnd, 1 + channel));
@@ -133,6 +153,69 @@ int main(int argc, char** argv) {
     corrupted(results, "csi2_word_count_counter", "word_count", [](auto&) {}, line_packet(0, 1, 2400));
     corrupted(results, "csi2_lane_length_counter", "lane_length", [](auto& bytes) { bytes.push_back(0x5A); }, start);
     corrupted(results, "csi2_truncated_counter", "truncated", [](auto& bytes) { bytes.resize(bytes.size() - 9); }, line);
+
+    // embedded-data packet in its place, then each fault of its placement
+    {
+        std::printf("embedded-data packets\n");
+        Bench bench;
+        bench.start();
+        for (uint8_t channel = 0; channel < 4; ++channel)
+            for (const Packet& packet : embedded_frame(channel, 5))
+                bench.transmitter.send({packet});
+        results.check("csi2_embedded_clean", bench.received.size() == 24 && bench.receiver.error_total() == 0,
+                      std::to_string(bench.received.size()) + " packets, " + bench.summary());
+    }
+    auto planted = [&](const std::string& name, const std::string& kind, std::vector<Packet> frame,
+                       bool wanted = true) {
+        Bench bench;
+        bench.receiver.embedded_expected = [wanted](int, uint16_t) { return wanted; };
+        bench.start();
+        for (const Packet& packet : frame)
+            bench.transmitter.send({packet});
+        bool moved = bench.errors(kind) == 1 && bench.receiver.error_total() == 1;
+        results.check(name, moved, bench.summary());
+    };
+    {
+        auto frame = embedded_frame(3, 9);
+        frame.erase(frame.begin() + 2);
+        planted("csi2_embedded_missing_counter", "embedded_missing", frame);
+    }
+    {
+        auto frame = embedded_frame(3, 9);
+        frame.insert(frame.begin() + 2, embedded_packet(3, 9));
+        planted("csi2_embedded_repeated_counter", "embedded_repeated", frame);
+    }
+    {
+        auto frame = embedded_frame(3, 9);
+        std::swap(frame[2], frame[3]);
+        planted("csi2_embedded_after_line_counter", "embedded_misplaced", frame);
+    }
+    {
+        auto frame = embedded_frame(3, 9);
+        std::swap(frame[1], frame[2]);
+        planted("csi2_embedded_before_generic_counter", "embedded_misplaced", frame);
+    }
+    {
+        auto frame = embedded_frame(3, 9);
+        frame.push_back(embedded_packet(3, 9));
+        planted("csi2_embedded_outside_frame_counter", "embedded_misplaced", frame);
+    }
+    planted("csi2_embedded_unexpected_counter", "embedded_unexpected", embedded_frame(3, 9), false);
+    {
+        auto frame = embedded_frame(3, 9);
+        frame.erase(frame.begin() + 2);
+        Bench bench;
+        bench.receiver.embedded_expected = [](int, uint16_t) { return false; };
+        bench.start();
+        for (const Packet& packet : frame)
+            bench.transmitter.send({packet});
+        results.check("csi2_embedded_not_wanted_clean", bench.receiver.error_total() == 0, bench.summary());
+    }
+    {
+        auto frame = embedded_frame(3, 9);
+        frame[2] = embedded_packet(3, 9, 12);
+        planted("csi2_embedded_word_count_counter", "word_count", frame);
+    }
 
     // a single corrected header is still delivered
     {

@@ -30,6 +30,21 @@ std::vector<sys::Entry> frame_entries(uint16_t number, int reason = -1) {
     return entries;
 }
 
+// The same frame with its embedded-data packet
+std::vector<sys::Entry> with_embedded(std::vector<sys::Entry> entries) {
+    sys::DecoderSnapshot decoder;
+    decoder.signal = decoder.line_lock = decoder.carrier = true;
+    decoder.gain = 0x8010;
+    decoder.blank = 0x0384;
+    sys::TimerSnapshot timer;
+    timer.bottom = timer.store_ready = true;
+    timer.state = 2;
+    timer.field_count = 77;
+    entries[0].tag.has_embedded = true;
+    entries[0].embedded = sys::embedded_payload(decoder, timer, entries[0].tag);
+    return entries;
+}
+
 std::vector<Packet> packets_of(const std::vector<sys::Entry>& entries) {
     std::vector<Packet> packets;
     for (const auto& entry : entries)
@@ -144,6 +159,44 @@ int main(int argc, char** argv) {
         packets.erase(packets.begin());
         c.receive(packets);
         results.check("checker_outside_frame_negative", c.count("packet_outside_frame") >= 1);
+    }
+
+    // embedded-data packets compared byte by byte
+    {
+        std::printf("embedded-data packets\n");
+        Case c;
+        auto entries = with_embedded(frame_entries(1));
+        c.expect(entries);
+        c.receive(packets_of(entries));
+        c.checker.finish(1);
+        results.check("checker_embedded_match",
+                      c.checker.error_total() == 0 && c.checker.embedded_compared == 1 && c.checker.frames_matched == 1 &&
+                          c.checker.expects_embedded(1) && packets_of(entries)[1].data_type == kEmbedded8,
+                      std::to_string(c.checker.embedded_compared) + " compared");
+
+        Case plain;
+        plain.expect(frame_entries(4));
+        results.check("checker_embedded_not_expected", !plain.checker.expects_embedded(4) &&
+                                                           plain.checker.expects_embedded(5));
+    }
+    {
+        Case c;
+        auto entries = with_embedded(frame_entries(1));
+        c.expect(entries);
+        auto packets = packets_of(entries);
+        packets[1].payload[6] ^= 0x01;
+        c.receive(packets);
+        results.check("checker_embedded_byte_negative", c.count("embedded_data") == 1 && c.checker.error_total() == 1,
+                      "field count byte changed");
+    }
+    {
+        Case c;
+        auto entries = with_embedded(frame_entries(1));
+        c.expect(entries);
+        auto packets = packets_of(entries);
+        packets.erase(packets.begin() + 1);
+        c.receive(packets);
+        results.check("checker_embedded_missing_negative", c.count("packet_count") == 1 && c.count("packet_type") == 1);
     }
 
     // a reset cuts frame 1 after its second line

@@ -155,6 +155,10 @@ void FrameChecker::compare_frame(const std::vector<Packet>& received) {
             ++lines_unpredictable;
             continue;
         }
+        if (got.data_type == sys::kEmbeddedType) {
+            compare_embedded(got, want, where, failed);
+            continue;
+        }
         ++lines_compared;
         if (got.payload != want.payload) {
             size_t first = 0;
@@ -189,6 +193,35 @@ void FrameChecker::compare_frame(const std::vector<Packet>& received) {
     }
     if (!failed)
         ++frames_matched;
+}
+
+// Report every byte of the payload that differs, with both values
+void FrameChecker::compare_embedded(const Packet& got, const sys::ExpectedPacket& want, const std::string& where,
+                                    bool& failed) {
+    ++embedded_compared;
+    if (got.payload == want.payload)
+        return;
+    std::string detail = where + " embedded data";
+    if (got.payload.size() != want.payload.size())
+        detail += " of " + std::to_string(got.payload.size()) + " bytes";
+    for (size_t b = 0; b < got.payload.size() && b < want.payload.size(); ++b)
+        if (got.payload[b] != want.payload[b]) {
+            char text[48];
+            std::snprintf(text, sizeof text, ", byte %zu 0x%02X expected 0x%02X", b, got.payload[b], want.payload[b]);
+            detail += text;
+        }
+    count_in_frame("embedded_data", detail, failed);
+}
+
+bool FrameChecker::expects_embedded(uint16_t number) const {
+    for (const ExpectedFrame& frame : expected_)
+        if (frame.number == number) {
+            for (const auto& packet : frame.packets)
+                if (packet.data_type == sys::kEmbeddedType)
+                    return true;
+            return false;
+        }
+    return true;
 }
 
 // A frame near a reset: its packets must be the predicted ones in order with

@@ -36,6 +36,10 @@ class FrameChecker {
     // Frames still expected whose start is older than the given time count as missing.
     void finish(uint64_t before_ps);
 
+    // Whether the model gives this frame an embedded-data packet; true for a
+    // frame that it has not predicted
+    bool expects_embedded(uint16_t number) const;
+
     // A reset in this window may cut frames: a frame that touches it may lose packets,
     // end early with a reset flag or lose its end, and frames starting in it may be absent.
     void reset_window(uint64_t from_ps, uint64_t to_ps) { windows_.push_back({from_ps, to_ps}); }
@@ -54,6 +58,7 @@ class FrameChecker {
     uint64_t frames_skipped = 0;
     uint64_t lines_compared = 0;
     uint64_t lines_unpredictable = 0;
+    uint64_t embedded_compared = 0;
     const std::map<std::string, uint64_t>& errors() const { return errors_; }
     uint64_t error_total() const;
     std::vector<uint16_t> received_numbers;
@@ -65,6 +70,7 @@ class FrameChecker {
     void match();
     void compare_frame(const std::vector<Packet>& received);
     void compare_cut_frame(const ExpectedFrame& frame, const std::vector<Packet>& received);
+    void compare_embedded(const Packet& got, const sys::ExpectedPacket& want, const std::string& where, bool& failed);
     bool in_window(uint64_t from_ps, uint64_t to_ps) const;
 
     int channel_;
