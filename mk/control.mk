@@ -17,7 +17,9 @@ control_block:
 # Out-of-context timing: registers at 36 MHz, the FIFO at 180 MHz on both
 # sides (135 MHz mem plus a third) in the field-store and line-tag shapes and
 # the field-store write shape with the block RAM output register,
-# and the whole control block with every clock a third above its rate
+# and the whole control block with every clock a third above its rate. The
+# block's log must fail against an unreachable target, and so must a copy cut
+# before routing.
 TEST_TARGETS += control_ooc
 
 CONTROL_OOC := $(CONTROL_BUILD)/ooc
@@ -35,7 +37,7 @@ control_ooc:
 	  synth_ecp5 -top ooc_registers -json $(CONTROL_OOC)/registers.json" > /dev/null 2>&1 || true
 	@$(CONTROL_PNR) --json $(CONTROL_OOC)/registers.json --pre-pack tb/control/ooc_registers_clocks.py \
 	  -l $(CONTROL_OOC)/registers_pnr.log > /dev/null 2>&1 || true
-	@tb/control/ooc_result.py $(CONTROL_OOC)/registers_pnr.log clk_ref 36 control_ooc_registers >> $(CONTROL_OOC_RESULT)
+	@python3 tb/csi2/fmax_result.py $(CONTROL_OOC)/registers_pnr.log clk_ref 36 control_ooc_registers >> $(CONTROL_OOC_RESULT)
 	@for shape in 64_9_0 29_3_0 64_9_1; do \
 	  width=$${shape%%_*}; rest=$${shape#*_}; depth=$${rest%_*}; outreg=$${rest#*_}; \
 	  echo "control: FIFO $$width x 2^$$depth, output register $$outreg, out of context"; \
@@ -46,7 +48,7 @@ control_ooc:
 	  $(CONTROL_PNR) --json $(CONTROL_OOC)/fifo_$$shape.json --pre-pack tb/control/ooc_fifo_clocks.py \
 	    -l $(CONTROL_OOC)/fifo_$$shape\_pnr.log > /dev/null 2>&1 || true; \
 	  for clock in wr_clk rd_clk; do \
-	    tb/control/ooc_result.py $(CONTROL_OOC)/fifo_$$shape\_pnr.log $$clock 180 control_ooc_fifo_$$shape\_$$clock \
+	    python3 tb/csi2/fmax_result.py $(CONTROL_OOC)/fifo_$$shape\_pnr.log $$clock 180 control_ooc_fifo_$$shape\_$$clock \
 	      >> $(CONTROL_OOC_RESULT); \
 	  done; \
 	done
@@ -58,7 +60,17 @@ control_ooc:
 	@$(CONTROL_PNR) --json $(CONTROL_OOC)/control.json --pre-pack tb/control/ooc_control_clocks.py \
 	  -l $(CONTROL_OOC)/control_pnr.log > /dev/null 2>&1 || true
 	@for target in clk_ref:36 clk_dec:108 clk_mem:180 clk_byte:99; do \
-	  tb/control/ooc_result.py $(CONTROL_OOC)/control_pnr.log $${target%:*} $${target#*:} \
+	  python3 tb/csi2/fmax_result.py $(CONTROL_OOC)/control_pnr.log $${target%:*} $${target#*:} \
 	    control_ooc_block_$${target%:*} >> $(CONTROL_OOC_RESULT); \
 	done
+	@echo "control: block result with an unreachable target and with a log cut before routing"
+	@if python3 tb/csi2/fmax_result.py $(CONTROL_OOC)/control_pnr.log clk_mem 1000 probe | grep -q "^probe fail"; \
+	then echo "control_ooc_negative_target pass a 1000 MHz mem target is refused on the routed log"; \
+	else echo "control_ooc_negative_target fail a 1000 MHz mem target passed"; fi >> $(CONTROL_OOC_RESULT)
+	@sed '/Routing complete/,$$d' $(CONTROL_OOC)/control_pnr.log > $(CONTROL_OOC)/control_unrouted.log 2> /dev/null || true
+	@if grep -q "Max frequency for clock *'clk_mem'" $(CONTROL_OOC)/control_unrouted.log \
+	   && python3 tb/csi2/fmax_result.py $(CONTROL_OOC)/control_unrouted.log clk_mem 180 probe | grep -q "^probe fail"; \
+	then echo "control_ooc_negative_unrouted pass a log cut before routing is refused although its placement estimate meets 180 MHz"; \
+	else echo "control_ooc_negative_unrouted fail a log cut before routing passed, or held no placement estimate"; fi \
+	  >> $(CONTROL_OOC_RESULT)
 	@cat $(CONTROL_OOC_RESULT)

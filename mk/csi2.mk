@@ -5,7 +5,7 @@ CSI2_RESULTS := $(BUILD)/results
 CSI2_YOSYS_LIB := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 
 CSI2_RTL := rtl/ks_csi_pkg.sv rtl/ks_sync.sv rtl/ks_reset_bridge.sv rtl/ks_csi_packetizer.sv \
-	rtl/ks_csi_sequencer.sv rtl/ks_csi_gearbox.sv rtl/ks_port_sched.sv
+	rtl/ks_csi_sequencer.sv rtl/ks_csi_gearbox.sv rtl/ks_port_balance.sv rtl/ks_port_sched.sv
 CSI2_PORT_RTL := $(CSI2_RTL) rtl/ks_csi_phy.sv rtl/ks_csi_port.sv
 CSI2_PRIMS := tb/prims/ODDRX2F.v tb/prims/OBZ.v tb/prims/CLKDIVF.v
 CSI2_LINT := verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY
@@ -83,7 +83,8 @@ csi2-smoke:
 	@cat $(CSI2_RESULTS)/csi2_smoke.result
 
 # Byte and sclk logic of both ports out of context, a third above the clock
-# rates. The I/O cells need pins, so they are left out here.
+# rates. The I/O cells need pins, so they are left out here. The same log must
+# fail against an unreachable target, and so must a copy cut before routing.
 csi2-ooc:
 	@mkdir -p $(CSI2)/ooc $(CSI2_RESULTS)
 	@rm -f $(CSI2_RESULTS)/csi2_ooc.result $(CSI2)/ooc/ooc.json $(CSI2)/ooc/pnr.log
@@ -95,6 +96,16 @@ csi2-ooc:
 	  --pre-pack tb/csi2/csi2_ooc_clocks.py --seed 1 -l $(CSI2)/ooc/pnr.log > /dev/null 2>&1 || true
 	@python3 tb/csi2/fmax_result.py $(CSI2)/ooc/pnr.log clk_byte 99 csi2-ooc-byte >> $(CSI2_RESULTS)/csi2_ooc.result
 	@python3 tb/csi2/fmax_result.py $(CSI2)/ooc/pnr.log sclk 198 csi2-ooc-sclk >> $(CSI2_RESULTS)/csi2_ooc.result
+	@echo "csi2: out-of-context result with an unreachable target and with a log cut before routing"
+	@if python3 tb/csi2/fmax_result.py $(CSI2)/ooc/pnr.log clk_byte 1000 probe | grep -q "^probe fail"; \
+	then echo "csi2-ooc-negative-target pass a 1000 MHz byte target is refused on the routed log"; \
+	else echo "csi2-ooc-negative-target fail a 1000 MHz byte target passed"; fi >> $(CSI2_RESULTS)/csi2_ooc.result
+	@sed '/Routing complete/,$$d' $(CSI2)/ooc/pnr.log > $(CSI2)/ooc/pnr_unrouted.log 2> /dev/null || true
+	@if grep -q "Max frequency for clock *'clk_byte'" $(CSI2)/ooc/pnr_unrouted.log \
+	   && python3 tb/csi2/fmax_result.py $(CSI2)/ooc/pnr_unrouted.log clk_byte 99 probe | grep -q "^probe fail"; \
+	then echo "csi2-ooc-negative-unrouted pass a log cut before routing is refused although its placement estimate meets 99 MHz"; \
+	else echo "csi2-ooc-negative-unrouted fail a log cut before routing passed, or held no placement estimate"; fi \
+	  >> $(CSI2_RESULTS)/csi2_ooc.result
 	@cat $(CSI2_RESULTS)/csi2_ooc.result
 
 # Both ports' I/O cells on the board pins; read the pin settings back from
