@@ -1016,7 +1016,9 @@ module ks_chroma #(
         end
     end
 
-    // delay the video by about 3770 samples
+    // Delay the video by about 3770 samples. Read only on a remodulator step,
+    // because the read address rests at 0 until the first one, where the
+    // first input sample is written.
     logic signed [11:0] delayed_video;
 
     ks_chroma_ram #(.DEPTH(4096), .WIDTH(12)) video_delay (
@@ -1024,7 +1026,7 @@ module ks_chroma #(
         .write_enable  (in_valid),
         .write_address (in_index[11:0]),
         .write_data    (in_video),
-        .read_enable   (1'b1),
+        .read_enable   (remod_valid),
         .read_clear    (1'b0),
         .read_address  (remod_index[11:0]),
         .read_data     (delayed_video)

@@ -15,7 +15,11 @@ module ks_chroma_ram #(
     output logic [WIDTH-1:0]         read_data
 );
 
-    logic [WIDTH-1:0] memory [DEPTH];
+    // The block leaves a read of the word that the other port writes on the
+    // same edge undefined. The users never do that, so collisions are marked
+    // as don't care and yosys maps the array straight onto the block instead
+    // of delaying the write behind a bypass.
+    (* no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
 
     // The clear acts without the enable, as the block RAM output reset does.
     always_ff @(posedge clk) begin
@@ -26,5 +30,13 @@ module ks_chroma_ram #(
         else if (read_enable)
             read_data <= memory[read_address];
     end
+
+`ifndef SYNTHESIS
+    // Stop on a read of the word being written
+    always_ff @(posedge clk) begin
+        if (write_enable && read_enable && !read_clear && write_address == read_address)
+            $error("%m: address %0d read and written on one edge", read_address);
+    end
+`endif
 
 endmodule
