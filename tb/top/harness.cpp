@@ -111,6 +111,9 @@ Harness::Harness(HarnessConfig config)
         receivers_[port]->on_packet = [this, port](const Packet& packet, uint64_t time) {
             receive(port, packet, time);
         };
+        receivers_[port]->embedded_expected = [this](int channel, uint16_t number) {
+            return best(channel).checker->expects_embedded(number);
+        };
         // a port reset stops a burst without its trail and the clock without its exit
         receivers_[port]->on_error = [this, port](const std::string& kind, uint64_t time) {
             static const char* kCutByReset[] = {"lane_trail", "lane_length", "truncated", "no_sync",
@@ -357,6 +360,7 @@ void Harness::start_models() {
     for (int c = 0; c < 4; ++c) {
         for (Candidate& candidate : candidates_[c]) {
             candidate.model->reset();
+            candidate.model->stamp_offset = candidate.offset + 1;
             candidate.skip = std::max(candidate.offset, 0);
             int replay = std::min<int>(-std::min(candidate.offset, 0), int(adc_history_[c].size()));
             for (int i = int(adc_history_[c].size()) - replay; i < int(adc_history_[c].size()); ++i) {
@@ -626,7 +630,8 @@ void Harness::finish_checks(const std::vector<std::string>& allowed, uint64_t fr
         failed_frames += checker.frames_failed;
         results_.check(name + "_vc" + std::to_string(c) + "_frames", checker.error_total() == excused,
                        std::to_string(checker.frames_matched) + " frames, " +
-                           std::to_string(checker.lines_compared) + " lines matched, decoder start " +
+                           std::to_string(checker.lines_compared) + " lines and " +
+                           std::to_string(checker.embedded_compared) + " embedded packets matched, decoder start " +
                            std::to_string(chosen.offset) + " samples" +
                            (errors.empty() ? "" : ", " + errors));
     }

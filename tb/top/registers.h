@@ -23,6 +23,7 @@ constexpr uint16_t kPatternKind = 0x0022;
 constexpr uint16_t kPortEnable = 0x0023;
 constexpr uint16_t kPortMap = 0x0024;
 constexpr uint16_t kPortDown = 0x0025;
+constexpr uint16_t kEmbeddedEnable = 0x0026;
 constexpr uint16_t kTimingInit = 0x0030;  // high byte first
 constexpr uint16_t kTimingLpx = 0x0032;
 constexpr uint16_t kTimingHsPrepare = 0x0033;
@@ -69,6 +70,7 @@ class RegisterShadow {
     RegisterShadow() {
         values_[reg::kChannelEnable] = 0x0F;
         values_[reg::kPortMap] = 0x0C;
+        values_[reg::kEmbeddedEnable] = 0x0F;
     }
 
     void write(uint16_t address, uint8_t value, uint64_t time_ps) {
@@ -87,6 +89,7 @@ class RegisterShadow {
         settings.enable = (value(reg::kChannelEnable) >> c) & 1;
         settings.pattern_enable = (value(reg::kPatternEnable) >> c) & 1;
         settings.pattern_kind = (value(reg::kPatternKind) >> (2 * c)) & 3;
+        settings.embedded_enable = (value(reg::kEmbeddedEnable) >> c) & 1;
         return settings;
     }
 
