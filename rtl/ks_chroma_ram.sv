@@ -20,23 +20,42 @@ module ks_chroma_ram #(
     // as don't care and yosys maps the array straight onto the block instead
     // of delaying the write behind a bypass.
     (* no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
+    logic [WIDTH-1:0] word;
 
     // The clear acts without the enable, as the block RAM output reset does.
     always_ff @(posedge clk) begin
         if (write_enable)
             memory[write_address] <= write_data;
         if (read_clear)
-            read_data <= '0;
+            word <= '0;
         else if (read_enable)
-            read_data <= memory[read_address];
+            word <= memory[read_address];
     end
 
-`ifndef SYNTHESIS
-    // Stop on a read of the word being written
-    always_ff @(posedge clk) begin
-        if (write_enable && read_enable && !read_clear && write_address == read_address)
+`ifdef SYNTHESIS
+    assign read_data = word;
+`else
+    // Report a read of the word being written
+    logic collision;
+
+    assign collision = write_enable && read_enable && !read_clear && write_address == read_address;
+
+    always @(posedge clk)
+        if (collision)
             $error("%m: address %0d read and written on one edge", read_address);
-    end
+
+`ifdef VERILATOR
+    assign read_data = word;
+`else
+    // Hold that read as unknown until the next one
+    logic spoiled = 1'b0;
+
+    always @(posedge clk)
+        if (read_clear || read_enable)
+            spoiled <= collision;
+
+    assign read_data = spoiled ? 'x : word;
+`endif
 `endif
 
 endmodule

@@ -8,14 +8,34 @@ cells=$(yosys-config --datdir)/ecp5
 mkdir -p "$build"
 : > "$result"
 
-# Build and run the bench with one primitive folder
+# Build and run the bench with one primitive folder and optional defines
 bench() {
+    folder=$1 models=$2
+    shift 2
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 -j 3 \
-        --top-module tb_prim_check -DNO_INCLUDES -y "$2" -Mdir "$1" \
+        --top-module tb_prim_check -DNO_INCLUDES "$@" -y "$models" -Mdir "$folder" \
         -f tb/netlist/prim_memories.f tb/netlist/prim_multipliers.sv \
         "$build/prim_memories_mapped.v" "$build/prim_multipliers_mapped.v" \
-        "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" tb/netlist/tb_prim_check.sv > "$1.log" 2>&1 &&
-    timeout 300 "$1/Vtb_prim_check" >> "$1.log" 2>&1
+        "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" tb/netlist/tb_prim_check.sv > "$folder.log" 2>&1 &&
+    timeout 300 "$folder/Vtb_prim_check" +verilator+error+limit+1000000 >> "$folder.log" 2>&1
+}
+
+# Build and run the collision bench of the RAM models in one simulator
+ram_models() {
+    folder=$1 models=$2 simulator=$3
+    shift 3
+    mkdir -p "$folder"
+    if [ "$simulator" = icarus ]; then
+        iverilog -g2012 "$@" -o "$folder/ram_models.vvp" -y "$models" \
+            tb/netlist/tb_ram_models.sv tb/netlist/ram_ports.sv > "$folder/ram_models.log" 2>&1 &&
+        timeout 60 vvp -n "$folder/ram_models.vvp" >> "$folder/ram_models.log" 2>&1
+    else
+        verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 -j 3 \
+            --top-module tb_ram_models "$@" -y "$models" -Mdir "$folder/obj" \
+            tb/netlist/tb_ram_models.sv tb/netlist/ram_ports.sv > "$folder/ram_models.log" 2>&1 &&
+        timeout 60 "$folder/obj/Vtb_ram_models" >> "$folder/ram_models.log" 2>&1
+    fi
+    grep -o "ram_models: [0-9]* checks, [0-9]* failed" "$folder/ram_models.log"
 }
 
 # Map both benches with the flow's own synthesis script
@@ -53,6 +73,34 @@ for model in dp16kd pdpw16kd mult18x18d; do
     fi
 done
 
+# Collisions in both simulators, then wrong expectations that must fail
+for simulator in icarus verilator; do
+    echo "prim_check: RAM model collisions in $simulator"
+    line=$(ram_models "$build/ram_models_$simulator" tb/prims $simulator)
+    if echo "$line" | grep -q " [1-9][0-9]* checks, 0 failed"; then
+        echo "netlist_ram_models_$simulator pass $(echo "$line" | grep -o '[0-9]* checks'), every collision spoiled and every other read clean" >> "$result"
+    else
+        echo "netlist_ram_models_$simulator fail ${line:-no result}, see $build/ram_models_$simulator/ram_models.log" >> "$result"
+    fi
+done
+line=$(ram_models "$build/ram_models_negative" tb/prims icarus -DRAM_MODELS_NEGATIVE)
+if echo "$line" | grep -q " [1-9][0-9]* failed"; then
+    echo "netlist_ram_models_negative pass expecting the old word on a collision fails $(echo "$line" | grep -o '[0-9]* failed')" >> "$result"
+else
+    echo "netlist_ram_models_negative fail expecting the old word on a collision went through (${line:-no result})" >> "$result"
+fi
+
+# Read the words being written through the mapped chroma memories, which
+# must then differ from the RTL's old word
+echo "prim_check: building the bench with same-edge reads"
+bench "$build/collide" tb/prims -DPRIM_COLLIDE
+line=$(grep -o "prim_check: dp16kd [0-9]* checks, [0-9]* failed" "$build/collide.log")
+if echo "$line" | grep -q " [1-9][0-9]* failed"; then
+    echo "netlist_prim_collide_negative pass same-edge reads of the chroma memories caught, $(echo "$line" | grep -o '[0-9]* failed' | grep -o '[0-9]*') of $(echo "$line" | grep -o '[0-9]* checks' | grep -o '[0-9]*') comparisons differ" >> "$result"
+else
+    echo "netlist_prim_collide_negative fail same-edge reads of the chroma memories not caught (${line:-no result}), see $build/collide.log" >> "$result"
+fi
+
 # Plant one fault in a copy of a model and expect that model's check to fail
 plant() {
     name=$1 model=$2 file=$3 expression=$4
@@ -74,6 +122,29 @@ plant() {
     fi
 }
 
+# Plant a model that returns the old word on a collision, and expect the
+# collision bench to fail
+plant_collision() {
+    name=$1 file=$2 expression=$3
+    echo "prim_check: planted fault $name"
+    rm -rf "$build/$name"
+    mkdir -p "$build/$name"
+    cp -r tb/prims "$build/$name/prims"
+    sed "$expression" "tb/prims/$file" > "$build/$name/prims/$file"
+    if cmp -s "tb/prims/$file" "$build/$name/prims/$file"; then
+        echo "netlist_${name} fail the planted line was not found in tb/prims/$file" >> "$result"
+        return
+    fi
+    line=$(ram_models "$build/$name" "$build/$name/prims" icarus)
+    if echo "$line" | grep -q " [1-9][0-9]* failed"; then
+        echo "netlist_${name} pass caught, $(echo "$line" | grep -o '[0-9]* failed') of $(echo "$line" | grep -o '[0-9]* checks')" >> "$result"
+    else
+        echo "netlist_${name} fail not caught (${line:-no result}), see $build/$name/ram_models.log" >> "$result"
+    fi
+}
+
+plant_collision dp16kd_collision DP16KD.v 's/collides = 1'"'"'b1;/collides = 1'"'"'b0;/'
+plant_collision pdpw16kd_collision PDPW16KD.v 's/read_from == written_address) begin/1'"'"'b0) begin/'
 plant dp16kd_clear dp16kd DP16KD.v 's/sync_reset_b = RESETMODE == "SYNC" && RSTB/sync_reset_b = 1'"'"'b0/'
 plant dp16kd_init dp16kd DP16KD.v 's/INIT_ALL\[20 \* i +: 18\]/INIT_ALL[20 * i + 1 +: 18]/'
 plant dp16kd_nibble dp16kd DP16KD.v 's/slot\[4 \* address\[2\] +: 4\]/slot[4 * !address[2] +: 4]/'

@@ -105,6 +105,19 @@ module tb_prim_check;
         return value;
     endfunction
 
+    // Pick the address of the edge before in a quarter of the cycles
+    function automatic bit pick_old();
+        return $urandom_range(0, 3) == 0;
+    endfunction
+
+`ifdef PRIM_COLLIDE
+    localparam bit COLLIDE = 1'b1;
+`else
+    localparam bit COLLIDE = 1'b0;
+`endif
+    logic [8:0]  next_line_write, next_line_read;
+    logic [11:0] next_delay_write, next_delay_read;
+
     // Write clock side: compare, then drive the next cycle
     always @(negedge clk) begin
         if (cycle > FILL + 2) begin
@@ -123,19 +136,37 @@ module tb_prim_check;
             compare(2, "small_product", 64'(small_product[0]), 64'(small_product[1]));
         end
 
-        // Fill every word first, then write and read at random, often at one address
+        // Fill every word first, then write and read at random
         cycle++;
         rst <= cycle < 10;
         line_clear <= cycle < FILL ? 1'b1 : $urandom_range(0, 19) == 0;
         line_read <= cycle >= FILL && $urandom_range(0, 3) != 0;
         line_write <= cycle < FILL || $urandom_range(0, 1) == 0;
-        line_write_address <= cycle < FILL ? 9'(cycle) : 9'($urandom);
         line_write_data <= 26'($urandom);
-        line_read_address <= $urandom_range(0, 3) == 0 ? 9'(cycle < FILL ? cycle : line_write_address) : 9'($urandom);
         delay_write <= cycle < FILL || $urandom_range(0, 1) == 0;
-        delay_write_address <= cycle < FILL ? 12'(cycle) : 12'($urandom);
         delay_write_data <= 12'($urandom);
-        delay_read_address <= $urandom_range(0, 3) == 0 ? delay_write_address : 12'($urandom);
+
+        // Pick addresses, often the one the other port used on the edge before.
+        // The chroma memories never read the word being written, which the
+        // block leaves undefined, so only PRIM_COLLIDE asks for that.
+        next_line_write = cycle < FILL ? 9'(cycle) : pick_old() ? line_read_address : 9'($urandom);
+        next_line_read = pick_old() ? (cycle < FILL ? 9'(cycle) : line_write_address) : 9'($urandom);
+        next_delay_write = cycle < FILL ? 12'(cycle) : pick_old() ? delay_read_address : 12'($urandom);
+        next_delay_read = pick_old() ? delay_write_address : 12'($urandom);
+`ifdef PRIM_COLLIDE
+        if (cycle >= FILL && pick_old()) begin
+            next_line_read = next_line_write;
+            next_delay_read = next_delay_write;
+        end
+`endif
+        if (next_line_read == next_line_write && !COLLIDE)
+            next_line_read = next_line_read + 9'd1;
+        if (next_delay_read == next_delay_write && !COLLIDE)
+            next_delay_read = next_delay_read + 12'd1;
+        line_write_address <= next_line_write;
+        line_read_address <= next_line_read;
+        delay_write_address <= next_delay_write;
+        delay_read_address <= next_delay_read;
         phase <= 10'($urandom);
         luma_address_a <= 10'($urandom_range(0, 767));
         luma_address_b <= 10'($urandom_range(0, 767));

@@ -9,9 +9,9 @@
 
 // Written from the DP16KD entry of the FPGA Libraries Reference Guide and the
 // true dual-port RAM and write mode sections of the ECP5 and ECP5-5G Memory
-// Usage Guide. A read on one port of a word that the other port writes on the
-// same edge returns the old word here, which is what the inferred RTL expects
-// and is not shown for the block itself.
+// Usage Guide. Neither defines a read on one port of a word that the other
+// port writes on the same edge, so such a read returns unknown here, or the
+// inverted old word in a two-state simulator, and is reported.
 module DP16KD #(
     parameter DATA_WIDTH_A = 18,
     parameter DATA_WIDTH_B = 18,
@@ -172,6 +172,60 @@ module DP16KD #(
         end
     endtask
 
+    // Bit range of a word in the array, nine bits a byte
+    function integer word_low;
+        input integer width;
+        input [13:0] address;
+        case (width)
+            36: word_low = 36 * address[13:5];
+            18: word_low = 18 * address[13:4];
+            9: word_low = 9 * address[13:3];
+            4: word_low = 9 * address[13:3] + 4 * address[2];
+            2: word_low = 9 * address[13:3] + 2 * address[2:1];
+            default: word_low = 9 * address[13:3] + address[2:0];
+        endcase
+    endfunction
+
+    // Byte lanes that a write changes
+    function [3:0] write_lanes;
+        input integer width;
+        input [13:0] address;
+        case (width)
+            36: write_lanes = address[3:0];
+            18: write_lanes = {2'b00, address[1:0]};
+            default: write_lanes = 4'b0001;
+        endcase
+    endfunction
+
+    // Test a read of one width against a write of another
+    function collides;
+        input integer read_width;
+        input [13:0] read_address;
+        input integer write_width;
+        input [13:0] write_address;
+        integer lane, span, low, read_start;
+        begin
+            collides = 1'b0;
+            span = write_width >= 18 ? 9 : write_width;
+            low = word_low(write_width, write_address);
+            read_start = word_low(read_width, read_address);
+            for (lane = 0; lane < 4; lane = lane + 1)
+                if (write_lanes(write_width, write_address) >> lane & 1)
+                    if (low + span * lane < read_start + read_width && read_start < low + span * (lane + 1))
+                        collides = 1'b1;
+        end
+    endfunction
+
+    // Spoil a word read during a collision
+    function [35:0] spoil;
+        input [35:0] word;
+`ifdef VERILATOR
+        spoil = ~word;
+`else
+        spoil = 36'bx;
+`endif
+    endfunction
+
     // Load the initial contents, eighteen bits in every twenty
     initial begin
         for (i = 0; i < 1024; i = i + 1)
@@ -192,6 +246,60 @@ module DP16KD #(
             $fatal(1, "DP16KD %m: RESETMODE %s", RESETMODE);
     end
 
+    // Accesses of the latest edge of each port. The port whose edge is handled
+    // second in a time step finds the collision, whichever that is.
+    real    edge_time_a = -1.0, edge_time_b = -1.0;
+    real    loaded_a = -2.0, loaded_b = -2.0;
+    real    spoiled_a_by_a = -3.0, spoiled_a_by_b = -3.0, spoiled_b_by_a = -3.0, spoiled_b_by_b = -3.0;
+    reg     reads_a = 1'b0, reads_b = 1'b0, writes_a = 1'b0, writes_b = 1'b0;
+    reg     [13:0] access_a, access_b;
+    integer reports = 0;
+
+    // Note the read of a collision
+    task note;
+        input [7:0] port;
+        begin
+            reports = reports + 1;
+            if (reports <= 4)
+                $display("DP16KD %m: port %s reads at %0t a word that the other port writes on the same edge",
+                         port, $time);
+        end
+    endtask
+
+    always @(posedge clock_a) begin
+        edge_time_a = $realtime;
+        access_a = address_a;
+        writes_a = enable_a && WEA;
+        reads_a = enable_a && !PAIRED && !RSTA && (!WEA || WRITEMODE_A != "NORMAL");
+        if (edge_time_b == edge_time_a) begin
+            if (reads_a && writes_b && collides(DATA_WIDTH_A, access_a, DATA_WIDTH_B, access_b)) begin
+                spoiled_a_by_a = edge_time_a;
+                note("A");
+            end
+            if (reads_b && writes_a && collides(DATA_WIDTH_B, access_b, DATA_WIDTH_A, access_a)) begin
+                spoiled_b_by_a = edge_time_a;
+                note("B");
+            end
+        end
+    end
+
+    always @(posedge clock_b) begin
+        edge_time_b = $realtime;
+        access_b = address_b;
+        writes_b = enable_b && WEB && !PAIRED;
+        reads_b = enable_b && !RSTB && (!WEB || PAIRED || WRITEMODE_B != "NORMAL");
+        if (edge_time_a == edge_time_b) begin
+            if (reads_b && writes_a && collides(DATA_WIDTH_B, access_b, DATA_WIDTH_A, access_a)) begin
+                spoiled_b_by_b = edge_time_b;
+                note("B");
+            end
+            if (reads_a && writes_b && collides(DATA_WIDTH_A, access_a, DATA_WIDTH_B, access_b)) begin
+                spoiled_a_by_b = edge_time_b;
+                note("A");
+            end
+        end
+    end
+
     // Port A writes
     always @(posedge clock_a)
         if (enable_a && WEA)
@@ -199,6 +307,8 @@ module DP16KD #(
 
     // Port A output, unused in the 36-bit shape
     always @(posedge clock_a or posedge clear_a) begin
+        if (clear_a || sync_reset_a || enable_a && !PAIRED && (!WEA || WRITEMODE_A != "NORMAL"))
+            loaded_a <= $realtime;
         if (clear_a || sync_reset_a)
             latch_a <= 18'd0;
         else if (enable_a && !PAIRED) begin
@@ -219,6 +329,8 @@ module DP16KD #(
 
     // Port B output
     always @(posedge clock_b or posedge clear_b) begin
+        if (clear_b || sync_reset_b || enable_b && (!WEB || PAIRED || WRITEMODE_B != "NORMAL"))
+            loaded_b <= $realtime;
         if (clear_b || sync_reset_b)
             latch_b <= 36'd0;
         else if (enable_b) begin
@@ -233,7 +345,10 @@ module DP16KD #(
     end
 
     // Drive the pins
-    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = PAIRED ? latch_b[17:0] : latch_a;
-    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = PAIRED ? latch_b[35:18] : latch_b[17:0];
+    wire [17:0] out_a = loaded_a == spoiled_a_by_a || loaded_a == spoiled_a_by_b ? spoil(latch_a) : latch_a;
+    wire [35:0] out_b = loaded_b == spoiled_b_by_a || loaded_b == spoiled_b_by_b ? spoil(latch_b) : latch_b;
+
+    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = PAIRED ? out_b[17:0] : out_a;
+    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = PAIRED ? out_b[35:18] : out_b[17:0];
 
 endmodule

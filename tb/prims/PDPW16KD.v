@@ -66,10 +66,12 @@ module PDPW16KD #(
 );
 
     // Only the 512 x 36 shape with the chip selects tied low is modelled,
-    // and RST is ignored.
+    // and RST is ignored. A read of a word that the write port writes on the
+    // same edge returns unknown, or the inverted old word in a two-state
+    // simulator, and is reported.
     reg  [35:0] memory [0:511];
     reg  [35:0] latch, out_reg;
-    wire [35:0] data_in, data_out;
+    wire [35:0] data_in, data_out, latch_out;
     wire [8:0]  write_address, read_address;
     wire [3:0]  byte_enable;
     integer     b;
@@ -82,6 +84,43 @@ module PDPW16KD #(
     assign read_address = {ADR13, ADR12, ADR11, ADR10, ADR9, ADR8, ADR7, ADR6, ADR5};
     assign byte_enable = {BE3, BE2, BE1, BE0};
 
+    // Accesses of the latest edge of each port. The port whose edge is handled
+    // second in a time step finds the collision, whichever that is.
+    real        write_time = -1.0, read_time = -1.0, loaded = -2.0;
+    real        spoiled_by_write = -3.0, spoiled_by_read = -3.0;
+    reg         writes = 1'b0, reads = 1'b0;
+    reg  [8:0]  written_address, read_from;
+    integer     reports = 0;
+
+    // Note the read of a collision
+    task note;
+        begin
+            reports = reports + 1;
+            if (reports <= 4)
+                $display("PDPW16KD %m: read at %0t of address %0d, written on the same edge", $time, read_from);
+        end
+    endtask
+
+    always @(posedge CLKW) begin
+        write_time = $realtime;
+        writes = CEW && {CSW2, CSW1, CSW0} == 3'b000 && byte_enable != 4'd0;
+        written_address = write_address;
+        if (read_time == write_time && reads && writes && read_from == written_address) begin
+            spoiled_by_write = write_time;
+            note;
+        end
+    end
+
+    always @(posedge CLKR) begin
+        read_time = $realtime;
+        reads = CER && {CSR2, CSR1, CSR0} == 3'b000;
+        read_from = read_address;
+        if (write_time == read_time && reads && writes && read_from == written_address) begin
+            spoiled_by_read = read_time;
+            note;
+        end
+    end
+
     // write port, nine bits a byte enable
     always @(posedge CLKW) begin
         if (CEW && {CSW2, CSW1, CSW0} == 3'b000)
@@ -93,18 +132,29 @@ module PDPW16KD #(
     // Read latch and output register. With GATE_OUTREG_WITH_CER the output
     // register also needs CER, the stricter reading of the data sheet.
     always @(posedge CLKR) begin
-        if (CER && {CSR2, CSR1, CSR0} == 3'b000)
+        if (CER && {CSR2, CSR1, CSR0} == 3'b000) begin
             latch <= memory[read_address];
+            loaded <= $realtime;
+        end
 `ifdef GATE_OUTREG_WITH_CER
         if (OCER && CER)
 `else
         if (OCER)
 `endif
-            out_reg <= latch;
+            out_reg <= latch_out;
     end
 
+    // spoil a read of a collision
+    assign latch_out = loaded == spoiled_by_write || loaded == spoiled_by_read ?
+`ifdef VERILATOR
+                       ~latch
+`else
+                       36'bx
+`endif
+                       : latch;
+
     // drive the pins
-    assign data_out = REGMODE == "OUTREG" ? out_reg : latch;
+    assign data_out = REGMODE == "OUTREG" ? out_reg : latch_out;
     assign {DO35, DO34, DO33, DO32, DO31, DO30, DO29, DO28, DO27, DO26, DO25, DO24,
             DO23, DO22, DO21, DO20, DO19, DO18, DO17, DO16, DO15, DO14, DO13, DO12,
             DO11, DO10, DO9, DO8, DO7, DO6, DO5, DO4, DO3, DO2, DO1, DO0} = data_out;
