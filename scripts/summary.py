@@ -22,11 +22,18 @@ def read_misses(path):
     return misses
 
 
+def stale_misses(misses, seen_misses, passed_names):
+    # a listed miss that no check failed, but that a check of this run passed
+    return [pattern for pattern, _ in misses
+            if pattern not in seen_misses and any(fnmatch.fnmatchcase(name, pattern) for name in passed_names)]
+
+
 def main():
     folder = pathlib.Path(sys.argv[1])
     misses = read_misses(pathlib.Path(sys.argv[2]) if len(sys.argv) > 2 else MISSES)
     passed = failed = missed = 0
     seen_misses = set()
+    passed_names = []
 
     # collect one line per check: "<name> pass|fail <note>"
     for path in sorted(folder.glob("*.result")):
@@ -42,6 +49,7 @@ def main():
             note = parts[2] if len(parts) > 2 else ""
             if verdict == "pass":
                 passed += 1
+                passed_names.append(name)
                 continue
             listed = [(pattern, reason) for pattern, reason in misses if fnmatch.fnmatchcase(name, pattern)]
             if listed:
@@ -52,15 +60,18 @@ def main():
                 failed += 1
                 print(f"FAIL {name} {note}")
 
-    # report listed misses that no longer fail
-    for pattern, reason in misses:
-        if pattern not in seen_misses:
-            print(f"note: listed miss {pattern} did not fail in this run")
+    # name listed misses that passed, and those that did not run
+    stale = stale_misses(misses, seen_misses, passed_names)
+    for pattern in stale:
+        print(f"listed miss {pattern} passed: remove it from tests/known_misses.txt")
+    for pattern, _ in misses:
+        if pattern not in seen_misses and pattern not in stale:
+            print(f"note: listed miss {pattern} did not run")
 
     if passed + failed + missed == 0:
         print("FAIL no results found")
         failed = 1
-    print(f"{missed} listed misses (see README.md, known issues)")
+    print(f"{missed} listed misses (see README.md, known issues), {len(stale)} listed misses passed")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

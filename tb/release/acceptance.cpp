@@ -645,15 +645,22 @@ void unplug(const std::string& result_path) {
     }
     lost_listed.pop_back();
     bench.results().check(name + "_others_no_packet_lost", lost == 0 && missing == 0, lost_listed);
+    // Spoil only a frame that the check above judged whole. A frame cut at a
+    // relock or started after the settled time is left out by the check, so a
+    // line taken from it proves nothing.
     ChannelRecord damaged = recorder.channel(0);
+    ReceivedFrame* spoiled = nullptr;
     for (ReceivedFrame& frame : damaged.frames)
-        if (!cut_at_relock(frame) && frame.lines == 2 * kActiveLines) {
-            --frame.lines;
+        if (frame.start_ps < settled && frame.ended && !cut_at_relock(frame) && frame.lines == 2 * kActiveLines) {
+            spoiled = &frame;
             break;
         }
     std::string unused;
-    bench.results().check(name + "_others_no_packet_lost_negative", frames_short(damaged, settled, unused) > 0,
-                          "the same frames of vc0 with one line removed are rejected");
+    if (spoiled)
+        --spoiled->lines;
+    bench.results().check(name + "_others_no_packet_lost_negative", spoiled && frames_short(damaged, settled, unused) > 0,
+                          spoiled ? format("whole frame %u of vc0 with one line removed is rejected", spoiled->number)
+                                  : std::string("no whole frame of vc0 before the settled time to spoil"));
     std::printf("%s: %s\n", name.c_str(), run_time(wall_start, bench).c_str());
 }
 

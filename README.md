@@ -171,6 +171,10 @@ keeps them visible in every run without failing CI or the release.
 28. The per-frame embedded-data packet of a later release is not built. The
     packetizer leaves room for it after the frame start.
 29. The negative case of the full-size unplug run's lost-packet check
-    (`tb_acceptance_unplug_others_no_packet_lost_negative`), which takes a line
-    out of a whole frame of vc0, was not rejected in the release run, so that
-    check's power is not shown. The cause was not found. It is a listed miss.
+    (`tb_acceptance_unplug_others_no_packet_lost_negative`) failed in the
+    release run of 145c33d and passed in that of 0cf9351. The run is
+    deterministic. 145c33d still took the line out of the first frame of vc0,
+    which is the frame cut at the first relock that the check leaves out, and
+    the whole-frame negative came later. The negative now spoils only a frame
+    that the check judged whole, and fails if there is none, so it is no
+    longer a listed miss.
