@@ -73,11 +73,11 @@ module kingsnake_top #(
     // Local reset copies, one per unit, so no reset net spans the die. The
     // field store's copies go on global lines, because the field store
     // reaches from the channels to pins on three edges.
-    logic [5:0] rst_dec_local;
+    logic [6:0] rst_dec_local;
     logic [1:0] rst_mem_local;
     logic [7:0] rst_byte_local;
 
-    for (genvar i = 0; i < 6; i++) begin : g_rst_dec
+    for (genvar i = 0; i < 7; i++) begin : g_rst_dec
         ks_reset_copy #(.GLOBAL(i == 4)) copy (
             .clk(clk_dec), .reset_in(rst_dec), .reset_out(rst_dec_local[i]));
     end
@@ -117,9 +117,25 @@ module kingsnake_top #(
         .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq)
     );
 
+    // Line-period count for the frame start stamps, two nominal frames long
+    logic [11:0] stamp_cycle;
+    logic [10:0] stamp;
+
+    always_ff @(posedge clk_dec) begin
+        if (rst_dec_local[6]) begin
+            stamp_cycle <= 12'd0;
+            stamp <= 11'd0;
+        end else if (stamp_cycle == 12'd3599) begin
+            stamp_cycle <= 12'd0;
+            stamp <= stamp == 11'd1499 ? 11'd0 : stamp + 11'd1;
+        end else begin
+            stamp_cycle <= stamp_cycle + 12'd1;
+        end
+    end
+
     // Settings from the register file, one copy per domain
     logic       dec_cfg_valid;
-    logic [3:0] dec_cfg_ch_enable, dec_cfg_pattern_enable;
+    logic [3:0] dec_cfg_ch_enable, dec_cfg_pattern_enable, dec_cfg_embedded_enable;
     logic [7:0] dec_cfg_pattern_kind;
 
     logic        cfg_byte_valid;
@@ -137,7 +153,7 @@ module kingsnake_top #(
     logic [255:0] wr_data, rd_data;
 
     logic [3:0]   entry_valid, word_valid, word_ready, entry_done;
-    logic [103:0] entry_tag;
+    logic [151:0] entry_tag;
     logic [127:0] word_data;
 
     logic [3:0]   status_line_lock, status_carrier, status_signal;
@@ -147,8 +163,9 @@ module kingsnake_top #(
     for (genvar c = 0; c < 4; c++) begin : g_channel
         ks_channel #(.ACTIVE_LINES(ACTIVE_LINES)) channel (
             .clk_dec(clk_dec), .rst_dec(rst_dec_local[c]),
-            .adc_code(adc_code[10*c +: 10]),
+            .adc_code(adc_code[10*c +: 10]), .stamp(stamp),
             .cfg_valid(dec_cfg_valid), .cfg_ch_enable(dec_cfg_ch_enable[c]),
+            .cfg_embedded_enable(dec_cfg_embedded_enable[c]),
             .cfg_pattern_enable(dec_cfg_pattern_enable[c]),
             .cfg_pattern_kind(dec_cfg_pattern_kind[2*c +: 2]),
             .wr_start(wr_start[c]), .wr_buffer(wr_buffer[2*c +: 2]), .wr_line(wr_line[9*c +: 9]),
@@ -159,7 +176,7 @@ module kingsnake_top #(
             .rd_valid(rd_valid[c]), .rd_data(rd_data[64*c +: 64]), .rd_ready(rd_ready[c]),
             .store_ready(store_ready[c]),
             .clk_byte(clk_byte), .rst_byte(rst_byte_local[c]),
-            .entry_valid(entry_valid[c]), .entry_tag(entry_tag[26*c +: 26]),
+            .entry_valid(entry_valid[c]), .entry_tag(entry_tag[38*c +: 38]),
             .word_valid(word_valid[c]), .word_data(word_data[32*c +: 32]),
             .word_ready(word_ready[c]), .entry_done(entry_done[c]),
             .status_line_lock(status_line_lock[c]), .status_carrier(status_carrier[c]),
@@ -273,6 +290,7 @@ module kingsnake_top #(
         .dec_cfg_valid(dec_cfg_valid), .dec_cfg_ch_enable(dec_cfg_ch_enable),
         .dec_cfg_pattern_enable(dec_cfg_pattern_enable),
         .dec_cfg_pattern_kind(dec_cfg_pattern_kind),
+        .dec_cfg_embedded_enable(dec_cfg_embedded_enable),
         .clk_mem(clk_mem), .rst_mem(rst_mem_local[1]), .sdram_ready(sdram_ready),
         .clk_byte(clk_byte), .rst_byte(rst_byte_local[7]),
         .port_running(port_running), .port_idle(port_idle), .stat_underrun(stat_underrun),

@@ -6,6 +6,7 @@ module ks_cfg_sync (
     input  logic [3:0]  reg_ch_enable,
     input  logic [3:0]  reg_pattern_enable,
     input  logic [7:0]  reg_pattern_kind,
+    input  logic [3:0]  reg_embedded_enable,
     input  logic [1:0]  reg_port_enable,
     input  logic [3:0]  reg_port_map,
     input  logic [1:0]  reg_port_down,
@@ -27,6 +28,7 @@ module ks_cfg_sync (
     output logic [3:0]  dec_cfg_ch_enable,
     output logic [3:0]  dec_cfg_pattern_enable,
     output logic [7:0]  dec_cfg_pattern_kind,
+    output logic [3:0]  dec_cfg_embedded_enable,
 
     input  logic        clk_byte,
     input  logic        rst_byte,
@@ -48,7 +50,7 @@ module ks_cfg_sync (
     output logic [7:0]  byte_cfg_t_clk_trail
 );
 
-    localparam int DEC_WIDTH = 16;
+    localparam int DEC_WIDTH = 20;
     localparam int BYTE_WIDTH = 4 + 2 + 4 + 2 + 16 + 10 * 8;
     localparam int WIDTH = BYTE_WIDTH;
 
@@ -57,7 +59,7 @@ module ks_cfg_sync (
     logic [WIDTH-1:0] dst_set [2];
     logic [1:0] dst_clk, dst_rst, dst_valid;
 
-    assign ref_set[0] = WIDTH'({reg_ch_enable, reg_pattern_enable, reg_pattern_kind});
+    assign ref_set[0] = WIDTH'({reg_ch_enable, reg_pattern_enable, reg_pattern_kind, reg_embedded_enable});
     assign ref_set[1] = {reg_ch_enable, reg_port_enable, reg_port_map, reg_port_down, reg_t_init,
                          reg_t_lpx, reg_t_hs_prepare, reg_t_hs_zero, reg_t_hs_trail, reg_t_hs_exit,
                          reg_t_clk_prepare, reg_t_clk_zero, reg_t_clk_pre, reg_t_clk_post,
@@ -137,7 +139,8 @@ module ks_cfg_sync (
 
     // unpack
     assign dec_cfg_valid = dst_valid[0];
-    assign {dec_cfg_ch_enable, dec_cfg_pattern_enable, dec_cfg_pattern_kind} = dst_set[0][DEC_WIDTH-1:0];
+    assign {dec_cfg_ch_enable, dec_cfg_pattern_enable, dec_cfg_pattern_kind, dec_cfg_embedded_enable}
+        = dst_set[0][DEC_WIDTH-1:0];
 
     assign byte_cfg_valid = dst_valid[1];
     assign {byte_cfg_ch_enable, byte_cfg_port_enable, byte_cfg_port_map, byte_cfg_port_down,

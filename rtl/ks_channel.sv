@@ -6,9 +6,11 @@ module ks_channel #(
     input  logic        clk_dec,
     input  logic        rst_dec,
     input  logic [9:0]  adc_code,
+    input  logic [10:0] stamp,
 
     input  logic        cfg_valid,
     input  logic        cfg_ch_enable,
+    input  logic        cfg_embedded_enable,
     input  logic        cfg_pattern_enable,
     input  logic [1:0]  cfg_pattern_kind,
 
@@ -30,7 +32,7 @@ module ks_channel #(
     input  logic        clk_byte,
     input  logic        rst_byte,
     output logic        entry_valid,
-    output logic [25:0] entry_tag,
+    output logic [37:0] entry_tag,
     output logic        word_valid,
     output logic [31:0] word_data,
     input  logic        word_ready,
@@ -49,6 +51,8 @@ module ks_channel #(
     logic        line_tick, line_locked, pix_valid;
     logic [1:0]  line_kind;
     logic [7:0]  pix_y, pix_c;
+    logic [15:0] gain;
+    logic [11:0] clamp;
 
     ks_decoder decoder (
         .clk_dec(clk_dec),
@@ -62,7 +66,9 @@ module ks_channel #(
         .pix_c(pix_c),
         .status_line_lock(status_line_lock),
         .status_carrier(status_carrier),
-        .status_signal(status_signal)
+        .status_signal(status_signal),
+        .gain(gain),
+        .clamp(clamp)
     );
 
     // frame timer
@@ -71,7 +77,8 @@ module ks_channel #(
     logic [8:0]  write_line;
     logic [2:0]  cmd_op;
     logic [9:0]  cmd_line;
-    logic [25:0] cmd_tag;
+    logic [37:0] cmd_tag;
+    logic [127:0] snapshot;
 
     ks_frame_timer #(.ACTIVE_LINES(ACTIVE_LINES)) timer (
         .clk_dec(clk_dec),
@@ -80,8 +87,15 @@ module ks_channel #(
         .line_kind(line_kind),
         .line_locked(line_locked),
         .store_ready(store_ready),
+        .status_signal(status_signal),
+        .status_line_lock(status_line_lock),
+        .status_carrier(status_carrier),
+        .gain(gain),
+        .clamp(clamp),
+        .stamp(stamp),
         .cfg_valid(cfg_valid),
         .cfg_ch_enable(cfg_ch_enable),
+        .cfg_embedded_enable(cfg_embedded_enable),
         .cfg_pattern_enable(cfg_pattern_enable),
         .cfg_pattern_kind(cfg_pattern_kind),
         .write_start(write_start),
@@ -94,6 +108,7 @@ module ks_channel #(
         .cmd_kind(cmd_kind),
         .cmd_pair(cmd_pair),
         .cmd_bob(cmd_bob),
+        .snapshot(snapshot),
         .stat_state(stat_state),
         .stat_relock(stat_relock),
         .stat_flagged(stat_flagged)
@@ -101,7 +116,7 @@ module ks_channel #(
 
     // de-interlacer
     logic        line_start, line_valid, line_late;
-    logic [25:0] line_tag;
+    logic [37:0] line_tag;
     logic [31:0] line_data;
 
     ks_deinterlacer deinterlacer (
@@ -151,6 +166,7 @@ module ks_channel #(
         .line_valid(line_valid),
         .line_data(line_data),
         .line_late(line_late),
+        .snapshot(snapshot),
         .stat_overrun(stat_overrun),
         .clk_byte(clk_byte),
         .rst_byte(rst_byte),

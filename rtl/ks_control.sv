@@ -27,6 +27,7 @@ module ks_control #(
     output logic [3:0]  dec_cfg_ch_enable,
     output logic [3:0]  dec_cfg_pattern_enable,
     output logic [7:0]  dec_cfg_pattern_kind,
+    output logic [3:0]  dec_cfg_embedded_enable,
 
     input  logic        clk_mem,
     input  logic        rst_mem,
@@ -135,7 +136,7 @@ module ks_control #(
     );
 
     // registers
-    logic [3:0] cfg_ch_enable, cfg_pattern_enable, cfg_port_map;
+    logic [3:0] cfg_ch_enable, cfg_pattern_enable, cfg_embedded_enable, cfg_port_map;
     logic [7:0] cfg_pattern_kind;
     logic [1:0] cfg_port_enable, cfg_port_down;
     logic [15:0] cfg_t_init;
@@ -159,7 +160,8 @@ module ks_control #(
         .event_gearbox_underflow(sclk_pointer),
         .soft_reset(soft_reset),
         .cfg_ch_enable(cfg_ch_enable), .cfg_pattern_enable(cfg_pattern_enable),
-        .cfg_pattern_kind(cfg_pattern_kind), .cfg_port_enable(cfg_port_enable),
+        .cfg_pattern_kind(cfg_pattern_kind), .cfg_embedded_enable(cfg_embedded_enable),
+        .cfg_port_enable(cfg_port_enable),
         .cfg_port_map(cfg_port_map), .cfg_port_down(cfg_port_down), .cfg_t_init(cfg_t_init),
         .cfg_t_lpx(cfg_t_lpx), .cfg_t_hs_prepare(cfg_t_hs_prepare), .cfg_t_hs_zero(cfg_t_hs_zero),
         .cfg_t_hs_trail(cfg_t_hs_trail), .cfg_t_hs_exit(cfg_t_hs_exit),
@@ -173,7 +175,8 @@ module ks_control #(
     ks_cfg_sync settings (
         .clk_ref(clk_ref), .rst_ref(rst_ref),
         .reg_ch_enable(cfg_ch_enable), .reg_pattern_enable(cfg_pattern_enable),
-        .reg_pattern_kind(cfg_pattern_kind), .reg_port_enable(cfg_port_enable),
+        .reg_pattern_kind(cfg_pattern_kind), .reg_embedded_enable(cfg_embedded_enable),
+        .reg_port_enable(cfg_port_enable),
         .reg_port_map(cfg_port_map), .reg_port_down(cfg_port_down), .reg_t_init(cfg_t_init),
         .reg_t_lpx(cfg_t_lpx), .reg_t_hs_prepare(cfg_t_hs_prepare), .reg_t_hs_zero(cfg_t_hs_zero),
         .reg_t_hs_trail(cfg_t_hs_trail), .reg_t_hs_exit(cfg_t_hs_exit),
@@ -183,6 +186,7 @@ module ks_control #(
         .clk_dec(clk_dec), .rst_dec(rst_dec),
         .dec_cfg_valid(dec_cfg_valid), .dec_cfg_ch_enable(dec_cfg_ch_enable),
         .dec_cfg_pattern_enable(dec_cfg_pattern_enable), .dec_cfg_pattern_kind(dec_cfg_pattern_kind),
+        .dec_cfg_embedded_enable(dec_cfg_embedded_enable),
         .clk_byte(clk_byte), .rst_byte(rst_byte),
         .byte_cfg_valid(byte_cfg_valid), .byte_cfg_ch_enable(byte_cfg_ch_enable),
         .byte_cfg_port_enable(byte_cfg_port_enable), .byte_cfg_port_map(byte_cfg_port_map),

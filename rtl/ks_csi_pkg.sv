@@ -6,9 +6,11 @@ package ks_csi_pkg;
     localparam logic [5:0] DT_FRAME_START = 6'h00;
     localparam logic [5:0] DT_FRAME_END   = 6'h01;
     localparam logic [5:0] DT_GENERIC     = 6'h08;
+    localparam logic [5:0] DT_EMBEDDED    = 6'h12;
     localparam logic [5:0] DT_YUV422      = 6'h1E;
 
     localparam logic [15:0] LINE_BYTES = 16'd2560;
+    localparam logic [15:0] EMBEDDED_BYTES = 16'd16;
     localparam logic [7:0]  SYNC_BYTE  = 8'hB8;
 
     // D-PHY counts in byte cycles (13.468 ns) for 594 Mb/s

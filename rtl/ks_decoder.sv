@@ -17,7 +17,9 @@ module ks_decoder #(
 
     output logic       status_line_lock,
     output logic       status_carrier,
-    output logic       status_signal
+    output logic       status_signal,
+    output logic [15:0] gain,
+    output logic [11:0] clamp
 );
 
     // Register the code once more in the fabric, because the I/O register
@@ -32,8 +34,7 @@ module ks_decoder #(
         rst_chain <= rst_dec;
     end
 
-    // Clamp, gain and sync. blank and gain stay open until the registers
-    // report them.
+    // clamp, gain and sync
     logic               video_valid, line_track, search_enter;
     logic signed [11:0] video;
     logic [12:0]        line_pos, line_length;
@@ -63,8 +64,8 @@ module ks_decoder #(
         .tilt_start(tilt_start),
         .tilt_gain(tilt_gain),
         .tilt_mean(tilt_mean),
-        .blank(),
-        .gain()
+        .blank(clamp),
+        .gain(gain)
     );
 
     // line lock

@@ -16,7 +16,7 @@ module ks_deinterlacer (
     input  logic        cmd_valid,
     input  logic [2:0]  cmd_op,
     input  logic [9:0]  cmd_line,
-    input  logic [25:0] cmd_tag,
+    input  logic [37:0] cmd_tag,
     input  logic [1:0]  cmd_kind,
     input  logic        cmd_pair,
     input  logic        cmd_bob,
@@ -37,7 +37,7 @@ module ks_deinterlacer (
     input  logic        store_ready,
 
     output logic        line_start,
-    output logic [25:0] line_tag,
+    output logic [37:0] line_tag,
     output logic        line_valid,
     output logic [31:0] line_data,
     output logic        line_late
@@ -49,7 +49,7 @@ module ks_deinterlacer (
     localparam logic [2:0] OP_COPY = 3'd4;
     localparam logic [2:0] OP_FETCH = 3'd5;
     localparam logic [31:0] BLACK = 32'h1080_1080;
-    localparam int CMD_WIDTH = 3 + 10 + 26 + 2 + 1 + 1;
+    localparam int CMD_WIDTH = 3 + 10 + 38 + 2 + 1 + 1;
 
     // field writes
 
@@ -180,8 +180,8 @@ module ks_deinterlacer (
     localparam int PAIR_BIT = 1;
     localparam int KIND_LSB = 2;
     localparam int TAG_LSB = 4;
-    localparam int LINE_LSB = 30;
-    localparam int OP_LSB = 40;
+    localparam int LINE_LSB = 42;
+    localparam int OP_LSB = 52;
 
     typedef enum logic [1:0] {IDLE, SIMPLE, FETCH, BLEND} state_t;
     state_t      state;
@@ -268,7 +268,7 @@ module ks_deinterlacer (
                 end
                 if (head_op != OP_FETCH) begin
                     line_start <= 1'b1;
-                    line_tag <= head[TAG_LSB +: 26];
+                    line_tag <= head[TAG_LSB +: 38];
                 end
 
                 // A blend without its fetched pair goes out black. It counts as

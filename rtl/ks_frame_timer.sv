@@ -11,8 +11,16 @@ module ks_frame_timer #(
     input  logic        line_locked,
     input  logic        store_ready,
 
+    input  logic        status_signal,
+    input  logic        status_line_lock,
+    input  logic        status_carrier,
+    input  logic [15:0] gain,
+    input  logic [11:0] clamp,
+    input  logic [10:0] stamp,
+
     input  logic        cfg_valid,
     input  logic        cfg_ch_enable,
+    input  logic        cfg_embedded_enable,
     input  logic        cfg_pattern_enable,
     input  logic [1:0]  cfg_pattern_kind,
 
@@ -23,10 +31,12 @@ module ks_frame_timer #(
     output logic        cmd_valid,
     output logic [2:0]  cmd_op,
     output logic [9:0]  cmd_line,
-    output logic [25:0] cmd_tag,
+    output logic [37:0] cmd_tag,
     output logic [1:0]  cmd_kind,
     output logic        cmd_pair,
     output logic        cmd_bob,
+
+    output logic [127:0] snapshot,
 
     output logic [1:0]  stat_state,
     output logic        stat_relock,
@@ -65,6 +75,7 @@ module ks_frame_timer #(
     logic [3:0]  buffer_valid;
     logic [15:0] buffer_index [4];
     logic        store_dropped;
+    logic [31:0] field_count;
 
     logic [PW-1:0] slot_position;
     logic        frame_active, frame_sent, frame_live, frame_pattern;
@@ -78,10 +89,10 @@ module ks_frame_timer #(
     logic        bare_pending, line_pending, fetch_pending;
     logic [9:0]  fetch_line;
     logic        fetch_pair, fetch_bob;
-    logic [25:0] bare_tag;
+    logic [37:0] bare_tag;
     logic [2:0]  line_op;
     logic [9:0]  line_index;
-    logic [25:0] line_tag;
+    logic [37:0] line_tag;
 
     // tick evaluation
     logic [3:0]  next_lock_miss, next_sync_miss;
@@ -262,8 +273,9 @@ module ks_frame_timer #(
     // frame slot
     logic [PW-1:0] slot_next;
     logic          starting, live_start, closing, send_now, issue;
-    logic          sent, live, pattern, broken, flagged;
+    logic          sent, live, pattern, broken, flagged, embedded;
     logic [15:0]   number;
+    logic [1:0]    state_after;
     logic [4:0]    reason_start, reason_end;
     logic [2:0]    op;
     logic          first_line, last_line;
@@ -286,6 +298,7 @@ module ks_frame_timer #(
         end
 
         send_now = cfg_valid && cfg_ch_enable;
+        embedded = send_now && cfg_embedded_enable;
         number = frame_number;
         if (starting && send_now)
             number = frame_number == 16'hffff ? 16'd1 : frame_number + 16'd1;
@@ -300,6 +313,7 @@ module ks_frame_timer #(
         reason_end = end_reason | {3'b000, !store_q, !locked_q};
         first_line = slot_next == '0;
         last_line = slot_next == PW'(LINES - 1);
+        state_after = !(lock_miss != 4'd8 && sync_miss != 4'd8) ? 2'd0 : (live_start ? 2'd2 : 2'd1);
 
         if (pattern)
             op = OP_PATTERN;
@@ -344,6 +358,8 @@ module ks_frame_timer #(
             previous_good <= n_previous_good;
             pair_index <= n_pair_index;
             buffer_valid <= n_buffer_valid;
+            if (field_start && vs_end)
+                field_count <= field_count + 32'd1;
             if (set_valid)
                 buffer_index[field_buffer] <= n_pair_index;
 
@@ -360,7 +376,7 @@ module ks_frame_timer #(
         if (slot_step) begin
             // close or cut the frame in progress
             bare_pending <= closing && frame_sent;
-            bare_tag <= {1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 5'b10000, frame_number};
+            bare_tag <= {11'd0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 5'b10000, frame_number};
             if (closing)
                 frame_active <= 1'b0;
             if (!locked_q || !store_q || accept_q || (starting && !live_start))
@@ -379,6 +395,14 @@ module ks_frame_timer #(
                 end_reason <= 5'd0;
                 frame_number <= number;
                 stat_flagged <= send_now && !live_start && !cfg_pattern_enable;
+
+                // The line SRAM copies the snapshot when it takes the start
+                // entry, up to a line period after this tick, so it is held
+                // until the next frame start.
+                snapshot <= {27'd0, flagged ? reason_start : 5'd0, number, field_count,
+                             4'd0, clamp, gain,
+                             1'b0, store_q, state_after, parity,
+                             status_carrier, status_line_lock, status_signal, 8'h01};
                 if (live_start) begin
                     locked <= 1'b1;
                     stat_relock <= !locked;
@@ -398,7 +422,8 @@ module ks_frame_timer #(
             end
             line_op <= op;
             line_index <= 10'(slot_next);
-            line_tag <= {1'b1, first_line, last_line,
+            line_tag <= {first_line ? stamp : 11'd0, first_line && embedded,
+                         1'b1, first_line, last_line,
                          first_line && flagged,
                          last_line && broken && !pattern,
                          first_line && flagged ? reason_start
@@ -447,6 +472,7 @@ module ks_frame_timer #(
             previous_good <= 1'b0;
             pair_index <= 16'hffff;
             buffer_valid <= 4'd0;
+            field_count <= 32'd0;
             slot_position <= PW'(SLOT - 1);
             frame_active <= 1'b0;
             frame_sent <= 1'b0;

@@ -4,16 +4,17 @@ module ks_line_sram (
     input  logic        clk_dec,
     input  logic        rst_dec,
     input  logic        line_start,
-    input  logic [25:0] line_tag,
+    input  logic [37:0] line_tag,
     input  logic        line_valid,
     input  logic [31:0] line_data,
     input  logic        line_late,
+    input  logic [127:0] snapshot,
     output logic        stat_overrun,
 
     input  logic        clk_byte,
     input  logic        rst_byte,
     output logic        entry_valid,
-    output logic [25:0] entry_tag,
+    output logic [37:0] entry_tag,
     output logic        word_valid,
     output logic [31:0] word_data,
     input  logic        word_ready,
@@ -23,6 +24,8 @@ module ks_line_sram (
 
     localparam int SLOTS = 6;
     localparam int WORDS = 640;
+    localparam int BANK_WORDS = SLOTS * WORDS / 2 + 2 * SLOTS;
+    localparam logic [10:0] EMBEDDED_BASE = 11'(SLOTS * WORDS / 2);
     localparam logic [31:0] BLACK = 32'h1080_1080;
 
     // tag fields
@@ -32,21 +35,21 @@ module ks_line_sram (
     localparam int FLAG_START = 22;
     localparam int FLAG_END = 21;
     localparam int REASON_LSB = 16;
+    localparam int HAS_EMBEDDED = 26;
+    localparam int STAMP_LSB = 27;
 
     // pacing
     localparam logic [32:0] NCO_MODULUS = 33'd3300 << 20;
     localparam logic [32:0] NCO_STEP = 33'd1 << 20;
     localparam int TARGET_FILL = 2;
 
-    logic [31:0] storage [SLOTS * WORDS];
-
     // tag crossing
     logic        fifo_push, fifo_pop;
-    logic [28:0] fifo_in, fifo_out;
+    logic [40:0] fifo_in, fifo_out;
     logic        fifo_full, fifo_empty, fifo_wr_ready, fifo_rd_ready;
     logic [3:0]  fifo_free, fifo_count;
 
-    ks_cdc_fifo #(.WIDTH(29), .DEPTH_LOG2(3)) tags (
+    ks_cdc_fifo #(.WIDTH(41), .DEPTH_LOG2(3)) tags (
         .wr_clk(clk_dec), .wr_rst(rst_dec), .wr_en(fifo_push), .wr_data(fifo_in),
         .wr_full(fifo_full), .wr_free(fifo_free), .wr_ready(fifo_wr_ready),
         .rd_clk(clk_byte), .rd_rst(rst_byte), .rd_en(fifo_pop), .rd_data(fifo_out),
@@ -64,14 +67,17 @@ module ks_line_sram (
     // are indexed by the whole four-bit count.
     logic [15:0] shadow_line;
     logic        entry_open;
-    logic [25:0] entry_held;
+    logic [37:0] entry_held;
     logic [9:0]  word_count;
-    logic        pending_start, pending_flag;
+    logic        pending_start, pending_flag, pending_embedded;
     logic [4:0]  pending_reason;
+    logic [10:0] pending_stamp;
     logic        damaged;
     logic        retire_step, retire_line, accept_line, room_line, room_tag;
-    logic [25:0] merged;
-    logic [11:0] write_address;
+    logic [37:0] merged;
+    logic        line_write;
+    logic [10:0] line_address;
+    logic [2:0]  embedded_slot;
 
     always_comb begin
         // the registered push is not yet in the FIFO's count
@@ -92,15 +98,54 @@ module ks_line_sram (
             merged[FRAME_START] = 1'b1;
             merged[FLAG_START] = line_tag[FLAG_START] | pending_flag;
             merged[REASON_LSB +: 5] = line_tag[REASON_LSB +: 5] | pending_reason;
+            if (!line_tag[FRAME_START]) begin
+                merged[HAS_EMBEDDED] = pending_embedded;
+                merged[STAMP_LSB +: 11] = pending_stamp;
+            end
         end
 
         accept_line = line_start && line_tag[HAS_LINE] && room_line;
-        write_address = {entry_slot, 9'd0} + {2'd0, entry_slot, 7'd0} + 12'(word_count);
+        line_write = entry_open && line_valid && word_count != 10'(WORDS);
+        line_address = {entry_slot, 8'd0} + {2'd0, entry_slot, 6'd0} + 11'(word_count[9:1]);
     end
 
-    always_ff @(posedge clk_dec) begin
-        if (entry_open && line_valid && word_count != 10'(WORDS))
-            storage[write_address] <= line_data;
+    // Word w of a slot is kept in bank w[0], so a line word leaves the other
+    // bank free. The four snapshot words of a start entry go into those free
+    // cycles, all within four cycles of the entry opening.
+    logic [10:0] read_index;
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+        logic [31:0] words [BANK_WORDS];
+        logic [31:0] read_data;
+        logic [1:0]  due;
+        logic        snapshot_write;
+        logic [10:0] snapshot_address;
+        logic [31:0] snapshot_word;
+
+        always_comb begin
+            snapshot_write = due != 2'd0 && !(line_write && word_count[0] == 1'(b));
+            snapshot_address = EMBEDDED_BASE + {7'd0, embedded_slot, 1'b0} + 11'(due == 2'd1);
+            snapshot_word = due == 2'd1 ? snapshot[64 + 32*b +: 32] : snapshot[32*b +: 32];
+        end
+
+        always_ff @(posedge clk_dec) begin
+            if (line_write && word_count[0] == 1'(b))
+                words[line_address] <= line_data;
+            else if (snapshot_write)
+                words[snapshot_address] <= snapshot_word;
+        end
+
+        always_ff @(posedge clk_dec) begin
+            if (snapshot_write)
+                due <= due - 2'd1;
+            if (accept_line && merged[HAS_EMBEDDED])
+                due <= 2'd2;
+            if (rst_dec || !fifo_wr_ready)
+                due <= 2'd0;
+        end
+
+        always_ff @(posedge clk_byte)
+            read_data <= words[read_index];
     end
 
     always_ff @(posedge clk_dec) begin
@@ -121,7 +166,7 @@ module ks_line_sram (
         if (entry_open && line_valid && word_count != 10'(WORDS)) begin
             word_count <= word_count + 10'd1;
             if (word_count == 10'(WORDS - 1)) begin
-                logic [25:0] done_tag;
+                logic [37:0] done_tag;
                 done_tag = entry_held;
                 if (entry_held[FRAME_END] && (damaged || line_late)) begin
                     done_tag[FLAG_END] = 1'b1;
@@ -146,22 +191,27 @@ module ks_line_sram (
                 entry_open <= 1'b1;
                 entry_held <= merged;
                 entry_slot <= write_slot;
+                embedded_slot <= write_slot;
                 write_slot <= write_slot == 3'(SLOTS - 1) ? 3'd0 : write_slot + 3'd1;
                 word_count <= 10'd0;
                 pending_start <= 1'b0;
             end else if (line_tag[HAS_LINE] || !room_tag) begin
-                logic [25:0] bare;
+                logic [37:0] bare;
                 stat_overrun <= 1'b1;
                 damaged <= 1'b1;
                 if (line_tag[FRAME_START] && !line_tag[FRAME_END]) begin
                     pending_start <= 1'b1;
                     pending_flag <= line_tag[FLAG_START];
                     pending_reason <= line_tag[REASON_LSB +: 5];
+                    pending_embedded <= line_tag[HAS_EMBEDDED];
+                    pending_stamp <= line_tag[STAMP_LSB +: 11];
                 end
 
-                // a lost frame end still goes out bare
+                // A lost frame end still goes out bare. A bare entry has no
+                // slot, so it never carries the snapshot.
                 bare = merged;
                 bare[HAS_LINE] = 1'b0;
+                bare[HAS_EMBEDDED] = 1'b0;
                 bare[FLAG_END] = 1'b1;
                 bare[REASON_LSB + 3] = 1'b1;
                 if (line_tag[FRAME_END] && room_tag) begin
@@ -173,8 +223,9 @@ module ks_line_sram (
                     damaged <= 1'b0;
                 end
             end else begin
-                logic [25:0] bare;
+                logic [37:0] bare;
                 bare = merged;
+                bare[HAS_EMBEDDED] = 1'b0;
                 if (damaged) begin
                     bare[FLAG_END] = 1'b1;
                     bare[REASON_LSB + 3] = 1'b1;
@@ -208,10 +259,11 @@ module ks_line_sram (
     logic        close_pending, dropping;
     logic        frame_open, frozen, underrun_seen;
     logic [15:0] open_number;
-    logic [25:0] head_tag;
+    logic [37:0] head_tag;
     logic [2:0]  read_slot;
     logic [9:0]  issued;
     logic        in_flight, pop_word, issue_read, load;
+    logic        read_embedded, read_odd;
     logic [31:0] read_word;
     logic [31:0] buffer_word [2];
     logic        buffer_head, buffer_tail;
@@ -226,7 +278,7 @@ module ks_line_sram (
 
     always_comb begin
         head_valid = fifo_rd_ready && !fifo_empty;
-        head_tag = fifo_out[28:3];
+        head_tag = fifo_out[40:3];
 
         // advance the NCO
         phase_sum = phase + NCO_STEP + 33'(signed'(trim));
@@ -266,15 +318,29 @@ module ks_line_sram (
         word_valid = released && from_fifo && buffer_count != 2'd0;
         word_data = buffer_word[buffer_head];
         pop_word = word_valid && word_ready;
-        issue_read = loaded && issued != 10'(WORDS)
+        issue_read = loaded && issued != (read_embedded ? 10'(WORDS + 4) : 10'(WORDS))
             && (2'(buffer_count) + 2'(in_flight) - 2'(pop_word)) < 2'd2;
+        read_word = read_odd ? g_bank[1].read_data : g_bank[0].read_data;
 
         fifo_pop = (released && from_fifo && !invalid && entry_done && head_valid) || drop_head;
         unload = (released && entry_done) || (loaded && !released && !fifo_rd_ready);
     end
 
+    // read the snapshot words, then the line
     always_ff @(posedge clk_byte) begin
-        read_word <= storage[{read_slot, 9'd0} + {2'd0, read_slot, 7'd0} + 12'(issued)];
+        read_odd <= issued[0];
+        if (load) begin
+            read_embedded <= head_tag[HAS_EMBEDDED];
+            if (head_tag[HAS_EMBEDDED])
+                read_index <= EMBEDDED_BASE + {7'd0, fifo_out[2:0], 1'b0};
+            else
+                read_index <= {fifo_out[2:0], 8'd0} + {2'd0, fifo_out[2:0], 6'd0};
+        end else if (issue_read && issued[0]) begin
+            if (read_embedded && issued == 10'd3)
+                read_index <= {read_slot, 8'd0} + {2'd0, read_slot, 6'd0};
+            else
+                read_index <= read_index + 11'd1;
+        end
     end
 
     always_ff @(posedge clk_byte) begin
@@ -343,7 +409,7 @@ module ks_line_sram (
         if (close_pending && !released) begin
             released <= 1'b1;
             from_fifo <= 1'b0;
-            entry_tag <= {1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 5'b00100, open_number};
+            entry_tag <= {11'd0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 5'b00100, open_number};
             close_pending <= 1'b0;
             frame_open <= 1'b0;
             frozen <= 1'b1;

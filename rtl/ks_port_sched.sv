@@ -14,7 +14,7 @@ module ks_port_sched
     input  logic [1:0]   port_running,
 
     input  logic [3:0]   entry_valid,
-    input  logic [103:0] entry_tag,
+    input  logic [151:0] entry_tag,
     input  logic [3:0]   word_valid,
     input  logic [127:0] word_data,
     output logic [3:0]   word_ready,
@@ -38,19 +38,24 @@ module ks_port_sched
 );
 
     // Tag fields of each head entry
-    logic [3:0]  has_line, frame_start, frame_end, flag_start, flag_end;
+    logic [3:0]  has_embedded, has_line, frame_start, frame_end, flag_start, flag_end;
     logic [4:0]  reason [4];
     logic [15:0] frame_number [4];
+    logic [43:0] stamp;
+    logic [63:0] number;
 
     always_comb begin
         for (int c = 0; c < 4; c++) begin
-            has_line[c]     = entry_tag[26*c+25];
-            frame_start[c]  = entry_tag[26*c+24];
-            frame_end[c]    = entry_tag[26*c+23];
-            flag_start[c]   = entry_tag[26*c+22];
-            flag_end[c]     = entry_tag[26*c+21];
-            reason[c]       = entry_tag[26*c+16 +: 5];
-            frame_number[c] = entry_tag[26*c +: 16];
+            has_embedded[c] = entry_tag[38*c+26];
+            has_line[c]     = entry_tag[38*c+25];
+            frame_start[c]  = entry_tag[38*c+24];
+            frame_end[c]    = entry_tag[38*c+23];
+            flag_start[c]   = entry_tag[38*c+22];
+            flag_end[c]     = entry_tag[38*c+21];
+            reason[c]       = entry_tag[38*c+16 +: 5];
+            frame_number[c] = entry_tag[38*c +: 16];
+            stamp[11*c +: 11] = entry_tag[38*c+27 +: 11];
+            number[16*c +: 16] = entry_tag[38*c +: 16];
         end
     end
 
@@ -82,7 +87,7 @@ module ks_port_sched
     // Per-channel frame state, fixed at each frame start
     logic [3:0] decided, frame_send, frame_port;
     logic [3:0] done_q, done_d, blank, ready, send, drop, granted, finish, cut;
-    logic [3:0] closed_sent;
+    logic [3:0] closed_sent, decide, decimate, balance_send;
 
     assign blank = done_q | done_d;
     assign entry_done = done_q;
@@ -93,8 +98,21 @@ module ks_port_sched
                     && (decided[c] || !frame_start[c]);
             send[c]  = ready[c] && frame_send[c] && link_up[frame_port[c]];
             drop[c]  = ready[c] && !send[c] && !granted[c];
+            decide[c] = cfg_valid && entry_valid[c] && !blank[c] && frame_start[c] && !decided[c];
+            decimate[c] = load[port_of[c]] > 3'd2;
         end
     end
+
+    // pick the frames of a port that carries more than two channels
+    ks_port_balance balance (
+        .clk_byte(clk_byte),
+        .rst_byte(rst_byte),
+        .decide(decide),
+        .decimate(decimate),
+        .stamp(stamp),
+        .number(number),
+        .send(balance_send)
+    );
 
     always_ff @(posedge clk_byte) begin
         if (rst_byte) begin
@@ -115,11 +133,11 @@ module ks_port_sched
                 // Decide a frame at its start entry, sent or not. The timer
                 // has already applied the channel enable, so a frame in the
                 // queue is sent even if the enable was cleared since.
-                if (cfg_valid && entry_valid[c] && !blank[c] && frame_start[c] && !decided[c]) begin
+                if (decide[c]) begin
                     decided[c]    <= 1'b1;
                     frame_port[c] <= port_of[c];
                     frame_send[c] <= port_usable[c] && link_up[port_of[c]]
-                                  && (load[port_of[c]] <= 3'd2 || frame_number[c][0]);
+                                  && (!decimate[c] || balance_send[c]);
                 end
 
                 // Close the frame after its end entry, or for good once
@@ -141,7 +159,7 @@ module ks_port_sched
     logic [1:0] channel [2];
     logic [1:0] next_first [2];
     logic [1:0] busy, waiting, end_sent;
-    logic [4:0] todo [2];
+    logic [5:0] todo [2];
     logic [3:0] request [2];
 
     always_comb begin
@@ -166,7 +184,7 @@ module ks_port_sched
     for (genvar p = 0; p < 2; p++) begin : g_port
         logic [1:0] pick;
         logic       found;
-        logic [4:0] first_todo;
+        logic [5:0] first_todo;
 
         assign first_todo = todo[p] & -todo[p];
 
@@ -208,14 +226,14 @@ module ks_port_sched
                     busy[p]    <= 1'b1;
                     channel[p] <= pick;
                     todo[p]    <= {frame_end[pick], frame_end[pick] && flag_end[pick],
-                                   has_line[pick], frame_start[pick] && flag_start[pick],
-                                   frame_start[pick]};
+                                   has_line[pick], has_embedded[pick],
+                                   frame_start[pick] && flag_start[pick], frame_start[pick]};
                 end
             end else if (waiting[p]) begin
                 if (pkt_done[p]) begin
                     waiting[p] <= 1'b0;
                     todo[p]    <= todo[p] & ~first_todo;
-                    if (first_todo[4] && port_running[p])
+                    if (first_todo[5] && port_running[p])
                         end_sent[p] <= 1'b1;
                 end
             end else if (todo[p] == 0) begin
@@ -236,22 +254,26 @@ module ks_port_sched
             data_type = DT_FRAME_START;
             field     = frame_number[channel[p]];
             case (1'b1)
-                first_todo[1], first_todo[3]: begin
+                first_todo[1], first_todo[4]: begin
                     data_type = DT_GENERIC;
                     field     = {11'd0, reason[channel[p]]};
                 end
                 first_todo[2]: begin
+                    data_type = DT_EMBEDDED;
+                    field     = EMBEDDED_BYTES;
+                end
+                first_todo[3]: begin
                     data_type = DT_YUV422;
                     field     = LINE_BYTES;
                 end
-                first_todo[4]:
+                first_todo[5]:
                     data_type = DT_FRAME_END;
                 default: ;
             endcase
         end
 
         assign pkt_valid[p]             = busy[p] && !waiting[p] && todo[p] != 0;
-        assign pkt_long[p]              = first_todo[2];
+        assign pkt_long[p]              = first_todo[2] || first_todo[3];
         assign pkt_data_id[8*p +: 8]    = {channel[p], data_type};
         assign pkt_field[16*p +: 16]    = field;
         assign port_word_valid[p]       = busy[p] && word_valid[channel[p]];

@@ -43,6 +43,7 @@ module ks_regfile
     output logic [3:0]  cfg_ch_enable,
     output logic [3:0]  cfg_pattern_enable,
     output logic [7:0]  cfg_pattern_kind,
+    output logic [3:0]  cfg_embedded_enable,
     output logic [1:0]  cfg_port_enable,
     output logic [3:0]  cfg_port_map,
     output logic [1:0]  cfg_port_down,
@@ -242,6 +243,7 @@ module ks_regfile
     // stop, so no unit ever sees part of one transfer.
     logic [4:0]  pending_soft_reset;
     logic [3:0]  pending_ch_enable, pending_pattern_enable, pending_port_map;
+    logic [3:0]  pending_embedded_enable;
     logic [7:0]  pending_pattern_kind, pending_irq_enable;
     logic [1:0]  pending_port_enable, pending_port_down;
     logic [15:0] pending_t_init, limited_t_init;
@@ -276,6 +278,7 @@ module ks_regfile
             pending_ch_enable <= 4'hF;
             pending_pattern_enable <= '0;
             pending_pattern_kind <= '0;
+            pending_embedded_enable <= 4'hF;
             pending_port_enable <= '0;
             pending_port_map <= 4'b1100;
             pending_port_down <= '0;
@@ -293,6 +296,7 @@ module ks_regfile
                 16'h0023: pending_port_enable <= reg_write_data[1:0];
                 16'h0024: pending_port_map <= reg_write_data[3:0];
                 16'h0025: pending_port_down <= reg_write_data[1:0];
+                16'h0026: pending_embedded_enable <= reg_write_data[3:0];
                 16'h0030: pending_t_init[15:8] <= reg_write_data;
                 16'h0031: pending_t_init[7:0] <= reg_write_data;
                 16'h0040: irq_clear <= irq_clear | reg_write_data;
@@ -320,6 +324,7 @@ module ks_regfile
             cfg_ch_enable <= 4'hF;
             cfg_pattern_enable <= '0;
             cfg_pattern_kind <= '0;
+            cfg_embedded_enable <= 4'hF;
             cfg_port_enable <= '0;
             cfg_port_map <= 4'b1100;
             cfg_port_down <= '0;
@@ -331,6 +336,7 @@ module ks_regfile
             cfg_ch_enable <= pending_ch_enable;
             cfg_pattern_enable <= pending_pattern_enable;
             cfg_pattern_kind <= pending_pattern_kind;
+            cfg_embedded_enable <= pending_embedded_enable;
             cfg_port_enable <= pending_port_enable;
             cfg_port_map <= pending_port_map;
             cfg_port_down <= pending_port_down;
@@ -457,6 +463,7 @@ module ks_regfile
                 16'h0023: read_value = {6'b0, cfg_port_enable};
                 16'h0024: read_value = {4'b0, cfg_port_map};
                 16'h0025: read_value = {6'b0, cfg_port_down};
+                16'h0026: read_value = {4'b0, cfg_embedded_enable};
                 16'h0030: read_value = cfg_t_init[15:8];
                 16'h0031: read_value = cfg_t_init[7:0];
                 16'h0032: read_value = cfg_t_lpx;

@@ -15,7 +15,7 @@ module csi2_ooc_top (
     input  logic [7:0]   cfg_t_count,
 
     input  logic [3:0]   entry_valid,
-    input  logic [103:0] entry_tag,
+    input  logic [151:0] entry_tag,
     input  logic [3:0]   word_valid,
     input  logic [127:0] word_data,
     output logic [3:0]   word_ready,

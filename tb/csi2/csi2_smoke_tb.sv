@@ -44,7 +44,7 @@ module csi2_smoke_tb;
     int          head [4], tail [4], word_index [4];
 
     logic [3:0]   entry_valid, word_valid, word_ready, entry_done, skipped;
-    logic [103:0] entry_tag;
+    logic [151:0] entry_tag;
     logic [127:0] word_data;
 
     always_comb begin
@@ -52,7 +52,7 @@ module csi2_smoke_tb;
             logic [25:0] tag;
             tag = tags[c][head[c] % SLOTS];
             entry_valid[c] = head[c] != tail[c];
-            entry_tag[26*c +: 26] = tag;
+            entry_tag[38*c +: 38] = 38'(tag);
             word_valid[c] = entry_valid[c] && tag[25];
             word_data[32*c +: 32] = {2'(c), tag[5:0], 8'(line_of[c][head[c] % SLOTS]), 16'(word_index[c])};
         end

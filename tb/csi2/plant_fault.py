@@ -14,8 +14,8 @@ PLANTS = {
     ),
     "phase-even": (
         "rtl/ks_port_sched.sv",
-        "|| frame_number[c][0]);",
-        "|| !frame_number[c][0]);",
+        "|| balance_send[c]);",
+        "|| !balance_send[c]);",
         "decimation that keeps the even frames",
     ),
     "enable-drop": (

@@ -11,9 +11,16 @@ module output_ooc_top #(
     input  logic        pix_valid,
     input  logic [7:0]  pix_y,
     input  logic [7:0]  pix_c,
+    input  logic        status_signal,
+    input  logic        status_line_lock,
+    input  logic        status_carrier,
+    input  logic [15:0] gain,
+    input  logic [11:0] clamp,
+    input  logic [10:0] stamp,
 
     input  logic        cfg_valid,
     input  logic        cfg_ch_enable,
+    input  logic        cfg_embedded_enable,
     input  logic        cfg_pattern_enable,
     input  logic [1:0]  cfg_pattern_kind,
 
@@ -35,7 +42,7 @@ module output_ooc_top #(
     input  logic        clk_byte,
     input  logic        rst_byte,
     output logic        entry_valid,
-    output logic [25:0] entry_tag,
+    output logic [37:0] entry_tag,
     output logic        word_valid,
     output logic [31:0] word_data,
     input  logic        word_ready,
@@ -54,7 +61,8 @@ module output_ooc_top #(
     logic [8:0]  write_line;
     logic [2:0]  cmd_op;
     logic [9:0]  cmd_line;
-    logic [25:0] cmd_tag;
+    logic [37:0] cmd_tag;
+    logic [127:0] snapshot;
 
     ks_frame_timer #(.ACTIVE_LINES(ACTIVE_LINES)) timer (
         .clk_dec(clk_dec),
@@ -63,8 +71,15 @@ module output_ooc_top #(
         .line_kind(line_kind),
         .line_locked(line_locked),
         .store_ready(store_ready),
+        .status_signal(status_signal),
+        .status_line_lock(status_line_lock),
+        .status_carrier(status_carrier),
+        .gain(gain),
+        .clamp(clamp),
+        .stamp(stamp),
         .cfg_valid(cfg_valid),
         .cfg_ch_enable(cfg_ch_enable),
+        .cfg_embedded_enable(cfg_embedded_enable),
         .cfg_pattern_enable(cfg_pattern_enable),
         .cfg_pattern_kind(cfg_pattern_kind),
         .write_start(write_start),
@@ -77,6 +92,7 @@ module output_ooc_top #(
         .cmd_kind(cmd_kind),
         .cmd_pair(cmd_pair),
         .cmd_bob(cmd_bob),
+        .snapshot(snapshot),
         .stat_state(stat_state),
         .stat_relock(stat_relock),
         .stat_flagged(stat_flagged)
@@ -84,7 +100,7 @@ module output_ooc_top #(
 
     // de-interlacer
     logic        line_start, line_valid, line_late;
-    logic [25:0] line_tag;
+    logic [37:0] line_tag;
     logic [31:0] line_data;
 
     ks_deinterlacer deinterlacer (
@@ -134,6 +150,7 @@ module output_ooc_top #(
         .line_valid(line_valid),
         .line_data(line_data),
         .line_late(line_late),
+        .snapshot(snapshot),
         .stat_overrun(stat_overrun),
         .clk_byte(clk_byte),
         .rst_byte(rst_byte),

@@ -50,7 +50,12 @@ module tb_output #(
     logic [1:0]  line_kind = 2'd3;
     logic [7:0]  pix_y = 8'd16, pix_c = 8'd128;
     logic        store_ready = 1'b0;
+    logic        status_signal = 1'b0, status_line_lock = 1'b0, status_carrier = 1'b0;
+    logic [15:0] gain = 16'd0;
+    logic [11:0] clamp = 12'd0;
+    logic [10:0] stamp = 11'd0;
     logic        cfg_valid = 1'b0, cfg_ch_enable = 1'b1, cfg_pattern_enable = 1'b0;
+    logic        cfg_embedded_enable = 1'b0;
     logic [1:0]  cfg_pattern_kind = 2'd0;
 
     logic        write_start, cmd_valid, cmd_pair, cmd_bob;
@@ -58,7 +63,8 @@ module tb_output #(
     logic [8:0]  write_line;
     logic [2:0]  cmd_op;
     logic [9:0]  cmd_line;
-    logic [25:0] cmd_tag;
+    logic [37:0] cmd_tag;
+    logic [127:0] snapshot;
     logic [1:0]  stat_state;
     logic        stat_relock, stat_flagged, stat_overrun, stat_underrun;
 
@@ -69,11 +75,11 @@ module tb_output #(
     logic [63:0] wr_data, rd_data;
 
     logic        line_start, line_valid, line_late;
-    logic [25:0] line_tag;
+    logic [37:0] line_tag;
     logic [31:0] line_data;
 
     logic        entry_valid, word_valid, word_ready, entry_done;
-    logic [25:0] entry_tag;
+    logic [37:0] entry_tag;
     logic [31:0] word_data;
 
     ks_frame_timer #(.ACTIVE_LINES(ACTIVE_LINES)) timer (.*);

@@ -29,7 +29,7 @@ module unit_csi_port_top (
     input  logic [7:0]   cfg_t_clk_trail,
 
     input  logic [3:0]   entry_valid,
-    input  logic [103:0] entry_tag,
+    input  logic [151:0] entry_tag,
     input  logic [3:0]   word_valid,
     input  logic [127:0] word_data,
     output logic [3:0]   word_ready,

@@ -14,9 +14,16 @@ module unit_output_top #(
     input  logic        pix_valid,
     input  logic [7:0]  pix_y,
     input  logic [7:0]  pix_c,
+    input  logic        status_signal,
+    input  logic        status_line_lock,
+    input  logic        status_carrier,
+    input  logic [15:0] gain,
+    input  logic [11:0] clamp,
+    input  logic [10:0] stamp,
 
     input  logic        cfg_valid,
     input  logic        cfg_ch_enable,
+    input  logic        cfg_embedded_enable,
     input  logic        cfg_pattern_enable,
     input  logic [1:0]  cfg_pattern_kind,
 
@@ -36,13 +43,13 @@ module unit_output_top #(
     input  logic        store_ready,
 
     output logic        line_start,
-    output logic [25:0] line_tag,
+    output logic [37:0] line_tag,
     output logic        line_valid,
     output logic [31:0] line_data,
     output logic        line_late,
 
     output logic        entry_valid,
-    output logic [25:0] entry_tag,
+    output logic [37:0] entry_tag,
     output logic        word_valid,
     output logic [31:0] word_data,
     input  logic        word_ready,
@@ -60,7 +67,8 @@ module unit_output_top #(
     logic [8:0]  write_line;
     logic [2:0]  cmd_op;
     logic [9:0]  cmd_line;
-    logic [25:0] cmd_tag;
+    logic [37:0] cmd_tag;
+    logic [127:0] snapshot;
 
     ks_frame_timer #(
         .ACTIVE_LINES(ACTIVE_LINES)
@@ -68,11 +76,13 @@ module unit_output_top #(
         .clk_dec(clk_dec), .rst_dec(rst_dec),
         .line_tick(line_tick), .line_kind(line_kind), .line_locked(line_locked),
         .store_ready(store_ready),
-        .cfg_valid(cfg_valid), .cfg_ch_enable(cfg_ch_enable),
+        .status_signal(status_signal), .status_line_lock(status_line_lock),
+        .status_carrier(status_carrier), .gain(gain), .clamp(clamp), .stamp(stamp),
+        .cfg_valid(cfg_valid), .cfg_ch_enable(cfg_ch_enable), .cfg_embedded_enable(cfg_embedded_enable),
         .cfg_pattern_enable(cfg_pattern_enable), .cfg_pattern_kind(cfg_pattern_kind),
         .write_start(write_start), .write_buffer(write_buffer), .write_line(write_line),
         .cmd_valid(cmd_valid), .cmd_op(cmd_op), .cmd_line(cmd_line), .cmd_tag(cmd_tag),
-        .cmd_kind(cmd_kind), .cmd_pair(cmd_pair), .cmd_bob(cmd_bob),
+        .cmd_kind(cmd_kind), .cmd_pair(cmd_pair), .cmd_bob(cmd_bob), .snapshot(snapshot),
         .stat_state(stat_state), .stat_relock(stat_relock), .stat_flagged(stat_flagged)
     );
 
@@ -95,7 +105,8 @@ module unit_output_top #(
     ks_line_sram line_sram (
         .clk_dec(clk_dec), .rst_dec(rst_dec),
         .line_start(line_start), .line_tag(line_tag), .line_valid(line_valid),
-        .line_data(line_data), .line_late(line_late), .stat_overrun(stat_overrun),
+        .line_data(line_data), .line_late(line_late), .snapshot(snapshot),
+        .stat_overrun(stat_overrun),
         .clk_byte(clk_byte), .rst_byte(rst_byte),
         .entry_valid(entry_valid), .entry_tag(entry_tag),
         .word_valid(word_valid), .word_data(word_data), .word_ready(word_ready),
