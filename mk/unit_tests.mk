@@ -74,7 +74,7 @@ unit_field_store_run:
 	$(call unit_run,unit_field_store,$(UNIT_FIELD_STORE_SCENARIOS))
 
 # CSI-2 ports: scheduler and both ports with the primitive models and the receivers
-UNIT_CSI_RTL := rtl/ks_csi_pkg.sv rtl/ks_port_sched.sv rtl/ks_csi_port.sv rtl/ks_csi_packetizer.sv \
+UNIT_CSI_RTL := rtl/ks_csi_pkg.sv rtl/ks_port_balance.sv rtl/ks_port_sched.sv rtl/ks_csi_port.sv rtl/ks_csi_packetizer.sv \
 	rtl/ks_csi_sequencer.sv rtl/ks_csi_gearbox.sv rtl/ks_csi_phy.sv rtl/ks_reset_bridge.sv rtl/ks_sync.sv
 UNIT_CSI_SCENARIOS := traffic failover dphy resets negative
 
