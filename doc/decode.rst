@@ -574,6 +574,13 @@ The video delay covers Y(t) = video(t) - r(t): video(t) is needed about 3710
 samples after it is made. The resampler holds its last 12 samples of Y, U and
 V in registers.
 
+No memory of the chain reads a word on the edge that writes it, because the
+block RAM gives no value for such a read. The comb reads one word of C and of
+P per baseband sample and writes the same word 1 and 6 cycles later, and the
+video delay is read only on a remodulator step. Both memories are therefore
+mapped without a bypass, and *Floorplan*, *Block RAM port collisions* lists
+the checks.
+
 Latency
 -------
 

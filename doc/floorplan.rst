@@ -169,3 +169,75 @@ structural fix:
 endpoints arrive after 85 % of the cycle, and ``make pnr`` prints it for every
 seed. Read it before you change the floorplan, because the timing report names
 only one path for each clock.
+
+Block RAM port collisions
+-------------------------
+
+The DP16KD and PDPW16KD entries of the FPGA Libraries Reference Guide and the
+write mode section of the ECP5 and ECP5-5G Memory Usage Guide give no value
+for a read on one port of a word that the other port writes on the same edge.
+The cell library of yosys describes only what a port returns for its own
+write (the old word in READBEFOREWRITE, the new word in WRITETHROUGH, the
+output unchanged in NORMAL) and declares no behaviour across the ports. No
+memory of the design uses the value of such a read. The table lists every
+memory of the mapped netlist, per channel unless the row says otherwise.
+
+============================ ========================== =========== =========================================================
+Memory                       Cells                      Clocks      Why no read depends on a collision
+============================ ========================== =========== =========================================================
+Comb line stores C and P     DP16KD 36-bit pair, 2      dec         The comb reads one word of each per baseband sample, at
+                                                                    least 8 cycles apart, and writes that word 1 cycle (C) or
+                                                                    6 cycles (P) after reading it, so the ports never meet.
+Video delay                  DP16KD 4-bit, 3            dec         It is read only on a remodulator step, about 3710 of its
+                                                                    4096 words behind the write.
+Sine and phase tables        DP16KD 18-bit, 5           dec         Read only.
+De-interlacer line and       DP16KD 36-bit pair, 7      dec         The ports meet in the block, because the RTL reads the
+alpha stores                                                        old word of the address it writes. yosys delays each
+                                                                    write by a cycle and forwards it past the block when the
+                                                                    addresses match, so the block's value is discarded.
+Line SRAM                    DP16KD 4-bit, 8            dec, byte   A slot is read only after its line is complete, and
+                                                                    written again only after its retire step has crossed
+                                                                    back.
+Field store FIFOs (16 in     PDPW16KD with output       dec, mem    A word is fetched only after its write pointer has
+all)                         register                               crossed, and written again only after the fetch has
+                                                                    crossed back. A load of the output register without a
+                                                                    fetch rereads the next word, which may be under write,
+                                                                    but that word is marked invalid and fetched again.
+Register counters,           TRELLIS_DPR16X4            each one    The read is asynchronous and registered, so it always
+FIFO tags, event queues,                                            returns the word before the edge. The counter RAM also
+gearboxes, small queues                                             forwards an entry written on the edge of its next visit.
+============================ ========================== =========== =========================================================
+
+The chroma memories (``ks_chroma_ram``) carry the ``no_rw_check`` attribute,
+so yosys maps them straight onto their blocks. Without it yosys adds the
+delayed write and bypass of the de-interlacer row, 127 flip-flops, 15 LUT4
+and 89 PFUMX and L6MUX cells a channel. The attribute moves the duty to the RTL, and
+``ks_chroma_ram`` reports a read of the word being written in simulation
+(Verilator stops on it, Icarus also holds the read as unknown). The video
+delay used to read address 0 on every cycle until the first remodulator step,
+which met the write of the first sample after each reset.
+
+The DP16KD and PDPW16KD models in ``tb/prims`` spoil such a read and print
+the first four of each block. In Icarus the word reads as unknown, and in
+Verilator, which has two states, it reads as the inverted old word, so that a
+compare against the RTL fails. Two edges count as the same edge when they
+fall at the same simulation time, so the models also flag coincident edges
+of two clocks. The clock crossings above rest on their pointers, not on the
+model.
+
+``make netlist_prims`` runs these checks:
+
+=================================== ================================================================
+Check                               What must hold
+=================================== ================================================================
+``netlist_ram_models_icarus``,      every shape of DP16KD and PDPW16KD spoils a same-edge read of
+``netlist_ram_models_verilator``    a word that the other port writes, and returns every other read
+                                    clean, including the other nibble of a 4-bit slot and the old
+                                    and new word of a port's own READBEFOREWRITE and WRITETHROUGH write
+``netlist_ram_models_negative``     the same bench, expecting the old word, fails
+``netlist_dp16kd_collision``,       a model copy that never finds a collision fails the bench
+``netlist_pdpw16kd_collision``
+``netlist_dp16kd``                  the mapped chroma memories equal their RTL under random traffic
+                                    that reads the word written on the edge before
+``netlist_prim_collide_negative``   the same bench with same-edge reads of the chroma memories fails
+=================================== ================================================================
