@@ -240,4 +240,8 @@ Check                               What must hold
 ``netlist_dp16kd``                  the mapped chroma memories equal their RTL under random traffic
                                     that reads the word written on the edge before
 ``netlist_prim_collide_negative``   the same bench with same-edge reads of the chroma memories fails
+``netlist_chroma_collisions``       ``ks_chroma`` in Icarus, 24000 cycles over two resets, reports no
+                                    same-edge read and sends no unknown sample
+``netlist_chroma_collisions_``      a copy whose video delay reads on every cycle is reported (one
+``negative``                        read after each reset)
 =================================== ================================================================

@@ -101,6 +101,37 @@ else
     echo "netlist_prim_collide_negative fail same-edge reads of the chroma memories not caught (${line:-no result}), see $build/collide.log" >> "$result"
 fi
 
+# Run the chroma unit in Icarus over two resets with one ks_chroma file
+chroma() {
+    iverilog -g2012 -o "$build/$1.vvp" tb/netlist/tb_chroma_collisions.sv rtl/ks_chroma_ram.sv \
+        rtl/ks_chroma_sine.sv "$2" > "$build/$1.log" 2>&1 &&
+    timeout 300 vvp -n "$build/$1.vvp" >> "$build/$1.log" 2>&1
+}
+
+# The chroma memories never read the word being written, and a copy with
+# the video delay read on every cycle must be reported
+echo "prim_check: chroma memory collisions"
+chroma chroma_collisions rtl/ks_chroma.sv
+line=$(grep -o "chroma_collisions: [0-9]* cycles, [0-9]* output samples, [0-9]* unknown" "$build/chroma_collisions.log")
+reads=$(grep -c "read and written on one edge" "$build/chroma_collisions.log")
+if [ "$reads" = 0 ] && echo "$line" | grep -q "[1-9][0-9]* output samples, 0 unknown"; then
+    echo "netlist_chroma_collisions pass no same-edge read in $(echo "$line" | grep -o '[0-9]* cycles') over two resets, $(echo "$line" | grep -o '[0-9]* output samples') known" >> "$result"
+else
+    echo "netlist_chroma_collisions fail $reads same-edge reads, ${line:-no result}, see $build/chroma_collisions.log" >> "$result"
+fi
+sed 's/\.read_enable   (remod_valid)/.read_enable   (1'"'"'b1)/' rtl/ks_chroma.sv > "$build/ks_chroma_planted.sv"
+if cmp -s rtl/ks_chroma.sv "$build/ks_chroma_planted.sv"; then
+    echo "netlist_chroma_collisions_negative fail the video delay read enable was not found in rtl/ks_chroma.sv" >> "$result"
+else
+    chroma chroma_planted "$build/ks_chroma_planted.sv"
+    reads=$(grep -c "read and written on one edge" "$build/chroma_planted.log")
+    if [ "$reads" -gt 0 ]; then
+        echo "netlist_chroma_collisions_negative pass a video delay read on every cycle is reported $reads times" >> "$result"
+    else
+        echo "netlist_chroma_collisions_negative fail a video delay read on every cycle went unseen, see $build/chroma_planted.log" >> "$result"
+    fi
+fi
+
 # Plant one fault in a copy of a model and expect that model's check to fail
 plant() {
     name=$1 model=$2 file=$3 expression=$4
