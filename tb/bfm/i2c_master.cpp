@@ -13,6 +13,22 @@ enum SampleKind { kAckFromSlave = 0, kDataBit = 1 };
 
 }  // namespace
 
+I2cSegment I2cSegment::write(uint8_t device, uint16_t address, std::vector<uint8_t> data) {
+    I2cSegment segment;
+    segment.device = device;
+    segment.data = {uint8_t(address >> 8), uint8_t(address)};
+    segment.data.insert(segment.data.end(), data.begin(), data.end());
+    return segment;
+}
+
+I2cSegment I2cSegment::receive(uint8_t device, size_t length) {
+    I2cSegment segment;
+    segment.device = device;
+    segment.read = true;
+    segment.read_length = length;
+    return segment;
+}
+
 I2cMaster::I2cMaster(uint8_t device, double bit_rate)
     : device_(device), quarter_ps_(uint64_t(1e12 / bit_rate / 4)) {}
 
@@ -48,15 +64,27 @@ void I2cMaster::read(uint16_t address, size_t length, std::function<void(const I
     wake();
 }
 
+void I2cMaster::transfer(std::vector<I2cSegment> segments, std::function<void(const I2cTransfer&)> done) {
+    I2cTransfer transfer;
+    transfer.segments = std::move(segments);
+    transfer.done = std::move(done);
+    queue_.push_back(std::move(transfer));
+    wake();
+}
+
 // An idle master sleeps; new work makes it step at the next call.
 void I2cMaster::wake() {
     if (next_ == UINT64_MAX)
         next_ = 0;
 }
 
-void I2cMaster::add_start() {
+void I2cMaster::add_start(bool repeated) {
     // SDA falls while SCL is high, then SCL falls
     ops_.push_back({kSda, 1});
+    // Give SDA its setup time before SCL rises, or the slave takes the two
+    // rising edges for a stop.
+    if (repeated)
+        ops_.push_back({kWait, 1});
     ops_.push_back({kScl, 1});
     ops_.push_back({kWait, 2});
     ops_.push_back({kStartBit});
@@ -77,8 +105,8 @@ void I2cMaster::add_stop() {
 }
 
 // Each bit: SDA set a quarter into SCL low, SCL high for two quarters
-void I2cMaster::add_byte(uint8_t value, bool) {
-    for (int bit = 7; bit >= 0; --bit) {
+void I2cMaster::add_byte(uint8_t value, int bits) {
+    for (int bit = 7; bit >= 8 - bits; --bit) {
         ops_.push_back({kSda, (value >> bit) & 1});
         ops_.push_back({kWait, 1});
         ops_.push_back({kScl, 1});
@@ -86,6 +114,8 @@ void I2cMaster::add_byte(uint8_t value, bool) {
         ops_.push_back({kScl, 0});
         ops_.push_back({kWait, 1});
     }
+    if (bits < 8)
+        return;
     ops_.push_back({kSda, 1});
     ops_.push_back({kWait, 1});
     ops_.push_back({kScl, 1});
@@ -96,8 +126,8 @@ void I2cMaster::add_byte(uint8_t value, bool) {
     ops_.push_back({kWait, 1 + stall_quarters});
 }
 
-void I2cMaster::add_read_byte(bool ack) {
-    for (int bit = 7; bit >= 0; --bit) {
+void I2cMaster::add_read_byte(bool ack, int bits) {
+    for (int bit = 7; bit >= 8 - bits; --bit) {
         ops_.push_back({kSda, 1});
         ops_.push_back({kWait, 1});
         ops_.push_back({kScl, 1});
@@ -107,6 +137,8 @@ void I2cMaster::add_read_byte(bool ack) {
         ops_.push_back({kScl, 0});
         ops_.push_back({kWait, 1});
     }
+    if (bits < 8)
+        return;
     ops_.push_back({kSda, ack ? 0 : 1});
     ops_.push_back({kWait, 1});
     ops_.push_back({kScl, 1});
@@ -116,22 +148,91 @@ void I2cMaster::add_read_byte(bool ack) {
 }
 
 void I2cMaster::load(I2cTransfer& transfer) {
-    bits_.clear();
-    add_start();
-    add_byte(uint8_t(device_ << 1), false);
-    add_byte(uint8_t(transfer.address >> 8), false);
-    add_byte(uint8_t(transfer.address), false);
-    if (!transfer.read) {
-        for (uint8_t value : transfer.data)
-            add_byte(value, false);
-    } else {
-        add_start();
-        add_byte(uint8_t(device_ << 1 | 1), false);
-        for (size_t i = 0; i < transfer.read_length; ++i)
-            add_read_byte(i + 1 < transfer.read_length);
+    // plain writes and reads as segments: a read sets the address, then reads after a repeated start
+    if (transfer.segments.empty()) {
+        if (!transfer.read) {
+            transfer.segments.push_back(I2cSegment::write(device_, transfer.address, transfer.data));
+        } else {
+            transfer.segments.push_back(I2cSegment::write(device_, transfer.address));
+            transfer.segments.push_back(I2cSegment::receive(device_, transfer.read_length));
+        }
+    }
+
+    collected_.assign(transfer.segments.size(), Collected());
+    start_ps_.clear();
+    stop_ps_ = 0;
+    for (size_t index = 0; index < transfer.segments.size(); ++index) {
+        const I2cSegment& segment = transfer.segments[index];
+        ops_.push_back({kSegment, int(index)});
+        add_start(index > 0);
+
+        // cut the last byte of the segment, the device byte if nothing follows it
+        bool reads = segment.read && segment.read_length > 0;
+        size_t written = segment.read ? 0 : segment.data.size();
+        int device_bits = !reads && written == 0 ? segment.last_bits : 8;
+        add_byte(uint8_t(segment.device << 1 | (segment.read ? 1 : 0)), device_bits);
+        for (size_t i = 0; i < written; ++i)
+            add_byte(segment.data[i], i + 1 == written ? segment.last_bits : 8);
+        if (segment.read)
+            for (size_t i = 0; i < segment.read_length; ++i)
+                add_read_byte(i + 1 < segment.read_length, i + 1 == segment.read_length ? segment.last_bits : 8);
     }
     add_stop();
     ops_.push_back({kEnd});
+}
+
+// Sort the sampled bits into each segment's results and hand the transfer back.
+void I2cMaster::finish(uint64_t time_ps, bool scl, bool sda) {
+    I2cTransfer transfer = std::move(queue_.front());
+    queue_.pop_front();
+
+    // every device must have let go of both lines after the stop
+    if (!scl || !sda)
+        count("bus_held_after_stop", time_ps);
+
+    transfer.acknowledged = true;
+    std::vector<uint8_t> read_bytes;
+    for (size_t index = 0; index < transfer.segments.size(); ++index) {
+        I2cSegment& segment = transfer.segments[index];
+        const Collected& got = collected_[index];
+        segment.acks = got.acks;
+        segment.acknowledged = !got.acks.empty();
+        bool any_ack = false;
+        for (bool ack : got.acks) {
+            segment.acknowledged &= ack;
+            any_ack |= ack;
+        }
+        if (segment.expect_nack && any_ack)
+            count("unexpected_ack", time_ps);
+        if (!segment.expect_nack && !segment.acknowledged) {
+            transfer.acknowledged = false;
+            count("nack", time_ps);
+        }
+
+        if (segment.read) {
+            segment.data.clear();
+            int value = 0;
+            size_t whole = got.bits.size() / 8 * 8;
+            for (size_t i = 0; i < whole; ++i) {
+                value = value << 1 | got.bits[i];
+                if (i % 8 == 7) {
+                    segment.data.push_back(uint8_t(value));
+                    value = 0;
+                }
+            }
+            segment.cut_bits.assign(got.bits.begin() + whole, got.bits.end());
+            read_bytes.insert(read_bytes.end(), segment.data.begin(), segment.data.end());
+        }
+    }
+    if (transfer.read)
+        transfer.data = read_bytes;
+
+    transfer.finished_ps = time_ps;
+    transfer.stop_ps = stop_ps_;
+    transfer.start_ps = start_ps_;
+    ++transfers_done;
+    if (transfer.done)
+        transfer.done(transfer);
 }
 
 void I2cMaster::step(uint64_t time_ps, bool scl, bool sda) {
@@ -170,52 +271,32 @@ void I2cMaster::step(uint64_t time_ps, bool scl, bool sda) {
             ops_.pop_front();
             return;
         case kSample:
-            if (op.value == kAckFromSlave) {
-                if (sda)
-                    bits_.push_back(-1);
-            } else {
-                bits_.push_back(sda);
-            }
+            if (op.value == kAckFromSlave)
+                collected_[segment_].acks.push_back(!sda);
+            else
+                collected_[segment_].bits.push_back(sda);
             ops_.pop_front();
             break;
         case kStartBit:
             slave_drives_ = false;
             if (!sda || !scl)
                 count("bus_busy", time_ps);
+            start_ps_.push_back(time_ps);
             ops_.pop_front();
             break;
         case kStopBit:
             slave_drives_ = false;
+            stop_ps_ = time_ps;
             ops_.pop_front();
             break;
-        case kEnd: {
-            I2cTransfer transfer = std::move(queue_.front());
-            queue_.pop_front();
+        case kSegment:
+            segment_ = size_t(op.value);
             ops_.pop_front();
-            transfer.acknowledged = true;
-            std::vector<uint8_t> bytes;
-            int value = 0, count_bits = 0;
-            for (int bit : bits_) {
-                if (bit < 0) {
-                    transfer.acknowledged = false;
-                    continue;
-                }
-                value = value << 1 | bit;
-                if (++count_bits == 8) {
-                    bytes.push_back(uint8_t(value));
-                    value = count_bits = 0;
-                }
-            }
-            if (transfer.read)
-                transfer.data = bytes;
-            if (!transfer.acknowledged)
-                count("nack", time_ps);
-            transfer.finished_ps = time_ps;
-            ++transfers_done;
-            if (transfer.done)
-                transfer.done(transfer);
             break;
-        }
+        case kEnd:
+            ops_.pop_front();
+            finish(time_ps, scl, sda);
+            break;
         }
     }
 }

@@ -10,13 +10,40 @@
 
 namespace ks {
 
+// Part of a transfer from a start or repeated start up to the next start or the stop
+struct I2cSegment {
+    uint8_t device = 0;
+    bool read = false;
+    // bytes written after the device byte, or bytes read back
+    std::vector<uint8_t> data;
+    size_t read_length = 0;
+    // Bits of the segment's last byte that go out before the next start or the
+    // stop. Below 8 the byte is cut and has no acknowledge slot.
+    int last_bits = 8;
+    // no device answers this address, so every acknowledge slot must stay high
+    bool expect_nack = false;
+
+    // results: each acknowledge slot, device byte first, and read bits of a cut byte
+    std::vector<bool> acks;
+    std::vector<int> cut_bits;
+    bool acknowledged = false;
+
+    static I2cSegment write(uint8_t device, uint16_t address, std::vector<uint8_t> data = {});
+    static I2cSegment receive(uint8_t device, size_t length);
+};
+
 struct I2cTransfer {
     bool read = false;
     uint16_t address = 0;
     std::vector<uint8_t> data;  // bytes to write, or bytes read back
     size_t read_length = 0;
+    // Segments joined by repeated starts, used instead of the fields above when not empty
+    std::vector<I2cSegment> segments;
     bool acknowledged = false;
     uint64_t finished_ps = 0;
+    // times at which SDA rose for the stop and fell for each start
+    uint64_t stop_ps = 0;
+    std::vector<uint64_t> start_ps;
     std::function<void(const I2cTransfer&)> done;
 };
 
@@ -29,8 +56,10 @@ class I2cMaster {
     void write(uint16_t address, std::vector<uint8_t> data,
                std::function<void(const I2cTransfer&)> done = nullptr);
     void read(uint16_t address, size_t length, std::function<void(const I2cTransfer&)> done = nullptr);
+    void transfer(std::vector<I2cSegment> segments, std::function<void(const I2cTransfer&)> done = nullptr);
     bool idle() const { return ops_.empty() && queue_.empty(); }
     size_t pending() const { return queue_.size() + (ops_.empty() ? 0 : 1); }
+    uint8_t device() const { return device_; }
 
     // Call at next_event() and whenever SCL or SDA changes, with the wired-AND levels.
     void step(uint64_t time_ps, bool scl, bool sda);
@@ -46,18 +75,24 @@ class I2cMaster {
     int stall_quarters = 0;
 
   private:
-    enum OpKind { kSda, kScl, kWait, kSample, kStartBit, kStopBit, kEnd };
+    enum OpKind { kSda, kScl, kWait, kSample, kStartBit, kStopBit, kSegment, kEnd };
     struct Op {
         OpKind kind;
         int value = 0;
     };
 
+    struct Collected {
+        std::vector<int> bits;
+        std::vector<bool> acks;
+    };
+
     void wake();
     void load(I2cTransfer& transfer);
-    void add_byte(uint8_t value, bool master_acks);
-    void add_read_byte(bool ack);
-    void add_start();
+    void add_byte(uint8_t value, int bits);
+    void add_read_byte(bool ack, int bits);
+    void add_start(bool repeated);
     void add_stop();
+    void finish(uint64_t time_ps, bool scl, bool sda);
     void count(const std::string& kind, uint64_t time_ps);
 
     uint8_t device_;
@@ -70,7 +105,10 @@ class I2cMaster {
     bool scl_seen_ = true;
     bool sda_seen_ = true;
     bool slave_drives_ = false;
-    std::vector<int> bits_;
+    size_t segment_ = 0;
+    std::vector<Collected> collected_;
+    uint64_t stop_ps_ = 0;
+    std::vector<uint64_t> start_ps_;
     std::map<std::string, uint64_t> errors_;
 };
 

@@ -20,6 +20,7 @@ struct Slave {
     std::vector<uint8_t> memory = std::vector<uint8_t>(65536, 0);
     bool stretch = false;
     bool glitch = false;
+    bool grab_after_stop = false;
 
     bool sda_low = false;
     bool scl_low = false;
@@ -38,6 +39,12 @@ struct Slave {
     bool glitched = false;
     uint64_t stretch_until = 0;
     uint64_t glitch_at = 0;
+
+    // conditions seen, with their times and the bits clocked into the byte they cut
+    std::vector<uint64_t> starts, stops;
+    int condition_bits = 0;
+    // SDA moved in the step in which SCL rose, with no setup time
+    int setup_violations = 0;
 
     void start_send() {
         state = kSend;
@@ -74,15 +81,19 @@ struct Slave {
             glitch_at = 0;
         }
         bool rise = scl && !last_scl, fall = !scl && last_scl;
+        if (rise && sda != last_sda)
+            ++setup_violations;
 
         if (scl && last_scl && sda != last_sda && !sda_low) {
             // start or stop
+            (sda ? stops : starts).push_back(now);
+            condition_bits = state == kReceive ? count : 0;
             state = sda ? kIdle : kReceive;
             field = 0;
             shift = 0;
             count = 0;
             slave_ack = false;
-            sda_low = false;
+            sda_low = sda && grab_after_stop;
         } else if (rise) {
             if (state == kReceive && !slave_ack) {
                 shift = uint8_t(shift << 1 | sda);
@@ -146,7 +157,24 @@ struct Bench {
             now += 50000;
         }
     }
+
+    I2cTransfer run(std::vector<I2cSegment> segments) {
+        I2cTransfer result;
+        master.transfer(std::move(segments), [&](const I2cTransfer& transfer) { result = transfer; });
+        run_until_idle();
+        return result;
+    }
 };
+
+std::string hex(const std::vector<uint8_t>& bytes) {
+    std::string text;
+    char item[4];
+    for (uint8_t byte : bytes) {
+        std::snprintf(item, sizeof item, "%02X", byte);
+        text += (text.empty() ? "" : " ") + std::string(item);
+    }
+    return text.empty() ? "nothing" : text;
+}
 
 }  // namespace
 
@@ -215,6 +243,107 @@ int main(int argc, char** argv) {
         bench.master.read(0x0020, 1);
         bench.run_until_idle();
         results.check("i2c_sda_glitch_detected", bench.master.errors().count("sda_change_scl_high") == 1);
+    }
+
+    // writes on both sides of repeated starts, then a read of what they wrote
+    {
+        std::printf("repeated starts\n");
+        Bench bench;
+        I2cTransfer done = bench.run({I2cSegment::write(0x3C, 0x0100, {1, 2}), I2cSegment::write(0x3C, 0x0200, {3}),
+                                      I2cSegment::write(0x3C, 0x0100), I2cSegment::receive(0x3C, 2)});
+        const std::vector<uint8_t>& got = done.segments[3].data;
+        bool ok = done.acknowledged && got == std::vector<uint8_t>({1, 2}) && bench.slave.memory[0x0200] == 3 &&
+                  bench.slave.starts.size() == 4 && bench.slave.stops.size() == 1 && bench.slave.setup_violations == 0 &&
+                  bench.master.error_total() == 0;
+        results.check("i2c_repeated_start", ok,
+                      "read " + hex(got) + ", " + std::to_string(bench.slave.starts.size()) + " starts and " +
+                          std::to_string(bench.slave.stops.size()) + " stop");
+
+        // the master's start and stop times are those the slave saw, within one bench step
+        bool times = done.start_ps.size() == bench.slave.starts.size() && bench.slave.stops.size() == 1 &&
+                     bench.slave.stops[0] >= done.stop_ps && bench.slave.stops[0] <= done.stop_ps + 50000;
+        for (size_t i = 0; times && i < done.start_ps.size(); ++i)
+            times = bench.slave.starts[i] >= done.start_ps[i] && bench.slave.starts[i] <= done.start_ps[i] + 50000;
+        results.check("i2c_condition_times", times, "stop at " + std::to_string(done.stop_ps * 1e-6) + " us");
+    }
+
+    // a read with no address phase continues where the last transfer ended
+    {
+        Bench bench;
+        bench.slave.memory[0x0302] = 0x55;
+        bench.run({I2cSegment::write(0x3C, 0x0300, {7, 8})});
+        I2cTransfer done = bench.run({I2cSegment::receive(0x3C, 1)});
+        results.check("i2c_current_address_read",
+                      done.acknowledged && done.segments[0].data == std::vector<uint8_t>({0x55}) &&
+                          bench.master.error_total() == 0,
+                      "read " + hex(done.segments[0].data));
+    }
+
+    // a stop or a start after k bits of a byte: the slave sees exactly k bits and
+    // one more clock, and keeps only the whole bytes
+    {
+        std::printf("cut bytes\n");
+        bool ok = true;
+        std::string note;
+        for (int bits = 1; bits <= 7; ++bits) {
+            Bench bench;
+            I2cSegment cut = I2cSegment::write(0x3C, 0x0400, {0xAA, 0xFF});
+            cut.last_bits = bits;
+            bench.run({cut});
+            bool stop_ok = bench.slave.memory[0x0400] == 0xAA && bench.slave.memory[0x0401] == 0 &&
+                           bench.slave.stops.size() == 1 && bench.slave.condition_bits == bits + 1 &&
+                           bench.master.error_total() == 0;
+
+            Bench again;
+            cut = I2cSegment::write(0x3C, 0x0500, {0x11, 0xF0});
+            cut.last_bits = bits;
+            again.run({cut, I2cSegment::write(0x3C, 0x0600, {0x22})});
+            bool start_ok = again.slave.memory[0x0500] == 0x11 && again.slave.memory[0x0501] == 0 &&
+                            again.slave.memory[0x0600] == 0x22 && again.slave.starts.size() == 2 &&
+                            again.slave.setup_violations == 0 && again.master.error_total() == 0;
+            if (!stop_ok || !start_ok)
+                note += " " + std::to_string(bits) + (stop_ok ? "" : " (stop)") + (start_ok ? "" : " (start)");
+            ok &= stop_ok && start_ok;
+        }
+        results.check("i2c_cut_write_byte", ok, ok ? "stop and start after 1 to 7 bits" : "failed after" + note);
+
+        // the slave sends 0xB7, so its fourth bit leaves SDA free for the stop
+        Bench bench;
+        bench.slave.memory[0x0700] = 0x5A;
+        bench.slave.memory[0x0701] = 0xB7;
+        I2cSegment read = I2cSegment::receive(0x3C, 2);
+        read.last_bits = 3;
+        I2cTransfer done = bench.run({I2cSegment::write(0x3C, 0x0700), read});
+        const I2cSegment& got = done.segments[1];
+        bool read_ok = got.data == std::vector<uint8_t>({0x5A}) && got.cut_bits == std::vector<int>({1, 0, 1}) &&
+                       bench.slave.stops.size() == 1 && bench.slave.state == Slave::kIdle &&
+                       bench.master.error_total() == 0;
+        results.check("i2c_cut_read_byte", read_ok,
+                      "read " + hex(got.data) + " and " + std::to_string(got.cut_bits.size()) + " bits");
+    }
+
+    // another device's address: no acknowledge is expected, and an acknowledge is an error
+    {
+        Bench bench;
+        I2cSegment other = I2cSegment::write(0x3D, 0x0000, {9});
+        other.expect_nack = true;
+        I2cTransfer done = bench.run({other});
+        bool quiet = bench.master.error_total() == 0 && done.segments[0].acks.size() == 4 && !done.segments[0].acks[0];
+        results.check("i2c_expected_nack", quiet && bench.slave.memory[0] == 0,
+                      std::to_string(done.segments[0].acks.size()) + " acknowledge slots, none taken");
+
+        Bench wrong;
+        other.device = 0x3C;
+        wrong.run({other});
+        results.check("i2c_unexpected_ack_detected", wrong.master.errors().count("unexpected_ack") == 1);
+    }
+
+    // a slave that pulls SDA low after the stop
+    {
+        Bench bench;
+        bench.slave.grab_after_stop = true;
+        bench.run({I2cSegment::write(0x3C, 0x0010, {1})});
+        results.check("i2c_bus_held_detected", bench.master.errors().count("bus_held_after_stop") == 1);
     }
 
     std::printf("%s\n", results.failed() ? "i2c master self-test failed" : "i2c master self-test passed");
