@@ -79,19 +79,23 @@ the same way, then sends a repeated start and the device address with
 R/W = 1, and the slave returns bytes until you answer one with a NACK. The
 address increments after every data byte in both directions and wraps from
 0xFFFF to 0x0000. The address stays set after a stop, so a read without the
-address phase continues where the last transfer ended.
+address phase continues where the last transfer ended. The last register is
+at 0x021B, and a read that runs on past it returns 0x00 up to 0xFFFF and then
+continues at 0x0000.
 
 The slave acknowledges its own device address, both address bytes and every
-written byte. It does not acknowledge another device address and stays idle
-until the next start. Writes to an address that holds no register are
-acknowledged and ignored, and reads of such an address return 0x00.
+written byte. It does not acknowledge another device address, never drives
+SDA during that device's transfer and stays idle until the next start. Writes
+to an address that holds no register are acknowledged and ignored, and reads
+of such an address return 0x00.
 
 When writes take effect
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The register file holds every byte you write in a pending copy. All bytes
 written in one transfer take effect together in the reference cycle in which
-the slave detects the stop (P) that ends the transfer. This applies to every
+the slave detects the stop (P) that ends the transfer, at most 8 reference
+cycles (0.3 us) after SDA rises. This applies to every
 kind of write: settings, ``SOFT_RESET``, ``IRQ_ENABLE``, the write-one-to-clear
 bits of ``IRQ_STATUS`` and ``PORT_ERRORS``, and counter clears. A later byte
 to the same setting within the transfer replaces the earlier one, while
@@ -112,13 +116,36 @@ D-PHY count reads back as the value in use after the limits of *CSI-2 ports*,
 A repeated start (Sr) does not end the transfer. Bytes written before and
 after it, and to any address, take effect together at the final stop, and a
 read after the repeated start returns the values from before the transfer. To
-read back what you wrote, end the write transfer with a stop first.
+read back what you wrote, end the write transfer with a stop first. A
+repeated start to another device address does not end the transfer either,
+so the bytes written to the bridge before it take effect at the stop.
 
-A stop in the middle of a byte discards that byte, and the complete bytes
-before it take effect. A write transfer that is never stopped takes effect at
-the next stop on the bus. Only the board reset resets the reference domain,
+A write transfer that is never stopped takes effect at the next stop on the
+bus. Only the board reset resets the reference domain,
 and it discards the pending copy together with every register. A reset of
 dec, mem, byte or sclk during a transfer does not affect it.
+
+Stops and starts inside a byte
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A byte is complete when SCL falls after its eighth bit, at the start of its
+acknowledge slot. A stop or start before that cuts the byte short, even one
+that takes the place of the eighth bit. The slave then releases SDA. After a
+stop it waits for the next start, and after a start it takes the next byte as
+a device byte, so the transfer goes on as after a repeated start.
+
+================= ============================================================
+Byte cut short    Outcome
+================= ============================================================
+written data byte discarded, and the address does not move. The complete
+                  bytes before it take effect at the stop.
+address byte      that byte of the address keeps its old value
+read data byte    the address does not move, so the next read returns the
+                  same register again
+================= ============================================================
+
+The slave holds SDA low for every 0 bit of a read byte, so you can cut a read
+byte only at a 1 bit.
 
 Example
 ~~~~~~~

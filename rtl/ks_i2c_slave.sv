@@ -152,19 +152,7 @@ module ks_i2c_slave #(
                             acking <= shift[6:0] == DEVICE;
                             reading <= sda_late && shift[6:0] == DEVICE;
                         end
-                        ADDRESS_HIGH: begin
-                            acking <= 1'b1;
-                            reg_address[15:8] <= {shift[6:0], sda_late};
-                        end
-                        ADDRESS_LOW: begin
-                            acking <= 1'b1;
-                            reg_address[7:0] <= {shift[6:0], sda_late};
-                        end
-                        WRITE_DATA: begin
-                            acking <= 1'b1;
-                            reg_write <= 1'b1;
-                            reg_write_data <= {shift[6:0], sda_late};
-                        end
+                        ADDRESS_HIGH, ADDRESS_LOW, WRITE_DATA: acking <= 1'b1;
                         default: acking <= 1'b0;
                     endcase
                 end
@@ -180,6 +168,19 @@ module ks_i2c_slave #(
                         sda_drive_low <= acking;
                         if (!acking)
                             phase <= IDLE;
+
+                        // Take the byte only now. A stop or start in place of
+                        // its eighth bit comes after that bit's rising edge,
+                        // and must discard the byte.
+                        case (phase)
+                            ADDRESS_HIGH: reg_address[15:8] <= shift;
+                            ADDRESS_LOW: reg_address[7:0] <= shift;
+                            WRITE_DATA: begin
+                                reg_write <= 1'b1;
+                                reg_write_data <= shift;
+                            end
+                            default: ;
+                        endcase
                     end
                 end else if (bit_count == 4'd9) begin
                     // acknowledge slot ends

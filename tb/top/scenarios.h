@@ -19,6 +19,9 @@ extern const ScenarioTable kRegisterScenarios;
 // line SRAM counter and frame timer scenarios
 extern const ScenarioTable kCounterScenarios;
 
+// I2C transfer scenarios
+extern const ScenarioTable kI2cScenarios;
+
 inline double frame_lines(const HarnessConfig& config) { return 2.0 * (config.active_lines + 15); }
 
 inline uint64_t samples_at_ms(double ms) { return uint64_t(ms * 81e3); }
