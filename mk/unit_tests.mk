@@ -31,7 +31,8 @@ endef
 
 # Output path: timer, de-interlacer and line SRAM against the system model
 UNIT_OUTPUT_RTL := rtl/ks_frame_timer.sv rtl/ks_deinterlacer.sv rtl/ks_test_pattern.sv rtl/ks_line_sram.sv $(UNIT_CDC)
-UNIT_OUTPUT_SCENARIOS := lock lost relock parity pattern hold starved resets rotation glitch strays overrun underrun
+UNIT_OUTPUT_SCENARIOS := lock lost relock parity pattern hold starved resets rotation glitch strays overrun underrun \
+	embedded embedded_store embedded_resets
 
 unit_output:
 	@mkdir -p $(UNIT_BUILD)/unit_output $(UNIT_RESULTS)
@@ -76,7 +77,7 @@ unit_field_store_run:
 # CSI-2 ports: scheduler and both ports with the primitive models and the receivers
 UNIT_CSI_RTL := rtl/ks_csi_pkg.sv rtl/ks_port_balance.sv rtl/ks_port_sched.sv rtl/ks_csi_port.sv rtl/ks_csi_packetizer.sv \
 	rtl/ks_csi_sequencer.sv rtl/ks_csi_gearbox.sv rtl/ks_csi_phy.sv rtl/ks_reset_bridge.sv rtl/ks_sync.sv
-UNIT_CSI_SCENARIOS := traffic failover dphy resets negative
+UNIT_CSI_SCENARIOS := traffic failover dphy resets negative embedded
 
 unit_csi_port:
 	@mkdir -p $(UNIT_BUILD)/unit_csi_port $(UNIT_RESULTS)

@@ -25,15 +25,20 @@ const uint64_t kBytePs = 8 * kEclkHalfPs;
 const int kLinePeriod = 3300;
 const int kFrameLines = 4;
 const int kFrameSlot = 6;  // line periods from one frame start to the next
+const int kTagBits = 38;
+const int kEmbeddedWords = 4;
 
 struct Tag {
     bool has_line = false, frame_start = false, frame_end = false, flag_start = false, flag_end = false;
+    bool has_embedded = false;
     uint8_t reason = 0;
     uint16_t number = 0;
+    uint16_t stamp = 0;
 
-    uint32_t pack() const {
-        return uint32_t(has_line) << 25 | uint32_t(frame_start) << 24 | uint32_t(frame_end) << 23 |
-               uint32_t(flag_start) << 22 | uint32_t(flag_end) << 21 | uint32_t(reason & 0x1F) << 16 | number;
+    uint64_t pack() const {
+        return uint64_t(stamp & 0x7FF) << 27 | uint64_t(has_embedded) << 26 | uint64_t(has_line) << 25 |
+               uint64_t(frame_start) << 24 | uint64_t(frame_end) << 23 | uint64_t(flag_start) << 22 |
+               uint64_t(flag_end) << 21 | uint64_t(reason & 0x1F) << 16 | number;
     }
 };
 
@@ -44,6 +49,23 @@ uint32_t line_word(int channel, uint16_t number, int line, int word) {
     x *= 0x2C1B3C6Du;
     x ^= x >> 12;
     return x;
+}
+
+// Snapshot words of a frame start entry, byte 0 in bits 7:0 of word 0
+uint32_t embedded_word(int channel, uint16_t number, int word) {
+    return line_word(channel, number, 1000 + word, 7) ^ (word == 0 ? 0x01u : 0u);
+}
+
+// Words the line SRAM shows for an entry: the snapshot first on a frame start that carries it
+uint32_t entry_word(int channel, const Tag& tag, int line, int index) {
+    int words = tag.has_embedded ? kEmbeddedWords + 640 : 640;
+    index = std::min(index, words - 1);
+    if (tag.has_embedded) {
+        if (index < kEmbeddedWords)
+            return embedded_word(channel, tag.number, index);
+        index -= kEmbeddedWords;
+    }
+    return line_word(channel, tag.number, line, index);
 }
 
 struct Entry {
@@ -103,6 +125,10 @@ class Bench {
             receivers_[p]->on_packet = [this, p](const ks::Packet& packet, uint64_t time) {
                 received[packet.virtual_channel].push_back({packet, time, p});
             };
+        for (int p = 0; p < 2; ++p)
+            receivers_[p]->embedded_expected = [this](int, uint16_t number) {
+                return !(embedded_off_every && number % embedded_off_every == 0);
+            };
         top_->rst_byte = 1;
         top_->rst_sclk_a = 1;
         top_->rst_sclk_b = 1;
@@ -123,6 +149,9 @@ class Bench {
     std::array<bool, 2> link_running{};
     std::array<uint64_t, 2> link_change{};  // byte cycle of the last change of port_running
     std::array<uint64_t, 2> enable_time{};
+    std::array<int, 4> words_taken{};  // words of the head entry taken by the scheduler
+    std::array<bool, 4> head_embedded{};
+    int embedded_off_every = 0;  // frames whose number is a multiple of this carry no snapshot
     bool ready_in_reset = false;
     bool ready_not_running = false;
     uint64_t link_dropped = 0;  // entries the reference drops because their link went down
@@ -200,6 +229,8 @@ class Bench {
             entry.tag.has_line = true;
             entry.tag.number = number;
             entry.tag.frame_start = line == 0;
+            entry.tag.has_embedded = line == 0 && !(embedded_off_every && number % embedded_off_every == 0);
+            entry.tag.stamp = line == 0 ? uint16_t((at / kLinePeriod) % 1500) : 0;
             entry.tag.flag_start = line == 0 && start_reason;
             entry.tag.frame_end = line == kFrameLines - 1 && !bare_end;
             entry.tag.flag_end = line == kFrameLines - 1 && end_reason && !bare_end;
@@ -463,6 +494,13 @@ void Bench::finish_entry(int c, const Entry& entry, bool optional) {
         add(0x00, tag.number, {});
     if (tag.frame_start && tag.flag_start)
         add(0x08, tag.reason, {});
+    if (tag.has_embedded) {
+        std::vector<uint8_t> payload(4 * kEmbeddedWords);
+        for (int w = 0; w < kEmbeddedWords; ++w)
+            for (int b = 0; b < 4; ++b)
+                payload[4 * w + b] = uint8_t(embedded_word(c, tag.number, w) >> (8 * b));
+        add(0x12, uint16_t(payload.size()), payload);
+    }
     if (tag.has_line) {
         std::vector<uint8_t> payload(2560);
         for (int w = 0; w < 640; ++w) {
@@ -506,7 +544,7 @@ void Bench::byte_after_edge() {
         return;
     }
 
-    uint32_t tags[4] = {};
+    uint64_t tags[4] = {};
     uint32_t valid = 0, words = 0;
     uint32_t* word_data = reinterpret_cast<uint32_t*>(&top_->word_data);
     for (int c = 0; c < 4; ++c) {
@@ -526,19 +564,21 @@ void Bench::byte_after_edge() {
             decide(c, head);
         valid |= 1u << c;
         tags[c] = head.tag.pack();
+        head_embedded[c] = head.tag.has_embedded;
+        words_taken[c] = word_index_[c];
         if (head.tag.has_line) {
             words |= 1u << c;
-            word_data[c] = line_word(c, head.tag.number, head.line, std::min(word_index_[c], 639));
+            word_data[c] = entry_word(c, head.tag, head.line, word_index_[c]);
         }
     }
     top_->entry_valid = valid;
     top_->word_valid = words;
     uint32_t* entry_tag = reinterpret_cast<uint32_t*>(&top_->entry_tag);
-    std::fill(entry_tag, entry_tag + 4, 0u);
+    std::fill(entry_tag, entry_tag + (4 * kTagBits + 31) / 32, 0u);
     for (int c = 0; c < 4; ++c)
-        for (int bit = 0; bit < 26; ++bit)
+        for (int bit = 0; bit < kTagBits; ++bit)
             if ((tags[c] >> bit) & 1) {
-                int index = 26 * c + bit;
+                int index = kTagBits * c + bit;
                 entry_tag[index / 32] |= 1u << (index % 32);
             }
     if (was_reset && first_cycle_pending) {
@@ -924,6 +964,178 @@ void scenario_resets(Bench& bench) {
                    "timing_clk_trail", "timing_hs_trail", "no_sync", "clock_sequence", "data_sequence"});
 }
 
+// Faults in the packet order of every received frame: one snapshot packet
+// exactly where the frame's start entry carries one, after the frame start
+// and start generic packet and before the first line, with its own frame's words
+struct Placement {
+    int frames = 0, with = 0, faults = 0;
+    std::string first;
+};
+
+Placement placement(const std::array<std::vector<Received>, 4>& received, const std::set<std::pair<int, int>>& without) {
+    Placement result;
+    for (int c = 0; c < 4; ++c) {
+        const std::vector<Received>& packets = received[c];
+        for (size_t i = 0; i < packets.size(); ++i) {
+            if (packets[i].packet.data_type != 0x00)
+                continue;
+            uint16_t number = packets[i].packet.word_count;
+            size_t k = i + 1;
+            if (k < packets.size() && packets[k].packet.data_type == 0x08)
+                ++k;
+            bool wanted = !without.count({c, number});
+            std::string fault;
+            int seen = 0;
+            for (size_t j = i + 1; j < packets.size() && packets[j].packet.data_type != 0x00; ++j)
+                seen += packets[j].packet.data_type == 0x12;
+            if (k >= packets.size() || packets[k].packet.data_type == 0x00) {
+                continue;
+            } else if (!wanted) {
+                if (seen)
+                    fault = std::to_string(seen) + " snapshot packets where none is sent";
+            } else if (seen != 1 || packets[k].packet.data_type != 0x12) {
+                fault = std::to_string(seen) + " snapshot packets, " +
+                        describe(packets[k].packet.data_type, packets[k].packet.word_count) + " after the start";
+            } else {
+                std::vector<uint8_t> own(4 * kEmbeddedWords);
+                for (int w = 0; w < kEmbeddedWords; ++w)
+                    for (int b = 0; b < 4; ++b)
+                        own[4 * w + b] = uint8_t(embedded_word(c, number, w) >> (8 * b));
+                if (packets[k].packet.payload != own)
+                    fault = "snapshot bytes of another frame";
+            }
+            ++result.frames;
+            result.with += seen > 0;
+            if (!fault.empty()) {
+                if (result.first.empty())
+                    result.first = ", first: virtual channel " + std::to_string(c) + " frame " +
+                                   std::to_string(number) + " " + fault;
+                ++result.faults;
+            }
+        }
+    }
+    return result;
+}
+
+// First frame start of a channel received after a time, 0 if none
+uint16_t first_after(const Bench& bench, int c, uint64_t time) {
+    for (auto& packet : bench.received[c])
+        if (packet.packet.data_type == 0x00 && packet.time > time)
+            return packet.packet.word_count;
+    return 0;
+}
+
+// Data types of one received frame in order
+std::vector<uint8_t> frame_types(const Bench& bench, int c, uint16_t number) {
+    std::vector<uint8_t> types;
+    bool inside = false;
+    for (auto& packet : bench.received[c]) {
+        if (packet.packet.data_type == 0x00)
+            inside = packet.packet.word_count == number;
+        if (inside)
+            types.push_back(packet.packet.data_type);
+    }
+    return types;
+}
+
+// Data types the reference scheduler expects of one frame
+std::vector<uint8_t> expected_types(const Bench& bench, int c, uint16_t number) {
+    std::vector<uint8_t> types;
+    for (auto& packet : bench.expected[c])
+        if (packet.frame == number)
+            types.push_back(packet.data_type);
+    return types;
+}
+
+// Snapshot packets on most frames and off on every third, after flagged
+// starts, and an sclk reset and a byte reset each in the middle of a
+// snapshot burst
+void scenario_embedded(Bench& bench) {
+    start(bench);
+    bench.config.port_enable = {{true, true}};
+    bench.apply_config();
+    bench.embedded_off_every = 3;
+    schedule(bench, 8, 12000, true);
+    std::set<std::pair<int, int>> without;
+    for (int c = 0; c < 4; ++c)
+        for (int n = 3; n <= 8; n += 3)
+            without.insert({c, n});
+
+    // sclk reset of port A while channel 0 sends the snapshot of frame 4
+    auto in_snapshot = [&](int c, uint16_t number) {
+        return bench.head_embedded[c] && bench.words_taken[c] == 2 && !bench.queue[c].empty() &&
+               bench.queue[c].front().tag.number == number;
+    };
+    bench.run_until([&] { return in_snapshot(0, 4); }, 200000);
+    bool sclk_hit = in_snapshot(0, 4);
+    uint64_t sclk_at = bench.now();
+    std::printf("csi port: sclk reset of port A in the snapshot of frame 4, %s\n", sclk_hit ? "hit" : "missed");
+    bench.reset_sclk_a(8);
+
+    // byte reset while channel 2 sends the snapshot of frame 7
+    bench.run_until([&] { return in_snapshot(2, 7); }, 400000);
+    bool byte_hit = in_snapshot(2, 7);
+    uint64_t byte_at = bench.now();
+    std::printf("csi port: byte reset in the snapshot of frame 7, %s\n", byte_hit ? "hit" : "missed");
+    bench.reset_byte(12, false);
+    drain(bench);
+
+    // the next frame after each reset is whole with its own snapshot
+    auto whole = [&](int c, uint16_t number) {
+        std::vector<uint8_t> want = expected_types(bench, c, number);
+        bool snapshot = std::count(want.begin(), want.end(), 0x12) == (number % 3 ? 1 : 0);
+        return number && snapshot && frame_types(bench, c, number) == want;
+    };
+    uint16_t after_sclk = first_after(bench, 0, sclk_at);
+    uint16_t after_byte = first_after(bench, 2, byte_at);
+    std::vector<uint8_t> sclk_types = frame_types(bench, 0, after_sclk);
+    std::vector<uint8_t> byte_types = frame_types(bench, 2, after_byte);
+    bool sclk_whole = whole(0, after_sclk);
+    bool byte_whole = whole(2, after_byte);
+    bench.results().check("unit_csi_port-embedded-sclk-reset", sclk_hit && sclk_whole,
+                          std::string("reset ") + (sclk_hit ? "inside" : "outside") + " the snapshot burst, frame " +
+                              std::to_string(after_sclk) + " of channel 0 after it has " +
+                              std::to_string(sclk_types.size()) + " packets" + (sclk_whole ? ", whole" : ", not whole"));
+    bench.results().check("unit_csi_port-embedded-byte-reset", byte_hit && byte_whole,
+                          std::string("reset ") + (byte_hit ? "inside" : "outside") + " the snapshot burst, frame " +
+                              std::to_string(after_byte) + " of channel 2 after it has " +
+                              std::to_string(byte_types.size()) + " packets" + (byte_whole ? ", whole" : ", not whole"));
+    bench.results().check("unit_csi_port-embedded-reset-negative",
+                          !whole(0, 4) && !whole(2, 7),
+                          "the same test on the two frames the resets cut reports them as not whole");
+
+    Placement placed = placement(bench.received, without);
+    bench.results().check("unit_csi_port-embedded-place", placed.faults == 0 && placed.with >= 18,
+                          std::to_string(placed.frames) + " frames, " + std::to_string(placed.with) +
+                              " with a snapshot packet, " + std::to_string(placed.faults) + " out of order or with other bytes" +
+                              placed.first);
+
+    // plant a moved packet, another frame's bytes and a packet in a frame without one
+    int rejected = 0;
+    for (int plant = 0; plant < 3; ++plant) {
+        std::array<std::vector<Received>, 4> copy = bench.received;
+        std::vector<Received>& list = copy[1];
+        for (size_t i = 0; i + 2 < list.size(); ++i) {
+            if (list[i].packet.data_type != 0x12)
+                continue;
+            if (plant == 0)
+                std::swap(list[i], list[i + 1]);
+            else if (plant == 1)
+                list[i].packet.payload[0] ^= 0x40;
+            else
+                without.insert({1, int(list[i - 1].packet.word_count)});
+            break;
+        }
+        rejected += placement(copy, without).faults > 0;
+    }
+    bench.results().check("unit_csi_port-embedded-place-negative", rejected == 3,
+                          std::to_string(rejected) + " of 3 planted faults rejected (packet after the line, other bytes, "
+                                                     "packet in a frame without one)");
+    packet_checks(bench, "unit_csi_port-embedded", false,
+                  {"truncated", "lane_trail", "lane_length", "clock_stopped_in_burst", "timing_clk_post",
+                   "timing_clk_trail", "timing_hs_trail", "no_sync", "clock_sequence", "data_sequence"});
+}
+
 // Planted faults: an inverted lane bit and a trail count of 9
 void scenario_negative(Bench& bench) {
     start(bench);
@@ -979,6 +1191,8 @@ int main(int argc, char** argv) {
         scenario_resets(bench);
     else if (scenario == "negative")
         scenario_negative(bench);
+    else if (scenario == "embedded")
+        scenario_embedded(bench);
     else
         bench.results().check("unit_csi_port-" + scenario, false, "unknown scenario");
     std::printf("unit_csi_port: %s done at %.1f us, entries done %llu %llu %llu %llu, skipped %llu %llu %llu %llu, link drops %llu %llu\n", scenario.c_str(), bench.now() * 1e-6, (unsigned long long)bench.done[0], (unsigned long long)bench.done[1], (unsigned long long)bench.done[2], (unsigned long long)bench.done[3], (unsigned long long)bench.skipped[0], (unsigned long long)bench.skipped[1], (unsigned long long)bench.skipped[2], (unsigned long long)bench.skipped[3], (unsigned long long)bench.link_drops[0], (unsigned long long)bench.link_drops[1]);

@@ -28,6 +28,10 @@ const int kLinePeriod = 3600;
 const double kDecPs = 1e12 / 81e6;
 const double kBytePs = 1e12 / 74.25e6;
 
+const uint64_t kTagLow = 0x3FFFFFF;
+bool tag_embedded(uint64_t raw) { return (raw >> 26) & 1; }
+int tag_stamp(uint64_t raw) { return int((raw >> 27) & 0x7FF); }
+
 uint32_t pack_word(const uint8_t* bytes) {
     return uint32_t(bytes[0]) | uint32_t(bytes[1]) << 8 | uint32_t(bytes[2]) << 16 | uint32_t(bytes[3]) << 24;
 }
@@ -40,11 +44,43 @@ std::string tag_text(const Tag& tag) {
     return text;
 }
 
-bool same_tag(const Tag& a, const Tag& b) { return a.pack() == b.pack(); }
+bool same_tag(const Tag& a, const Tag& b) { return (a.pack() & kTagLow) == (b.pack() & kTagLow); }
 
+// The snapshot bit and stamp are checked apart from the model's tag.
 bool same_tag(const Tag& got, const Tag& want, bool first_after_reset) {
-    uint32_t mask = first_after_reset && want.flag_start ? ~(uint32_t(kStoreNotReady) << 16) : ~0u;
+    uint64_t mask = first_after_reset && want.flag_start ? kTagLow & ~(uint64_t(kStoreNotReady) << 16) : kTagLow;
     return (got.pack() & mask) == (want.pack() & mask);
+}
+
+// Embedded-data payload as the interface chapter defines it, from the bench's own inputs
+struct Snapshot {
+    uint64_t tick = 0;
+    uint64_t cycle = 0;
+    uint16_t number = 0;
+    bool wanted = false;
+    std::array<uint8_t, 16> bytes{};
+    std::array<int, 2> stamps{};  // line counts driven from the tick to the snapshot cycle
+    bool pattern = false;
+    bool first_after_reset = false;  // its store bit and reason bit 1 are not fixed by the documents
+    std::array<uint8_t, 16> model_bytes{};
+};
+
+std::array<uint8_t, 16> payload_bytes(const std::vector<uint32_t>& words) {
+    std::array<uint8_t, 16> bytes{};
+    for (size_t w = 0; w < 4 && w < words.size(); ++w)
+        for (int b = 0; b < 4; ++b)
+            bytes[4 * w + b] = uint8_t(words[w] >> (8 * b));
+    return bytes;
+}
+
+std::string bytes_text(const std::array<uint8_t, 16>& bytes) {
+    std::string text;
+    char item[4];
+    for (uint8_t byte : bytes) {
+        std::snprintf(item, sizeof item, "%02x", byte);
+        text += item;
+    }
+    return text;
 }
 
 // Entry as issued by the model or released by the line SRAM
@@ -55,6 +91,8 @@ struct Record {
     bool first_after_reset = false;  // reason bit 1 of its flag_start is not fixed by the documents
     uint64_t cycle = 0;  // dec cycle of issue, or byte cycle of release
     uint64_t tick = 0;
+    uint64_t raw_tag = 0;
+    std::vector<uint32_t> embedded;  // snapshot words ahead of the line
 };
 
 struct FrameRecord {
@@ -261,6 +299,24 @@ class Bench {
 
     // channel settings seen by both the RTL and the model
     ChannelSettings settings;
+    bool embedded_enable = true;
+
+    // Decoder status, gain and clamp at the timer's inputs, stepped half a line after every tick
+    bool decoder_steps = false;
+    bool status_signal = false, status_line_lock = false, status_carrier = false;
+    uint16_t gain = 0x8000, clamp = 896;
+
+    // called on a tick before the RTL and the model see it
+    std::function<void()> before_tick;
+    int frame_start_ahead() const { return model_->frame_slot() - model_->frame_position(); }
+
+    // reference payloads of every frame start and the stamp counter
+    std::vector<Snapshot> snapshots;
+    uint32_t fields_from_vs = 0;
+    int stamp_cycle = 0, stamp_line = 0;
+    double cycles_to_tick() const { return line_length_ * (1.0 + ppm * 1e-6) - line_phase_; }
+    int consumer_words_left() const { return consumer_ == Consumer::words ? words_left_ : -1; }
+    bool consumer_embedded() const { return tag_embedded(current_.raw_tag); }
 
     FrameTimer& model() { return *model_; }
     ks::ResultFile& results() { return results_; }
@@ -412,6 +468,8 @@ class Bench {
     std::vector<long> store_fields_ = std::vector<long>(4 * kActive, -1);
     bool release_seen_ = false;
     int release_wait_ = 0;
+    bool decoder_stepped_ = false;
+    uint32_t decoder_epoch_ = 0;
     int rule_unlocked_ = 8, rule_no_sync_ = 8, rule_broad_run_ = 0;
     bool rule_phase_valid_ = false;
     uint16_t rule_m_ = 65535;
@@ -501,6 +559,7 @@ void Bench::model_tick(uint8_t kind, bool locked) {
     input.locked = locked;
     input.store_ready = ready_since_tick_;
     input.settings = settings;
+    input.settings.embedded_enable = embedded_enable;
 
     // a line being built when the store drops may end in black words
     if (!input.store_ready)
@@ -528,6 +587,40 @@ void Bench::model_tick(uint8_t kind, bool locked) {
     rule_m.push_back(rule_m_);
 
     TickOutput out = model_->tick(input);
+
+    // reference snapshot of a frame start, by the interface chapter
+    fields_from_vs += vs_end && model_->field_position() == 0;
+    for (const Command& command : out.commands) {
+        if (!command.tag.frame_start)
+            continue;
+        Snapshot snapshot;
+        snapshot.tick = tick_count_;
+        snapshot.cycle = dec_cycles_;
+        snapshot.number = command.tag.frame_number;
+        snapshot.wanted = settings.valid && settings.enable && embedded_enable;
+        int state = out.state;
+        std::array<uint8_t, 16>& bytes = snapshot.bytes;
+        bytes[0] = 0x01;
+        bytes[1] = uint8_t(status_signal | status_line_lock << 1 | status_carrier << 2 | !model_->top() << 3 |
+                           state << 4 | input.store_ready << 6);
+        bytes[2] = uint8_t(gain);
+        bytes[3] = uint8_t(gain >> 8);
+        bytes[4] = uint8_t(clamp);
+        bytes[5] = uint8_t(clamp >> 8);
+        for (int b = 0; b < 4; ++b)
+            bytes[6 + b] = uint8_t(fields_from_vs >> (8 * b));
+        bytes[10] = uint8_t(command.tag.frame_number);
+        bytes[11] = uint8_t(command.tag.frame_number >> 8);
+        bytes[12] = command.tag.flag_start ? command.tag.reason : 0;
+        snapshot.stamps = {stamp_line, stamp_cycle + 3 >= kLinePeriod ? (stamp_line + 1) % 1500 : stamp_line};
+        snapshot.pattern = settings.pattern_enable;
+        snapshot.first_after_reset = ticks_since_reset_ == 0;
+        DecoderSnapshot decoder{status_signal, status_line_lock, status_carrier, gain, clamp};
+        std::vector<uint8_t> model_bytes = embedded_payload(decoder, command.snapshot, command.tag);
+        for (size_t b = 0; b < model_bytes.size() && b < 16; ++b)
+            snapshot.model_bytes[b] = model_bytes[b];
+        snapshots.push_back(snapshot);
+    }
     model_write_ = out.write;
     model_buffer_ = out.write_buffer;
     model_line_ = out.write_line;
@@ -592,6 +685,7 @@ void Bench::dec_edge() {
             }
             optional_after_.push_back(dec_cycles_);
             model_.reset(new FrameTimer(kActive));
+            fields_from_vs = 0;
             ticks_since_reset_ = 0;
             write_expect_.clear();
             rtl_writing_ = false;
@@ -600,6 +694,8 @@ void Bench::dec_edge() {
             request_words_left_ = 0;
         }
         ready_since_tick_ = store_ready;
+        stamp_cycle = 0;
+        stamp_line = 0;
         if (tick_after_reset_) {
             force_tick_ = true;
             tick_after_reset_ = false;
@@ -642,6 +738,8 @@ void Bench::dec_edge() {
         bool locked;
         camera_tick_inputs(kind, locked);
         if (dec_running_) {
+            if (before_tick)
+                before_tick();
             top_->line_tick = 1;
             top_->line_kind = kind;
             top_->line_locked = locked;
@@ -677,6 +775,35 @@ void Bench::dec_edge() {
     top_->cfg_ch_enable = settings.enable;
     top_->cfg_pattern_enable = settings.pattern_enable;
     top_->cfg_pattern_kind = settings.pattern_kind;
+    top_->cfg_embedded_enable = embedded_enable;
+
+    // step the decoder values half a line after a tick
+    if (tick) {
+        decoder_stepped_ = false;
+    } else if (decoder_steps && !decoder_stepped_ && line_phase_ >= kLinePeriod / 2) {
+        decoder_stepped_ = true;
+        ++decoder_epoch_;
+        uint32_t mix = decoder_epoch_ * 0x9E3779B1u;
+        status_signal = (mix >> 7) & 1;
+        status_line_lock = (mix >> 13) & 1;
+        status_carrier = (mix >> 21) & 1;
+        gain = uint16_t(0x4000 + (mix >> 9) % 0x8000);
+        clamp = uint16_t((mix >> 17) & 0xFFF);
+    }
+    top_->status_signal = status_signal;
+    top_->status_line_lock = status_line_lock;
+    top_->status_carrier = status_carrier;
+    top_->gain = gain;
+    top_->clamp = clamp;
+
+    // line-period counter common to the channels, from the first cycle out of reset
+    if (dec_running_ && !just_released) {
+        if (++stamp_cycle == kLinePeriod) {
+            stamp_cycle = 0;
+            stamp_line = (stamp_line + 1) % 1500;
+        }
+    }
+    top_->stamp = uint16_t(stamp_line);
     top_->eval();
 
     // dec-side status
@@ -690,7 +817,7 @@ void Bench::dec_edge() {
         overruns += top_->stat_overrun;
         line_lates += top_->line_late && top_->line_start == 0 ? 0 : 0;
         if (top_->line_start) {
-            Tag tag = Tag::unpack(top_->line_tag);
+            Tag tag = Tag::unpack(uint32_t(uint64_t(top_->line_tag) & kTagLow));
             written_starts.push_back({tick_count_, tag});
             Written entry;
             entry.record.tag = tag;
@@ -836,7 +963,7 @@ void Bench::byte_edge() {
             release_wait_ = 2;
         } else if (top_->entry_valid && !release_seen_ && release_wait_ == 0) {
             release_seen_ = true;
-            releases.push_back({byte_cycles_, Tag::unpack(top_->entry_tag)});
+            releases.push_back({byte_cycles_, Tag::unpack(uint32_t(uint64_t(top_->entry_tag) & kTagLow))});
         }
     }
     top_->clk_byte = 0;
@@ -858,7 +985,8 @@ void Bench::byte_consumer() {
         }
         if (top_->entry_valid && ignore_valid_ == 0) {
             current_ = Record();
-            current_.tag = Tag::unpack(top_->entry_tag);
+            current_.raw_tag = top_->entry_tag;
+            current_.tag = Tag::unpack(uint32_t(current_.raw_tag & kTagLow));
             current_.cycle = dec_cycles_;
             if (access_after_reset_ && !first_entry_after_byte_reset_checked) {
                 first_entry_after_byte_reset_checked = true;
@@ -873,7 +1001,7 @@ void Bench::byte_consumer() {
         if (--consumer_wait_ <= 0) {
             if (current_.tag.has_line) {
                 consumer_ = Consumer::words;
-                words_left_ = 640;
+                words_left_ = tag_embedded(current_.raw_tag) ? 644 : 640;
             } else {
                 consumer_ = Consumer::trail;
                 consumer_wait_ = 1;
@@ -885,7 +1013,10 @@ void Bench::byte_consumer() {
         top_->eval();
         if (!top_->word_valid)
             ++word_valid_gaps;
-        current_.words.push_back(top_->word_data);
+        if (tag_embedded(current_.raw_tag) && current_.embedded.size() < 4)
+            current_.embedded.push_back(top_->word_data);
+        else
+            current_.words.push_back(top_->word_data);
         if (--words_left_ == 0) {
             consumer_ = Consumer::trail;
             consumer_wait_ = 18;
@@ -2430,6 +2561,399 @@ void scenario_underrun(Bench& bench) {
     sram_checks(bench, "unit_output-underrun", 0, 4);
 }
 
+// ---------------------------------------------------------------------------
+// Embedded-data snapshot
+
+std::string snapshot_kind(const Snapshot& snapshot) {
+    int state = (snapshot.bytes[1] >> 4) & 3;
+    uint8_t reason = snapshot.bytes[12];
+    if (snapshot.pattern)
+        return "pattern";
+    if (reason & kStoreNotReady)
+        return "store not ready";
+    if (reason == kNoSignal)
+        return state == 0 ? "no signal" : "acquiring";
+    if (reason == 0 && state == 2)
+        return "live";
+    return "other";
+}
+
+// Every received frame start against the reference of its own tick
+struct SnapshotResult {
+    int starts = 0, with = 0, faults = 0;
+    std::map<std::string, int> kinds;
+    std::string first;
+};
+
+const Snapshot* find_snapshot(const std::vector<Snapshot>& snapshots, uint16_t number) {
+    for (auto it = snapshots.rbegin(); it != snapshots.rend(); ++it)
+        if (it->number == number)
+            return &*it;
+    return nullptr;
+}
+
+// The store bit of byte 1 and reason bit 1 in byte 12 say the same thing on a flagged frame.
+bool store_bits_agree(const std::array<uint8_t, 16>& bytes) {
+    return bytes[12] == 0 || bool(bytes[1] & 0x40) != bool(bytes[12] & kStoreNotReady);
+}
+
+bool same_payload(const std::array<uint8_t, 16>& got, const std::array<uint8_t, 16>& want, bool first_after_reset) {
+    std::array<uint8_t, 16> a = got, b = want;
+    if (first_after_reset) {
+        a[1] &= 0xBF;
+        b[1] &= 0xBF;
+        a[12] &= ~kStoreNotReady;
+        b[12] &= ~kStoreNotReady;
+    }
+    return a == b;
+}
+
+SnapshotResult check_snapshots(const std::vector<Record>& received, const std::vector<Snapshot>& snapshots,
+                               bool model = false, bool verbose = false) {
+    SnapshotResult result;
+    auto fault = [&](const std::string& text) {
+        if (result.first.empty())
+            result.first = text;
+        if (++result.faults <= 12 && verbose)
+            std::printf("snapshot: %s\n", text.c_str());
+    };
+    for (const Record& record : received) {
+        bool embedded = tag_embedded(record.raw_tag);
+        std::string head = "frame " + std::to_string(record.tag.frame_number) + ": ";
+        if (!(record.tag.frame_start && record.tag.has_line)) {
+            if (embedded || tag_stamp(record.raw_tag) || !record.embedded.empty())
+                fault(head + "snapshot bit or stamp on an entry that is not a frame start (" + tag_text(record.tag) + ")");
+            continue;
+        }
+        ++result.starts;
+        const Snapshot* snapshot = find_snapshot(snapshots, record.tag.frame_number);
+        if (!snapshot) {
+            fault(head + "no frame start tick in the reference");
+            continue;
+        }
+        if (embedded != snapshot->wanted) {
+            fault(head + "has_embedded " + std::to_string(embedded) + ", enable at its tick " +
+                  std::to_string(snapshot->wanted));
+            continue;
+        }
+        int stamp = tag_stamp(record.raw_tag);
+        if (stamp != snapshot->stamps[0] && stamp != snapshot->stamps[1])
+            fault(head + "stamp " + std::to_string(stamp) + ", line count at its tick " +
+                  std::to_string(snapshot->stamps[0]));
+        if (!embedded)
+            continue;
+        ++result.with;
+        std::array<uint8_t, 16> bytes = payload_bytes(record.embedded);
+        if (record.embedded.size() != 4 || record.words.size() != 640)
+            fault(head + std::to_string(record.embedded.size()) + " snapshot words and " +
+                  std::to_string(record.words.size()) + " line words");
+        else if (!same_payload(bytes, model ? snapshot->model_bytes : snapshot->bytes, snapshot->first_after_reset))
+            fault(head + "payload " + bytes_text(bytes) + ", " + (model ? "model " : "reference ") +
+                  bytes_text(model ? snapshot->model_bytes : snapshot->bytes) + " (" + snapshot_kind(*snapshot) + ")");
+        else if (!store_bits_agree(bytes))
+            fault(head + "payload " + bytes_text(bytes) + " has a store bit that contradicts reason bit 1");
+        else
+            ++result.kinds[snapshot_kind(*snapshot)];
+    }
+    return result;
+}
+
+std::string kinds_text(const SnapshotResult& result) {
+    std::string text;
+    for (auto& kind : result.kinds)
+        text += (text.empty() ? "" : ", ") + std::to_string(kind.second) + " " + kind.first;
+    return text;
+}
+
+void snapshot_checks(Bench& bench, const std::string& name, const std::vector<std::string>& kinds_wanted) {
+    SnapshotResult result = check_snapshots(bench.received, bench.snapshots, false, true);
+    std::string missing;
+    for (const std::string& kind : kinds_wanted)
+        if (!result.kinds.count(kind))
+            missing += (missing.empty() ? ", no " : " or ") + kind + " frame";
+    bench.results().check(name + "-snapshot", result.faults == 0 && missing.empty() && result.with > 0,
+                          std::to_string(result.starts) + " frame starts, " + std::to_string(result.with) +
+                              " with a snapshot equal to the reference: " + kinds_text(result) + missing +
+                              (result.first.empty() ? "" : ", first fault " + result.first));
+
+    // plant a changed status bit and another frame's bytes in copies of the reference
+    int rejected = 0;
+    for (int plant = 0; plant < 2; ++plant) {
+        std::vector<Snapshot> copy = bench.snapshots;
+        for (size_t i = copy.size() / 2; i + 1 < copy.size(); ++i) {
+            if (!copy[i].wanted || !copy[i + 1].wanted)
+                continue;
+            if (plant == 0)
+                copy[i].bytes[1] ^= 0x40;
+            else
+                std::swap(copy[i].bytes, copy[i + 1].bytes);
+            break;
+        }
+        rejected += check_snapshots(bench.received, copy).faults > 0;
+    }
+    SnapshotResult model = check_snapshots(bench.received, bench.snapshots, true, true);
+    bench.results().check(name + "-snapshot-model", model.faults == 0 && model.with > 0,
+                          std::to_string(model.with) + " snapshots against the system model's payload" +
+                              (model.first.empty() ? "" : ", first fault " + model.first));
+    bench.results().check(name + "-snapshot-negative", rejected == 2,
+                          std::to_string(rejected) + " of 2 planted reference faults rejected (store bit, bytes of the next frame)");
+}
+
+// Run to the given fraction of a line before or after a frame start tick
+void run_near_start(Bench& bench, double lines) {
+    if (lines < 0) {
+        bench.run_until([&] { return bench.frame_start_ahead() == 2 && bench.cycles_to_tick() < 100; }, 3 * kSlot);
+        bench.run_lines(1 + lines);
+    } else {
+        bench.run_until([&] { return bench.frame_start_ahead() == 1 && bench.cycles_to_tick() < 100; }, 3 * kSlot);
+        bench.run_lines(0.1 + lines);
+    }
+}
+
+// The enable switched one line before, on, and one line after a frame start
+// tick. The frame takes the setting it sees on its own tick, whole.
+struct Toggle {
+    std::string when;
+    uint64_t tick;
+    bool value;
+};
+
+std::string toggle_fault(const Bench& bench, const Toggle& toggle, bool value_on_or_after) {
+    const Snapshot* frame = nullptr;
+    for (const Snapshot& snapshot : bench.snapshots) {
+        bool started_after = toggle.when == "after" ? snapshot.tick > toggle.tick : snapshot.tick >= toggle.tick;
+        if (started_after) {
+            frame = &snapshot;
+            break;
+        }
+    }
+    if (!frame)
+        return toggle.when + ": no frame start after the change";
+    for (const Record& record : bench.received)
+        if (record.tag.frame_start && record.tag.has_line && record.tag.frame_number == frame->number) {
+            bool embedded = tag_embedded(record.raw_tag);
+            if (embedded != value_on_or_after || record.embedded.size() != (embedded ? 4u : 0u))
+                return toggle.when + ": frame " + std::to_string(frame->number) + " has_embedded " +
+                       std::to_string(embedded) + " with " + std::to_string(record.embedded.size()) + " words";
+            return "";
+        }
+    return toggle.when + ": frame " + std::to_string(frame->number) + " not received";
+}
+
+void scenario_embedded(Bench& bench) {
+    start(bench);
+    bench.decoder_steps = true;
+    std::printf("embedded: no camera\n");
+    bench.run_lines(2 * kSlot);
+    std::printf("embedded: camera appears\n");
+    bench.present = true;
+    bench.camera_line = 3;
+    bench.run_lines(6 * kSlot);
+
+    std::printf("embedded: camera lost, then back inside the lines of a flagged frame\n");
+    bench.present = false;
+    bench.run_lines(kSlot + 11);
+    bench.camera_line += (45 - 8 + kSlot) % kSlot;
+    bench.present = true;
+    bench.run_lines(7 * kSlot);
+
+    std::printf("embedded: test pattern\n");
+    bench.settings.pattern_enable = true;
+    bench.run_lines(2 * kSlot);
+    bench.settings.pattern_enable = false;
+    bench.run_lines(3 * kSlot);
+
+    std::vector<Toggle> toggles;
+    std::printf("embedded: enable cleared one line before a frame start tick\n");
+    run_near_start(bench, -1);
+    bench.embedded_enable = false;
+    toggles.push_back({"before", bench.ticks(), false});
+    bench.run_lines(kSlot);
+
+    std::printf("embedded: enable set on a frame start tick\n");
+    bench.before_tick = [&] {
+        if (bench.model().frame_position() != kSlot - 1)
+            return;
+        bench.embedded_enable = true;
+        toggles.push_back({"at", bench.ticks(), true});
+        bench.before_tick = nullptr;
+    };
+    bench.run_lines(2 * kSlot);
+
+    std::printf("embedded: enable cleared one line after a frame start tick\n");
+    run_near_start(bench, 1);
+    bench.embedded_enable = false;
+    toggles.push_back({"after", bench.ticks(), false});
+    bench.run_lines(2 * kSlot);
+    run_near_start(bench, -1);
+    bench.embedded_enable = true;
+    toggles.push_back({"before", bench.ticks(), true});
+    bench.run_lines(2 * kSlot);
+
+    // the frame after an "after" change keeps the old setting
+    std::string faults, negative;
+    for (const Toggle& toggle : toggles) {
+        std::string fault = toggle_fault(bench, toggle, toggle.value);
+        std::string opposite = toggle_fault(bench, toggle, !toggle.value);
+        if (toggle.when == "after") {
+            // the frame in progress kept the old value
+            Toggle previous = toggle;
+            previous.when = "before";
+            previous.tick = 0;
+            for (const Snapshot& snapshot : bench.snapshots)
+                if (snapshot.tick < toggle.tick)
+                    previous.tick = snapshot.tick;
+            std::string kept = toggle_fault(bench, previous, !toggle.value);
+            if (!kept.empty())
+                fault += (fault.empty() ? "" : "; ") + std::string("frame in progress: ") + kept;
+        }
+        if (!fault.empty())
+            faults += (faults.empty() ? "" : "; ") + fault;
+        if (opposite.empty())
+            negative += (negative.empty() ? "" : "; ") + toggle.when;
+    }
+    bench.results().check("unit_output-embedded-enable", faults.empty() && toggles.size() == 4,
+                          std::to_string(toggles.size()) + " changes of the enable (before, on, after and before a frame start tick)" +
+                              (faults.empty() ? ", every frame follows the value at its own tick" : ": " + faults));
+    bench.results().check("unit_output-embedded-enable-negative", negative.empty() && toggles.size() == 4,
+                          negative.empty() ? "the opposite value is rejected at every change"
+                                           : "the opposite value passes at " + negative);
+    snapshot_checks(bench, "unit_output-embedded", {"live", "no signal", "acquiring", "pattern"});
+
+    // a relock cut frame must have been received
+    int cut = 0;
+    for (const Record& record : bench.received)
+        cut += !record.tag.has_line && record.tag.frame_end && record.tag.reason == kCut;
+    bench.results().check("unit_output-embedded-relock-cut", cut >= 1,
+                          std::to_string(cut) + " frames cut at the relock, their snapshots taken at their start");
+    standard_checks(bench, "unit_output-embedded");
+}
+
+// The store drops for 144 cycles after the field write of the line before a
+// frame start, so that tick has store_ok low although the store is ready
+// again on it. The next live frame has lost its previous bottom field.
+void scenario_embedded_store(Bench& bench) {
+    start(bench);
+    bench.decoder_steps = true;
+    bench.present = true;
+    bench.camera_line = 3;
+    bench.run_lines(7 * kSlot);
+    std::printf("embedded_store: field store drops in the line before a frame start tick\n");
+    run_near_start(bench, -0.08);
+    bench.store_ready = false;
+    bench.run_lines(0.04);
+    bench.store_ready = true;
+    bench.run_lines(5 * kSlot);
+    snapshot_checks(bench, "unit_output-embedded_store", {"live", "store not ready"});
+    content_checks(bench, "unit_output-embedded_store", 0);
+    standard_checks(bench, "unit_output-embedded_store");
+}
+
+// A byte reset over a frame start tick, released at three points before the
+// line SRAM takes the start entry, and one in the middle of the snapshot words
+void scenario_embedded_resets(Bench& bench) {
+    start(bench);
+    bench.decoder_steps = true;
+    bench.present = true;
+    bench.camera_line = 3;
+    bench.run_lines(7 * kSlot);
+
+    // tick to the line SRAM's start entry, and on to the push of its tag
+    long gap = -1;
+    uint64_t push = 0;
+    for (const auto& entry : bench.written)
+        if (entry.record.tag.frame_start && entry.push_byte > entry.start_byte) {
+            const Snapshot* snapshot = find_snapshot(bench.snapshots, entry.record.tag.frame_number);
+            if (snapshot)
+                gap = long(entry.record.cycle) - long(snapshot->cycle);
+            push = entry.push_byte - entry.start_byte;
+        }
+    std::printf("embedded_resets: start entry %ld dec cycles after its tick, its tag pushed %llu byte cycles later\n",
+                gap, (unsigned long long)push);
+
+    // Hold byte in reset from `from` to `to` dec cycles about a frame start
+    // tick. The releases step across the start entry's line_start, so the
+    // crossing's handshake ends before, inside and after the short gap between
+    // the snapshot and the entry, and once while the entry's words are written.
+    struct Hit {
+        long from, to;
+        uint64_t release;
+        uint16_t frame;
+    };
+    std::vector<Hit> hits;
+    for (long to : {-40L, -25L, -15L, -8L, -3L, 0L, 3L, 6L, 10L, 20L})
+        hits.push_back({-200, to, 0, 0});
+    hits.push_back({200, 500, 0, 0});
+    for (Hit& hit : hits) {
+        bench.run_until([&] { return bench.frame_start_ahead() == 1 && bench.cycles_to_tick() < 400; }, 3 * kSlot);
+        uint64_t ticks = bench.ticks();
+        if (hit.from < 0) {
+            bench.run_until([&] { return bench.cycles_to_tick() < -hit.from; }, 1);
+        } else {
+            bench.run_until([&] { return bench.ticks() > ticks; }, 1);
+            bench.run_lines(double(hit.from) / kLinePeriod);
+        }
+        bench.reset_byte(int(double(hit.to - hit.from) * 74.25 / 81), false);
+        bench.run_lines(double(hit.to - hit.from + 30) / kLinePeriod);
+        hit.release = bench.dec_cycle();
+        hit.frame = bench.snapshots.empty() ? 0 : bench.snapshots.back().number;
+        std::printf("embedded_resets: byte reset from %ld to %ld dec cycles about the tick of frame %u\n", hit.from,
+                    hit.to, hit.frame);
+        bench.run_lines(2 * kSlot);
+    }
+
+    std::printf("embedded_resets: byte reset in the middle of the snapshot words\n");
+    bench.run_until([&] { return bench.consumer_embedded() && bench.consumer_words_left() == 642; }, 3 * kSlot);
+    bool inside = bench.consumer_embedded() && bench.consumer_words_left() == 642;
+    uint16_t cut_frame = bench.snapshots.empty() ? 0 : bench.snapshots.back().number;
+    bench.reset_byte(30, false);
+    uint64_t burst_reset = bench.dec_cycle();
+    bench.run_lines(3 * kSlot);
+
+    // the next frame after each reset carries its own bytes
+    auto next_own = [&](uint64_t after, const std::vector<Snapshot>& snapshots, std::string& note) {
+        for (const Record& record : bench.received) {
+            if (!(record.tag.frame_start && record.tag.has_line) || record.cycle < after)
+                continue;
+            const Snapshot* snapshot = find_snapshot(snapshots, record.tag.frame_number);
+            bool own = snapshot && tag_embedded(record.raw_tag) && record.embedded.size() == 4 &&
+                       payload_bytes(record.embedded) == snapshot->bytes;
+            note += " " + std::to_string(record.tag.frame_number) + (own ? " own" : " not own");
+            return own;
+        }
+        note += " none";
+        return false;
+    };
+    std::string note;
+    int own = 0;
+    for (const Hit& hit : hits) {
+        bool sent = false;
+        for (const Record& record : bench.received)
+            sent |= record.tag.frame_start && record.tag.frame_number == hit.frame;
+        note += " frame " + std::to_string(hit.frame) + (sent ? " sent," : " dropped,") + " next";
+        own += next_own(hit.release, bench.snapshots, note);
+        note += ";";
+    }
+    bench.results().check("unit_output-embedded-reset-gap", own == int(hits.size()) && gap >= 0 && push > 0,
+                          "start entry " + std::to_string(gap) + " dec cycles after its tick, its tag pushed " +
+                              std::to_string(push) + " byte cycles later;" + note);
+    std::string burst_note;
+    bool burst_own = next_own(burst_reset, bench.snapshots, burst_note);
+    bench.results().check("unit_output-embedded-reset-burst", inside && burst_own,
+                          std::string("reset ") + (inside ? "inside" : "outside") + " the snapshot words of frame " +
+                              std::to_string(cut_frame) + ", next frame" + burst_note);
+
+    // another frame's bytes in the reference must be refused
+    std::vector<Snapshot> shifted = bench.snapshots;
+    for (size_t i = 0; i + 1 < shifted.size(); ++i)
+        shifted[i].bytes = shifted[i + 1].bytes;
+    std::string shifted_note;
+    bench.results().check("unit_output-embedded-reset-negative", !next_own(hits.empty() ? 0 : hits[0].release, shifted, shifted_note),
+                          "the next frame's bytes as the reference are rejected:" + shifted_note);
+    snapshot_checks(bench, "unit_output-embedded-resets", {"live"});
+    standard_checks(bench, "unit_output-embedded-resets", true);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -2471,6 +2995,12 @@ int main(int argc, char** argv) {
         scenario_overrun(bench);
     else if (options.scenario == "underrun")
         scenario_underrun(bench);
+    else if (options.scenario == "embedded")
+        scenario_embedded(bench);
+    else if (options.scenario == "embedded_store")
+        scenario_embedded_store(bench);
+    else if (options.scenario == "embedded_resets")
+        scenario_embedded_resets(bench);
     else
         bench.results().check("unit_output-" + options.scenario, false, "unknown scenario");
     std::printf("unit_output: %s done after %llu ticks\n", options.scenario.c_str(),

@@ -178,3 +178,11 @@ keeps them visible in every run without failing CI or the release.
     the whole-frame negative came later. The negative now spoils only a frame
     that the check judged whole, and fails if there is none, so it is no
     longer a listed miss.
+30. A field store drop of a few cycles in the line before a frame start tick,
+    after that line's field write, spoils the first line of the next live
+    frame. That frame is bob only, and the RTL sends its line 0 with other
+    content than the blend rule of *Output path* and the system model give
+    (word 0 is 0x13171010 against 0x1A171710 in the `embedded_store`
+    scenario of `unit_output`). The release 1.0 RTL of ce40451 does the
+    same. The cause is not found. `unit_output-embedded_store-entries` and
+    `unit_output-embedded_store-rule-content` are listed misses.
