@@ -127,9 +127,10 @@ keeps them visible in every run without failing CI or the release.
     T_CLK-PREPARE) are checked against their limits only by the clamped
     read-back, because a two-state simulation cannot tell LP-00 from HS-0 at
     the pads.
-13. The I2C master model cannot make a repeated START, a STOP inside a byte or
-    a read between a written byte and its STOP, so those transfer rules of
-    *Interface* are not tested.
+13. The I2C transfer scenarios (`tb_i2c_repeated_start`, `tb_i2c_bus_errors`)
+    run with both ports disabled, so none of their repeated starts, cut bytes
+    or transfers to other devices meets camera traffic. A cut device byte and
+    a cut high address byte are not tested.
 14. No test has more than eight line SRAM entries waiting to be retired (about
     three bare frame ends behind full slots), the case for which the line
     flags were widened.
