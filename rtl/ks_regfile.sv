@@ -459,11 +459,13 @@ module ks_regfile
                 16'h0013: read_value = {7'b0, status_sdram_ready};
                 16'h0020: read_value = {4'b0, cfg_ch_enable};
                 16'h0021: read_value = {4'b0, cfg_pattern_enable};
+                // Keep 0x0026 beside the channel bits. After 0x0025 it made
+                // the LUT mapping of the control block 1,100 LUT4 larger.
+                16'h0026: read_value = {4'b0, cfg_embedded_enable};
                 16'h0022: read_value = cfg_pattern_kind;
                 16'h0023: read_value = {6'b0, cfg_port_enable};
                 16'h0024: read_value = {4'b0, cfg_port_map};
                 16'h0025: read_value = {6'b0, cfg_port_down};
-                16'h0026: read_value = {4'b0, cfg_embedded_enable};
                 16'h0030: read_value = cfg_t_init[15:8];
                 16'h0031: read_value = cfg_t_init[7:0];
                 16'h0032: read_value = cfg_t_lpx;
