@@ -108,6 +108,16 @@ the cycle after ``entry_done``. Words of a line are taken with
 byte. A word taken while ``word_valid`` is low is sent as it is and pulses
 ``status_underrun`` of the port.
 
+A frame start entry with ``has_embedded`` gives one more packet, the
+embedded-data packet (data type 0x12, word count 16). It follows the start
+generic packet, or the frame start where there is none, and comes before the
+line packet. Its payload is the first four words of the entry's own word
+stream, which the line SRAM shows ahead of the line, so the line packet then
+takes the next 640 words and the port needs no other data path. The decision
+to decimate a channel whose port carries more than two enabled channels is
+made by ``ks_port_balance`` from each deciding entry's frame number and stamp,
+in the cycle in which the scheduler takes the frame start entry.
+
 Packetizer
 ----------
 

@@ -591,6 +591,27 @@ bare frame end with no free tag position. Dropping keeps the frame whole:
 While the crossing is not ready (a reset on either side), the write side drops
 every entry without counting it.
 
+Snapshot
+~~~~~~~~
+
+The embedded-data payload of a frame is taken by the frame timer on the dec
+cycle of its frame start tick (``slot_step`` with ``starting``). That cycle
+gives the decoder's three status levels, ``gain`` and ``clamp`` as they stand
+on it. The field store bit is the one the tick decided with (``store_ok`` on
+the ``line_tick`` cycle before), and the timer state is the one the tick
+leaves, which is 2 at a live start and 1 at any other start with a signal. The
+timer holds the 16 bytes as four words until its next frame start and sets
+``has_embedded`` and the stamp in the tag of the frame's first line. The line
+SRAM copies the words when it accepts that entry, or the entry to which a lost
+``frame_start`` moves, into the slot's own four words at 3840 + 4 x slot. The
+storage is kept as two banks split by the lowest address bit, so each line
+word leaves one bank free, and the four words are written in those free
+cycles within four cycles of the entry opening. A bare entry has no slot and
+never carries the words, so a frame start that moves onto a bare frame end
+goes out without the packet. On the byte side an entry with ``has_embedded``
+shows its four words ahead of its 640 line words on the same ``word_valid``
+and ``word_data``, and the pacing is the same as for any other line.
+
 Pacing
 ~~~~~~
 
