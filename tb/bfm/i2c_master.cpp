@@ -195,8 +195,9 @@ void I2cMaster::finish(uint64_t time_ps, bool scl, bool sda) {
     for (size_t index = 0; index < transfer.segments.size(); ++index) {
         I2cSegment& segment = transfer.segments[index];
         const Collected& got = collected_[index];
+        // a segment cut inside its device byte has no acknowledge slot to miss
         segment.acks = got.acks;
-        segment.acknowledged = !got.acks.empty();
+        segment.acknowledged = true;
         bool any_ack = false;
         for (bool ack : got.acks) {
             segment.acknowledged &= ack;

@@ -307,6 +307,17 @@ int main(int argc, char** argv) {
         }
         results.check("i2c_cut_write_byte", ok, ok ? "stop and start after 1 to 7 bits" : "failed after" + note);
 
+        // a device byte cut short has no acknowledge slot, so nothing is missing
+        Bench device;
+        I2cSegment cut_device;
+        cut_device.device = 0x3C;
+        cut_device.last_bits = 4;
+        I2cTransfer cut_done = device.run({cut_device});
+        results.check("i2c_cut_device_byte",
+                      cut_done.acknowledged && cut_done.segments[0].acks.empty() && device.slave.stops.size() == 1 &&
+                          device.slave.condition_bits == 5 && device.master.error_total() == 0,
+                      std::to_string(device.slave.condition_bits) + " clocks before the stop");
+
         // the slave sends 0xB7, so its fourth bit leaves SDA free for the stop
         Bench bench;
         bench.slave.memory[0x0700] = 0x5A;

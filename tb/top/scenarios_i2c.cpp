@@ -209,12 +209,20 @@ void bus_errors(HarnessConfig config) {
     std::snprintf(note, sizeof note, "T_CLK_ZERO to T_CLK_POST read %s, 28 10 31 expected", hex(counts).c_str());
     results.check(name + "_start_in_byte", counts == std::vector<uint8_t>({0x28, 0x10, 0x31}), note);
 
-    // A stop after 7 bits of the low address byte leaves the address at 0x003A.
-    std::printf("%s: stop inside the address\n", name.c_str());
+    // Stops after 7 bits of the device byte, the high address byte and the low
+    // one leave the address at 0x003A.
+    std::printf("%s: stop inside the device byte and the address\n", name.c_str());
     run_transfer(bench, {to_bridge(kClockZero, {0x28, 0x10})}, "counts");
-    I2cSegment address = to_bridge(reg::kPatternKind);
-    address.last_bits = 7;
-    run_transfer(bench, {address}, "address cut by a stop");
+    I2cSegment device;
+    device.device = reg::kDevice;
+    device.last_bits = 7;
+    run_transfer(bench, {device}, "device byte cut by a stop");
+    I2cSegment high = device;
+    high.data = {0x02};
+    run_transfer(bench, {high}, "high address byte cut by a stop");
+    I2cSegment low = to_bridge(reg::kPatternKind);
+    low.last_bits = 7;
+    run_transfer(bench, {low}, "low address byte cut by a stop");
     std::vector<uint8_t> kept = current_read(bench, 1);
     std::snprintf(note, sizeof note, "the current address reads %s, T_CLK_POST is 31", hex(kept).c_str());
     results.check(name + "_stop_in_address", kept == std::vector<uint8_t>({0x31}), note);

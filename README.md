@@ -129,8 +129,7 @@ keeps them visible in every run without failing CI or the release.
     the pads.
 13. The I2C transfer scenarios (`tb_i2c_repeated_start`, `tb_i2c_bus_errors`)
     run with both ports disabled, so none of their repeated starts, cut bytes
-    or transfers to other devices meets camera traffic. A cut device byte and
-    a cut high address byte are not tested.
+    or transfers to other devices meets camera traffic.
 14. No test has more than eight line SRAM entries waiting to be retired (about
     three bare frame ends behind full slots), the case for which the line
     flags were widened.
