@@ -644,6 +644,13 @@ its frame end. An NCO tick in a frame in progress with a fill of 0 is an
 underrun. It pulses ``stat_underrun``, and the frame end of that frame carries
 ``flag_end`` and reason bit 3.
 
+The hold releases the frame start once line 1 is complete and restarts the
+NCO there, so the pacing keeps about one line period in hand. A delay of the
+ticks before line 1 is taken up by the hold, and an underrun needs the lines
+after it to fall more than one line period behind within the frame. One
+acquisition line of the decoder delays the ticks by less than one period, so
+it takes two of them inside one frame (``tb_late_lines``).
+
 Resets
 ~~~~~~
 

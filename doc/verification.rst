@@ -365,6 +365,12 @@ Scenario             Case                                                       
                      frame period, camera 0 at +100 ppm. Frame numbers must run   ``bringup``
                      on across both periods and a frame must start within a       channel 0
                      frame period of each enable
+``late_lines``       camera 1 stretches the front porch of two lines of one       S5,
+                     frame by 0.9 of a line each, so that lines 2 to 14 come 0.9  ``UNDERRUNS``
+                     and the frame end 1.8 line periods late. Channel 1 must
+                     count an underrun, raise interrupt bit 3 and end that frame
+                     with reason bit 3, and no other channel may count or flag
+                     anything
 ==================== ============================================================ ==============
 
 In ``port_counters`` the sclk reset is placed 3 us into a line burst in the

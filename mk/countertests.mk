@@ -1,21 +1,16 @@
 # Counter and frame timer scenarios of the top-level testbench
 
-COUNTERTEST_SCENARIOS := channel_off port_full
+COUNTERTEST_SCENARIOS := channel_off port_full late_lines
 COUNTERTEST_TARGETS := $(addprefix tb_,$(COUNTERTEST_SCENARIOS))
 
-# late_lines runs with the release, because it takes about 7 minutes, and its
-# camera jumps have not yet produced the underrun it checks for.
-COUNTERTEST_RELEASE := tb_late_lines
-RELEASE_TARGETS += $(COUNTERTEST_RELEASE)
-
-.PHONY: $(COUNTERTEST_TARGETS) $(COUNTERTEST_RELEASE)
+.PHONY: $(COUNTERTEST_TARGETS)
 TEST_TARGETS += $(COUNTERTEST_TARGETS)
 
 # tb.mk is read after this file and sets its scenario list plainly, so the
 # coverage run adds these through a target-specific value.
 tb-coverage: TB_SCENARIOS += $(COUNTERTEST_SCENARIOS)
 
-$(COUNTERTEST_TARGETS) $(COUNTERTEST_RELEASE): tb_%: tb_top_build
+$(COUNTERTEST_TARGETS): tb_%: tb_top_build
 	@mkdir -p $(BUILD)/results
 	@echo "tb: scenario $*"
 	@rm -f $(BUILD)/results/tb_$*.result

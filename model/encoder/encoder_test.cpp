@@ -415,6 +415,36 @@ Result check_replug(const std::vector<uint16_t> &codes, uint64_t from, uint64_t 
     return {worst < 0.05, format("%.0f edges after the replug, off the line grid by %.4f samples", count, worst)};
 }
 
+// Edges up to the stretched line stay on the reference grid and later ones
+// move by the stretch. The held porch is exactly at blanking.
+Result check_stretch(const std::vector<uint16_t> &codes, long line, double periods,
+                     const std::vector<uint16_t> &reference)
+{
+    const double sync = double(line + 1) * kSamplesPerLine;
+    const double shift = periods * kSamplesPerPeriod;
+    for (size_t n = size_t(sync - 40); n < size_t(sync + shift - 50); n++)
+        if (codes[n] != kBlankLevel)
+            return {false, format("code %.0f at sample %.0f of the held porch", codes[n], double(n))};
+
+    const auto edges = sync_edges(codes, 136.0);
+    const auto grid = sync_edges(reference, 136.0);
+    double worst = 0;
+    int before = 0, after = 0;
+    for (double edge : edges) {
+        const bool moved = edge > sync;
+        const double expected = moved ? edge - shift : edge;
+        const auto nearest = std::min_element(grid.begin(), grid.end(), [expected](double a, double b) {
+            return std::fabs(a - expected) < std::fabs(b - expected);
+        });
+        worst = std::max(worst, std::fabs(*nearest - expected));
+        (moved ? after : before)++;
+    }
+    if (before < 5 || after < 5)
+        return {false, format("%.0f edges before and %.0f after the stretch", before, after)};
+    return {worst < 0.05, format("%.0f edges before and %.0f after the stretch, off the grid by %.4f samples", before,
+                                 after, worst)};
+}
+
 // ---- scenes and shared formats
 
 Result check_scenes_load()
@@ -630,6 +660,18 @@ int main(int argc, char **argv)
             settings.start_position = 1.0;
             report_rejects("encoder_replug_rejects", check_replug(replugged, 100000, 171234,
                                                                    encode(settings, bars, two_frames)));
+        }
+
+        std::fprintf(stderr, "encoder_test: stretched lines\n");
+        {
+            CameraSettings settings = short_camera();
+            const auto reference = encode(settings, bars, two_frames);
+            settings.stretched_lines = {{20, 0.9 * kLinePeriods}, {31, 0.3 * kLinePeriods}};
+            const auto stretched = encode(settings, bars, two_frames);
+            settings.stretched_lines = {{20, 0.9 * kLinePeriods}};
+            report("encoder_stretch", check_stretch(encode(settings, bars, two_frames), 20, 0.9 * kLinePeriods,
+                                                   reference));
+            report_rejects("encoder_stretch_rejects", check_stretch(stretched, 20, 0.9 * kLinePeriods, reference));
         }
 
         std::fprintf(stderr, "encoder_test: determinism\n");

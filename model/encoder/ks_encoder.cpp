@@ -17,6 +17,10 @@ constexpr double kEdgeWidth = 6.8;
 constexpr double kActiveRise = 326.0;
 constexpr double kActiveFall = 1614.0;
 
+// A stretched line holds its front porch from here, which is flat blanking
+// between the end of the active video and the next sync edge.
+constexpr double kStretchPoint = 1630.0;
+
 constexpr int kLumaTaps = 24;
 constexpr int kLumaHalf = kLumaTaps / 2;
 constexpr int kChromaHalf = 20;
@@ -277,11 +281,44 @@ Camera::Camera(const CameraSettings &settings, PictureSource source)
     tables();
     std::sort(settings_.parity_glitches.begin(), settings_.parity_glitches.end());
     std::sort(settings_.unplugged.begin(), settings_.unplugged.end());
+
+    // keep the stretches ahead of the start, in order
+    std::sort(settings_.stretched_lines.begin(), settings_.stretched_lines.end());
+    for (const auto &line : settings_.stretched_lines) {
+        const double point = double(line.first) * kLinePeriods + kStretchPoint;
+        if (point > settings_.start_position && line.second > 0.0)
+            stretches_.push_back({point, line.second});
+    }
+}
+
+// position of a sample, and the stretch that holds it if any
+double Camera::locate(uint64_t sample, const Stretch **held) const
+{
+    double position = settings_.start_position + double(sample) * periods_per_sample_;
+    *held = nullptr;
+    for (const Stretch &stretch : stretches_) {
+        if (position <= stretch.position)
+            break;
+        if (position < stretch.position + stretch.periods) {
+            *held = &stretch;
+            return stretch.position;
+        }
+        position -= stretch.periods;
+    }
+    return position;
 }
 
 double Camera::position(uint64_t sample) const
 {
-    return settings_.start_position + double(sample) * periods_per_sample_;
+    const Stretch *held;
+    return locate(sample, &held);
+}
+
+const Camera::Stretch *Camera::stretch_at(uint64_t sample) const
+{
+    const Stretch *held;
+    locate(sample, &held);
+    return held;
 }
 
 void Camera::enter_frame(long frame)
@@ -454,12 +491,26 @@ void Camera::render_line()
         std::copy(table.blanking[kind].begin(), table.blanking[kind].end(), grid_.begin());
     }
 
-    // find the first sample of the next line
-    uint64_t end = first + uint64_t((next_line_start_ - first_position) / periods_per_sample_);
-    while (end > first && position(end - 1) >= next_line_start_)
-        end--;
-    while (position(end) < next_line_start_)
-        end++;
+    // find the first sample of the next line, or of a held porch in this one
+    const Stretch *held = stretch_at(first);
+    double limit = next_line_start_;
+    for (const Stretch &stretch : stretches_)
+        if (stretch.position >= first_position && stretch.position < limit) {
+            limit = stretch.position;
+            break;
+        }
+    uint64_t end = first + 1;
+    if (held) {
+        while (stretch_at(end) == held)
+            end++;
+    } else {
+        end = first + uint64_t((limit - first_position) / periods_per_sample_);
+        while (end > first && position(end - 1) >= limit)
+            end--;
+        while (position(end) < limit)
+            end++;
+        end = std::max(end, first + 1);
+    }
     const size_t count = end - first;
     codes_.resize(count);
 
@@ -486,7 +537,9 @@ void Camera::render_line()
     const uint64_t step_fixed = uint64_t(grid_step * 0x1.0p32 + 0.5);
     constexpr int kPhaseShift = 32 - 10;
     static_assert(kFinalPhases == 1 << 10, "phase bits");
-    for (size_t i = 0; i < count; i++, position_fixed += step_fixed) {
+    for (size_t i = 0; i < count && held; i++)
+        values_[i] = float(kBlankLevel);
+    for (size_t i = 0; i < count && !held; i++, position_fixed += step_fixed) {
         const int base = int(position_fixed >> 32);
         const int phase = int(((position_fixed & 0xffffffffu) + (1u << (kPhaseShift - 1))) >> kPhaseShift);
         const float *weights = &table.final_weights[size_t(phase) * kFinalTaps];

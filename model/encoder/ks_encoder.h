@@ -26,6 +26,7 @@ struct CameraSettings {
     double start_position = 0.0;                           // P from H0 of frame line 0
     std::vector<long> parity_glitches;                     // fields, 2 * frame + bottom
     std::vector<std::pair<uint64_t, uint64_t>> unplugged;  // ADC sample ranges [from, to)
+    std::vector<std::pair<long, double>> stretched_lines;   // absolute line, P of blanking added to its porch
 };
 
 class Camera {
@@ -61,6 +62,14 @@ private:
     void render_line();
     double signal_in_line(double p) const;
 
+    // a front porch held at blanking, at a camera position
+    struct Stretch {
+        double position;
+        double periods;
+    };
+    double locate(uint64_t sample, const Stretch **held) const;
+    const Stretch *stretch_at(uint64_t sample) const;
+
     CameraSettings settings_;
     PictureSource picture_source_;
     Random random_;
@@ -91,6 +100,7 @@ private:
     double droop_ = 0.0;
 
     size_t unplug_index_ = 0;
+    std::vector<Stretch> stretches_;
 
     std::vector<float> values_;
     std::vector<uint8_t> unplugged_;

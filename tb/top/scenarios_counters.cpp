@@ -168,11 +168,14 @@ void port_full(HarnessConfig config) {
     bench.finish_checks();
 }
 
-// Camera 1 jumps back by 0.9 of a line twice inside one frame. Each jump costs
-// eight lines without a sync and one acquisition line of about 1.9 periods, so
-// its lines come 1.8 periods late in all and the pacing finds the line SRAM
-// empty. One jump alone can never do it, because an acquisition line is below
-// two periods.
+// Camera 1 stretches the front porch of two lines by 0.9 of a line each. Line
+// lock then misses eight syncs and takes one acquisition line of 1.9 periods,
+// so every later tick comes 0.9 of a period late. The frame start hold leaves
+// about one period in hand, so one stretch cannot empty the line SRAM and both
+// acquisitions must fall inside one frame after its line 1. A broad line among
+// the eight missed syncs would show a sync and restart the count. The first
+// stretch is therefore eight ticks ahead of a frame start and the second on the
+// last broad line, which makes line 2 0.9 and the frame end 1.8 periods late.
 void late_lines(HarnessConfig config) {
     config.line_sram_events[1] = true;
     Harness bench(config);
@@ -181,7 +184,7 @@ void late_lines(HarnessConfig config) {
     ends.watch(bench);
     bench.run_for_us(300);
     bring_up(bench, {0, 1, 2, 3}, 1);
-    bench.run_lines(4 * frame_lines(config));
+    bench.run_lines(3 * frame_lines(config));
     bench.write_register(reg::kIrqStatus, 0xFF);
     uint32_t irq_before = bench.read_register(reg::kIrqStatus);
     std::array<uint32_t, 4> underruns_before{}, overruns_before{};
@@ -191,18 +194,21 @@ void late_lines(HarnessConfig config) {
     }
     std::array<int, 4> flagged_before = ends.sram_flagged;
 
-    // wait for three ticks before a frame start of channel 1
+    // wait for the tick eight before a frame start of channel 1
     const sys::FrameTimer& timer = bench.model(1).timer();
-    while (timer.frame_slot() - timer.frame_position() != 3)
+    while (timer.frame_slot() - timer.frame_position() != 8)
         bench.run_for_us(5);
-    const double jump = 0.9 * 1650;
-    for (int step = 0; step < 2; ++step) {
-        CameraSettings settings = config.cameras[1];
-        settings.start_position = bench.camera_position(1) - jump;
-        bench.replace_camera(1, settings);
-        bench.run_lines(9.3);
-    }
-    bench.run_lines(5 * frame_lines(config));
+
+    // stretch the line now running and the last broad line of the frame
+    CameraSettings settings = config.cameras[1];
+    settings.start_position = bench.camera_position(1);
+    const long line = long(settings.start_position / kLinePeriods);
+    const double stretch = 0.9 * kLinePeriods;
+    settings.stretched_lines = {{line, stretch}, {line + config.active_lines + 5, stretch}};
+    bench.replace_camera(1, settings);
+    std::printf("%s: camera 1 stretches lines %ld and %ld by %.0f P\n", config.name.c_str(), line,
+                line + config.active_lines + 5, stretch);
+    bench.run_lines(4 * frame_lines(config));
 
     std::array<uint32_t, 4> underruns{}, overruns{};
     std::string note;

@@ -90,13 +90,20 @@ keeps them visible in every run without failing CI or the release.
    every margin is positive at both corners (SDRAM read hold 0.71 ns). The PLL
    phase convention comes from the Trellis PLL tool, not from the vendor's
    guide, and is not checked on hardware.
-3. `OVERRUNS` and `UNDERRUNS` have not counted through the top level. No legal
-   stimulus overloads a port (four channels on one port are decimated, and at
-   every D-PHY maximum four line bursts take 3292 of 3299.3 byte cycles,
-   `tb_port_full`), and the camera jumps of `tb_late_lines`, run with the
-   release, have not produced an underrun, so its underrun, interrupt and
-   flag checks fail (listed misses). The output unit bench forces both and
-   checks every drop, carried flag and underrun against the output chapter.
+3. `OVERRUNS` has not counted through the top level, because no stimulus
+   that a camera or the SoC can give fills a line SRAM. Lines enter it at most
+   one a tick, the ticks follow the camera within the 0.1 % range of line lock
+   or run on the 3600-sample flywheel, and every frame start restarts the
+   pacing. A camera at the edge of that range gains 0.58 of a line in a
+   720-line frame on the NCO's 199.3 ppm, against two spare slots. No legal
+   port setting overloads a port either (four channels on one port are
+   decimated, and at every D-PHY maximum four line bursts take 3292 of 3299.3
+   byte cycles, `tb_port_full`). A camera beyond the range of line lock, which
+   loses and regains lock every few lines, was not tried at 720 lines. The
+   output unit bench forces overruns and checks every drop and carried flag
+   against the output chapter. `UNDERRUNS` counts through the top level in
+   `tb_late_lines`, now part of `make test`, where camera 1 stretches two
+   lines of one frame by 0.9 of a line each.
 4. The frame in which a replugged camera returns holds the decoder's
    acquisition line (up to 7135 samples), so that frame-start interval is
    750.32 line periods against the 750 of *Specification*, *Frame timing*.
