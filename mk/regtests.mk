@@ -1,6 +1,6 @@
 # Register, D-PHY limit and port status scenarios of the top-level testbench
 
-REGTEST_SCENARIOS := register_file write_together dphy_limits port_counters
+REGTEST_SCENARIOS := register_file write_together dphy_limits port_counters embedded_off
 REGTEST_SCENARIOS += i2c_repeated_start i2c_bus_errors
 REGTEST_TARGETS := $(addprefix tb_,$(REGTEST_SCENARIOS))
 

@@ -2,10 +2,12 @@
 
 #pragma once
 
+#include <array>
 #include <functional>
 #include <initializer_list>
 #include <map>
 #include <string>
+#include <vector>
 
 #include "harness.h"
 
@@ -21,6 +23,33 @@ extern const ScenarioTable kCounterScenarios;
 
 // I2C transfer scenarios
 extern const ScenarioTable kI2cScenarios;
+
+// embedded-data packet scenarios
+extern const ScenarioTable kEmbeddedScenarios;
+
+constexpr uint16_t kEmbeddedEnableRegister = 0x0026;
+constexpr uint8_t kEmbeddedData = 0x12;
+
+// Embedded-data packets of one received frame
+struct EmbeddedFrame {
+    uint64_t start_ps = 0;
+    uint16_t number = 0;
+    uint8_t start_reason = 0;
+    int packets = 0;
+    int misplaced = 0;
+    int lines = 0;
+    bool ended = false;
+    std::vector<uint8_t> payload;
+};
+
+// Frames of every virtual channel as the receivers deliver them
+struct EmbeddedWatch {
+    std::array<std::vector<EmbeddedFrame>, 4> frames;
+    void packet(const Packet& packet, uint64_t time_ps);
+};
+
+// Faults of one frame's packet against the interface chapter, empty if none
+std::string embedded_fault(const EmbeddedFrame& frame, bool packet_wanted);
 
 inline double frame_lines(const HarnessConfig& config) { return 2.0 * (config.active_lines + 15); }
 

@@ -83,14 +83,15 @@ struct FrameEnds {
     std::array<std::vector<uint16_t>, 4> numbers;
 
     void watch(Harness& bench) {
-        bench.on_packet = [this](int, const Packet& packet, uint64_t) {
+        bench.on_packet = [this](int, const Packet& packet, uint64_t time) {
             int c = packet.virtual_channel;
+            embedded.packet(packet, time);
             if (packet.data_type == kFrameStart) {
                 ++starts[c];
                 numbers[c].push_back(packet.word_count);
                 lines[c] = 0;
                 reason_[c] = 0;
-            } else if (packet.is_long()) {
+            } else if (packet.data_type == kYuv422) {
                 ++lines[c];
             } else if (packet.data_type == kGenericShort1) {
                 reason_[c] = packet.word_count;
@@ -103,6 +104,7 @@ struct FrameEnds {
         };
     }
     int active_lines = 8;
+    EmbeddedWatch embedded;
 
   private:
     std::array<uint16_t, 4> reason_{};
@@ -136,6 +138,8 @@ void port_full(HarnessConfig config) {
     bench.results().check(config.name + "_counts_at_maxima", clamped == 10,
                           std::to_string(clamped) + " of 10 counts read back at the maximum of the limits table");
     int starts_before = ends.starts[0] + ends.starts[1] + ends.starts[2] + ends.starts[3];
+    uint64_t maxima_from = bench.now();
+    uint32_t embedded_enable = bench.read_register(kEmbeddedEnableRegister);
     bench.run_lines(4 * frame_lines(config));
 
     std::string note;
@@ -155,6 +159,37 @@ void port_full(HarnessConfig config) {
                           "overruns/underruns/frame ends with reason bit 3/short frames: " + note + "IRQ_STATUS bit 3 " +
                               std::to_string((irq >> 3) & 1) + ", port A errors " + std::to_string(port_errors) + ", " +
                               std::to_string(starts_after - starts_before) + " frame starts at the maxima");
+
+    // every frame at the maxima carries its embedded packet in place
+    auto embedded_faults = [&](const std::array<std::vector<EmbeddedFrame>, 4>& frames, std::string& first) {
+        int faults = 0, checked = 0;
+        for (int c = 0; c < 4; ++c)
+            for (const EmbeddedFrame& frame : frames[c]) {
+                if (frame.start_ps < maxima_from || !frame.ended)
+                    continue;
+                ++checked;
+                std::string fault = embedded_fault(frame, true);
+                if (!fault.empty() && first.empty())
+                    first = ", vc" + std::to_string(c) + " " + fault;
+                faults += !fault.empty();
+            }
+        return std::make_pair(faults, checked);
+    };
+    std::string first;
+    auto [faults, checked] = embedded_faults(ends.embedded.frames, first);
+    bench.results().check(config.name + "_embedded", embedded_enable == 0x0F && faults == 0 && checked >= 8,
+                          "EMBEDDED_ENABLE " + std::to_string(embedded_enable) + ", " + std::to_string(checked) +
+                              " frames at the maxima, " + std::to_string(faults) + " without exactly one embedded packet in place" +
+                              first);
+    std::array<std::vector<EmbeddedFrame>, 4> dropped = ends.embedded.frames;
+    for (auto& frame : dropped[1])
+        if (frame.start_ps >= maxima_from) {
+            frame.packets = 0;
+            break;
+        }
+    std::string ignored;
+    bench.results().check(config.name + "_embedded_negative", embedded_faults(dropped, ignored).first > 0,
+                          "one embedded packet taken out of channel 1 is reported");
 
     // four channels on one port send their odd frames only
     int even = 0, total = 0;
