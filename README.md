@@ -175,8 +175,12 @@ keeps them visible in every run without failing CI or the release.
     checkout and fails in an exported tree.
 27. `control_ooc`, `csi2-ooc` and `tb_port_full`'s no-overrun check have no
     case of their own that must fail.
-28. The per-frame embedded-data packet of a later release is not built. The
-    packetizer leaves room for it after the frame start.
+28. The frame timer holds the embedded-data snapshot from its frame start
+    tick until the line SRAM takes that frame's start entry, which the
+    de-interlacer passes on within about a line period. Two frame starts come
+    closer than 750 line periods only at a relock or a parity re-phase, one
+    line period apart at the least, and no assertion checks that the start
+    entry was taken before the next tick.
 29. The negative case of the full-size unplug run's lost-packet check
     (`tb_acceptance_unplug_others_no_packet_lost_negative`) failed in the
     release run of 145c33d and passed in that of 0cf9351. The run is
@@ -193,3 +197,12 @@ keeps them visible in every run without failing CI or the release.
     scenario of `unit_output`). The release 1.0 RTL of ce40451 does the
     same. The cause is not found. `unit_output-embedded_store-entries` and
     `unit_output-embedded_store-rule-content` are listed misses.
+31. A frame start that an overrun moves onto a bare frame end goes out as
+    frame start and frame end without the embedded-data packet, because a
+    bare entry has no line SRAM slot for the snapshot words. Only the output
+    unit bench forces overruns.
+32. The LUT mapping of the control block changes by about 1,100 LUT4 with
+    edits that leave its logic alone. With the EMBEDDED_ENABLE read placed
+    after 0x0025 in the read case, `make ooc UNIT=ks_control` gave 4,417 LUT4,
+    and beside 0x0021 it gives 3,305 (3,188 at 145c33d). Before LUT mapping
+    the two netlists differ by 13 cells.
