@@ -10,6 +10,14 @@ RELEASE_TARGETS :=
 .PHONY: all test model release clean
 all: test
 
+# Stamps of the expensive stages. A stage's stamp holds a hash of its inputs'
+# content and settings and is rewritten only when that hash changes, so a
+# checkout laid anew over a kept build folder redoes only what changed.
+STAMP := python3 scripts/stamp.py
+
+.PHONY: stamp-check
+stamp-check:
+
 include $(sort $(wildcard mk/*.mk))
 
 test:

@@ -63,12 +63,10 @@ NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 LPF := constraints/kingsnake.lpf
 
 .PHONY: synth
-synth:
+synth: $(SYNTH)/$(TOP).json
 	@mkdir -p $(RESULTS) $(SYNTH)
-	@rm -f $(SYNTH)/$(TOP).json $(SYNTH)/pack.json $(SYNTH)/pack.log $(RESULTS)/synth.result
-	@echo "synth: yosys on $$(wc -l < $(RTL_LIST)) files"
-	@if TOP=$(TOP) OUT=$(SYNTH) RTL_LIST=$(RTL_LIST) PARAMS="" \
-	     timeout 2400 yosys -q -l $(SYNTH)/yosys.log -c flow/synth.tcl > /dev/null 2>&1; \
+	@rm -f $(SYNTH)/pack.json $(SYNTH)/pack.log $(RESULTS)/synth.result
+	@if [ -f $(SYNTH)/$(TOP).json ]; \
 	then echo "synth-yosys pass $$(grep -m1 -o '[0-9]* cells' $(SYNTH)/$(TOP).stat)"; \
 	else echo "synth-yosys fail see $(SYNTH)/yosys.log"; fi >> $(RESULTS)/synth.result
 	@echo "synth: nextpnr pack"
@@ -126,19 +124,33 @@ OTHER_SEEDS := 1 11 37
 PLACER := static
 RTL_FILES := $(shell cat $(RTL_LIST))
 
-$(SYNTH)/$(TOP).json: $(RTL_FILES) $(RTL_LIST) flow/synth.tcl
+$(SYNTH)/inputs.stamp: stamp-check
+	@$(STAMP) $@ --stage synthesis --setting "top $(TOP)" --setting "$$(yosys -V)" $(RTL_FILES) $(RTL_LIST) flow/synth.tcl
+
+# Synthesis for both synth and pnr, run only when its stamp changes. A failed
+# or stopped run leaves no netlist, so the next make runs it again.
+$(SYNTH)/$(TOP).json: $(SYNTH)/inputs.stamp
 	@mkdir -p $(SYNTH)
-	@echo "pnr: yosys"
-	@TOP=$(TOP) OUT=$(SYNTH) RTL_LIST=$(RTL_LIST) PARAMS="" yosys -q -l $(SYNTH)/yosys.log -c flow/synth.tcl
+	@rm -f $@
+	@echo "synth: yosys on $$(wc -l < $(RTL_LIST)) files"
+	@TOP=$(TOP) OUT=$(SYNTH) RTL_LIST=$(RTL_LIST) PARAMS="" timeout 2400 yosys -q -l $(SYNTH)/yosys.log \
+	    -c flow/synth.tcl > /dev/null 2>&1 || { rm -f $@; echo "synth: yosys failed, see $(SYNTH)/yosys.log"; }
 
 FLOORPLAN := flow/floorplan.py
 
-$(PNR)/seed_%/route.done: $(SYNTH)/$(TOP).json $(LPF) $(FLOORPLAN) flow/unit_map.py
+$(PNR)/seed_%/inputs.stamp: $(SYNTH)/$(TOP).json stamp-check
+	@$(STAMP) $@ --stage "seed $*" --setting "seed $* placer $(PLACER) $(NEXTPNR)" \
+	    --setting "$$(nextpnr-ecp5 --version 2>&1)" $(SYNTH)/$(TOP).json $(LPF) $(FLOORPLAN) flow/unit_map.py
+
+# One seed, run only when its stamp changes. The stamps are kept, because
+# make would delete them as intermediate files of the pattern rule.
+.PRECIOUS: $(PNR)/seed_%/inputs.stamp
+$(PNR)/seed_%/route.done: $(PNR)/seed_%/inputs.stamp
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "pnr: seed $* started"
 	@UNIT_MAP=$(@D)/unit_map.csv CELL_MAP=$(@D)/cells.csv \
-	    $(NEXTPNR) --lpf $(LPF) --json $< --placer $(PLACER) --seed $* \
+	    $(NEXTPNR) --lpf $(LPF) --json $(SYNTH)/$(TOP).json --placer $(PLACER) --seed $* \
 	    --report $(@D)/report.json --detailed-timing-report --textcfg $(@D)/$(TOP).config \
 	    --placed-svg $(@D)/placed.svg --pre-place $(FLOORPLAN) --post-route flow/unit_map.py \
 	    -l $(@D)/nextpnr.log > $(@D)/floorplan.txt 2> /dev/null; echo $$? > $(@D)/status
@@ -146,7 +158,7 @@ $(PNR)/seed_%/route.done: $(SYNTH)/$(TOP).json $(LPF) $(FLOORPLAN) flow/unit_map
 	@touch $@
 
 .PHONY: pnr
-pnr:
+pnr: $(SYNTH)/$(TOP).json
 	@$(MAKE) --no-print-directory -j4 $(foreach s,$(SEED) $(OTHER_SEEDS),$(PNR)/seed_$(s)/route.done)
 	@python3 flow/pnr_summary.py --folder $(PNR) --seeds $(SEED) $(OTHER_SEEDS) | tee $(PNR)/summary.txt
 	@cat $(PNR)/seed_$(SEED)/floorplan.txt

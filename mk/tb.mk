@@ -77,10 +77,16 @@ TEST_TARGETS += $(TB_SCENARIO_TARGETS)
 TB_COVERAGE_BUILD := $(TB_BUILD)/coverage
 TB_COVERAGE_JOBS := 14
 
-tb-coverage:
-	@mkdir -p $(TB_COVERAGE_BUILD) $(BUILD)/results
+$(TB_COVERAGE_BUILD)/inputs.stamp: stamp-check
+	@$(STAMP) $@ --stage coverage --setting "ACTIVE_LINES=$(TB_ACTIVE_LINES) coverage-line $(TB_SCENARIOS)" \
+	    $(TB_STAMP_SETTINGS) $(TB_STAMP_INPUTS) tb/top/coverage_summary.py
+
+# Build, runs and merge, redone only when the stamp changes. A result that is
+# not a pass drops the stamp, so the next make tries again.
+$(TB_COVERAGE_BUILD)/coverage.result: $(TB_COVERAGE_BUILD)/inputs.stamp
+	@mkdir -p $(TB_COVERAGE_BUILD)
 	@echo "tb: coverage build"
-	@rm -f $(TB_COVERAGE_BUILD)/*.dat $(BUILD)/results/tb_coverage.result
+	@rm -f $(TB_COVERAGE_BUILD)/*.dat
 	@if $(MAKE) --no-print-directory $(TB_MODEL_LIBS) > $(TB_COVERAGE_BUILD)/build.log 2>&1 && \
 	    $(TB_VERILATOR) --coverage-line -GACTIVE_LINES=$(TB_ACTIVE_LINES) -Mdir $(TB_COVERAGE_BUILD)/obj \
 	      -CFLAGS "$(TB_TOP_CXX_FLAGS)" -f flow/rtl.f $(TB_TOP_SOURCES) $(abspath $(TB_MODEL_LIBS)) -o tb_top_cov \
@@ -93,8 +99,12 @@ tb-coverage:
 	       > $(TB_COVERAGE_BUILD)/merge.log 2>&1; then \
 	    python3 tb/top/coverage_summary.py $(TB_COVERAGE_BUILD)/coverage.info 90 2> $(TB_COVERAGE_BUILD)/files.txt; \
 	  else echo "tb_line_coverage fail no coverage data, see $(TB_COVERAGE_BUILD)/merge.log"; fi; \
-	else echo "tb_line_coverage fail coverage build, see $(TB_COVERAGE_BUILD)/build.log"; fi \
-	  > $(BUILD)/results/tb_coverage.result
+	else echo "tb_line_coverage fail coverage build, see $(TB_COVERAGE_BUILD)/build.log"; fi > $@
+	@grep -q " pass " $@ || rm -f $<
+
+tb-coverage: $(TB_COVERAGE_BUILD)/coverage.result
+	@mkdir -p $(BUILD)/results
+	@cp $< $(BUILD)/results/tb_coverage.result
 	@cat $(BUILD)/results/tb_coverage.result
 
 RELEASE_TARGETS += tb-coverage

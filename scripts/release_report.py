@@ -9,7 +9,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
-from summary import MISSES, read_misses  # noqa: E402
+from summary import MISSES, read_misses, stale_misses  # noqa: E402
 
 import fnmatch  # noqa: E402
 
@@ -30,6 +30,41 @@ def section(lines, title, path):
         return False
     lines += ["```"] + path.read_text().rstrip().splitlines() + ["```"]
     return True
+
+
+def models(lines, path):
+    # one row per model run, the nominal run first, then each planted fault
+    lines += ["", "## Murphi models", ""]
+    if not path.exists():
+        lines.append(f"missing: {path}")
+        return False
+    table = {}
+    complete = True
+    for line in path.read_text().splitlines():
+        parts = line.split(maxsplit=2)
+        if len(parts) == 3 and parts[:2] == ["model", "fail"]:
+            lines.append(f"failed: {parts[2]}")
+            complete = False
+            continue
+        if len(parts) < 2 or not parts[0].startswith("model-"):
+            lines.append(f"unparsed: {line}")
+            return False
+        model, _, run = parts[0][len("model-"):].partition("-")
+        table.setdefault(model, []).append((run, parts[1], parts[2] if len(parts) > 2 else ""))
+    lines += ["| Model | Run | Result | Note |", "|---|---|---|---|"]
+    for model in ("fs_protocol", "sdram_pipeline"):
+        runs = table.get(model, [])
+        planted = [run for run in runs if run[0] != "nominal"]
+        if not any(run[0] == "nominal" for run in runs) or not planted:
+            lines.append(f"| {model} | missing | fail | no nominal run or no planted fault |")
+            complete = False
+        for run, verdict, note in runs:
+            kind = "nominal" if run == "nominal" else f"planted {run}"
+            lines.append(f"| {model} | {kind} | {verdict} | {note.replace('|', '/')} |")
+    found = sum(1 for runs in table.values() for run in runs if run[0] != "nominal" and run[1] == "pass")
+    total = sum(1 for runs in table.values() for run in runs if run[0] != "nominal")
+    lines += ["", f"{found} of {total} planted faults found"]
+    return complete
 
 
 def main():
@@ -61,10 +96,15 @@ def main():
                         ("Crossings on the committed seed (ns)", pnr / "crossings.txt")):
         complete &= section(lines, title, path)
 
+    # Murphi models and their planted faults
+    complete &= models(lines, args.build / "results" / "model.result")
+
     # every result line of the run
     misses = read_misses(MISSES)
     passed = failed = listed = 0
     rows = []
+    seen_misses = set()
+    passed_names = []
     for path in sorted((args.build / "results").glob("*.result")):
         for line in path.read_text().splitlines():
             parts = line.split(maxsplit=2)
@@ -74,22 +114,32 @@ def main():
                 continue
             name, verdict = parts[0], parts[1]
             note = parts[2] if len(parts) > 2 else ""
-            if verdict == "fail" and any(fnmatch.fnmatchcase(name, p) for p, _ in misses):
+            matched = [p for p, _ in misses if fnmatch.fnmatchcase(name, p)]
+            if verdict == "fail" and matched:
                 verdict = "listed miss"
                 listed += 1
+                seen_misses.add(matched[0])
             elif verdict == "fail":
                 failed += 1
             else:
                 passed += 1
+                passed_names.append(name)
             rows.append(f"| {name} | {verdict} | {note.replace('|', '/')} |")
-    lines += ["", "## Checks", "", f"{passed} passed, {failed} failed, {listed} listed misses", "",
-              "| Check | Result | Note |", "|---|---|---|"] + rows
+    stale = stale_misses(misses, seen_misses, passed_names)
+    lines += ["", "## Checks", "",
+              f"{passed} passed, {failed} failed, {listed} listed misses, {len(stale)} listed misses passed", ""]
+    lines += [f"- listed miss {pattern} passed: remove it from tests/known_misses.txt" for pattern in stale]
+    lines += [""] if stale else []
+    lines += ["| Check | Result | Note |", "|---|---|---|"] + rows
     if not rows:
         complete = False
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines) + "\n")
-    print(f"release: report of {head} in {args.out}, {passed} passed, {failed} failed, {listed} listed misses")
+    for pattern in stale:
+        print(f"listed miss {pattern} passed: remove it from tests/known_misses.txt")
+    print(f"release: report of {head} in {args.out}, {passed} passed, {failed} failed, {listed} listed misses, "
+          f"{len(stale)} listed misses passed")
     print(f"{passed} passed, {failed} failed")
     return 0 if complete and failed == 0 else 1
 

@@ -25,6 +25,9 @@ module tb_xcheck;
     assign (weak0, weak1) sdram_dq = '0;
     pullup (i2c_sda);
 
+    logic sda_low = 1'b0;
+    assign i2c_sda = sda_low ? 1'b0 : 1'bz;
+
     kingsnake_top #(.ACTIVE_LINES(8)) dut (
         .clk_ref_27(clk_ref_27), .rst_n(rst_n),
         .adc_clk(adc_clk), .adc0_d(10'd240), .adc1_d(10'd240), .adc2_d(10'd240), .adc3_d(10'd240),
@@ -214,6 +217,123 @@ module tb_xcheck;
                    "port B pad enables");
         end
 
+    // Pad timing of both ports
+    xcheck_lane_timing port_a_pads (.hs(csi_a_hs), .lp_p(csi_a_lp_p), .lp_n(csi_a_lp_n));
+    xcheck_lane_timing port_b_pads (.hs(csi_b_hs), .lp_p(csi_b_lp_p), .lp_n(csi_b_lp_n));
+
+    // I2C writes at 400 kHz
+    localparam realtime QUARTER = 625.0;
+    int nacks = 0;
+
+    task automatic i2c_bit(input logic value);
+        sda_low = !value;
+        #(QUARTER) i2c_scl = 1'b1;
+        #(2 * QUARTER) i2c_scl = 1'b0;
+        #(QUARTER);
+    endtask
+
+    task automatic i2c_byte(input logic [7:0] value);
+        for (int i = 7; i >= 0; i--)
+            i2c_bit(value[i]);
+        sda_low = 1'b0;
+        #(QUARTER) i2c_scl = 1'b1;
+        #(QUARTER) if (i2c_sda !== 1'b0) nacks++;
+        #(QUARTER) i2c_scl = 1'b0;
+        #(QUARTER);
+    endtask
+
+    task automatic write_register(input logic [15:0] address, input logic [7:0] value);
+        sda_low = 1'b1;
+        #(QUARTER) i2c_scl = 1'b0;
+        #(QUARTER);
+        i2c_byte(8'h78);
+        i2c_byte(address[15:8]);
+        i2c_byte(address[7:0]);
+        i2c_byte(value);
+        sda_low = 1'b1;
+        #(QUARTER) i2c_scl = 1'b1;
+        #(QUARTER) sda_low = 1'b0;
+        #(2 * QUARTER);
+        $display("tb_xcheck: wrote 0x%02h to 0x%04h at %t", value, address, $realtime);
+    endtask
+
+    // Ports on with dec held in reset, so that the first frame start of every
+    // channel comes after both clock lanes run. The timers start their first
+    // frame on the first line tick after a dec reset, which would otherwise
+    // fall inside t_init and be dropped.
+    logic lanes_done = 1'b0;
+
+    initial begin
+        if ($test$plusargs("no_lanes")) begin
+            lanes_done = 1'b1;
+        end else begin
+            wait (ref_armed);
+            write_register(16'h0012, 8'h01);
+            write_register(16'h0023, 8'h03);
+            fork
+                wait (dut.port_running === 2'b11);
+                #400000;
+            join_any
+            disable fork;
+            $display("tb_xcheck: port_running %b at %t", dut.port_running, $realtime);
+            write_register(16'h0012, 8'h00);
+            fork
+                wait (port_a_pads.complete && port_b_pads.complete);
+                #400000;
+            join_any
+            disable fork;
+            lanes_done = 1'b1;
+        end
+    end
+
+    // Prepare checks over every lane of both ports
+    function automatic string span(input realtime low_a, input realtime high_a,
+                                   input realtime low_b, input realtime high_b);
+        return $sformatf("port A %0.1f to %0.1f ns, port B %0.1f to %0.1f ns", low_a, high_a, low_b, high_b);
+    endfunction
+
+    task automatic prepare_results(input int file);
+        realtime ui, hs_low, hs_high, hs_zero_low, clk_low, clk_high, clk_zero_low;
+        logic measured;
+        string lanes;
+
+        ui = port_a_pads.ui > port_b_pads.ui ? port_a_pads.ui : port_b_pads.ui;
+        measured = port_a_pads.complete && port_b_pads.complete && nacks == 0 && port_a_pads.faults == 0
+                   && port_b_pads.faults == 0;
+        lanes = $sformatf("%0d and %0d bursts on ports A and B, UI %0.4f and %0.4f ns", port_a_pads.bursts,
+                          port_b_pads.bursts, port_a_pads.ui, port_b_pads.ui);
+        if (!measured)
+            lanes = $sformatf("%s, not every lane measured (%0d unacknowledged bytes, %0d and %0d pad faults)",
+                              lanes, nacks, port_a_pads.faults, port_b_pads.faults);
+        hs_low = port_a_pads.hs_prepare_min < port_b_pads.hs_prepare_min ? port_a_pads.hs_prepare_min
+                                                                        : port_b_pads.hs_prepare_min;
+        hs_high = port_a_pads.hs_prepare_max > port_b_pads.hs_prepare_max ? port_a_pads.hs_prepare_max
+                                                                         : port_b_pads.hs_prepare_max;
+        hs_zero_low = port_a_pads.hs_zero_min < port_b_pads.hs_zero_min ? port_a_pads.hs_zero_min
+                                                                       : port_b_pads.hs_zero_min;
+        clk_low = port_a_pads.clk_prepare_min < port_b_pads.clk_prepare_min ? port_a_pads.clk_prepare_min
+                                                                           : port_b_pads.clk_prepare_min;
+        clk_high = port_a_pads.clk_prepare_max > port_b_pads.clk_prepare_max ? port_a_pads.clk_prepare_max
+                                                                            : port_b_pads.clk_prepare_max;
+        clk_zero_low = port_a_pads.clk_zero_min < port_b_pads.clk_zero_min ? port_a_pads.clk_zero_min
+                                                                          : port_b_pads.clk_zero_min;
+
+        $fdisplay(file, "tb_xcheck_hs_prepare %s T_HS-PREPARE at the data lane pads %s, limit %0.1f to %0.1f ns; %s",
+                  measured && hs_low >= 40.0 + 4 * ui && hs_high <= 85.0 + 6 * ui ? "pass" : "fail",
+                  span(port_a_pads.hs_prepare_min, port_a_pads.hs_prepare_max, port_b_pads.hs_prepare_min,
+                       port_b_pads.hs_prepare_max), 40.0 + 4 * ui, 85.0 + 6 * ui, lanes);
+        $fdisplay(file, "tb_xcheck_hs_prepare_zero %s T_HS-PREPARE + T_HS-ZERO at the data lane pads from %0.1f ns (port A) and %0.1f ns (port B), limit %0.1f ns; %s",
+                  measured && hs_zero_low >= 145.0 + 10 * ui ? "pass" : "fail", port_a_pads.hs_zero_min,
+                  port_b_pads.hs_zero_min, 145.0 + 10 * ui, lanes);
+        $fdisplay(file, "tb_xcheck_clk_prepare %s T_CLK-PREPARE at the clock lane pads %s, limit 38.0 to 95.0 ns; %s",
+                  measured && clk_low >= 38.0 && clk_high <= 95.0 ? "pass" : "fail",
+                  span(port_a_pads.clk_prepare_min, port_a_pads.clk_prepare_max, port_b_pads.clk_prepare_min,
+                       port_b_pads.clk_prepare_max), lanes);
+        $fdisplay(file, "tb_xcheck_clk_prepare_zero %s T_CLK-PREPARE + T_CLK-ZERO at the clock lane pads from %0.1f ns (port A) and %0.1f ns (port B), limit 300.0 ns; %s",
+                  measured && clk_zero_low >= 300.0 ? "pass" : "fail", port_a_pads.clk_zero_min,
+                  port_b_pads.clk_zero_min, lanes);
+    endtask
+
     // Release the reset, wait for every domain and store_ready, then run on
     logic store_ready_seen = 1'b0;
 
@@ -236,6 +356,7 @@ module tb_xcheck;
 
         // Run on for two line periods, so the flywheel line ticks reach the timers
         #100000;
+        wait (lanes_done);
         if (!(ref_armed && dec_armed && mem_armed && byte_armed && sclk_a_armed && sclk_b_armed)) begin
             unknowns++;
             $display("tb_xcheck: a domain never left reset (ref %b dec %b mem %b byte %b sclk_a %b sclk_b %b)",
@@ -249,7 +370,120 @@ module tb_xcheck;
             $display("tb_xcheck: %s unknown %0d times from %t to %t", names[i], counts[i], first_seen[i],
                      last_seen[i]);
         $display("tb_xcheck: %0d checks, %0d failed", checks, unknowns);
+
+        // Write the prepare checks
+        if (!$test$plusargs("no_lanes")) begin
+            string path;
+            int file;
+            prepare_results(1);
+            if ($value$plusargs("prepare_result=%s", path)) begin
+                file = $fopen(path, "w");
+                prepare_results(file);
+                $fclose(file);
+            end
+        end
         $finish;
+    end
+
+endmodule
+
+// LP-00 to HS-0 and to the first edge of every lane of one port at its pads.
+// In four states a released HS output reads z, so the start of HS-0 is the
+// first driven 0 after LP-00. A data lane is sampled on every clock lane edge,
+// which falls in the middle of its bit, and its zero ends half a UI before
+// the sample of the first bit of the sync byte 0xB8.
+module xcheck_lane_timing (
+    input wire [4:0] hs,
+    input wire [4:0] lp_p,
+    input wire [4:0] lp_n
+);
+
+    realtime ui = 0.0;
+    realtime hs_prepare_min = 1.0e9, hs_prepare_max = 0.0, hs_zero_min = 1.0e9;
+    realtime clk_prepare_min = 1.0e9, clk_prepare_max = 0.0, clk_zero_min = 1.0e9;
+    int bursts = 0, faults = 0;
+    logic [4:0] measured = '0;
+    logic complete;
+
+    assign complete = &measured;
+
+    // UI from the running clock lane
+    realtime clock_edge = 0.0;
+
+    always @(hs[4])
+        if (hs[4] === 1'b0 || hs[4] === 1'b1) begin
+            if (clock_edge > 0.0 && $realtime - clock_edge < 3.0)
+                ui = $realtime - clock_edge;
+            clock_edge = $realtime;
+        end else
+            clock_edge = 0.0;
+
+    for (genvar lane = 0; lane < 5; lane++) begin : g_lane
+        logic [1:0] lp_was = 2'b11;
+        logic armed = 1'b0, driving = 1'b0;
+        logic [7:0] shift = '0;
+        realtime lp00_at = 0.0;
+        realtime sampled [8];
+
+        // Arm on LP-01 to LP-00
+        always @(lp_p[lane] or lp_n[lane]) begin
+            if (lp_was === 2'b01 && lp_p[lane] === 1'b0 && lp_n[lane] === 1'b0) begin
+                lp00_at = $realtime;
+                armed = 1'b1;
+                driving = 1'b0;
+                shift = '0;
+            end
+            lp_was = {lp_p[lane], lp_n[lane]};
+        end
+
+        // Prepare ends at the first driven level, which must be HS-0
+        always @(hs[lane]) begin
+            realtime elapsed;
+            elapsed = $realtime - lp00_at;
+            if (armed && !driving && hs[lane] !== 1'bz) begin
+                driving = 1'b1;
+                if (hs[lane] !== 1'b0) begin
+                    faults++;
+                    armed = 1'b0;
+                    $display("xcheck_lane_timing: %m lane %0d left LP-00 at %b, not HS-0", lane, hs[lane]);
+                end else if (lane == 4) begin
+                    if (elapsed < clk_prepare_min) clk_prepare_min = elapsed;
+                    if (elapsed > clk_prepare_max) clk_prepare_max = elapsed;
+                end else begin
+                    if (elapsed < hs_prepare_min) hs_prepare_min = elapsed;
+                    if (elapsed > hs_prepare_max) hs_prepare_max = elapsed;
+                end
+
+            // The clock lane's zero ends at its first edge
+            end else if (lane == 4 && armed && driving && hs[lane] === 1'b1) begin
+                if (elapsed < clk_zero_min) clk_zero_min = elapsed;
+                measured[lane] = 1'b1;
+                armed = 1'b0;
+            end
+        end
+
+        // Find the sync byte least significant bit first, as the receiver does
+        if (lane < 4) begin : g_data
+            always @(hs[4])
+                if (armed && driving && (hs[4] === 1'b0 || hs[4] === 1'b1)) begin
+                    realtime sync_start;
+                    shift = {hs[lane] === 1'b1, shift[7:1]};
+                    for (int k = 0; k < 7; k++)
+                        sampled[k] = sampled[k + 1];
+                    sampled[7] = $realtime;
+                    if (shift == 8'hB8) begin
+                        armed = 1'b0;
+                        sync_start = sampled[0] - ui / 2.0;
+                        if (sync_start - lp00_at < hs_zero_min) hs_zero_min = sync_start - lp00_at;
+                        measured[lane] = 1'b1;
+                        if (lane == 0) bursts++;
+                    end else if ($realtime - lp00_at > 2000.0) begin
+                        armed = 1'b0;
+                        faults++;
+                        $display("xcheck_lane_timing: %m lane %0d no sync byte within 2 us of LP-00", lane);
+                    end
+                end
+        end
     end
 
 endmodule
