@@ -666,6 +666,17 @@ a part is missing, when a check fails that is not a listed miss, or when the
 tree has uncommitted changes to tracked files. The requirements ask for these
 runs from a clean checkout.
 
+The long stages are redone only when their inputs change in content. Each
+writes a stamp (``scripts/stamp.py``) with a SHA-256 over its input files and
+settings, including the tool versions, and rewrites it only when that hash
+changes, so make's date test on the stamp follows the content. A checkout laid
+anew over a kept build folder therefore redoes only the stages whose inputs
+differ. Synthesis, place and route of each seed, the netlist smoke build, the
+Verilator builds of ``tb-full``, ``tb-acceptance`` and
+``tb_port_full_negative``, and ``tb-coverage`` as a whole are stamped. The
+other runs, and every target of ``make test``, run each time. A failed build drops its stamp, so the next
+make tries it again. A release is still made from an empty build folder.
+
 ========================== ==========================================================
 Target                     Run
 ========================== ==========================================================
@@ -688,7 +699,16 @@ Target                     Run
 ``tb-coverage``            line coverage (below)
 ``tb-xcheck``              four-state run of ``kingsnake_top`` in Icarus with no
                            unknown control output after reset, and a copy of
-                           ``ks_sdram_ctrl`` without its state reset that must fail
+                           ``ks_sdram_ctrl`` without its state reset that must
+                           fail; the prepare times at the pads (below)
+``tb_port_full_negative``  ``tb_port_full`` on a copy of ``ks_regfile`` whose
+                           count maxima are all 255, which must fail
+                           ``tb_port_full_no_overrun``
+``release-model``          ``make model``, the Murphi models with their planted
+                           faults, listed in the release report
+``stamp-selftest``         a stamped stage is left alone when its input is
+                           touched and redone when a byte changes, and the same
+                           stage behind a date rule is seen redoing on the touch
 ``tb-netlist``             the smoke scenario on the netlist that ``synth_ecp5``
                            makes for place and route
 ``pnr``                    place and route on the committed seed and three others,
@@ -728,6 +748,36 @@ failover     port A reported down in the middle of a channel 0 frame,  every fra
              periods after a write carry odd numbers on the carrying
              port, and no packet is lost at a switch
 ============ ========================================================= ===============================
+
+Prepare times at the pads
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In four states a released HS output reads z, so the four-state run can tell
+LP-00 from HS-0 at the pads of ``kingsnake_top``. After its reset checks the
+run holds dec in reset through ``SOFT_RESET``, enables both ports, waits until
+both clock lanes run and then releases dec, so that the first frame of every
+channel is sent. The counts are the reset values. On every lane of both ports
+it measures the time from the start of LP-00 to the first driven HS-0, and
+from the start of LP-00 to the end of the zero. On a data lane the zero ends
+half a UI before the sample of the first bit of the sync byte, with the lane
+sampled on the clock lane edges as the receiver does. On the clock lane it
+ends at the first edge. The UI is taken from the clock lane.
+
+================================ =================================== ======================
+Check                            Measured                            Limit
+================================ =================================== ======================
+``tb_xcheck_hs_prepare``         LP-00 to HS-0, data lanes           40 ns + 4 UI to
+                                                                     85 ns + 6 UI
+``tb_xcheck_hs_prepare_zero``    LP-00 to the sync byte, data lanes  at least 145 ns + 10 UI
+``tb_xcheck_clk_prepare``        LP-00 to HS-0, clock lanes          38 to 95 ns
+``tb_xcheck_clk_prepare_zero``   LP-00 to the first clock edge       at least 300 ns
+================================ =================================== ======================
+
+Each check fails when a lane of either port was not measured. The negative run
+``tb_xcheck_prepare_negative`` takes copies of ``ks_csi_pkg`` and
+``ks_regfile`` with reset counts of 8 for HS prepare, 3 for HS zero, 2 for
+clock prepare and 15 for clock zero and with the clamps opened, and all four
+checks must fail.
 
 Coverage
 ~~~~~~~~
@@ -873,9 +923,9 @@ as sent when its frame end packet was sent whole), and
 Known gaps
 ----------
 
-* T_HS-PREPARE and T_CLK-PREPARE are not checked alone, and their maximums
-  not at all. In a two-state simulation a released HS driver and HS-0 look
-  the same at the pads, so only prepare plus zero is measured.
+* T_HS-PREPARE and T_CLK-PREPARE are checked alone only in the four-state
+  run of the release, at the reset counts. The two-state top-level runs
+  measure prepare plus zero.
 * Contention on the SDRAM data bus is not seen by the wrapper, which
   resolves the bus in two states. The SDRAM model's read-to-write rule
   covers the case that the controller's timing creates.
@@ -905,10 +955,8 @@ Known gaps
   board and I/O figures, because the field store chapter gives no board
   delay, and the receivers of ``unit_csi_port`` attach 100 ns after time
   zero, so the pads are not checked before then.
-* ``control_ooc`` and ``csi2-ooc`` report routed timing against their
-  targets without a case that must fail. ``csi2-ooc`` reads its log with the
-  script that ``output-ooc`` and ``decode-rtl-ooc`` show to refuse an
-  unreachable target, but ``control_ooc`` has a script of its own.
+* The negative case of ``tb_port_full_no_overrun`` needs its own
+  testbench build, so it runs with the release only.
 * The crossing check cannot tell a Gray pointer from a bus of independent
   bits, so the Gray coding rests on ``control_fifo`` and ``control_block``.
 * No result is recorded yet for ``tb-acceptance`` or for ``tb-netlist`` on

@@ -22,7 +22,7 @@ Verilog, g++ and Python 3. `make model` also installs Debian's rumur.
 |---|---|
 | `make test` | The test command, run by CI: lint, unit tests against the models, the top-level testbench on short fields, synthesis and pack of the whole design with its resource report, the planted-fault check. It prints `N passed, N failed` and fails on any failed check. |
 | `make model` | The Murphi models of the field-store protocol and the SDRAM command pipeline, each with planted faults that must be found, and the bit-exact model tool. |
-| `make release` | Every check of `make test` and every full-size run: place and route on four seeds with the timing summary, crossing check, bitstream and placement picture, the acceptance scenarios and the rate run at 720 lines, decode quality, full-size model and output runs, coverage, the four-state run and the smoke test on the mapped netlist. It writes `build/release/report.md` with the bitstream's checksum, the timing of each seed, the resources, the crossing table and every result line, and fails if a part is missing. Run it from a clean checkout with an empty `build/`. |
+| `make release` | Every check of `make test` and every full-size run: place and route on four seeds with the timing summary, crossing check, bitstream and placement picture, the acceptance scenarios and the rate run at 720 lines, decode quality, full-size model and output runs, coverage, the four-state run, the smoke test on the mapped netlist and the Murphi models. It writes `build/release/report.md` with the bitstream's checksum, the timing of each seed, the resources, the crossing table and every result line, and fails if a part is missing. Run it from a clean checkout with an empty `build/`. Synthesis, each seed's place and route, the netlist smoke build, the release testbench builds and coverage are redone only when the content of their inputs or settings changes. |
 | `make pnr`, `make synth`, `make ooc UNIT=...` | Single stages of the flow. |
 
 `build/` holds every output and is never committed. CI runs `.ci/run`, which
@@ -131,9 +131,11 @@ keeps them visible in every run without failing CI or the release.
 11. The hold result is the absence of nextpnr's hold violation report, which
     no run printed.
 12. The prepare times of the data and clock lanes (T_HS-PREPARE,
-    T_CLK-PREPARE) are checked against their limits only by the clamped
-    read-back, because a two-state simulation cannot tell LP-00 from HS-0 at
-    the pads.
+    T_CLK-PREPARE) are measured at the pads only by the four-state run of the
+    release, on the first burst of every lane of both ports at the reset
+    counts: 67.3 ns for both, with prepare and zero 218.9 ns on the data
+    lanes and 380.5 ns on the clock lanes. Other counts rest on the clamped
+    read-back, because a two-state simulation cannot tell LP-00 from HS-0.
 13. The I2C transfer scenarios (`tb_i2c_repeated_start`, `tb_i2c_bus_errors`)
     run with both ports disabled, so none of their repeated starts, cut bytes
     or transfers to other devices meets camera traffic.
@@ -155,8 +157,8 @@ keeps them visible in every run without failing CI or the release.
 19. The Murphi models are cut down to run in minutes: the field-store model
     leaves out resets, refresh, the arbiter's choice of channel and the other
     three channels, and the SDRAM pipeline model uses 2 banks, 2 rows and
-    5-word bursts and leaves out initialization. They were last run at
-    a5165a6.
+    5-word bursts and leaves out initialization. `make release` runs them
+    and lists both models with their planted faults in its report.
 20. The field store alone out of context reaches 179.5 MHz on mem against the
     180 MHz that a third above 135 MHz asks (seed 23).
 21. A byte reset ends the frame in progress with no frame end on the lanes,
@@ -169,12 +171,17 @@ keeps them visible in every run without failing CI or the release.
     0.3 % of sync-tip samples clip.
 24. `make ooc` cannot time a unit that contains I/O primitives, such as
     `ks_csi_port`, which is timed by its own target instead.
-25. The release stages of the Makefile rebuild by file date, not by content,
-    so a checkout laid anew over a kept `build/` rebuilds everything.
+25. The release stages are stamped by the content of their inputs, but the
+    runs behind the stamped builds (acceptance, full-size rates, netlist
+    smoke) and every target of `make test` still run each time.
 26. The planted-fault check copies the tracked files, so it needs a git
     checkout and fails in an exported tree.
-27. `control_ooc`, `csi2-ooc` and `tb_port_full`'s no-overrun check have no
-    case of their own that must fail.
+27. The negative case of `tb_port_full`'s no-overrun check needs a testbench
+    build of its own, so it runs with `make release` only. It builds the
+    top level with every D-PHY count maximum at 255, and in that run the
+    channels counted 10 to 18 overruns each, the only overruns yet seen
+    through the top level. `control_ooc` and `csi2-ooc` refuse an unreachable
+    target and a log cut before routing in every run.
 28. The frame timer holds the embedded-data snapshot from its frame start
     tick until the line SRAM takes that frame's start entry, which the
     de-interlacer passes on within about a line period. Two frame starts come
