@@ -95,7 +95,7 @@ class IrqWatch {
     bool low_ = false;
 };
 
-// Writes and reads joined by repeated starts, as an SoC driver makes them
+// Reads and writes joined by repeated starts, as an SoC driver makes them
 void repeated_start(HarnessConfig config) {
     Harness bench(config);
     IrqWatch irq(bench);
@@ -103,7 +103,7 @@ void repeated_start(HarnessConfig config) {
     const std::string& name = config.name;
     char note[240];
 
-    // identification, then a setting written and read back with the SoC's read
+    // identification and a written setting
     bench.run_for_us(50);
     std::printf("%s: register reads\n", name.c_str());
     std::vector<uint8_t> identification = soc_read(bench, 0x0000, 5);
@@ -134,14 +134,24 @@ void repeated_start(HarnessConfig config) {
                       fall < enable.stop_ps + kStopToEffectPs,
                   note);
 
-    // release irq_n
-    run_transfer(bench, {to_bridge(kIrqEnable, {0x00})}, "interrupt enable cleared");
-    bench.run_for_us(5);
-    bool released = !irq.low();
+    results.check(name + "_bus", bench.i2c().error_total() == 0,
+                  std::to_string(bench.i2c().transfers_done) + " transfers, every acknowledge as expected");
+}
 
-    // Writes on both sides of repeated starts, and a read between them. The
-    // enable and the clear of the same bit must take effect in one cycle, so
-    // irq_n stays high.
+// Writes on both sides of repeated starts, and a read between them. The enable
+// and the clear of the same IRQ_STATUS bit must take effect in one cycle, so
+// irq_n stays high.
+void sr_writes(HarnessConfig config) {
+    Harness bench(config);
+    IrqWatch irq(bench);
+    ResultFile& results = bench.results();
+    const std::string& name = config.name;
+    char note[240];
+
+    bench.run_for_us(50);
+    std::vector<uint8_t> status = soc_read(bench, kIrqStatus, 1);
+    run_transfer(bench, {to_bridge(reg::kPatternKind, {0x2D})}, "pattern kind 0x2D");
+
     std::printf("%s: writes on both sides of repeated starts\n", name.c_str());
     uint64_t begin = bench.now();
     I2cTransfer mixed = run_transfer(bench,
@@ -154,14 +164,16 @@ void repeated_start(HarnessConfig config) {
                   hex(between).c_str());
     results.check(name + "_read_after_sr", mixed.acknowledged && between == std::vector<uint8_t>({0x2D}), note);
 
+    // check the values in use after the stop
     std::vector<uint8_t> interrupt = soc_read(bench, kIrqStatus, 2);
     std::vector<uint8_t> kind = soc_read(bench, reg::kPatternKind, 1);
     size_t glitches = irq.falls_between(begin, bench.now());
     std::snprintf(note, sizeof note,
-                  "IRQ_STATUS and IRQ_ENABLE read %s, PATTERN_KIND %s after the stop, irq_n fell %zu times%s",
-                  hex(interrupt).c_str(), hex(kind).c_str(), glitches, released ? "" : ", irq_n not released");
+                  "IRQ_STATUS 0x%02X before, IRQ_STATUS and IRQ_ENABLE read %s and PATTERN_KIND %s after the stop, "
+                  "irq_n fell %zu times",
+                  status[0], hex(interrupt).c_str(), hex(kind).c_str(), glitches);
     results.check(name + "_writes_across_sr",
-                  released && glitches == 0 && interrupt.size() == 2 && (interrupt[0] & 0x01) == 0 &&
+                  (status[0] & 0x01) && glitches == 0 && interrupt.size() == 2 && (interrupt[0] & 0x01) == 0 &&
                       interrupt[1] == 0x01 && kind == std::vector<uint8_t>({0xE4}),
                   note);
 
@@ -181,8 +193,7 @@ void bus_errors(HarnessConfig config) {
     // next ones their own outcome.
     bench.run_for_us(50);
 
-    // A stop after k bits of a byte. The whole bytes before it take effect,
-    // the cut one neither writes nor moves the address.
+    // stop after k bits of a byte
     for (int bits : {3, 7}) {
         std::printf("%s: stop after %d bits of a byte\n", name.c_str(), bits);
         I2cSegment cut = to_bridge(kClockPre, {0xAB});
@@ -199,7 +210,7 @@ void bus_errors(HarnessConfig config) {
                       note);
     }
 
-    // A start after 7 bits: the transfer goes on as after a repeated start.
+    // start after 7 bits of a byte
     std::printf("%s: start after 7 bits of a byte\n", name.c_str());
     I2cSegment cut = to_bridge(kClockPre, {0xAB});
     cut.last_bits = 7;
@@ -209,8 +220,7 @@ void bus_errors(HarnessConfig config) {
     std::snprintf(note, sizeof note, "T_CLK_ZERO to T_CLK_POST read %s, 28 10 31 expected", hex(counts).c_str());
     results.check(name + "_start_in_byte", counts == std::vector<uint8_t>({0x28, 0x10, 0x31}), note);
 
-    // Stops after 7 bits of the device byte, the high address byte and the low
-    // one leave the address at 0x003A.
+    // stops inside the device byte and both address bytes
     std::printf("%s: stop inside the device byte and the address\n", name.c_str());
     run_transfer(bench, {to_bridge(kClockZero, {0x28, 0x10})}, "counts");
     I2cSegment device;
@@ -227,8 +237,8 @@ void bus_errors(HarnessConfig config) {
     std::snprintf(note, sizeof note, "the current address reads %s, T_CLK_POST is 31", hex(kept).c_str());
     results.check(name + "_stop_in_address", kept == std::vector<uint8_t>({0x31}), note);
 
-    // A stop after the first bit of a read byte. ID_HIGH (0x4B) leaves SDA free
-    // for the second bit. The slave must let go of the bus, and the address stays.
+    // Stop after the first bit of ID_HIGH (0x4B), whose second bit leaves SDA
+    // free for the master.
     std::printf("%s: stop and start inside a read byte\n", name.c_str());
     I2cSegment read = from_bridge(1);
     read.last_bits = 1;
@@ -275,8 +285,7 @@ void bus_errors(HarnessConfig config) {
     std::snprintf(note, sizeof note, "T_CLK_ZERO to T_CLK_POST read %s, 29 10 31 expected", hex(counts).c_str());
     results.check(name + "_other_device_after_sr", counts == std::vector<uint8_t>({0x29, 0x10, 0x31}), note);
 
-    // A read that runs past the last register returns 0x00, and the address
-    // wraps from 0xFFFF to 0x0000 and stays set after the stop.
+    // reads past the end of the map and across the wrap
     std::printf("%s: reads past the end of the map\n", name.c_str());
     std::vector<uint8_t> tail = soc_read(bench, kLastRegister - 1, 4);
     std::vector<uint8_t> wrap = soc_read(bench, 0xFFFE, 4);
@@ -297,6 +306,7 @@ void bus_errors(HarnessConfig config) {
 
 const ScenarioTable kI2cScenarios = {
     {"i2c_repeated_start", repeated_start},
+    {"i2c_sr_writes", sr_writes},
     {"i2c_bus_errors", bus_errors},
 };
 

@@ -136,9 +136,10 @@ keeps them visible in every run without failing CI or the release.
     counts: 67.3 ns for both, with prepare and zero 218.9 ns on the data
     lanes and 380.5 ns on the clock lanes. Other counts rest on the clamped
     read-back, because a two-state simulation cannot tell LP-00 from HS-0.
-13. The I2C transfer scenarios (`tb_i2c_repeated_start`, `tb_i2c_bus_errors`)
-    run with both ports disabled, so none of their repeated starts, cut bytes
-    or transfers to other devices meets camera traffic.
+13. The I2C transfer scenarios (`tb_i2c_repeated_start`, `tb_i2c_sr_writes`,
+    `tb_i2c_bus_errors`) run with both ports disabled, so none of their
+    repeated starts, cut bytes or transfers to other devices meets camera
+    traffic.
 14. No test has more than eight line SRAM entries waiting to be retired (about
     three bare frame ends behind full slots), the case for which the line
     flags were widened.
