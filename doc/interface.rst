@@ -95,11 +95,11 @@ When writes take effect
 The register file holds every byte you write in a pending copy. All bytes
 written in one transfer take effect together in the reference cycle in which
 the slave detects the stop (P) that ends the transfer, at most 8 reference
-cycles (0.3 us) after SDA rises. This applies to every
-kind of write: settings, ``SOFT_RESET``, ``IRQ_ENABLE``, the write-one-to-clear
-bits of ``IRQ_STATUS`` and ``PORT_ERRORS``, and counter clears. A later byte
-to the same setting within the transfer replaces the earlier one, while
-clears of the same register add up.
+cycles (0.3 us) after SDA rises. This applies to every kind of write:
+settings, ``SOFT_RESET``, ``IRQ_ENABLE``, the write-one-to-clear bits of
+``IRQ_STATUS`` and ``PORT_ERRORS``, and counter clears. A later byte to the
+same setting within the transfer replaces the earlier one, while clears of the
+same register add up.
 
 The settings leave the register file as one set (see *Configuration and
 status*), so no unit ever works with part of a transfer. The dec and byte
@@ -121,9 +121,9 @@ repeated start to another device address does not end the transfer either,
 so the bytes written to the bridge before it take effect at the stop.
 
 A write transfer that is never stopped takes effect at the next stop on the
-bus. Only the board reset resets the reference domain,
-and it discards the pending copy together with every register. A reset of
-dec, mem, byte or sclk during a transfer does not affect it.
+bus. Only the board reset resets the reference domain, and it discards the
+pending copy together with every register. A reset of dec, mem, byte or sclk
+during a transfer does not affect it.
 
 Stops and starts inside a byte
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
