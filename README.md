@@ -122,9 +122,12 @@ keeps them visible in every run without failing CI or the release.
 8. The paths from sclk to the clock lane's `sclk_90` registers are not timed
    by nextpnr. Their routed delays (1.19 and 1.24 ns against 4.2 ns) come
    from the I/O build of `csi2-io`.
-9. DP16KD is taken to return the old word when one port reads the address
-   that the other port writes on the same edge, as the comb line stores do.
-   The project's model and yosys agree, but this is not shown for the device.
+9. No read of the design uses the word that a block RAM returns when the
+   other port writes that word on the same edge, which the vendor's documents
+   leave undefined. The de-interlacer's line stores still meet on one address
+   in the block and rely on the delayed write and bypass that yosys adds. The
+   models spoil a read only for edges at the same simulation time, so the
+   line SRAM and the field store FIFOs rest on their pointers, not on a model.
 10. The HS outputs are tri-stated through the LVDS output buffer while a lane
     is in LP, as the board's resistor network needs. The tools accept the
     configuration, but it has not been shown on silicon.
