@@ -525,6 +525,8 @@ module ks_chroma #(
     // more line into P. The memories are never cleared, so a read whose
     // index would be negative clears the output register instead, from a
     // count of baseband samples. Both outputs hold until the next read.
+    // Reads come at least 8 cycles apart and each word is written 1 (C) or
+    // 6 (P) cycles after its read, so no read meets the write of its word.
     logic [8:0]         line_address;
     logic [9:0]         base_count;
     logic [25:0]        base_stored, centre_read;
