@@ -197,6 +197,37 @@ resampler still gives it 1280 pixels.
 Each line of the search state has L = 3600, f = 0 and step = 36604835, and
 ``line_locked`` is low.
 
+Flywheel tick
+~~~~~~~~~~~~~
+
+A long acquisition line would hold the frame timer's slot for up to two line
+periods, so that a frame start interval of a returning camera could exceed
+750 line periods. The acquisition line therefore keeps the tick that its
+search line would have had at 3600 when all of these hold:
+
+* the line started in the search state,
+* no sync was seen in the last 8 line starts (``status_signal`` low),
+* the run completes at n > 244, so that L exceeds 3600 by more than 180.
+
+``ks_line_lock`` then pulses ``fly_valid`` with ``fly_start`` = c + 3600
+(modulo 2^16) on the sample of the run. ``ks_decoder`` counts the resampler's
+input samples the same way as the resampler and gives a tick with
+``line_kind`` 3 and ``line_locked`` low when that count reaches
+``fly_start``, delayed 13 cycles like the resampler's own ticks. No pixel
+follows a flywheel tick. The acquisition line's last pixel needs samples up
+to about c + 3520, and the first tracked line's tick comes at c + L, more
+than 180 samples after the flywheel tick.
+
+The 180 samples keep two ticks at least 2.2 us apart. An acquisition line
+that gets no flywheel tick makes its frame start interval at most 180 samples
+(2.2 us) longer than 750 line periods, which is inside one line packet of
+another channel. With a flywheel tick the interval is shorter than 750 line
+periods. At the flywheel tick the frame timer has seen eight ticks with kind 3
+in a row, so its signal is absent and no field line is written, which is why
+no pixels are needed. An acquisition that starts in a tracked line, after
+eight missed syncs of a camera that moved, gets no flywheel tick, and the
+ticks follow the camera as they do while it is tracked.
+
 Edge measurement
 ~~~~~~~~~~~~~~~~
 
@@ -591,8 +622,9 @@ ADC to its tick that makes at most 4009 samples, or 1.11 line periods. The
 latency count of the output path starts at the tick and reaches 742.8 line
 periods for the worst line, so the worst line leaves after 743.9 of the 750
 line periods of two fields. Whatever the latency, exactly 1280 pixels follow
-every tick before the next one, because every line is at least 3590 samples
-long in the track state and the last pixel needs samples up to 3530.
+every tick other than a flywheel tick before the next one, because every line
+is at least 3590 samples long in the track state and the last pixel needs
+samples up to 3530.
 
 No signal, acquisition and status
 ---------------------------------
@@ -600,8 +632,9 @@ No signal, acquisition and status
 Without a camera, line lock stays in the search state and ticks come every
 3600 samples with kind 3 and ``line_locked`` low. The pixels of those lines are
 decoded from the noise and must be replaced by the frame timer. When a camera
-appears, the first sync edge ends the search with one long line, and line lock
-is tracking from the next line. ``line_locked`` and ``status_line_lock``
+appears, the first sync edge ends the search with one long line, which keeps
+a flywheel tick at 3600 when it is long enough, and line lock is tracking from
+the next line. ``line_locked`` and ``status_line_lock``
 follow after four lines within one sample, typically five lines after the
 edge, and ``status_carrier`` after 8 to 30 lines, depending on whether the
 vertical interval falls in between. When a camera is lost, the ticks keep
@@ -675,6 +708,8 @@ Port                   Dir Width Meaning
 ``rec_locked``         out 1     ``line_locked``
 ``status_line_lock``   out 1
 ``status_signal``      out 1
+``fly_valid``          out 1     a flywheel tick is due
+``fly_start``          out 16    its start sample modulo 2^16
 ====================== === ===== ==============================================
 
 ``ks_chroma``
@@ -726,6 +761,8 @@ cgs       ``T start gain mean``                        line position 32, a tilt
 line_lock ``E edge_sum front_sum edge_tip_sum          line position 160
           tip_sum error L``
 line_lock ``F n L``                                    a search run completes
+line_lock ``W start``                                  a flywheel tick is due,
+                                                       before the ``F`` line
 line_lock ``R start fraction step kind locked          line position 2880
           status_line_lock status_signal``
 chroma    ``K burst_a burst_b correction increment     line position 360
@@ -734,10 +771,14 @@ chroma    ``C UC VC``                                  every comb output
 chroma    ``luma chroma_u chroma_v``                   every output sample t
 resampler ``T kind locked``                            every tick
 resampler ``P pix_y pix_c``                            every pixel
+resampler ``W start``                                  every flywheel tick, in
+                                                       order with the others
 ========= ============================================ ==========================
 
-In the line_lock dump, ``start`` is the full sample index, and the RTL port
-carries its low 16 bits.
+In the line_lock and resampler dumps, ``start`` is the full sample index, and
+the RTL port carries its low 16 bits. The resampler bench leaves the ``W``
+lines out, and the decoder bench expects a tick of kind 3, not locked, at each
+of them.
 
 Unit tests
 ----------

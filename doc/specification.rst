@@ -92,7 +92,9 @@ Signal          Width Meaning
 Exactly 1280 pixels follow every ``line_tick`` before the next one, for every
 line kind, and pixel 0 is the first after the tick. Ticks keep coming at the
 line lock's flywheel period when no sync is found, so the frame timer always
-has a line clock.
+has a line clock. The one exception is the flywheel tick that a long
+acquisition line keeps (see *Decode chain*, *Flywheel tick*). It has kind 3,
+comes while the timer has no signal and no pixel follows it.
 
 Pixel words
 ~~~~~~~~~~~

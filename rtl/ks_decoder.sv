@@ -74,6 +74,8 @@ module ks_decoder #(
     logic [15:0] rec_start;
     logic [23:0] rec_fraction;
     logic [1:0]  rec_kind;
+    logic        fly_valid;
+    logic [15:0] fly_start;
 
     ks_line_lock line_lock (
         .clk(clk_dec),
@@ -96,7 +98,9 @@ module ks_decoder #(
         .rec_kind(rec_kind),
         .rec_locked(rec_locked),
         .status_line_lock(status_line_lock),
-        .status_signal(status_signal)
+        .status_signal(status_signal),
+        .fly_valid(fly_valid),
+        .fly_start(fly_start)
     );
 
     // comb and chroma demodulator
@@ -120,6 +124,9 @@ module ks_decoder #(
     );
 
     // resampler
+    logic       resampler_tick, resampler_locked;
+    logic [1:0] resampler_kind;
+
     ks_resampler #(.LUMA_TABLE(LUMA_TABLE)) resampler (
         .clk(clk_dec),
         .rst(rst_chain),
@@ -137,12 +144,47 @@ module ks_decoder #(
         .tilt_start(tilt_start),
         .tilt_gain(tilt_gain),
         .tilt_mean(tilt_mean),
-        .line_tick(line_tick),
-        .line_kind(line_kind),
-        .line_locked(line_locked),
+        .line_tick(resampler_tick),
+        .line_kind(resampler_kind),
+        .line_locked(resampler_locked),
         .pix_valid(pix_valid),
         .pix_y(pix_y),
         .pix_c(pix_c)
     );
+
+    // Count the resampler's input samples as it does and give the flywheel
+    // tick at its start sample, delayed about as much as the resampler's own
+    // ticks. The acquisition line's last pixel leaves some 80 samples before.
+    localparam int FLY_DELAY = 13;
+    logic                 fly_pending, fly_sample_valid;
+    logic [15:0]          fly_at, fly_sample;
+    logic [FLY_DELAY-1:0] fly_stage;
+
+    always_ff @(posedge clk_dec) begin
+        if (rst_chain) begin
+            fly_pending <= 1'b0;
+            fly_sample_valid <= 1'b0;
+            fly_sample <= '0;
+            fly_stage <= '0;
+        end else begin
+            fly_sample_valid <= luma_valid;
+            fly_stage <= {fly_stage[FLY_DELAY-2:0], 1'b0};
+            if (fly_sample_valid) begin
+                fly_sample <= fly_sample + 1'b1;
+                if (fly_pending && fly_sample == fly_at) begin
+                    fly_pending <= 1'b0;
+                    fly_stage[0] <= 1'b1;
+                end
+            end
+            if (fly_valid) begin
+                fly_pending <= 1'b1;
+                fly_at <= fly_start;
+            end
+        end
+    end
+
+    assign line_tick = resampler_tick || fly_stage[FLY_DELAY-1];
+    assign line_kind = fly_stage[FLY_DELAY-1] ? 2'd3 : resampler_kind;
+    assign line_locked = resampler_locked && !fly_stage[FLY_DELAY-1];
 
 endmodule

@@ -26,8 +26,15 @@ module ks_line_lock
     output logic [1:0]         rec_kind,
     output logic               rec_locked,
     output logic               status_line_lock,
-    output logic               status_signal
+    output logic               status_signal,
+
+    output logic               fly_valid,
+    output logic [15:0]        fly_start
 );
+
+    // An acquisition line longer than this beyond a nominal line, after a
+    // whole search line, keeps the nominal tick of that line.
+    localparam int FLYWHEEL_MARGIN = 180;
 
     // line state
     logic [12:0] length_next, line_last, front_first, edge_first;
@@ -35,7 +42,7 @@ module ks_line_lock
     logic [23:0] fraction, fraction_next;
     logic [25:0] step, step_next;
     logic        tracking, track_next, search_armed;
-    logic        sync_found, locked, run_found_last;
+    logic        sync_found, locked, run_found_last, line_searched;
     logic        first_line, fast_lines;
     logic [4:0]  tracked_lines;
     logic [2:0]  good_lines, bad_lines;
@@ -235,6 +242,7 @@ module ks_line_lock
 
     always_ff @(posedge clk) begin
         rec_valid <= 1'b0;
+        fly_valid <= 1'b0;
 
         if (rst) begin
             line_pos <= '0;
@@ -254,6 +262,7 @@ module ks_line_lock
             bad_lines <= '0;
             missing_lines <= '0;
             since_sync <= 4'(SIGNAL_LINES);
+            line_searched <= 1'b1;
         end else if (video_valid) begin
             line_pos <= line_pos + 1'b1;
 
@@ -289,6 +298,9 @@ module ks_line_lock
             // The first low sample of the run is H0 to within a sample, so
             // the line ends one nominal line after it.
             if (run_found) begin
+                fly_valid <= line_searched && since_sync == 4'(SIGNAL_LINES)
+                    && line_pos > 13'(RUN_LENGTH + FLYWHEEL_MARGIN);
+                fly_start <= line_start + 16'(NOMINAL_LENGTH);
                 fraction_next <= 24'h800000;
                 step_next <= STEP_NOMINAL;
                 track_next <= 1'b1;
@@ -325,6 +337,7 @@ module ks_line_lock
                 sync_found <= 1'b0;
                 if (since_sync < 4'(SIGNAL_LINES))
                     since_sync <= since_sync + 1'b1;
+                line_searched <= !(tracking || track_next);
                 if (tracking || track_next) begin
                     tracking <= 1'b1;
                     track_next <= 1'b0;

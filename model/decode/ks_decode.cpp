@@ -97,6 +97,8 @@ struct Decoder::State {
     int since_sync = kSignalLines;
     bool locked = false;
     bool search_armed = true;
+    bool line_searched = true;
+    std::deque<uint64_t> flywheels;
     int run = 0;
     bool run_armed = false;
     History edge_history{128};
@@ -346,6 +348,13 @@ void Decoder::push(uint16_t adc_code)
     if (!s.tracking && !enter_search && s.search_armed && run_complete) {
         const int64_t run_start = n - (kRunLength - 1);
         s.length = run_start - 1 + kNominalLength;
+
+        // keep the nominal tick of a search line that the acquisition stretches
+        if (s.line_searched && s.since_sync >= kSignalLines && s.length > kNominalLength + kFlywheelMargin) {
+            s.flywheels.push_back(s.line_start + kNominalLength);
+            if (s.dumping(Stage::line_lock))
+                s.print(Stage::line_lock, "W %llu\n", (unsigned long long)(s.line_start + kNominalLength));
+        }
         s.fraction_next = int64_t(1) << 23;
         s.step_next = kStepNominal;
         s.track_next = true;
@@ -475,6 +484,7 @@ void Decoder::push(uint16_t adc_code)
         s.position = 0;
         s.since_sync = std::min(s.since_sync + 1, kSignalLines);
         s.since_carrier = std::min(s.since_carrier + 1, kCarrierLines);
+        s.line_searched = !(s.tracking || s.track_next);
         if (s.tracking || s.track_next) {
             s.tracking = true;
             s.track_next = false;
@@ -623,6 +633,20 @@ void Decoder::State::resample(Decoder &decoder, int64_t tau, int64_t luma_value,
     luma.push(luma_value);
     chroma_u.push(u);
     chroma_v.push(v);
+
+    // flywheel tick with no pixels
+    if (!flywheels.empty() && flywheels.front() == uint64_t(tau)) {
+        flywheels.pop_front();
+        if (line_active)
+            throw std::logic_error("decode model: flywheel tick before the last pixel of the line");
+        LineTick flywheel;
+        flywheel.sample = uint64_t(tau) + kTickLatency;
+        flywheel.flywheel = true;
+        if (dumping(Stage::resampler))
+            print(Stage::resampler, "W %llu\n", (unsigned long long)tau);
+        if (decoder.on_tick)
+            decoder.on_tick(flywheel);
+    }
 
     // line tick at the start sample of the head record
     if (!records.empty() && records.front().start == uint64_t(tau)) {

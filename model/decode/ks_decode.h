@@ -12,7 +12,8 @@ namespace decode {
 
 // Use: construct a Decoder, set on_tick and on_line, then push every ADC code
 // of one channel in order. on_tick fires where ks_decoder asserts line_tick,
-// and on_line fires after the 1280th pixel of that line with the same tick.
+// and on_line fires after the 1280th pixel of that line with the same tick. A
+// flywheel tick during acquisition has no line.
 // Both callbacks run inside push(). status() gives the status outputs after the
 // last pushed sample. One Decoder is one channel and holds no global state.
 
@@ -27,6 +28,7 @@ struct LineTick {
     uint64_t sample = 0;  // line start sample + kTickLatency; the callback comes no later
     LineKind kind = LineKind::no_sync;
     bool locked = false;
+    bool flywheel = false;  // no pixels follow this tick
 };
 
 struct DecodedLine {

@@ -47,6 +47,9 @@ constexpr int kAcquireLines = 32;
 constexpr int kGainShiftFast = 6;
 constexpr int kGainShiftSlow = 3;
 constexpr int kRunLength = 64;
+// An acquisition line longer than a nominal line by more than this, found
+// after a whole line of search without a sync, gets a flywheel tick at 3600.
+constexpr int64_t kFlywheelMargin = 180;
 
 // line loop
 constexpr int64_t kEdgeScale = 47663;  // 2^24 / 352

@@ -1,4 +1,5 @@
 // Decode model tests
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
@@ -26,6 +27,7 @@ struct Tick {
     int kind;
     bool locked;
     ks::decode::Status status;
+    bool flywheel;
 };
 
 struct Run {
@@ -49,7 +51,7 @@ Run run_camera(const ks::CameraSettings &settings, const ks::Scene &scene, uint6
     run.frame_lines = camera.frame_lines();
     ks::decode::Decoder decoder;
     decoder.on_tick = [&](const ks::decode::LineTick &tick) {
-        run.ticks.push_back({tick.sample, int(tick.kind), tick.locked, decoder.status()});
+        run.ticks.push_back({tick.sample, int(tick.kind), tick.locked, decoder.status(), tick.flywheel});
     };
     decoder.on_line = [&](const ks::decode::DecodedLine &line) { run.lines.push_back(line); };
     for (uint64_t i = 0; i < samples; i++) {
@@ -210,9 +212,28 @@ bool check_flywheel(const Run &run, std::string &note)
 // every tick followed by exactly one line
 bool check_lines(const Run &run, std::string &note)
 {
-    const bool pass = run.lines.size() + 1 >= run.ticks.size() && run.lines.size() <= run.ticks.size();
-    note = format("%.0f ticks, %.0f lines", double(run.ticks.size()), double(run.lines.size()));
+    size_t flywheels = 0;
+    for (const Tick &tick : run.ticks)
+        flywheels += tick.flywheel;
+    const size_t ticks = run.ticks.size() - flywheels;
+    const bool pass = run.lines.size() + 1 >= ticks && run.lines.size() <= ticks;
+    note = format("%.0f ticks, %.0f of them flywheel ticks, %.0f lines", double(run.ticks.size()), double(flywheels),
+                  double(run.lines.size()));
     return pass;
+}
+
+// no tick interval longer than a nominal line and the flywheel margin, and one flywheel tick at least
+bool check_tick_spacing(const Run &run, std::string &note)
+{
+    constexpr uint64_t kLongest = ks::kSamplesPerLine + 180;
+    uint64_t longest = 0;
+    int flywheels = 0;
+    for (size_t i = 1; i < run.ticks.size(); i++) {
+        longest = std::max(longest, run.ticks[i].sample - run.ticks[i - 1].sample);
+        flywheels += run.ticks[i].flywheel;
+    }
+    note = format("longest tick interval %.0f samples, %.0f flywheel ticks", double(longest), flywheels);
+    return longest <= kLongest && flywheels >= 1;
 }
 
 // ticks from the replug to line lock, and the tick at which the signal was lost
@@ -380,6 +401,22 @@ int main(int argc, char **argv)
         settings.unplugged = {{unplug, field_samples(8)}};
         run = run_camera(settings, bars, field_samples(8));
         report.line("decode-relock-negative", relock_of(run, unplug, replug).delay < 0, "no replug gives no relock");
+
+        // A camera that returns 0.45 of a line off its old phase needs a long
+        // acquisition line, which must keep a flywheel tick so that no tick
+        // interval exceeds a nominal line and the margin.
+        std::fprintf(stderr, "decode test: ticks through an acquisition\n");
+        settings = short_camera();
+        settings.unplugged = {{field_samples(4), field_samples(8)}};
+        settings.stretched_lines = {{6 * (15 + kShortLines), 0.45 * ks::kLinePeriods}};
+        run = run_camera(settings, bars, field_samples(12));
+        pass = check_tick_spacing(run, note);
+        report.line("decode-flywheel-tick", pass, note);
+        settings.unplugged.clear();
+        settings.stretched_lines = {{3 * (15 + kShortLines), 0.45 * ks::kLinePeriods}};
+        run = run_camera(settings, bars, field_samples(8));
+        pass = !check_tick_spacing(run, note);
+        report.line("decode-flywheel-tick-negative", pass, "camera moved while tracked: " + note);
     } catch (const std::exception &error) {
         report.line("decode-model", false, std::string("exception: ") + error.what());
     }

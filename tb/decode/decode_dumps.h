@@ -61,9 +61,13 @@ struct Dumps {
     std::vector<TiltRecord> tilts;
     std::vector<LineRecord> records;
     std::vector<EdgeRecord> edges;
+    std::vector<uint64_t> flywheels;  // starts of the flywheel ticks of acquisitions
     std::vector<ChromaSample> chroma;
     std::vector<CarrierRecord> carrier;
     std::vector<OutputEvent> outputs;
+    // ks_decoder adds the flywheel ticks, each with its start
+    std::vector<OutputEvent> decoder_outputs;
+    std::vector<uint64_t> tick_starts;
 };
 
 inline std::ifstream open_dump(const std::string &path)
@@ -123,6 +127,10 @@ inline Dumps read_dumps(const std::string &prefix)
             fields >> record.start >> record.fraction >> record.step >> record.kind >> record.locked
                 >> record.status_line_lock >> record.status_signal;
             dumps.records.push_back(record);
+        } else if (tag == 'W') {
+            uint64_t start = 0;
+            fields >> start;
+            dumps.flywheels.push_back(start);
         } else if (tag == 'E') {
             EdgeRecord edge;
             fields >> edge.edge_sum >> edge.front_sum >> edge.edge_tip_sum >> edge.tip_sum >> edge.error >> edge.length;
@@ -151,14 +159,27 @@ inline Dumps read_dumps(const std::string &prefix)
 
     // resampler
     std::ifstream resampler = open_dump(prefix + "_resampler.txt");
+    size_t record = 0;
     while (std::getline(resampler, line)) {
         std::istringstream fields(line);
         char tag = 0;
         OutputEvent event;
-        fields >> tag >> event.a >> event.b;
+        fields >> tag;
+        if (tag == 'W') {
+            uint64_t start = 0;
+            fields >> start;
+            dumps.decoder_outputs.push_back({true, 3, 0});
+            dumps.tick_starts.push_back(start);
+            continue;
+        }
+        fields >> event.a >> event.b;
         event.tick = tag == 'T';
-        if (tag == 'T' || tag == 'P')
-            dumps.outputs.push_back(event);
+        if (tag != 'T' && tag != 'P')
+            continue;
+        dumps.outputs.push_back(event);
+        dumps.decoder_outputs.push_back(event);
+        if (event.tick && record < dumps.records.size())
+            dumps.tick_starts.push_back(dumps.records[record++].start);
     }
 
     if (dumps.samples.empty() || dumps.records.empty() || dumps.chroma.empty() || dumps.outputs.empty())

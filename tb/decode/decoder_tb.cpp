@@ -41,8 +41,8 @@ void run(const Dumps &dumps, Check &events, Check &latency)
             const bool tick_part = part == 0;
             if (!(tick_part ? is_tick : is_pixel))
                 continue;
-            if (event < dumps.outputs.size()) {
-                const OutputEvent &model = dumps.outputs[event];
+            if (event < dumps.decoder_outputs.size()) {
+                const OutputEvent &model = dumps.decoder_outputs[event];
                 const int a = tick_part ? int(dut->line_kind) : int(dut->pix_y);
                 const int b = tick_part ? int(dut->line_locked) : int(dut->pix_c);
                 events.compare(model.tick == tick_part && a == model.a && b == model.b,
@@ -50,8 +50,8 @@ void run(const Dumps &dumps, Check &events, Check &latency)
                                    + describe(" and", 0, b, model.b));
             }
             event++;
-            if (tick_part && tick < dumps.records.size()) {
-                const long due = long(dumps.records[tick++].start) + kTickLatency;
+            if (tick_part && tick < dumps.tick_starts.size()) {
+                const long due = long(dumps.tick_starts[tick++]) + kTickLatency;
                 latency.compare(long(cycle) <= due + kLatencyAllowance,
                                 describe("tick", long(tick - 1), long(cycle), due) + " (allowed 300 later)");
             }
@@ -59,8 +59,9 @@ void run(const Dumps &dumps, Check &events, Check &latency)
         dut->clk_dec = 1;
         dut->eval();
     }
-    if (event + 1280 < dumps.outputs.size())
-        events.fail("only " + std::to_string(event) + " of " + std::to_string(dumps.outputs.size()) + " events came out");
+    if (event + 1280 < dumps.decoder_outputs.size())
+        events.fail("only " + std::to_string(event) + " of " + std::to_string(dumps.decoder_outputs.size())
+                    + " events came out");
 }
 
 }  // namespace

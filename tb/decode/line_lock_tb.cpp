@@ -33,7 +33,7 @@ void run(const Dumps &dumps, Check &position, Check &search, Check &records, Che
 
     // one video sample a cycle, with the window sums that ks_cgs holds then
     const size_t count = samples.size();
-    size_t record = 0;
+    size_t record = 0, flywheel = 0;
     uint64_t line_start = 0;
     for (size_t cycle = 0; cycle < count + 4000; cycle++) {
         dut->clk = 0;
@@ -92,11 +92,25 @@ void run(const Dumps &dumps, Check &position, Check &search, Check &records, Che
             }
             record++;
         }
+
+        // flywheel ticks of acquisitions in order
+        if (dut->fly_valid) {
+            if (flywheel >= dumps.flywheels.size())
+                records.fail("a flywheel tick beyond the model's");
+            else
+                records.compare(dut->fly_start == (dumps.flywheels[flywheel] & 0xffff),
+                                describe("fly_start of flywheel", long(flywheel), dut->fly_start,
+                                         long(dumps.flywheels[flywheel] & 0xffff)));
+            flywheel++;
+        }
         dut->clk = 1;
         dut->eval();
     }
     if (record < dumps.records.size())
         records.fail("only " + std::to_string(record) + " of " + std::to_string(dumps.records.size()) + " records came out");
+    if (flywheel < dumps.flywheels.size())
+        records.fail("only " + std::to_string(flywheel) + " of " + std::to_string(dumps.flywheels.size())
+                     + " flywheel ticks came out");
 }
 
 }  // namespace

@@ -558,8 +558,9 @@ void unplug(const std::string& result_path) {
                           "the same relock is rejected against a limit of two fields");
 
     // Every frame start interval of the channel from its last live frame before the
-    // unplug. A no-signal interval lies wholly inside the camera's absence; the
-    // frame in which it returns holds the long line of the decoder's acquisition.
+    // unplug. A no-signal interval lies wholly inside the camera's absence. The
+    // frame in which it returns holds the decoder's long acquisition line, which
+    // keeps a flywheel tick at the nominal line end and so ends the frame early.
     struct Spacing {
         std::string listed;
         std::vector<double> port, timer;

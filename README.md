@@ -105,10 +105,19 @@ keeps them visible in every run without failing CI or the release.
    `tb_late_lines`, now part of `make test`, where camera 1 stretches two
    lines of one frame by 0.9 of a line each.
 4. The frame in which a replugged camera returns holds the decoder's
-   acquisition line (up to 7135 samples), so that frame-start interval is
-   750.32 line periods against the 750 of *Specification*, *Frame timing*.
-   The bound holds in line ticks. `tb_acceptance_unplug_vc1_longest_interval`
-   fails and is a listed miss.
+   acquisition line (up to 7135 samples). At 145c33d that frame-start
+   interval was 750.32 line periods at the port against the 750 of
+   *Specification*, *Frame timing*. A long acquisition line after a whole
+   search line now keeps a flywheel tick at 3600 samples (*Decode chain*,
+   *Flywheel tick*). A model run of the full-size unplug scenario's channel 1
+   gives 749.35 line periods for that frame instead of 750.35, and 750.08 for
+   the longest interval, the rate of the -100 ppm camera. The decode unit
+   benches and the short-field scenarios pass with the change, but the
+   full-size acceptance run on the RTL was not finished, so
+   `tb_acceptance_unplug_vc1_longest_interval` stays a listed miss until it
+   has run. An acquisition line up to 180 samples longer than 3600 gets no
+   flywheel tick and lengthens its interval by up to 2.2 us, and one that
+   starts in a tracked line, when a camera moves, gets none at all.
 5. In failover the four channels share frame numbers, so the carrying port
    sends the four odd frames in one frame period (about 75 % per lane) and
    none in the next. The lane load equals two cameras at 30 frames per second
