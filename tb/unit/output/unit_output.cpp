@@ -1,6 +1,7 @@
 // Output path unit test
 
 #include <algorithm>
+#include <climits>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -2699,6 +2700,46 @@ void snapshot_checks(Bench& bench, const std::string& name, const std::vector<st
                           std::to_string(rejected) + " of 2 planted reference faults rejected (store bit, bytes of the next frame)");
 }
 
+// Smallest time from a start entry at the line SRAM's write port to the next
+// frame start tick, in dec cycles. The timer holds one snapshot, so a start
+// entry taken after the next tick would carry the next frame's bytes.
+long start_entry_margin(const std::vector<Bench::Written>& written, const std::vector<Snapshot>& snapshots,
+                        int& entries) {
+    long margin = LONG_MAX;
+    entries = 0;
+    for (const auto& entry : written) {
+        if (!entry.record.tag.frame_start || !entry.record.tag.has_line)
+            continue;
+        const Snapshot* own = find_snapshot(snapshots, entry.record.tag.frame_number);
+        if (!own)
+            continue;
+        for (const Snapshot& next : snapshots)
+            if (next.cycle > own->cycle) {
+                margin = std::min(margin, long(next.cycle) - long(entry.record.cycle));
+                ++entries;
+                break;
+            }
+    }
+    return margin;
+}
+
+void margin_checks(Bench& bench, const std::string& name) {
+    int entries = 0;
+    long margin = start_entry_margin(bench.written, bench.snapshots, entries);
+    bench.results().check(name + "-start-entry", entries > 0 && margin > 0,
+                          std::to_string(entries) + " start entries written before the next frame start tick, " +
+                              std::to_string(margin) + " dec cycles ahead of it at the least");
+    std::vector<Bench::Written> late = bench.written;
+    for (auto& entry : late)
+        if (entry.record.tag.frame_start && entry.record.tag.has_line && entry.record.tag.frame_number > 3) {
+            entry.record.cycle += uint64_t(kSlot) * kLinePeriod;
+            break;
+        }
+    int ignored = 0;
+    bench.results().check(name + "-start-entry-negative", start_entry_margin(late, bench.snapshots, ignored) <= 0,
+                          "a start entry moved one frame slot later is reported");
+}
+
 // Run to the given fraction of a line before or after a frame start tick
 void run_near_start(Bench& bench, double lines) {
     if (lines < 0) {
@@ -2750,12 +2791,17 @@ void scenario_embedded(Bench& bench) {
     bench.camera_line = 3;
     bench.run_lines(6 * kSlot);
 
-    std::printf("embedded: camera lost, then back inside the lines of a flagged frame\n");
-    bench.present = false;
-    bench.run_lines(kSlot + 11);
-    bench.camera_line += (45 - 8 + kSlot) % kSlot;
-    bench.present = true;
-    bench.run_lines(7 * kSlot);
+    // A camera shifted by s ticks against the flywheel relocks at frame
+    // position 45 - s, here inside the lines of a flagged frame and then one
+    // tick after its start, the closest two frame starts can come.
+    for (int target : {8, 0}) {
+        std::printf("embedded: camera lost, then back at flywheel position %d\n", target);
+        bench.present = false;
+        bench.run_lines(kSlot + 11);
+        bench.camera_line += (45 - target + kSlot) % kSlot;
+        bench.present = true;
+        bench.run_lines(7 * kSlot);
+    }
 
     std::printf("embedded: test pattern\n");
     bench.settings.pattern_enable = true;
@@ -2819,12 +2865,13 @@ void scenario_embedded(Bench& bench) {
                           negative.empty() ? "the opposite value is rejected at every change"
                                            : "the opposite value passes at " + negative);
     snapshot_checks(bench, "unit_output-embedded", {"live", "no signal", "acquiring", "pattern"});
+    margin_checks(bench, "unit_output-embedded");
 
     // a relock cut frame must have been received
     int cut = 0;
     for (const Record& record : bench.received)
         cut += !record.tag.has_line && record.tag.frame_end && record.tag.reason == kCut;
-    bench.results().check("unit_output-embedded-relock-cut", cut >= 1,
+    bench.results().check("unit_output-embedded-relock-cut", cut >= 2,
                           std::to_string(cut) + " frames cut at the relock, their snapshots taken at their start");
     standard_checks(bench, "unit_output-embedded");
 }
@@ -2845,6 +2892,7 @@ void scenario_embedded_store(Bench& bench) {
     bench.store_ready = true;
     bench.run_lines(5 * kSlot);
     snapshot_checks(bench, "unit_output-embedded_store", {"live", "store not ready"});
+    margin_checks(bench, "unit_output-embedded_store");
     content_checks(bench, "unit_output-embedded_store", 0);
     standard_checks(bench, "unit_output-embedded_store");
 }
@@ -2951,6 +2999,7 @@ void scenario_embedded_resets(Bench& bench) {
     bench.results().check("unit_output-embedded-reset-negative", !next_own(hits.empty() ? 0 : hits[0].release, shifted, shifted_note),
                           "the next frame's bytes as the reference are rejected:" + shifted_note);
     snapshot_checks(bench, "unit_output-embedded-resets", {"live"});
+    margin_checks(bench, "unit_output-embedded-resets");
     standard_checks(bench, "unit_output-embedded-resets", true);
 }
 

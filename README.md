@@ -109,9 +109,12 @@ keeps them visible in every run without failing CI or the release.
    interval was 750.32 line periods at the port against the 750 of
    *Specification*, *Frame timing*. A long acquisition line after a whole
    search line now keeps a flywheel tick at 3600 samples (*Decode chain*,
-   *Flywheel tick*). A model run of the full-size unplug scenario's channel 1
-   gives 749.35 line periods for that frame instead of 750.35, and 750.08 for
-   the longest interval, the rate of the -100 ppm camera. The decode unit
+   *Flywheel tick*). A standalone run of the encoder, decoder and frame timer
+   models through channel 1 of the full-size unplug scenario, kept outside the
+   repository, gives 749.35 line periods for that frame instead of 750.35, and
+   750.08 for the longest interval, the rate of the -100 ppm camera. The
+   decode-model check `decode-flywheel-tick` holds every tick interval to
+   3600 samples and the margin through such a replug. The decode unit
    benches and the short-field scenarios pass with the change, but the
    full-size acceptance run on the RTL was not finished, so
    `tb_acceptance_unplug_vc1_longest_interval` stays a listed miss until it
@@ -199,8 +202,10 @@ keeps them visible in every run without failing CI or the release.
     tick until the line SRAM takes that frame's start entry, which the
     de-interlacer passes on within about a line period. Two frame starts come
     closer than 750 line periods only at a relock or a parity re-phase, one
-    line period apart at the least, and no assertion checks that the start
-    entry was taken before the next tick.
+    line period apart at the least, and no assertion in the RTL checks that
+    the start entry was taken before the next tick. The output unit bench
+    checks it on every frame, with two frame starts one line period apart at
+    a relock, where the entry is taken 3595 dec cycles ahead of the next tick.
 29. The negative case of the full-size unplug run's lost-packet check
     (`tb_acceptance_unplug_others_no_packet_lost_negative`) failed in the
     release run of 145c33d and passed in that of 0cf9351. The run is
