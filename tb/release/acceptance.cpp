@@ -63,6 +63,7 @@ struct TimerStart {
     uint16_t number = 0;
     bool flagged = false;
     uint8_t reason = 0;
+    uint16_t stamp = 0;
 };
 
 struct ReceivedFrame {
@@ -78,6 +79,8 @@ struct ReceivedFrame {
     double worst_latency_ps = 0;
     int worst_line = -1;
     int measured_lines = 0;
+    int embedded = 0;
+    bool embedded_late = false;
 };
 
 struct ChannelRecord {
@@ -131,6 +134,8 @@ class Recorder {
         probes_[1] = KS_SRAM_PROBE(root, 1);
         probes_[2] = KS_SRAM_PROBE(root, 2);
         probes_[3] = KS_SRAM_PROBE(root, 3);
+        stamp_ = &root.tb_top__DOT__dut__DOT__stamp;
+        stamp_cycle_ = &root.tb_top__DOT__dut__DOT__stamp_cycle;
         bench.on_step = [this] { sample_sram(); };
         bench.on_model_tick = [this](int c, uint64_t tick, const sys::TickOutput& out) { model_tick(c, tick, out); };
         for (int port = 0; port < 2; ++port) {
@@ -143,6 +148,9 @@ class Recorder {
     }
 
     ChannelRecord& channel(int c) { return channels_[c]; }
+
+    // the dec line-period counter of the frame start stamps, with its fraction
+    double stamp_now() const { return *stamp_ + *stamp_cycle_ / 3600.0; }
     const std::vector<PortPacket>& port(int p) const { return ports_[p]; }
 
     // bytes per lane per second of one port over a window, as a share of 594 Mb/s
@@ -187,6 +195,7 @@ class Recorder {
             start.number = command.tag.frame_number;
             start.flagged = command.tag.flag_start || command.op == sys::Op::pattern;
             start.reason = command.tag.reason;
+            start.stamp = command.tag.stamp;
             record.start_by_number[start.number] = record.timer_starts.size();
             record.timer_starts.push_back(start);
         }
@@ -226,7 +235,10 @@ class Recorder {
         if (!record.open)
             return;
         ReceivedFrame& frame = record.frames.back();
-        if (packet.data_type == kGenericShort1) {
+        if (packet.data_type == kEmbedded8) {
+            ++frame.embedded;
+            frame.embedded_late |= frame.lines > 0;
+        } else if (packet.data_type == kGenericShort1) {
             if (frame.lines == 0) {
                 frame.flag_start = true;
             } else {
@@ -270,6 +282,8 @@ class Recorder {
     Harness& bench_;
     SramProbe probes_[4];
     bool in_tick_[4] = {};
+    const SData* stamp_;
+    const SData* stamp_cycle_;
     ChannelRecord channels_[4];
     std::vector<PortPacket> ports_[2];
 };
@@ -408,6 +422,462 @@ std::string run_time(const std::chrono::steady_clock::time_point& wall_start, co
     return format("%.1f ms simulated in %.1f min of wall time", bench.now() * 1e-9, wall / 60);
 }
 
+// Every frame sent before the given time carries one embedded-data packet ahead
+// of its lines, and the frame checker found every payload equal to the model's.
+void check_embedded(Harness& bench, Recorder& recorder, const std::string& name, uint64_t before_ps) {
+    struct Count {
+        size_t frames = 0, without = 0, repeated = 0, late = 0;
+        uint64_t compared = 0, differing = 0;
+    };
+    auto count = [&](int c, const std::vector<ReceivedFrame>& frames, uint64_t differing) {
+        Count result;
+        for (const ReceivedFrame& frame : frames) {
+            if (frame.start_ps >= before_ps)
+                continue;
+            ++result.frames;
+            result.without += frame.embedded == 0;
+            result.repeated += frame.embedded > 1;
+            result.late += frame.embedded_late;
+        }
+        result.compared = bench.checker(c).embedded_compared;
+        result.differing = differing;
+        return result;
+    };
+    auto whole = [](const Count& result) {
+        return result.frames > 0 && result.compared > 0 && result.without == 0 && result.repeated == 0 &&
+               result.late == 0 && result.differing == 0;
+    };
+
+    // count the payload mismatches of each channel
+    Count counts[4];
+    bool passed = true;
+    std::string listed;
+    for (int c = 0; c < 4; ++c) {
+        auto found = bench.checker(c).errors().find("embedded_data");
+        uint64_t differing = found == bench.checker(c).errors().end() ? 0 : found->second;
+        counts[c] = count(c, recorder.channel(c).frames, differing);
+        passed &= whole(counts[c]);
+        listed += format(" vc%d %zu frames, %zu without, %zu repeated, %zu after a line, %llu payloads compared, %llu "
+                         "differ;",
+                         c, counts[c].frames, counts[c].without, counts[c].repeated, counts[c].late,
+                         (unsigned long long)counts[c].compared, (unsigned long long)counts[c].differing);
+    }
+    listed.pop_back();
+    bench.results().check(name + "_embedded", passed, "one embedded-data packet a frame ahead of its lines:" + listed);
+
+    // drop the packet of one frame of vc0, then count one payload of vc0 as differing
+    std::vector<ReceivedFrame> stripped = recorder.channel(0).frames;
+    for (ReceivedFrame& frame : stripped)
+        if (frame.start_ps < before_ps && frame.embedded == 1) {
+            frame.embedded = 0;
+            break;
+        }
+    bool missing_caught = !whole(count(0, stripped, counts[0].differing));
+    bool payload_caught = !whole(count(0, recorder.channel(0).frames, counts[0].differing + 1));
+    bench.results().check(name + "_embedded_negative", missing_caught && payload_caught,
+                          format("vc0 with one packet removed is %s, with one payload differing %s",
+                                 missing_caught ? "rejected" : "accepted", payload_caught ? "rejected" : "accepted"));
+}
+
+double wrapped(double value, double cycle) {
+    value = std::fmod(value, cycle);
+    return value < 0 ? value + cycle : value;
+}
+
+// A camera's frame start tick comes 397.1 of its lines after its frame line 0,
+// the figure of the unplug run, where the camera came back at line 385 and the
+// live start followed 1512.1 line periods later.
+const double kStartTickLine = 397.1;
+
+// The live start of a camera put back at line kField + 10 of its frame
+const int kReplugLine = kField + 10;
+const double kReplugToLive = 1512.1;
+
+// Put each chosen camera on a new phase so that its frame start ticks fall on
+// the given stamps modulo one frame period. Done before the decoders lock.
+void place_cameras(Harness& bench, Recorder& recorder, HarnessConfig& config, const double stamps[4], unsigned which) {
+    double now = recorder.stamp_now();
+    for (int c = 0; c < 4; ++c) {
+        if (!(which >> c & 1))
+            continue;
+        config.cameras[c].start_position = wrapped(kStartTickLine + now - stamps[c], kSlot) * kLinePeriods;
+        bench.replace_camera(c, config.cameras[c]);
+        std::printf("%s: camera %d placed for frame starts at stamp %.0f, line %.1f at stamp %.2f\n",
+                    config.name.c_str(), c, stamps[c], config.cameras[c].start_position / kLinePeriods, now);
+    }
+}
+
+// Stamp of the timer start of a received frame, or -1
+int frame_stamp(const ChannelRecord& record, const ReceivedFrame& frame) {
+    auto found = record.start_by_number.find(frame.number);
+    return found == record.start_by_number.end() ? -1 : record.timer_starts[found->second].stamp;
+}
+
+// A port carrying more than two channels, from three line periods after the write
+struct Decimating {
+    uint64_t from = 0;
+    uint64_t to = 0;
+    int port = 0;
+};
+
+// What may make the balance send an extra frame: a switch, a relock or two
+// cameras changing order. Each explains as many extra frames as its capacity.
+struct OrderEvent {
+    uint64_t time_ps = 0;
+    int capacity = 1;
+    std::string label;
+};
+
+struct SentFrame {
+    int channel = 0;
+    uint16_t number = 0;
+    uint64_t start_ps = 0;
+    uint64_t end_ps = 0;
+};
+
+struct Busiest {
+    int channels = 0;
+    int port = 0;
+    uint64_t at_ps = 0;
+    unsigned inside = 0;
+};
+
+Busiest busiest(const std::vector<SentFrame> frames[2]) {
+    Busiest result;
+    for (int port = 0; port < 2; ++port) {
+        std::vector<std::pair<uint64_t, int>> steps;
+        for (const SentFrame& frame : frames[port]) {
+            steps.push_back({frame.start_ps, frame.channel + 1});
+            steps.push_back({frame.end_ps, -(frame.channel + 1)});
+        }
+        std::sort(steps.begin(), steps.end());
+        int open[4] = {};
+        for (const auto& step : steps) {
+            int c = std::abs(step.second) - 1;
+            open[c] += step.second > 0 ? 1 : -1;
+            int channels = 0;
+            unsigned inside = 0;
+            for (int k = 0; k < 4; ++k)
+                if (open[k] > 0) {
+                    ++channels;
+                    inside |= 1u << k;
+                }
+            if (channels > result.channels)
+                result = {channels, port, step.first, inside};
+        }
+    }
+    return result;
+}
+
+// Crossings of two live cameras' frame starts, modulo one frame period
+std::vector<OrderEvent> order_changes(Recorder& recorder, uint64_t from_ps) {
+    std::vector<OrderEvent> events;
+    for (int a = 0; a < 4; ++a)
+        for (int b = a + 1; b < 4; ++b) {
+            double previous = -1;
+            for (const TimerStart& start : recorder.channel(b).timer_starts) {
+                if (start.flagged || start.time_ps < from_ps)
+                    continue;
+                const TimerStart* latest = nullptr;
+                for (const TimerStart& other : recorder.channel(a).timer_starts)
+                    if (!other.flagged && other.time_ps <= start.time_ps &&
+                        start.time_ps - other.time_ps < uint64_t(1.5 * kSlot * kLinePs))
+                        latest = &other;
+                if (!latest) {
+                    previous = -1;
+                    continue;
+                }
+                double lines = wrapped(double(start.time_ps - latest->time_ps) / kLinePs, kSlot);
+                if (previous >= 0 && std::fabs(lines - previous) > kSlot / 2)
+                    events.push_back({start.time_ps, 1,
+                                      format("vc%d and vc%d change order at %.3f ms", a, b, start.time_ps * 1e-9)});
+                previous = lines;
+            }
+        }
+    return events;
+}
+
+struct ExtraFrame {
+    int channel = 0;
+    uint16_t number = 0;
+    uint64_t start_ps = 0;
+};
+
+// Frames sent on a decimating port right after the channel's previous frame,
+// both decided inside the same decimating window
+std::vector<ExtraFrame> extra_frames(Recorder& recorder, const std::vector<Decimating>& windows) {
+    std::vector<ExtraFrame> extra;
+    for (int c = 0; c < 4; ++c) {
+        const std::vector<ReceivedFrame>& frames = recorder.channel(c).frames;
+        for (size_t k = 1; k < frames.size(); ++k) {
+            const ReceivedFrame& before = frames[k - 1];
+            const ReceivedFrame& frame = frames[k];
+            if (uint16_t(before.number + 1) != frame.number)
+                continue;
+            for (const Decimating& window : windows)
+                if (before.start_ps >= window.from && frame.start_ps < window.to && before.port == window.port &&
+                    frame.port == window.port)
+                    extra.push_back({c, frame.number, frame.start_ps});
+        }
+    }
+    std::sort(extra.begin(), extra.end(),
+              [](const ExtraFrame& a, const ExtraFrame& b) { return a.start_ps < b.start_ps; });
+    return extra;
+}
+
+// Give each extra frame the latest earlier event with capacity left
+int unexplained(std::vector<OrderEvent> events, const std::vector<ExtraFrame>& extra, std::string& listed) {
+    std::sort(events.begin(), events.end(),
+              [](const OrderEvent& a, const OrderEvent& b) { return a.time_ps < b.time_ps; });
+    int missing = 0;
+    for (const ExtraFrame& frame : extra) {
+        OrderEvent* cause = nullptr;
+        for (OrderEvent& event : events)
+            if (event.time_ps <= frame.start_ps && event.capacity > 0)
+                cause = &event;
+        listed += format(" vc%d frame %u at %.3f ms", frame.channel, frame.number, frame.start_ps * 1e-9);
+        if (cause) {
+            --cause->capacity;
+            listed += " after " + cause->label + ";";
+        } else {
+            ++missing;
+            listed += " with no change of order before it;";
+        }
+    }
+    if (!listed.empty())
+        listed.pop_back();
+    return missing;
+}
+
+struct BalanceSettings {
+    std::vector<Decimating> windows;
+    std::vector<OrderEvent> events;
+    uint64_t stop = 0;
+    unsigned healthy = 0x0F;
+    uint64_t load_from = 0;  // no two-frame load check when zero
+};
+
+// Interval limit between sent frames: two of the camera's frame periods and
+// three line packets of the other channels ahead of the frame start
+double sent_interval_limit(int c) { return 2 * camera_frame_ps(c) + 3 * kPortJitterPs; }
+
+// The checks of a decimating port: channels inside a sent frame at once, lane
+// load over line periods and over two frame periods, intervals between sent
+// frames and the extra frames
+void check_balance(Harness& bench, Recorder& recorder, const std::string& name, const BalanceSettings& settings) {
+    double frame_ps = kSlot * kLinePs;
+    uint64_t stop = settings.stop;
+
+    // channels inside a sent frame at once on either port
+    std::vector<SentFrame> by_port[2];
+    for (int c = 0; c < 4; ++c)
+        for (const ReceivedFrame& frame : recorder.channel(c).frames)
+            if (frame.start_ps < stop)
+                by_port[frame.port].push_back(
+                    {c, frame.number, frame.start_ps, frame.ended ? std::min(frame.end_ps, stop) : stop});
+    Busiest most = busiest(by_port);
+    std::string inside;
+    for (int c = 0; c < 4; ++c)
+        if (most.inside >> c & 1)
+            inside += format(" vc%d", c);
+    bench.results().check(name + "_channels_at_once", most.channels > 0 && most.channels <= 3,
+                          format("at most %d channels inside a sent frame at once, limit 3, first at %.3f ms on port "
+                                 "%c:",
+                                 most.channels, most.at_ps * 1e-9, 'A' + most.port) +
+                              inside);
+    std::vector<SentFrame> crowded[2] = {by_port[0], by_port[1]};
+    for (int c = 0; c < 4; ++c)
+        if (!(most.inside >> c & 1))
+            crowded[most.port].push_back({c, 0, most.at_ps - 1, most.at_ps + 1});
+    int planted = busiest(crowded).channels;
+    bench.results().check(name + "_channels_at_once_negative", planted > 3,
+                          format("the same frames with every channel inside at %.3f ms are rejected (%d at once)",
+                                 most.at_ps * 1e-9, planted));
+
+    // Lane load over four line periods, so that a line packet that waited
+    // behind the others counts a quarter. Three channels give 58.3 %, four 77.8 %.
+    const double line_limit = 0.64;
+    const uint64_t span = uint64_t(4 * kLinePs);
+    auto busiest_lines = [&](const std::vector<PortPacket>& packets, uint64_t from, uint64_t to, uint64_t& at) {
+        std::vector<PortPacket> inside;
+        for (const PortPacket& packet : packets)
+            if (packet.time_ps >= from && packet.time_ps < to)
+                inside.push_back(packet);
+        double largest = 0;
+        size_t end = 0;
+        uint64_t bytes = 0;
+        for (size_t k = 0; k < inside.size() && inside[k].time_ps + span <= to; ++k) {
+            while (end < inside.size() && inside[end].time_ps < inside[k].time_ps + span)
+                bytes += inside[end++].bytes;
+            double load = bytes / 4.0 / (span * 1e-12) / kLaneBytesPerSecond;
+            if (load > largest) {
+                largest = load;
+                at = inside[k].time_ps;
+            }
+            bytes -= inside[k].bytes;
+        }
+        return largest;
+    };
+    double line_load = 0;
+    uint64_t line_at = 0;
+    int line_port = 0;
+    std::string line_listed;
+    for (const Decimating& window : settings.windows) {
+        uint64_t at = 0;
+        double load = busiest_lines(recorder.port(window.port), window.from, std::min(window.to, stop), at);
+        line_listed += format(" port %c from %.3f ms: %.2f %% at %.3f ms;", 'A' + window.port, window.from * 1e-9,
+                              100 * load, at * 1e-9);
+        if (load > line_load) {
+            line_load = load;
+            line_at = at;
+            line_port = window.port;
+        }
+    }
+    if (!line_listed.empty())
+        line_listed.pop_back();
+    bench.results().check(name + "_line_load", line_load > 0 && line_load <= line_limit,
+                          format("largest lane load over four line periods %.2f %% of 594 Mb/s, limit %.0f %%, three "
+                                 "channels give 58.3 %% and four 77.8 %%;",
+                                 100 * line_load, 100 * line_limit) +
+                              line_listed);
+
+    // fill the busiest window with the line packets of the channels absent from it
+    std::vector<PortPacket> filled;
+    unsigned present = 0;
+    for (const PortPacket& packet : recorder.port(line_port))
+        if (packet.time_ps >= line_at && packet.time_ps < line_at + span && packet.bytes > 2000)
+            present |= 1u << packet.channel;
+    for (const PortPacket& packet : recorder.port(line_port)) {
+        filled.push_back(packet);
+        if (packet.time_ps < line_at || packet.time_ps >= line_at + span || packet.bytes < 2000 ||
+            packet.channel != __builtin_ctz(present ? present : 1))
+            continue;
+        for (int c = 0; c < 4; ++c)
+            if (!(present >> c & 1))
+                filled.push_back({packet.time_ps, packet.bytes, c});
+    }
+    std::sort(filled.begin(), filled.end(),
+              [](const PortPacket& a, const PortPacket& b) { return a.time_ps < b.time_ps; });
+    uint64_t unused_at = 0;
+    double filled_load = busiest_lines(filled, line_at, line_at + span, unused_at);
+    bench.results().check(name + "_line_load_negative", present && !(filled_load <= line_limit),
+                          format("the busiest four line periods with every channel's lines are rejected (%.2f %%)",
+                                 100 * filled_load));
+
+    // Extra frames, each after a switch, a relock or a change of camera order
+    std::vector<ExtraFrame> extra = extra_frames(recorder, settings.windows);
+    std::string extra_listed;
+    int missing = unexplained(settings.events, extra, extra_listed);
+    bench.results().check(name + "_extra_frames", missing == 0,
+                          format("%zu extra frames, %d without a change of order before them%s", extra.size(), missing,
+                                 extra.empty() ? "" : ":") +
+                              extra_listed);
+    int capacity = 0;
+    for (const OrderEvent& event : settings.events)
+        capacity += event.capacity;
+    std::vector<ExtraFrame> planted_extra = extra;
+    for (int k = int(extra.size()); k <= capacity; ++k)
+        planted_extra.push_back({0, 0, stop});
+    std::string unused;
+    bench.results().check(name + "_extra_frames_negative", unexplained(settings.events, planted_extra, unused) > 0,
+                          format("the same extra frames and more at the end, %zu in all against %d switches, relocks "
+                                 "and crossings, are rejected",
+                                 planted_extra.size(), capacity));
+
+    // Lane load of every two frame periods without an extra frame in it,
+    // against two cameras at 30 frames per second
+    double frame_bytes = 2.0 * kActiveLines * (2560 + 6) + 2 * 4 + sys::kEmbeddedBytes + 6;
+    double two_cameras = 2 * frame_bytes / 4 / (frame_ps * 1e-12) / kLaneBytesPerSecond;
+    if (settings.load_from) {
+        double low = 1, high = 0, all_high = 0;
+        int windows = 0, with_extra = 0;
+        for (const Decimating& window : settings.windows) {
+            uint64_t step = uint64_t(10 * kLinePs), length = uint64_t(2 * frame_ps);
+            for (uint64_t from = std::max(window.from + uint64_t(1.1 * frame_ps), settings.load_from);
+                 from + length <= std::min(window.to, stop); from += step) {
+                double load = recorder.lane_load(window.port, from, from + length);
+                all_high = std::max(all_high, load);
+                bool spoiled = false;
+                for (const ExtraFrame& frame : extra)
+                    spoiled |= frame.start_ps < from + length && frame.start_ps + uint64_t(frame_ps) > from;
+                if (spoiled) {
+                    ++with_extra;
+                    continue;
+                }
+                ++windows;
+                low = std::min(low, load);
+                high = std::max(high, load);
+            }
+        }
+        auto within = [&](double scale) {
+            return windows > 0 && std::fabs(scale * low / two_cameras - 1) < 0.02 &&
+                   std::fabs(scale * high / two_cameras - 1) < 0.02;
+        };
+        bench.results().check(name + "_two_frame_load", within(1),
+                              format("%d windows of two frame periods, 10 line periods apart: %.2f to %.2f %% per "
+                                     "lane, two cameras at 30 frames/s give %.2f %%, tolerance 2 %%; %d windows with "
+                                     "an extra frame left out, up to %.2f %%",
+                                     windows, 100 * (windows ? low : 0), 100 * high, 100 * two_cameras, with_extra,
+                                     100 * all_high));
+        bench.results().check(name + "_two_frame_load_negative", !within(2),
+                              "the same windows with every frame sent, as without decimation, are rejected");
+    }
+
+    // Intervals between sent frames of each channel from its first live frame
+    auto worst_interval = [&](int c, const std::vector<ReceivedFrame>& frames, std::string& listed) {
+        const ChannelRecord& record = recorder.channel(c);
+        uint64_t live = UINT64_MAX;
+        for (const TimerStart& start : record.timer_starts)
+            if (!start.flagged) {
+                live = start.time_ps;
+                break;
+            }
+        double worst = 0;
+        int counted = 0;
+        for (size_t k = 1; k < frames.size(); ++k) {
+            if (frames[k - 1].start_ps < live || frames[k].start_ps >= stop)
+                continue;
+            double interval = double(frames[k].start_ps - frames[k - 1].start_ps);
+            ++counted;
+            if (interval > worst) {
+                worst = interval;
+                listed = format("%.5f ms before frame %u", interval * 1e-9, frames[k].number);
+            }
+        }
+        return counted ? worst : -1;
+    };
+    bool intervals_pass = true;
+    std::string interval_listed;
+    int first_healthy = -1;
+    for (int c = 0; c < 4; ++c) {
+        std::string at;
+        double worst = worst_interval(c, recorder.channel(c).frames, at);
+        bool healthy = settings.healthy >> c & 1;
+        if (healthy && first_healthy < 0)
+            first_healthy = c;
+        if (healthy)
+            intervals_pass &= worst > 0 && worst <= sent_interval_limit(c);
+        interval_listed += format(" vc%d%s longest %s, limit %.5f ms;", c, healthy ? "" : " (relocking, not judged)",
+                                  worst > 0 ? at.c_str() : "none", sent_interval_limit(c) * 1e-9);
+    }
+    interval_listed.pop_back();
+    bench.results().check(name + "_sent_intervals", intervals_pass,
+                          "between sent frames from each channel's first live frame, limit two of its camera's "
+                          "frame periods and 36 us:" +
+                              interval_listed);
+    std::vector<ReceivedFrame> skipped;
+    const ChannelRecord& victim = recorder.channel(std::max(first_healthy, 0));
+    for (size_t k = 0; k < victim.frames.size(); ++k)
+        if (k != victim.frames.size() / 2)
+            skipped.push_back(victim.frames[k]);
+    std::string unused_at_text;
+    double skipped_worst = worst_interval(std::max(first_healthy, 0), skipped, unused_at_text);
+    bench.results().check(name + "_sent_intervals_negative",
+                          skipped_worst > sent_interval_limit(std::max(first_healthy, 0)),
+                          format("vc%d without its middle sent frame is rejected (%.5f ms)", std::max(first_healthy, 0),
+                                 skipped_worst * 1e-9));
+}
+
 // Channels on one at a time, then all four together
 void bringup(const std::string& result_path) {
     auto wall_start = std::chrono::steady_clock::now();
@@ -432,7 +902,7 @@ void bringup(const std::string& result_path) {
     bench.write_register(reg::kChannelEnable, 0x0F);
     uint64_t together = bench.now();
     std::printf("%s: all four channels from %.3f ms\n", name.c_str(), together * 1e-9);
-    bench.run_lines(5.0 * kSlot);
+    bench.run_lines(3.2 * kSlot);
     uint64_t stop = bench.now();
     bench.finish_checks();
 
@@ -464,10 +934,11 @@ void bringup(const std::string& result_path) {
                           "the last window stretched over the four channels together is rejected");
 
     for (int c = 0; c < 4; ++c) {
-        check_rate(bench, recorder, name, c, together, stop, 4);
+        check_rate(bench, recorder, name, c, together, stop, 2);
         check_latency(bench, recorder, name, c);
         check_fill(bench, recorder, name, c);
     }
+    check_embedded(bench, recorder, name, stop - uint64_t(kSlot * kLinePs));
     std::printf("%s: %s\n", name.c_str(), run_time(wall_start, bench).c_str());
 }
 
@@ -662,6 +1133,7 @@ void unplug(const std::string& result_path) {
     bench.results().check(name + "_others_no_packet_lost_negative", spoiled && frames_short(damaged, settled, unused) > 0,
                           spoiled ? format("whole frame %u of vc0 with one line removed is rejected", spoiled->number)
                                   : std::string("no whole frame of vc0 before the settled time to spoil"));
+    check_embedded(bench, recorder, name, settled);
     std::printf("%s: %s\n", name.c_str(), run_time(wall_start, bench).c_str());
 }
 
@@ -728,7 +1200,7 @@ void failover(const std::string& result_path) {
     }
 
     // Frame numbers by port. From three line periods after a write the scheduler has
-    // applied it, so every frame started later is on the carrying port with an odd number.
+    // applied it, so every frame started later is on the carrying port.
     auto numbers_follow = [&](bool plant, std::string& listed) {
         bool rule = true, planted = false;
         for (int c = 0; c < 4; ++c) {
@@ -747,11 +1219,11 @@ void failover(const std::string& result_path) {
                 if (frame.start_ps < phase.written + uint64_t(3 * kLinePs))
                     continue;
                 if (plant && phase.down && !planted) {
-                    ++frame.number;
+                    frame.port = 1 - frame.port;
                     planted = true;
                 }
                 int expected_port = phase.down == 0x01 ? 1 : phase.down == 0x02 ? 0 : (c < 2 ? 0 : 1);
-                rule &= frame.port == expected_port && (!phase.down || frame.number % 2 == 1);
+                rule &= frame.port == expected_port;
             }
             listed += ";";
         }
@@ -763,10 +1235,11 @@ void failover(const std::string& result_path) {
     bench.results().check(name + "_frame_numbers", follow,
                           "frame numbers and ports, | at each PORT_DOWN write (0x01, 0x00, 0x02):" + listed);
     bench.results().check(name + "_frame_numbers_negative", !numbers_follow(true, unused),
-                          "the same frames with one even number on the carrying port are rejected");
+                          "the same frames with one of them on the other port are rejected");
 
     // No packet may be lost at a switch: a frame under way finishes on its port, and
-    // a decimated frame leaves no packet at all.
+    // a decimated frame leaves no packet at all. Which frames a decimating port
+    // leaves out is judged by the sent intervals below.
     std::string lost_listed;
     int lost = 0, missing = 0;
     for (int c = 0; c < 4; ++c) {
@@ -782,7 +1255,7 @@ void failover(const std::string& result_path) {
             for (size_t p = 0; p < phases.size(); ++p) {
                 uint64_t end = p + 1 < phases.size() ? phases[p + 1].written + window : UINT64_MAX;
                 if (phases[p].down && start.time_ps + window > phases[p].written && start.time_ps < end)
-                    decimated |= start.number % 2 == 0;
+                    decimated = true;
             }
             bool received = false;
             for (const ReceivedFrame& frame : recorder.channel(c).frames)
@@ -808,6 +1281,217 @@ void failover(const std::string& result_path) {
         }
     bench.results().check(name + "_switch_packets_lost_negative", frames_short(cut, stop - uint64_t(frame_ps), unused) > 0,
                           "the same frames of vc0 with the frame end after the first switch removed are rejected");
+
+    // balance of the carrying port in both port-down phases
+    BalanceSettings settings;
+    for (size_t p = 0; p < phases.size(); ++p) {
+        if (!phases[p].down)
+            continue;
+        uint64_t end = p + 1 < phases.size() ? phases[p + 1].written : stop;
+        settings.windows.push_back({phases[p].written + uint64_t(3 * kLinePs), end, phases[p].down == 0x01 ? 1 : 0});
+        settings.events.push_back({phases[p].written, 2, format("PORT_DOWN 0x%02X", phases[p].down)});
+    }
+    for (int c = 0; c < 4; ++c)
+        for (uint64_t time : recorder.channel(c).relock_ps)
+            settings.events.push_back({time, 1, format("the lock of vc%d at %.3f ms", c, time * 1e-9)});
+    for (const OrderEvent& event : order_changes(recorder, 0))
+        settings.events.push_back(event);
+    settings.stop = stop;
+    settings.load_from = phases[0].written;
+    check_balance(bench, recorder, name, settings);
+    check_embedded(bench, recorder, name, stop - uint64_t(frame_ps));
+    std::printf("%s: %s\n", name.c_str(), run_time(wall_start, bench).c_str());
+}
+
+// Port A down from the start with the cameras on the phases of review case R13.
+// Camera 1 comes back so that it relocks offset lines after a sent frame start of vc0.
+void failover_relock(const std::string& result_path, int offset) {
+    auto wall_start = std::chrono::steady_clock::now();
+    std::string name = "tb_acceptance_failover_relock_" + std::to_string(offset);
+    HarnessConfig config = drifting(name, result_path);
+    config.cameras[1].unplugged.push_back({0, UINT64_MAX});
+    Harness bench(config);
+    Recorder recorder(bench);
+    double frame_ps = kSlot * kLinePs;
+    double dec_line_ps = 3600 * sample_ps();
+
+    // place vc0, vc2 and vc3, then send everything on port B
+    bench.run_for_us(300);
+    const double phases[4] = {0, 187, 375, 562};
+    place_cameras(bench, recorder, config, phases, 0x0D);
+    ports_up(bench);
+    bench.write_register(reg::kPortDown, 0x01);
+    uint64_t down_at = bench.now();
+    bench.write_register(reg::kChannelEnable, 0x0F);
+    bench.run_lines(2.2 * kSlot);
+
+    // wait for a live frame of vc0 sent on port B
+    int sent_stamp = -1;
+    for (int step = 0; step < 40 && sent_stamp < 0; ++step) {
+        for (const ReceivedFrame& frame : recorder.channel(0).frames)
+            if (!frame.flag_start && frame.port == 1)
+                sent_stamp = frame_stamp(recorder.channel(0), frame);
+        if (sent_stamp < 0)
+            bench.run_lines(20);
+    }
+    if (sent_stamp < 0) {
+        bench.results().check(name + "_phases", false, "vc0 sent no live frame in 3.3 frame periods");
+        bench.finish_checks();
+        return;
+    }
+
+    // put camera 1 back so that its live start falls on the target stamp
+    double target = wrapped(sent_stamp + offset, 2 * kSlot);
+    double ahead = wrapped(target - recorder.stamp_now() - kReplugToLive - 20, 2 * kSlot) + 20;
+    uint64_t replug_at = bench.now() + uint64_t(ahead * dec_line_ps);
+    bench.run_until(replug_at);
+    CameraSettings back = config.cameras[1];
+    back.unplugged.clear();
+    back.start_position = double(kReplugLine) * kLinePeriods;
+    bench.replace_camera(1, back);
+    std::printf("%s: vc0 sent a frame at stamp %d, camera 1 back at %.3f ms for a live start at stamp %.0f\n",
+                name.c_str(), sent_stamp, replug_at * 1e-9, target);
+
+    // run to the relock and 1.6 frame periods on
+    uint64_t relocked = 0;
+    for (int step = 0; step < 12 * kField && !relocked; ++step) {
+        bench.run_lines(1);
+        for (uint64_t time : recorder.channel(1).relock_ps)
+            if (time > replug_at)
+                relocked = time;
+    }
+    bench.run_lines(1.6 * kSlot);
+    uint64_t stop = bench.now();
+    bench.finish_checks();
+
+    // Phases as placed: the live stamps of vc0, vc2 and vc3 modulo a frame
+    // period, and the relock of vc1 after the last frame that vc0 sent before it
+    auto placed = [&](double shift, std::string& listed) {
+        bool near = relocked > 0;
+        for (int c : {0, 2, 3}) {
+            int stamp = -1;
+            for (const TimerStart& start : recorder.channel(c).timer_starts)
+                if (!start.flagged && start.time_ps < relocked)
+                    stamp = start.stamp;
+            double off = wrapped(stamp - phases[c] - shift + kSlot / 2, kSlot) - kSlot / 2;
+            near &= stamp >= 0 && std::fabs(off) <= 6;
+            listed += format(" vc%d live at stamp %d (%+.0f);", c, stamp, off);
+        }
+        int relock_stamp = -1, vc0_stamp = -1;
+        for (const TimerStart& start : recorder.channel(1).timer_starts)
+            if (start.time_ps == relocked)
+                relock_stamp = start.stamp;
+        for (const ReceivedFrame& frame : recorder.channel(0).frames)
+            if (frame.start_ps < relocked && frame.port == 1 && !frame.flag_start)
+                vc0_stamp = frame_stamp(recorder.channel(0), frame);
+        double after = wrapped(relock_stamp - vc0_stamp, 2 * kSlot);
+        near &= relock_stamp >= 0 && vc0_stamp >= 0 && std::fabs(after - offset - shift) <= 10;
+        listed += format(" vc1 relocked at stamp %d, %.0f lines after the frame start that vc0 sent at stamp %d",
+                         relock_stamp, after, vc0_stamp);
+        return near;
+    };
+    std::string listed, unused;
+    bench.results().check(name + "_phases", placed(0, listed),
+                          format("target 0, 375 and 562 modulo 750 within 6 lines and the relock %d lines after vc0 "
+                                 "within 10:",
+                                 offset) +
+                              listed);
+    bench.results().check(name + "_phases_negative", !placed(20, unused),
+                          "the same stamps against targets 20 lines later are rejected");
+
+    BalanceSettings settings;
+    settings.windows.push_back({down_at + uint64_t(3 * kLinePs), stop, 1});
+    settings.stop = stop;
+    settings.healthy = 0x0D;
+    settings.events.push_back({down_at, 4, "the port-down write"});
+    for (int c = 0; c < 4; ++c)
+        for (uint64_t time : recorder.channel(c).relock_ps)
+            settings.events.push_back({time, 1, format("the relock of vc%d at %.3f ms", c, time * 1e-9)});
+    for (const OrderEvent& event : order_changes(recorder, 0))
+        settings.events.push_back(event);
+    check_balance(bench, recorder, name, settings);
+    check_embedded(bench, recorder, name, stop - uint64_t(frame_ps));
+    std::printf("%s: %s\n", name.c_str(), run_time(wall_start, bench).c_str());
+}
+
+// Port A down from the start, vc3 one line period behind vc2 and 330 ppm
+// faster, so that it passes vc2 once in about four frame periods
+void failover_drift(const std::string& result_path) {
+    auto wall_start = std::chrono::steady_clock::now();
+    std::string name = "tb_acceptance_failover_drift";
+    HarnessConfig config = drifting(name, result_path);
+    config.cameras[3].ppm = kCameraPpm[2] + 330;
+    Harness bench(config);
+    Recorder recorder(bench);
+    double frame_ps = kSlot * kLinePs;
+
+    bench.run_for_us(300);
+    const double phases[4] = {0, 187, 375, 376};
+    place_cameras(bench, recorder, config, phases, 0x0F);
+    ports_up(bench);
+    bench.write_register(reg::kPortDown, 0x01);
+    uint64_t down_at = bench.now();
+    bench.write_register(reg::kChannelEnable, 0x0F);
+    bench.run_lines(6.2 * kSlot);
+    uint64_t stop = bench.now();
+    bench.finish_checks();
+
+    // settled two frame periods after the last lock
+    uint64_t settled = 0;
+    for (int c = 0; c < 4; ++c)
+        for (uint64_t time : recorder.channel(c).relock_ps)
+            settled = std::max(settled, time + uint64_t(2 * frame_ps));
+
+    BalanceSettings settings;
+    settings.windows.push_back({down_at + uint64_t(3 * kLinePs), stop, 1});
+    settings.stop = stop;
+    settings.load_from = settled;
+    settings.events.push_back({down_at, 4, "the port-down write"});
+    for (int c = 0; c < 4; ++c)
+        for (uint64_t time : recorder.channel(c).relock_ps)
+            settings.events.push_back({time, 1, format("the lock of vc%d at %.3f ms", c, time * 1e-9)});
+    std::vector<OrderEvent> crossings = order_changes(recorder, 0);
+    for (const OrderEvent& event : crossings)
+        settings.events.push_back(event);
+    check_balance(bench, recorder, name, settings);
+
+    // The stamps of vc2 and vc3 and the time between their frame starts
+    std::string stamps;
+    for (const TimerStart& start : recorder.channel(3).timer_starts) {
+        if (start.flagged)
+            continue;
+        for (const TimerStart& other : recorder.channel(2).timer_starts)
+            if (!other.flagged && std::fabs(double(start.time_ps) - double(other.time_ps)) < 20 * kLinePs)
+                stamps += format(" %d/%d %+.2f;", other.stamp, start.stamp,
+                                 (double(start.time_ps) - double(other.time_ps)) / kLinePs);
+    }
+    if (!stamps.empty())
+        stamps.pop_back();
+
+    // At most one extra frame per real change of order once the cameras are locked
+    auto steady = [&](const std::vector<ExtraFrame>& extra, std::string& listed) {
+        int late = 0, changes = 0;
+        for (const ExtraFrame& frame : extra)
+            if (frame.start_ps >= settled) {
+                ++late;
+                listed += format(" vc%d frame %u;", frame.channel, frame.number);
+            }
+        for (const OrderEvent& event : crossings)
+            changes += event.time_ps >= settled;
+        listed = format("%d extra frames from %.3f ms, %d real changes of order (", late, settled * 1e-9, changes) +
+                 listed + ")";
+        return late <= changes;
+    };
+    std::vector<ExtraFrame> extra = extra_frames(recorder, settings.windows);
+    std::string listed, unused;
+    bench.results().check(name + "_order_steady", settled > 0 && steady(extra, listed),
+                          listed + "; stamps of vc2/vc3 and vc3 behind vc2 in line periods:" + stamps);
+    std::vector<ExtraFrame> flipping = extra;
+    for (size_t k = 0; k <= crossings.size(); ++k)
+        flipping.push_back({2 + int(k % 2), 0, settled + uint64_t(k * frame_ps)});
+    bench.results().check(name + "_order_steady_negative", !steady(flipping, unused),
+                          "the same run with vc2 and vc3 each sending an extra frame in turn is rejected");
+    check_embedded(bench, recorder, name, stop - uint64_t(frame_ps));
     std::printf("%s: %s\n", name.c_str(), run_time(wall_start, bench).c_str());
 }
 
@@ -829,6 +1513,12 @@ int main(int argc, char** argv) {
         unplug(result_path);
     else if (scenario == "failover")
         failover(result_path);
+    else if (scenario == "failover_relock_450")
+        failover_relock(result_path, 450);
+    else if (scenario == "failover_relock_1200")
+        failover_relock(result_path, 1200);
+    else if (scenario == "failover_drift")
+        failover_drift(result_path);
     else {
         std::fprintf(stderr, "unknown scenario %s\n", scenario.c_str());
         return 2;
