@@ -2,7 +2,8 @@
 
 SYSTEM_BUILD := $(BUILD)/system_model
 SYSTEM_CXX := g++ -std=c++17 -O2 -Wall -Wextra -Imodel/common -Imodel/encoder -Imodel/decode -Imodel/system
-SYSTEM_LIB_SOURCES := model/system/ks_frame_timer.cpp model/system/ks_deinterlacer.cpp model/system/ks_channel.cpp
+SYSTEM_LIB_SOURCES := model/system/ks_frame_timer.cpp model/system/ks_deinterlacer.cpp model/system/ks_channel.cpp \
+	model/system/ks_balance.cpp
 SYSTEM_HEADERS := $(wildcard model/system/*.h model/common/*.h model/encoder/*.h model/decode/*.h)
 SYSTEM_LIB := $(SYSTEM_BUILD)/libks_system.a
 ENCODER_OBJECT := $(SYSTEM_BUILD)/obj/ks_encoder.o

@@ -156,17 +156,31 @@ bool channel_decimates(const PortSettings& settings, int channel) {
     return sharing > 2;
 }
 
-// A decimated channel sends its odd-numbered frames.
+unsigned decimating_channels(const PortSettings& settings) {
+    unsigned mask = 0;
+    for (int c = 0; c < 4; ++c)
+        mask |= unsigned(channel_decimates(settings, c)) << c;
+    return mask;
+}
+
+// A decimated channel sends the frames that the balance chooses.
 bool ChannelOutput::decide(const Tag& tag, const PortSettings& settings) const {
     int port = channel_port(settings, channel_);
     if (port < 0 || !settings.enable[port])
         return false;
-    return !channel_decimates(settings, channel_) || (tag.frame_number & 1);
+    return !channel_decimates(settings, channel_) ||
+           (balance && balance->wanted(channel_, tag.stamp, decimating_channels(settings)));
 }
 
 void ChannelOutput::entry(const Entry& entry, const PortSettings& early, const PortSettings& late) {
     if (entry.tag.frame_start) {
         bool first = decide(entry.tag, early), second = decide(entry.tag, late);
+        if (balance) {
+            unsigned decimating = decimating_channels(late);
+            bool decimated = (decimating >> channel_) & 1;
+            balance->record(channel_, entry.tag.stamp, decimated,
+                            !decimated || balance->wanted(channel_, entry.tag.stamp, decimating));
+        }
         sending_ = first || second;
         optional_ = first != second;
         frames_optional += optional_;

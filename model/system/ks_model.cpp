@@ -196,9 +196,11 @@ int main(int argc, char** argv) {
     std::vector<std::unique_ptr<ChannelWriter>> writers;
     std::vector<std::unique_ptr<Camera>> cameras;
     std::vector<std::unique_ptr<AdcReader>> readers;
+    Balance balance;
     for (int c = 0; c < 4; ++c) {
         channels.emplace_back(new ChannelModel(c, options.active_lines));
         outputs.emplace_back(new ChannelOutput(c));
+        outputs.back()->balance = &balance;
         writers.emplace_back(new ChannelWriter(options.out, c));
         ChannelModel& channel = *channels.back();
         ChannelOutput& output = *outputs.back();

@@ -9,6 +9,8 @@
 #include <string>
 #include <vector>
 
+#include "ks_balance.h"
+
 namespace ks {
 namespace sys {
 
@@ -291,6 +293,9 @@ class ChannelOutput {
   public:
     explicit ChannelOutput(int channel) : channel_(channel) {}
 
+    // Frame choice of decimated channels, shared by the four outputs
+    Balance* balance = nullptr;
+
     bool decide(const Tag& tag, const PortSettings& settings) const;
 
     // Entries in order. The scheduler takes a frame start between two times
@@ -301,8 +306,12 @@ class ChannelOutput {
     std::function<void(const Entry&, bool optional)> on_sent;
     uint64_t frames_sent = 0, frames_dropped = 0, frames_optional = 0;
 
-    // A byte-domain reset drops the frame in progress.
-    void reset() { sending_ = false; }
+    // A byte-domain reset drops the frame in progress and clears the balance.
+    void reset() {
+        sending_ = false;
+        if (balance)
+            balance->reset();
+    }
 
   private:
     int channel_;

@@ -274,17 +274,18 @@ module csi2_smoke_tb;
         disabled_frame_packets = g_port[1].rx.log.size() - logged_before;
         cfg_ch_enable <= 4'b1111;
 
-        // Port B reported down: all four channels on port A, odd frame
-        // numbers only. Frame 9 follows 7 so that a toggling phase bit
-        // would choose differently.
+        // Port B reported down: all four channels on port A. Every stamp is
+        // zero, so the four frames of a period start together; each channel
+        // skips frame 5, which would bunch them, and then alternates, so
+        // frames 6 and 9 are sent whatever their numbers.
         $display("csi2 smoke: port B down");
         cfg_port_down <= 2'b10;
         repeat (10) @(posedge clk_byte);
         decimation_first = g_port[0].rx.log.size();
         for (int c = 0; c < 4; c++) begin
-            add_frame(c, 5, 2, 1, 0, 0, 5'd0);
-            add_frame(c, 6, 2, 0, 0, 0, 5'd0);
-            add_frame(c, 7, 1, 1, 0, 0, 5'd0);
+            add_frame(c, 5, 2, 0, 0, 0, 5'd0);
+            add_frame(c, 6, 2, 1, 0, 0, 5'd0);
+            add_frame(c, 7, 1, 0, 0, 0, 5'd0);
             add_frame(c, 9, 1, 1, 0, 0, 5'd0);
             add_frame(c, 10, 1, 0, 0, 0, 5'd0);
         end
@@ -450,18 +451,18 @@ module csi2_smoke_tb;
                    $sformatf("%0d of 4 packets of a frame queued before its channel was disabled",
                              disabled_frame_packets));
             begin
-                int starts, even;
+                int starts, others;
                 starts = 0;
-                even = 0;
+                others = 0;
                 for (int i = decimation_first; i < decimation_last; i++)
                     if (g_port[0].rx.log[i][37:32] == 6'h00) begin
                         starts++;
-                        if (!g_port[0].rx.log[i][0])
-                            even++;
+                        if (g_port[0].rx.log[i][15:0] != 16'd6 && g_port[0].rx.log[i][15:0] != 16'd9)
+                            others++;
                     end
-                report("csi2-smoke-decimation", starts == 12 && even == 0,
-                       $sformatf("%0d frame starts on port A with four channels, %0d of them even, 12 odd expected",
-                                 starts, even));
+                report("csi2-smoke-decimation", starts == 8 && others == 0,
+                       $sformatf("%0d frame starts on port A with four channels, %0d of them other than 6 and 9, 8 expected",
+                                 starts, others));
             end
             report("csi2-smoke-link-reset", reset_drained && drained_in_reset && logged_in_reset == 0
                    && g_port[0].rx.cut_packets == 1 && g_port[1].rx.cut_packets == 0,

@@ -74,6 +74,8 @@ Harness::Harness(HarnessConfig config)
             candidate.offset = config_.model_offsets[k];
             candidate.model.reset(new sys::ChannelModel(c, config_.active_lines));
             candidate.output.reset(new sys::ChannelOutput(c));
+            candidate.balance = c == 0 ? std::make_shared<sys::Balance>() : candidates_[0][k].balance;
+            candidate.output->balance = candidate.balance.get();
             candidate.checker.reset(new FrameChecker(c));
             candidate.model->on_entry = [this, &candidate](const sys::Entry& entry) {
                 model_entry(candidate, entry);

@@ -97,6 +97,7 @@ class Harness {
         int skip = 0;
         std::unique_ptr<sys::ChannelModel> model;
         std::unique_ptr<sys::ChannelOutput> output;
+        std::shared_ptr<sys::Balance> balance;  // shared by the same candidate of the four channels
         std::unique_ptr<FrameChecker> checker;
         std::vector<uint64_t> tick_times;
     };

@@ -191,15 +191,20 @@ void port_full(HarnessConfig config) {
     bench.results().check(config.name + "_embedded_negative", embedded_faults(dropped, ignored).first > 0,
                           "one embedded packet taken out of channel 1 is reported");
 
-    // four channels on one port send their odd frames only
-    int even = 0, total = 0;
+    // four channels on one port skip frames, never two in a row
+    int skipped = 0, runs = 0, total = 0;
     for (int c = 0; c < 4; ++c)
-        for (uint16_t number : ends.numbers[c]) {
-            even += number % 2 == 0;
+        for (size_t i = 0; i < ends.numbers[c].size(); ++i) {
             ++total;
+            if (i == 0)
+                continue;
+            int step = uint16_t(ends.numbers[c][i] - ends.numbers[c][i - 1]);
+            skipped += step == 2;
+            runs += step > 2;
         }
-    bench.results().check(config.name + "_decimation", even == 0 && total > 0,
-                          std::to_string(total) + " frame starts on port A, " + std::to_string(even) + " even-numbered");
+    bench.results().check(config.name + "_decimation", skipped > 0 && runs == 0 && total > 0,
+                          std::to_string(total) + " frame starts on port A, " + std::to_string(skipped) +
+                              " after one skipped frame, " + std::to_string(runs) + " after more");
     bench.finish_checks();
 }
 

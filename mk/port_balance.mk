@@ -1,0 +1,68 @@
+# Balanced failover: rule of the port scheduler against its model
+
+BALANCE := $(BUILD)/port_balance
+BALANCE_RESULTS := $(BUILD)/results
+BALANCE_VERILATOR := verilator --cc --exe --build -j 4 -O3 -Wall -Wno-fatal
+BALANCE_CFLAGS := -O2 -std=c++17 -I$(abspath model/system) -I$(abspath tb/bfm) -I$(abspath tb/unit/port_balance)
+BALANCE_SOURCES := $(abspath tb/unit/port_balance/unit_port_balance.cpp model/system/ks_balance.cpp)
+
+.PHONY: port_balance
+TEST_TARGETS += port_balance
+
+# Build the bench on the RTL and on planted copies of it. The skip and extra
+# plants must fail a property check of their own, whatever the model says. The
+# window and hysteresis plants change the rule in ways that the properties can
+# hide, so any failing check, the model comparison included, counts for them.
+# $(1) build name, $(2) RTL file, $(3) extra Verilator options
+define balance_build
+( mkdir -p $(BALANCE)/$(1) && $(BALANCE_VERILATOR) $(3) -CFLAGS "$(BALANCE_CFLAGS)" --top-module ks_port_balance \
+  -Mdir $(BALANCE)/$(1)/obj -o unit_port_balance $(2) $(BALANCE_SOURCES) > $(BALANCE)/$(1)/build.log 2>&1 \
+  && echo ok > $(BALANCE)/$(1)/build.status || echo "does not build, see $(BALANCE)/$(1)/build.log" > $(BALANCE)/$(1)/build.status )
+endef
+
+port_balance:
+	@mkdir -p $(BALANCE) $(BALANCE_RESULTS)
+	@rm -f $(BALANCE_RESULTS)/port_balance.result
+	@echo "port_balance: building the bench and four planted copies"
+	@sed 's/if (decisions\[z\] != 2.d0 \&\& !sent\[z\])/if (1'"'"'b0)/' rtl/ks_port_balance.sv > $(BALANCE)/planted_skip.sv
+	@sed 's/send\[z\] = enough \&\& !blocked \&\& bunched_skip \&\& !bunched_send;/send[z] = 1'"'"'b0;/' rtl/ks_port_balance.sv > $(BALANCE)/planted_extra.sv
+	@for plant in skip extra; do \
+	  if cmp -s rtl/ks_port_balance.sv $(BALANCE)/planted_$$plant.sv; then echo "not planted" > $(BALANCE)/planted_$$plant.sv; fi; \
+	done
+	@$(call balance_build,rtl,rtl/ks_port_balance.sv,) & \
+	$(call balance_build,skip,$(BALANCE)/planted_skip.sv,) & \
+	$(call balance_build,extra,$(BALANCE)/planted_extra.sv,) & \
+	$(call balance_build,window,rtl/ks_port_balance.sv,-GWINDOW=0) & \
+	$(call balance_build,hysteresis,rtl/ks_port_balance.sv,-GHYSTERESIS=0) & \
+	wait
+	@echo "port_balance: running"
+	@for build in rtl skip extra window hysteresis; do \
+	  if [ "$$(cat $(BALANCE)/$$build/build.status)" = ok ]; then \
+	    timeout 300 $(BALANCE)/$$build/obj/unit_port_balance --result $(BALANCE)/$$build.result > $(BALANCE)/$$build.log 2>&1 \
+	      || echo "port_balance-$$build-run fail exited with status $$?, see $(BALANCE)/$$build.log" >> $(BALANCE)/$$build.result; \
+	  else echo "port_balance-$$build-build fail $$(cat $(BALANCE)/$$build/build.status)" > $(BALANCE)/$$build.result; fi; \
+	done
+	@cat $(BALANCE)/rtl.result > $(BALANCE_RESULTS)/port_balance.result
+	@for build in skip extra window hysteresis; do \
+	  case $$build in skip|extra) kind=property;; *) kind=any;; esac; \
+	  caught=$$(grep ' fail' $(BALANCE)/$$build.result | grep -v '^port_balance-' \
+	    | if [ $$kind = property ]; then grep -v -- '-model fail'; else cat; fi | cut -d' ' -f1 | tr '\n' ' '); \
+	  if grep -q "^port_balance-$$build-run fail\|^port_balance-$$build-build fail" $(BALANCE)/$$build.result; then \
+	    echo "port_balance-plant-$$build fail the planted bench did not run"; \
+	  elif [ -n "$$caught" ]; then echo "port_balance-plant-$$build pass caught by $$caught"; \
+	  else echo "port_balance-plant-$$build fail no $$kind check failed"; fi >> $(BALANCE_RESULTS)/port_balance.result; \
+	done
+	@echo "port_balance: stress of the model"
+	@$(CXX) -O2 -std=c++17 -I model/system -I tb/bfm -I tb/unit/port_balance -o $(BALANCE)/balance_stress \
+	  tb/unit/port_balance/balance_stress.cpp model/system/ks_balance.cpp > $(BALANCE)/stress_build.log 2>&1 \
+	  || echo "port_balance-stress-build fail see $(BALANCE)/stress_build.log" >> $(BALANCE_RESULTS)/port_balance.result
+	@if [ -x $(BALANCE)/balance_stress ]; then \
+	  $(BALANCE)/balance_stress --runs 150 --periods 8000 --name port_balance-stress --result $(BALANCE)/stress.result; \
+	  $(BALANCE)/balance_stress --runs 300 --periods 400 --relocks 3 --name port_balance-relock --result $(BALANCE)/relock.result; \
+	  $(BALANCE)/balance_stress --runs 20 --periods 8000 --plant no-extra --name port_balance-stress-plant --result $(BALANCE)/stress_plant.result; \
+	  cat $(BALANCE)/stress.result $(BALANCE)/relock.result >> $(BALANCE_RESULTS)/port_balance.result; \
+	  if grep -q 'most-inside fail' $(BALANCE)/stress_plant.result; \
+	  then echo "port_balance-stress-negative pass with extra frames suppressed four channels overlap"; \
+	  else echo "port_balance-stress-negative fail suppressing extra frames went unnoticed"; fi >> $(BALANCE_RESULTS)/port_balance.result; \
+	fi
+	@echo "port_balance: $$(grep -c ' pass' $(BALANCE_RESULTS)/port_balance.result) passed, $$(grep -c ' fail' $(BALANCE_RESULTS)/port_balance.result) failed"

@@ -1,0 +1,279 @@
+// Port balance unit bench
+
+#include <cstdio>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "Vks_port_balance.h"
+#include "balance_scenario.h"
+#include "result_file.h"
+#include "verilated.h"
+
+using namespace balance;
+
+namespace {
+
+constexpr double kLimit = 2 * kFramePeriod * (1 + 100e-6) + 1;
+
+struct Scenario {
+    std::string name;
+    std::array<Camera, 4> cameras;
+    double periods = 400;
+    double decimate_from = 0;    // all four decimate from this time on
+    double enable_last_from = 0; // channel 3 makes frames from this time on
+    bool together = false;       // every decision 2 line periods after its frame start
+    bool forced_four = false;    // four may overlap in a relocked channel's forced first frame
+    int most_extra = -1;         // bound on extra frames, or none
+    int most_inside = 3;
+    double setup_at = 0;         // time at which the channels must send from these stamps
+    std::array<int, 4> setup_stamps{{-1, -1, -1, -1}};
+};
+
+// RTL decisions in the scheduler's order, cycle by cycle around each decision
+class Bench {
+  public:
+    Bench() : context_(new VerilatedContext), top_(new Vks_port_balance(context_.get())) {
+        top_->clk_byte = 0;
+        top_->rst_byte = 1;
+        top_->decide = 0;
+        top_->decimate = 0;
+        top_->stamp = 0;
+        top_->number = 0;
+        for (int i = 0; i < 4; ++i)
+            clock();
+        top_->rst_byte = 0;
+        clock();
+    }
+    ~Bench() { top_->final(); }
+
+    void clock() {
+        top_->clk_byte = 1;
+        top_->eval();
+        top_->clk_byte = 0;
+        top_->eval();
+    }
+
+    // Decide a group of frames in one cycle and return the send bits
+    unsigned decide(const std::vector<const Frame*>& group, unsigned decimating) {
+        unsigned mask = 0;
+        for (const Frame* frame : group) {
+            mask |= 1u << frame->channel;
+            set_stamp(frame->channel, frame->stamp);
+        }
+        top_->decide = mask;
+        top_->decimate = decimating;
+        top_->eval();
+        unsigned send = top_->send;
+        clock();
+        top_->decide = 0;
+        clock();
+        return send;
+    }
+
+  private:
+    void set_stamp(int channel, uint16_t stamp) {
+        uint64_t value = top_->stamp;
+        value &= ~(uint64_t(0x7FF) << (11 * channel));
+        value |= uint64_t(stamp & 0x7FF) << (11 * channel);
+        top_->stamp = value;
+    }
+
+    std::unique_ptr<VerilatedContext> context_;
+    std::unique_ptr<Vks_port_balance> top_;
+};
+
+unsigned decimating_at(const Scenario& scenario, double time) {
+    if (time < scenario.decimate_from)
+        return 0;
+    return time < scenario.enable_last_from ? 0x7 : 0xF;
+}
+
+void run(const Scenario& scenario, ks::ResultFile& results, uint32_t seed) {
+    std::printf("unit_port_balance: %s, %.0f frame periods\n", scenario.name.c_str(), scenario.periods);
+    std::vector<Frame> frames = make_frames(scenario.cameras, scenario.periods * kFramePeriod, seed);
+    frames.erase(std::remove_if(frames.begin(), frames.end(),
+                                [&](const Frame& frame) {
+                                    return frame.channel == 3 && frame.start < scenario.enable_last_from;
+                                }),
+                 frames.end());
+    if (scenario.together)
+        for (Frame& frame : frames)
+            frame.decision = frame.start + 2.0;
+
+    // Model decisions in frame start order
+    ks::sys::Balance model;
+    std::vector<bool> expected;
+    for (const Frame& frame : frames)
+        expected.push_back(model.decide(frame.channel, frame.stamp, decimating_at(scenario, frame.decision)));
+
+    // RTL decisions in the scheduler's order, same-cycle decisions together
+    std::vector<size_t> order(frames.size());
+    for (size_t i = 0; i < order.size(); ++i)
+        order[i] = i;
+    std::stable_sort(order.begin(), order.end(),
+                     [&](size_t a, size_t b) { return frames[a].decision < frames[b].decision; });
+    Bench bench;
+    int mismatches = 0, together = 0;
+    std::string first_mismatch;
+    for (size_t i = 0; i < order.size();) {
+        uint64_t cycle = uint64_t(frames[order[i]].decision * kByteCyclesPerLine);
+        std::vector<const Frame*> group;
+        std::vector<size_t> indices;
+        while (i < order.size() && uint64_t(frames[order[i]].decision * kByteCyclesPerLine) == cycle) {
+            group.push_back(&frames[order[i]]);
+            indices.push_back(order[i]);
+            ++i;
+        }
+        together += group.size() > 1;
+        unsigned decimating = decimating_at(scenario, frames[indices[0]].decision);
+        unsigned send = bench.decide(group, decimating);
+        for (size_t index : indices) {
+            Frame& frame = frames[index];
+            frame.sent = !((decimating >> frame.channel) & 1) || ((send >> frame.channel) & 1);
+            if (frame.sent != expected[index] && mismatches++ == 0)
+                first_mismatch = ", first vc" + std::to_string(frame.channel) + " at " +
+                                 std::to_string(frame.start) + " stamp " + std::to_string(frame.stamp);
+        }
+    }
+
+    // Mark extra frames from the RTL's own choices
+    std::array<bool, 4> previous{}, seen{};
+    for (Frame& frame : frames) {
+        bool decimated = (decimating_at(scenario, frame.decision) >> frame.channel) & 1;
+        frame.extra = decimated && frame.sent && seen[frame.channel] && previous[frame.channel];
+        previous[frame.channel] = frame.sent;
+        seen[frame.channel] = true;
+    }
+
+    std::string name = "unit_port_balance-" + scenario.name;
+    double enabled = scenario.enable_last_from < scenario.periods * kFramePeriod ? scenario.enable_last_from : 0;
+    double from = std::max(scenario.decimate_from, enabled) + 2 * kFramePeriod;
+    Figures figures = measure(frames, scenario.cameras, from);
+    std::printf("unit_port_balance: %s: %d frames, %d sent, %d extra, most inside %d, four for %.0f line periods, "
+                "longest interval %.2f, %d same-cycle decisions\n",
+                scenario.name.c_str(), figures.frames, figures.sent, figures.extra_frames, figures.most_inside,
+                figures.four_lines, figures.longest_interval, together);
+
+    results.check(name + "-model", mismatches == 0,
+                  std::to_string(mismatches) + " of " + std::to_string(frames.size()) +
+                      " decisions differ from the model" + first_mismatch);
+    if (scenario.forced_four)
+        results.check(name + "-four", figures.four_outside_relock == 0,
+                      "four channels inside a sent frame for " + std::to_string(int(figures.four_lines)) +
+                          " line periods, " + std::to_string(int(figures.four_outside_relock)) +
+                          " of them outside the relocked channel's first sent frame");
+    else
+        results.check(name + "-most-inside", figures.most_inside <= scenario.most_inside,
+                      std::to_string(figures.most_inside) + " channels inside a sent frame at most");
+    results.check(name + "-skip-run", figures.longest_skip_run <= 1,
+                  std::to_string(figures.longest_skip_run) + " frames skipped in a row at most");
+    results.check(name + "-interval", figures.longest_healthy_interval <= kLimit,
+                  "longest interval of a channel that does not relock " +
+                      std::to_string(figures.longest_healthy_interval) + " line periods");
+    if (scenario.setup_at > 0) {
+        std::array<int, 4> last{{-1, -1, -1, -1}};
+        for (const Frame& frame : frames)
+            if (frame.sent && frame.start < scenario.setup_at)
+                last[frame.channel] = frame.stamp;
+        bool same = true;
+        std::string found;
+        for (int c = 0; c < 4; ++c) {
+            same = same && (scenario.setup_stamps[c] < 0 || scenario.setup_stamps[c] == last[c]);
+            found += (c ? " " : "") + std::to_string(last[c]);
+        }
+        results.check(name + "-setup", same, "last sent stamps before the relock " + found);
+    }
+    if (scenario.most_extra >= 0)
+        results.check(name + "-extra", figures.extra_frames <= scenario.most_extra,
+                      std::to_string(figures.extra_frames) + " extra frames, at most " +
+                          std::to_string(scenario.most_extra) + " allowed");
+}
+
+std::vector<Scenario> scenarios() {
+    std::vector<Scenario> list;
+    auto fixed = [](const std::string& name, std::array<double, 4> starts) {
+        Scenario scenario;
+        scenario.name = name;
+        for (int c = 0; c < 4; ++c)
+            scenario.cameras[c].first_start = starts[c];
+        return scenario;
+    };
+
+    // Frame starts around a frame period boundary, and evenly spread
+    list.push_back(fixed("r12_boundary", {740, 745, 750, 755}));
+    list.push_back(fixed("r12_spread", {0, 187, 375, 562}));
+
+    // vc0, vc2 and vc3 send from 0, 375 and 1312, vc1 relocks at 450 or 1200
+    for (double relock : {450.0, 1200.0}) {
+        Scenario scenario = fixed(relock < 750 ? "r13_450" : "r13_1200", {750, 150, 375, 1312});
+        double at = 10 * 1500 + relock;
+        scenario.cameras[1].relocks.push_back({at, at});
+        scenario.forced_four = true;
+        scenario.setup_at = at;
+        scenario.setup_stamps = {{0, -1, 375, 1312}};
+        list.push_back(scenario);
+    }
+
+    // Two cameras one line period apart, 1 ppm apart, for about 13 minutes
+    Scenario close = fixed("r16", {100, 101, 400, 600});
+    close.cameras[1].ppm = 1.0;
+    close.periods = 24000;
+    close.most_extra = 2;
+    list.push_back(close);
+
+    // Two cameras on the same line, decided in the same cycle
+    Scenario same = fixed("together", {300, 300, 700, 1100});
+    same.together = true;
+    list.push_back(same);
+
+    // Three channels on the port
+    Scenario three = fixed("three", {200, 260, 1210, 0});
+    three.cameras[1].ppm = -60;
+    three.cameras[2].ppm = 40;
+    three.periods = 4000;
+    three.enable_last_from = 1e12;
+    three.most_inside = 2;
+    list.push_back(three);
+
+    // Failover entered with every channel sending, and a fourth channel enabled later
+    Scenario entry = fixed("entry", {100, 480, 900, 1300});
+    entry.decimate_from = 3000;
+    entry.enable_last_from = 12000;
+    list.push_back(entry);
+
+    // Random phases and drifts up to 100 ppm
+    for (int k = 0; k < 4; ++k) {
+        std::mt19937 random(100 + k);
+        std::uniform_real_distribution<double> phase(0, 1500), ppm(-100, 100);
+        Scenario drift;
+        drift.name = "drift" + std::to_string(k);
+        drift.periods = 4000;
+        for (auto& camera : drift.cameras) {
+            camera.first_start = phase(random);
+            camera.ppm = ppm(random);
+        }
+        list.push_back(drift);
+    }
+    return list;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    std::string result;
+    std::string only;
+    for (int i = 1; i + 1 < argc; i += 2) {
+        std::string flag = argv[i];
+        if (flag == "--result")
+            result = argv[i + 1];
+        else if (flag == "--scenario")
+            only = argv[i + 1];
+    }
+    ks::ResultFile results(result);
+    uint32_t seed = 1;
+    for (const Scenario& scenario : scenarios())
+        if (only.empty() || only == scenario.name)
+            run(scenario, results, seed++);
+    return 0;
+}
