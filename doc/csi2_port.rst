@@ -40,23 +40,19 @@ enabled channels (``cfg_ch_enable``) whose effective port it is.
 Frames
 ~~~~~~
 
-The frame timer has already applied the channel enable, so the scheduler
-sends every frame it finds in a line SRAM unless the port rules below stop it.
-It decides the frame when it takes the frame start entry, which is between 1
-and 3 line periods after the timer's frame start tick. At that entry it
-latches the channel's effective port and decides whether the frame is sent. A
-frame is sent when the channel has an effective port, that port's link is up,
-and either the port's load is at most two or the frame number in the frame
-start entry's tag is odd. A link is up when ``cfg_port_enable`` is set and
-the port reports ``port_running``. The decision holds until the frame's end
-entry. A write to the port map, the port-down bits or a channel enable that
-lands between the timer's tick and the frame start entry therefore takes
+The frame timer has already applied the channel enable, so the scheduler sends
+every frame it finds in a line SRAM unless the port rules below stop it. It
+decides the frame when it takes the frame start entry, which is between 1 and
+3 line periods after the timer's frame start tick. At that entry it latches
+the channel's effective port and decides whether the frame is sent. A frame is
+sent when the channel has an effective port, that port's link is up, and
+either the port's load is at most two or ``ks_port_balance`` chooses the frame
+(see *Balanced failover* below). A link is up when ``cfg_port_enable`` is set
+and the port reports ``port_running``. The decision holds until the frame's
+end entry. A write to the port map, the port-down bits or a channel enable
+that lands between the timer's tick and the frame start entry therefore takes
 effect at this frame or at the next one, and either order is allowed. The
 channel enables count only towards the load.
-
-With all four channels on one port, each channel sends its odd-numbered
-frames. The choice follows the frame number alone, so it survives a reset of
-any domain. Numbers wrap from 65535 to 1, so frames 65535 and 1 are both sent.
 
 An entry is dropped, with ``entry_done`` but without packets, when its frame
 is not sent, when no frame start has been seen since reset, or when the link
@@ -65,6 +61,136 @@ camera rate. Once one entry of a frame is dropped or cut short, the rest of
 that frame is dropped too, so a frame is never completed on the lanes after a
 gap. The next frame start on the port is then a whole frame. While
 ``cfg_valid`` is low the scheduler neither sends nor drops.
+
+Balanced failover
+~~~~~~~~~~~~~~~~~
+
+A port with more than two enabled channels decimates all of them, so that it
+carries the load of two cameras at 30 frames/s. ``ks_port_balance`` chooses
+the frames. Each decimated channel sends every other frame, and the channels
+take turns in the order of their frame starts, so the lanes never carry four
+frames at once. A channel never skips two frames in a row. When drift, a
+relock, a reset or an enable upsets the order, the order is restored by
+sending one extra frame, never by skipping one.
+
+The choice uses the stamp of the frame start entry (tag bits 37:27), the
+common dec line-period counter taken at the frame start tick. The stamp counts
+1500 line periods, two nominal frame periods. On this cycle, each decimated
+channel has one point, the stamp at which its next frame is sent: the stamp of
+its latest frame if it sent that frame, and that stamp plus 750 if it skipped
+it. A frame occupies the lanes for its first 720 line periods, and the
+scheduler takes each frame start 1 to 3 line periods after the tick. Four
+channels can therefore only be inside sent frames together when their four
+points fit into an arc shorter than 722 line periods.
+
+At each frame start entry of a decimated channel, ``ks_port_balance`` decides
+as follows.
+
+1. A channel that skipped its previous frame sends this one.
+2. Otherwise it skips the frame, unless skipping would leave the points of
+   the decimated channels within an arc shorter than 742 line periods while
+   sending leaves no gap between neighbouring points above 750. Then it sends
+   an extra frame.
+3. A channel's first frame after a byte reset sends if skipping would bunch
+   the points and sending would not, skips in the opposite case, and
+   otherwise sends when more of the other points lie within the next 750
+   line periods than after them.
+
+The other channels count in these rules if they decimate and have decided a
+frame since the reset. The scheduler can take two frame starts that lie
+within 4 line periods of each other in either order, so the rule must not
+depend on which of them comes first. A channel whose latest stamp lies within
+4 line periods of the deciding stamp counts only if it had decided a frame
+before that one. A channel whose point lies within 4 line periods of the
+deciding channel's own frame start or of the point 750 later is placed exactly
+there, and of two such channels only the lower-numbered one may send an extra
+frame. With these rules the system model predicts every choice, whatever the
+order.
+
+The 742 is the half cycle less a hysteresis of 8 line periods. The order of
+two channels whose frame starts lie close together does not enter the rule,
+so cameras 1 ppm apart can pass each other without any change in the frames
+sent.
+
+Worst load and extra frames
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The rule keeps the shortest arc holding all four points at about 742 line
+periods or more, so the margin to the 722 at which four frames would overlap is 20
+line periods. At most three line packets therefore share a line period. At
+the D-PHY maxima a line burst takes 823 byte cycles, so three take 2469 of
+the 3299.3 byte cycles of a line period (74.8 % of each lane). At the D-PHY
+minimum counts three take about 62 %. With three channels on the port, at
+most two are inside sent frames at once.
+
+After an extra frame no gap exceeds 750 line periods, and the next extra
+frame needs a gap above 758. The stamps are whole line periods, so two
+cameras must drift at least 7 line periods apart. Cameras within 100 ppm of
+nominal drift apart by at most 0.15 line periods per frame period, so a port
+sends at most one extra frame in 47 frame periods (1.6 s). The sent frames of
+a channel are never more than two of its own frame periods apart.
+
+Special cases
+^^^^^^^^^^^^^
+
+A relocked channel can start its first frame anywhere in the cycle. If it
+skipped the frame that the relock cut, it must send the new frame, and if the
+other three channels are inside sent frames at that moment, four frames
+overlap until the first of the three ends. Neither of the two rules can give
+way here without breaking the other, so the rule keeps the one on skipped
+frames. The next decisions restore the order with an extra frame of another
+channel, and no channel that did not relock loses a frame.
+
+After a byte reset the channels have no previous frames. Channels whose first
+frames start within 4 line periods of each other cannot see each other's
+choice, so four frames can overlap in the first frame period after the reset.
+
+With fewer than 360 active lines a field (the short fields of the top-level
+testbench), the stamp still counts 1500 line periods while a frame is much
+shorter, so the frames are not spread, although no channel skips two frames
+in a row. A channel's frame 4 line periods before or after another's is then
+no longer on the point half a cycle from the other's frame before, so the
+system model, which takes the decision before the latest one, agrees with
+the scheduler only when the scheduler takes such frame starts in the same
+cycle or in the order of their stamps.
+
+``ks_port_balance`` synthesizes to 931 LUT4, 218 carry cells and 56
+flip-flops on its own. Its decision is combinational from the stamp of the
+entry, because the scheduler latches the choice in the cycle in which it
+takes the frame start entry.
+
+Verification
+^^^^^^^^^^^^
+
+``make port_balance`` drives ``ks_port_balance`` in Verilator with frame
+starts of four cameras, compares every decision with the system model's
+``Balance`` and checks the rules on the RTL's own choices. The same target
+runs the model alone over long random drifts and relocks. It builds four
+planted copies of the RTL: without the send after a skip, without extra
+frames, with no window (``WINDOW`` 0) and with no hysteresis
+(``HYSTERESIS`` 0). Each must fail at least one check, the first two a check
+of the rules. The two long model runs in the table were run by hand with
+``balance_stress --runs 1000 --periods 20000 --seed 1000`` and
+``--runs 1000 --periods 400 --relocks 3``. The target runs shorter ones.
+
+============================ =============================================
+Case                         Result
+============================ =============================================
+Frame starts at 740, 745,    at most 2 and 3 channels inside sent frames,
+750, 755 and at 0, 187,      no extra frame
+375, 562
+Three channels at 0, 375     four channels for 82 line periods, inside
+and 1312, the fourth         the relocked channel's first sent frame, one
+relocks at 450 or 1200       extra frame, no other gap above 1500
+Two cameras one line period  at most 3 inside, no extra frame in 24,000
+apart, 1 ppm apart           frame periods
+Random phases and drifts     at most 3 inside, one skip in a row at most,
+up to 100 ppm, 185 hours     12.9 extra frames an hour, the closest 77
+of traffic (model, by hand)  frame periods apart
+Three relocks in each of     four channels only inside a relocked
+1000 runs (model, by hand)   channel's first sent frame, healthy
+                             channels at most 1500.15 line periods apart
+============================ =============================================
 
 Link down
 ~~~~~~~~~

@@ -416,7 +416,8 @@ reading of release 1.0 by a board team added cases X1 to X6.
      - In failover the carrying port sends alternate channels in the order
        of their frame-start phase, so never more than three channels are
        inside a sent frame.
-     - open
+     - ``unit_port_balance-r12_boundary`` and ``-r12_spread`` (at most 2
+       and 3 inside), ``port_balance-stress``
    * - R13
      - On the carrying port vc0, vc2 and vc3 send from lines 0, 375 and 1312
        of the 1500-line cycle and vc1 relocks at line 450 or 1200. Either way
@@ -424,8 +425,15 @@ reading of release 1.0 by a board team added cases X1 to X6.
        takes a frame from a channel whose camera never moved.
      - high
      - The order is restored only by sending one extra frame, never by an
-       extra skip, so no channel skips two frames in a row.
-     - open
+       extra skip, so no channel skips two frames in a row. In this case the
+       four frames still overlap once, because each healthy channel must send
+       its next frame before it could move. At 450 the relocked channel skipped
+       the frame its relock cut and must send, an overlap of 82 line periods.
+       At 1200 sending gives 45 and skipping 82, and the rule, which never
+       sends an extra frame that leaves the frames bunched, skips.
+     - ``unit_port_balance-r13_450`` and ``-r13_1200`` (four inside only
+       within the relocked channel's first sent frame, no other gap above
+       1500), ``port_balance-relock``
    * - R14
      - A snapshot written into its own FIFO at the frame start tick parts
        from its frame when a byte reset completes between the tick and the
@@ -449,5 +457,8 @@ reading of release 1.0 by a board team added cases X1 to X6.
        them, each swap forcing a rebalance.
      - medium
      - The order comes from a dec line-period count stamped into the frame
-       start entry, with a hysteresis of several line periods.
-     - open
+       start entry, with a hysteresis of several line periods. The rule uses
+       the gaps between the channels' next sent frames rather than their
+       order, so a swap of two close channels changes nothing.
+     - ``unit_port_balance-r16`` (no extra frame in 24,000 frame periods),
+       ``unit_port_balance-together``

@@ -121,10 +121,19 @@ keeps them visible in every run without failing CI or the release.
    has run. An acquisition line up to 180 samples longer than 3600 gets no
    flywheel tick and lengthens its interval by up to 2.2 us, and one that
    starts in a tracked line, when a camera moves, gets none at all.
-5. In failover the four channels share frame numbers, so the carrying port
-   sends the four odd frames in one frame period (about 75 % per lane) and
-   none in the next. The lane load equals two cameras at 30 frames per second
-   only on average.
+5. In failover the carrying port spreads the decimated channels' frames, so
+   that at most three are inside sent frames at once (*CSI-2 ports*,
+   *Balanced failover*). Two cases still put four frames on the lanes. A
+   relocked channel that skipped the frame its relock cut must send its first
+   new frame wherever it falls (82 line periods of overlap in the review case
+   of a relock at line 450 or 1200), and after a byte reset channels whose
+   first frames start within 4 line periods of each other overlap in the first
+   frame period. With the short fields of the top-level testbench the stamp
+   still counts 1500 line periods, so the frames are not spread there, and
+   the model follows the scheduler only where channels that start within 4
+   line periods of each other are decided in the same cycle or in start
+   order. `ks_port_balance` adds 931 LUT4, 218 carry cells and 56 flip-flops
+   to the scheduler.
 6. Port A's packetizer is placed about 50 columns from its lanes, because the
    static placer cannot take regions on fabric cells (its legaliser did not
    finish in 26 minutes with them). byte is met with margin on every seed.
