@@ -375,9 +375,8 @@ the frame and fixes its frame number. The decoder's status bits, gain and
 clamp level are the values held in the decoder's registers on that cycle. The
 frame timer's parity and field count include the update made by the line tick
 that starts the frame, and the store ready bit is the field store state that
-this line tick used. The snapshot travels with the frame's first
-line SRAM entry, so a reset of dec or byte can never pair it with another
-frame.
+this line tick used. The snapshot travels with the frame's first line SRAM
+entry, so a reset of dec or byte cannot pair it with another frame.
 
 Payload
 ~~~~~~~
