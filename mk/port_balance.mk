@@ -59,7 +59,7 @@ port_balance:
 	@if [ -x $(BALANCE)/balance_stress ]; then \
 	  $(BALANCE)/balance_stress --runs 150 --periods 8000 --name port_balance-stress --result $(BALANCE)/stress.result; \
 	  $(BALANCE)/balance_stress --runs 300 --periods 400 --relocks 3 --name port_balance-relock --result $(BALANCE)/relock.result; \
-	  $(BALANCE)/balance_stress --runs 20 --periods 8000 --plant no-extra --name port_balance-stress-plant --result $(BALANCE)/stress_plant.result; \
+	  $(BALANCE)/balance_stress --runs 20 --periods 8000 --plant no-extra --name port_balance-stress-plant --result $(BALANCE)/stress_plant.result > $(BALANCE)/stress_plant.log; \
 	  cat $(BALANCE)/stress.result $(BALANCE)/relock.result >> $(BALANCE_RESULTS)/port_balance.result; \
 	  if grep -q 'most-inside fail' $(BALANCE)/stress_plant.result; \
 	  then echo "port_balance-stress-negative pass with extra frames suppressed four channels overlap"; \
