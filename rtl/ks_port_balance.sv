@@ -97,25 +97,35 @@ module ks_port_balance #(
     end
 
     // Arcs between the channels' next sent frames, shorter than SPAN and
-    // shorter than HALF
+    // shorter than HALF. They are registered, so they lag a decision by one
+    // cycle. A channel that decided in the cycle before is always within
+    // WINDOW of the deciding one and is then placed on its points, so its
+    // stale arcs are never used.
     logic [10:0] apart [4][4];
+    logic [3:0]  arcs [4];
+    logic [3:0]  arcs_half [4];
     logic [3:0]  follows [4];
     logic [3:0]  follows_half [4];
 
+    always_ff @(posedge clk_byte) begin
+        follows      <= arcs;
+        follows_half <= arcs_half;
+    end
+
     always_comb begin
         for (int a = 0; a < 4; a++) begin
-            follows[a][a]      = 1'b1;
-            follows_half[a][a] = 1'b1;
-            apart[a][a]        = '0;
+            arcs[a][a]      = 1'b1;
+            arcs_half[a][a] = 1'b1;
+            apart[a][a]     = '0;
             for (int b = 0; b < 4; b++) begin
                 if (b > a) begin
-                    apart[a][b]        = distance(phase[b], half[b], phase[a], half[a]);
-                    apart[b][a]        = apart[a][b];
-                    follows[a][b]      = !apart[a][b][10] && below(apart[a][b][9:0], 10'(SPAN));
-                    follows[b][a]      = apart[a][b][10] ? !below(apart[a][b][9:0], 10'(HALF - SPAN + 1))
-                                                         : apart[a][b][9:0] == 10'd0;
-                    follows_half[a][b] = !apart[a][b][10];
-                    follows_half[b][a] = apart[a][b][10] ? apart[a][b][9:0] != 10'd0 : apart[a][b][9:0] == 10'd0;
+                    apart[a][b]     = distance(phase[b], half[b], phase[a], half[a]);
+                    apart[b][a]     = apart[a][b];
+                    arcs[a][b]      = !apart[a][b][10] && below(apart[a][b][9:0], 10'(SPAN));
+                    arcs[b][a]      = apart[a][b][10] ? !below(apart[a][b][9:0], 10'(HALF - SPAN + 1))
+                                                      : apart[a][b][9:0] == 10'd0;
+                    arcs_half[a][b] = !apart[a][b][10];
+                    arcs_half[b][a] = apart[a][b][10] ? apart[a][b][9:0] != 10'd0 : apart[a][b][9:0] == 10'd0;
                 end
             end
         end

@@ -23,6 +23,7 @@ struct Scenario {
     double decimate_from = 0;    // all four decimate from this time on
     double enable_last_from = 0; // channel 3 makes frames from this time on
     bool together = false;       // every decision 2 line periods after its frame start
+    bool consecutive = false;    // and channel c's decision c cycles later
     bool forced_four = false;    // four may overlap in a relocked channel's forced first frame
     int most_extra = -1;         // bound on extra frames, or none
     int most_inside = 3;
@@ -54,8 +55,14 @@ class Bench {
         top_->eval();
     }
 
-    // Decide a group of frames in one cycle and return the send bits
-    unsigned decide(const std::vector<const Frame*>& group, unsigned decimating) {
+    // Decide a group of frames in the given cycle and return the send bits.
+    // Idle stretches are cut to two cycles, since the module only changes on
+    // a decision.
+    unsigned decide(uint64_t cycle, const std::vector<const Frame*>& group, unsigned decimating) {
+        uint64_t idle = cycle > cycle_ + 1 ? 2 : cycle - cycle_ - 1;
+        for (uint64_t i = 0; i < idle; ++i)
+            clock();
+        cycle_ = cycle;
         unsigned mask = 0;
         for (const Frame* frame : group) {
             mask |= 1u << frame->channel;
@@ -67,7 +74,6 @@ class Bench {
         unsigned send = top_->send;
         clock();
         top_->decide = 0;
-        clock();
         return send;
     }
 
@@ -81,6 +87,7 @@ class Bench {
 
     std::unique_ptr<VerilatedContext> context_;
     std::unique_ptr<Vks_port_balance> top_;
+    uint64_t cycle_ = 0;
 };
 
 unsigned decimating_at(const Scenario& scenario, double time) {
@@ -99,7 +106,8 @@ void run(const Scenario& scenario, ks::ResultFile& results, uint32_t seed) {
                  frames.end());
     if (scenario.together)
         for (Frame& frame : frames)
-            frame.decision = frame.start + 2.0;
+            frame.decision = frame.start + 2.0 +
+                             (scenario.consecutive ? (frame.channel + 0.5) / kByteCyclesPerLine : 0.0);
 
     // Model decisions in frame start order
     ks::sys::Balance model;
@@ -127,7 +135,7 @@ void run(const Scenario& scenario, ks::ResultFile& results, uint32_t seed) {
         }
         together += group.size() > 1;
         unsigned decimating = decimating_at(scenario, frames[indices[0]].decision);
-        unsigned send = bench.decide(group, decimating);
+        unsigned send = bench.decide(cycle, group, decimating);
         for (size_t index : indices) {
             Frame& frame = frames[index];
             frame.sent = !((decimating >> frame.channel) & 1) || ((send >> frame.channel) & 1);
@@ -226,6 +234,12 @@ std::vector<Scenario> scenarios() {
     Scenario same = fixed("together", {300, 300, 700, 1100});
     same.together = true;
     list.push_back(same);
+
+    // The same, decided in consecutive cycles
+    Scenario next = same;
+    next.name = "consecutive";
+    next.consecutive = true;
+    list.push_back(next);
 
     // Three channels on the port
     Scenario three = fixed("three", {200, 260, 1210, 0});
