@@ -108,8 +108,10 @@ module ks_port_balance #(
     logic [3:0]  follows_half [4];
 
     always_ff @(posedge clk_byte) begin
-        follows      <= arcs;
-        follows_half <= arcs_half;
+        for (int c = 0; c < 4; c++) begin
+            follows[c]      <= arcs[c];
+            follows_half[c] <= arcs_half[c];
+        end
     end
 
     always_comb begin
