@@ -154,10 +154,17 @@ system model, which takes the decision before the latest one, agrees with
 the scheduler only when the scheduler takes such frame starts in the same
 cycle or in the order of their stamps.
 
-``ks_port_balance`` synthesizes to 931 LUT4, 218 carry cells and 56
+``ks_port_balance`` synthesizes to 963 LUT4, 218 carry cells and 80
 flip-flops on its own. Its decision is combinational from the stamp of the
 entry, because the scheduler latches the choice in the cycle in which it
-takes the frame start entry.
+takes the frame start entry. The arcs between the stored points of the
+channels are registered and lag a decision by one cycle. This is safe because
+a channel that decided in the cycle before lies within 4 line periods of the
+deciding one and is placed on its points. Out of context (``make ooc
+UNIT=ks_port_sched``, seed 23) the scheduler reaches 82.1 MHz on
+``clk_byte``, against 128.3 MHz with the odd-frame rule of release 1.0 and
+the 99 MHz that a third above 74.25 MHz asks. The path runs from the stored
+phases through the deciding channel's distances into ``frame_send``.
 
 Verification
 ^^^^^^^^^^^^

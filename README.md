@@ -132,8 +132,10 @@ keeps them visible in every run without failing CI or the release.
    still counts 1500 line periods, so the frames are not spread there, and
    the model follows the scheduler only where channels that start within 4
    line periods of each other are decided in the same cycle or in start
-   order. `ks_port_balance` adds 931 LUT4, 218 carry cells and 56 flip-flops
-   to the scheduler.
+   order. `ks_port_balance` adds 963 LUT4, 218 carry cells and 80 flip-flops
+   to the scheduler, and out of context the scheduler now reaches 82.1 MHz on
+   `clk_byte` (128.3 MHz before) against the 99 MHz a third above the clock
+   asks. The whole design has not been placed and routed with it.
 6. Port A's packetizer is placed about 50 columns from its lanes, because the
    static placer cannot take regions on fabric cells (its legaliser did not
    finish in 26 minutes with them). byte is met with margin on every seed.
