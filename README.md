@@ -223,8 +223,9 @@ keeps them visible in every run without failing CI or the release.
     deterministic. 145c33d still took the line out of the first frame of vc0,
     which is the frame cut at the first relock that the check leaves out, and
     the whole-frame negative came later. The negative now spoils only a frame
-    that the check judged whole, and fails if there is none, so it is no
-    longer a listed miss.
+    that the check judged whole, and fails if there is none. The unplug
+    scenario of 0cf9351 run with it rejects whole frame 3 of vc0, so it is
+    no longer a listed miss.
 30. A field store drop of a few cycles in the line before a frame start tick,
     after that line's field write, spoils the first line of the next live
     frame. That frame is bob only, and the RTL sends its line 0 with other
