@@ -1308,7 +1308,7 @@ void failover(const std::string& result_path) {
     std::printf("%s: %s\n", name.c_str(), run_time(wall_start, bench).c_str());
 }
 
-// Port A down from the start with the cameras on the phases of review case R13.
+// Port A down from the start, vc0, vc2 and vc3 on stamps 0, 375 and 562.
 // Camera 1 comes back so that it relocks on the given stamp, past three frame periods.
 void failover_relock(const std::string& result_path, int offset) {
     auto wall_start = std::chrono::steady_clock::now();
