@@ -719,7 +719,7 @@ Acceptance scenarios
 ~~~~~~~~~~~~~~~~~~~~
 
 ``tb-acceptance`` builds the top-level harness once with ``ACTIVE_LINES`` =
-360 and runs three scenarios side by side, each against the bit-exact model
+360 and runs six scenarios side by side, each against the bit-exact model
 with every check of the top-level scenarios. The reference is at +30 ppm and
 cameras 0 to 3 at +100, -100, +50 and -20 ppm. Each check has a negative case
 judged on the same run with one input spoiled.
@@ -727,7 +727,7 @@ judged on the same run with one input spoiled.
 ============ ========================================================= ===============================
 Scenario     Case and checks                                           Negative case
 ============ ========================================================= ===============================
-bringup      each channel alone, then all four for five frame          a window stretched over the
+bringup      each channel alone, then all four for 3.2 frame           a window stretched over the
              periods. Only the enabled channel sends while alone.      four channels, another
              Frame start intervals at the timer (within 0.5 us) and    camera's rate, every line sent
              at the port (within 12 us) follow each camera's rate.     one field later, one NCO tick
@@ -741,13 +741,67 @@ unplug       camera 1 unplugged in the middle of a live frame and      a limit o
              no interval longer than a frame period, and return to its
              camera's rate. The other channels lose no packet and no
              frame number
-failover     port A reported down in the middle of a channel 0 frame,  every frame sent, one even
-             up again, then port B down. The carrying port's lane      number, a frame end removed
-             load equals two cameras at 30 frames a second within 2 %
-             and the other port is silent, frames started three line
-             periods after a write carry odd numbers on the carrying
-             port, and no packet is lost at a switch
+failover     port A reported down in the middle of a channel 0 frame   every frame sent, one frame on
+             for 3.05 frame periods, up for 0.5, then port B down for  the other port, a frame end
+             1.1. The carrying port's lane load equals two cameras at  removed
+             30 frames a second within 2 % and the other port is
+             silent, frames started three line periods after a write
+             are on the carrying port, no packet is lost at a switch,
+             and the decimation checks below hold
 ============ ========================================================= ===============================
+
+The three scenarios of balanced failover report port A down from the start,
+so port B decimates all four channels. Before the decoders lock, the cameras
+are moved so that their frame start ticks fall on chosen stamps modulo 750
+line periods. A frame start tick comes 397.1 of the camera's lines after its
+frame line 0, as measured in the unplug run.
+
+======================== ================================================ ===========================
+Scenario                 Case and checks                                  Negative case
+======================== ================================================ ===========================
+``failover_relock_450``  cameras 0, 2 and 3 on stamps 0, 375 and 562 and  the same stamps against
+                         camera 1 absent until it relocks on stamp 450    targets 20 lines later
+                         past three frame periods, then 1.1 frame periods
+                         on. The stamps must be met within 6 lines and
+                         the relock within 10. The decimation checks hold
+                         with camera 1's intervals left out
+``failover_relock_1200`` the same with the relock on stamp 1200           as above
+``failover_drift``       cameras on stamps 0, 187, 375 and 376, camera 3  vc2 and vc3 sending extra
+                         330 ppm faster than camera 2, so that it passes  frames in turn, one more
+                         camera 2 once, for 5.7 frame periods. From two   than the real changes of
+                         frame periods after the last lock there is at    order
+                         most one extra frame per real change of order,
+                         and the decimation checks hold
+======================== ================================================ ===========================
+
+The decimation checks judge the decimating port from three line periods after
+the port-down write. A real change of order is two cameras' frame starts
+passing each other modulo one frame period, taken from the model's tick
+times.
+
+========================= ============================================== ===============================
+Check                     Passes when                                    Negative case
+========================= ============================================== ===============================
+``*_channels_at_once``    at most three channels are inside a sent       every channel inside a frame at
+                          frame at once on either port                   the busiest instant
+``*_line_load``           the largest lane load over four line periods   the busiest window with every
+                          is at most 64 % (three channels give 58.3 %,   channel's lines
+                          four 77.8 %)
+``*_two_frame_load``      every window of two frame periods, 10 line     every frame sent
+                          periods apart and holding no extra frame, is
+                          within 2 % of two cameras at 30 frames/s
+                          (failover and failover_drift only)
+``*_sent_intervals``      each healthy channel's sent frames are at      the channel's middle sent frame
+                          most two of its camera's frame periods and     removed
+                          36 us apart from its first live frame
+``*_extra_frames``        each frame sent right after the channel's      more extra frames than the
+                          previous one follows a port-down write (two    events allow
+                          such frames, four when written at the start),
+                          a lock or a change of order (one each)
+``*_embedded``            every frame has one embedded-data packet       one packet removed, one
+                          ahead of its lines and no payload differs      payload differing
+                          from the model (also in bringup and unplug)
+========================= ============================================== ===============================
 
 Prepare times at the pads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
