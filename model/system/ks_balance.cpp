@@ -94,10 +94,8 @@ bool Balance::wanted(int channel, uint16_t stamp, unsigned decimating) const {
     return !blocked && bunched_skip && !bunched_send;
 }
 
-void Balance::record(int channel, uint16_t stamp, bool decimated, bool sent) {
+void Balance::record(int channel, uint16_t stamp, bool sent) {
     State& state = state_[channel];
-    if (decimated && sent && state.valid && state.sent)
-        ++extra_frames;
     previous_[channel] = state;
     state.valid = true;
     state.sent = sent;

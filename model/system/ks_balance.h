@@ -22,12 +22,12 @@ class Balance {
     bool wanted(int channel, uint16_t stamp, unsigned decimating) const;
 
     // Record what the channel's frame start decided
-    void record(int channel, uint16_t stamp, bool decimated, bool sent);
+    void record(int channel, uint16_t stamp, bool sent);
 
     bool decide(int channel, uint16_t stamp, unsigned decimating) {
         bool decimated = (decimating >> channel) & 1;
         bool sent = !decimated || wanted(channel, stamp, decimating);
-        record(channel, stamp, decimated, sent);
+        record(channel, stamp, sent);
         return sent;
     }
 
@@ -35,9 +35,6 @@ class Balance {
         state_ = {};
         previous_ = {};
     }
-
-    // frames sent although the channel's previous frame was sent too
-    uint64_t extra_frames = 0;
 
   private:
     struct State {

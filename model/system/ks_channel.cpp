@@ -178,7 +178,7 @@ void ChannelOutput::entry(const Entry& entry, const PortSettings& early, const P
         if (balance) {
             unsigned decimating = decimating_channels(late);
             bool decimated = (decimating >> channel_) & 1;
-            balance->record(channel_, entry.tag.stamp, decimated,
+            balance->record(channel_, entry.tag.stamp,
                             !decimated || balance->wanted(channel_, entry.tag.stamp, decimating));
         }
         sending_ = first || second;

@@ -84,7 +84,7 @@ inline void decide_all(std::vector<Frame>& frames, ks::sys::Balance& balance, bo
         frame.sent = balance.wanted(frame.channel, frame.stamp, 0xF);
         if (suppress_extra && seen[frame.channel] && previous_sent[frame.channel])
             frame.sent = false;
-        balance.record(frame.channel, frame.stamp, true, frame.sent);
+        balance.record(frame.channel, frame.stamp, frame.sent);
         frame.extra = frame.sent && seen[frame.channel] && previous_sent[frame.channel];
         previous_sent[frame.channel] = frame.sent;
         seen[frame.channel] = true;
