@@ -14,7 +14,8 @@ Module                Clock      Job
 ``ks_deinterlacer``   dec        writes fields to the field store, reads them
                                  back and builds each output line
 ``ks_test_pattern``   dec        pattern words for the de-interlacer's output
-``ks_line_sram``      dec, byte  six tagged lines, pacing NCO on the byte side
+``ks_line_sram``      dec, byte  six tagged lines with their snapshot words,
+                                 pacing NCO on the byte side
 ``ks_channel``        dec, byte  one channel: ``ks_decoder`` and the four above
 ===================== ========== =============================================
 
@@ -404,15 +405,18 @@ step of the limit would cost one field of that margin.
 Channel settings
 ~~~~~~~~~~~~~~~~
 
-The timer samples ``cfg_valid``, ``cfg_ch_enable``, ``cfg_pattern_enable`` and
-``cfg_pattern_kind`` of its channel on the tick of every frame start, flagged
-or live, and holds them for the whole frame. The channel enable is applied
-here and nowhere later. A frame whose start sees the channel enabled is sent
-whole even if the enable is cleared a line later, and a frame whose start sees
-``cfg_valid`` or the enable low is not sent at all. Such a frame makes no
-entries, takes no frame number and does not pulse ``stat_flagged``, and the
-timer carries on tracking fields, slots and its state. Sending resumes at the
-first frame start that sees the channel enabled, with the next frame number.
+The timer samples ``cfg_valid``, ``cfg_ch_enable``, ``cfg_embedded_enable``,
+``cfg_pattern_enable`` and ``cfg_pattern_kind`` of its channel on the tick of
+every frame start, flagged or live, and holds them for the whole frame. The
+embedded-data enable sets ``has_embedded`` in the frame's first line, so a
+frame carries its snapshot from the start or not at all. The channel enable is
+applied here and nowhere later. A frame whose start sees the channel enabled
+is sent whole even if the enable is cleared a line later, and a frame whose
+start sees ``cfg_valid`` or the enable low is not sent at all. Such a frame
+makes no entries, takes no frame number and does not pulse ``stat_flagged``,
+and the timer carries on tracking fields, slots and its state. Sending resumes
+at the first frame start that sees the channel enabled, with the next frame
+number.
 
 The port map, the port-down bits and the decimation are applied by the port
 scheduler when it takes the frame start entry, 1 to 3 line periods after the
@@ -433,8 +437,9 @@ The frame number is 0 after a dec reset and adds one at every frame start
 that sees the channel enabled, wrapping from 65535 to 1, so the first frame
 sent after the reset is frame 1. A frame slot that passes while the channel is
 disabled takes no number. Every entry of a frame carries its number, including
-a bare frame end, and a decimated channel sends the frames whose number is
-odd.
+a bare frame end. Which frames of a decimated channel are sent does not
+depend on the number. The port scheduler chooses them by their stamps (see
+*CSI-2 ports*, *Balanced failover*).
 
 De-interlacer
 -------------
@@ -567,15 +572,25 @@ Line SRAM
 Entries
 ~~~~~~~
 
-The line SRAM holds six line slots of 640 words (3840 words of 32 bits in 8
-EBR) and a tag FIFO of eight entries (``ks_cdc_fifo`` in LUT RAM) that carries
-the tag and the slot of every complete entry from dec to byte. An entry is
-pushed into the tag FIFO after its 640th word is written, and a bare frame end
-at once. A slot is free again when the byte side has popped its entry and the
-tag FIFO has read the entry behind it. The FIFO reads each entry into its
-output register as soon as it can show it, so its read pointer passes a line
-while the byte side is still sending it, and that pointer alone must not free
-the slot.
+The line SRAM holds six line slots of 640 words and four snapshot words for
+each slot, 3864 words of 32 bits. They are kept in two banks of 1932 words,
+split by the lowest bit of the word index, and each bank is four EBR of
+2048 x 9. A tag FIFO of eight entries (``ks_cdc_fifo`` in LUT RAM) carries
+the tag and the slot of every complete entry from dec to byte.
+
+======================== ======= ==========================
+Word of slot s           Bank    Address in the bank
+======================== ======= ==========================
+line word w (0 to 639)   w mod 2 320 s + floor(w / 2)
+snapshot word k (0 to 3) k mod 2 1920 + 2 s + floor(k / 2)
+======================== ======= ==========================
+
+An entry is pushed into the tag FIFO after its 640th word is written, and a
+bare frame end at once. A slot is free again when the byte side has popped its
+entry and the tag FIFO has read the entry behind it. The FIFO reads each entry
+into its output register as soon as it can show it, so its read pointer passes
+a line while the byte side is still sending it, and that pointer alone must
+not free the slot.
 
 On the write side, an entry with a line that finds no free slot or no free tag
 position at its start is dropped and pulses ``stat_overrun``, and so does a
@@ -603,14 +618,14 @@ leaves, which is 2 at a live start and 1 at any other start with a signal. The
 timer holds the 16 bytes as four words until its next frame start and sets
 ``has_embedded`` and the stamp in the tag of the frame's first line. The line
 SRAM copies the words when it accepts that entry, or the entry to which a lost
-``frame_start`` moves, into the slot's own four words at 3840 + 4 x slot. The
-storage is kept as two banks split by the lowest address bit, so each line
-word leaves one bank free, and the four words are written in those free
-cycles within four cycles of the entry opening. A bare entry has no slot and
-never carries the words, so a frame start that moves onto a bare frame end
-goes out without the packet. On the byte side an entry with ``has_embedded``
-shows its four words ahead of its 640 line words on the same ``word_valid``
-and ``word_data``, and the pacing is the same as for any other line.
+``frame_start`` moves, into the snapshot words of the entry's slot. Each line
+word is written to one bank only, so the snapshot words go into the cycles
+that leave their bank free, all within four cycles of the entry opening and
+long before its tag is pushed. A bare entry has no slot and never carries the
+words, so a frame start that moves onto a bare frame end goes out without the
+packet. On the byte side an entry with ``has_embedded`` shows its four words
+ahead of its 640 line words on the same ``word_valid`` and ``word_data``, and
+the pacing is the same as for any other line.
 
 Pacing
 ~~~~~~
@@ -736,32 +751,42 @@ Ports
 ``ks_frame_timer`` (dec)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-====================== === ===== ==========================================
-Port                   Dir Width Meaning
-====================== === ===== ==========================================
-``line_tick``          in  1     from the decoder
-``line_kind``          in  2
-``line_locked``        in  1
-``store_ready``        in  1     from the field store
-``cfg_valid``          in  1     channel settings
-``cfg_ch_enable``      in  1
-``cfg_pattern_enable`` in  1
-``cfg_pattern_kind``   in  2
-``write_start``        out 1     write this tick's line to the field store
-``write_buffer``       out 2
-``write_line``         out 9
-``cmd_valid``          out 1     one output line or bare frame end
-``cmd_op``             out 3     0 bare end, 1 black, 2 pattern, 3 blend line
-                                 2k, 4 copy line 2k + 1, 5 fetch pair k
-``cmd_line``           out 10    output line j, 2k for a fetch
-``cmd_tag``            out 26    entry tag, as *Line SRAM tags*
-``cmd_kind``           out 2     pattern kind
-``cmd_pair``           out 1     m mod 2
-``cmd_bob``            out 1     bob only
-``stat_state``         out 2     timer state
-``stat_relock``        out 1     pulse
-``stat_flagged``       out 1     pulse
-====================== === ===== ==========================================
+======================= === ===== ============================================
+Port                    Dir Width Meaning
+======================= === ===== ============================================
+``line_tick``           in  1     from the decoder
+``line_kind``           in  2
+``line_locked``         in  1
+``store_ready``         in  1     from the field store
+``status_signal``       in  1     decoder status levels, for the snapshot
+``status_line_lock``    in  1
+``status_carrier``      in  1
+``gain``                in  16    gain word of ``ks_cgs``
+``clamp``               in  12    clamp level (``blank``) of ``ks_cgs``
+``stamp``               in  11    line-period count of the top level, see
+                                  *Clocks and resets*, *Stamp counter*
+``cfg_valid``           in  1     channel settings
+``cfg_ch_enable``       in  1
+``cfg_embedded_enable`` in  1
+``cfg_pattern_enable``  in  1
+``cfg_pattern_kind``    in  2
+``write_start``         out 1     write this tick's line to the field store
+``write_buffer``        out 2
+``write_line``          out 9
+``cmd_valid``           out 1     one output line or bare frame end
+``cmd_op``              out 3     0 bare end, 1 black, 2 pattern, 3 blend line
+                                  2k, 4 copy line 2k + 1, 5 fetch pair k
+``cmd_line``            out 10    output line j, 2k for a fetch
+``cmd_tag``             out 38    entry tag, as *Line SRAM tags*
+``cmd_kind``            out 2     pattern kind
+``cmd_pair``            out 1     m mod 2
+``cmd_bob``             out 1     bob only
+``snapshot``            out 128   payload of the last frame start, byte 0 in
+                                  bits 7:0, held until the next one
+``stat_state``          out 2     timer state
+``stat_relock``         out 1     pulse
+``stat_flagged``        out 1     pulse
+======================= === ===== ============================================
 
 ``ks_line_sram``, write side (dec)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -770,10 +795,12 @@ Port                   Dir Width Meaning
 Port                  Dir Width Meaning
 ===================== === ===== ===========================================
 ``line_start``        in  1     begins an entry with its tag
-``line_tag``          in  26
+``line_tag``          in  38
 ``line_valid``        in  1     one word, 640 after a start with ``has_line``
 ``line_data``         in  32
 ``line_late``         in  1     the current line ended early with black
+``snapshot``          in  128   from the frame timer, copied at a start entry
+                                with ``has_embedded``
 ``stat_overrun``      out 1     pulse
 ===================== === ===== ===========================================
 
@@ -791,12 +818,12 @@ of the line SRAM.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The channel takes ``clk_dec``, ``rst_dec``, ``clk_byte``, ``rst_byte``,
-``adc_code``, its own bits of the four channel settings, and the field store
-ports of its channel. It gives the byte side of its line SRAM, the decoder's
-three status levels and the status below. ``adc_code`` goes to ``ks_decoder``
-without a register of its own, so the first sample that the channel uses
-after ``rst_dec`` is sample 0 of *Decode chain*, *Sample numbering*, the
-first code after the release.
+``adc_code``, the common ``stamp``, its own bits of the five channel settings,
+and the field store ports of its channel. It gives the byte side of its line
+SRAM, the decoder's three status levels and the status below. ``adc_code``
+goes to ``ks_decoder`` without a register of its own, so the first sample that
+the channel uses after ``rst_dec`` is sample 0 of *Decode chain*, *Sample
+numbering*, the first code after the release.
 
 Status
 ~~~~~~

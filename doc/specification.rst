@@ -132,6 +132,10 @@ the byte side turns into packets.
 ================ ===== ========================================================
 Tag field        Width Meaning
 ================ ===== ========================================================
+``stamp``        11    common dec line-period count at the frame start tick,
+                       in an entry with ``frame_start``, 0 in any other
+``has_embedded`` 1     the frame start entry carries the four snapshot words
+                       of its embedded-data packet ahead of its line
 ``has_line``     1     the entry holds 640 words; 0 for a bare frame end
 ``frame_start``  1     send a frame start before this line
 ``frame_end``    1     send a frame end after this entry
@@ -346,9 +350,10 @@ Line SRAM, port side (``ks_line_sram``, byte)
 Port                  Dir Width Meaning
 ===================== === ===== ===========================================
 ``entry_valid``       out 1     the pacing NCO has released the head entry
-``entry_tag``         out 26    tag fields, in the order of the tag table,
-                                ``has_line`` in the top bit
-``word_valid``        out 1     next 32-bit word of the head entry
+``entry_tag``         out 38    tag fields, in the order of the tag table,
+                                ``stamp`` in the top bits
+``word_valid``        out 1     next 32-bit word of the head entry, the
+                                four snapshot words first
 ``word_data``         out 32
 ``word_ready``        in  1     takes the word
 ``entry_done``        in  1     one cycle: the head entry is finished, sent
@@ -379,6 +384,8 @@ Setting                   Width Clock Meaning
 ``cfg_pattern_enable``    4     dec   per channel, test pattern replaces the
                                       de-interlacer output
 ``cfg_pattern_kind``      2x4   dec   per channel
+``cfg_embedded_enable``   4     dec   per channel, frames carry the
+                                      embedded-data packet
 ``cfg_port_enable``       2     byte  per port
 ``cfg_port_map``          4     byte  per channel, 0 port A, 1 port B
 ``cfg_port_down``         2     byte  per port, reported down by the SoC
