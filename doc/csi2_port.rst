@@ -13,6 +13,8 @@ Module                 Clock      Job
 ====================== ========== ============================================
 ``ks_port_sched``      byte       effective port, decimation, round robin,
                                   entry to packets, word routing
+``ks_port_balance``    byte       which frames of a decimated channel are
+                                  sent, one instance inside the scheduler
 ``ks_csi_port``        byte, sclk one port: the four modules below
 ``ks_csi_packetizer``  byte       header with ECC, payload, CRC-16, lane bytes
 ``ks_csi_sequencer``   byte       data and clock lane LP/HS states, D-PHY
@@ -213,7 +215,7 @@ the line SRAM.
 Packets of an entry
 ~~~~~~~~~~~~~~~~~~~
 
-An entry becomes up to five packets, in this order, each in its own HS burst.
+An entry becomes up to six packets, in this order, each in its own HS burst.
 The data identifier is the virtual channel (the channel number) in bits 7:6 and
 the data type in bits 5:0.
 
@@ -222,6 +224,7 @@ Condition                          Data type Data field or payload
 ================================== ========= ==================================
 ``frame_start``                    0x00      ``frame_number``
 ``frame_start`` and ``flag_start`` 0x08      ``reason``, zero extended
+``has_embedded``                   0x12      the four snapshot words, 16 bytes
 ``has_line``                       0x1E      640 words of the entry, 2560 bytes
 ``frame_end`` and ``flag_end``     0x08      ``reason``, zero extended
 ``frame_end``                      0x01      ``frame_number``
@@ -241,15 +244,10 @@ the cycle after ``entry_done``. Words of a line are taken with
 byte. A word taken while ``word_valid`` is low is sent as it is and pulses
 ``status_underrun`` of the port.
 
-A frame start entry with ``has_embedded`` gives one more packet, the
-embedded-data packet (data type 0x12, word count 16). It follows the start
-generic packet, or the frame start where there is none, and comes before the
-line packet. Its payload is the first four words of the entry's own word
-stream, which the line SRAM shows ahead of the line, so the line packet then
-takes the next 640 words and the port needs no other data path. The decision
-to decimate a channel whose port carries more than two enabled channels is
-made by ``ks_port_balance`` from each deciding entry's frame number and stamp,
-in the cycle in which the scheduler takes the frame start entry.
+The payload of the embedded-data packet is the first four words of the
+entry's own word stream, which the line SRAM shows ahead of the line, so the
+line packet then takes the next 640 words and the port needs no other data
+path.
 
 Packetizer
 ----------
@@ -571,9 +569,11 @@ the last data cycle reaches after n + 1 cycles: 9 x 13.468 + 3.4 = 124.6 ns
 at 8, and 138.1 ns at 9.
 
 The D-PHY gives no maximum for ``T_LPX``, ``T_HS_ZERO`` and ``T_HS_EXIT``, but
-they lengthen every burst. In failover the four channels of a port can send a
-line each in every line period for a whole frame, because each sends its odd
-frames and the cameras can be in phase. The shortest line period the pacing
+they lengthen every burst. In failover the balanced rule keeps at most three
+channels of a port inside sent frames, but after a relock or a byte reset all
+four can send a line in the same line period for part of a frame (see
+*Special cases*), so the maxima must still let four line bursts fit. The
+shortest line period the pacing
 releases is 3300 cycles less 200 ppm, 3299.3 cycles. A line burst is 642
 cycles of packet plus an overhead of
 
@@ -582,9 +582,9 @@ cycles of packet plus an overhead of
 cycles, so four bursts fit while the overhead is at most 182. With prepare and
 trail at their maxima of 6 and 8, the other three counts share 166 cycles, and
 each gets 55. At all maxima a burst is 823 cycles, and four take 3292 cycles,
-99.8 % of the line period. The short packets at frame start and end then
-borrow from the line SRAM's spare lines and are paid back in the frames that
-the decimation does not send. The clock lane counts other than
+99.8 % of the line period. The short packets and the embedded-data packet
+of a frame start then borrow from the line SRAM's spare lines and are paid
+back in the frames that the decimation does not send. The clock lane counts other than
 ``T_CLK_PREPARE`` and ``T_CLK_TRAIL`` act once per port enable and keep the
 whole 8-bit range.
 
@@ -630,8 +630,7 @@ LP-11 exit               10
 **total**                **682**
 ======================== ======
 
-A short packet takes 41 cycles the same way. A camera line period is 3300 byte
-cycles.
+A camera line period is 3300 byte cycles.
 
 ============================================ ================= ======
 Case                                         Cycles per line   Load
@@ -639,13 +638,16 @@ Case                                         Cycles per line   Load
 normal, two channels                         2 x 682 = 1364    41.3 %
 failover average, four channels every other  4 x 682 / 2       41.3 %
 frame                                        = 1364
-failover peak, four lines in one period      4 x 682 = 2728    82.7 %
-failover peak with a flagged frame start on  4 x (682 + 2 x    92.6 %
-every channel                                41) = 3056
+failover peak, three lines in one period     3 x 682 = 2046    62.0 %
+failover after a relock or byte reset, four  4 x 682 = 2728    82.7 %
+lines in one period
+the same with a flagged frame start and      4 x (682 + 2 x    98.2 %
+embedded data on every channel               41 + 46) = 3240
 ============================================ ================= ======
 
-Frame starts and ends add 82 cycles per channel every 750 line periods, which
-does not show in these figures. The real load of 41.3 % is below the planned
+A short packet takes 41 cycles and the embedded-data packet 46. Frame starts
+and ends with the embedded-data packet add 128 cycles per channel every 750
+line periods, which does not show in these figures. The real load of 41.3 % is below the planned
 46.5 % because a 2560-byte line uses 93.8 % of its burst for payload, more than
 the 80 % the planning rule assumes. Even the worst peak fits in one line
 period, and the line SRAM's two spare lines absorb a period that overruns.
@@ -657,7 +659,7 @@ Ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Vectors are indexed by channel, or by port with port A at 0. Channel c uses
-bits 26c + 25 to 26c of ``entry_tag`` and 32c + 31 to 32c of ``word_data``.
+bits 38c + 37 to 38c of ``entry_tag`` and 32c + 31 to 32c of ``word_data``.
 Port p uses bits 8p + 7 to 8p of ``pkt_data_id``, 16p + 15 to 16p of
 ``pkt_field`` and 32p + 31 to 32p of ``port_word_data``.
 
@@ -673,7 +675,7 @@ Port                  Dir Width Meaning
 ``cfg_port_down``     in  2
 ``port_running``      in  2     from each port, the link is up
 ``entry_valid``       in  4     line SRAM head, see *Line SRAM, port side*
-``entry_tag``         in  104
+``entry_tag``         in  152
 ``word_valid``        in  4
 ``word_data``         in  128
 ``word_ready``        out 4
@@ -703,6 +705,31 @@ A packet's ``pkt_done`` comes in the first cycle of its trail, where
 the sequencer is already off and ``port_running`` is low. The scheduler uses
 that difference to tell a packet sent whole from one abandoned, and the
 register file counts both (see *Interface*, *Channel status and counters*).
+
+``ks_port_balance`` (byte)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler holds one instance for all four channels. Channel c uses bit c
+of each 4-bit vector, bits 11c + 10 to 11c of ``stamp`` and 16c + 15 to 16c
+of ``number``.
+
+============== === ===== ======================================================
+Port           Dir Width Meaning
+============== === ===== ======================================================
+``clk_byte``   in  1
+``rst_byte``   in  1     synchronous reset, forgets every channel's decisions
+``decide``     in  4     the scheduler takes the channel's frame start entry
+                         in this cycle and fixes its frame
+``decimate``   in  4     the channel's effective port carries more than two
+                         enabled channels
+``stamp``      in  44    tag bits 37:27 of each deciding entry
+``number``     in  64    frame number of each head entry, not used by the rule
+``send``       out 4     combinational: send the deciding channel's frame
+============== === ===== ======================================================
+
+``CYCLE`` (1500), ``HYSTERESIS`` (8) and ``WINDOW`` (4) are parameters, in
+line periods. The scheduler's ``frame_send`` for channel c becomes
+``port_usable && link_up && (!decimate[c] || send[c])`` at ``decide[c]``.
 
 ``ks_csi_port`` (byte, sclk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -789,8 +816,9 @@ Check                               Scenario                           Negative 
 ``csi2-smoke-channel-enable``       a frame queued after its channel   ``enable-drop``
                                     was disabled is sent whole
 ``csi2-smoke-decimation``           port B down, frames 5, 6, 7, 9 and ``phase-even``
-                                    10 on four channels, only odd
-                                    frame starts on port A
+                                    10 on four channels with equal     (the balance choice
+                                    stamps, frames 6 and 9 only on     inverted)
+                                    port A
 ``csi2-smoke-port-enable``          port A disabled and enabled, its   none
                                     clock exit and entry, frames that
                                     start before the clock is back
