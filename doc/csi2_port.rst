@@ -582,9 +582,9 @@ cycles of packet plus an overhead of
 cycles, so four bursts fit while the overhead is at most 182. With prepare and
 trail at their maxima of 6 and 8, the other three counts share 166 cycles, and
 each gets 55. At all maxima a burst is 823 cycles, and four take 3292 cycles,
-99.8 % of the line period. The short packets and the embedded-data packet
-of a frame start then borrow from the line SRAM's spare lines and are paid
-back in the frames that the decimation does not send. The clock lane counts other than
+99.8 % of the line period. The short packets and the embedded-data packet of a
+frame start then borrow from the line SRAM's spare lines and are paid back in
+the frames that the decimation does not send. The clock lane counts other than
 ``T_CLK_PREPARE`` and ``T_CLK_TRAIL`` act once per port enable and keep the
 whole 8-bit range.
 
@@ -647,10 +647,11 @@ embedded data on every channel               41 + 46) = 3240
 
 A short packet takes 41 cycles and the embedded-data packet 46. Frame starts
 and ends with the embedded-data packet add 128 cycles per channel every 750
-line periods, which does not show in these figures. The real load of 41.3 % is below the planned
-46.5 % because a 2560-byte line uses 93.8 % of its burst for payload, more than
-the 80 % the planning rule assumes. Even the worst peak fits in one line
-period, and the line SRAM's two spare lines absorb a period that overruns.
+line periods, which does not show in these figures. The real load of 41.3 % is
+below the planned 46.5 % because a 2560-byte line uses 93.8 % of its burst for
+payload, more than the 80 % the planning rule assumes. Even the worst peak
+fits in one line period, and the line SRAM's two spare lines absorb a period
+that overruns.
 
 Ports
 -----
