@@ -209,8 +209,39 @@ pins on three edges and a single copy in general routing cost up to 3.8 ns of
 the 7.4 ns mem cycle. nextpnr gives the first eight clock buffers the global
 lines, and these two come last, so their nets are routed by the general router
 from the DCCA and the timing report gives that part no delay (*Floorplan*).
-Only the route from each copy to its DCCA is timed. The SDRAM I/O registers take the domain reset
-itself as their asynchronous reset.
+Only the route from each copy to its DCCA is timed. The SDRAM I/O registers
+take the domain reset itself as their asynchronous reset.
+
+====== ====== ================================================================
+Domain Copies Units, in the order of ``kingsnake_top``
+====== ====== ================================================================
+dec    7      channels 0 to 3, field store (DCCA), control block, stamp
+              counter
+mem    2      field store (DCCA), control block
+byte   8      channels 0 to 3, port scheduler, port A, port B, control block
+sclk_a 1      port A
+sclk_b 1      port B
+====== ====== ================================================================
+
+Each port takes its lane reset from a copy of its own. The clock lane takes
+that reset on a falling edge of sclk, half a period after the release, and
+from the synchronizer beside the control block the route crossed the die.
+The control block's status crossing from sclk still takes ``rst_sclk_a`` and
+``rst_sclk_b`` themselves, so the port leaves reset one sclk edge after
+``RESET_STATE`` shows the release.
+
+Stamp counter
+~~~~~~~~~~~~~
+
+``kingsnake_top`` keeps one line-period count in dec for all four channels,
+which the frame timers copy into the tag of every frame start (see *Output
+path*, *Snapshot*). A cycle count runs from 0 to 3599, and each of its wraps
+steps the 11-bit ``stamp`` from 0 to 1499 and back to 0, so the stamp spans
+two nominal frame periods. Its own dec reset copy holds both counts at 0, and
+they count from the first cycle after that copy releases, which is the edge
+on which the channels leave reset. The count follows the dec clock and no
+camera, so every camera's frame starts drift across it at the camera's own
+offset.
 
 The adc and sdram clocks have no reset, because each only drives the ODDRX1F
 cells that forward it. ``ks_resets`` also brings the three lock signals and the five
@@ -228,23 +259,38 @@ both sides run again. At the ports you see the following.
 Reset  Seen at the ports and registers
 ====== =====================================================================
 dec    ``adc_clk`` keeps running. Every channel restarts its decoder and frame
-       timer. The byte side finishes each frame in progress with black words
-       and a bare frame end flagged with reason 0x04, and the next frame of
-       the channel has frame number 1. SDRAM traffic of the channels stops
-       while the refresh goes on.
+       timer, and the stamp counter restarts at 0. The byte side finishes
+       each frame in progress with black words and a bare frame end flagged
+       with reason 0x04, and the next frame of the channel has frame number
+       1. Black words also replace the snapshot words that an entry in
+       progress has not yet sent, so a cut embedded-data packet carries 0x10
+       and 0x80 bytes in their place. The next snapshot counts fields from
+       0. The port scheduler keeps its balance state, so the decimated
+       channels' points stay on the old stamp count until each has decided
+       a new frame, and the next decisions compare the new stamps with them.
+       SDRAM traffic of the channels stops while the refresh goes on.
 mem    At once ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n`` and
        ``sdram_we_n`` go high, ``sdram_cke`` goes low, ``sdram_dqm`` goes
        high and ``sdram_dq`` is released, because these I/O registers reset
        asynchronously. ``sdram_clk`` keeps running. The SDRAM contents are
        lost, and the channels send flagged frames (reason bit 1) until the
-       field store has been initialized and written again.
-byte   Both ports stop at once and abandon the packet in progress. After the
-       release each enabled port runs ``t_init`` and the clock lane entry
-       again. Line SRAM entries offered during the reset are dropped, and
-       each channel resumes at its next frame start.
-sclk_a Port A stops at once and its lanes return to LP-11. After the release
-       the port runs ``t_init`` and the clock lane entry again. Port B is not
-       affected.
+       field store has been initialized and written again. Their
+       embedded-data packets show store ready clear in byte 1 and the reason
+       in byte 12. The balance state is not touched.
+byte   Both ports stop at once and abandon the packet in progress, an
+       embedded-data packet included. After the release each enabled port
+       runs ``t_init`` and the clock lane entry again. Line SRAM entries
+       offered during the reset are dropped, and each channel resumes at its
+       next frame start, whose entry carries its own snapshot words. The
+       scheduler forgets the balance state, so each decimated channel's first
+       frame is decided by the rule for a first frame (see *CSI-2 ports*,
+       *Balanced failover*).
+sclk_a Port A stops at once and its lanes return to LP-11, and the packet in
+       progress is abandoned. The scheduler drops the rest of that frame.
+       After the release the port runs ``t_init`` and the clock lane entry
+       again. The balance state is not touched and counts the cut frame as
+       sent, so a decimated channel normally skips its next frame as well.
+       Port B is not affected.
 sclk_b As sclk_a, for port B.
 ref    Only ``rst_n`` resets clk_ref, and it resets every other domain too.
 ====== =====================================================================
