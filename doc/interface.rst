@@ -550,6 +550,46 @@ an I2C stop in the middle of a byte                 the byte is discarded, the
 an I2C start in the middle of a byte                the byte is discarded, and
                                                     the transfer goes on as
                                                     after a repeated start
+a repeated start to another device address          the bridge gives no
+                                                    acknowledge and leaves
+                                                    SDA alone until the next
+                                                    start. Its bytes written
+                                                    before it take effect at
+                                                    the stop that ends the
+                                                    transfer on the bus
+a read runs on past the last register (0x021B)      0x00 up to 0xFFFF, then
+                                                    0x0000 onwards. The
+                                                    counter shadow is left as
+                                                    it is
+``EMBEDDED_ENABLE`` is written in the cycle of a    that frame keeps the old
+frame start tick                                    value, because a setting
+                                                    reaches dec some cycles
+                                                    after the stop. A write
+                                                    still crossing to dec at
+                                                    the tick (see *When
+                                                    writes take effect*) can
+                                                    apply at either frame.
+                                                    The frame carries the
+                                                    packet whole or not at
+                                                    all, and ``CH_ENABLE``
+                                                    written in the same
+                                                    transfer applies at the
+                                                    same frame start
+balanced failover is entered or left while frames   every frame already
+are in flight (``PORT_DOWN``, ``PORT_MAP`` or       decided finishes as
+``CH_ENABLE`` moves a port's load across two)       decided, on the port it
+                                                    was decided for. Each
+                                                    channel's next frame
+                                                    start entry is decided on
+                                                    the new load. On entry,
+                                                    the frame before counts
+                                                    as sent, so the first
+                                                    decimated frame is
+                                                    skipped unless it is
+                                                    needed as an extra frame.
+                                                    On leaving, a skipped
+                                                    frame stays unsent to its
+                                                    end
 =================================================== ==========================
 
 .. include:: csi2_output.rst
