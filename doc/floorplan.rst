@@ -152,8 +152,8 @@ Long paths
 Four kinds of path crossed the die in earlier runs. Each now has a
 structural fix:
 
-* Domain resets. Every unit takes its own reset copy, and the field store's
-  copies drive DCCAs. The field store clears its read and write credits from a
+* Domain resets. Every unit takes its own reset copy, each CSI-2 port its own
+  copy of its sclk reset, and the field store's copies drive DCCAs. The field store clears its read and write credits from a
   register of each channel, so the reset no longer reaches their LSR through
   logic.
 * SDRAM pins. Every pin has two fabric stages on each side and its own reset
@@ -195,9 +195,9 @@ De-interlacer line and       DP16KD 36-bit pair, 7      dec         The ports me
 alpha stores                                                        old word of the address it writes. yosys delays each
                                                                     write by a cycle and forwards it past the block when the
                                                                     addresses match, so the block's value is discarded.
-Line SRAM                    DP16KD 4-bit, 8            dec, byte   A slot is read only after its line is complete, and
-                                                                    written again only after its retire step has crossed
-                                                                    back.
+Line SRAM, two banks         DP16KD 9-bit, 4 a bank     dec, byte   A slot's line and snapshot words are read only after its
+                                                                    entry is complete, and written again only after its
+                                                                    retire step has crossed back.
 Field store FIFOs (16 in     PDPW16KD with output       dec, mem    A word is fetched only after its write pointer has
 all)                         register                               crossed, and written again only after the fetch has
                                                                     crossed back. A load of the output register without a
