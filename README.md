@@ -133,9 +133,13 @@ keeps them visible in every run without failing CI or the release.
    the model follows the scheduler only where channels that start within 4
    line periods of each other are decided in the same cycle or in start
    order. `ks_port_balance` adds 963 LUT4, 218 carry cells and 80 flip-flops
-   to the scheduler, and out of context the scheduler now reaches 82.1 MHz on
-   `clk_byte` (128.3 MHz before) against the 99 MHz a third above the clock
-   asks. The whole design has not been placed and routed with it.
+   to the scheduler. Its choice is combinational from the stamp of the frame
+   start entry into the scheduler's `frame_send`, because the scheduler
+   latches it in the cycle in which it takes the entry. Out of context the
+   scheduler alone now reaches 82.1 MHz on `clk_byte` (128.3 MHz with the
+   release 1.0 rule), and `csi2-ooc` 83.0 MHz against its 99 MHz target, so
+   `csi2-ooc-byte` fails and is a listed miss. The clock itself is 74.25 MHz.
+   The whole design has not been placed and routed with it.
 6. Port A's packetizer is placed about 50 columns from its lanes, because the
    static placer cannot take regions on fabric cells (its legaliser did not
    finish in 26 minutes with them). byte is met with margin on every seed.
