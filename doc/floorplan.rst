@@ -197,7 +197,9 @@ alpha stores                                                        old word of 
                                                                     addresses match, so the block's value is discarded.
 Line SRAM, two banks         DP16KD 9-bit, 4 a bank     dec, byte   A slot's line and snapshot words are read only after its
                                                                     entry is complete, and written again only after its
-                                                                    retire step has crossed back.
+                                                                    retire step has crossed back. The read port also reads
+                                                                    on idle cycles, and such a read can meet a write, but
+                                                                    only an issued read fills the output buffer.
 Field store FIFOs (16 in     PDPW16KD with output       dec, mem    A word is fetched only after its write pointer has
 all)                         register                               crossed, and written again only after the fetch has
                                                                     crossed back. A load of the output register without a
