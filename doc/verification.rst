@@ -25,15 +25,19 @@ Part                        Prediction
 ``FrameTimer``              signal and broad-line counters, field position and
                             parity, index m, buffer valid bits, good fields,
                             frame slot, usable ticks, relock cut, parity
-                            re-phase, flags and reasons, frame numbers
+                            re-phase, flags and reasons, frame numbers, field
+                            count and the snapshot of each frame start
 ``Deinterlacer``            the four field buffers of a channel, blend of line
                             2k, copy of line 2k + 1, bob-only frames
 ``pattern_line``            the four test patterns
 ``ChannelModel``            decoder, timer and de-interlacer of one channel fed
                             with ADC codes, giving line SRAM entries with tags
-``ChannelOutput``           effective port, link, load and odd frame numbers in
-                            decimation, deciding which frames are sent
-``entry_packets``           the CSI-2 packets of one entry in sending order
+``ChannelOutput``           effective port, link and load, deciding which
+                            frames are sent
+``Balance``                 the balanced failover choice at each frame start
+                            of a decimated channel, from its stamp
+``entry_packets``           the CSI-2 packets of one entry in sending order,
+                            the embedded-data packet included
 =========================== ================================================
 
 The timer follows the order of steps that the output chapter gives for one
@@ -163,8 +167,16 @@ Counter                               Moves when
 ``ecc_corrected``                     a header with a single-bit error (still delivered)
 ``ecc_uncorrectable``                 a header with more errors (the burst is dropped)
 ``crc``                               a payload CRC-16 mismatch (the packet is dropped)
-``data_type``                         a data type other than 0x00, 0x01, 0x08 and 0x1E
-``word_count``                        a line packet with a word count other than 2560
+``data_type``                         a data type other than 0x00, 0x01, 0x08, 0x12 and 0x1E
+``word_count``                        a line packet with a word count other than 2560, or an
+                                      embedded-data packet with one other than 16
+``embedded_missing``                  a frame that should carry an embedded-data packet ends
+                                      without one
+``embedded_repeated``                 a second embedded-data packet in one frame
+``embedded_misplaced``                an embedded-data packet outside a frame or after a line,
+                                      or a start generic packet after it
+``embedded_unexpected``               an embedded-data packet in a frame that the model gives
+                                      none
 ``truncated``                         a burst shorter than its header's word count
 ``lane_length``                       lane byte counts that do not fit one packet stream
 ``lane_trail``                        a lane whose data ends off a byte boundary
@@ -207,7 +219,8 @@ model has completed the frame with the same number.
   its frame start tick, where the scheduler may take the frame either way.
   The harness takes a port's link as up while its receiver sees the clock
   lane in HS.
-* Every short packet must carry exactly the predicted data field, and every
+* Every short packet must carry exactly the predicted data field, every
+  embedded-data packet the predicted 16 bytes (``embedded_data``), and every
   line exactly the predicted 2560 bytes.
 * A line that the output chapter says the model cannot predict, the blend
   line issued on one of the two ticks before the field store drops, is
@@ -252,14 +265,21 @@ Target                         Contents
 ============================== ================================================
 ``tb_selftest_csi2_receiver``  clean traffic on four channels with lane skew,
                                and one failing case for each counter and each
-                               timing
+                               timing, an embedded-data packet missing,
+                               repeated, misplaced, unwanted and short among
+                               them
 ``tb_selftest_sdram_model``    half-line writes and reads in full-page bursts,
                                bursts of 8 with a byte mask and auto precharge,
                                and one failing case for each rule
 ``tb_selftest_i2c_master``     writes and reads, clock stretching, a missing
-                               acknowledge, an SDA change while SCL is high
+                               acknowledge, an SDA change while SCL is high,
+                               segments joined by repeated starts, a read at
+                               the current address, bytes cut after 1 to 7
+                               bits, other device addresses, the bus released
+                               after the stop
 ``tb_selftest_frame_checker``  matching frames, waiting for the model, and one
-                               failing case for each error kind
+                               failing case for each error kind, a wrong
+                               embedded-data byte included
 ``system_model``               timer rules at start-up, unplug, replug at every
                                phase of the slot, parity glitch and re-phase,
                                field store not ready, disabled channel, pattern,
@@ -274,8 +294,9 @@ Top-level scenarios
 Every scenario is one target ``tb_<scenario>`` of the same Verilator build of
 ``kingsnake_top`` with ``ACTIVE_LINES`` = 8 (a frame of 46 line periods,
 2.04 ms) at full width. ``mk/tb.mk`` holds the first fourteen,
-``mk/regtests.mk`` the register scenarios and ``mk/countertests.mk`` the
-channel enable scenario. At the end of each scenario both ports are disabled,
+``mk/regtests.mk`` the register, embedded-data and I2C scenarios and
+``mk/countertests.mk`` the channel enable, full port and late line
+scenarios. At the end of each scenario both ports are disabled,
 which must show the clock lane's exit, and the counters are read over I2C.
 These checks are made in every scenario.
 
@@ -371,6 +392,25 @@ Scenario             Case                                                       
                      count an underrun, raise interrupt bit 3 and end that frame
                      with reason bit 3, and no other channel may count or flag
                      anything
+``port_full``        all four channels on port A with every D-PHY count written   lane budget
+                     to its maximum: the counts read back at the maxima, no
+                     overrun, underrun or short frame in four frame periods,
+                     exactly one embedded-data packet in place in every frame,
+                     frames skipped but never two in a row
+``embedded_off``     ``EMBEDDED_ENABLE`` read at 0x0F, channel 1's bit cleared    embedded data
+                     for three frame periods and set again. Channel 1 carries no
+                     0x12 packet while it is clear, and every other frame one in
+                     place with format 0x01, its own frame number and start
+                     reason, and a field count that steps by two a live frame
+``i2c_repeated_``    reads and writes joined by repeated starts, as an SoC        I2C transfers
+``start``            driver makes them, with ``irq_n`` changing only at the stop
+``i2c_sr_writes``    writes on both sides of repeated starts with a read between  I2C transfers
+                     them, which returns the values from before the transfer.
+                     The enable and the clear of one ``IRQ_STATUS`` bit take
+                     effect in one cycle, so ``irq_n`` stays high
+``i2c_bus_errors``   stops and starts inside written, address, device and read    I2C transfers
+                     bytes, other device addresses, reads past 0x021B and the
+                     wrap to 0x0000
 ==================== ============================================================ ==============
 
 In ``port_counters`` the sclk reset is placed 3 us into a line burst in the
@@ -439,45 +479,57 @@ the camera's own pixels, the line SRAM's drops, carried frame starts and
 flags, and the underruns of the pacing NCO replayed on the recorded pushes and
 releases.
 
-============ ============================================================== ==========
-Scenario     Case                                                           Covers
-============ ============================================================== ==========
-lock         two frame slots without a camera, then a camera                R1
-lost         camera lost at output line 5 of a live frame                   S1
-relock       fourteen replugs placed so that the live start falls at        R1, S4
-             flywheel positions 0, 1, 2, 3, 8, 14, 15, 16, 17, 23, 30, 38,
-             44 and 45, and one on the tick after B(m) + D
-parity       one field with the wrong marker, then the parity inverted for  R6, V2
-             good
-pattern      the four patterns without a camera, then with one              R10
-hold         lines 0 to 2 of each frame one ADC sample late, then           S5
-             3601-sample lines, then +100 and -100 ppm
-starved      4000-sample lines, then a port side stopped for 40 line        S5
-             periods, which must count underruns and overruns
-resets       ``rst_dec`` for 40 cycles in a live line with a tick in the    R7
-             first cycle after it, then ``rst_byte`` for 30 cycles in a
-             line with the head looked at in the first cycle after it
-rotation     channel off before the camera appears and on 5.3 slots later,  V8
-             the field store taken away so that a top field starts on the
-             first tick after ``store_ready`` rises, then the channel off
-             for 2, 4, 10, 12, 5 and 9 fields: frame numbers and spacing,
-             no flag, every write and read against the buffer rule
-glitch       three broad lines in a top field, in a bottom field and in     phase hold
-             two fields in a row, which must cost nothing, then the
-             camera's vertical phase moved 7 lines for good, with the live
-             start on the new phase within 6F + 16 ticks and ten fields
-strays       two missing VS ends, an expected one and one more, then two    V2, phase
-             strays across a gap cleared by an expected VS end, then three  hold
-             gaps in a row, then the camera moved 7 lines later. The timer
-             must leave Locked exactly at the third gap and go live at the
-             tick of the chapter's rule, within 6F + 16
-overrun      port side held for 12, 50 and 9 line periods, the last over a  S5, line
-             frame end and the next frame start. Every entry is released,   SRAM
-             dropped, carried or sent as a bare frame end by the rules      overrun
-underrun     lines stopped for 6 line periods inside a frame and for 20     S5
-             between frames (no underrun), then 4000-sample lines, against
-             the pacing NCO
-============ ============================================================== ==========
+=============== ============================================================== ==========
+Scenario        Case                                                           Covers
+=============== ============================================================== ==========
+lock            two frame slots without a camera, then a camera                R1
+lost            camera lost at output line 5 of a live frame                   S1
+relock          fourteen replugs placed so that the live start falls at        R1, S4
+                flywheel positions 0, 1, 2, 3, 8, 14, 15, 16, 17, 23, 30, 38,
+                44 and 45, and one on the tick after B(m) + D
+parity          one field with the wrong marker, then the parity inverted for  R6, V2
+                good
+pattern         the four patterns without a camera, then with one              R10
+hold            lines 0 to 2 of each frame one ADC sample late, then           S5
+                3601-sample lines, then +100 and -100 ppm
+starved         4000-sample lines, then a port side stopped for 40 line        S5
+                periods, which must count underruns and overruns
+resets          ``rst_dec`` for 40 cycles in a live line with a tick in the    R7
+                first cycle after it, then ``rst_byte`` for 30 cycles in a
+                line with the head looked at in the first cycle after it
+rotation        channel off before the camera appears and on 5.3 slots later,  V8
+                the field store taken away so that a top field starts on the
+                first tick after ``store_ready`` rises, then the channel off
+                for 2, 4, 10, 12, 5 and 9 fields: frame numbers and spacing,
+                no flag, every write and read against the buffer rule
+glitch          three broad lines in a top field, in a bottom field and in     phase hold
+                two fields in a row, which must cost nothing, then the
+                camera's vertical phase moved 7 lines for good, with the live
+                start on the new phase within 6F + 16 ticks and ten fields
+strays          two missing VS ends, an expected one and one more, then two    V2, phase
+                strays across a gap cleared by an expected VS end, then three  hold
+                gaps in a row, then the camera moved 7 lines later. The timer
+                must leave Locked exactly at the third gap and go live at the
+                tick of the chapter's rule, within 6F + 16
+overrun         port side held for 12, 50 and 9 line periods, the last over a  S5, line
+                frame end and the next frame start. Every entry is released,   SRAM
+                dropped, carried or sent as a bare frame end by the rules      overrun
+underrun        lines stopped for 6 line periods inside a frame and for 20     S5
+                between frames (no underrun), then 4000-sample lines, against
+                the pacing NCO
+embedded        snapshots of live, no-signal, acquiring, store-not-ready,      embedded
+                pattern and relock-cut frames against the model and against    data
+                a reference built from the interface chapter. The stamp and
+                ``has_embedded`` appear only on a frame start. The enable is
+                cleared one line before, set on and cleared one line after a
+                frame start tick, and a second relock puts two frame starts
+                one line period apart. Every start entry must reach the line
+                SRAM before the next tick
+embedded_store  field store drops in the line before a frame start tick        embedded
+                                                                               data
+embedded_resets byte resets released between a frame start tick and its        R14
+                start entry, and inside the snapshot words
+=============== ============================================================== ==========
 
 Field store
 ~~~~~~~~~~~
@@ -542,6 +594,10 @@ resets     sclk reset of port A for 8 sclk cycles in a line, then a     R7, V1
            byte reset of 12 cycles that ends as channel 3 offers a
            frame start
 negative   one inverted HS bit on port A, then a trail count of 9
+embedded   the snapshot words sent as a 0x12 packet after the start     R14
+           generic packet, on and off by frame, then an sclk reset of
+           port A and a byte reset each inside a snapshot burst, with
+           the next frame whole and its own snapshot
 ========== ============================================================ ==========
 
 Block benches
@@ -575,10 +631,25 @@ Target                   Contents                                               
                          a clear lost when it meets the sweep
 ``csi2-smoke``           scheduler and both ports in Verilator, a flipped payload     R8, S2, V1,
                          bit that the CRC check must catch, and five planted faults   V5, V6, V13
-                         (a scheduler that waits while the link is down, even
-                         frames kept, a queued frame of a disabled channel
-                         dropped, ``T_INIT`` that ignores a cleared enable, a clock
-                         HS-0 that returns to LP-11 at a cleared enable)
+                         (a scheduler that waits while the link is down, the
+                         balance choice inverted, a queued frame of a disabled
+                         channel dropped, ``T_INIT`` that ignores a cleared
+                         enable, a clock HS-0 that returns to LP-11 at a cleared
+                         enable)
+``port_balance``         ``ks_port_balance`` in Verilator against the system model's  R12, R13,
+                         ``Balance``: the review cases (frame starts at 740 to 755    R16
+                         and spread, relocks at 450 and 1200, two cameras 1 ppm
+                         apart), close frame starts decided together and in
+                         consecutive cycles, three channels, failover entered
+                         with every channel sending and four random drifts. The
+                         rules are checked on the RTL's own choices. Planted
+                         copies without the send after a skip, without extra
+                         frames, with ``WINDOW`` 0 and with ``HYSTERESIS`` 0 must
+                         fail, and so must a model stress with extra frames
+                         suppressed
+``tb_i2c_planted``       ``i2c_sr_writes`` on a copy of ``ks_i2c_slave`` that         I2C
+                         commits its pending writes at every start, whose read        transfers
+                         after the repeated start must fail
 ``csi2-centre``          clock lane centring with the PLL, edge clock and divider     V3
                          models in Icarus, port A started on the wrong divider
                          phase: both edge clocks start, port A slips once,
@@ -602,10 +673,11 @@ Target                   Contents                                               
 ``netlist_prims``        ``DP16KD``, ``PDPW16KD`` and ``MULT18X18D`` models against
                          the RTL they are mapped from by the flow's own synthesis
                          script, every memory and multiplier shape of the design
-                         (DP16KD 36, 18 and 4 bits wide, PDPW16KD, MULT18X18D).
-                         Planted faults: no clear, wrong initial value, a nibble
-                         swapped, no ``PDPW16KD`` output register, a multiplier
-                         sign
+                         (DP16KD 36, 18 and 4 bits wide, PDPW16KD, MULT18X18D),
+                         and the collision checks of *Floorplan*, *Block RAM port
+                         collisions*. Planted faults: no clear, wrong initial
+                         value, a nibble swapped, no ``PDPW16KD`` output
+                         register, a multiplier sign
 ``prims``, ``clocks``,   primitive models, the clock and reset bench and the SDRAM
 ``io``                   I/O cells in Icarus and Verilator, each with a build of
                          wrong expectations that must fail
@@ -859,7 +931,11 @@ is allowed 4 hours.
 Results
 -------
 
-The figures below come from the release run of 1.0: ``make release`` on a
+Release 1.1 has not been through ``make release`` yet, so its release figures
+(place and route, the acceptance scenarios at 720 lines, the full-size runs,
+coverage, the four-state run and the netlist smoke test) are not run yet.
+Unless a table says otherwise, the figures below come from the release run of
+1.0: ``make release`` on a
 fresh clone of commit 145c33d with an empty build folder, which runs every
 target of ``make test`` and every release target (``runs/release_1_0.md``).
 It gave 1387 passed and 4 failed, and the four failures are listed misses. CI's test command, run through ``.ci/run`` on a clean
@@ -1013,8 +1089,19 @@ Known gaps
   testbench build, so it runs with the release only.
 * The crossing check cannot tell a Gray pointer from a bus of independent
   bits, so the Gray coding rests on ``control_fifo`` and ``control_block``.
-* No result is recorded yet for ``tb-acceptance`` or for ``tb-netlist`` on
-  the mapped netlist, and ``tb-full``, ``tb-coverage`` and ``tb-xcheck`` were
-  last recorded on 350b7ee (run record *Release runs of the top-level
-  testbench*), before the register, counter and channel enable scenarios
-  were added.
+* No result of release 1.1 is recorded yet for ``tb-acceptance``,
+  ``tb-full``, ``tb-netlist``, ``tb-coverage`` or ``tb-xcheck``.
+* The reference scheduler of ``unit_csi_port`` still decides the frames of a
+  decimated channel by their odd numbers, the rule of release 1.0. It agrees
+  with ``ks_port_balance`` on the frame starts of its failover scenario, so
+  that scenario does not test the balanced rule. ``port_balance``,
+  ``tb_port_full`` and the acceptance runs do.
+* ``netlist_prims`` maps no DP16KD in 9-bit mode, the shape of the two-bank
+  line SRAM, so that shape of the block RAM model is compared with the RTL
+  only through the netlist smoke run of the release.
+* No test aims a dec reset at the snapshot words of a start entry, and no
+  test resets a domain while a port decimates, so the black snapshot words
+  and the balance state across a reset (*Clocks and resets*, *A reset of
+  one domain alone*) are read from the RTL only.
+* The I2C transfer scenarios run with both ports disabled, so no repeated
+  start or cut byte meets camera traffic.
