@@ -247,3 +247,12 @@ keeps them visible in every run without failing CI or the release.
     after 0x0025 in the read case, `make ooc UNIT=ks_control` gave 4,417 LUT4,
     and beside 0x0021 it gives 3,305 (3,188 at 145c33d). Before LUT mapping
     the two netlists differ by 13 cells.
+33. `ks_port_balance` clears its state only at a byte reset. A frame that an
+    sclk reset cuts on the carrying port was already counted as sent, so the
+    decimated channel normally skips its next frame too, and its whole frames
+    can then be three frame periods apart. A dec reset restarts the stamp
+    counter while the stored points keep the old count until each channel
+    has decided again. No test resets a domain while a port decimates.
+34. `netlist_prims` maps no DP16KD in 9-bit mode, the shape that the
+    two-bank line SRAM takes, so that shape of the block RAM model is
+    compared with the RTL only in the netlist smoke run.
