@@ -212,8 +212,9 @@ gearboxes, small queues                                             forwards an 
 
 The chroma memories (``ks_chroma_ram``) carry the ``no_rw_check`` attribute,
 so yosys maps them straight onto their blocks. Without it yosys adds the
-delayed write and bypass of the de-interlacer row, 127 flip-flops, 15 LUT4
-and 89 PFUMX and L6MUX cells a channel. The attribute moves the duty to the RTL, and
+delayed write and bypass of the de-interlacer row, 127 flip-flops and 68
+logic cells a channel (3516 against 3448 logic cells for ``ks_chroma`` out of
+context, seed 23, at 143.0 and 148.3 MHz). The attribute moves the duty to the RTL, and
 ``ks_chroma_ram`` reports a read of the word being written in simulation
 (Verilator stops on it, Icarus also holds the read as unknown). The video
 delay used to read address 0 on every cycle until the first remodulator step,
