@@ -690,6 +690,11 @@ Target                   Contents                                               
                          rules with bad tables that must be refused
 ``summary-selftest``     an unlisted fail, an unparsed line and an empty results
                          folder must fail the summary, a listed miss must not
+``docs``                 every chapter of ``doc/`` built by docutils with warnings
+                         refused, and every chapter in the table of contents or
+                         included by one. A table row shifted into its column
+                         margin and a chapter in no table of contents must be
+                         refused
 ======================== ============================================================ ===========
 
 Planted faults
