@@ -939,10 +939,30 @@ Results
 Release 1.1 has not been through ``make release`` yet, so its release figures
 (place and route, the acceptance scenarios at 720 lines, the full-size runs,
 coverage, the four-state run and the netlist smoke test) are not run yet.
-Unless a table says otherwise, the figures below come from the release run of
-1.0: ``make release`` on a
-fresh clone of commit 145c33d with an empty build folder, which runs every
-target of ``make test`` and every release target (``runs/release_1_0.md``).
+These targets of ``make test`` were run alone on the RTL of 6a2f26d, in a
+build folder of their own.
+
+================ ======== =====================================================
+Target           Passed   Figures
+================ ======== =====================================================
+``port_balance`` 67 of 67 No decision differs from the model (96,000 in the
+                          1 ppm case). Outside a relock at most three channels
+                          are inside sent frames. In both relock cases four are
+                          inside for 82 line periods, all within the relocked
+                          channel's first sent frame. The longest interval of a
+                          healthy channel in the stress run is 1500.15 line
+                          periods. The four plants and the stress negative are
+                          caught.
+``csi2-smoke``   22 of 22 Frames 6 and 9 only on port A with four channels,
+                          and all five plants caught
+``pinplan``      2 of 2   166 ports on 176 balls, 6 bad tables refused
+``docs``         20 of 20 17 chapters and the index, both plants refused
+================ ======== =====================================================
+
+Unless a table says otherwise, the other figures below come from the release
+run of 1.0: ``make release`` on a fresh clone of commit 145c33d with an empty
+build folder, which runs every target of ``make test`` and every release
+target (``runs/release_1_0.md``).
 It gave 1387 passed and 4 failed, and the four failures are listed misses. CI's test command, run through ``.ci/run`` on a clean
 clone of f2aada5 on the idle machine, gave 1143 passed and 0 failed in 835 s,
 with no listed miss failing.
