@@ -116,9 +116,10 @@ line periods after the timer's frame start. A write that lands inside that
 window can take effect at this frame or at the next one.
 
 When exactly one port is reported down, every enabled channel sends on the
-other port. A channel sends every other frame whenever its port carries more
-than two enabled channels, and then it sends the frames whose frame number is
-odd. Because numbers wrap from 65535 to 1, frames 65535 and 1 are both sent.
+other port. A channel whose port carries more than two enabled channels is
+decimated. It sends about every other frame and never skips two in a row,
+and the port chooses the frames from their start stamps so that the
+decimated channels take turns (see *CSI-2 ports*, *Balanced failover*).
 A frame that is not sent leaves no packet on either port.
 
 While a port's link is not running, every frame of its channels is dropped.

@@ -221,11 +221,10 @@ packet in progress finish and returns the port to LP-11.
 
 When exactly one port is reported down, every enabled channel moves to the
 other port and sends every other frame. More generally a channel sends every
-other frame whenever its port carries more than two enabled channels. A
-decimated channel sends the frames whose frame number is odd, so the choice
-survives a reset of any domain and can be predicted from the frame number
-alone. Because numbers wrap from 65535 to 1, two frames in a row (65535 and 1)
-are sent once every 65535 frames, about every 36 minutes.
+other frame whenever its port carries more than two enabled channels. The
+port scheduler chooses the frames of a decimated channel from the stamps of
+their frame starts, so that the decimated channels take turns and none skips
+two frames in a row (see *CSI-2 ports*, *Balanced failover*).
 
 The channel enable is applied by the frame timer at its frame start, and a
 frame that the timer started is never dropped because the enable changed
