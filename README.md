@@ -109,18 +109,14 @@ keeps them visible in every run without failing CI or the release.
    interval was 750.32 line periods at the port against the 750 of
    *Specification*, *Frame timing*. A long acquisition line after a whole
    search line now keeps a flywheel tick at 3600 samples (*Decode chain*,
-   *Flywheel tick*). A standalone run of the encoder, decoder and frame timer
-   models through channel 1 of the full-size unplug scenario, kept outside the
-   repository, gives 749.35 line periods for that frame instead of 750.35, and
-   750.08 for the longest interval, the rate of the -100 ppm camera. The
-   decode-model check `decode-flywheel-tick` holds every tick interval to
-   3600 samples and the margin through such a replug. The decode unit
-   benches and the short-field scenarios pass with the change, but the
-   full-size acceptance run on the RTL was not finished, so
-   `tb_acceptance_unplug_vc1_longest_interval` stays a listed miss until it
-   has run. An acquisition line up to 180 samples longer than 3600 gets no
-   flywheel tick and lengthens its interval by up to 2.2 us, and one that
-   starts in a tracked line, when a camera moves, gets none at all.
+   *Flywheel tick*). In a full-size unplug run on the RTL with the decoder of
+   ae2c0ba that frame lasts 749.32 line periods, and the longest interval is
+   750.23 at the port, an acquiring frame at the -100 ppm camera's rate
+   (750.07 at the frame timer in a run of the models), only 1.9 us inside the
+   allowance of one line packet of another channel. An acquisition line up to
+   180 samples longer than 3600 gets no flywheel tick and lengthens its
+   interval by up to 2.2 us, and an acquisition that starts in a tracked
+   line, after a camera has moved, gets none at all.
 5. In failover the carrying port spreads the decimated channels' frames, so
    that at most three are inside sent frames at once (*CSI-2 ports*,
    *Balanced failover*). Two cases still put four frames on the lanes. A
