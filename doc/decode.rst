@@ -219,10 +219,10 @@ to about c + 3520, and the first tracked line's tick comes at c + L, more
 than 180 samples after the flywheel tick.
 
 The 180 samples keep two ticks at least 2.2 us apart. An acquisition line
-that gets no flywheel tick makes its frame start interval at most 180 samples
-(2.2 us) longer than 750 line periods, which is inside one line packet of
-another channel. With a flywheel tick the interval is shorter than 750 line
-periods. At the flywheel tick the frame timer has seen eight ticks with kind 3
+that gets no flywheel tick makes its frame start interval at the frame timer
+at most 180 samples (2.2 us) longer than 750 line periods, and the port can
+add the wait behind one line packet of another channel. With a flywheel tick
+the interval is shorter than 750 line periods. At the flywheel tick the frame timer has seen eight ticks with kind 3
 in a row, so its signal is absent and no field line is written, which is why
 no pixels are needed. An acquisition that starts in a tracked line, after
 eight missed syncs of a camera that moved, gets no flywheel tick, and the
