@@ -113,6 +113,7 @@ module ks_line_sram (
     // bank free. The four snapshot words of a start entry go into those free
     // cycles, all within four cycles of the entry opening.
     logic [10:0] read_index;
+    logic        issue_read;
 
     for (genvar b = 0; b < 2; b++) begin : g_bank
         logic [31:0] words [BANK_WORDS];
@@ -144,8 +145,12 @@ module ks_line_sram (
                 due <= 2'd0;
         end
 
+        // Read only for a word being fetched. An idle read could rest on the
+        // address that the dec side is writing, which a block RAM leaves
+        // undefined.
         always_ff @(posedge clk_byte)
-            read_data <= words[read_index];
+            if (issue_read)
+                read_data <= words[read_index];
     end
 
     always_ff @(posedge clk_dec) begin
@@ -262,7 +267,7 @@ module ks_line_sram (
     logic [37:0] head_tag;
     logic [2:0]  read_slot;
     logic [9:0]  issued;
-    logic        in_flight, pop_word, issue_read, load;
+    logic        in_flight, pop_word, load;
     logic        read_embedded, read_odd;
     logic [31:0] read_word;
     logic [31:0] buffer_word [2];
