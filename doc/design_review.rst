@@ -462,3 +462,65 @@ reading of release 1.0 by a board team added cases X1 to X6.
        order, so a swap of two close channels changes nothing.
      - ``unit_port_balance-r16`` (no extra frame in 24,000 frame periods),
        ``unit_port_balance-together``
+   * - X1
+     - The comb's line stores were taken to return the old word when the
+       other port writes the address read on the same edge, which the vendor
+       documents do not promise. The video delay's idle read of address 0 met
+       the write of the first sample after every reset, and the line SRAM's
+       idle read rested on a word being written.
+     - medium
+     - No read uses a block RAM's word for a same-edge write by the other
+       port. The chroma memories are marked collision don't care and the
+       video delay reads only on a remodulator step. The line SRAM reads only
+       for a word being fetched. The block RAM models spoil such a read.
+     - ``netlist_ram_models_*``, ``netlist_ram_models_negative``,
+       ``netlist_chroma_collisions`` and its negative,
+       ``netlist_prim_collide_negative``, netlist smoke run (*Floorplan*,
+       *Block RAM port collisions*)
+   * - X2
+     - An SoC reads a register with the address written, a repeated START and
+       the read, which no test made. A STOP or START in place of the eighth
+       bit of a byte made the slave write that byte and move the address.
+     - high
+     - The slave takes a byte only when SCL falls after its eighth bit.
+       *Interface* gives the outcome of every cut byte, repeated START and
+       read past the last register.
+     - ``tb_i2c_repeated_start``, ``tb_i2c_sr_writes``,
+       ``tb_i2c_bus_errors``, ``tb_i2c_planted``
+   * - X3
+     - ``OVERRUNS`` and ``UNDERRUNS`` had never counted through the top
+       level. The camera jumps of ``tb_late_lines`` fell so that only one
+       delay lay inside a frame.
+     - medium
+     - Two lines of one frame are stretched by 0.9 of a line. No legal
+       stimulus overruns a line SRAM (README known issues).
+     - ``tb_late_lines`` (underrun, interrupt, end reason 0x09),
+       ``tb_port_full_negative`` (overruns with the D-PHY counts opened)
+   * - X4
+     - The frame in which a replugged camera returns held the decoder's
+       acquisition line and lasted 750.32 line periods.
+     - low
+     - A long acquisition line after a whole search line keeps a flywheel
+       tick at 3600 samples.
+     - ``decode-flywheel-tick`` and its negative, full-size unplug run
+   * - X5
+     - ``control_ooc``, ``csi2-ooc`` and the no-overrun check of
+       ``tb_port_full`` had no case that must fail, and the result script
+       passed a log cut before routing on its placement estimate.
+     - medium
+     - The Fmax is read only after routing. Each check has a planted bad
+       input.
+     - ``control_ooc_negative_target``, ``control_ooc_negative_unrouted``,
+       ``csi2-ooc-negative-target``, ``csi2-ooc-negative-unrouted``,
+       ``tb_port_full_negative``
+   * - X6
+     - The release did not run the Murphi models, redid its stages by date,
+       kept a listed miss that passed, and never measured the prepare times
+       at the pads.
+     - low
+     - ``make release`` runs ``make model``, stamps its stages by content and
+       names every listed miss that passed. The four-state run measures the
+       prepare times of every lane.
+     - ``release-model``, ``stamp-selftest``, ``summary-selftest``,
+       ``tb_xcheck_hs_prepare``, ``tb_xcheck_clk_prepare`` and their
+       negative ``tb_xcheck_prepare_negative``
