@@ -499,6 +499,13 @@ abandons the fetch, and the words still owed for it are read and dropped
 before the next fetch's words. A blend line without its fetched pair is sent
 black with ``line_late``.
 
+A fall of ``store_ready`` ends every read in flight. The field store resets
+its request and read data crossings while ``store_ready`` is low, so the
+de-interlacer clears the count of words it is owed and takes the first word
+after the fall as the first word of a later fetch. A field store, or a
+testbench's stand-in for one, that still delivers words of an earlier request
+after the fall shifts every later read by those words.
+
 Cycle budget
 ~~~~~~~~~~~~
 

@@ -466,7 +466,9 @@ The harness feeds every tick to a ``FrameTimer`` and every field write to a
 ``Deinterlacer`` and builds the expected line SRAM entries from their
 commands. The entries that the port side receives are compared frame by frame,
 tag and word. A frame that touches a reset may lose entries and may end with
-the bare frame end of reason 0x04. The field writes at ``wr_*`` are checked
+the bare frame end of reason 0x04. The field store stand-in drops every read
+request and word in flight while ``store_ready`` is low, as the field store's
+crossing resets do. The field writes at ``wr_*`` are checked
 against the model's buffer, line and pixels, and ``stat_relock``,
 ``stat_flagged``, ``stat_overrun`` and ``stat_underrun`` against the model or
 against zero. Every scenario makes these checks (``-entries``, ``-pairing``,

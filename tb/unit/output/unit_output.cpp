@@ -899,6 +899,15 @@ void Bench::store_side() {
     // words taken at the edge just passed
     if (top_->rd_valid && top_->rd_ready && !read_words_.empty())
         read_words_.pop_front();
+
+    // Empty the read path while the store is down. The field store resets its
+    // request and read data crossings whenever store_ready is low, and the
+    // de-interlacer counts no word of an earlier request after the fall.
+    if (!store_ready) {
+        requests_.clear();
+        read_words_.clear();
+    }
+
     if (top_->rd_req_valid && top_->rd_req_ready) {
         requests_.push_back({top_->rd_req_buffer, top_->rd_req_line, top_->rd_req_half, dec_cycles_ + 200});
         long held = top_->rd_req_line < kActive ? store_fields_[top_->rd_req_buffer * kActive + top_->rd_req_line] : -1;

@@ -226,14 +226,14 @@ keeps them visible in every run without failing CI or the release.
     that the check judged whole, and fails if there is none. The unplug
     scenario of 0cf9351 run with it rejects whole frame 3 of vc0, so it is
     no longer a listed miss.
-30. A field store drop of a few cycles in the line before a frame start tick,
-    after that line's field write, spoils the first line of the next live
-    frame. That frame is bob only, and the RTL sends its line 0 with other
-    content than the blend rule of *Output path* and the system model give
-    (word 0 is 0x13171010 against 0x1A171710 in the `embedded_store`
-    scenario of `unit_output`). The release 1.0 RTL of ce40451 does the
-    same. The cause is not found. `unit_output-embedded_store-entries` and
-    `unit_output-embedded_store-rule-content` are listed misses.
+30. When `store_ready` falls, the de-interlacer forgets the reads it is still
+    owed and relies on the field store to drop those requests and words, which
+    the reset of its crossings does. Nothing in the RTL catches a word of an
+    earlier request that still arrives after the fall. The output unit bench's
+    field store stand-in drops them in the same way, and the 144-cycle drop of
+    its `embedded_store` scenario is shorter than any drop of the field store
+    itself, which lasts at least a dec reset or the controller's
+    initialization.
 31. A frame start that an overrun moves onto a bare frame end goes out as
     frame start and frame end without the embedded-data packet, because a
     bare entry has no line SRAM slot for the snapshot words. Only the output
