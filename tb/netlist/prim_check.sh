@@ -55,16 +55,17 @@ memories=$build/prim_memories_mapped.v
 shapes="$(grep -c "DATA_WIDTH_A(32'd36)" "$memories" 2>/dev/null) $(grep -c "DATA_WIDTH_A(32'd18)" "$memories" 2>/dev/null)"
 shapes="$shapes $(grep -c "DATA_WIDTH_A(32'd4)" "$memories" 2>/dev/null) $(grep -c "PDPW16KD " "$memories" 2>/dev/null)"
 shapes="$shapes $(grep -c "MULT18X18D " "$build/prim_multipliers_mapped.v" 2>/dev/null)"
-if echo "$shapes" | grep -q "^3 2 3 2 4$"; then
-    echo "netlist_prim_shapes pass DP16KD 36-bit x3, 18-bit x2, 4-bit x3, PDPW16KD x2, MULT18X18D x4" >> "$result"
+shapes="$shapes $(grep -c "DATA_WIDTH_A(32'd9)" "$memories" 2>/dev/null) $(grep -c "\.CLKB(clk_byte)" "$memories" 2>/dev/null)"
+if echo "$shapes" | grep -q "^3 2 3 2 4 4 4$"; then
+    echo "netlist_prim_shapes pass DP16KD 36-bit x3, 18-bit x2, 4-bit x3, 9-bit x4 read on clk_byte, PDPW16KD x2, MULT18X18D x4" >> "$result"
 else
-    echo "netlist_prim_shapes fail mapped counts $shapes, expected 3 2 3 2 4" >> "$result"
+    echo "netlist_prim_shapes fail mapped counts $shapes, expected 3 2 3 2 4 4 4" >> "$result"
 fi
 
 # Compare every model with its RTL
 echo "prim_check: building the bench on tb/prims"
 bench "$build/models" tb/prims
-for model in dp16kd pdpw16kd mult18x18d; do
+for model in dp16kd dp16kd_9bit pdpw16kd mult18x18d; do
     line=$(grep -o "prim_check: $model [0-9]* checks, [0-9]* failed" "$build/models.log")
     if echo "$line" | grep -q " [1-9][0-9]* checks, 0 failed"; then
         echo "netlist_$model pass $(echo "$line" | grep -o '[0-9]* checks' | grep -o '[0-9]*') comparisons with the RTL, none differ" >> "$result"
@@ -99,6 +100,12 @@ if echo "$line" | grep -q " [1-9][0-9]* failed"; then
     echo "netlist_prim_collide_negative pass same-edge reads of the chroma memories caught, $(echo "$line" | grep -o '[0-9]* failed' | grep -o '[0-9]*') of $(echo "$line" | grep -o '[0-9]* checks' | grep -o '[0-9]*') comparisons differ" >> "$result"
 else
     echo "netlist_prim_collide_negative fail same-edge reads of the chroma memories not caught (${line:-no result}), see $build/collide.log" >> "$result"
+fi
+line=$(grep -o "prim_check: dp16kd_9bit [0-9]* checks, [0-9]* failed" "$build/collide.log")
+if echo "$line" | grep -q " [1-9][0-9]* failed"; then
+    echo "netlist_prim_collide_9bit_negative pass same-edge reads of the line SRAM bank on the shared clock edges caught, $(echo "$line" | grep -o '[0-9]* failed' | grep -o '[0-9]*') of $(echo "$line" | grep -o '[0-9]* checks' | grep -o '[0-9]*') comparisons differ" >> "$result"
+else
+    echo "netlist_prim_collide_9bit_negative fail same-edge reads of the line SRAM bank not caught (${line:-no result}), see $build/collide.log" >> "$result"
 fi
 
 # Run the chroma unit in Icarus over two resets with one ks_chroma file
@@ -179,6 +186,7 @@ plant_collision pdpw16kd_collision PDPW16KD.v 's/read_from == written_address) b
 plant dp16kd_clear dp16kd DP16KD.v 's/sync_reset_b = RESETMODE == "SYNC" && RSTB/sync_reset_b = 1'"'"'b0/'
 plant dp16kd_init dp16kd DP16KD.v 's/INIT_ALL\[20 \* i +: 18\]/INIT_ALL[20 * i + 1 +: 18]/'
 plant dp16kd_nibble dp16kd DP16KD.v 's/slot\[4 \* address\[2\] +: 4\]/slot[4 * !address[2] +: 4]/'
+plant dp16kd_9bit_address dp16kd_9bit DP16KD.v 's/9: memory\[address\[13:3\]\] <= data\[8:0\];/9: memory[address[12:3]] <= data[8:0];/'
 plant pdpw16kd_outreg pdpw16kd PDPW16KD.v 's/^        if (OCER)$/        if (1'"'"'b1)/'
 plant mult18x18d_sign mult18x18d MULT18X18D.v 's/{SIGNEDB & b\[17\], b}/{1'"'"'b0, b}/'
 

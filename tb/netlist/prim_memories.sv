@@ -3,6 +3,7 @@
 module prim_memories (
     input  logic        clk,
     input  logic        clk_read,
+    input  logic        clk_byte,
     input  logic        rst,
     input  logic        rst_read,
 
@@ -13,6 +14,13 @@ module prim_memories (
     input  logic        line_clear,
     input  logic [8:0]  line_read_address,
     output logic [25:0] line_data,
+
+    input  logic        bank_write,
+    input  logic [10:0] bank_write_address,
+    input  logic [31:0] bank_write_data,
+    input  logic        bank_read,
+    input  logic [10:0] bank_read_address,
+    output logic [31:0] bank_data,
 
     input  logic        delay_write,
     input  logic [11:0] delay_write_address,
@@ -50,6 +58,17 @@ module prim_memories (
         .write_data(line_write_data), .read_enable(line_read), .read_clear(line_clear),
         .read_address(line_read_address), .read_data(line_data)
     );
+
+    // line SRAM bank, 9-bit shape on two clocks
+    logic [31:0] bank_words [1932];
+
+    always_ff @(posedge clk)
+        if (bank_write)
+            bank_words[bank_write_address] <= bank_write_data;
+
+    always_ff @(posedge clk_byte)
+        if (bank_read)
+            bank_data <= bank_words[bank_read_address];
 
     // video delay, 4-bit shape
     ks_chroma_ram #(.DEPTH(4096), .WIDTH(12)) video_delay (

@@ -6,15 +6,19 @@ module tb_prim_check;
 
     localparam int CYCLES = 200000;
     localparam int FILL = 4100;
+    localparam int BANK_WORDS = 1932;
 
-    logic clk = 1'b0, clk_read = 1'b0;
+    // clk_byte shares every fifth edge with clk to bring the line SRAM bank
+    // under the same-edge rule of the block RAM model
+    logic clk = 1'b0, clk_read = 1'b0, clk_byte = 1'b0;
     always #5.0 clk = ~clk;
     always #3.7 clk_read = ~clk_read;
+    always #3.0 clk_byte = ~clk_byte;
 
     int cycle = 0, read_cycle = 0;
-    int checks [3] = '{0, 0, 0};
-    int failures [3] = '{0, 0, 0};
-    string names [3] = '{"dp16kd", "pdpw16kd", "mult18x18d"};
+    int checks [4] = '{0, 0, 0, 0};
+    int failures [4] = '{0, 0, 0, 0};
+    string names [4] = '{"dp16kd", "pdpw16kd", "mult18x18d", "dp16kd_9bit"};
 
     // Count a comparison and report the first mismatches of each model
     task automatic compare(input int model, input string what, input logic [63:0] rtl_value,
@@ -33,6 +37,9 @@ module tb_prim_check;
     logic        line_write = 0, line_read = 0, line_clear = 1;
     logic [8:0]  line_write_address = 0, line_read_address = 0;
     logic [25:0] line_write_data = 0;
+    logic        bank_write = 0, bank_read = 0, bank_loaded = 0;
+    logic [10:0] bank_write_address = 0, bank_read_address = 0, bank_last_address = 0;
+    logic [31:0] bank_write_data = 0;
     logic        delay_write = 0;
     logic [11:0] delay_write_address = 0, delay_read_address = 0, delay_write_data = 0;
     logic [9:0]  phase = 0, luma_address_a = 0, luma_address_b = 0;
@@ -45,6 +52,7 @@ module tb_prim_check;
 
     // Outputs of both sides
     logic [25:0] line_data [2];
+    logic [31:0] bank_data [2];
     logic [11:0] delay_data [2];
     logic [15:0] sine [2], cosine [2];
     logic [17:0] luma_a [2], luma_b [2];
@@ -59,6 +67,8 @@ module tb_prim_check;
         .clk, .clk_read, .rst, .rst_read,
         .line_write, .line_write_address, .line_write_data, .line_read, .line_clear, .line_read_address,
         .line_data(line_data[0]),
+        .clk_byte, .bank_write, .bank_write_address, .bank_write_data, .bank_read, .bank_read_address,
+        .bank_data(bank_data[0]),
         .delay_write, .delay_write_address, .delay_write_data, .delay_read_address, .delay_data(delay_data[0]),
         .phase, .sine(sine[0]), .cosine(cosine[0]),
         .luma_address_a, .luma_address_b, .luma_a(luma_a[0]), .luma_b(luma_b[0]),
@@ -72,6 +82,8 @@ module tb_prim_check;
         .clk, .clk_read, .rst, .rst_read,
         .line_write, .line_write_address, .line_write_data, .line_read, .line_clear, .line_read_address,
         .line_data(line_data[1]),
+        .clk_byte, .bank_write, .bank_write_address, .bank_write_data, .bank_read, .bank_read_address,
+        .bank_data(bank_data[1]),
         .delay_write, .delay_write_address, .delay_write_data, .delay_read_address, .delay_data(delay_data[1]),
         .phase, .sine(sine[1]), .cosine(cosine[1]),
         .luma_address_a, .luma_address_b, .luma_a(luma_a[1]), .luma_b(luma_b[1]),
@@ -145,6 +157,10 @@ module tb_prim_check;
         line_write_data <= 26'($urandom);
         delay_write <= cycle < FILL || $urandom_range(0, 1) == 0;
         delay_write_data <= 12'($urandom);
+        bank_write <= cycle < FILL || $urandom_range(0, 1) == 0;
+        bank_write_data <= $urandom;
+        bank_last_address <= bank_write_address;
+        bank_write_address <= cycle < FILL ? 11'(cycle % BANK_WORDS) : 11'($urandom_range(0, BANK_WORDS - 1));
 
         // Pick addresses, often the one the other port used on the edge before.
         // The chroma memories never read the word being written, which the
@@ -197,10 +213,42 @@ module tb_prim_check;
         staged_pop <= $urandom_range(0, 3) != 0;
     end
 
+    // Line SRAM bank read side: compare, then pick the next read
+    logic [10:0] next_bank_read;
+    longint      next_edge;
+    bit          shared_edge;
+
+    always @(negedge clk_byte) begin
+        if (bank_read)
+            bank_loaded = 1'b1;
+        if (bank_loaded)
+            compare(3, "bank_data", 64'(bank_data[0]), 64'(bank_data[1]));
+
+        // Read the word written on the edge before, the word about to be
+        // written, or any word. A read on an edge that clk shares must not
+        // hit the word written there unless PRIM_COLLIDE asks for it. The
+        // write side drives the address of a shared edge 2 ns earlier.
+        next_edge = longint'($realtime * 1000.0) + 3000;
+        shared_edge = next_edge % 10000 == 5000;
+        case ($urandom_range(0, 3))
+            0: next_bank_read = bank_last_address;
+            1: next_bank_read = bank_write_address;
+            default: next_bank_read = 11'($urandom_range(0, BANK_WORDS - 1));
+        endcase
+`ifdef PRIM_COLLIDE
+        if (shared_edge && pick_old())
+            next_bank_read = bank_write_address;
+`endif
+        if (shared_edge && bank_write && next_bank_read == bank_write_address && !COLLIDE)
+            next_bank_read = next_bank_read == 11'(BANK_WORDS - 1) ? 11'd0 : next_bank_read + 11'd1;
+        bank_read_address <= next_bank_read;
+        bank_read <= cycle >= FILL && $urandom_range(0, 3) != 0;
+    end
+
     // Report each model
     initial begin
         wait (cycle == CYCLES);
-        for (int m = 0; m < 3; m++)
+        for (int m = 0; m < 4; m++)
             $display("prim_check: %s %0d checks, %0d failed", names[m], checks[m], failures[m]);
         $finish;
     end
