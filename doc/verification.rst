@@ -675,11 +675,13 @@ Target                   Contents                                               
 ``netlist_prims``        ``DP16KD``, ``PDPW16KD`` and ``MULT18X18D`` models against
                          the RTL they are mapped from by the flow's own synthesis
                          script, every memory and multiplier shape of the design
-                         (DP16KD 36, 18 and 4 bits wide, PDPW16KD, MULT18X18D),
+                         (DP16KD 36, 18, 9 and 4 bits wide, PDPW16KD, MULT18X18D),
                          and the collision checks of *Floorplan*, *Block RAM port
-                         collisions*. Planted faults: no clear, wrong initial
-                         value, a nibble swapped, no ``PDPW16KD`` output
-                         register, a multiplier sign
+                         collisions*. The 9-bit shape is a line SRAM bank written
+                         on one clock and read on another that shares every fifth
+                         edge. Planted faults: no clear, wrong initial value, a
+                         nibble swapped, a 9-bit write without its top address
+                         bit, no ``PDPW16KD`` output register, a multiplier sign
 ``prims``, ``clocks``,   primitive models, the clock and reset bench and the SDRAM
 ``io``                   I/O cells in Icarus and Verilator, each with a build of
                          wrong expectations that must fail
@@ -1123,9 +1125,6 @@ Known gaps
   with ``ks_port_balance`` on the frame starts of its failover scenario, so
   that scenario does not test the balanced rule. ``port_balance``,
   ``tb_port_full`` and the acceptance runs do.
-* ``netlist_prims`` maps no DP16KD in 9-bit mode, the shape of the two-bank
-  line SRAM, so that shape of the block RAM model is compared with the RTL
-  only through the netlist smoke run of the release.
 * No test aims a dec reset at the snapshot words of a start entry, and no
   test resets a domain while a port decimates, so the black snapshot words
   and the balance state across a reset (*Clocks and resets*, *A reset of

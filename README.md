@@ -249,6 +249,3 @@ keeps them visible in every run without failing CI or the release.
     can then be three frame periods apart. A dec reset restarts the stamp
     counter while the stored points keep the old count until each channel
     has decided again. No test resets a domain while a port decimates.
-34. `netlist_prims` maps no DP16KD in 9-bit mode, the shape that the
-    two-bank line SRAM takes, so that shape of the block RAM model is
-    compared with the RTL only in the netlist smoke run.
