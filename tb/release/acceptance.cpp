@@ -195,7 +195,10 @@ class Recorder {
             start.number = command.tag.frame_number;
             start.flagged = command.tag.flag_start || command.op == sys::Op::pattern;
             start.reason = command.tag.reason;
-            start.stamp = command.tag.stamp;
+            // The model puts the stamp on the entry, not on the command, so it is
+            // read from the dec counter, which the model's tick follows within a
+            // decoder block.
+            start.stamp = uint16_t(stamp_now());
             record.start_by_number[start.number] = record.timer_starts.size();
             record.timer_starts.push_back(start);
         }
@@ -1378,7 +1381,8 @@ void failover_relock(const std::string& result_path, int offset) {
         return near;
     };
     std::string listed, unused;
-    bench.results().check(name + "_phases", placed(0, listed),
+    bool near = placed(0, listed);
+    bench.results().check(name + "_phases", near,
                           format("target 0, 375 and 562 modulo 750 within 6 lines and the relock at stamp %d within "
                                  "10:",
                                  offset) +
@@ -1471,7 +1475,8 @@ void failover_drift(const std::string& result_path) {
     };
     std::vector<ExtraFrame> extra = extra_frames(recorder, settings.windows);
     std::string listed, unused;
-    bench.results().check(name + "_order_steady", settled > 0 && steady(extra, listed),
+    bool steady_order = steady(extra, listed);
+    bench.results().check(name + "_order_steady", settled > 0 && steady_order,
                           listed + "; stamps of vc2/vc3 and vc3 behind vc2 in line periods:" + stamps);
     std::vector<ExtraFrame> flipping = extra;
     for (size_t k = 0; k <= crossings.size(); ++k)
