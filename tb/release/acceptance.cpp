@@ -826,7 +826,7 @@ void check_balance(Harness& bench, Recorder& recorder, const std::string& name, 
                               "the same windows with every frame sent, as without decimation, are rejected");
     }
 
-    // Intervals between sent frames of each channel from its first live frame
+    // Intervals between sent frames of each channel up to and from its first live frame
     auto worst_interval = [&](int c, const std::vector<ReceivedFrame>& frames, std::string& listed) {
         const ChannelRecord& record = recorder.channel(c);
         uint64_t live = UINT64_MAX;
@@ -838,7 +838,7 @@ void check_balance(Harness& bench, Recorder& recorder, const std::string& name, 
         double worst = 0;
         int counted = 0;
         for (size_t k = 1; k < frames.size(); ++k) {
-            if (frames[k - 1].start_ps < live || frames[k].start_ps >= stop)
+            if (frames[k].start_ps < live || frames[k].start_ps >= stop)
                 continue;
             double interval = double(frames[k].start_ps - frames[k - 1].start_ps);
             ++counted;
@@ -851,13 +851,10 @@ void check_balance(Harness& bench, Recorder& recorder, const std::string& name, 
     };
     bool intervals_pass = true;
     std::string interval_listed;
-    int first_healthy = -1;
     for (int c = 0; c < 4; ++c) {
         std::string at;
         double worst = worst_interval(c, recorder.channel(c).frames, at);
         bool healthy = settings.healthy >> c & 1;
-        if (healthy && first_healthy < 0)
-            first_healthy = c;
         if (healthy)
             intervals_pass &= worst > 0 && worst <= sent_interval_limit(c);
         interval_listed += format(" vc%d%s longest %s, limit %.5f ms;", c, healthy ? "" : " (relocking, not judged)",
@@ -868,16 +865,23 @@ void check_balance(Harness& bench, Recorder& recorder, const std::string& name, 
                           "between sent frames from each channel's first live frame, limit two of its camera's "
                           "frame periods and 36 us:" +
                               interval_listed);
-    std::vector<ReceivedFrame> skipped;
-    const ChannelRecord& victim = recorder.channel(std::max(first_healthy, 0));
-    for (size_t k = 0; k < victim.frames.size(); ++k)
-        if (k != victim.frames.size() / 2)
-            skipped.push_back(victim.frames[k]);
+    // take the last two sent frames but one out of the healthy channel with the most frames
+    int victim = 0;
+    for (int c = 0; c < 4; ++c)
+        if ((settings.healthy >> c & 1) &&
+            recorder.channel(c).frames.size() > recorder.channel(victim).frames.size())
+            victim = c;
+    std::vector<ReceivedFrame> skipped = recorder.channel(victim).frames;
+    size_t last = 0;
+    for (size_t k = 2; k + 1 < skipped.size(); ++k)
+        if (skipped[k + 1].start_ps < stop)
+            last = k;
+    if (last)
+        skipped.erase(skipped.begin() + long(last) - 1, skipped.begin() + long(last) + 1);
     std::string unused_at_text;
-    double skipped_worst = worst_interval(std::max(first_healthy, 0), skipped, unused_at_text);
-    bench.results().check(name + "_sent_intervals_negative",
-                          skipped_worst > sent_interval_limit(std::max(first_healthy, 0)),
-                          format("vc%d without its middle sent frame is rejected (%.5f ms)", std::max(first_healthy, 0),
+    double skipped_worst = worst_interval(victim, skipped, unused_at_text);
+    bench.results().check(name + "_sent_intervals_negative", last && skipped_worst > sent_interval_limit(victim),
+                          format("vc%d without two sent frames before its last is rejected (%.5f ms)", victim,
                                  skipped_worst * 1e-9));
 }
 
