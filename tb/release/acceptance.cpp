@@ -1431,7 +1431,9 @@ void failover_drift(const std::string& result_path) {
     uint64_t stop = bench.now();
     bench.finish_checks();
 
-    // settled two frame periods after the last lock
+    // Settled two frame periods after the last lock. The load windows start one
+    // frame period earlier, when the frames of the old order have ended, because
+    // the run is too short for a window after the settled time.
     uint64_t settled = 0;
     for (int c = 0; c < 4; ++c)
         for (uint64_t time : recorder.channel(c).relock_ps)
@@ -1440,7 +1442,7 @@ void failover_drift(const std::string& result_path) {
     BalanceSettings settings;
     settings.windows.push_back({down_at + uint64_t(3 * kLinePs), stop, 1});
     settings.stop = stop;
-    settings.load_from = settled;
+    settings.load_from = settled - uint64_t(frame_ps);
     settings.events.push_back({down_at, 4, "the port-down write"});
     for (int c = 0; c < 4; ++c)
         for (uint64_t time : recorder.channel(c).relock_ps)
