@@ -153,27 +153,35 @@ shorter, so the frames are not spread, although no channel skips two frames
 in a row. A channel's frame 4 line periods before or after another's is then
 no longer on the point half a cycle from the other's frame before, so the
 system model, which takes the decision before the latest one, agrees with
-the scheduler only when the scheduler takes such frame starts in the same
-cycle or in the order of their stamps.
+the scheduler only when the scheduler takes such frame starts in the order
+of their stamps.
 
-``ks_port_balance`` synthesizes to 963 LUT4, 218 carry cells and 80
-flip-flops on its own. Its decision is combinational from the stamp of the
-entry, because the scheduler latches the choice in the cycle in which it
-takes the frame start entry. The arcs between the stored points of the
-channels are registered and lag a decision by one cycle. This is safe because
-a channel that decided in the cycle before lies within 4 line periods of the
-deciding one and is placed on its points. Out of context (``make ooc
-UNIT=ks_port_sched``, seed 23) the scheduler reaches 82.1 MHz on
-``clk_byte``, against 128.3 MHz with the odd-frame rule of release 1.0 and
-the 99 MHz that a third above 74.25 MHz asks. The path runs from the stored
-phases through the deciding channel's distances into ``frame_send``.
+``ks_port_balance`` serves one deciding channel at a time, the lowest-numbered
+first, and evaluates the rule over ten cycles with one shared subtractor. It
+takes the three distances between the other channels' points and then the
+distance from the deciding stamp to each of them, keeps the compared result
+of each step, and registers the answer with a valid strobe. A decimated frame
+start waits for that answer, about 12 cycles after its request when nothing
+else is pending and at most 21 in the unit bench. Any decision of another channel
+during the steps restarts them, so the answer always rests on the state of
+the cycle that gives it. Channels that do not decimate are decided at once
+and only recorded. The rule does not depend on the order of decisions taken
+within 4 line periods of each other, so serving them one after another gives
+the decisions of the system model.
+
+``ks_port_balance`` synthesizes to 337 LUT4, 16 carry cells and 130
+flip-flops on its own (963 LUT4 and 218 carry cells when it decided every
+channel combinationally). In ``csi2-ooc`` the scheduler and both ports take
+1,884 LUT4 (2,340 before) and reach 122.7 MHz on ``clk_byte`` against the
+99 MHz that a third above 74.25 MHz asks (83.0 MHz before).
 
 Verification
 ^^^^^^^^^^^^
 
 ``make port_balance`` drives ``ks_port_balance`` in Verilator with frame
-starts of four cameras, compares every decision with the system model's
-``Balance`` and checks the rules on the RTL's own choices. The same target
+starts of four cameras through the request and answer handshake, compares
+every decision with the system model's ``Balance``, requires every answer
+within 32 cycles and checks the rules on the RTL's own choices. The same target
 runs the model alone over long random drifts and relocks. It builds four
 planted copies of the RTL: without the send after a skip, without extra
 frames, with no window (``WINDOW`` 0) and with no hysteresis
@@ -711,25 +719,27 @@ register file counts both (see *Interface*, *Channel status and counters*).
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The scheduler holds one instance for all four channels. Channel c uses bit c
-of each 4-bit vector, bits 11c + 10 to 11c of ``stamp`` and 16c + 15 to 16c
-of ``number``.
+of each 4-bit vector and bits 11c + 10 to 11c of ``stamp``.
 
 ============== === ===== ======================================================
 Port           Dir Width Meaning
 ============== === ===== ======================================================
 ``clk_byte``   in  1
 ``rst_byte``   in  1     synchronous reset, forgets every channel's decisions
+``request``    in  4     a decimated frame start entry waits for its answer
 ``decide``     in  4     the scheduler takes the channel's frame start entry
                          in this cycle and fixes its frame
 ``decimate``   in  4     the channel's effective port carries more than two
                          enabled channels
-``stamp``      in  44    tag bits 37:27 of each deciding entry
-``number``     in  64    frame number of each head entry, not used by the rule
-``send``       out 4     combinational: send the deciding channel's frame
+``stamp``      in  44    tag bits 37:27 of each head entry
+``valid``      out 4     registered: the answer for the channel is ready, held
+                         until ``decide`` or until ``request`` falls
+``send``       out 4     registered: send the channel's frame, with ``valid``
 ============== === ===== ======================================================
 
 ``CYCLE`` (1500), ``HYSTERESIS`` (8) and ``WINDOW`` (4) are parameters, in
-line periods. The scheduler's ``frame_send`` for channel c becomes
+line periods. The scheduler decides a decimated frame start only in a cycle
+with ``valid[c]``, and its ``frame_send`` for channel c becomes
 ``port_usable && link_up && (!decimate[c] || send[c])`` at ``decide[c]``.
 
 ``ks_csi_port`` (byte, sclk)

@@ -24,8 +24,8 @@ port_balance:
 	@mkdir -p $(BALANCE) $(BALANCE_RESULTS)
 	@rm -f $(BALANCE_RESULTS)/port_balance.result
 	@echo "port_balance: building the bench and four planted copies"
-	@sed 's/if (decisions\[z\] != 2.d0 \&\& !sent\[z\])/if (1'"'"'b0)/' rtl/ks_port_balance.sv > $(BALANCE)/planted_skip.sv
-	@sed 's/send\[z\] = enough \&\& !blocked \&\& bunched_skip \&\& !bunched_send;/send[z] = 1'"'"'b0;/' rtl/ks_port_balance.sv > $(BALANCE)/planted_extra.sv
+	@sed 's/if (decisions\[deciding\] != 2.d0 \&\& !sent\[deciding\])/if (1'"'"'b0)/' rtl/ks_port_balance.sv > $(BALANCE)/planted_skip.sv
+	@sed 's/choice = enough \&\& !blocked \&\& bunched_skip \&\& !bunched_send;/choice = 1'"'"'b0;/' rtl/ks_port_balance.sv > $(BALANCE)/planted_extra.sv
 	@for plant in skip extra; do \
 	  if cmp -s rtl/ks_port_balance.sv $(BALANCE)/planted_$$plant.sv; then echo "not planted" > $(BALANCE)/planted_$$plant.sv; fi; \
 	done

@@ -42,7 +42,6 @@ module ks_port_sched
     logic [4:0]  reason [4];
     logic [15:0] frame_number [4];
     logic [43:0] stamp;
-    logic [63:0] number;
 
     always_comb begin
         for (int c = 0; c < 4; c++) begin
@@ -55,7 +54,6 @@ module ks_port_sched
             reason[c]       = entry_tag[38*c+16 +: 5];
             frame_number[c] = entry_tag[38*c +: 16];
             stamp[11*c +: 11] = entry_tag[38*c+27 +: 11];
-            number[16*c +: 16] = entry_tag[38*c +: 16];
         end
     end
 
@@ -87,7 +85,7 @@ module ks_port_sched
     // Per-channel frame state, fixed at each frame start
     logic [3:0] decided, frame_send, frame_port;
     logic [3:0] done_q, done_d, blank, ready, send, drop, granted, finish, cut;
-    logic [3:0] closed_sent, decide, decimate, balance_send;
+    logic [3:0] closed_sent, decide, decimate, balance_request, balance_valid, balance_send;
 
     assign blank = done_q | done_d;
     assign entry_done = done_q;
@@ -98,19 +96,25 @@ module ks_port_sched
                     && (decided[c] || !frame_start[c]);
             send[c]  = ready[c] && frame_send[c] && link_up[frame_port[c]];
             drop[c]  = ready[c] && !send[c] && !granted[c];
-            decide[c] = cfg_valid && entry_valid[c] && !blank[c] && frame_start[c] && !decided[c];
             decimate[c] = load[port_of[c]] > 3'd2;
+            balance_request[c] = cfg_valid && entry_valid[c] && !blank[c] && frame_start[c] && !decided[c]
+                              && decimate[c];
+            decide[c] = cfg_valid && entry_valid[c] && !blank[c] && frame_start[c] && !decided[c]
+                     && (!decimate[c] || balance_valid[c]);
         end
     end
 
-    // pick the frames of a port that carries more than two channels
+    // Pick the frames of a port that carries more than two channels. A
+    // decimated frame start waits about twelve cycles for the registered
+    // answer.
     ks_port_balance balance (
         .clk_byte(clk_byte),
         .rst_byte(rst_byte),
+        .request(balance_request),
         .decide(decide),
         .decimate(decimate),
         .stamp(stamp),
-        .number(number),
+        .valid(balance_valid),
         .send(balance_send)
     );
 

@@ -31,16 +31,21 @@ struct Scenario {
     std::array<int, 4> setup_stamps{{-1, -1, -1, -1}};
 };
 
-// RTL decisions in the scheduler's order, cycle by cycle around each decision
+constexpr uint64_t kLongestWait = 32;  // byte cycles from a request to its answer
+
+// The module driven as the scheduler drives it: a decimated frame start
+// requests and is decided once its answer is valid, any other is decided at
+// once. Idle stretches are cut to two cycles, since the module only changes
+// on a request or a decision.
 class Bench {
   public:
     Bench() : context_(new VerilatedContext), top_(new Vks_port_balance(context_.get())) {
         top_->clk_byte = 0;
         top_->rst_byte = 1;
+        top_->request = 0;
         top_->decide = 0;
         top_->decimate = 0;
         top_->stamp = 0;
-        top_->number = 0;
         for (int i = 0; i < 4; ++i)
             clock();
         top_->rst_byte = 0;
@@ -55,27 +60,40 @@ class Bench {
         top_->eval();
     }
 
-    // Decide a group of frames in the given cycle and return the send bits.
-    // Idle stretches are cut to two cycles, since the module only changes on
-    // a decision.
-    unsigned decide(uint64_t cycle, const std::vector<const Frame*>& group, unsigned decimating) {
+    // Skip ahead to a cycle with nothing waiting
+    void idle_until(uint64_t cycle) {
+        if (cycle <= cycle_)
+            return;
         uint64_t idle = cycle > cycle_ + 1 ? 2 : cycle - cycle_ - 1;
         for (uint64_t i = 0; i < idle; ++i)
             clock();
         cycle_ = cycle;
-        unsigned mask = 0;
-        for (const Frame* frame : group) {
-            mask |= 1u << frame->channel;
+    }
+
+    // Present the waiting frames for one cycle and return the channels
+    // decided in it, with their send bits
+    unsigned step(const std::vector<const Frame*>& waiting, unsigned decimating, unsigned& send) {
+        unsigned request = 0, decide = 0;
+        for (const Frame* frame : waiting) {
+            unsigned bit = 1u << frame->channel;
             set_stamp(frame->channel, frame->stamp);
+            if (!(decimating & bit) || (top_->valid & bit))
+                decide |= bit;
+            else
+                request |= bit;
         }
-        top_->decide = mask;
+        top_->request = request | (decide & decimating);
+        top_->decide = decide;
         top_->decimate = decimating;
         top_->eval();
-        unsigned send = top_->send;
+        send = top_->send;
         clock();
         top_->decide = 0;
-        return send;
+        ++cycle_;
+        return decide;
     }
+
+    uint64_t cycle() const { return cycle_; }
 
   private:
     void set_stamp(int channel, uint16_t stamp) {
@@ -115,33 +133,56 @@ void run(const Scenario& scenario, ks::ResultFile& results, uint32_t seed) {
     for (const Frame& frame : frames)
         expected.push_back(model.decide(frame.channel, frame.stamp, decimating_at(scenario, frame.decision)));
 
-    // RTL decisions in the scheduler's order, same-cycle decisions together
+    // RTL decisions in the scheduler's order, one waiting frame start per
+    // channel at a time
     std::vector<size_t> order(frames.size());
     for (size_t i = 0; i < order.size(); ++i)
         order[i] = i;
     std::stable_sort(order.begin(), order.end(),
                      [&](size_t a, size_t b) { return frames[a].decision < frames[b].decision; });
+    auto cycle_of = [&](size_t index) { return uint64_t(frames[index].decision * kByteCyclesPerLine); };
     Bench bench;
-    int mismatches = 0, together = 0;
+    int mismatches = 0, together = 0, unanswered = 0;
+    uint64_t longest_wait = 0;
     std::string first_mismatch;
-    for (size_t i = 0; i < order.size();) {
-        uint64_t cycle = uint64_t(frames[order[i]].decision * kByteCyclesPerLine);
-        std::vector<const Frame*> group;
-        std::vector<size_t> indices;
-        while (i < order.size() && uint64_t(frames[order[i]].decision * kByteCyclesPerLine) == cycle) {
-            group.push_back(&frames[order[i]]);
-            indices.push_back(order[i]);
+    std::vector<size_t> waiting;
+    std::vector<uint64_t> posted;
+    for (size_t i = 0; i < order.size() || !waiting.empty();) {
+        if (waiting.empty())
+            bench.idle_until(cycle_of(order[i]));
+
+        // Post the frame starts that have reached the head
+        size_t before = waiting.size();
+        while (i < order.size() && cycle_of(order[i]) <= bench.cycle()) {
+            waiting.push_back(order[i]);
+            posted.push_back(bench.cycle());
             ++i;
         }
-        together += group.size() > 1;
-        unsigned decimating = decimating_at(scenario, frames[indices[0]].decision);
-        unsigned send = bench.decide(cycle, group, decimating);
-        for (size_t index : indices) {
-            Frame& frame = frames[index];
+        together += before == 0 && waiting.size() > 1;
+
+        std::vector<const Frame*> group;
+        for (size_t index : waiting)
+            group.push_back(&frames[index]);
+        unsigned decimating = decimating_at(scenario, frames[waiting[0]].decision);
+        unsigned send = 0;
+        uint64_t now = bench.cycle();
+        unsigned decided = bench.step(group, decimating, send);
+
+        // Compare each decided frame with the model
+        for (size_t k = waiting.size(); k-- > 0;) {
+            Frame& frame = frames[waiting[k]];
+            bool late = now - posted[k] > kLongestWait;
+            if (!((decided >> frame.channel) & 1) && !late)
+                continue;
+            longest_wait = std::max(longest_wait, now - posted[k]);
             frame.sent = !((decimating >> frame.channel) & 1) || ((send >> frame.channel) & 1);
-            if (frame.sent != expected[index] && mismatches++ == 0)
+            if (late)
+                ++unanswered;
+            if ((late || frame.sent != expected[waiting[k]]) && mismatches++ == 0)
                 first_mismatch = ", first vc" + std::to_string(frame.channel) + " at " +
                                  std::to_string(frame.start) + " stamp " + std::to_string(frame.stamp);
+            waiting.erase(waiting.begin() + k);
+            posted.erase(posted.begin() + k);
         }
     }
 
@@ -159,10 +200,14 @@ void run(const Scenario& scenario, ks::ResultFile& results, uint32_t seed) {
     double from = std::max(scenario.decimate_from, enabled) + 2 * kFramePeriod;
     Figures figures = measure(frames, scenario.cameras, from);
     std::printf("unit_port_balance: %s: %d frames, %d sent, %d extra, most inside %d, four for %.0f line periods, "
-                "longest interval %.2f, %d same-cycle decisions\n",
+                "longest interval %.2f, %d frame starts posted together, longest wait %d cycles\n",
                 scenario.name.c_str(), figures.frames, figures.sent, figures.extra_frames, figures.most_inside,
-                figures.four_lines, figures.longest_interval, together);
+                figures.four_lines, figures.longest_interval, together, int(longest_wait));
 
+    results.check(name + "-answer", unanswered == 0 && longest_wait <= kLongestWait,
+                  "longest wait for an answer " + std::to_string(longest_wait) + " cycles, " +
+                      std::to_string(unanswered) + " frame starts without an answer within " +
+                      std::to_string(kLongestWait));
     results.check(name + "-model", mismatches == 0,
                   std::to_string(mismatches) + " of " + std::to_string(frames.size()) +
                       " decisions differ from the model" + first_mismatch);

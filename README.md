@@ -127,15 +127,19 @@ keeps them visible in every run without failing CI or the release.
    frame period. With the short fields of the top-level testbench the stamp
    still counts 1500 line periods, so the frames are not spread there, and
    the model follows the scheduler only where channels that start within 4
-   line periods of each other are decided in the same cycle or in start
-   order. `ks_port_balance` adds 963 LUT4, 218 carry cells and 80 flip-flops
-   to the scheduler. Its choice is combinational from the stamp of the frame
-   start entry into the scheduler's `frame_send`, because the scheduler
-   latches it in the cycle in which it takes the entry. Out of context the
-   scheduler alone now reaches 82.1 MHz on `clk_byte` (128.3 MHz with the
-   release 1.0 rule), and `csi2-ooc` 83.0 MHz against its 99 MHz target, so
-   `csi2-ooc-byte` fails and is a listed miss. The clock itself is 74.25 MHz.
-   The whole design has not been placed and routed with it.
+   line periods of each other are decided in start order.
+   `ks_port_balance` serves one decimated frame start at a time over
+   about ten cycles with one shared subtractor and answers through a
+   registered handshake, so out of context the scheduler alone reaches
+   131.8 MHz on `clk_byte` (82.1 MHz with the combinational choice, 128.3 MHz
+   with the release 1.0 rule) and `csi2-ooc` 122.7 MHz against its 99 MHz
+   target. It still takes 337 LUT4, 16 carry cells and 130 flip-flops
+   (963 LUT4 before), against about 150 planned, and `csi2-ooc` synthesizes
+   the scheduler and both ports to 1,884 LUT4 against 1,534 for the
+   release 1.0 RTL in the same flow, more than the tenth planned. Most of
+   the remaining logic is the rule's final decision, which is evaluated in
+   one cycle from the stored relations. The whole design has not been placed
+   and routed with it.
 6. Port A's packetizer is placed about 50 columns from its lanes, because the
    static placer cannot take regions on fabric cells (its legaliser did not
    finish in 26 minutes with them). byte is met with margin on every seed.
