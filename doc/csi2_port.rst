@@ -162,12 +162,13 @@ takes the three distances between the other channels' points and then the
 distance from the deciding stamp to each of them, keeps the compared result
 of each step, and registers the answer with a valid strobe. A decimated frame
 start waits for that answer, about 12 cycles after its request when nothing
-else is pending and at most 21 in the unit bench. Any decision of another channel
-during the steps restarts them, so the answer always rests on the state of
-the cycle that gives it. Channels that do not decimate are decided at once
-and only recorded. The rule does not depend on the order of decisions taken
-within 4 line periods of each other, so serving them one after another gives
-the decisions of the system model.
+else is pending and at most 24 in the unit bench, where two channels wait
+together. Any decision of another channel during the steps restarts them, so
+the answer always rests on the state of the cycle that gives it. Channels
+that do not decimate are decided at once and only recorded. The rule does
+not depend on the order of decisions taken within 4 line periods of each
+other, so serving them one after another gives the decisions of the system
+model, also when the lower channel has the later stamp.
 
 ``ks_port_balance`` synthesizes to 337 LUT4, 16 carry cells and 130
 flip-flops on its own (963 LUT4 and 218 carry cells when it decided every

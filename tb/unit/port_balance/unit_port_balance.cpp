@@ -24,6 +24,7 @@ struct Scenario {
     double enable_last_from = 0; // channel 3 makes frames from this time on
     bool together = false;       // every decision 2 line periods after its frame start
     bool consecutive = false;    // and channel c's decision c cycles later
+    double gather = 0;           // decisions held to the next multiple of this many line periods
     bool forced_four = false;    // four may overlap in a relocked channel's forced first frame
     int most_extra = -1;         // bound on extra frames, or none
     int most_inside = 3;
@@ -126,6 +127,9 @@ void run(const Scenario& scenario, ks::ResultFile& results, uint32_t seed) {
         for (Frame& frame : frames)
             frame.decision = frame.start + 2.0 +
                              (scenario.consecutive ? (frame.channel + 0.5) / kByteCyclesPerLine : 0.0);
+    if (scenario.gather > 0)
+        for (Frame& frame : frames)
+            frame.decision = std::ceil((frame.start + 1.0) / scenario.gather) * scenario.gather;
 
     // Model decisions in frame start order
     ks::sys::Balance model;
@@ -285,6 +289,12 @@ std::vector<Scenario> scenarios() {
     next.name = "consecutive";
     next.consecutive = true;
     list.push_back(next);
+
+    // vc1 one line period ahead of vc0, both waiting together, so that the
+    // module serves them against their start order
+    Scenario reversed = fixed("reversed", {301, 300, 700, 1100});
+    reversed.gather = 4;
+    list.push_back(reversed);
 
     // Three channels on the port
     Scenario three = fixed("three", {200, 260, 1210, 0});
