@@ -253,3 +253,14 @@ keeps them visible in every run without failing CI or the release.
     can then be three frame periods apart. A dec reset restarts the stamp
     counter while the stored points keep the old count until each channel
     has decided again. No test resets a domain while a port decimates.
+34. A camera that relocks while its port decimates can put a fourth channel
+    inside a sent frame. In `tb_acceptance_failover_relock_1200` at 89480db
+    vc0, vc2 and vc3 send from stamps 749, 1124 and 1311, and vc1 relocks
+    at stamp 1200, 451 line periods after vc0's sent frame start. Its first
+    live frame is sent, and from stamp 1313 (125.036 ms) all four send
+    together, 82.67 % of each lane over four line periods. Balance returns
+    with one extra frame of vc2 30 ms later. With the relock at
+    stamp 450 at most three send. `tb_acceptance_failover_drift` shows four
+    at once from 50.078 ms while the cameras lock one after another. The
+    `_channels_at_once` and `_line_load` checks of both scenarios are listed
+    misses.
