@@ -109,6 +109,7 @@ module ks_frame_timer #(
     logic        n_parity;
     logic        field_start, accept_phase;
     logic        camera_locked, writes_enabled;
+    logic        accept_q, locked_q, store_q;
     logic        n_field_good, n_previous_good, n_previous_parity;
     logic [15:0] n_pair_index;
     logic [1:0]  field_buffer;
@@ -196,25 +197,33 @@ module ks_frame_timer #(
         end
 
         camera_locked = signal && n_confirmed;
-        writes_enabled = camera_locked && store_ok;
+    end
+
+    // The field step runs a cycle after the tick, on the registered phase,
+    // and the frame step a cycle after that. Splitting the tick evaluation
+    // keeps its path short at 81 MHz, and ticks are thousands of cycles apart.
+    logic          field_step, field_start_q, parity_before;
+
+    always_comb begin
+        writes_enabled = locked_q && store_q;
 
         // index m restarts at 65535 while the store is down
-        n_pair_index = store_ok ? pair_index : 16'hffff;
-        if (store_ok && field_start && !n_parity)
+        n_pair_index = store_q ? pair_index : 16'hffff;
+        if (store_q && field_start_q && !parity)
             n_pair_index = n_pair_index + 16'd1;
-        field_buffer = {n_pair_index[0], n_parity};
+        field_buffer = {n_pair_index[0], parity};
 
         // judge the fields
         // A wrong marker or a missed VS end leaves the field good while the
         // phase stays confirmed, because one glitch must not cost a frame.
         n_previous_good = previous_good;
         n_previous_parity = previous_parity;
-        if (!n_phase_valid) begin
+        if (!phase_valid) begin
             n_field_good = 1'b0;
             n_previous_good = 1'b0;
-        end else if (field_start) begin
+        end else if (field_start_q) begin
             n_previous_good = field_good;
-            n_previous_parity = parity;
+            n_previous_parity = parity_before;
             n_field_good = writes_enabled;
         end else begin
             n_field_good = field_good && writes_enabled;
@@ -222,14 +231,13 @@ module ks_frame_timer #(
 
         // mark complete buffers
         n_buffer_valid = buffer_valid;
-        if (field_start)
+        if (field_start_q)
             n_buffer_valid[field_buffer] = 1'b0;
-        set_valid = n_phase_valid && n_field_good && n_field_position == 9'(10 + ACTIVE_LINES);
+        set_valid = phase_valid && n_field_good && field_position == 9'(10 + ACTIVE_LINES);
         if (set_valid)
             n_buffer_valid[field_buffer] = 1'b1;
         if (!writes_enabled)
             n_buffer_valid = 4'd0;
-
     end
 
     always_ff @(posedge clk_dec) begin
@@ -241,18 +249,19 @@ module ks_frame_timer #(
             store_dropped <= 1'b1;
     end
 
-    // The frame step runs a cycle after the field step, on the registered
-    // field state, to keep the tick evaluation short.
-    logic          slot_step, accept_q, locked_q, store_q;
+    logic          slot_step;
     logic          usable, upcoming, bottom_present;
     logic [1:0]    previous_bottom;
 
     always_ff @(posedge clk_dec) begin
-        slot_step <= line_tick && !rst_dec;
+        field_step <= line_tick && !rst_dec;
+        slot_step <= field_step && !rst_dec;
         if (line_tick) begin
             accept_q <= accept_phase;
             locked_q <= camera_locked;
             store_q <= store_ok;
+            field_start_q <= field_start;
+            parity_before <= parity;
         end
     end
 
@@ -353,24 +362,26 @@ module ks_frame_timer #(
             gap_count <= n_gap_count;
             field_position <= n_field_position;
             parity <= n_parity;
+            if (field_start && vs_end)
+                field_count <= field_count + 32'd1;
+        end
+
+        if (field_step) begin
             previous_parity <= n_previous_parity;
             field_good <= n_field_good;
             previous_good <= n_previous_good;
             pair_index <= n_pair_index;
             buffer_valid <= n_buffer_valid;
-            if (field_start && vs_end)
-                field_count <= field_count + 32'd1;
             if (set_valid)
                 buffer_index[field_buffer] <= n_pair_index;
 
             // write this tick's line to the field store
-            if (n_phase_valid && writes_enabled
-                    && n_field_position >= 9'd10 && n_field_position < 9'(10 + ACTIVE_LINES)) begin
+            if (phase_valid && writes_enabled
+                    && field_position >= 9'd10 && field_position < 9'(10 + ACTIVE_LINES)) begin
                 write_start <= 1'b1;
                 write_buffer <= field_buffer;
-                write_line <= n_field_position - 9'd10;
+                write_line <= field_position - 9'd10;
             end
-
         end
 
         if (slot_step) begin

@@ -24,9 +24,9 @@ constexpr int kEmbeddedBytes = 16;
 constexpr uint8_t kEmbeddedFormat = 0x01;
 
 // The RTL raises line_tick 92 dec cycles after the model's tick sample, and
-// the frame timer's slot step follows one cycle later.
+// the frame timer's slot step follows two cycles later.
 constexpr uint64_t kTickCycles = 92;
-constexpr uint64_t kSnapshotCycles = kTickCycles + 1;
+constexpr uint64_t kSnapshotCycles = kTickCycles + 2;
 
 // dec line-period counter of the stamp
 constexpr uint64_t kStampCycles = 3600;
