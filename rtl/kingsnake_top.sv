@@ -91,14 +91,6 @@ module kingsnake_top #(
         ks_reset_copy copy (.clk(clk_byte), .reset_in(rst_byte), .reset_out(rst_byte_local[i]));
     end
 
-    // Give each port its own copy of its lane reset. The clock lane takes the
-    // reset on a falling edge, half a period after release, and from the
-    // synchronizer beside the control block that route crossed the die.
-    logic rst_sclk_a_port, rst_sclk_b_port;
-
-    ks_reset_copy sclk_a_copy (.clk(sclk_a), .reset_in(rst_sclk_a), .reset_out(rst_sclk_a_port));
-    ks_reset_copy sclk_b_copy (.clk(sclk_b), .reset_in(rst_sclk_b), .reset_out(rst_sclk_b_port));
-
     // ADC capture
     logic [39:0] adc_code;
 
@@ -245,7 +237,7 @@ module kingsnake_top #(
 
     ks_csi_port port_a (
         .clk_byte(clk_byte), .rst_byte(rst_byte_local[5]),
-        .sclk(sclk_a), .eclk(eclk_a), .rst_sclk(rst_sclk_a_port), .sclk_90(sclk_90_a), .eclk_90(eclk_90_a),
+        .sclk(sclk_a), .eclk(eclk_a), .rst_sclk(rst_sclk_a), .sclk_90(sclk_90_a), .eclk_90(eclk_90_a),
         .cfg_valid(cfg_byte_valid), .cfg_port_enable(cfg_port_enable[0]),
         .cfg_t_init(cfg_t_init), .cfg_t_lpx(cfg_t_lpx),
         .cfg_t_hs_prepare(cfg_t_hs_prepare), .cfg_t_hs_zero(cfg_t_hs_zero),
@@ -265,7 +257,7 @@ module kingsnake_top #(
 
     ks_csi_port port_b (
         .clk_byte(clk_byte), .rst_byte(rst_byte_local[6]),
-        .sclk(sclk_b), .eclk(eclk_b), .rst_sclk(rst_sclk_b_port), .sclk_90(sclk_90_b), .eclk_90(eclk_90_b),
+        .sclk(sclk_b), .eclk(eclk_b), .rst_sclk(rst_sclk_b), .sclk_90(sclk_90_b), .eclk_90(eclk_90_b),
         .cfg_valid(cfg_byte_valid), .cfg_port_enable(cfg_port_enable[1]),
         .cfg_t_init(cfg_t_init), .cfg_t_lpx(cfg_t_lpx),
         .cfg_t_hs_prepare(cfg_t_hs_prepare), .cfg_t_hs_zero(cfg_t_hs_zero),

@@ -72,12 +72,19 @@ module ks_csi_phy (
     // is unchanged. The registers power up at their reset values, because the
     // falling-edge stage delays the first reset by a cycle.
     /* verilator lint_off PROCASSINIT */
+    logic       clock_reset_rise = 1'b1;
     logic       clock_reset_fall = 1'b1, clock_off_fall = 1'b1, clock_lp_off_fall = 1'b0;
     logic       clock_lp_p_fall = 1'b1, clock_lp_n_fall = 1'b1;
     logic [3:0] clock_bits_fall = 4'b0000;
 
+    // Retime the reset on a rising edge first. The reset comes from the
+    // synchronizer beside the control block, and straight into the
+    // falling-edge stage that route had only half a period.
+    (* keep *) always_ff @(posedge sclk)
+        clock_reset_rise <= rst_sclk;
+
     always_ff @(negedge sclk) begin
-        clock_reset_fall  <= rst_sclk;
+        clock_reset_fall  <= clock_reset_rise;
         clock_bits_fall   <= hs_bits[19:16];
         clock_off_fall    <= hs_off[4];
         clock_lp_p_fall   <= lp_p[4];
