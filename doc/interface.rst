@@ -201,7 +201,7 @@ Address Name             Access Reset   Bits
 0x0000  ``ID_HIGH``      R      0x4B    ASCII K
 0x0001  ``ID_LOW``       R      0x53    ASCII S
 0x0002  ``VERSION``      R      0x01    major version, 1
-0x0003  ``REVISION``     R      0x00    minor version, 0
+0x0003  ``REVISION``     R      0x01    minor version, 1
 0x0004  ``STRAP``        R      strap   1:0 low bits of the device address
 0x0010  ``PLL_LOCK``     R      -       0 PLL_SYS, 1 PLL_CSI_L, 2 PLL_CSI_R
                                         locked
@@ -212,7 +212,7 @@ Address Name             Access Reset   Bits
 0x0013  ``STORE_STATE``  R      0x00    0 SDRAM initialized
 ======= ================ ====== ======= ======================================
 
-``VERSION`` and ``REVISION`` read 1.0, the register map of this chapter.
+``VERSION`` and ``REVISION`` read 1.1, the register map of this chapter.
 
 A soft reset bit holds its domain in reset for as long as it is 1, so you
 release the domain by writing 0. ``RESET_STATE`` shows each domain's own

@@ -451,7 +451,7 @@ module ks_regfile
                 16'h0000: read_value = 8'h4B;
                 16'h0001: read_value = 8'h53;
                 16'h0002: read_value = 8'h01;
-                16'h0003: read_value = 8'h00;
+                16'h0003: read_value = 8'h01;
                 16'h0004: read_value = {6'b0, ADDRESS_STRAP};
                 16'h0010: read_value = {5'b0, status_lock};
                 16'h0011: read_value = {3'b0, status_reset};

@@ -368,8 +368,8 @@ int main(int argc, char** argv) {
     // An access starts in the first ref cycle after the reset ends.
     std::printf("control: identification and reset values\n");
     auto ident = bench.read(0x0000, 5);
-    result.check("control_ident", ident == std::vector<uint8_t>{0x4B, 0x53, 0x01, 0x00, 0x00},
-                 "ID 4B 53, version 1.0, strap 0, read from the first cycle after reset");
+    result.check("control_ident", ident == std::vector<uint8_t>{0x4B, 0x53, 0x01, 0x01, 0x00},
+                 "ID 4B 53, version 1.1, strap 0, read from the first cycle after reset");
     auto defaults = bench.read(kChEnable, 6);
     auto dphy = bench.read(0x0030, 12);
     result.check("control_reset_values",
