@@ -46,6 +46,148 @@ replug frame at 33.34767 ms (750.32 line periods), as in the run below.
 of vc0 with one line taken out, so the lost-packet check's power is not
 shown. Its cause was not found. Both are listed misses.
 
+## Release 1.1 candidates
+
+These runs check the embedded-data packet and balanced failover at 720 lines.
+Every run was built from a `git archive` export with `BUILD` in a folder of
+its own, and the scenarios ran side by side beside other jobs at a load of 33
+to 48 on the 15 cores. A frame period of simulated time took 7 to 10 minutes
+of wall time, so every run was shortened (see *Failed or not checked*).
+
+| Scenario | Build | Simulated | Wall time | Result |
+|---|---|---|---|---|
+| bringup | c257324 | 274.6 ms | 83.3 min | every check passes |
+| unplug | c257324 | 291.4 ms | 87.3 min | every check passes |
+| failover_drift | c257324, release 1.0 rule | 211.0 ms | 69.8 min | four channels at once, so two checks fail as they should |
+| failover | 89480db | 225.9 ms | 53.2 min | every check passes |
+| failover_relock_450 | 89480db | 193.6 ms | 46.5 min | decimation checks pass, phases and one negative fail (check faults) |
+| failover_relock_1200 | 89480db | 160.3 ms | 38.2 min | four channels at once after the relock, three check faults |
+| failover_drift | 89480db | 194.3 ms | 45.9 min | four channels at once while the cameras lock, two check faults |
+| failover_relock_450 | 89480db, checks of 4ac6c02 | 193.6 ms | 41.4 min | phases met, every check passes but the interval negative (check fault) |
+| failover_relock_1200 | 89480db, checks of 4ac6c02 | 160.3 ms | 35.7 min | phases met, four channels at once as before, interval check and negative faults |
+
+Commit c257324 is the RTL of ae2c0ba (embedded-data packet, flywheel tick of
+the acquisition line) with the release 1.0 odd-frame rule. Commit 89480db
+has the balanced rule of e7097f2 with the registered arcs of 2693bb6. The
+runs marked 4ac6c02 use the 89480db build with the acceptance program of
+4ac6c02, which differs from it only in the checks.
+
+### Embedded data and the release 1.0 scenarios
+
+| Figure | Result |
+|---|---|
+| bringup, payloads | 4, 3, 3 and 3 frames of vc0 to vc3, one 0x12 packet each ahead of the first line, every payload equal to the model's |
+| bringup, latency | longest 742.53, 742.67, 742.43 and 742.44 line periods, output line 718, limit 750 |
+| bringup, frame intervals | within 0.042, 0.091, 0.054 and 0.091 us of each camera's at the timer, 2 intervals each |
+| unplug, relock | live frame start 1512.1 line periods (4.03 fields) after the camera returned, limit 10 fields |
+| unplug, payloads | 8, 9, 8 and 8 payloads compared, none differs |
+| unplug, other channels | vc0, vc2 and vc3 nine frames each, none short, no number missing |
+| every run | every frame matches the model, every receiver, channel and port counter at zero |
+
+The packet adds nothing visible to the latency, which is the same to 0.01 line
+periods as in the release run of 145c33d. With the flywheel tick of ae2c0ba
+the replug interval is 33.34343 ms (750.23 line periods) and
+`tb_acceptance_unplug_vc1_longest_interval` passes, so that listed miss now
+passes.
+
+### Balanced failover
+
+In the failover run at 89480db, port A is reported down at 67.074 ms, up at
+168.840 ms and port B down at 185.605 ms. Port B then sends frames 4 and 6
+of vc0 and frame 5 of the other three, never more than three channels are
+inside sent frames, and no extra frame is sent. The two-frame load and the
+lane load check of release 1.0 both give 37.34 %. Every figure below that
+is marked not judged belongs to the relocking camera or to a check left out
+of that scenario.
+
+| Figure | failover | failover_relock_450 | failover_relock_1200 | failover_drift |
+|---|---|---|---|---|
+| most channels inside a sent frame at once, limit 3 | 3 | 3 | 4, from 125.036 ms | 4, from 50.078 ms |
+| largest lane load over four line periods, limit 64 % | 63.28 % | 63.23 % | 82.67 % | 82.72 % |
+| lane load over two frame periods, two cameras give 37.32 % | 37.34 % in 4 windows | not judged | not judged | no window (check fault) |
+| longest interval between sent frames of vc0, vc1, vc2, vc3 (ms), limits 66.694 to 66.707 | 66.658, 66.674, 66.661, 66.664 | 66.658, not judged, 66.658, 66.658 | none judged, not judged, 66.658, 66.658 | 66.658, 66.671, 66.660, 66.649 |
+| extra frames | none | vc1 frame 6, 0.06 ms after its own relock | vc2 frame 6, 30 ms after the relock of vc1 | vc1 frame 4, 8.4 ms after vc0 locked |
+| embedded payloads compared, vc0 to vc3 | 5, 4, 4, 4 | 2, 3, 2, 2 | 2, 2, 2, 1 | 2, 3, 2, 2 |
+
+The same failover_drift scenario on the release 1.0 rule (c257324) puts all
+four channels inside sent frames from 66.712 ms and carries 82.67 % of each
+lane over four line periods, so both checks fail there as they should. The
+odd frames of the four channels fall into the same frame period, as known
+issue 5 of release 1.0 describes.
+
+In the relock runs the cameras are placed within one line of their targets:
+vc0, vc2 and vc3 start their live frames at stamps 749, 1124 and 561 (1499,
+374 and 1311 in the other run, the same modulo 750), and
+vc1 relocks at stamp 1200, 451 line periods after the frame start that vc0
+sent at 749. That is the first phase of the relock case of the design review.
+The relock at stamp 450 falls 1201 line periods after vc0's sent frame, the
+second phase. In the first, vc0, vc2 and vc3 were sending from 749, 1124
+and 1311 when vc1's first live frame was sent, so all four channels sent
+together from 125.036 ms (stamp 1313) to the end of vc0's frame, 82.67 % of
+each lane over four line periods. No healthy channel skipped a frame, and
+one extra frame of vc2 at 150.042 ms restored the order. In the second, at
+most three channels sent at once. The drift run at 89480db shows four
+channels at once from 50.078 ms, while the cameras lock one after another.
+Both failures are listed misses (README known issue 34). In the drift run
+vc3 passed vc2 once, 0.63 line periods behind it at its first live frame and
+0.36 ahead at the last, and no extra frame followed that crossing.
+
+### Faults of the checks
+
+The first runs showed three faults of the acceptance program, fixed in the
+commits named, with the figures above taken from the runs that followed.
+
+- Every timer stamp read 0, because the model's frame start command carries no
+  stamp (the model sets it on the entry). The phases check of both relock runs
+  at 89480db therefore failed with empty notes. From 4ac6c02 the stamp is read
+  from the RTL's dec stamp counter when the model reports the tick.
+- The notes of the phases and order checks were empty because they were built
+  inside the check call, whose argument order is unspecified (4ac6c02).
+- The sent-interval check only counted intervals whose earlier frame was live.
+  In the relock_1200 run vc0 sent one live frame after its lock, so no
+  interval of vc0 was judged and the negative, which took a frame out of vc0,
+  had nothing to reject. From 759a3e5 an interval counts when its later frame
+  is live, and the negative takes two frames out of the healthy channel with
+  the most frames. This version has not run.
+- failover_drift at 5.7 frame periods had no two-frame window after its
+  settled time, so the load check failed with none. From 9b48264 the windows
+  start one frame period after the last lock.
+
+### Negative cases seen failing
+
+Each new check's negative ran in every scenario that has the check.
+
+| Check | Planted input | Seen |
+|---|---|---|
+| `_channels_at_once` | the missing channels added at the busiest instant | rejected in all runs (4 at once) |
+| `_line_load` | the busiest window filled with every channel's lines | rejected in all runs (82.67 to 82.72 %) |
+| `_two_frame_load` | every frame sent, as without decimation | rejected in all runs |
+| `_extra_frames` | more extra frames than the switches, locks and crossings allow | rejected in all runs |
+| `_sent_intervals` | one sent frame taken out | rejected in failover (99.987 ms) and on the release 1.0 rule; not shown in the relock and drift runs at 89480db (fault above) |
+| `_embedded` | one packet removed, one payload differing | both rejected in all runs |
+| `_phases` | targets 20 lines later | rejected in the relock runs |
+| `_order_steady` | one more extra frame than real changes of order | rejected in both drift runs |
+
+The new channels-at-once and line-load checks also failed on a real bad input,
+the release 1.0 rule, in the drift run at c257324.
+
+### Failed or not checked
+
+- The runs were shortened to keep them within about an hour on the loaded
+  machine. Bringup runs the four channels together for 3.2 frame periods and
+  judges each rate over 2 intervals (5 periods and 4 intervals before).
+  Failover holds port A down for 3.05 frame periods, up for 0.5 and port B
+  down for 1.1, so only port B's two-frame load is judged. The relock runs
+  end 1.1 frame periods after the relock and the drift run at 5.7 frame
+  periods. The relock runs give each healthy channel only one or two
+  intervals after its lock.
+- The sent-interval check and negative of 759a3e5 and the drift load windows
+  of 9b48264 have not run at full size. A drift run with 9b48264 was started
+  and had not finished when this record was written.
+- The unplug run sets no balance (both ports up), and no scenario resets a
+  domain while a port decimates (README known issue 33).
+- One noise seed (none) and one set of camera offsets, as before.
+
 ## How the figures are taken
 
 The frame-start interval is taken twice. At the timer it is the time at which
