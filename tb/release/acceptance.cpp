@@ -865,7 +865,7 @@ void check_balance(Harness& bench, Recorder& recorder, const std::string& name, 
                           "between sent frames from each channel's first live frame, limit two of its camera's "
                           "frame periods and 36 us:" +
                               interval_listed);
-    // take the last two sent frames but one out of the healthy channel with the most frames
+    // move the frame before the last judged one of the healthy channel with the most frames two periods earlier
     int victim = 0;
     for (int c = 0; c < 4; ++c)
         if ((settings.healthy >> c & 1) &&
@@ -873,15 +873,15 @@ void check_balance(Harness& bench, Recorder& recorder, const std::string& name, 
             victim = c;
     std::vector<ReceivedFrame> skipped = recorder.channel(victim).frames;
     size_t last = 0;
-    for (size_t k = 2; k + 1 < skipped.size(); ++k)
-        if (skipped[k + 1].start_ps < stop)
+    for (size_t k = 1; k < skipped.size(); ++k)
+        if (skipped[k].start_ps < stop)
             last = k;
     if (last)
-        skipped.erase(skipped.begin() + long(last) - 1, skipped.begin() + long(last) + 1);
+        skipped[last - 1].start_ps -= std::min(skipped[last - 1].start_ps, uint64_t(2 * frame_ps));
     std::string unused_at_text;
     double skipped_worst = worst_interval(victim, skipped, unused_at_text);
     bench.results().check(name + "_sent_intervals_negative", last && skipped_worst > sent_interval_limit(victim),
-                          format("vc%d without two sent frames before its last is rejected (%.5f ms)", victim,
+                          format("vc%d with the frame before its last sent two frame periods earlier is rejected (%.5f ms)", victim,
                                  skipped_worst * 1e-9));
 }
 

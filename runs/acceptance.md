@@ -65,6 +65,7 @@ of wall time, so every run was shortened (see *Failed or not checked*).
 | failover_drift | 89480db | 194.3 ms | 45.9 min | four channels at once while the cameras lock, two check faults |
 | failover_relock_450 | 89480db, checks of 4ac6c02 | 193.6 ms | 41.4 min | phases met, every check passes but the interval negative (check fault) |
 | failover_relock_1200 | 89480db, checks of 4ac6c02 | 160.3 ms | 35.7 min | phases met, four channels at once as before, interval check and negative faults |
+| failover_drift | 89480db, checks of 9b48264 | 194.3 ms | 37.5 min | four channels at once as before, two-frame load 37.32 to 37.34 % in 36 windows, order steady, interval negative fault |
 
 Commit c257324 is the RTL of ae2c0ba (embedded-data packet, flywheel tick of
 the acquisition line) with the release 1.0 odd-frame rule. Commit 89480db
@@ -181,9 +182,10 @@ the release 1.0 rule, in the drift run at c257324.
   end 1.1 frame periods after the relock and the drift run at 5.7 frame
   periods. The relock runs give each healthy channel only one or two
   intervals after its lock.
-- The sent-interval check and negative of 759a3e5 and the drift load windows
-  of 9b48264 have not run at full size. A drift run with 9b48264 was started
-  and had not finished when this record was written.
+- The sent-interval check of 759a3e5 ran only in the drift run of 9b48264,
+  where its negative still had too few frames of vc0 to take out and passed
+  the run. The negative now moves the frame before the last judged one two
+  frame periods earlier. That version has not run at full size.
 - The unplug run sets no balance (both ports up), and no scenario resets a
   domain while a port decimates (README known issue 33).
 - One noise seed (none) and one set of camera offsets, as before.
