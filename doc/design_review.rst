@@ -441,7 +441,9 @@ reading of release 1.0 by a board team added cases X1 to X6.
      - medium
      - The snapshot travels only inside the frame's start entry of the line
        SRAM, its words ahead of the first line.
-     - open
+     - ``unit_output`` scenario ``embedded_resets`` (byte resets released at
+       eleven points across the start entry), ``unit_csi_port`` scenario
+       ``embedded`` (sclk and byte resets inside the snapshot burst)
    * - R15
      - Three payload words per channel turn each port's four-input word
        multiplexer into a sixteen-input one, about 320 LUT4 for two ports
@@ -449,7 +451,8 @@ reading of release 1.0 by a board team added cases X1 to X6.
      - medium
      - The payload words go through the line SRAM's data path and the port
        reads them like line words.
-     - open
+     - ``make ooc`` of the port units at 145c33d and after: the packet adds
+       34 LUT4 (1.9 %) to the port side (``runs/growth_1_1.md``)
    * - R16
      - The scheduler sees each frame start one to three line periods after
        its tick. Two cameras 1 ppm apart stay within two line periods of each
