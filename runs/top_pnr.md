@@ -363,13 +363,14 @@ pnr-crossings pass 16 clock pairs within their bound, 738 synchronizer and 149 h
 
 ## Placement
 
-![Units on seed 23 of the release run, one block a tile coloured by the unit with most cells in it](top_pnr_units.png)
+![Units on seed 23 of the release 1.1 run, one block a tile coloured by the unit with most cells in it](top_pnr_units.png)
 
-The picture is `units.png` of the release run on seed 23, which `make pnr`
+The picture is `units.png` of the release 1.1 run (a1c6c14) on seed 23, which `make pnr`
 draws from the placement with `flow/unit_png.py`. Channel 0 is blue (top
 left), channel 1 orange (bottom left), channel 2 green (top right), channel 3
 red (bottom right), the field store purple along the top, control yellow in
-the middle right. Its unit table is in *Floorplan*.
+the middle right, the port scheduler cyan in the centre, port B pink above
+control. Its unit table is in *Floorplan*.
 
 ## Not checked
 
@@ -380,3 +381,33 @@ absence of nextpnr's hold violation report, which no run printed. The two
 field-store reset DCCAs get no dedicated global line, because the first eight
 clock buffers take the fabric globals, and the timing report gives their nets
 after the DCCA no delay, so that part of each reset is not timed.
+
+## Release 1.1
+
+Two trial runs of the whole design came before the release 1.1 run, each on
+the four seeds from a worktree of the commit named.
+
+| Run | Commit | Result | Cause | Fix |
+|---|---|---|---|---|
+| trial 1 | 878e6f6, embedded-data packet and chroma memories | seeds 23, 11, 37 met; seed 1 sclk_a 98.08 MHz | the clock lane's falling-edge reset stage of port A was fed straight from the sclk_a synchronizer beside the control block, 4.70 ns of route in half a period | per-port reset copies (48fb96f), replaced after trial 2 |
+| trial 2 | 48fb96f, with the combinational balance rule | every seed failed byte (64.8 to 65.9 MHz) and sclk_b (116.4 to 136.1 MHz); dec 81.29 to 82.69 MHz | byte: the balance choice from the entry's stamp into `frame_send`; sclk_b: port B's reset copy placed 3.9 ns from the falling-edge stage; dec: the frame timer's tick evaluation, about 18 LUT levels, on every seed | balance served one request at a time with a registered answer (1f2c6de); the clock lane reset retimed on a rising edge in the PHY, copies removed (4b7a358); the tick evaluated in two steps (12ecb87) |
+| release 1.1 | a1c6c14 | every clock met on all four seeds, no hold violation | | |
+
+```
+clock          target     seed 23      seed 1     seed 11     seed 37  worst margin
+clk_byte        74.25       96.83       95.45       88.35       95.42         19.0%
+clk_dec         81.00       91.95       86.78       91.63       89.38          7.1%
+clk_mem        135.01      150.56      148.21      145.03      148.74          7.4%
+clk_ref_27      27.00       58.02       64.19       65.16       64.68        114.9%
+sclk_a         148.50      273.90      306.28      317.97      283.93         84.4%
+sclk_b         148.50      272.78      273.82      278.16      201.29         35.5%
+hold                            0           0           0           0
+pnr-crossings pass 16 clock pairs within their bound, 738 synchronizer and 153 held-word endpoints, 20 endpoints between clocks of one VCO, 12 asynchronous reset and stop inputs, 545 pin paths left out
+```
+
+The trial run of 48fb96f failed in the same way on all four seeds, so the
+three causes were read from its critical paths and fixed together before the
+release run. The decoder alone out of context (`decode-rtl-ooc-ks_decoder`)
+fell to 106.4 MHz against its 108 MHz target in the release run (115.5 MHz at
+145c33d), on the resampler's `fire` net, which enables about 300 flip-flops.
+In the whole design dec keeps 7.1 % on its worst seed.
