@@ -409,5 +409,6 @@ The trial run of 48fb96f failed in the same way on all four seeds, so the
 three causes were read from its critical paths and fixed together before the
 release run. The decoder alone out of context (`decode-rtl-ooc-ks_decoder`)
 fell to 106.4 MHz against its 108 MHz target in the release run (115.5 MHz at
-145c33d), on the resampler's `fire` net, which enables about 300 flip-flops.
+145c33d), on the path from the resampler's pixel valid through `fire` to the clock
+enable of its position register (1.29 ns of logic, 8.10 ns of route).
 In the whole design dec keeps 7.1 % on its worst seed.
