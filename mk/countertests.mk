@@ -55,7 +55,7 @@ tb_port_full_negative: $(COUNTERTEST_PLANT)/build.status
 	@mkdir -p $(BUILD)/results
 	@rm -f $(BUILD)/results/tb_port_full_negative.result $(COUNTERTEST_PLANT)/port_full.result
 	@if [ "$$(cat $<)" = ok ]; then \
-	  echo "tb: scenario port_full with counts beyond their clamps"; \
+	  echo "tb: scenario port_full with counts beyond their clamps" >&2; \
 	  timeout $(TB_SCENARIO_TIMEOUT) $(COUNTERTEST_PLANT_SIM) --scenario port_full --result $(COUNTERTEST_PLANT)/port_full.result \
 	    > $(COUNTERTEST_PLANT)/port_full.log 2>&1; \
 	  if grep -q "^tb_port_full_no_overrun fail" $(COUNTERTEST_PLANT)/port_full.result 2>/dev/null; \
