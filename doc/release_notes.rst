@@ -1,6 +1,128 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the image of commit a1c6c14. Its register file reads
+``VERSION`` 1 and ``REVISION`` 1. Every figure below comes from one
+``make release`` run of that commit, from a fresh clone with an empty build
+folder (run record ``runs/release_1_1.md``), unless a row names another run.
+
+=================== ===========================================================
+Bitstream           ``kingsnake_top.bit``, 1,419,400 bytes, SHA-256
+                    ``ffc3ab35e5805d46ab4b254bd423cb77d03306a16d425fc4f60319e45fb24b76``
+Device              LFE5U-85F, speed grade 8, CABGA381
+Committed seed      23, with seeds 1, 11 and 37 also run
+=================== ===========================================================
+
+What changed
+~~~~~~~~~~~~
+
+* Every frame a channel sends carries one embedded-data packet (data type
+  0x12, 16 bytes) with the channel's lock state, gain and clamp words, field
+  count, frame number and start reason, taken at the frame start tick
+  (*Interface*, *Embedded data*). ``EMBEDDED_ENABLE`` (0x0026) switches it per
+  channel and is on at reset.
+* In failover the carrying port spreads the four channels' frames by their
+  frame-start phase, so that normally at most three are inside sent frames
+  at once, and no channel skips two frames in a row (*CSI-2 ports*,
+  *Balanced failover*).
+* The I2C slave takes a byte only when SCL falls after its eighth bit. A STOP
+  or START in place of that bit used to write the byte. Repeated STARTs, cut
+  bytes, other device addresses and reads past the last register are
+  specified and tested.
+* No read uses a block RAM's word for a same-edge write by the other port
+  (*Floorplan*, *Block RAM port collisions*).
+* A long acquisition line keeps a flywheel tick, so the frame in which a
+  replugged camera returns stays within the frame-start interval.
+* The frame timer evaluates a line tick in two steps, and the clock lane's
+  reset is retimed on a rising edge, to hold dec and sclk timing.
+
+Growth of the port side and the control block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+LUT4 after pack, each unit alone with ``make ooc`` at 145c33d and a1c6c14
+(run record ``runs/growth_1_1.md``).
+
+================================== ======= ====================== =======
+Unit                               1.0     1.1                    Growth
+================================== ======= ====================== =======
+Packetizer                         233     233                    0
+Port scheduler with balance        710     1,101                  +391
+Sequencer                          648     648                    0
+Gearbox                            230     230                    0
+Port side                          1,821   2,212                  +21.5 %
+Control block                      3,188   3,180                  -0.3 %
+================================== ======= ====================== =======
+
+The embedded-data packet alone adds 34 LUT4 (1.9 %) to the port side. The
+balanced failover rule adds the rest, so the port side misses the tenth
+planned for it. The control block's figure moves by up to 1,100 LUT4 with the
+LUT mapping alone (README known issues).
+
+What is met
+~~~~~~~~~~~
+
+========================================= ====================================================
+Target                                    Result
+========================================= ====================================================
+Whole function at full size               four channels, both ports, the real pinout (166
+                                          ports on 176 balls)
+Resources after pack                      55,272 LUT4 (66.1 %), 47,321 FF, 116 of 208 EBR,
+                                          92 of 156 MULT18X18D, 3 of 4 PLLs
+Every clock met, hold too                 on all four seeds, no hold violation. Worst seed:
+                                          mem 145.03 MHz (target 135.01), dec 86.78 (81.00),
+                                          byte 88.35 (74.25), sclk_a 273.90 and sclk_b 201.29
+                                          (148.50)
+Crossings bounded in the routed delays    16 clock pairs within their bounds, 20 sclk to
+                                          ``sclk_90`` paths within their launch-to-capture
+                                          time, four planted faults refused
+Acceptance scenarios at 720 lines         bringup, unplug and failover match the bit-exact
+                                          model frame for frame, every embedded-data
+                                          payload included, with no receiver error.
+                                          Latency at most 742.67 of 750 line periods,
+                                          relock in 4.03 fields, longest unplug interval
+                                          750.23 line periods, failover at most three
+                                          channels at once and 37.34 % a lane over two
+                                          frame periods
+Full-length rates                         720 lines a frame, 22,501 line packets/s inside
+                                          a frame, 37.7 % lane load a port
+Line coverage                             96.4 % of 3,733 RTL lines (target 90 %)
+Four-state run after reset                2,474,501 checks, no unknown control output;
+                                          prepare times at the pads within their limits
+Smoke test on the synthesized netlist     21 of 21 checks on the ``synth_ecp5`` netlist
+Murphi models                             both pass, all 12 planted faults found
+Checks of the release run                 1787 passed, 4 listed misses, 5 failed
+                                          (below)
+========================================= ====================================================
+
+What is open
+~~~~~~~~~~~~
+
+The known-issues list of ``README.md`` gives every open point with its
+reason. The points that bear on a board or a system are these:
+
+* A camera that relocks while its port decimates can put a fourth channel
+  inside a sent frame for a few line periods, 82.7 % of each lane, because
+  its first live frame is always sent. The same happens while the cameras
+  lock one after another in failover.
+* The port side grew by 21.5 % against the tenth planned, because of the
+  balanced failover rule.
+* The decoder alone out of context reaches 106.4 MHz against the 108 MHz of
+  its target. The whole design keeps 7.1 % on dec.
+* The sent-interval negative of three failover scenarios was not rejected in
+  the release run. It was corrected after the release commit (d0cf618).
+  A progress line of ``tb_port_full_negative`` in its result file was
+  counted as a fifth failure, and now goes to stderr (d38d834).
+* The CSI-2 lane skew budget misses the D-PHY clock-to-data limit by 31 ps on
+  each side when its terms are added linearly, and the I/O budgets use assumed
+  FPGA figures and a stand-in SDRAM data sheet.
+* ``OVERRUNS`` has not counted through the top level with a legal stimulus.
+
+Release 1.0
+-----------
+
 Release 1.0 is the image of commit 145c33d. Its register file reads
 ``VERSION`` 1 and ``REVISION`` 0. Every figure below comes from one
 ``make release`` run of that commit, from a fresh clone with an empty build
@@ -15,8 +137,8 @@ Device              LFE5U-85F, speed grade 8, CABGA381
 Committed seed      23, with seeds 1, 11 and 37 also run
 =================== ===========================================================
 
-What is met
------------
+What was met
+~~~~~~~~~~~~
 
 ========================================= ====================================================
 Target                                    Result
@@ -56,8 +178,8 @@ Checks of the release run                 1387 of 1391 pass. The four that fail
                                           issues)
 ========================================= ====================================================
 
-What is open
-------------
+What was open
+~~~~~~~~~~~~~
 
 The known-issues list of ``README.md`` gives every open point with its
 reason. The points that bear on a board or a system are these:

@@ -43,29 +43,32 @@ installs its packages, checks the tools and runs `make -j15 test`.
 
 ## Status
 
-Release 1.0 is commit 145c33d. Unless a row says otherwise, each figure comes
+Release 1.1 is commit a1c6c14. Unless a row says otherwise, each figure comes
 from one `make release` run of that commit on a fresh clone with an empty
-build folder (`runs/release_1_0.md`). *Release notes* in `doc/` gives the same
-figures with the bitstream's checksum.
+build folder (`runs/release_1_1.md`). *Release notes* in `doc/` gives the same
+figures with the bitstream's checksum, the changes since release 1.0 and the
+growth table.
 
 | Target | Result | Commit |
 |---|---|---|
-| Whole function at full size: four channels, both ports, real pinout | every unit built and wired in `kingsnake_top`, 166 ports on 176 balls, clock lane on its own 90-degree edge clock | 145c33d |
-| Resources after synthesis and pack | 53,137 LUT4 (63.5 %), 46,465 FF (55.6 %), 116 of 208 EBR, 92 of 156 MULT18X18D, 3 of 4 PLLs | 145c33d |
-| Every clock met, hold too, on the committed seed and on three others | met on all four seeds (23, 1, 11, 37), no hold violation; worst margins mem 142.82 MHz (5.8 %), dec 95.45 (17.8 %), byte 85.16 (14.7 %), sclk_a 157.98 (6.4 %), sclk_b 203.50 (37.0 %) | 145c33d, `runs/top_pnr.md` |
-| Bitstream packs | `ecppack` packs seed 23, 1,388,014 bytes, SHA-256 in *Release notes* | 145c33d |
-| Every crossing listed, synchronized and bounded in the routed delays | 16 clock pairs within their bounds, 738 synchronizer and 149 held-word endpoints sorted by structure, 20 sclk to `sclk_90` paths within their launch-to-capture time, four planted faults refused; the check as run in the release failed on those 20 paths and was corrected and run again on the same routed design | 145c33d, check of 9d15825, `runs/top_pnr.md` |
-| Acceptance scenarios at 720 lines against the bit-exact model | bringup: every frame of the four channels matches the model, each channel's frame interval within 0.14 us of its own camera's over 4 intervals, longest line latency 742.67 of 750 line periods, line SRAM at most 2 of 6 slots, no overrun or underrun; unplug: relock in 4.03 fields (limit 10), no-signal frames within 0.067 us of the nominal rate, the other three channels lose no packet, the frame of the replug is 750.32 line periods (known issue 4); failover: the carrying port runs 37.32 % per lane, equal to two cameras at 30 frames/s, no packet lost at three switches; no receiver error in any run | 145c33d, `runs/acceptance.md` |
-| Full-length rates | 720 lines a frame, frame interval following each camera (within 0.073 us, vc3 2.27 us behind vc2 on its port), 22,501 line packets/s inside a frame, lane load 37.7 % a port, every counter zero | 145c33d |
-| Top-level testbench on short fields, every frame against the model | all 20 CI scenarios pass every check with the counters at zero, `tb_bringup_vc0_frames` included; `tb_late_lines` (release only) fails its two underrun checks (known issue 3) | 145c33d |
-| Line coverage of the RTL by the testbench, 90 % | 96.2 % of 3,490 lines | 145c33d |
-| Four-state run shows no unknown control output after reset | 497,201 checks, no unknown, negative case caught | 145c33d |
-| Smoke test on the synthesized netlist | all 21 checks of the smoke scenario pass on the `synth_ecp5` netlist with the project's DP16KD and MULT18X18D models (build 18 min, run 36 min) | 145c33d, `runs/netlist_smoke.md` |
-| Decode quality thresholds, fixed before the decode RTL | committed at 10e4ec8, remeasured at 683cf2b; every scene passes at -100 to +100 ppm in the release run | 145c33d |
-| Every check of `make test` and the release | 1391 checks: 1387 passed, 4 failed, each a listed miss (`tb_late_lines` underrun and interrupt, the replug interval, the negative case of the unplug run's lost-packet check); `tb_unplug` passed 19 of 19 when run again after a time-out under load; the crossing check failed as run and passes as corrected (row above) | 145c33d |
-| `make test` on a clean clone through `.ci/run`, aim 20 minutes | 1143 passed, 0 failed in 835 s (13.9 minutes) on the idle machine; 1386 s at 2a1c56d with the release run's long runs beside it | f2aada5 |
-| Planted faults caught by CI | 4 of 4 (packetizer, frame timer, dual-clock FIFO, pin plan) | 145c33d |
-| Murphi models of the field store protocol and SDRAM pipeline | both pass, every planted fault found (14 of 14, `make model`) | a5165a6 |
+| Whole function at full size: four channels, both ports, real pinout | every unit built and wired in `kingsnake_top`, 166 ports on 176 balls, per-frame embedded-data packet on every channel, balanced failover | a1c6c14 |
+| Resources after synthesis and pack | 55,272 LUT4 (66.1 %), 47,321 FF (56.6 %), 116 of 208 EBR, 92 of 156 MULT18X18D, 3 of 4 PLLs | a1c6c14 |
+| Every clock met, hold too, on the committed seed and on three others | met on all four seeds (23, 1, 11, 37), no hold violation; worst margins byte 88.35 MHz (19.0 %), dec 86.78 (7.1 %), mem 145.03 (7.4 %), sclk_a 273.90 (84.4 %), sclk_b 201.29 (35.5 %) | a1c6c14, `runs/top_pnr.md` |
+| Bitstream packs | `ecppack` packs seed 23, 1,419,400 bytes, SHA-256 in *Release notes* | a1c6c14 |
+| Every crossing listed, synchronized and bounded in the routed delays | 16 clock pairs within their bounds, 738 synchronizer and 153 held-word endpoints sorted by structure, 20 sclk to `sclk_90` paths within their launch-to-capture time, four planted faults refused | a1c6c14 |
+| Acceptance scenarios at 720 lines against the bit-exact model | bringup, unplug and failover match the model frame for frame, every embedded-data payload included, no receiver error; bringup latency at most 742.67 of 750 line periods, line SRAM at most 2 of 6 slots; unplug relock in 4.03 fields (limit 10), longest frame-start interval 750.23 line periods (within 750 plus one line packet), the other three channels lose no packet; failover at most three channels inside sent frames, 63.28 % of a lane at the busiest four line periods, 37.34 % over two frame periods against 37.32 % for two cameras, no packet lost at three switches | a1c6c14, `runs/acceptance.md` |
+| Failover review cases at 720 lines | relock at stamp 450: at most three at once, one extra frame; relock at stamp 1200 and camera drift: four channels at once for a few line periods, 82.7 % of each lane (listed misses, known issue 34); no healthy channel's sent frames further apart than two frame periods | a1c6c14 |
+| Full-length rates | 720 lines a frame, each channel's frame interval within 0.102 us of its camera's (vc3 2.27 us behind vc2 on its port), 22,501 line packets/s inside a frame, lane load 37.7 % a port, every counter zero | a1c6c14 |
+| Top-level testbench on short fields, every frame against the model | every CI scenario passes with the embedded-data packet on and the counters at zero, `tb_embedded_off` with it off on one channel, the I2C transfer scenarios, `tb_late_lines` with its underrun through the top level | a1c6c14 |
+| Line coverage of the RTL by the testbench, 90 % | 96.4 % of 3,733 lines | a1c6c14 |
+| Four-state run shows no unknown control output after reset | 2,474,501 checks, no unknown; prepare times at the pads of every lane within their limits; both negative cases caught | a1c6c14 |
+| Smoke test on the synthesized netlist | all 21 checks pass on the `synth_ecp5` netlist with the project's block RAM models, which spoil a same-edge read (synthesis 572 s, build 935 s, run 1038 s) | a1c6c14 |
+| Decode quality thresholds, fixed before the decode RTL | committed at 10e4ec8, remeasured at 683cf2b; every scene passes at -100 to +100 ppm in the release run | a1c6c14 |
+| Every check of `make test` and the release | 1796 result lines: 1787 passed, 4 listed misses, 5 failed: the decoder alone out of context (106.4 MHz against 108, known issue 35), the sent-interval negative of three failover scenarios, corrected after the release commit (known issue 36), and a progress line of `tb_port_full_negative` in its result file, counted as unparsed while its check passed (fixed in d38d834)  | a1c6c14 |
+| `make test` on a clean clone through `.ci/run`, aim 20 minutes | see the row of the CI run below | |
+| Planted faults caught by CI | 4 of 4 (packetizer, frame timer, dual-clock FIFO, pin plan) | a1c6c14 |
+| Murphi models of the field store protocol and SDRAM pipeline | both pass in the release run, all 12 planted faults found | a1c6c14 |
+| Growth of the port side and control block, under a tenth | embedded-data packet +1.9 % on the port side; with balanced failover +21.5 % (missed, known issue 5); control block -0.3 % | a1c6c14, `runs/growth_1_1.md` |
 | I/O budgets at both corners | every margin positive with cited and assumed figures (ADC setup 1.50 ns, SDRAM read hold 0.71 ns at the tightest); lane skew misses when added linearly (known issue 1) | 55df1fa, `doc/io_timing.rst` |
 
 ## Known issues
@@ -136,10 +139,13 @@ keeps them visible in every run without failing CI or the release.
    target. It still takes 337 LUT4, 16 carry cells and 130 flip-flops
    (963 LUT4 before), against about 150 planned, and `csi2-ooc` synthesizes
    the scheduler and both ports to 1,884 LUT4 against 1,534 for the
-   release 1.0 RTL in the same flow, more than the tenth planned. Most of
-   the remaining logic is the rule's final decision, which is evaluated in
-   one cycle from the stored relations. The whole design has not been placed
-   and routed with it.
+   release 1.0 RTL in the same flow, more than the tenth planned. Unit by
+   unit the port side is 2,212 LUT4 against 1,821 at release 1.0 (+21.5 %),
+   of which the embedded-data packet takes 34 (`runs/growth_1_1.md`). Three
+   forms of the rule were built (963, 337 and 316 LUT4). Most of the
+   remaining logic is the rule's final decision, which is evaluated in one
+   cycle from the stored relations. The release 1.1 run meets byte with
+   19.0 % on its worst seed.
 6. Port A's packetizer is placed about 50 columns from its lanes, because the
    static placer cannot take regions on fabric cells (its legaliser did not
    finish in 26 minutes with them). byte is met with margin on every seed.
@@ -181,10 +187,12 @@ keeps them visible in every run without failing CI or the release.
 17. The cable-tilt estimate takes about 700 lines to settle, so the first
     frame after a camera appears shows some droop. Tilt is not in the quality
     thresholds. CI holds short-field colour bars at 37 dB with tilt.
-18. Several units are above the plan's estimates: comb and chroma 3,516 LUTs
-    against 3,000, clamp, gain, sync and line lock 2,758 against 1,500, the
-    control block 2,352 against 2,000. The whole design is 53,137 LUT4
-    against the estimated 49,700.
+18. Several units are above the plan's estimates: comb and chroma 3,448
+    logic cells against 3,000 LUTs, clamp, gain, sync and line lock 2,758
+    against 1,500, the control block 2,352 against 2,000 (figures of
+    release 1.0 but comb and chroma, remeasured with its collision-free
+    memories). The whole design is 55,272 LUT4 in release 1.1 against the
+    estimated 49,700.
 19. The Murphi models are cut down to run in minutes: the field-store model
     leaves out resets, refresh, the arbiter's choice of channel and the other
     three channels, and the SDRAM pipeline model uses 2 banks, 2 rows and
@@ -246,7 +254,8 @@ keeps them visible in every run without failing CI or the release.
     edits that leave its logic alone. With the EMBEDDED_ENABLE read placed
     after 0x0025 in the read case, `make ooc UNIT=ks_control` gave 4,417 LUT4,
     and beside 0x0021 it gives 3,305 (3,188 at 145c33d). Before LUT mapping
-    the two netlists differ by 13 cells.
+    the two netlists differ by 13 cells. At a1c6c14, with the revision value
+    changed, it maps to 3,180.
 33. `ks_port_balance` clears its state only at a byte reset. A frame that an
     sclk reset cuts on the carrying port was already counted as sent, so the
     decimated channel normally skips its next frame too, and its whole frames
@@ -264,3 +273,17 @@ keeps them visible in every run without failing CI or the release.
     at once from 50.078 ms while the cameras lock one after another. The
     `_channels_at_once` and `_line_load` checks of both scenarios are listed
     misses.
+35. The decoder alone out of context (`decode-rtl-ooc-ks_decoder`, release
+    only) reaches 106.4 MHz against the 108 MHz that a third above 81 MHz
+    asks, 115.5 MHz at 145c33d. Its critical path runs from the resampler's
+    pixel valid through `fire` to the clock enable of the position register,
+    1.29 ns of logic and 8.10 ns of route. The resampler is unchanged; the
+    decoder around it gained the flywheel tick. In the whole design dec keeps
+    7.1 % on the worst of four seeds. It is a listed miss.
+36. In the release 1.1 run the negative case of the sent-interval check
+    (`tb_acceptance_failover_relock_450_sent_intervals_negative`, and the
+    same of `failover_relock_1200` and `failover_drift`) was not rejected,
+    because it took too little out of these short runs. The check itself
+    passed in all four failover scenarios. The negative now moves the frame
+    before the last judged one two frame periods earlier (d0cf618, after the
+    release commit).

@@ -46,6 +46,25 @@ replug frame at 33.34767 ms (750.32 line periods), as in the run below.
 of vc0 with one line taken out, so the lost-packet check's power is not
 shown. Its cause was not found. Both are listed misses.
 
+## Release 1.1 run
+
+The release run of a1c6c14 (`runs/release_1_1.md`) built the acceptance
+testbench once and ran the six scenarios side by side from 22:53; the last
+ended at 23:38.
+
+| Scenario | Checks | Result |
+|---|---|---|
+| bringup | 47 pass | every frame and embedded-data payload matches the model; latency at most 742.67 of 750 line periods; line SRAM at most 2 of 6 slots |
+| unplug | 31 pass | relock in 4.03 fields; longest frame-start interval 750.23 line periods, within 750 plus one line packet; the other channels lose no packet; its lost-packet negative rejects whole frame 3 of vc0 |
+| failover | 37 pass | at most three channels inside sent frames; 63.28 % of a lane at the busiest four line periods; 37.34 % over two frame periods against 37.32 % for two cameras; no extra frame; no packet lost at three switches |
+| failover_relock_450 | 30 pass, 1 fail | at most three at once, one extra frame of vc1 60 us after its relock; the sent-interval negative not rejected (check fault) |
+| failover_relock_1200 | 28 pass, 3 fail | four at once from 125.036 ms, 82.67 % of each lane (two listed misses); the sent-interval negative not rejected |
+| failover_drift | 30 pass, 3 fail | four at once from 50.078 ms while the cameras lock, 82.72 % (two listed misses); the sent-interval negative not rejected |
+
+The sent-interval check passed in all four failover scenarios. Its negative
+took too little out of these short runs, and was corrected in d0cf618 after
+the release commit.
+
 ## Release 1.1 candidates
 
 These runs check the embedded-data packet and balanced failover at 720 lines.
