@@ -940,58 +940,46 @@ is allowed 4 hours.
 Results
 -------
 
-Release 1.1 has not been through ``make release`` yet, so its release figures
-(place and route, the acceptance scenarios at 720 lines, the full-size runs,
-coverage, the four-state run and the netlist smoke test) are not run yet.
-These targets of ``make test`` were run alone on the RTL of 6a2f26d, in a
-build folder of their own.
+The figures below come from the release run of 1.1: ``make release`` on a
+fresh clone of commit a1c6c14 with an empty build folder, which runs every
+target of ``make test`` and every release target (``runs/release_1_1.md``).
+It gave 1787 passed, 4 listed misses and 5 failed.
 
-================ ======== =====================================================
-Target           Passed   Figures
-================ ======== =====================================================
-``port_balance`` 67 of 67 No decision differs from the model (96,000 in the
-                          1 ppm case). Outside a relock at most three channels
-                          are inside sent frames. In both relock cases four are
-                          inside for 82 line periods, all within the relocked
-                          channel's first sent frame. The longest interval of a
-                          healthy channel in the stress run is 1500.15 line
-                          periods. The four plants and the stress negative are
-                          caught.
-``csi2-smoke``   22 of 22 Frames 6 and 9 only on port A with four channels,
-                          and all five plants caught
-``pinplan``      2 of 2   166 ports on 176 balls, 6 bad tables refused
-``docs``         20 of 20 17 chapters and the index, both plants refused
-================ ======== =====================================================
-
-Unless a table says otherwise, the other figures below come from the release
-run of 1.0: ``make release`` on a fresh clone of commit 145c33d with an empty
-build folder, which runs every target of ``make test`` and every release
-target (``runs/release_1_0.md``).
-It gave 1387 passed and 4 failed, and the four failures are listed misses. CI's test command, run through ``.ci/run`` on a clean
-clone of f2aada5 on the idle machine, gave 1143 passed and 0 failed in 835 s,
-with no listed miss failing.
-
-==================================================================== ====== ====== ============================================
-Targets                                                              Passed Failed Listed misses
-==================================================================== ====== ====== ============================================
-``tb_*``, 20 scenarios on short fields                               388    0
-``tb_acceptance_*``, 3 scenarios at 720 lines                        99     2      ``tb_acceptance_unplug_vc1_longest_interval``, ``tb_acceptance_unplug_others_no_packet_lost_negative``
-``tb_late_lines``                                                    22     2      ``tb_late_lines_underruns``, ``tb_late_lines_irq``
-``tb_full``                                                          35     0
-``tb_netlist_smoke``                                                 21     0
-``tb_coverage``, ``tb_xcheck``                                       3      0
-``tb_selftest_*``                                                    66     0
-``unit_output``                                                      176    0
-``unit_field_store``                                                 54     0
-``unit_csi_port``                                                    29     0
-``output-*``                                                         155    0
-``control_*``                                                        75     0
-``csi2-*``                                                           43     0
-``decode-*``, ``encoder``, ``system_model*``, ``ks_model_release``   177    0
-the other 14 targets                                                 44     0
-==================================================================== ====== ====== ============================================
+============================================================ ======= ====== ====== ============================================
+Targets                                                      Targets Passed Failed Listed misses
+============================================================ ======= ====== ====== ============================================
+``tb_*``, scenarios on short fields                          25      433    0
+``tb_acceptance_*``, 6 scenarios at 720 lines                6       203    3      ``tb_acceptance_failover_relock_1200_channels_at_once``, ``..._line_load``, and the same of ``failover_drift``
+``tb_late_lines``, ``tb_port_full_negative``                 2       26     1
+``tb_full``                                                  1       35     0
+``tb_netlist_smoke``                                         1       21     0
+``tb_coverage``, ``tb_xcheck``                               2       8      0
+``tb_selftest_*``                                            4       88     0
+``unit_output``                                              1       232    0
+``unit_field_store``                                         1       54     0
+``unit_csi_port``                                            1       37     0
+``port_balance``                                             1       85     0
+``output-*``                                                 6       155    0
+``control_*``                                                4       77     0
+``csi2-*``                                                   5       45     0
+``decode-*``, ``encoder``, ``system_model*``, ``ks_model_*`` 10      188    1
+``pnr``, ``synth``                                           2       15     0
+``netlist_prims``, ``prims``, ``fs_*``                       7       32     0
+``model`` (Murphi)                                           1       14     0
+the other 8 targets                                          8       39     0
+============================================================ ======= ====== ====== ============================================
 
 These notes apply to the release run.
+
+* The three acceptance failures are the sent-interval negatives of the two
+  relock runs and the drift run, which took too little out of these short
+  runs (corrected in d0cf618). The failure of ``tb_port_full_negative`` is
+  its progress line in the result file, counted as unparsed while its check
+  passed (fixed in d38d834). The decoder failure is
+  ``decode-rtl-ooc-ks_decoder`` at 106.4 MHz against 108 MHz, a listed miss
+  since.
+
+In the release run of 1.0 (145c33d):
 
 * ``tb_unplug`` was stopped by its 900 s time-out while place and route, the
   acceptance runs and coverage shared the machine. Run again in the same
@@ -1008,7 +996,8 @@ These notes apply to the release run.
   a line taken out of a whole frame of vc0 was not rejected, so the power of
   the lost-packet check is not shown. Both are listed misses.
 
-These figures come from the release run.
+These figures come from the release run of 1.0. Every one of these checks
+passed again in the release run of 1.1, whose figures are not copied here.
 
 ========================================= ===================================================
 Check                                     Result
@@ -1118,8 +1107,6 @@ Known gaps
   testbench build, so it runs with the release only.
 * The crossing check cannot tell a Gray pointer from a bus of independent
   bits, so the Gray coding rests on ``control_fifo`` and ``control_block``.
-* No result of release 1.1 is recorded yet for ``tb-acceptance``,
-  ``tb-full``, ``tb-netlist``, ``tb-coverage`` or ``tb-xcheck``.
 * The reference scheduler of ``unit_csi_port`` still decides the frames of a
   decimated channel by their odd numbers, the rule of release 1.0. It agrees
   with ``ks_port_balance`` on the frame starts of its failover scenario, so
