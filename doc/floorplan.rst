@@ -83,21 +83,25 @@ with most cells in it, ``units.txt`` with the extent of each unit, and a site
 for every cell in ``cells.csv`` of each seed. Columns run from 0 at the left
 edge (banks 6 and 7) to 126 at the right edge (banks 2 and 3), and rows from 0
 at the top (banks 0 and 1) to 95 at the bottom (bank 8). On the committed seed
-of the release run (145c33d) the middle 90 % of each unit's cells lay here.
+of the release 1.1 run (a1c6c14) the middle 90 % of each unit's cells lay
+here.
 
 ============== ====== ======== ====== ========
 Unit           Cells  Columns  Rows   Centre
 ============== ====== ======== ====== ========
-channel 0      19859  4-57     9-53   27, 31
-channel 1      19761  5-55     44-87  30, 67
-channel 2      19898  65-122   8-44   95, 27
-channel 3      19911  60-121   51-90  89, 72
-field store    6608   40-80    3-20   58, 10
-port A         1605   17-87    41-57  57, 47
-port B         867    64-124   41-57  99, 46
-port scheduler 183    67-80    48-59  71, 54
-control        5043   62-119   43-75  98, 55
+channel 0      20302  3-57     8-53   26, 30
+channel 1      20188  5-55     48-90  29, 69
+channel 2      20272  64-122   6-43   95, 25
+channel 3      20291  61-122   52-91  91, 72
+field store    6602   36-78    2-20   55, 10
+port A         963    3-77     40-54  42, 47
+port B         1488   59-109   38-53  84, 43
+port scheduler 788    63-77    53-65  70, 58
+control        5713   72-121   40-85  97, 55
 ============== ====== ======== ====== ========
+
+The port scheduler grew with the balance unit of release 1.1 and sits between
+the two ports below the middle of the die.
 
 Each channel now keeps to one quadrant: channels 0 and 1 on the left, above
 and below row 50, and channels 2 and 3 on the right. The field store lies
@@ -116,21 +120,27 @@ Timing by clock
 ---------------
 
 The table gives the lowest frequency of the four seeds for each clock, before
-the floorplan and the field store changes (sixth run, debf3ce), after them
-(ninth run) and in the release run of 145c33d. The run record holds every
-seed.
+the floorplan and the field store changes (sixth run, debf3ce), in the release
+run of 1.0 (145c33d) and in the release run of 1.1 (a1c6c14). The run record
+holds every seed.
 
 ============ ======= ============== ========= ============== ========= ============== =========
-Clock        Target  Sixth run      Margin    Ninth run      Margin    Release run    Margin
+Clock        Target  Sixth run      Margin    Release 1.0    Margin    Release 1.1    Margin
              MHz     worst seed               worst seed               worst seed
 ============ ======= ============== ========= ============== ========= ============== =========
-clk_mem      135.01  116.52 (1)     -13.7 %   137.63 (11)    1.9 %     142.82 (23)    5.8 %
-clk_dec      81.00   87.49 (23)     8.0 %     96.19 (23)     18.7 %    95.45 (1)      17.8 %
-clk_byte     74.25   93.36 (37)     25.7 %    87.40 (11)     17.7 %    85.16 (11)     14.7 %
-sclk_a       148.50  156.96 (1)     5.7 %     191.46 (37)    28.9 %    157.98 (1)     6.4 %
-sclk_b       148.50  247.77 (23)    66.8 %    273.00 (37)    83.8 %    203.50 (23)    37.0 %
-clk_ref      27.00   74.44 (11)     175.7 %   59.83 (1)      121.6 %   55.97 (1)      107.3 %
+clk_mem      135.01  116.52 (1)     -13.7 %   142.82 (23)    5.8 %     145.03 (11)    7.4 %
+clk_dec      81.00   87.49 (23)     8.0 %     95.45 (1)      17.8 %    86.78 (1)      7.1 %
+clk_byte     74.25   93.36 (37)     25.7 %    85.16 (11)     14.7 %    88.35 (11)     19.0 %
+sclk_a       148.50  156.96 (1)     5.7 %     157.98 (1)     6.4 %     273.90 (23)    84.4 %
+sclk_b       148.50  247.77 (23)    66.8 %    203.50 (23)    37.0 %    201.29 (37)    35.5 %
+clk_ref      27.00   74.44 (11)     175.7 %   55.97 (1)      107.3 %   58.02 (23)     114.9 %
 ============ ======= ============== ========= ============== ========= ============== =========
+
+In release 1.1 the worst dec paths are mostly route, 8.3 to 9.5 ns of about
+11 ns, inside frame timers whose cells spread towards the field store and from
+the global copy of the dec reset. The frame timer's tick evaluation, which
+limited dec in the trial runs, is split over two cycles (run record). sclk_a
+gained from the clock lane's reset stage on a rising edge.
 
 The seed of each worst figure is given in parentheses. The ninth run met every
 clock on all four seeds with no hold violation. It was made on the RTL of the
