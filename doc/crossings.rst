@@ -276,6 +276,39 @@ report stretches one path between clocks of one VCO past its window, which
 must also be refused. Each case is a line of
 ``pnr.result`` (``pnr-crossings-negative``).
 
+Routed figures of release 1.1
+-----------------------------
+
+The release run of 1.1 (commit a1c6c14, seed 23) passed the crossing check
+with 16 clock pairs, 738 synchronizer and 153 held-word endpoints and 20
+endpoints between clocks of one VCO. The worst routed delay of each pair:
+
+========== ========== ======= ======= ============ ==============================================
+From       To         Worst   Bound   Kind         Net
+                      ns      ns
+========== ========== ======= ======= ============ ==============================================
+byte       dec        1.44    12.34   synchronizer line SRAM tag FIFO read pointer
+byte       ref        2.99    13.47   synchronizer configuration lane answer
+byte       sclk_a     1.12    6.73    synchronizer gearbox write request, port A
+byte       sclk_b     1.48    6.73    synchronizer gearbox write pointer, port B
+dec        byte       1.59    12.34   synchronizer line SRAM tag FIFO write pointer
+dec        mem        2.01    7.41    synchronizer field store read FIFO pointer
+dec        ref        2.39    12.34   synchronizer dec status answer
+mem        dec        2.53    7.41    synchronizer field store write FIFO pointer
+mem        ref        3.21    7.41    synchronizer mem status answer
+ref        byte       1.91    13.47   synchronizer byte status request
+ref        dec        1.44    12.34   held word    configuration lane 0
+ref        mem        2.77    7.41    synchronizer mem status pointer
+sclk_a     byte       1.89    6.73    synchronizer gearbox read pointer, port A
+sclk_a     ref        0.97    6.73    synchronizer ``rst_sclk_a`` into the reset status
+sclk_b     byte       1.12    6.73    synchronizer gearbox read acknowledge, port B
+sclk_b     ref        1.36    6.73    synchronizer sclk_b status event count
+sclk_90_a  sclk_a     1.24    2.53    related      divider phase check, port A
+sclk_90_b  sclk_b     0.77    2.53    related      divider phase check, port B
+sclk_a     sclk_90_a  1.47    4.21    related      clock lane LP enable, port A
+sclk_b     sclk_90_b  1.89    4.21    related      clock lane LP level, port B
+========== ========== ======= ======= ============ ==============================================
+
 Routed figures of release 1.0
 -----------------------------
 
