@@ -63,7 +63,11 @@ ended at 23:38.
 
 The sent-interval check passed in all four failover scenarios. Its negative
 took too little out of these short runs, and was corrected in d0cf618 after
-the release commit.
+the release commit. Run again with d0cf618 on the same RTL, the three
+scenarios gave the same results but for that negative, which is rejected at
+133.32 ms in the drift and relock-450 runs. In the relock-1200 run the moved
+frame lands before the one ahead of it and the interval wraps
+(18,446,744,073.7 ms), so there it is rejected for the wrong reason.
 
 ## Release 1.1 candidates
 

@@ -45,7 +45,10 @@ release: report of a1c6c14 in .../build/release/report.md, 1787 passed, 5 failed
   `..._relock_1200_...` and `..._drift_...`: the negative of the sent-interval
   check took too little out in these short runs and was not rejected. The
   check itself passed. The negative was corrected in d0cf618, after the
-  release commit, and the three scenarios were run again with it (below).
+  release commit, and the three scenarios were run again with it on the same
+  RTL: it is rejected at 133.32 ms in the drift and relock-450 runs, and in
+  the relock-1200 run only through a wrapped interval (README known issues).
+  Every other check of those runs gave the release run's result.
 - `tb_port_full_negative`: its check passed (counts beyond their clamps gave
   10 to 18 overruns a channel and were rejected), but its progress line went
   into the result file, which the report counts as an unparsed line and a
