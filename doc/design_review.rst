@@ -527,3 +527,130 @@ reading of release 1.0 by a board team added cases X1 to X6.
      - ``release-model``, ``stamp-selftest``, ``summary-selftest``,
        ``tb_xcheck_hs_prepare``, ``tb_xcheck_clk_prepare`` and their
        negative ``tb_xcheck_prepare_negative``
+
+Release 1.2
+-----------
+
+The plan for release 1.2 (virtual channel maps, the frame timestamp, balanced
+failover at resets and relocks, and every mode under reset and traffic) was
+reviewed in the same way before any of it was built, on top of release 1.1 as
+built. A reading of release 1.1 as built, with one ``make release`` run on a
+clean clone, added cases X7 to X14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - A non-continuous clock lane makes ``T_CLK_ZERO``, ``T_CLK_PRE`` and
+       ``T_CLK_POST`` act on every burst. At their maxima, with the data
+       counts at theirs, a line burst takes about 1657 byte cycles and two
+       channels need 3314 of the 3299.3 byte cycles of a line period, so a
+       legal setting overruns. Stopping the clock lane at port down also
+       makes a restart take 3 to 20 line periods.
+     - high
+     - No clock mode is added. The clock lane stays in HS while a port runs,
+       as in release 1.1, with the count limits that rest on it.
+     - ``tb_port_full`` with every D-PHY count at its maximum and its
+       negative ``tb_port_full_negative`` (release)
+   * - R18
+     - A map taken at each channel's own frame start tick opens two frames on
+       one virtual channel. One write swaps the virtual channels of channels
+       0 and 1 on port A, and channel 0 takes VC 1 while channel 1's VC 1
+       frame runs on for up to 19 ms. A per-port normal map (0, 1, 0, 1) also
+       collides at every failover.
+     - medium
+     - The scheduler takes the virtual channel at the frame start entry, from
+       the normal map or from a failover map while a port is reported down.
+       A frame whose virtual channel is still open on its port is dropped
+       whole, counted in ``VC_DROPS`` and flagged in ``IRQ_VC_STATUS``.
+     - open
+   * - R19
+     - With points at 0, 375, 750 and 1125 an sclk reset at stamp 500 cuts
+       the frames at 0 and 375. Counted as not sent, they move onto 750 and
+       1125, every channel must send, and all four are inside sent frames
+       from 1125 to 1470. After a dec reset the four channels lock together,
+       their first frames start within 3 us at one stamp, no channel has a
+       point, and all four decide alike.
+     - high
+     - A cut frame counts as sent, so a channel's sent frames can be three
+       frame periods apart after an sclk reset. Channels with no decision
+       since a dec or byte reset are split by channel number.
+     - open
+   * - R20
+     - Healthy points at 0, 375 and 1312, each after a skip, and a channel
+       relocking at 1200 overlap the other three from 1875 to 1922 if it
+       sends and from 1950 to 2034 if it skips. The overlapping phases span
+       881 line periods, more than one skip moves, and two skips in a row put
+       the relock at the port at 10.04 fields.
+     - medium
+     - No channel skips two frames in a row. One extra frame of a healthy
+       channel restores the balance where that removes the overlap, and the
+       overlap that remains is bounded and shown to fit the lanes at the
+       D-PHY maxima.
+     - open
+   * - R21
+     - A clock lane stop at reset through the normal trail cannot be built,
+       because the sclk reset holds the output cells and the byte reset the
+       sequencer.
+     - low
+     - The release 1.1 stop at reset stays as specified.
+     - no test beyond the release 1.1 ones (``unit_csi_port`` reset cases)
+   * - X7
+     - The ROM table generator broke the tie between the two equal centre
+       taps of the half-sample luma phase by the order that ``np.argsort``
+       gave, which the last bits of a least-squares solve decide, so another
+       numpy build wrote another table and ``decode-tables`` failed.
+     - medium
+     - open
+     - open
+   * - X8
+     - The acceptance runs of release 1.1 were shorter than those of
+       release 1.0, and no port's load was judged while it carried all four
+       channels.
+     - medium
+     - open
+     - open
+   * - X9
+     - The negative of the sent-interval check moved a frame ahead of the one
+       before it, and the unsigned interval wrapped, so it was rejected for
+       the wrong reason.
+     - low
+     - open
+     - open
+   * - X10
+     - The decoder alone reached 106.4 MHz against the 108 MHz that a third
+       above 81 MHz asks.
+     - low
+     - open
+     - open
+   * - X11
+     - A camera outside the range of line lock, or one that loses and regains
+       sync every few lines, had never run at 720 lines.
+     - medium
+     - open
+     - open
+   * - X12
+     - Nothing in the RTL checked that a frame's start entry left the frame
+       timer before the next frame start tick overwrote its snapshot.
+     - low
+     - open
+     - open
+   * - X13
+     - The planted faults all lay in logic of release 1.0.
+     - low
+     - open
+     - open
+   * - X14
+     - A frame start that an overrun moves onto a bare entry goes out without
+       its embedded-data packet, while *Interface* said every such frame
+       carries one.
+     - low
+     - *Interface* states the exception, and the overrun that causes it
+       counts in ``OVERRUNS``.
+     - open

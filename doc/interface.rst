@@ -80,7 +80,7 @@ R/W = 1, and the slave returns bytes until you answer one with a NACK. The
 address increments after every data byte in both directions and wraps from
 0xFFFF to 0x0000. The address stays set after a stop, so a read without the
 address phase continues where the last transfer ended. The last register is
-at 0x021B, and a read that runs on past it returns 0x00 up to 0xFFFF and then
+at 0x030F, and a read that runs on past it returns 0x00 up to 0xFFFF and then
 continues at 0x0000.
 
 The slave acknowledges its own device address, both address bytes and every
@@ -183,13 +183,16 @@ Address         Registers                      Domain of the contents
 0x0000-0x0004   identification                 fixed
 0x0010-0x0013   PLL lock, reset and memory     ref, mem
                 status, soft resets
-0x0020-0x0026   channel and port settings      copied to dec and byte
+0x0020-0x0028   channel and port settings      copied to dec and byte
 0x0030-0x003B   D-PHY counts                   copied to byte
-0x0040-0x0041   interrupt status and enable    ref
+0x0040-0x0043   interrupt status and enable    ref
+0x0044-0x0047   live timestamp                 dec
 0x0100-0x017F   channel c at 0x0100 + 0x20 c:  dec and byte
                 status and seven counters
 0x0200-0x021F   port p at 0x0200 + 0x10 p:     byte
                 status and packet counter
+0x0300-0x030F   channel c at 0x0300 + 4 c:     byte
+                open-VC drop counter
 =============== ============================== ================================
 
 Identification and status
@@ -201,7 +204,7 @@ Address Name             Access Reset   Bits
 0x0000  ``ID_HIGH``      R      0x4B    ASCII K
 0x0001  ``ID_LOW``       R      0x53    ASCII S
 0x0002  ``VERSION``      R      0x01    major version, 1
-0x0003  ``REVISION``     R      0x01    minor version, 1
+0x0003  ``REVISION``     R      0x02    minor version, 2
 0x0004  ``STRAP``        R      strap   1:0 low bits of the device address
 0x0010  ``PLL_LOCK``     R      -       0 PLL_SYS, 1 PLL_CSI_L, 2 PLL_CSI_R
                                         locked
@@ -212,7 +215,7 @@ Address Name             Access Reset   Bits
 0x0013  ``STORE_STATE``  R      0x00    0 SDRAM initialized
 ======= ================ ====== ======= ======================================
 
-``VERSION`` and ``REVISION`` read 1.1, the register map of this chapter.
+``VERSION`` and ``REVISION`` read 1.2, the register map of this chapter.
 
 A soft reset bit holds its domain in reset for as long as it is 1, so you
 release the domain by writing 0. ``RESET_STATE`` shows each domain's own
@@ -235,6 +238,11 @@ Address Name                 Access Reset   Bits
 0x0025  ``PORT_DOWN``        RW     0x00    0 port A, 1 port B reported down
 0x0026  ``EMBEDDED_ENABLE``  RW     0x0F    c: frames of channel c carry the
                                             embedded-data packet
+0x0027  ``VC_MAP``           RW     0xE4    2c+1:2c: virtual channel of
+                                            channel c in the normal map
+0x0028  ``VC_MAP_FAILOVER``  RW     0xE4    2c+1:2c: virtual channel of
+                                            channel c while a port is
+                                            reported down
 ======= ==================== ====== ======= ==================================
 
 The D-PHY counts are in byte cycles of 13.468 ns. Their reset values are
@@ -267,29 +275,68 @@ byte in use, and the limits then apply to the combined value.
 Interrupt
 ~~~~~~~~~
 
-======= ================ ====== ======= ======================================
-Address Name             Access Reset   Bits
-======= ================ ====== ======= ======================================
-0x0040  ``IRQ_STATUS``   W1C    0x00    0 a PLL lock bit changed,
-                                        1 a channel's line lock changed,
-                                        2 a channel's signal bit changed,
-                                        3 a line SRAM overrun or underrun,
-                                        4 a field-store error,
-                                        5 a frame dropped,
-                                        6 a ``PORT_ERRORS`` bit of port A
-                                        was set,
-                                        7 the same for port B
-0x0041  ``IRQ_ENABLE``   RW     0x00    same bits
-======= ================ ====== ======= ======================================
+======= ================= ====== ======= =====================================
+Address Name              Access Reset   Bits
+======= ================= ====== ======= =====================================
+0x0040  ``IRQ_STATUS``    W1C    0x00    0 a PLL lock bit changed,
+                                         1 a channel's line lock changed,
+                                         2 a channel's signal bit changed,
+                                         3 a line SRAM overrun or underrun,
+                                         4 a field-store error,
+                                         5 a frame dropped,
+                                         6 a ``PORT_ERRORS`` bit of port A
+                                         was set,
+                                         7 the same for port B
+0x0041  ``IRQ_ENABLE``    RW     0x00    same bits
+0x0042  ``IRQ_VC_STATUS`` W1C    0x00    c: channel c dropped a frame
+                                         because its virtual channel was
+                                         open on its port
+0x0043  ``IRQ_VC_ENABLE`` RW     0x00    same bits
+======= ================= ====== ======= =====================================
 
-``irq_n`` is pulled low while any bit is set in both registers. Bits 3 to 5
-are set when the counter is brought up to date, within 1.3 us of the event.
+``irq_n`` is pulled low while any bit is set in both ``IRQ_STATUS`` and
+``IRQ_ENABLE``, or in both ``IRQ_VC_STATUS`` and ``IRQ_VC_ENABLE``. Bits 3 to
+5 of ``IRQ_STATUS`` and every bit of ``IRQ_VC_STATUS`` are set when the
+counter is brought up to date, within 1.4 us of the event.
 Bits 6 and 7 are set in the same cycle as the ``PORT_ERRORS`` bit, on every
 event, even when that bit is already set.
 Because the change detectors start from 0 after reset, bits 0 to 2 are
 normally set once after power-up. Bits 1 and 2 are also set when a dec reset
 takes the status to 0 and when it returns. Clear the bits before you enable
 them.
+
+Timestamp
+~~~~~~~~~
+
+======= ================ ====== ======= ======================================
+Address Name             Access Reset   Bits
+======= ================ ====== ======= ======================================
+0x0044  ``TIMESTAMP``    R      -       bits 31:24 of the live timestamp
+0x0045                                  bits 23:16
+0x0046                                  bits 15:8
+0x0047                                  bits 7:0
+======= ================ ====== ======= ======================================
+
+The timestamp is one 32-bit count of dec cycles (12.35 ns a count), shared by
+the four channels. It reads 0 in the first dec cycle after the dec reset is
+released, counts every dec cycle after that and wraps from 0xFFFFFFFF to 0
+every 53.0 s. Each frame's embedded-data packet carries its value at the
+frame start tick (see *Embedded data*), so you can line up the frames of the
+four cameras, which run free of each other.
+
+Dec hands the running count to ref through a held-word crossing, and ref
+keeps the last complete word. A read of 0x0044 copies that word into a
+timestamp shadow and returns bits 31:24, and reads of 0x0045 to 0x0047 return
+the other bytes of the shadow without copying. Read the four bytes in one
+transfer, in order, to get one coherent value. The shadow is its own and is
+not disturbed by counter reads. The value is the count as dec held it at most
+about 1 us before the read of 0x0044. *Clock domain crossings* derives the
+exact bound.
+
+While dec is in reset, and until the crossing has delivered its first word
+after the reset, the held word is 0. A shadow copied before a dec reset keeps
+its value, so reads of 0x0045 to 0x0047 that follow a read of 0x0044 taken
+before the reset still return the bytes of that earlier value.
 
 Channel status and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -339,6 +386,20 @@ Offset  Name                    Access Reset   Contents
                                                link went down
 ======= ======================= ====== ======= ===============================
 
+Channel c also has an open-VC drop counter at 0x0300 + 4 c.
+
+======= ======================= ====== ======= ===============================
+Offset  Name                    Access Reset   Contents
+======= ======================= ====== ======= ===============================
+0x00    ``VC_DROPS``            WC     0       frames dropped whole because
+                                               their virtual channel was open
+                                               on their port
+======= ======================= ====== ======= ===============================
+
+``VC_DROPS`` counts at the frame start entry of the dropped frame (see
+*Virtual channels*). The same frame also counts in ``FRAMES_DROPPED`` at its
+frame end entry, like every frame that is not sent whole.
+
 Each ``PORT_ERRORS`` bit is set by the port's status pulse of the same name
 (``status_underrun``, ``status_overflow``, ``status_underflow`` in *CSI-2
 ports*) within 0.2 us, and stays set until you write 1 to it. A normal run
@@ -355,13 +416,53 @@ the port enable never abandons a packet, because the burst in progress
 finishes first. A packet lost to a reset of the byte domain itself is counted
 in neither, because the counting logic is in reset too.
 
+Virtual channels
+----------------
+
+Each channel's frames leave on the virtual channel that a map gives it. There
+are two maps of 2 bits a channel. ``VC_MAP`` is in force while no port is
+reported down, and ``VC_MAP_FAILOVER`` while either bit of ``PORT_DOWN`` is
+set. Both reset to 0xE4, which maps channel c to VC c. A receiver that takes
+one port each from two bridges usually sets ``VC_MAP`` to 0x44 (VC 0 and 1 on
+each port, for the reset ``PORT_MAP``) and keeps a distinct failover map, for
+example 0xE4, because all four channels move to one port in failover.
+
+The port scheduler takes a frame's virtual channel when it takes the frame
+start entry, from the map in force in that cycle, together with the frame's
+port and the decision whether the frame is sent. The frame keeps that virtual
+channel for every packet: frame start, start generic packet, embedded data,
+lines, end generic packet and frame end. A map write therefore takes effect at
+each channel's next frame start entry, and never inside a frame. The bridge
+never refuses a write, and a map may give two channels one virtual channel.
+
+A virtual channel is open on a port from the frame start entry of a frame
+sent there on it until that frame's end entry, until the rest of the frame is
+dropped, or until the port's link goes down. A frame that would be sent on a
+virtual channel that another channel's frame holds open on the same port is
+dropped whole. None of its packets is sent, ``VC_DROPS`` of its channel counts
+it, ``IRQ_VC_STATUS`` bit c is set, and its frame end entry counts in
+``FRAMES_DROPPED``. The receiver therefore never sees two open frames on one
+virtual channel. This happens after a write that swaps two channels' virtual
+channels while their frames run, or at a failover entry whose failover map
+repeats a virtual channel still open on the carrying port. In balanced
+failover such a frame counts as sent.
+
+============================================== ===============================
+Case                                           Virtual channel of the frame
+============================================== ===============================
+no port down                                   ``VC_MAP`` bits 2c+1:2c
+one or both ports down                         ``VC_MAP_FAILOVER`` bits 2c+1:2c
+map written after the frame start entry        unchanged to the frame end
+frame dropped for an open virtual channel      none sent, counted
+============================================== ===============================
+
 Embedded data
 -------------
 
 Every frame of channel c that is sent while bit c of ``EMBEDDED_ENABLE`` is
 set carries one embedded-data packet. It is a CSI-2 long packet of data type
-0x12 (embedded 8-bit non-image data) on the channel's virtual channel, with a
-word count of 16, and it is placed after the frame start and the start
+0x12 (embedded 8-bit non-image data) on the frame's virtual channel, with a
+word count of 20, and it is placed after the frame start and the start
 generic packet and before the first line (see *CSI-2 output*, *Packets*). The
 frame timer applies the enable at its frame start tick in the same way as
 ``CH_ENABLE``, so a frame carries the packet from its start or not at all.
@@ -369,7 +470,7 @@ frame timer applies the enable at its frame start tick in the same way as
 Snapshot
 ~~~~~~~~
 
-All 16 bytes are one snapshot, taken in dec on the frame timer's frame start
+All 20 bytes are one snapshot, taken in dec on the frame timer's frame start
 tick. This is the dec cycle after the ``line_tick`` on which the timer starts
 the frame and fixes its frame number. The decoder's status bits, gain and
 clamp level are the values held in the decoder's registers on that cycle. The
@@ -386,7 +487,7 @@ Multi-byte fields are little-endian, with the least significant byte first.
 ===== ================= ======================================================
 Byte  Field             Contents
 ===== ================= ======================================================
-0     format            0x01, the layout of this table
+0     format            0x02, the layout of this table
 1     lock state        bits as in the table below
 2-3   gain              ``gain`` of ``ks_cgs``, unsigned Q1.15 (32768 is a
                         gain of 1)
@@ -397,6 +498,7 @@ Byte  Field             Contents
 12    reason            the reason bits of the start generic packet, 0 when
                         the frame has none
 13-15 reserved          0
+16-19 timestamp         ``TIMESTAMP`` in the snapshot cycle
 ===== ================= ======================================================
 
 ===== ================= ======================================================
@@ -450,6 +552,20 @@ test pattern                 0 to 2      0x00      state 2 when the camera
                                                    would give a live frame
 ============================ =========== ========= ===========================
 
+The timestamp in bytes 16 to 19 is present in every kind of frame, because the
+counter runs whatever the camera does. Two frames of one channel carry
+timestamps about 2,700,000 counts apart (one frame period of 33.33 ms at the
+camera's rate), and the difference between two channels' timestamps gives the
+phase of their frames to within a dec cycle.
+
+One kind of frame goes out without the packet although its enable is set. A
+line SRAM overrun can move a frame start onto an entry that holds no line
+(see *Output*, *Line SRAM*, *Entries*). Such an entry has no slot for the
+snapshot, so that frame is sent as frame start and frame end only. The overrun that caused
+it counts in the channel's ``OVERRUNS``, so a frame without the packet always
+comes with an ``OVERRUNS`` step. No camera within the range of line lock and
+no legal port setting overruns a line SRAM.
+
 Counters
 --------
 
@@ -457,8 +573,8 @@ Every counter is 32 bits and saturates at 0xFFFFFFFF. A write of any value to
 any of its four bytes clears it when the transfer takes effect. Counters are
 kept in the reference domain and count one-cycle event pulses raised in dec
 and byte. A read includes every event raised more than 4 reference cycles
-before it, and the counter itself is brought up to date at least every 33
-reference cycles (32 counters, and one slot that a register read can take).
+before it, and the counter itself is brought up to date at least every 37
+reference cycles (36 counters, and one slot that a register read can take).
 
 A read of byte 0 (the lowest address) of a counter copies the whole counter
 into a read shadow and returns its byte 0. A read of byte 1, 2 or 3 returns
@@ -495,6 +611,26 @@ sclk   Nothing in the registers changes. The port behaves as *CSI-2 output*,
        ``PACKETS_ABANDONED``. A gearbox underflow pulse can set
        ``PORT_ERRORS`` bit 2 around the reset.
 ====== =======================================================================
+
+The features of release 1.2 follow the same rule. Neither map is a dec or
+byte register, so no reset but ``rst_n`` changes them.
+
+====== =============================== ========== ==============================
+Domain Open virtual channels           Timestamp  Balanced failover
+====== =============================== ========== ==============================
+dec    closed as the frames end or are restarts   every channel starts again
+       dropped (*Output*, *Resets*)    from 0     as one with no decision since
+                                                  the reset
+mem    unchanged                       unchanged  unchanged
+byte   all closed                      unchanged  every channel starts again as
+                                                  one with no decision since
+                                                  the reset
+sclk   those of that port closed,      unchanged  unchanged. A frame cut on the
+       because its link goes down                 carrying port counts as sent
+====== =============================== ========== ==============================
+
+*CSI-2 ports*, *Balanced failover*, gives the decisions that follow each
+reset.
 
 A crossing restarts within about 1 us after both of its sides are out of
 reset. The time a setting takes to reach dec or byte after its write is given
@@ -557,7 +693,7 @@ a repeated start to another device address          the bridge gives no
                                                     before it take effect at
                                                     the stop that ends the
                                                     transfer on the bus
-a read runs on past the last register (0x021B)      0x00 up to 0xFFFF, then
+a read runs on past the last register (0x030F)      0x00 up to 0xFFFF, then
                                                     0x0000 onwards. The
                                                     counter shadow is left as
                                                     it is
@@ -590,6 +726,33 @@ are in flight (``PORT_DOWN``, ``PORT_MAP`` or       decided finishes as
                                                     On leaving, a skipped
                                                     frame stays unsent to its
                                                     end
+the maps, ``PORT_MAP``, ``PORT_DOWN`` and           they reach byte in one
+``CH_ENABLE`` written in one transfer around a      cycle, so the frame gets
+frame start entry                                   all old or all new values
+two of these written in separate transfers between  each applies at this frame
+a frame start tick and the entry                    or the next, and the order
+                                                    is free
+a map write swaps the virtual channels of two       each frame keeps its
+channels while both send frames                     virtual channel. A frame
+                                                    that would open one still
+                                                    held open on its port is
+                                                    dropped whole and counted
+                                                    in ``VC_DROPS``
+failover is entered while the failover map repeats  the moved channel's frame
+a virtual channel open on the carrying port         on that virtual channel is
+                                                    dropped whole and counted
+``TIMESTAMP`` is read while the count carries into  the shadow holds one word
+a higher byte                                       taken in one dec cycle, so
+                                                    no value is torn
+``TIMESTAMP`` is read across a dec reset            0x0044 returns 0 until the
+                                                    crossing restarts. Bytes
+                                                    that follow a read of
+                                                    0x0044 taken before the
+                                                    reset come from that
+                                                    shadow
+a counter and ``TIMESTAMP`` are read in one         each has its own shadow,
+transfer                                            so neither read disturbs
+                                                    the other
 =================================================== ==========================
 
 .. include:: csi2_output.rst
