@@ -361,27 +361,28 @@ module ks_resampler
     end
 
     // ------------------------------------------------------------------
-    // pixel job, held for the two cycles of the luma products
+    // pixel job
 
-    logic signed [13:0] job_luma [LUMA_TAPS];
+    // Load the job registers on every cycle and read the first six taps
+    // straight from the window, which holds them in the cycle after the
+    // fire. Loading on the fire gave it some 240 enables beside the
+    // multipliers, which pulled it away from the position accumulator.
+    logic signed [13:0] job_luma [LUMA_TAPS - 6];
     logic signed [13:0] job_u0, job_u1, job_v0, job_v1;
+    logic signed [14:0] job_v_difference;
     logic [5:0]         job_phase;
-    logic               job_even;
     logic [LATENCY-1:0] fire_stage, tick_stage;
     logic [LATENCY-1:0] even_stage;
 
     always_ff @(posedge clk) begin
-        if (fire) begin
-            for (int i = 0; i < LUMA_TAPS - 1; i++)
-                job_luma[i] <= luma_window[i+1];
-            job_luma[LUMA_TAPS-1] <= pixel_luma;
-            job_u0 <= u_window[0];
-            job_u1 <= u_window[1];
-            job_v0 <= v_window[0];
-            job_v1 <= v_window[1];
-            job_phase <= phase;
-            job_even <= !pixel[0];
-        end
+        for (int i = 0; i < LUMA_TAPS - 6; i++)
+            job_luma[i] <= luma_window[i+6];
+        job_u0 <= u_window[0];
+        job_u1 <= u_window[1];
+        job_v0 <= v_window[0];
+        job_v1 <= v_window[1];
+        job_v_difference <= 15'(job_v1) - 15'(job_v0);
+        job_phase <= phase;
     end
 
     always_ff @(posedge clk) begin
@@ -407,8 +408,7 @@ module ks_resampler
 
     always_ff @(posedge clk) begin
         phase_address <= (10'(phase) << 3) + (10'(phase) << 2);
-        if (fire)
-            job_address <= phase_address + 10'd6;
+        job_address <= phase_address + 10'd6;
     end
 
     for (genvar i = 0; i < 3; i++) begin : g_rom
@@ -436,7 +436,7 @@ module ks_resampler
     always_ff @(posedge clk) begin
         for (int i = 0; i < 6; i++) begin
             weight_operand[i] <= weight[i];
-            luma_operand[i] <= fire_stage[0] ? job_luma[i] : job_luma[i+6];
+            luma_operand[i] <= fire_stage[0] ? luma_window[i] : job_luma[i];
             luma_product[i] <= weight_operand[i] * luma_operand[i];
         end
         for (int i = 0; i < 3; i++)
@@ -470,13 +470,13 @@ module ks_resampler
     endfunction
 
     always_ff @(posedge clk) begin
-        if (fire_stage[0] && job_even) begin
+        if (fire_stage[0] && even_stage[0]) begin
             chroma_phase <= signed'({1'b0, job_phase});
             chroma_difference <= 15'(job_u1) - 15'(job_u0);
             u_base <= job_u0;
             v_base <= job_v0;
         end else if (fire_stage[1] && even_stage[1]) begin
-            chroma_difference <= 15'(job_v1) - 15'(job_v0);
+            chroma_difference <= job_v_difference;
         end
         chroma_product <= chroma_phase * chroma_difference;
 
