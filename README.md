@@ -274,12 +274,18 @@ keeps them visible in every run without failing CI or the release.
     `_channels_at_once` and `_line_load` checks of both scenarios are listed
     misses.
 35. The decoder alone out of context (`decode-rtl-ooc-ks_decoder`, release
-    only) reaches 106.4 MHz against the 108 MHz that a third above 81 MHz
-    asks, 115.5 MHz at 145c33d. Its critical path runs from the resampler's
-    pixel valid through `fire` to the clock enable of the position register,
-    1.29 ns of logic and 8.10 ns of route. The resampler is unchanged; the
-    decoder around it gained the flywheel tick. In the whole design dec keeps
-    7.1 % on the worst of four seeds. It is a listed miss.
+    only) reached 106.4 MHz in the release 1.1 run against the 108 MHz that a
+    third above 81 MHz asks (115.5 MHz at 145c33d). Its critical path ran from
+    the resampler's pixel valid through `fire` to the clock enable of the
+    position register, 1.29 ns of logic and 8.10 ns of route. Besides the
+    position accumulator, `fire` enabled some 240 pixel job registers beside
+    the multipliers, so its LUT was placed about 40 columns away and the path
+    crossed the unit twice. The fan-out was the same at 145c33d. The job
+    registers now load on every cycle (11b0206), and the decoder reaches
+    128.4, 127.5 and 124.1 MHz on seeds 1, 2 and 3 (106.4, 113.9 and
+    108.4 MHz before), bit-exact with the model (`runs/decode_ooc.md`). It is
+    no longer a listed miss. The whole design has not been placed and routed
+    with the change.
 36. In the release 1.1 run the negative case of the sent-interval check
     (`tb_acceptance_failover_relock_450_sent_intervals_negative`, and the
     same of `failover_relock_1200` and `failover_drift`) was not rejected,
