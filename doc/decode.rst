@@ -612,6 +612,21 @@ video delay is read only on a remodulator step. Both memories are therefore
 mapped without a bypass, and *Floorplan*, *Block RAM port collisions* lists
 the checks.
 
+Timing
+------
+
+``make decode-rtl-ooc-decoder`` places and routes the decoder alone, out of
+context, at 108 MHz. At 11b0206 it reaches 128.4 MHz on seed 1, and 127.5
+and 124.1 MHz on seeds 2 and 3.
+
+The resampler's pixel fire must stay beside the position accumulator. It
+enables only the pixel counter, the position accumulator and the first fire
+stage. The pixel job registers load on every cycle, and the first six luma
+taps are read from the window in the cycle after the fire. If you give the
+job registers the fire as their enable, its LUT is placed among them beside
+the multipliers and the path to the accumulator crosses the unit twice
+(106.4 MHz in the release 1.1 run).
+
 Latency
 -------
 

@@ -113,12 +113,86 @@ outside CI, four streams whose first search run completes at positions 0,
 3597, 3598 and 3599 of the first line (camera start 29.2 to 30.4 P) stayed
 bit-exact with the model.
 
+## Pixel fire enable (release 1.1 miss)
+
+In the release 1.1 run `decode-rtl-ooc-ks_decoder` reached 106.4 MHz
+against 108 MHz (115.5 MHz at 145c33d). Synthesized and placed again at
+091b5b7, whose decode RTL is that of the release, seed 1 gives the same path:
+
+```
+Info:   clk-to-q  0.40  0.40 Source resampler.corrected_valid[3]_TRELLIS_FF_Q.Q
+Info:    routing  1.95  2.35 Net resampler.corrected_valid[3] (62,19) -> (40,7)
+Info:    routing  2.38  5.40 Net resampler.line_active_LUT4_B_Z_LUT4_D_Z[3] (40,7) -> (80,15)
+Info:                          Sink resampler.fire_LUT4_Z.D
+Info:    routing  1.88  7.47 Net resampler.fire (80,15) -> (42,7)
+Info:    routing  0.81  9.40 Net resampler.tick_stage_TRELLIS_FF_Q_1_DI_LUT4_D_Z (36,5) -> (40,7)
+Info:                          Sink resampler.position_TRELLIS_FF_Q_33.CE
+Info: 1.29 ns logic, 8.10 ns routing
+ERROR: Max frequency for clock 'clk_dec': 106.41 MHz (FAIL at 108.00 MHz)
+```
+
+The comparison of the sample counter with the pixel offset is placed beside
+the position accumulator at (40,7), but the LUT that forms `fire` sits at
+(80,15), and the path returns to the accumulator's enable. In the netlist
+`fire` has 241 loads: the clock enables of the pixel job registers (168 luma,
+56 U and V, 8 ROM address, 6 phase, 1 even flag) and two LUTs, the fire
+stage and the enable of the pixel counter and position accumulator (47
+flip-flops). The job registers feed the multipliers and ROMs, so the placer
+puts the `fire` LUT among them. The resampler's pixel valid adds 1.95 ns
+because it enables the 322 window registers. A netlist of the 145c33d decode
+RTL has the same 241 loads on `fire`, so the flywheel tick added no load. It
+added the flywheel counter and merged its input valid with the resampler's,
+which moved the placement. On seeds 2 and 3 the path ends at the same enable
+(8.78 and 9.23 ns), with the `fire` LUT 42 columns from the accumulator on
+seed 2.
+
+The job registers now load on every cycle, without an enable. The first six
+luma taps are read straight from the window, which holds them in the cycle
+after the fire, and the job keeps only taps 6 to 11 for the second pass. The
+ROM address, phase and U and V samples are the values of the fire cycle one
+cycle later, and the V difference is formed a cycle ahead for the second
+chroma step. Every register that the pixel arithmetic reads in the two
+cycles after a fire holds the same value as before, so the outputs are
+unchanged cycle for cycle and the model needs no change. `fire` now drives
+only the fire stage and the enable of the pixel counter and position
+accumulator, and the enable arrives at 6.4 to 6.6 ns.
+
+```
+Info:   clk-to-q  0.40  0.40 Source line_lock.line_length_TRELLIS_FF_Q_4.Q
+Info:    routing  1.16  1.55 Net line_length[4] (52,23) -> (59,24)
+Info:                          Sink line_lock.front_first_TRELLIS_FF_Q_5_DI_CCU2C_S1$CCU2_COMB0.A
+Info:      logic  0.18  7.29 Source cgs.front_raw_sum_TRELLIS_FF_Q_CE_LUT4_Z.F
+Info:    routing  0.50  7.79 Net cgs.front_raw_sum_TRELLIS_FF_Q_CE (62,16) -> (61,16)
+Info:                          Sink cgs.front_raw_sum_TRELLIS_FF_Q_7.CE
+Info: 2.63 ns logic, 5.16 ns routing
+Info: Max frequency for clock 'clk_dec': 128.39 MHz (PASS at 108.00 MHz)
+```
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Latest position enable | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|---|
+| 091b5b7, job registers on `fire` | 106.41 MHz | 113.92 MHz | 108.40 MHz | 9.40, 8.78, 9.23 ns | 7850 | 7711 |
+| 11b0206, job registers every cycle | 128.39 MHz | 127.49 MHz | 124.07 MHz | 6.46, 6.39, 6.63 ns | 7852 | 7654 |
+
+After the change the critical path of seed 1 runs from the line length of
+`ks_line_lock` to the front sum enable of `ks_cgs` (above). Seed 2 ends at
+the enable of the resampler's record queue (1.49 ns logic, 6.36 ns routing)
+and seed 3 at the remodulator phase of `ks_chroma` (2.77 ns logic, 5.30 ns
+routing).
+
+Seed 1 comes from `make decode-rtl-ooc-decoder`. Every seed was also run by
+hand on the same netlists with nextpnr's detailed timing report, which gives
+the latest arrival at the position enable (seed 1 by hand gave the same
+Fmax). `make decode-rtl-test` stayed bit-exact (resampler 700,521 pixels
+and decoder 701,072 events equal to the model). The whole design was not
+placed and routed with the change, so its effect on the dec margin of the
+full device is not known.
+
 ## Not checked
 
 The table comes from seed 1. Seeds 2 and 3 of the three units, run by hand
 on the same netlists, gave 175.41 and 176.24 MHz for `ks_cgs`, 140.83 and
 144.89 MHz for `ks_line_lock` and 125.34 and 123.14 MHz for `ks_resampler`.
-The decoder ran on seed 1 only. Paths into and out of each unit's ports are
+Before the pixel fire change the decoder ran on seed 1 only. Paths into and out of each unit's ports are
 not timed out of context, so the inputs are assumed registered at their
 source. In `ks_decoder` the ports between the units are timed, but the
 I/O register in front of `adc_code` is not part of the run. The routed timing
