@@ -183,7 +183,15 @@ Seed 1 comes from `make decode-rtl-ooc-decoder`. Every seed was also run by
 hand on the same netlists with nextpnr's detailed timing report, which gives
 the latest arrival at the position enable (seed 1 by hand gave the same
 Fmax). `make decode-rtl-test` stayed bit-exact (resampler 700,521 pixels
-and decoder 701,072 events equal to the model). The whole design was not
+and decoder 701,072 events equal to the model), and `make -j6 test` on
+9f143da gave 1430 passed, 0 failed, with every top-level frame equal to the
+model. It took 97 minutes on a machine loaded to about 50, so it says
+nothing of the CI time.
+
+In the same run the resampler alone gave 122.8 MHz (126.42 MHz for 091b5b7
+on seed 1), on the same path as before, from `luma_sum` through the rounding
+to `pix_y` (3.70 ns logic, 4.45 ns routing against 4.21). `output-ooc`, one
+channel out of context, gave 127.7 MHz on dec. The whole design was not
 placed and routed with the change, so its effect on the dec margin of the
 full device is not known.
 
