@@ -32,14 +32,14 @@ Instance                        From, to     Count Mechanism
                                                    bridge pair
 ``ks_cfg_sync`` lane 0          ref, dec     1     held word of 16 bits,
                                                    request and acknowledge
-``ks_cfg_sync`` lane 1          ref, byte    1     held word of 118 bits,
+``ks_cfg_sync`` lane 1          ref, byte    1     held word of 134 bits,
                                                    request and acknowledge
 ``ks_stat_sync`` dec_stat       dec, ref     1     20 status bits held, 16
                                                    Gray event pointers of 7
                                                    bits
 ``ks_stat_sync`` mem_stat       mem, ref     1     1 status bit held, one
                                                    event pointer tied off
-``ks_stat_sync`` byte_stat      byte, ref    1     4 status bits held, 20
+``ks_stat_sync`` byte_stat      byte, ref    1     4 status bits held, 24
                                                    Gray event pointers of 7
                                                    bits
 ``ks_stat_sync`` sclk_a_stat,   sclk, ref    2     one Gray event pointer of 7
@@ -164,6 +164,9 @@ for byte (74.25 MHz), and 0.29 us for dec (81 MHz). The register file
 applies every byte of one I2C transfer in the same ref cycle, at its STOP, so
 the settings of one transfer always travel in one word, and a setting reaches
 dec and byte within 0.3 us of that STOP.
+The byte word holds the channel enables, the port map, the port-down bits and
+both VC maps beside the D-PHY counts, so a transfer that writes several of
+them reaches the port scheduler in one byte cycle.
 
 A reset of either side clears ``cfg_valid``, and the first complete word
 after the restart sets it again. A destination reset also clears the
@@ -186,12 +189,12 @@ Each event input drives a 7-bit Gray pointer in its source domain that steps
 once per event pulse. The pointer has no reset and starts from the flop
 initial value, so it never jumps and a reset of the source loses no event.
 The pointer reaches ref through a two-flop synchronizer. The register file
-keeps, for each of its 32 counters, the pointer value it saw at its last
-visit, and a visit adds the steps made since then. Visits come at most 33 ref
-cycles apart (the sweep of 32 and one read), in which dec makes at most 99
-steps and byte 91, so the 7-bit pointer cannot wrap between two visits. This
+keeps, for each of its 36 counters, the pointer value it saw at its last
+visit, and a visit adds the steps made since then. Visits come at most 37 ref
+cycles apart (the sweep of 36 and one read), in which dec makes at most 111
+steps and byte 102, so the 7-bit pointer cannot wrap between two visits. This
 holds at the design clocks only: a source a third faster, as in the
-out-of-context runs, could make 132. The gearbox underflow pointers of the
+out-of-context runs, could make 148. The gearbox underflow pointers of the
 two sclk domains feed only the sticky ``PORT_ERRORS`` bits, which compare
 each pointer with its value one ref cycle earlier. During a ref reset the kept values
 follow the pointers on every cycle, so counting starts exactly at the end of

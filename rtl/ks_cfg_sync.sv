@@ -10,6 +10,8 @@ module ks_cfg_sync (
     input  logic [1:0]  reg_port_enable,
     input  logic [3:0]  reg_port_map,
     input  logic [1:0]  reg_port_down,
+    input  logic [7:0]  reg_vc_map,
+    input  logic [7:0]  reg_vc_map_failover,
     input  logic [15:0] reg_t_init,
     input  logic [7:0]  reg_t_lpx,
     input  logic [7:0]  reg_t_hs_prepare,
@@ -37,6 +39,8 @@ module ks_cfg_sync (
     output logic [1:0]  byte_cfg_port_enable,
     output logic [3:0]  byte_cfg_port_map,
     output logic [1:0]  byte_cfg_port_down,
+    output logic [7:0]  byte_cfg_vc_map,
+    output logic [7:0]  byte_cfg_vc_map_failover,
     output logic [15:0] byte_cfg_t_init,
     output logic [7:0]  byte_cfg_t_lpx,
     output logic [7:0]  byte_cfg_t_hs_prepare,
@@ -51,7 +55,7 @@ module ks_cfg_sync (
 );
 
     localparam int DEC_WIDTH = 20;
-    localparam int BYTE_WIDTH = 4 + 2 + 4 + 2 + 16 + 10 * 8;
+    localparam int BYTE_WIDTH = 4 + 2 + 4 + 2 + 8 + 8 + 16 + 10 * 8;
     localparam int WIDTH = BYTE_WIDTH;
 
     // pack each destination's set
@@ -60,7 +64,8 @@ module ks_cfg_sync (
     logic [1:0] dst_clk, dst_rst, dst_valid;
 
     assign ref_set[0] = WIDTH'({reg_ch_enable, reg_pattern_enable, reg_pattern_kind, reg_embedded_enable});
-    assign ref_set[1] = {reg_ch_enable, reg_port_enable, reg_port_map, reg_port_down, reg_t_init,
+    assign ref_set[1] = {reg_ch_enable, reg_port_enable, reg_port_map, reg_port_down,
+                         reg_vc_map, reg_vc_map_failover, reg_t_init,
                          reg_t_lpx, reg_t_hs_prepare, reg_t_hs_zero, reg_t_hs_trail, reg_t_hs_exit,
                          reg_t_clk_prepare, reg_t_clk_zero, reg_t_clk_pre, reg_t_clk_post,
                          reg_t_clk_trail};
@@ -144,8 +149,9 @@ module ks_cfg_sync (
 
     assign byte_cfg_valid = dst_valid[1];
     assign {byte_cfg_ch_enable, byte_cfg_port_enable, byte_cfg_port_map, byte_cfg_port_down,
-            byte_cfg_t_init, byte_cfg_t_lpx, byte_cfg_t_hs_prepare, byte_cfg_t_hs_zero,
-            byte_cfg_t_hs_trail, byte_cfg_t_hs_exit, byte_cfg_t_clk_prepare, byte_cfg_t_clk_zero,
-            byte_cfg_t_clk_pre, byte_cfg_t_clk_post, byte_cfg_t_clk_trail} = dst_set[1];
+            byte_cfg_vc_map, byte_cfg_vc_map_failover, byte_cfg_t_init, byte_cfg_t_lpx,
+            byte_cfg_t_hs_prepare, byte_cfg_t_hs_zero, byte_cfg_t_hs_trail, byte_cfg_t_hs_exit,
+            byte_cfg_t_clk_prepare, byte_cfg_t_clk_zero, byte_cfg_t_clk_pre, byte_cfg_t_clk_post,
+            byte_cfg_t_clk_trail} = dst_set[1];
 
 endmodule

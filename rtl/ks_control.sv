@@ -44,11 +44,14 @@ module ks_control #(
     input  logic [1:0]  stat_packet_abandoned,
     input  logic [1:0]  stat_port_underrun,
     input  logic [1:0]  stat_gearbox_overflow,
+    input  logic [3:0]  stat_vc_dropped,
     output logic        byte_cfg_valid,
     output logic [3:0]  byte_cfg_ch_enable,
     output logic [1:0]  byte_cfg_port_enable,
     output logic [3:0]  byte_cfg_port_map,
     output logic [1:0]  byte_cfg_port_down,
+    output logic [7:0]  byte_cfg_vc_map,
+    output logic [7:0]  byte_cfg_vc_map_failover,
     output logic [15:0] byte_cfg_t_init,
     output logic [7:0]  byte_cfg_t_lpx,
     output logic [7:0]  byte_cfg_t_hs_prepare,
@@ -90,7 +93,7 @@ module ks_control #(
     logic [PTR-1:0] mem_pointer;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [3:0] byte_status;
-    logic [20*PTR-1:0] byte_pointer;
+    logic [24*PTR-1:0] byte_pointer;
     logic [1:0][PTR-1:0] sclk_pointer;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [1:0] sclk_status;
@@ -111,11 +114,11 @@ module ks_control #(
         .ref_status(mem_status), .ref_pointer(mem_pointer), .ref_up()
     );
 
-    ks_stat_sync #(.STATUS_WIDTH(4), .EVENTS(20), .POINTER_BITS(PTR)) byte_stat (
+    ks_stat_sync #(.STATUS_WIDTH(4), .EVENTS(24), .POINTER_BITS(PTR)) byte_stat (
         .src_clk(clk_byte), .src_rst(rst_byte),
         .src_status({port_idle, port_running}),
-        .src_event({stat_gearbox_overflow, stat_port_underrun, stat_packet_abandoned, stat_packet_sent,
-                    stat_frame_dropped, stat_frame_sent, stat_underrun}),
+        .src_event({stat_vc_dropped, stat_gearbox_overflow, stat_port_underrun, stat_packet_abandoned,
+                    stat_packet_sent, stat_frame_dropped, stat_frame_sent, stat_underrun}),
         .clk_ref(clk_ref), .rst_ref(rst_ref),
         .ref_status(byte_status), .ref_pointer(byte_pointer), .ref_up()
     );
@@ -139,6 +142,7 @@ module ks_control #(
     logic [3:0] cfg_ch_enable, cfg_pattern_enable, cfg_embedded_enable, cfg_port_map;
     logic [7:0] cfg_pattern_kind;
     logic [1:0] cfg_port_enable, cfg_port_down;
+    logic [7:0] cfg_vc_map, cfg_vc_map_failover;
     logic [15:0] cfg_t_init;
     logic [7:0] cfg_t_lpx, cfg_t_hs_prepare, cfg_t_hs_zero, cfg_t_hs_trail, cfg_t_hs_exit;
     logic [7:0] cfg_t_clk_prepare, cfg_t_clk_zero, cfg_t_clk_pre, cfg_t_clk_post, cfg_t_clk_trail;
@@ -157,12 +161,13 @@ module ks_control #(
         .event_frame_dropped(byte_pointer[8*PTR +: 4*PTR]),
         .event_packet_sent(byte_pointer[12*PTR +: 2*PTR]), .event_packet_abandoned(byte_pointer[14*PTR +: 2*PTR]),
         .event_port_underrun(byte_pointer[16*PTR +: 2*PTR]), .event_gearbox_overflow(byte_pointer[18*PTR +: 2*PTR]),
-        .event_gearbox_underflow(sclk_pointer),
+        .event_gearbox_underflow(sclk_pointer), .event_vc_drop(byte_pointer[20*PTR +: 4*PTR]),
         .soft_reset(soft_reset),
         .cfg_ch_enable(cfg_ch_enable), .cfg_pattern_enable(cfg_pattern_enable),
         .cfg_pattern_kind(cfg_pattern_kind), .cfg_embedded_enable(cfg_embedded_enable),
         .cfg_port_enable(cfg_port_enable),
-        .cfg_port_map(cfg_port_map), .cfg_port_down(cfg_port_down), .cfg_t_init(cfg_t_init),
+        .cfg_port_map(cfg_port_map), .cfg_port_down(cfg_port_down),
+        .cfg_vc_map(cfg_vc_map), .cfg_vc_map_failover(cfg_vc_map_failover), .cfg_t_init(cfg_t_init),
         .cfg_t_lpx(cfg_t_lpx), .cfg_t_hs_prepare(cfg_t_hs_prepare), .cfg_t_hs_zero(cfg_t_hs_zero),
         .cfg_t_hs_trail(cfg_t_hs_trail), .cfg_t_hs_exit(cfg_t_hs_exit),
         .cfg_t_clk_prepare(cfg_t_clk_prepare), .cfg_t_clk_zero(cfg_t_clk_zero),
@@ -177,7 +182,8 @@ module ks_control #(
         .reg_ch_enable(cfg_ch_enable), .reg_pattern_enable(cfg_pattern_enable),
         .reg_pattern_kind(cfg_pattern_kind), .reg_embedded_enable(cfg_embedded_enable),
         .reg_port_enable(cfg_port_enable),
-        .reg_port_map(cfg_port_map), .reg_port_down(cfg_port_down), .reg_t_init(cfg_t_init),
+        .reg_port_map(cfg_port_map), .reg_port_down(cfg_port_down),
+        .reg_vc_map(cfg_vc_map), .reg_vc_map_failover(cfg_vc_map_failover), .reg_t_init(cfg_t_init),
         .reg_t_lpx(cfg_t_lpx), .reg_t_hs_prepare(cfg_t_hs_prepare), .reg_t_hs_zero(cfg_t_hs_zero),
         .reg_t_hs_trail(cfg_t_hs_trail), .reg_t_hs_exit(cfg_t_hs_exit),
         .reg_t_clk_prepare(cfg_t_clk_prepare), .reg_t_clk_zero(cfg_t_clk_zero),
@@ -190,7 +196,8 @@ module ks_control #(
         .clk_byte(clk_byte), .rst_byte(rst_byte),
         .byte_cfg_valid(byte_cfg_valid), .byte_cfg_ch_enable(byte_cfg_ch_enable),
         .byte_cfg_port_enable(byte_cfg_port_enable), .byte_cfg_port_map(byte_cfg_port_map),
-        .byte_cfg_port_down(byte_cfg_port_down), .byte_cfg_t_init(byte_cfg_t_init),
+        .byte_cfg_port_down(byte_cfg_port_down), .byte_cfg_vc_map(byte_cfg_vc_map),
+        .byte_cfg_vc_map_failover(byte_cfg_vc_map_failover), .byte_cfg_t_init(byte_cfg_t_init),
         .byte_cfg_t_lpx(byte_cfg_t_lpx), .byte_cfg_t_hs_prepare(byte_cfg_t_hs_prepare),
         .byte_cfg_t_hs_zero(byte_cfg_t_hs_zero), .byte_cfg_t_hs_trail(byte_cfg_t_hs_trail),
         .byte_cfg_t_hs_exit(byte_cfg_t_hs_exit), .byte_cfg_t_clk_prepare(byte_cfg_t_clk_prepare),

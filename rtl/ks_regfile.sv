@@ -38,6 +38,7 @@ module ks_regfile
     input  logic [2*POINTER_BITS-1:0]   event_port_underrun,
     input  logic [2*POINTER_BITS-1:0]   event_gearbox_overflow,
     input  logic [2*POINTER_BITS-1:0]   event_gearbox_underflow,
+    input  logic [4*POINTER_BITS-1:0]   event_vc_drop,
 
     output logic [4:0]  soft_reset,
     output logic [3:0]  cfg_ch_enable,
@@ -47,6 +48,8 @@ module ks_regfile
     output logic [1:0]  cfg_port_enable,
     output logic [3:0]  cfg_port_map,
     output logic [1:0]  cfg_port_down,
+    output logic [7:0]  cfg_vc_map,
+    output logic [7:0]  cfg_vc_map_failover,
     output logic [15:0] cfg_t_init,
     output logic [7:0]  cfg_t_lpx,
     output logic [7:0]  cfg_t_hs_prepare,
@@ -62,10 +65,12 @@ module ks_regfile
 );
 
     localparam int KINDS = 7;
-    localparam int COUNTERS = 4 * KINDS + 4;
+    localparam int VC_DROPS = 4 * KINDS + 4;
+    localparam int COUNTERS = VC_DROPS + 4;
 
-    // Gather the Gray event pointers, channel counters first, kind by kind.
-    // Each comes from the status crossing, already synchronized to ref.
+    // Gather the Gray event pointers: channel counters kind by kind, then
+    // the port counters and the VC drops. Each comes from the status
+    // crossing, already synchronized to ref.
     logic [COUNTERS-1:0][POINTER_BITS-1:0] pointer;
     logic [COUNTERS-1:0] fill_kind, store_kind, drop_kind;
 
@@ -90,6 +95,8 @@ module ks_regfile
             pointer[4*KINDS + p] = event_packet_sent[p*POINTER_BITS +: POINTER_BITS];
             pointer[4*KINDS + 2 + p] = event_packet_abandoned[p*POINTER_BITS +: POINTER_BITS];
         end
+        for (int c = 0; c < 4; c++)
+            pointer[VC_DROPS + c] = event_vc_drop[c*POINTER_BITS +: POINTER_BITS];
     end
 
     function automatic logic [POINTER_BITS-1:0] from_gray(input logic [POINTER_BITS-1:0] gray);
@@ -100,9 +107,9 @@ module ks_regfile
         return value;
     endfunction
 
-    // decode the counter address: 0x0100 + 0x20 c + 4 (k + 1), 0x0200 + 0x10 p + 4 (k + 1)
+    // decode the counter address: 0x0100 + 0x20 c + 4 (k + 1), 0x0200 + 0x10 p + 4 (k + 1), 0x0300 + 4 c
     logic counter_hit;
-    logic [4:0] counter_index;
+    logic [5:0] counter_index;
     logic [1:0] counter_byte;
 
     always_comb begin
@@ -111,10 +118,13 @@ module ks_regfile
         counter_byte = reg_address[1:0];
         if (reg_address[15:7] == 9'h002 && reg_address[4:2] != 3'd0) begin
             counter_hit = 1'b1;
-            counter_index = {reg_address[6:5], 3'b000} - 5'(reg_address[6:5]) + 5'(reg_address[4:2]) - 5'd1;
+            counter_index = {1'b0, reg_address[6:5], 3'b000} - 6'(reg_address[6:5]) + 6'(reg_address[4:2]) - 6'd1;
         end else if (reg_address[15:5] == 11'h010 && (reg_address[3:2] == 2'd1 || reg_address[3:2] == 2'd2)) begin
             counter_hit = 1'b1;
-            counter_index = 5'(4 * KINDS) + {3'b000, reg_address[3], reg_address[4]};
+            counter_index = 6'(4 * KINDS) + {4'b0000, reg_address[3], reg_address[4]};
+        end else if (reg_address[15:4] == 12'h030) begin
+            counter_hit = 1'b1;
+            counter_index = 6'(VC_DROPS) + {4'b0000, reg_address[3:2]};
         end
     end
 
@@ -123,14 +133,14 @@ module ks_regfile
     // the pointer value kept at its last visit. A register read takes the
     // next visit slot, so the value read is exact. The testbench preloads
     // this RAM to reach saturation, hence the Verilator access pragma.
-    logic [31:0] counter_ram [32] /*verilator public_flat_rw*/;
+    logic [31:0] counter_ram [COUNTERS] /*verilator public_flat_rw*/;
     logic [31:0] ram_q, old_value, new_value, last_new;
     // Packed, so that synthesis keeps them as registers and does not build a
     // RAM with a write port per counter.
     logic [COUNTERS-1:0][POINTER_BITS-1:0] seen;
     logic [POINTER_BITS-1:0] b_now, b_seen, delta;
     logic [COUNTERS-1:0] clear_flag;
-    logic [4:0] sweep, visit_index, b_index;
+    logic [5:0] sweep, visit_index, b_index;
     logic b_clear, b_forward, b_fetch;
     logic fetch_now;
     logic [COUNTERS-1:0] clear_pending, clear_now;
@@ -138,7 +148,7 @@ module ks_regfile
 
     // shadow for coherent multi-byte reads
     logic [31:0] shadow;
-    logic [4:0] shadow_index;
+    logic [5:0] shadow_index;
     logic shadow_valid;
 
     // Hold counter clears until the stop
@@ -160,7 +170,7 @@ module ks_regfile
         if (rst_ref)
             sweep <= '0;
         else if (!fetch_now)
-            sweep <= (sweep == 5'(COUNTERS - 1)) ? 5'd0 : sweep + 5'd1;
+            sweep <= (sweep == 6'(COUNTERS - 1)) ? 6'd0 : sweep + 6'd1;
     end
 
     // Keep each pointer as of the last visit or clear. During a ref reset
@@ -168,7 +178,7 @@ module ks_regfile
     // at the end of the reset.
     always_ff @(posedge clk_ref) begin
         for (int i = 0; i < COUNTERS; i++) begin
-            if (rst_ref || visit_index == 5'(i) || clear_now[i])
+            if (rst_ref || visit_index == 6'(i) || clear_now[i])
                 seen[i] <= pointer[i];
         end
     end
@@ -179,8 +189,8 @@ module ks_regfile
             if (rst_ref)
                 clear_flag[i] <= 1'b1;
             else if (clear_now[i])
-                clear_flag[i] <= visit_index != 5'(i);
-            else if (visit_index == 5'(i))
+                clear_flag[i] <= visit_index != 6'(i);
+            else if (visit_index == 6'(i))
                 clear_flag[i] <= 1'b0;
         end
     end
@@ -245,6 +255,8 @@ module ks_regfile
     logic [3:0]  pending_ch_enable, pending_pattern_enable, pending_port_map;
     logic [3:0]  pending_embedded_enable;
     logic [7:0]  pending_pattern_kind, pending_irq_enable;
+    logic [7:0]  pending_vc_map, pending_vc_map_failover;
+    logic [3:0]  pending_irq_vc_enable, irq_vc_status, irq_vc_enable, irq_vc_clear;
     logic [1:0]  pending_port_enable, pending_port_down;
     logic [15:0] pending_t_init, limited_t_init;
     logic [COUNTS-1:0][7:0] pending_count, limited_count, count;
@@ -282,10 +294,14 @@ module ks_regfile
             pending_port_enable <= '0;
             pending_port_map <= 4'b1100;
             pending_port_down <= '0;
+            pending_vc_map <= 8'hE4;
+            pending_vc_map_failover <= 8'hE4;
             pending_t_init <= T_INIT_DEFAULT;
             pending_count <= COUNT_DEFAULT;
             pending_irq_enable <= '0;
+            pending_irq_vc_enable <= '0;
             irq_clear <= '0;
+            irq_vc_clear <= '0;
             errors_clear <= '0;
         end else if (reg_write) begin
             case (reg_address)
@@ -297,10 +313,14 @@ module ks_regfile
                 16'h0024: pending_port_map <= reg_write_data[3:0];
                 16'h0025: pending_port_down <= reg_write_data[1:0];
                 16'h0026: pending_embedded_enable <= reg_write_data[3:0];
+                16'h0027: pending_vc_map <= reg_write_data;
+                16'h0028: pending_vc_map_failover <= reg_write_data;
                 16'h0030: pending_t_init[15:8] <= reg_write_data;
                 16'h0031: pending_t_init[7:0] <= reg_write_data;
                 16'h0040: irq_clear <= irq_clear | reg_write_data;
                 16'h0041: pending_irq_enable <= reg_write_data;
+                16'h0042: irq_vc_clear <= irq_vc_clear | reg_write_data[3:0];
+                16'h0043: pending_irq_vc_enable <= reg_write_data[3:0];
                 16'h0201: errors_clear[2:0] <= errors_clear[2:0] | reg_write_data[2:0];
                 16'h0211: errors_clear[5:3] <= errors_clear[5:3] | reg_write_data[2:0];
                 default: ;
@@ -313,6 +333,7 @@ module ks_regfile
             pending_t_init <= limited_t_init;
             pending_count <= limited_count;
             irq_clear <= '0;
+            irq_vc_clear <= '0;
             errors_clear <= '0;
         end
     end
@@ -328,9 +349,12 @@ module ks_regfile
             cfg_port_enable <= '0;
             cfg_port_map <= 4'b1100;
             cfg_port_down <= '0;
+            cfg_vc_map <= 8'hE4;
+            cfg_vc_map_failover <= 8'hE4;
             cfg_t_init <= T_INIT_DEFAULT;
             count <= COUNT_DEFAULT;
             irq_enable <= '0;
+            irq_vc_enable <= '0;
         end else if (reg_commit) begin
             soft_reset <= pending_soft_reset;
             cfg_ch_enable <= pending_ch_enable;
@@ -340,9 +364,12 @@ module ks_regfile
             cfg_port_enable <= pending_port_enable;
             cfg_port_map <= pending_port_map;
             cfg_port_down <= pending_port_down;
+            cfg_vc_map <= pending_vc_map;
+            cfg_vc_map_failover <= pending_vc_map_failover;
             cfg_t_init <= limited_t_init;
             count <= limited_count;
             irq_enable <= pending_irq_enable;
+            irq_vc_enable <= pending_irq_vc_enable;
         end
     end
 
@@ -387,6 +414,7 @@ module ks_regfile
 
     // interrupt sources
     logic [7:0] irq_set;
+    logic [3:0] irq_vc_set;
 
     always_comb begin
         irq_set = '0;
@@ -398,6 +426,8 @@ module ks_regfile
         irq_set[5] = delta != 0 && drop_kind[b_index];
         irq_set[6] = |error_set[2:0];
         irq_set[7] = |error_set[5:3];
+        for (int c = 0; c < 4; c++)
+            irq_vc_set[c] = delta != 0 && b_index == 6'(VC_DROPS + c);
     end
 
     // A source that fires in the cycle of a clearing stop stays set, so no
@@ -405,6 +435,7 @@ module ks_regfile
     always_ff @(posedge clk_ref) begin
         if (rst_ref) begin
             irq_status <= '0;
+            irq_vc_status <= '0;
             lock_was <= '0;
             line_lock_was <= '0;
             signal_was <= '0;
@@ -412,14 +443,17 @@ module ks_regfile
             lock_was <= status_lock;
             line_lock_was <= status_line_lock;
             signal_was <= status_signal;
-            if (reg_commit)
+            if (reg_commit) begin
                 irq_status <= (irq_status & ~irq_clear) | irq_set;
-            else
+                irq_vc_status <= (irq_vc_status & ~irq_vc_clear) | irq_vc_set;
+            end else begin
                 irq_status <= irq_status | irq_set;
+                irq_vc_status <= irq_vc_status | irq_vc_set;
+            end
         end
     end
 
-    assign irq = |(irq_status & irq_enable);
+    assign irq = |(irq_status & irq_enable) || |(irq_vc_status & irq_vc_enable);
 
     // read data, two cycles after the strobe
     logic [7:0] read_value, staged_value;
@@ -451,7 +485,7 @@ module ks_regfile
                 16'h0000: read_value = 8'h4B;
                 16'h0001: read_value = 8'h53;
                 16'h0002: read_value = 8'h01;
-                16'h0003: read_value = 8'h01;
+                16'h0003: read_value = 8'h02;
                 16'h0004: read_value = {6'b0, ADDRESS_STRAP};
                 16'h0010: read_value = {5'b0, status_lock};
                 16'h0011: read_value = {3'b0, status_reset};
@@ -466,6 +500,8 @@ module ks_regfile
                 16'h0023: read_value = {6'b0, cfg_port_enable};
                 16'h0024: read_value = {4'b0, cfg_port_map};
                 16'h0025: read_value = {6'b0, cfg_port_down};
+                16'h0027: read_value = cfg_vc_map;
+                16'h0028: read_value = cfg_vc_map_failover;
                 16'h0030: read_value = cfg_t_init[15:8];
                 16'h0031: read_value = cfg_t_init[7:0];
                 16'h0032: read_value = cfg_t_lpx;
@@ -480,6 +516,8 @@ module ks_regfile
                 16'h003B: read_value = cfg_t_clk_trail;
                 16'h0040: read_value = irq_status;
                 16'h0041: read_value = irq_enable;
+                16'h0042: read_value = {4'b0, irq_vc_status};
+                16'h0043: read_value = {4'b0, irq_vc_enable};
                 default: read_value = 8'h00;
             endcase
         end

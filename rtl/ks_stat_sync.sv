@@ -74,7 +74,7 @@ module ks_stat_sync #(
     // so it never jumps, and a source reset loses no event. Its power-up
     // value comes from the flop initial value. The register file takes the
     // difference between two visits, so the pointer must not wrap in the
-    // 33 ref cycles between them.
+    // 37 ref cycles between them.
     for (genvar e = 0; e < EVENTS; e++) begin : event_count
         /* verilator lint_off PROCASSINIT */
         logic [POINTER_BITS-1:0] count = '0;

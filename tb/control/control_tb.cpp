@@ -29,10 +29,17 @@ enum Domain { kRef, kDec, kMem, kByte, kDomains };
 constexpr uint16_t kChEnable = 0x0020;
 constexpr uint16_t kIrqStatus = 0x0040;
 constexpr uint16_t kIrqEnable = 0x0041;
+constexpr uint16_t kIrqVcStatus = 0x0042;
+constexpr uint16_t kIrqVcEnable = 0x0043;
 constexpr int kKinds = 7;
+
+// Event inputs: 16 in dec, then 20 in byte, the last four the VC drops
+constexpr int kInputs = 36;
+constexpr int kDecInputs = 16;
 
 uint16_t channel_counter(int channel, int kind) { return uint16_t(0x0100 + 0x20 * channel + 4 * (kind + 1)); }
 uint16_t port_counter(int port, int kind) { return uint16_t(0x0200 + 0x10 * port + 4 * (kind + 1)); }
+uint16_t vc_drops(int channel) { return uint16_t(0x0300 + 4 * channel); }
 
 class Bench {
   public:
@@ -66,9 +73,9 @@ class Bench {
     }
 
     // Event generation, counted per input
-    int event_period[32] = {};
+    int event_period[kInputs] = {};
     bool events_on = false;
-    uint64_t events[32] = {};
+    uint64_t events[kInputs] = {};
     bool pulse_first_cycle = false;
     uint32_t dec_status = 0;
     uint32_t byte_status = 0;
@@ -181,7 +188,8 @@ class Bench {
 
     std::vector<uint64_t> byte_settings() const {
         return {top_->byte_cfg_ch_enable, top_->byte_cfg_port_enable, top_->byte_cfg_port_map,
-                top_->byte_cfg_port_down, top_->byte_cfg_t_init, top_->byte_cfg_t_lpx,
+                top_->byte_cfg_port_down, top_->byte_cfg_vc_map, top_->byte_cfg_vc_map_failover,
+                top_->byte_cfg_t_init, top_->byte_cfg_t_lpx,
                 top_->byte_cfg_t_hs_prepare, top_->byte_cfg_t_hs_zero, top_->byte_cfg_t_hs_trail,
                 top_->byte_cfg_t_hs_exit, top_->byte_cfg_t_clk_prepare, top_->byte_cfg_t_clk_zero,
                 top_->byte_cfg_t_clk_pre, top_->byte_cfg_t_clk_post, top_->byte_cfg_t_clk_trail};
@@ -231,8 +239,8 @@ class Bench {
         // Units raise events while out of reset. With pulse_first_cycle they
         // also raise one in the first cycle of a reset and in the first cycle
         // after it, both of which must be counted.
-        int first = d == kDec ? 0 : 16;
-        int last = d == kDec ? 16 : 32;
+        int first = d == kDec ? 0 : kDecInputs;
+        int last = d == kDec ? kDecInputs : kInputs;
         uint32_t lines = 0;
         for (int i = first; i < last; ++i) {
             bool fire = false;
@@ -256,6 +264,7 @@ class Bench {
             top_->stat_frame_dropped = (lines >> 8) & 0xF;
             top_->stat_packet_sent = (lines >> 12) & 0x3;
             top_->stat_packet_abandoned = (lines >> 14) & 0x3;
+            top_->stat_vc_dropped = (lines >> 16) & 0xF;
         }
     }
 
@@ -328,6 +337,7 @@ constexpr uint8_t kCountMax[10] = {55, 6, 55, 8, 55, 6, 255, 255, 255, 9};
 struct Settings {
     uint8_t ch_enable = 0x0F, pattern_enable = 0, pattern_kind = 0;
     uint8_t port_enable = 0, port_map = 0x0C, port_down = 0;
+    uint8_t embedded_enable = 0x0F, vc_map = 0xE4, vc_map_failover = 0xE4;
     uint16_t t_init = 10000;
     uint8_t t[10] = {5, 5, 11, 7, 10, 5, 23, 4, 14, 6};
 
@@ -339,7 +349,7 @@ struct Settings {
 
     std::vector<uint64_t> dec() const { return {ch_enable, pattern_enable, pattern_kind}; }
     std::vector<uint64_t> byte() const {
-        std::vector<uint64_t> v = {ch_enable, port_enable, port_map, port_down, t_init};
+        std::vector<uint64_t> v = {ch_enable, port_enable, port_map, port_down, vc_map, vc_map_failover, t_init};
         for (uint8_t x : t)
             v.push_back(x);
         return v;
@@ -368,14 +378,17 @@ int main(int argc, char** argv) {
     // An access starts in the first ref cycle after the reset ends.
     std::printf("control: identification and reset values\n");
     auto ident = bench.read(0x0000, 5);
-    result.check("control_ident", ident == std::vector<uint8_t>{0x4B, 0x53, 0x01, 0x01, 0x00},
-                 "ID 4B 53, version 1.1, strap 0, read from the first cycle after reset");
-    auto defaults = bench.read(kChEnable, 6);
+    result.check("control_ident", ident == std::vector<uint8_t>{0x4B, 0x53, 0x01, 0x02, 0x00},
+                 "ID 4B 53, version 1.2, strap 0, read from the first cycle after reset");
+    const std::vector<uint8_t> kSettingsReset = {0x0F, 0x00, 0x00, 0x00, 0x0C, 0x00, 0x0F, 0xE4, 0xE4};
+    auto defaults = bench.read(kChEnable, 9);
     auto dphy = bench.read(0x0030, 12);
+    auto interrupts = bench.read(kIrqVcStatus, 2);
     result.check("control_reset_values",
-                 defaults == std::vector<uint8_t>{0x0F, 0x00, 0x00, 0x00, 0x0C, 0x00} &&
-                 dphy == std::vector<uint8_t>{0x27, 0x10, 5, 5, 11, 7, 10, 5, 23, 4, 14, 6},
-                 "settings and D-PHY counts");
+                 defaults == kSettingsReset &&
+                 dphy == std::vector<uint8_t>{0x27, 0x10, 5, 5, 11, 7, 10, 5, 23, 4, 14, 6} &&
+                 interrupts == std::vector<uint8_t>{0x00, 0x00},
+                 "settings with both VC maps at 0xE4, D-PHY counts, IRQ_VC_STATUS and IRQ_VC_ENABLE");
 
     // other device addresses are ignored
     bool stranger_acked = bench.write(kChEnable, {0x00}, true);
@@ -389,28 +402,30 @@ int main(int argc, char** argv) {
     bench.dec_sets.push_back(model.dec());
     bench.byte_sets.push_back(model.byte());
     bench.monitor_on = true;
-    const uint8_t values[6] = {0x05, 0x0A, 0x1B, 0x03, 0x09, 0x01};
-    uint8_t* fields[6] = {&model.ch_enable, &model.pattern_enable, &model.pattern_kind,
-                          &model.port_enable, &model.port_map, &model.port_down};
-    for (int i = 0; i < 6; ++i)
+    constexpr int kFields = 9;
+    const uint8_t values[kFields] = {0x05, 0x0A, 0x1B, 0x03, 0x09, 0x01, 0x0F, 0x1B, 0x4E};
+    uint8_t* fields[kFields] = {&model.ch_enable, &model.pattern_enable, &model.pattern_kind,
+                                &model.port_enable, &model.port_map, &model.port_down,
+                                &model.embedded_enable, &model.vc_map, &model.vc_map_failover};
+    for (int i = 0; i < kFields; ++i)
         *fields[i] = values[i];
     bench.dec_sets.push_back(model.dec());
     bench.byte_sets.push_back(model.byte());
-    bool written = bench.write(kChEnable, std::vector<uint8_t>(values, values + 6));
-    auto back = bench.read(kChEnable, 6);
-    result.check("control_write_read", written && back == std::vector<uint8_t>(values, values + 6),
-                 "six registers in one transfer");
+    bool written = bench.write(kChEnable, std::vector<uint8_t>(values, values + kFields));
+    auto back = bench.read(kChEnable, kFields);
+    result.check("control_write_read", written && back == std::vector<uint8_t>(values, values + kFields),
+                 "nine registers, 0x0020 to 0x0028, in one transfer");
 
     // settings reach both domains as whole sets
     std::printf("control: settings crossing\n");
     for (int round = 0; round < 12; ++round) {
         std::vector<uint8_t> data;
-        for (int i = 0; i < 6; ++i) {
+        for (int i = 0; i < kFields; ++i) {
             uint8_t value = uint8_t(rng());
             data.push_back(value);
         }
-        data[0] &= 0x0F; data[1] &= 0x0F; data[3] &= 0x03; data[4] &= 0x0F; data[5] &= 0x03;
-        for (int i = 0; i < 6; ++i)
+        data[0] &= 0x0F; data[1] &= 0x0F; data[3] &= 0x03; data[4] &= 0x0F; data[5] &= 0x03; data[6] &= 0x0F;
+        for (int i = 0; i < kFields; ++i)
             *fields[i] = data[i];
         bench.dec_sets.push_back(model.dec());
         bench.byte_sets.push_back(model.byte());
@@ -463,10 +478,10 @@ int main(int argc, char** argv) {
     bench.set_reset(kRef, false);
     bench.run_for(3'000'000);
     Settings defaults_model;
-    auto after_ref = bench.read(kChEnable, 6);
+    auto after_ref = bench.read(kChEnable, kFields);
     result.check("control_ref_reset",
                  dropped_valid && bench.top().dec_cfg_valid && bench.top().byte_cfg_valid &&
-                 after_ref == std::vector<uint8_t>{0x0F, 0x00, 0x00, 0x00, 0x0C, 0x00} &&
+                 after_ref == kSettingsReset &&
                  bench.dec_settings() == defaults_model.dec() &&
                  bench.byte_settings() == defaults_model.byte(),
                  "cfg_valid low in the reset, then registers read defaults and both domains follow");
@@ -474,11 +489,11 @@ int main(int argc, char** argv) {
 
     // counters under random traffic
     std::printf("control: counters\n");
-    for (int i = 0; i < 32; ++i)
+    for (int i = 0; i < kInputs; ++i)
         bench.event_period[i] = 3 + int(rng() % 400);
     bench.event_period[12] = 1;  // field-store errors of channel 0 on every dec cycle
     bench.events_on = true;
-    for (int i = 0; i < 32; ++i)
+    for (int i = 0; i < kInputs; ++i)
         bench.events[i] = 0;
     bench.run_for(200'000'000);
 
@@ -505,14 +520,16 @@ int main(int argc, char** argv) {
         bench.run_for(3'000'000);
         int wrong = 0;
         std::string first;
-        for (int i = 0; i < 32; ++i) {
+        for (int i = 0; i < kInputs; ++i) {
             uint16_t address;
             if (i < 16)
                 address = channel_counter(i % 4, i / 4 == 0 ? 0 : i / 4 == 1 ? 1 : i / 4 == 2 ? 2 : 4);
             else if (i < 28)
                 address = channel_counter((i - 16) % 4, (i - 16) / 4 == 0 ? 3 : (i - 16) / 4 == 1 ? 5 : 6);
-            else
+            else if (i < 32)
                 address = port_counter((i - 28) % 2, (i - 28) / 2);
+            else
+                address = vc_drops(i - 32);
             uint32_t value = bench.read_counter(address);
             if (value != bench.events[i]) {
                 if (wrong++ == 0)
@@ -522,7 +539,7 @@ int main(int argc, char** argv) {
         }
         result.check(name, wrong == 0, wrong ? first : note);
     };
-    compare_all("control_counters_exact", "32 counters equal the events raised");
+    compare_all("control_counters_exact", "36 counters equal the events raised");
 
     // clear by write, then count again
     bench.write(channel_counter(1, 0), {0x00});
@@ -551,7 +568,7 @@ int main(int argc, char** argv) {
     bench.events_on = false;
     bench.set_reset(kRef, true);
     bench.run_for(300'000);
-    for (int i = 0; i < 32; ++i)
+    for (int i = 0; i < kInputs; ++i)
         bench.events[i] = 0;
     bench.set_reset(kRef, false);
     bench.events_on = true;
@@ -598,6 +615,48 @@ int main(int argc, char** argv) {
     bool cleared_irq = bench.top().irq == 0;
     result.check("control_irq", quiet && raised && cleared_irq, "overrun raises irq, write one clears it");
 
+    // VC drops set IRQ_VC_STATUS, and irq follows the enabled bits of that pair alone
+    std::printf("control: VC drop interrupt\n");
+    for (int i = 0; i < kInputs; ++i)
+        bench.event_period[i] = 0;
+    bench.write(kIrqStatus, {0xFF});
+    bench.write(kIrqEnable, {0x00});
+    bench.write(kIrqVcStatus, {0x0F});
+    bench.write(kIrqVcEnable, {0x04});
+    bool vc_quiet = bench.top().irq == 0;
+    auto fire = [&](int input) {
+        bench.event_period[input] = 1;
+        bench.events_on = true;
+        bench.run_for(100'000);
+        bench.events_on = false;
+        bench.event_period[input] = 0;
+        bench.run_for(2'000'000);
+    };
+    fire(32 + 1);
+    bool masked = bench.top().irq == 0;
+    auto status_masked = bench.read(kIrqVcStatus, 2);
+    fire(32 + 2);
+    bool vc_raised = bench.top().irq == 1;
+    auto status_raised = bench.read(kIrqVcStatus, 1);
+    auto other_bits = bench.read(kIrqStatus, 1);
+    bench.write(kIrqVcStatus, {0x04});
+    bool vc_cleared = bench.top().irq == 0;
+    auto status_left = bench.read(kIrqVcStatus, 1);
+    char vc_note[200];
+    std::snprintf(vc_note, sizeof vc_note,
+                  "irq %d/%d/%d/%d, IRQ_VC_STATUS 0x%02X, 0x%02X, 0x%02X after clearing bit 2, "
+                  "IRQ_VC_ENABLE 0x%02X, IRQ_STATUS 0x%02X",
+                  vc_quiet, masked, vc_raised, vc_cleared, status_masked.size() == 2 ? status_masked[0] : 0xFF,
+                  status_raised.empty() ? 0xFF : status_raised[0], status_left.empty() ? 0xFF : status_left[0],
+                  status_masked.size() == 2 ? status_masked[1] : 0xFF, other_bits.empty() ? 0xFF : other_bits[0]);
+    result.check("control_irq_vc",
+                 vc_quiet && masked && vc_raised && vc_cleared &&
+                     status_masked == std::vector<uint8_t>{0x02, 0x04} &&
+                     status_raised == std::vector<uint8_t>{0x06} && status_left == std::vector<uint8_t>{0x02} &&
+                     other_bits.size() == 1 && (other_bits[0] & 0x38) == 0,
+                 vc_note);
+    bench.write(kIrqVcEnable, {0x00});
+
     // saturation, from a preloaded word near the top
     std::printf("control: saturation\n");
     bool preloaded = false;
@@ -607,7 +666,7 @@ int main(int argc, char** argv) {
         uint32_t value = bench.read_counter(channel_counter(0, 0));
         preloaded = value >= 0xFFFFFF00u;
     }
-    for (int i = 0; i < 32; ++i)
+    for (int i = 0; i < kInputs; ++i)
         bench.event_period[i] = 0;
     bench.event_period[0] = 2;
     bench.events_on = true;

@@ -9,7 +9,7 @@ module control_x_tb;
     logic i2c_sda_drive_low, irq, dec_cfg_valid, byte_cfg_valid;
     logic [4:0] soft_reset;
     logic [3:0] dec_cfg_ch_enable, dec_cfg_pattern_enable, byte_cfg_ch_enable, byte_cfg_port_map;
-    logic [7:0] dec_cfg_pattern_kind;
+    logic [7:0] dec_cfg_pattern_kind, byte_cfg_vc_map, byte_cfg_vc_map_failover;
     logic [1:0] byte_cfg_port_enable, byte_cfg_port_down;
     logic [15:0] byte_cfg_t_init;
     logic [7:0] byte_t [10];
@@ -35,10 +35,11 @@ module control_x_tb;
         .clk_byte(clk_byte), .rst_byte(rst_byte),
         .port_running(2'b0), .port_idle(2'b11), .stat_underrun(4'b0), .stat_frame_sent(4'b0),
         .stat_frame_dropped(4'b0), .stat_packet_sent(2'b0), .stat_packet_abandoned(2'b0),
-        .stat_port_underrun(2'b0), .stat_gearbox_overflow(2'b0),
+        .stat_port_underrun(2'b0), .stat_gearbox_overflow(2'b0), .stat_vc_dropped(4'b0),
         .byte_cfg_valid(byte_cfg_valid), .byte_cfg_ch_enable(byte_cfg_ch_enable),
         .byte_cfg_port_enable(byte_cfg_port_enable), .byte_cfg_port_map(byte_cfg_port_map),
-        .byte_cfg_port_down(byte_cfg_port_down), .byte_cfg_t_init(byte_cfg_t_init),
+        .byte_cfg_port_down(byte_cfg_port_down), .byte_cfg_vc_map(byte_cfg_vc_map),
+        .byte_cfg_vc_map_failover(byte_cfg_vc_map_failover), .byte_cfg_t_init(byte_cfg_t_init),
         .byte_cfg_t_lpx(byte_t[0]), .byte_cfg_t_hs_prepare(byte_t[1]), .byte_cfg_t_hs_zero(byte_t[2]),
         .byte_cfg_t_hs_trail(byte_t[3]), .byte_cfg_t_hs_exit(byte_t[4]),
         .byte_cfg_t_clk_prepare(byte_t[5]), .byte_cfg_t_clk_zero(byte_t[6]),
@@ -78,7 +79,8 @@ module control_x_tb;
         check("dec_cfg_valid", dec_cfg_valid);
         check("dec settings", {dec_cfg_ch_enable, dec_cfg_pattern_enable, dec_cfg_pattern_kind});
         check("byte settings", {byte_cfg_ch_enable, byte_cfg_port_enable, byte_cfg_port_map,
-                                byte_cfg_port_down, byte_cfg_t_init});
+                                byte_cfg_port_down, byte_cfg_vc_map, byte_cfg_vc_map_failover,
+                                byte_cfg_t_init});
         for (int i = 0; i < 10; i++)
             check("byte D-PHY count", byte_t[i]);
         if (dec_cfg_valid !== 1'b1 || byte_cfg_valid !== 1'b1) begin

@@ -28,9 +28,10 @@ module ooc_registers (
     input  logic [13:0] event_port_underrun,
     input  logic [13:0] event_gearbox_overflow,
     input  logic [13:0] event_gearbox_underflow,
+    input  logic [27:0] event_vc_drop,
 
     output logic [4:0]  soft_reset,
-    output logic [117:0] settings,
+    output logic [133:0] settings,
     output logic        irq
 );
 
@@ -59,7 +60,7 @@ module ooc_registers (
         .event_frame_sent(event_frame_sent), .event_frame_dropped(event_frame_dropped),
         .event_packet_sent(event_packet_sent), .event_packet_abandoned(event_packet_abandoned),
         .event_port_underrun(event_port_underrun), .event_gearbox_overflow(event_gearbox_overflow),
-        .event_gearbox_underflow(event_gearbox_underflow),
+        .event_gearbox_underflow(event_gearbox_underflow), .event_vc_drop(event_vc_drop),
         .soft_reset(soft_reset),
         .cfg_ch_enable(settings[3:0]), .cfg_pattern_enable(settings[7:4]),
         .cfg_pattern_kind(settings[15:8]), .cfg_port_enable(settings[17:16]),
@@ -69,7 +70,8 @@ module ooc_registers (
         .cfg_t_hs_trail(settings[71:64]), .cfg_t_hs_exit(settings[79:72]),
         .cfg_t_clk_prepare(settings[87:80]), .cfg_t_clk_zero(settings[95:88]),
         .cfg_t_clk_pre(settings[103:96]), .cfg_t_clk_post(settings[111:104]),
-        .cfg_t_clk_trail(settings[117:112]),
+        .cfg_t_clk_trail(settings[117:112]), .cfg_vc_map(settings[125:118]),
+        .cfg_vc_map_failover(settings[133:126]),
         .irq(irq)
     );
 

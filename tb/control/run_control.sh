@@ -38,12 +38,13 @@ else
     echo "control_build fail verilator build, see $build/build.log" >> "$result"
 fi
 
-# Plant five faults and require the testbench to catch each: a lost
-# forwarding path in the counter RAM, a shadow that is not refreshed by a read
-# of byte 0, a counter that wraps instead of saturating, a cfg_valid that
-# survives a destination reset, and an I2C filter too short for 60 ns spikes.
+# Plant faults and require the testbench to catch each: a lost forwarding
+# path in the counter RAM, a shadow that is not refreshed by a read of byte 0,
+# a counter that wraps instead of saturating, a cfg_valid that survives a
+# destination reset, an I2C filter too short for 60 ns spikes, and four in the
+# VC maps and drops, each of which must fail the check named with it.
 plant() {
-    local name=$1 file=$2 from=$3 to=$4
+    local name=$1 file=$2 from=$3 to=$4 check=${5:-}
     local dir="$build/fault_$name"
     mkdir -p "$dir"
     cp $sources "$dir/"
@@ -58,8 +59,12 @@ plant() {
     fi
     echo "control: planted fault $name"
     timeout 300 "$dir/obj/Vks_control" "$dir/run.result" 1 > "$dir/run.log" 2>&1
-    if grep -q " fail " "$dir/run.result"; then
+    if [ -n "$check" ] && grep -q "^$check fail " "$dir/run.result"; then
+        echo "control_fault_$name pass caught by $check" >> "$result"
+    elif [ -z "$check" ] && grep -q " fail " "$dir/run.result"; then
         echo "control_fault_$name pass caught by $(grep -m1 ' fail ' "$dir/run.result" | cut -d' ' -f1)" >> "$result"
+    elif [ -n "$check" ]; then
+        echo "control_fault_$name fail not caught by $check" >> "$result"
     else
         echo "control_fault_$name fail not caught" >> "$result"
     fi
@@ -70,6 +75,13 @@ plant shadow ks_regfile.sv "(counter_byte == 2'd0 || !shadow_valid" "(1'b0 || !s
 plant wrap ks_regfile.sv "(sum\[32\] ? 32'hFFFF_FFFF : sum\[31:0\])" "sum[31:0]"
 plant valid ks_cfg_sync.sv "valid <= 1'b0;" "valid <= 1'b1;"
 plant filter ks_i2c_slave.sv "parameter int FILTER_CYCLES = 3" "parameter int FILTER_CYCLES = 1"
+plant vc_reset ks_regfile.sv "pending_vc_map_failover <= 8'hE4;" "pending_vc_map_failover <= 8'h00;" control_reset_values
+plant vc_crossing ks_cfg_sync.sv "reg_vc_map, reg_vc_map_failover, reg_t_init" "reg_vc_map, reg_vc_map, reg_t_init" \
+    control_settings_arrive
+plant vc_drops_address ks_regfile.sv "6'(VC_DROPS) + {4'b0000, reg_address\[3:2\]}" \
+    "6'(VC_DROPS) + {4'b0000, ~reg_address[3:2]}" control_counters_exact
+plant irq_vc ks_regfile.sv "assign irq = |(irq_status \& irq_enable) || |(irq_vc_status \& irq_vc_enable);" \
+    "assign irq = |(irq_status \& irq_enable);" control_irq_vc
 # Four-state run in Icarus: no unknown control output after reset, and the
 # same run must fail when the soft reset register loses its reset.
 four_state() {
@@ -83,10 +95,12 @@ four_state() {
 }
 
 echo "control: four-state run"
-mkdir -p "$build/x" "$build/x_fault"
+mkdir -p "$build/x" "$build/x_fault" "$build/x_fault_vc"
 cp $sources "$build/x/"
 cp $sources "$build/x_fault/"
+cp $sources "$build/x_fault_vc/"
 sed -i "s/            soft_reset <= '0;//" "$build/x_fault/ks_regfile.sv"
+sed -i "s/            cfg_vc_map <= 8'hE4;//" "$build/x_fault_vc/ks_regfile.sv"
 if [ "$(four_state clean "$build/x")" = pass ]; then
     echo "control_four_state pass no unknown control output after reset (Icarus)" >> "$result"
 else
@@ -98,5 +112,12 @@ elif [ "$(four_state fault "$build/x_fault")" = fail ]; then
     echo "control_four_state_fault pass an unreset soft reset register is caught" >> "$result"
 else
     echo "control_four_state_fault fail an unreset soft reset register passed" >> "$result"
+fi
+if cmp -s rtl/ks_regfile.sv "$build/x_fault_vc/ks_regfile.sv"; then
+    echo "control_four_state_fault_vc_map fail the fault did not apply" >> "$result"
+elif [ "$(four_state fault "$build/x_fault_vc")" = fail ]; then
+    echo "control_four_state_fault_vc_map pass an unreset VC_MAP register is caught" >> "$result"
+else
+    echo "control_four_state_fault_vc_map fail an unreset VC_MAP register passed" >> "$result"
 fi
 cat "$result"
