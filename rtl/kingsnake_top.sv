@@ -141,6 +141,7 @@ module kingsnake_top #(
     logic        cfg_byte_valid;
     logic [3:0]  cfg_ch_enable, cfg_port_map;
     logic [1:0]  cfg_port_enable, cfg_port_down;
+    logic [7:0]  cfg_vc_map, cfg_vc_map_failover;
     logic [15:0] cfg_t_init;
     logic [7:0]  cfg_t_lpx, cfg_t_hs_prepare, cfg_t_hs_zero, cfg_t_hs_trail, cfg_t_hs_exit;
     logic [7:0]  cfg_t_clk_prepare, cfg_t_clk_zero, cfg_t_clk_pre, cfg_t_clk_post, cfg_t_clk_trail;
@@ -211,7 +212,7 @@ module kingsnake_top #(
     logic [31:0] pkt_field;
     logic [1:0]  port_word_valid, port_word_ready;
     logic [63:0] port_word_data;
-    logic [3:0]  status_skipped, frame_sent, frame_dropped;
+    logic [3:0]  status_skipped, frame_sent, frame_dropped, vc_dropped;
     logic [1:0]  port_idle, port_running, port_underrun, port_overflow, port_underflow;
     logic [1:0]  packet_sent, packet_abandoned;
 
@@ -219,7 +220,8 @@ module kingsnake_top #(
         .clk_byte(clk_byte), .rst_byte(rst_byte_local[4]),
         .cfg_valid(cfg_byte_valid), .cfg_ch_enable(cfg_ch_enable),
         .cfg_port_enable(cfg_port_enable), .cfg_port_map(cfg_port_map),
-        .cfg_port_down(cfg_port_down),
+        .cfg_port_down(cfg_port_down), .cfg_vc_map(cfg_vc_map),
+        .cfg_vc_map_failover(cfg_vc_map_failover),
         .entry_valid(entry_valid), .entry_tag(entry_tag),
         .word_valid(word_valid), .word_data(word_data),
         .word_ready(word_ready), .entry_done(entry_done),
@@ -228,8 +230,8 @@ module kingsnake_top #(
         .port_word_valid(port_word_valid), .port_word_data(port_word_data),
         .port_word_ready(port_word_ready), .port_running(port_running),
         .status_skipped(status_skipped), .status_frame_sent(frame_sent),
-        .status_frame_dropped(frame_dropped), .status_packet_sent(packet_sent),
-        .status_packet_abandoned(packet_abandoned)
+        .status_frame_dropped(frame_dropped), .status_vc_dropped(vc_dropped),
+        .status_packet_sent(packet_sent), .status_packet_abandoned(packet_abandoned)
     );
 
     // CSI-2 ports, A on the left edge clocks and B on the right. Each clock
@@ -297,9 +299,10 @@ module kingsnake_top #(
         .stat_frame_sent(frame_sent), .stat_frame_dropped(frame_dropped),
         .stat_packet_sent(packet_sent), .stat_packet_abandoned(packet_abandoned),
         .stat_port_underrun(port_underrun), .stat_gearbox_overflow(port_overflow),
-        .byte_cfg_valid(cfg_byte_valid), .byte_cfg_ch_enable(cfg_ch_enable),
+        .stat_vc_dropped(vc_dropped), .byte_cfg_valid(cfg_byte_valid), .byte_cfg_ch_enable(cfg_ch_enable),
         .byte_cfg_port_enable(cfg_port_enable), .byte_cfg_port_map(cfg_port_map),
-        .byte_cfg_port_down(cfg_port_down), .byte_cfg_t_init(cfg_t_init),
+        .byte_cfg_port_down(cfg_port_down), .byte_cfg_vc_map(cfg_vc_map),
+        .byte_cfg_vc_map_failover(cfg_vc_map_failover), .byte_cfg_t_init(cfg_t_init),
         .byte_cfg_t_lpx(cfg_t_lpx), .byte_cfg_t_hs_prepare(cfg_t_hs_prepare),
         .byte_cfg_t_hs_zero(cfg_t_hs_zero), .byte_cfg_t_hs_trail(cfg_t_hs_trail),
         .byte_cfg_t_hs_exit(cfg_t_hs_exit), .byte_cfg_t_clk_prepare(cfg_t_clk_prepare),

@@ -11,6 +11,8 @@ module ks_port_sched
     input  logic [1:0]   cfg_port_enable,
     input  logic [3:0]   cfg_port_map,
     input  logic [1:0]   cfg_port_down,
+    input  logic [7:0]   cfg_vc_map,
+    input  logic [7:0]   cfg_vc_map_failover,
     input  logic [1:0]   port_running,
 
     input  logic [3:0]   entry_valid,
@@ -33,6 +35,7 @@ module ks_port_sched
     output logic [3:0]   status_skipped,
     output logic [3:0]   status_frame_sent,
     output logic [3:0]   status_frame_dropped,
+    output logic [3:0]   status_vc_dropped,
     output logic [1:0]   status_packet_sent,
     output logic [1:0]   status_packet_abandoned
 );
@@ -57,9 +60,10 @@ module ks_port_sched
         end
     end
 
-    // Pick the effective port of each channel and count enabled channels
-    // per port
+    // Pick the effective port and virtual channel of each channel and count
+    // enabled channels per port
     logic [3:0] port_of, port_usable;
+    logic [1:0] vc_of [4];
     logic [2:0] load [2];
     logic [1:0] link_up;
 
@@ -73,6 +77,7 @@ module ks_port_sched
                 2'b11:   begin port_of[c] = 1'b0; port_usable[c] = 1'b0; end
                 default: begin port_of[c] = cfg_port_map[c]; port_usable[c] = 1'b1; end
             endcase
+            vc_of[c] = cfg_port_down != 2'b00 ? cfg_vc_map_failover[2*c +: 2] : cfg_vc_map[2*c +: 2];
         end
         for (int p = 0; p < 2; p++) begin
             load[p] = '0;
@@ -82,10 +87,13 @@ module ks_port_sched
         end
     end
 
-    // Per-channel frame state, fixed at each frame start
+    // Per-channel frame state, fixed at each frame start. A frame holds its
+    // virtual channel open on its port while frame_send is set.
     logic [3:0] decided, frame_send, frame_port;
+    logic [1:0] frame_vc [4];
     logic [3:0] done_q, done_d, blank, ready, send, drop, granted, finish, cut;
     logic [3:0] closed_sent, decide, decimate, balance_request, balance_valid, balance_send;
+    logic [3:0] would_send, vc_taken, opening;
 
     assign blank = done_q | done_d;
     assign entry_done = done_q;
@@ -118,6 +126,24 @@ module ks_port_sched
         .send(balance_send)
     );
 
+    // Drop a frame whose virtual channel another channel's frame holds open
+    // on the same port. Frame starts decided in the same cycle are taken
+    // lowest channel first.
+    always_comb begin
+        opening = '0;
+        for (int c = 0; c < 4; c++) begin
+            would_send[c] = port_usable[c] && link_up[port_of[c]] && (!decimate[c] || balance_send[c]);
+            vc_taken[c] = 1'b0;
+            for (int k = 0; k < 4; k++) begin
+                if (k != c && frame_send[k] && frame_port[k] == port_of[c] && frame_vc[k] == vc_of[c])
+                    vc_taken[c] = 1'b1;
+                if (k < c && opening[k] && port_of[k] == port_of[c] && vc_of[k] == vc_of[c])
+                    vc_taken[c] = 1'b1;
+            end
+            opening[c] = decide[c] && would_send[c] && !vc_taken[c];
+        end
+    end
+
     always_ff @(posedge clk_byte) begin
         if (rst_byte) begin
             decided        <= '0;
@@ -128,11 +154,19 @@ module ks_port_sched
             status_skipped <= '0;
             status_frame_sent <= '0;
             status_frame_dropped <= '0;
+            status_vc_dropped <= '0;
+            for (int c = 0; c < 4; c++)
+                frame_vc[c] <= '0;
         end else begin
             done_d <= done_q;
             for (int c = 0; c < 4; c++) begin
                 done_q[c]         <= drop[c] || finish[c];
                 status_skipped[c] <= drop[c];
+                status_vc_dropped[c] <= decide[c] && would_send[c] && vc_taken[c];
+
+                // Give up the frame when its link goes down
+                if (!link_up[frame_port[c]])
+                    frame_send[c] <= 1'b0;
 
                 // Decide a frame at its start entry, sent or not. The timer
                 // has already applied the channel enable, so a frame in the
@@ -140,8 +174,8 @@ module ks_port_sched
                 if (decide[c]) begin
                     decided[c]    <= 1'b1;
                     frame_port[c] <= port_of[c];
-                    frame_send[c] <= port_usable[c] && link_up[port_of[c]]
-                                  && (!decimate[c] || balance_send[c]);
+                    frame_vc[c]   <= vc_of[c];
+                    frame_send[c] <= opening[c];
                 end
 
                 // Close the frame after its end entry, or for good once
@@ -278,7 +312,7 @@ module ks_port_sched
 
         assign pkt_valid[p]             = busy[p] && !waiting[p] && todo[p] != 0;
         assign pkt_long[p]              = first_todo[2] || first_todo[3];
-        assign pkt_data_id[8*p +: 8]    = {channel[p], data_type};
+        assign pkt_data_id[8*p +: 8]    = {frame_vc[channel[p]], data_type};
         assign pkt_field[16*p +: 16]    = field;
         assign port_word_valid[p]       = busy[p] && word_valid[channel[p]];
         assign port_word_data[32*p +: 32] = word_data[32*channel[p] +: 32];

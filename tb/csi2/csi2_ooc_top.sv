@@ -11,6 +11,8 @@ module csi2_ooc_top (
     input  logic [1:0]   cfg_port_enable,
     input  logic [3:0]   cfg_port_map,
     input  logic [1:0]   cfg_port_down,
+    input  logic [7:0]   cfg_vc_map,
+    input  logic [7:0]   cfg_vc_map_failover,
     input  logic [15:0]  cfg_t_init,
     input  logic [7:0]   cfg_t_count,
 
@@ -21,6 +23,7 @@ module csi2_ooc_top (
     output logic [3:0]   word_ready,
     output logic [3:0]   entry_done,
     output logic [3:0]   skipped,
+    output logic [3:0]   vc_dropped,
 
     output logic [39:0]  hs_bits,
     output logic [9:0]   hs_off,
@@ -40,13 +43,14 @@ module csi2_ooc_top (
     ks_port_sched sched (
         .clk_byte(clk_byte), .rst_byte(rst_byte),
         .cfg_valid(cfg_valid), .cfg_ch_enable(cfg_ch_enable), .cfg_port_enable(cfg_port_enable),
-        .cfg_port_map(cfg_port_map), .cfg_port_down(cfg_port_down), .port_running(port_running),
+        .cfg_port_map(cfg_port_map), .cfg_port_down(cfg_port_down), .cfg_vc_map(cfg_vc_map),
+        .cfg_vc_map_failover(cfg_vc_map_failover), .port_running(port_running),
         .entry_valid(entry_valid), .entry_tag(entry_tag), .word_valid(word_valid),
         .word_data(word_data), .word_ready(word_ready), .entry_done(entry_done),
         .pkt_valid(pkt_valid), .pkt_ready(pkt_ready), .pkt_long(pkt_long),
         .pkt_data_id(pkt_data_id), .pkt_field(pkt_field), .pkt_done(pkt_done),
         .port_word_valid(port_word_valid), .port_word_data(port_word_data),
-        .port_word_ready(port_word_ready), .status_skipped(skipped)
+        .port_word_ready(port_word_ready), .status_skipped(skipped), .status_vc_dropped(vc_dropped)
     );
 
     // Both ports without their I/O cells, which need pins

@@ -33,6 +33,8 @@ module csi2_smoke_tb;
     logic [1:0]  cfg_port_enable = 2'b11;
     logic [3:0]  cfg_port_map = 4'b1100;
     logic [1:0]  cfg_port_down = 2'b00;
+    logic [7:0]  cfg_vc_map = 8'hE4;
+    logic [7:0]  cfg_vc_map_failover = 8'hE4;
     logic [15:0] cfg_t_init = 16'd200;
     logic [7:0]  cfg_t_hs_zero = T_HS_ZERO_DEFAULT;
     logic [7:0]  cfg_t_hs_trail = T_HS_TRAIL_DEFAULT;
@@ -85,7 +87,8 @@ module csi2_smoke_tb;
     ks_port_sched sched (
         .clk_byte(clk_byte), .rst_byte(rst_byte),
         .cfg_valid(cfg_valid), .cfg_ch_enable(cfg_ch_enable), .cfg_port_enable(cfg_port_enable),
-        .cfg_port_map(cfg_port_map), .cfg_port_down(cfg_port_down), .port_running(port_running),
+        .cfg_port_map(cfg_port_map), .cfg_port_down(cfg_port_down), .cfg_vc_map(cfg_vc_map),
+        .cfg_vc_map_failover(cfg_vc_map_failover), .port_running(port_running),
         .entry_valid(entry_valid), .entry_tag(entry_tag), .word_valid(word_valid),
         .word_data(word_data), .word_ready(word_ready), .entry_done(entry_done),
         .pkt_valid(pkt_valid), .pkt_ready(pkt_ready), .pkt_long(pkt_long),

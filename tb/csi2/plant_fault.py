@@ -20,8 +20,8 @@ PLANTS = {
     ),
     "enable-drop": (
         "rtl/ks_port_sched.sv",
-        "frame_send[c] <= port_usable[c]",
-        "frame_send[c] <= cfg_ch_enable[c] && port_usable[c]",
+        "would_send[c] = port_usable[c]",
+        "would_send[c] = cfg_ch_enable[c] && port_usable[c]",
         "scheduler that drops a queued frame of a disabled channel",
     ),
     "init-runs-on": (

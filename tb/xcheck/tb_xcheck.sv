@@ -185,7 +185,7 @@ module tb_xcheck;
     always @(posedge dut.clk_byte)
         if (byte_armed) begin
             sample(^{dut.cfg_byte_valid, dut.cfg_ch_enable, dut.cfg_port_enable, dut.cfg_port_map,
-                     dut.cfg_port_down}, "byte cfg_valid");
+                     dut.cfg_port_down, dut.cfg_vc_map, dut.cfg_vc_map_failover}, "byte cfg_valid");
             sample(^{dut.entry_valid, dut.word_valid, dut.word_ready, dut.entry_done}, "line SRAM handshake");
             sample(^{dut.pkt_valid, dut.pkt_ready, dut.pkt_done}, "packet handshake");
             sample(^{dut.port_word_valid, dut.port_word_ready}, "port word handshake");
@@ -193,7 +193,7 @@ module tb_xcheck;
             sample(^dut.port_idle, "port_idle");
             sample(^dut.port_underrun, "port underrun");
             sample(^dut.port_overflow, "port overflow");
-            sample(^{dut.status_skipped, dut.frame_sent, dut.frame_dropped}, "frame events");
+            sample(^{dut.status_skipped, dut.frame_sent, dut.frame_dropped, dut.vc_dropped}, "frame events");
             sample(^dut.port_a.sequencer.state, "port A sequencer state");
             sample(^dut.port_b.sequencer.state, "port B sequencer state");
         end

@@ -102,6 +102,7 @@ struct Config {
     std::array<bool, 2> port_down{{false, false}};
     std::array<int, 4> map{{0, 0, 1, 1}};
     std::array<bool, 4> enable{{true, true, true, true}};
+    uint8_t vc_map = 0xE4, vc_map_failover = 0xE4;
     uint16_t t_init = 10000;
     uint8_t lpx = 5, hs_prepare = 5, hs_zero = 11, hs_trail = 7, hs_exit = 10;
     uint8_t clk_prepare = 5, clk_zero = 23, clk_pre = 4, clk_post = 14, clk_trail = 6;
@@ -180,6 +181,8 @@ class Bench {
         top_->cfg_port_map = (config.map[0] & 1) | (config.map[1] & 1) << 1 | (config.map[2] & 1) << 2 |
                              (config.map[3] & 1) << 3;
         top_->cfg_port_down = config.port_down[0] | config.port_down[1] << 1;
+        top_->cfg_vc_map = config.vc_map;
+        top_->cfg_vc_map_failover = config.vc_map_failover;
         top_->cfg_t_init = config.t_init;
         top_->cfg_t_lpx = config.lpx;
         top_->cfg_t_hs_prepare = config.hs_prepare;

@@ -16,6 +16,8 @@ module unit_csi_port_top (
     input  logic [1:0]   cfg_port_enable,
     input  logic [3:0]   cfg_port_map,
     input  logic [1:0]   cfg_port_down,
+    input  logic [7:0]   cfg_vc_map,
+    input  logic [7:0]   cfg_vc_map_failover,
     input  logic [15:0]  cfg_t_init,
     input  logic [7:0]   cfg_t_lpx,
     input  logic [7:0]   cfg_t_hs_prepare,
@@ -35,6 +37,7 @@ module unit_csi_port_top (
     output logic [3:0]   word_ready,
     output logic [3:0]   entry_done,
     output logic [3:0]   status_skipped,
+    output logic [3:0]   status_vc_dropped,
 
     output logic [1:0]   pkt_valid,
     output logic [1:0]   pkt_ready,
@@ -71,13 +74,14 @@ module unit_csi_port_top (
     ks_port_sched sched (
         .clk_byte(clk_byte), .rst_byte(rst_byte),
         .cfg_valid(cfg_valid), .cfg_ch_enable(cfg_ch_enable), .cfg_port_enable(cfg_port_enable),
-        .cfg_port_map(cfg_port_map), .cfg_port_down(cfg_port_down), .port_running(port_running),
+        .cfg_port_map(cfg_port_map), .cfg_port_down(cfg_port_down), .cfg_vc_map(cfg_vc_map),
+        .cfg_vc_map_failover(cfg_vc_map_failover), .port_running(port_running),
         .entry_valid(entry_valid), .entry_tag(entry_tag),
         .word_valid(word_valid), .word_data(word_data), .word_ready(word_ready), .entry_done(entry_done),
         .pkt_valid(pkt_valid), .pkt_ready(pkt_ready), .pkt_long(pkt_long), .pkt_data_id(pkt_data_id),
         .pkt_field(pkt_field), .pkt_done(pkt_done),
         .port_word_valid(port_word_valid), .port_word_data(port_word_data), .port_word_ready(port_word_ready),
-        .status_skipped(status_skipped)
+        .status_skipped(status_skipped), .status_vc_dropped(status_vc_dropped)
     );
 
     ks_csi_port port_a (
