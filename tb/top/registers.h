@@ -14,7 +14,7 @@ namespace ks {
 namespace reg {
 constexpr uint8_t kDevice = 0x3C;
 constexpr uint16_t kVersion = 0x0002;   // 0x01, major version
-constexpr uint16_t kRevision = 0x0003;  // 0x01, minor version
+constexpr uint16_t kRevision = 0x0003;  // 0x02, minor version
 constexpr uint16_t kStoreState = 0x0013;
 constexpr uint16_t kSoftReset = 0x0012;  // dec, mem, byte, sclk_a, sclk_b in bits 0 to 4
 constexpr uint16_t kChannelEnable = 0x0020;
@@ -24,6 +24,8 @@ constexpr uint16_t kPortEnable = 0x0023;
 constexpr uint16_t kPortMap = 0x0024;
 constexpr uint16_t kPortDown = 0x0025;
 constexpr uint16_t kEmbeddedEnable = 0x0026;
+constexpr uint16_t kVcMap = 0x0027;          // 2 bits a channel, channel 0 in bits 1:0
+constexpr uint16_t kVcMapFailover = 0x0028;  // the same, while a port is reported down
 constexpr uint16_t kTimingInit = 0x0030;  // high byte first
 constexpr uint16_t kTimingLpx = 0x0032;
 constexpr uint16_t kTimingHsPrepare = 0x0033;
@@ -37,6 +39,8 @@ constexpr uint16_t kTimingClkPost = 0x003A;
 constexpr uint16_t kTimingClkTrail = 0x003B;
 constexpr uint16_t kIrqStatus = 0x0040;  // write one to clear
 constexpr uint16_t kIrqEnable = 0x0041;
+constexpr uint16_t kIrqVcStatus = 0x0042;  // write one to clear
+constexpr uint16_t kIrqVcEnable = 0x0043;
 
 // Limits of the D-PHY counts from 0x0032 on, in register order; a write
 // outside is clamped. t_init is limited to 7426 and above.
@@ -61,6 +65,9 @@ constexpr uint16_t kPortErrors = 0x01;  // underrun, gearbox overflow, underflow
 constexpr uint16_t kPacketsSent = 0x04;
 constexpr uint16_t kPacketsAbandoned = 0x08;
 
+// VC_DROPS of channel c at 0x0300 + 4 c, the last counter of the map
+constexpr uint16_t vc_drops(int c) { return uint16_t(0x0300 + 4 * c); }
+
 enum Domain : uint8_t { kDec = 1, kMem = 2, kByte = 4, kSclkA = 8, kSclkB = 16 };
 }  // namespace reg
 
@@ -71,6 +78,8 @@ class RegisterShadow {
         values_[reg::kChannelEnable] = 0x0F;
         values_[reg::kPortMap] = 0x0C;
         values_[reg::kEmbeddedEnable] = 0x0F;
+        values_[reg::kVcMap] = 0xE4;
+        values_[reg::kVcMapFailover] = 0xE4;
     }
 
     void write(uint16_t address, uint8_t value, uint64_t time_ps) {
