@@ -11,8 +11,11 @@ counts*, with their reset values given there.
 Packets
 ~~~~~~~
 
-The virtual channel is the channel number. Each frame of a channel appears as
-this sequence on one port, with no other packet of the same virtual channel in
+The virtual channel of a channel comes from ``VC_MAP``, or from
+``VC_MAP_FAILOVER`` while a port is reported down. At their reset value 0xE4
+channel c is virtual channel c. A frame keeps the virtual channel it was given
+at its start for all of its packets. Each frame of a channel appears as this
+sequence on one port, with no other packet of the same virtual channel in
 between.
 
 ========================= ========= =========================================
@@ -30,7 +33,10 @@ generic short packet      0x08      reason bits, only if the frame is flagged
 frame end                 0x01      frame number
 ========================= ========= =========================================
 
-A frame cut short at a relock has fewer lines, as *Frame timing* states.
+A frame cut short at a relock has fewer lines, as *Frame timing* states. A
+frame whose virtual channel another channel's frame still holds open on the
+same port is not sent at all (*CSI-2 ports*, *Open virtual channels*), so the
+receiver never sees two frames open on one virtual channel of a port.
 Packets of different virtual channels interleave. A port serves the channels
 round robin, one line SRAM entry at a time, and an entry is the frame start
 with its generic packet, embedded data and first line, a further line, or the

@@ -46,23 +46,59 @@ The frame timer has already applied the channel enable, so the scheduler sends
 every frame it finds in a line SRAM unless the port rules below stop it. It
 decides the frame when it takes the frame start entry, which is between 1 and
 3 line periods after the timer's frame start tick. At that entry it latches
-the channel's effective port and decides whether the frame is sent. A frame is
-sent when the channel has an effective port, that port's link is up, and
-either the port's load is at most two or ``ks_port_balance`` chooses the frame
-(see *Balanced failover* below). A link is up when ``cfg_port_enable`` is set
-and the port reports ``port_running``. The decision holds until the frame's
-end entry. A write to the port map, the port-down bits or a channel enable
-that lands between the timer's tick and the frame start entry therefore takes
-effect at this frame or at the next one, and either order is allowed. The
-channel enables count only towards the load.
+the channel's effective port and virtual channel and decides whether the frame
+is sent. The virtual channel of channel c is bits 2c+1:2c of
+``cfg_vc_map_failover`` while any bit of ``cfg_port_down`` is set, and of
+``cfg_vc_map`` otherwise. A frame is sent when the channel has an effective
+port, that port's link is up, either the port's load is at most two or
+``ks_port_balance`` chooses the frame (see *Balanced failover* below), and no
+frame of another channel holds the same virtual channel open on that port
+(see *Open virtual channels*). A link is up when ``cfg_port_enable`` is set
+and the port reports ``port_running``.
+
+The port, the virtual channel and the decision hold until the frame's end
+entry, whatever is written meanwhile. A write to the port map, the port-down
+bits, a VC map or a channel enable that lands between the timer's tick and
+the frame start entry therefore takes effect at this frame or at the next one,
+and either order is allowed. Settings written in one transfer reach the
+scheduler in the same byte cycle, so they apply to the same frame. The channel
+enables count only towards the load.
 
 An entry is dropped, with ``entry_done`` but without packets, when its frame
 is not sent, when no frame start has been seen since reset, or when the link
 of the latched port is down. Dropping keeps the line SRAM draining at the
 camera rate. Once one entry of a frame is dropped or cut short, the rest of
 that frame is dropped too, so a frame is never completed on the lanes after a
-gap. The next frame start on the port is then a whole frame. While
-``cfg_valid`` is low the scheduler neither sends nor drops.
+gap. A frame is also given up as soon as its link goes down, even between two
+of its entries, so it does not resume when the link returns. The next frame
+start on the port is then a whole frame. While ``cfg_valid`` is low the
+scheduler neither sends nor drops.
+
+Open virtual channels
+~~~~~~~~~~~~~~~~~~~~~
+
+A sent frame holds its virtual channel open on its port from its frame start
+entry until its end entry is done. The frame also releases it when it is cut
+or dropped after its start, when its link goes down, and at a byte reset. The
+scheduler keeps no table of its own for this: a frame is open while its
+channel's ``frame_send`` is set, and the check compares the latched port and
+virtual channel of the other three channels.
+
+If a frame would be sent but another channel's frame holds its virtual channel
+open on the same port, the frame is dropped whole. None of its packets is
+sent, every entry is dropped as for a frame that is not sent, its frame end
+entry pulses ``status_frame_dropped``, and ``status_vc_dropped[c]`` pulses
+once, in the cycle after the start entry is decided. This happens after a map
+write that swaps two channels' virtual channels, and at failover entry or exit
+when the map now in force puts two channels of one port on one virtual
+channel. Two frame starts decided in the same cycle on the same port and
+virtual channel are taken lowest channel first. A channel's own earlier frame
+never blocks it, because its end entry is done before its next frame start
+entry is taken.
+
+The maps may hold duplicates, and the scheduler never corrects them. For a
+decimated channel the balance decision is taken first, and a frame dropped
+for its virtual channel counts as sent in ``ks_port_balance``.
 
 Balanced failover
 ~~~~~~~~~~~~~~~~~
@@ -225,8 +261,9 @@ Packets of an entry
 ~~~~~~~~~~~~~~~~~~~
 
 An entry becomes up to six packets, in this order, each in its own HS burst.
-The data identifier is the virtual channel (the channel number) in bits 7:6 and
-the data type in bits 5:0.
+The data identifier is the virtual channel latched at the frame start entry in
+bits 7:6 and the data type in bits 5:0, so every packet of a frame carries
+the same virtual channel.
 
 ================================== ========= ==================================
 Condition                          Data type Data field or payload
@@ -683,6 +720,9 @@ Port                  Dir Width Meaning
 ``cfg_port_enable``   in  2
 ``cfg_port_map``      in  4
 ``cfg_port_down``     in  2
+``cfg_vc_map``        in  8     virtual channel of channel c in bits 2c+1:2c
+``cfg_vc_map_``       in  8     the same, used while a bit of
+``failover``                    ``cfg_port_down`` is set
 ``port_running``      in  2     from each port, the link is up
 ``entry_valid``       in  4     line SRAM head, see *Line SRAM, port side*
 ``entry_tag``         in  152
@@ -704,6 +744,8 @@ Port                  Dir Width Meaning
                                 sent whole, when its entry is done
 ``status_frame_``     out 4     one cycle per frame end entry that is dropped,
 ``dropped``                     or done without its frame end packet sent whole
+``status_vc_``        out 4     one cycle per frame dropped whole because its
+``dropped``                     virtual channel was open on its port
 ``status_packet_``    out 2     one cycle per packet sent whole: ``pkt_done``
 ``sent``                        while the port reports ``port_running``
 ``status_packet_``    out 2     one cycle per packet abandoned: ``pkt_done``
@@ -741,7 +783,9 @@ Port           Dir Width Meaning
 ``CYCLE`` (1500), ``HYSTERESIS`` (8) and ``WINDOW`` (4) are parameters, in
 line periods. The scheduler decides a decimated frame start only in a cycle
 with ``valid[c]``, and its ``frame_send`` for channel c becomes
-``port_usable && link_up && (!decimate[c] || send[c])`` at ``decide[c]``.
+``port_usable && link_up && (!decimate[c] || send[c])`` at ``decide[c]``,
+unless another channel's frame holds the same virtual channel open on that
+port.
 
 ``ks_csi_port`` (byte, sclk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
