@@ -8,8 +8,8 @@ OUTPUT_RTL := rtl/ks_frame_timer.sv rtl/ks_deinterlacer.sv rtl/ks_test_pattern.s
 OUTPUT_LINT := verilator --lint-only -Wall -Wno-PINCONNECTEMPTY
 OUTPUT_SCENARIOS := live drift pattern unplug parity store store_busy reset reset_edge byte_reset busy late stall stall_long
 
-.PHONY: output-lint output-smoke output-ooc output-icarus output-icarus-negative output-full
-TEST_TARGETS += output-lint output-smoke output-ooc output-icarus output-icarus-negative
+.PHONY: output-lint output-smoke output-ooc output-icarus output-icarus-negative output-snapshot-hold output-full
+TEST_TARGETS += output-lint output-smoke output-ooc output-icarus output-icarus-negative output-snapshot-hold
 RELEASE_TARGETS += output-full
 
 # Lint every unit, compile in Icarus, and prove the lint fails on a planted
@@ -69,6 +69,31 @@ output-smoke:
 	else echo "output-smoke fail does not build, see $(OUTPUT)/smoke_build.log" > $(OUTPUT_RESULTS)/output_smoke.result; fi
 	@test -s $(OUTPUT_RESULTS)/output_smoke.result || echo "output-smoke fail no checks recorded" >> $(OUTPUT_RESULTS)/output_smoke.result
 	@cat $(OUTPUT_RESULTS)/output_smoke.result
+
+# The line SRAM alone with six frames: each start entry must carry the five
+# words of its own snapshot. A second run loads the next snapshot ahead of
+# one start entry, and the RTL's hold check must stop it.
+output-snapshot-hold:
+	@mkdir -p $(OUTPUT)/hold $(OUTPUT_RESULTS)
+	@rm -f $(OUTPUT_RESULTS)/output_snapshot_hold.result
+	@echo "output: building the snapshot hold bench"
+	@if verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -O2 --top-module tb_snapshot_hold \
+	    -Mdir $(OUTPUT)/hold/obj -o tb_snapshot_hold tb/output/tb_snapshot_hold.sv rtl/ks_line_sram.sv \
+	    rtl/ks_cdc_fifo.sv rtl/ks_reset_bridge.sv rtl/ks_sync.sv > $(OUTPUT)/hold/build.log 2>&1; then \
+	  echo "output: snapshot hold, clean run"; \
+	  timeout 300 $(OUTPUT)/hold/obj/tb_snapshot_hold > $(OUTPUT)/hold/clean.log 2>&1; status=$$?; \
+	  grep -E "^output-snapshot-words(-negative)? (pass|fail) " $(OUTPUT)/hold/clean.log \
+	    || echo "output-snapshot-words fail no result, see $(OUTPUT)/hold/clean.log"; \
+	  if [ $$status -eq 0 ] && ! grep -q "%Error" $(OUTPUT)/hold/clean.log; \
+	  then echo "output-snapshot-hold pass no hold error in six frames with every start entry on time"; \
+	  else echo "output-snapshot-hold fail the clean run stopped with status $$status, see $(OUTPUT)/hold/clean.log"; fi; \
+	  echo "output: snapshot hold, start entry of frame 3 planted late"; \
+	  timeout 300 $(OUTPUT)/hold/obj/tb_snapshot_hold +plant=3 > $(OUTPUT)/hold/planted.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "snapshot of frame 3 reloaded before its start entry was written" $(OUTPUT)/hold/planted.log; \
+	  then echo "output-snapshot-hold-negative pass a start entry planted after the next snapshot load stops the run: $$(grep -m1 -o 'snapshot of frame 3 reloaded.*' $(OUTPUT)/hold/planted.log)"; \
+	  else echo "output-snapshot-hold-negative fail the planted late start entry went unseen (status $$status), see $(OUTPUT)/hold/planted.log"; fi; \
+	else echo "output-snapshot-hold fail does not build, see $(OUTPUT)/hold/build.log"; fi > $(OUTPUT_RESULTS)/output_snapshot_hold.result
+	@cat $(OUTPUT_RESULTS)/output_snapshot_hold.result
 
 # One channel's output path out of context, a third above the clock rates:
 # 108 MHz for dec and 99 MHz for byte. A target above the result must fail.

@@ -133,6 +133,16 @@ module kingsnake_top #(
         end
     end
 
+    // Dec-cycle timestamp for the snapshots
+    logic [31:0] timestamp;
+
+    always_ff @(posedge clk_dec) begin
+        if (rst_dec_local[6])
+            timestamp <= 32'd0;
+        else
+            timestamp <= timestamp + 32'd1;
+    end
+
     // Settings from the register file, one copy per domain
     logic       dec_cfg_valid;
     logic [3:0] dec_cfg_ch_enable, dec_cfg_pattern_enable, dec_cfg_embedded_enable;
@@ -163,7 +173,7 @@ module kingsnake_top #(
     for (genvar c = 0; c < 4; c++) begin : g_channel
         ks_channel #(.ACTIVE_LINES(ACTIVE_LINES)) channel (
             .clk_dec(clk_dec), .rst_dec(rst_dec_local[c]),
-            .adc_code(adc_code[10*c +: 10]), .stamp(stamp),
+            .adc_code(adc_code[10*c +: 10]), .stamp(stamp), .timestamp(timestamp),
             .cfg_valid(dec_cfg_valid), .cfg_ch_enable(dec_cfg_ch_enable[c]),
             .cfg_embedded_enable(dec_cfg_embedded_enable[c]),
             .cfg_pattern_enable(dec_cfg_pattern_enable[c]),

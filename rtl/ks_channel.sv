@@ -7,6 +7,7 @@ module ks_channel #(
     input  logic        rst_dec,
     input  logic [9:0]  adc_code,
     input  logic [10:0] stamp,
+    input  logic [31:0] timestamp,
 
     input  logic        cfg_valid,
     input  logic        cfg_ch_enable,
@@ -78,7 +79,8 @@ module ks_channel #(
     logic [2:0]  cmd_op;
     logic [9:0]  cmd_line;
     logic [37:0] cmd_tag;
-    logic [127:0] snapshot;
+    logic [159:0] snapshot;
+    logic        snapshot_load;
 
     ks_frame_timer #(.ACTIVE_LINES(ACTIVE_LINES)) timer (
         .clk_dec(clk_dec),
@@ -93,6 +95,7 @@ module ks_channel #(
         .gain(gain),
         .clamp(clamp),
         .stamp(stamp),
+        .timestamp(timestamp),
         .cfg_valid(cfg_valid),
         .cfg_ch_enable(cfg_ch_enable),
         .cfg_embedded_enable(cfg_embedded_enable),
@@ -109,6 +112,7 @@ module ks_channel #(
         .cmd_pair(cmd_pair),
         .cmd_bob(cmd_bob),
         .snapshot(snapshot),
+        .snapshot_load(snapshot_load),
         .stat_state(stat_state),
         .stat_relock(stat_relock),
         .stat_flagged(stat_flagged)
@@ -167,6 +171,7 @@ module ks_channel #(
         .line_data(line_data),
         .line_late(line_late),
         .snapshot(snapshot),
+        .snapshot_load(snapshot_load),
         .stat_overrun(stat_overrun),
         .clk_byte(clk_byte),
         .rst_byte(rst_byte),

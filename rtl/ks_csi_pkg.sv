@@ -10,7 +10,7 @@ package ks_csi_pkg;
     localparam logic [5:0] DT_YUV422      = 6'h1E;
 
     localparam logic [15:0] LINE_BYTES = 16'd2560;
-    localparam logic [15:0] EMBEDDED_BYTES = 16'd16;
+    localparam logic [15:0] EMBEDDED_BYTES = 16'd20;
     localparam logic [7:0]  SYNC_BYTE  = 8'hB8;
 
     // D-PHY counts in byte cycles (13.468 ns) for 594 Mb/s

@@ -17,6 +17,7 @@ module ks_frame_timer #(
     input  logic [15:0] gain,
     input  logic [11:0] clamp,
     input  logic [10:0] stamp,
+    input  logic [31:0] timestamp,
 
     input  logic        cfg_valid,
     input  logic        cfg_ch_enable,
@@ -36,7 +37,8 @@ module ks_frame_timer #(
     output logic        cmd_pair,
     output logic        cmd_bob,
 
-    output logic [127:0] snapshot,
+    output logic [159:0] snapshot,
+    output logic        snapshot_load,
 
     output logic [1:0]  stat_state,
     output logic        stat_relock,
@@ -336,6 +338,7 @@ module ks_frame_timer #(
         write_start <= 1'b0;
         stat_relock <= 1'b0;
         stat_flagged <= 1'b0;
+        snapshot_load <= 1'b0;
 
         if (line_tick) begin
             // update the signal and broad-run counters
@@ -408,12 +411,16 @@ module ks_frame_timer #(
                 stat_flagged <= send_now && !live_start && !cfg_pattern_enable;
 
                 // The line SRAM copies the snapshot when it takes the start
-                // entry, up to a line period after this tick, so it is held
-                // until the next frame start.
-                snapshot <= {27'd0, flagged ? reason_start : 5'd0, number, field_count,
-                             4'd0, clamp, gain,
-                             1'b0, store_q, state_after, parity,
-                             status_carrier, status_line_lock, status_signal, 8'h01};
+                // entry, up to a line period after this tick. Only a frame
+                // that carries the packet loads it, so the words are held
+                // until the next such frame start.
+                if (embedded) begin
+                    snapshot <= {timestamp, 27'd0, flagged ? reason_start : 5'd0, number, field_count,
+                                 4'd0, clamp, gain,
+                                 1'b0, store_q, state_after, parity,
+                                 status_carrier, status_line_lock, status_signal, 8'h02};
+                    snapshot_load <= 1'b1;
+                end
                 if (live_start) begin
                     locked <= 1'b1;
                     stat_relock <= !locked;
@@ -497,6 +504,7 @@ module ks_frame_timer #(
             write_start <= 1'b0;
             stat_relock <= 1'b0;
             stat_flagged <= 1'b0;
+            snapshot_load <= 1'b0;
         end
     end
 

@@ -8,7 +8,8 @@ module ks_line_sram (
     input  logic        line_valid,
     input  logic [31:0] line_data,
     input  logic        line_late,
-    input  logic [127:0] snapshot,
+    input  logic [159:0] snapshot,
+    input  logic        snapshot_load,
     output logic        stat_overrun,
 
     input  logic        clk_byte,
@@ -24,7 +25,9 @@ module ks_line_sram (
 
     localparam int SLOTS = 6;
     localparam int WORDS = 640;
-    localparam int BANK_WORDS = SLOTS * WORDS / 2 + 2 * SLOTS;
+    localparam int SNAPSHOT_WORDS = 5;
+    localparam int SNAPSHOT_STRIDE = (SNAPSHOT_WORDS + 1) / 2;
+    localparam int BANK_WORDS = SLOTS * WORDS / 2 + SNAPSHOT_STRIDE * SLOTS;
     localparam logic [10:0] EMBEDDED_BASE = 11'(SLOTS * WORDS / 2);
     localparam logic [31:0] BLACK = 32'h1080_1080;
 
@@ -77,7 +80,7 @@ module ks_line_sram (
     logic [37:0] merged;
     logic        line_write;
     logic [10:0] line_address;
-    logic [2:0]  embedded_slot;
+    logic [10:0] embedded_base;
 
     always_comb begin
         // the registered push is not yet in the FIFO's count
@@ -110,23 +113,31 @@ module ks_line_sram (
     end
 
     // Word w of a slot is kept in bank w[0], so a line word leaves the other
-    // bank free. The four snapshot words of a start entry go into those free
-    // cycles, all within four cycles of the entry opening.
+    // bank free. The five snapshot words of a start entry go into those free
+    // cycles, words 0, 2 and 4 into bank 0 and words 1 and 3 into bank 1, all
+    // within six cycles of the entry opening.
     logic [10:0] read_index;
     logic        issue_read;
 
     for (genvar b = 0; b < 2; b++) begin : g_bank
+        localparam logic [1:0] FIRST = 2'((SNAPSHOT_WORDS + 1 - b) / 2);
+
         logic [31:0] words [BANK_WORDS];
         logic [31:0] read_data;
-        logic [1:0]  due;
+        logic [1:0]  due, index;
         logic        snapshot_write;
         logic [10:0] snapshot_address;
         logic [31:0] snapshot_word;
 
         always_comb begin
+            index = FIRST - due;
             snapshot_write = due != 2'd0 && !(line_write && word_count[0] == 1'(b));
-            snapshot_address = EMBEDDED_BASE + {7'd0, embedded_slot, 1'b0} + 11'(due == 2'd1);
-            snapshot_word = due == 2'd1 ? snapshot[64 + 32*b +: 32] : snapshot[32*b +: 32];
+            snapshot_address = embedded_base + 11'(index);
+            case (index)
+                2'd0: snapshot_word = snapshot[32*b +: 32];
+                2'd1: snapshot_word = snapshot[64 + 32*b +: 32];
+                default: snapshot_word = snapshot[128 +: 32];
+            endcase
         end
 
         always_ff @(posedge clk_dec) begin
@@ -140,7 +151,7 @@ module ks_line_sram (
             if (snapshot_write)
                 due <= due - 2'd1;
             if (accept_line && merged[HAS_EMBEDDED])
-                due <= 2'd2;
+                due <= FIRST;
             if (rst_dec || !fifo_wr_ready)
                 due <= 2'd0;
         end
@@ -196,7 +207,7 @@ module ks_line_sram (
                 entry_open <= 1'b1;
                 entry_held <= merged;
                 entry_slot <= write_slot;
-                embedded_slot <= write_slot;
+                embedded_base <= EMBEDDED_BASE + 11'(SNAPSHOT_STRIDE) * 11'(write_slot);
                 write_slot <= write_slot == 3'(SLOTS - 1) ? 3'd0 : write_slot + 3'd1;
                 word_count <= 10'd0;
                 pending_start <= 1'b0;
@@ -258,6 +269,31 @@ module ks_line_sram (
             stat_overrun <= 1'b0;
     end
 
+`ifndef SYNTHESIS
+    // Check the snapshot hold. The frame timer reloads the snapshot at the
+    // next frame start that carries one, so the start entry must reach this
+    // port and have its words written before then. A start carried into a
+    // later entry by an overrun must still find its own snapshot.
+    logic        snapshot_owed;
+    logic [15:0] snapshot_frame;
+
+    always @(posedge clk_dec) begin
+        if (snapshot_load && (snapshot_owed || g_bank[0].due != 2'd0 || g_bank[1].due != 2'd0))
+            $error("%m: snapshot of frame %0d reloaded before its start entry was written", snapshot_frame);
+        if (accept_line && merged[HAS_EMBEDDED] && !line_tag[FRAME_START] && snapshot_owed)
+            $error("%m: carried start of frame %0d found the snapshot of a later frame", merged[15:0]);
+
+        if (line_start && line_tag[FRAME_START] && line_tag[HAS_EMBEDDED])
+            snapshot_owed <= 1'b0;
+        if (snapshot_load) begin
+            snapshot_owed <= 1'b1;
+            snapshot_frame <= snapshot[95:80];
+        end
+        if (rst_dec)
+            snapshot_owed <= 1'b0;
+    end
+`endif
+
     // read side
 
     logic        head_valid, released, from_fifo, loaded, invalid;
@@ -268,7 +304,7 @@ module ks_line_sram (
     logic [2:0]  read_slot;
     logic [9:0]  issued;
     logic        in_flight, pop_word, load;
-    logic        read_embedded, read_odd;
+    logic        read_embedded, read_bank, read_odd;
     logic [31:0] read_word;
     logic [31:0] buffer_word [2];
     logic        buffer_head, buffer_tail;
@@ -323,7 +359,7 @@ module ks_line_sram (
         word_valid = released && from_fifo && buffer_count != 2'd0;
         word_data = buffer_word[buffer_head];
         pop_word = word_valid && word_ready;
-        issue_read = loaded && issued != (read_embedded ? 10'(WORDS + 4) : 10'(WORDS))
+        issue_read = loaded && issued != (read_embedded ? 10'(WORDS + SNAPSHOT_WORDS) : 10'(WORDS))
             && (2'(buffer_count) + 2'(in_flight) - 2'(pop_word)) < 2'd2;
         read_word = read_odd ? g_bank[1].read_data : g_bank[0].read_data;
 
@@ -331,21 +367,28 @@ module ks_line_sram (
         unload = (released && entry_done) || (loaded && !released && !fifo_rd_ready);
     end
 
-    // read the snapshot words, then the line
+    // Read the snapshot words, then the line. The line starts again in bank
+    // 0 after the fifth snapshot word, which was read from bank 0 too.
     always_ff @(posedge clk_byte) begin
-        read_odd <= issued[0];
+        read_odd <= read_bank;
         if (load) begin
             read_embedded <= head_tag[HAS_EMBEDDED];
+            read_bank <= 1'b0;
             if (head_tag[HAS_EMBEDDED])
-                read_index <= EMBEDDED_BASE + {7'd0, fifo_out[2:0], 1'b0};
+                read_index <= EMBEDDED_BASE + 11'(SNAPSHOT_STRIDE) * 11'(fifo_out[2:0]);
             else
                 read_index <= {fifo_out[2:0], 8'd0} + {2'd0, fifo_out[2:0], 6'd0};
-        end else if (issue_read && issued[0]) begin
-            if (read_embedded && issued == 10'd3)
+        end else if (issue_read) begin
+            read_bank <= !read_bank;
+            if (read_embedded && issued == 10'(SNAPSHOT_WORDS - 1)) begin
+                read_bank <= 1'b0;
                 read_index <= {read_slot, 8'd0} + {2'd0, read_slot, 6'd0};
-            else
+            end else if (read_bank) begin
                 read_index <= read_index + 11'd1;
+            end
         end
+        if (rst_byte)
+            read_bank <= 1'b0;
     end
 
     always_ff @(posedge clk_byte) begin

@@ -343,7 +343,7 @@ void Csi2Receiver::parse_packets(const std::vector<uint8_t>& stream, uint64_t ti
                 count("crc", time_ps);
                 continue;
             }
-            if ((packet.data_type == kYuv422 && size != 2560) || (packet.data_type == kEmbedded8 && size != 16))
+            if ((packet.data_type == kYuv422 && size != 2560) || (packet.data_type == kEmbedded8 && size != 20))
                 count("word_count", time_ps);
         }
         track_frame(packet, time_ps);

@@ -17,6 +17,7 @@ module output_ooc_top #(
     input  logic [15:0] gain,
     input  logic [11:0] clamp,
     input  logic [10:0] stamp,
+    input  logic [31:0] timestamp,
 
     input  logic        cfg_valid,
     input  logic        cfg_ch_enable,
@@ -62,7 +63,8 @@ module output_ooc_top #(
     logic [2:0]  cmd_op;
     logic [9:0]  cmd_line;
     logic [37:0] cmd_tag;
-    logic [127:0] snapshot;
+    logic [159:0] snapshot;
+    logic        snapshot_load;
 
     ks_frame_timer #(.ACTIVE_LINES(ACTIVE_LINES)) timer (
         .clk_dec(clk_dec),
@@ -77,6 +79,7 @@ module output_ooc_top #(
         .gain(gain),
         .clamp(clamp),
         .stamp(stamp),
+        .timestamp(timestamp),
         .cfg_valid(cfg_valid),
         .cfg_ch_enable(cfg_ch_enable),
         .cfg_embedded_enable(cfg_embedded_enable),
@@ -93,6 +96,7 @@ module output_ooc_top #(
         .cmd_pair(cmd_pair),
         .cmd_bob(cmd_bob),
         .snapshot(snapshot),
+        .snapshot_load(snapshot_load),
         .stat_state(stat_state),
         .stat_relock(stat_relock),
         .stat_flagged(stat_flagged)
@@ -151,6 +155,7 @@ module output_ooc_top #(
         .line_data(line_data),
         .line_late(line_late),
         .snapshot(snapshot),
+        .snapshot_load(snapshot_load),
         .stat_overrun(stat_overrun),
         .clk_byte(clk_byte),
         .rst_byte(rst_byte),

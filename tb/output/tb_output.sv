@@ -64,7 +64,9 @@ module tb_output #(
     logic [2:0]  cmd_op;
     logic [9:0]  cmd_line;
     logic [37:0] cmd_tag;
-    logic [127:0] snapshot;
+    logic [159:0] snapshot;
+    logic        snapshot_load;
+    logic [31:0] timestamp = '0;
     logic [1:0]  stat_state;
     logic        stat_relock, stat_flagged, stat_overrun, stat_underrun;
 
@@ -81,6 +83,9 @@ module tb_output #(
     logic        entry_valid, word_valid, word_ready, entry_done;
     logic [37:0] entry_tag;
     logic [31:0] word_data;
+
+    always @(posedge clk_dec)
+        timestamp <= rst_dec ? '0 : timestamp + 1;
 
     ks_frame_timer #(.ACTIVE_LINES(ACTIVE_LINES)) timer (.*);
 

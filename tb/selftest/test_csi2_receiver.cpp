@@ -58,12 +58,12 @@ struct Bench {
     }
 };
 
-Packet embedded_packet(uint8_t channel, uint16_t number, size_t size = 16) {
+Packet embedded_packet(uint8_t channel, uint16_t number, size_t size = 20) {
     Packet packet;
     packet.virtual_channel = channel;
     packet.data_type = kEmbedded8;
     packet.payload.assign(size, 0);
-    packet.payload[0] = 0x01;
+    packet.payload[0] = 0x02;
     packet.payload[10] = uint8_t(number);
     packet.payload[11] = uint8_t(number >> 8);
     return packet;

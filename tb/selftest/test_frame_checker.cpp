@@ -199,6 +199,35 @@ int main(int argc, char** argv) {
         results.check("checker_embedded_missing_negative", c.count("packet_count") == 1 && c.count("packet_type") == 1);
     }
 
+    // format 0x02 against a model of the 16-byte layout: only the timestamp is unpredicted
+    {
+        std::printf("embedded-data payload of format 0x02\n");
+        auto entries = with_embedded(frame_entries(1));
+        std::vector<uint8_t> layout = entries[0].embedded;
+        layout.resize(20, 0x00);
+        layout[0] = 0x02;
+        for (int b = 0; b < 4; ++b)
+            layout[16 + b] = uint8_t(0x12345678 >> (8 * b));
+        entries[0].embedded = layout;
+        auto packets = packets_of(entries);
+        Case full;
+        full.expect(entries);
+        full.receive(packets);
+        full.checker.finish(1);
+        results.check("checker_embedded_format_2", full.checker.error_total() == 0 && full.checker.embedded_compared == 1,
+                      "20 bytes of format 0x02 equal to a model of the same layout");
+
+        Case old;
+        auto short_entries = entries;
+        short_entries[0].embedded.resize(16);
+        short_entries[0].embedded[0] = 0x01;
+        old.expect(short_entries);
+        old.receive(packets);
+        old.checker.finish(1);
+        results.check("checker_embedded_format_2_negative", old.count("embedded_data") == 1 && old.checker.error_total() == 1,
+                      "a model of the 16-byte layout leaves bytes 16 to 19 unpredicted and the packet is reported");
+    }
+
     // a reset cuts frame 1 after its second line
     {
         Case c;

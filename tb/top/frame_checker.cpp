@@ -195,21 +195,40 @@ void FrameChecker::compare_frame(const std::vector<Packet>& received) {
         ++frames_matched;
 }
 
+// Payload as the model predicts it. Against a packet of format 0x02 a model
+// of the 16-byte layout gives no timestamp, so its format code is taken as
+// 0x02 and bytes 16 to 19 stay unpredicted, which fails every comparison.
+namespace {
+
+const size_t kTimestampByte = 16;
+
+std::vector<uint8_t> expected_embedded(const std::vector<uint8_t>& model, const std::vector<uint8_t>& got) {
+    std::vector<uint8_t> payload = model;
+    if (payload.size() == kTimestampByte && payload[0] == 0x01 && got.size() > kTimestampByte && got[0] == 0x02)
+        payload[0] = 0x02;
+    return payload;
+}
+
+}  // namespace
+
 // Report every byte of the payload that differs, with both values
 void FrameChecker::compare_embedded(const Packet& got, const sys::ExpectedPacket& want, const std::string& where,
                                     bool& failed) {
     ++embedded_compared;
-    if (got.payload == want.payload)
+    std::vector<uint8_t> expected = expected_embedded(want.payload, got.payload);
+    if (got.payload == expected)
         return;
     std::string detail = where + " embedded data";
-    if (got.payload.size() != want.payload.size())
+    if (got.payload.size() != expected.size())
         detail += " of " + std::to_string(got.payload.size()) + " bytes";
-    for (size_t b = 0; b < got.payload.size() && b < want.payload.size(); ++b)
-        if (got.payload[b] != want.payload[b]) {
+    for (size_t b = 0; b < got.payload.size() && b < expected.size(); ++b)
+        if (got.payload[b] != expected[b]) {
             char text[48];
-            std::snprintf(text, sizeof text, ", byte %zu 0x%02X expected 0x%02X", b, got.payload[b], want.payload[b]);
+            std::snprintf(text, sizeof text, ", byte %zu 0x%02X expected 0x%02X", b, got.payload[b], expected[b]);
             detail += text;
         }
+    if (expected.size() == kTimestampByte && got.payload.size() > kTimestampByte)
+        detail += ", bytes 16 to 19 (timestamp) not predicted by the model";
     count_in_frame("embedded_data", detail, failed);
 }
 
@@ -247,7 +266,9 @@ void FrameChecker::compare_cut_frame(const ExpectedFrame& frame, const std::vect
             if (!got.is_long())
                 found = want.data == got.word_count;
             else
-                found = last_line || want.unpredictable || want.payload == got.payload;
+                found = last_line || want.unpredictable ||
+                        (got.data_type == sys::kEmbeddedType ? expected_embedded(want.payload, got.payload) : want.payload) ==
+                            got.payload;
         }
         if (!found) {
             count("cut_frame", where + ": packet " + std::to_string(i) + " " + describe(got) + " not predicted");

@@ -26,7 +26,7 @@ const int kLinePeriod = 3300;
 const int kFrameLines = 4;
 const int kFrameSlot = 6;  // line periods from one frame start to the next
 const int kTagBits = 38;
-const int kEmbeddedWords = 4;
+const int kEmbeddedWords = 5;
 
 struct Tag {
     bool has_line = false, frame_start = false, frame_end = false, flag_start = false, flag_end = false;
@@ -53,7 +53,7 @@ uint32_t line_word(int channel, uint16_t number, int line, int word) {
 
 // Snapshot words of a frame start entry, byte 0 in bits 7:0 of word 0
 uint32_t embedded_word(int channel, uint16_t number, int word) {
-    return line_word(channel, number, 1000 + word, 7) ^ (word == 0 ? 0x01u : 0u);
+    return line_word(channel, number, 1000 + word, 7) ^ (word == 0 ? 0x02u : 0u);
 }
 
 // Words the line SRAM shows for an entry: the snapshot first on a frame start that carries it

@@ -30,6 +30,9 @@ const double kDecPs = 1e12 / 81e6;
 const double kBytePs = 1e12 / 74.25e6;
 
 const uint64_t kTagLow = 0x3FFFFFF;
+const int kSnapshotWords = 5;
+const int kPayloadBytes = 4 * kSnapshotWords;
+using Payload = std::array<uint8_t, kPayloadBytes>;
 bool tag_embedded(uint64_t raw) { return (raw >> 26) & 1; }
 int tag_stamp(uint64_t raw) { return int((raw >> 27) & 0x7FF); }
 
@@ -59,22 +62,23 @@ struct Snapshot {
     uint64_t cycle = 0;
     uint16_t number = 0;
     bool wanted = false;
-    std::array<uint8_t, 16> bytes{};
+    Payload bytes{};
     std::array<int, 2> stamps{};  // line counts driven from the tick to the snapshot cycle
     bool pattern = false;
     bool first_after_reset = false;  // its store bit and reason bit 1 are not fixed by the documents
-    std::array<uint8_t, 16> model_bytes{};
+    Payload model_bytes{};
+    size_t model_size = 0;  // bytes the system model gave
 };
 
-std::array<uint8_t, 16> payload_bytes(const std::vector<uint32_t>& words) {
-    std::array<uint8_t, 16> bytes{};
-    for (size_t w = 0; w < 4 && w < words.size(); ++w)
+Payload payload_bytes(const std::vector<uint32_t>& words) {
+    Payload bytes{};
+    for (size_t w = 0; w < kSnapshotWords && w < words.size(); ++w)
         for (int b = 0; b < 4; ++b)
             bytes[4 * w + b] = uint8_t(words[w] >> (8 * b));
     return bytes;
 }
 
-std::string bytes_text(const std::array<uint8_t, 16>& bytes) {
+std::string bytes_text(const Payload& bytes) {
     std::string text;
     char item[4];
     for (uint8_t byte : bytes) {
@@ -311,10 +315,11 @@ class Bench {
     std::function<void()> before_tick;
     int frame_start_ahead() const { return model_->frame_slot() - model_->frame_position(); }
 
-    // reference payloads of every frame start and the stamp counter
+    // reference payloads of every frame start, the stamp counter and the timestamp
     std::vector<Snapshot> snapshots;
     uint32_t fields_from_vs = 0;
     int stamp_cycle = 0, stamp_line = 0;
+    uint32_t timestamp = 0;
     double cycles_to_tick() const { return line_length_ * (1.0 + ppm * 1e-6) - line_phase_; }
     int consumer_words_left() const { return consumer_ == Consumer::words ? words_left_ : -1; }
     bool consumer_embedded() const { return tag_embedded(current_.raw_tag); }
@@ -600,8 +605,8 @@ void Bench::model_tick(uint8_t kind, bool locked) {
         snapshot.number = command.tag.frame_number;
         snapshot.wanted = settings.valid && settings.enable && embedded_enable;
         int state = out.state;
-        std::array<uint8_t, 16>& bytes = snapshot.bytes;
-        bytes[0] = 0x01;
+        Payload& bytes = snapshot.bytes;
+        bytes[0] = 0x02;
         bytes[1] = uint8_t(status_signal | status_line_lock << 1 | status_carrier << 2 | !model_->top() << 3 |
                            state << 4 | input.store_ready << 6);
         bytes[2] = uint8_t(gain);
@@ -613,13 +618,28 @@ void Bench::model_tick(uint8_t kind, bool locked) {
         bytes[10] = uint8_t(command.tag.frame_number);
         bytes[11] = uint8_t(command.tag.frame_number >> 8);
         bytes[12] = command.tag.flag_start ? command.tag.reason : 0;
+
+        // The timer takes the snapshot two cycles after the cycle that sees
+        // the tick, and the timestamp driven then is three steps on.
+        uint32_t at_snapshot = timestamp + 3;
+        for (int b = 0; b < 4; ++b)
+            bytes[16 + b] = uint8_t(at_snapshot >> (8 * b));
         snapshot.stamps = {stamp_line, stamp_cycle + 3 >= kLinePeriod ? (stamp_line + 1) % 1500 : stamp_line};
         snapshot.pattern = settings.pattern_enable;
         snapshot.first_after_reset = ticks_since_reset_ == 0;
         DecoderSnapshot decoder{status_signal, status_line_lock, status_carrier, gain, clamp};
         std::vector<uint8_t> model_bytes = embedded_payload(decoder, command.snapshot, command.tag);
-        for (size_t b = 0; b < model_bytes.size() && b < 16; ++b)
+        snapshot.model_size = model_bytes.size();
+        for (size_t b = 0; b < model_bytes.size() && b < kPayloadBytes; ++b)
             snapshot.model_bytes[b] = model_bytes[b];
+
+        // A model of the 16-byte layout gives no timestamp, so its format
+        // code and bytes 16 to 19 come from the reference above.
+        if (model_bytes.size() < kPayloadBytes) {
+            snapshot.model_bytes[0] = bytes[0];
+            for (size_t b = model_bytes.size(); b < kPayloadBytes; ++b)
+                snapshot.model_bytes[b] = bytes[b];
+        }
         snapshots.push_back(snapshot);
     }
     model_write_ = out.write;
@@ -697,6 +717,7 @@ void Bench::dec_edge() {
         ready_since_tick_ = store_ready;
         stamp_cycle = 0;
         stamp_line = 0;
+        timestamp = 0;
         if (tick_after_reset_) {
             force_tick_ = true;
             tick_after_reset_ = false;
@@ -799,12 +820,14 @@ void Bench::dec_edge() {
 
     // line-period counter common to the channels, from the first cycle out of reset
     if (dec_running_ && !just_released) {
+        ++timestamp;
         if (++stamp_cycle == kLinePeriod) {
             stamp_cycle = 0;
             stamp_line = (stamp_line + 1) % 1500;
         }
     }
     top_->stamp = uint16_t(stamp_line);
+    top_->timestamp = timestamp;
     top_->eval();
 
     // dec-side status
@@ -1011,7 +1034,7 @@ void Bench::byte_consumer() {
         if (--consumer_wait_ <= 0) {
             if (current_.tag.has_line) {
                 consumer_ = Consumer::words;
-                words_left_ = tag_embedded(current_.raw_tag) ? 644 : 640;
+                words_left_ = tag_embedded(current_.raw_tag) ? 640 + kSnapshotWords : 640;
             } else {
                 consumer_ = Consumer::trail;
                 consumer_wait_ = 1;
@@ -1023,7 +1046,7 @@ void Bench::byte_consumer() {
         top_->eval();
         if (!top_->word_valid)
             ++word_valid_gaps;
-        if (tag_embedded(current_.raw_tag) && current_.embedded.size() < 4)
+        if (tag_embedded(current_.raw_tag) && current_.embedded.size() < kSnapshotWords)
             current_.embedded.push_back(top_->word_data);
         else
             current_.words.push_back(top_->word_data);
@@ -2603,12 +2626,12 @@ const Snapshot* find_snapshot(const std::vector<Snapshot>& snapshots, uint16_t n
 }
 
 // The store bit of byte 1 and reason bit 1 in byte 12 say the same thing on a flagged frame.
-bool store_bits_agree(const std::array<uint8_t, 16>& bytes) {
+bool store_bits_agree(const Payload& bytes) {
     return bytes[12] == 0 || bool(bytes[1] & 0x40) != bool(bytes[12] & kStoreNotReady);
 }
 
-bool same_payload(const std::array<uint8_t, 16>& got, const std::array<uint8_t, 16>& want, bool first_after_reset) {
-    std::array<uint8_t, 16> a = got, b = want;
+bool same_payload(const Payload& got, const Payload& want, bool first_after_reset) {
+    Payload a = got, b = want;
     if (first_after_reset) {
         a[1] &= 0xBF;
         b[1] &= 0xBF;
@@ -2653,8 +2676,8 @@ SnapshotResult check_snapshots(const std::vector<Record>& received, const std::v
         if (!embedded)
             continue;
         ++result.with;
-        std::array<uint8_t, 16> bytes = payload_bytes(record.embedded);
-        if (record.embedded.size() != 4 || record.words.size() != 640)
+        Payload bytes = payload_bytes(record.embedded);
+        if (record.embedded.size() != kSnapshotWords || record.words.size() != 640)
             fault(head + std::to_string(record.embedded.size()) + " snapshot words and " +
                   std::to_string(record.words.size()) + " line words");
         else if (!same_payload(bytes, model ? snapshot->model_bytes : snapshot->bytes, snapshot->first_after_reset))
@@ -2702,8 +2725,13 @@ void snapshot_checks(Bench& bench, const std::string& name, const std::vector<st
         rejected += check_snapshots(bench.received, copy).faults > 0;
     }
     SnapshotResult model = check_snapshots(bench.received, bench.snapshots, true, true);
+    size_t model_size = bench.snapshots.empty() ? 0 : bench.snapshots.front().model_size;
+    std::string own_bytes = model_size < size_t(kPayloadBytes)
+                                ? " (the model gives " + std::to_string(model_size) +
+                                      " bytes, so byte 0 and bytes 16 to 19 are the reference's)"
+                                : "";
     bench.results().check(name + "-snapshot-model", model.faults == 0 && model.with > 0,
-                          std::to_string(model.with) + " snapshots against the system model's payload" +
+                          std::to_string(model.with) + " snapshots against the system model's payload" + own_bytes +
                               (model.first.empty() ? "" : ", first fault " + model.first));
     bench.results().check(name + "-snapshot-negative", rejected == 2,
                           std::to_string(rejected) + " of 2 planted reference faults rejected (store bit, bytes of the next frame)");
@@ -2782,7 +2810,7 @@ std::string toggle_fault(const Bench& bench, const Toggle& toggle, bool value_on
     for (const Record& record : bench.received)
         if (record.tag.frame_start && record.tag.has_line && record.tag.frame_number == frame->number) {
             bool embedded = tag_embedded(record.raw_tag);
-            if (embedded != value_on_or_after || record.embedded.size() != (embedded ? 4u : 0u))
+            if (embedded != value_on_or_after || record.embedded.size() != (embedded ? size_t(kSnapshotWords) : 0u))
                 return toggle.when + ": frame " + std::to_string(frame->number) + " has_embedded " +
                        std::to_string(embedded) + " with " + std::to_string(record.embedded.size()) + " words";
             return "";
@@ -2960,8 +2988,8 @@ void scenario_embedded_resets(Bench& bench) {
     }
 
     std::printf("embedded_resets: byte reset in the middle of the snapshot words\n");
-    bench.run_until([&] { return bench.consumer_embedded() && bench.consumer_words_left() == 642; }, 3 * kSlot);
-    bool inside = bench.consumer_embedded() && bench.consumer_words_left() == 642;
+    bench.run_until([&] { return bench.consumer_embedded() && bench.consumer_words_left() == 643; }, 3 * kSlot);
+    bool inside = bench.consumer_embedded() && bench.consumer_words_left() == 643;
     uint16_t cut_frame = bench.snapshots.empty() ? 0 : bench.snapshots.back().number;
     bench.reset_byte(30, false);
     uint64_t burst_reset = bench.dec_cycle();
@@ -2973,7 +3001,7 @@ void scenario_embedded_resets(Bench& bench) {
             if (!(record.tag.frame_start && record.tag.has_line) || record.cycle < after)
                 continue;
             const Snapshot* snapshot = find_snapshot(snapshots, record.tag.frame_number);
-            bool own = snapshot && tag_embedded(record.raw_tag) && record.embedded.size() == 4 &&
+            bool own = snapshot && tag_embedded(record.raw_tag) && record.embedded.size() == kSnapshotWords &&
                        payload_bytes(record.embedded) == snapshot->bytes;
             note += " " + std::to_string(record.tag.frame_number) + (own ? " own" : " not own");
             return own;

@@ -20,6 +20,7 @@ module unit_output_top #(
     input  logic [15:0] gain,
     input  logic [11:0] clamp,
     input  logic [10:0] stamp,
+    input  logic [31:0] timestamp,
 
     input  logic        cfg_valid,
     input  logic        cfg_ch_enable,
@@ -68,7 +69,8 @@ module unit_output_top #(
     logic [2:0]  cmd_op;
     logic [9:0]  cmd_line;
     logic [37:0] cmd_tag;
-    logic [127:0] snapshot;
+    logic [159:0] snapshot;
+    logic        snapshot_load;
 
     ks_frame_timer #(
         .ACTIVE_LINES(ACTIVE_LINES)
@@ -78,12 +80,13 @@ module unit_output_top #(
         .store_ready(store_ready),
         .status_signal(status_signal), .status_line_lock(status_line_lock),
         .status_carrier(status_carrier), .gain(gain), .clamp(clamp), .stamp(stamp),
+        .timestamp(timestamp),
         .cfg_valid(cfg_valid), .cfg_ch_enable(cfg_ch_enable), .cfg_embedded_enable(cfg_embedded_enable),
         .cfg_pattern_enable(cfg_pattern_enable), .cfg_pattern_kind(cfg_pattern_kind),
         .write_start(write_start), .write_buffer(write_buffer), .write_line(write_line),
         .cmd_valid(cmd_valid), .cmd_op(cmd_op), .cmd_line(cmd_line), .cmd_tag(cmd_tag),
         .cmd_kind(cmd_kind), .cmd_pair(cmd_pair), .cmd_bob(cmd_bob), .snapshot(snapshot),
-        .stat_state(stat_state), .stat_relock(stat_relock), .stat_flagged(stat_flagged)
+        .snapshot_load(snapshot_load), .stat_state(stat_state), .stat_relock(stat_relock), .stat_flagged(stat_flagged)
     );
 
     ks_deinterlacer deinterlacer (
@@ -105,7 +108,7 @@ module unit_output_top #(
     ks_line_sram line_sram (
         .clk_dec(clk_dec), .rst_dec(rst_dec),
         .line_start(line_start), .line_tag(line_tag), .line_valid(line_valid),
-        .line_data(line_data), .line_late(line_late), .snapshot(snapshot),
+        .line_data(line_data), .line_late(line_late), .snapshot(snapshot), .snapshot_load(snapshot_load),
         .stat_overrun(stat_overrun),
         .clk_byte(clk_byte), .rst_byte(rst_byte),
         .entry_valid(entry_valid), .entry_tag(entry_tag),
