@@ -133,7 +133,7 @@ module kingsnake_top #(
         end
     end
 
-    // Dec-cycle timestamp for the snapshots
+    // Dec-cycle timestamp for the snapshots and the TIMESTAMP register
     logic [31:0] timestamp;
 
     always_ff @(posedge clk_dec) begin
@@ -293,7 +293,7 @@ module kingsnake_top #(
         .i2c_scl(i2c_scl), .i2c_sda_in(i2c_sda), .i2c_sda_drive_low(i2c_sda_drive_low),
         .irq(irq), .status_lock(status_lock), .status_reset(status_reset),
         .soft_reset(soft_reset),
-        .clk_dec(clk_dec), .rst_dec(rst_dec_local[5]),
+        .clk_dec(clk_dec), .rst_dec(rst_dec_local[5]), .timestamp(timestamp),
         .status_line_lock(status_line_lock), .status_carrier(status_carrier),
         .status_signal(status_signal), .stat_state(stat_state), .stat_relock(stat_relock),
         .stat_flagged(stat_flagged), .stat_overrun(stat_overrun), .store_error(store_error),

@@ -15,6 +15,7 @@ module ks_control #(
 
     input  logic        clk_dec,
     input  logic        rst_dec,
+    input  logic [31:0] timestamp,
     input  logic [3:0]  status_line_lock,
     input  logic [3:0]  status_carrier,
     input  logic [3:0]  status_signal,
@@ -104,6 +105,20 @@ module ks_control #(
         .ref_status(dec_status), .ref_pointer(dec_pointer), .ref_up()
     );
 
+    // The timestamp takes a loop of its own, so its word is refreshed
+    // without waiting for the status word.
+    logic [31:0] timestamp_word;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [PTR-1:0] timestamp_pointer;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    ks_stat_sync #(.STATUS_WIDTH(32), .EVENTS(1), .POINTER_BITS(PTR)) timestamp_stat (
+        .src_clk(clk_dec), .src_rst(rst_dec),
+        .src_status(timestamp), .src_event(1'b0),
+        .clk_ref(clk_ref), .rst_ref(rst_ref),
+        .ref_status(timestamp_word), .ref_pointer(timestamp_pointer), .ref_up()
+    );
+
     ks_stat_sync #(.STATUS_WIDTH(1), .EVENTS(1), .POINTER_BITS(PTR)) mem_stat (
         .src_clk(clk_mem), .src_rst(rst_mem),
         .src_status(sdram_ready), .src_event(1'b0),
@@ -151,6 +166,7 @@ module ks_control #(
         .status_line_lock(dec_status[3:0]), .status_carrier(dec_status[7:4]),
         .status_signal(dec_status[11:8]), .status_state(dec_status[19:12]),
         .status_port_running(byte_status[1:0]), .status_port_idle(byte_status[3:2]),
+        .timestamp(timestamp_word),
         .event_relock(dec_pointer[0 +: 4*PTR]), .event_no_signal(dec_pointer[4*PTR +: 4*PTR]),
         .event_overrun(dec_pointer[8*PTR +: 4*PTR]), .event_store_error(dec_pointer[12*PTR +: 4*PTR]),
         .event_underrun(byte_pointer[0 +: 4*PTR]), .event_frame_sent(byte_pointer[4*PTR +: 4*PTR]),

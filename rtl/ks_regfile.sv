@@ -25,6 +25,7 @@ module ks_regfile
     input  logic [7:0]  status_state,
     input  logic [1:0]  status_port_running,
     input  logic [1:0]  status_port_idle,
+    input  logic [31:0] timestamp,
 
     input  logic [4*POINTER_BITS-1:0]   event_relock,
     input  logic [4*POINTER_BITS-1:0]   event_no_signal,
@@ -224,6 +225,17 @@ module ks_regfile
             shadow_index <= b_index;
             shadow_valid <= 1'b1;
         end
+    end
+
+    // Timestamp shadow, copied by a read of 0x0044 only. That read returns
+    // the top byte straight from the held word, so the shadow keeps the rest.
+    logic [23:0] timestamp_shadow;
+
+    always_ff @(posedge clk_ref) begin
+        if (rst_ref)
+            timestamp_shadow <= '0;
+        else if (reg_read && reg_address == 16'h0044)
+            timestamp_shadow <= timestamp[23:0];
     end
 
     // D-PHY count limits, byte i for register 0x0032 + i. They are flat
@@ -480,6 +492,10 @@ module ks_regfile
                 16'h003B: read_value = cfg_t_clk_trail;
                 16'h0040: read_value = irq_status;
                 16'h0041: read_value = irq_enable;
+                16'h0044: read_value = timestamp[31:24];
+                16'h0045: read_value = timestamp_shadow[23:16];
+                16'h0046: read_value = timestamp_shadow[15:8];
+                16'h0047: read_value = timestamp_shadow[7:0];
                 default: read_value = 8'h00;
             endcase
         end

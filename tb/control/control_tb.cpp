@@ -1,6 +1,7 @@
 // Control block testbench
 
 #include <algorithm>
+#include <climits>
 #include <cstdint>
 #include <cstdio>
 #include <memory>
@@ -73,6 +74,14 @@ class Bench {
     uint32_t dec_status = 0;
     uint32_t byte_status = 0;
     bool sdram_ready = false;
+
+    // Dec timestamp as the top level counts it: 0 in reset and in the first
+    // cycle after it, one more every cycle after that
+    uint32_t timestamp = 0;
+
+    // count the dec timestamp held at the ref edge that copies the shadow
+    uint32_t timestamp_at_copy = 0;
+    uint64_t timestamp_copies = 0;
 
     // Settings monitor: every set seen at a destination must be one the registers held
     std::vector<std::vector<uint64_t>> dec_sets, byte_sets;
@@ -205,6 +214,13 @@ class Bench {
         reset_was_[d] = reset_now;
         if (d == kRef) {
             top_->rst_ref = reset_now;
+
+            // A read strobe of 0x0044 seen after this edge copies at the next one.
+            if (copy_next_) {
+                timestamp_at_copy = timestamp;
+                ++timestamp_copies;
+            }
+            copy_next_ = top_->rootp->ks_control__DOT__reg_read && top_->rootp->ks_control__DOT__reg_address == 0x0044;
             return;
         }
         if (d == kMem) {
@@ -214,6 +230,8 @@ class Bench {
         }
         if (d == kDec) {
             top_->rst_dec = reset_now;
+            timestamp = reset_now || first_after ? 0 : timestamp + 1;
+            top_->timestamp = timestamp;
             top_->status_line_lock = dec_status & 0xF;
             top_->status_carrier = (dec_status >> 4) & 0xF;
             top_->status_signal = (dec_status >> 8) & 0xF;
@@ -318,6 +336,7 @@ class Bench {
     bool scl_seen_ = true;
     bool sda_seen_ = true;
     uint64_t stranger_errors_ = 0;
+    bool copy_next_ = false;
 };
 
 // Register model of the settings, for the monitor. The D-PHY counts are
@@ -583,6 +602,68 @@ int main(int argc, char** argv) {
     bench.set_reset(kDec, false);
     result.check("control_status", status_ok && in_reset == std::vector<uint8_t>{0x00},
                  "channel, port and SDRAM status, zero while dec is in reset");
+
+    // The timestamp word is 6 to 24 dec cycles older than the count at the
+    // ref edge that copies it, from the held-word loop of the crossings
+    // chapter. One more cycle is allowed for the clock spread of the bench.
+    std::printf("control: timestamp\n");
+    const int64_t kAgeLeast = 6, kAgeMost = 25;
+    auto timestamp_of = [](const std::vector<uint8_t>& bytes) {
+        return bytes.size() == 4 ? uint32_t(bytes[0]) << 24 | uint32_t(bytes[1]) << 16 | uint32_t(bytes[2]) << 8 | bytes[3]
+                                 : 0xDEADBEEFu;
+    };
+    auto age_of = [&](uint32_t value) { return int64_t(bench.timestamp_at_copy) - int64_t(value); };
+    int64_t youngest = INT64_MAX, oldest = INT64_MIN;
+    int reads = 0;
+    for (int i = 0; i < 24; ++i) {
+        bench.run_for(rng() % 2'000'000);
+        uint64_t copies = bench.timestamp_copies;
+        int64_t age = age_of(timestamp_of(bench.read(0x0044, 4)));
+        if (bench.timestamp_copies != copies + 1)
+            age = INT64_MAX;
+        youngest = std::min(youngest, age);
+        oldest = std::max(oldest, age);
+        ++reads;
+    }
+    result.check("control_timestamp_age", youngest >= kAgeLeast && oldest <= kAgeMost,
+                 std::to_string(reads) + " four-byte reads, each copied once, the word " + std::to_string(youngest) +
+                     " to " + std::to_string(oldest) + " dec cycles older than the count at the copy");
+    result.check("control_timestamp_age_negative", oldest > kAgeLeast + 3,
+                 "the same reads are rejected against a bound of three ref periods");
+
+    // The lower bytes come from the shadow, also after a counter read between them.
+    auto top_byte = [](const std::vector<uint8_t>& bytes) { return bytes.size() == 1 ? uint32_t(bytes[0]) << 24 : 0xFFu; };
+    auto lower_bytes = [](uint32_t high, const std::vector<uint8_t>& low) {
+        return low.size() == 3 ? high | uint32_t(low[0]) << 16 | uint32_t(low[1]) << 8 | low[2] : 0xDEADBEEFu;
+    };
+    uint32_t high = top_byte(bench.read(0x0044, 1));
+    bench.run_for(3'000'000);
+    int64_t later_age = age_of(lower_bytes(high, bench.read(0x0045, 3)));
+    high = top_byte(bench.read(0x0044, 1));
+    bench.read_counter(channel_counter(2, 1));
+    int64_t across_age = age_of(lower_bytes(high, bench.read(0x0045, 3)));
+    result.check("control_timestamp_shadow",
+                 later_age >= kAgeLeast && later_age <= kAgeMost && across_age >= kAgeLeast && across_age <= kAgeMost,
+                 "bytes 1 to 3 read 3 us after byte 0, and after a counter read, give the word copied with byte 0 (" +
+                     std::to_string(later_age) + " and " + std::to_string(across_age) + " cycles old)");
+
+    // A dec reset: 0 while it lasts, an earlier shadow kept, then a count from 0
+    high = top_byte(bench.read(0x0044, 1));
+    uint32_t before_copy = bench.timestamp_at_copy;
+    bench.set_reset(kDec, true);
+    bench.run_for(1'000'000);
+    int64_t kept_age = int64_t(before_copy) - int64_t(lower_bytes(high, bench.read(0x0045, 3)));
+    uint32_t held_in_reset = timestamp_of(bench.read(0x0044, 4));
+    bench.set_reset(kDec, false);
+    bench.run_for(1'000'000);
+    uint32_t restarted = timestamp_of(bench.read(0x0044, 4));
+    int64_t restarted_age = age_of(restarted);
+    result.check("control_timestamp_dec_reset",
+                 kept_age >= kAgeLeast && kept_age <= kAgeMost && held_in_reset == 0 && restarted_age >= kAgeLeast &&
+                     restarted_age <= kAgeMost && bench.timestamp_at_copy < 200'000,
+                 "shadow of before the reset kept (" + std::to_string(kept_age) + " cycles old), " +
+                     std::to_string(held_in_reset) + " read in the reset, " +
+                     std::to_string(restarted) + " from the count restarted at the release");
 
     // interrupt from an overrun, cleared by writing one
     bench.write(kIrqStatus, {0xFF});

@@ -13,6 +13,7 @@ module control_x_tb;
     logic [1:0] byte_cfg_port_enable, byte_cfg_port_down;
     logic [15:0] byte_cfg_t_init;
     logic [7:0] byte_t [10];
+    logic [31:0] timestamp = '0;
     int errors = 0;
 
     always #18519 clk_ref = !clk_ref;
@@ -22,11 +23,14 @@ module control_x_tb;
     always #3367 sclk_a = !sclk_a;
     always #3371 sclk_b = !sclk_b;
 
+    always @(posedge clk_dec)
+        timestamp <= rst_dec ? '0 : timestamp + 1;
+
     ks_control dut (
         .clk_ref(clk_ref), .rst_ref(rst_ref), .i2c_scl(1'b1), .i2c_sda_in(1'b1),
         .i2c_sda_drive_low(i2c_sda_drive_low), .irq(irq),
         .status_lock(3'b111), .status_reset(5'b0), .soft_reset(soft_reset),
-        .clk_dec(clk_dec), .rst_dec(rst_dec),
+        .clk_dec(clk_dec), .rst_dec(rst_dec), .timestamp(timestamp),
         .status_line_lock(4'b0), .status_carrier(4'b0), .status_signal(4'b0), .stat_state(8'b0),
         .stat_relock(4'b0), .stat_flagged(4'b0), .stat_overrun(4'b0), .store_error(4'b0),
         .dec_cfg_valid(dec_cfg_valid), .dec_cfg_ch_enable(dec_cfg_ch_enable),

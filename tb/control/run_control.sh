@@ -38,10 +38,12 @@ else
     echo "control_build fail verilator build, see $build/build.log" >> "$result"
 fi
 
-# Plant five faults and require the testbench to catch each: a lost
+# Plant seven faults and require the testbench to catch each: a lost
 # forwarding path in the counter RAM, a shadow that is not refreshed by a read
 # of byte 0, a counter that wraps instead of saturating, a cfg_valid that
-# survives a destination reset, and an I2C filter too short for 60 ns spikes.
+# survives a destination reset, an I2C filter too short for 60 ns spikes, a
+# timestamp shadow copied by every byte of the register, and a held status
+# word that keeps its last value while its source is in reset.
 plant() {
     local name=$1 file=$2 from=$3 to=$4
     local dir="$build/fault_$name"
@@ -70,6 +72,8 @@ plant shadow ks_regfile.sv "(counter_byte == 2'd0 || !shadow_valid" "(1'b0 || !s
 plant wrap ks_regfile.sv "(sum\[32\] ? 32'hFFFF_FFFF : sum\[31:0\])" "sum[31:0]"
 plant valid ks_cfg_sync.sv "valid <= 1'b0;" "valid <= 1'b1;"
 plant filter ks_i2c_slave.sv "parameter int FILTER_CYCLES = 3" "parameter int FILTER_CYCLES = 1"
+plant timestamp_copy ks_regfile.sv "reg_read \&\& reg_address == 16'h0044)" "reg_read \&\& reg_address[15:2] == 14'h0011)"
+plant held_in_reset ks_stat_sync.sv "if (!ref_ready)" "if (1'b0)"
 # Four-state run in Icarus: no unknown control output after reset, and the
 # same run must fail when the soft reset register loses its reset.
 four_state() {
