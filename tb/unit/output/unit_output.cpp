@@ -434,6 +434,7 @@ class Bench {
     std::vector<Written> written;
     std::vector<Release> releases;
     std::vector<uint64_t> done_bytes, overrun_bytes, underrun_bytes;
+    std::vector<uint64_t> overrun_cycles;  // dec cycles of the stat_overrun pulses
 
   private:
     void step();
@@ -862,8 +863,10 @@ void Bench::dec_edge() {
             if (entry.record.words.size() == 640)
                 entry.push_byte = byte_cycles_;
         }
-        if (top_->stat_overrun)
+        if (top_->stat_overrun) {
             overrun_bytes.push_back(byte_cycles_);
+            overrun_cycles.push_back(dec_cycles_);
+        }
     }
     top_->clk_dec = 0;
     top_->eval();
@@ -2388,6 +2391,7 @@ NcoPrediction predict_underruns(const Bench& bench, const SramAccount& account) 
 struct SramResult {
     int dropped = 0, overruns = 0, underruns = 0, unexplained_underruns = 0, ambiguous_starts = 0;
     int slot_errors = 0, tag_errors = 0, frames_lost_lines = 0, frames_underrun = 0, carried_starts = 0, bare_ends = 0;
+    int bare_starts = 0;
     std::vector<std::string> errors;
 };
 
@@ -2479,12 +2483,13 @@ SramResult check_sram(const Bench& bench, const std::vector<Record>& received, u
             want.flag_start = false;
             ++result.bare_ends;
         }
-        if (carrying && entry.record.tag.frame_number == carried.frame_number && want.has_line) {
+        if (carrying && entry.record.tag.frame_number == carried.frame_number) {
             want.frame_start = true;
             want.flag_start = carried.flag_start;
             want.reason |= carried.reason;
             carrying = false;
             ++result.carried_starts;
+            result.bare_starts += !want.has_line;
         }
         if (want.frame_end && (lost[want.frame_number] || underrun_frames.count(want.frame_number))) {
             want.flag_end = true;
@@ -2506,7 +2511,8 @@ std::string sram_text(const SramResult& result) {
     return std::to_string(result.dropped) + " entries dropped, " + std::to_string(result.overruns) + " overruns, " +
            std::to_string(result.underruns) + " underruns in " + std::to_string(result.frames_underrun) + " frames, " +
            std::to_string(result.frames_lost_lines) + " frames lost lines, " + std::to_string(result.carried_starts) +
-           " frame starts carried, " + std::to_string(result.bare_ends) + " frame ends sent bare, " +
+           " frame starts carried (" + std::to_string(result.bare_starts) + " onto a bare entry), " +
+           std::to_string(result.bare_ends) + " frame ends sent bare, " +
            std::to_string(result.ambiguous_starts) + " line starts too close to a pop to call" +
            (result.errors.empty() ? "" : ", first error: " + result.errors[0]);
 }
@@ -2532,7 +2538,73 @@ void sram_checks(Bench& bench, const std::string& name, int want_dropped, int wa
     check_pairing(bench, name, false);
 }
 
-// Packet side held: inside a frame, then over a frame end and the next frame start
+void snapshot_checks(Bench& bench, const std::string& name, const std::vector<std::string>& kinds_wanted);
+
+// A frame start that an overrun moved onto a bare entry goes out without the
+// snapshot words, and the overrun that dropped its start line is counted.
+struct BareStartResult {
+    int starts = 0, bare = 0, counted = 0, with_words = 0;
+    std::string first;
+};
+
+BareStartResult check_bare_starts(const Bench& bench, const std::vector<Record>& received,
+                                  const std::vector<uint64_t>& overrun_cycles) {
+    BareStartResult result;
+    for (const Record& record : received) {
+        if (!record.tag.frame_start)
+            continue;
+        ++result.starts;
+        if (record.tag.has_line)
+            continue;
+        ++result.bare;
+        uint16_t number = record.tag.frame_number;
+        if (tag_embedded(record.raw_tag) || !record.embedded.empty()) {
+            ++result.with_words;
+            if (result.first.empty())
+                result.first = "frame " + std::to_string(number) + " has the snapshot on its bare entry";
+        }
+        bool counted = false;
+        for (const auto& entry : bench.written) {
+            if (!(entry.record.tag.frame_start && entry.record.tag.has_line && entry.record.tag.frame_number == number))
+                continue;
+            for (uint64_t pulse : overrun_cycles)
+                counted |= pulse >= entry.record.cycle && pulse <= entry.record.cycle + 2;
+        }
+        result.counted += counted;
+        if (!counted && result.first.empty())
+            result.first = "frame " + std::to_string(number) + " moved onto a bare entry with no overrun at its start line";
+    }
+    return result;
+}
+
+void bare_start_checks(Bench& bench, const std::string& name) {
+    BareStartResult result = check_bare_starts(bench, bench.received, bench.overrun_cycles);
+    bench.results().check(name + "-bare-start",
+                          result.bare > 0 && result.counted == result.bare && result.with_words == 0,
+                          std::to_string(result.starts) + " frame starts, " + std::to_string(result.bare) +
+                              " moved onto a bare entry without the snapshot, " + std::to_string(result.counted) +
+                              " of them with the overrun of their start line counted" +
+                              (result.first.empty() ? "" : ", first fault " + result.first));
+
+    // the snapshot bit planted on a bare start, and the overrun pulses taken away
+    std::vector<Record> planted = bench.received;
+    for (Record& record : planted)
+        if (record.tag.frame_start && !record.tag.has_line) {
+            record.raw_tag |= uint64_t(1) << 26;
+            break;
+        }
+    BareStartResult with_bit = check_bare_starts(bench, planted, bench.overrun_cycles);
+    BareStartResult uncounted = check_bare_starts(bench, bench.received, {});
+    bool rejected = with_bit.with_words > 0 && uncounted.counted < uncounted.bare;
+    bench.results().check(name + "-bare-start-negative", rejected && result.bare > 0,
+                          std::string("a snapshot bit on a bare start ") + (with_bit.with_words ? "is" : "is not") +
+                              " rejected, and so " + (uncounted.counted < uncounted.bare ? "is" : "is not") +
+                              " a bare start without its overrun");
+}
+
+// Packet side held: inside a frame, then over a frame end and the next frame
+// start, and last over the whole of the next frame, whose start then goes out
+// on its bare frame end
 void scenario_overrun(Bench& bench) {
     start(bench);
     bench.present = true;
@@ -2553,7 +2625,14 @@ void scenario_overrun(Bench& bench) {
     std::printf("overrun: packet side held for 9 line periods from output line %d\n", kLines - 4);
     bench.consumer_stall = 9 * 3300;
     bench.run_lines(4 * kSlot);
+
+    run_to_slot(bench, 4);
+    std::printf("overrun: packet side held for %d line periods from output line 4\n", kSlot + kLines + 8);
+    bench.consumer_stall = (kSlot + kLines + 8) * 3300;
+    bench.run_lines(4 * kSlot);
     sram_checks(bench, "unit_output-overrun", 12, 0);
+    snapshot_checks(bench, "unit_output-overrun", {"live"});
+    bare_start_checks(bench, "unit_output-overrun");
 }
 
 // Decode side starved: lines stop inside a frame, lines stop between frames,
@@ -2613,7 +2692,7 @@ std::string snapshot_kind(const Snapshot& snapshot) {
 
 // Every received frame start against the reference of its own tick
 struct SnapshotResult {
-    int starts = 0, with = 0, faults = 0;
+    int starts = 0, with = 0, faults = 0, bare_starts = 0;
     std::map<std::string, int> kinds;
     std::string first;
 };
@@ -2653,7 +2732,19 @@ SnapshotResult check_snapshots(const std::vector<Record>& received, const std::v
     for (const Record& record : received) {
         bool embedded = tag_embedded(record.raw_tag);
         std::string head = "frame " + std::to_string(record.tag.frame_number) + ": ";
-        if (!(record.tag.frame_start && record.tag.has_line)) {
+        // A frame start moved onto a bare entry keeps its stamp but has no slot for the words.
+        if (record.tag.frame_start && !record.tag.has_line) {
+            ++result.bare_starts;
+            const Snapshot* snapshot = find_snapshot(snapshots, record.tag.frame_number);
+            int stamp = tag_stamp(record.raw_tag);
+            if (embedded || !record.embedded.empty())
+                fault(head + "snapshot bit or words on a frame start moved onto a bare entry");
+            else if (snapshot && stamp != snapshot->stamps[0] && stamp != snapshot->stamps[1])
+                fault(head + "bare frame start with stamp " + std::to_string(stamp) + ", line count at its tick " +
+                      std::to_string(snapshot->stamps[0]));
+            continue;
+        }
+        if (!record.tag.frame_start) {
             if (embedded || tag_stamp(record.raw_tag) || !record.embedded.empty())
                 fault(head + "snapshot bit or stamp on an entry that is not a frame start (" + tag_text(record.tag) + ")");
             continue;
