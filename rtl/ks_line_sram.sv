@@ -46,6 +46,13 @@ module ks_line_sram (
     localparam logic [32:0] NCO_STEP = 33'd1 << 20;
     localparam int TARGET_FILL = 2;
 
+    // Slot s keeps its snapshot words from EMBEDDED_BASE + 3 s in each bank.
+    // The product is written as a shift and an add, because synthesis put
+    // each one on a multiplier block.
+    function automatic logic [10:0] snapshot_base(input logic [2:0] slot);
+        return EMBEDDED_BASE + {7'd0, slot, 1'b0} + {8'd0, slot};
+    endfunction
+
     // tag crossing
     logic        fifo_push, fifo_pop;
     logic [40:0] fifo_in, fifo_out;
@@ -207,7 +214,7 @@ module ks_line_sram (
                 entry_open <= 1'b1;
                 entry_held <= merged;
                 entry_slot <= write_slot;
-                embedded_base <= EMBEDDED_BASE + 11'(SNAPSHOT_STRIDE) * 11'(write_slot);
+                embedded_base <= snapshot_base(write_slot);
                 write_slot <= write_slot == 3'(SLOTS - 1) ? 3'd0 : write_slot + 3'd1;
                 word_count <= 10'd0;
                 pending_start <= 1'b0;
@@ -375,7 +382,7 @@ module ks_line_sram (
             read_embedded <= head_tag[HAS_EMBEDDED];
             read_bank <= 1'b0;
             if (head_tag[HAS_EMBEDDED])
-                read_index <= EMBEDDED_BASE + 11'(SNAPSHOT_STRIDE) * 11'(fifo_out[2:0]);
+                read_index <= snapshot_base(fifo_out[2:0]);
             else
                 read_index <= {fifo_out[2:0], 8'd0} + {2'd0, fifo_out[2:0], 6'd0};
         end else if (issue_read) begin
