@@ -216,7 +216,7 @@ take the domain reset itself as their asynchronous reset.
 Domain Copies Units, in the order of ``kingsnake_top``
 ====== ====== ================================================================
 dec    7      channels 0 to 3, field store (DCCA), control block, stamp
-              counter
+              and timestamp counters
 mem    2      field store (DCCA), control block
 byte   8      channels 0 to 3, port scheduler, port A, port B, control block
 sclk_a 1      port A
@@ -243,6 +243,22 @@ on which the channels leave reset. The count follows the dec clock and no
 camera, so every camera's frame starts drift across it at the camera's own
 offset.
 
+Timestamp counter
+~~~~~~~~~~~~~~~~~
+
+Beside the stamp counter, on the same reset copy, ``kingsnake_top`` keeps the
+32-bit ``timestamp``. It holds 0 in the first dec cycle after that copy
+releases and adds one in every dec cycle after it, wrapping from 0xFFFFFFFF
+to 0 after 53.0 s at 81 MHz. Each frame timer copies it into the snapshot of
+a frame that carries the embedded-data packet (*Output path*, *Snapshot*),
+and the control block hands it to ref for the ``TIMESTAMP`` register
+(*Clock domain crossings*, *Timestamp crossing*). The counter and the channels
+leave reset on the same edge, so the timestamp is t in the cycle in which
+sample t of *Decode chain*, *Sample numbering* reaches each decoder.
+
+Each bit of the counter drives five registers besides its own incrementer:
+the snapshot register of each channel and the source word of the crossing.
+
 The adc and sdram clocks have no reset, because each only drives the ODDRX1F
 cells that forward it. ``ks_resets`` also brings the three lock signals and the five
 domain resets into clk_ref through two flip-flops each, for the
@@ -259,7 +275,10 @@ both sides run again. At the ports you see the following.
 Reset  Seen at the ports and registers
 ====== =====================================================================
 dec    ``adc_clk`` keeps running. Every channel restarts its decoder and frame
-       timer, and the stamp counter restarts at 0. The byte side finishes
+       timer, and the stamp and timestamp counters restart at 0.
+       ``TIMESTAMP`` reads 0 from at most 0.2 us after the reset begins until
+       the crossing has delivered its first word after the release, and a
+       timestamp shadow copied before the reset keeps its value. The byte side finishes
        each frame in progress with black words and a bare frame end flagged
        with reason 0x04, and the next frame of the channel has frame number
        1. Black words also replace the snapshot words that an entry in

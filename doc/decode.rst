@@ -42,6 +42,9 @@ Sample numbering
 The sample index t counts ADC samples from 0, the first sample after
 ``rst_dec``. Every stage below is defined on sample indices, and a stage that
 runs at a lower rate is defined on its own index with a stated relation to t.
+The top-level ``timestamp`` counts the same dec cycles from the same reset
+edge, so it is t in the cycle in which sample t reaches ``adc_code`` (*Clocks
+and resets*, *Timestamp counter*).
 
 ``ks_line_lock`` divides the samples into lines. Line k starts at sample c(k)
 and is L(k) samples long, so the line position of sample t is n = t - c(k).
@@ -625,6 +628,14 @@ line periods of two fields. Whatever the latency, exactly 1280 pixels follow
 every tick other than a flywheel tick before the next one, because every line
 is at least 3590 samples long in the track state and the last pixel needs
 samples up to 3530.
+
+The timestamp in a frame's embedded-data packet is taken two cycles after the
+cycle that sees the ``line_tick`` of the frame start. For a frame start on the
+tick of a line starting at c(k), the timestamp is c(k) + 3711 when the tick
+comes at the model's sample and up to 300 more in the RTL, so it gives the
+line start at the ADC to within 300 samples (3.7 us). Because the RTL may
+place the tick anywhere in that window, the samples alone do not fix bytes 16
+to 19 of the packet. A bit-exact comparison takes the cycle of the RTL's tick.
 
 No signal, acquisition and status
 ---------------------------------

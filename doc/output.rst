@@ -579,17 +579,19 @@ Line SRAM
 Entries
 ~~~~~~~
 
-The line SRAM holds six line slots of 640 words and four snapshot words for
-each slot, 3864 words of 32 bits. They are kept in two banks of 1932 words,
+The line SRAM holds six line slots of 640 words and five snapshot words for
+each slot, 3870 words of 32 bits. They are kept in two banks of 1938 words,
 split by the lowest bit of the word index, and each bank is four EBR of
-2048 x 9. A tag FIFO of eight entries (``ks_cdc_fifo`` in LUT RAM) carries
-the tag and the slot of every complete entry from dec to byte.
+2048 x 9. Bank 0 holds three snapshot words of each slot and bank 1 two, so
+six words of bank 1 stay unused. A tag FIFO of eight entries (``ks_cdc_fifo``
+in LUT RAM) carries the tag and the slot of every complete entry from dec to
+byte.
 
 ======================== ======= ==========================
 Word of slot s           Bank    Address in the bank
 ======================== ======= ==========================
 line word w (0 to 639)   w mod 2 320 s + floor(w / 2)
-snapshot word k (0 to 3) k mod 2 1920 + 2 s + floor(k / 2)
+snapshot word k (0 to 4) k mod 2 1920 + 3 s + floor(k / 2)
 ======================== ======= ==========================
 
 An entry is pushed into the tag FIFO after its 640th word is written, and a
@@ -619,20 +621,57 @@ Snapshot
 The embedded-data payload of a frame is taken by the frame timer on the dec
 cycle of its frame start tick (``slot_step`` with ``starting``). That cycle
 gives the decoder's three status levels, ``gain`` and ``clamp`` as they stand
-on it. The field store bit is the one the tick decided with (``store_ok`` on
-the ``line_tick`` cycle before), and the timer state is the one the tick
-leaves, which is 2 at a live start and 1 at any other start with a signal. The
-timer holds the 16 bytes as four words until its next frame start and sets
-``has_embedded`` and the stamp in the tag of the frame's first line. The line
-SRAM copies the words when it accepts that entry, or the entry to which a lost
-``frame_start`` moves, into the snapshot words of the entry's slot. Each line
-word is written to one bank only, so the snapshot words go into the cycles
-that leave their bank free, all within four cycles of the entry opening and
-long before its tag is pushed. A bare entry has no slot and never carries the
-words, so a frame start that moves onto a bare frame end goes out without the
-packet. On the byte side an entry with ``has_embedded`` shows its four words
-ahead of its 640 line words on the same ``word_valid`` and ``word_data``, and
-the pacing is the same as for any other line.
+on it, and the value of the top-level ``timestamp`` register in it (*Clocks
+and resets*, *Timestamp counter*). The field store bit is the one the tick
+decided with (``store_ok`` on the ``line_tick`` cycle before), and the timer
+state is the one the tick leaves, which is 2 at a live start and 1 at any
+other start with a signal. Only a frame start whose frame carries the packet
+loads the snapshot, and it pulses ``snapshot_load`` in that cycle. The timer
+holds the 20 bytes as five words until the next such frame start and sets
+``has_embedded`` and the stamp in the tag of the frame's first line.
+
+The line SRAM copies the words when it accepts that entry, or the entry to
+which a lost ``frame_start`` moves, into the snapshot words of the entry's
+slot. Each line word is written to one bank only, so the snapshot words go
+into the cycles that leave their bank free, all within six cycles of the entry
+opening and long before its tag is pushed. On the byte side an entry with
+``has_embedded`` shows its five words ahead of its 640 line words on the same
+``word_valid`` and ``word_data``, and the pacing is the same as for any other
+line. The fifth word comes from bank 0, so the line that follows starts
+again in bank 0.
+
+A bare entry has no slot and never carries the words. A frame start that an
+overrun moves onto a bare frame end therefore goes out as frame start and
+frame end without the packet, and its tag carries no ``has_embedded``. This
+happens only when the frame's start line found no free slot, which pulses
+``stat_overrun`` and counts in the channel's ``OVERRUNS``. Every other frame
+whose start tick saw the enable set carries the packet with its own snapshot,
+also when its start moved onto a later line.
+
+Snapshot hold
+~~~~~~~~~~~~~
+
+The timer keeps one snapshot, so a start entry must reach the line SRAM and
+have its words written before the timer loads the next one. The
+de-interlacer passes the start entry on within about a line period, and two
+frame starts come closer than a frame slot only at a relock or a parity
+re-phase, at least one line period apart. In the ``embedded`` scenario of the
+output unit bench (``unit_output`` at commit 490c318) the closest case, a
+relock one line period after a frame start, writes the entry 3594 dec cycles
+ahead of the next tick.
+
+In simulation ``ks_line_sram`` checks the hold and stops the run with an error
+when either of these happens:
+
+* ``snapshot_load`` comes while the start entry of the last snapshot has not
+  reached the write port, or while its words are still being written,
+* a frame start carried by an overrun is accepted after a later snapshot was
+  loaded.
+
+A start entry that is dropped or turned into a bare entry releases the
+snapshot, and so does a dec reset. The check is left out when ``SYNTHESIS`` is
+defined, so it is active in every Verilator and Icarus run of the RTL, the
+top-level and acceptance runs included, and absent from the netlist.
 
 Pacing
 ~~~~~~
@@ -772,6 +811,8 @@ Port                    Dir Width Meaning
 ``clamp``               in  12    clamp level (``blank``) of ``ks_cgs``
 ``stamp``               in  11    line-period count of the top level, see
                                   *Clocks and resets*, *Stamp counter*
+``timestamp``           in  32    dec-cycle count of the top level, see
+                                  *Clocks and resets*, *Timestamp counter*
 ``cfg_valid``           in  1     channel settings
 ``cfg_ch_enable``       in  1
 ``cfg_embedded_enable`` in  1
@@ -788,8 +829,10 @@ Port                    Dir Width Meaning
 ``cmd_kind``            out 2     pattern kind
 ``cmd_pair``            out 1     m mod 2
 ``cmd_bob``             out 1     bob only
-``snapshot``            out 128   payload of the last frame start, byte 0 in
-                                  bits 7:0, held until the next one
+``snapshot``            out 160   payload of the last frame start that
+                                  carries the packet, byte 0 in bits 7:0,
+                                  held until the next one
+``snapshot_load``       out 1     pulse, ``snapshot`` loaded in this cycle
 ``stat_state``          out 2     timer state
 ``stat_relock``         out 1     pulse
 ``stat_flagged``        out 1     pulse
@@ -806,8 +849,9 @@ Port                  Dir Width Meaning
 ``line_valid``        in  1     one word, 640 after a start with ``has_line``
 ``line_data``         in  32
 ``line_late``         in  1     the current line ended early with black
-``snapshot``          in  128   from the frame timer, copied at a start entry
+``snapshot``          in  160   from the frame timer, copied at a start entry
                                 with ``has_embedded``
+``snapshot_load``     in  1     from the frame timer, for the hold check only
 ``stat_overrun``      out 1     pulse
 ===================== === ===== ===========================================
 
@@ -825,8 +869,8 @@ of the line SRAM.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The channel takes ``clk_dec``, ``rst_dec``, ``clk_byte``, ``rst_byte``,
-``adc_code``, the common ``stamp``, its own bits of the five channel settings,
-and the field store ports of its channel. It gives the byte side of its line
+``adc_code``, the common ``stamp`` and ``timestamp``, its own bits of the five
+channel settings, and the field store ports of its channel. It gives the byte side of its line
 SRAM, the decoder's three status levels and the status below. ``adc_code``
 goes to ``ks_decoder`` without a register of its own, so the first sample that
 the channel uses after ``rst_dec`` is sample 0 of *Decode chain*, *Sample
@@ -889,6 +933,22 @@ checker also plants one fault per check in the logs and must catch each.
 a copy of the line SRAM with a reset left out must show unknown outputs there.
 ``output-ooc`` places and routes one channel out of context at 108 MHz (dec)
 and 99 MHz (byte).
+
+``output-snapshot-hold`` drives the line SRAM alone (``tb/output/tb_snapshot_hold.sv``)
+with six frames of three lines, each start entry 300 dec cycles after its
+snapshot load. Every start entry must show the five words of its own snapshot
+ahead of its line, and no hold error may stop the run. A second run loads the
+next snapshot ahead of the start entry of frame 3, and the hold check must
+stop it with its error.
+
+The output unit bench (``make unit_output``) checks the payload of every frame
+start against its own reference, bytes 16 to 19 included, in the
+``embedded``, ``embedded_store``, ``embedded_resets`` and ``overrun``
+scenarios. Its ``overrun`` scenario ends with the packet side held over a
+whole frame, whose start then moves onto its bare frame end.
+``unit_output-overrun-bare-start`` requires that frame to go out without the
+snapshot, with the overrun of its start line counted, and every other frame
+start with the enable set to carry its own snapshot.
 
 ``make release`` adds ``output-full``, the live and drift scenarios with
 ``ACTIVE_LINES`` = 360 for four frames each.

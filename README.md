@@ -221,14 +221,17 @@ keeps them visible in every run without failing CI or the release.
     channels counted 10 to 18 overruns each, the only overruns yet seen
     through the top level. `control_ooc` and `csi2-ooc` refuse an unreachable
     target and a log cut before routing in every run.
-28. The frame timer holds the embedded-data snapshot from its frame start
-    tick until the line SRAM takes that frame's start entry, which the
-    de-interlacer passes on within about a line period. Two frame starts come
-    closer than 750 line periods only at a relock or a parity re-phase, one
-    line period apart at the least, and no assertion in the RTL checks that
-    the start entry was taken before the next tick. The output unit bench
-    checks it on every frame, with two frame starts one line period apart at
-    a relock, where the entry is taken 3595 dec cycles ahead of the next tick.
+28. The frame timer holds the embedded-data snapshot from the frame start
+    tick of a frame that carries the packet until the next such tick, and the
+    line SRAM must write the start entry's words before then. The
+    de-interlacer passes the entry on within about a line period, and two
+    frame starts come one line period apart at the least, at a relock or a
+    parity re-phase. A simulation check in `ks_line_sram` stops every RTL run
+    in which the next snapshot is loaded first, and `output-snapshot-hold`
+    shows it firing on a planted late entry. The check is left out of
+    synthesis, so the hardware has no guard of its own. In the output unit
+    bench the closest start entry is written 3594 dec cycles ahead of the
+    next tick.
 29. The negative case of the full-size unplug run's lost-packet check
     (`tb_acceptance_unplug_others_no_packet_lost_negative`) failed in the
     release run of 145c33d and passed in that of 0cf9351. The run is
@@ -248,8 +251,12 @@ keeps them visible in every run without failing CI or the release.
     initialization.
 31. A frame start that an overrun moves onto a bare frame end goes out as
     frame start and frame end without the embedded-data packet, because a
-    bare entry has no line SRAM slot for the snapshot words. Only the output
-    unit bench forces overruns.
+    bare entry has no line SRAM slot for the snapshot words. *Interface*
+    states this exception, and the overrun that dropped the frame's start
+    line counts in `OVERRUNS`. Only the output unit bench forces overruns,
+    and its `overrun` scenario shows the case once
+    (`unit_output-overrun-bare-start`). No top-level run has shown it (known
+    issue 3).
 32. The LUT mapping of the control block changes by about 1,100 LUT4 with
     edits that leave its logic alone. With the EMBEDDED_ENABLE read placed
     after 0x0025 in the read case, `make ooc UNIT=ks_control` gave 4,417 LUT4,
