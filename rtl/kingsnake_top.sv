@@ -133,6 +133,16 @@ module kingsnake_top #(
         end
     end
 
+    // Dec-cycle timestamp for the snapshots and the TIMESTAMP register
+    logic [31:0] timestamp;
+
+    always_ff @(posedge clk_dec) begin
+        if (rst_dec_local[6])
+            timestamp <= 32'd0;
+        else
+            timestamp <= timestamp + 32'd1;
+    end
+
     // Settings from the register file, one copy per domain
     logic       dec_cfg_valid;
     logic [3:0] dec_cfg_ch_enable, dec_cfg_pattern_enable, dec_cfg_embedded_enable;
@@ -164,7 +174,7 @@ module kingsnake_top #(
     for (genvar c = 0; c < 4; c++) begin : g_channel
         ks_channel #(.ACTIVE_LINES(ACTIVE_LINES)) channel (
             .clk_dec(clk_dec), .rst_dec(rst_dec_local[c]),
-            .adc_code(adc_code[10*c +: 10]), .stamp(stamp),
+            .adc_code(adc_code[10*c +: 10]), .stamp(stamp), .timestamp(timestamp),
             .cfg_valid(dec_cfg_valid), .cfg_ch_enable(dec_cfg_ch_enable[c]),
             .cfg_embedded_enable(dec_cfg_embedded_enable[c]),
             .cfg_pattern_enable(dec_cfg_pattern_enable[c]),
@@ -285,7 +295,7 @@ module kingsnake_top #(
         .i2c_scl(i2c_scl), .i2c_sda_in(i2c_sda), .i2c_sda_drive_low(i2c_sda_drive_low),
         .irq(irq), .status_lock(status_lock), .status_reset(status_reset),
         .soft_reset(soft_reset),
-        .clk_dec(clk_dec), .rst_dec(rst_dec_local[5]),
+        .clk_dec(clk_dec), .rst_dec(rst_dec_local[5]), .timestamp(timestamp),
         .status_line_lock(status_line_lock), .status_carrier(status_carrier),
         .status_signal(status_signal), .stat_state(stat_state), .stat_relock(stat_relock),
         .stat_flagged(stat_flagged), .stat_overrun(stat_overrun), .store_error(store_error),

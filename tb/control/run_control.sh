@@ -41,8 +41,10 @@ fi
 # Plant faults and require the testbench to catch each: a lost forwarding
 # path in the counter RAM, a shadow that is not refreshed by a read of byte 0,
 # a counter that wraps instead of saturating, a cfg_valid that survives a
-# destination reset, an I2C filter too short for 60 ns spikes, and four in the
-# VC maps and drops, each of which must fail the check named with it.
+# destination reset, an I2C filter too short for 60 ns spikes, four in the VC
+# maps and drops, each of which must fail the check named with it, a
+# timestamp shadow copied by every byte of the register, and a held status
+# word that keeps its last value while its source is in reset.
 plant() {
     local name=$1 file=$2 from=$3 to=$4 check=${5:-}
     local dir="$build/fault_$name"
@@ -82,6 +84,8 @@ plant vc_drops_address ks_regfile.sv "6'(VC_DROPS) + {4'b0000, reg_address\[3:2\
     "6'(VC_DROPS) + {4'b0000, ~reg_address[3:2]}" control_counters_exact
 plant irq_vc ks_regfile.sv "assign irq = |(irq_status \& irq_enable) || |(irq_vc_status \& irq_vc_enable);" \
     "assign irq = |(irq_status \& irq_enable);" control_irq_vc
+plant timestamp_copy ks_regfile.sv "reg_read \&\& reg_address == 16'h0044)" "reg_read \&\& reg_address[15:2] == 14'h0011)"
+plant held_in_reset ks_stat_sync.sv "if (!ref_ready)" "if (1'b0)"
 # Four-state run in Icarus: no unknown control output after reset, and the
 # same run must fail when the soft reset register loses its reset.
 four_state() {

@@ -30,6 +30,9 @@ const double kDecPs = 1e12 / 81e6;
 const double kBytePs = 1e12 / 74.25e6;
 
 const uint64_t kTagLow = 0x3FFFFFF;
+const int kSnapshotWords = 5;
+const int kPayloadBytes = 4 * kSnapshotWords;
+using Payload = std::array<uint8_t, kPayloadBytes>;
 bool tag_embedded(uint64_t raw) { return (raw >> 26) & 1; }
 int tag_stamp(uint64_t raw) { return int((raw >> 27) & 0x7FF); }
 
@@ -59,22 +62,23 @@ struct Snapshot {
     uint64_t cycle = 0;
     uint16_t number = 0;
     bool wanted = false;
-    std::array<uint8_t, 16> bytes{};
+    Payload bytes{};
     std::array<int, 2> stamps{};  // line counts driven from the tick to the snapshot cycle
     bool pattern = false;
     bool first_after_reset = false;  // its store bit and reason bit 1 are not fixed by the documents
-    std::array<uint8_t, 16> model_bytes{};
+    Payload model_bytes{};
+    size_t model_size = 0;  // bytes the system model gave
 };
 
-std::array<uint8_t, 16> payload_bytes(const std::vector<uint32_t>& words) {
-    std::array<uint8_t, 16> bytes{};
-    for (size_t w = 0; w < 4 && w < words.size(); ++w)
+Payload payload_bytes(const std::vector<uint32_t>& words) {
+    Payload bytes{};
+    for (size_t w = 0; w < kSnapshotWords && w < words.size(); ++w)
         for (int b = 0; b < 4; ++b)
             bytes[4 * w + b] = uint8_t(words[w] >> (8 * b));
     return bytes;
 }
 
-std::string bytes_text(const std::array<uint8_t, 16>& bytes) {
+std::string bytes_text(const Payload& bytes) {
     std::string text;
     char item[4];
     for (uint8_t byte : bytes) {
@@ -311,10 +315,11 @@ class Bench {
     std::function<void()> before_tick;
     int frame_start_ahead() const { return model_->frame_slot() - model_->frame_position(); }
 
-    // reference payloads of every frame start and the stamp counter
+    // reference payloads of every frame start, the stamp counter and the timestamp
     std::vector<Snapshot> snapshots;
     uint32_t fields_from_vs = 0;
     int stamp_cycle = 0, stamp_line = 0;
+    uint32_t timestamp = 0;
     double cycles_to_tick() const { return line_length_ * (1.0 + ppm * 1e-6) - line_phase_; }
     int consumer_words_left() const { return consumer_ == Consumer::words ? words_left_ : -1; }
     bool consumer_embedded() const { return tag_embedded(current_.raw_tag); }
@@ -429,6 +434,7 @@ class Bench {
     std::vector<Written> written;
     std::vector<Release> releases;
     std::vector<uint64_t> done_bytes, overrun_bytes, underrun_bytes;
+    std::vector<uint64_t> overrun_cycles;  // dec cycles of the stat_overrun pulses
 
   private:
     void step();
@@ -600,8 +606,8 @@ void Bench::model_tick(uint8_t kind, bool locked) {
         snapshot.number = command.tag.frame_number;
         snapshot.wanted = settings.valid && settings.enable && embedded_enable;
         int state = out.state;
-        std::array<uint8_t, 16>& bytes = snapshot.bytes;
-        bytes[0] = 0x01;
+        Payload& bytes = snapshot.bytes;
+        bytes[0] = 0x02;
         bytes[1] = uint8_t(status_signal | status_line_lock << 1 | status_carrier << 2 | !model_->top() << 3 |
                            state << 4 | input.store_ready << 6);
         bytes[2] = uint8_t(gain);
@@ -613,13 +619,28 @@ void Bench::model_tick(uint8_t kind, bool locked) {
         bytes[10] = uint8_t(command.tag.frame_number);
         bytes[11] = uint8_t(command.tag.frame_number >> 8);
         bytes[12] = command.tag.flag_start ? command.tag.reason : 0;
+
+        // The timer takes the snapshot two cycles after the cycle that sees
+        // the tick, and the timestamp driven then is three steps on.
+        uint32_t at_snapshot = timestamp + 3;
+        for (int b = 0; b < 4; ++b)
+            bytes[16 + b] = uint8_t(at_snapshot >> (8 * b));
         snapshot.stamps = {stamp_line, stamp_cycle + 3 >= kLinePeriod ? (stamp_line + 1) % 1500 : stamp_line};
         snapshot.pattern = settings.pattern_enable;
         snapshot.first_after_reset = ticks_since_reset_ == 0;
         DecoderSnapshot decoder{status_signal, status_line_lock, status_carrier, gain, clamp};
         std::vector<uint8_t> model_bytes = embedded_payload(decoder, command.snapshot, command.tag);
-        for (size_t b = 0; b < model_bytes.size() && b < 16; ++b)
+        snapshot.model_size = model_bytes.size();
+        for (size_t b = 0; b < model_bytes.size() && b < kPayloadBytes; ++b)
             snapshot.model_bytes[b] = model_bytes[b];
+
+        // A model of the 16-byte layout gives no timestamp, so its format
+        // code and bytes 16 to 19 come from the reference above.
+        if (model_bytes.size() < kPayloadBytes) {
+            snapshot.model_bytes[0] = bytes[0];
+            for (size_t b = model_bytes.size(); b < kPayloadBytes; ++b)
+                snapshot.model_bytes[b] = bytes[b];
+        }
         snapshots.push_back(snapshot);
     }
     model_write_ = out.write;
@@ -697,6 +718,7 @@ void Bench::dec_edge() {
         ready_since_tick_ = store_ready;
         stamp_cycle = 0;
         stamp_line = 0;
+        timestamp = 0;
         if (tick_after_reset_) {
             force_tick_ = true;
             tick_after_reset_ = false;
@@ -799,12 +821,14 @@ void Bench::dec_edge() {
 
     // line-period counter common to the channels, from the first cycle out of reset
     if (dec_running_ && !just_released) {
+        ++timestamp;
         if (++stamp_cycle == kLinePeriod) {
             stamp_cycle = 0;
             stamp_line = (stamp_line + 1) % 1500;
         }
     }
     top_->stamp = uint16_t(stamp_line);
+    top_->timestamp = timestamp;
     top_->eval();
 
     // dec-side status
@@ -839,8 +863,10 @@ void Bench::dec_edge() {
             if (entry.record.words.size() == 640)
                 entry.push_byte = byte_cycles_;
         }
-        if (top_->stat_overrun)
+        if (top_->stat_overrun) {
             overrun_bytes.push_back(byte_cycles_);
+            overrun_cycles.push_back(dec_cycles_);
+        }
     }
     top_->clk_dec = 0;
     top_->eval();
@@ -1011,7 +1037,7 @@ void Bench::byte_consumer() {
         if (--consumer_wait_ <= 0) {
             if (current_.tag.has_line) {
                 consumer_ = Consumer::words;
-                words_left_ = tag_embedded(current_.raw_tag) ? 644 : 640;
+                words_left_ = tag_embedded(current_.raw_tag) ? 640 + kSnapshotWords : 640;
             } else {
                 consumer_ = Consumer::trail;
                 consumer_wait_ = 1;
@@ -1023,7 +1049,7 @@ void Bench::byte_consumer() {
         top_->eval();
         if (!top_->word_valid)
             ++word_valid_gaps;
-        if (tag_embedded(current_.raw_tag) && current_.embedded.size() < 4)
+        if (tag_embedded(current_.raw_tag) && current_.embedded.size() < kSnapshotWords)
             current_.embedded.push_back(top_->word_data);
         else
             current_.words.push_back(top_->word_data);
@@ -2365,6 +2391,7 @@ NcoPrediction predict_underruns(const Bench& bench, const SramAccount& account) 
 struct SramResult {
     int dropped = 0, overruns = 0, underruns = 0, unexplained_underruns = 0, ambiguous_starts = 0;
     int slot_errors = 0, tag_errors = 0, frames_lost_lines = 0, frames_underrun = 0, carried_starts = 0, bare_ends = 0;
+    int bare_starts = 0;
     std::vector<std::string> errors;
 };
 
@@ -2456,12 +2483,13 @@ SramResult check_sram(const Bench& bench, const std::vector<Record>& received, u
             want.flag_start = false;
             ++result.bare_ends;
         }
-        if (carrying && entry.record.tag.frame_number == carried.frame_number && want.has_line) {
+        if (carrying && entry.record.tag.frame_number == carried.frame_number) {
             want.frame_start = true;
             want.flag_start = carried.flag_start;
             want.reason |= carried.reason;
             carrying = false;
             ++result.carried_starts;
+            result.bare_starts += !want.has_line;
         }
         if (want.frame_end && (lost[want.frame_number] || underrun_frames.count(want.frame_number))) {
             want.flag_end = true;
@@ -2483,7 +2511,8 @@ std::string sram_text(const SramResult& result) {
     return std::to_string(result.dropped) + " entries dropped, " + std::to_string(result.overruns) + " overruns, " +
            std::to_string(result.underruns) + " underruns in " + std::to_string(result.frames_underrun) + " frames, " +
            std::to_string(result.frames_lost_lines) + " frames lost lines, " + std::to_string(result.carried_starts) +
-           " frame starts carried, " + std::to_string(result.bare_ends) + " frame ends sent bare, " +
+           " frame starts carried (" + std::to_string(result.bare_starts) + " onto a bare entry), " +
+           std::to_string(result.bare_ends) + " frame ends sent bare, " +
            std::to_string(result.ambiguous_starts) + " line starts too close to a pop to call" +
            (result.errors.empty() ? "" : ", first error: " + result.errors[0]);
 }
@@ -2509,7 +2538,73 @@ void sram_checks(Bench& bench, const std::string& name, int want_dropped, int wa
     check_pairing(bench, name, false);
 }
 
-// Packet side held: inside a frame, then over a frame end and the next frame start
+void snapshot_checks(Bench& bench, const std::string& name, const std::vector<std::string>& kinds_wanted);
+
+// A frame start that an overrun moved onto a bare entry goes out without the
+// snapshot words, and the overrun that dropped its start line is counted.
+struct BareStartResult {
+    int starts = 0, bare = 0, counted = 0, with_words = 0;
+    std::string first;
+};
+
+BareStartResult check_bare_starts(const Bench& bench, const std::vector<Record>& received,
+                                  const std::vector<uint64_t>& overrun_cycles) {
+    BareStartResult result;
+    for (const Record& record : received) {
+        if (!record.tag.frame_start)
+            continue;
+        ++result.starts;
+        if (record.tag.has_line)
+            continue;
+        ++result.bare;
+        uint16_t number = record.tag.frame_number;
+        if (tag_embedded(record.raw_tag) || !record.embedded.empty()) {
+            ++result.with_words;
+            if (result.first.empty())
+                result.first = "frame " + std::to_string(number) + " has the snapshot on its bare entry";
+        }
+        bool counted = false;
+        for (const auto& entry : bench.written) {
+            if (!(entry.record.tag.frame_start && entry.record.tag.has_line && entry.record.tag.frame_number == number))
+                continue;
+            for (uint64_t pulse : overrun_cycles)
+                counted |= pulse >= entry.record.cycle && pulse <= entry.record.cycle + 2;
+        }
+        result.counted += counted;
+        if (!counted && result.first.empty())
+            result.first = "frame " + std::to_string(number) + " moved onto a bare entry with no overrun at its start line";
+    }
+    return result;
+}
+
+void bare_start_checks(Bench& bench, const std::string& name) {
+    BareStartResult result = check_bare_starts(bench, bench.received, bench.overrun_cycles);
+    bench.results().check(name + "-bare-start",
+                          result.bare > 0 && result.counted == result.bare && result.with_words == 0,
+                          std::to_string(result.starts) + " frame starts, " + std::to_string(result.bare) +
+                              " moved onto a bare entry without the snapshot, " + std::to_string(result.counted) +
+                              " of them with the overrun of their start line counted" +
+                              (result.first.empty() ? "" : ", first fault " + result.first));
+
+    // the snapshot bit planted on a bare start, and the overrun pulses taken away
+    std::vector<Record> planted = bench.received;
+    for (Record& record : planted)
+        if (record.tag.frame_start && !record.tag.has_line) {
+            record.raw_tag |= uint64_t(1) << 26;
+            break;
+        }
+    BareStartResult with_bit = check_bare_starts(bench, planted, bench.overrun_cycles);
+    BareStartResult uncounted = check_bare_starts(bench, bench.received, {});
+    bool rejected = with_bit.with_words > 0 && uncounted.counted < uncounted.bare;
+    bench.results().check(name + "-bare-start-negative", rejected && result.bare > 0,
+                          std::string("a snapshot bit on a bare start ") + (with_bit.with_words ? "is" : "is not") +
+                              " rejected, and so " + (uncounted.counted < uncounted.bare ? "is" : "is not") +
+                              " a bare start without its overrun");
+}
+
+// Packet side held: inside a frame, then over a frame end and the next frame
+// start, and last over the whole of the next frame, whose start then goes out
+// on its bare frame end
 void scenario_overrun(Bench& bench) {
     start(bench);
     bench.present = true;
@@ -2530,7 +2625,14 @@ void scenario_overrun(Bench& bench) {
     std::printf("overrun: packet side held for 9 line periods from output line %d\n", kLines - 4);
     bench.consumer_stall = 9 * 3300;
     bench.run_lines(4 * kSlot);
+
+    run_to_slot(bench, 4);
+    std::printf("overrun: packet side held for %d line periods from output line 4\n", kSlot + kLines + 8);
+    bench.consumer_stall = (kSlot + kLines + 8) * 3300;
+    bench.run_lines(4 * kSlot);
     sram_checks(bench, "unit_output-overrun", 12, 0);
+    snapshot_checks(bench, "unit_output-overrun", {"live"});
+    bare_start_checks(bench, "unit_output-overrun");
 }
 
 // Decode side starved: lines stop inside a frame, lines stop between frames,
@@ -2590,7 +2692,7 @@ std::string snapshot_kind(const Snapshot& snapshot) {
 
 // Every received frame start against the reference of its own tick
 struct SnapshotResult {
-    int starts = 0, with = 0, faults = 0;
+    int starts = 0, with = 0, faults = 0, bare_starts = 0;
     std::map<std::string, int> kinds;
     std::string first;
 };
@@ -2603,12 +2705,12 @@ const Snapshot* find_snapshot(const std::vector<Snapshot>& snapshots, uint16_t n
 }
 
 // The store bit of byte 1 and reason bit 1 in byte 12 say the same thing on a flagged frame.
-bool store_bits_agree(const std::array<uint8_t, 16>& bytes) {
+bool store_bits_agree(const Payload& bytes) {
     return bytes[12] == 0 || bool(bytes[1] & 0x40) != bool(bytes[12] & kStoreNotReady);
 }
 
-bool same_payload(const std::array<uint8_t, 16>& got, const std::array<uint8_t, 16>& want, bool first_after_reset) {
-    std::array<uint8_t, 16> a = got, b = want;
+bool same_payload(const Payload& got, const Payload& want, bool first_after_reset) {
+    Payload a = got, b = want;
     if (first_after_reset) {
         a[1] &= 0xBF;
         b[1] &= 0xBF;
@@ -2630,7 +2732,19 @@ SnapshotResult check_snapshots(const std::vector<Record>& received, const std::v
     for (const Record& record : received) {
         bool embedded = tag_embedded(record.raw_tag);
         std::string head = "frame " + std::to_string(record.tag.frame_number) + ": ";
-        if (!(record.tag.frame_start && record.tag.has_line)) {
+        // A frame start moved onto a bare entry keeps its stamp but has no slot for the words.
+        if (record.tag.frame_start && !record.tag.has_line) {
+            ++result.bare_starts;
+            const Snapshot* snapshot = find_snapshot(snapshots, record.tag.frame_number);
+            int stamp = tag_stamp(record.raw_tag);
+            if (embedded || !record.embedded.empty())
+                fault(head + "snapshot bit or words on a frame start moved onto a bare entry");
+            else if (snapshot && stamp != snapshot->stamps[0] && stamp != snapshot->stamps[1])
+                fault(head + "bare frame start with stamp " + std::to_string(stamp) + ", line count at its tick " +
+                      std::to_string(snapshot->stamps[0]));
+            continue;
+        }
+        if (!record.tag.frame_start) {
             if (embedded || tag_stamp(record.raw_tag) || !record.embedded.empty())
                 fault(head + "snapshot bit or stamp on an entry that is not a frame start (" + tag_text(record.tag) + ")");
             continue;
@@ -2653,8 +2767,8 @@ SnapshotResult check_snapshots(const std::vector<Record>& received, const std::v
         if (!embedded)
             continue;
         ++result.with;
-        std::array<uint8_t, 16> bytes = payload_bytes(record.embedded);
-        if (record.embedded.size() != 4 || record.words.size() != 640)
+        Payload bytes = payload_bytes(record.embedded);
+        if (record.embedded.size() != kSnapshotWords || record.words.size() != 640)
             fault(head + std::to_string(record.embedded.size()) + " snapshot words and " +
                   std::to_string(record.words.size()) + " line words");
         else if (!same_payload(bytes, model ? snapshot->model_bytes : snapshot->bytes, snapshot->first_after_reset))
@@ -2702,8 +2816,13 @@ void snapshot_checks(Bench& bench, const std::string& name, const std::vector<st
         rejected += check_snapshots(bench.received, copy).faults > 0;
     }
     SnapshotResult model = check_snapshots(bench.received, bench.snapshots, true, true);
+    size_t model_size = bench.snapshots.empty() ? 0 : bench.snapshots.front().model_size;
+    std::string own_bytes = model_size < size_t(kPayloadBytes)
+                                ? " (the model gives " + std::to_string(model_size) +
+                                      " bytes, so byte 0 and bytes 16 to 19 are the reference's)"
+                                : "";
     bench.results().check(name + "-snapshot-model", model.faults == 0 && model.with > 0,
-                          std::to_string(model.with) + " snapshots against the system model's payload" +
+                          std::to_string(model.with) + " snapshots against the system model's payload" + own_bytes +
                               (model.first.empty() ? "" : ", first fault " + model.first));
     bench.results().check(name + "-snapshot-negative", rejected == 2,
                           std::to_string(rejected) + " of 2 planted reference faults rejected (store bit, bytes of the next frame)");
@@ -2782,7 +2901,7 @@ std::string toggle_fault(const Bench& bench, const Toggle& toggle, bool value_on
     for (const Record& record : bench.received)
         if (record.tag.frame_start && record.tag.has_line && record.tag.frame_number == frame->number) {
             bool embedded = tag_embedded(record.raw_tag);
-            if (embedded != value_on_or_after || record.embedded.size() != (embedded ? 4u : 0u))
+            if (embedded != value_on_or_after || record.embedded.size() != (embedded ? size_t(kSnapshotWords) : 0u))
                 return toggle.when + ": frame " + std::to_string(frame->number) + " has_embedded " +
                        std::to_string(embedded) + " with " + std::to_string(record.embedded.size()) + " words";
             return "";
@@ -2960,8 +3079,8 @@ void scenario_embedded_resets(Bench& bench) {
     }
 
     std::printf("embedded_resets: byte reset in the middle of the snapshot words\n");
-    bench.run_until([&] { return bench.consumer_embedded() && bench.consumer_words_left() == 642; }, 3 * kSlot);
-    bool inside = bench.consumer_embedded() && bench.consumer_words_left() == 642;
+    bench.run_until([&] { return bench.consumer_embedded() && bench.consumer_words_left() == 643; }, 3 * kSlot);
+    bool inside = bench.consumer_embedded() && bench.consumer_words_left() == 643;
     uint16_t cut_frame = bench.snapshots.empty() ? 0 : bench.snapshots.back().number;
     bench.reset_byte(30, false);
     uint64_t burst_reset = bench.dec_cycle();
@@ -2973,7 +3092,7 @@ void scenario_embedded_resets(Bench& bench) {
             if (!(record.tag.frame_start && record.tag.has_line) || record.cycle < after)
                 continue;
             const Snapshot* snapshot = find_snapshot(snapshots, record.tag.frame_number);
-            bool own = snapshot && tag_embedded(record.raw_tag) && record.embedded.size() == 4 &&
+            bool own = snapshot && tag_embedded(record.raw_tag) && record.embedded.size() == kSnapshotWords &&
                        payload_bytes(record.embedded) == snapshot->bytes;
             note += " " + std::to_string(record.tag.frame_number) + (own ? " own" : " not own");
             return own;
