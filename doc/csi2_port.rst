@@ -70,10 +70,12 @@ Balanced failover
 A port with more than two enabled channels decimates all of them, so that it
 carries the load of two cameras at 30 frames/s. ``ks_port_balance`` chooses
 the frames. Each decimated channel sends every other frame, and the channels
-take turns in the order of their frame starts, so the lanes never carry four
-frames at once. A channel never skips two frames in a row. When drift, a
-relock, a reset or an enable upsets the order, the order is restored by
-sending one extra frame, never by skipping one.
+take turns in the order of their frame starts, so that in steady operation no
+more than three channels are inside sent frames at once. A channel never
+skips two frames in a row. When drift, a relock, a reset or an enable upsets
+the order, the order is restored by sending one extra frame, never by
+skipping one, so a channel whose camera stays locked (a healthy channel)
+never has its sent frames more than two frame periods apart.
 
 The choice uses the stamp of the frame start entry (tag bits 37:27), the
 common dec line-period counter taken at the frame start tick. The stamp counts
@@ -85,29 +87,43 @@ scheduler takes each frame start 1 to 3 line periods after the tick. Four
 channels can therefore only be inside sent frames together when their four
 points fit into an arc shorter than 722 line periods.
 
-At each frame start entry of a decimated channel, ``ks_port_balance`` decides
-as follows.
+Rule
+^^^^
 
-1. A channel that skipped its previous frame sends this one.
-2. Otherwise it skips the frame, unless skipping would leave the points of
-   the decimated channels within an arc shorter than 742 line periods while
-   sending leaves no gap between neighbouring points above 750. Then it sends
-   an extra frame.
-3. A channel's first frame after a byte reset sends if skipping would bunch
-   the points and sending would not, skips in the opposite case, and
-   otherwise sends when more of the other points lie within the next 750
-   line periods than after them.
+At each frame start entry of a decimated channel, ``ks_port_balance`` applies
+these steps in order. The RTL and the system model label each step with its
+number and name.
 
-The other channels count in these rules if they decimate and have decided a
-frame since the reset. The scheduler can take two frame starts that lie
-within 4 line periods of each other in either order, so the rule must not
-depend on which of them comes first. A channel whose latest stamp lies within
-4 line periods of the deciding stamp counts only if it had decided a frame
-before that one. A channel whose point lies within 4 line periods of the
-deciding channel's own frame start or of the point 750 later is placed exactly
-there, and of two such channels only the lower-numbered one may send an extra
-frame. With these rules the system model predicts every choice, whatever the
-order.
+1. **Restart.** A byte reset, and a dec reset that the scheduler sees on the
+   line SRAM crossings, make every channel forget its decisions. A frame start
+   decided while the restart is held is not remembered either.
+2. **First frame.** A channel with no decision since the restart sends its
+   first frame if it is channel 0 or 2 and skips it if it is channel 1 or 3.
+3. **Send after a skip.** A channel that skipped its previous frame sends
+   this one.
+4. **Extra frame.** A channel that sent its previous frame sends this one
+   too if skipping would leave the points within an arc shorter than 742
+   line periods and sending leaves no gap between neighbouring points above
+   750.
+5. **Overlap frame.** It also sends if skipping would leave the points
+   within an arc shorter than 722 line periods and sending would not.
+6. **Skip.** Otherwise the channel skips the frame.
+
+The balance records its own answer, whatever becomes of the frame. A frame
+that it chose to send counts as sent when an sclk reset cuts it, when the
+link is down at its start entry, and when the scheduler drops it whole
+because its virtual channel is still open on the port.
+
+Steps 4 and 5 count the other channels that decimate and have decided a
+frame since the restart, and act only when at least two of them count. The
+scheduler can take two frame starts that lie within 4 line periods of each
+other in either order, so the rule must not depend on which of them comes
+first. A channel whose latest stamp lies within 4 line periods of the
+deciding stamp counts only if it had decided a frame before that one. A
+point within 4 line periods of the deciding channel's own frame start or of
+the point 750 later is taken as exactly there, and when such a channel has a
+lower number than the deciding one, steps 4 and 5 do not send. With these
+rules the system model predicts every choice, whatever the order.
 
 The 742 is the half cycle less a hysteresis of 8 line periods. The order of
 two channels whose frame starts lie close together does not enter the rule,
@@ -117,64 +133,106 @@ sent.
 Worst load and extra frames
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The rule keeps the shortest arc holding all four points at about 742 line
-periods or more, so the margin to the 722 at which four frames would overlap is 20
-line periods. At most three line packets therefore share a line period. At
-the D-PHY maxima a line burst takes 823 byte cycles, so three take 2469 of
-the 3299.3 byte cycles of a line period (74.8 % of each lane). At the D-PHY
-minimum counts three take about 62 %. With three channels on the port, at
-most two are inside sent frames at once.
+In steady operation step 4 keeps the shortest arc holding all four points at
+about 742 line periods or more, so the margin to the 722 at which four frames
+would overlap is 20 line periods. Step 5 acts only inside that margin, which a
+relock, a restart or a change of the load can reach. At most three line
+packets therefore share a line period. At the D-PHY maxima a line burst takes
+823 byte cycles, so three take 2469 of the 3299.3 byte cycles of a line period
+(74.8 % of each lane). At the D-PHY minimum counts three take about 62 %. With
+three channels on the port, at most two are inside sent frames at once.
 
 After an extra frame no gap exceeds 750 line periods, and the next extra
 frame needs a gap above 758. The stamps are whole line periods, so two
 cameras must drift at least 7 line periods apart. Cameras within 100 ppm of
 nominal drift apart by at most 0.15 line periods per frame period, so a port
-sends at most one extra frame in 47 frame periods (1.6 s). The sent frames of
-a channel are never more than two of its own frame periods apart.
+sends at most one extra frame in 47 frame periods (1.6 s) once the order has
+settled. The sent frames of a healthy channel are never more than two of its
+own frame periods apart.
 
-Special cases
-^^^^^^^^^^^^^
+Resets
+^^^^^^
 
-A relocked channel can start its first frame anywhere in the cycle. If it
-skipped the frame that the relock cut, it must send the new frame, and if the
-other three channels are inside sent frames at that moment, four frames
-overlap until the first of the three ends. Neither of the two rules can give
-way here without breaking the other, so the rule keeps the one on skipped
-frames. The next decisions restore the order with an extra frame of another
-channel, and no channel that did not relock loses a frame.
+The scheduler sees a dec reset on the line SRAMs. Each line SRAM reports
+``crossing_ready`` while both sides of its crossing run, from the handshake of
+*Clock domain crossings*. A reset of either side pulls it low within a few
+byte cycles, and it rises again only after both sides have left reset. The
+scheduler holds the balance in restart (step 1) while any of the four is low.
+Every frame start entry stamped by the restarted stamp counter passes through
+the same crossings, so the balance has forgotten the old points before the
+first of them arrives. A mem reset does not reach the balance.
 
-After a byte reset the channels have no previous frames. Channels whose first
-frames start within 4 line periods of each other cannot see each other's
-choice, so four frames can overlap in the first frame period after the reset.
+After a dec reset the four decoders search and lock together, so their first
+frames start within a few microseconds of one stamp. Step 2 sends those of
+channels 0 and 2 and skips those of channels 1 and 3, so at most two are
+inside sent frames at once. After a byte reset the cameras keep their phases,
+and step 2 splits the channels by number wherever their first frames fall.
+For some phases that leaves four channels inside sent frames in the first
+two frame periods after the reset, until steps 4 and 5 have restored the
+order. How often that happens is measured in the model.
 
-With fewer than 360 active lines a field (the short fields of the top-level
-testbench), the stamp still counts 1500 line periods while a frame is much
-shorter, so the frames are not spread, although no channel skips two frames
-in a row. A channel's frame 4 line periods before or after another's is then
-no longer on the point half a cycle from the other's frame before, so the
-system model, which takes the decision before the latest one, agrees with
-the scheduler only when the scheduler takes such frame starts in the order
-of their stamps.
+A frame that an sclk reset cuts on the carrying port counts as sent, so its
+channel skips its next frame. Its next whole frame then starts 3000 line
+periods (four frame periods) after the start of its last whole frame, 2280
+line periods (just over three frame periods) after that frame ended.
+Counting the cut frame as skipped instead would make the channel send its
+next frame and can put four channels inside sent frames. With points at 0,
+375, 750 and 1125 and an sclk reset at stamp 500, the frames at 0 and 375 are
+cut, and their channels would then send at 750 and 1125 beside the other two,
+four inside from 1125 to 1470.
+
+Relocks
+^^^^^^^
+
+A relock moves a channel's frames to a new phase, and the first frame of the
+new phase can start anywhere in the cycle. The relocked channel keeps step 3,
+so if it skipped the frame that its relock cut, it sends its first new frame.
+Its relock at the port therefore stays within ten fields: the live start
+comes at most 6.04 fields after the camera returns, and at most one frame is
+skipped after it. Where its first frame, or the skip of it, would put four
+channels inside sent frames, step 5 sends a frame if that removes the
+overlap. The frame is the relocked channel's own first frame when it is free
+to send it, or the next frame of a healthy channel that decides before the
+overlap starts. Where no such frame exists, the overlap remains. It lies
+within the relocked channel's first sent frame, and the decisions that
+follow restore the order with extra frames.
+
+During such an overlap four line packets share every line period: 2728 of
+3300 byte cycles at the reset counts (82.7 % of each lane) and 3292 of the
+shortest line period of 3299.3 cycles at the D-PHY maxima (99.8 %).
+
+At the D-PHY maxima a short packet burst takes 182 byte cycles and the
+embedded-data packet of 20 bytes 188. The line period in which a frame
+starts inside the overlap also carries that frame's frame start, its
+embedded-data packet and, for a flagged frame, its generic packet, 552 cycles
+in all, so it runs 545 cycles over. When two channels start frames in the
+same line period and bring the count from two to four, the period runs 1,097
+cycles over. Every later line period of the overlap has 7.3 cycles to spare,
+and the first line period with three channels has 830. The delay never
+exceeds a third of a line period, and the line SRAM keeps two lines of depth
+for a slow scheduler (*Output path*, *Depth*), so it absorbs the delay with
+no overrun. The frame end that closes the overlap adds at most 364 cycles
+in a period that already has three channels. ``tb_port_full`` runs four
+channels on one port at every D-PHY maximum, where the short fields put all
+four frames on the lanes together, and counts no overrun.
+
+Implementation
+^^^^^^^^^^^^^^
 
 ``ks_port_balance`` serves one deciding channel at a time, the lowest-numbered
-first, and evaluates the rule over ten cycles with one shared subtractor. It
-takes the three distances between the other channels' points and then the
-distance from the deciding stamp to each of them, keeps the compared result
-of each step, and registers the answer with a valid strobe. A decimated frame
-start waits for that answer, about 12 cycles after its request when nothing
-else is pending and at most 24 in the unit bench, where two channels wait
-together. Any decision of another channel during the steps restarts them, so
-the answer always rests on the state of the cycle that gives it. Channels
-that do not decimate are decided at once and only recorded. The rule does
-not depend on the order of decisions taken within 4 line periods of each
-other, so serving them one after another gives the decisions of the system
-model, also when the lower channel has the later stamp.
-
-``ks_port_balance`` synthesizes to 337 LUT4, 16 carry cells and 130
-flip-flops on its own (963 LUT4 and 218 carry cells when it decided every
-channel combinationally). In ``csi2-ooc`` the scheduler and both ports take
-1,884 LUT4 (2,340 before) and reach 122.7 MHz on ``clk_byte`` against the
-99 MHz that a third above 74.25 MHz asks (83.0 MHz before).
+first. It measures six distances with one subtractor: between the latest
+stamps of the three other channels, then from each of them to the deciding
+stamp. It keeps each as its half of the cycle and what steps 4 and 5 ask of
+its phase, under the name of its step. A point taken as exactly on the own
+point adds nothing to an arc, and one exactly opposite leaves no arc shorter
+than half the cycle, so only the other points need the measured distances.
+The four arcs of steps 4 and 5 are then tested one a cycle, and the answer is
+registered with a valid strobe 14 cycles after the start, about 16 cycles
+after the request when nothing else is pending and at most 32 in the unit
+bench, where two channels wait together. Any decision of another channel
+during the measurements starts them again for the same channel, so the
+answer always rests on the state of the cycle that gives it. Channels that do
+not decimate are decided at once and only recorded.
 
 Verification
 ^^^^^^^^^^^^
@@ -182,33 +240,17 @@ Verification
 ``make port_balance`` drives ``ks_port_balance`` in Verilator with frame
 starts of four cameras through the request and answer handshake, compares
 every decision with the system model's ``Balance``, requires every answer
-within 32 cycles and checks the rules on the RTL's own choices. The same target
-runs the model alone over long random drifts and relocks. It builds four
-planted copies of the RTL: without the send after a skip, without extra
-frames, with no window (``WINDOW`` 0) and with no hysteresis
-(``HYSTERESIS`` 0). Each must fail at least one check, the first two a check
-of the rules. The two long model runs in the table were run by hand with
-``balance_stress --runs 1000 --periods 20000 --seed 1000`` and
-``--runs 1000 --periods 400 --relocks 3``. The target runs shorter ones.
-
-============================ =============================================
-Case                         Result
-============================ =============================================
-Frame starts at 740, 745,    at most 2 and 3 channels inside sent frames,
-750, 755 and at 0, 187,      no extra frame
-375, 562
-Three channels at 0, 375     four channels for 82 line periods, inside
-and 1312, the fourth         the relocked channel's first sent frame, one
-relocks at 450 or 1200       extra frame, no other gap above 1500
-Two cameras one line period  at most 3 inside, no extra frame in 24,000
-apart, 1 ppm apart           frame periods
-Random phases and drifts     at most 3 inside, one skip in a row at most,
-up to 100 ppm, 185 hours     12.9 extra frames an hour, the closest 77
-of traffic (model, by hand)  frame periods apart
-Three relocks in each of     four channels only inside a relocked
-1000 runs (model, by hand)   channel's first sent frame, healthy
-                             channels at most 1500.15 line periods apart
-============================ =============================================
+within 40 cycles and checks the rules on the RTL's own choices: channels
+inside sent frames, skips in a row, intervals of healthy channels, the split
+of the first frames after a reset, the skip after a cut frame, and once the
+order has settled an arc of at least 738 line periods (742 less the window)
+holding the four points. It builds six planted copies of the RTL: without
+step 2, 3, 4 or 5, with no window (``WINDOW`` 0) and with no hysteresis
+(``HYSTERESIS`` 0). Each must fail at least one check, the first four a check
+of the rules. The same target runs the model alone over long random drifts
+and relocks, the review cases, and the relock and restart sweep in steps of
+50 line periods. A model that sends every first frame, one without step 5
+and one that suppresses extra frames must each fail.
 
 Link down
 ~~~~~~~~~
@@ -580,8 +622,8 @@ at 8, and 138.1 ns at 9.
 The D-PHY gives no maximum for ``T_LPX``, ``T_HS_ZERO`` and ``T_HS_EXIT``, but
 they lengthen every burst. In failover the balanced rule keeps at most three
 channels of a port inside sent frames, but after a relock or a byte reset all
-four can send a line in the same line period for part of a frame (see
-*Special cases*), so the maxima must still let four line bursts fit. The
+four can send a line in the same line period for up to a frame (see
+*Resets* and *Relocks*), so the maxima must still let four line bursts fit. The
 shortest line period the pacing
 releases is 3300 cycles less 200 ppm, 3299.3 cycles. A line burst is 642
 cycles of packet plus an overhead of
@@ -690,6 +732,7 @@ Port                  Dir Width Meaning
 ``word_data``         in  128
 ``word_ready``        out 4
 ``entry_done``        out 4     one cycle per entry, sent or dropped
+``crossing_ready``    in  4     each line SRAM's crossing runs on both sides
 ``pkt_valid``         out 2     a packet waits for the port
 ``pkt_ready``         in  2     the port accepts it in this cycle
 ``pkt_long``          out 2     line packet
@@ -727,6 +770,8 @@ Port           Dir Width Meaning
 ============== === ===== ======================================================
 ``clk_byte``   in  1
 ``rst_byte``   in  1     synchronous reset, forgets every channel's decisions
+``restart``    in  1     forgets every channel's decisions while high, and
+                         keeps none taken meanwhile (step 1)
 ``request``    in  4     a decimated frame start entry waits for its answer
 ``decide``     in  4     the scheduler takes the channel's frame start entry
                          in this cycle and fixes its frame
@@ -738,8 +783,9 @@ Port           Dir Width Meaning
 ``send``       out 4     registered: send the channel's frame, with ``valid``
 ============== === ===== ======================================================
 
-``CYCLE`` (1500), ``HYSTERESIS`` (8) and ``WINDOW`` (4) are parameters, in
-line periods. The scheduler decides a decimated frame start only in a cycle
+``CYCLE`` (1500), ``HYSTERESIS`` (8), ``WINDOW`` (4) and ``OVERLAP`` (722) are
+parameters, in line periods. The scheduler drives ``restart`` while any bit
+of ``crossing_ready`` is low. The scheduler decides a decimated frame start only in a cycle
 with ``valid[c]``, and its ``frame_send`` for channel c becomes
 ``port_usable && link_up && (!decimate[c] || send[c])`` at ``decide[c]``.
 
