@@ -7,16 +7,25 @@
 namespace ks {
 namespace sys {
 
+// Planted faults of the stress runs
+struct BalanceFaults {
+    bool same_first = false;  // every first frame sent (step 2 lost)
+    bool no_overlap = false;  // no overlap frame (step 5 lost)
+};
+
 // Frame choice of the channels that share a decimating port, decided at each
-// frame start entry from the entry's stamp, as ks_port_balance does
+// frame start entry from the entry's stamp, as ks_port_balance does. The
+// steps are numbered as in the CSI-2 port chapter.
 class Balance {
   public:
     static constexpr int kCycle = 1500;
     static constexpr int kHalf = kCycle / 2;
     static constexpr int kHysteresis = 8;
     static constexpr int kWindow = 4;
+    static constexpr int kOverlap = 722;  // four points closer than this put four frames on the lanes
 
-    explicit Balance(int hysteresis = kHysteresis) : span_(kHalf - hysteresis) {}
+    explicit Balance(int hysteresis = kHysteresis, BalanceFaults faults = BalanceFaults())
+        : span_(kHalf - hysteresis), faults_(faults) {}
 
     // Send decision for a deciding channel on a decimating port, not recorded
     bool wanted(int channel, uint16_t stamp, unsigned decimating) const;
@@ -31,7 +40,8 @@ class Balance {
         return sent;
     }
 
-    void reset() {
+    // Step 1: a byte reset, or a dec reset seen by the scheduler
+    void restart() {
         state_ = {};
         previous_ = {};
     }
@@ -41,9 +51,10 @@ class Balance {
         bool valid = false;
         bool sent = false;
         int stamp = 0;
-        int offset = 0;  // stamp of the channel's next sent frame start, modulo two frames
+        int point = 0;  // stamp of the channel's sent frames, modulo two frames
     };
     int span_;
+    BalanceFaults faults_;
     std::array<State, 4> state_{};     // latest decision
     std::array<State, 4> previous_{};  // the one before
 };

@@ -310,7 +310,7 @@ class ChannelOutput {
     void reset() {
         sending_ = false;
         if (balance)
-            balance->reset();
+            balance->restart();
     }
 
   private:

@@ -272,10 +272,14 @@ void Harness::observe() {
     bool reset = top_->probe_rst_dec;
     if (reset != dec_reset_) {
         dec_reset_ = reset;
-        if (!reset)
+        if (!reset) {
             start_models();
-        else
+        } else {
             std::printf("%s: dec reset at %.3f us\n", config_.name.c_str(), now_ * 1e-6);
+            // The scheduler forgets the balance when the line SRAM crossings go down
+            for (Candidate& candidate : candidates_[0])
+                candidate.balance->restart();
+        }
     }
 }
 

@@ -36,6 +36,7 @@ struct Frame {
     double decision = 0; // when the scheduler takes the frame start entry
     uint16_t stamp = 0;
     bool after_relock = false; // first frame after a relock
+    bool after_reset = false;  // made after a dec reset, its stamp counted from there
     bool sent = false;
     bool extra = false;  // sent right after a sent frame
 };
@@ -102,6 +103,7 @@ struct Figures {
     double shortest_extra_spacing = 1e18; // between two extra frames of the port
     double shortest_channel_extra_spacing = 1e18; // between two extra frames of one channel
     int frames = 0, sent = 0;
+    double narrowest = 1e18;     // shortest arc holding every channel's point, once all have decided
 };
 
 // Figures of the sent frames that start at or after `from`
@@ -151,6 +153,22 @@ inline Figures measure(const std::vector<Frame>& frames, const std::array<Camera
             last_channel_extra[frame.channel] = frame.start;
         }
     }
+    // Points of the channels after each decision, in line periods
+    std::array<double, 4> point{};
+    std::array<bool, 4> placed{};
+    for (const Frame& frame : frames) {
+        point[frame.channel] = std::fmod(frame.start + (frame.sent ? 0.0 : kFramePeriod), 2 * kFramePeriod);
+        placed[frame.channel] = true;
+        if (frame.start < from || !(placed[0] && placed[1] && placed[2] && placed[3]))
+            continue;
+        std::array<double, 4> sorted = point;
+        std::sort(sorted.begin(), sorted.end());
+        double widest = sorted[0] + 2 * kFramePeriod - sorted[3];
+        for (int k = 1; k < 4; ++k)
+            widest = std::max(widest, sorted[k] - sorted[k - 1]);
+        figures.narrowest = std::min(figures.narrowest, 2 * kFramePeriod - widest);
+    }
+
     std::sort(events.begin(), events.end(), [](const Event& a, const Event& b) {
         return a.time < b.time || (a.time == b.time && a.step < b.step);
     });
