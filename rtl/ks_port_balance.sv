@@ -3,10 +3,12 @@
 module ks_port_balance #(
     parameter int CYCLE      = 1500,
     parameter int HYSTERESIS = 8,
-    parameter int WINDOW     = 4
+    parameter int WINDOW     = 4,
+    parameter int OVERLAP    = 722
 ) (
     input  logic         clk_byte,
     input  logic         rst_byte,
+    input  logic         restart,
     input  logic [3:0]   request,
     input  logic [3:0]   decide,
     input  logic [3:0]   decimate,
@@ -17,15 +19,53 @@ module ks_port_balance #(
 
     localparam int HALF = CYCLE / 2;
     localparam int SPAN = HALF - HYSTERESIS;
-    localparam int LAST = 9;
 
-    // The k-th channel other than z
-    function automatic int other(input int z, input int k);
-        other = k < z ? k : k + 1;
+    // A distance along the stamp cycle, kept as its half and what the rule
+    // asks of its phase within that half
+    typedef struct packed {
+        logic second_half;    // HALF or more
+        logic zero;           // phase 0
+        logic below_span;     // phase below SPAN
+        logic above_span;     // phase above HALF - SPAN
+        logic below_overlap;  // phase below OVERLAP
+        logic above_overlap;  // phase above HALF - OVERLAP
+    } distance_t;
+
+    localparam distance_t NONE     = '{second_half: 1'b0, zero: 1'b1, below_span: 1'b1, above_span: 1'b0,
+                                       below_overlap: 1'b1, above_overlap: 1'b0};
+    localparam distance_t OPPOSITE = '{second_half: 1'b1, zero: 1'b1, below_span: 1'b1, above_span: 1'b0,
+                                       below_overlap: 1'b1, above_overlap: 1'b0};
+
+    // The distance taken the other way round
+    function automatic distance_t reversed(input distance_t d);
+        reversed.second_half   = d.zero ? d.second_half : !d.second_half;
+        reversed.zero          = d.zero;
+        reversed.below_span    = d.above_span || d.zero;
+        reversed.above_span    = d.below_span && !d.zero;
+        reversed.below_overlap = d.above_overlap || d.zero;
+        reversed.above_overlap = d.below_overlap && !d.zero;
     endfunction
 
+    // Move the far end of the distance by half a cycle
+    function automatic distance_t turned(input distance_t d, input logic turn);
+        turned = d;
+        turned.second_half = d.second_half ^ turn;
+    endfunction
+
+    // The distance is shorter than the limit
+    typedef enum logic [1:0] {LIMIT_HALF, LIMIT_SPAN, LIMIT_OVERLAP} limit_t;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    function automatic logic shorter(input distance_t d, input limit_t limit);
+        case (limit)
+            LIMIT_SPAN:    shorter = !d.second_half && d.below_span;
+            LIMIT_OVERLAP: shorter = !d.second_half && d.below_overlap;
+            default:       shorter = !d.second_half;
+        endcase
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
     // Comparison with a constant, written out so that it maps to LUTs
-    // rather than to a carry chain
     function automatic logic below(input logic [9:0] value, input logic [9:0] bound);
         logic equal;
         below = 1'b0;
@@ -36,221 +76,238 @@ module ks_port_balance #(
         end
     endfunction
 
-    // The reference point (own send or skip point) and the valid others fit
-    // into an arc shorter than the span of the relations given. A snapped
-    // point sits on the reference or on the opposite point, HALF away.
-    // pair_follows holds the arcs between the others' own points.
-    function automatic logic bunched(input logic [2:0] present, input logic [2:0] near,
-                                     input logic [2:0] at_opposite,
-                                     input logic [2:0] reference_to, input logic [2:0] to_reference,
-                                     input logic [2:0] opposite_to, input logic [2:0] to_opposite,
-                                     input logic [8:0] pair_follows);
-        logic from_reference, start, pair;
-        from_reference = 1'b1;
-        bunched = 1'b0;
-        for (int k = 0; k < 3; k++)
-            if (present[k] && !reference_to[k])
-                from_reference = 1'b0;
-        for (int k = 0; k < 3; k++) begin
-            start = present[k] && to_reference[k];
-            for (int m = 0; m < 3; m++) begin
-                if (near[k] && near[m])
-                    pair = at_opposite[k] == at_opposite[m];
-                else if (near[k])
-                    pair = at_opposite[k] ? opposite_to[m] : reference_to[m];
-                else if (near[m])
-                    pair = at_opposite[m] ? to_opposite[k] : to_reference[k];
-                else
-                    pair = pair_follows[3*k + m];
-                if (m != k && present[m] && !pair)
-                    start = 1'b0;
-            end
-            bunched = bunched | start;
-        end
-        bunched = bunched | from_reference;
+    // The k-th channel other than the deciding one
+    function automatic logic [1:0] other(input logic [1:0] deciding, input int k);
+        other = 2'(k) < deciding ? 2'(k) : 2'(k + 1);
     endfunction
 
-    // Channel state after its latest decision. The next sent frame of a
-    // channel is expected at its stamp, or HALF later after a skip.
+    // Channel state after its latest decision
     logic [1:0]  decisions [4];
     logic [3:0]  sent;
     logic [10:0] last [4];
 
-    // Serve the lowest requesting channel
-    logic [3:0]  first;
-    logic [1:0]  deciding;
-    logic [3:0]  count;
-    logic        busy, start, abort;
+    // Serve one requesting channel at a time, the lowest first
+    localparam int HOLD_0 = 0, PAIR_01 = 1, PAIR_02 = 2, GAP_0 = 3, HOLD_1 = 4, GAP_1 = 5, PAIR_12 = 6, GAP_2 = 7;
+    localparam int SEND_HALF = 11, SKIP_SPAN = 12, SEND_OVERLAP = 13, SKIP_OVERLAP = 14, ANSWER = 15;
 
-    assign first = request & -request;
-    assign start = !busy && valid == '0 && request != '0;
-    assign abort = decide != '0 || !request[deciding];
+    logic [3:0] lowest;
+    logic [1:0] deciding;
+    logic [3:0] step;
+    logic       busy, start, interrupted;
 
-    // Pick the operands: three pairs of the others, then the deciding
-    // stamp against each other channel. The choice is registered, so each
-    // step reaches the subtractor one count later.
-    logic [1:0] to_channel, from_channel;
+    assign lowest      = request & -request;
+    assign start       = !busy && valid == '0 && request != '0;
+    assign interrupted = decide != '0;
+
+    // Measure six distances with one subtractor, reading one stamp a cycle
+    // and taking the distance from a held stamp to it: between the other
+    // channels' latest stamps, and from each of them to the deciding stamp.
+    // Three of the reads replace the held stamp.
+    logic [1:0]  read_channel;
+    logic        hold_read;
+    logic [3:0]  measured [3];
+    logic [10:0] held;
 
     always_ff @(posedge clk_byte) begin
-        case (count)
-            4'd0:    begin to_channel <= 2'(other(32'(deciding), 1)); from_channel <= 2'(other(32'(deciding), 0)); end
-            4'd1:    begin to_channel <= 2'(other(32'(deciding), 2)); from_channel <= 2'(other(32'(deciding), 0)); end
-            4'd2:    begin to_channel <= 2'(other(32'(deciding), 2)); from_channel <= 2'(other(32'(deciding), 1)); end
-            4'd3:    begin to_channel <= deciding; from_channel <= 2'(other(32'(deciding), 0)); end
-            4'd4:    begin to_channel <= deciding; from_channel <= 2'(other(32'(deciding), 1)); end
-            default: begin to_channel <= deciding; from_channel <= 2'(other(32'(deciding), 2)); end
+        case (32'(step))
+            HOLD_0:  read_channel <= other(deciding, 0);
+            PAIR_01: read_channel <= other(deciding, 1);
+            PAIR_02: read_channel <= other(deciding, 2);
+            HOLD_1:  read_channel <= other(deciding, 1);
+            PAIR_12: read_channel <= other(deciding, 2);
+            default: read_channel <= deciding;
         endcase
+        hold_read   <= 32'(step) == HOLD_0 || 32'(step) == HOLD_1 || 32'(step) == PAIR_12;
+        measured[0] <= step;
+        measured[1] <= measured[0];
+        measured[2] <= measured[1];
     end
 
-    // Split the stamp distance into half and phase over three stages
+    // Split the difference into its half and phase
     logic [11:0] difference;
     logic [10:0] offset;
     logic [9:0]  phase;
-    logic        far_half;
+    distance_t   result;
+    logic        result_low, result_high;
 
     always_ff @(posedge clk_byte) begin
-        difference <= {1'b0, last[to_channel]} - {1'b0, last[from_channel]};
-        offset     <= 11'(difference + (difference[11] ? 12'(HALF) : -12'(HALF)));
+        difference <= {1'b0, last[read_channel]} - {1'b0, held};
+        if (hold_read)
+            held <= last[read_channel];
+        offset <= 11'(difference + (difference[11] ? 12'(HALF) : -12'(HALF)));
     end
 
-    assign far_half = !offset[10];
-    assign phase    = offset[9:0] + (offset[10] ? 10'(HALF) : 10'd0);
+    assign phase = offset[9:0] + (offset[10] ? 10'(HALF) : 10'd0);
 
-    // Shift the relations of each step along, so that the oldest step
-    // is in slot 5 when the count reaches LAST
-    localparam int FAR_HALF = 5, LOW = 4, HIGH = 3, IN_SPAN = 2, PAST_REST = 1, ZERO = 0;
+    always_comb begin
+        result.second_half   = !offset[10];
+        result.zero          = phase == 10'd0;
+        result.below_span    = below(phase, 10'(SPAN));
+        result.above_span    = !below(phase, 10'(HALF - SPAN + 1));
+        result.below_overlap = below(phase, 10'(OVERLAP));
+        result.above_overlap = !below(phase, 10'(HALF - OVERLAP + 1));
+        result_low           = below(phase, 10'(WINDOW + 1));
+        result_high          = !below(phase, 10'(HALF - WINDOW));
+    end
 
-    logic [5:0] slot [6];
+    // Keep each distance under the name of its step. between[] holds the
+    // pairs 01, 02 and 12, each from the latest stamp of the lower other
+    // channel to that of the higher one, and gap[k] runs from other k's
+    // latest stamp to the deciding stamp.
+    distance_t  between [3];
+    distance_t  gap [3];
+    logic [2:0] gap_low, gap_high;
 
     always_ff @(posedge clk_byte) begin
-        slot[0] <= {far_half, below(phase, 10'(WINDOW + 1)), !below(phase, 10'(HALF - WINDOW)),
-                    below(phase, 10'(SPAN)), !below(phase, 10'(HALF - SPAN + 1)), phase == 10'd0};
-        for (int s = 1; s < 6; s++)
-            slot[s] <= slot[s-1];
+        case (32'(measured[2]))
+            PAIR_01: between[0] <= result;
+            PAIR_02: between[1] <= result;
+            PAIR_12: between[2] <= result;
+            GAP_0:   {gap[0], gap_low[0], gap_high[0]} <= {result, result_low, result_high};
+            GAP_1:   {gap[1], gap_low[1], gap_high[1]} <= {result, result_low, result_high};
+            GAP_2:   {gap[2], gap_low[2], gap_high[2]} <= {result, result_low, result_high};
+            default: ;
+        endcase
     end
 
-    // Apply the skip points of the other channels
-    logic [2:0]  other_sent, other_decimate;
-    logic [1:0]  other_decisions [3];
-    logic [2:0]  gap_half, low, high;
-    logic [2:0]  near_zero, near_half, fresh, other_valid, near;
-    logic [8:0]  pair_follows, pair_follows_half;
-    logic [5:0]  pair [3];
-    logic [5:0]  gap [3];
-    logic [2:0]  pair_half;
-
-    always_comb begin
-        for (int k = 0; k < 3; k++) begin
-            other_sent[k]      = sent[other(32'(deciding), k)];
-            other_decimate[k]  = decimate[other(32'(deciding), k)];
-            other_decisions[k] = decisions[other(32'(deciding), k)];
-            pair[k]            = slot[5 - k];
-            gap[k]             = slot[2 - k];
-        end
-        pair_half[0] = pair[0][FAR_HALF] ^ other_sent[0] ^ other_sent[1];
-        pair_half[1] = pair[1][FAR_HALF] ^ other_sent[0] ^ other_sent[2];
-        pair_half[2] = pair[2][FAR_HALF] ^ other_sent[1] ^ other_sent[2];
-
-        // Arcs between the others' points, for k before m and m before k
-        pair_follows      = '1;
-        pair_follows_half = '1;
-        for (int k = 0; k < 3; k++) begin
-            for (int m = k + 1; m < 3; m++) begin
-                pair_follows[3*k + m]      = !pair_half[k + m - 1] && pair[k + m - 1][IN_SPAN];
-                pair_follows[3*m + k]      = pair_half[k + m - 1] ? pair[k + m - 1][PAST_REST] : pair[k + m - 1][ZERO];
-                pair_follows_half[3*k + m] = !pair_half[k + m - 1];
-                pair_follows_half[3*m + k] = pair_half[k + m - 1] ^ pair[k + m - 1][ZERO];
-            end
-        end
-    end
-
-    // Decide from the stored relations
-    logic [2:0]  own_to_other, other_to_own, skip_to_other, other_to_skip;
-    logic [2:0]  own_to_other_half, other_to_own_half, skip_to_other_half, other_to_skip_half;
-    logic [2:0]  first_half;
-    logic [1:0]  ahead, behind;
-    logic        blocked, enough, bunched_send, bunched_skip, choice;
-
-    always_comb begin
-        blocked = 1'b0;
-        for (int k = 0; k < 3; k++) begin
-            gap_half[k]    = gap[k][FAR_HALF] ^ !other_sent[k];
-            low[k]         = gap[k][LOW];
-            high[k]        = gap[k][HIGH];
-            near_zero[k]   = gap_half[k] ? high[k] : low[k];
-            near_half[k]   = gap_half[k] ? low[k] : high[k];
-            fresh[k]       = other_sent[k] ? near_zero[k] : near_half[k];
-            other_valid[k] = other_decimate[k] && other_decisions[k] > (fresh[k] ? 2'd1 : 2'd0);
-            near[k]        = low[k] || high[k];
-
-            // Snap a channel that starts in_span WINDOW onto the own points
-            if (near[k]) begin
-                own_to_other[k]  = !near_half[k];
-                other_to_own[k]  = !near_half[k];
-                skip_to_other[k] = near_half[k];
-                other_to_skip[k] = near_half[k];
-            end else begin
-                own_to_other[k]  = gap_half[k] && gap[k][PAST_REST];
-                other_to_own[k]  = !gap_half[k] && gap[k][IN_SPAN];
-                skip_to_other[k] = !gap_half[k] && gap[k][PAST_REST];
-                other_to_skip[k] = gap_half[k] && gap[k][IN_SPAN];
-            end
-            own_to_other_half[k]  = near[k] ? !near_half[k] : gap_half[k];
-            other_to_own_half[k]  = near[k] ? !near_half[k] : !gap_half[k];
-            skip_to_other_half[k] = near[k] ? near_half[k] : !gap_half[k];
-            other_to_skip_half[k] = near[k] ? near_half[k] : gap_half[k];
-            first_half[k]         = near[k] ? !near_half[k] : gap_half[k];
-
-            // Leave an extra frame to the lower of two channels that start together
-            if (other_valid[k] && near[k] && k < 32'(deciding))
-                blocked = 1'b1;
-        end
-        enough = 2'(other_valid[0]) + 2'(other_valid[1]) + 2'(other_valid[2]) >= 2'd2;
-        ahead  = 2'(other_valid[0] & first_half[0]) + 2'(other_valid[1] & first_half[1])
-               + 2'(other_valid[2] & first_half[2]);
-        behind = 2'(other_valid[0] & !first_half[0]) + 2'(other_valid[1] & !first_half[1])
-               + 2'(other_valid[2] & !first_half[2]);
-
-        // Skipping bunches the frames when they fit into an arc shorter
-        // than SPAN, and an extra frame must leave no gap above HALF
-        bunched_send = bunched(other_valid, near, near_half, own_to_other_half, other_to_own_half,
-                               skip_to_other_half, other_to_skip_half, pair_follows_half);
-        bunched_skip = bunched(other_valid, near, ~near_half, skip_to_other, other_to_skip,
-                               own_to_other, other_to_own, pair_follows);
-
-        // Send after a skip, and an extra frame where skipping would bunch
-        // the next sent frames and sending spreads them. A first frame after
-        // a reset takes the side that is not bunched, or else is sent when
-        // more of the others' next sent frames start in_span the coming half
-        // cycle than after it.
-        if (decisions[deciding] != 2'd0 && !sent[deciding])
-            choice = 1'b1;
-        else if (decisions[deciding] != 2'd0)
-            choice = enough && !blocked && bunched_skip && !bunched_send;
-        else if (enough && bunched_skip != bunched_send)
-            choice = bunched_skip;
+    // The place in between[] of the pair of other channels k and m
+    function automatic int pair(input int k, input int m);
+        if (k + m == 1)
+            pair = 0;
+        else if (k + m == 2)
+            pair = 1;
         else
-            choice = ahead > behind;
+            pair = 2;
+    endfunction
+
+    // Place the other channels' points, their next sent frame starts. A
+    // skipped frame puts the point half a cycle after its stamp.
+    localparam int OWN = 3;
+
+    logic [2:0] other_sent, near, opposite, fresh, counted, placed;
+    distance_t  apart [4][4];
+
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            other_sent[k] = sent[other(deciding, k)];
+            apart[k][OWN] = turned(gap[k], !other_sent[k]);
+            apart[OWN][k] = reversed(apart[k][OWN]);
+
+            // A point within WINDOW of the deciding stamp or of the skip
+            // point is taken as exactly there
+            near[k]     = gap_low[k] || gap_high[k];
+            opposite[k] = apart[k][OWN].second_half ? gap_low[k] : gap_high[k];
+
+            // Count a channel that decided within WINDOW only by its decision before
+            fresh[k]   = near[k] && (opposite[k] ^ other_sent[k]);
+            counted[k] = decimate[other(deciding, k)] && decisions[other(deciding, k)] > (fresh[k] ? 2'd1 : 2'd0);
+            placed[k]  = counted[k] && !near[k];
+        end
+
+        for (int k = 0; k < 3; k++)
+            for (int m = 0; m < 3; m++)
+                if (k < m)
+                    apart[k][m] = turned(between[pair(k, m)], other_sent[k] ^ other_sent[m]);
+                else if (k > m)
+                    apart[k][m] = reversed(turned(between[pair(k, m)], other_sent[k] ^ other_sent[m]));
+                else
+                    apart[k][m] = NONE;
+        apart[OWN][OWN] = NONE;
     end
 
-    // Run one decision at a time and hold the answer until it is taken.
-    // Any decision of another channel restarts the steps, so an answer
-    // always rests on the state of its own cycle.
+    // Test one arc a cycle: the own point and the counted points fit into
+    // an arc shorter than the limit, with the own point at the deciding stamp
+    // (send) or half a cycle later (skip). A point taken as exactly on the
+    // own point changes nothing, and one exactly opposite leaves no such
+    // arc. Each of the other points is tried as the start of the arc.
+    logic   skip, bunched, fits, from_first;
+    limit_t limit;
+    logic   send_bunched_half, skip_bunched_span, send_bunched_overlap, skip_bunched_overlap;
+
+    always_comb begin
+        case (32'(step))
+            SEND_HALF:    begin skip = 1'b0; limit = LIMIT_HALF; end
+            SKIP_SPAN:    begin skip = 1'b1; limit = LIMIT_SPAN; end
+            SEND_OVERLAP: begin skip = 1'b0; limit = LIMIT_OVERLAP; end
+            default:      begin skip = 1'b1; limit = LIMIT_OVERLAP; end
+        endcase
+
+        bunched = 1'b1;
+        for (int k = 0; k < 3; k++)
+            if (counted[k] && near[k] && opposite[k] != skip)
+                bunched = 1'b0;
+        fits = 1'b0;
+        for (int first = 0; first < 4; first++) begin
+            from_first = first == OWN || placed[first];
+            for (int point = 0; point < 4; point++)
+                if (point != first && (point == OWN || placed[point])
+                    && !shorter(turned(apart[first][point], skip && (first == OWN || point == OWN)), limit))
+                    from_first = 1'b0;
+            fits = fits || from_first;
+        end
+        bunched = bunched && fits;
+    end
+
+    always_ff @(posedge clk_byte) begin
+        case (32'(step))
+            SEND_HALF:    send_bunched_half <= bunched;
+            SKIP_SPAN:    skip_bunched_span <= bunched;
+            SEND_OVERLAP: send_bunched_overlap <= bunched;
+            SKIP_OVERLAP: skip_bunched_overlap <= bunched;
+            default: ;
+        endcase
+    end
+
+    // Decide by the numbered steps of the rule
+    logic first_frame, after_skip, free_choice, extra_frame, overlap_frame, blocked, choice;
+
+    always_comb begin
+        // Step 2, first frame: channels 0 and 2 send, 1 and 3 skip
+        first_frame = decisions[deciding] == 2'd0;
+
+        // Step 3, send after a skip
+        after_skip = !sent[deciding];
+
+        // Leave an extra frame to the lowest of channels that start together
+        blocked = 1'b0;
+        for (int k = 0; k < 3; k++)
+            if (counted[k] && near[k] && other(deciding, k) < deciding)
+                blocked = 1'b1;
+        free_choice = (counted[0] && (counted[1] || counted[2]) || counted[1] && counted[2]) && !blocked;
+
+        // Step 4, extra frame: skipping bunches the points within SPAN and
+        // sending leaves no gap above HALF
+        extra_frame = free_choice && skip_bunched_span && !send_bunched_half;
+
+        // Step 5, overlap frame: skipping puts the points within OVERLAP and
+        // sending does not
+        overlap_frame = free_choice && skip_bunched_overlap && !send_bunched_overlap;
+
+        // Step 6, skip: when no step above sends
+        if (first_frame)
+            choice = !deciding[0];
+        else
+            choice = after_skip || extra_frame || overlap_frame;
+    end
+
+    // Run the measurements and hold the answer until it is taken. Another
+    // channel's decision restarts the steps of the same channel, because the
+    // deciding stamp already stands in its place of last[].
     always_ff @(posedge clk_byte) begin
         if (rst_byte) begin
             busy  <= 1'b0;
-            count <= '0;
+            step  <= '0;
             valid <= '0;
             send  <= '0;
         end else if (start) begin
             busy     <= 1'b1;
-            count    <= '0;
-            deciding <= 2'(first[1] | first[3]) | {first[2] | first[3], 1'b0};
+            step     <= '0;
+            deciding <= 2'(lowest[1] | lowest[3]) | {lowest[2] | lowest[3], 1'b0};
         end else if (busy) begin
-            count <= count + 4'd1;
-            if (abort) begin
+            step <= interrupted ? '0 : step + 4'd1;
+            if (!request[deciding]) begin
                 busy <= 1'b0;
-            end else if (count == 4'(LAST)) begin
+            end else if (step == 4'(ANSWER) && !interrupted) begin
                 busy            <= 1'b0;
                 valid[deciding] <= 1'b1;
                 send[deciding]  <= choice;
@@ -261,25 +318,26 @@ module ks_port_balance #(
         end
     end
 
-    // Record every decision. The deciding stamp is stored at the start so
-    // that the steps can read it from the same place as the others.
+    // Record every decision. Step 1, restart: a dec reset seen on the line
+    // SRAM crossings forgets every decision, as a byte reset does, and a
+    // decision taken meanwhile is not kept.
     always_ff @(posedge clk_byte) begin
-        if (rst_byte) begin
-            sent <= '0;
-            for (int c = 0; c < 4; c++) begin
-                decisions[c] <= '0;
-                last[c]      <= '0;
-            end
-        end else begin
-            for (int c = 0; c < 4; c++) begin
-                if (decide[c] || (start && first[c]))
-                    last[c] <= stamp[11*c +: 11];
-                if (decide[c]) begin
-                    decisions[c] <= decisions[c] == 2'd2 ? 2'd2 : decisions[c] + 2'd1;
-                    sent[c]      <= !decimate[c] || send[c];
-                end
+        for (int c = 0; c < 4; c++) begin
+            if (decide[c] || (start && lowest[c]))
+                last[c] <= stamp[11*c +: 11];
+            if (decide[c]) begin
+                decisions[c] <= decisions[c] == 2'd2 ? 2'd2 : decisions[c] + 2'd1;
+                sent[c]      <= !decimate[c] || send[c];
             end
         end
+        if (rst_byte || restart) begin
+            sent <= '0;
+            for (int c = 0; c < 4; c++)
+                decisions[c] <= '0;
+        end
+        if (rst_byte)
+            for (int c = 0; c < 4; c++)
+                last[c] <= '0;
     end
 
 endmodule
