@@ -31,10 +31,9 @@ module ks_port_balance #(
         logic above_overlap;  // phase above HALF - OVERLAP
     } distance_t;
 
-    localparam distance_t NONE     = '{second_half: 1'b0, zero: 1'b1, below_span: 1'b1, above_span: 1'b0,
-                                       below_overlap: 1'b1, above_overlap: 1'b0};
-    localparam distance_t OPPOSITE = '{second_half: 1'b1, zero: 1'b1, below_span: 1'b1, above_span: 1'b0,
-                                       below_overlap: 1'b1, above_overlap: 1'b0};
+    // Exactly zero and exactly half a cycle, fields in the order above
+    localparam distance_t NONE     = 6'b011010;
+    localparam distance_t OPPOSITE = 6'b111010;
 
     // The distance taken the other way round
     function automatic distance_t reversed(input distance_t d);
@@ -186,17 +185,19 @@ module ks_port_balance #(
 
     logic [2:0] other_sent, near, opposite, fresh, counted, placed;
     distance_t  apart [4][4];
+    distance_t  to_own;
 
     always_comb begin
         for (int k = 0; k < 3; k++) begin
             other_sent[k] = sent[other(deciding, k)];
-            apart[k][OWN] = turned(gap[k], !other_sent[k]);
-            apart[OWN][k] = reversed(apart[k][OWN]);
+            to_own        = turned(gap[k], !other_sent[k]);
+            apart[k][OWN] = to_own;
+            apart[OWN][k] = reversed(to_own);
 
             // A point within WINDOW of the deciding stamp or of the skip
             // point is taken as exactly there
             near[k]     = gap_low[k] || gap_high[k];
-            opposite[k] = apart[k][OWN].second_half ? gap_low[k] : gap_high[k];
+            opposite[k] = to_own.second_half ? gap_low[k] : gap_high[k];
 
             // Count a channel that decided within WINDOW only by its decision before
             fresh[k]   = near[k] && (opposite[k] ^ other_sent[k]);
