@@ -152,7 +152,7 @@ module kingsnake_top #(
     logic [35:0]  wr_line, rd_req_line;
     logic [255:0] wr_data, rd_data;
 
-    logic [3:0]   entry_valid, word_valid, word_ready, entry_done;
+    logic [3:0]   entry_valid, word_valid, word_ready, entry_done, crossing_ready;
     logic [151:0] entry_tag;
     logic [127:0] word_data;
 
@@ -178,7 +178,7 @@ module kingsnake_top #(
             .clk_byte(clk_byte), .rst_byte(rst_byte_local[c]),
             .entry_valid(entry_valid[c]), .entry_tag(entry_tag[38*c +: 38]),
             .word_valid(word_valid[c]), .word_data(word_data[32*c +: 32]),
-            .word_ready(word_ready[c]), .entry_done(entry_done[c]),
+            .word_ready(word_ready[c]), .entry_done(entry_done[c]), .crossing_ready(crossing_ready[c]),
             .status_line_lock(status_line_lock[c]), .status_carrier(status_carrier[c]),
             .status_signal(status_signal[c]), .stat_state(stat_state[2*c +: 2]),
             .stat_relock(stat_relock[c]), .stat_flagged(stat_flagged[c]),
@@ -222,7 +222,7 @@ module kingsnake_top #(
         .cfg_port_down(cfg_port_down),
         .entry_valid(entry_valid), .entry_tag(entry_tag),
         .word_valid(word_valid), .word_data(word_data),
-        .word_ready(word_ready), .entry_done(entry_done),
+        .word_ready(word_ready), .entry_done(entry_done), .crossing_ready(crossing_ready),
         .pkt_valid(pkt_valid), .pkt_ready(pkt_ready), .pkt_long(pkt_long),
         .pkt_data_id(pkt_data_id), .pkt_field(pkt_field), .pkt_done(pkt_done),
         .port_word_valid(port_word_valid), .port_word_data(port_word_data),

@@ -37,6 +37,7 @@ module ks_channel #(
     output logic [31:0] word_data,
     input  logic        word_ready,
     input  logic        entry_done,
+    output logic        crossing_ready,
 
     output logic        status_line_lock,
     output logic        status_carrier,
@@ -176,7 +177,8 @@ module ks_channel #(
         .word_data(word_data),
         .word_ready(word_ready),
         .entry_done(entry_done),
-        .stat_underrun(stat_underrun)
+        .stat_underrun(stat_underrun),
+        .crossing_ready(crossing_ready)
     );
 
 endmodule

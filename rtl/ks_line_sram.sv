@@ -19,7 +19,8 @@ module ks_line_sram (
     output logic [31:0] word_data,
     input  logic        word_ready,
     input  logic        entry_done,
-    output logic        stat_underrun
+    output logic        stat_underrun,
+    output logic        crossing_ready
 );
 
     localparam int SLOTS = 6;
@@ -465,5 +466,6 @@ module ks_line_sram (
     end
 
     assign entry_valid = released;
+    assign crossing_ready = fifo_rd_ready;
 
 endmodule

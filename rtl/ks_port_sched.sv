@@ -19,6 +19,7 @@ module ks_port_sched
     input  logic [127:0] word_data,
     output logic [3:0]   word_ready,
     output logic [3:0]   entry_done,
+    input  logic [3:0]   crossing_ready,
 
     output logic [1:0]   pkt_valid,
     input  logic [1:0]   pkt_ready,
@@ -110,6 +111,7 @@ module ks_port_sched
     ks_port_balance balance (
         .clk_byte(clk_byte),
         .rst_byte(rst_byte),
+        .restart(crossing_ready != 4'hF),
         .request(balance_request),
         .decide(decide),
         .decimate(decimate),

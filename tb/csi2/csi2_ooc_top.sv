@@ -20,6 +20,7 @@ module csi2_ooc_top (
     input  logic [127:0] word_data,
     output logic [3:0]   word_ready,
     output logic [3:0]   entry_done,
+    input  logic [3:0]   crossing_ready,
     output logic [3:0]   skipped,
 
     output logic [39:0]  hs_bits,
@@ -42,7 +43,7 @@ module csi2_ooc_top (
         .cfg_valid(cfg_valid), .cfg_ch_enable(cfg_ch_enable), .cfg_port_enable(cfg_port_enable),
         .cfg_port_map(cfg_port_map), .cfg_port_down(cfg_port_down), .port_running(port_running),
         .entry_valid(entry_valid), .entry_tag(entry_tag), .word_valid(word_valid),
-        .word_data(word_data), .word_ready(word_ready), .entry_done(entry_done),
+        .word_data(word_data), .word_ready(word_ready), .entry_done(entry_done), .crossing_ready(crossing_ready),
         .pkt_valid(pkt_valid), .pkt_ready(pkt_ready), .pkt_long(pkt_long),
         .pkt_data_id(pkt_data_id), .pkt_field(pkt_field), .pkt_done(pkt_done),
         .port_word_valid(port_word_valid), .port_word_data(port_word_data),

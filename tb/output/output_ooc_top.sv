@@ -160,7 +160,8 @@ module output_ooc_top #(
         .word_data(word_data),
         .word_ready(word_ready),
         .entry_done(entry_done),
-        .stat_underrun(stat_underrun)
+        .stat_underrun(stat_underrun),
+        .crossing_ready()
     );
 
 endmodule

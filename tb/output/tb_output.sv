@@ -78,7 +78,7 @@ module tb_output #(
     logic [37:0] line_tag;
     logic [31:0] line_data;
 
-    logic        entry_valid, word_valid, word_ready, entry_done;
+    logic        entry_valid, word_valid, word_ready, entry_done, crossing_ready;
     logic [37:0] entry_tag;
     logic [31:0] word_data;
 

@@ -110,7 +110,7 @@ module unit_output_top #(
         .clk_byte(clk_byte), .rst_byte(rst_byte),
         .entry_valid(entry_valid), .entry_tag(entry_tag),
         .word_valid(word_valid), .word_data(word_data), .word_ready(word_ready),
-        .entry_done(entry_done), .stat_underrun(stat_underrun)
+        .entry_done(entry_done), .stat_underrun(stat_underrun), .crossing_ready()
     );
 
 endmodule
