@@ -265,10 +265,11 @@ dec    ``adc_clk`` keeps running. Every channel restarts its decoder and frame
        1. Black words also replace the snapshot words that an entry in
        progress has not yet sent, so a cut embedded-data packet carries 0x10
        and 0x80 bytes in their place. The next snapshot counts fields from
-       0. The port scheduler keeps its balance state, so the decimated
-       channels' points stay on the old stamp count until each has decided
-       a new frame, and the next decisions compare the new stamps with them.
-       SDRAM traffic of the channels stops while the refresh goes on.
+       0. The port scheduler sees the reset on the line SRAM crossings and
+       forgets every channel's balance decisions, so the first frame of each
+       decimated channel after it is sent on channels 0 and 2 and skipped on
+       channels 1 and 3 (see *CSI-2 ports*, *Balanced failover*). SDRAM
+       traffic of the channels stops while the refresh goes on.
 mem    At once ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n`` and
        ``sdram_we_n`` go high, ``sdram_cke`` goes low, ``sdram_dqm`` goes
        high and ``sdram_dq`` is released, because these I/O registers reset
@@ -283,14 +284,14 @@ byte   Both ports stop at once and abandon the packet in progress, an
        offered during the reset are dropped, and each channel resumes at its
        next frame start, whose entry carries its own snapshot words. The
        scheduler forgets the balance state, so each decimated channel's first
-       frame is decided by the rule for a first frame (see *CSI-2 ports*,
-       *Balanced failover*).
+       frame is split by channel number as after a dec reset.
 sclk_a Port A stops at once and its lanes return to LP-11, and the packet in
        progress is abandoned. The scheduler drops the rest of that frame.
        After the release the port runs ``t_init`` and the clock lane entry
        again. The balance state is not touched and counts the cut frame as
-       sent, so a decimated channel normally skips its next frame as well.
-       Port B is not affected.
+       sent, so a decimated channel skips its next frame as well, and its
+       next whole frame can start 3000 line periods (four frame periods)
+       after its last whole one. Port B is not affected.
 sclk_b As sclk_a, for port B.
 ref    Only ``rst_n`` resets clk_ref, and it resets every other domain too.
 ====== =====================================================================

@@ -527,3 +527,55 @@ reading of release 1.0 by a board team added cases X1 to X6.
      - ``release-model``, ``stamp-selftest``, ``summary-selftest``,
        ``tb_xcheck_hs_prepare``, ``tb_xcheck_clk_prepare`` and their
        negative ``tb_xcheck_prepare_negative``
+
+Release 1.2 review
+------------------
+
+The plan for release 1.2 was reviewed in the same way before any of it was
+built. The rows below are those of the balanced failover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - Points at 0, 375, 750 and 1125 and an sclk reset at stamp 500 cut the
+       frames at 0 and 375. Counted as skipped, they move their channels onto
+       750 and 1125, and all four are inside sent frames from 1125 to 1470.
+       After a dec reset the four cameras lock together, every first frame
+       starts within 3 us of one stamp, no channel has a point, and all four
+       decide alike.
+     - high
+     - A cut frame keeps counting as sent, so its channel's next whole frame
+       can start 3000 line periods after its last whole one. The scheduler
+       sees a dec reset on the line SRAM crossings and forgets every
+       decision, and channels with no decision since then are split by
+       channel number (0 and 2 send, 1 and 3 skip).
+     - ``port_balance-case-r19_sclk`` and its negative
+       ``-r19_sclk_negative``, ``-r19_dec_reset``, ``-r19_byte_reset``,
+       ``port_balance-sweep-restart-skip-run``; ``unit_port_balance-r19_sclk``,
+       ``-r19_dec_reset``, ``-r19_byte_reset`` with the planted copy without
+       step 2. Each reset alone while a port decimates at the top level, and
+       at full size for dec and sclk of the carrying port: open
+   * - R20
+     - With healthy points at 0, 375 and 1312, each after a skip, a channel
+       relocking at 1200 overlaps the other three from 1875 to 1922 if it
+       sends and from 1950 to 2034 if it skips. The overlapping phases span
+       881 line periods, more than one skip moves, and a second skip would
+       take the relock at the port to 10.04 fields.
+     - medium
+     - No channel skips two frames in a row. Step 5 sends a frame where that
+       removes the overlap. What remains lies within the relocked channel's
+       first sent frame, at most 720 line periods, and fits the lanes at the
+       D-PHY maxima (*CSI-2 ports*, *Relocks*).
+     - ``port_balance-case-r20``, ``-r20_send``, ``-relock_overlap`` and its
+       negative, ``port_balance-sweep-*`` in steps of 50 line periods, the
+       sweep in steps of 10 by hand (*CSI-2 ports*, *Relocks*);
+       ``unit_port_balance-r13_1200``, ``-relock_overlap`` with the planted
+       copy without step 5. Relock at the port in failover within ten fields
+       at 720 lines: open
