@@ -169,7 +169,12 @@ inside sent frames at once. After a byte reset the cameras keep their phases,
 and step 2 splits the channels by number wherever their first frames fall.
 For some phases that leaves four channels inside sent frames in the first
 two frame periods after the reset, until steps 4 and 5 have restored the
-order. How often that happens is measured in the model.
+order. ``balance_stress --sweep 10`` (commit a8e3a2f) plays every set of four
+first frame starts, each in steps of 10 line periods across a frame period
+after the restart. Of its 31,640,625 sets, 13.77 % put four channels inside
+sent frames, for at most 710 line periods (first frames of vc0 and vc2 at
+740, of vc1 and vc3 at 0) and never later than 1460 line periods after the
+restart. No channel skips two frames in a row.
 
 A frame that an sclk reset cuts on the carrying port counts as sent, so its
 channel skips its next frame. Its next whole frame then starts 3000 line
@@ -197,9 +202,41 @@ overlap starts. Where no such frame exists, the overlap remains. It lies
 within the relocked channel's first sent frame, and the decisions that
 follow restore the order with extra frames.
 
-During such an overlap four line packets share every line period: 2728 of
-3300 byte cycles at the reset counts (82.7 % of each lane) and 3292 of the
-shortest line period of 3299.3 cycles at the D-PHY maxima (99.8 %).
+The same sweep plays a relock in the model from every set of points in
+steps of 10 line periods: each channel as the relocked one, the three healthy
+points over the whole cycle, the frame that the relock cuts started 10 to 750
+line periods before the relock and sent or skipped, and the first frame of
+the new phase at the relock. Sets whose four points lie within 722 line
+periods before the relock are left out, because the rule keeps healthy points
+out of such an arc. Each run follows 8 frame periods after the relock.
+
+=========================================== ====================
+Line periods with four channels inside      Share of the relocks
+=========================================== ====================
+none                                        82.18 %
+1 to 50                                     4.41 %
+51 to 100                                   3.54 %
+101 to 150                                  2.79 %
+151 to 200                                  2.15 %
+201 to 250                                  1.62 %
+251 to 300                                  1.18 %
+301 to 720                                  2.13 %
+=========================================== ====================
+
+Of the 1,110,369,000 relocks, none puts four channels inside sent frames
+outside the relocked channel's first sent frame, no channel skips two frames
+in a row, the sent frames of a healthy channel are at most 1500 line periods
+apart, and the relocked channel's first sent frame starts at most 750 line
+periods after its relock. In steps of 25 line periods, 17.53 % of the relocks
+put four inside, and 18.17 % without step 5.
+
+The bound of 720 line periods is the whole of the relocked channel's first
+sent frame. It is reached when the three healthy points coincide, with the
+relocked channel's old point nearly opposite them, and the relock puts its
+new phase on theirs after a skipped frame. During such an overlap four line
+packets share every line period: 2728 of 3300 byte cycles at the reset counts
+(82.7 % of each lane) and 3292 of the shortest line period of 3299.3 cycles at
+the D-PHY maxima (99.8 %).
 
 At the D-PHY maxima a short packet burst takes 182 byte cycles and the
 embedded-data packet of 20 bytes 188. The line period in which a frame
@@ -216,6 +253,41 @@ in a period that already has three channels. ``tb_port_full`` runs four
 channels on one port at every D-PHY maximum, where the short fields put all
 four frames on the lanes together, and counts no overrun.
 
+Review cases
+^^^^^^^^^^^^
+
+The cases of the review are named runs of the model (``balance_stress
+--cases review``, check names ``port_balance-case-*``) and scenarios of the
+unit bench (``unit_port_balance-*``), which run in ``make port_balance``.
+Line periods are taken from the frame starts, without the scheduler's
+latency.
+
+================================ ====================== ======================================
+Case                             Runs                   Result
+================================ ====================== ======================================
+R20: healthy points at 0, 375    ``r20``, bench         vc1 skips its first new frame, four
+and 1312, each after a skip,     ``r13_1200``           inside from 1950 to 2032 (82 line
+vc1 relocks at 1200 from a                              periods) within its first sent frame,
+frame it sent                                           no healthy interval above 1500
+the same, vc1 sending            ``r20_send``           four inside from 1875 to 1920 (45)
+R13: vc1 relocks at 450 from a   bench ``r13_450``      vc1 sends, four inside for 82 line
+frame it skipped                                        periods within that frame
+step 5: healthy points 75, 175   ``relock_overlap``,    vc1 sends its first new frame, at
+and 735 after the relock, vc1    bench                  most three inside; without step 5
+relocks from a frame it sent     ``relock_overlap``     four for 45 line periods
+R19 sclk: points at 0, 375, 750  ``r19_sclk``, bench    at most two inside; the cut channels
+and 1125, sclk reset at stamp    ``r19_sclk``           skip their next frames, next whole
+500                                                     frame 3000 line periods after the last
+                                                        (2280 after its end); counted as
+                                                        skipped, four for 345 line periods
+R19 dec reset: four first frames ``r19_dec_reset``,     vc0 and vc2 send, vc1 and vc3 skip,
+within 0.06 line periods of one  bench                  at most two inside; with every first
+stamp                            ``r19_dec_reset``      frame sent four for 719 line periods
+byte reset, first frames at 740, ``r19_byte_reset``,    the same split, at most two inside;
+745, 750 and 755                 bench                  every first frame sent gives four for
+                                 ``r19_byte_reset``     705 line periods
+================================ ====================== ======================================
+
 Implementation
 ^^^^^^^^^^^^^^
 
@@ -226,13 +298,39 @@ stamp. It keeps each as its half of the cycle and what steps 4 and 5 ask of
 its phase, under the name of its step. A point taken as exactly on the own
 point adds nothing to an arc, and one exactly opposite leaves no arc shorter
 than half the cycle, so only the other points need the measured distances.
-The four arcs of steps 4 and 5 are then tested one a cycle, and the answer is
-registered with a valid strobe 14 cycles after the start, about 16 cycles
-after the request when nothing else is pending and at most 32 in the unit
-bench, where two channels wait together. Any decision of another channel
+It reads one stamp a cycle and subtracts a held one, which three of the eight
+reads replace. The four arcs of steps 4 and 5 are then tested one a cycle, and
+the answer is registered with a valid strobe 16 cycles after the start, 18
+cycles after the request when nothing else is pending and at most 36 in the
+unit bench, where two channels wait together. Any decision of another channel
 during the measurements starts them again for the same channel, so the
 answer always rests on the state of the cycle that gives it. Channels that do
 not decimate are decided at once and only recorded.
+
+The figures below come from the same flow for the release 1.1 form (commit
+a1c6c14) and this one (commit 9b5f50e). ``make ooc UNIT=ks_port_balance`` and
+``make ooc UNIT=ks_port_sched`` give the unit counts after synthesis, the
+LUT4 after pack and the clock out of context, and ``csi2-ooc`` those of the
+scheduler and both ports. The LUT mapping moves by tens of LUT4 with edits
+that leave the logic alone, and the unit comes out smaller alone and larger
+inside the scheduler.
+
+=================================== ============ ============
+Figure                              a1c6c14      9b5f50e
+=================================== ============ ============
+balance alone, LUT4 after synthesis 337          291
+balance alone, carry cells          16           16
+balance alone, flip-flops           130          168
+balance alone, LUT4 after pack      383          337
+balance alone, ``clk_byte``         138.1 MHz    167.0 MHz
+scheduler, LUT4 after synthesis     1,035        1,095
+scheduler, LUT4 after pack          1,101        1,161
+scheduler, ``clk_byte``             131.8 MHz    136.2 MHz
+``csi2-ooc``, LUT4 after synthesis  1,884        1,811
+``csi2-ooc``, ``clk_byte``          122.7 MHz    129.5 MHz
+=================================== ============ ============
+
+The target of ``csi2-ooc`` on ``clk_byte`` is 99 MHz, a third above 74.25 MHz.
 
 Verification
 ^^^^^^^^^^^^
@@ -251,6 +349,29 @@ of the rules. The same target runs the model alone over long random drifts
 and relocks, the review cases, and the relock and restart sweep in steps of
 50 line periods. A model that sends every first frame, one without step 5
 and one that suppresses extra frames must each fail.
+
+The longer model runs below were run by hand on commit a8e3a2f. Each random
+run starts from a restart, and its figures leave out the first three frame
+periods unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Run
+     - Result
+   * - ``balance_stress --runs 1000 --periods 20000 --seed 1000``, random
+       phases and drifts up to 100 ppm, 185.2 hours of traffic
+     - At most three inside, 11.4 extra frames an hour, two extra frames of
+       a port 114 line periods apart at the closest, no skip run above one,
+       sent frames at most 1500.15 line periods apart. In 190 runs four were
+       inside in the first three frame periods, for up to 613 line periods.
+   * - ``balance_stress --runs 1000 --periods 400 --relocks 3``
+     - Four inside only within a relocked channel's first sent frame, at
+       most 638 line periods in a run. Healthy channels' sent frames at most
+       1500.15 line periods apart.
+   * - ``balance_stress --sweep 10``
+     - The relock and restart sweeps above.
 
 Link down
 ~~~~~~~~~
