@@ -292,3 +292,10 @@ keeps them visible in every run without failing CI or the release.
     it and the interval wraps (18,446,744,073.7 ms), so that negative is
     rejected for the wrong reason and its power there is not shown. The other
     checks gave the same results as in the release run.
+37. A frame dropped because its virtual channel is still open on its port
+    counts as sent in `ks_port_balance`, as the specification decides. A
+    decimated channel that skipped frame n and loses frame n+1 this way also
+    skips frame n+2, so its sent frames n-1 and n+3 are four frame periods
+    apart, against the two that balanced failover keeps otherwise. Duplicate
+    virtual channels in `VC_MAP_FAILOVER` can repeat this on every frame of
+    the channels that share one. No test covers it.
