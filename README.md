@@ -121,31 +121,29 @@ keeps them visible in every run without failing CI or the release.
    interval by up to 2.2 us, and an acquisition that starts in a tracked
    line, after a camera has moved, gets none at all.
 5. In failover the carrying port spreads the decimated channels' frames, so
-   that at most three are inside sent frames at once (*CSI-2 ports*,
-   *Balanced failover*). Two cases still put four frames on the lanes. A
-   relocked channel that skipped the frame its relock cut must send its first
-   new frame wherever it falls (82 line periods of overlap in the review case
-   of a relock at line 450 or 1200), and after a byte reset channels whose
-   first frames start within 4 line periods of each other overlap in the first
-   frame period. With the short fields of the top-level testbench the stamp
-   still counts 1500 line periods, so the frames are not spread there, and
-   the model follows the scheduler only where channels that start within 4
-   line periods of each other are decided in start order.
-   `ks_port_balance` serves one decimated frame start at a time over
-   about ten cycles with one shared subtractor and answers through a
-   registered handshake, so out of context the scheduler alone reaches
-   131.8 MHz on `clk_byte` (82.1 MHz with the combinational choice, 128.3 MHz
-   with the release 1.0 rule) and `csi2-ooc` 122.7 MHz against its 99 MHz
-   target. It still takes 337 LUT4, 16 carry cells and 130 flip-flops
-   (963 LUT4 before), against about 150 planned, and `csi2-ooc` synthesizes
-   the scheduler and both ports to 1,884 LUT4 against 1,534 for the
-   release 1.0 RTL in the same flow, more than the tenth planned. Unit by
-   unit the port side is 2,212 LUT4 against 1,821 at release 1.0 (+21.5 %),
-   of which the embedded-data packet takes 34 (`runs/growth_1_1.md`). Three
-   forms of the rule were built (963, 337 and 316 LUT4). Most of the
-   remaining logic is the rule's final decision, which is evaluated in one
-   cycle from the stored relations. The release 1.1 run meets byte with
-   19.0 % on its worst seed.
+   that in steady operation at most three are inside sent frames at once
+   (*CSI-2 ports*, *Balanced failover*). A relock or a reset can still put
+   four on the lanes. In the model's sweep in steps of 10 line periods
+   17.8 % of the relocks do, for up to 720 line periods, always within the
+   relocked channel's first sent frame, which the lanes carry at every D-PHY
+   maximum. After a byte reset the first frames are split by channel number
+   wherever they fall, and 13.8 % of the sets of first frame starts put four
+   inside for up to 710 line periods in the first two frame periods. A copy
+   of the model with the release 1.1 first-frame rule in place of the split
+   did so for 0.7 % in steps of 25 line periods, and a hybrid that splits
+   only where that rule cannot choose for 1.0 % while passing the review
+   cases (`runs/balance_1_2.md`). With the short fields of the top-level
+   testbench the stamp still counts 1500 line periods, so the frames are not
+   spread there, and the model follows the scheduler only where channels
+   that start within 4 line periods of each other are decided in start
+   order. `ks_port_balance` takes 291 LUT4, 16 carry cells and 168
+   flip-flops alone after synthesis at 9b5f50e (337, 16 and 130 at
+   a1c6c14), but inside `ks_port_sched` it maps to 60 LUT4 more than the
+   release 1.1 form, and the port side after pack is 2,272 LUT4 against
+   1,821 at release 1.0 (+24.8 %, release 1.1 +21.5 %), more than the tenth
+   planned. `csi2-ooc` takes 1,811 LUT4 (1,884 at a1c6c14) and reaches
+   129.5 MHz on `clk_byte` against its 99 MHz target. The LUT mapping of the
+   unit moves by tens of LUT4 with edits that leave its logic alone.
 6. Port A's packetizer is placed about 50 columns from its lanes, because the
    static placer cannot take regions on fabric cells (its legaliser did not
    finish in 26 minutes with them). byte is met with margin on every seed.
@@ -256,23 +254,28 @@ keeps them visible in every run without failing CI or the release.
     and beside 0x0021 it gives 3,305 (3,188 at 145c33d). Before LUT mapping
     the two netlists differ by 13 cells. At a1c6c14, with the revision value
     changed, it maps to 3,180.
-33. `ks_port_balance` clears its state only at a byte reset. A frame that an
-    sclk reset cuts on the carrying port was already counted as sent, so the
-    decimated channel normally skips its next frame too, and its whole frames
-    can then be three frame periods apart. A dec reset restarts the stamp
-    counter while the stored points keep the old count until each channel
-    has decided again. No test resets a domain while a port decimates.
+33. `ks_port_balance` forgets its decisions at a byte reset and, through
+    the line SRAM crossings, at a dec reset, and counts a frame that an sclk
+    reset cuts on the carrying port as sent (*CSI-2 ports*, *Balanced
+    failover*, *Resets*). Such a channel skips its next frame too, and its
+    next whole frame can start 3000 line periods after its last whole one,
+    2280 after that frame's end. The model's review cases and the unit bench
+    cover each reset (`port_balance-case-r19_*`, `unit_port_balance-r19_*`),
+    but no top-level or full-size test resets a domain while a port
+    decimates yet.
 34. A camera that relocks while its port decimates can put a fourth channel
-    inside a sent frame. In `tb_acceptance_failover_relock_1200` at 89480db
-    vc0, vc2 and vc3 send from stamps 749, 1124 and 1311, and vc1 relocks
-    at stamp 1200, 451 line periods after vc0's sent frame start. Its first
-    live frame is sent, and from stamp 1313 (125.036 ms) all four send
-    together, 82.67 % of each lane over four line periods. Balance returns
-    with one extra frame of vc2 30 ms later. With the relock at
-    stamp 450 at most three send. `tb_acceptance_failover_drift` shows four
-    at once from 50.078 ms while the cameras lock one after another. The
-    `_channels_at_once` and `_line_load` checks of both scenarios are listed
-    misses.
+    inside a sent frame, within its own first sent frame (*CSI-2 ports*,
+    *Relocks*). In `tb_acceptance_failover_relock_1200` at 9b5f50e vc0, vc2
+    and vc3 send from stamps 749, 1124 and 1311, and vc1 relocks at stamp
+    1200 from a frame it skipped. No channel may skip twice, so its first
+    live frame is sent, and the frames of vc0 and vc2 are already on the
+    lanes, so no overlap frame can help. From 125.036 ms all four send
+    together, 82.67 % of each lane over four line periods, and one extra
+    frame of vc2 restores the order 30 ms later. vc1's first live frame
+    leaves 4.03 fields after its camera returns. `tb_acceptance_failover_drift`
+    shows four at once from 50.078 ms while the cameras lock one after
+    another (82.72 %). Both runs are otherwise clean (`runs/balance_1_2.md`),
+    and their `_channels_at_once` and `_line_load` checks stay listed misses.
 35. The decoder alone out of context (`decode-rtl-ooc-ks_decoder`, release
     only) reaches 106.4 MHz against the 108 MHz that a third above 81 MHz
     asks, 115.5 MHz at 145c33d. Its critical path runs from the resampler's
