@@ -357,6 +357,9 @@ Port                  Dir Width Meaning
 ``word_ready``        in  1     takes the word
 ``entry_done``        in  1     one cycle: the head entry is finished, sent
                                 or dropped; unread words are skipped
+``crossing_ready``    out 1     both sides of the crossing run; low from a
+                                reset on either side until the handshake
+                                completes
 ===================== === ===== ===========================================
 
 The packetizer takes one word per byte cycle through a whole line, so
