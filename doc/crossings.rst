@@ -37,6 +37,8 @@ Instance                        From, to     Count Mechanism
 ``ks_stat_sync`` dec_stat       dec, ref     1     20 status bits held, 16
                                                    Gray event pointers of 7
                                                    bits
+``ks_stat_sync`` timestamp_stat dec, ref     1     32-bit timestamp held, one
+                                                   event pointer tied off
 ``ks_stat_sync`` mem_stat       mem, ref     1     1 status bit held, one
                                                    event pointer tied off
 ``ks_stat_sync`` byte_stat      byte, ref    1     4 status bits held, 20
@@ -197,6 +199,50 @@ each pointer with its value one ref cycle earlier. During a ref reset the kept v
 follow the pointers on every cycle, so counting starts exactly at the end of
 the reset.
 
+Timestamp crossing
+------------------
+
+``timestamp_stat`` is a status loop of its own whose status word is the 32-bit
+``timestamp``, so the word is refreshed without waiting for the channel status.
+Ref keeps the last complete word and reads 0 while the crossing is not ready.
+A read of 0x0044 copies that word into the timestamp shadow on the ref edge
+after the read strobe.
+
+The age of the word at that copy follows from the loop. A round starts one ref
+cycle after the last word was loaded. The request passes a two-flop
+synchronizer into dec and reaches the edge that copies the count into the
+held word at most three dec periods after it toggles. The answer passes back
+and reaches the edge that loads the word in ref at most three ref periods
+after the copy, and at least two. With T_ref = 37.04 ns and T_dec = 12.35 ns:
+
+================================================= ===================
+Step                                              At most
+================================================= ===================
+count copied in dec to the word loaded in ref     3 T_ref
+word loaded to the next request                   T_ref
+request to the next copy in dec                   3 T_dec
+that copy to its load in ref                      3 T_ref
+**age of a word just before the next load**       **7 T_ref + 3 T_dec
+                                                  = 296 ns**
+================================================= ===================
+
+A word is more than 2 T_ref (74 ns) old when it is loaded. The value that a
+read of 0x0044 returns is therefore the count that dec held 74 to 296 ns
+(6 to 24 counts) before the copy. ``control_block`` checks every four-byte
+read against the count at the copy and allows one count more for the clock
+spread of its bench. It measured 10 to 19 counts on both seeds at commit
+9fd3756, because ref and dec run at a fixed ratio of three.
+
+A dec reset raises the source side's request, which ref sees through its
+synchronizer, so the word reads 0 from at most 0.2 us after the reset begins.
+The crossing restarts about nine cycles of each clock after the release, and
+the first round then brings a count from the restarted counter. The shadow is
+a register of the register file and is not touched by the dec reset.
+
+In the place and route of commit 490c318 (seed 23) the crossing check listed
+the timestamp word with 32 endpoints and a worst routed delay of 1.66 ns
+against its bound of 74.07 ns.
+
 Timing bounds
 -------------
 
@@ -260,6 +306,17 @@ the structure of the netlist, not by instance names:
 * Reset and stop inputs (LSR, STOP) are counted apart, and paths to and from
   pins are left out, because the I/O budgets cover them.
 
+Held-word endpoints are also grouped by the register that holds the word,
+taken from the name of the source net. ``HELD_WORDS`` in the script lists the
+six held words of the design with their clocks: the two lanes of
+``ks_cfg_sync`` (``control.settings.lane[0].hold`` and ``lane[1].hold``) and
+the status words of ``dec_stat``, ``mem_stat``, ``byte_stat`` and
+``timestamp_stat``. Each listed word must be found in the report with its
+clocks, and its worst routed delay must stay below two periods of its
+destination clock, the bound of *Timing bounds*. A held word that is found
+but not listed fails the check, as does a listed one that is missing, so a
+new held word needs a line of its own. The table gets one row a held word.
+
 Any other crossing endpoint fails the check, as does an endpoint that is not
 a flop of the netlist. For each clock pair the worst routed delay of the
 sorted endpoints must stay below the shorter of the two periods, which is
@@ -272,8 +329,9 @@ After every run the check plants three faults in copies of the real netlist
 and must refuse each: a held word whose clock enable is removed, so that it
 loads on every cycle, a first stage whose output also drives logic, and a
 gate placed between the source flop and a first stage. A fourth copy of the
-report stretches one path between clocks of one VCO past its window, which
-must also be refused. Each case is a line of
+report stretches one path between clocks of one VCO past its window, and two
+more leave the timestamp word out of the listing and stretch a held word past
+two destination periods. Each of these must also be refused. Each case is a line of
 ``pnr.result`` (``pnr-crossings-negative``).
 
 Routed figures of release 1.1

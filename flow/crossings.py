@@ -6,6 +6,7 @@ import collections
 import copy
 import json
 import pathlib
+import re
 import sys
 
 ASYNC_PORTS = {"LSR", "STOP", "RST"}
@@ -18,6 +19,19 @@ PINS = "<async>"
 RELATED = {"sclk_90_a": ("sclk_a", 1 / 8), "sclk_90_b": ("sclk_b", 1 / 8)}
 LOGIC = {"LUT4", "PFUMX", "L6MUX21", "CCU2C"}
 CONE_DEPTH = 4
+
+# Every held word of the design by the register that holds it, with its
+# source and destination clocks. Each is bounded by two periods of its
+# destination clock, and a held word found in the report that is not listed
+# here, or listed and not found, fails the check.
+HELD_WORDS = {
+    "control.settings.lane[0].hold": ("clk_ref_27", "clk_dec"),
+    "control.settings.lane[1].hold": ("clk_ref_27", "clk_byte"),
+    "control.dec_stat.hold": ("clk_dec", "clk_ref_27"),
+    "control.mem_stat.hold": ("clk_mem", "clk_ref_27"),
+    "control.byte_stat.hold": ("clk_byte", "clk_ref_27"),
+    "control.timestamp_stat.hold": ("clk_dec", "clk_ref_27"),
+}
 
 
 def clock_name(event):
@@ -135,12 +149,18 @@ class Netlist:
         return answered and requested
 
 
+def word_name(net):
+    """Register of a net bit: the net name without its bit index."""
+    return re.sub(r"\[\d+\]$", "", net)
+
+
 def classify(netlist, report, periods=None):
     """Sort every crossing endpoint of a routed report, using the netlist that was placed."""
     worst = collections.defaultdict(lambda: (0.0, "", ""))
     unsynchronized = []
     related = {}
     counts = collections.Counter()
+    held = {}
     for net in report["detailed_net_timings"]:
         source = clock_name(net["event"])
         for end in net["endpoints"]:
@@ -178,7 +198,31 @@ def classify(netlist, report, periods=None):
             key = (source, target)
             if delay > worst[key][0]:
                 worst[key] = (delay, net["net"], kind)
-    return worst, unsynchronized, counts, related
+            if kind == "held word":
+                word = word_name(net["net"])
+                endpoints, longest, _ = held.get(word, (0, 0.0, key))
+                held[word] = (endpoints + 1, max(longest, delay), key)
+    return worst, unsynchronized, counts, related, held
+
+
+def held_rows(held, periods):
+    """One row a listed held word, and the faults of the listing."""
+    rows, faults = [], []
+    for word, (source, target) in HELD_WORDS.items():
+        if word not in held:
+            faults.append(f"listed held word {word} not found")
+            continue
+        endpoints, delay, clocks = held[word]
+        bound = 2 * periods.get(target, 0.0)
+        rows.append(f"{source:<10} {target:<10} {delay:6.2f} {bound:7.2f}  {'held word':<12}  "
+                    f"{word} ({endpoints} endpoint{'' if endpoints == 1 else 's'})")
+        if clocks != (source, target):
+            faults.append(f"held word {word} runs from {clocks[0]} to {clocks[1]}")
+        elif delay > bound:
+            faults.append(f"held word {word} {delay:.2f} ns over its bound of {bound:.2f} ns")
+    for word in sorted(set(held) - set(HELD_WORDS)):
+        faults.append(f"held word {word} is not listed")
+    return rows, faults
 
 
 def planted_cases(netlist, report):
@@ -230,10 +274,29 @@ def self_test(netlist, report, periods):
         return ["pnr-crossings-negative fail the report holds no held word and synchronizer to plant faults on"]
     for label, cell, cells in planted_cases(netlist, report):
         planted = Netlist({"modules": {"top": {"attributes": {"top": 1}, "cells": cells}}})
-        _, unsynchronized, _, _ = classify(planted, report)
+        _, unsynchronized, _, _, _ = classify(planted, report)
         caught = any(f"-> {cell}." in line for line in unsynchronized)
         results.append(f"pnr-crossings-negative {'pass' if caught else 'fail'} {label} at {cell} "
                        f"{'refused' if caught else 'accepted'}")
+
+    # take the timestamp word out of the report, and stretch a held word past its bound
+    _, _, _, _, held = classify(netlist, report, periods)
+    missing = {word: value for word, value in held.items() if word != "control.timestamp_stat.hold"}
+    _, faults = held_rows(missing, periods)
+    caught = any("control.timestamp_stat.hold not found" in fault for fault in faults)
+    results.append(f"pnr-crossings-negative {'pass' if caught else 'fail'} the timestamp held word left out "
+                   f"of the report {'refused' if caught else 'accepted'}")
+    if held:
+        word = sorted(held)[0]
+        endpoints, _, clocks = held[word]
+        slow_word = dict(held)
+        slow_word[word] = (endpoints, 2 * periods.get(clocks[1], 0.0) + 0.5, clocks)
+        _, faults = held_rows(slow_word, periods)
+        caught = any(f"held word {word} " in fault and "over its bound" in fault for fault in faults)
+        results.append(f"pnr-crossings-negative {'pass' if caught else 'fail'} held word {word} past two "
+                       f"destination periods {'refused' if caught else 'accepted'}")
+    else:
+        results.append("pnr-crossings-negative fail the report holds no held word to stretch")
 
     # stretch one path between clocks of one VCO past its window
     slow = copy.deepcopy(report)
@@ -247,7 +310,7 @@ def self_test(netlist, report, periods):
     if stretched is None:
         results.append("pnr-crossings-negative fail the report holds no path between clocks of one VCO")
     else:
-        _, _, _, related = classify(netlist, slow, periods)
+        _, _, _, related, _ = classify(netlist, slow, periods)
         caught = any(delay > window for delay, window, _ in related.values())
         results.append(f"pnr-crossings-negative {'pass' if caught else 'fail'} path between clocks of one VCO "
                        f"past its window at {stretched} {'refused' if caught else 'accepted'}")
@@ -279,7 +342,7 @@ def main():
         return 0 if all(" pass " in line for line in lines) else 1
 
     print("crossings: sorting crossing endpoints by structure", file=sys.stderr)
-    worst, unsynchronized, counts, related = classify(netlist, report, periods)
+    worst, unsynchronized, counts, related, held = classify(netlist, report, periods)
 
     # bound every synchronized crossing by the shorter of its two periods
     rows = []
@@ -294,6 +357,9 @@ def main():
         rows.append(f"{source:<10} {target:<10} {delay:6.2f} {window:7.2f}  {'related':<12}  {name}")
         if delay > window:
             over.append(f"{source}->{target} {delay:.2f} ns")
+    # list every held word and bound it by two destination periods
+    word_rows, word_faults = held_rows(held, periods)
+    rows += word_rows
     if args.table:
         args.table.write_text("from       to          worst   bound  kind          net\n" + "\n".join(rows) + "\n")
     print("\n".join(rows))
@@ -305,11 +371,15 @@ def main():
     if over:
         print(f"pnr-crossings fail over bound: {', '.join(over)}")
         return 1
+    if word_faults:
+        print(f"pnr-crossings fail {'; '.join(word_faults)}")
+        return 1
     if not worst:
         print("pnr-crossings fail no crossing found in the report")
         return 1
     print(f"pnr-crossings pass {len(worst)} clock pairs within their bound, "
-          f"{counts['synchronizer']} synchronizer and {counts['held word']} held-word endpoints, "
+          f"{counts['synchronizer']} synchronizer and {counts['held word']} held-word endpoints "
+          f"in {len(word_rows)} listed held words, "
           f"{counts['related']} endpoints between clocks of one VCO, "
           f"{counts['asserts']} asynchronous reset and stop inputs, {counts['pins']} pin paths left out")
     return 0
