@@ -9,6 +9,13 @@
 
 namespace ks {
 
+namespace {
+
+const size_t kPayloadBytes = 20;
+const uint8_t kFormat = 0x02;
+
+}  // namespace
+
 void EmbeddedWatch::packet(const Packet& packet, uint64_t time_ps) {
     std::vector<EmbeddedFrame>& list = frames[packet.virtual_channel];
     if (packet.data_type == kFrameStart) {
@@ -46,11 +53,11 @@ std::string embedded_fault(const EmbeddedFrame& frame, bool packet_wanted) {
     if (frame.misplaced)
         return head + "embedded packet out of place";
     const std::vector<uint8_t>& bytes = frame.payload;
-    if (bytes.size() != 16)
+    if (bytes.size() != kPayloadBytes)
         return head + std::to_string(bytes.size()) + " payload bytes";
     char text[96];
     uint16_t number = uint16_t(bytes[10] | bytes[11] << 8);
-    if (bytes[0] != 0x01 || (bytes[1] & 0x80)) {
+    if (bytes[0] != kFormat || (bytes[1] & 0x80)) {
         std::snprintf(text, sizeof text, "format 0x%02X, status 0x%02X", bytes[0], bytes[1]);
         return head + text;
     }
@@ -71,8 +78,13 @@ uint32_t field_count(const EmbeddedFrame& frame) {
     return uint32_t(bytes[6]) | uint32_t(bytes[7]) << 8 | uint32_t(bytes[8]) << 16 | uint32_t(bytes[9]) << 24;
 }
 
+uint32_t timestamp(const EmbeddedFrame& frame) {
+    const std::vector<uint8_t>& bytes = frame.payload;
+    return uint32_t(bytes[16]) | uint32_t(bytes[17]) << 8 | uint32_t(bytes[18]) << 16 | uint32_t(bytes[19]) << 24;
+}
+
 bool live(const EmbeddedFrame& frame) {
-    return frame.packets == 1 && frame.payload.size() == 16 && ((frame.payload[1] >> 4) & 3) == 2 &&
+    return frame.packets == 1 && frame.payload.size() == kPayloadBytes && ((frame.payload[1] >> 4) & 3) == 2 &&
            frame.start_reason == 0;
 }
 
@@ -90,6 +102,34 @@ int count_steps_wrong(const std::vector<EmbeddedFrame>& frames, std::string& fir
             if (!wrong)
                 first = "frames " + std::to_string(before.number) + " to " + std::to_string(after.number) + " count " +
                         std::to_string(fields) + " fields";
+            ++wrong;
+        }
+    }
+    return wrong;
+}
+
+// Between two live frames of one channel the timestamp steps by the frame
+// slots between them in dec cycles. The tick of a line may come anywhere in a
+// window of 300 samples (*Decode chain*, *Latency*), and a camera 100 ppm off
+// moves a 46-line slot by 17 samples, so 320 cycles either way are allowed.
+const int64_t kTimestampSlack = 320;
+
+int count_timestamps_wrong(const std::vector<EmbeddedFrame>& frames, int64_t slot_cycles, int& pairs,
+                           std::string& first) {
+    int wrong = 0;
+    for (size_t i = 1; i < frames.size(); ++i) {
+        const EmbeddedFrame& before = frames[i - 1];
+        const EmbeddedFrame& after = frames[i];
+        uint16_t step = uint16_t(after.number - before.number);
+        if (!live(before) || !live(after) || step == 0 || step > 2)
+            continue;
+        ++pairs;
+        int64_t cycles = int64_t(uint32_t(timestamp(after) - timestamp(before)));
+        int64_t off = cycles - int64_t(step) * slot_cycles;
+        if (off < -kTimestampSlack || off > kTimestampSlack) {
+            if (!wrong)
+                first = "frames " + std::to_string(before.number) + " to " + std::to_string(after.number) + " " +
+                        std::to_string(cycles) + " cycles apart";
             ++wrong;
         }
     }
@@ -200,7 +240,7 @@ void embedded_off(HarnessConfig config) {
             frame.misplaced = 1;
         else if (plant == 2)
             frame.packets = 0;
-        else if (frame.payload.size() == 16)
+        else if (frame.payload.size() == kPayloadBytes)
             frame.payload[10] ^= 0x01;
         rejected += judge(copy, {}, margin).faults > 0;
     }
@@ -219,11 +259,35 @@ void embedded_off(HarnessConfig config) {
                               " with a field count step other than two a frame" + (first.empty() ? "" : ", " + first));
     std::vector<EmbeddedFrame> bumped = watch.frames[0];
     for (size_t i = bumped.size() / 2; i < bumped.size(); ++i)
-        if (bumped[i].payload.size() == 16)
+        if (bumped[i].payload.size() == kPayloadBytes)
             ++bumped[i].payload[6];
     std::string ignored;
     bench.results().check(config.name + "_field_count_negative", count_steps_wrong(bumped, ignored) > 0,
                           "one field added to the count from the middle of channel 0 is reported");
+
+    int64_t slot_cycles = int64_t(frame_lines(config)) * 3600;
+    int pairs = 0;
+    wrong = 0;
+    first.clear();
+    for (int c = 0; c < 4; ++c)
+        wrong += count_timestamps_wrong(watch.frames[c], slot_cycles, pairs, first);
+    bench.results().check(config.name + "_timestamp", wrong == 0 && pairs >= 10,
+                          std::to_string(pairs) + " pairs of live frames, " + std::to_string(wrong) +
+                              " whose timestamps differ by more than " + std::to_string(kTimestampSlack) +
+                              " cycles from " + std::to_string(slot_cycles) + " a frame" +
+                              (first.empty() ? "" : ", " + first));
+    std::vector<EmbeddedFrame> moved = watch.frames[0];
+    for (size_t i = moved.size() / 2; i < moved.size(); ++i)
+        if (moved[i].payload.size() == kPayloadBytes) {
+            uint32_t later = timestamp(moved[i]) + 3600;
+            for (int b = 0; b < 4; ++b)
+                moved[i].payload[16 + b] = uint8_t(later >> (8 * b));
+            break;
+        }
+    int ignored_pairs = 0;
+    bench.results().check(config.name + "_timestamp_negative",
+                          count_timestamps_wrong(moved, slot_cycles, ignored_pairs, ignored) > 0,
+                          "one frame of channel 0 moved by a line period is reported");
     bench.finish_checks();
 }
 
