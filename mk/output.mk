@@ -80,14 +80,14 @@ output-snapshot-hold:
 	@if verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -O2 --top-module tb_snapshot_hold \
 	    -Mdir $(OUTPUT)/hold/obj -o tb_snapshot_hold tb/output/tb_snapshot_hold.sv rtl/ks_line_sram.sv \
 	    rtl/ks_cdc_fifo.sv rtl/ks_reset_bridge.sv rtl/ks_sync.sv > $(OUTPUT)/hold/build.log 2>&1; then \
-	  echo "output: snapshot hold, clean run"; \
+	  echo "output: snapshot hold, clean run" >&2; \
 	  timeout 300 $(OUTPUT)/hold/obj/tb_snapshot_hold > $(OUTPUT)/hold/clean.log 2>&1; status=$$?; \
 	  grep -E "^output-snapshot-words(-negative)? (pass|fail) " $(OUTPUT)/hold/clean.log \
 	    || echo "output-snapshot-words fail no result, see $(OUTPUT)/hold/clean.log"; \
 	  if [ $$status -eq 0 ] && ! grep -q "%Error" $(OUTPUT)/hold/clean.log; \
 	  then echo "output-snapshot-hold pass no hold error in six frames with every start entry on time"; \
 	  else echo "output-snapshot-hold fail the clean run stopped with status $$status, see $(OUTPUT)/hold/clean.log"; fi; \
-	  echo "output: snapshot hold, start entry of frame 3 planted late"; \
+	  echo "output: snapshot hold, start entry of frame 3 planted late" >&2; \
 	  timeout 300 $(OUTPUT)/hold/obj/tb_snapshot_hold +plant=3 > $(OUTPUT)/hold/planted.log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q "snapshot of frame 3 reloaded before its start entry was written" $(OUTPUT)/hold/planted.log; \
 	  then echo "output-snapshot-hold-negative pass a start entry planted after the next snapshot load stops the run: $$(grep -m1 -o 'snapshot of frame 3 reloaded.*' $(OUTPUT)/hold/planted.log)"; \
