@@ -56,16 +56,10 @@ decode-model-test:
 	    echo "decode-model-run fail exit status $$status" >> $$result; fi; \
 	fi; \
 	echo "decode-model-test: checking the tables against their generator"; \
-	rm -rf $(DECODE_BUILD)/test/tables $(DECODE_BUILD)/test/planted; \
-	if python3 model/tables/gen_tables.py --out $(DECODE_BUILD)/test/tables > /dev/null 2>&1 \
-	    && diff -r -x '*.py' -x '__pycache__' model/tables $(DECODE_BUILD)/test/tables > /dev/null; then \
-	  echo "decode-tables pass the hex files match their generator" >> $$result; \
-	else echo "decode-tables fail the hex files differ from their generator or it failed" >> $$result; fi; \
-	cp -r $(DECODE_BUILD)/test/tables $(DECODE_BUILD)/test/planted; \
-	sed -i '5s/.*/00000/' $(DECODE_BUILD)/test/planted/ks_chroma_fir.hex; \
-	if diff -r $(DECODE_BUILD)/test/planted $(DECODE_BUILD)/test/tables > /dev/null; then \
-	  echo "decode-tables-negative fail a changed tap went unnoticed" >> $$result; \
-	else echo "decode-tables-negative pass a changed tap is caught" >> $$result; fi; \
+	bash model/tables/check_tables.sh $(DECODE_BUILD)/test/tables > $(DECODE_BUILD)/test/tables.result; \
+	cat $(DECODE_BUILD)/test/tables.result >> $$result; \
+	if [ "$$(grep -c '^decode-tables' $(DECODE_BUILD)/test/tables.result)" != 5 ]; then \
+	  echo "decode-tables-run fail the table checks stopped early, see $(DECODE_BUILD)/test/tables" >> $$result; fi; \
 	cat $$result
 
 # Decode RTL units against the model's stage dumps in Verilator. The encoder

@@ -37,6 +37,55 @@ LUMA_PASS_HZ = 19.0e6
 LUMA_STOP_HZ = 24.0e6
 LUMA_STOP_WEIGHT = 0.1
 
+# Decision margins in LSB of the table (relative for the compensator search).
+# Two values closer than TIE are equal in exact arithmetic and the lower index
+# wins. A decision between TIE and MARGIN would rest on the solver's last bits,
+# so the generator stops instead of writing a host-dependent table.
+TIE = 1e-7
+MARGIN = 1e-5
+
+# test hook: relative noise on every float result ahead of a decision
+noise = None
+
+
+def perturbed(values):
+    if noise is None:
+        return values
+    scale, generator = noise
+    values = np.asarray(values, dtype=float)
+    return values * (1.0 + scale * generator.uniform(-1.0, 1.0, values.shape))
+
+
+def ranked(keys, what):
+    # ascending order, equal keys by lower index
+    keys = np.asarray(keys, dtype=float)
+    order = sorted(range(len(keys)), key=lambda i: (keys[i], i))
+    result, group = [], [order[0]]
+    for index in order[1:]:
+        spread = keys[index] - keys[group[0]]
+        gap = keys[index] - keys[group[-1]]
+        if spread < TIE:
+            group.append(index)
+        elif gap >= MARGIN:
+            result += sorted(group)
+            group = [index]
+        else:
+            raise SystemExit(f"gen_tables: {what}: entries {group[-1]} and {index} differ by {gap:.3g}, "
+                             f"too close to order")
+    return result + sorted(group)
+
+
+def rounded(values, what):
+    # nearest integer, an exact half away from zero
+    values = np.asarray(values, dtype=float)
+    distance = np.abs(values - np.floor(values) - 0.5)
+    unclear = (distance >= TIE) & (distance < MARGIN)
+    if np.any(unclear):
+        index = int(np.flatnonzero(unclear)[0])
+        raise SystemExit(f"gen_tables: {what}: entry {index} ({values[index]:.9f}) is too close to a half to round")
+    half = np.sign(values) * np.ceil(np.abs(values))
+    return np.where(distance < TIE, half, np.round(values)).astype(np.int64)
+
 
 def cic_response(frequency, ratio, order=3):
     x = np.pi * np.asarray(frequency) / ADC_HZ
@@ -56,14 +105,19 @@ def least_squares_symmetric(taps, rate, bands):
         rows.append(weight * np.stack(basis, axis=1))
         targets.append(weight * desired(grid))
     solution, *_ = np.linalg.lstsq(np.concatenate(rows), np.concatenate(targets), rcond=None)
+    solution = perturbed(solution)
     return np.concatenate([solution[:0:-1], solution])
 
 
-def quantize_sum(values, scale, total):
-    # round, then move the rounding error onto the largest taps to hit the total exactly
-    integers = np.round(np.asarray(values) * scale).astype(np.int64)
+def quantize_sum(values, scale, total, what):
+    # Round, then move the rounding error onto the largest taps to hit the total
+    # exactly. Taps of equal size take it in index order, because the pair at
+    # the centre of a half-sample phase is equal and a plain sort splits it at
+    # random.
+    scaled = np.asarray(values) * scale
+    integers = rounded(scaled, what)
     error = int(round(total)) - int(integers.sum())
-    order = np.argsort(-np.abs(values))
+    order = ranked(-np.abs(scaled), what)
     index = 0
     while error != 0:
         step = 1 if error > 0 else -1
@@ -73,16 +127,16 @@ def quantize_sum(values, scale, total):
     return integers
 
 
-def symmetric_quantize(values, scale, total):
+def symmetric_quantize(values, scale, total, what):
     # keep the taps symmetric: adjust the centre tap for the exact total
-    integers = np.round(np.asarray(values) * scale).astype(np.int64)
+    integers = rounded(np.asarray(values) * scale, what)
     integers[len(integers) // 2] += int(round(total)) - int(integers.sum())
     return integers
 
 
 def sine_table():
     index = np.arange(SINE_ENTRIES)
-    return np.round(SINE_AMPLITUDE * np.sin(2 * np.pi * index / SINE_ENTRIES)).astype(np.int64)
+    return rounded(perturbed(SINE_AMPLITUDE * np.sin(2 * np.pi * index / SINE_ENTRIES)), "sine")
 
 
 def chroma_fir():
@@ -93,7 +147,7 @@ def chroma_fir():
     ]
     taps = least_squares_symmetric(CHROMA_TAPS, rate, bands)
     taps *= CHROMA_GAIN / taps.sum()
-    return symmetric_quantize(taps, CHROMA_SCALE, CHROMA_SCALE * CHROMA_GAIN)
+    return symmetric_quantize(taps, CHROMA_SCALE, CHROMA_SCALE * CHROMA_GAIN, "chroma low-pass")
 
 
 def halfband():
@@ -101,7 +155,7 @@ def halfband():
     grid = np.linspace(0.0, HALFBAND_PASS_HZ, 400)
     basis = np.stack([2.0 * np.cos(2 * np.pi * grid * (2 * k + 1) / rate) for k in range(3)], axis=1)
     solution, *_ = np.linalg.lstsq(basis, np.ones_like(grid), rcond=None)
-    return quantize_sum(solution, HALFBAND_SCALE, HALFBAND_SCALE / 2)
+    return quantize_sum(perturbed(solution), HALFBAND_SCALE, HALFBAND_SCALE / 2, "half-band")
 
 
 def upsampler_response(frequency, compensator, halfband_taps):
@@ -114,8 +168,9 @@ def upsampler_response(frequency, compensator, halfband_taps):
 
 def compensator(halfband_taps):
     grid = np.linspace(0.0, 2.5e6, 200)
-    errors = [np.sum((upsampler_response(grid, c, halfband_taps) - 1.0) ** 2) for c in range(0, 33)]
-    return int(np.argmin(errors))
+    errors = np.array([np.sum((upsampler_response(grid, c, halfband_taps) - 1.0) ** 2) for c in range(0, 33)])
+    errors = perturbed(errors)
+    return ranked(errors / errors.min(), "compensator")[0]
 
 
 def luma_phases():
@@ -132,8 +187,9 @@ def luma_phases():
             rows += [weight * response.real, weight * response.imag]
             targets += [weight * desired * np.ones_like(grid), np.zeros_like(grid)]
         weights, *_ = np.linalg.lstsq(np.concatenate(rows), np.concatenate(targets), rcond=None)
+        weights = perturbed(weights)
         weights *= LUMA_GAIN / weights.sum()
-        table[phase] = quantize_sum(weights, LUMA_SCALE, total)
+        table[phase] = quantize_sum(weights, LUMA_SCALE, total, f"luma phase {phase}")
     return table
 
 
@@ -148,7 +204,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent))
     parser.add_argument("--report", action="store_true")
+    parser.add_argument("--noise", type=float, default=0.0, help="relative noise on the float results, for the test")
+    parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
+    global noise
+    if arguments.noise:
+        noise = (arguments.noise, np.random.default_rng(arguments.seed))
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
 
