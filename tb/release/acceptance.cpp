@@ -826,63 +826,126 @@ void check_balance(Harness& bench, Recorder& recorder, const std::string& name, 
                               "the same windows with every frame sent, as without decimation, are rejected");
     }
 
-    // Intervals between sent frames of each channel up to and from its first live frame
-    auto worst_interval = [&](int c, const std::vector<ReceivedFrame>& frames, std::string& listed) {
-        const ChannelRecord& record = recorder.channel(c);
-        uint64_t live = UINT64_MAX;
-        for (const TimerStart& start : record.timer_starts)
-            if (!start.flagged) {
-                live = start.time_ps;
-                break;
-            }
-        double worst = 0;
+    // Intervals between sent frames of each channel up to and from its first
+    // live frame. A frame that starts no later than the one before it, or whose
+    // number does not advance, is out of order and gives no interval.
+    struct SentSteps {
+        double worst = -1;
         int counted = 0;
+        std::string worst_at;
+        std::string disorder;
+    };
+    auto first_live = [&](int c) -> uint64_t {
+        for (const TimerStart& start : recorder.channel(c).timer_starts)
+            if (!start.flagged)
+                return start.time_ps;
+        return UINT64_MAX;
+    };
+    auto sent_steps = [&](int c, const std::vector<ReceivedFrame>& frames) {
+        uint64_t live = first_live(c);
+        SentSteps steps;
         for (size_t k = 1; k < frames.size(); ++k) {
-            if (frames[k].start_ps < live || frames[k].start_ps >= stop)
+            const ReceivedFrame& before = frames[k - 1];
+            const ReceivedFrame& frame = frames[k];
+            if (frame.start_ps >= stop)
                 continue;
-            double interval = double(frames[k].start_ps - frames[k - 1].start_ps);
-            ++counted;
-            if (interval > worst) {
-                worst = interval;
-                listed = format("%.5f ms before frame %u", interval * 1e-9, frames[k].number);
+            uint16_t advance = uint16_t(frame.number - before.number);
+            if (frame.start_ps <= before.start_ps || advance == 0 || advance >= 0x8000) {
+                steps.disorder += format(" vc%d frame %u at %.3f ms after frame %u at %.3f ms;", c, frame.number,
+                                         frame.start_ps * 1e-9, before.number, before.start_ps * 1e-9);
+                continue;
+            }
+            if (frame.start_ps < live)
+                continue;
+            double interval = double(frame.start_ps) - double(before.start_ps);
+            ++steps.counted;
+            if (interval > steps.worst) {
+                steps.worst = interval;
+                steps.worst_at = format("%.5f ms before frame %u", interval * 1e-9, frame.number);
             }
         }
-        return counted ? worst : -1;
+        return steps;
     };
+
+    // every healthy channel within the limit over at least three intervals
+    const int needed_intervals = 3;
     bool intervals_pass = true;
-    std::string interval_listed;
+    std::string interval_listed, disorder;
     for (int c = 0; c < 4; ++c) {
-        std::string at;
-        double worst = worst_interval(c, recorder.channel(c).frames, at);
+        SentSteps steps = sent_steps(c, recorder.channel(c).frames);
         bool healthy = settings.healthy >> c & 1;
         if (healthy)
-            intervals_pass &= worst > 0 && worst <= sent_interval_limit(c);
-        interval_listed += format(" vc%d%s longest %s, limit %.5f ms;", c, healthy ? "" : " (relocking, not judged)",
-                                  worst > 0 ? at.c_str() : "none", sent_interval_limit(c) * 1e-9);
+            intervals_pass &= steps.counted >= needed_intervals && steps.worst <= sent_interval_limit(c);
+        interval_listed += format(" vc%d%s %d intervals, longest %s, limit %.5f ms;", c,
+                                  healthy ? "" : " (relocking, not judged)", steps.counted,
+                                  steps.counted ? steps.worst_at.c_str() : "none", sent_interval_limit(c) * 1e-9);
+        disorder += steps.disorder;
     }
     interval_listed.pop_back();
     bench.results().check(name + "_sent_intervals", intervals_pass,
-                          "between sent frames from each channel's first live frame, limit two of its camera's "
-                          "frame periods and 36 us:" +
+                          format("between sent frames from each channel's first live frame, at least %d, limit two of "
+                                 "its camera's frame periods and 36 us:",
+                                 needed_intervals) +
                               interval_listed);
-    // move the frame before the last judged one of the healthy channel with the most frames two periods earlier
-    int victim = 0;
-    for (int c = 0; c < 4; ++c)
-        if ((settings.healthy >> c & 1) &&
-            recorder.channel(c).frames.size() > recorder.channel(victim).frames.size())
+
+    // Take out the judged frame of the healthy channel with the most intervals
+    // that leaves the longest gap, so that one planted interval must be rejected.
+    int victim = -1, victim_intervals = -1;
+    for (int c = 0; c < 4; ++c) {
+        int counted = sent_steps(c, recorder.channel(c).frames).counted;
+        if ((settings.healthy >> c & 1) && counted > victim_intervals) {
             victim = c;
-    std::vector<ReceivedFrame> skipped = recorder.channel(victim).frames;
+            victim_intervals = counted;
+        }
+    }
+    std::vector<ReceivedFrame> thinned = victim < 0 ? std::vector<ReceivedFrame>() : recorder.channel(victim).frames;
+    uint64_t victim_live = victim < 0 ? UINT64_MAX : first_live(victim);
+    size_t removed = 0;
+    double planted_interval = 0;
+    for (size_t k = 1; k + 1 < thinned.size() && thinned[k + 1].start_ps < stop; ++k) {
+        double gap = double(thinned[k + 1].start_ps) - double(thinned[k - 1].start_ps);
+        if (thinned[k + 1].start_ps >= victim_live && gap > planted_interval) {
+            planted_interval = gap;
+            removed = k;
+        }
+    }
+    std::string removed_text = "no frame to take out";
+    SentSteps thinned_steps;
+    if (removed) {
+        removed_text = format("frame %u", thinned[removed].number);
+        thinned.erase(thinned.begin() + long(removed));
+        thinned_steps = sent_steps(victim, thinned);
+    }
+    bool rejected_for_plant = removed && thinned_steps.disorder.empty() && thinned_steps.worst == planted_interval &&
+                              planted_interval > sent_interval_limit(victim);
+    bench.results().check(name + "_sent_intervals_negative", rejected_for_plant,
+                          format("vc%d without %s is rejected for the planted interval of %.5f ms, longest %s, "
+                                 "limit %.5f ms",
+                                 victim, removed_text.c_str(), planted_interval * 1e-9,
+                                 thinned_steps.counted ? thinned_steps.worst_at.c_str() : "none",
+                                 victim < 0 ? 0.0 : sent_interval_limit(victim) * 1e-9));
+
+    // every channel's frames in start and number order
+    bench.results().check(name + "_sent_order", disorder.empty(),
+                          disorder.empty() ? std::string("every channel's sent frames start in number order")
+                                           : "frames out of order:" + disorder.substr(0, disorder.size() - 1));
+    std::vector<ReceivedFrame> swapped = victim < 0 ? std::vector<ReceivedFrame>() : recorder.channel(victim).frames;
     size_t last = 0;
-    for (size_t k = 1; k < skipped.size(); ++k)
-        if (skipped[k].start_ps < stop)
+    for (size_t k = 1; k < swapped.size(); ++k)
+        if (swapped[k].start_ps < stop)
             last = k;
-    if (last)
-        skipped[last - 1].start_ps -= std::min(skipped[last - 1].start_ps, uint64_t(2 * frame_ps));
-    std::string unused_at_text;
-    double skipped_worst = worst_interval(victim, skipped, unused_at_text);
-    bench.results().check(name + "_sent_intervals_negative", last && skipped_worst > sent_interval_limit(victim),
-                          format("vc%d with the frame before its last sent two frame periods earlier is rejected (%.5f ms)", victim,
-                                 skipped_worst * 1e-9));
+    std::string swapped_disorder;
+    if (last >= 2) {
+        swapped[last - 1].start_ps = swapped[last - 2].start_ps - uint64_t(kLinePs);
+        swapped_disorder = sent_steps(victim, swapped).disorder;
+        if (!swapped_disorder.empty())
+            swapped_disorder.pop_back();
+    }
+    bench.results().check(name + "_sent_order_negative", !swapped_disorder.empty(),
+                          last >= 2 ? format("vc%d with frame %u moved one line period ahead of frame %u is ", victim,
+                                             swapped[last - 1].number, swapped[last - 2].number) +
+                                          (swapped_disorder.empty() ? "accepted" : "rejected:" + swapped_disorder)
+                                    : std::string("no two sent frames to swap"));
 }
 
 // Channels on one at a time, then all four together
@@ -909,7 +972,7 @@ void bringup(const std::string& result_path) {
     bench.write_register(reg::kChannelEnable, 0x0F);
     uint64_t together = bench.now();
     std::printf("%s: all four channels from %.3f ms\n", name.c_str(), together * 1e-9);
-    bench.run_lines(3.2 * kSlot);
+    bench.run_lines(5.0 * kSlot);
     uint64_t stop = bench.now();
     bench.finish_checks();
 
@@ -941,7 +1004,7 @@ void bringup(const std::string& result_path) {
                           "the last window stretched over the four channels together is rejected");
 
     for (int c = 0; c < 4; ++c) {
-        check_rate(bench, recorder, name, c, together, stop, 2);
+        check_rate(bench, recorder, name, c, together, stop, 4);
         check_latency(bench, recorder, name, c);
         check_fill(bench, recorder, name, c);
     }
@@ -1171,8 +1234,9 @@ void failover(const std::string& result_path) {
         uint64_t written;
     };
     std::vector<Phase> phases;
-    // Only the first port-down phase is long enough for a two-frame load window.
-    const double lengths[3] = {3.05, 0.5, 1.1};
+    // Each port carries all four for 3.1 frame periods, enough for a two-frame
+    // load window after the frames in progress at the switch have ended.
+    const double lengths[3] = {3.1, 1.0, 3.1};
     int index = 0;
     for (uint8_t down : {0x01, 0x00, 0x02}) {
         bench.write_register(reg::kPortDown, down);
@@ -1354,7 +1418,20 @@ void failover_relock(const std::string& result_path, int offset) {
             if (time > replug_at)
                 relocked = time;
     }
-    bench.run_lines(1.1 * kSlot);
+    bench.run_lines(1.6 * kSlot);
+
+    // run on until vc0, vc2 and vc3 each have three sent intervals that end after the relock
+    auto intervals_after = [&](int c) {
+        int frames = 0;
+        for (const ReceivedFrame& frame : recorder.channel(c).frames)
+            frames += !frame.flag_start && relocked && frame.start_ps > relocked;
+        return frames;
+    };
+    for (int step = 0; step < 80 && std::min({intervals_after(0), intervals_after(2), intervals_after(3)}) < 3; ++step)
+        bench.run_lines(0.1 * kSlot);
+    std::printf("%s: vc0, vc2 and vc3 sent %d, %d and %d live frames after the relock at %.3f ms, stop at %.3f ms\n",
+                name.c_str(), intervals_after(0), intervals_after(2), intervals_after(3), relocked * 1e-9,
+                bench.now() * 1e-9);
     uint64_t stop = bench.now();
     bench.finish_checks();
 
@@ -1427,13 +1504,11 @@ void failover_drift(const std::string& result_path) {
     bench.write_register(reg::kPortDown, 0x01);
     uint64_t down_at = bench.now();
     bench.write_register(reg::kChannelEnable, 0x0F);
-    bench.run_lines(5.7 * kSlot);
+    bench.run_lines(8.0 * kSlot);
     uint64_t stop = bench.now();
     bench.finish_checks();
 
-    // Settled two frame periods after the last lock. The load windows start one
-    // frame period earlier, when the frames of the old order have ended, because
-    // the run is too short for a window after the settled time.
+    // settled two frame periods after the last lock
     uint64_t settled = 0;
     for (int c = 0; c < 4; ++c)
         for (uint64_t time : recorder.channel(c).relock_ps)
@@ -1442,7 +1517,7 @@ void failover_drift(const std::string& result_path) {
     BalanceSettings settings;
     settings.windows.push_back({down_at + uint64_t(3 * kLinePs), stop, 1});
     settings.stop = stop;
-    settings.load_from = settled - uint64_t(frame_ps);
+    settings.load_from = settled;
     settings.events.push_back({down_at, 4, "the port-down write"});
     for (int c = 0; c < 4; ++c)
         for (uint64_t time : recorder.channel(c).relock_ps)
