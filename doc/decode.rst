@@ -548,6 +548,30 @@ File                  Entries Width Contents
 ``ks_luma_phase.hex`` 768     18    w(φ, k) at index 12 φ + k
 ===================== ======= ===== ==========================================
 
+The filters come from least-squares solutions in floating point, whose last
+bits differ between numpy and BLAS builds. Every discrete choice the generator
+makes is therefore taken with a margin, so that the files are the same on
+every host:
+
+* A value is rounded to the nearest integer, and a value within 1e-7 LSB of a
+  half is rounded away from zero.
+* ``ks_halfband`` and ``ks_luma_phase`` move the rounding error of a phase onto
+  its largest taps, one LSB a tap. Taps whose magnitudes differ by less than
+  1e-7 LSB count as equal, and the lower index takes the step first. This
+  decides phase 32 of ``ks_luma_phase``, whose two centre taps are equal in
+  exact arithmetic while the phase must sum to an odd total (tap 5 is 13247,
+  tap 6 is 13248).
+* The compensator c is the value with the smallest error, the lower one on a
+  relative tie of 1e-7.
+
+A decision closer than 1e-5 (LSB, or relative for c) that is not a tie stops
+the generator with an error that names the table and the entries, because its
+outcome would depend on the host. Apart from that tie, the closest decision in
+the committed files is a rounding 4.7e-4 LSB from a half in ``ks_luma_phase``.
+``decode-tables`` in ``make test`` checks the committed files against the
+generator, also with every floating-point result perturbed by a relative 1e-12
+(*Verification*).
+
 Comb alignment at camera offsets
 --------------------------------
 

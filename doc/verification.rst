@@ -686,8 +686,12 @@ Target                   Contents                                               
 ``io``                   I/O cells in Icarus and Verilator, each with a build of
                          wrong expectations that must fail
 ``decode-model-test``,   encoder, decode model and decode RTL against the model's
-``decode-rtl-test``,     stage dumps (see *Decode chain*)
-``encoder-test``
+``decode-rtl-test``,     stage dumps (see *Decode chain*). The ROM tables must equal
+``encoder-test``         a fresh run of their generator, also with every float
+                         result perturbed by a relative 1e-12 (seeds 1 to 4). A
+                         copy of the generator without its tie rule must write
+                         another table under the same noise, and a noise of 1e-10
+                         must stop the generator (*Decode chain*, *Tables*)
 ``*-lint``, ``*-ooc``,   lint with a planted unused signal, out-of-context timing a
 ``chroma-rtl``,          third above each clock, synthesis and packing of the whole
 ``synth``, ``pinplan``   design with an empty report that must be refused, pin plan
