@@ -812,13 +812,14 @@ judged on the same run with one input spoiled.
 ============ ========================================================= ===============================
 Scenario     Case and checks                                           Negative case
 ============ ========================================================= ===============================
-bringup      each channel alone, then all four for 3.2 frame           a window stretched over the
+bringup      each channel alone, then all four for 5.0 frame           a window stretched over the
              periods. Only the enabled channel sends while alone.      four channels, another
              Frame start intervals at the timer (within 0.5 us) and    camera's rate, every line sent
-             at the port (within 12 us) follow each camera's rate.     one field later, one NCO tick
-             Every line leaves within two fields of its start at the   at fill 0
-             ADC. The line SRAM fill stays at 1 or more at every NCO
-             tick inside a frame, with fewer than 6 slots in use
+             at the port (within 12 us) follow each camera's rate      one field later, one NCO tick
+             over at least four intervals. Every line leaves within    at fill 0
+             two fields of its start at the ADC. The line SRAM fill
+             stays at 1 or more at every NCO tick inside a frame,
+             with fewer than 6 slots in use
 unplug       camera 1 unplugged in the middle of a live frame and      a limit of two fields, the
              back 5 lines after a bottom field's VS end, so that two   camera's own rate, one
              no-signal frames pass whole. It must relock within ten    no-signal frame taken out, one
@@ -827,12 +828,14 @@ unplug       camera 1 unplugged in the middle of a live frame and      a limit o
              camera's rate. The other channels lose no packet and no
              frame number
 failover     port A reported down in the middle of a channel 0 frame   every frame sent, one frame on
-             for 3.05 frame periods, up for 0.5, then port B down for  the other port, a frame end
-             1.1. The carrying port's lane load equals two cameras at  removed
-             30 frames a second within 2 % and the other port is
-             silent, frames started three line periods after a write
-             are on the carrying port, no packet is lost at a switch,
-             and the decimation checks below hold
+             for 3.1 frame periods, up for 1.0, then port B down for   the other port, a frame end
+             3.1. Over the two frame periods that start one frame      removed
+             period after each port-down write, the carrying port's
+             lane load equals two cameras at 30 frames a second
+             within 2 % and the other port is silent. Frames started
+             three line periods after a write are on the carrying
+             port, no packet is lost at a switch, and the decimation
+             checks below hold
 ============ ========================================================= ===============================
 
 The three scenarios of balanced failover report port A down from the start,
@@ -846,14 +849,16 @@ Scenario                 Case and checks                                  Negati
 ======================== ================================================ ===========================
 ``failover_relock_450``  cameras 0, 2 and 3 on stamps 0, 375 and 562 and  the same stamps against
                          camera 1 absent until it relocks on stamp 450    targets 20 lines later
-                         past three frame periods, then 1.1 frame periods
-                         on. The stamps must be met within 6 lines and
-                         the relock within 10. The decimation checks hold
+                         past three frame periods, then at least 1.6
+                         frame periods on, until cameras 0, 2 and 3 have
+                         each sent three live frames after the relock.
+                         The stamps must be met within 6 lines and the
+                         relock within 10. The decimation checks hold
                          with camera 1's intervals left out
 ``failover_relock_1200`` the same with the relock on stamp 1200           as above
 ``failover_drift``       cameras on stamps 0, 187, 375 and 376, camera 3  vc2 and vc3 sending extra
                          330 ppm faster than camera 2, so that it passes  frames in turn, one more
-                         camera 2 once, for 5.7 frame periods. From two   than the real changes of
+                         camera 2 once, for 8.0 frame periods. From two   than the real changes of
                          frame periods after the last lock there is at    order
                          most one extra frame per real change of order,
                          and the decimation checks hold
@@ -876,9 +881,15 @@ Check                     Passes when                                    Negativ
                           periods apart and holding no extra frame, is
                           within 2 % of two cameras at 30 frames/s
                           (failover and failover_drift only)
-``*_sent_intervals``      each healthy channel's sent frames are at      the channel's middle sent frame
-                          most two of its camera's frame periods and     removed
-                          36 us apart from its first live frame
+``*_sent_intervals``      each healthy channel has at least three        the sent frame of the healthy
+                          intervals between sent frames from its first   channel with the most intervals
+                          live frame, each at most two of its camera's   whose removal leaves the longest
+                          frame periods and 36 us                        gap taken out, rejected for
+                                                                         exactly that interval
+``*_sent_order``          every channel's sent frames start after the    a frame moved one line period
+                          one before and carry a later frame number, so  ahead of the frame before it
+                          an out-of-order frame is reported here and
+                          gives no interval
 ``*_extra_frames``        each frame sent right after the channel's      more extra frames than the
                           previous one follows a port-down write (two    events allow
                           such frames, four when written at the start),
@@ -977,7 +988,11 @@ These notes apply to the release run.
 
 * The three acceptance failures are the sent-interval negatives of the two
   relock runs and the drift run, which took too little out of these short
-  runs (corrected in d0cf618). The failure of ``tb_port_full_negative`` is
+  runs. The correction of d0cf618 moved a frame so far that it could land
+  ahead of the frame before it, where the unsigned interval wrapped. Since
+  e1303de the negative takes one frame out, and a frame out of order fails
+  ``*_sent_order`` instead. In the runs of e1303de all four failover scenarios
+  reject the negative for its planted interval (``runs/acceptance.md``). The failure of ``tb_port_full_negative`` is
   its progress line in the result file, counted as unparsed while its check
   passed (fixed in d38d834). The decoder failure is
   ``decode-rtl-ooc-ks_decoder`` at 106.4 MHz against 108 MHz, a listed miss
