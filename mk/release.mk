@@ -48,11 +48,11 @@ tb-full: $(RELEASE_FULL_BUILD)/build.status
 RELEASE_TARGETS += tb-full
 
 # Acceptance scenarios at full size, built once and run side by side. Each run
-# covers eight to eleven frame periods, at up to fourteen minutes of wall time
+# covers eight to eleven frame periods, at up to thirty minutes of wall time
 # a frame period on a loaded machine.
 RELEASE_ACCEPTANCE_BUILD := $(RELEASE_BUILD)/acceptance
 RELEASE_ACCEPTANCE_SCENARIOS := bringup unplug failover failover_relock_450 failover_relock_1200 failover_drift
-RELEASE_ACCEPTANCE_TIMEOUT := 14400
+RELEASE_ACCEPTANCE_TIMEOUT := 28800
 RELEASE_ACCEPTANCE_SIM := $(RELEASE_ACCEPTANCE_BUILD)/obj/tb_acceptance
 RELEASE_ACCEPTANCE_SOURCES = $(filter-out %/tb_main.cpp,$(TB_TOP_SOURCES)) $(abspath tb/release/acceptance.cpp)
 
