@@ -445,6 +445,37 @@ Result check_stretch(const std::vector<uint16_t> &codes, long line, double perio
                                  after, worst)};
 }
 
+// A line whose sync is left out has no falling edge at its start, every other
+// line keeps its edge, and no sample changes outside the left-out pulses.
+Result check_sync_drops(const std::vector<uint16_t> &codes, int period, int dropped,
+                        const std::vector<uint16_t> &reference)
+{
+    const auto edges = sync_edges(codes, 136.0);
+    const long lines = long(codes.size() / kSamplesPerLine);
+    int wrong = 0, kept = 0;
+    for (long line = 1; line + 1 < lines; line++) {
+        const double start = double(line) * kSamplesPerLine;
+        const bool edge = std::any_of(edges.begin(), edges.end(),
+                                      [start](double e) { return std::fabs(e - start) < 2.0; });
+        wrong += edge != (line % period >= dropped);
+        kept += edge;
+    }
+
+    // compare with the reference away from the left-out pulses and their leading edges
+    double changed = 0;
+    for (size_t n = 0; n < codes.size(); n++) {
+        const double position = double(n) / kSamplesPerPeriod;
+        const long line = long(position / kLinePeriods);
+        const bool next_dropped = (line + 1) % period < dropped
+                                  && position - double(line) * kLinePeriods > kLinePeriods - 4.0;
+        if (line % period >= dropped && !next_dropped)
+            changed += codes[n] != reference[n];
+    }
+    return {wrong == 0 && changed == 0,
+            format("%.0f lines on the wrong side of the pattern, %.0f edges kept, %.0f samples changed elsewhere",
+                   wrong, kept, changed)};
+}
+
 // ---- scenes and shared formats
 
 Result check_scenes_load()
@@ -544,7 +575,7 @@ int main(int argc, char **argv)
         const size_t two_frames = frames_of_samples(2.0);
 
         std::fprintf(stderr, "encoder_test: line period\n");
-        for (double ppm : {0.0, 100.0, -100.0}) {
+        for (double ppm : {0.0, 100.0, -100.0, 1500.0, -1500.0, 3000.0, -3000.0}) {
             CameraSettings settings = short_camera();
             settings.ppm = ppm;
             settings.start_position = 777.0;
@@ -672,6 +703,17 @@ int main(int argc, char **argv)
             report("encoder_stretch", check_stretch(encode(settings, bars, two_frames), 20, 0.9 * kLinePeriods,
                                                    reference));
             report_rejects("encoder_stretch_rejects", check_stretch(stretched, 20, 0.9 * kLinePeriods, reference));
+        }
+
+        std::fprintf(stderr, "encoder_test: sync left out\n");
+        {
+            CameraSettings settings = short_camera();
+            const auto reference = encode(settings, bars, two_frames);
+            settings.sync_drop_period = 7;
+            settings.sync_drop_lines = 2;
+            const auto dropped = encode(settings, bars, two_frames);
+            report("encoder_sync_drop", check_sync_drops(dropped, 7, 2, reference));
+            report_rejects("encoder_sync_drop_rejects", check_sync_drops(reference, 7, 2, reference));
         }
 
         std::fprintf(stderr, "encoder_test: determinism\n");

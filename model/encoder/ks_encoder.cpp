@@ -461,6 +461,11 @@ double Camera::signal_in_line(double p) const
     return value + weight * (luma + chroma);
 }
 
+bool Camera::sync_dropped(long absolute_line) const
+{
+    return absolute_line >= 0 && absolute_line % settings_.sync_drop_period < settings_.sync_drop_lines;
+}
+
 double Camera::exact_signal(double position)
 {
     const long absolute_line = long(std::floor(position / kLinePeriods));
@@ -556,6 +561,18 @@ void Camera::render_line()
             value += weights[k] * grid[k];
         values_[i] = value;
 #endif
+    }
+    // hold blanking where a dropped line's sync would be, from the end of the line before
+    if (settings_.sync_drop_period > 0 && !held) {
+        const double sync_end = kind_ == broad_top      ? kBroadEndTop
+                                : kind_ == broad_bottom ? kBroadEndBottom
+                                                        : kSyncEnd;
+        const bool this_line = sync_dropped(line_);
+        const bool next_line = sync_dropped(line_ + 1);
+        double p = first_position - line_start_;
+        for (size_t i = 0; i < count; i++, p += periods_per_sample_)
+            if ((this_line && p < sync_end + kEdgeWidth / 2) || (next_line && p > kLinePeriods - kEdgeWidth / 2))
+                values_[i] = float(kBlankLevel);
     }
     if (any_unplugged)
         for (size_t i = 0; i < count; i++)

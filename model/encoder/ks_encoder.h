@@ -27,6 +27,8 @@ struct CameraSettings {
     std::vector<long> parity_glitches;                     // fields, 2 * frame + bottom
     std::vector<std::pair<uint64_t, uint64_t>> unplugged;  // ADC sample ranges [from, to)
     std::vector<std::pair<long, double>> stretched_lines;   // absolute line, P of blanking added to its porch
+    int sync_drop_period = 0;                              // absolute lines, 0 keeps every sync
+    int sync_drop_lines = 0;                               // lines without sync at the start of each period
 };
 
 class Camera {
@@ -61,6 +63,7 @@ private:
     void build_active(int row);
     void render_line();
     double signal_in_line(double p) const;
+    bool sync_dropped(long absolute_line) const;
 
     // a front porch held at blanking, at a camera position
     struct Stretch {
