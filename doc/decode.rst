@@ -310,6 +310,41 @@ the reset ``blank`` and ``gain`` and restarts its 32-update count, and
 and carrier status. The 40 samples in between leave room for the pipelines
 ahead of the multipliers.
 
+Cameras beyond the step range
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The step is clipped to 0.1 % either side of nominal. A camera further off
+leaves a part of its line that the clipped step does not cover, about
+d = 3600 x (offset - 0.1 %) samples a line, and the later lines make it up
+through the proportional term. The error then settles at 4 d, because
+``error >> 2`` must supply d on every line.
+
+================== ============== ================================================
+Camera offset      Settled error  Line lock
+================== ============== ================================================
+up to 0.1 %        none           tracks, ``line_locked`` rises after 4 lines
+0.1 % to 0.11 %    up to 1.4      tracks; the lock that rises while the error
+                   samples        settles after the acquisition is kept
+0.115 % to 0.155 % 2.2 to 7.9     tracks with a sync found on every line, but
+                   samples        ``line_locked`` never rises
+above 0.156 %      8 samples      every tracked line is bad, and line lock
+                   or more        enters the search state on its fourth tracked
+                                  line
+================== ============== ================================================
+
+A camera in the third row is held without a search, since no error reaches 8
+samples, and is never reported locked, since none falls below one sample. At
+0.15 % the error settles at 7.2 samples. In the last row the search line ends
+at the camera's next edge, so at 0.3 % the cycle is five camera lines: four
+tracked lines and the acquisition line. The fourth tracked line and the
+acquisition line have kind 3.
+
+In both of the last two rows one tick comes for every camera line, at the
+camera's own line rate. The flywheel does not carry the channel, because no
+flywheel tick is kept while a sync was seen in the last 8 line starts, and
+``line_locked`` stays low on every tick. *Output path* gives what the frame
+timer and the line SRAM make of such a camera.
+
 Status
 ~~~~~~
 

@@ -57,6 +57,27 @@ at 8. A tick that does not qualify clears its counter. The signal is present
 while both counters are below 8. Both counters are 8 after reset, so you start
 without a signal.
 
+A camera beyond the step range of line lock (*Decode chain*, *Cameras beyond
+the step range*) gives one tick for each of its lines, always with
+``line_locked`` low. The signal stays absent for as long as that camera is
+connected, so the channel sends no-signal frames (reason 0x01) and never
+relocks. Their ticks are the camera's lines and not the flywheel's, so each
+frame lasts 750 of the camera's lines and the frame interval follows the
+camera instead of the nominal 33.333 ms.
+
+============== ==================
+Camera offset  Frame interval
+============== ==================
++0.3 %         33.2336 ms
++0.15 %        33.2834 ms
+-0.15 %        33.3834 ms
+-0.3 %         33.4336 ms
+============== ==================
+
+The requirements ask for no-signal frames at the nominal rate from a lost
+camera, so this is a listed miss (README, known issues). The line SRAM of such
+a channel can run dry near the end of each frame (see *Camera rate*).
+
 Vertical sync
 ~~~~~~~~~~~~~
 
@@ -157,6 +178,18 @@ relock, and neither do two glitches in one field.
 A camera lost inside its broad lines ends the run early, and that VS end is a
 stray too. A live frame then breaks when the signal is lost, up to 8 ticks
 later, and the lines issued until then are live.
+
+A camera that leaves out its sync on a few lines keeps line lock while fewer
+than 8 lines in a row lack a sync (*Decode chain*, *Loop update*). Their ticks
+keep the tracked period with kind 3 and ``line_locked`` high, and the signal
+holds while fewer than 8 ticks in a row have kind 3. Among the broad lines a
+left-out sync cuts the run. When fewer than three broad ticks are left in a
+row, the VS end is missed and the field starts on the flywheel (a gap). When
+the run stops one or two ticks early, its VS end is a stray and the field
+still starts on the flywheel. Such a field stays good, so the frames stay live
+as long as the pattern does not meet the broad lines of three fields in a
+row. A camera that leaves out 3 lines in every 40 moves its pattern by 15
+lines a field, so it meets the broad lines of exactly one field in eight.
 
 Good fields
 ~~~~~~~~~~~
@@ -751,6 +784,51 @@ let two bare frame ends pass full slots, and the head in the FIFO's output
 register is a ninth entry. The dec side drifts from the byte side by at most
 100 ppm, which is 0.07 line in a frame, and the hold at every frame start
 removes it.
+
+Camera rate
+~~~~~~~~~~~
+
+The hold at every frame start keeps one line period in hand, and the trim
+moves the NCO by up to 199.3 ppm, so a camera within the 0.1 % of line lock
+neither fills nor drains a line SRAM in a 720-line frame. A camera beyond it
+can, because the ticks follow its lines (*Decode chain*, *Cameras beyond the
+step range*).
+
+Take P(c) as the camera's line period in byte cycles and P(t) =
+3300 x 2^20 / (2^20 + t) as the NCO period at trim t. Line k of a frame is
+complete (k - 1) P(c) after the release of its frame start, and while the fill
+is one the NCO ticks every P(-105). Counting from the frame start release, the
+first underrun of a frame is therefore at the first NCO tick k with
+
+   (k - 1) x (P(c) - P(-105)) > P(-209)
+
+and it lies inside the frame for a camera more than 0.149 % slow. From then on
+the trim is -209, every NCO tick finds the fill at 0 until the frame's last
+line has been released, and each of them counts in ``UNDERRUNS``. The frame
+end carries ``flag_end`` with reason bit 3. The first underrun, and with it
+the count, can be one tick off the formula, since the ticks and the line ends
+fall on whole cycles and the line lengths on whole samples.
+
+A fast camera raises the fill by one line whenever the camera gains a line on
+the NCO, and the trim adds up to 209 steps. Applied to a 720-line frame the
+same rules give the largest fill below.
+
+=============== =============================== ===============
+Camera offset   Underruns a frame (first tick)  Largest fill
+=============== =============================== ===============
+-0.3 %          376 (345)                       1
+-0.15 %         5 (715)                         1
+-0.149 %        0                               1
++0.14 %         0                               3
++0.285 %        0                               4
++0.3 %          0                               4
++0.43 %         0                               5
+=============== =============================== ===============
+
+A new line is dropped only when all six slots hold entries that are complete
+or being sent, which takes a fill of five at the NCO tick before it. A camera
+less than 0.43 % fast therefore never overruns the line SRAM, and
+``OVERRUNS`` stays at 0.
 
 Ports
 -----

@@ -160,8 +160,10 @@ periods.
 ============== =============================================================
 Timer state    Behaviour
 ============== =============================================================
-No signal      line lock lost; frames of 750 ticks on the flywheel, every
-               line black (Y 16, Cb and Cr 128), frames flagged at the start
+No signal      line lock lost or not reporting lock; frames of 750 ticks,
+               every line black (Y 16, Cb and Cr 128), frames flagged at the
+               start. The ticks run on the flywheel, except for a camera
+               beyond the range of line lock, whose own lines they follow
 Acquiring      line lock holds but the vertical phase or the field store is
                not ready; flagged frames continue on the flywheel
 Locked         frames follow the camera; output line j at B(m) + D + j
