@@ -807,7 +807,10 @@ the trim is -209, every NCO tick finds the fill at 0 until the frame's last
 line has been released, and each of them counts in ``UNDERRUNS``. The frame
 end carries ``flag_end`` with reason bit 3. The first underrun, and with it
 the count, can be one tick off the formula, since the ticks and the line ends
-fall on whole cycles and the line lengths on whole samples.
+fall on whole cycles and the line lengths on whole samples. A camera whose line
+lock passes through the search state every few lines has line ends that stray
+by up to about 30 samples from their average place, so a tick just after the
+first underrun can still find its line, and the count is then one lower.
 
 A fast camera raises the fill by one line whenever the camera gains a line on
 the NCO, and the trim adds up to 209 steps. Applied to a 720-line frame the

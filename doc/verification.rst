@@ -753,7 +753,7 @@ settings, including the tool versions, and rewrites it only when that hash
 changes, so make's date test on the stamp follows the content. A checkout laid
 anew over a kept build folder therefore redoes only the stages whose inputs
 differ. Synthesis, place and route of each seed, the netlist smoke build, the
-Verilator builds of ``tb-full``, ``tb-acceptance`` and
+Verilator builds of ``tb-full``, ``tb-acceptance``, ``tb-off-range`` and
 ``tb_port_full_negative``, and ``tb-coverage`` as a whole are stamped. The
 other runs, and every target of ``make test``, run each time. A failed build drops its stamp, so the next
 make tries it again. A release is still made from an empty build folder.
@@ -777,6 +777,8 @@ Target                     Run
                            frame, 22,500 line packets a second inside a frame within
                            0.1 %, lane load between 30 % and 50 %
 ``tb-acceptance``          the acceptance scenarios below, side by side
+``tb-off-range``           camera 1 beyond the line-lock range or with left-out
+                           syncs, beside three cameras inside it (below)
 ``tb-coverage``            line coverage (below)
 ``tb-xcheck``              four-state run of ``kingsnake_top`` in Icarus with no
                            unknown control output after reset, and a copy of
@@ -883,6 +885,63 @@ Check                     Passes when                                    Negativ
                           ahead of its lines and no payload differs      payload differing
                           from the model (also in bringup and unplug)
 ========================= ============================================== ===============================
+
+Cameras beyond the line-lock range
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb-off-range`` builds the same harness with its own main program
+(``tb/release/off_range.cpp``) and runs four scenarios side by side. Cameras
+0, 2 and 3 and the reference are those of the acceptance scenarios, and
+camera 1 is the odd one. All four channels are enabled on both ports
+(channels 0 and 1 on port A) and run for six frame periods.
+
+================= ==========================================================
+Scenario          Camera 1
+================= ==========================================================
+``minus_1500ppm`` 0.15 % slow in line and pixel rate
+``plus_3000ppm``  0.3 % fast
+``minus_3000ppm`` 0.3 % slow
+``sync_drop``     -100 ppm, with the sync of the first 3 lines in every 40
+                  left out (``sync_drop_period`` and ``sync_drop_lines`` of
+                  the encoder)
+================= ==========================================================
+
+Every frame of every channel is compared with the model and every counter is
+read at the end, as in the acceptance scenarios. A frame end of camera 1 that
+an underrun flags differs from the model, which leaves the line SRAM out, so
+those frames are counted in ``_frames_lost`` instead. The underruns are
+followed on the line SRAM's own signals (NCO tick, fill, frame in progress,
+carried trim), as in the acceptance fill check.
+
+============================ ============================================ =============================
+Check                        Passes when                                  Negative case
+============================ ============================================ =============================
+``*_vc1_flags``              beyond the range: every frame is a           the last judged frame live,
+                             no-signal frame (reason 0x01) of 720 lines   or flagged
+                             whose embedded data show no line lock and
+                             timer state 0, its end is flagged (reason
+                             0x08) exactly when it underran, and the
+                             channel never relocks; ``sync_drop``: every
+                             frame from the first live one is live,
+                             unbroken and locked, after one relock
+``*_vc1_frame_interval``     frame start intervals within 0.5 us at the   a camera 100 ppm further off
+                             timer and 12 us at the port of 750 of the
+                             camera's lines
+``*_vc1_nominal_rate``       the same intervals against 750 lines of 3600 nominal intervals with one
+                             samples (beyond the range only)              start a line period late
+``*_vc1_underruns``          in every whole frame the underruns start     one more underrun at NCO
+                             within one NCO tick of the forecast of       tick 100 of a frame
+                             *Output path*, *Camera rate*, and number
+                             within one of the forecast, taken from the
+                             frame's own camera line period and carried
+                             trim;
+                             ``UNDERRUNS`` read over I2C lies between the
+                             counts seen before and after the read
+``*_vc1_overruns``           ``OVERRUNS`` is 0, none is seen and the      one overrun counted
+                             forecast fill stays at 4 lines or below
+``*_others_no_packet_lost``  channels 0, 2 and 3 each send 3 frames or    a whole frame of vc0 with one
+                             more, none short and no number missing       line removed
+============================ ============================================ =============================
 
 Prepare times at the pads
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -292,22 +292,27 @@ PacingJudgement judge_pacing(const std::vector<PacedFrame>& paced, const Channel
             }
         if (!start || uint16_t(start->number + 1) != next->number)
             continue;
-        double line_cycles = double(next->time_ps - start->time_ps) / kSlot / byte_ps();
+
+        // a frame cut at a relock gives no line period
+        double interval = double(next->time_ps - start->time_ps);
+        if (std::fabs(interval / flywheel_frame_ps() - 1) > 0.01)
+            continue;
+        double line_cycles = interval / kSlot / byte_ps();
         Forecast expected = forecast(line_cycles, frame.carried_trim);
         int seen = int(frame.underruns.size());
-        bool run = seen == 0 || frame.underruns.back() - frame.underruns.front() + 1 == seen;
+        int skipped = seen ? frame.underruns.back() - frame.underruns.front() + 1 - seen : 0;
         bool near = expected.count == 0 ? seen == 0
                                         : seen > 0 && std::abs(frame.underruns.front() - expected.first) <= 1 &&
                                               std::abs(seen - expected.count) <= 1;
         ++result.frames;
-        result.wrong += !(run && near);
+        result.wrong += !near;
         result.fill_high = std::max(result.fill_high, expected.fill_high);
         result.forecast_total += expected.count;
         result.listed += format(" frame %u: line %.2f cycles, trim %d, %d ticks, underruns %d from tick %d "
                                 "(forecast %d from %d)%s;",
                                 frame.number, line_cycles, frame.carried_trim, frame.ticks, seen,
                                 seen ? frame.underruns.front() : 0, expected.count, expected.first,
-                                run ? "" : ", not in one run");
+                                skipped ? format(", %d ticks without one after the first", skipped).c_str() : "");
     }
     if (!result.listed.empty())
         result.listed.pop_back();
@@ -362,11 +367,14 @@ bool within(const Intervals& measured, double period_ps, std::string* listed = n
     return passed;
 }
 
-// Received frames that lost packets: no frame end or fewer than 720 lines
+bool cut_at_relock(const ReceivedFrame& frame) { return frame.ended && frame.flag_end && (frame.end_reason & sys::kCut); }
+
+// Received frames that lost packets: no frame end or fewer than 720 lines. A
+// frame cut at a relock is short by design.
 int frames_short(const ChannelRecord& record, uint64_t before_ps, std::string& listed) {
     int lost = 0;
     for (const ReceivedFrame& frame : record.frames) {
-        if (frame.start_ps >= before_ps || (frame.ended && frame.lines == kFrameLines))
+        if (frame.start_ps >= before_ps || (frame.ended && frame.lines == kFrameLines) || cut_at_relock(frame))
             continue;
         ++lost;
         listed += format(" %u (%d lines%s)", frame.number, frame.lines, frame.ended ? "" : ", no end");
@@ -585,7 +593,7 @@ void run(const Case& test, const std::string& result_path) {
     ChannelRecord damaged = recorder.channel(0);
     ReceivedFrame* victim = nullptr;
     for (ReceivedFrame& frame : damaged.frames)
-        if (frame.start_ps < settled && frame.ended && frame.lines == kFrameLines) {
+        if (frame.start_ps < settled && frame.ended && frame.lines == kFrameLines && !cut_at_relock(frame)) {
             victim = &frame;
             break;
         }
