@@ -312,7 +312,7 @@ PacingJudgement judge_pacing(const std::vector<PacedFrame>& paced, const Channel
                                 "(forecast %d from %d)%s;",
                                 frame.number, line_cycles, frame.carried_trim, frame.ticks, seen,
                                 seen ? frame.underruns.front() : 0, expected.count, expected.first,
-                                skipped ? format(", %d ticks without one after the first", skipped).c_str() : "");
+                                skipped ? format(", %d of its ticks after the first without one", skipped).c_str() : "");
     }
     if (!result.listed.empty())
         result.listed.pop_back();
@@ -552,15 +552,16 @@ void run(const Case& test, const std::string& result_path) {
                                  underruns, (unsigned long long)underruns_before, (unsigned long long)underruns_after,
                                  pacing.frames, pacing.wrong, (unsigned long long)pacing.forecast_total) +
                               pacing.listed);
+    // plant into a whole frame, since a frame cut at a relock is not judged
     std::vector<PacedFrame> planted = recorder.paced();
     for (size_t k = 1; k < planted.size(); ++k)
-        if (planted[k].closed && planted[k].ticks > 200) {
+        if (planted[k].closed && planted[k].ticks >= kFrameLines - 2) {
             planted[k].underruns.insert(planted[k].underruns.begin(), 100);
             break;
         }
     PacingJudgement planted_pacing = judge_pacing(planted, odd);
     bench.results().check(channel_name(name, kOdd) + "_underruns_negative", planted_pacing.wrong > 0,
-                          "the same frames with one more underrun at NCO tick 100 of the first judged frame are "
+                          "the same frames with one more underrun at NCO tick 100 of the first whole frame are "
                           "rejected");
 
     // no overrun while the forecast fill stays below the five lines that take every slot
