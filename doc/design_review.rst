@@ -498,7 +498,8 @@ reading of release 1.0 by a board team added cases X1 to X6.
      - Two lines of one frame are stretched by 0.9 of a line. No legal
        stimulus overruns a line SRAM (README known issues).
      - ``tb_late_lines`` (underrun, interrupt, end reason 0x09),
-       ``tb_port_full_negative`` (overruns with the D-PHY counts opened)
+       ``tb_port_full_negative`` (overruns with the D-PHY counts opened),
+       ``tb-off-range`` (underruns of a camera beyond the line-lock range)
    * - X4
      - The frame in which a replugged camera returns held the decoder's
        acquisition line and lasted 750.32 line periods.

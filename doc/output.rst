@@ -812,9 +812,9 @@ lock passes through the search state every few lines has line ends that stray
 by up to about 30 samples from their average place, so a tick just after the
 first underrun can still find its line, and the count is then one lower.
 
-A fast camera raises the fill by one line whenever the camera gains a line on
-the NCO, and the trim adds up to 209 steps. Applied to a 720-line frame the
-same rules give the largest fill below.
+A fast camera gains on the NCO, which the trim speeds up by at most 209
+steps, and the fill rises by one line for every line gained. Applied to a
+720-line frame the same rules give the largest fill below.
 
 =============== =============================== ===============
 Camera offset   Underruns a frame (first tick)  Largest fill

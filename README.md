@@ -22,7 +22,7 @@ Verilog, g++ and Python 3. `make model` also installs Debian's rumur.
 |---|---|
 | `make test` | The test command, run by CI: lint, unit tests against the models, the top-level testbench on short fields, synthesis and pack of the whole design with its resource report, the planted-fault check. It prints `N passed, N failed` and fails on any failed check. |
 | `make model` | The Murphi models of the field-store protocol and the SDRAM command pipeline, each with planted faults that must be found, and the bit-exact model tool. |
-| `make release` | Every check of `make test` and every full-size run: place and route on four seeds with the timing summary, crossing check, bitstream and placement picture, the acceptance scenarios and the rate run at 720 lines, decode quality, full-size model and output runs, coverage, the four-state run, the smoke test on the mapped netlist and the Murphi models. It writes `build/release/report.md` with the bitstream's checksum, the timing of each seed, the resources, the crossing table and every result line, and fails if a part is missing. Run it from a clean checkout with an empty `build/`. Synthesis, each seed's place and route, the netlist smoke build, the release testbench builds and coverage are redone only when the content of their inputs or settings changes. |
+| `make release` | Every check of `make test` and every full-size run: place and route on four seeds with the timing summary, crossing check, bitstream and placement picture, the acceptance scenarios, the cameras beyond the line-lock range and the rate run at 720 lines, decode quality, full-size model and output runs, coverage, the four-state run, the smoke test on the mapped netlist and the Murphi models. It writes `build/release/report.md` with the bitstream's checksum, the timing of each seed, the resources, the crossing table and every result line, and fails if a part is missing. Run it from a clean checkout with an empty `build/`. Synthesis, each seed's place and route, the netlist smoke build, the release testbench builds and coverage are redone only when the content of their inputs or settings changes. |
 | `make pnr`, `make synth`, `make ooc UNIT=...` | Single stages of the flow. |
 
 `build/` holds every output and is never committed. CI runs `.ci/run`, which
@@ -58,6 +58,7 @@ growth table.
 | Every crossing listed, synchronized and bounded in the routed delays | 16 clock pairs within their bounds, 738 synchronizer and 153 held-word endpoints sorted by structure, 20 sclk to `sclk_90` paths within their launch-to-capture time, four planted faults refused | a1c6c14 |
 | Acceptance scenarios at 720 lines against the bit-exact model | bringup, unplug and failover match the model frame for frame, every embedded-data payload included, no receiver error; bringup latency at most 742.67 of 750 line periods, line SRAM at most 2 of 6 slots; unplug relock in 4.03 fields (limit 10), longest frame-start interval 750.23 line periods (within 750 plus one line packet), the other three channels lose no packet; failover at most three channels inside sent frames, 63.28 % of a lane at the busiest four line periods, 37.34 % over two frame periods against 37.32 % for two cameras, no packet lost at three switches | a1c6c14, `runs/acceptance.md` |
 | Failover review cases at 720 lines | relock at stamp 450: at most three at once, one extra frame; relock at stamp 1200 and camera drift: four channels at once for a few line periods, 82.7 % of each lane (listed misses, known issue 34); no healthy channel's sent frames further apart than two frame periods | a1c6c14 |
+| Cameras beyond the line-lock range at 720 lines | camera 1 at 0.15 % slow, 0.3 % fast, 0.3 % slow, and with 3 syncs left out in every 40 lines, beside three cameras in range: every frame flagged or live as specified, the other three lose no packet and match the model, `UNDERRUNS` 5 and 376 to 377 a frame at 0.15 % and 0.3 % slow within one of the forecast, `OVERRUNS` 0; no-signal frames follow the camera's rate, 50 to 100 us a frame from nominal (listed misses, known issue 37) | 2ed1264, `runs/acceptance.md` |
 | Full-length rates | 720 lines a frame, each channel's frame interval within 0.102 us of its camera's (vc3 2.27 us behind vc2 on its port), 22,501 line packets/s inside a frame, lane load 37.7 % a port, every counter zero | a1c6c14 |
 | Top-level testbench on short fields, every frame against the model | every CI scenario passes with the embedded-data packet on and the counters at zero, `tb_embedded_off` with it off on one channel, the I2C transfer scenarios, `tb_late_lines` with its underrun through the top level | a1c6c14 |
 | Line coverage of the RTL by the testbench, 90 % | 96.4 % of 3,733 lines | a1c6c14 |
@@ -93,20 +94,27 @@ keeps them visible in every run without failing CI or the release.
    every margin is positive at both corners (SDRAM read hold 0.71 ns). The PLL
    phase convention comes from the Trellis PLL tool, not from the vendor's
    guide, and is not checked on hardware.
-3. `OVERRUNS` has not counted through the top level, because no stimulus
-   that a camera or the SoC can give fills a line SRAM. Lines enter it at most
-   one a tick, the ticks follow the camera within the 0.1 % range of line lock
-   or run on the 3600-sample flywheel, and every frame start restarts the
-   pacing. A camera at the edge of that range gains 0.58 of a line in a
-   720-line frame on the NCO's 199.3 ppm, against two spare slots. No legal
-   port setting overloads a port either (four channels on one port are
-   decimated, and at every D-PHY maximum four line bursts take 3292 of 3299.3
-   byte cycles, `tb_port_full`). A camera beyond the range of line lock, which
-   loses and regains lock every few lines, was not tried at 720 lines. The
-   output unit bench forces overruns and checks every drop and carried flag
-   against the output chapter. `UNDERRUNS` counts through the top level in
-   `tb_late_lines`, now part of `make test`, where camera 1 stretches two
-   lines of one frame by 0.9 of a line each.
+3. `OVERRUNS` has not counted through the top level from any camera. Lines
+   enter a line SRAM at most one a tick, and every frame start restarts the
+   pacing. A camera at the edge of the 0.1 % range of line lock gains 0.58 of
+   a line in a 720-line frame on the NCO's 199.3 ppm, against two spare
+   slots. No legal port setting overloads a port either (four channels on one
+   port are decimated, and at every D-PHY maximum four line bursts take 3292
+   of 3299.3 byte cycles, `tb_port_full`). Beyond that range the ticks still
+   follow the camera, and *Output path*, *Camera rate* gives the arithmetic:
+   the fill of a fast camera reaches 4 lines from 0.285 % and 5 from 0.43 %,
+   and a line is dropped only at a fill of 5. In `tb-off-range` at 2ed1264 a
+   camera 0.3 % fast reached a fill of 4 with at most 4 of 6 slots in use and
+   no overrun. No camera beyond 0.43 % was run. A camera more than 0.149 %
+   slow runs its line SRAM dry near the end of every frame. In the same runs
+   the 0.15 % slow camera underran 5 times a frame from NCO tick 715 and the
+   0.3 % slow camera 376 or 377 times from tick 344, each within one tick of
+   the forecast, and `UNDERRUNS` read over I2C equalled the count seen on the
+   line SRAM (30 and 2,258). A camera that leaves out 3 syncs in every 40
+   lines stays locked with neither. `UNDERRUNS` also counts in
+   `tb_late_lines` of `make test`, where camera 1 stretches two lines of one
+   frame by 0.9 of a line each, and the output unit bench forces overruns and
+   checks every drop and carried flag against the output chapter.
 4. The frame in which a replugged camera returns holds the decoder's
    acquisition line (up to 7135 samples). At 145c33d that frame-start
    interval was 750.32 line periods at the port against the 750 of
@@ -292,3 +300,13 @@ keeps them visible in every run without failing CI or the release.
     it and the interval wraps (18,446,744,073.7 ms), so that negative is
     rejected for the wrong reason and its power there is not shown. The other
     checks gave the same results as in the release run.
+37. A camera beyond the range of line lock is tracked but never reported
+    locked (*Decode chain*, *Cameras beyond the step range*), so its channel
+    sends no-signal frames whose ticks are the camera's own lines and not the
+    flywheel's (*Output path*, *Signal*). In `tb-off-range` at 2ed1264 those
+    frames came every 33.383 ms at 0.15 % slow, 33.233 ms at 0.3 % fast and
+    33.433 ms at 0.3 % slow, 50 to 100 us from the nominal 33.333 ms that the
+    requirements ask of a lost camera. The `_vc1_nominal_rate` checks of the
+    three runs are listed misses. The other channels are not affected. Holding
+    such a channel on the flywheel would need line lock to give up a camera
+    that it tracks without lock, which has not been designed.

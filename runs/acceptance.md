@@ -414,3 +414,98 @@ was not run.
   baece87, where it undercounts.
 - One seed of camera noise (none) and one set of offsets. No reset, lane error
   or I2C stall is applied at full size.
+
+## Cameras beyond the line-lock range
+
+`make tb-off-range` builds the same harness with `tb/release/off_range.cpp`
+and runs four scenarios side by side, each for six frame periods after the
+four channels are enabled (204.6 ms simulated). Cameras 0, 2 and 3 and the
+reference are those of the acceptance scenarios. Camera 1, on port A beside
+camera 0, is 0.15 % slow, 0.3 % fast or 0.3 % slow, or it runs at -100 ppm
+and leaves out the sync of the first 3 lines in every 40. The runs below were
+made in the worktree with its own build folder, with a load average of 22 to
+75 on the 15 cores, at 47 to 85 minutes of wall time a run.
+
+### Results
+
+The figures are those of the run at 2ed1264. The runs at f49173d gave the
+same figures, since the scenarios are deterministic and only a negative case
+changed.
+
+| Scenario | Camera 1 frames | Frame interval at the timer | Underruns a frame (first tick) | Largest fill, slots |
+|---|---|---|---|---|
+| minus_1500ppm | 6 no-signal frames, no relock | 33.38246 ms, 0.066 us from 750 camera lines, 50.1 us from nominal | 5 (715), forecast 6 (714) | 1, 2 of 6 |
+| plus_3000ppm | 6 no-signal frames, no relock | 33.23273 ms, 0.311 us from the camera, 99.7 us from nominal | 0 | 4, 4 of 6 |
+| minus_3000ppm | 6 no-signal frames, no relock | 33.43266 ms, 0.112 us from the camera, 100.4 us from nominal | 376 or 377 (344), forecast 376 (345) | 1, 2 of 6 |
+| sync_drop | live from frame 3, one relock, 4 whole live frames | 33.33573 ms, 0.091 us from the camera | 0 | 2, 2 of 6 |
+
+At -0.15 % `UNDERRUNS` read 30 and at -0.3 % 2,258, each equal to the count
+seen on the line SRAM around the read, and `OVERRUNS` read 0 in all four
+runs. Every frame end of camera 1 with underruns carries reason 0x08 and
+differs from the model in that packet only (`_frames_lost`, 5 frames in each
+slow run). Every other frame of the four channels matches the model,
+channels 0, 2 and 3 lose no packet and no frame number, and every receiver,
+port and channel counter is as predicted.
+
+```
+tb_off_range_minus_1500ppm_vc1_counters pass relocks 0 (model 0), flagged 7 (model 7), overruns 0, underruns 30, store errors 0
+tb_off_range_minus_3000ppm_vc1_underruns pass UNDERRUNS 2258, 2258 to 2258 seen around the read; 5 frames judged, 0 off the forecast, ...
+  frame 4: line 3309.93 cycles, trim -209, 720 ticks, underruns 376 from tick 344 (forecast 376 from 345), 1 of its ticks after the first without one
+tb_off_range_plus_3000ppm_vc1_overruns pass OVERRUNS 0, 0 seen, forecast fill at most 4 lines, at most 4 of 6 slots in use
+tb_off_range_sync_drop_vc1_flags pass 4 frames judged, 0 wrong, 1 relocks (1 expected): 3 live 4 live 5 live 6 live
+```
+
+The `_vc1_nominal_rate` check fails in the three runs beyond the range. The
+no-signal frames of such a camera follow its own lines (*Output path*,
+*Signal*), so they are 50 to 100 us a frame from the nominal 33.333 ms. These
+are listed misses (README, known issue 37).
+
+### Faults of the checks
+
+The first runs, at 86bb663, failed `_others_no_packet_lost` in all four
+scenarios and `_vc1_overruns` and `_vc1_underruns` once each. The lost-packet
+check counted the frame that each healthy camera's relock cuts at 396 lines,
+which the acceptance check leaves out. The pacing forecast took the line
+period of the sync-drop camera's cut frame 2 from its 396-tick interval and
+forecast a fill of 340 lines. In frame 4 of the -0.3 % run one NCO tick just
+after the first underrun still found its line, because the line ends of a
+camera that passes through the search state every five lines stray by up to
+about 30 samples. The check had asked for an unbroken run of underruns. The
+fix (f49173d) leaves cut frames out of both checks and judges the first
+underrun and the count each within one tick, and the output chapter states
+the skipped tick.
+
+At f49173d the underrun negative of the sync-drop run planted its extra
+underrun in the cut frame, which the check now leaves out, so it was not
+rejected. It now plants it in a whole frame (2ed1264).
+
+| Check failing | 86bb663 | f49173d | 2ed1264 |
+|---|---|---|---|
+| `_others_no_packet_lost` | 4 scenarios | none | none |
+| `_vc1_overruns` | sync_drop | none | none |
+| `_vc1_underruns` | minus_3000ppm | none | none |
+| `_vc1_underruns_negative` | none | sync_drop | none |
+| `_vc1_nominal_rate` (listed miss) | 3 scenarios | 3 scenarios | 3 scenarios |
+
+### Lock against the camera's offset
+
+The lock rows of *Decode chain*, *Cameras beyond the step range* rest on runs
+of the model alone: `ks_model --frames 3 --ppm 1=X` with X at 1050, 1100,
+1150, 1200, -1100, -1150, 1500 and -1500 ppm. Camera 1's third frame was live
+at 1050, 1100 and -1100 ppm, and every frame was a no-signal frame at the
+others. Where line lock enters the search state is taken from the arithmetic
+of that section and from the frame rates of the two 0.3 % runs, not from a
+probe of the state.
+
+### Failed or not checked
+
+- No camera beyond 0.43 % fast was run, so no overrun has been seen from a
+  camera. The +0.3 % run reached a fill of 4 against the 5 that an overrun
+  needs.
+- A camera 0.15 % fast, and the band from 0.1 % to 0.11 % in which line lock
+  locks with a clipped step, were not run at full size. The picture of a
+  camera in that band was not judged.
+- One sync pattern (3 of 40, from camera line 0) at one offset. A pattern
+  that meets the broad lines of three fields in a row was not tried.
+- Camera 1 only, on port A, in normal mode. No failover, reset or register
+  write was applied while camera 1 was out of range.
