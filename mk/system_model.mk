@@ -27,13 +27,14 @@ $(KS_MODEL): model/system/ks_model.cpp $(SYSTEM_LIB) $(ENCODER_OBJECT) $(DECODE_
 ks-model: $(KS_MODEL)
 MODEL_TARGETS += ks-model
 
-# Unit tests of the timer rules, blend arithmetic and pattern
+# Unit tests of the timer rules, blend arithmetic, pattern, port filter and timestamp
 system_model:
 	@mkdir -p $(SYSTEM_BUILD) $(BUILD)/results
 	@echo "system model: unit tests"
 	@rm -f $(BUILD)/results/system_model.result
-	@if $(MAKE) --no-print-directory $(SYSTEM_LIB) > $(SYSTEM_BUILD)/build.log 2>&1 && \
-	    $(SYSTEM_CXX) model/system/test_system_model.cpp $(SYSTEM_LIB) -o $(SYSTEM_BUILD)/test_system_model >> $(SYSTEM_BUILD)/build.log 2>&1; then \
+	@if $(MAKE) --no-print-directory $(SYSTEM_LIB) $(ENCODER_OBJECT) $(DECODE_BUILD)/libks_decode.a > $(SYSTEM_BUILD)/build.log 2>&1 && \
+	    $(SYSTEM_CXX) model/system/test_system_model.cpp $(SYSTEM_LIB) $(ENCODER_OBJECT) $(DECODE_BUILD)/libks_decode.a \
+	      -o $(SYSTEM_BUILD)/test_system_model >> $(SYSTEM_BUILD)/build.log 2>&1; then \
 	  timeout 300 $(SYSTEM_BUILD)/test_system_model $(BUILD)/results/system_model.result > $(SYSTEM_BUILD)/test.log 2>&1 \
 	    || echo "system_model fail exited with status $$?, see $(SYSTEM_BUILD)/test.log" >> $(BUILD)/results/system_model.result; \
 	  tail -1 $(SYSTEM_BUILD)/test.log; \

@@ -80,11 +80,12 @@ void ChannelModel::handle_tick(uint8_t kind, bool locked, uint64_t sample) {
         entry.blend = command.op == Op::blend;
         entry.tick = ticks_;
         entry.sample = sample;
-        if (entry.tag.frame_start) {
-            int64_t cycle = int64_t(sample + kSnapshotCycles) + stamp_offset;
-            entry.tag.stamp = uint16_t(uint64_t(std::max<int64_t>(cycle, 0)) / kStampCycles % kStampLines);
-        }
         pending.timer = command.snapshot;
+        if (entry.tag.frame_start) {
+            int64_t cycle = int64_t(sample + kSnapshotCycles) + cycle_offset;
+            entry.tag.stamp = uint16_t(uint64_t(std::max<int64_t>(cycle, 0)) / kStampCycles % kStampLines);
+            pending.timer.timestamp = uint32_t(uint64_t(cycle));
+        }
         recent_.push_back(std::move(pending));
     }
     if (on_tick)
@@ -163,6 +164,82 @@ unsigned decimating_channels(const PortSettings& settings) {
     return mask;
 }
 
+int channel_vc(const PortSettings& settings, int channel) {
+    uint8_t map = settings.down[0] || settings.down[1] ? settings.vc_map_failover : settings.vc_map;
+    return (map >> (2 * channel)) & 3;
+}
+
+int OpenChannels::open(int channel, int port, int vc, Window start, State state) {
+    Hold hold;
+    hold.channel = channel;
+    hold.port = port;
+    hold.vc = vc;
+    hold.start = start;
+    hold.state = state;
+    holds_.push_back(hold);
+    return int(holds_.size() - 1);
+}
+
+void OpenChannels::close(int index, Window end) {
+    Hold& hold = holds_[size_t(index)];
+    if (!hold.ended) {
+        hold.ended = true;
+        hold.end = {end.from, end.to + slack};
+    }
+}
+
+void OpenChannels::end_at(Hold& hold, uint64_t time) {
+    if (hold.state == kNone || hold.start.from > time)
+        return;
+    if (!hold.ended) {
+        hold.ended = true;
+        hold.end = {time, time};
+    } else if (hold.end.to > time) {
+        hold.end.to = time;
+        hold.end.from = std::min(hold.end.from, time);
+    }
+}
+
+void OpenChannels::link_down(int port, uint64_t time) {
+    for (Hold& hold : holds_)
+        if (hold.port == port)
+            end_at(hold, time);
+}
+
+void OpenChannels::clear(uint64_t time) {
+    for (Hold& hold : holds_)
+        end_at(hold, time);
+}
+
+OpenChannels::Held OpenChannels::held(int channel, int port, int vc, Window window) const {
+    Held result = kFree;
+    for (const Hold& hold : holds_) {
+        if (hold.state == kNone || hold.channel == channel || hold.port != port || hold.vc != vc)
+            continue;
+        if (hold.start.from > window.to)
+            continue;
+        if (hold.ended && hold.end.to < window.from)
+            continue;
+
+        // taken in either order, or closed near this entry
+        Held here = kMaybe;
+        bool before = hold.start.to < window.from;
+        bool after = !hold.ended || hold.end.from > window.to;
+        if (before && after && hold.state == kSure)
+            here = kHeld;
+        result = std::max(result, here);
+    }
+    return result;
+}
+
+bool OpenChannels::contested(int channel, int port, int vc, Window window) const {
+    for (const Hold& hold : holds_)
+        if (hold.state != kNone && hold.channel != channel && hold.port == port && hold.vc == vc &&
+            (!hold.ended || hold.end.to >= window.from))
+            return true;
+    return false;
+}
+
 // A decimated channel sends the frames that the balance chooses.
 bool ChannelOutput::decide(const Tag& tag, const PortSettings& settings) const {
     int port = channel_port(settings, channel_);
@@ -172,24 +249,181 @@ bool ChannelOutput::decide(const Tag& tag, const PortSettings& settings) const {
            (balance && balance->wanted(channel_, tag.stamp, decimating_channels(settings)));
 }
 
-void ChannelOutput::entry(const Entry& entry, const PortSettings& early, const PortSettings& late) {
-    if (entry.tag.frame_start) {
-        bool first = decide(entry.tag, early), second = decide(entry.tag, late);
-        if (balance) {
-            unsigned decimating = decimating_channels(late);
-            bool decimated = (decimating >> channel_) & 1;
-            balance->record(channel_, entry.tag.stamp,
-                            !decimated || balance->wanted(channel_, entry.tag.stamp, decimating));
-        }
-        sending_ = first || second;
-        optional_ = first != second;
-        frames_optional += optional_;
-        sending_ ? ++frames_sent : ++frames_dropped;
-    }
+void ChannelOutput::entry(const Entry& entry, const PortSettings& early, const PortSettings& late, Window window) {
+    if (entry.tag.frame_start)
+        start(entry, early, late, window);
+    if (!in_frame_)
+        return;
+    if (pending_)
+        held_back_.push_back(entry);
+    else
+        release(entry);
+    if (entry.tag.frame_end)
+        finish(window, true);
+}
+
+void ChannelOutput::release(const Entry& entry) {
     if (sending_ && on_sent)
         on_sent(entry, optional_);
-    if (entry.tag.frame_end)
-        sending_ = false;
+}
+
+void ChannelOutput::start(const Entry& entry, const PortSettings& early, const PortSettings& late, Window window) {
+    // a frame that never reached its end was cut by a reset of the model
+    if (in_frame_)
+        finish(window, false);
+
+    const PortSettings* settings[2] = {&early, &late};
+    for (int k = 0; k < 2; ++k) {
+        Choice& choice = choices_[k];
+        choice = Choice();
+        choice.want = decide(entry.tag, *settings[k]);
+        choice.port = channel_port(*settings[k], channel_);
+        choice.vc = channel_vc(*settings[k], channel_);
+    }
+    if (balance) {
+        unsigned decimating = decimating_channels(late);
+        bool decimated = (decimating >> channel_) & 1;
+        balance->record(channel_, entry.tag.stamp,
+                        !decimated || balance->wanted(channel_, entry.tag.stamp, decimating));
+    }
+    in_frame_ = true;
+    start_window_ = window;
+    link_cut_ = UINT64_MAX;
+    route_ = Route();
+
+    // Another channel that holds this VC or may take it at the same time
+    // defers the decision.
+    pending_ = false;
+    for (int k = 0; k < 2 && open; ++k) {
+        const Choice& choice = choices_[k];
+        if (!choice.want)
+            continue;
+        pending_ = pending_ || open->contested(channel_, choice.port, choice.vc, window);
+        for (int other = 0; other < 4; ++other)
+            pending_ = pending_ || (other != channel_ && channel_port(*settings[k], other) == choice.port &&
+                                    channel_vc(*settings[k], other) == choice.vc);
+    }
+
+    // one hold for each route the frame may take, the same route held once
+    bool same = choices_[0].port == choices_[1].port && choices_[0].vc == choices_[1].vc;
+    for (int k = 0; k < 2 && open; ++k) {
+        Choice& choice = choices_[k];
+        if (!choice.want)
+            continue;
+        if (k == 1 && same && choices_[0].hold >= 0)
+            choice.hold = choices_[0].hold;
+        else
+            choice.hold = open->open(channel_, choice.port, choice.vc, window, OpenChannels::kPossible);
+    }
+    if (pending_)
+        return;
+
+    settle({{choices_[0].want, choices_[1].want}}, {{true, true}});
+}
+
+// Decide a deferred frame once every frame that could hold its VC is known
+void ChannelOutput::resolve() {
+    std::array<OpenChannels::Held, 2> held{};
+    std::array<bool, 2> free{};
+    bool vc_sure = true, vc_possible = false;
+    for (int k = 0; k < 2; ++k) {
+        const Choice& choice = choices_[k];
+        if (!choice.want) {
+            vc_sure = false;
+            continue;
+        }
+        held[k] = open->held(channel_, choice.port, choice.vc, start_window_);
+        free[k] = held[k] == OpenChannels::kFree;
+        vc_possible = vc_possible || held[k] != OpenChannels::kFree;
+        vc_sure = vc_sure && held[k] == OpenChannels::kHeld;
+    }
+    vc_drops += vc_sure;
+    vc_drops_possible += vc_possible;
+
+    // a route whose VC may be held is only possible
+    std::array<bool, 2> allowed{};
+    for (int k = 0; k < 2; ++k)
+        allowed[k] = choices_[k].want && held[k] != OpenChannels::kHeld;
+    pending_ = false;
+    settle(allowed, free);
+    for (const Entry& entry : held_back_)
+        release(entry);
+    held_back_.clear();
+}
+
+// Fix the decision from the routes that remain. Under the settings of either
+// time a route is sent (allowed and free), may be sent (allowed) or is dropped.
+void ChannelOutput::settle(std::array<bool, 2> allowed, std::array<bool, 2> free) {
+    bool sent = false, dropped = false;
+    for (int k = 0; k < 2; ++k) {
+        sent = sent || allowed[k];
+        dropped = dropped || !(allowed[k] && free[k]);
+    }
+    sending_ = sent;
+    optional_ = sent && dropped;
+    frames_optional += optional_;
+    sending_ ? ++frames_sent : ++frames_dropped;
+
+    route_ = Route();
+    bool shared = choices_[1].hold >= 0 && choices_[1].hold == choices_[0].hold;
+    int routes = int(allowed[0]) + int(allowed[1] && !shared);
+    for (int k = 0; k < 2; ++k) {
+        Choice& choice = choices_[k];
+        if (k == 1 && shared)
+            continue;
+        if (!allowed[k]) {
+            if (choice.hold >= 0)
+                open->set_state(choice.hold, OpenChannels::kNone);
+            continue;
+        }
+        route_.ports |= uint8_t(1 << choice.port);
+        route_.vcs |= uint8_t(1 << choice.vc);
+        if (choice.hold >= 0)
+            open->set_state(choice.hold, !optional_ && routes == 1 ? OpenChannels::kSure : OpenChannels::kPossible);
+    }
+}
+
+// The frame end entry, or the end of a frame that a reset cut
+void ChannelOutput::finish(Window window, bool ended) {
+    if (pending_)
+        resolve();
+    for (const Choice& choice : choices_)
+        if (choice.hold >= 0)
+            open->close(choice.hold, window);
+    if (ended) {
+        bool cut = link_cut_ != UINT64_MAX;
+        bool surely_cut = cut && link_cut_ < window.from;
+        ends_dropped += !sending_ || (surely_cut && !optional_);
+        ends_dropped_possible += !sending_ || optional_ || cut;
+    }
+    in_frame_ = false;
+    sending_ = false;
+    optional_ = false;
+    link_cut_ = UINT64_MAX;
+}
+
+void ChannelOutput::link_down(int port, uint64_t time) {
+    if (open)
+        open->link_down(port, time);
+    if (!in_frame_ || time < start_window_.from)
+        return;
+    for (const Choice& choice : choices_)
+        if (choice.want && choice.port == port)
+            link_cut_ = std::min(link_cut_, time);
+}
+
+void ChannelOutput::cut(Window window) {
+    if (in_frame_)
+        finish(window, false);
+}
+
+void ChannelOutput::reset(uint64_t time) {
+    if (in_frame_)
+        finish({time, time}, false);
+    if (open)
+        open->clear(time);
+    if (balance)
+        balance->reset();
 }
 
 }  // namespace sys

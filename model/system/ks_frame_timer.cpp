@@ -41,6 +41,8 @@ std::vector<uint8_t> embedded_payload(const DecoderSnapshot& decoder, const Time
     bytes[10] = uint8_t(tag.frame_number);
     bytes[11] = uint8_t(tag.frame_number >> 8);
     bytes[12] = tag.flag_start ? tag.reason : 0;
+    for (int i = 0; i < 4; ++i)
+        bytes[16 + i] = uint8_t(timer.timestamp >> (8 * i));
     return bytes;
 }
 

@@ -48,6 +48,8 @@ void usage() {
                  "  --no-embedded C       channel C sends no embedded-data packet\n"
                  "  --port-map C=P        port of channel C, 0 for A\n"
                  "  --port-down P         port P reported down\n"
+                 "  --vc-map M            VC_MAP, VC of channel c in bits 2c+1:2c (0xE4)\n"
+                 "  --vc-map-failover M   VC_MAP_FAILOVER (0xE4)\n"
                  "  --store-ready-tick T  field store ready from tick T on\n");
     std::exit(2);
 }
@@ -115,6 +117,10 @@ Options parse(int argc, char** argv) {
             options.ports.map[c] = uint8_t(std::atoi(value.c_str()) & 1);
         } else if (flag == "--port-down") {
             options.ports.down[std::atoi(next()) & 1] = true;
+        } else if (flag == "--vc-map") {
+            options.ports.vc_map = uint8_t(std::strtoul(next(), nullptr, 0));
+        } else if (flag == "--vc-map-failover") {
+            options.ports.vc_map_failover = uint8_t(std::strtoul(next(), nullptr, 0));
         } else if (flag == "--store-ready-tick") {
             options.store_ready_tick = std::atol(next());
         } else {
@@ -122,6 +128,11 @@ Options parse(int argc, char** argv) {
         }
     }
     return options;
+}
+
+// The scheduler takes an entry one to three line periods after its tick, in dec cycles.
+Window entry_window(const Entry& entry) {
+    return {entry.sample + kSamplesPerLine - 405, entry.sample + 3 * kSamplesPerLine + 405};
 }
 
 uint32_t crc32(const uint8_t* data, size_t size, uint32_t crc = 0) {
@@ -149,7 +160,7 @@ class ChannelWriter {
         std::fclose(summary_);
     }
 
-    void entry(const Entry& entry) {
+    void entry(const Entry& entry, const ChannelOutput::Route& route) {
         for (const ExpectedPacket& packet : entry_packets(entry)) {
             uint8_t header[6] = {packet.data_type, uint8_t(packet.data), uint8_t(packet.data >> 8),
                                  uint8_t(packet.payload.size()), uint8_t(packet.payload.size() >> 8),
@@ -162,14 +173,15 @@ class ChannelWriter {
         if (tag.frame_start) {
             lines_ = 0;
             crc_ = 0;
+            route_ = route;
             start_reason_ = tag.flag_start ? int(tag.reason) : -1;
             start_tick_ = entry.tick;
         }
         lines_ += tag.has_line;
         if (tag.frame_end) {
-            std::fprintf(summary_, "frame %5u tick %8llu lines %4d flag_start %2d flag_end %2d crc %08x\n",
+            std::fprintf(summary_, "frame %5u tick %8llu lines %4d flag_start %2d flag_end %2d crc %08x ports %x vcs %x\n",
                          tag.frame_number, (unsigned long long)start_tick_, lines_, start_reason_,
-                         tag.flag_end ? int(tag.reason) : -1, crc_);
+                         tag.flag_end ? int(tag.reason) : -1, crc_, route_.ports, route_.vcs);
             ++frames;
         }
     }
@@ -183,6 +195,7 @@ class ChannelWriter {
     int start_reason_ = -1;
     uint64_t start_tick_ = 0;
     uint32_t crc_ = 0;
+    ChannelOutput::Route route_;
 };
 
 }  // namespace
@@ -197,17 +210,22 @@ int main(int argc, char** argv) {
     std::vector<std::unique_ptr<Camera>> cameras;
     std::vector<std::unique_ptr<AdcReader>> readers;
     Balance balance;
+    OpenChannels open;
+    open.slack = kSamplesPerLine;
     for (int c = 0; c < 4; ++c) {
         channels.emplace_back(new ChannelModel(c, options.active_lines));
         outputs.emplace_back(new ChannelOutput(c));
         outputs.back()->balance = &balance;
+        outputs.back()->open = &open;
         writers.emplace_back(new ChannelWriter(options.out, c));
         ChannelModel& channel = *channels.back();
         ChannelOutput& output = *outputs.back();
         ChannelWriter& writer = *writers.back();
         channel.settings = options.channel[c];
-        channel.on_entry = [&output, &options](const Entry& entry) { output.entry(entry, options.ports); };
-        output.on_sent = [&writer](const Entry& entry, bool) { writer.entry(entry); };
+        channel.on_entry = [&output, &options](const Entry& entry) {
+            output.entry(entry, options.ports, entry_window(entry));
+        };
+        output.on_sent = [&writer, &output](const Entry& entry, bool) { writer.entry(entry, output.route()); };
 
         CameraSettings settings = options.camera[c];
         settings.active_lines = options.active_lines;
@@ -242,7 +260,7 @@ int main(int argc, char** argv) {
     }
     channels.clear();
     for (int c = 0; c < 4; ++c)
-        std::printf("ks_model: vc%d %d frames sent, %llu dropped\n", c, writers[c]->frames,
-                    (unsigned long long)outputs[c]->frames_dropped);
+        std::printf("ks_model: vc%d %d frames sent, %llu dropped, %llu for an open VC\n", c, writers[c]->frames,
+                    (unsigned long long)outputs[c]->frames_dropped, (unsigned long long)outputs[c]->vc_drops);
     return 0;
 }

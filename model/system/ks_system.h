@@ -20,8 +20,8 @@ constexpr int kDelay = 6;
 
 // embedded-data packet
 constexpr uint8_t kEmbeddedType = 0x12;
-constexpr int kEmbeddedBytes = 16;
-constexpr uint8_t kEmbeddedFormat = 0x01;
+constexpr int kEmbeddedBytes = 20;
+constexpr uint8_t kEmbeddedFormat = 0x02;
 
 // The RTL raises line_tick 92 dec cycles after the model's tick sample, and
 // the frame timer's slot step follows two cycles later.
@@ -73,12 +73,14 @@ struct TickInput {
     ChannelSettings settings;
 };
 
-// Frame timer's part of the embedded-data snapshot
+// Frame timer's part of the embedded-data snapshot, and the timestamp that
+// the channel model adds to it
 struct TimerSnapshot {
     bool bottom = false;
     uint8_t state = 0;  // as the frame start tick leaves it
     bool store_ready = false;
     uint32_t field_count = 0;
+    uint32_t timestamp = 0;  // dec cycles since the dec reset, in the snapshot cycle
 };
 
 struct Command {
@@ -226,10 +228,12 @@ class ChannelModel {
     // Restart the decoder and timer as a dec-domain reset does
     void reset();
 
-    // dec cycles counted by the stamp counter when the decoder's sample 0 is at
-    // its input, so that a stamp is (sample + kSnapshotCycles + stamp_offset)
-    // line periods
-    int64_t stamp_offset = 0;
+    // dec cycles that the stamp and timestamp counters have counted when the
+    // decoder's sample 0 is at its input. The snapshot cycle of a tick at
+    // sample s is then s + kSnapshotCycles + cycle_offset, which is the
+    // timestamp, and the stamp is that cycle in line periods. Set it again at
+    // every dec reset release.
+    int64_t cycle_offset = 0;
 
     std::function<void(const Entry&)> on_entry;
     std::function<void(uint64_t tick, const TickOutput&)> on_tick;
@@ -281,11 +285,63 @@ struct PortSettings {
     std::array<bool, 2> down{{false, false}};
     std::array<uint8_t, 4> map{{0, 0, 1, 1}};
     std::array<bool, 4> channel_enable{{true, true, true, true}};
+    uint8_t vc_map = 0xE4;
+    uint8_t vc_map_failover = 0xE4;
 };
 
 // Port a channel uses (-1 for none) and whether it decimates, under the given settings
 int channel_port(const PortSettings& settings, int channel);
 bool channel_decimates(const PortSettings& settings, int channel);
+
+// Virtual channel of the channel's frames, from the failover map while a port is down
+int channel_vc(const PortSettings& settings, int channel);
+
+// Times between which the scheduler takes an entry, in a unit that the four
+// channels share (ps in the testbench, dec cycles in ks_model)
+struct Window {
+    uint64_t from = 0;
+    uint64_t to = 0;
+};
+
+// Virtual channels held open on the ports by sent frames, shared by the four
+// outputs of one model. A frame holds its VC from its start entry to its end
+// entry, or until its port's link goes down or the byte domain is reset.
+class OpenChannels {
+  public:
+    enum Held : uint8_t { kFree = 0, kMaybe = 1, kHeld = 2 };
+    enum State : uint8_t { kNone, kSure, kPossible };
+
+    // A frame end packet leaves up to this long after its entry's window.
+    uint64_t slack = 0;
+
+    int open(int channel, int port, int vc, Window start, State state);
+    void set_state(int hold, State state) { holds_[size_t(hold)].state = state; }
+    void close(int hold, Window end);
+    void link_down(int port, uint64_t time);
+    void clear(uint64_t time);
+
+    // Whether another channel's frame holds the VC on the port when an entry
+    // is taken in the window. A holder whose end is not known yet is taken to
+    // be open, so ask only once the entry's own frame has ended.
+    Held held(int channel, int port, int vc, Window window) const;
+
+    // Whether another channel's frame may still hold the VC from before the window
+    bool contested(int channel, int port, int vc, Window window) const;
+
+  private:
+    struct Hold {
+        int channel = 0;
+        int port = 0;
+        int vc = 0;
+        Window start;
+        Window end;
+        bool ended = false;
+        State state = kNone;
+    };
+    void end_at(Hold& hold, uint64_t time);
+
+    std::vector<Hold> holds_;
+};
 
 // Frame filter of the port scheduler for one channel. The enable of a port
 // means its link is up: enabled and its clock lane running.
@@ -296,27 +352,67 @@ class ChannelOutput {
     // Frame choice of decimated channels, shared by the four outputs
     Balance* balance = nullptr;
 
+    // Open virtual channels, shared by the four outputs
+    OpenChannels* open = nullptr;
+
     bool decide(const Tag& tag, const PortSettings& settings) const;
 
     // Entries in order. The scheduler takes a frame start between two times
-    // whose settings are given; when they decide differently the frame is optional.
-    void entry(const Entry& entry, const PortSettings& early, const PortSettings& late);
-    void entry(const Entry& entry, const PortSettings& settings) { this->entry(entry, settings, settings); }
-
-    std::function<void(const Entry&, bool optional)> on_sent;
-    uint64_t frames_sent = 0, frames_dropped = 0, frames_optional = 0;
-
-    // A byte-domain reset drops the frame in progress and clears the balance.
-    void reset() {
-        sending_ = false;
-        if (balance)
-            balance->reset();
+    // whose settings are given, and where they decide differently the frame
+    // is optional. A frame whose VC another channel's frame may hold is decided
+    // only at its own frame end, so its entries are held back until then.
+    void entry(const Entry& entry, const PortSettings& early, const PortSettings& late, Window window);
+    void entry(const Entry& entry, const PortSettings& settings, Window window) {
+        this->entry(entry, settings, settings, window);
     }
 
+    // Ports and VCs on which the frame in progress may be sent, as bit masks
+    struct Route {
+        uint8_t ports = 0;
+        uint8_t vcs = 0;
+    };
+    const Route& route() const { return route_; }
+
+    std::function<void(const Entry&, bool optional)> on_sent;
+
+    // Frame starts by decision, and frame end entries by how the scheduler counts them
+    uint64_t frames_sent = 0, frames_dropped = 0, frames_optional = 0;
+    uint64_t vc_drops = 0, vc_drops_possible = 0;
+    uint64_t ends_dropped = 0, ends_dropped_possible = 0;
+
+    // The port's link went down: the frame in progress loses the rest of its packets.
+    void link_down(int port, uint64_t time);
+
+    // A dec reset: the byte side ends the frame in progress within the window.
+    void cut(Window window);
+
+    // A byte-domain reset drops the frame in progress, closes every VC and
+    // clears the balance.
+    void reset(uint64_t time);
+
   private:
+    struct Choice {
+        bool want = false;
+        int port = -1;
+        int vc = 0;
+        int hold = -1;
+    };
+    void start(const Entry& entry, const PortSettings& early, const PortSettings& late, Window window);
+    void resolve();
+    void settle(std::array<bool, 2> allowed, std::array<bool, 2> free);
+    void finish(Window window, bool ended);
+    void release(const Entry& entry);
+
     int channel_;
+    bool in_frame_ = false;
     bool sending_ = false;
     bool optional_ = false;
+    bool pending_ = false;
+    Window start_window_;
+    std::array<Choice, 2> choices_{};
+    std::vector<Entry> held_back_;
+    Route route_;
+    uint64_t link_cut_ = UINT64_MAX;
 };
 
 }  // namespace sys

@@ -1,9 +1,14 @@
 // System model unit tests
 
+#include <algorithm>
 #include <cstdio>
+#include <functional>
+#include <memory>
 #include <string>
 #include <vector>
 
+#include "ks_encoder.h"
+#include "ks_picture.h"
 #include "ks_system.h"
 
 using namespace ks::sys;
@@ -179,6 +184,322 @@ std::string describe(const Bench& bench) {
     return text;
 }
 
+
+// Frames of several channels through the port filter, in time units of a
+// hundredth of a line period. Entries are taken one to three lines after
+// their tick, and a frame end leaves up to a line later. Events are run in
+// time order, as the model releases entries.
+struct PortBench {
+    static constexpr uint64_t kLine = 100;
+    static constexpr int kLines = 4;
+
+    OpenChannels open;
+    Balance balance;
+    std::vector<std::unique_ptr<ChannelOutput>> outputs;
+    PortSettings settings;
+
+    struct Sent {
+        int channel;
+        uint16_t number;
+        bool optional;
+        uint8_t vcs;
+        uint64_t packets = 0;
+        uint64_t vc_drops_before = 0;
+    };
+    std::vector<Sent> sent;
+    std::vector<std::pair<uint64_t, std::function<void()>>> events;
+
+    explicit PortBench(bool with_open = true, bool with_balance = false) {
+        open.slack = kLine;
+        for (int c = 0; c < 4; ++c) {
+            outputs.emplace_back(new ChannelOutput(c));
+            ChannelOutput& output = *outputs.back();
+            output.open = with_open ? &open : nullptr;
+            output.balance = with_balance ? &balance : nullptr;
+            output.on_sent = [this, c, &output](const Entry& entry, bool optional) {
+                if (entry.tag.frame_start)
+                    sent.push_back({c, entry.tag.frame_number, optional, output.route().vcs});
+                for (auto it = sent.rbegin(); it != sent.rend(); ++it)
+                    if (it->channel == c) {
+                        ++it->packets;
+                        break;
+                    }
+            };
+        }
+    }
+
+    static Window window(uint64_t tick) { return {tick + kLine, tick + 3 * kLine}; }
+
+    // one frame of kLines line entries from the tick at time t, spread over the given line periods
+    void frame(int c, uint16_t number, uint64_t t, uint16_t stamp = 0, int lines = 30) {
+        for (int line = 0; line < kLines; ++line) {
+            Entry entry;
+            entry.tag.has_line = true;
+            entry.tag.frame_start = line == 0;
+            entry.tag.frame_end = line == kLines - 1;
+            entry.tag.frame_number = number;
+            entry.tag.stamp = stamp;
+            uint64_t tick = t + uint64_t(line * lines / (kLines - 1)) * kLine;
+            events.push_back({tick, [this, c, entry, tick] { outputs[size_t(c)]->entry(entry, settings, window(tick)); }});
+        }
+    }
+
+    // a register write or another event at time t
+    void at(uint64_t t, std::function<void()> action) { events.push_back({t, action}); }
+
+    void run() {
+        std::stable_sort(events.begin(), events.end(),
+                         [](const auto& a, const auto& b) { return a.first < b.first; });
+        for (auto& event : events)
+            event.second();
+        events.clear();
+    }
+
+    const Sent* find(int c, uint16_t number) const {
+        for (const Sent& frame : sent)
+            if (frame.channel == c && frame.number == number)
+                return &frame;
+        return nullptr;
+    }
+};
+
+// A frame of channel 0 that takes VC1 while channel 1's frame holds it must
+// be dropped whole and counted.
+bool swap_dropped(PortBench& bench, std::string& note) {
+    bench.frame(1, 7, 0);
+    bench.at(400, [&bench] { bench.settings.vc_map = 0xE1; });
+    bench.frame(0, 3, 500);
+    bench.run();
+    const ChannelOutput& output = *bench.outputs[0];
+    note = std::to_string(output.vc_drops) + " VC drops, " + std::to_string(output.ends_dropped) +
+           " frame ends dropped, frame 3 " + (bench.find(0, 3) ? "sent" : "not sent");
+    return !bench.find(0, 3) && output.vc_drops == 1 && output.vc_drops_possible == 1 && output.ends_dropped == 1 &&
+           output.frames_dropped == 1 && bench.find(1, 7) && !bench.find(1, 7)->optional;
+}
+
+void port_tests() {
+    std::printf("port filter\n");
+
+    // VC maps
+    {
+        PortSettings settings;
+        settings.vc_map = 0x1B;
+        settings.vc_map_failover = 0x44;
+        bool normal = channel_vc(settings, 0) == 3 && channel_vc(settings, 1) == 2 && channel_vc(settings, 3) == 0;
+        settings.down[1] = true;
+        bool failover = channel_vc(settings, 0) == 0 && channel_vc(settings, 1) == 1 && channel_vc(settings, 2) == 0;
+        PortSettings reset;
+        bool identity = true;
+        for (int c = 0; c < 4; ++c)
+            identity = identity && channel_vc(reset, c) == c;
+        check("vc_map_channels", normal && failover && identity);
+    }
+
+    // distinct VCs: every frame sent whole on its own VC
+    {
+        PortBench bench;
+        bench.settings.vc_map = 0x1B;
+        for (int c = 0; c < 4; ++c)
+            bench.frame(c, 1, 0);
+        bench.run();
+        bool all = bench.sent.size() == 4;
+        for (const auto& frame : bench.sent)
+            all = all && !frame.optional && frame.packets == PortBench::kLines && frame.vcs == 1 << (3 - frame.channel);
+        check("vc_distinct_sent", all, std::to_string(bench.sent.size()) + " frames");
+    }
+
+    // a swap while channel 1's frame runs drops channel 0's next frame whole
+    {
+        PortBench bench;
+        std::string note;
+        bool dropped = swap_dropped(bench, note);
+        bench.frame(1, 8, 5000);
+        bench.frame(0, 4, 5200);
+        bench.run();
+        const PortBench::Sent* after = bench.find(0, 4);
+        const PortBench::Sent* other = bench.find(1, 8);
+        check("vc_swap_dropped", dropped && after && !after->optional && after->vcs == 2 && after->packets == 4 &&
+                                     other && other->vcs == 1,
+              note);
+
+        PortBench planted(false);
+        bool caught = !swap_dropped(planted, note);
+        check("vc_swap_dropped_negative", caught, "without the open VC state: " + note);
+    }
+
+    // entries taken in either order near the end of the holding frame make the frame optional
+    {
+        PortBench bench;
+        bench.frame(1, 7, 0);
+        bench.at(400, [&bench] { bench.settings.vc_map = 0xE1; });
+        bench.frame(0, 3, 3050);
+        bench.run();
+        const PortBench::Sent* frame = bench.find(0, 3);
+        const ChannelOutput& output = *bench.outputs[0];
+        check("vc_near_end_optional", frame && frame->optional && output.vc_drops == 0 &&
+                                          output.vc_drops_possible == 1 && output.ends_dropped == 0 &&
+                                          output.ends_dropped_possible == 1,
+              std::to_string(output.vc_drops_possible) + " possible VC drops");
+    }
+
+    // two channels that take one VC at the same time: either may win
+    {
+        PortBench bench;
+        bench.settings.down[0] = true;
+        bench.settings.channel_enable = {{true, true, false, false}};
+        bench.settings.vc_map_failover = 0xE0;
+        bench.frame(0, 5, 0);
+        bench.frame(1, 9, 40);
+        bench.run();
+        const PortBench::Sent* first = bench.find(0, 5);
+        const PortBench::Sent* second = bench.find(1, 9);
+        check("vc_same_time_both_optional", first && second && first->optional && second->optional,
+              std::to_string(bench.sent.size()) + " frames");
+    }
+
+    // the link going down or a byte reset closes the VC
+    {
+        PortBench bench;
+        bench.frame(1, 7, 0);
+        bench.at(400, [&bench] { bench.settings.vc_map = 0xE1; });
+        bench.at(1200, [&bench] {
+            for (auto& output : bench.outputs)
+                output->link_down(0, 1200);
+        });
+        bench.frame(0, 3, 1500);
+        bench.run();
+        check("vc_closed_by_link_down",
+              bench.find(0, 3) && !bench.find(0, 3)->optional && bench.outputs[1]->ends_dropped == 1,
+              std::to_string(bench.outputs[1]->ends_dropped) + " frame ends of channel 1 dropped");
+
+        PortBench reset;
+        reset.frame(1, 7, 0);
+        reset.at(400, [&reset] { reset.settings.vc_map = 0xE1; });
+        reset.at(1200, [&reset] {
+            for (auto& output : reset.outputs)
+                output->reset(1200);
+        });
+        reset.frame(0, 3, 1500);
+        reset.run();
+        check("vc_closed_by_byte_reset", reset.find(0, 3) && !reset.find(0, 3)->optional);
+    }
+
+    // the failover map applies while a port is down
+    {
+        PortBench bench;
+        bench.settings.vc_map_failover = 0x1B;
+        bench.settings.down[0] = true;
+        bench.settings.channel_enable = {{false, false, true, true}};
+        bench.frame(2, 1, 0);
+        bench.run();
+        check("vc_failover_map", bench.find(2, 1) && bench.find(2, 1)->vcs == 2);
+    }
+
+    // In balanced failover a frame dropped for its VC counts as sent, so every
+    // channel takes the same decisions with and without the clash.
+    {
+        auto run = [](uint8_t failover_map, uint64_t& vc_drops) {
+            PortBench bench(true, true);
+            bench.settings.down[0] = true;
+            bench.settings.vc_map_failover = failover_map;
+            for (int period = 0; period < 8; ++period)
+                for (int c = 0; c < 4; ++c) {
+                    uint64_t line = uint64_t(period) * 750 + uint64_t(c) * 187;
+                    bench.frame(c, uint16_t(period + 1), line * PortBench::kLine, uint16_t(line % 1500), 700);
+                }
+            bench.run();
+            std::string decisions;
+            for (int c = 0; c < 4; ++c) {
+                for (int period = 0; period < 8; ++period)
+                    decisions += bench.find(c, uint16_t(period + 1)) ? "S" : "-";
+                decisions += c < 3 ? " " : "";
+                vc_drops += bench.outputs[size_t(c)]->vc_drops;
+            }
+            return decisions;
+        };
+        uint64_t plain_drops = 0, clash_drops = 0;
+        std::string plain = run(0xE4, plain_drops);
+        std::string clash = run(0xE0, clash_drops);
+
+        // the frames that the clash took away were sent without it
+        std::string merged = clash;
+        uint64_t taken = 0;
+        for (size_t i = 0; i < merged.size(); ++i)
+            if (merged[i] == '-' && plain[i] == 'S') {
+                merged[i] = 'S';
+                ++taken;
+            }
+        check("vc_drop_counts_as_sent", plain_drops == 0 && clash_drops > 0 && taken == clash_drops && merged == plain,
+              "own VCs " + plain + ", channels 0 and 1 on VC0 " + clash + ", " + std::to_string(clash_drops) +
+                  " VC drops");
+}
+}
+
+// Frame start entries of one channel model fed by a camera, with the
+// timestamps that their payloads carry
+struct StampedStart {
+    uint64_t tick;
+    uint64_t sample;
+    uint32_t timestamp;
+    uint16_t stamp;
+};
+
+std::vector<StampedStart> stamped_starts(ChannelModel& model, ks::Camera& camera, uint64_t samples) {
+    std::vector<StampedStart> starts;
+    model.on_entry = [&starts](const Entry& entry) {
+        if (!entry.tag.frame_start || entry.embedded.size() != size_t(kEmbeddedBytes))
+            return;
+        const uint8_t* bytes = &entry.embedded[16];
+        uint32_t timestamp = uint32_t(bytes[0]) | uint32_t(bytes[1]) << 8 | uint32_t(bytes[2]) << 16 |
+                             uint32_t(bytes[3]) << 24;
+        starts.push_back({entry.tick, entry.sample, timestamp, entry.tag.stamp});
+    };
+    for (uint64_t i = 0; i < samples; ++i)
+        model.push(camera.next_sample());
+    model.on_entry = nullptr;
+    return starts;
+}
+
+// The timestamp of a frame is the snapshot cycle counted from the dec reset,
+// and a dec reset restarts it.
+void timestamp_tests() {
+    std::printf("timestamp\n");
+    ks::CameraSettings settings;
+    settings.active_lines = kActive;
+    ks::Camera camera(settings, [](long frame, double field_time, int rows) {
+        return moving_picture(0, frame, field_time, rows);
+    });
+    ChannelModel model(0, kActive);
+    const uint64_t frame_samples = 2 * kField * 3600;
+    model.cycle_offset = 1000000;
+    std::vector<StampedStart> starts = stamped_starts(model, camera, 4 * frame_samples);
+    uint64_t reset_tick = model.ticks();
+    model.reset();
+    model.cycle_offset = 2;
+    std::vector<StampedStart> more = stamped_starts(model, camera, 4 * frame_samples);
+    starts.insert(starts.end(), more.begin(), more.end());
+
+    // entries issued before the reset leave the model after it
+    std::vector<StampedStart> before, after;
+    for (const StampedStart& start : starts)
+        (start.tick < reset_tick ? before : after).push_back(start);
+
+    auto wrong = [](const std::vector<StampedStart>& starts, int64_t offset) {
+        int count = 0;
+        for (const StampedStart& start : starts) {
+            uint64_t cycle = uint64_t(int64_t(start.sample + kSnapshotCycles) + offset);
+            count += start.timestamp != uint32_t(cycle) || start.stamp != cycle / kStampCycles % kStampLines;
+        }
+        return count;
+    };
+    bool restarted = !after.empty() && after.front().timestamp < frame_samples + kSnapshotCycles + 2;
+    check("timestamp_snapshot_cycle",
+          before.size() >= 2 && after.size() >= 2 && wrong(before, 1000000) == 0 && wrong(after, 2) == 0 && restarted,
+          std::to_string(before.size()) + " frames before the reset, " + std::to_string(after.size()) +
+              " after, first after the reset at " + (after.empty() ? "none" : std::to_string(after.front().timestamp)));
+    check("timestamp_snapshot_cycle_negative", wrong(before, 1000001) == int(before.size()) && !before.empty(),
+          "a count one cycle late is reported in every frame");
+}
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -419,13 +740,14 @@ int main(int argc, char** argv) {
         timer.state = 1;
         timer.store_ready = false;
         timer.field_count = 0x01020304;
+        timer.timestamp = 0xA1B2C3D4;
         Tag tag;
         tag.frame_start = true;
         tag.flag_start = true;
         tag.reason = kNoSignal | kStoreNotReady;
         tag.frame_number = 0x1234;
-        std::vector<uint8_t> want = {0x01, 0x1D, 0x23, 0x81, 0xBC, 0x0A, 0x04, 0x03,
-                                     0x02, 0x01, 0x34, 0x12, 0x03, 0x00, 0x00, 0x00};
+        std::vector<uint8_t> want = {0x02, 0x1D, 0x23, 0x81, 0xBC, 0x0A, 0x04, 0x03, 0x02, 0x01,
+                                     0x34, 0x12, 0x03, 0x00, 0x00, 0x00, 0xD4, 0xC3, 0xB2, 0xA1};
         check("embedded_payload_layout", embedded_payload(decoder, timer, tag) == want);
         tag.flag_start = false;
         check("embedded_payload_reason_unflagged", embedded_payload(decoder, timer, tag)[12] == 0);
@@ -499,6 +821,9 @@ int main(int argc, char** argv) {
         auto next = pattern_line(2, 0, 3);
         check("pattern_checkerboard", board[1] == 235 && next[1] == 16 && board[2 * 64 + 1] == 16);
     }
+
+    port_tests();
+    timestamp_tests();
 
     std::printf("%d checks, %d failed\n", checks, failures);
     if (result_file)

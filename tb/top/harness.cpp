@@ -362,7 +362,7 @@ void Harness::start_models() {
     for (int c = 0; c < 4; ++c) {
         for (Candidate& candidate : candidates_[c]) {
             candidate.model->reset();
-            candidate.model->stamp_offset = candidate.offset + 1;
+            candidate.model->cycle_offset = candidate.offset + 1;
             candidate.skip = std::max(candidate.offset, 0);
             int replay = std::min<int>(-std::min(candidate.offset, 0), int(adc_history_[c].size()));
             for (int i = int(adc_history_[c].size()) - replay; i < int(adc_history_[c].size()); ++i) {
@@ -382,7 +382,7 @@ void Harness::model_entry(Candidate& candidate, const sys::Entry& entry) {
     double line = line_us() * 1e6;
     uint64_t early = tick_time + uint64_t(line) - kWindowPs;
     uint64_t late = tick_time + uint64_t(3 * line) + kWindowPs;
-    candidate.output->entry(entry, port_settings_at(early), port_settings_at(late));
+    candidate.output->entry(entry, port_settings_at(early), port_settings_at(late), {early, late});
 }
 
 sys::PortSettings Harness::port_settings_at(uint64_t time_ps) const {
@@ -490,7 +490,7 @@ void Harness::soft_reset(uint8_t domains, std::function<void()> while_held) {
     if (domains & reg::kByte)
         for (auto& channel : candidates_)
             for (Candidate& candidate : channel)
-                candidate.output->reset();
+                candidate.output->reset(now_);
     if (while_held) {
         holding_ = true;
         while_held();
