@@ -846,6 +846,10 @@ Check                               Scenario                           Negative 
                                     interrupted frame afterwards, the
                                     next frame whole
 ``csi2-smoke-status``               no underrun, overflow or underflow none
+``csi2-smoke-vc-order``             no frame start on an open VC and   ``-vc-order-negative``: a planted
+                                    no other packet on a VC without a  stream with one of each, then a
+                                    frame, every VC of a port closed   frame cut by a clock stop, which
+                                    when its clock lane leaves HS      must count nothing
 =================================== ================================== ==================================
 
 The smoke test does not cover a byte reset, line SRAM underruns, a port

@@ -893,6 +893,16 @@ and 99 MHz (byte).
 ``make release`` adds ``output-full``, the live and drift scenarios with
 ``ACTIVE_LINES`` = 360 for four frames each.
 
+The smoke testbench runs with ``cfg_embedded_enable`` clear, so
+``check_output.py`` never sees snapshot words and compares line words only.
+The system model builds each payload with ``embedded_payload`` as 20 bytes of
+format 0x02. Bytes 0 to 15 come from the snapshot fields above, and bytes 16
+to 19 hold the timestamp little-endian. The model takes the timestamp in the
+snapshot cycle, ``kSnapshotCycles`` (94) dec cycles after the sample on which
+its decoder ticks, counted from the last dec reset (*Verification*,
+*Timestamp*). The top-level frame checker compares all 20 bytes of every
+payload with the model.
+
 ==================================== ====================================
 Full-size result                     Value
 ==================================== ====================================

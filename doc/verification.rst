@@ -31,9 +31,14 @@ Part                        Prediction
                             2k, copy of line 2k + 1, bob-only frames
 ``pattern_line``            the four test patterns
 ``ChannelModel``            decoder, timer and de-interlacer of one channel fed
-                            with ADC codes, giving line SRAM entries with tags
-``ChannelOutput``           effective port, link and load, deciding which
-                            frames are sent
+                            with ADC codes, giving line SRAM entries with tags,
+                            and the timestamp of each frame's snapshot
+``ChannelOutput``           effective port, link and load, virtual channel
+                            from ``VC_MAP`` or ``VC_MAP_FAILOVER``, deciding
+                            which frames are sent and which are dropped for an
+                            open virtual channel
+``OpenChannels``            the virtual channels that sent frames hold open on
+                            each port, shared by the four outputs
 ``Balance``                 the balanced failover choice at each frame start
                             of a decimated channel, from its stamp
 ``entry_packets``           the CSI-2 packets of one entry in sending order,
@@ -42,7 +47,53 @@ Part                        Prediction
 
 The timer follows the order of steps that the output chapter gives for one
 tick, so every rule sees the results of the rules before it. All timing is in
-the model's own tick counts. The model knows no cycle of the RTL.
+the model's own tick counts. The model knows only two cycles of the RTL: the
+snapshot cycle, ``kSnapshotCycles`` (94) dec cycles after the sample at which
+the decoder model ticks, and the dec cycle at which the last dec reset was
+released.
+
+Timestamp
+~~~~~~~~~
+
+The stamp and timestamp counters both hold 0 in the first dec cycle after the
+dec reset and count every cycle. The harness gives each channel model the
+count that those counters hold when the model's sample 0 is at the decoder
+input (``cycle_offset``), again at every dec reset release. The timestamp of a
+frame is then the sample of its frame start tick plus ``kSnapshotCycles`` plus
+that offset, wrapping from 0xFFFFFFFF to 0, and the stamp is the same cycle in line
+periods of 3600 cycles. A dec reset restarts both. The model writes the
+timestamp little-endian into bytes 16 to 19 of the 20-byte payload of format
+0x02.
+
+Virtual channels
+~~~~~~~~~~~~~~~~
+
+The scheduler takes each frame's virtual channel at its frame start entry, one
+to three line periods after the frame start tick, and the model cannot tell
+when in that time. The harness therefore gives the model the port settings at
+both ends of the window, and a frame whose port, link, VC or balance decision
+differs between the two is optional. A sent frame holds its VC on its port
+from its start entry to its end entry, to a link down of that port (its
+receiver sees the clock lane leave HS) or to a byte reset. A dec reset ends
+the frame in progress within two line periods.
+
+A frame that would be sent while another channel's frame may hold its VC is
+decided only when its own frame end entry is released, because the holder's
+end may still be ahead in the model. Its entries are held back until then.
+The frame is then:
+
+* dropped whole and counted as a VC drop when the holder surely started
+  before the earliest time of its start entry and ended after the latest,
+* sent when no holder can overlap its start entry,
+* optional in every other case, including two frames that take one VC within
+  the same window, of which the scheduler sends whichever it takes first.
+
+A frame end leaves up to a line period after its entry, and that slack is
+added to the end of every hold. The frame checker can only show that an
+optional frame is allowed, so a scenario tests the open-VC rule exactly only
+where the frame starts of the two channels lie more than about four line
+periods apart. A VC drop does not change the balance, which records the frame
+as sent.
 
 Running the model alone
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -67,6 +118,8 @@ Option                       Meaning
 ``--disable C``              channel C off
 ``--port-map C=P``           port of channel C (0 for port A)
 ``--port-down P``            port P reported down
+``--vc-map M``               ``VC_MAP``, 0xE4 by default
+``--vc-map-failover M``      ``VC_MAP_FAILOVER``, 0xE4 by default
 ``--store-ready-tick T``     field store ready from tick T on
 ``--seed C=S``               noise seed of camera C
 ============================ ===================================================
@@ -74,7 +127,9 @@ Option                       Meaning
 For each channel ``vcC.pkt`` holds the packets as records (data type, data
 field, payload size, a flag for a line whose content the model cannot
 predict, payload), and ``vcC.txt`` holds one line a frame with its number,
-first tick, line count, flags and a CRC-32 of its payloads. The release
+first tick, line count, flags, a CRC-32 of its payloads and the ports and VCs
+it may take as bit masks. The files are named by channel, whatever VC the
+maps give it. The release
 target ``ks-model-release`` times eight full-size frames on four channels
 with the encoder in the loop.
 
@@ -159,7 +214,10 @@ LP-01 and LP-00, so a receiver that is present from time zero sees nothing
 until the port is enabled. It samples every data lane on both edges of the
 clock lane, finds the sync byte after LP-01 and LP-00, takes the lane's bytes
 up to the last edge before the trail and merges the lanes byte by byte. Every
-packet then goes through the checks below.
+packet then goes through the checks below. The receiver sorts packets by
+virtual channel as an SoC receiver does: a frame start opens its VC on the
+port, the frame end closes it, and the clock lane leaving HS closes every VC
+of the port, as a receiver does at a link restart.
 
 ===================================== ========================================================
 Counter                               Moves when
@@ -169,12 +227,14 @@ Counter                               Moves when
 ``crc``                               a payload CRC-16 mismatch (the packet is dropped)
 ``data_type``                         a data type other than 0x00, 0x01, 0x08, 0x12 and 0x1E
 ``word_count``                        a line packet with a word count other than 2560, or an
-                                      embedded-data packet with one other than 16
+                                      embedded-data packet with one other than 20
+``frame_start_on_open_vc``            a frame start on a VC whose frame is still open
+``packet_on_closed_vc``               any other packet on a VC with no open frame
 ``embedded_missing``                  a frame that should carry an embedded-data packet ends
                                       without one
 ``embedded_repeated``                 a second embedded-data packet in one frame
-``embedded_misplaced``                an embedded-data packet outside a frame or after a line,
-                                      or a start generic packet after it
+``embedded_misplaced``                an embedded-data packet after a line, or a start generic
+                                      packet after it
 ``embedded_unexpected``               an embedded-data packet in a frame that the model gives
                                       none
 ``truncated``                         a burst shorter than its header's word count
@@ -207,8 +267,15 @@ Timing                 Measured                                Limit
 Frame comparison
 ~~~~~~~~~~~~~~~~
 
-The receiver sorts packets by virtual channel, and the frame checker of that
-channel collects each frame from its frame start to its frame end. The model
+The harness gives a port's VC to a channel at each frame start on it, and
+every packet on that port and VC goes to that channel's frame checker until
+the frame end or a link down. The channel is the one that had a frame start
+tick with the same frame number within the last six line periods and that
+the port settings at either end of its entry window put on this port and VC.
+Where several fit, the one that fits at both ends is taken, then the one
+whose tick lies nearest two line periods back. A frame start that fits no
+channel fails ``vc_routing`` and its frame goes to no checker. The frame
+checker collects each frame from its frame start to its frame end. The model
 releases entries three ticks late, so that it can still mark a line that a
 falling ``store_ready`` may cut. A received frame is compared as soon as the
 model has completed the frame with the same number.
@@ -219,9 +286,15 @@ model has completed the frame with the same number.
   its frame start tick, where the scheduler may take the frame either way.
   The harness takes a port's link as up while its receiver sees the clock
   lane in HS.
+* The port and VC of a received frame must be among those that the model
+  allows for it (``frame_route``).
 * Every short packet must carry exactly the predicted data field, every
-  embedded-data packet the predicted 16 bytes (``embedded_data``), and every
-  line exactly the predicted 2560 bytes.
+  embedded-data packet the predicted 20 bytes, the timestamp included
+  (``embedded_data``), and every line exactly the predicted 2560 bytes.
+* A frame that a link down of its port ends early is compared as a cut frame
+  (below). A predicted frame that a link down of one of its ports touches,
+  from three line periods before its start to three after its end, may be
+  missing.
 * A line that the output chapter says the model cannot predict, the blend
   line issued on one of the two ticks before the field store drops, is
   skipped and counted separately.
@@ -243,7 +316,9 @@ packet of reason 0x04 and its frame end. A frame that loses its end is
 dropped at the next frame start, and frames that start inside the window may
 be absent. Inside the window the receiver may count a cut trail, a short
 burst and a clock stop without its exit, because a port reset stops the lanes
-at once. Every other counter must stay at zero there too.
+at once, and a frame start on an open VC or a packet on a closed one, because
+a byte reset ends a frame without its frame end. Every other counter must
+stay at zero there too.
 
 Running the tests
 -----------------
@@ -264,10 +339,14 @@ The bus models test themselves first.
 Target                         Contents
 ============================== ================================================
 ``tb_selftest_csi2_receiver``  clean traffic on four channels with lane skew,
-                               and one failing case for each counter and each
-                               timing, an embedded-data packet missing,
-                               repeated, misplaced, unwanted and short among
-                               them
+                               two VCs interleaved on one port, a frame cut by
+                               a clock stop and the next one on its VC, and one
+                               failing case for each counter and each timing,
+                               an embedded-data packet missing, repeated,
+                               misplaced, unwanted and short, a second frame
+                               start on an open VC, a line and a frame end
+                               with no open frame, and the cut frame without
+                               the clock stop among them
 ``tb_selftest_sdram_model``    half-line writes and reads in full-page bursts,
                                bursts of 8 with a byte mask and auto precharge,
                                and one failing case for each rule
@@ -277,15 +356,30 @@ Target                         Contents
                                the current address, bytes cut after 1 to 7
                                bits, other device addresses, the bus released
                                after the stop
-``tb_selftest_frame_checker``  matching frames, waiting for the model, and one
-                               failing case for each error kind, a wrong
-                               embedded-data byte included
+``tb_selftest_frame_checker``  matching frames, waiting for the model, frames
+                               cut or dropped by a link down, and one failing
+                               case for each error kind, a wrong embedded-data
+                               byte, a wrong timestamp byte, a frame on the
+                               wrong VC or port and a link down of the other
+                               port included
 ``system_model``               timer rules at start-up, unplug, replug at every
                                phase of the slot, parity glitch and re-phase,
                                field store not ready, disabled channel, pattern,
-                               frame number wrap, blend arithmetic, patterns
+                               frame number wrap, blend arithmetic, patterns,
+                               the payload layout, the timestamp of each frame
+                               before and after a dec reset, both VC maps, a
+                               VC swap that drops a frame whole (and the same
+                               without the open-VC state, which must not drop
+                               it), entries near a holder's end, two channels
+                               on one VC at once, a VC closed by a link down
+                               and by a byte reset, and balance decisions
+                               unchanged by VC drops
 ``system_model_tool``          ``ks_model`` on short fields, with frame starts
-                               and ends paired on every channel
+                               and ends paired on every channel and the
+                               timestamps of consecutive live frames one frame
+                               period apart within 0.05 %, and the same rules
+                               on a copy with one timestamp byte changed, which
+                               must fail
 ============================== ================================================
 
 Top-level scenarios
@@ -313,6 +407,16 @@ Check                      Pass condition
 ``vc<c>_frames_sent``      ``FRAMES_SENT`` lies between the frames received
                            whole and the frame starts received, in scenarios
                            without a reset
+``vc<c>_drops``            ``VC_DROPS`` lies between the model's counts of
+                           sure and possible VC drops since its last clear,
+                           ``IRQ_VC_STATUS`` bit c is set if a VC drop is sure
+                           since that bit was last cleared and clear if none
+                           is possible, and ``FRAMES_DROPPED`` lies between
+                           the model's counts of frame end entries surely and
+                           possibly dropped (without a reset). The scheduler
+                           is taken to count up to a line period after the
+                           model and up to three before it
+``vc_routing``             every frame start fitted a channel
 ``<port>_packets_sent``    ``PACKETS_SENT`` equals the packets received plus
                            those the receiver dropped, without a reset
 ``frames_lost``            exactly as many frames differ as the scenario
@@ -400,7 +504,7 @@ Scenario             Case                                                       
 ``embedded_off``     ``EMBEDDED_ENABLE`` read at 0x0F, channel 1's bit cleared    embedded data
                      for three frame periods and set again. Channel 1 carries no
                      0x12 packet while it is clear, and every other frame one in
-                     place with format 0x01, its own frame number and start
+                     place with format 0x02, its own frame number and start
                      reason, and a field count that steps by two a live frame
 ``i2c_repeated_``    reads and writes joined by repeated starts, as an SoC        I2C transfers
 ``start``            driver makes them, with ``irq_n`` changing only at the stop
@@ -409,7 +513,7 @@ Scenario             Case                                                       
                      The enable and the clear of one ``IRQ_STATUS`` bit take
                      effect in one cycle, so ``irq_n`` stays high
 ``i2c_bus_errors``   stops and starts inside written, address, device and read    I2C transfers
-                     bytes, other device addresses, reads past 0x021B and the
+                     bytes, other device addresses, reads past 0x030F and the
                      wrap to 0x0000
 ==================== ============================================================ ==============
 
@@ -631,9 +735,10 @@ Target                   Contents                                               
                          at random phases of the counter sweep. Planted faults:
                          strap read as 0, port error interrupt only on a new bit,
                          a clear lost when it meets the sweep
-``csi2-smoke``           scheduler and both ports in Verilator, a flipped payload     R8, S2, V1,
-                         bit that the CRC check must catch, and five planted faults   V5, V6, V13
-                         (a scheduler that waits while the link is down, the
+``csi2-smoke``           scheduler and both ports in Verilator, the frames open on    R8, S2, V1,
+                         each VC of each port with a planted stream, a flipped        V5, V6, V13
+                         payload bit that the CRC check must catch, and five planted
+                         faults (a scheduler that waits while the link is down, the
                          balance choice inverted, a queued frame of a disabled
                          channel dropped, ``T_INIT`` that ignores a cleared
                          enable, a clock HS-0 that returns to LP-11 at a cleared

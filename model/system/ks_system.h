@@ -380,6 +380,9 @@ class ChannelOutput {
     uint64_t vc_drops = 0, vc_drops_possible = 0;
     uint64_t ends_dropped = 0, ends_dropped_possible = 0;
 
+    // VC drops so far at most, a frame still undecided included
+    uint64_t vc_drops_bound() const { return vc_drops_possible + pending_; }
+
     // The port's link went down: the frame in progress loses the rest of its packets.
     void link_down(int port, uint64_t time);
 

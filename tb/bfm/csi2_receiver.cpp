@@ -159,6 +159,7 @@ void Csi2Receiver::clock_lp_change(uint64_t time_ps, int code) {
             count("clock_sequence", time_ps);
         }
         clock_state_ = kClockIdle;
+        close_frames(time_ps);
         break;
     }
 }
@@ -343,7 +344,7 @@ void Csi2Receiver::parse_packets(const std::vector<uint8_t>& stream, uint64_t ti
                 count("crc", time_ps);
                 continue;
             }
-            if ((packet.data_type == kYuv422 && size != 2560) || (packet.data_type == kEmbedded8 && size != 16))
+            if ((packet.data_type == kYuv422 && size != 2560) || (packet.data_type == kEmbedded8 && size != 20))
                 count("word_count", time_ps);
         }
         track_frame(packet, time_ps);
@@ -355,23 +356,31 @@ void Csi2Receiver::parse_packets(const std::vector<uint8_t>& stream, uint64_t ti
         count("lane_length", time_ps);
 }
 
-// One embedded-data packet between the frame start (and its generic packet)
-// and the first line. An out-of-place packet still counts as the frame's own,
-// so one fault moves one counter.
+// Packets are sorted by virtual channel as an SoC receiver sorts them. A frame
+// start on a VC whose frame is still open and any other packet on a VC with no
+// open frame are counted. One embedded-data packet goes between the frame
+// start (and its generic packet) and the first line; an out-of-place packet
+// still counts as the frame's own, so one fault moves one counter.
 void Csi2Receiver::track_frame(const Packet& packet, uint64_t time_ps) {
     ChannelFrame& frame = frames_[packet.virtual_channel & 3];
+    if (packet.data_type != kFrameStart && !frame.open) {
+        count("packet_on_closed_vc", time_ps);
+        return;
+    }
     switch (packet.data_type) {
     case kFrameStart:
+        if (frame.open)
+            count("frame_start_on_open_vc", time_ps);
         frame = ChannelFrame();
         frame.open = true;
         frame.number = packet.word_count;
         break;
     case kGenericShort1:
-        if (frame.open && !frame.line_seen && frame.embedded > 0)
+        if (!frame.line_seen && frame.embedded > 0)
             count("embedded_misplaced", time_ps);
         break;
     case kEmbedded8:
-        if (!frame.open || frame.line_seen)
+        if (frame.line_seen)
             count("embedded_misplaced", time_ps);
         else if (frame.embedded > 0)
             count("embedded_repeated", time_ps);
@@ -380,19 +389,27 @@ void Csi2Receiver::track_frame(const Packet& packet, uint64_t time_ps) {
     case kYuv422:
         frame.line_seen = true;
         break;
-    case kFrameEnd:
-        if (frame.open) {
-            bool expected = !embedded_expected || embedded_expected(packet.virtual_channel, frame.number);
-            if (expected && frame.embedded == 0)
-                count("embedded_missing", time_ps);
-            else if (!expected && frame.embedded > 0)
-                count("embedded_unexpected", time_ps);
-        }
+    case kFrameEnd: {
+        bool expected = !embedded_expected || embedded_expected(packet.virtual_channel, frame.number);
+        if (expected && frame.embedded == 0)
+            count("embedded_missing", time_ps);
+        else if (!expected && frame.embedded > 0)
+            count("embedded_unexpected", time_ps);
         frame = ChannelFrame();
         break;
+    }
     default:
         break;
     }
+}
+
+// A link restart ends every frame of the port, as an SoC receiver does when
+// the clock lane leaves HS.
+void Csi2Receiver::close_frames(uint64_t time_ps) {
+    for (ChannelFrame& frame : frames_)
+        frame = ChannelFrame();
+    if (on_link_down)
+        on_link_down(time_ps);
 }
 
 }  // namespace ks

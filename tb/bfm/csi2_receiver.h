@@ -53,8 +53,14 @@ class Csi2Receiver {
     std::function<void(const std::string&, uint64_t)> on_error;
 
     // Whether a frame must carry one embedded-data packet, asked at its frame
-    // end; every frame must when it is not set.
-    std::function<bool(int channel, uint16_t frame_number)> embedded_expected;
+    // end before the packet is handed on; every frame must when it is not set.
+    std::function<bool(int virtual_channel, uint16_t frame_number)> embedded_expected;
+
+    // The clock lane left HS, and every open frame of the port was closed.
+    std::function<void(uint64_t)> on_link_down;
+
+    // Whether a frame is open on the virtual channel
+    bool frame_open(int virtual_channel) const { return frames_[virtual_channel & 3].open; }
 
     // Error counters by kind; a kind is listed only once it has moved.
     const std::map<std::string, uint64_t>& errors() const { return errors_; }
@@ -98,6 +104,7 @@ class Csi2Receiver {
     void merge_burst(uint64_t time_ps);
     void parse_packets(const std::vector<uint8_t>& stream, uint64_t time_ps);
     void track_frame(const Packet& packet, uint64_t time_ps);
+    void close_frames(uint64_t time_ps);
 
     std::string name_;
     DphyLimits limits_;
@@ -117,7 +124,7 @@ class Csi2Receiver {
     std::array<Lane, 4> lanes_{};
     bool burst_open_ = false;
 
-    // frame in progress of each virtual channel
+    // frame open on each virtual channel
     struct ChannelFrame {
         bool open = false;
         uint16_t number = 0;

@@ -16,7 +16,7 @@ module csi2_smoke_rx #(
     string NAME;
 
     initial
-        NAME = (PORT == 0) ? "port A" : "port B";
+        NAME = (PORT == 0) ? "port A" : (PORT == 1) ? "port B" : "planted stream";
 
     // Results read by the testbench
     int packets = 0;
@@ -31,6 +31,35 @@ module csi2_smoke_rx #(
     int clock_stops = 0;
     logic [39:0] log [$];
     real         log_time [$];
+
+    // Frames open on each virtual channel, as an SoC receiver sorts them. A
+    // frame start on an open VC and any other packet on a VC with no open
+    // frame are counted, and the clock lane leaving HS closes every VC.
+    int  vc_start_open = 0;
+    int  vc_closed = 0;
+    bit  vc_open [4];
+
+    function automatic void track(input logic [1:0] vc, input logic [5:0] data_type);
+        if (data_type == 6'h00) begin
+            if (vc_open[vc]) begin
+                vc_start_open++;
+                $display("%s: frame start on VC %0d, whose frame is open", NAME, vc);
+            end
+            vc_open[vc] = 1'b1;
+        end else begin
+            if (!vc_open[vc]) begin
+                vc_closed++;
+                $display("%s: packet of type %02h on VC %0d with no open frame", NAME, data_type, vc);
+            end
+            if (data_type == 6'h01)
+                vc_open[vc] = 1'b0;
+        end
+    endfunction
+
+    function automatic void close_all();
+        for (int vc = 0; vc < 4; vc++)
+            vc_open[vc] = 1'b0;
+    endfunction
 
     real min_lpx = 1.0e9, min_prepare = 1.0e9, max_prepare = 0.0, min_prepare_zero = 1.0e9;
     real min_trail = 1.0e9, max_trail = 0.0, min_exit = 1.0e9;
@@ -168,6 +197,8 @@ module csi2_smoke_rx #(
                 note("clock LPX", min_lpx, unused_max, elapsed, 50000.0, 1.0e9);
             if (now == 3'b000)
                 clock_lp00_start = $realtime;
+            if (clock_state == 3'b100 && now != 3'b100)
+                close_all();
             if (clock_state == 3'b100 && now == 3'b011) begin
                 clock_stops++;
                 clk_trail = $realtime - last_clock_edge;
@@ -240,6 +271,7 @@ module csi2_smoke_rx #(
             end
             length = (header[5:0] >= 6'h10) ? 4 + word_count + 2 : 4;
             packets++;
+            track(header[7:6], header[5:0]);
 
             if (header[5:0] >= 6'h10) begin
                 logic [31:0] first_word;

@@ -132,6 +132,11 @@ module csi2_smoke_tb;
         csi2_centre_check #(.UI(1684.0), .TOLERANCE(10.0)) centre (.hs_pad(hs_pad), .hs_on(hs_on));
     end
 
+    // A receiver with idle pins that takes a planted stream of packet headers
+    csi2_smoke_rx #(.PORT(2)) planted (
+        .hs_pad(5'b0), .hs_on(5'b0), .lp_p(5'b11111), .lp_n(5'b11111), .enable_timing(1'b0)
+    );
+
     // Expected packets per virtual channel: data identifier, pattern tag, word count
     logic [39:0] expected [4][$];
 
@@ -231,6 +236,20 @@ module csi2_smoke_tb;
         // Check the checker on the CSI-2 specification's CRC example
         report("csi2-smoke-crc-vector", crc_bytes(vector) == 16'h00F0,
                $sformatf("checker CRC %04h of the 24-byte example", crc_bytes(vector)));
+
+        // Plant a second frame start on an open VC and a line on a VC with no
+        // open frame, then a frame cut by a link restart, which is no fault
+        planted.track(2'd1, 6'h00);
+        planted.track(2'd1, 6'h1E);
+        planted.track(2'd1, 6'h00);
+        planted.track(2'd2, 6'h1E);
+        planted.track(2'd3, 6'h00);
+        planted.close_all();
+        planted.track(2'd3, 6'h00);
+        planted.track(2'd3, 6'h01);
+        report("csi2-smoke-vc-order-negative", planted.vc_start_open == 1 && planted.vc_closed == 1,
+               $sformatf("planted stream: %0d frame starts on an open VC, %0d packets on a VC with no open frame, 1 of each planted",
+                         planted.vc_start_open, planted.vc_closed));
 
         $display("csi2 smoke: releasing resets");
         repeat (4) @(posedge eclk);
@@ -469,6 +488,12 @@ module csi2_smoke_tb;
                    $sformatf("%0d line cut on port A, queue drained during the reset: %0d, packets during the reset %0d, drained after it: %0d",
                              g_port[0].rx.cut_packets, drained_in_reset, logged_in_reset, reset_drained));
             report("csi2-smoke-status", !status_seen, "no payload underrun, gearbox overflow or underflow");
+            report("csi2-smoke-vc-order",
+                   g_port[0].rx.vc_start_open + g_port[1].rx.vc_start_open == 0
+                   && g_port[0].rx.vc_closed + g_port[1].rx.vc_closed == 0,
+                   $sformatf("%0d frame starts on an open VC, %0d packets on a VC with no open frame, every VC closed at a clock lane stop",
+                             g_port[0].rx.vc_start_open + g_port[1].rx.vc_start_open,
+                             g_port[0].rx.vc_closed + g_port[1].rx.vc_closed));
             for (int p = 0; p < 2; p++) begin
                 int measured, off_centre;
                 real earliest, latest;

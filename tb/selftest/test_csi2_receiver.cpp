@@ -50,6 +50,11 @@ struct Bench {
         return found == receiver.errors().end() ? 0 : found->second;
     }
 
+    // Counters of the packet coding, without those of the frame order on each VC
+    uint64_t coding_errors() const {
+        return receiver.error_total() - errors("frame_start_on_open_vc") - errors("packet_on_closed_vc");
+    }
+
     std::string summary() const {
         std::string text;
         for (const auto& entry : receiver.errors())
@@ -58,12 +63,12 @@ struct Bench {
     }
 };
 
-Packet embedded_packet(uint8_t channel, uint16_t number, size_t size = 16) {
+Packet embedded_packet(uint8_t channel, uint16_t number, size_t size = 20) {
     Packet packet;
     packet.virtual_channel = channel;
     packet.data_type = kEmbedded8;
     packet.payload.assign(size, 0);
-    packet.payload[0] = 0x01;
+    packet.payload[0] = 0x02;
     packet.payload[10] = uint8_t(number);
     packet.payload[11] = uint8_t(number >> 8);
     return packet;
@@ -81,7 +86,8 @@ bool same(const Packet& a, const Packet& b) {
            (a.is_long() ? a.payload == b.payload : a.word_count == b.word_count);
 }
 
-// Send one packet with its bytes altered and expect exactly one counter to move.
+// Send one packet with its bytes altered and expect exactly one coding counter
+// to move. The lone packet may also count as out of its frame.
 void corrupted(ResultFile& results, const std::string& name, const std::string& kind,
                std::function<void(std::vector<uint8_t>&)> alter, const Packet& packet) {
     Bench bench;
@@ -89,7 +95,7 @@ void corrupted(ResultFile& results, const std::string& name, const std::string& 
     auto bytes = encode_packet(packet);
     alter(bytes);
     bench.transmitter.send_bytes(bytes);
-    bool moved = bench.errors(kind) == 1 && bench.receiver.error_total() == 1;
+    bool moved = bench.errors(kind) == 1 && bench.coding_errors() == 1;
     results.check(name, moved, bench.summary());
 }
 
@@ -198,7 +204,7 @@ int main(int argc, char** argv) {
     {
         auto frame = embedded_frame(3, 9);
         frame.push_back(embedded_packet(3, 9));
-        planted("csi2_embedded_outside_frame_counter", "embedded_misplaced", frame);
+        planted("csi2_embedded_outside_frame_counter", "packet_on_closed_vc", frame);
     }
     planted("csi2_embedded_unexpected_counter", "embedded_unexpected", embedded_frame(3, 9), false);
     {
@@ -213,8 +219,71 @@ int main(int argc, char** argv) {
     }
     {
         auto frame = embedded_frame(3, 9);
-        frame[2] = embedded_packet(3, 9, 12);
+        frame[2] = embedded_packet(3, 9, 16);
         planted("csi2_embedded_word_count_counter", "word_count", frame);
+    }
+
+    // frames of two virtual channels interleaved on one port, as two cameras share it
+    {
+        std::printf("frames sorted by virtual channel\n");
+        Bench bench;
+        bench.start();
+        std::vector<Packet> first = embedded_frame(0, 4), second = embedded_frame(1, 4);
+        for (size_t i = 0; i < first.size(); ++i) {
+            bench.transmitter.send({first[i]});
+            bench.transmitter.send({second[i]});
+        }
+        results.check("csi2_vc_interleaved_clean", bench.received.size() == 12 && bench.receiver.error_total() == 0,
+                      std::to_string(bench.received.size()) + " packets, " + bench.summary());
+    }
+    auto frame_order = [&](const std::string& name, const std::string& kind, const std::vector<Packet>& stream) {
+        Bench bench;
+        bench.start();
+        for (const Packet& packet : stream)
+            bench.transmitter.send({packet});
+        results.check(name, bench.errors(kind) == 1 && bench.receiver.error_total() == 1, bench.summary());
+    };
+    {
+        // a second frame started on VC 2 while the first is open
+        auto stream = embedded_frame(2, 6);
+        stream.resize(4);
+        auto other = embedded_frame(2, 7);
+        stream.insert(stream.end(), other.begin(), other.end());
+        frame_order("csi2_vc_start_on_open_vc_negative", "frame_start_on_open_vc", stream);
+    }
+    {
+        // a line after the frame end, and a frame end with no frame at all
+        auto stream = embedded_frame(1, 6);
+        stream.push_back(line_packet(1, 3));
+        frame_order("csi2_vc_line_outside_frame_negative", "packet_on_closed_vc", stream);
+        frame_order("csi2_vc_end_outside_frame_negative", "packet_on_closed_vc", {short_packet(3, kFrameEnd, 2)});
+    }
+
+    // A stop of the clock lane closes every open frame of the port, so a
+    // frame cut by a link restart is not taken for a second open frame.
+    {
+        auto cut = embedded_frame(2, 6);
+        cut.resize(4);
+        auto next = embedded_frame(2, 7);
+        Bench bench;
+        uint64_t link_downs = 0;
+        bench.receiver.on_link_down = [&link_downs](uint64_t) { ++link_downs; };
+        bench.start();
+        for (const Packet& packet : cut)
+            bench.transmitter.send({packet});
+        bench.transmitter.idle(200e3);
+        bench.transmitter.stop_clock();
+        bench.transmitter.idle(200e6);
+        bench.transmitter.start_clock();
+        for (const Packet& packet : next)
+            bench.transmitter.send({packet});
+        results.check("csi2_vc_closed_by_link_down", bench.receiver.error_total() == 0 && link_downs == 1 &&
+                                                         bench.received.size() == cut.size() + next.size(),
+                      std::to_string(link_downs) + " link downs, " + bench.summary());
+
+        auto stream = cut;
+        stream.insert(stream.end(), next.begin(), next.end());
+        frame_order("csi2_vc_closed_by_link_down_negative", "frame_start_on_open_vc", stream);
     }
 
     // a single corrected header is still delivered

@@ -40,6 +40,7 @@ std::vector<sys::Entry> with_embedded(std::vector<sys::Entry> entries) {
     timer.bottom = timer.store_ready = true;
     timer.state = 2;
     timer.field_count = 77;
+    timer.timestamp = 0x00123456;
     entries[0].tag.has_embedded = true;
     entries[0].embedded = sys::embedded_payload(decoder, timer, entries[0].tag);
     return entries;
@@ -62,13 +63,14 @@ std::vector<Packet> packets_of(const std::vector<sys::Entry>& entries) {
 struct Case {
     FrameChecker checker{2};
 
-    void expect(const std::vector<sys::Entry>& entries, bool optional = false) {
+    void expect(const std::vector<sys::Entry>& entries, bool optional = false, uint64_t time = 0,
+                sys::ChannelOutput::Route route = {0x3, 0xF}) {
         for (const auto& entry : entries)
-            checker.expect(entry, 0, optional);
+            checker.expect(entry, time, optional, route);
     }
-    void receive(const std::vector<Packet>& packets) {
+    void receive(const std::vector<Packet>& packets, uint64_t time = 0, int port = -1) {
         for (const auto& packet : packets)
-            checker.receive(packet, 0);
+            checker.receive(packet, time, port);
     }
     uint64_t count(const std::string& kind) const {
         auto found = checker.errors().find(kind);
@@ -197,6 +199,80 @@ int main(int argc, char** argv) {
         packets.erase(packets.begin() + 1);
         c.receive(packets);
         results.check("checker_embedded_missing_negative", c.count("packet_count") == 1 && c.count("packet_type") == 1);
+    }
+
+    // a timestamp byte of the payload
+    {
+        Case c;
+        auto entries = with_embedded(frame_entries(1));
+        c.expect(entries);
+        auto packets = packets_of(entries);
+        packets[1].payload[17] ^= 0x01;
+        c.receive(packets);
+        results.check("checker_timestamp_byte_negative", c.count("embedded_data") == 1 && c.checker.error_total() == 1,
+                      "timestamp bits 15:8 changed");
+    }
+
+    // the port and VC of a frame against the route the model allows
+    {
+        std::printf("routes and link downs\n");
+        Case c;
+        c.expect(frame_entries(1), false, 0, {0x1, 0x4});
+        c.receive(packets_of(frame_entries(1)), 0, 0);
+        results.check("checker_route", c.checker.error_total() == 0 && c.checker.frames_matched == 1);
+
+        Case vc;
+        vc.expect(frame_entries(1), false, 0, {0x1, 0x2});
+        vc.receive(packets_of(frame_entries(1)), 0, 0);
+        Case port;
+        port.expect(frame_entries(1), false, 0, {0x2, 0x4});
+        port.receive(packets_of(frame_entries(1)), 0, 0);
+        results.check("checker_route_negative", vc.count("frame_route") == 1 && port.count("frame_route") == 1,
+                      "a frame on VC 2 of port A where VC 1 or port B is expected");
+    }
+
+    // A link down cuts frame 1 after its second line: the part must be the
+    // predicted one, and the next frame is not taken for a second open frame.
+    {
+        Case c;
+        c.checker.link_margin_ps = 100;
+        c.expect(frame_entries(1), false, 1000, {0x1, 0x4});
+        c.expect(frame_entries(2), false, 3000, {0x1, 0x4});
+        auto packets = packets_of(frame_entries(1));
+        packets.resize(3);
+        c.receive(packets, 1500, 0);
+        c.checker.link_down(0, 1600);
+        c.receive(packets_of(frame_entries(2)), 3500, 0);
+        c.checker.finish(4000);
+        results.check("checker_link_cut", c.checker.error_total() == 0 && c.checker.frames_cut_by_link == 1 &&
+                                              c.checker.frames_matched == 2);
+
+        Case wrong;
+        wrong.expect(frame_entries(1), false, 1000, {0x1, 0x4});
+        packets[2].payload[9] ^= 0x10;
+        wrong.receive(packets, 1500, 0);
+        wrong.checker.link_down(0, 1600);
+        results.check("checker_link_cut_negative", wrong.count("cut_frame") == 1);
+    }
+
+    // a frame dropped whole around a link down of its port is not missing
+    {
+        Case c;
+        c.checker.link_margin_ps = 100;
+        c.expect(frame_entries(1), false, 1000, {0x1, 0x4});
+        c.checker.link_down(0, 1050);
+        c.expect(frame_entries(2), false, 3000, {0x1, 0x4});
+        c.receive(packets_of(frame_entries(2)), 3500, 0);
+        results.check("checker_link_dropped", c.checker.error_total() == 0 && c.checker.frames_skipped == 1);
+
+        Case other;
+        other.checker.link_margin_ps = 100;
+        other.expect(frame_entries(1), false, 1000, {0x1, 0x4});
+        other.checker.link_down(1, 1050);
+        other.expect(frame_entries(2), false, 3000, {0x1, 0x4});
+        other.receive(packets_of(frame_entries(2)), 3500, 0);
+        results.check("checker_link_dropped_negative", other.count("missing_frame") == 1,
+                      "a link down of the other port excuses nothing");
     }
 
     // a reset cuts frame 1 after its second line

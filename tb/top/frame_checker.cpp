@@ -35,11 +35,12 @@ void FrameChecker::count_in_frame(const std::string& kind, const std::string& de
     failed = true;
 }
 
-void FrameChecker::expect(const sys::Entry& entry, uint64_t time_ps, bool optional) {
+void FrameChecker::expect(const sys::Entry& entry, uint64_t time_ps, bool optional, sys::ChannelOutput::Route route) {
     // a model reset leaves the frame in progress without its end
     if (entry.tag.frame_start && !expected_.empty() && !expected_.back().complete) {
         expected_.back().complete = true;
         expected_.back().cut = true;
+        expected_.back().end_time_ps = time_ps;
     }
     if (entry.tag.frame_start || expected_.empty() || expected_.back().complete) {
         if (!entry.tag.frame_start) {
@@ -51,6 +52,7 @@ void FrameChecker::expect(const sys::Entry& entry, uint64_t time_ps, bool option
         frame.optional = optional;
         frame.start_tick = entry.tick;
         frame.start_time_ps = time_ps;
+        frame.route = route;
         expected_.push_back(std::move(frame));
     }
     ExpectedFrame& frame = expected_.back();
@@ -58,21 +60,24 @@ void FrameChecker::expect(const sys::Entry& entry, uint64_t time_ps, bool option
         frame.packets.push_back(std::move(packet));
     if (entry.tag.frame_end) {
         frame.complete = true;
+        frame.end_time_ps = time_ps;
         match();
     }
 }
 
-void FrameChecker::receive(const Packet& packet, uint64_t time_ps) {
+void FrameChecker::receive(const Packet& packet, uint64_t time_ps, int port) {
     if (packet.data_type == kFrameStart) {
         if (building_) {
-            if (in_window(received_start_, time_ps))
+            if (in_window(received_.start_ps, time_ps))
                 ++frames_cut_by_reset;
             else
                 count("frame_start_in_frame", "frame " + std::to_string(packet.word_count));
         }
         building_ = true;
-        received_.clear();
-        received_start_ = time_ps;
+        received_ = ReceivedFrame();
+        received_.start_ps = time_ps;
+        received_.port = port;
+        received_.vc = packet.virtual_channel;
         received_numbers.push_back(packet.word_count);
         received_starts.push_back({time_ps, packet.word_count});
     }
@@ -81,51 +86,83 @@ void FrameChecker::receive(const Packet& packet, uint64_t time_ps) {
             count("packet_outside_frame", describe(packet));
         return;
     }
-    received_.push_back(packet);
+    received_.packets.push_back(packet);
     if (packet.data_type == kFrameEnd) {
         building_ = false;
         ++frames_completed;
+        received_.end_ps = time_ps;
         received_frames_.push_back(std::move(received_));
-        received_times_.push_back({received_start_, time_ps});
-        received_.clear();
+        received_ = ReceivedFrame();
         match();
     }
+}
+
+void FrameChecker::link_down(int port, uint64_t time_ps) {
+    link_downs_.push_back({port, time_ps});
+    if (!building_ || (received_.port >= 0 && received_.port != port))
+        return;
+    building_ = false;
+    received_.end_ps = time_ps;
+    received_.cut_by_link = true;
+    received_frames_.push_back(std::move(received_));
+    received_ = ReceivedFrame();
+    match();
+}
+
+// A link down on one of the frame's ports from a little before its start to
+// a little after its end may have cut it or dropped it whole.
+bool FrameChecker::link_cut(const ExpectedFrame& frame) const {
+    uint64_t from = frame.start_time_ps > link_margin_ps ? frame.start_time_ps - link_margin_ps : 0;
+    uint64_t to = frame.end_time_ps == UINT64_MAX ? UINT64_MAX : frame.end_time_ps + link_margin_ps;
+    for (const auto& down : link_downs_)
+        if (((frame.route.ports >> down.first) & 1) && down.second >= from && down.second <= to)
+            return true;
+    return false;
 }
 
 // Compare received frames as soon as the model has completed their match
 void FrameChecker::match() {
     while (!received_frames_.empty()) {
-        uint16_t number = received_frames_.front().front().word_count;
+        const ReceivedFrame& received = received_frames_.front();
+        uint16_t number = received.packets.front().word_count;
 
         // frames the port did not send are passed over, and count as missing unless optional
         while (!expected_.empty() && expected_.front().number != number && expected_.front().complete) {
-            if (expected_.front().optional || expected_.front().cut ||
-                in_window(expected_.front().start_time_ps, received_times_.front().second))
+            const ExpectedFrame& frame = expected_.front();
+            if (frame.optional || frame.cut || in_window(frame.start_time_ps, received.end_ps) || link_cut(frame))
                 ++frames_skipped;
             else
-                count("missing_frame", "frame " + std::to_string(expected_.front().number) + " before " +
-                                           std::to_string(number));
+                count("missing_frame", "frame " + std::to_string(frame.number) + " before " + std::to_string(number));
             expected_.pop_front();
         }
         if (expected_.empty() || !expected_.front().complete)
             return;
-        auto times = received_times_.front();
-        if (expected_.front().cut || in_window(expected_.front().start_time_ps, times.second)) {
-            compare_cut_frame(expected_.front(), received_frames_.front());
-            expected_.pop_front();
-        } else {
-            compare_frame(received_frames_.front());
-        }
+        if (expected_.front().cut || received.cut_by_link || in_window(expected_.front().start_time_ps, received.end_ps))
+            compare_cut_frame(expected_.front(), received);
+        else
+            compare_frame(received);
+        expected_.pop_front();
         received_frames_.pop_front();
-        received_times_.pop_front();
     }
 }
 
-void FrameChecker::compare_frame(const std::vector<Packet>& received) {
+// The port and VC of a received frame must be one that the model allows.
+void FrameChecker::compare_route(const ExpectedFrame& frame, const ReceivedFrame& received, bool& failed) {
+    bool port = received.port < 0 || ((frame.route.ports >> received.port) & 1);
+    if (port && ((frame.route.vcs >> received.vc) & 1))
+        return;
+    char text[120];
+    std::snprintf(text, sizeof text, "frame %u on port %c VC %d, expected ports 0x%X and VCs 0x%X", frame.number,
+                  received.port < 0 ? '?' : 'A' + received.port, received.vc, frame.route.ports, frame.route.vcs);
+    count_in_frame("frame_route", text, failed);
+}
+
+void FrameChecker::compare_frame(const ReceivedFrame& frame_received) {
+    const std::vector<Packet>& received = frame_received.packets;
     uint16_t number = received.front().word_count;
-    ExpectedFrame frame = std::move(expected_.front());
-    expected_.pop_front();
+    const ExpectedFrame& frame = expected_.front();
     bool failed = false;
+    compare_route(frame, frame_received, failed);
     if (frame.packets.size() != received.size()) {
         count_in_frame("packet_count",
                        "frame " + std::to_string(number) + " has " + std::to_string(received.size()) +
@@ -226,9 +263,18 @@ bool FrameChecker::expects_embedded(uint16_t number) const {
 
 // A frame near a reset: its packets must be the predicted ones in order with
 // gaps, and it may end with the reset flag and frame end in place of the rest.
-void FrameChecker::compare_cut_frame(const ExpectedFrame& frame, const std::vector<Packet>& received) {
-    ++frames_cut_by_reset;
-    std::string where = "frame " + std::to_string(frame.number) + " near a reset";
+// A frame that a link down cut ends anywhere.
+void FrameChecker::compare_cut_frame(const ExpectedFrame& frame, const ReceivedFrame& frame_received) {
+    const std::vector<Packet>& received = frame_received.packets;
+    bool failed = false;
+    compare_route(frame, frame_received, failed);
+    if (failed)
+        return;
+    if (frame_received.cut_by_link && !frame.cut && !in_window(frame.start_time_ps, frame_received.end_ps))
+        ++frames_cut_by_link;
+    else
+        ++frames_cut_by_reset;
+    std::string where = "frame " + std::to_string(frame.number) + (frame_received.cut_by_link ? " cut by a link down" : " near a reset");
     size_t size = received.size();
     bool reset_end = size >= 3 && received[size - 2].data_type == kGenericShort1 &&
                      received[size - 2].word_count == sys::kReset && received[size - 1].data_type == kFrameEnd;
@@ -258,12 +304,15 @@ void FrameChecker::compare_cut_frame(const ExpectedFrame& frame, const std::vect
 }
 
 void FrameChecker::finish(uint64_t before_ps) {
+    // a frame cut by the last link down may still be waiting for its prediction
     for (const auto& frame : received_frames_)
-        count("unexpected_frame", "frame " + std::to_string(frame.front().word_count) + " was never predicted");
+        if (!frame.cut_by_link || frame.start_ps < before_ps)
+            count("unexpected_frame", "frame " + std::to_string(frame.packets.front().word_count) +
+                                          " was never predicted");
     for (const auto& frame : expected_) {
         if (frame.start_time_ps >= before_ps)
             break;
-        if (frame.optional || frame.cut || in_window(frame.start_time_ps, frame.start_time_ps))
+        if (frame.optional || frame.cut || in_window(frame.start_time_ps, frame.start_time_ps) || link_cut(frame))
             ++frames_skipped;
         else
             count("missing_frame", "frame " + std::to_string(frame.number));

@@ -20,6 +20,18 @@ struct ExpectedFrame {
     bool cut = false;  // the model was reset before the frame end
     uint64_t start_tick = 0;
     uint64_t start_time_ps = 0;
+    uint64_t end_time_ps = UINT64_MAX;
+    sys::ChannelOutput::Route route{0x3, 0xF};  // ports and VCs it may take
+};
+
+// Packets of one frame as the receiver sorted them onto its port and VC
+struct ReceivedFrame {
+    std::vector<Packet> packets;
+    uint64_t start_ps = 0;
+    uint64_t end_ps = 0;
+    int port = -1;
+    int vc = 0;
+    bool cut_by_link = false;  // the port's link went down before its frame end
 };
 
 // Frames of one virtual channel, compared packet for packet in order
@@ -28,10 +40,17 @@ class FrameChecker {
     explicit FrameChecker(int channel) : channel_(channel) {}
 
     // Expected side, entry by entry as the model releases them
-    void expect(const sys::Entry& entry, uint64_t time_ps, bool optional);
+    void expect(const sys::Entry& entry, uint64_t time_ps, bool optional,
+                sys::ChannelOutput::Route route = {0x3, 0xF});
 
-    // Received side, every packet of this virtual channel
-    void receive(const Packet& packet, uint64_t time_ps);
+    // Received side, every packet of this channel's frames, with the port they came on
+    void receive(const Packet& packet, uint64_t time_ps, int port = -1);
+
+    // The link of a port went down. An open frame on it ends there and must be
+    // a part of the predicted one, and an expected frame around that time may
+    // be missing.
+    void link_down(int port, uint64_t time_ps);
+    uint64_t link_margin_ps = 0;  // how far from its expected times a link down can touch a frame
 
     // Frames still expected whose start is older than the given time count as missing.
     void finish(uint64_t before_ps);
@@ -49,6 +68,7 @@ class FrameChecker {
     }
     uint64_t frames_completed = 0;
     uint64_t frames_cut_by_reset = 0;
+    uint64_t frames_cut_by_link = 0;
 
     // frames whose packets did not match, and the errors counted inside them
     uint64_t frames_failed = 0;
@@ -68,19 +88,20 @@ class FrameChecker {
     void count(const std::string& kind, const std::string& detail);
     void count_in_frame(const std::string& kind, const std::string& detail, bool& failed);
     void match();
-    void compare_frame(const std::vector<Packet>& received);
-    void compare_cut_frame(const ExpectedFrame& frame, const std::vector<Packet>& received);
+    void compare_frame(const ReceivedFrame& received);
+    void compare_cut_frame(const ExpectedFrame& frame, const ReceivedFrame& received);
     void compare_embedded(const Packet& got, const sys::ExpectedPacket& want, const std::string& where, bool& failed);
+    void compare_route(const ExpectedFrame& frame, const ReceivedFrame& received, bool& failed);
     bool in_window(uint64_t from_ps, uint64_t to_ps) const;
+    bool link_cut(const ExpectedFrame& frame) const;
 
     int channel_;
     std::deque<ExpectedFrame> expected_;
     bool building_ = false;
-    std::vector<Packet> received_;
-    std::deque<std::vector<Packet>> received_frames_;
-    std::deque<std::pair<uint64_t, uint64_t>> received_times_;
+    ReceivedFrame received_;
+    std::deque<ReceivedFrame> received_frames_;
     std::vector<std::pair<uint64_t, uint64_t>> windows_;
-    uint64_t received_start_ = 0;
+    std::vector<std::pair<int, uint64_t>> link_downs_;
     std::map<std::string, uint64_t> errors_;
 };
 

@@ -75,17 +75,24 @@ Harness::Harness(HarnessConfig config)
             candidate.model.reset(new sys::ChannelModel(c, config_.active_lines));
             candidate.output.reset(new sys::ChannelOutput(c));
             candidate.balance = c == 0 ? std::make_shared<sys::Balance>() : candidates_[0][k].balance;
+            candidate.open = c == 0 ? std::make_shared<sys::OpenChannels>() : candidates_[0][k].open;
+            candidate.open->slack = uint64_t(line_us() * 1e6);
             candidate.output->balance = candidate.balance.get();
+            candidate.output->open = candidate.open.get();
             candidate.checker.reset(new FrameChecker(c));
+            candidate.checker->link_margin_ps = uint64_t(3 * line_us() * 1e6) + kWindowPs;
             candidate.model->on_entry = [this, &candidate](const sys::Entry& entry) {
                 model_entry(candidate, entry);
             };
             candidate.model->on_tick = [this, &candidate](uint64_t tick, const sys::TickOutput&) {
                 candidate.tick_times.resize(tick + 1, now_);
             };
-            FrameChecker* checker = candidate.checker.get();
-            candidate.output->on_sent = [this, checker](const sys::Entry& entry, bool optional) {
-                checker->expect(entry, now_, optional);
+
+            // A frame held back until its VC is decided keeps the times at which
+            // the model released its entries, three ticks after each one's own.
+            candidate.output->on_sent = [this, &candidate](const sys::Entry& entry, bool optional) {
+                uint64_t released = entry.tick + 3 < candidate.tick_times.size() ? candidate.tick_times[entry.tick + 3] : now_;
+                candidate.checker->expect(entry, released, optional, candidate.output->route());
             };
         }
         Candidate& first = candidates_[c][0];
@@ -97,12 +104,18 @@ Harness::Harness(HarnessConfig config)
                 std::printf("%s: channel %d tick within 2 us of the field store becoming ready\n",
                             config_.name.c_str(), c);
             }
-            for (const auto& command : out.commands)
-                if (command.tag.frame_start && !finishing_ && shadow_.changed_near(now_, kWindowPs, kWindowPs)) {
+            for (const auto& command : out.commands) {
+                if (!command.tag.frame_start)
+                    continue;
+                frame_starts_[c].push_back({now_, command.tag.frame_number});
+                if (frame_starts_[c].size() > 8)
+                    frame_starts_[c].pop_front();
+                if (!finishing_ && shadow_.changed_near(now_, kWindowPs, kWindowPs)) {
                     ++ambiguous_;
                     std::printf("%s: channel %d frame start within %.0f us of a register write\n",
                                 config_.name.c_str(), c, kWindowPs * 1e-6);
                 }
+            }
             if (on_model_tick)
                 on_model_tick(c, tick, out);
         };
@@ -113,14 +126,19 @@ Harness::Harness(HarnessConfig config)
         receivers_[port]->on_packet = [this, port](const Packet& packet, uint64_t time) {
             receive(port, packet, time);
         };
-        receivers_[port]->embedded_expected = [this](int channel, uint16_t number) {
-            return best(channel).checker->expects_embedded(number);
+        receivers_[port]->embedded_expected = [this, port](int vc, uint16_t number) {
+            int c = routes_[port][vc & 3];
+            return c < 0 || best(c).checker->expects_embedded(number);
         };
-        // a port reset stops a burst without its trail and the clock without its exit
+        receivers_[port]->on_link_down = [this, port](uint64_t time) { link_down(port, time); };
+
+        // A port reset stops a burst without its trail and the clock without
+        // its exit, and a byte reset ends a frame without its frame end.
         receivers_[port]->on_error = [this, port](const std::string& kind, uint64_t time) {
-            static const char* kCutByReset[] = {"lane_trail", "lane_length", "truncated", "no_sync",
-                                                "clock_stopped_in_burst", "timing_clk_trail", "timing_clk_post",
-                                                "timing_hs_trail"};
+            static const char* kCutByReset[] = {"lane_trail",       "lane_length",         "truncated",
+                                                "no_sync",          "clock_stopped_in_burst", "timing_clk_trail",
+                                                "timing_clk_post",  "timing_hs_trail",     "frame_start_on_open_vc",
+                                                "packet_on_closed_vc"};
             if (!in_reset_window(time))
                 return;
             for (const char* allowed : kCutByReset)
@@ -272,10 +290,16 @@ void Harness::observe() {
     bool reset = top_->probe_rst_dec;
     if (reset != dec_reset_) {
         dec_reset_ = reset;
-        if (!reset)
+        if (!reset) {
             start_models();
-        else
+        } else {
+            // the byte side ends each frame in progress soon after the crossing drops
             std::printf("%s: dec reset at %.3f us\n", config_.name.c_str(), now_ * 1e-6);
+            sys::Window end{now_, now_ + uint64_t(2 * line_us() * 1e6)};
+            for (auto& channel : candidates_)
+                for (Candidate& candidate : channel)
+                    candidate.output->cut(end);
+        }
     }
 }
 
@@ -383,6 +407,24 @@ void Harness::model_entry(Candidate& candidate, const sys::Entry& entry) {
     uint64_t early = tick_time + uint64_t(line) - kWindowPs;
     uint64_t late = tick_time + uint64_t(3 * line) + kWindowPs;
     candidate.output->entry(entry, port_settings_at(early), port_settings_at(late), {early, late});
+    const sys::ChannelOutput& output = *candidate.output;
+    Candidate::Counts counts{now_, output.vc_drops, output.vc_drops_bound(), output.ends_dropped,
+                             output.ends_dropped_possible};
+    if (candidate.counts.empty() || candidate.counts.back().vc_drops != counts.vc_drops ||
+        candidate.counts.back().vc_drops_bound != counts.vc_drops_bound ||
+        candidate.counts.back().ends_dropped != counts.ends_dropped ||
+        candidate.counts.back().ends_dropped_bound != counts.ends_dropped_bound)
+        candidate.counts.push_back(counts);
+}
+
+Harness::Candidate::Counts Harness::Candidate::counts_at(uint64_t time_ps) const {
+    Counts found;
+    for (const Counts& entry : counts) {
+        if (entry.time > time_ps)
+            break;
+        found = entry;
+    }
+    return found;
 }
 
 sys::PortSettings Harness::port_settings_at(uint64_t time_ps) const {
@@ -401,11 +443,74 @@ int Harness::entry_channel(const Candidate& candidate) const {
     return candidate.model->channel();
 }
 
+// Packets of a port are sorted by VC, and a frame start gives its VC on that
+// port to the channel whose frame it begins until the frame end or a link down.
 void Harness::receive(int port, const Packet& packet, uint64_t time_ps) {
-    for (Candidate& candidate : candidates_[packet.virtual_channel])
-        candidate.checker->receive(packet, time_ps);
+    int vc = packet.virtual_channel & 3;
+    if (packet.data_type == kFrameStart)
+        routes_[port][vc] = start_channel(port, packet, time_ps);
+    int c = routes_[port][vc];
+    if (c >= 0)
+        for (Candidate& candidate : candidates_[c])
+            candidate.checker->receive(packet, time_ps, port);
+    if (packet.data_type == kFrameEnd)
+        routes_[port][vc] = -1;
     if (on_packet)
         on_packet(port, packet, time_ps);
+}
+
+// The channel that had a frame start tick with this frame number shortly
+// before, and whose port and VC are these under the settings that its start
+// entry may have taken. Where several fit, the one that fits under both
+// settings and whose tick lies nearest two line periods back is taken.
+int Harness::start_channel(int port, const Packet& packet, uint64_t time_ps) {
+    double line = line_us() * 1e6;
+    int vc = packet.virtual_channel & 3;
+    int chosen = -1, chosen_fit = 0, fitting = 0;
+    double chosen_distance = 0;
+    for (int c = 0; c < 4; ++c)
+        for (const auto& start : frame_starts_[c]) {
+            if (start.second != packet.word_count || start.first > time_ps || start.first + uint64_t(6 * line) < time_ps)
+                continue;
+            int fit = 0;
+            for (uint64_t at : {start.first + uint64_t(line) - kWindowPs, start.first + uint64_t(3 * line) + kWindowPs}) {
+                sys::PortSettings settings = shadow_.ports_at(at);
+                fit += sys::channel_port(settings, c) == port && sys::channel_vc(settings, c) == vc;
+            }
+            if (!fit)
+                continue;
+            ++fitting;
+            double distance = std::abs(double(time_ps - start.first) - 2 * line);
+            if (fit > chosen_fit || (fit == chosen_fit && distance < chosen_distance)) {
+                chosen = c;
+                chosen_fit = fit;
+                chosen_distance = distance;
+            }
+        }
+    if (fitting > 1) {
+        ++routes_in_doubt_;
+        std::printf("%s: frame %u on port %c VC %d fits %d channels, taken as channel %d\n", config_.name.c_str(),
+                    packet.word_count, 'A' + port, vc, fitting, chosen);
+    }
+    if (chosen < 0) {
+        if (unrouted_++ < 6)
+            std::printf("%s: frame %u on port %c VC %d at %.3f us fits no channel\n", config_.name.c_str(),
+                        packet.word_count, 'A' + port, vc, time_ps * 1e-6);
+        return -2;
+    }
+    ++routed_;
+    return chosen;
+}
+
+// The receiver closed every frame of the port.
+void Harness::link_down(int port, uint64_t time_ps) {
+    for (int& route : routes_[port])
+        route = -1;
+    for (auto& channel : candidates_)
+        for (Candidate& candidate : channel) {
+            candidate.checker->link_down(port, time_ps);
+            candidate.output->link_down(port, time_ps);
+        }
 }
 
 // Delay a write whose end would fall near a frame start of any channel, where the
@@ -527,10 +632,14 @@ double Harness::camera_position(int channel) const {
 void Harness::check_counters() {
     const std::string& name = config_.name;
     bool resets = !reset_windows_.empty();
+    std::array<uint32_t, 4> dropped{};
+    std::array<uint64_t, 4> read_from{}, read_to{};
     for (int c = 0; c < 4; ++c) {
         const sys::ChannelModel& model = *best(c).model;
         uint64_t relocks_before = model.relocks, flagged_before = model.flagged_frames;
+        read_from[c] = now_;
         std::vector<uint8_t> bytes = read_bytes(uint16_t(reg::channel_block(c) + reg::kRelocks), 28);
+        read_to[c] = now_;
         auto counter = [&](uint16_t offset) {
             size_t at = offset - reg::kRelocks;
             return uint32_t(bytes[at]) << 24 | uint32_t(bytes[at + 1]) << 16 | uint32_t(bytes[at + 2]) << 8 |
@@ -540,6 +649,7 @@ void Harness::check_counters() {
         uint32_t relocks = counter(reg::kRelocks), flagged = counter(reg::kFlaggedFrames);
         uint32_t overruns = counter(reg::kOverruns), underruns = counter(reg::kUnderruns);
         uint32_t store_errors = counter(reg::kStoreErrors), sent = counter(reg::kFramesSent);
+        dropped[c] = counter(reg::kFramesDropped);
         bool relocks_ok = relocks >= relocks_before && relocks <= after.relocks;
         bool flagged_ok = flagged >= flagged_before && flagged <= after.flagged_frames;
         bool sram_ok = config_.line_sram_events[c] || (overruns == 0 && underruns == 0);
@@ -561,19 +671,69 @@ void Harness::check_counters() {
                                std::to_string(started) + " started");
         }
     }
+
+    // open-VC drops and their interrupt bits, judged once the model has
+    // released the entries that the scheduler took before the reads
+    uint64_t vc_from = now_;
+    std::vector<uint8_t> vc_bytes = read_bytes(reg::vc_drops(0), 16);
+    uint8_t irq = uint8_t(read_register(reg::kIrqVcStatus));
+    uint64_t vc_to = now_;
+    run_lines(4);
+    uint64_t line = uint64_t(line_us() * 1e6);
+    // Counts of the events after a clear, from the model's counts with the
+    // scheduler up to a line period ahead and up to three behind
+    auto since = [&](const Candidate& candidate, uint64_t clear, uint64_t from, uint64_t to, bool vc, uint64_t& low,
+                     uint64_t& high) {
+        auto sure = [vc](const Candidate::Counts& counts) { return vc ? counts.vc_drops : counts.ends_dropped; };
+        auto bound = [vc](const Candidate::Counts& counts) {
+            return vc ? counts.vc_drops_bound : counts.ends_dropped_bound;
+        };
+        uint64_t cleared_low = clear ? bound(candidate.counts_at(clear + 3 * line)) : 0;
+        uint64_t cleared_high = clear ? sure(candidate.counts_at(clear - std::min(clear, line))) : 0;
+        uint64_t before = sure(candidate.counts_at(from - std::min(from, line)));
+        uint64_t after = bound(candidate.counts_at(to + 3 * line));
+        low = before > cleared_low ? before - cleared_low : 0;
+        high = after > cleared_high ? after - cleared_high : 0;
+    };
+    for (int c = 0; c < 4; ++c) {
+        const Candidate& candidate = best(c);
+        uint32_t drops = uint32_t(vc_bytes[4 * c]) << 24 | uint32_t(vc_bytes[4 * c + 1]) << 16 |
+                         uint32_t(vc_bytes[4 * c + 2]) << 8 | vc_bytes[4 * c + 3];
+        uint64_t low = 0, high = 0, irq_low = 0, irq_high = 0, ends_low = 0, ends_high = 0;
+        since(candidate, shadow_.last_write(reg::vc_drops(c), 4), vc_from, vc_to, true, low, high);
+        since(candidate, shadow_.last_write(reg::kIrqVcStatus, 1, uint8_t(1 << c)), vc_from, vc_to, true, irq_low,
+              irq_high);
+        since(candidate, shadow_.last_write(uint16_t(reg::channel_block(c) + reg::kFramesDropped), 4), read_from[c],
+              read_to[c], false, ends_low, ends_high);
+
+        // frames near a reset may be counted either way
+        if (resets)
+            low = irq_low = 0;
+        bool bit = (irq >> c) & 1;
+        bool vc_ok = drops >= low && drops <= high && (bit || irq_low == 0) && (!bit || irq_high > 0);
+        bool ends_ok = resets || (dropped[c] >= ends_low && dropped[c] <= ends_high);
+        char note[240];
+        std::snprintf(note, sizeof note,
+                      "VC_DROPS %u (model %llu to %llu), IRQ_VC_STATUS bit %d (model %llu to %llu drops since its "
+                      "clear), FRAMES_DROPPED %u (model %llu to %llu%s)",
+                      drops, (unsigned long long)low, (unsigned long long)high, bit, (unsigned long long)irq_low,
+                      (unsigned long long)irq_high, dropped[c], (unsigned long long)ends_low,
+                      (unsigned long long)ends_high, resets ? ", not judged after a reset" : "");
+        results_.check(name + "_vc" + std::to_string(c) + "_drops", vc_ok && ends_ok, note);
+    }
     if (resets)
         return;
     for (int port = 0; port < 2; ++port) {
         const Csi2Receiver& rx = *receivers_[port];
-        uint64_t dropped = 0;
+        uint64_t dropped_packets = 0;
         for (const char* kind : {"crc", "ecc_uncorrectable"}) {
             auto found = rx.errors().find(kind);
-            dropped += found == rx.errors().end() ? 0 : found->second;
+            dropped_packets += found == rx.errors().end() ? 0 : found->second;
         }
         uint32_t sent = read_register(uint16_t(reg::port_block(port) + reg::kPacketsSent), 4);
-        results_.check(name + "_" + rx.name() + "_packets_sent", sent == rx.packets() + dropped,
+        results_.check(name + "_" + rx.name() + "_packets_sent", sent == rx.packets() + dropped_packets,
                        std::to_string(sent) + " counted, " + std::to_string(rx.packets()) + " received, " +
-                           std::to_string(dropped) + " dropped by the receiver");
+                           std::to_string(dropped_packets) + " dropped by the receiver");
     }
 }
 
@@ -633,7 +793,8 @@ void Harness::finish_checks(const std::vector<std::string>& allowed, uint64_t fr
         results_.check(name + "_vc" + std::to_string(c) + "_frames", checker.error_total() == excused,
                        std::to_string(checker.frames_matched) + " frames, " +
                            std::to_string(checker.lines_compared) + " lines and " +
-                           std::to_string(checker.embedded_compared) + " embedded packets matched, decoder start " +
+                           std::to_string(checker.embedded_compared) + " embedded packets matched, " +
+                           std::to_string(checker.frames_cut_by_link) + " frames cut by a link down, decoder start " +
                            std::to_string(chosen.offset) + " samples" +
                            (errors.empty() ? "" : ", " + errors));
     }
@@ -652,6 +813,10 @@ void Harness::finish_checks(const std::vector<std::string>& allowed, uint64_t fr
                    std::to_string(i2c_.transfers_done) + " transfers");
     results_.check(name + "_timing_unambiguous", ambiguous_ == 0,
                    std::to_string(ambiguous_) + " frame starts near a register write or ticks near store ready");
+    results_.check(name + "_vc_routing", unrouted_ == 0 && routed_ > 0,
+                   std::to_string(routed_) + " frame starts taken to a channel by port, VC and frame number, " +
+                       std::to_string(unrouted_) + " that fit no channel, " + std::to_string(routes_in_doubt_) +
+                       " that fit more than one");
     std::printf("%s: finished at %.3f ms\n", name.c_str(), now_ * 1e-9);
 }
 

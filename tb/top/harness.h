@@ -76,6 +76,9 @@ class Harness {
     void finish_checks(const std::vector<std::string>& allowed_errors = {}, uint64_t frames_lost = 0);
 
     Csi2Receiver& receiver(int port) { return *receivers_[port]; }
+
+    // Channel whose frame is open on a port's virtual channel, -1 for none
+    int channel_on(int port, int virtual_channel) const { return routes_[port][virtual_channel & 3]; }
     SdramModel& sdram() { return sdram_; }
     FrameChecker& checker(int channel) { return *best(channel).checker; }
     sys::ChannelModel& model(int channel) { return *best(channel).model; }
@@ -98,8 +101,18 @@ class Harness {
         std::unique_ptr<sys::ChannelModel> model;
         std::unique_ptr<sys::ChannelOutput> output;
         std::shared_ptr<sys::Balance> balance;  // shared by the same candidate of the four channels
+        std::shared_ptr<sys::OpenChannels> open;  // the same
         std::unique_ptr<FrameChecker> checker;
         std::vector<uint64_t> tick_times;
+
+        // the output's drop counts after each entry, lower and upper bounds
+        struct Counts {
+            uint64_t time = 0;
+            uint64_t vc_drops = 0, vc_drops_bound = 0;
+            uint64_t ends_dropped = 0, ends_dropped_bound = 0;
+        };
+        std::vector<Counts> counts;
+        Counts counts_at(uint64_t time_ps) const;
     };
 
     void step();
@@ -108,6 +121,9 @@ class Harness {
     void model_sample(int channel, uint16_t code);
     void start_models();
     void receive(int port, const Packet& packet, uint64_t time_ps);
+    int start_channel(int port, const Packet& packet, uint64_t time_ps);
+    void link_down(int port, uint64_t time_ps);
+    bool check_drops(int channel, uint64_t read_from, uint64_t read_to);
     void model_entry(Candidate& candidate, const sys::Entry& entry);
     int entry_channel(const Candidate& candidate) const;
     sys::PortSettings port_settings_at(uint64_t time_ps) const;
@@ -143,9 +159,15 @@ class Harness {
     uint64_t sdram_edge_due_ = UINT64_MAX;
     bool sdram_clock_ = false;
 
-    // ports
+    // ports, and the channel of the frame open on each port and VC as the
+    // receivers sort them (-2 for a frame that no channel predicts)
     std::array<std::unique_ptr<Csi2Receiver>, 2> receivers_;
     std::array<DphyPins, 2> dphy_last_{};
+    std::array<std::array<int, 4>, 2> routes_{{{{-1, -1, -1, -1}}, {{-1, -1, -1, -1}}}};
+    std::array<std::deque<std::pair<uint64_t, uint16_t>>, 4> frame_starts_;  // tick time, frame number
+    uint64_t routed_ = 0;
+    uint64_t unrouted_ = 0;
+    uint64_t routes_in_doubt_ = 0;
 
     // control
     I2cMaster i2c_;

@@ -14,7 +14,7 @@ namespace ks {
 namespace reg {
 constexpr uint8_t kDevice = 0x3C;
 constexpr uint16_t kVersion = 0x0002;   // 0x01, major version
-constexpr uint16_t kRevision = 0x0003;  // 0x01, minor version
+constexpr uint16_t kRevision = 0x0003;  // 0x02, minor version
 constexpr uint16_t kStoreState = 0x0013;
 constexpr uint16_t kSoftReset = 0x0012;  // dec, mem, byte, sclk_a, sclk_b in bits 0 to 4
 constexpr uint16_t kChannelEnable = 0x0020;
@@ -24,6 +24,8 @@ constexpr uint16_t kPortEnable = 0x0023;
 constexpr uint16_t kPortMap = 0x0024;
 constexpr uint16_t kPortDown = 0x0025;
 constexpr uint16_t kEmbeddedEnable = 0x0026;
+constexpr uint16_t kVcMap = 0x0027;          // 2 bits a channel, reset 0xE4
+constexpr uint16_t kVcMapFailover = 0x0028;  // used while a port is reported down
 constexpr uint16_t kTimingInit = 0x0030;  // high byte first
 constexpr uint16_t kTimingLpx = 0x0032;
 constexpr uint16_t kTimingHsPrepare = 0x0033;
@@ -37,6 +39,9 @@ constexpr uint16_t kTimingClkPost = 0x003A;
 constexpr uint16_t kTimingClkTrail = 0x003B;
 constexpr uint16_t kIrqStatus = 0x0040;  // write one to clear
 constexpr uint16_t kIrqEnable = 0x0041;
+constexpr uint16_t kIrqVcStatus = 0x0042;  // channel c on bit c, write one to clear
+constexpr uint16_t kIrqVcEnable = 0x0043;
+constexpr uint16_t kTimestamp = 0x0044;  // 32 bits, high byte first
 
 // Limits of the D-PHY counts from 0x0032 on, in register order; a write
 // outside is clamped. t_init is limited to 7426 and above.
@@ -53,6 +58,9 @@ constexpr uint16_t kUnderruns = 0x10;
 constexpr uint16_t kStoreErrors = 0x14;
 constexpr uint16_t kFramesSent = 0x18;
 constexpr uint16_t kFramesDropped = 0x1C;
+
+// open-VC drop counter of channel c, 32 bits at 0x0300 + 4 c
+constexpr uint16_t vc_drops(int c) { return uint16_t(0x0300 + 4 * c); }
 
 // port block at 0x0200 + 0x10 p
 constexpr uint16_t port_block(int p) { return uint16_t(0x0200 + 0x10 * p); }
@@ -71,12 +79,23 @@ class RegisterShadow {
         values_[reg::kChannelEnable] = 0x0F;
         values_[reg::kPortMap] = 0x0C;
         values_[reg::kEmbeddedEnable] = 0x0F;
+        values_[reg::kVcMap] = 0xE4;
+        values_[reg::kVcMapFailover] = 0xE4;
     }
 
     void write(uint16_t address, uint8_t value, uint64_t time_ps) {
-        history_.push_back({time_ps, address, values_[address]});
+        history_.push_back({time_ps, address, values_[address], value});
         values_[address] = value;
         changes_.push_back(time_ps);
+    }
+
+    // Time of the last write to one of count addresses from address, 0 if
+    // none. With a mask, only a write that sets one of its bits counts.
+    uint64_t last_write(uint16_t address, int count = 1, uint8_t mask = 0) const {
+        for (auto change = history_.rbegin(); change != history_.rend(); ++change)
+            if (change->address >= address && change->address < address + count && (!mask || (change->value & mask)))
+                return change->time;
+        return 0;
     }
     uint8_t value(uint16_t address) const {
         auto found = values_.find(address);
@@ -111,6 +130,8 @@ class RegisterShadow {
             settings.map[c] = (value(reg::kPortMap) >> c) & 1;
             settings.channel_enable[c] = (value(reg::kChannelEnable) >> c) & 1;
         }
+        settings.vc_map = value(reg::kVcMap);
+        settings.vc_map_failover = value(reg::kVcMapFailover);
         return settings;
     }
 
@@ -127,6 +148,7 @@ class RegisterShadow {
         uint64_t time;
         uint16_t address;
         uint8_t old_value;
+        uint8_t value;
     };
     std::vector<Change> history_;
     std::map<uint16_t, uint8_t> values_;

@@ -46,11 +46,11 @@ std::string embedded_fault(const EmbeddedFrame& frame, bool packet_wanted) {
     if (frame.misplaced)
         return head + "embedded packet out of place";
     const std::vector<uint8_t>& bytes = frame.payload;
-    if (bytes.size() != 16)
+    if (bytes.size() != 20)
         return head + std::to_string(bytes.size()) + " payload bytes";
     char text[96];
     uint16_t number = uint16_t(bytes[10] | bytes[11] << 8);
-    if (bytes[0] != 0x01 || (bytes[1] & 0x80)) {
+    if (bytes[0] != 0x02 || (bytes[1] & 0x80)) {
         std::snprintf(text, sizeof text, "format 0x%02X, status 0x%02X", bytes[0], bytes[1]);
         return head + text;
     }
@@ -72,7 +72,7 @@ uint32_t field_count(const EmbeddedFrame& frame) {
 }
 
 bool live(const EmbeddedFrame& frame) {
-    return frame.packets == 1 && frame.payload.size() == 16 && ((frame.payload[1] >> 4) & 3) == 2 &&
+    return frame.packets == 1 && frame.payload.size() == 20 && ((frame.payload[1] >> 4) & 3) == 2 &&
            frame.start_reason == 0;
 }
 
@@ -200,7 +200,7 @@ void embedded_off(HarnessConfig config) {
             frame.misplaced = 1;
         else if (plant == 2)
             frame.packets = 0;
-        else if (frame.payload.size() == 16)
+        else if (frame.payload.size() == 20)
             frame.payload[10] ^= 0x01;
         rejected += judge(copy, {}, margin).faults > 0;
     }
@@ -219,7 +219,7 @@ void embedded_off(HarnessConfig config) {
                               " with a field count step other than two a frame" + (first.empty() ? "" : ", " + first));
     std::vector<EmbeddedFrame> bumped = watch.frames[0];
     for (size_t i = bumped.size() / 2; i < bumped.size(); ++i)
-        if (bumped[i].payload.size() == 16)
+        if (bumped[i].payload.size() == 20)
             ++bumped[i].payload[6];
     std::string ignored;
     bench.results().check(config.name + "_field_count_negative", count_steps_wrong(bumped, ignored) > 0,

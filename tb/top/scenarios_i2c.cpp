@@ -18,7 +18,7 @@ constexpr uint16_t kClockPre = reg::kTimingClkPre;
 constexpr uint16_t kClockPost = reg::kTimingClkPost;
 
 // last byte of port B's PACKETS_ABANDONED, the end of the register map
-constexpr uint16_t kLastRegister = 0x021B;
+constexpr uint16_t kLastRegister = 0x030F;
 
 // writes take effect at most 8 reference cycles after SDA rises for the stop
 constexpr uint64_t kStopToEffectPs = 300000;
@@ -112,7 +112,7 @@ void repeated_start(HarnessConfig config) {
     std::snprintf(note, sizeof note, "0x0000 to 0x0004 read %s, 0x0020 to 0x0024 read %s after writing 1B",
                   hex(identification).c_str(), hex(settings).c_str());
     results.check(name + "_soc_read",
-                  identification == std::vector<uint8_t>({0x4B, 0x53, 0x01, 0x01, 0x00}) &&
+                  identification == std::vector<uint8_t>({0x4B, 0x53, 0x01, 0x02, 0x00}) &&
                       settings == std::vector<uint8_t>({0x0F, 0x00, 0x1B, 0x00, 0x0C}),
                   note);
 
@@ -290,7 +290,7 @@ void bus_errors(HarnessConfig config) {
     std::vector<uint8_t> tail = soc_read(bench, kLastRegister - 1, 4);
     std::vector<uint8_t> wrap = soc_read(bench, 0xFFFE, 4);
     std::vector<uint8_t> after = current_read(bench, 1);
-    std::snprintf(note, sizeof note, "0x021A on read %s, 0xFFFE on read %s, then %s from the current address",
+    std::snprintf(note, sizeof note, "0x030E on read %s, 0xFFFE on read %s, then %s from the current address",
                   hex(tail).c_str(), hex(wrap).c_str(), hex(after).c_str());
     results.check(name + "_read_past_end",
                   tail == std::vector<uint8_t>({0x00, 0x00, 0x00, 0x00}) &&

@@ -259,22 +259,27 @@ void register_file(HarnessConfig config) {
     bench.run_for_us(150);
     std::printf("%s: identification and reset values\n", name.c_str());
     std::vector<uint8_t> ident = bench.read_bytes(kIdentification, 6);
-    results.check(name + "_identification", ident == std::vector<uint8_t>{0x4B, 0x53, 0x01, 0x01, 0x00, 0x00},
+    results.check(name + "_identification", ident == std::vector<uint8_t>{0x4B, 0x53, 0x01, 0x02, 0x00, 0x00},
                   "0x0000 to 0x0005 read " + hex(ident) + ", strap 0 for device 0x3C");
 
-    // reset values of the soft resets, settings, D-PHY counts and interrupt enable
+    // reset values of the soft resets, settings with both VC maps, D-PHY
+    // counts, interrupt enables and the VC status
     std::vector<uint8_t> settings = bench.read_bytes(reg::kSoftReset, 1);
-    std::vector<uint8_t> rest = bench.read_bytes(0x0014, 18);
+    std::vector<uint8_t> rest = bench.read_bytes(0x0014, 21);
     settings.insert(settings.end(), rest.begin(), rest.end());
-    std::vector<uint8_t> expected(19, 0);
+    std::vector<uint8_t> expected(22, 0);
     expected[0x20 - 0x13] = 0x0F;
     expected[0x24 - 0x13] = 0x0C;
+    expected[0x26 - 0x13] = 0x0F;
+    expected[reg::kVcMap - 0x13] = 0xE4;
+    expected[reg::kVcMapFailover - 0x13] = 0xE4;
     std::vector<uint8_t> counts = bench.read_bytes(reg::kTimingInit, 12);
-    std::vector<uint8_t> irq_enable = bench.read_bytes(reg::kIrqEnable, 1);
+    std::vector<uint8_t> irq_enable = bench.read_bytes(reg::kIrqEnable, 3);
     results.check(name + "_reset_values",
-                  settings == expected && counts == count_bytes(kCountReset) && irq_enable[0] == 0,
-                  "0x0012 and 0x0014 to 0x0025 read " + hex(settings) + ", D-PHY counts " + hex(counts) + ", IRQ_ENABLE " +
-                      hex(irq_enable));
+                  settings == expected && counts == count_bytes(kCountReset) &&
+                      irq_enable == std::vector<uint8_t>({0x00, 0x00, 0x00}),
+                  "0x0012 and 0x0014 to 0x0028 read " + hex(settings) + ", D-PHY counts " + hex(counts) +
+                      ", 0x0041 to 0x0043 " + hex(irq_enable));
 
     // both port blocks: not running, no errors, counters at 0
     std::string port_note;
