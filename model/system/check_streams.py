@@ -108,10 +108,10 @@ while offset < len(data):
         starts.append(offset + 6)
     offset += 6 + size
 if len(starts) >= 3:
-    data[starts[len(starts) // 2] + 17] ^= 0x01
+    data[starts[len(starts) // 2] + 18] ^= 0x01
     bad.write_bytes(bytes(data))
     passed, note = check(9)
-    print(f"system_model_stream_timestamp_negative {'fail' if passed else 'pass'} timestamp byte 17 changed: {note}")
+    print(f"system_model_stream_timestamp_negative {'fail' if passed else 'pass'} timestamp byte 18 changed: {note}")
 else:
     print(f"system_model_stream_timestamp_negative fail only {len(starts)} live frames to plant in")
 bad.unlink()
