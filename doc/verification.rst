@@ -269,12 +269,16 @@ Frame comparison
 
 The harness gives a port's VC to a channel at each frame start on it, and
 every packet on that port and VC goes to that channel's frame checker until
-the frame end or a link down. The channel is the one that had a frame start
-tick with the same frame number within the last six line periods and that
-the port settings at either end of its entry window put on this port and VC.
-Where several fit, the one that fits at both ends is taken, then the one
-whose tick lies nearest two line periods back. A frame start that fits no
-channel fails ``vc_routing`` and its frame goes to no checker. The frame
+the frame end or a link down. The channel is one that had a frame start tick
+with the same frame number within the last six line periods. Of those, the
+one that the port settings at both ends of its entry window put on this port
+and VC is taken first, then one that they put there at either end, then any,
+and among equals the one whose tick lies nearest two line periods back. The
+last case is needed because a write reaches the harness's register shadow
+only when its transfer is done, a few us after the stop that applies it. The
+frame checker judges every frame's port and VC against the model, so a frame
+taken to a channel on the wrong VC fails there. A frame start that follows no
+tick with its number fails ``vc_routing``, and its frame goes to no checker. The frame
 checker collects each frame from its frame start to its frame end. The model
 releases entries three ticks late, so that it can still mark a line that a
 falling ``store_ready`` may cut. A received frame is compared as soon as the
@@ -416,7 +420,8 @@ Check                      Pass condition
                            possibly dropped (without a reset). The scheduler
                            is taken to count up to a line period after the
                            model and up to three before it
-``vc_routing``             every frame start fitted a channel
+``vc_routing``             every frame start followed a frame start tick with
+                           its number
 ``<port>_packets_sent``    ``PACKETS_SENT`` equals the packets received plus
                            those the receiver dropped, without a reset
 ``frames_lost``            exactly as many frames differ as the scenario

@@ -412,9 +412,14 @@ void ChannelOutput::link_down(int port, uint64_t time) {
             link_cut_ = std::min(link_cut_, time);
 }
 
+// The model's entries issued before the reset still belong to the frame, so
+// only its VC is closed here, and the next frame start ends it.
 void ChannelOutput::cut(Window window) {
-    if (in_frame_)
-        finish(window, false);
+    if (!in_frame_ || !open)
+        return;
+    for (const Choice& choice : choices_)
+        if (choice.hold >= 0)
+            open->close(choice.hold, window);
 }
 
 void ChannelOutput::reset(uint64_t time) {

@@ -386,7 +386,8 @@ class ChannelOutput {
     // The port's link went down: the frame in progress loses the rest of its packets.
     void link_down(int port, uint64_t time);
 
-    // A dec reset: the byte side ends the frame in progress within the window.
+    // A dec reset: the byte side ends the frame in progress within the window,
+    // which frees its VC.
     void cut(Window window);
 
     // A byte-domain reset drops the frame in progress, closes every VC and

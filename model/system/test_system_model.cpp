@@ -382,6 +382,20 @@ void port_tests() {
         reset.frame(0, 3, 1500);
         reset.run();
         check("vc_closed_by_byte_reset", reset.find(0, 3) && !reset.find(0, 3)->optional);
+
+        // a dec reset frees the VC, while the entries issued before it still belong to the frame
+        PortBench dec;
+        dec.frame(1, 7, 0);
+        dec.at(400, [&dec] { dec.settings.vc_map = 0xE1; });
+        dec.at(1200, [&dec] {
+            for (auto& output : dec.outputs)
+                output->cut({1200, 1400});
+        });
+        dec.frame(0, 3, 1500);
+        dec.run();
+        check("vc_closed_by_dec_reset", dec.find(0, 3) && !dec.find(0, 3)->optional && dec.find(1, 7) &&
+                                            dec.find(1, 7)->packets == PortBench::kLines,
+              dec.find(1, 7) ? std::to_string(dec.find(1, 7)->packets) + " entries of the cut frame" : "cut frame not sent");
     }
 
     // the failover map applies while a port is down

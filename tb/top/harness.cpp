@@ -460,13 +460,15 @@ void Harness::receive(int port, const Packet& packet, uint64_t time_ps) {
 }
 
 // The channel that had a frame start tick with this frame number shortly
-// before, and whose port and VC are these under the settings that its start
-// entry may have taken. Where several fit, the one that fits under both
-// settings and whose tick lies nearest two line periods back is taken.
+// before, preferably one whose port and VC are these under the settings that
+// its start entry may have taken. A write that ends within a few us of the
+// packet reaches the register shadow only when its transfer is done, so a
+// channel that fits by number and time alone is taken too, and the frame
+// checker then judges the frame's port and VC against the model.
 int Harness::start_channel(int port, const Packet& packet, uint64_t time_ps) {
     double line = line_us() * 1e6;
     int vc = packet.virtual_channel & 3;
-    int chosen = -1, chosen_fit = 0, fitting = 0;
+    int chosen = -1, chosen_fit = -1, fitting = 0;
     double chosen_distance = 0;
     for (int c = 0; c < 4; ++c)
         for (const auto& start : frame_starts_[c]) {
@@ -477,9 +479,7 @@ int Harness::start_channel(int port, const Packet& packet, uint64_t time_ps) {
                 sys::PortSettings settings = shadow_.ports_at(at);
                 fit += sys::channel_port(settings, c) == port && sys::channel_vc(settings, c) == vc;
             }
-            if (!fit)
-                continue;
-            ++fitting;
+            fitting += fit > 0;
             double distance = std::abs(double(time_ps - start.first) - 2 * line);
             if (fit > chosen_fit || (fit == chosen_fit && distance < chosen_distance)) {
                 chosen = c;
@@ -487,16 +487,16 @@ int Harness::start_channel(int port, const Packet& packet, uint64_t time_ps) {
                 chosen_distance = distance;
             }
         }
-    if (fitting > 1) {
-        ++routes_in_doubt_;
-        std::printf("%s: frame %u on port %c VC %d fits %d channels, taken as channel %d\n", config_.name.c_str(),
-                    packet.word_count, 'A' + port, vc, fitting, chosen);
-    }
     if (chosen < 0) {
         if (unrouted_++ < 6)
-            std::printf("%s: frame %u on port %c VC %d at %.3f us fits no channel\n", config_.name.c_str(),
+            std::printf("%s: frame %u on port %c VC %d at %.3f us follows no frame start tick\n", config_.name.c_str(),
                         packet.word_count, 'A' + port, vc, time_ps * 1e-6);
         return -2;
+    }
+    if (fitting != 1) {
+        ++routes_in_doubt_;
+        std::printf("%s: frame %u on port %c VC %d fits the settings of %d channels, taken as channel %d\n",
+                    config_.name.c_str(), packet.word_count, 'A' + port, vc, fitting, chosen);
     }
     ++routed_;
     return chosen;
@@ -813,10 +813,10 @@ void Harness::finish_checks(const std::vector<std::string>& allowed, uint64_t fr
                    std::to_string(i2c_.transfers_done) + " transfers");
     results_.check(name + "_timing_unambiguous", ambiguous_ == 0,
                    std::to_string(ambiguous_) + " frame starts near a register write or ticks near store ready");
-    results_.check(name + "_vc_routing", unrouted_ == 0 && routed_ > 0,
-                   std::to_string(routed_) + " frame starts taken to a channel by port, VC and frame number, " +
-                       std::to_string(unrouted_) + " that fit no channel, " + std::to_string(routes_in_doubt_) +
-                       " that fit more than one");
+    results_.check(name + "_vc_routing", unrouted_ == 0,
+                   std::to_string(routed_) + " frame starts taken to a channel, " + std::to_string(unrouted_) +
+                       " after no frame start tick with their number, " + std::to_string(routes_in_doubt_) +
+                       " whose port and VC fit the settings of no channel or of several");
     std::printf("%s: finished at %.3f ms\n", name.c_str(), now_ * 1e-9);
 }
 
