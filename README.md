@@ -292,3 +292,20 @@ keeps them visible in every run without failing CI or the release.
     it and the interval wraps (18,446,744,073.7 ms), so that negative is
     rejected for the wrong reason and its power there is not shown. The other
     checks gave the same results as in the release run.
+37. The model predicts the open-VC rule exactly only where the frame starts
+    of the two channels that meet on one virtual channel lie more than about
+    four line periods apart. Closer together, the scheduler may take either
+    start entry first, so the model marks both frames optional and the frame
+    checker shows only that each frame was allowed. In the scenarios whose
+    cameras start in phase every clash is of this kind. The receivers'
+    `frame_start_on_open_vc` counter still rejects two open frames on one VC
+    in every scenario.
+38. The harness learns a register write when its I2C transfer is done,
+    about 2.5 us after the stop that applies it. A frame start packet that
+    leaves in between is taken to a channel by its frame number and tick
+    alone. With cameras in phase and equal frame numbers it can go to the
+    wrong channel, whose frame comparison then fails.
+39. `FRAMES_DROPPED` is judged against the model only in scenarios without
+    a soft reset. After a reset only the upper bounds of `VC_DROPS` and of
+    the `IRQ_VC_STATUS` bits are judged, because the model cannot tell how
+    the scheduler counts a frame that the reset cuts.
