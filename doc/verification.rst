@@ -60,8 +60,8 @@ dec reset and count every cycle. The harness gives each channel model the
 count that those counters hold when the model's sample 0 is at the decoder
 input (``cycle_offset``), again at every dec reset release. The timestamp of a
 frame is then the sample of its frame start tick plus ``kSnapshotCycles`` plus
-that offset, wrapping from 0xFFFFFFFF to 0, and the stamp is the same cycle in line
-periods of 3600 cycles. A dec reset restarts both. The model writes the
+that offset, wrapping from 0xFFFFFFFF to 0, and the stamp is the same cycle in
+line periods of 3600 cycles. A dec reset restarts both. The model writes the
 timestamp little-endian into bytes 16 to 19 of the 20-byte payload of format
 0x02.
 
@@ -71,11 +71,12 @@ Virtual channels
 The scheduler takes each frame's virtual channel at its frame start entry, one
 to three line periods after the frame start tick, and the model cannot tell
 when in that time. The harness therefore gives the model the port settings at
-both ends of the window, and a frame whose port, link, VC or balance decision
-differs between the two is optional. A sent frame holds its VC on its port
-from its start entry to its end entry, to a link down of that port (its
-receiver sees the clock lane leave HS) or to a byte reset. A dec reset ends
-the frame in progress within two line periods.
+both ends of the window. A frame that the two settings send differently is
+optional, and one that they put on different ports or VCs may take either. A
+sent frame holds its VC on its port from its start entry to its end entry, to
+a link down of that port (its receiver sees the clock lane leave HS) or to a
+byte reset. After a dec reset the byte side ends the frame in progress within
+two line periods, which frees its VC.
 
 A frame that would be sent while another channel's frame may hold its VC is
 decided only when its own frame end entry is released, because the holder's
