@@ -46,23 +46,59 @@ The frame timer has already applied the channel enable, so the scheduler sends
 every frame it finds in a line SRAM unless the port rules below stop it. It
 decides the frame when it takes the frame start entry, which is between 1 and
 3 line periods after the timer's frame start tick. At that entry it latches
-the channel's effective port and decides whether the frame is sent. A frame is
-sent when the channel has an effective port, that port's link is up, and
-either the port's load is at most two or ``ks_port_balance`` chooses the frame
-(see *Balanced failover* below). A link is up when ``cfg_port_enable`` is set
-and the port reports ``port_running``. The decision holds until the frame's
-end entry. A write to the port map, the port-down bits or a channel enable
-that lands between the timer's tick and the frame start entry therefore takes
-effect at this frame or at the next one, and either order is allowed. The
-channel enables count only towards the load.
+the channel's effective port and virtual channel and decides whether the frame
+is sent. The virtual channel of channel c is bits 2c+1:2c of
+``cfg_vc_map_failover`` while any bit of ``cfg_port_down`` is set, and of
+``cfg_vc_map`` otherwise. A frame is sent when the channel has an effective
+port, that port's link is up, either the port's load is at most two or
+``ks_port_balance`` chooses the frame (see *Balanced failover* below), and no
+frame of another channel holds the same virtual channel open on that port
+(see *Open virtual channels*). A link is up when ``cfg_port_enable`` is set
+and the port reports ``port_running``.
+
+The port, the virtual channel and the decision hold until the frame's end
+entry, whatever is written meanwhile. A write to the port map, the port-down
+bits, a VC map or a channel enable that lands between the timer's tick and
+the frame start entry therefore takes effect at this frame or at the next one,
+and either order is allowed. Settings written in one transfer reach the
+scheduler in the same byte cycle, so they apply to the same frame. The channel
+enables count only towards the load.
 
 An entry is dropped, with ``entry_done`` but without packets, when its frame
 is not sent, when no frame start has been seen since reset, or when the link
 of the latched port is down. Dropping keeps the line SRAM draining at the
 camera rate. Once one entry of a frame is dropped or cut short, the rest of
 that frame is dropped too, so a frame is never completed on the lanes after a
-gap. The next frame start on the port is then a whole frame. While
-``cfg_valid`` is low the scheduler neither sends nor drops.
+gap. A frame is also given up as soon as its link goes down, even between two
+of its entries, so it does not resume when the link returns. The next frame
+start on the port is then a whole frame. While ``cfg_valid`` is low the
+scheduler neither sends nor drops.
+
+Open virtual channels
+~~~~~~~~~~~~~~~~~~~~~
+
+A sent frame holds its virtual channel open on its port from its frame start
+entry until its end entry is done. The frame also releases it when it is cut
+or dropped after its start, when its link goes down, and at a byte reset. The
+scheduler keeps no table of its own for this: a frame is open while its
+channel's ``frame_send`` is set, and the check compares the latched port and
+virtual channel of the other three channels.
+
+If a frame would be sent but another channel's frame holds its virtual channel
+open on the same port, the frame is dropped whole. None of its packets is
+sent, every entry is dropped as for a frame that is not sent, its frame end
+entry pulses ``status_frame_dropped``, and ``status_vc_dropped[c]`` pulses
+once, in the cycle after the start entry is decided. This happens after a map
+write that swaps two channels' virtual channels, and at failover entry or exit
+when the map now in force puts two channels of one port on one virtual
+channel. Two frame starts decided in the same cycle on the same port and
+virtual channel are taken lowest channel first. A channel's own earlier frame
+never blocks it, because its end entry is done before its next frame start
+entry is taken.
+
+The maps may hold duplicates, and the scheduler never corrects them. For a
+decimated channel the balance decision is taken first, and a frame dropped
+for its virtual channel counts as sent in ``ks_port_balance``.
 
 Balanced failover
 ~~~~~~~~~~~~~~~~~
@@ -70,10 +106,12 @@ Balanced failover
 A port with more than two enabled channels decimates all of them, so that it
 carries the load of two cameras at 30 frames/s. ``ks_port_balance`` chooses
 the frames. Each decimated channel sends every other frame, and the channels
-take turns in the order of their frame starts, so the lanes never carry four
-frames at once. A channel never skips two frames in a row. When drift, a
-relock, a reset or an enable upsets the order, the order is restored by
-sending one extra frame, never by skipping one.
+take turns in the order of their frame starts, so that in steady operation no
+more than three channels are inside sent frames at once. A channel never
+skips two frames in a row. When drift, a relock, a reset or an enable upsets
+the order, the order is restored by sending one extra frame, never by
+skipping one, so a channel whose camera stays locked (a healthy channel)
+never has its sent frames more than two frame periods apart.
 
 The choice uses the stamp of the frame start entry (tag bits 37:27), the
 common dec line-period counter taken at the frame start tick. The stamp counts
@@ -85,29 +123,43 @@ scheduler takes each frame start 1 to 3 line periods after the tick. Four
 channels can therefore only be inside sent frames together when their four
 points fit into an arc shorter than 722 line periods.
 
-At each frame start entry of a decimated channel, ``ks_port_balance`` decides
-as follows.
+Rule
+^^^^
 
-1. A channel that skipped its previous frame sends this one.
-2. Otherwise it skips the frame, unless skipping would leave the points of
-   the decimated channels within an arc shorter than 742 line periods while
-   sending leaves no gap between neighbouring points above 750. Then it sends
-   an extra frame.
-3. A channel's first frame after a byte reset sends if skipping would bunch
-   the points and sending would not, skips in the opposite case, and
-   otherwise sends when more of the other points lie within the next 750
-   line periods than after them.
+At each frame start entry of a decimated channel, ``ks_port_balance`` applies
+these steps in order. The RTL and the system model label each step with its
+number and name.
 
-The other channels count in these rules if they decimate and have decided a
-frame since the reset. The scheduler can take two frame starts that lie
-within 4 line periods of each other in either order, so the rule must not
-depend on which of them comes first. A channel whose latest stamp lies within
-4 line periods of the deciding stamp counts only if it had decided a frame
-before that one. A channel whose point lies within 4 line periods of the
-deciding channel's own frame start or of the point 750 later is placed exactly
-there, and of two such channels only the lower-numbered one may send an extra
-frame. With these rules the system model predicts every choice, whatever the
-order.
+1. **Restart.** A byte reset, and a dec reset that the scheduler sees on the
+   line SRAM crossings, make every channel forget its decisions. A frame start
+   decided while the restart is held is not remembered either.
+2. **First frame.** A channel with no decision since the restart sends its
+   first frame if it is channel 0 or 2 and skips it if it is channel 1 or 3.
+3. **Send after a skip.** A channel that skipped its previous frame sends
+   this one.
+4. **Extra frame.** A channel that sent its previous frame sends this one
+   too if skipping would leave the points within an arc shorter than 742
+   line periods and sending leaves no gap between neighbouring points above
+   750.
+5. **Overlap frame.** It also sends if skipping would leave the points
+   within an arc shorter than 722 line periods and sending would not.
+6. **Skip.** Otherwise the channel skips the frame.
+
+The balance records its own answer, whatever becomes of the frame. A frame
+that it chose to send counts as sent when an sclk reset cuts it, when the
+link is down at its start entry, and when the scheduler drops it whole
+because its virtual channel is still open on the port.
+
+Steps 4 and 5 count the other channels that decimate and have decided a
+frame since the restart, and act only when at least two of them count. The
+scheduler can take two frame starts that lie within 4 line periods of each
+other in either order, so the rule must not depend on which of them comes
+first. A channel whose latest stamp lies within 4 line periods of the
+deciding stamp counts only if it had decided a frame before that one. A
+point within 4 line periods of the deciding channel's own frame start or of
+the point 750 later is taken as exactly there, and when such a channel has a
+lower number than the deciding one, steps 4 and 5 do not send. With these
+rules the system model predicts every choice, whatever the order.
 
 The 742 is the half cycle less a hysteresis of 8 line periods. The order of
 two channels whose frame starts lie close together does not enter the rule,
@@ -117,64 +169,204 @@ sent.
 Worst load and extra frames
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The rule keeps the shortest arc holding all four points at about 742 line
-periods or more, so the margin to the 722 at which four frames would overlap is 20
-line periods. At most three line packets therefore share a line period. At
-the D-PHY maxima a line burst takes 823 byte cycles, so three take 2469 of
-the 3299.3 byte cycles of a line period (74.8 % of each lane). At the D-PHY
-minimum counts three take about 62 %. With three channels on the port, at
-most two are inside sent frames at once.
+In steady operation step 4 keeps the shortest arc holding all four points at
+about 742 line periods or more, so the margin to the 722 at which four frames
+would overlap is 20 line periods. Step 5 acts only inside that margin, which a
+relock, a restart or a change of the load can reach. At most three line
+packets therefore share a line period. At the D-PHY maxima a line burst takes
+823 byte cycles, so three take 2469 of the 3299.3 byte cycles of a line period
+(74.8 % of each lane). At the D-PHY minimum counts three take about 62 %. With
+three channels on the port, at most two are inside sent frames at once.
 
 After an extra frame no gap exceeds 750 line periods, and the next extra
 frame needs a gap above 758. The stamps are whole line periods, so two
 cameras must drift at least 7 line periods apart. Cameras within 100 ppm of
 nominal drift apart by at most 0.15 line periods per frame period, so a port
-sends at most one extra frame in 47 frame periods (1.6 s). The sent frames of
-a channel are never more than two of its own frame periods apart.
+sends at most one extra frame in 47 frame periods (1.6 s) once the order has
+settled. The sent frames of a healthy channel are never more than two of its
+own frame periods apart.
 
-Special cases
-^^^^^^^^^^^^^
+Resets
+^^^^^^
 
-A relocked channel can start its first frame anywhere in the cycle. If it
-skipped the frame that the relock cut, it must send the new frame, and if the
-other three channels are inside sent frames at that moment, four frames
-overlap until the first of the three ends. Neither of the two rules can give
-way here without breaking the other, so the rule keeps the one on skipped
-frames. The next decisions restore the order with an extra frame of another
-channel, and no channel that did not relock loses a frame.
+The scheduler sees a dec reset on the line SRAMs. Each line SRAM reports
+``crossing_ready`` while both sides of its crossing run, from the handshake of
+*Clock domain crossings*. A reset of either side pulls it low within a few
+byte cycles, and it rises again only after both sides have left reset. The
+scheduler holds the balance in restart (step 1) while any of the four is low.
+Every frame start entry stamped by the restarted stamp counter passes through
+the same crossings, so the balance has forgotten the old points before the
+first of them arrives. A mem reset does not reach the balance.
 
-After a byte reset the channels have no previous frames. Channels whose first
-frames start within 4 line periods of each other cannot see each other's
-choice, so four frames can overlap in the first frame period after the reset.
+After a dec reset the four decoders search and lock together, so their first
+frames start within a few microseconds of one stamp. Step 2 sends those of
+channels 0 and 2 and skips those of channels 1 and 3, so at most two are
+inside sent frames at once. After a byte reset the cameras keep their phases,
+and step 2 splits the channels by number wherever their first frames fall.
+For some phases that leaves four channels inside sent frames in the first
+two frame periods after the reset, until steps 4 and 5 have restored the
+order. ``balance_stress --sweep 10`` (commit a8e3a2f) plays every set of four
+first frame starts, each in steps of 10 line periods across a frame period
+after the restart. Of its 31,640,625 sets, 13.77 % put four channels inside
+sent frames, for at most 710 line periods (first frames of vc0 and vc2 at
+740, of vc1 and vc3 at 0) and never later than 1460 line periods after the
+restart. No channel skips two frames in a row.
 
-With fewer than 360 active lines a field (the short fields of the top-level
-testbench), the stamp still counts 1500 line periods while a frame is much
-shorter, so the frames are not spread, although no channel skips two frames
-in a row. A channel's frame 4 line periods before or after another's is then
-no longer on the point half a cycle from the other's frame before, so the
-system model, which takes the decision before the latest one, agrees with
-the scheduler only when the scheduler takes such frame starts in the order
-of their stamps.
+A frame that an sclk reset cuts on the carrying port counts as sent, so its
+channel skips its next frame. Its next whole frame then starts 3000 line
+periods (four frame periods) after the start of its last whole frame, 2280
+line periods (just over three frame periods) after that frame ended.
+Counting the cut frame as skipped instead would make the channel send its
+next frame and can put four channels inside sent frames. With points at 0,
+375, 750 and 1125 and an sclk reset at stamp 500, the frames at 0 and 375 are
+cut, and their channels would then send at 750 and 1125 beside the other two,
+four inside from 1125 to 1470.
+
+Relocks
+^^^^^^^
+
+A relock moves a channel's frames to a new phase, and the first frame of the
+new phase can start anywhere in the cycle. The relocked channel keeps step 3,
+so if it skipped the frame that its relock cut, it sends its first new frame.
+Its relock at the port therefore stays within ten fields: the live start
+comes at most 6.04 fields after the camera returns, and at most one frame is
+skipped after it. Where its first frame, or the skip of it, would put four
+channels inside sent frames, step 5 sends a frame if that removes the
+overlap. The frame is the relocked channel's own first frame when it is free
+to send it, or the next frame of a healthy channel that decides before the
+overlap starts. Where no such frame exists, the overlap remains. It lies
+within the relocked channel's first sent frame, and the decisions that
+follow restore the order with extra frames.
+
+The same sweep plays a relock in the model from every set of points in
+steps of 10 line periods: each channel as the relocked one, the three healthy
+points over the whole cycle, the frame that the relock cuts started 10 to 750
+line periods before the relock and sent or skipped, and the first frame of
+the new phase at the relock. Sets whose four points lie within 722 line
+periods before the relock are left out, because the rule keeps healthy points
+out of such an arc. Each run follows 8 frame periods after the relock.
+
+=========================================== ====================
+Line periods with four channels inside      Share of the relocks
+=========================================== ====================
+none                                        82.18 %
+1 to 50                                     4.41 %
+51 to 100                                   3.54 %
+101 to 150                                  2.79 %
+151 to 200                                  2.15 %
+201 to 250                                  1.62 %
+251 to 300                                  1.18 %
+301 to 720                                  2.13 %
+=========================================== ====================
+
+Of the 1,110,369,000 relocks, none puts four channels inside sent frames
+outside the relocked channel's first sent frame, no channel skips two frames
+in a row, the sent frames of a healthy channel are at most 1500 line periods
+apart, and the relocked channel's first sent frame starts at most 750 line
+periods after its relock. In steps of 25 line periods, 17.53 % of the relocks
+put four inside, and 18.17 % without step 5.
+
+The bound of 720 line periods is the whole of the relocked channel's first
+sent frame. It is reached when the three healthy points coincide, with the
+relocked channel's old point nearly opposite them, and the relock puts its
+new phase on theirs after a skipped frame. During such an overlap four line
+packets share every line period: 2728 of 3300 byte cycles at the reset counts
+(82.7 % of each lane) and 3292 of the shortest line period of 3299.3 cycles at
+the D-PHY maxima (99.8 %).
+
+At the D-PHY maxima a short packet burst takes 182 byte cycles and the
+embedded-data packet of 20 bytes 188. The line period in which a frame
+starts inside the overlap also carries that frame's frame start, its
+embedded-data packet and, for a flagged frame, its generic packet, 552 cycles
+in all, so it runs 545 cycles over. When two channels start frames in the
+same line period and bring the count from two to four, the period runs 1,097
+cycles over. Every later line period of the overlap has 7.3 cycles to spare,
+and the first line period with three channels has 830. The delay never
+exceeds a third of a line period, and the line SRAM keeps two lines of depth
+for a slow scheduler (*Output path*, *Depth*), so it absorbs the delay with
+no overrun. The frame end that closes the overlap adds at most 364 cycles
+in a period that already has three channels. ``tb_port_full`` runs four
+channels on one port at every D-PHY maximum, where the short fields put all
+four frames on the lanes together, and counts no overrun.
+
+Review cases
+^^^^^^^^^^^^
+
+The cases of the review are named runs of the model (``balance_stress
+--cases review``, check names ``port_balance-case-*``) and scenarios of the
+unit bench (``unit_port_balance-*``), which run in ``make port_balance``.
+Line periods are taken from the frame starts, without the scheduler's
+latency.
+
+================================ ====================== ======================================
+Case                             Runs                   Result
+================================ ====================== ======================================
+R20: healthy points at 0, 375    ``r20``, bench         vc1 skips its first new frame, four
+and 1312, each after a skip,     ``r13_1200``           inside from 1950 to 2032 (82 line
+vc1 relocks at 1200 from a                              periods) within its first sent frame,
+frame it sent                                           no healthy interval above 1500
+the same, vc1 sending            ``r20_send``           four inside from 1875 to 1920 (45)
+R13: vc1 relocks at 450 from a   bench ``r13_450``      vc1 sends, four inside for 82 line
+frame it skipped                                        periods within that frame
+step 5: healthy points 75, 175   ``relock_overlap``,    vc1 sends its first new frame, at
+and 735 after the relock, vc1    bench                  most three inside; without step 5
+relocks from a frame it sent     ``relock_overlap``     four for 45 line periods
+R19 sclk: points at 0, 375, 750  ``r19_sclk``, bench    at most two inside; the cut channels
+and 1125, sclk reset at stamp    ``r19_sclk``           skip their next frames, next whole
+500                                                     frame 3000 line periods after the last
+                                                        (2280 after its end); counted as
+                                                        skipped, four for 345 line periods
+R19 dec reset: four first frames ``r19_dec_reset``,     vc0 and vc2 send, vc1 and vc3 skip,
+within 0.06 line periods of one  bench                  at most two inside; with every first
+stamp                            ``r19_dec_reset``      frame sent four for 719 line periods
+byte reset, first frames at 740, ``r19_byte_reset``,    the same split, at most two inside;
+745, 750 and 755                 bench                  every first frame sent gives four for
+                                 ``r19_byte_reset``     705 line periods
+================================ ====================== ======================================
+
+Implementation
+^^^^^^^^^^^^^^
 
 ``ks_port_balance`` serves one deciding channel at a time, the lowest-numbered
-first, and evaluates the rule over ten cycles with one shared subtractor. It
-takes the three distances between the other channels' points and then the
-distance from the deciding stamp to each of them, keeps the compared result
-of each step, and registers the answer with a valid strobe. A decimated frame
-start waits for that answer, about 12 cycles after its request when nothing
-else is pending and at most 24 in the unit bench, where two channels wait
-together. Any decision of another channel during the steps restarts them, so
-the answer always rests on the state of the cycle that gives it. Channels
-that do not decimate are decided at once and only recorded. The rule does
-not depend on the order of decisions taken within 4 line periods of each
-other, so serving them one after another gives the decisions of the system
-model, also when the lower channel has the later stamp.
+first. It measures six distances with one subtractor: between the latest
+stamps of the three other channels, then from each of them to the deciding
+stamp. It keeps each as its half of the cycle and what steps 4 and 5 ask of
+its phase, under the name of its step. A point taken as exactly on the own
+point adds nothing to an arc, and one exactly opposite leaves no arc shorter
+than half the cycle, so only the other points need the measured distances.
+It reads one stamp a cycle and subtracts a held one, which three of the eight
+reads replace. The four arcs of steps 4 and 5 are then tested one a cycle, and
+the answer is registered with a valid strobe 16 cycles after the start, 18
+cycles after the request when nothing else is pending and at most 36 in the
+unit bench, where two channels wait together. Any decision of another channel
+during the measurements starts them again for the same channel, so the
+answer always rests on the state of the cycle that gives it. Channels that do
+not decimate are decided at once and only recorded.
 
-``ks_port_balance`` synthesizes to 337 LUT4, 16 carry cells and 130
-flip-flops on its own (963 LUT4 and 218 carry cells when it decided every
-channel combinationally). In ``csi2-ooc`` the scheduler and both ports take
-1,884 LUT4 (2,340 before) and reach 122.7 MHz on ``clk_byte`` against the
-99 MHz that a third above 74.25 MHz asks (83.0 MHz before).
+The figures below come from the same flow for the release 1.1 form (commit
+a1c6c14) and this one (commit 9b5f50e). ``make ooc UNIT=ks_port_balance`` and
+``make ooc UNIT=ks_port_sched`` give the unit counts after synthesis, the
+LUT4 after pack and the clock out of context, and ``csi2-ooc`` those of the
+scheduler and both ports. The LUT mapping moves by tens of LUT4 with edits
+that leave the logic alone, and the unit comes out smaller alone and larger
+inside the scheduler.
+
+=================================== ============ ============
+Figure                              a1c6c14      9b5f50e
+=================================== ============ ============
+balance alone, LUT4 after synthesis 337          291
+balance alone, carry cells          16           16
+balance alone, flip-flops           130          168
+balance alone, LUT4 after pack      383          337
+balance alone, ``clk_byte``         138.1 MHz    167.0 MHz
+scheduler, LUT4 after synthesis     1,035        1,095
+scheduler, LUT4 after pack          1,101        1,161
+scheduler, ``clk_byte``             131.8 MHz    136.2 MHz
+``csi2-ooc``, LUT4 after synthesis  1,884        1,811
+``csi2-ooc``, ``clk_byte``          122.7 MHz    129.5 MHz
+=================================== ============ ============
+
+The target of ``csi2-ooc`` on ``clk_byte`` is 99 MHz, a third above 74.25 MHz.
 
 Verification
 ^^^^^^^^^^^^
@@ -182,33 +374,40 @@ Verification
 ``make port_balance`` drives ``ks_port_balance`` in Verilator with frame
 starts of four cameras through the request and answer handshake, compares
 every decision with the system model's ``Balance``, requires every answer
-within 32 cycles and checks the rules on the RTL's own choices. The same target
-runs the model alone over long random drifts and relocks. It builds four
-planted copies of the RTL: without the send after a skip, without extra
-frames, with no window (``WINDOW`` 0) and with no hysteresis
-(``HYSTERESIS`` 0). Each must fail at least one check, the first two a check
-of the rules. The two long model runs in the table were run by hand with
-``balance_stress --runs 1000 --periods 20000 --seed 1000`` and
-``--runs 1000 --periods 400 --relocks 3``. The target runs shorter ones.
+within 40 cycles and checks the rules on the RTL's own choices: channels
+inside sent frames, skips in a row, intervals of healthy channels, the split
+of the first frames after a reset, the skip after a cut frame, and once the
+order has settled an arc of at least 738 line periods (742 less the window)
+holding the four points. It builds six planted copies of the RTL: without
+step 2, 3, 4 or 5, with no window (``WINDOW`` 0) and with no hysteresis
+(``HYSTERESIS`` 0). Each must fail at least one check, the first four a check
+of the rules. The same target runs the model alone over long random drifts
+and relocks, the review cases, and the relock and restart sweep in steps of
+50 line periods. A model that sends every first frame, one without step 5
+and one that suppresses extra frames must each fail.
 
-============================ =============================================
-Case                         Result
-============================ =============================================
-Frame starts at 740, 745,    at most 2 and 3 channels inside sent frames,
-750, 755 and at 0, 187,      no extra frame
-375, 562
-Three channels at 0, 375     four channels for 82 line periods, inside
-and 1312, the fourth         the relocked channel's first sent frame, one
-relocks at 450 or 1200       extra frame, no other gap above 1500
-Two cameras one line period  at most 3 inside, no extra frame in 24,000
-apart, 1 ppm apart           frame periods
-Random phases and drifts     at most 3 inside, one skip in a row at most,
-up to 100 ppm, 185 hours     12.9 extra frames an hour, the closest 77
-of traffic (model, by hand)  frame periods apart
-Three relocks in each of     four channels only inside a relocked
-1000 runs (model, by hand)   channel's first sent frame, healthy
-                             channels at most 1500.15 line periods apart
-============================ =============================================
+The longer model runs below were run by hand on commit a8e3a2f. Each random
+run starts from a restart, and its figures leave out the first three frame
+periods unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Run
+     - Result
+   * - ``balance_stress --runs 1000 --periods 20000 --seed 1000``, random
+       phases and drifts up to 100 ppm, 185.2 hours of traffic
+     - At most three inside, 11.4 extra frames an hour, two extra frames of
+       a port 114 line periods apart at the closest, no skip run above one,
+       sent frames at most 1500.15 line periods apart. In 190 runs four were
+       inside in the first three frame periods, for up to 613 line periods.
+   * - ``balance_stress --runs 1000 --periods 400 --relocks 3``
+     - Four inside only within a relocked channel's first sent frame, at
+       most 638 line periods in a run. Healthy channels' sent frames at most
+       1500.15 line periods apart.
+   * - ``balance_stress --sweep 10``
+     - The relock and restart sweeps above.
 
 Link down
 ~~~~~~~~~
@@ -225,8 +424,9 @@ Packets of an entry
 ~~~~~~~~~~~~~~~~~~~
 
 An entry becomes up to six packets, in this order, each in its own HS burst.
-The data identifier is the virtual channel (the channel number) in bits 7:6 and
-the data type in bits 5:0.
+The data identifier is the virtual channel latched at the frame start entry in
+bits 7:6 and the data type in bits 5:0, so every packet of a frame carries
+the same virtual channel.
 
 ================================== ========= ==================================
 Condition                          Data type Data field or payload
@@ -580,8 +780,8 @@ at 8, and 138.1 ns at 9.
 The D-PHY gives no maximum for ``T_LPX``, ``T_HS_ZERO`` and ``T_HS_EXIT``, but
 they lengthen every burst. In failover the balanced rule keeps at most three
 channels of a port inside sent frames, but after a relock or a byte reset all
-four can send a line in the same line period for part of a frame (see
-*Special cases*), so the maxima must still let four line bursts fit. The
+four can send a line in the same line period for up to a frame (see
+*Resets* and *Relocks*), so the maxima must still let four line bursts fit. The
 shortest line period the pacing
 releases is 3300 cycles less 200 ppm, 3299.3 cycles. A line burst is 642
 cycles of packet plus an overhead of
@@ -683,6 +883,9 @@ Port                  Dir Width Meaning
 ``cfg_port_enable``   in  2
 ``cfg_port_map``      in  4
 ``cfg_port_down``     in  2
+``cfg_vc_map``        in  8     virtual channel of channel c in bits 2c+1:2c
+``cfg_vc_map_``       in  8     the same, used while a bit of
+``failover``                    ``cfg_port_down`` is set
 ``port_running``      in  2     from each port, the link is up
 ``entry_valid``       in  4     line SRAM head, see *Line SRAM, port side*
 ``entry_tag``         in  152
@@ -690,6 +893,7 @@ Port                  Dir Width Meaning
 ``word_data``         in  128
 ``word_ready``        out 4
 ``entry_done``        out 4     one cycle per entry, sent or dropped
+``crossing_ready``    in  4     each line SRAM's crossing runs on both sides
 ``pkt_valid``         out 2     a packet waits for the port
 ``pkt_ready``         in  2     the port accepts it in this cycle
 ``pkt_long``          out 2     line packet
@@ -704,6 +908,8 @@ Port                  Dir Width Meaning
                                 sent whole, when its entry is done
 ``status_frame_``     out 4     one cycle per frame end entry that is dropped,
 ``dropped``                     or done without its frame end packet sent whole
+``status_vc_``        out 4     one cycle per frame dropped whole because its
+``dropped``                     virtual channel was open on its port
 ``status_packet_``    out 2     one cycle per packet sent whole: ``pkt_done``
 ``sent``                        while the port reports ``port_running``
 ``status_packet_``    out 2     one cycle per packet abandoned: ``pkt_done``
@@ -727,6 +933,8 @@ Port           Dir Width Meaning
 ============== === ===== ======================================================
 ``clk_byte``   in  1
 ``rst_byte``   in  1     synchronous reset, forgets every channel's decisions
+``restart``    in  1     forgets every channel's decisions while high, and
+                         keeps none taken meanwhile (step 1)
 ``request``    in  4     a decimated frame start entry waits for its answer
 ``decide``     in  4     the scheduler takes the channel's frame start entry
                          in this cycle and fixes its frame
@@ -738,10 +946,13 @@ Port           Dir Width Meaning
 ``send``       out 4     registered: send the channel's frame, with ``valid``
 ============== === ===== ======================================================
 
-``CYCLE`` (1500), ``HYSTERESIS`` (8) and ``WINDOW`` (4) are parameters, in
-line periods. The scheduler decides a decimated frame start only in a cycle
+``CYCLE`` (1500), ``HYSTERESIS`` (8), ``WINDOW`` (4) and ``OVERLAP`` (722) are
+parameters, in line periods. The scheduler drives ``restart`` while any bit
+of ``crossing_ready`` is low. The scheduler decides a decimated frame start only in a cycle
 with ``valid[c]``, and its ``frame_send`` for channel c becomes
-``port_usable && link_up && (!decimate[c] || send[c])`` at ``decide[c]``.
+``port_usable && link_up && (!decimate[c] || send[c])`` at ``decide[c]``,
+unless another channel's frame holds the same virtual channel open on that
+port.
 
 ``ks_csi_port`` (byte, sclk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

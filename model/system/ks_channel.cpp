@@ -428,7 +428,7 @@ void ChannelOutput::reset(uint64_t time) {
     if (open)
         open->clear(time);
     if (balance)
-        balance->reset();
+        balance->restart();
 }
 
 }  // namespace sys

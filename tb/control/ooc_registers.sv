@@ -16,6 +16,7 @@ module ooc_registers (
     input  logic [7:0]  status_state,
     input  logic [1:0]  status_port_running,
     input  logic [1:0]  status_port_idle,
+    input  logic [31:0] timestamp,
     input  logic [27:0] event_relock,
     input  logic [27:0] event_no_signal,
     input  logic [27:0] event_overrun,
@@ -28,9 +29,10 @@ module ooc_registers (
     input  logic [13:0] event_port_underrun,
     input  logic [13:0] event_gearbox_overflow,
     input  logic [13:0] event_gearbox_underflow,
+    input  logic [27:0] event_vc_drop,
 
     output logic [4:0]  soft_reset,
-    output logic [117:0] settings,
+    output logic [133:0] settings,
     output logic        irq
 );
 
@@ -53,13 +55,13 @@ module ooc_registers (
         .status_sdram_ready(status_sdram_ready), .status_line_lock(status_line_lock),
         .status_carrier(status_carrier), .status_signal(status_signal),
         .status_state(status_state), .status_port_running(status_port_running),
-        .status_port_idle(status_port_idle),
+        .status_port_idle(status_port_idle), .timestamp(timestamp),
         .event_relock(event_relock), .event_no_signal(event_no_signal), .event_overrun(event_overrun),
         .event_underrun(event_underrun), .event_store_error(event_store_error),
         .event_frame_sent(event_frame_sent), .event_frame_dropped(event_frame_dropped),
         .event_packet_sent(event_packet_sent), .event_packet_abandoned(event_packet_abandoned),
         .event_port_underrun(event_port_underrun), .event_gearbox_overflow(event_gearbox_overflow),
-        .event_gearbox_underflow(event_gearbox_underflow),
+        .event_gearbox_underflow(event_gearbox_underflow), .event_vc_drop(event_vc_drop),
         .soft_reset(soft_reset),
         .cfg_ch_enable(settings[3:0]), .cfg_pattern_enable(settings[7:4]),
         .cfg_pattern_kind(settings[15:8]), .cfg_port_enable(settings[17:16]),
@@ -69,7 +71,8 @@ module ooc_registers (
         .cfg_t_hs_trail(settings[71:64]), .cfg_t_hs_exit(settings[79:72]),
         .cfg_t_clk_prepare(settings[87:80]), .cfg_t_clk_zero(settings[95:88]),
         .cfg_t_clk_pre(settings[103:96]), .cfg_t_clk_post(settings[111:104]),
-        .cfg_t_clk_trail(settings[117:112]),
+        .cfg_t_clk_trail(settings[117:112]), .cfg_vc_map(settings[125:118]),
+        .cfg_vc_map_failover(settings[133:126]),
         .irq(irq)
     );
 

@@ -293,12 +293,15 @@ void Harness::observe() {
         if (!reset) {
             start_models();
         } else {
-            // the byte side ends each frame in progress soon after the crossing drops
+            // The byte side ends each frame in progress soon after the
+            // crossing drops, and the scheduler forgets the balance then.
             std::printf("%s: dec reset at %.3f us\n", config_.name.c_str(), now_ * 1e-6);
             sys::Window end{now_, now_ + uint64_t(2 * line_us() * 1e6)};
             for (auto& channel : candidates_)
                 for (Candidate& candidate : channel)
                     candidate.output->cut(end);
+            for (Candidate& candidate : candidates_[0])
+                candidate.balance->restart();
         }
     }
 }

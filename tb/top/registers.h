@@ -24,8 +24,8 @@ constexpr uint16_t kPortEnable = 0x0023;
 constexpr uint16_t kPortMap = 0x0024;
 constexpr uint16_t kPortDown = 0x0025;
 constexpr uint16_t kEmbeddedEnable = 0x0026;
-constexpr uint16_t kVcMap = 0x0027;          // 2 bits a channel, reset 0xE4
-constexpr uint16_t kVcMapFailover = 0x0028;  // used while a port is reported down
+constexpr uint16_t kVcMap = 0x0027;          // 2 bits a channel, channel 0 in bits 1:0
+constexpr uint16_t kVcMapFailover = 0x0028;  // the same, while a port is reported down
 constexpr uint16_t kTimingInit = 0x0030;  // high byte first
 constexpr uint16_t kTimingLpx = 0x0032;
 constexpr uint16_t kTimingHsPrepare = 0x0033;
@@ -39,7 +39,7 @@ constexpr uint16_t kTimingClkPost = 0x003A;
 constexpr uint16_t kTimingClkTrail = 0x003B;
 constexpr uint16_t kIrqStatus = 0x0040;  // write one to clear
 constexpr uint16_t kIrqEnable = 0x0041;
-constexpr uint16_t kIrqVcStatus = 0x0042;  // channel c on bit c, write one to clear
+constexpr uint16_t kIrqVcStatus = 0x0042;  // write one to clear
 constexpr uint16_t kIrqVcEnable = 0x0043;
 constexpr uint16_t kTimestamp = 0x0044;  // 32 bits, high byte first
 
@@ -59,15 +59,15 @@ constexpr uint16_t kStoreErrors = 0x14;
 constexpr uint16_t kFramesSent = 0x18;
 constexpr uint16_t kFramesDropped = 0x1C;
 
-// open-VC drop counter of channel c, 32 bits at 0x0300 + 4 c
-constexpr uint16_t vc_drops(int c) { return uint16_t(0x0300 + 4 * c); }
-
 // port block at 0x0200 + 0x10 p
 constexpr uint16_t port_block(int p) { return uint16_t(0x0200 + 0x10 * p); }
 constexpr uint16_t kPortStatus = 0x00;
 constexpr uint16_t kPortErrors = 0x01;  // underrun, gearbox overflow, underflow; write one to clear
 constexpr uint16_t kPacketsSent = 0x04;
 constexpr uint16_t kPacketsAbandoned = 0x08;
+
+// VC_DROPS of channel c at 0x0300 + 4 c, the last counter of the map
+constexpr uint16_t vc_drops(int c) { return uint16_t(0x0300 + 4 * c); }
 
 enum Domain : uint8_t { kDec = 1, kMem = 2, kByte = 4, kSclkA = 8, kSclkB = 16 };
 }  // namespace reg

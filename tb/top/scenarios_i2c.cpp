@@ -17,7 +17,7 @@ constexpr uint16_t kClockZero = reg::kTimingClkZero;
 constexpr uint16_t kClockPre = reg::kTimingClkPre;
 constexpr uint16_t kClockPost = reg::kTimingClkPost;
 
-// last byte of port B's PACKETS_ABANDONED, the end of the register map
+// last byte of channel 3's VC_DROPS, the end of the register map
 constexpr uint16_t kLastRegister = 0x030F;
 
 // writes take effect at most 8 reference cycles after SDA rises for the stop
@@ -290,8 +290,8 @@ void bus_errors(HarnessConfig config) {
     std::vector<uint8_t> tail = soc_read(bench, kLastRegister - 1, 4);
     std::vector<uint8_t> wrap = soc_read(bench, 0xFFFE, 4);
     std::vector<uint8_t> after = current_read(bench, 1);
-    std::snprintf(note, sizeof note, "0x030E on read %s, 0xFFFE on read %s, then %s from the current address",
-                  hex(tail).c_str(), hex(wrap).c_str(), hex(after).c_str());
+    std::snprintf(note, sizeof note, "0x%04X on read %s, 0xFFFE on read %s, then %s from the current address",
+                  kLastRegister - 1, hex(tail).c_str(), hex(wrap).c_str(), hex(after).c_str());
     results.check(name + "_read_past_end",
                   tail == std::vector<uint8_t>({0x00, 0x00, 0x00, 0x00}) &&
                       wrap == std::vector<uint8_t>({0x00, 0x00, 0x4B, 0x53}) &&

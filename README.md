@@ -221,14 +221,17 @@ keeps them visible in every run without failing CI or the release.
     channels counted 10 to 18 overruns each, the only overruns yet seen
     through the top level. `control_ooc` and `csi2-ooc` refuse an unreachable
     target and a log cut before routing in every run.
-28. The frame timer holds the embedded-data snapshot from its frame start
-    tick until the line SRAM takes that frame's start entry, which the
-    de-interlacer passes on within about a line period. Two frame starts come
-    closer than 750 line periods only at a relock or a parity re-phase, one
-    line period apart at the least, and no assertion in the RTL checks that
-    the start entry was taken before the next tick. The output unit bench
-    checks it on every frame, with two frame starts one line period apart at
-    a relock, where the entry is taken 3595 dec cycles ahead of the next tick.
+28. The frame timer holds the embedded-data snapshot from the frame start
+    tick of a frame that carries the packet until the next such tick, and the
+    line SRAM must write the start entry's words before then. The
+    de-interlacer passes the entry on within about a line period, and two
+    frame starts come one line period apart at the least, at a relock or a
+    parity re-phase. A simulation check in `ks_line_sram` stops every RTL run
+    in which the next snapshot is loaded first, and `output-snapshot-hold`
+    shows it firing on a planted late entry. The check is left out of
+    synthesis, so the hardware has no guard of its own. In the output unit
+    bench the closest start entry is written 3594 dec cycles ahead of the
+    next tick.
 29. The negative case of the full-size unplug run's lost-packet check
     (`tb_acceptance_unplug_others_no_packet_lost_negative`) failed in the
     release run of 145c33d and passed in that of 0cf9351. The run is
@@ -248,8 +251,12 @@ keeps them visible in every run without failing CI or the release.
     initialization.
 31. A frame start that an overrun moves onto a bare frame end goes out as
     frame start and frame end without the embedded-data packet, because a
-    bare entry has no line SRAM slot for the snapshot words. Only the output
-    unit bench forces overruns.
+    bare entry has no line SRAM slot for the snapshot words. *Interface*
+    states this exception, and the overrun that dropped the frame's start
+    line counts in `OVERRUNS`. Only the output unit bench forces overruns,
+    and its `overrun` scenario shows the case once
+    (`unit_output-overrun-bare-start`). No top-level run has shown it (known
+    issue 3).
 32. The LUT mapping of the control block changes by about 1,100 LUT4 with
     edits that leave its logic alone. With the EMBEDDED_ENABLE read placed
     after 0x0025 in the read case, `make ooc UNIT=ks_control` gave 4,417 LUT4,
@@ -274,12 +281,18 @@ keeps them visible in every run without failing CI or the release.
     `_channels_at_once` and `_line_load` checks of both scenarios are listed
     misses.
 35. The decoder alone out of context (`decode-rtl-ooc-ks_decoder`, release
-    only) reaches 106.4 MHz against the 108 MHz that a third above 81 MHz
-    asks, 115.5 MHz at 145c33d. Its critical path runs from the resampler's
-    pixel valid through `fire` to the clock enable of the position register,
-    1.29 ns of logic and 8.10 ns of route. The resampler is unchanged; the
-    decoder around it gained the flywheel tick. In the whole design dec keeps
-    7.1 % on the worst of four seeds. It is a listed miss.
+    only) reached 106.4 MHz in the release 1.1 run against the 108 MHz that a
+    third above 81 MHz asks (115.5 MHz at 145c33d). Its critical path ran from
+    the resampler's pixel valid through `fire` to the clock enable of the
+    position register, 1.29 ns of logic and 8.10 ns of route. Besides the
+    position accumulator, `fire` enabled some 240 pixel job registers beside
+    the multipliers, so its LUT was placed about 40 columns away and the path
+    crossed the unit twice. The fan-out was the same at 145c33d. The job
+    registers now load on every cycle (11b0206), and the decoder reaches
+    128.4, 127.5 and 124.1 MHz on seeds 1, 2 and 3 (106.4, 113.9 and
+    108.4 MHz before), bit-exact with the model (`runs/decode_ooc.md`). It is
+    no longer a listed miss. The whole design has not been placed and routed
+    with the change.
 36. In the release 1.1 run the negative case of the sent-interval check
     (`tb_acceptance_failover_relock_450_sent_intervals_negative`, and the
     same of `failover_relock_1200` and `failover_drift`) was not rejected,
