@@ -41,6 +41,7 @@ constexpr uint16_t kIrqStatus = 0x0040;  // write one to clear
 constexpr uint16_t kIrqEnable = 0x0041;
 constexpr uint16_t kIrqVcStatus = 0x0042;  // write one to clear
 constexpr uint16_t kIrqVcEnable = 0x0043;
+constexpr uint16_t kTimestamp = 0x0044;  // 32 bits, high byte first
 
 // Limits of the D-PHY counts from 0x0032 on, in register order; a write
 // outside is clamped. t_init is limited to 7426 and above.
@@ -83,9 +84,18 @@ class RegisterShadow {
     }
 
     void write(uint16_t address, uint8_t value, uint64_t time_ps) {
-        history_.push_back({time_ps, address, values_[address]});
+        history_.push_back({time_ps, address, values_[address], value});
         values_[address] = value;
         changes_.push_back(time_ps);
+    }
+
+    // Time of the last write to one of count addresses from address, 0 if
+    // none. With a mask, only a write that sets one of its bits counts.
+    uint64_t last_write(uint16_t address, int count = 1, uint8_t mask = 0) const {
+        for (auto change = history_.rbegin(); change != history_.rend(); ++change)
+            if (change->address >= address && change->address < address + count && (!mask || (change->value & mask)))
+                return change->time;
+        return 0;
     }
     uint8_t value(uint16_t address) const {
         auto found = values_.find(address);
@@ -120,6 +130,8 @@ class RegisterShadow {
             settings.map[c] = (value(reg::kPortMap) >> c) & 1;
             settings.channel_enable[c] = (value(reg::kChannelEnable) >> c) & 1;
         }
+        settings.vc_map = value(reg::kVcMap);
+        settings.vc_map_failover = value(reg::kVcMapFailover);
         return settings;
     }
 
@@ -136,6 +148,7 @@ class RegisterShadow {
         uint64_t time;
         uint16_t address;
         uint8_t old_value;
+        uint8_t value;
     };
     std::vector<Change> history_;
     std::map<uint16_t, uint8_t> values_;

@@ -67,7 +67,6 @@ struct Snapshot {
     bool pattern = false;
     bool first_after_reset = false;  // its store bit and reason bit 1 are not fixed by the documents
     Payload model_bytes{};
-    size_t model_size = 0;  // bytes the system model gave
 };
 
 Payload payload_bytes(const std::vector<uint32_t>& words) {
@@ -628,19 +627,14 @@ void Bench::model_tick(uint8_t kind, bool locked) {
         snapshot.stamps = {stamp_line, stamp_cycle + 3 >= kLinePeriod ? (stamp_line + 1) % 1500 : stamp_line};
         snapshot.pattern = settings.pattern_enable;
         snapshot.first_after_reset = ticks_since_reset_ == 0;
+        // The channel model adds the timestamp to the timer's snapshot, so
+        // the bench gives it the count of the snapshot cycle.
         DecoderSnapshot decoder{status_signal, status_line_lock, status_carrier, gain, clamp};
-        std::vector<uint8_t> model_bytes = embedded_payload(decoder, command.snapshot, command.tag);
-        snapshot.model_size = model_bytes.size();
+        TimerSnapshot timer = command.snapshot;
+        timer.timestamp = at_snapshot;
+        std::vector<uint8_t> model_bytes = embedded_payload(decoder, timer, command.tag);
         for (size_t b = 0; b < model_bytes.size() && b < kPayloadBytes; ++b)
             snapshot.model_bytes[b] = model_bytes[b];
-
-        // A model of the 16-byte layout gives no timestamp, so its format
-        // code and bytes 16 to 19 come from the reference above.
-        if (model_bytes.size() < kPayloadBytes) {
-            snapshot.model_bytes[0] = bytes[0];
-            for (size_t b = model_bytes.size(); b < kPayloadBytes; ++b)
-                snapshot.model_bytes[b] = bytes[b];
-        }
         snapshots.push_back(snapshot);
     }
     model_write_ = out.write;
@@ -2816,13 +2810,8 @@ void snapshot_checks(Bench& bench, const std::string& name, const std::vector<st
         rejected += check_snapshots(bench.received, copy).faults > 0;
     }
     SnapshotResult model = check_snapshots(bench.received, bench.snapshots, true, true);
-    size_t model_size = bench.snapshots.empty() ? 0 : bench.snapshots.front().model_size;
-    std::string own_bytes = model_size < size_t(kPayloadBytes)
-                                ? " (the model gives " + std::to_string(model_size) +
-                                      " bytes, so byte 0 and bytes 16 to 19 are the reference's)"
-                                : "";
     bench.results().check(name + "-snapshot-model", model.faults == 0 && model.with > 0,
-                          std::to_string(model.with) + " snapshots against the system model's payload" + own_bytes +
+                          std::to_string(model.with) + " snapshots against the system model's payload" +
                               (model.first.empty() ? "" : ", first fault " + model.first));
     bench.results().check(name + "-snapshot-negative", rejected == 2,
                           std::to_string(rejected) + " of 2 planted reference faults rejected (store bit, bytes of the next frame)");
