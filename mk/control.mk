@@ -14,6 +14,14 @@ TEST_TARGETS += control_block
 control_block:
 	@tb/control/run_control.sh
 
+# Live timestamp reads across every carry and a dec reset, with the bench
+# driving the dec-side counter of ks_control
+TEST_TARGETS += control_timestamp
+
+.PHONY: control_timestamp
+control_timestamp:
+	@tb/control/run_timestamp.sh
+
 # Out-of-context timing: registers at 36 MHz, the FIFO at 180 MHz on both
 # sides (135 MHz mem plus a third) in the field-store and line-tag shapes and
 # the field-store write shape with the block RAM output register,
