@@ -171,6 +171,28 @@ class Bench {
     uint64_t now() const { return now_; }
     uint64_t byte_cycle() const { return byte_cycles_; }
 
+    // Reference of the virtual channel rules, taken in the cycle in which
+    // the scheduler takes each frame start entry (VC scenarios only)
+    struct VcFrame {
+        int channel = 0;
+        uint16_t number = 0;
+        int port = -1;
+        int vc = 0;
+        bool sent = false;
+        bool vc_drop = false;
+        bool ambiguous = false;  // a close or another start on its VC within two cycles
+        uint64_t decided = 0;
+        uint64_t shown = 0;
+    };
+    bool vc_reference = false;
+    std::vector<VcFrame> vc_frames;
+    std::array<std::array<int, 4>, 2> vc_open{{{{-1, -1, -1, -1}}, {{-1, -1, -1, -1}}}};
+    std::array<std::array<uint64_t, 4>, 2> vc_changed{};
+    std::array<std::vector<uint64_t>, 4> vc_drop_pulses, sent_pulses, dropped_pulses;
+    std::array<uint64_t, 4> start_shown{};
+    std::array<bool, 2> vc_link{};
+    std::function<void()> each_cycle;  // runs at every byte cycle before the entries are shown
+
     // Extra receivers that attach to port B at a given time
     std::vector<std::pair<uint64_t, std::unique_ptr<ks::Csi2Receiver>>> late_b;
 
@@ -255,6 +277,7 @@ class Bench {
 
   private:
     void step();
+    void vc_step();
     void byte_before_edge();
     void byte_after_edge();
     void observe_pins();
@@ -397,6 +420,90 @@ void Bench::observe_pins() {
             late.second->observe(now_, pins[1]);
 }
 
+// The rules of the interface chapter, *Virtual channels*: a frame takes its
+// port and virtual channel from the settings of the cycle in which its start
+// entry is taken, and is dropped whole if another channel's frame holds that
+// virtual channel open on that port. A virtual channel closes at the frame's
+// end entry or when the port's link goes down.
+void Bench::vc_step() {
+    uint64_t cycle = byte_cycles_;
+    for (int c = 0; c < 4; ++c) {
+        if ((top_->status_vc_dropped >> c) & 1)
+            vc_drop_pulses[c].push_back(cycle);
+        if ((top_->status_frame_sent >> c) & 1)
+            sent_pulses[c].push_back(cycle);
+        if ((top_->status_frame_dropped >> c) & 1)
+            dropped_pulses[c].push_back(cycle);
+    }
+
+    // close the virtual channels of a port whose link went down
+    for (int p = 0; p < 2; ++p) {
+        bool up = config.port_enable[p] && ((top_->port_running >> p) & 1);
+        if (vc_link[p] && !up)
+            for (int v = 0; v < 4; ++v)
+                if (vc_open[p][v] >= 0) {
+                    vc_open[p][v] = -1;
+                    vc_changed[p][v] = cycle;
+                }
+        vc_link[p] = up;
+    }
+
+    // close at a frame end entry done in the cycle just ended
+    for (int c = 0; c < 4; ++c)
+        if (((top_->entry_done >> c) & 1) && !queue[c].empty() && queue[c].front().tag.frame_end)
+            for (int p = 0; p < 2; ++p)
+                for (int v = 0; v < 4; ++v)
+                    if (vc_open[p][v] == c) {
+                        vc_open[p][v] = -1;
+                        vc_changed[p][v] = cycle;
+                    }
+
+    // frame start entries taken in this cycle, lowest channel first
+    int port_of[4];
+    bool usable[4];
+    for (int c = 0; c < 4; ++c) {
+        usable[c] = !(config.port_down[0] && config.port_down[1]);
+        port_of[c] = config.port_down[0] != config.port_down[1] ? (config.port_down[0] ? 1 : 0) : config.map[c];
+    }
+    uint8_t map = config.port_down[0] || config.port_down[1] ? config.vc_map_failover : config.vc_map;
+    for (int c = 0; c < 4; ++c) {
+        if (!((top_->sched_decide >> c) & 1) || queue[c].empty())
+            continue;
+        int port = port_of[c];
+        int load = 0;
+        for (int other = 0; other < 4; ++other)
+            load += config.enable[other] && usable[other] && port_of[other] == port;
+        bool balance = load <= 2 || ((top_->sched_balance_send >> c) & 1);
+        VcFrame frame;
+        frame.channel = c;
+        frame.number = queue[c].front().tag.number;
+        frame.port = port;
+        frame.vc = (map >> (2 * c)) & 3;
+        frame.decided = cycle;
+        frame.shown = start_shown[c];
+        bool would_send = usable[c] && vc_link[port] && balance;
+        int holder = vc_open[port][frame.vc];
+        frame.ambiguous = cycle <= vc_changed[port][frame.vc] + 2;
+        frame.vc_drop = would_send && holder >= 0 && holder != c;
+        frame.sent = would_send && !frame.vc_drop;
+
+        // The order of two start entries taken in one cycle on one VC is not
+        // specified, so either frame may be the one sent.
+        if (frame.vc_drop && vc_changed[port][frame.vc] == cycle) {
+            for (auto it = vc_frames.rbegin(); it != vc_frames.rend(); ++it)
+                if (it->channel == holder) {
+                    it->ambiguous = true;
+                    break;
+                }
+        }
+        if (frame.sent) {
+            vc_open[port][frame.vc] = c;
+            vc_changed[port][frame.vc] = cycle;
+        }
+        vc_frames.push_back(frame);
+    }
+}
+
 // Handshakes of the byte cycle that ends at this edge
 void Bench::byte_before_edge() {
     top_->eval();
@@ -421,6 +528,8 @@ void Bench::byte_before_edge() {
         if (((top_->pkt_ready >> p) & 1) && !((top_->port_running >> p) & 1))
             ready_not_running = true;
     }
+    if (vc_reference)
+        vc_step();
     for (int c = 0; c < 4; ++c) {
         if (((top_->word_ready >> c) & 1))
             ++word_index_[c];
@@ -547,6 +656,9 @@ void Bench::byte_after_edge() {
         return;
     }
 
+    if (each_cycle)
+        each_cycle();
+
     uint64_t tags[4] = {};
     uint32_t valid = 0, words = 0;
     uint32_t* word_data = reinterpret_cast<uint32_t*>(&top_->word_data);
@@ -563,8 +675,10 @@ void Bench::byte_after_edge() {
         if (queue[c].empty() || queue[c].front().available > byte_cycles_ || dropping_[c])
             continue;
         Entry& head = queue[c].front();
-        if (!head.decided)
+        if (!head.decided) {
             decide(c, head);
+            start_shown[c] = byte_cycles_;
+        }
         valid |= 1u << c;
         tags[c] = head.tag.pack();
         head_embedded[c] = head.tag.has_embedded;
@@ -1139,6 +1253,506 @@ void scenario_embedded(Bench& bench) {
                    "timing_clk_trail", "timing_hs_trail", "no_sync", "clock_sequence", "data_sequence"});
 }
 
+// Receiver counters and port status of a scenario whose maps move channels
+// between virtual channels
+void packet_checks_vc(Bench& bench, const std::string& name) {
+    uint64_t receiver_errors = 0;
+    std::string kinds;
+    for (int p = 0; p < 2; ++p) {
+        for (auto& entry : bench.receiver(p).errors())
+            receiver_errors += entry.second;
+        kinds += (p ? ", port B:" : "port A:") + error_text(bench.receiver(p));
+        receiver_errors += bench.receiver(p).ecc_corrected();
+    }
+    bench.results().check(name + "-receiver-counters", receiver_errors == 0, kinds);
+    uint64_t port_status = bench.underruns[0] + bench.underruns[1] + bench.overflows[0] + bench.overflows[1];
+    bench.results().check(name + "-port-status", port_status == 0,
+                          std::to_string(port_status) + " underrun or gearbox overflow pulses");
+}
+
+// ---------------------------------------------------------------------------
+// Virtual channel maps
+
+// Frame numbers 100 (c + 1) + n keep every frame apart on a shared virtual channel
+uint16_t vc_number(int c, int n) { return uint16_t(100 * (c + 1) + n); }
+int vc_channel(uint16_t number) { return number / 100 - 1; }
+
+void add_vc_frames(Bench& bench, int c, int frames, uint64_t at) {
+    for (int n = 1; n <= frames; ++n)
+        bench.add_frame(c, vc_number(c, n), at + uint64_t(n - 1) * kFrameSlot * kLinePeriod, 0, 0, false);
+}
+
+uint8_t with_vc(uint8_t map, int c, int vc) { return uint8_t((map & ~(3u << (2 * c))) | (vc << (2 * c))); }
+
+// Whole frames on each virtual channel of each port, and every breach of the
+// rule that a virtual channel carries one open frame at a time
+struct VcStreams {
+    std::map<uint16_t, std::pair<int, int>> whole;  // frame number, port and virtual channel
+    int packets = 0, breaches = 0, partial = 0;
+    std::string first;
+};
+
+VcStreams parse_vc_streams(const std::array<std::vector<Received>, 4>& received) {
+    VcStreams result;
+    auto breach = [&](const std::string& text) {
+        if (result.breaches++ == 0)
+            result.first = text;
+    };
+    for (int p = 0; p < 2; ++p)
+        for (int v = 0; v < 4; ++v) {
+            bool open = false, intact = false;
+            uint16_t number = 0;
+            int step = 0;
+            std::string where = "port " + std::string(1, char('A' + p)) + " VC " + std::to_string(v);
+            for (const Received& item : received[v]) {
+                if (item.port != p)
+                    continue;
+                const ks::Packet& packet = item.packet;
+                ++result.packets;
+                int c = vc_channel(number);
+                switch (packet.data_type) {
+                case 0x00:
+                    if (open)
+                        breach(where + ": frame start " + std::to_string(packet.word_count) + " while frame " +
+                               std::to_string(number) + " is open");
+                    open = true;
+                    intact = true;
+                    number = packet.word_count;
+                    step = 0;
+                    break;
+                case 0x01:
+                    if (!open) {
+                        breach(where + ": frame end " + std::to_string(packet.word_count) + " with no open frame");
+                        break;
+                    }
+                    if (intact && packet.word_count == number && step == 1 + kFrameLines)
+                        result.whole[number] = {p, v};
+                    else
+                        ++result.partial;
+                    open = false;
+                    break;
+                case 0x12: {
+                    std::vector<uint8_t> own(4 * kEmbeddedWords);
+                    for (int w = 0; w < kEmbeddedWords; ++w)
+                        for (int b = 0; b < 4; ++b)
+                            own[4 * w + b] = uint8_t(embedded_word(c, number, w) >> (8 * b));
+                    if (!open)
+                        breach(where + ": embedded data with no open frame");
+                    intact = intact && step == 0 && packet.payload == own;
+                    step = 1;
+                    break;
+                }
+                case 0x1E: {
+                    if (!open) {
+                        breach(where + ": line with no open frame");
+                        break;
+                    }
+                    int line = step - 1;
+                    bool same = line >= 0 && line < kFrameLines && packet.payload.size() == 2560;
+                    for (int w = 0; same && w < 640; ++w) {
+                        uint32_t word = line_word(c, number, line, w);
+                        for (int b = 0; b < 4; ++b)
+                            same = same && packet.payload[4 * w + b] == uint8_t(word >> (8 * b));
+                    }
+                    intact = intact && same;
+                    ++step;
+                    break;
+                }
+                default:
+                    intact = false;
+                    break;
+                }
+            }
+        }
+    return result;
+}
+
+// Frames against the reference: a sent frame whole on its own port and
+// virtual channel, a dropped one nowhere. A frame marked ambiguous may go
+// either way, but not elsewhere.
+std::string vc_frame_faults(const std::vector<Bench::VcFrame>& frames, const VcStreams& streams, int& sent,
+                            int& dropped) {
+    std::string fault;
+    sent = dropped = 0;
+    std::set<uint16_t> known;
+    for (const auto& frame : frames) {
+        known.insert(frame.number);
+        auto found = streams.whole.find(frame.number);
+        bool present = found != streams.whole.end();
+        sent += present;
+        dropped += frame.vc_drop && !present;
+        std::string head = "frame " + std::to_string(frame.number) + " of channel " + std::to_string(frame.channel);
+        if (present && found->second != std::make_pair(frame.port, frame.vc) && fault.empty())
+            fault = head + " on port " + std::string(1, char('A' + found->second.first)) + " VC " +
+                    std::to_string(found->second.second) + ", reference port " +
+                    std::string(1, char('A' + frame.port)) + " VC " + std::to_string(frame.vc);
+        if (!frame.ambiguous && present != frame.sent && fault.empty())
+            fault = head + (present ? " received whole, reference drops it" : " not received whole, reference sends it") +
+                    (frame.vc_drop ? " for an open VC" : "");
+    }
+    for (const auto& entry : streams.whole)
+        if (!known.count(entry.first) && fault.empty())
+            fault = "frame " + std::to_string(entry.first) + " received but never taken by the scheduler";
+    return fault;
+}
+
+// Status pulses: status_vc_dropped in the cycle after each dropped frame's
+// start entry, and status_frame_sent or status_frame_dropped once per frame
+std::string vc_pulse_faults(const Bench& bench, const std::array<std::vector<uint64_t>, 4>& drop_pulses,
+                            const VcStreams& streams) {
+    for (int c = 0; c < 4; ++c) {
+        size_t certain = 0, possible = 0, sent_least = 0, sent_most = 0, frames = 0;
+        for (const auto& frame : bench.vc_frames) {
+            if (frame.channel != c)
+                continue;
+            ++frames;
+            bool present = streams.whole.count(frame.number);
+            sent_least += present;
+            sent_most += present;
+            if (frame.vc_drop && !frame.ambiguous) {
+                ++certain;
+                if (!std::count(drop_pulses[c].begin(), drop_pulses[c].end(), frame.decided + 1))
+                    return "channel " + std::to_string(c) + ": no status_vc_dropped in the cycle after the start entry of frame " +
+                           std::to_string(frame.number);
+            }
+            possible += frame.ambiguous;
+        }
+        if (drop_pulses[c].size() < certain || drop_pulses[c].size() > certain + possible)
+            return "channel " + std::to_string(c) + ": " + std::to_string(drop_pulses[c].size()) +
+                   " status_vc_dropped pulses for " + std::to_string(certain) + " open-VC drops";
+        if (bench.sent_pulses[c].size() != sent_least || bench.sent_pulses[c].size() + bench.dropped_pulses[c].size() != frames)
+            return "channel " + std::to_string(c) + ": " + std::to_string(bench.sent_pulses[c].size()) + " frames counted sent and " +
+                   std::to_string(bench.dropped_pulses[c].size()) + " dropped, " + std::to_string(sent_least) +
+                   " received whole of " + std::to_string(frames);
+    }
+    return "";
+}
+
+// Every VC check of a scenario, each with its negative
+void vc_checks(Bench& bench, const std::string& name) {
+    VcStreams streams = parse_vc_streams(bench.received);
+    int sent = 0, dropped = 0;
+    std::string frames = vc_frame_faults(bench.vc_frames, streams, sent, dropped);
+    int ambiguous = 0, vc_drops = 0;
+    for (const auto& frame : bench.vc_frames) {
+        ambiguous += frame.ambiguous;
+        vc_drops += frame.vc_drop;
+    }
+    bench.results().check(name + "-vc-open", streams.breaches == 0 && streams.packets > 0,
+                          std::to_string(streams.packets) + " packets, " + std::to_string(streams.breaches) +
+                              " with a second open frame or no open frame on their VC" +
+                              (streams.first.empty() ? "" : ", first: " + streams.first));
+    bench.results().check(name + "-vc-frames", frames.empty() && !bench.vc_frames.empty(),
+                          std::to_string(bench.vc_frames.size()) + " frame starts taken, " + std::to_string(sent) +
+                              " received whole on the reference's port and VC, " + std::to_string(vc_drops) +
+                              " dropped for an open VC (" + std::to_string(dropped) + " absent), " +
+                              std::to_string(ambiguous) + " within two cycles of a change of their VC" +
+                              (frames.empty() ? "" : ", first fault: " + frames));
+    std::string pulses = vc_pulse_faults(bench, bench.vc_drop_pulses, streams);
+    bench.results().check(name + "-vc-status", pulses.empty(),
+                          pulses.empty() ? "status_vc_dropped after every open-VC drop, status_frame_sent or "
+                                           "status_frame_dropped once for every frame"
+                                         : pulses);
+
+    // negatives: a dropped frame's start inserted into an open frame, a sent
+    // frame given another VC, a drop pulse taken away
+    int rejected = 0, planted = 0;
+    std::string kinds;
+    for (const auto& frame : bench.vc_frames) {
+        if (!frame.vc_drop || frame.ambiguous)
+            continue;
+        std::array<std::vector<Received>, 4> copy = bench.received;
+        auto& list = copy[frame.vc];
+        for (size_t i = 0; i < list.size(); ++i)
+            if (list[i].port == frame.port && list[i].packet.data_type == 0x00) {
+                Received start = list[i];
+                start.packet.word_count = frame.number;
+                list.insert(list.begin() + long(i) + 1, start);
+                break;
+            }
+        ++planted;
+        rejected += parse_vc_streams(copy).breaches > 0;
+        std::array<std::vector<uint64_t>, 4> fewer = bench.vc_drop_pulses;
+        fewer[frame.channel].clear();
+        ++planted;
+        rejected += !vc_pulse_faults(bench, fewer, streams).empty();
+        kinds = "a dropped frame's start inside an open frame, its drop pulse taken away";
+        break;
+    }
+    for (const auto& frame : bench.vc_frames) {
+        if (!frame.sent || frame.ambiguous)
+            continue;
+        std::vector<Bench::VcFrame> moved = bench.vc_frames;
+        for (auto& other : moved)
+            if (other.number == frame.number)
+                other.vc ^= 1;
+        int unused_sent = 0, unused_dropped = 0;
+        ++planted;
+        rejected += !vc_frame_faults(moved, streams, unused_sent, unused_dropped).empty();
+        kinds += (kinds.empty() ? "" : ", ") + std::string("a sent frame on another VC");
+        break;
+    }
+    bench.results().check(name + "-vc-negative", planted > 0 && rejected == planted,
+                          std::to_string(rejected) + " of " + std::to_string(planted) + " planted faults rejected (" +
+                              kinds + ")");
+}
+
+// A map write one cycle before, in, or one cycle after the cycle in which a
+// frame start entry is taken, or in the middle of the channel's frame
+struct MapWrite {
+    int channel;
+    uint16_t number;  // frame whose start entry the write is aimed at
+    std::string when;
+    int vc;
+    int old_vc = -1;
+    bool done = false;
+};
+
+void aim_map_writes(Bench& bench, std::vector<MapWrite>& writes) {
+    bench.each_cycle = [&bench, &writes] {
+        for (MapWrite& write : writes) {
+            if (write.done || write.when == "mid")
+                continue;
+            for (const Entry& entry : bench.queue[write.channel]) {
+                if (!entry.tag.frame_start || entry.tag.number != write.number)
+                    continue;
+                uint64_t cycle = entry.available + (write.when == "before" ? -1 : write.when == "at" ? 0 : 1);
+                if (bench.byte_cycle() == cycle) {
+                    write.old_vc = (bench.config.vc_map >> (2 * write.channel)) & 3;
+                    bench.config.vc_map = with_vc(bench.config.vc_map, write.channel, write.vc);
+                    bench.apply_config();
+                    write.done = true;
+                }
+                break;
+            }
+        }
+    };
+}
+
+// VC of a frame received whole, -1 if none
+int received_vc(const VcStreams& streams, uint16_t number) {
+    auto found = streams.whole.find(number);
+    return found == streams.whole.end() ? -1 : found->second.second;
+}
+
+std::string map_write_faults(const Bench& bench, const std::vector<MapWrite>& writes, bool inverted) {
+    VcStreams streams = parse_vc_streams(bench.received);
+    std::string fault;
+    for (const MapWrite& write : writes) {
+        bool takes_new = write.when == "before" || write.when == "at";
+        if (inverted)
+            takes_new = !takes_new;
+        int own = received_vc(streams, write.number);
+        int next = received_vc(streams, uint16_t(write.number + 1));
+        bool ok = write.done && own == (takes_new ? write.vc : write.old_vc) && (takes_new || next == write.vc);
+        for (const auto& frame : bench.vc_frames)
+            if (frame.number == write.number && write.when != "mid" && frame.decided != frame.shown)
+                ok = false;
+        if (!ok && fault.empty())
+            fault = write.when + ": frame " + std::to_string(write.number) + " on VC " + std::to_string(own) +
+                    ", the next on VC " + std::to_string(next) + ", map changed from VC " +
+                    std::to_string(write.old_vc) + " to " + std::to_string(write.vc);
+    }
+    return fault;
+}
+
+// Map writes around channel 0's start entries and in the middle of a frame of
+// channel 1, then port B reported down with a failover map of its own
+void scenario_vc_map(Bench& bench) {
+    start(bench);
+    bench.vc_reference = true;
+    bench.config.port_enable = {{true, true}};
+    bench.config.vc_map = 0xE4;
+    bench.config.vc_map_failover = 0x1B;
+    bench.apply_config();
+    const uint64_t base = 12000, slot = uint64_t(kFrameSlot) * kLinePeriod;
+    add_vc_frames(bench, 0, 9, base);
+    add_vc_frames(bench, 1, 9, base + 3 * kLinePeriod + 200);
+    add_vc_frames(bench, 2, 9, base + 700);
+    add_vc_frames(bench, 3, 9, base + 3 * kLinePeriod + 900);
+    std::vector<MapWrite> writes = {{0, vc_number(0, 2), "before", 2}, {0, vc_number(0, 3), "at", 3},
+                                    {0, vc_number(0, 4), "after", 0}, {1, vc_number(1, 3), "mid", 2}};
+    aim_map_writes(bench, writes);
+
+    // channel 1's map bits change half way through its frame 3
+    bench.run_until([&] { return bench.byte_cycle() >= base + 2 * slot + 3 * kLinePeriod + 200 + kLinePeriod * 3 / 2; },
+                    400000);
+    std::printf("csi port: VC of channel 1 changed in the middle of its frame 3\n");
+    writes[3].old_vc = (bench.config.vc_map >> 2) & 3;
+    bench.config.vc_map = with_vc(bench.config.vc_map, 1, 2);
+    bench.apply_config();
+    writes[3].done = true;
+
+    // port B reported down between the start entries of frame 7
+    bench.run_until([&] { return bench.byte_cycle() >= base + 6 * slot + 2 * kLinePeriod; }, 400000);
+    std::printf("csi port: port B reported down, failover map 0x1B\n");
+    bench.config.port_down = {{false, true}};
+    bench.apply_config();
+    drain(bench);
+    bench.each_cycle = nullptr;
+
+    std::string fault = map_write_faults(bench, writes, false);
+    bench.results().check("unit_csi_port-vc-map-timing", fault.empty(),
+                          fault.empty() ? "map written one cycle before and in the cycle of a start entry: that frame "
+                                          "takes the new VC; one cycle after it or mid-frame: the frame keeps its VC "
+                                          "for every packet and the next takes the new one"
+                                        : fault);
+    int negative = 0;
+    for (const MapWrite& write : writes)
+        negative += !map_write_faults(bench, {write}, true).empty();
+    bench.results().check("unit_csi_port-vc-map-timing-negative", negative == int(writes.size()),
+                          "the opposite outcome is rejected for " + std::to_string(negative) + " of " +
+                              std::to_string(writes.size()) + " writes");
+
+    // frames decided while port B is down use the failover map
+    int failover = 0, normal = 0;
+    uint64_t down = base + 6 * slot + 2 * kLinePeriod;
+    VcStreams streams = parse_vc_streams(bench.received);
+    for (const auto& frame : bench.vc_frames) {
+        if (frame.decided < down || !streams.whole.count(frame.number))
+            continue;
+        int vc = received_vc(streams, frame.number);
+        failover += vc == ((0x1B >> (2 * frame.channel)) & 3) && streams.whole[frame.number].first == 0;
+        normal += vc != ((0x1B >> (2 * frame.channel)) & 3);
+    }
+    bench.results().check("unit_csi_port-vc-map-failover", failover >= 4 && normal == 0,
+                          std::to_string(failover) + " frames taken while port B is down on port A with the VC of "
+                                                     "VC_MAP_FAILOVER, " + std::to_string(normal) + " with another");
+    vc_checks(bench, "unit_csi_port-vc-map");
+    packet_checks_vc(bench, "unit_csi_port-vc-map");
+}
+
+// Two channels of port A swap their VCs mid-frame and swap back, while port B
+// carries two channels that the map puts on one VC, the last pair of their
+// start entries in one cycle
+void scenario_vc_swap(Bench& bench) {
+    start(bench);
+    bench.vc_reference = true;
+    bench.config.port_enable = {{true, true}};
+    bench.config.vc_map = 0xA4;
+    bench.apply_config();
+    const uint64_t base = 12000, slot = uint64_t(kFrameSlot) * kLinePeriod;
+    add_vc_frames(bench, 0, 7, base);
+    add_vc_frames(bench, 1, 7, base + 3 * kLinePeriod + 200);
+    add_vc_frames(bench, 2, 6, base + 700);
+    add_vc_frames(bench, 3, 6, base + 3 * kLinePeriod + 900);
+    bench.add_frame(2, vc_number(2, 7), base + 700 + 7 * slot, 0, 0, false);
+    bench.add_frame(3, vc_number(3, 7), base + 700 + 7 * slot, 0, 0, false);
+
+    bench.run_until([&] { return bench.byte_cycle() >= base + 5 * kLinePeriod; }, 400000);
+    std::printf("csi port: VCs of channels 0 and 1 swapped\n");
+    bench.config.vc_map = 0xA1;
+    bench.apply_config();
+    bench.run_until([&] { return bench.byte_cycle() >= base + 2 * slot + 2 * kLinePeriod; }, 400000);
+    std::printf("csi port: VCs of channels 0 and 1 swapped back\n");
+    bench.config.vc_map = 0xA4;
+    bench.apply_config();
+    drain(bench);
+
+    // channel 0's frame 2 and channel 1's frame 3 open a VC that the other holds
+    VcStreams streams = parse_vc_streams(bench.received);
+    std::vector<std::string> dropped_whole;
+    for (const auto& frame : bench.vc_frames)
+        if (frame.vc_drop && frame.port == 0)
+            dropped_whole.push_back(std::to_string(frame.number));
+    bool swapped = dropped_whole == std::vector<std::string>{std::to_string(vc_number(0, 2)), std::to_string(vc_number(1, 3))};
+    bool absent = !streams.whole.count(vc_number(0, 2)) && !streams.whole.count(vc_number(1, 3));
+    int parts = 0;
+    for (auto& list : bench.received)
+        for (auto& item : list)
+            parts += (item.packet.data_type <= 0x01 &&
+                      (item.packet.word_count == vc_number(0, 2) || item.packet.word_count == vc_number(1, 3)));
+    std::string names;
+    for (auto& number : dropped_whole)
+        names += (names.empty() ? "" : ", ") + number;
+    bench.results().check("unit_csi_port-vc-swap-drops", swapped && absent && parts == 0,
+                          "port A drops frames " + (names.empty() ? std::string("none") : names) +
+                              " for an open VC, " + std::to_string(parts) + " of their frame start or end packets sent");
+
+    // the two start entries taken in one cycle on one VC: one frame sent
+    int pair = streams.whole.count(vc_number(2, 7)) + streams.whole.count(vc_number(3, 7));
+    bool one_cycle = false;
+    for (const auto& a : bench.vc_frames)
+        for (const auto& b : bench.vc_frames)
+            one_cycle |= a.number == vc_number(2, 7) && b.number == vc_number(3, 7) && a.decided == b.decided;
+    bench.results().check("unit_csi_port-vc-same-cycle", one_cycle && pair == 1,
+                          std::string("frame 7 of channels 2 and 3 on VC 2 of port B, start entries taken ") +
+                              (one_cycle ? "in one cycle" : "in different cycles") + ", " + std::to_string(pair) +
+                              " of the two received whole (channel " +
+                              (streams.whole.count(vc_number(2, 7)) ? "2" : streams.whole.count(vc_number(3, 7)) ? "3" : "none") +
+                              ")");
+    vc_checks(bench, "unit_csi_port-vc-swap");
+    packet_checks_vc(bench, "unit_csi_port-vc-swap");
+}
+
+// Failover entry and exit with the normal map 0x44 of a receiver per port
+// and the failover map 0xE4, first with four channels and then with channels 0
+// and 2 alone, which a port carries without decimation. Each moved channel
+// starts while the channel that shares its VC on port B is inside a frame.
+void scenario_vc_failover(Bench& bench) {
+    start(bench);
+    bench.vc_reference = true;
+    bench.config.port_enable = {{true, true}};
+    bench.config.vc_map = 0x44;
+    bench.config.vc_map_failover = 0xE4;
+    bench.apply_config();
+    const uint64_t slot = uint64_t(kFrameSlot) * kLinePeriod;
+    std::vector<std::pair<uint64_t, uint64_t>> changes;  // entry and exit of each round
+
+    for (int round = 0; round < 2; ++round) {
+        uint64_t base = round == 0 ? 12000 : bench.byte_cycle() + kLinePeriod;
+        int frames = round == 0 ? 11 : 8;
+        if (round == 1) {
+            bench.config.enable = {{true, false, true, false}};
+            bench.apply_config();
+        }
+        for (int c = 0; c < 4; ++c) {
+            if (!bench.config.enable[c])
+                continue;
+            uint64_t offset = c == 2 ? 0 : c == 0 ? 3 * kLinePeriod + 200 : c == 3 ? kLinePeriod * 3 / 2
+                                                                                 : kLinePeriod * 9 / 2 + 200;
+            for (int n = 1; n <= frames; ++n)
+                bench.add_frame(c, vc_number(c, 20 * round + n), base + offset + uint64_t(n - 1) * slot, 0, 0, false);
+        }
+        uint64_t entry = base + 2 * slot + 2 * kLinePeriod;
+        bench.run_until([&] { return bench.byte_cycle() >= entry; }, 400000);
+        std::printf("csi port: port A reported down with %s\n", round == 0 ? "four channels" : "channels 0 and 2");
+        bench.config.port_down = {{true, false}};
+        bench.apply_config();
+        uint64_t exit = base + (round == 0 ? 7 : 5) * slot + 4 * kLinePeriod;
+        bench.run_until([&] { return bench.byte_cycle() >= exit; }, 800000);
+        std::printf("csi port: port A back\n");
+        bench.config.port_down = {{false, false}};
+        bench.apply_config();
+        drain(bench);
+        changes.push_back({entry, exit});
+    }
+
+    int drops[2][2] = {}, elsewhere = 0;
+    for (const auto& frame : bench.vc_frames) {
+        if (!frame.vc_drop)
+            continue;
+        bool counted = false;
+        for (int round = 0; round < 2; ++round)
+            for (int edge = 0; edge < 2; ++edge) {
+                uint64_t at = edge ? changes[round].second : changes[round].first;
+                if (frame.decided >= at && frame.decided < at + slot) {
+                    ++drops[round][edge];
+                    counted = true;
+                }
+            }
+        elsewhere += !counted;
+    }
+    char note[240];
+    std::snprintf(note, sizeof note,
+                  "open-VC drops in the frame period after entry and after exit: %d and %d with four channels, %d and "
+                  "%d with channels 0 and 2 alone, %d elsewhere",
+                  drops[0][0], drops[0][1], drops[1][0], drops[1][1], elsewhere);
+    bench.results().check("unit_csi_port-vc-failover-drops", drops[1][0] > 0 && drops[1][1] > 0 && elsewhere == 0, note);
+    vc_checks(bench, "unit_csi_port-vc-failover");
+    packet_checks_vc(bench, "unit_csi_port-vc-failover");
+}
+
 // Planted faults: an inverted lane bit and a trail count of 9
 void scenario_negative(Bench& bench) {
     start(bench);
@@ -1196,6 +1810,12 @@ int main(int argc, char** argv) {
         scenario_negative(bench);
     else if (scenario == "embedded")
         scenario_embedded(bench);
+    else if (scenario == "vc_map")
+        scenario_vc_map(bench);
+    else if (scenario == "vc_swap")
+        scenario_vc_swap(bench);
+    else if (scenario == "vc_failover")
+        scenario_vc_failover(bench);
     else
         bench.results().check("unit_csi_port-" + scenario, false, "unknown scenario");
     std::printf("unit_csi_port: %s done at %.1f us, entries done %llu %llu %llu %llu, skipped %llu %llu %llu %llu, link drops %llu %llu\n", scenario.c_str(), bench.now() * 1e-6, (unsigned long long)bench.done[0], (unsigned long long)bench.done[1], (unsigned long long)bench.done[2], (unsigned long long)bench.done[3], (unsigned long long)bench.skipped[0], (unsigned long long)bench.skipped[1], (unsigned long long)bench.skipped[2], (unsigned long long)bench.skipped[3], (unsigned long long)bench.link_drops[0], (unsigned long long)bench.link_drops[1]);

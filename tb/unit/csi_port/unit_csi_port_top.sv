@@ -38,6 +38,10 @@ module unit_csi_port_top (
     output logic [3:0]   entry_done,
     output logic [3:0]   status_skipped,
     output logic [3:0]   status_vc_dropped,
+    output logic [3:0]   status_frame_sent,
+    output logic [3:0]   status_frame_dropped,
+    output logic [3:0]   sched_decide,
+    output logic [3:0]   sched_balance_send,
 
     output logic [1:0]   pkt_valid,
     output logic [1:0]   pkt_ready,
@@ -81,8 +85,14 @@ module unit_csi_port_top (
         .pkt_valid(pkt_valid), .pkt_ready(pkt_ready), .pkt_long(pkt_long), .pkt_data_id(pkt_data_id),
         .pkt_field(pkt_field), .pkt_done(pkt_done),
         .port_word_valid(port_word_valid), .port_word_data(port_word_data), .port_word_ready(port_word_ready),
-        .status_skipped(status_skipped), .status_vc_dropped(status_vc_dropped)
+        .status_skipped(status_skipped), .status_vc_dropped(status_vc_dropped),
+        .status_frame_sent(status_frame_sent), .status_frame_dropped(status_frame_dropped)
     );
+
+    // Cycle in which the scheduler takes each frame start entry, and the
+    // balance answer it takes with it
+    assign sched_decide = sched.decide;
+    assign sched_balance_send = sched.balance_send;
 
     ks_csi_port port_a (
         .clk_byte(clk_byte), .rst_byte(rst_byte), .sclk(sclk_a), .eclk(eclk_a), .rst_sclk(rst_sclk_a),
