@@ -8,6 +8,7 @@
 #include <deque>
 #include <functional>
 #include <map>
+#include <set>
 #include <memory>
 #include <string>
 #include <vector>
@@ -308,6 +309,11 @@ class Bench {
 
     // Decoder status, gain and clamp at the timer's inputs, stepped half a line after every tick
     bool decoder_steps = false;
+
+    // Gain driven on every dec cycle from the timestamp of that cycle, so a
+    // payload shows whether its gain and timestamp come from one cycle
+    bool gain_from_timestamp = false;
+    static uint16_t gain_of(uint32_t timestamp) { return uint16_t(timestamp * 0x9E37u + 0x5A5Au); }
     bool status_signal = false, status_line_lock = false, status_carrier = false;
     uint16_t gain = 0x8000, clamp = 896;
 
@@ -610,8 +616,9 @@ void Bench::model_tick(uint8_t kind, bool locked) {
         bytes[0] = 0x02;
         bytes[1] = uint8_t(status_signal | status_line_lock << 1 | status_carrier << 2 | !model_->top() << 3 |
                            state << 4 | input.store_ready << 6);
-        bytes[2] = uint8_t(gain);
-        bytes[3] = uint8_t(gain >> 8);
+        uint16_t snapshot_gain = gain_from_timestamp ? gain_of(timestamp + 3) : gain;
+        bytes[2] = uint8_t(snapshot_gain);
+        bytes[3] = uint8_t(snapshot_gain >> 8);
         bytes[4] = uint8_t(clamp);
         bytes[5] = uint8_t(clamp >> 8);
         for (int b = 0; b < 4; ++b)
@@ -628,7 +635,7 @@ void Bench::model_tick(uint8_t kind, bool locked) {
         snapshot.stamps = {stamp_line, stamp_cycle + 3 >= kLinePeriod ? (stamp_line + 1) % 1500 : stamp_line};
         snapshot.pattern = settings.pattern_enable;
         snapshot.first_after_reset = ticks_since_reset_ == 0;
-        DecoderSnapshot decoder{status_signal, status_line_lock, status_carrier, gain, clamp};
+        DecoderSnapshot decoder{status_signal, status_line_lock, status_carrier, snapshot_gain, clamp};
         std::vector<uint8_t> model_bytes = embedded_payload(decoder, command.snapshot, command.tag);
         snapshot.model_size = model_bytes.size();
         for (size_t b = 0; b < model_bytes.size() && b < kPayloadBytes; ++b)
@@ -829,6 +836,10 @@ void Bench::dec_edge() {
     }
     top_->stamp = uint16_t(stamp_line);
     top_->timestamp = timestamp;
+    if (gain_from_timestamp) {
+        gain = gain_of(timestamp);
+        top_->gain = gain;
+    }
     top_->eval();
 
     // dec-side status
@@ -3004,6 +3015,102 @@ void scenario_embedded(Bench& bench) {
     standard_checks(bench, "unit_output-embedded");
 }
 
+// Bytes 16 to 19 of every received payload against the timestamp of its
+// own snapshot cycle, with the gain bytes from the same cycle, by kind of frame
+struct TimestampResult {
+    std::map<std::string, int> kinds;
+    int frames = 0, faults = 0;
+    std::string first;
+};
+
+uint32_t payload_timestamp(const Payload& bytes, bool big_endian = false) {
+    uint32_t value = 0;
+    for (int b = 0; b < 4; ++b)
+        value |= uint32_t(bytes[16 + (big_endian ? 3 - b : b)]) << (8 * b);
+    return value;
+}
+
+TimestampResult check_timestamps(const Bench& bench, int shift, bool big_endian) {
+    TimestampResult result;
+    std::set<int> cut;
+    for (const Record& record : bench.received)
+        if (!record.tag.has_line && record.tag.frame_end && record.tag.reason == kCut)
+            cut.insert(record.tag.frame_number);
+    for (const Record& record : bench.received) {
+        if (!record.tag.frame_start || !tag_embedded(record.raw_tag))
+            continue;
+        const Snapshot* snapshot = find_snapshot(bench.snapshots, record.tag.frame_number);
+        Payload bytes = payload_bytes(record.embedded);
+        ++result.frames;
+        std::string kind = cut.count(record.tag.frame_number) ? "relock cut" : snapshot ? snapshot_kind(*snapshot) : "unknown";
+        uint32_t got = payload_timestamp(bytes, big_endian);
+        uint32_t want = snapshot ? payload_timestamp(snapshot->bytes) + uint32_t(shift) : 0;
+        uint16_t gain = uint16_t(bytes[2] | bytes[3] << 8);
+        bool ok = snapshot && record.embedded.size() == kSnapshotWords && got == want && gain == Bench::gain_of(got);
+        if (ok) {
+            ++result.kinds[kind];
+        } else if (result.faults++ == 0) {
+            char text[160];
+            std::snprintf(text, sizeof text, "frame %u (%s): timestamp 0x%08X, reference 0x%08X, gain 0x%04X of cycle 0x%08X",
+                          record.tag.frame_number, kind.c_str(), got, want, gain, Bench::gain_of(got));
+            result.first = text;
+        }
+    }
+    return result;
+}
+
+// Every kind of frame with its timestamp: no signal, acquiring, live, a
+// flagged frame cut at a relock, the field store not ready, the test pattern
+void scenario_timestamp(Bench& bench) {
+    start(bench);
+    bench.gain_from_timestamp = true;
+    std::printf("timestamp: no camera\n");
+    bench.run_lines(2 * kSlot);
+    std::printf("timestamp: camera appears\n");
+    bench.present = true;
+    bench.camera_line = 3;
+    bench.run_lines(6 * kSlot);
+    std::printf("timestamp: camera lost, then back inside a flagged frame\n");
+    bench.present = false;
+    bench.run_lines(kSlot + 11);
+    bench.camera_line += (45 - 8 + kSlot) % kSlot;
+    bench.present = true;
+    bench.run_lines(7 * kSlot);
+    std::printf("timestamp: field store drops in the line before a frame start tick\n");
+    run_near_start(bench, -0.08);
+    bench.store_ready = false;
+    bench.run_lines(0.04);
+    bench.store_ready = true;
+    bench.run_lines(3 * kSlot);
+    std::printf("timestamp: test pattern\n");
+    bench.settings.pattern_enable = true;
+    bench.run_lines(2 * kSlot);
+    bench.settings.pattern_enable = false;
+    bench.run_lines(2 * kSlot);
+
+    TimestampResult result = check_timestamps(bench, 0, false);
+    std::string kinds, missing;
+    for (const char* kind : {"no signal", "acquiring", "live", "relock cut", "store not ready", "pattern"}) {
+        int count = result.kinds.count(kind) ? result.kinds[kind] : 0;
+        kinds += (kinds.empty() ? "" : ", ") + std::to_string(count) + " " + kind;
+        if (!count)
+            missing += (missing.empty() ? ", none " : " or ") + std::string(kind);
+    }
+    bench.results().check("unit_output-timestamp-kinds", result.faults == 0 && missing.empty(),
+                          std::to_string(result.frames) + " payloads, bytes 16 to 19 the timestamp of the snapshot "
+                          "cycle and bytes 2 and 3 the gain of that cycle: " + kinds + missing +
+                              (result.first.empty() ? "" : ", first fault " + result.first));
+    int early = check_timestamps(bench, -1, false).faults, late = check_timestamps(bench, 1, false).faults;
+    int swapped = check_timestamps(bench, 0, true).faults;
+    bench.results().check("unit_output-timestamp-kinds-negative",
+                          result.frames > 0 && early == result.frames && late == result.frames && swapped == result.frames,
+                          "a reference one cycle early rejects " + std::to_string(early) + ", one cycle late " +
+                              std::to_string(late) + ", bytes read most significant first " + std::to_string(swapped) +
+                              " of " + std::to_string(result.frames) + " payloads");
+    snapshot_checks(bench, "unit_output-timestamp", {"live", "no signal", "acquiring", "store not ready", "pattern"});
+    standard_checks(bench, "unit_output-timestamp");
+}
+
 // The store drops for 144 cycles after the field write of the line before a
 // frame start, so that tick has store_ok low although the store is ready
 // again on it. The next live frame has lost its previous bottom field.
@@ -3178,6 +3285,8 @@ int main(int argc, char** argv) {
         scenario_embedded_store(bench);
     else if (options.scenario == "embedded_resets")
         scenario_embedded_resets(bench);
+    else if (options.scenario == "timestamp")
+        scenario_timestamp(bench);
     else
         bench.results().check("unit_output-" + options.scenario, false, "unknown scenario");
     std::printf("unit_output: %s done after %llu ticks\n", options.scenario.c_str(),
