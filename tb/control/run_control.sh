@@ -38,11 +38,11 @@ else
     echo "control_build fail verilator build, see $build/build.log" >> "$result"
 fi
 
-# Plant faults and require the testbench to catch each, by the check named
-# after the plant where one is given: a lost forwarding path in the counter
-# RAM, a shadow that is not refreshed by a read of byte 0, a counter that wraps
-# instead of saturating, a cfg_valid that survives a destination reset, an I2C
-# filter too short for 60 ns spikes, four in the VC maps and drops, a
+# Plant faults and require the testbench to catch each: a lost forwarding
+# path in the counter RAM, a shadow that is not refreshed by a read of byte 0,
+# a counter that wraps instead of saturating, a cfg_valid that survives a
+# destination reset, an I2C filter too short for 60 ns spikes, four in the VC
+# maps and drops, each of which must fail the check named with it, a
 # timestamp shadow copied by every byte of the register, and a held status
 # word that keeps its last value while its source is in reset.
 plant() {
