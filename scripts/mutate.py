@@ -112,6 +112,8 @@ def draw(args):
     rows = [row for row in read_table()]
     rng = random.Random(args.seed)
     candidates = []
+    print(f"mutate: drawing {args.count} from {', '.join(args.files)}"
+          + (f" on lines matching {args.match}" if args.match else ""))
     for pattern in args.files:
         for path in sorted(ROOT.glob(pattern)):
             rel = str(path.relative_to(ROOT))
@@ -121,6 +123,8 @@ def draw(args):
                 occurrence = counts.get(stripped, 0)
                 counts[stripped] = occurrence + 1
                 if not stripped or stripped.startswith("//") or stripped.startswith("#"):
+                    continue
+                if args.match and not re.search(args.match, stripped):
                     continue
                 candidates.append((rel, stripped, occurrence))
     operators = [args.operator] if args.operator else RTL_OPERATORS
@@ -245,6 +249,7 @@ def main():
     drawer.add_argument("--seed", type=int, required=True)
     drawer.add_argument("--count", type=int, default=1)
     drawer.add_argument("--operator")
+    drawer.add_argument("--match", help="draw only lines that match this regular expression")
     drawer.add_argument("--check", required=True)
     drawer.add_argument("--result-prefix", required=True)
     drawer.add_argument("files", nargs="+")
