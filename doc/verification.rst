@@ -531,6 +531,11 @@ embedded_store  field store drops in the line before a frame start tick        e
                                                                                data
 embedded_resets byte resets released between a frame start tick and its        R14
                 start entry, and inside the snapshot words
+timestamp       no signal, acquiring, live, a relock cut, the field store not  timestamp
+                ready and the test pattern in one run, with the gain driven
+                from the timestamp on every dec cycle. Bytes 16 to 19 of every
+                payload must be the timestamp of the snapshot cycle, least
+                significant first, and bytes 2 and 3 the gain of that cycle
 =============== ============================================================== ==========
 
 Field store
@@ -583,24 +588,63 @@ dropped from there on. The receivers' packets are compared per virtual channel
 in order, with their payloads, and every receiver counter must stay at zero
 outside the reset scenario.
 
-========== ============================================================ ==========
-Scenario   Case                                                         Covers
-========== ============================================================ ==========
-traffic    port A enabled at once and port B after 200 us, with flagged R9, S2
-           starts, flagged ends and bare frame ends, and on port B one
-           receiver from time zero, one from 100 us and one that
-           attaches after the clock entry
-failover   port A reported down in the middle of frame 3                V6
-dphy       six D-PHY counts rewritten every 7013 byte cycles            R8
-resets     sclk reset of port A for 8 sclk cycles in a line, then a     R7, V1
-           byte reset of 12 cycles that ends as channel 3 offers a
-           frame start
-negative   one inverted HS bit on port A, then a trail count of 9
-embedded   the snapshot words sent as a 0x12 packet after the start     R14
-           generic packet, on and off by frame, then an sclk reset of
-           port A and a byte reset each inside a snapshot burst, with
-           the next frame whole and its own snapshot
-========== ============================================================ ==========
+The three ``vc_`` scenarios use a second reference, which follows
+*Interface*, *Virtual channels*. It takes each frame's port and virtual
+channel from the settings of the cycle in which the scheduler takes the start
+entry (``sched_decide``, brought out by the wrapper) and keeps the open
+virtual channels of each port. For a decimated channel it uses the balance
+answer that the scheduler takes with the entry (``sched_balance_send``),
+because ``port_balance`` tests that rule. Channel c numbers its frames
+100 (c + 1) + n, so that frames can be told apart on a shared virtual
+channel. The packets of each virtual channel of a port are parsed for a frame
+start inside an open frame and for a packet outside any frame. A frame that
+the reference sends must arrive whole on its port and virtual channel, a frame
+dropped for an open virtual channel must be absent, and ``status_vc_dropped``
+must pulse in the cycle after that frame's start entry. ``status_frame_sent``
+or ``status_frame_dropped`` must pulse once for every frame. A start entry
+taken within two cycles of a change of its virtual channel may go either way.
+
+=========== ============================================================ ==========
+Scenario    Case                                                         Covers
+=========== ============================================================ ==========
+traffic     port A enabled at once and port B after 200 us, with flagged R9, S2
+            starts, flagged ends and bare frame ends, and on port B one
+            receiver from time zero, one from 100 us and one that
+            attaches after the clock entry
+failover    port A reported down in the middle of frame 3                V6
+dphy        six D-PHY counts rewritten every 7013 byte cycles            R8
+resets      sclk reset of port A for 8 sclk cycles in a line, then a     R7, V1
+            byte reset of 12 cycles that ends as channel 3 offers a
+            frame start
+negative    one inverted HS bit on port A, then a trail count of 9
+embedded    the snapshot words sent as a 0x12 packet after the start     R14
+            generic packet, on and off by frame, then an sclk reset of
+            port A and a byte reset each inside a snapshot burst, with
+            the next frame whole and its own snapshot
+vc_map      ``VC_MAP`` written one byte cycle before, in and one cycle   VC maps
+            after the cycle in which channel 0's start entry is taken,
+            and in the middle of a frame of channel 1. The frame takes
+            the map of the cycle of its start entry for every packet.
+            Then port B is reported down, and the frames taken after
+            that use ``VC_MAP_FAILOVER`` (0x1B)
+vc_swap     channels 0 and 1 of port A swap their virtual channels       R18
+            mid-frame and swap back, each frame start of one falling
+            inside a frame of the other, so one frame of each is dropped
+            whole. Channels 2 and 3 share VC 2 on port B, and their last
+            start entries are taken in one cycle, of which one frame
+            must be sent
+vc_failover port A reported down and back with ``VC_MAP`` 0x44 and       R18
+            ``VC_MAP_FAILOVER`` 0xE4, first with four channels, then
+            with channels 0 and 2 alone, which port B carries without
+            decimation
+=========== ============================================================ ==========
+
+With four channels on the carrying port, failover entry drops no frame for an
+open virtual channel in ``vc_failover``. The first decimated frame of every
+channel after the entry is skipped, and by the next one the frames taken
+before the entry have ended. Only an extra frame of the balance rule could
+meet an open virtual channel there. With two channels the entry and the exit
+each drop one frame, and so does the exit with four.
 
 Block benches
 ~~~~~~~~~~~~~
@@ -628,9 +672,34 @@ Target                   Contents                                               
 ``control_registers``    the register file in ``ks_control`` with strap 3: the        register map
                          strap read, every ``PORT_ERRORS`` bit of both ports within
                          0.2 us with interrupt bit 6 or 7 and its clear, 120 clears
-                         at random phases of the counter sweep. Planted faults:
-                         strap read as 0, port error interrupt only on a new bit,
-                         a clear lost when it meets the sweep
+                         at random phases of the counter sweep. ``VC_DROPS``: reset
+                         values, each channel's drops in its own counter and
+                         ``IRQ_VC_STATUS`` bit, a clear by a write to any byte,
+                         saturation from a preloaded word, coherent reads while a
+                         counter steps every byte cycle (four bytes at once and
+                         byte 0 50 us before bytes 1 to 3). ``IRQ_VC_STATUS`` set
+                         within 1.4 us and cleared by writing one, ``irq`` from
+                         either enabled pair, and a clear whose commit falls one
+                         cycle before, in and one cycle after a drop's update,
+                         placed by the sweep phase at the start of the write.
+                         Planted faults: strap read as 0, port error interrupt
+                         only on a new bit, a clear lost when it meets the sweep,
+                         the VC drop counters in reverse order, a clear only by
+                         byte 0, a wrapping counter, no fetch on a byte 0 read,
+                         every VC drop on bit 0, ``IRQ_VC_ENABLE`` ignored and a
+                         clear that wins over a same-cycle set
+``control_timestamp``    ``ks_control`` with a dec counter that the bench drives: for timestamp
+                         the carry of bits 7:0, 15:8 and 23:16 and the wrap, 14
+                         four-byte reads each, with the counter loaded so that the
+                         carry falls 40 dec cycles before to 12 after the copy in
+                         steps of 4. Every read must be the held word of its 0x0044
+                         strobe and at most 81 dec cycles (1 us) old. The shadow
+                         across a carry into bits 31:24, and across a dec reset
+                         from 0xA5C3E100, and the held word at every ref edge: 0
+                         from at most 0.2 us into the reset until the first word
+                         after it, then words of the restarted count only. Two
+                         seeds. Planted faults: the shadow copied a ref cycle
+                         late, the held word kept while dec is in reset
 ``csi2-smoke``           scheduler and both ports in Verilator, a flipped payload     R8, S2, V1,
                          bit that the CRC check must catch, and five planted faults   V5, V6, V13
                          (a scheduler that waits while the link is down, the
@@ -717,14 +786,61 @@ on the clean copy and a time-out (1500 s) all fail the row.
 row finds its line by the line's text and occurrence, so a fault follows its
 line when the line moves.
 
-==== =============================== ================= ================
-Row  File                            Operator          Check
-==== =============================== ================= ================
+``--match`` limits a draw to the lines of the given files that match a
+regular expression, so that a draw can aim at one part of a unit. Rows M5 to
+M13 were drawn on the logic added in releases 1.1 and 1.2 with these commands
+(``--check`` and ``--result-prefix`` as in the table), and the table was
+committed before their first run.
+
+========== =============================== ========== ===============================================
+Rows       Files                           Seeds      Lines matching
+========== =============================== ========== ===============================================
+M5         ``rtl/ks_port_balance.sv``      5          every line
+M6         ``rtl/ks_frame_timer.sv``       6          ``snapshot|timestamp|embedded``
+M7         ``rtl/ks_line_sram.sv``         7          ``snapshot_(base|write|address|word)|``
+                                                      ``embedded_base|read_embedded|\bdue\b``
+M8         ``rtl/ks_port_sched.sv``        8          ``vc|opening|would_send``
+M9 to M11  ``rtl/ks_regfile.sv`` and       9, 10, 11  ``timestamp``
+           ``rtl/ks_control.sv``
+M12, M13   ``rtl/ks_regfile.sv`` and       12, 13     ``timestamp|16'h004[4-7]``
+           ``rtl/ks_control.sv``
+========== =============================== ========== ===============================================
+
+==== =============================== ================= ===================== =====================================
+Row  File                            Operator          Check                 Fault
+==== =============================== ================= ===================== =====================================
 M1   ``rtl/ks_csi_packetizer.sv``    ``assign_invert`` ``csi2-smoke``
 M2   ``rtl/ks_frame_timer.sv``       ``eq_swap``       ``unit_output``
 M3   ``rtl/ks_cdc_fifo.sv``          ``cond_invert``   ``control_fifo``
 M4   ``constraints/pinplan.csv``     ``iotype``        ``pinplan``
-==== =============================== ================= ================
+M5   ``rtl/ks_port_balance.sv``      ``eq_swap``       ``port_balance``      step 2 taken by channels with a
+                                                                             decision since the reset, not those
+                                                                             without
+M6   ``rtl/ks_frame_timer.sv``       ``assign_invert`` ``unit_output``       ``snapshot_load`` high through a dec
+                                                                             reset
+M7   ``rtl/ks_line_sram.sv``         ``const_off``     ``unit_output``       snapshot word 4 (the timestamp) taken
+                                                                             one bit up
+M8   ``rtl/ks_port_sched.sv``        ``eq_swap``       ``unit_csi_port``     two start entries of one cycle block
+                                                                             each other across ports, not on one
+M9   ``rtl/ks_regfile.sv``           ``const_off``     ``control_timestamp`` equivalent: 0x0047 reads
+                                                                             ``timestamp_shadow[8:0]``, truncated
+                                                                             to bits 7:0
+M10  ``rtl/ks_regfile.sv``           ``const_off``     ``control_timestamp`` equivalent: a 33-bit ``timestamp``
+                                                                             port fed with 32 bits
+M11  ``rtl/ks_regfile.sv``           ``const_off``     ``control_timestamp`` equivalent: a 25-bit shadow loaded
+                                                                             with 24 bits and read in bits 23:0
+M12  ``rtl/ks_regfile.sv``           ``const_off``     ``control_timestamp`` equivalent: 0x0046 reads
+                                                                             ``timestamp_shadow[16:8]``, truncated
+                                                                             to bits 15:8
+M13  ``rtl/ks_regfile.sv``           ``logic_swap``    ``control_timestamp`` the shadow copied by every register
+                                                                             read and whenever 0x0044 is addressed
+==== =============================== ================= ===================== =====================================
+
+M9 to M12 each widen a bit range by one where the value is truncated again to
+the same bits, so no check can catch them. They stay in the table, their
+``mutation_`` lines are listed misses, and each brought a further draw. The
+draw of M12 and M13 also takes the decode lines of 0x0044 to 0x0047, which
+the filter of M9 to M11 left out.
 
 Note that the run needs a git checkout. From an exported tree without git
 metadata ``git ls-files`` fails and so does the whole target.
@@ -1064,6 +1180,21 @@ use the assumption given with each.
    without a pulse. ``unit_field_store`` fills the FIFOs by writing faster
    than the bus instead.
 
+#. Two frame start entries taken in one cycle on one port and one virtual
+   channel are not ordered by the interface. ``unit_csi_port-vc-same-cycle``
+   requires one of the two frames to be sent and accepts either. The
+   scheduler sends the lower channel's.
+#. The interface closes a virtual channel at its frame's end entry but does
+   not say from which cycle a start entry on the same virtual channel sees it
+   closed. The reference of ``unit_csi_port`` accepts either outcome for a
+   start entry within two cycles of the close.
+#. The interface reads the held timestamp word as 0 while dec is in reset,
+   which ref can only see after its synchronizer. ``control_timestamp``
+   allows the 0.2 us of *Clocks and resets*, *A reset of one domain alone*,
+   and measured 94 and 122 ns on its two seeds.
+#. The interface bounds the age of a ``TIMESTAMP`` read by "about 1 us".
+   ``control_timestamp`` allows 81 dec cycles and measured 10 to 19.
+
 The frame counters are now defined in the interface chapter (a frame counts
 as sent when its frame end packet was sent whole), and
 ``tb_port_counters_frames`` checks them exactly against the receivers.
@@ -1111,7 +1242,18 @@ Known gaps
   decimated channel by their odd numbers, the rule of release 1.0. It agrees
   with ``ks_port_balance`` on the frame starts of its failover scenario, so
   that scenario does not test the balanced rule. ``port_balance``,
-  ``tb_port_full`` and the acceptance runs do.
+  ``tb_port_full`` and the acceptance runs do. The VC reference takes the
+  balance answer from the scheduler, so the rule that a frame dropped for an
+  open virtual channel counts as sent for the balance is not checked in a
+  unit bench.
+* An open-VC drop is checked in two halves: ``unit_csi_port`` checks the
+  ``status_vc_dropped`` and ``status_frame_dropped`` pulses, and
+  ``control_registers`` checks ``VC_DROPS``, ``IRQ_VC_STATUS`` and ``irq``
+  from pulses that its bench raises. The wiring between them is the top
+  level's.
+* The ``timestamp`` counter of ``kingsnake_top`` is in no unit bench.
+  ``unit_output`` and ``control_timestamp`` drive their own counter in its
+  place.
 * No test aims a dec reset at the snapshot words of a start entry, and no
   test resets a domain while a port decimates, so the black snapshot words
   and the balance state across a reset (*Clocks and resets*, *A reset of

@@ -305,3 +305,11 @@ keeps them visible in every run without failing CI or the release.
     it and the interval wraps (18,446,744,073.7 ms), so that negative is
     rejected for the wrong reason and its power there is not shown. The other
     checks gave the same results as in the release run.
+37. Rows M9 to M12 of the planted-fault table are equivalent faults. Each
+    widens a bit range of the timestamp register by one bit where the value
+    is truncated again to the same bits: a select read into the 8-bit read
+    value (M9, M12), the `timestamp` port of `ks_regfile` at 33 bits fed with
+    32 (M10), and a 25-bit shadow loaded with 24 bits (M11). No check can
+    tell them from the design, so `control_timestamp` does not catch them.
+    They stay in the table as listed misses, and M13, drawn after them, is
+    caught.
