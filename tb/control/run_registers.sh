@@ -71,6 +71,7 @@ plant irq_once control_registers_port_errors ks_regfile.sv "irq_set\\[6\\] = |er
     "irq_set[6] = |(error_set[2:0] \& ~port_errors[2:0]);"
 plant clear_lost control_registers_clear_against_sweep ks_regfile.sv "if (clear_now\\[visit_index\\]) begin" \
     "if (1'b0) begin"
+plant irq_vc_enable_reset control_registers_vc_drops_reset ks_regfile.sv "irq_vc_enable <= '0;" "irq_vc_enable <= '1;"
 plant vc_drops_swapped control_registers_vc_drops_count ks_regfile.sv \
     "pointer\\[VC_DROPS + c\\] = event_vc_drop" "pointer[VC_DROPS + 3 - c] = event_vc_drop"
 plant clear_byte_zero control_registers_vc_drops_clear ks_regfile.sv \

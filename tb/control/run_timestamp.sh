@@ -44,11 +44,11 @@ for seed in 1 2; do
     run "$build/clean" $seed | sed "s/^\(control_timestamp_[a-z0-9_]*\) /\1_seed$seed /" | tee -a "$result" | grep -v " pass "
 done
 
-# Each planted fault must fail the check named with it: a shadow copied one
-# ref cycle after the read strobe of 0x0044, and a held word that keeps its
-# last value while dec is in reset.
+# Each planted fault must fail every check named with it: a shadow copied one
+# ref cycle after the read strobe of 0x0044, a shadow copied again by a read
+# of 0x0045, and a held word that keeps its last value while dec is in reset.
 plant() {
-    local name=$1 check=$2 file=$3 from=$4 to=$5
+    local name=$1 checks=$2 file=$3 from=$4 to=$5
     local dir="$build/fault_$name"
     rm -rf "$dir"
     mkdir -p "$dir"
@@ -59,15 +59,22 @@ plant() {
         return
     fi
     echo "control: timestamp planted fault $name"
-    if run "$dir" 1 | grep -q "^$check fail"; then
-        echo "control_timestamp_fault_$name pass caught by $check" >> "$result"
+    run "$dir" 1 > "$dir/run.result"
+    local missed=""
+    for check in ${checks//,/ }; do
+        grep -q "^$check fail" "$dir/run.result" || missed="$missed $check"
+    done
+    if [ -z "$missed" ]; then
+        echo "control_timestamp_fault_$name pass caught by ${checks//,/, }" >> "$result"
     else
-        echo "control_timestamp_fault_$name fail not caught by $check" >> "$result"
+        echo "control_timestamp_fault_$name fail not caught by$missed" >> "$result"
     fi
 }
 
-plant late_copy control_timestamp_carry_23_16 ks_regfile.sv "reg_read \&\& reg_address == 16'h0044)" \
-    "staged_valid \&\& reg_address == 16'h0044)"
-plant held_in_reset control_timestamp_reset_zero ks_stat_sync.sv "if (!ref_ready)" "if (1'b0)"
+plant late_copy control_timestamp_carry_7_0,control_timestamp_carry_15_8,control_timestamp_carry_23_16,control_timestamp_carry_wrap \
+    ks_regfile.sv "reg_read \&\& reg_address == 16'h0044)" "staged_valid \&\& reg_address == 16'h0044)"
+plant copy_again control_timestamp_shadow_carry,control_timestamp_reset_shadow ks_regfile.sv \
+    "reg_read \&\& reg_address == 16'h0044)" "reg_read \&\& reg_address[15:1] == 15'h0022)"
+plant held_in_reset control_timestamp_reset_zero,control_timestamp_reset_restart ks_stat_sync.sv "if (!ref_ready)" "if (1'b0)"
 
 cat "$result"

@@ -1605,19 +1605,29 @@ void scenario_vc_map(Bench& bench) {
                               std::to_string(writes.size()) + " writes");
 
     // frames decided while port B is down use the failover map
-    int failover = 0, normal = 0;
     uint64_t down = base + 6 * slot + 2 * kLinePeriod;
     VcStreams streams = parse_vc_streams(bench.received);
-    for (const auto& frame : bench.vc_frames) {
-        if (frame.decided < down || !streams.whole.count(frame.number))
-            continue;
-        int vc = received_vc(streams, frame.number);
-        failover += vc == ((0x1B >> (2 * frame.channel)) & 3) && streams.whole[frame.number].first == 0;
-        normal += vc != ((0x1B >> (2 * frame.channel)) & 3);
-    }
-    bench.results().check("unit_csi_port-vc-map-failover", failover >= 4 && normal == 0,
+    auto judge_failover = [&](uint8_t map, int& matched, int& other) {
+        matched = other = 0;
+        for (const auto& frame : bench.vc_frames) {
+            if (frame.decided < down || !streams.whole.count(frame.number))
+                continue;
+            int vc = received_vc(streams, frame.number);
+            matched += vc == ((map >> (2 * frame.channel)) & 3) && streams.whole[frame.number].first == 0;
+            other += vc != ((map >> (2 * frame.channel)) & 3);
+        }
+        return matched >= 4 && other == 0;
+    };
+    int failover = 0, normal = 0;
+    bool failover_ok = judge_failover(0x1B, failover, normal);
+    bench.results().check("unit_csi_port-vc-map-failover", failover_ok,
                           std::to_string(failover) + " frames taken while port B is down on port A with the VC of "
                                                      "VC_MAP_FAILOVER, " + std::to_string(normal) + " with another");
+    int unused = 0, against_normal = 0;
+    bool normal_rejected = !judge_failover(bench.config.vc_map, unused, against_normal);
+    bench.results().check("unit_csi_port-vc-map-failover-negative", normal_rejected,
+                          "the same frames judged against VC_MAP are rejected, " + std::to_string(against_normal) +
+                              " on another VC");
     vc_checks(bench, "unit_csi_port-vc-map");
     packet_checks_vc(bench, "unit_csi_port-vc-map");
 }
@@ -1651,26 +1661,35 @@ void scenario_vc_swap(Bench& bench) {
 
     // channel 0's frame 2 and channel 1's frame 3 open a VC that the other holds
     VcStreams streams = parse_vc_streams(bench.received);
-    std::vector<std::string> dropped_whole;
+    std::vector<uint16_t> dropped_whole;
     for (const auto& frame : bench.vc_frames)
         if (frame.vc_drop && frame.port == 0)
-            dropped_whole.push_back(std::to_string(frame.number));
-    bool swapped = dropped_whole == std::vector<std::string>{std::to_string(vc_number(0, 2)), std::to_string(vc_number(1, 3))};
-    bool absent = !streams.whole.count(vc_number(0, 2)) && !streams.whole.count(vc_number(1, 3));
-    int parts = 0;
-    for (auto& list : bench.received)
-        for (auto& item : list)
-            parts += (item.packet.data_type <= 0x01 &&
-                      (item.packet.word_count == vc_number(0, 2) || item.packet.word_count == vc_number(1, 3)));
+            dropped_whole.push_back(frame.number);
+    auto judge_swap = [&](const std::vector<uint16_t>& expected, int& parts) {
+        parts = 0;
+        bool absent = true;
+        for (uint16_t number : expected) {
+            absent = absent && !streams.whole.count(number);
+            for (auto& list : bench.received)
+                for (auto& item : list)
+                    parts += item.packet.data_type <= 0x01 && item.packet.word_count == number;
+        }
+        return dropped_whole == expected && absent && parts == 0;
+    };
+    int parts = 0, unused = 0;
+    bool swapped = judge_swap({vc_number(0, 2), vc_number(1, 3)}, parts);
     std::string names;
-    for (auto& number : dropped_whole)
-        names += (names.empty() ? "" : ", ") + number;
-    bench.results().check("unit_csi_port-vc-swap-drops", swapped && absent && parts == 0,
+    for (uint16_t number : dropped_whole)
+        names += (names.empty() ? "" : ", ") + std::to_string(number);
+    bench.results().check("unit_csi_port-vc-swap-drops", swapped,
                           "port A drops frames " + (names.empty() ? std::string("none") : names) +
                               " for an open VC, " + std::to_string(parts) + " of their frame start or end packets sent");
+    bench.results().check("unit_csi_port-vc-swap-drops-negative",
+                          !judge_swap({vc_number(0, 3), vc_number(1, 2)}, unused) && !judge_swap({vc_number(0, 2)}, unused),
+                          "frames 103 and 202 expected in their place, or frame 102 alone, are rejected");
 
     // the two start entries taken in one cycle on one VC: one frame sent
-    int pair = streams.whole.count(vc_number(2, 7)) + streams.whole.count(vc_number(3, 7));
+    int pair = int(streams.whole.count(vc_number(2, 7)) + streams.whole.count(vc_number(3, 7)));
     bool one_cycle = false;
     for (const auto& a : bench.vc_frames)
         for (const auto& b : bench.vc_frames)
@@ -1681,6 +1700,12 @@ void scenario_vc_swap(Bench& bench) {
                               " of the two received whole (channel " +
                               (streams.whole.count(vc_number(2, 7)) ? "2" : streams.whole.count(vc_number(3, 7)) ? "3" : "none") +
                               ")");
+    VcStreams both = streams;
+    both.whole[vc_number(2, 7)] = {1, 2};
+    both.whole[vc_number(3, 7)] = {1, 2};
+    bench.results().check("unit_csi_port-vc-same-cycle-negative",
+                          both.whole.count(vc_number(2, 7)) + both.whole.count(vc_number(3, 7)) != 1,
+                          "both frames of the pair counted as received are rejected");
     vc_checks(bench, "unit_csi_port-vc-swap");
     packet_checks_vc(bench, "unit_csi_port-vc-swap");
 }
@@ -1729,26 +1754,35 @@ void scenario_vc_failover(Bench& bench) {
     }
 
     int drops[2][2] = {}, elsewhere = 0;
-    for (const auto& frame : bench.vc_frames) {
-        if (!frame.vc_drop)
-            continue;
-        bool counted = false;
-        for (int round = 0; round < 2; ++round)
-            for (int edge = 0; edge < 2; ++edge) {
-                uint64_t at = edge ? changes[round].second : changes[round].first;
-                if (frame.decided >= at && frame.decided < at + slot) {
-                    ++drops[round][edge];
-                    counted = true;
+    auto count_drops = [&](uint64_t shift) {
+        std::fill(&drops[0][0], &drops[0][0] + 4, 0);
+        elsewhere = 0;
+        for (const auto& frame : bench.vc_frames) {
+            if (!frame.vc_drop)
+                continue;
+            bool counted = false;
+            for (int round = 0; round < 2; ++round)
+                for (int edge = 0; edge < 2; ++edge) {
+                    uint64_t at = (edge ? changes[round].second : changes[round].first) + shift;
+                    if (frame.decided >= at && frame.decided < at + slot) {
+                        ++drops[round][edge];
+                        counted = true;
+                    }
                 }
-            }
-        elsewhere += !counted;
-    }
+            elsewhere += !counted;
+        }
+        return drops[1][0] > 0 && drops[1][1] > 0 && elsewhere == 0;
+    };
+    bool shifted_rejected = !count_drops(slot);
+    bool drops_ok = count_drops(0);
     char note[240];
     std::snprintf(note, sizeof note,
                   "open-VC drops in the frame period after entry and after exit: %d and %d with four channels, %d and "
                   "%d with channels 0 and 2 alone, %d elsewhere",
                   drops[0][0], drops[0][1], drops[1][0], drops[1][1], elsewhere);
-    bench.results().check("unit_csi_port-vc-failover-drops", drops[1][0] > 0 && drops[1][1] > 0 && elsewhere == 0, note);
+    bench.results().check("unit_csi_port-vc-failover-drops", drops_ok, note);
+    bench.results().check("unit_csi_port-vc-failover-drops-negative", shifted_rejected,
+                          "the same drops judged against windows a frame period later are rejected");
     vc_checks(bench, "unit_csi_port-vc-failover");
     packet_checks_vc(bench, "unit_csi_port-vc-failover");
 }
