@@ -684,7 +684,8 @@ Target                   Contents                                               
                          placed by the sweep phase at the start of the write.
                          Planted faults: strap read as 0, port error interrupt
                          only on a new bit, a clear lost when it meets the sweep,
-                         the VC drop counters in reverse order, a clear only by
+                         ``IRQ_VC_ENABLE`` reset to 0x0F, the VC drop counters in
+                         reverse order, a clear only by
                          byte 0, a wrapping counter, no fetch on a byte 0 read,
                          every VC drop on bit 0, ``IRQ_VC_ENABLE`` ignored and a
                          clear that wins over a same-cycle set
@@ -699,7 +700,8 @@ Target                   Contents                                               
                          from at most 0.2 us into the reset until the first word
                          after it, then words of the restarted count only. Two
                          seeds. Planted faults: the shadow copied a ref cycle
-                         late, the held word kept while dec is in reset
+                         late, the shadow copied again by a read of 0x0045, the
+                         held word kept while dec is in reset
 ``csi2-smoke``           scheduler and both ports in Verilator, a flipped payload     R8, S2, V1,
                          bit that the CRC check must catch, and five planted faults   V5, V6, V13
                          (a scheduler that waits while the link is down, the
