@@ -30,7 +30,7 @@ module tb_snapshot_hold;
     logic [159:0] snapshot = '0;
     logic        snapshot_load = 1'b0;
     logic        stat_overrun, stat_underrun;
-    logic        entry_valid, word_valid, word_ready, entry_done;
+    logic        entry_valid, word_valid, word_ready, entry_done, crossing_ready;
     logic [37:0] entry_tag;
     logic [31:0] word_data;
 
