@@ -24,6 +24,8 @@ constexpr uint16_t kPortEnable = 0x0023;
 constexpr uint16_t kPortMap = 0x0024;
 constexpr uint16_t kPortDown = 0x0025;
 constexpr uint16_t kEmbeddedEnable = 0x0026;
+constexpr uint16_t kVcMap = 0x0027;          // 2c+1:2c, virtual channel of channel c
+constexpr uint16_t kVcMapFailover = 0x0028;  // the same while a port is reported down
 constexpr uint16_t kTimingInit = 0x0030;  // high byte first
 constexpr uint16_t kTimingLpx = 0x0032;
 constexpr uint16_t kTimingHsPrepare = 0x0033;
@@ -37,6 +39,10 @@ constexpr uint16_t kTimingClkPost = 0x003A;
 constexpr uint16_t kTimingClkTrail = 0x003B;
 constexpr uint16_t kIrqStatus = 0x0040;  // write one to clear
 constexpr uint16_t kIrqEnable = 0x0041;
+constexpr uint16_t kIrqVcStatus = 0x0042;  // c: a frame of channel c dropped for an open VC, write one to clear
+constexpr uint16_t kIrqVcEnable = 0x0043;
+constexpr uint16_t kTimestamp = 0x0044;     // bits 31:24 first, read in order for one coherent value
+constexpr uint8_t kVcMapReset = 0xE4;
 
 // Limits of the D-PHY counts from 0x0032 on, in register order; a write
 // outside is clamped. t_init is limited to 7426 and above.
@@ -53,6 +59,9 @@ constexpr uint16_t kUnderruns = 0x10;
 constexpr uint16_t kStoreErrors = 0x14;
 constexpr uint16_t kFramesSent = 0x18;
 constexpr uint16_t kFramesDropped = 0x1C;
+
+// VC_DROPS of channel c, 32 bits with the high byte first
+constexpr uint16_t vc_drops(int c) { return uint16_t(0x0300 + 4 * c); }
 
 // port block at 0x0200 + 0x10 p
 constexpr uint16_t port_block(int p) { return uint16_t(0x0200 + 0x10 * p); }
@@ -71,6 +80,8 @@ class RegisterShadow {
         values_[reg::kChannelEnable] = 0x0F;
         values_[reg::kPortMap] = 0x0C;
         values_[reg::kEmbeddedEnable] = 0x0F;
+        values_[reg::kVcMap] = reg::kVcMapReset;
+        values_[reg::kVcMapFailover] = reg::kVcMapReset;
     }
 
     void write(uint16_t address, uint8_t value, uint64_t time_ps) {
@@ -91,6 +102,15 @@ class RegisterShadow {
         settings.pattern_kind = (value(reg::kPatternKind) >> (2 * c)) & 3;
         settings.embedded_enable = (value(reg::kEmbeddedEnable) >> c) & 1;
         return settings;
+    }
+
+    // One register as it stood at an earlier time
+    uint8_t value_at(uint16_t address, uint64_t time_ps) const {
+        uint8_t value = this->value(address);
+        for (auto change = history_.rbegin(); change != history_.rend() && change->time > time_ps; ++change)
+            if (change->address == address)
+                value = change->old_value;
+        return value;
     }
 
     // Port settings as they stood at an earlier time

@@ -27,6 +27,9 @@ extern const ScenarioTable kI2cScenarios;
 // embedded-data packet scenarios
 extern const ScenarioTable kEmbeddedScenarios;
 
+// virtual channel map, timestamp and reset-in-failover scenarios
+extern const ScenarioTable kModeScenarios;
+
 constexpr uint16_t kEmbeddedEnableRegister = 0x0026;
 constexpr uint8_t kEmbeddedData = 0x12;
 

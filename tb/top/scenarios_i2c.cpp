@@ -6,6 +6,7 @@
 
 #include "Vtb_top.h"
 #include "scenarios.h"
+#include "vc_watch.h"
 
 namespace ks {
 
@@ -17,8 +18,8 @@ constexpr uint16_t kClockZero = reg::kTimingClkZero;
 constexpr uint16_t kClockPre = reg::kTimingClkPre;
 constexpr uint16_t kClockPost = reg::kTimingClkPost;
 
-// last byte of port B's PACKETS_ABANDONED, the end of the register map
-constexpr uint16_t kLastRegister = 0x021B;
+// last byte of VC_DROPS of channel 3, the end of the register map
+constexpr uint16_t kLastRegister = 0x030F;
 
 // writes take effect at most 8 reference cycles after SDA rises for the stop
 constexpr uint64_t kStopToEffectPs = 300000;
@@ -70,12 +71,15 @@ std::vector<uint8_t> current_read(Harness& bench, size_t length) {
 class IrqWatch {
   public:
     explicit IrqWatch(Harness& bench) : bench_(bench) {
-        bench.on_step = [this] {
+        auto step_hook = bench.on_step;
+        bench.on_step = [this, step_hook] {
             bool low = !bench_.top().irq_n_seen;
             if (low != low_) {
                 low_ = low;
                 (low ? falls : rises).push_back(bench_.now());
             }
+            if (step_hook)
+                step_hook();
         };
     }
 
@@ -95,16 +99,15 @@ class IrqWatch {
     bool low_ = false;
 };
 
-// Reads and writes joined by repeated starts, as an SoC driver makes them
-void repeated_start(HarnessConfig config) {
-    Harness bench(config);
-    IrqWatch irq(bench);
+// Reads and writes joined by repeated starts, as an SoC driver makes them. The
+// PLL lock bit of IRQ_STATUS must still be set from power-up, with IRQ_ENABLE
+// clear.
+void repeated_start_part(Harness& bench, IrqWatch& irq, const std::string& name, uint8_t port_enable) {
     ResultFile& results = bench.results();
-    const std::string& name = config.name;
     char note[240];
+    uint64_t begin = bench.now();
 
     // identification and a written setting
-    bench.run_for_us(50);
     std::printf("%s: register reads\n", name.c_str());
     std::vector<uint8_t> identification = soc_read(bench, 0x0000, 5);
     run_transfer(bench, {to_bridge(reg::kPatternKind, {0x1B})}, "pattern kind 0x1B");
@@ -113,7 +116,7 @@ void repeated_start(HarnessConfig config) {
                   hex(identification).c_str(), hex(settings).c_str());
     results.check(name + "_soc_read",
                   identification == std::vector<uint8_t>({0x4B, 0x53, 0x01, 0x01, 0x00}) &&
-                      settings == std::vector<uint8_t>({0x0F, 0x00, 0x1B, 0x00, 0x0C}),
+                      settings == std::vector<uint8_t>({0x0F, 0x00, 0x1B, port_enable, 0x0C}),
                   note);
 
     // The PLL lock bit of IRQ_STATUS is set after power-up. Enable it before a
@@ -125,30 +128,38 @@ void repeated_start(HarnessConfig config) {
     I2cTransfer enable = run_transfer(bench, {to_bridge(kIrqEnable, {0x01}), to_bridge(reg::kPatternKind, {0x2D})},
                                       "interrupt enable, repeated start, pattern kind");
     bench.run_for_us(5);
-    uint64_t fall = irq.falls.empty() ? 0 : irq.falls.front();
+    uint64_t fall = 0;
+    for (uint64_t time : irq.falls)
+        if (time >= begin && !fall)
+            fall = time;
+    size_t falls = irq.falls_between(begin, bench.now());
     double after_stop_us = (double(fall) - double(enable.stop_ps)) * 1e-6;
     std::snprintf(note, sizeof note, "IRQ_STATUS 0x%02X, irq_n fell %.3f us after the stop, %zu falls in all",
-                  status[0], fall ? after_stop_us : -1.0, irq.falls.size());
+                  status[0], fall ? after_stop_us : -1.0, falls);
     results.check(name + "_irq_at_stop",
-                  pll_bit && irq.falls.size() == 1 && fall > enable.stop_ps &&
-                      fall < enable.stop_ps + kStopToEffectPs,
-                  note);
+                  pll_bit && falls == 1 && fall > enable.stop_ps && fall < enable.stop_ps + kStopToEffectPs, note);
+}
 
-    results.check(name + "_bus", bench.i2c().error_total() == 0,
-                  std::to_string(bench.i2c().transfers_done) + " transfers, every acknowledge as expected");
+void check_bus(Harness& bench, const std::string& name) {
+    bench.results().check(name + "_bus", bench.i2c().error_total() == 0,
+                          std::to_string(bench.i2c().transfers_done) + " transfers, every acknowledge as expected");
+}
+
+void repeated_start(HarnessConfig config) {
+    Harness bench(config);
+    IrqWatch irq(bench);
+    bench.run_for_us(50);
+    repeated_start_part(bench, irq, config.name, 0x00);
+    check_bus(bench, config.name);
 }
 
 // Writes on both sides of repeated starts, and a read between them. The enable
 // and the clear of the same IRQ_STATUS bit must take effect in one cycle, so
 // irq_n stays high.
-void sr_writes(HarnessConfig config) {
-    Harness bench(config);
-    IrqWatch irq(bench);
+void sr_writes_part(Harness& bench, IrqWatch& irq, const std::string& name) {
     ResultFile& results = bench.results();
-    const std::string& name = config.name;
     char note[240];
 
-    bench.run_for_us(50);
     std::vector<uint8_t> status = soc_read(bench, kIrqStatus, 1);
     run_transfer(bench, {to_bridge(reg::kPatternKind, {0x2D})}, "pattern kind 0x2D");
 
@@ -176,22 +187,24 @@ void sr_writes(HarnessConfig config) {
                   (status[0] & 0x01) && glitches == 0 && interrupt.size() == 2 && (interrupt[0] & 0x01) == 0 &&
                       interrupt[1] == 0x01 && kind == std::vector<uint8_t>({0xE4}),
                   note);
+}
 
-    results.check(name + "_bus", bench.i2c().error_total() == 0,
-                  std::to_string(bench.i2c().transfers_done) + " transfers, every acknowledge as expected");
+void sr_writes(HarnessConfig config) {
+    Harness bench(config);
+    IrqWatch irq(bench);
+    bench.run_for_us(50);
+    sr_writes_part(bench, irq, config.name);
+    check_bus(bench, config.name);
 }
 
 // Stops and starts inside bytes, other device addresses, and reads past the
 // end of the register map
-void bus_errors(HarnessConfig config) {
-    Harness bench(config);
+void bus_errors_part(Harness& bench, const std::string& name) {
     ResultFile& results = bench.results();
-    const std::string& name = config.name;
     char note[240];
 
     // Each part writes the counts it expects, so a part that fails leaves the
     // next ones their own outcome.
-    bench.run_for_us(50);
 
     // stop after k bits of a byte
     for (int bits : {3, 7}) {
@@ -290,16 +303,48 @@ void bus_errors(HarnessConfig config) {
     std::vector<uint8_t> tail = soc_read(bench, kLastRegister - 1, 4);
     std::vector<uint8_t> wrap = soc_read(bench, 0xFFFE, 4);
     std::vector<uint8_t> after = current_read(bench, 1);
-    std::snprintf(note, sizeof note, "0x021A on read %s, 0xFFFE on read %s, then %s from the current address",
+    std::snprintf(note, sizeof note, "0x%04X on read %s, 0xFFFE on read %s, then %s from the current address",
+                  kLastRegister - 1,
                   hex(tail).c_str(), hex(wrap).c_str(), hex(after).c_str());
     results.check(name + "_read_past_end",
                   tail == std::vector<uint8_t>({0x00, 0x00, 0x00, 0x00}) &&
                       wrap == std::vector<uint8_t>({0x00, 0x00, 0x4B, 0x53}) &&
                       after == std::vector<uint8_t>({0x01}),
                   note);
+}
 
-    results.check(name + "_bus", bench.i2c().error_total() == 0,
-                  std::to_string(bench.i2c().transfers_done) + " transfers, every acknowledge as expected");
+void bus_errors(HarnessConfig config) {
+    Harness bench(config);
+    bench.run_for_us(50);
+    bus_errors_part(bench, config.name);
+    check_bus(bench, config.name);
+}
+
+// The three transfer scenarios in turn while all four cameras stream on both
+// ports, the cameras 6 line periods apart. IRQ_ENABLE is cleared between the
+// first two, so that the second again starts from the PLL lock bit alone.
+void streaming(HarnessConfig config) {
+    for (int c = 0; c < 4; ++c)
+        config.cameras[c].start_position = 6.0 * c * kLinePeriods;
+    Harness bench(config);
+    IrqWatch irq(bench);
+    VcWatch watch(bench);
+    const std::string& name = config.name;
+
+    bench.run_for_us(300);
+    bring_up(bench, {0, 1, 2, 3}, 1);
+    bench.run_lines(frame_lines(config));
+
+    repeated_start_part(bench, irq, name + "_repeated_start", 0x03);
+    run_transfer(bench, {to_bridge(kIrqEnable, {0x00})}, "interrupt enable cleared");
+    sr_writes_part(bench, irq, name + "_sr_writes");
+    bus_errors_part(bench, name + "_bus_errors");
+    check_bus(bench, name);
+
+    bench.run_lines(frame_lines(config));
+    uint64_t stop = bench.now();
+    bench.finish_checks();
+    watch.check(name, stop);
 }
 
 }  // namespace
@@ -308,6 +353,7 @@ const ScenarioTable kI2cScenarios = {
     {"i2c_repeated_start", repeated_start},
     {"i2c_sr_writes", sr_writes},
     {"i2c_bus_errors", bus_errors},
+    {"i2c_streaming", streaming},
 };
 
 }  // namespace ks

@@ -221,7 +221,8 @@ int main(int argc, char** argv) {
             config.model_offsets = {std::atoi(argv[++i])};
     }
     ScenarioTable table = kScenarios;
-    for (const ScenarioTable* extra : {&kRegisterScenarios, &kCounterScenarios, &kI2cScenarios, &kEmbeddedScenarios})
+    for (const ScenarioTable* extra : {&kRegisterScenarios, &kCounterScenarios, &kI2cScenarios, &kEmbeddedScenarios,
+                                      &kModeScenarios})
         table.insert(extra->begin(), extra->end());
     auto found = table.find(scenario);
     if (found == table.end()) {

@@ -1,0 +1,726 @@
+// Virtual channel map, timestamp and reset scenarios
+
+#include <algorithm>
+#include <array>
+#include <cstdio>
+#include <functional>
+#include <string>
+#include <vector>
+
+#include "Vtb_top.h"
+#include "scenarios.h"
+#include "vc_watch.h"
+
+namespace ks {
+
+namespace {
+
+// per-port normal map 0, 1, 0, 1 and failover map 2, 3, 0, 1
+constexpr uint8_t kPerPortMap = 0x44;
+constexpr uint8_t kFailoverMap = 0x4E;
+
+// failover map 1, 0, 3, 2 and the normal map with channels 0 and 1 swapped
+constexpr uint8_t kFailoverSwapped = 0xB1;
+constexpr uint8_t kSwapZeroOne = 0xE1;
+
+// The I2C master takes 36 quarter periods for a byte with its acknowledge.
+constexpr double kQuarterPs = 1e12 / 400e3 / 4;
+
+// A read of TIMESTAMP may return the dec counter up to this long before the
+// read of 0x0044.
+constexpr double kTimestampAgeUs = 1.0;
+
+std::string hex(const std::vector<uint8_t>& bytes) {
+    std::string text;
+    char item[4];
+    for (uint8_t byte : bytes) {
+        std::snprintf(item, sizeof item, "%02X", byte);
+        text += (text.empty() ? "" : " ") + std::string(item);
+    }
+    return text.empty() ? "nothing" : text;
+}
+
+uint32_t big_endian(const std::vector<uint8_t>& bytes, size_t at = 0) {
+    return uint32_t(bytes[at]) << 24 | uint32_t(bytes[at + 1]) << 16 | uint32_t(bytes[at + 2]) << 8 | bytes[at + 3];
+}
+
+// Put camera c 6c line periods ahead, so that the frame start ticks of the
+// channels lie apart and the watch can tell each frame's channel by its time
+// as well as its VC. Frames after a dec reset still start together.
+void stagger(HarnessConfig& config) {
+    for (int c = 0; c < 4; ++c)
+        config.cameras[c].start_position = 6.0 * c * kLinePeriods;
+}
+
+// Maps and port-down bits first, then both ports with the reset port map
+void start_streaming(Harness& bench, uint8_t vc_map, uint8_t failover_map, uint8_t port_down) {
+    bench.write_register(reg::kVcMap, vc_map);
+    bench.write_register(reg::kVcMapFailover, failover_map);
+    bench.write_register(reg::kPortDown, port_down);
+    bench.write_register(reg::kPortMap, 0x0C);
+    bench.write_register(reg::kPortEnable, 0x03);
+}
+
+// Run until a frame start arrives on this port and VC, at most two frame periods
+uint64_t next_frame_start(Harness& bench, const VcWatch& watch, const HarnessConfig& config, int port, int vc) {
+    size_t seen = watch.events.size();
+    uint64_t limit = bench.now() + uint64_t(2 * frame_lines(config) * bench.line_us() * 1e6);
+    while (bench.now() < limit) {
+        bench.run_for_us(2);
+        for (size_t k = seen; k < watch.events.size(); ++k) {
+            const VcEvent& event = watch.events[k];
+            if (!event.link_down && event.type == kFrameStart && event.port == port && event.vc == vc)
+                return event.time_ps;
+        }
+        seen = watch.events.size();
+    }
+    return 0;
+}
+
+// One write transfer started now, with the harness's register shadow taking
+// the byte at its end as write_register does, but without waiting for a
+// quiet time. Returns the time at which SDA rose for the stop.
+uint64_t write_now(Harness& bench, uint16_t address, uint8_t value) {
+    bool done = false;
+    uint64_t stop = 0;
+    bench.i2c().write(address, {value}, [&](const I2cTransfer& transfer) {
+        stop = transfer.stop_ps;
+        if (transfer.acknowledged)
+            bench.shadow().write(address, value, transfer.finished_ps);
+        done = true;
+    });
+    while (!done)
+        bench.run_for_us(1);
+    std::printf("wrote 0x%02X to 0x%04X, stop at %.3f us\n", value, address, stop * 1e-6);
+    return stop;
+}
+
+// Duration of a one-byte write from its start to SDA rising for the stop
+constexpr double kWriteToStopPs = (5 + 4 * 36 + 3) * kQuarterPs + 38 * kQuarterPs / 16;
+
+// Releases of rst_dec as the top level shows them
+class DecReleases {
+  public:
+    explicit DecReleases(Harness& bench) : bench_(bench) {
+        auto step_hook = bench.on_step;
+        bench.on_step = [this, step_hook] {
+            bool reset = bench_.top().probe_rst_dec;
+            if (in_reset_ && !reset)
+                times.push_back(bench_.now());
+            in_reset_ = reset;
+            if (step_hook)
+                step_hook();
+        };
+    }
+
+    // dec cycles since the last release before the given time, -1 in reset
+    double cycles_at(uint64_t time_ps, double reference_ppm) const {
+        double period_ps = 1e12 / 81e6 * (1 - reference_ppm * 1e-6);
+        uint64_t release = 0;
+        for (uint64_t release_ps : times)
+            if (release_ps <= time_ps)
+                release = release_ps;
+        return release ? (time_ps - release) / period_ps : -1;
+    }
+
+    std::vector<uint64_t> times;
+
+  private:
+    Harness& bench_;
+    bool in_reset_ = true;
+};
+
+// One TIMESTAMP read: the address phase, a repeated start and four bytes.
+// The held word is copied at the first data byte, which the slave loads after
+// the acknowledge of the read's device byte.
+struct TimestampRead {
+    uint64_t repeated_start = 0;
+    uint64_t loaded = 0;
+    std::vector<uint8_t> bytes;
+    uint32_t value() const { return bytes.size() == 4 ? big_endian(bytes) : 0xFFFFFFFF; }
+};
+
+TimestampRead read_timestamp(Harness& bench, uint16_t address = reg::kTimestamp, size_t count = 4) {
+    TimestampRead read;
+    bool done = false;
+    std::vector<I2cSegment> segments = {I2cSegment::write(reg::kDevice, address), I2cSegment::receive(reg::kDevice, count)};
+    bench.i2c().transfer(segments, [&](const I2cTransfer& transfer) {
+        if (transfer.start_ps.size() >= 2)
+            read.repeated_start = transfer.start_ps[1];
+        if (transfer.segments.size() >= 2)
+            read.bytes = transfer.segments[1].data;
+        done = true;
+    });
+    while (!done)
+        bench.run_for_us(1);
+    read.loaded = read.repeated_start + uint64_t(38 * kQuarterPs);
+    return read;
+}
+
+// The value lies between the dec count at the age bound before the repeated
+// start and the count when the first byte was loaded.
+bool timestamp_fits(const DecReleases& dec, const TimestampRead& read, double reference_ppm, uint32_t value,
+                    std::string& note) {
+    double low = dec.cycles_at(read.repeated_start, reference_ppm) - kTimestampAgeUs * 81;
+    double high = dec.cycles_at(read.loaded, reference_ppm) + 1;
+    char text[160];
+    std::snprintf(text, sizeof text, "0x%08X against %.0f to %.0f dec cycles since the release", value,
+                  std::max(low, 0.0), high);
+    note = text;
+    return read.bytes.size() == 4 && high > 0 && value >= std::max(low, 0.0) && value <= high;
+}
+
+// Frame start ticks after a reset: the first one of each channel that comes
+// once the crossing has restarted, and whether a received frame answers it
+std::array<int, 4> first_decisions(const VcWatch& watch, const VcSorting& sorting, uint64_t from_ps, uint64_t to_ps,
+                                   std::string& listed) {
+    std::array<int, 4> sent{{-1, -1, -1, -1}};
+    char text[80];
+    for (int c = 0; c < 4; ++c) {
+        for (const auto& tick : watch.ticks[c]) {
+            if (tick.first < from_ps || tick.first >= to_ps)
+                continue;
+            sent[c] = watch.not_sent(sorting, c, tick.first, tick.first + 1).empty() ? 1 : 0;
+            std::snprintf(text, sizeof text, " vc%d frame %u at %.3f ms %s;", c, tick.second, tick.first * 1e-9,
+                          sent[c] ? "sent" : "skipped");
+            listed += text;
+            break;
+        }
+    }
+    if (!listed.empty())
+        listed.pop_back();
+    return sent;
+}
+
+// Channels 0 and 2 send their first frame after the reset, 1 and 3 skip it.
+bool split_by_number(const std::array<int, 4>& sent) { return sent == std::array<int, 4>{{1, 0, 1, 0}}; }
+
+// One reset alone while port B carries all four channels with the per-port
+// normal map and the failover map. A setting written while the domain is held
+// must arrive with its first settings after the release, and the settings are
+// read back at once.
+void reset_failover(HarnessConfig config, uint8_t domain, uint16_t address, uint8_t value) {
+    stagger(config);
+    Harness bench(config);
+    DecReleases dec(bench);
+    VcWatch watch(bench);
+    ResultFile& results = bench.results();
+    const std::string& name = config.name;
+    double frame_ps = frame_lines(config) * bench.line_us() * 1e6;
+    char note[300];
+
+    bench.run_for_us(300);
+    std::printf("%s: port A reported down, maps 0x%02X and 0x%02X\n", name.c_str(), kPerPortMap, kFailoverMap);
+    start_streaming(bench, kPerPortMap, kFailoverMap, 0x01);
+    bench.run_lines(2 * frame_lines(config) + 11);
+
+    // aim an sclk reset of the carrying port into a frame that it sends
+    if (domain == reg::kSclkB) {
+        int vc = 0;
+        for (const VcEvent& event : watch.events)
+            if (!event.link_down && event.type == kFrameStart && event.port == 1)
+                vc = event.vc;
+        next_frame_start(bench, watch, config, 1, vc);
+        bench.run_lines(3);
+    }
+
+    // a TIMESTAMP read whose shadow must outlive a dec reset
+    TimestampRead before_reset;
+    if (domain == reg::kDec)
+        before_reset = read_timestamp(bench, reg::kTimestamp, 1);
+
+    uint64_t held_from = bench.now();
+    TimestampRead shadow_in_reset, live_in_reset;
+    bench.soft_reset(domain, [&] {
+        bench.write_register(address, value);
+        if (domain == reg::kDec) {
+            shadow_in_reset = read_timestamp(bench, uint16_t(reg::kTimestamp + 1), 3);
+            live_in_reset = read_timestamp(bench, reg::kTimestamp, 4);
+        }
+    });
+    uint64_t released = bench.now();
+
+    // settings read back in the first transfer after the release
+    std::vector<uint16_t> addresses;
+    for (uint16_t at = reg::kChannelEnable; at <= reg::kVcMapFailover; ++at)
+        addresses.push_back(at);
+    if (address > reg::kVcMapFailover)
+        addresses.push_back(address);
+    std::vector<uint8_t> read = bench.read_bytes(reg::kChannelEnable, 9);
+    if (address > reg::kVcMapFailover)
+        read.push_back(uint8_t(bench.read_register(address)));
+    auto settings_match = [&](uint64_t at, std::string& listed) {
+        bool match = read.size() == addresses.size();
+        for (size_t k = 0; k < addresses.size() && k < read.size(); ++k) {
+            uint8_t expected = at ? bench.shadow().value_at(addresses[k], at) : bench.shadow().value(addresses[k]);
+            match &= read[k] == expected;
+            std::snprintf(note, sizeof note, "%s0x%04X %02X (%02X)", k ? ", " : "", addresses[k], read[k], expected);
+            listed += note;
+        }
+        return match;
+    };
+    std::string listed, unused;
+    bool settings_ok = settings_match(0, listed);
+    results.check(name + "_access_after_reset", settings_ok, "read (written): " + listed);
+    results.check(name + "_access_after_reset_negative", !settings_match(held_from, unused),
+                  "the same bytes against the settings before the write made in reset are rejected");
+
+    // the first TIMESTAMP read after a dec reset
+    TimestampRead after_reset;
+    if (domain == reg::kDec)
+        after_reset = read_timestamp(bench);
+
+    bench.run_lines(3 * frame_lines(config));
+    TimestampRead settled;
+    if (domain == reg::kDec)
+        settled = read_timestamp(bench);
+    uint64_t stop = bench.now();
+    bench.finish_checks();
+    watch.check(name, stop);
+    VcSorting sorting = watch.sorted();
+
+    // Channels with no decision since a dec or byte reset are split by number,
+    // judged on the first frame start that comes a line period after the
+    // release, once the link is up again.
+    if (domain == reg::kDec || domain == reg::kByte) {
+        std::string decisions;
+        uint64_t from = released + uint64_t(bench.line_us() * 4e6);
+        std::array<int, 4> sent = first_decisions(watch, sorting, from, stop - uint64_t(frame_ps), decisions);
+        results.check(name + "_split_after_reset", split_by_number(sent),
+                      "first frame start of each channel after the release:" + decisions);
+        std::array<int, 4> planted = sent;
+        planted[1] = 1;
+        results.check(name + "_split_after_reset_negative", !split_by_number(planted),
+                      "the same decisions with channel 1 sending its first frame are rejected");
+    }
+
+    // A frame that the sclk reset cuts counts as sent, so the channel skips its
+    // next frame and sends the one after.
+    if (domain == reg::kSclkB) {
+        auto judge = [&](const VcSorting& frames, std::string& text) {
+            int cut = 0;
+            bool rule = true;
+            for (const VcFrame& frame : frames.frames) {
+                if (!frame.cut || frame.port != 1 || frame.channel < 0 || frame.end_ps < held_from ||
+                    frame.end_ps > stop)
+                    continue;
+                ++cut;
+                int c = frame.channel;
+                std::vector<uint64_t> after;
+                for (const auto& tick : watch.ticks[c])
+                    if (tick.first > frame.start_ps && tick.first < stop - uint64_t(frame_ps))
+                        after.push_back(tick.first);
+                bool skipped = after.size() >= 2 && !watch.not_sent(frames, c, after[0], after[0] + 1).empty();
+                bool sent = after.size() >= 2 && watch.not_sent(frames, c, after[1], after[1] + 1).empty();
+                rule &= skipped && sent;
+                std::snprintf(note, sizeof note, " vc%d cut at %.3f ms, next frame %s, the one after %s;", c,
+                              frame.end_ps * 1e-9, after.empty() ? "none" : skipped ? "skipped" : "sent",
+                              after.size() < 2 ? "none" : sent ? "sent" : "skipped");
+                text += note;
+            }
+            if (!text.empty())
+                text.pop_back();
+            return cut > 0 && rule;
+        };
+        std::string text, unused_text;
+        results.check(name + "_cut_counts_as_sent", judge(sorting, text),
+                      "frames cut on port B by its sclk reset:" + (text.empty() ? std::string(" none") : text));
+        VcSorting planted = sorting;
+        for (VcFrame& frame : planted.frames)
+            if (frame.cut && frame.port == 1 && frame.end_ps >= held_from && frame.end_ps <= stop && frame.channel >= 0) {
+                for (const auto& tick : watch.ticks[frame.channel])
+                    if (tick.first > frame.start_ps) {
+                        VcFrame extra = frame;
+                        extra.number = tick.second;
+                        extra.start_ps = tick.first + uint64_t(2 * bench.line_us() * 1e6);
+                        extra.cut = false;
+                        planted.frames.push_back(extra);
+                        break;
+                    }
+                break;
+            }
+        results.check(name + "_cut_counts_as_sent_negative", !judge(planted, unused_text),
+                      "the same frames with the next frame of the first cut channel sent are rejected");
+    }
+
+    // TIMESTAMP: a shadow copied before the reset keeps its bytes, the held
+    // word reads 0 in reset, and the counter restarts from 0
+    if (domain == reg::kDec) {
+        uint32_t copied = before_reset.bytes.empty() ? 0 : uint32_t(before_reset.bytes[0]) << 24;
+        std::string live_note, settled_note;
+        bool after_fits = after_reset.bytes.size() == 4 &&
+                          after_reset.value() <= dec.cycles_at(after_reset.loaded, config.ref_ppm) + 1;
+        bool settled_fits = timestamp_fits(dec, settled, config.ref_ppm, settled.value(), settled_note);
+        auto judge = [&](const std::vector<uint8_t>& in_reset, uint32_t after) {
+            return shadow_in_reset.bytes.size() == 3 && !in_reset.empty() &&
+                   std::all_of(in_reset.begin(), in_reset.end(), [](uint8_t b) { return b == 0; }) &&
+                   after_fits && after == after_reset.value() && settled_fits;
+        };
+        std::snprintf(note, sizeof note,
+                      "0x0044 read %s before the reset; in reset 0x0045 to 0x0047 read %s and 0x0044 to 0x0047 %s; "
+                      "after the release 0x%08X (%.0f dec cycles since it), three frame periods later ",
+                      hex(before_reset.bytes).c_str(), hex(shadow_in_reset.bytes).c_str(),
+                      hex(live_in_reset.bytes).c_str(), after_reset.value(),
+                      dec.cycles_at(after_reset.loaded, config.ref_ppm));
+        results.check(name + "_timestamp_across_reset", judge(live_in_reset.bytes, after_reset.value()),
+                      note + settled_note + ", shadow bytes before 0x" + std::to_string(copied >> 24));
+        std::vector<uint8_t> planted = live_in_reset.bytes;
+        if (!planted.empty())
+            planted.back() |= 1;
+        results.check(name + "_timestamp_across_reset_negative", !judge(planted, after_reset.value()),
+                      "the same reads with a counter still running in reset are rejected");
+    }
+}
+
+void reset_dec_failover(HarnessConfig config) { reset_failover(config, reg::kDec, reg::kEmbeddedEnable, 0x0B); }
+void reset_mem_failover(HarnessConfig config) { reset_failover(config, reg::kMem, reg::kPatternEnable, 0x08); }
+void reset_byte_failover(HarnessConfig config) { reset_failover(config, reg::kByte, reg::kVcMapFailover, kFailoverSwapped); }
+void reset_sclk_a_failover(HarnessConfig config) { reset_failover(config, reg::kSclkA, reg::kTimingHsZero, 14); }
+void reset_sclk_b_failover(HarnessConfig config) { reset_failover(config, reg::kSclkB, reg::kTimingHsZero, 12); }
+
+// Channels 0 and 1 swap their VCs on port A while channel 1's frame is open and
+// before channel 0's frame start. Channel 0 then takes VC1, which channel 1's
+// frame still holds, so that frame of channel 0 is dropped whole, once.
+void vc_swap(HarnessConfig config) {
+    const double ahead_lines[4] = {0, 10, 20, 30};
+    for (int c = 0; c < 4; ++c)
+        config.cameras[c].start_position = ahead_lines[c] * kLinePeriods;
+    Harness bench(config);
+    VcWatch watch(bench);
+    ResultFile& results = bench.results();
+    const std::string& name = config.name;
+    double frame_ps = frame_lines(config) * bench.line_us() * 1e6;
+    char note[400];
+
+    bench.run_for_us(300);
+    bench.write_register(reg::kIrqVcEnable, 0x0F);
+    start_streaming(bench, reg::kVcMapReset, reg::kVcMapReset, 0x00);
+    bench.run_lines(1.5 * frame_lines(config));
+    uint32_t dropped_before = bench.read_register(uint16_t(reg::channel_block(0) + reg::kFramesDropped), 4);
+    std::vector<uint8_t> status_before = bench.read_bytes(reg::kIrqVcStatus, 1);
+    bool quiet_before = bench.top().irq_n_seen;
+
+    // swap once channel 1's frame has started on VC1
+    uint64_t start = next_frame_start(bench, watch, config, 0, 1);
+    uint64_t written = write_now(bench, reg::kVcMap, kSwapZeroOne);
+    bool open_one = watch.open_at(watch.sorted(), 1, written);
+    std::printf("%s: channel 1 frame start at %.3f us, swap written at %.3f us\n", name.c_str(), start * 1e-6,
+                written * 1e-6);
+    bench.run_lines(2.2 * frame_lines(config));
+
+    // the drop in VC_DROPS, FRAMES_DROPPED and IRQ_VC_STATUS
+    std::vector<uint8_t> drops = bench.read_bytes(reg::vc_drops(0), 16);
+    uint32_t dropped_after = bench.read_register(uint16_t(reg::channel_block(0) + reg::kFramesDropped), 4);
+    std::vector<uint8_t> status = bench.read_bytes(reg::kIrqVcStatus, 2);
+    bool raised = !bench.top().irq_n_seen;
+    bench.write_register(reg::kIrqVcStatus, 0x0F);
+    std::vector<uint8_t> cleared = bench.read_bytes(reg::kIrqVcStatus, 1);
+    bool released = bench.top().irq_n_seen;
+
+    bench.run_lines(0.5 * frame_lines(config));
+    uint64_t stop = bench.now();
+    bench.finish_checks();
+    watch.check(name, stop);
+
+    // frames of each channel that no received frame answers after the swap
+    VcSorting sorting = watch.sorted();
+    std::array<size_t, 4> missing{};
+    for (int c = 0; c < 4; ++c)
+        missing[c] = watch.not_sent(sorting, c, written, stop - uint64_t(frame_ps)).size();
+    auto judge = [&](const std::array<size_t, 4>& observed) {
+        bool pass = open_one && status_before.size() == 1 && status_before[0] == 0 && quiet_before &&
+                    drops.size() == 16 && status.size() == 2 && cleared.size() == 1;
+        uint8_t expected_bits = 0;
+        for (int c = 0; c < 4 && pass; ++c) {
+            pass &= big_endian(drops, 4 * c) == observed[c];
+            expected_bits |= uint8_t(observed[c] ? 1 << c : 0);
+        }
+        return pass && observed[0] == 1 && dropped_after - dropped_before == observed[0] && status[0] == expected_bits &&
+               status[1] == 0x0F && raised && cleared[0] == 0 && released;
+    };
+    std::snprintf(note, sizeof note,
+                  "channel 1 frame open at the swap %d; VC_DROPS %u %u %u %u, frames not sent %zu %zu %zu %zu; vc0 "
+                  "FRAMES_DROPPED %u to %u; IRQ_VC_STATUS 0x%02X before, 0x%02X after with IRQ_VC_ENABLE 0x%02X, "
+                  "irq_n low %d, 0x%02X and irq_n high %d after writing ones",
+                  open_one, drops.size() == 16 ? big_endian(drops, 0) : 0, drops.size() == 16 ? big_endian(drops, 4) : 0,
+                  drops.size() == 16 ? big_endian(drops, 8) : 0, drops.size() == 16 ? big_endian(drops, 12) : 0,
+                  missing[0], missing[1], missing[2], missing[3], dropped_before, dropped_after,
+                  status_before.empty() ? 0 : status_before[0], status.empty() ? 0 : status[0],
+                  status.size() < 2 ? 0 : status[1], raised, cleared.empty() ? 0 : cleared[0], released);
+    results.check(name + "_vc_drop", judge(missing), note);
+    std::array<size_t, 4> moved = missing;
+    moved[1] += 1;
+    results.check(name + "_vc_drop_negative", !judge(moved),
+                  "the same registers against a dropped frame of channel 1 as well are rejected");
+}
+
+// Channel 0's VC written half a frame before a frame start, at its start
+// entry and just after it. The first applies at that frame, the second at that
+// frame or the next, the third at the next, and a started frame keeps its VC.
+void vc_timing(HarnessConfig config) {
+    stagger(config);
+    Harness bench(config);
+    VcWatch watch(bench);
+    ResultFile& results = bench.results();
+    const std::string& name = config.name;
+    double line_ps = bench.line_us() * 1e6;
+    double frame_ps = frame_lines(config) * line_ps;
+    char note[300];
+
+    bench.run_for_us(300);
+    start_streaming(bench, reg::kVcMapReset, reg::kVcMapReset, 0x00);
+    bench.run_lines(1.5 * frame_lines(config));
+
+    struct Step {
+        uint8_t map;
+        uint64_t stop = 0;
+        uint64_t frame_start = 0;  // channel 0's frame start packet that the write aims at
+    };
+    std::vector<Step> steps = {{0xE6}, {0xE7}, {0xE4}};
+
+    // before: the stop half a frame period ahead of a frame start of channel 0
+    uint64_t start = next_frame_start(bench, watch, config, 0, 0);
+    bench.run_until(start + uint64_t(frame_ps / 2) - uint64_t(kWriteToStopPs));
+    steps[0].stop = write_now(bench, reg::kVcMap, steps[0].map);
+    steps[0].frame_start = next_frame_start(bench, watch, config, 0, 2);
+
+    // at: the stop 2 us ahead of where the next frame start packet will be
+    uint64_t target = steps[0].frame_start + uint64_t(frame_ps) - 2000000;
+    bench.run_until(target - uint64_t(kWriteToStopPs));
+    steps[1].stop = write_now(bench, reg::kVcMap, steps[1].map);
+    bench.run_lines(4);
+
+    // after: once the frame on VC3 has started, which may be one frame later
+    steps[2].frame_start = next_frame_start(bench, watch, config, 0, 3);
+    steps[2].stop = write_now(bench, reg::kVcMap, steps[2].map);
+    bench.run_lines(1.5 * frame_lines(config));
+    uint64_t stop = bench.now();
+    bench.finish_checks();
+    watch.check(name, stop);
+
+    // VC of each frame of channel 0 after the first write, with its tick
+    VcSorting sorting = watch.sorted();
+    struct Seen {
+        const VcFrame* frame;
+        uint64_t tick;
+    };
+    std::vector<Seen> frames;
+    std::string listed;
+    for (const VcFrame& frame : sorting.frames) {
+        if (frame.channel != 0 || frame.start_ps <= steps[0].stop || frame.start_ps >= stop - uint64_t(frame_ps))
+            continue;
+        uint64_t tick = 0;
+        for (const auto& candidate : watch.ticks[0])
+            if (candidate.second == frame.number && candidate.first < frame.start_ps &&
+                candidate.first + uint64_t(4 * line_ps) > frame.start_ps)
+                tick = candidate.first;
+        frames.push_back({&frame, tick});
+        std::snprintf(note, sizeof note, " %u VC%d%s;", frame.number, frame.vc, frame.ended ? "" : " unended");
+        listed += note;
+    }
+
+    // A write before the tick applies to the frame, one between the tick and
+    // the frame start packet to this frame or the next, a later one to the next.
+    auto judge = [&](const std::vector<Step>& plan) {
+        bool pass = frames.size() >= 3;
+        for (const Seen& seen : frames) {
+            int strict = 0, either = 0;
+            for (const Step& step : plan) {
+                strict = step.stop < seen.tick ? step.map & 3 : strict;
+                either = step.stop < seen.frame->start_ps ? step.map & 3 : either;
+            }
+            pass &= seen.tick && seen.frame->ended && (seen.frame->vc == strict || seen.frame->vc == either);
+        }
+        return pass;
+    };
+    std::snprintf(note, sizeof note, "stops before %.3f ms, at %.3f ms (%.1f us ahead of one period after the frame "
+                  "start before), after %.3f ms; channel 0 frames:",
+                  steps[0].stop * 1e-9, steps[1].stop * 1e-9,
+                  (double(steps[0].frame_start) + frame_ps - double(steps[1].stop)) * 1e-6, steps[2].stop * 1e-9);
+    results.check(name + "_vc_at_write", judge(steps), note + listed);
+    std::vector<Step> early = steps;
+    for (Step& step : early)
+        step.stop += uint64_t(frame_ps);
+    results.check(name + "_vc_at_write_negative", !judge(early),
+                  "the same frames against writes one frame period later are rejected");
+}
+
+// A register write aimed 4 line periods after a frame start on a port and VC
+struct MidFrameWrite {
+    uint16_t address;
+    uint8_t value;
+    int port;
+    int vc;
+    uint64_t stop = 0;
+};
+
+void write_mid_frame(Harness& bench, const VcWatch& watch, const HarnessConfig& config, MidFrameWrite& write) {
+    next_frame_start(bench, watch, config, write.port, write.vc);
+    bench.run_lines(4);
+    bench.write_register(write.address, write.value);
+    write.stop = bench.now();
+}
+
+// At least two channels have a frame open at each write, and every frame open
+// at a write ends whole on its port and VC.
+void check_mid_frame(Harness& bench, const VcWatch& watch, const std::string& name,
+                     const std::vector<MidFrameWrite>& writes) {
+    char note[120];
+    auto judge = [&](const VcSorting& sorting, std::string& listed) {
+        bool all = true;
+        for (const MidFrameWrite& write : writes) {
+            int open = 0;
+            std::snprintf(note, sizeof note, " 0x%04X = 0x%02X at %.3f ms:", write.address, write.value,
+                          write.stop * 1e-9);
+            listed += note;
+            for (const VcFrame& frame : sorting.frames) {
+                if (frame.channel < 0 || frame.start_ps > write.stop || (frame.end_ps && frame.end_ps <= write.stop))
+                    continue;
+                ++open;
+                all &= frame.ended && !frame.cut;
+                std::snprintf(note, sizeof note, " vc%d frame %u%s", frame.channel, frame.number,
+                              frame.ended && !frame.cut ? "" : " not ended");
+                listed += note;
+            }
+            listed += ";";
+            all &= open >= 2;
+        }
+        if (!listed.empty())
+            listed.pop_back();
+        return all;
+    };
+    VcSorting sorting = watch.sorted();
+    std::string listed, unused;
+    bench.results().check(name + "_written_mid_frame", judge(sorting, listed),
+                          "frames open at each write, each ending whole:" + listed);
+    for (VcFrame& frame : sorting.frames)
+        if (frame.channel >= 0 && frame.start_ps < writes.front().stop && frame.end_ps > writes.front().stop) {
+            frame.ended = false;
+            break;
+        }
+    bench.results().check(name + "_written_mid_frame_negative", !judge(sorting, unused),
+                          "the same frames with the frame end of one frame open at the first write removed are rejected");
+}
+
+// Every channel and port register but PORT_DOWN written in the middle of
+// frames, each aimed at a frame of channel 0
+void settings_mid_frame(HarnessConfig config) {
+    stagger(config);
+    Harness bench(config);
+    VcWatch watch(bench);
+    const std::string& name = config.name;
+
+    bench.run_for_us(300);
+    start_streaming(bench, reg::kVcMapReset, reg::kVcMapReset, 0x00);
+    bench.run_lines(1.5 * frame_lines(config));
+
+    // PORT_MAP 0x09 moves channel 0 to port B, where it keeps VC0
+    std::vector<MidFrameWrite> writes = {
+        {reg::kVcMap, kPerPortMap, 0, 0},          {reg::kChannelEnable, 0x0D, 0, 0},
+        {reg::kEmbeddedEnable, 0x0B, 0, 0},        {reg::kPortMap, 0x09, 0, 0},
+        {reg::kChannelEnable, 0x0F, 1, 0},         {reg::kEmbeddedEnable, 0x0F, 1, 0},
+        {reg::kVcMapFailover, kFailoverMap, 1, 0}, {reg::kVcMap, reg::kVcMapReset, 1, 0},
+    };
+    for (MidFrameWrite& write : writes) {
+        std::printf("%s: 0x%04X = 0x%02X in a frame\n", name.c_str(), write.address, write.value);
+        write_mid_frame(bench, watch, config, write);
+    }
+    bench.run_lines(1.2 * frame_lines(config));
+    uint64_t stop = bench.now();
+    bench.finish_checks();
+    watch.check(name, stop);
+    check_mid_frame(bench, watch, name, writes);
+}
+
+// Failover entry and exit with the per-port normal map and the failover map,
+// every switch and a failover map change written in the middle of frames
+void vc_failover(HarnessConfig config) {
+    stagger(config);
+    Harness bench(config);
+    VcWatch watch(bench);
+    const std::string& name = config.name;
+
+    bench.run_for_us(300);
+    start_streaming(bench, kPerPortMap, kFailoverMap, 0x00);
+    bench.run_lines(1.5 * frame_lines(config));
+
+    // port A down, the failover map changed, port A up, port B down
+    std::vector<MidFrameWrite> writes = {
+        {reg::kPortDown, 0x01, 0, 0},
+        {reg::kVcMapFailover, kFailoverSwapped, 1, 0},
+        {reg::kPortDown, 0x00, 1, 3},
+        {reg::kPortDown, 0x02, 0, 0},
+    };
+    for (MidFrameWrite& write : writes) {
+        std::printf("%s: 0x%04X = 0x%02X in a frame\n", name.c_str(), write.address, write.value);
+        write_mid_frame(bench, watch, config, write);
+        bench.run_lines(1.2 * frame_lines(config));
+    }
+    uint64_t stop = bench.now();
+    bench.finish_checks();
+    watch.check(name, stop);
+    check_mid_frame(bench, watch, name, writes);
+}
+
+// Live TIMESTAMP reads with the ports off: one coherent value within the age
+// bound, also when the carry into bits 23:16 falls inside the transfer
+void timestamp(HarnessConfig config) {
+    Harness bench(config);
+    DecReleases dec(bench);
+    ResultFile& results = bench.results();
+    const std::string& name = config.name;
+    char note[300];
+
+    bench.run_for_us(200);
+    TimestampRead first = read_timestamp(bench);
+    std::string first_note;
+    bool first_fits = timestamp_fits(dec, first, config.ref_ppm, first.value(), first_note);
+
+    // aim the load of the first byte 20 us ahead of the count reaching 0x10000
+    double period_ps = 1e12 / 81e6 * (1 - config.ref_ppm * 1e-6);
+    uint64_t carry = dec.times.empty() ? 0 : dec.times.back() + uint64_t(65536 * period_ps);
+    double to_load_ps = (5 + 3 * 36 + 5 + 38) * kQuarterPs;
+    if (carry > bench.now() + uint64_t(to_load_ps))
+        bench.run_until(carry - uint64_t(to_load_ps) - 20000000);
+    TimestampRead across = read_timestamp(bench);
+    std::string across_note;
+    bool across_fits = timestamp_fits(dec, across, config.ref_ppm, across.value(), across_note);
+    uint64_t last_byte = across.loaded + uint64_t(3 * 36 * kQuarterPs);
+    bool spans = dec.cycles_at(across.loaded, config.ref_ppm) < 65536 &&
+                 dec.cycles_at(last_byte, config.ref_ppm) > 65536;
+
+    bench.run_lines(2);
+    bench.finish_checks();
+
+    results.check(name + "_timestamp_live", first_fits, first_note);
+    std::snprintf(note, sizeof note, "%s, the count passes 0x10000 %s", across_note.c_str(),
+                  spans ? "between the first and last byte" : "outside the transfer");
+    results.check(name + "_timestamp_carry", across_fits && spans, note);
+
+    // bytes 0x0046 and 0x0047 taken from the live counter when they are sent
+    uint32_t torn = (across.value() & 0xFFFF0000) |
+                    (uint32_t(dec.cycles_at(across.loaded + uint64_t(2 * 36 * kQuarterPs), config.ref_ppm)) & 0xFF00) |
+                    (uint32_t(dec.cycles_at(last_byte, config.ref_ppm)) & 0xFF);
+    std::string unused;
+    bool torn_caught = !timestamp_fits(dec, across, config.ref_ppm, torn, unused);
+    std::snprintf(note, sizeof note, "0x%08X, the low bytes read from the counter as they are sent, is %s", torn,
+                  torn_caught ? "rejected" : "accepted");
+    results.check(name + "_timestamp_carry_negative", spans && torn_caught, note);
+}
+
+}  // namespace
+
+const ScenarioTable kModeScenarios = {
+    {"reset_dec_failover", reset_dec_failover},
+    {"reset_mem_failover", reset_mem_failover},
+    {"reset_byte_failover", reset_byte_failover},
+    {"reset_sclk_a_failover", reset_sclk_a_failover},
+    {"reset_sclk_b_failover", reset_sclk_b_failover},
+    {"vc_swap", vc_swap},
+    {"vc_timing", vc_timing},
+    {"settings_mid_frame", settings_mid_frame},
+    {"vc_failover", vc_failover},
+    {"timestamp", timestamp},
+};
+
+}  // namespace ks
