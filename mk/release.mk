@@ -52,13 +52,14 @@ RELEASE_TARGETS += tb-full
 # frame period on a loaded machine.
 RELEASE_ACCEPTANCE_BUILD := $(RELEASE_BUILD)/acceptance
 RELEASE_ACCEPTANCE_SCENARIOS := bringup unplug failover failover_relock_450 failover_relock_1200 failover_drift
+RELEASE_ACCEPTANCE_SCENARIOS += failover_vcmap failover_reset_dec failover_reset_sclk
 RELEASE_ACCEPTANCE_TIMEOUT := 10800
 RELEASE_ACCEPTANCE_SIM := $(RELEASE_ACCEPTANCE_BUILD)/obj/tb_acceptance
 RELEASE_ACCEPTANCE_SOURCES = $(filter-out %/tb_main.cpp,$(TB_TOP_SOURCES)) $(abspath tb/release/acceptance.cpp)
 
 $(RELEASE_ACCEPTANCE_BUILD)/inputs.stamp: stamp-check
 	@$(STAMP) $@ --stage "acceptance build" --setting "ACTIVE_LINES=360 -j 4" $(TB_STAMP_SETTINGS) $(TB_STAMP_INPUTS) \
-	    tb/release/acceptance.cpp
+	    tb/release/acceptance.cpp tb/release/acceptance_12.cpp
 
 $(RELEASE_ACCEPTANCE_BUILD)/build.status: $(RELEASE_ACCEPTANCE_BUILD)/inputs.stamp
 	@mkdir -p $(RELEASE_ACCEPTANCE_BUILD)

@@ -7,11 +7,13 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <functional>
 #include <map>
 #include <string>
 #include <vector>
 
 #include "../top/harness.h"
+#include "../top/vc_watch.h"
 #include "Vtb_top.h"
 #include "Vtb_top___024root.h"
 #include "ks_coax.h"
@@ -149,6 +151,9 @@ class Recorder {
 
     ChannelRecord& channel(int c) { return channels_[c]; }
 
+    // Channel of a frame start on a port; without it the VC is the channel.
+    std::function<int(int port, const Packet&, uint64_t)> channel_of;
+
     // the dec line-period counter of the frame start stamps, with its fraction
     double stamp_now() const { return *stamp_ + *stamp_cycle_ / 3600.0; }
     const std::vector<PortPacket>& port(int p) const { return ports_[p]; }
@@ -222,6 +227,14 @@ class Recorder {
 
     void receive(int port, const Packet& packet, uint64_t time_ps) {
         int c = packet.virtual_channel & 3;
+        if (channel_of) {
+            int& open = open_channel_[port][c];
+            if (packet.data_type == kFrameStart)
+                open = channel_of(port, packet, time_ps);
+            if (open < 0)
+                return;
+            c = open;
+        }
         ChannelRecord& record = channels_[c];
         int bytes = int(encode_packet(packet).size());
         ports_[port].push_back({time_ps, bytes, c});
@@ -289,6 +302,7 @@ class Recorder {
     const SData* stamp_cycle_;
     ChannelRecord channels_[4];
     std::vector<PortPacket> ports_[2];
+    int open_channel_[2][4] = {{-1, -1, -1, -1}, {-1, -1, -1, -1}};
 };
 
 HarnessConfig drifting(const std::string& name, const std::string& result_path) {
@@ -1315,6 +1329,8 @@ void failover(const std::string& result_path) {
     std::printf("%s: %s\n", name.c_str(), run_time(wall_start, bench).c_str());
 }
 
+void check_port_relock(Harness& bench, Recorder& recorder, const std::string& name, uint64_t returned_ps);
+
 // Port A down from the start, vc0, vc2 and vc3 on stamps 0, 375 and 562.
 // Camera 1 comes back so that it relocks on the given stamp, past three frame periods.
 void failover_relock(const std::string& result_path, int offset) {
@@ -1398,6 +1414,7 @@ void failover_relock(const std::string& result_path, int offset) {
     settings.windows.push_back({down_at + uint64_t(3 * kLinePs), stop, 1});
     settings.stop = stop;
     settings.healthy = 0x0D;
+    check_port_relock(bench, recorder, name, replug_at);
     settings.events.push_back({down_at, 4, "the port-down write"});
     for (int c = 0; c < 4; ++c)
         for (uint64_t time : recorder.channel(c).relock_ps)
@@ -1493,6 +1510,10 @@ void failover_drift(const std::string& result_path) {
     std::printf("%s: %s\n", name.c_str(), run_time(wall_start, bench).c_str());
 }
 
+// Scenarios of release 1.2, compiled as part of this file so that they share
+// the recorder and the balance checks
+#include "acceptance_12.cpp"
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1517,7 +1538,8 @@ int main(int argc, char** argv) {
         failover_relock(result_path, 1200);
     else if (scenario == "failover_drift")
         failover_drift(result_path);
-    else {
+    else if (release_12_scenario(scenario, result_path)) {
+    } else {
         std::fprintf(stderr, "unknown scenario %s\n", scenario.c_str());
         return 2;
     }

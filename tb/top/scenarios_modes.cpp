@@ -167,33 +167,8 @@ bool timestamp_fits(const DecReleases& dec, const TimestampRead& read, double re
     std::snprintf(text, sizeof text, "0x%08X against %.0f to %.0f dec cycles since the release", value,
                   std::max(low, 0.0), high);
     note = text;
-    return read.bytes.size() == 4 && high > 0 && value >= std::max(low, 0.0) && value <= high;
+    return !read.bytes.empty() && high > 0 && value >= std::max(low, 0.0) && value <= high;
 }
-
-// Frame start ticks after a reset: the first one of each channel that comes
-// once the crossing has restarted, and whether a received frame answers it
-std::array<int, 4> first_decisions(const VcWatch& watch, const VcSorting& sorting, uint64_t from_ps, uint64_t to_ps,
-                                   std::string& listed) {
-    std::array<int, 4> sent{{-1, -1, -1, -1}};
-    char text[80];
-    for (int c = 0; c < 4; ++c) {
-        for (const auto& tick : watch.ticks[c]) {
-            if (tick.first < from_ps || tick.first >= to_ps)
-                continue;
-            sent[c] = watch.not_sent(sorting, c, tick.first, tick.first + 1).empty() ? 1 : 0;
-            std::snprintf(text, sizeof text, " vc%d frame %u at %.3f ms %s;", c, tick.second, tick.first * 1e-9,
-                          sent[c] ? "sent" : "skipped");
-            listed += text;
-            break;
-        }
-    }
-    if (!listed.empty())
-        listed.pop_back();
-    return sent;
-}
-
-// Channels 0 and 2 send their first frame after the reset, 1 and 3 skip it.
-bool split_by_number(const std::array<int, 4>& sent) { return sent == std::array<int, 4>{{1, 0, 1, 0}}; }
 
 // One reset alone while port B carries all four channels with the per-port
 // normal map and the failover map. A setting written while the domain is held
@@ -240,6 +215,11 @@ void reset_failover(HarnessConfig config, uint8_t domain, uint16_t address, uint
     });
     uint64_t released = bench.now();
 
+    // the first TIMESTAMP read after a dec reset counts from the release
+    TimestampRead after_reset;
+    if (domain == reg::kDec)
+        after_reset = read_timestamp(bench);
+
     // settings read back in the first transfer after the release
     std::vector<uint16_t> addresses;
     for (uint16_t at = reg::kChannelEnable; at <= reg::kVcMapFailover; ++at)
@@ -265,11 +245,6 @@ void reset_failover(HarnessConfig config, uint8_t domain, uint16_t address, uint
     results.check(name + "_access_after_reset_negative", !settings_match(held_from, unused),
                   "the same bytes against the settings before the write made in reset are rejected");
 
-    // the first TIMESTAMP read after a dec reset
-    TimestampRead after_reset;
-    if (domain == reg::kDec)
-        after_reset = read_timestamp(bench);
-
     bench.run_lines(3 * frame_lines(config));
     TimestampRead settled;
     if (domain == reg::kDec)
@@ -279,13 +254,14 @@ void reset_failover(HarnessConfig config, uint8_t domain, uint16_t address, uint
     watch.check(name, stop);
     VcSorting sorting = watch.sorted();
 
-    // Channels with no decision since a dec or byte reset are split by number,
-    // judged on the first frame start that comes a line period after the
-    // release, once the link is up again.
+    // Channels with no decision since a dec or byte reset are split by number.
+    // After a byte reset the port runs t_init first, so the judged frame start
+    // is the first that comes 4 line periods after the release, when the link
+    // is surely up again.
     if (domain == reg::kDec || domain == reg::kByte) {
         std::string decisions;
-        uint64_t from = released + uint64_t(bench.line_us() * 4e6);
-        std::array<int, 4> sent = first_decisions(watch, sorting, from, stop - uint64_t(frame_ps), decisions);
+        uint64_t from = released + (domain == reg::kByte ? uint64_t(bench.line_us() * 4e6) : 0);
+        std::array<int, 4> sent = watch.first_decisions(sorting, from, stop - uint64_t(frame_ps), decisions);
         results.check(name + "_split_after_reset", split_by_number(sent),
                       "first frame start of each channel after the release:" + decisions);
         std::array<int, 4> planted = sent;
@@ -297,78 +273,46 @@ void reset_failover(HarnessConfig config, uint8_t domain, uint16_t address, uint
     // A frame that the sclk reset cuts counts as sent, so the channel skips its
     // next frame and sends the one after.
     if (domain == reg::kSclkB) {
-        auto judge = [&](const VcSorting& frames, std::string& text) {
-            int cut = 0;
-            bool rule = true;
-            for (const VcFrame& frame : frames.frames) {
-                if (!frame.cut || frame.port != 1 || frame.channel < 0 || frame.end_ps < held_from ||
-                    frame.end_ps > stop)
-                    continue;
-                ++cut;
-                int c = frame.channel;
-                std::vector<uint64_t> after;
-                for (const auto& tick : watch.ticks[c])
-                    if (tick.first > frame.start_ps && tick.first < stop - uint64_t(frame_ps))
-                        after.push_back(tick.first);
-                bool skipped = after.size() >= 2 && !watch.not_sent(frames, c, after[0], after[0] + 1).empty();
-                bool sent = after.size() >= 2 && watch.not_sent(frames, c, after[1], after[1] + 1).empty();
-                rule &= skipped && sent;
-                std::snprintf(note, sizeof note, " vc%d cut at %.3f ms, next frame %s, the one after %s;", c,
-                              frame.end_ps * 1e-9, after.empty() ? "none" : skipped ? "skipped" : "sent",
-                              after.size() < 2 ? "none" : sent ? "sent" : "skipped");
-                text += note;
-            }
-            if (!text.empty())
-                text.pop_back();
-            return cut > 0 && rule;
-        };
         std::string text, unused_text;
-        results.check(name + "_cut_counts_as_sent", judge(sorting, text),
+        bool rule = watch.cut_counts_as_sent(sorting, 1, held_from, stop, text);
+        results.check(name + "_cut_counts_as_sent", rule,
                       "frames cut on port B by its sclk reset:" + (text.empty() ? std::string(" none") : text));
-        VcSorting planted = sorting;
-        for (VcFrame& frame : planted.frames)
-            if (frame.cut && frame.port == 1 && frame.end_ps >= held_from && frame.end_ps <= stop && frame.channel >= 0) {
-                for (const auto& tick : watch.ticks[frame.channel])
-                    if (tick.first > frame.start_ps) {
-                        VcFrame extra = frame;
-                        extra.number = tick.second;
-                        extra.start_ps = tick.first + uint64_t(2 * bench.line_us() * 1e6);
-                        extra.cut = false;
-                        planted.frames.push_back(extra);
-                        break;
-                    }
-                break;
-            }
-        results.check(name + "_cut_counts_as_sent_negative", !judge(planted, unused_text),
+        VcSorting planted = watch.with_frame_after_cut(sorting, 1, held_from, stop);
+        results.check(name + "_cut_counts_as_sent_negative", !watch.cut_counts_as_sent(planted, 1, held_from, stop, unused_text),
                       "the same frames with the next frame of the first cut channel sent are rejected");
     }
 
     // TIMESTAMP: a shadow copied before the reset keeps its bytes, the held
     // word reads 0 in reset, and the counter restarts from 0
     if (domain == reg::kDec) {
-        uint32_t copied = before_reset.bytes.empty() ? 0 : uint32_t(before_reset.bytes[0]) << 24;
-        std::string live_note, settled_note;
-        bool after_fits = after_reset.bytes.size() == 4 &&
-                          after_reset.value() <= dec.cycles_at(after_reset.loaded, config.ref_ppm) + 1;
+        std::string shadow_note, after_note, settled_note, unused_note;
+        bool after_fits = timestamp_fits(dec, after_reset, config.ref_ppm, after_reset.value(), after_note);
         bool settled_fits = timestamp_fits(dec, settled, config.ref_ppm, settled.value(), settled_note);
-        auto judge = [&](const std::vector<uint8_t>& in_reset, uint32_t after) {
-            return shadow_in_reset.bytes.size() == 3 && !in_reset.empty() &&
-                   std::all_of(in_reset.begin(), in_reset.end(), [](uint8_t b) { return b == 0; }) &&
-                   after_fits && after == after_reset.value() && settled_fits;
+        auto judge = [&](const std::vector<uint8_t>& shadow, const std::vector<uint8_t>& in_reset, std::string& text) {
+            bool complete = before_reset.bytes.size() == 1 && shadow.size() == 3 && in_reset.size() == 4;
+            uint32_t kept = complete ? uint32_t(before_reset.bytes[0]) << 24 | uint32_t(shadow[0]) << 16 |
+                                           uint32_t(shadow[1]) << 8 | shadow[2]
+                                     : 0;
+            bool shadow_fits = complete && timestamp_fits(dec, before_reset, config.ref_ppm, kept, text);
+            return shadow_fits && std::all_of(in_reset.begin(), in_reset.end(), [](uint8_t b) { return b == 0; }) &&
+                   after_fits && settled_fits;
         };
-        std::snprintf(note, sizeof note,
-                      "0x0044 read %s before the reset; in reset 0x0045 to 0x0047 read %s and 0x0044 to 0x0047 %s; "
-                      "after the release 0x%08X (%.0f dec cycles since it), three frame periods later ",
-                      hex(before_reset.bytes).c_str(), hex(shadow_in_reset.bytes).c_str(),
-                      hex(live_in_reset.bytes).c_str(), after_reset.value(),
-                      dec.cycles_at(after_reset.loaded, config.ref_ppm));
-        results.check(name + "_timestamp_across_reset", judge(live_in_reset.bytes, after_reset.value()),
-                      note + settled_note + ", shadow bytes before 0x" + std::to_string(copied >> 24));
-        std::vector<uint8_t> planted = live_in_reset.bytes;
-        if (!planted.empty())
-            planted.back() |= 1;
-        results.check(name + "_timestamp_across_reset_negative", !judge(planted, after_reset.value()),
-                      "the same reads with a counter still running in reset are rejected");
+        bool passed = judge(shadow_in_reset.bytes, live_in_reset.bytes, shadow_note);
+        std::snprintf(note, sizeof note, "in reset 0x0045 to 0x0047 read %s and 0x0044 to 0x0047 %s; ",
+                      hex(shadow_in_reset.bytes).c_str(), hex(live_in_reset.bytes).c_str());
+        results.check(name + "_timestamp_across_reset", passed,
+                      "the word of the read before the reset " + shadow_note + "; " + note + "after the release " +
+                          after_note + "; three frame periods later " + settled_note);
+        std::vector<uint8_t> running = live_in_reset.bytes;
+        if (!running.empty())
+            running.back() |= 1;
+        std::vector<uint8_t> emptied(3, 0);
+        bool running_caught = !judge(shadow_in_reset.bytes, running, unused_note);
+        bool emptied_caught = !judge(emptied, live_in_reset.bytes, unused_note);
+        results.check(name + "_timestamp_across_reset_negative", running_caught && emptied_caught,
+                      std::string("the same reads with a counter still running in reset are ") +
+                          (running_caught ? "rejected" : "accepted") + ", with the shadow emptied by the reset " +
+                          (emptied_caught ? "rejected" : "accepted"));
     }
 }
 
@@ -591,8 +535,8 @@ void check_mid_frame(Harness& bench, const VcWatch& watch, const std::string& na
     };
     VcSorting sorting = watch.sorted();
     std::string listed, unused;
-    bench.results().check(name + "_written_mid_frame", judge(sorting, listed),
-                          "frames open at each write, each ending whole:" + listed);
+    bool open = judge(sorting, listed);
+    bench.results().check(name + "_written_mid_frame", open, "frames open at each write, each ending whole:" + listed);
     for (VcFrame& frame : sorting.frames)
         if (frame.channel >= 0 && frame.start_ps < writes.front().stop && frame.end_ps > writes.front().stop) {
             frame.ended = false;

@@ -127,32 +127,43 @@ VcWatch::VcWatch(Harness& bench) : bench_(bench) {
 // and the packet can wait behind a few packets of other channels. The
 // registers at either end of that window, or when the packet arrived, may
 // give the port and VC.
-bool VcWatch::fits(int c, uint64_t tick_ps, const VcFrame& frame, uint8_t planted_vc) const {
+bool VcWatch::fits(int c, uint64_t tick_ps, int port, int vc, uint64_t time_ps, uint8_t planted_vc) const {
     double line_ps = bench_.line_us() * 1e6;
-    if (frame.start_ps < tick_ps + uint64_t(0.5 * line_ps) || frame.start_ps > tick_ps + uint64_t(4 * line_ps))
+    if (time_ps < tick_ps + uint64_t(0.5 * line_ps) || time_ps > tick_ps + uint64_t(4 * line_ps))
         return false;
     const RegisterShadow& shadow = bench_.shadow();
-    for (uint64_t at : {tick_ps + uint64_t(line_ps) - 5000000, tick_ps + uint64_t(3 * line_ps) + 5000000, frame.start_ps}) {
+    for (uint64_t at : {tick_ps + uint64_t(line_ps) - 5000000, tick_ps + uint64_t(3 * line_ps) + 5000000, time_ps}) {
         uint8_t down = shadow.value_at(reg::kPortDown, at);
-        int port = effective_port(shadow.value_at(reg::kPortMap, at), down, c);
-        int vc = frame_vc(shadow.value_at(reg::kVcMap, at), shadow.value_at(reg::kVcMapFailover, at), down, c);
-        if (port == frame.port && (vc ^ (planted_vc & 3)) == frame.vc)
+        int expected_port = effective_port(shadow.value_at(reg::kPortMap, at), down, c);
+        int expected_vc = frame_vc(shadow.value_at(reg::kVcMap, at), shadow.value_at(reg::kVcMapFailover, at), down, c);
+        if (expected_port == port && (expected_vc ^ (planted_vc & 3)) == vc)
             return true;
     }
     return false;
 }
 
+int VcWatch::channel_of(int port, int vc, uint16_t number, uint64_t time_ps, uint8_t planted_vc) const {
+    uint64_t window_ps = uint64_t(4 * bench_.line_us() * 1e6);
+    int channel = -1;
+    for (int c = 0; c < 4; ++c) {
+        bool found = false;
+        for (auto tick = ticks[c].rbegin(); tick != ticks[c].rend() && !found; ++tick) {
+            if (tick->first >= time_ps)
+                continue;
+            if (tick->first + window_ps < time_ps)
+                break;
+            found = tick->second == number && fits(c, tick->first, port, vc, time_ps, planted_vc);
+        }
+        if (found)
+            channel = channel == -1 ? c : -2;
+    }
+    return channel;
+}
+
 VcSorting VcWatch::sorted(uint8_t planted_vc) const {
     VcSorting sorting = sort_frames(events);
-    for (VcFrame& frame : sorting.frames) {
-        for (int c = 0; c < 4; ++c) {
-            bool found = false;
-            for (const auto& tick : ticks[c])
-                found |= tick.second == frame.number && fits(c, tick.first, frame, planted_vc);
-            if (found)
-                frame.channel = frame.channel == -1 ? c : -2;
-        }
-    }
+    for (VcFrame& frame : sorting.frames)
+        frame.channel = channel_of(frame.port, frame.vc, frame.number, frame.start_ps, planted_vc);
     return sorting;
 }
 
@@ -259,6 +270,73 @@ void VcWatch::check(const std::string& name, uint64_t stop_ps) {
     size_t wrong = unmatched(sorted(0xFF), unused);
     results.check(name + "_vc_map_negative", wrong > 0,
                   "the same frames against maps with every VC inverted: " + std::to_string(wrong) + " rejected");
+}
+
+std::array<int, 4> VcWatch::first_decisions(const VcSorting& sorting, uint64_t from_ps, uint64_t to_ps,
+                                            std::string& listed) const {
+    std::array<int, 4> sent{{-1, -1, -1, -1}};
+    char text[80];
+    for (int c = 0; c < 4; ++c) {
+        for (const auto& tick : ticks[c]) {
+            if (tick.first < from_ps || tick.first >= to_ps)
+                continue;
+            sent[c] = not_sent(sorting, c, tick.first, tick.first + 1).empty() ? 1 : 0;
+            std::snprintf(text, sizeof text, " vc%d frame %u at %.3f ms %s;", c, tick.second, tick.first * 1e-9,
+                          sent[c] ? "sent" : "skipped");
+            listed += text;
+            break;
+        }
+    }
+    if (!listed.empty())
+        listed.pop_back();
+    return sent;
+}
+
+bool VcWatch::cut_counts_as_sent(const VcSorting& sorting, int port, uint64_t from_ps, uint64_t to_ps,
+                                 std::string& listed) const {
+    int cut = 0;
+    bool rule = true;
+    char text[160];
+    for (const VcFrame& frame : sorting.frames) {
+        if (!frame.cut || frame.port != port || frame.channel < 0 || frame.end_ps < from_ps || frame.end_ps > to_ps)
+            continue;
+        ++cut;
+        int c = frame.channel;
+        std::vector<uint64_t> after;
+        for (const auto& tick : ticks[c])
+            if (tick.first > frame.start_ps && tick.first + uint64_t(4 * bench_.line_us() * 1e6) < to_ps)
+                after.push_back(tick.first);
+        bool skipped = after.size() >= 2 && !not_sent(sorting, c, after[0], after[0] + 1).empty();
+        bool sent = after.size() >= 2 && not_sent(sorting, c, after[1], after[1] + 1).empty();
+        rule &= skipped && sent;
+        std::snprintf(text, sizeof text, " vc%d frame %u cut at %.3f ms, next frame %s, the one after %s;", c,
+                      frame.number, frame.end_ps * 1e-9, after.empty() ? "none" : skipped ? "skipped" : "sent",
+                      after.size() < 2 ? "none" : sent ? "sent" : "skipped");
+        listed += text;
+    }
+    if (!listed.empty())
+        listed.pop_back();
+    return cut > 0 && rule;
+}
+
+VcSorting VcWatch::with_frame_after_cut(const VcSorting& sorting, int port, uint64_t from_ps, uint64_t to_ps) const {
+    VcSorting planted = sorting;
+    for (const VcFrame& frame : sorting.frames) {
+        if (!frame.cut || frame.port != port || frame.channel < 0 || frame.end_ps < from_ps || frame.end_ps > to_ps)
+            continue;
+        for (const auto& tick : ticks[frame.channel])
+            if (tick.first > frame.start_ps) {
+                VcFrame extra = frame;
+                extra.number = tick.second;
+                extra.start_ps = tick.first + uint64_t(2 * bench_.line_us() * 1e6);
+                extra.cut = false;
+                extra.ended = true;
+                planted.frames.push_back(extra);
+                break;
+            }
+        break;
+    }
+    return planted;
 }
 
 }  // namespace ks

@@ -60,6 +60,10 @@ class VcWatch {
     // every expected VC.
     VcSorting sorted(uint8_t planted_vc = 0) const;
 
+    // Channel of a frame start seen on a port and VC, -1 when none fits and -2
+    // when several do
+    int channel_of(int port, int vc, uint16_t number, uint64_t time_ps, uint8_t planted_vc = 0) const;
+
     // frame start ticks of channel c in a window that no received frame answers
     std::vector<uint64_t> not_sent(const VcSorting& sorting, int c, uint64_t from_ps, uint64_t to_ps) const;
 
@@ -70,12 +74,30 @@ class VcWatch {
     // on the port and VC of the maps, each with its negative
     void check(const std::string& name, uint64_t stop_ps);
 
+    // The first frame start tick of each channel in a window, and whether a
+    // received frame answers it: 1 sent, 0 skipped, -1 no tick
+    std::array<int, 4> first_decisions(const VcSorting& sorting, uint64_t from_ps, uint64_t to_ps,
+                                       std::string& listed) const;
+
+    // Every frame that a link loss of the port cuts between from_ps and to_ps
+    // counts as sent: its channel skips the next frame and sends the one after.
+    // Fails when no frame was cut.
+    bool cut_counts_as_sent(const VcSorting& sorting, int port, uint64_t from_ps, uint64_t to_ps,
+                            std::string& listed) const;
+
+    // A copy of the sorting in which the first frame cut as above is followed
+    // by a sent frame, for the negative case
+    VcSorting with_frame_after_cut(const VcSorting& sorting, int port, uint64_t from_ps, uint64_t to_ps) const;
+
   private:
-    bool fits(int c, uint64_t tick_ps, const VcFrame& frame, uint8_t planted_vc) const;
+    bool fits(int c, uint64_t tick_ps, int port, int vc, uint64_t time_ps, uint8_t planted_vc) const;
 
     Harness& bench_;
     std::array<bool, 2> running_{};
 };
+
+// Channels 0 and 2 send their first frame after a reset, 1 and 3 skip it.
+inline bool split_by_number(const std::array<int, 4>& sent) { return sent == std::array<int, 4>{{1, 0, 1, 0}}; }
 
 // Port and VC that the registers give channel c's next frame, -1 for no port
 int effective_port(uint8_t port_map, uint8_t port_down, int c);
