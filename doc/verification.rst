@@ -294,9 +294,10 @@ Top-level scenarios
 Every scenario is one target ``tb_<scenario>`` of the same Verilator build of
 ``kingsnake_top`` with ``ACTIVE_LINES`` = 8 (a frame of 46 line periods,
 2.04 ms) at full width. ``mk/tb.mk`` holds the first fourteen,
-``mk/regtests.mk`` the register, embedded-data and I2C scenarios and
+``mk/regtests.mk`` the register, embedded-data and I2C scenarios,
 ``mk/countertests.mk`` the channel enable, full port and late line
-scenarios. At the end of each scenario both ports are disabled,
+scenarios, and ``mk/modetests.mk`` those of the virtual channel maps, the
+timestamp, the resets in failover and the streaming I2C transfers. At the end of each scenario both ports are disabled,
 which must show the clock lane's exit, and the counters are read over I2C.
 These checks are made in every scenario.
 
@@ -409,7 +410,7 @@ Scenario             Case                                                       
                      The enable and the clear of one ``IRQ_STATUS`` bit take
                      effect in one cycle, so ``irq_n`` stays high
 ``i2c_bus_errors``   stops and starts inside written, address, device and read    I2C transfers
-                     bytes, other device addresses, reads past 0x021B and the
+                     bytes, other device addresses, reads past 0x030F and the
                      wrap to 0x0000
 ==================== ============================================================ ==============
 
@@ -417,6 +418,113 @@ In ``port_counters`` the sclk reset is placed 3 us into a line burst in the
 middle of a frame, and the scenario runs 1.5 frame periods on after it, so
 that the frame after the cut one ends. Only the port A underflow bit may be
 set around that reset.
+
+Virtual channels and resets in failover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scenarios of ``mk/modetests.mk`` also sort both ports by virtual channel
+as an SoC receiver would (``tb/top/vc_watch.cpp``). A frame is open on its
+port and VC from its frame start to its frame end, or until the port's clock
+lane leaves HS. The watch finds each frame's channel from its port, VC and
+frame number and the registers in force one and three line periods after
+that channel's frame start tick, or when the packet arrived. Camera c is
+placed 6c line periods ahead, so that the channels' ticks lie apart and a
+frame is never taken for that of another channel with the same number. The
+frames that start together after a dec reset are told apart by their VC
+alone. Two checks are added to every scenario of this group.
+
+================== ================================================= =================================
+Check              Passes when                                       Negative case
+================== ================================================= =================================
+``vc_open_once``   no frame start comes on a VC already open on its  a frame start planted inside a
+                   port, and no packet on a VC without an open frame whole frame, and a line after its
+                                                                     end
+``vc_map``         every frame is on the port and VC that exactly    the same frames against maps
+                   one channel's maps give it, or that two could     with every VC inverted
+                   give it
+================== ================================================= =================================
+
+In the reset scenarios port A is reported down, so port B decimates all four
+channels, with ``VC_MAP`` at 0x44 (VC 0 and 1 on each port) and
+``VC_MAP_FAILOVER`` at 0x4E (channels 0 to 3 on VC 2, 3, 0 and 1). The soft
+reset comes two frame periods and 11 line periods after the ports start. One
+setting is written while the domain is held, and 0x0020 to 0x0028 and that
+setting are read back in the first transfer after the release.
+
+=========================== ============================================================ ==========
+Scenario                    Case                                                         Covers
+=========================== ============================================================ ==========
+``reset_dec_failover``      ``EMBEDDED_ENABLE`` 0x0B written in reset. 0x0044 read       R7, R19,
+                            before the reset, 0x0045 to 0x0047 and then 0x0044 to        timestamp
+                            0x0047 read in it, ``TIMESTAMP`` read first after the
+                            release and three frame periods later
+``reset_mem_failover``      ``PATTERN_ENABLE`` 0x08 written in reset                     R7
+``reset_byte_failover``     ``VC_MAP_FAILOVER`` 0xB1 (VC 1, 0, 3 and 2) written in       R7, R19
+                            reset
+``reset_sclk_a_failover``   ``T_HS_ZERO`` 14 written in reset, the port that is          R7
+                            reported down
+``reset_sclk_b_failover``   ``T_HS_ZERO`` 12 written in reset, the reset aimed 3 line    R7, R19
+                            periods into a frame that port B sends
+``vc_swap``                 cameras 0, 10, 20 and 30 line periods ahead, identity maps.  R18
+                            ``VC_MAP`` 0xE1 swaps channels 0 and 1 as soon as channel
+                            1's frame start arrives on VC1, 10 line periods before
+                            channel 0's tick
+``vc_timing``               channel 0's VC written as 2 half a frame period before its   R18
+                            frame start, as 3 with the stop 2 us ahead of where its
+                            next frame start packet will be, and as 0 just after that
+                            packet
+``vc_failover``             maps 0x44 and 0x4E, then ``PORT_DOWN`` 0x01,                 R18
+                            ``VC_MAP_FAILOVER`` 0xB1, ``PORT_DOWN`` 0x00 and
+                            ``PORT_DOWN`` 0x02, each 4 line periods after a frame start
+                            and 1.2 frame periods apart
+``settings_mid_frame``      ``VC_MAP`` 0x44, ``CH_ENABLE`` 0x0D, ``EMBEDDED_ENABLE``     V5
+                            0x0B, ``PORT_MAP`` 0x09, ``CH_ENABLE`` 0x0F,
+                            ``EMBEDDED_ENABLE`` 0x0F, ``VC_MAP_FAILOVER`` 0x4E and
+                            ``VC_MAP`` 0xE4, each 4 line periods after a frame start of
+                            channel 0
+``timestamp``               ports off, ``TIMESTAMP`` read 200 us after power-up and      timestamp
+                            across the count reaching 0x10000
+``i2c_streaming``           cameras 6 line periods apart on both ports, then the         I2C
+                            transfers of ``i2c_repeated_start``, ``i2c_sr_writes`` and   transfers
+                            ``i2c_bus_errors`` in turn, ``IRQ_ENABLE`` cleared between
+                            the first two
+=========================== ============================================================ ==========
+
+A ``TIMESTAMP`` value is judged against the count of 81 MHz cycles, on the
+detuned reference, since the harness last saw ``rst_dec`` released. It must
+lie between the count 1 us before the read's repeated start and the count
+when the slave loads the first byte, 38 quarter periods of SCL after the
+repeated start. The carry from bits 7:0 falls inside every four-byte read.
+
+=============================== ====================================================== ======================================
+Check                           Passes when                                            Negative case
+=============================== ====================================================== ======================================
+``_access_after_reset``         every byte read back as written, the one written in    the same bytes against the settings
+                                reset included                                         before that write
+``_split_after_reset``          on the first frame start of each channel after a dec   channel 1 sending its first frame
+                                release, or 4 line periods after a byte release,
+                                channels 0 and 2 send and 1 and 3 skip
+``_cut_counts_as_sent``         every frame that port B's sclk reset cuts is followed  the next frame of the first cut
+                                by a skipped frame of its channel and then a sent one  channel sent
+``_timestamp_across_reset``     the shadow copied before the reset holds a word in     a counter still running in reset,
+                                that read's window, the held word reads 0 in reset,    and the shadow emptied by the reset
+                                and both reads after the release fit their windows
+``vc_swap_vc_drop``             exactly one frame of channel 0 is not sent, and        the same registers against a
+                                ``VC_DROPS`` equals the frames not sent of each        dropped frame of channel 1 as well
+                                channel. ``FRAMES_DROPPED`` of channel 0 rises by one,
+                                ``IRQ_VC_STATUS`` reads 0x01 with ``irq_n`` low and 0
+                                with it high after ones are written
+``vc_timing_vc_at_write``       a write before the tick applies to that frame, one     writes one frame period later
+                                between the tick and the frame start packet to that
+                                frame or the next, a later one to the next, and every
+                                frame ends on its VC
+``_written_mid_frame``          at least two channels have a frame open at each       one frame end removed
+                                write, and each of those frames ends whole
+``timestamp_timestamp_live``    the value fits its window                              the value of a counter started 1 ms
+                                                                                       before the release
+``timestamp_timestamp_carry``   a read whose bytes span the count reaching 0x10000     bytes 0x0046 and 0x0047 taken from
+                                fits its window                                        the counter as they are sent
+=============================== ====================================================== ======================================
 
 Unit benches
 ------------

@@ -637,6 +637,10 @@ void timestamp(HarnessConfig config) {
     bench.finish_checks();
 
     results.check(name + "_timestamp_live", first_fits, first_note);
+    std::string unused;
+    results.check(name + "_timestamp_live_negative",
+                  !timestamp_fits(dec, first, config.ref_ppm, first.value() + 81000, unused),
+                  "the same value from a counter started 1 ms before the release is rejected");
     std::snprintf(note, sizeof note, "%s, the count passes 0x10000 %s", across_note.c_str(),
                   spans ? "between the first and last byte" : "outside the transfer");
     results.check(name + "_timestamp_carry", across_fits && spans, note);
@@ -645,7 +649,6 @@ void timestamp(HarnessConfig config) {
     uint32_t torn = (across.value() & 0xFFFF0000) |
                     (uint32_t(dec.cycles_at(across.loaded + uint64_t(2 * 36 * kQuarterPs), config.ref_ppm)) & 0xFF00) |
                     (uint32_t(dec.cycles_at(last_byte, config.ref_ppm)) & 0xFF);
-    std::string unused;
     bool torn_caught = !timestamp_fits(dec, across, config.ref_ppm, torn, unused);
     std::snprintf(note, sizeof note, "0x%08X, the low bytes read from the counter as they are sent, is %s", torn,
                   torn_caught ? "rejected" : "accepted");

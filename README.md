@@ -173,9 +173,11 @@ keeps them visible in every run without failing CI or the release.
     lanes and 380.5 ns on the clock lanes. Other counts rest on the clamped
     read-back, because a two-state simulation cannot tell LP-00 from HS-0.
 13. The I2C transfer scenarios (`tb_i2c_repeated_start`, `tb_i2c_sr_writes`,
-    `tb_i2c_bus_errors`) run with both ports disabled, so none of their
-    repeated starts, cut bytes or transfers to other devices meets camera
-    traffic.
+    `tb_i2c_bus_errors`) run with both ports disabled, and `tb_i2c_streaming`
+    runs the same transfers with all four cameras streaming on both ports.
+    The planted copy of the I2C slave (`tb_i2c_planted`) is run only on the
+    quiet form, because its unoptimized build would take several minutes
+    for the streaming one.
 14. No test has more than eight line SRAM entries waiting to be retired (about
     three bare frame ends behind full slots), the case for which the line
     flags were widened.
