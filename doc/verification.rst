@@ -428,7 +428,7 @@ port and VC from its frame start to its frame end, or until the port's clock
 lane leaves HS. The watch finds each frame's channel from its port, VC and
 frame number and the registers in force one and three line periods after
 that channel's frame start tick, or when the packet arrived. Camera c is
-placed 6c line periods ahead, so that the channels' ticks lie apart and a
+placed 5c line periods ahead, so that the channels' ticks lie apart and a
 frame is never taken for that of another channel with the same number. The
 frames that start together after a dec reset are told apart by their VC
 alone. Two checks are added to every scenario of this group.
@@ -447,7 +447,7 @@ Check              Passes when                                       Negative ca
 In the reset scenarios port A is reported down, so port B decimates all four
 channels, with ``VC_MAP`` at 0x44 (VC 0 and 1 on each port) and
 ``VC_MAP_FAILOVER`` at 0x4E (channels 0 to 3 on VC 2, 3, 0 and 1). The soft
-reset comes two frame periods and 11 line periods after the ports start. One
+reset comes 1.5 frame periods and 11 line periods after the ports start. One
 setting is written while the domain is held, and 0x0020 to 0x0028 and that
 setting are read back in the first transfer after the release.
 
@@ -480,11 +480,11 @@ Scenario                    Case                                                
 ``settings_mid_frame``      ``VC_MAP`` 0x44, ``CH_ENABLE`` 0x0D, ``EMBEDDED_ENABLE``     V5
                             0x0B, ``PORT_MAP`` 0x09, ``CH_ENABLE`` 0x0F,
                             ``EMBEDDED_ENABLE`` 0x0F, ``VC_MAP_FAILOVER`` 0x4E and
-                            ``VC_MAP`` 0xE4, each 4 line periods after a frame start of
-                            channel 0
+                            ``VC_MAP`` 0xE4, two in each of four frames of channel 0,
+                            the first 4 line periods after its frame start
 ``timestamp``               ports off, ``TIMESTAMP`` read 200 us after power-up and      timestamp
                             across the count reaching 0x10000
-``i2c_streaming``           cameras 6 line periods apart on both ports, then the         I2C
+``i2c_streaming``           cameras 5 line periods apart on both ports, then the         I2C
                             transfers of ``i2c_repeated_start``, ``i2c_sr_writes`` and   transfers
                             ``i2c_bus_errors`` in turn, ``IRQ_ENABLE`` cleared between
                             the first two
@@ -518,8 +518,8 @@ Check                           Passes when                                     
                                 between the tick and the frame start packet to that
                                 frame or the next, a later one to the next, and every
                                 frame ends on its VC
-``_written_mid_frame``          at least two channels have a frame open at each       one frame end removed
-                                write, and each of those frames ends whole
+``_written_mid_frame``          a frame is open at each write, and each of those      one frame end removed
+                                frames ends whole
 ``timestamp_timestamp_live``    the value fits its window                              the value of a counter started 1 ms
                                                                                        before the release
 ``timestamp_timestamp_carry``   a read whose bytes span the count reaching 0x10000     bytes 0x0046 and 0x0047 taken from

@@ -321,11 +321,11 @@ void bus_errors(HarnessConfig config) {
 }
 
 // The three transfer scenarios in turn while all four cameras stream on both
-// ports, the cameras 6 line periods apart. IRQ_ENABLE is cleared between the
+// ports, the cameras 5 line periods apart. IRQ_ENABLE is cleared between the
 // first two, so that the second again starts from the PLL lock bit alone.
 void streaming(HarnessConfig config) {
     for (int c = 0; c < 4; ++c)
-        config.cameras[c].start_position = 6.0 * c * kLinePeriods;
+        config.cameras[c].start_position = 5.0 * c * kLinePeriods;
     Harness bench(config);
     IrqWatch irq(bench);
     VcWatch watch(bench);

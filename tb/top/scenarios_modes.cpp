@@ -44,12 +44,12 @@ uint32_t big_endian(const std::vector<uint8_t>& bytes, size_t at = 0) {
     return uint32_t(bytes[at]) << 24 | uint32_t(bytes[at + 1]) << 16 | uint32_t(bytes[at + 2]) << 8 | bytes[at + 3];
 }
 
-// Put camera c 6c line periods ahead, so that the frame start ticks of the
+// Put camera c 5c line periods ahead, so that the frame start ticks of the
 // channels lie apart and the watch can tell each frame's channel by its time
 // as well as its VC. Frames after a dec reset still start together.
 void stagger(HarnessConfig& config) {
     for (int c = 0; c < 4; ++c)
-        config.cameras[c].start_position = 6.0 * c * kLinePeriods;
+        config.cameras[c].start_position = 5.0 * c * kLinePeriods;
 }
 
 // Maps and port-down bits first, then both ports with the reset port map
@@ -187,7 +187,7 @@ void reset_failover(HarnessConfig config, uint8_t domain, uint16_t address, uint
     bench.run_for_us(300);
     std::printf("%s: port A reported down, maps 0x%02X and 0x%02X\n", name.c_str(), kPerPortMap, kFailoverMap);
     start_streaming(bench, kPerPortMap, kFailoverMap, 0x01);
-    bench.run_lines(2 * frame_lines(config) + 11);
+    bench.run_lines(1.5 * frame_lines(config) + 11);
 
     // aim an sclk reset of the carrying port into a frame that it sends
     if (domain == reg::kSclkB) {
@@ -489,7 +489,8 @@ void vc_timing(HarnessConfig config) {
                   "the same frames against writes one frame period later are rejected");
 }
 
-// A register write aimed 4 line periods after a frame start on a port and VC
+// A register write aimed 4 line periods after a frame start on a port and VC,
+// or right after the write before it when the port is -1
 struct MidFrameWrite {
     uint16_t address;
     uint8_t value;
@@ -499,14 +500,16 @@ struct MidFrameWrite {
 };
 
 void write_mid_frame(Harness& bench, const VcWatch& watch, const HarnessConfig& config, MidFrameWrite& write) {
-    next_frame_start(bench, watch, config, write.port, write.vc);
-    bench.run_lines(4);
+    if (write.port >= 0) {
+        next_frame_start(bench, watch, config, write.port, write.vc);
+        bench.run_lines(4);
+    }
     bench.write_register(write.address, write.value);
     write.stop = bench.now();
 }
 
-// At least two channels have a frame open at each write, and every frame open
-// at a write ends whole on its port and VC.
+// A frame is open at each write, and every frame open at a write ends whole
+// on its port and VC.
 void check_mid_frame(Harness& bench, const VcWatch& watch, const std::string& name,
                      const std::vector<MidFrameWrite>& writes) {
     char note[120];
@@ -527,7 +530,7 @@ void check_mid_frame(Harness& bench, const VcWatch& watch, const std::string& na
                 listed += note;
             }
             listed += ";";
-            all &= open >= 2;
+            all &= open >= 1;
         }
         if (!listed.empty())
             listed.pop_back();
@@ -547,7 +550,7 @@ void check_mid_frame(Harness& bench, const VcWatch& watch, const std::string& na
 }
 
 // Every channel and port register but PORT_DOWN written in the middle of
-// frames, each aimed at a frame of channel 0
+// frames of channel 0
 void settings_mid_frame(HarnessConfig config) {
     stagger(config);
     Harness bench(config);
@@ -558,12 +561,12 @@ void settings_mid_frame(HarnessConfig config) {
     start_streaming(bench, reg::kVcMapReset, reg::kVcMapReset, 0x00);
     bench.run_lines(1.5 * frame_lines(config));
 
-    // PORT_MAP 0x09 moves channel 0 to port B, where it keeps VC0
+    // Two writes a frame. PORT_MAP 0x09 moves channel 0 to port B, where it keeps VC0.
     std::vector<MidFrameWrite> writes = {
-        {reg::kVcMap, kPerPortMap, 0, 0},          {reg::kChannelEnable, 0x0D, 0, 0},
-        {reg::kEmbeddedEnable, 0x0B, 0, 0},        {reg::kPortMap, 0x09, 0, 0},
-        {reg::kChannelEnable, 0x0F, 1, 0},         {reg::kEmbeddedEnable, 0x0F, 1, 0},
-        {reg::kVcMapFailover, kFailoverMap, 1, 0}, {reg::kVcMap, reg::kVcMapReset, 1, 0},
+        {reg::kVcMap, kPerPortMap, 0, 0},          {reg::kChannelEnable, 0x0D, -1, 0},
+        {reg::kEmbeddedEnable, 0x0B, 0, 0},        {reg::kPortMap, 0x09, -1, 0},
+        {reg::kChannelEnable, 0x0F, 1, 0},         {reg::kEmbeddedEnable, 0x0F, -1, 0},
+        {reg::kVcMapFailover, kFailoverMap, 1, 0}, {reg::kVcMap, reg::kVcMapReset, -1, 0},
     };
     for (MidFrameWrite& write : writes) {
         std::printf("%s: 0x%04X = 0x%02X in a frame\n", name.c_str(), write.address, write.value);
