@@ -36,29 +36,26 @@ void check_vc_drops(Harness& bench, const VcWatch& watch, const std::string& nam
             collisions[c] += held;
         }
     }
-    auto judge = [&](const std::array<size_t, 4>& possible) {
+    std::array<uint32_t, 4> counted{};
+    for (int c = 0; c < 4 && drops.size() == 16; ++c)
+        counted[c] = uint32_t(drops[4 * c]) << 24 | uint32_t(drops[4 * c + 1]) << 16 |
+                     uint32_t(drops[4 * c + 2]) << 8 | drops[4 * c + 3];
+    auto judge = [&](const std::array<uint32_t, 4>& counts) {
         bool pass = drops.size() == 16;
-        for (int c = 0; c < 4 && pass; ++c)
-            pass &= (uint32_t(drops[4 * c]) << 24 | uint32_t(drops[4 * c + 1]) << 16 | uint32_t(drops[4 * c + 2]) << 8 |
-                     drops[4 * c + 3]) <= possible[c];
+        for (int c = 0; c < 4; ++c)
+            pass &= counts[c] <= collisions[c];
         return pass;
     };
     std::string listed;
-    for (int c = 0; c < 4 && drops.size() == 16; ++c)
-        listed += format(" vc%d VC_DROPS %u, %zu frames not sent while their VC was held;", c,
-                         uint32_t(drops[4 * c]) << 24 | uint32_t(drops[4 * c + 1]) << 16 |
-                             uint32_t(drops[4 * c + 2]) << 8 | drops[4 * c + 3],
+    for (int c = 0; c < 4; ++c)
+        listed += format(" vc%d VC_DROPS %u, %zu frames not sent while their VC was held;", c, counted[c],
                          collisions[c]);
-    if (!listed.empty())
-        listed.pop_back();
-    bench.results().check(name + "_vc_drops", judge(collisions), "every counted drop had its VC held:" + listed);
-    std::array<size_t, 4> none{};
-    bool any = false;
-    for (int c = 0; c < 4 && drops.size() == 16; ++c)
-        any |= drops[4 * c] || drops[4 * c + 1] || drops[4 * c + 2] || drops[4 * c + 3];
-    bench.results().check(name + "_vc_drops_negative", !any || !judge(none),
-                          any ? "the same counters against no held VC are rejected"
-                              : "no drop was counted, so the check cannot be shown failing on this run");
+    listed.pop_back();
+    bench.results().check(name + "_vc_drops", judge(counted), "every counted drop had its VC held:" + listed);
+    std::array<uint32_t, 4> planted = counted;
+    planted[0] = uint32_t(collisions[0] + 1);
+    bench.results().check(name + "_vc_drops_negative", !judge(planted),
+                          "the same counters with one more drop of vc0 than it had held VCs are rejected");
 }
 
 // Port A down, up, then port B down, with the per-port normal map and the
