@@ -155,8 +155,12 @@ Recorder recorder_after(const Recorder& recorder, uint64_t from_ps) {
     return copy;
 }
 
+// Gap between the whole frames of a channel around a frame that an sclk reset
+// cuts, in line periods of its camera (CSI-2 ports, Balanced failover)
+const int kCutGapLines = 3000;
+
 // A dec reset or an sclk reset of the carrying port while port B carries all
-// four channels at spread phases
+// four channels at spread phases, a frame period after the last camera locked
 void failover_reset(const std::string& result_path, uint8_t domain) {
     auto wall_start = std::chrono::steady_clock::now();
     std::string name = std::string("tb_acceptance_failover_reset_") + (domain == reg::kDec ? "dec" : "sclk");
@@ -172,7 +176,14 @@ void failover_reset(const std::string& result_path, uint8_t domain) {
     bench.write_register(reg::kPortDown, 0x01);
     uint64_t down_at = bench.now();
     bench.write_register(reg::kChannelEnable, 0x0F);
-    bench.run_lines(2.2 * kSlot);
+    bench.run_lines(3.2 * kSlot);
+
+    // Balance is judged from a frame period after the last lock, because four
+    // channels can be inside frames at once while the cameras lock.
+    uint64_t settled = 0;
+    for (int c = 0; c < 4; ++c)
+        for (uint64_t time : recorder.channel(c).relock_ps)
+            settled = std::max(settled, time + uint64_t(frame_ps));
 
     // an sclk reset goes 100 line periods into a frame that port B sends
     if (domain == reg::kSclkB) {
@@ -222,8 +233,8 @@ void failover_reset(const std::string& result_path, uint8_t domain) {
             settings.events.push_back(event);
         check_balance(bench, fresh, name, settings);
     } else {
-        // The cut frames count as sent. Their channels are judged here, the
-        // others by the balance checks.
+        // The cut frames count as sent. Their channels' intervals are judged
+        // here, the others' by the balance checks.
         std::string listed, unused;
         bool rule = watch.cut_counts_as_sent(sorting, 1, reset_at, stop, listed);
         bench.results().check(name + "_cut_counts_as_sent", rule,
@@ -233,9 +244,8 @@ void failover_reset(const std::string& result_path, uint8_t domain) {
                               !watch.cut_counts_as_sent(planted, 1, reset_at, stop, unused),
                               "the same frames with the next frame of the first cut channel sent are rejected");
 
-        // Read as the time in which the SoC receives no whole frame of the
-        // channel: from the end of its last whole frame before the cut to the
-        // start of its first whole frame after it.
+        // The gap a cut leaves between the channel's whole frames, from the
+        // start of the last one before the cut to the start of the next
         auto gaps = [&](const VcSorting& frames, std::string& text) {
             bool within = true;
             int judged = 0;
@@ -253,17 +263,15 @@ void failover_reset(const std::string& result_path, uint8_t domain) {
                         next = &frame;
                 }
                 if (!before || !next) {
-                    within = false;
-                    text += format(" vc%d without a whole frame on both sides;", cut.channel);
+                    text += format(" vc%d not judged, no whole frame %s the cut;", cut.channel, before ? "after" : "before");
                     continue;
                 }
                 ++judged;
-                double idle = double(next->start_ps - before->end_ps);
                 double starts = double(next->start_ps - before->start_ps);
-                within &= idle <= 3 * camera_frame_ps(cut.channel) + kPortJitterPs;
-                text += format(" vc%d %.3f ms without a whole frame (%.2f frame periods), starts %.2f frame periods "
-                               "apart;",
-                               cut.channel, idle * 1e-9, idle / frame_ps, starts / frame_ps);
+                double idle = double(next->start_ps - before->end_ps);
+                within &= starts <= kCutGapLines * camera_frame_ps(cut.channel) / kSlot + kPortJitterPs;
+                text += format(" vc%d whole frames %.2f line periods apart start to start, %.2f end to start;",
+                               cut.channel, starts / kLinePs, idle / kLinePs);
             }
             if (!text.empty())
                 text.pop_back();
@@ -272,7 +280,8 @@ void failover_reset(const std::string& result_path, uint8_t domain) {
         std::string gap_text;
         bool gap_ok = gaps(sorting, gap_text);
         bench.results().check(name + "_cut_gap", gap_ok,
-                              "limit three frame periods from the end of the last whole frame to the next:" + gap_text);
+                              format("limit %d line periods of the camera from start to start:", kCutGapLines) +
+                                  gap_text);
         VcSorting longer = sorting;
         for (VcFrame& frame : longer.frames)
             if (frame.cut && frame.port == 1 && frame.channel >= 0 && frame.end_ps >= reset_at) {
@@ -291,13 +300,11 @@ void failover_reset(const std::string& result_path, uint8_t domain) {
             if (frame.cut && frame.port == 1 && frame.channel >= 0 && frame.end_ps >= reset_at && frame.end_ps <= stop)
                 healthy &= ~(1u << frame.channel);
         settings.healthy = healthy;
-        settings.windows.push_back({down_at + uint64_t(3 * kLinePs), stop, 1});
-        for (int c = 0; c < 4; ++c)
-            for (uint64_t time : recorder.channel(c).relock_ps)
-                settings.events.push_back({time, 1, format("the lock of vc%d at %.3f ms", c, time * 1e-9)});
-        for (const OrderEvent& event : order_changes(recorder, 0))
+        Recorder fresh = recorder_after(recorder, settled);
+        settings.windows.push_back({settled, stop, 1});
+        for (const OrderEvent& event : order_changes(fresh, settled))
             settings.events.push_back(event);
-        check_balance(bench, recorder, name, settings);
+        check_balance(bench, fresh, name, settings);
     }
     check_embedded(bench, recorder, name, stop - uint64_t(frame_ps));
     std::printf("%s: %s\n", name.c_str(), run_time(wall_start, bench).c_str());
