@@ -493,8 +493,8 @@ Scenario                    Case                                                
 A ``TIMESTAMP`` value is judged against the count of 81 MHz cycles, on the
 detuned reference, since the harness last saw ``rst_dec`` released. It must
 lie between the count 1 us before the read's repeated start and the count
-when the slave loads the first byte, 38 quarter periods of SCL after the
-repeated start. The carry from bits 7:0 falls inside every four-byte read.
+when the slave has loaded the first byte at the latest, 40 quarter periods
+of SCL after the repeated start. The carry from bits 7:0 falls inside every four-byte read.
 
 =============================== ====================================================== ======================================
 Check                           Passes when                                            Negative case

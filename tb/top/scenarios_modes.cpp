@@ -131,8 +131,9 @@ class DecReleases {
 };
 
 // One TIMESTAMP read: the address phase, a repeated start and four bytes.
-// The held word is copied at the first data byte, which the slave loads after
-// the acknowledge of the read's device byte.
+// The held word is copied when the slave loads the first data byte, after the
+// acknowledge of the read's device byte and before the master's next SCL rise,
+// 40 quarter periods after the repeated start at the latest.
 struct TimestampRead {
     uint64_t repeated_start = 0;
     uint64_t loaded = 0;
@@ -153,7 +154,7 @@ TimestampRead read_timestamp(Harness& bench, uint16_t address = reg::kTimestamp,
     });
     while (!done)
         bench.run_for_us(1);
-    read.loaded = read.repeated_start + uint64_t(38 * kQuarterPs);
+    read.loaded = read.repeated_start + uint64_t(40 * kQuarterPs);
     return read;
 }
 
@@ -437,7 +438,7 @@ void vc_timing(HarnessConfig config) {
     // after: once the frame on VC3 has started, which may be one frame later
     steps[2].frame_start = next_frame_start(bench, watch, config, 0, 3);
     steps[2].stop = write_now(bench, reg::kVcMap, steps[2].map);
-    bench.run_lines(1.5 * frame_lines(config));
+    bench.run_lines(2.2 * frame_lines(config));
     uint64_t stop = bench.now();
     bench.finish_checks();
     watch.check(name, stop);
@@ -466,7 +467,7 @@ void vc_timing(HarnessConfig config) {
     // A write before the tick applies to the frame, one between the tick and
     // the frame start packet to this frame or the next, a later one to the next.
     auto judge = [&](const std::vector<Step>& plan) {
-        bool pass = frames.size() >= 3;
+        bool pass = !frames.empty() && frames.back().frame->start_ps > plan.back().stop;
         for (const Seen& seen : frames) {
             int strict = 0, either = 0;
             for (const Step& step : plan) {
