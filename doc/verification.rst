@@ -482,8 +482,11 @@ Scenario                    Case                                                
                             ``EMBEDDED_ENABLE`` 0x0F, ``VC_MAP_FAILOVER`` 0x4E and
                             ``VC_MAP`` 0xE4, two in each of four frames of channel 0,
                             the first 4 line periods after its frame start
-``timestamp``               ports off, ``TIMESTAMP`` read 200 us after power-up and      timestamp
-                            across the count reaching 0x10000
+``timestamp``               ports off, ``TIMESTAMP`` read 200 us after power-up, then    timestamp
+                            across the count reaching 0x10000 (809 us after the
+                            release), 0x1000000 and 0x100000000, each followed by
+                            one more read. For the last two the counter is loaded
+                            first (below)
 ``i2c_streaming``           cameras 5 line periods apart on both ports, then the         I2C
                             transfers of ``i2c_repeated_start``, ``i2c_sr_writes`` and   transfers
                             ``i2c_bus_errors`` in turn, ``IRQ_ENABLE`` cleared between
@@ -495,6 +498,13 @@ detuned reference, since the harness last saw ``rst_dec`` released. It must
 lie between the count 1 us before the read's repeated start and the count
 when the slave has loaded the first byte at the latest, 40 quarter periods
 of SCL after the repeated start. The carry from bits 7:0 falls inside every four-byte read.
+The carries into bits 31:24 and beyond come only after 207 ms and 53 s, so
+the testbench wrapper loads the counter (``tb_load_timestamp``, a DPI
+function of ``tb/top/tb_top.sv`` that writes ``timestamp`` of
+``kingsnake_top`` on a falling dec edge) with a value 20 us short of the
+boundary at the first byte's load. The counter, the held-word crossing and
+the register read are the RTL's own. The netlist build gets an empty
+function.
 
 =============================== ====================================================== ======================================
 Check                           Passes when                                            Negative case
@@ -522,8 +532,10 @@ Check                           Passes when                                     
                                 frames ends whole
 ``timestamp_timestamp_live``    the value fits its window                              the value of a counter started 1 ms
                                                                                        before the release
-``timestamp_timestamp_carry``   a read whose bytes span the count reaching 0x10000     bytes 0x0046 and 0x0047 taken from
-                                fits its window                                        the counter as they are sent
+``timestamp_timestamp_carry_*``  a read whose bytes span the count reaching 0x10000,   bytes 0x0046 and 0x0047 taken from
+                                0x1000000 or 0x100000000 (16, 24, 32) fits its         the counter as they are sent
+                                window, and so does the read after it, past the
+                                carry or the wrap
 =============================== ====================================================== ======================================
 
 Unit benches
