@@ -476,7 +476,7 @@ Scenario                    Case                                                
 ``vc_failover``             maps 0x44 and 0x4E, then ``PORT_DOWN`` 0x01,                 R18
                             ``VC_MAP_FAILOVER`` 0xB1, ``PORT_DOWN`` 0x00 and
                             ``PORT_DOWN`` 0x02, each 4 line periods after a frame start
-                            and 1.2 frame periods apart
+                            and a frame period or more apart
 ``settings_mid_frame``      ``VC_MAP`` 0x44, ``CH_ENABLE`` 0x0D, ``EMBEDDED_ENABLE``     V5
                             0x0B, ``PORT_MAP`` 0x09, ``CH_ENABLE`` 0x0F,
                             ``EMBEDDED_ENABLE`` 0x0F, ``VC_MAP_FAILOVER`` 0x4E and

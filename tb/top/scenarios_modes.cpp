@@ -63,7 +63,8 @@ void start_streaming(Harness& bench, uint8_t vc_map, uint8_t failover_map, uint8
     bench.write_register(reg::kPortEnable, 0x03);
 }
 
-// Run until a frame start arrives on this port and VC, at most two frame periods
+// Run until a frame start arrives on this port and VC (any VC for -1), at most
+// two frame periods
 uint64_t next_frame_start(Harness& bench, const VcWatch& watch, const HarnessConfig& config, int port, int vc) {
     size_t seen = watch.events.size();
     uint64_t limit = bench.now() + uint64_t(2 * frame_lines(config) * bench.line_us() * 1e6);
@@ -71,7 +72,7 @@ uint64_t next_frame_start(Harness& bench, const VcWatch& watch, const HarnessCon
         bench.run_for_us(2);
         for (size_t k = seen; k < watch.events.size(); ++k) {
             const VcEvent& event = watch.events[k];
-            if (!event.link_down && event.type == kFrameStart && event.port == port && event.vc == vc)
+            if (!event.link_down && event.type == kFrameStart && event.port == port && (vc < 0 || event.vc == vc))
                 return event.time_ps;
         }
         seen = watch.events.size();
@@ -615,14 +616,14 @@ void vc_failover(HarnessConfig config) {
     // port A down, the failover map changed, port A up, port B down
     std::vector<MidFrameWrite> writes = {
         {reg::kPortDown, 0x01, 0, 0},
-        {reg::kVcMapFailover, kFailoverSwapped, 1, 0},
-        {reg::kPortDown, 0x00, 1, 3},
+        {reg::kVcMapFailover, kFailoverSwapped, 1, -1},
+        {reg::kPortDown, 0x00, 1, -1},
         {reg::kPortDown, 0x02, 0, 0},
     };
     for (MidFrameWrite& write : writes) {
         std::printf("%s: 0x%04X = 0x%02X in a frame\n", name.c_str(), write.address, write.value);
         write_mid_frame(bench, watch, config, write);
-        bench.run_lines(1.2 * frame_lines(config));
+        bench.run_lines(frame_lines(config));
     }
     uint64_t stop = bench.now();
     bench.finish_checks();
