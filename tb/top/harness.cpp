@@ -243,6 +243,14 @@ void Harness::observe() {
     sdram_before_.dqm = top_->sdram_dqm;
     sdram_before_.dq = top_->sdram_dq_seen;
 
+    // The memory expects its new initialization from the first edge with CKE
+    // low after a mem reset was written, because the controller issues normal
+    // commands until the write's stop.
+    if (mem_restart_armed_ && !top_->sdram_cke) {
+        mem_restart_armed_ = false;
+        sdram_.expect_restart();
+    }
+
     DphyPins a = port_pins(top_->csi_a_hs, top_->csi_a_lp_p, top_->csi_a_lp_n);
     DphyPins b = port_pins(top_->csi_b_hs, top_->csi_b_lp_p, top_->csi_b_lp_n);
     if (injection_.armed)
@@ -484,9 +492,15 @@ void Harness::soft_reset(uint8_t domains, std::function<void()> while_held) {
     if (domains & reg::kMem) {
         mem_reset_pending_ = true;
         modes_at_mem_reset_ = sdram_.modes;
-        sdram_.expect_restart();
+        mem_restart_armed_ = true;
     }
     write_register(reg::kSoftReset, domains);
+
+    // A controller that kept CKE high through the reset must still initialize again.
+    if (mem_restart_armed_) {
+        mem_restart_armed_ = false;
+        sdram_.expect_restart();
+    }
     if (domains & reg::kByte)
         for (auto& channel : candidates_)
             for (Candidate& candidate : channel)

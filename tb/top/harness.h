@@ -178,6 +178,7 @@ class Harness {
     uint64_t store_ready_since_ = 0;
     bool store_ready_seen_ = false;
     bool mem_reset_pending_ = false;
+    bool mem_restart_armed_ = false;
     std::array<std::map<std::string, uint64_t>, 2> window_errors_;
 };
 
