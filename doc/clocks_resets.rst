@@ -216,7 +216,7 @@ take the domain reset itself as their asynchronous reset.
 Domain Copies Units, in the order of ``kingsnake_top``
 ====== ====== ================================================================
 dec    7      channels 0 to 3, field store (DCCA), control block, stamp
-              counter
+              and timestamp counters
 mem    2      field store (DCCA), control block
 byte   8      channels 0 to 3, port scheduler, port A, port B, control block
 sclk_a 1      port A
@@ -243,6 +243,22 @@ on which the channels leave reset. The count follows the dec clock and no
 camera, so every camera's frame starts drift across it at the camera's own
 offset.
 
+Timestamp counter
+~~~~~~~~~~~~~~~~~
+
+Beside the stamp counter, on the same reset copy, ``kingsnake_top`` keeps the
+32-bit ``timestamp``. It holds 0 in the first dec cycle after that copy
+releases and adds one in every dec cycle after it, wrapping from 0xFFFFFFFF
+to 0 after 53.0 s at 81 MHz. Each frame timer copies it into the snapshot of
+a frame that carries the embedded-data packet (*Output path*, *Snapshot*),
+and the control block hands it to ref for the ``TIMESTAMP`` register
+(*Clock domain crossings*, *Timestamp crossing*). The counter and the channels
+leave reset on the same edge, so the timestamp is t in the cycle in which
+sample t of *Decode chain*, *Sample numbering* reaches each decoder.
+
+Each bit of the counter drives five registers besides its own incrementer:
+the snapshot register of each channel and the source word of the crossing.
+
 The adc and sdram clocks have no reset, because each only drives the ODDRX1F
 cells that forward it. ``ks_resets`` also brings the three lock signals and the five
 domain resets into clk_ref through two flip-flops each, for the
@@ -259,16 +275,20 @@ both sides run again. At the ports you see the following.
 Reset  Seen at the ports and registers
 ====== =====================================================================
 dec    ``adc_clk`` keeps running. Every channel restarts its decoder and frame
-       timer, and the stamp counter restarts at 0. The byte side finishes
+       timer, and the stamp and timestamp counters restart at 0.
+       ``TIMESTAMP`` reads 0 from at most 0.2 us after the reset begins until
+       the crossing has delivered its first word after the release, and a
+       timestamp shadow copied before the reset keeps its value. The byte side finishes
        each frame in progress with black words and a bare frame end flagged
        with reason 0x04, and the next frame of the channel has frame number
        1. Black words also replace the snapshot words that an entry in
        progress has not yet sent, so a cut embedded-data packet carries 0x10
        and 0x80 bytes in their place. The next snapshot counts fields from
-       0. The port scheduler keeps its balance state, so the decimated
-       channels' points stay on the old stamp count until each has decided
-       a new frame, and the next decisions compare the new stamps with them.
-       SDRAM traffic of the channels stops while the refresh goes on.
+       0. The port scheduler sees the reset on the line SRAM crossings and
+       forgets every channel's balance decisions, so the first frame of each
+       decimated channel after it is sent on channels 0 and 2 and skipped on
+       channels 1 and 3 (see *CSI-2 ports*, *Balanced failover*). SDRAM
+       traffic of the channels stops while the refresh goes on.
 mem    At once ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n`` and
        ``sdram_we_n`` go high, ``sdram_cke`` goes low, ``sdram_dqm`` goes
        high and ``sdram_dq`` is released, because these I/O registers reset
@@ -283,14 +303,14 @@ byte   Both ports stop at once and abandon the packet in progress, an
        offered during the reset are dropped, and each channel resumes at its
        next frame start, whose entry carries its own snapshot words. The
        scheduler forgets the balance state, so each decimated channel's first
-       frame is decided by the rule for a first frame (see *CSI-2 ports*,
-       *Balanced failover*).
+       frame is split by channel number as after a dec reset.
 sclk_a Port A stops at once and its lanes return to LP-11, and the packet in
        progress is abandoned. The scheduler drops the rest of that frame.
        After the release the port runs ``t_init`` and the clock lane entry
        again. The balance state is not touched and counts the cut frame as
-       sent, so a decimated channel normally skips its next frame as well.
-       Port B is not affected.
+       sent, so a decimated channel skips its next frame as well, and its
+       next whole frame can start 3000 line periods (four frame periods)
+       after its last whole one. Port B is not affected.
 sclk_b As sclk_a, for port B.
 ref    Only ``rst_n`` resets clk_ref, and it resets every other domain too.
 ====== =====================================================================

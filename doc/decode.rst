@@ -42,6 +42,9 @@ Sample numbering
 The sample index t counts ADC samples from 0, the first sample after
 ``rst_dec``. Every stage below is defined on sample indices, and a stage that
 runs at a lower rate is defined on its own index with a stated relation to t.
+The top-level ``timestamp`` counts the same dec cycles from the same reset
+edge, so it is t in the cycle in which sample t reaches ``adc_code`` (*Clocks
+and resets*, *Timestamp counter*).
 
 ``ks_line_lock`` divides the samples into lines. Line k starts at sample c(k)
 and is L(k) samples long, so the line position of sample t is n = t - c(k).
@@ -612,6 +615,21 @@ video delay is read only on a remodulator step. Both memories are therefore
 mapped without a bypass, and *Floorplan*, *Block RAM port collisions* lists
 the checks.
 
+Timing
+------
+
+``make decode-rtl-ooc-decoder`` places and routes the decoder alone, out of
+context, at 108 MHz. At 11b0206 it reaches 128.4 MHz on seed 1, and 127.5
+and 124.1 MHz on seeds 2 and 3.
+
+The resampler's pixel fire must stay beside the position accumulator. It
+enables only the pixel counter, the position accumulator and the first fire
+stage. The pixel job registers load on every cycle, and the first six luma
+taps are read from the window in the cycle after the fire. If you give the
+job registers the fire as their enable, its LUT is placed among them beside
+the multipliers and the path to the accumulator crosses the unit twice
+(106.4 MHz in the release 1.1 run).
+
 Latency
 -------
 
@@ -625,6 +643,14 @@ line periods of two fields. Whatever the latency, exactly 1280 pixels follow
 every tick other than a flywheel tick before the next one, because every line
 is at least 3590 samples long in the track state and the last pixel needs
 samples up to 3530.
+
+The timestamp in a frame's embedded-data packet is taken two cycles after the
+cycle that sees the ``line_tick`` of the frame start. For a frame start on the
+tick of a line starting at c(k), the timestamp is c(k) + 3711 when the tick
+comes at the model's sample and up to 300 more in the RTL, so it gives the
+line start at the ADC to within 300 samples (3.7 us). Because the RTL may
+place the tick anywhere in that window, the samples alone do not fix bytes 16
+to 19 of the packet. A bit-exact comparison takes the cycle of the RTL's tick.
 
 No signal, acquisition and status
 ---------------------------------

@@ -133,6 +133,16 @@ module kingsnake_top #(
         end
     end
 
+    // Dec-cycle timestamp for the snapshots and the TIMESTAMP register
+    logic [31:0] timestamp;
+
+    always_ff @(posedge clk_dec) begin
+        if (rst_dec_local[6])
+            timestamp <= 32'd0;
+        else
+            timestamp <= timestamp + 32'd1;
+    end
+
     // Settings from the register file, one copy per domain
     logic       dec_cfg_valid;
     logic [3:0] dec_cfg_ch_enable, dec_cfg_pattern_enable, dec_cfg_embedded_enable;
@@ -141,6 +151,7 @@ module kingsnake_top #(
     logic        cfg_byte_valid;
     logic [3:0]  cfg_ch_enable, cfg_port_map;
     logic [1:0]  cfg_port_enable, cfg_port_down;
+    logic [7:0]  cfg_vc_map, cfg_vc_map_failover;
     logic [15:0] cfg_t_init;
     logic [7:0]  cfg_t_lpx, cfg_t_hs_prepare, cfg_t_hs_zero, cfg_t_hs_trail, cfg_t_hs_exit;
     logic [7:0]  cfg_t_clk_prepare, cfg_t_clk_zero, cfg_t_clk_pre, cfg_t_clk_post, cfg_t_clk_trail;
@@ -152,7 +163,7 @@ module kingsnake_top #(
     logic [35:0]  wr_line, rd_req_line;
     logic [255:0] wr_data, rd_data;
 
-    logic [3:0]   entry_valid, word_valid, word_ready, entry_done;
+    logic [3:0]   entry_valid, word_valid, word_ready, entry_done, crossing_ready;
     logic [151:0] entry_tag;
     logic [127:0] word_data;
 
@@ -163,7 +174,7 @@ module kingsnake_top #(
     for (genvar c = 0; c < 4; c++) begin : g_channel
         ks_channel #(.ACTIVE_LINES(ACTIVE_LINES)) channel (
             .clk_dec(clk_dec), .rst_dec(rst_dec_local[c]),
-            .adc_code(adc_code[10*c +: 10]), .stamp(stamp),
+            .adc_code(adc_code[10*c +: 10]), .stamp(stamp), .timestamp(timestamp),
             .cfg_valid(dec_cfg_valid), .cfg_ch_enable(dec_cfg_ch_enable[c]),
             .cfg_embedded_enable(dec_cfg_embedded_enable[c]),
             .cfg_pattern_enable(dec_cfg_pattern_enable[c]),
@@ -178,7 +189,7 @@ module kingsnake_top #(
             .clk_byte(clk_byte), .rst_byte(rst_byte_local[c]),
             .entry_valid(entry_valid[c]), .entry_tag(entry_tag[38*c +: 38]),
             .word_valid(word_valid[c]), .word_data(word_data[32*c +: 32]),
-            .word_ready(word_ready[c]), .entry_done(entry_done[c]),
+            .word_ready(word_ready[c]), .entry_done(entry_done[c]), .crossing_ready(crossing_ready[c]),
             .status_line_lock(status_line_lock[c]), .status_carrier(status_carrier[c]),
             .status_signal(status_signal[c]), .stat_state(stat_state[2*c +: 2]),
             .stat_relock(stat_relock[c]), .stat_flagged(stat_flagged[c]),
@@ -211,7 +222,7 @@ module kingsnake_top #(
     logic [31:0] pkt_field;
     logic [1:0]  port_word_valid, port_word_ready;
     logic [63:0] port_word_data;
-    logic [3:0]  status_skipped, frame_sent, frame_dropped;
+    logic [3:0]  status_skipped, frame_sent, frame_dropped, vc_dropped;
     logic [1:0]  port_idle, port_running, port_underrun, port_overflow, port_underflow;
     logic [1:0]  packet_sent, packet_abandoned;
 
@@ -219,17 +230,18 @@ module kingsnake_top #(
         .clk_byte(clk_byte), .rst_byte(rst_byte_local[4]),
         .cfg_valid(cfg_byte_valid), .cfg_ch_enable(cfg_ch_enable),
         .cfg_port_enable(cfg_port_enable), .cfg_port_map(cfg_port_map),
-        .cfg_port_down(cfg_port_down),
+        .cfg_port_down(cfg_port_down), .cfg_vc_map(cfg_vc_map),
+        .cfg_vc_map_failover(cfg_vc_map_failover),
         .entry_valid(entry_valid), .entry_tag(entry_tag),
         .word_valid(word_valid), .word_data(word_data),
-        .word_ready(word_ready), .entry_done(entry_done),
+        .word_ready(word_ready), .entry_done(entry_done), .crossing_ready(crossing_ready),
         .pkt_valid(pkt_valid), .pkt_ready(pkt_ready), .pkt_long(pkt_long),
         .pkt_data_id(pkt_data_id), .pkt_field(pkt_field), .pkt_done(pkt_done),
         .port_word_valid(port_word_valid), .port_word_data(port_word_data),
         .port_word_ready(port_word_ready), .port_running(port_running),
         .status_skipped(status_skipped), .status_frame_sent(frame_sent),
-        .status_frame_dropped(frame_dropped), .status_packet_sent(packet_sent),
-        .status_packet_abandoned(packet_abandoned)
+        .status_frame_dropped(frame_dropped), .status_vc_dropped(vc_dropped),
+        .status_packet_sent(packet_sent), .status_packet_abandoned(packet_abandoned)
     );
 
     // CSI-2 ports, A on the left edge clocks and B on the right. Each clock
@@ -283,7 +295,7 @@ module kingsnake_top #(
         .i2c_scl(i2c_scl), .i2c_sda_in(i2c_sda), .i2c_sda_drive_low(i2c_sda_drive_low),
         .irq(irq), .status_lock(status_lock), .status_reset(status_reset),
         .soft_reset(soft_reset),
-        .clk_dec(clk_dec), .rst_dec(rst_dec_local[5]),
+        .clk_dec(clk_dec), .rst_dec(rst_dec_local[5]), .timestamp(timestamp),
         .status_line_lock(status_line_lock), .status_carrier(status_carrier),
         .status_signal(status_signal), .stat_state(stat_state), .stat_relock(stat_relock),
         .stat_flagged(stat_flagged), .stat_overrun(stat_overrun), .store_error(store_error),
@@ -297,9 +309,10 @@ module kingsnake_top #(
         .stat_frame_sent(frame_sent), .stat_frame_dropped(frame_dropped),
         .stat_packet_sent(packet_sent), .stat_packet_abandoned(packet_abandoned),
         .stat_port_underrun(port_underrun), .stat_gearbox_overflow(port_overflow),
-        .byte_cfg_valid(cfg_byte_valid), .byte_cfg_ch_enable(cfg_ch_enable),
+        .stat_vc_dropped(vc_dropped), .byte_cfg_valid(cfg_byte_valid), .byte_cfg_ch_enable(cfg_ch_enable),
         .byte_cfg_port_enable(cfg_port_enable), .byte_cfg_port_map(cfg_port_map),
-        .byte_cfg_port_down(cfg_port_down), .byte_cfg_t_init(cfg_t_init),
+        .byte_cfg_port_down(cfg_port_down), .byte_cfg_vc_map(cfg_vc_map),
+        .byte_cfg_vc_map_failover(cfg_vc_map_failover), .byte_cfg_t_init(cfg_t_init),
         .byte_cfg_t_lpx(cfg_t_lpx), .byte_cfg_t_hs_prepare(cfg_t_hs_prepare),
         .byte_cfg_t_hs_zero(cfg_t_hs_zero), .byte_cfg_t_hs_trail(cfg_t_hs_trail),
         .byte_cfg_t_hs_exit(cfg_t_hs_exit), .byte_cfg_t_clk_prepare(cfg_t_clk_prepare),

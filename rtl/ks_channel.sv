@@ -7,6 +7,7 @@ module ks_channel #(
     input  logic        rst_dec,
     input  logic [9:0]  adc_code,
     input  logic [10:0] stamp,
+    input  logic [31:0] timestamp,
 
     input  logic        cfg_valid,
     input  logic        cfg_ch_enable,
@@ -37,6 +38,7 @@ module ks_channel #(
     output logic [31:0] word_data,
     input  logic        word_ready,
     input  logic        entry_done,
+    output logic        crossing_ready,
 
     output logic        status_line_lock,
     output logic        status_carrier,
@@ -78,7 +80,8 @@ module ks_channel #(
     logic [2:0]  cmd_op;
     logic [9:0]  cmd_line;
     logic [37:0] cmd_tag;
-    logic [127:0] snapshot;
+    logic [159:0] snapshot;
+    logic        snapshot_load;
 
     ks_frame_timer #(.ACTIVE_LINES(ACTIVE_LINES)) timer (
         .clk_dec(clk_dec),
@@ -93,6 +96,7 @@ module ks_channel #(
         .gain(gain),
         .clamp(clamp),
         .stamp(stamp),
+        .timestamp(timestamp),
         .cfg_valid(cfg_valid),
         .cfg_ch_enable(cfg_ch_enable),
         .cfg_embedded_enable(cfg_embedded_enable),
@@ -109,6 +113,7 @@ module ks_channel #(
         .cmd_pair(cmd_pair),
         .cmd_bob(cmd_bob),
         .snapshot(snapshot),
+        .snapshot_load(snapshot_load),
         .stat_state(stat_state),
         .stat_relock(stat_relock),
         .stat_flagged(stat_flagged)
@@ -167,6 +172,7 @@ module ks_channel #(
         .line_data(line_data),
         .line_late(line_late),
         .snapshot(snapshot),
+        .snapshot_load(snapshot_load),
         .stat_overrun(stat_overrun),
         .clk_byte(clk_byte),
         .rst_byte(rst_byte),
@@ -176,7 +182,8 @@ module ks_channel #(
         .word_data(word_data),
         .word_ready(word_ready),
         .entry_done(entry_done),
-        .stat_underrun(stat_underrun)
+        .stat_underrun(stat_underrun),
+        .crossing_ready(crossing_ready)
     );
 
 endmodule
