@@ -52,7 +52,7 @@ RELEASE_TARGETS += tb-full
 # frame period on a loaded machine.
 RELEASE_ACCEPTANCE_BUILD := $(RELEASE_BUILD)/acceptance
 RELEASE_ACCEPTANCE_SCENARIOS := bringup unplug failover failover_relock_450 failover_relock_1200 failover_drift
-RELEASE_ACCEPTANCE_SCENARIOS += failover_vcmap failover_reset_dec failover_reset_sclk
+RELEASE_ACCEPTANCE_SCENARIOS += failover_vcmap failover_reset_dec failover_reset_sclk failover_relock_worst
 RELEASE_ACCEPTANCE_TIMEOUT := 10800
 RELEASE_ACCEPTANCE_SIM := $(RELEASE_ACCEPTANCE_BUILD)/obj/tb_acceptance
 RELEASE_ACCEPTANCE_SOURCES = $(filter-out %/tb_main.cpp,$(TB_TOP_SOURCES)) $(abspath tb/release/acceptance.cpp)

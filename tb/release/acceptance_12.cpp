@@ -337,6 +337,205 @@ void check_port_relock(Harness& bench, Recorder& recorder, const std::string& na
                           "the same frames with the first live one ten fields later are rejected");
 }
 
+// Worst phase of the relock sweep (CSI-2 ports, Balanced failover, Relocks):
+// the three healthy points coincide, the relocked channel's old point lies
+// opposite them, and its relock puts the new phase on theirs after a skipped
+// frame. Four channels may then be inside sent frames, only within the
+// relocked channel's first sent frame and for at most 720 line periods.
+const int kOverlapLines = 720;
+
+void failover_relock_worst(const std::string& result_path) {
+    auto wall_start = std::chrono::steady_clock::now();
+    std::string name = "tb_acceptance_failover_relock_worst";
+    HarnessConfig config = drifting(name, result_path);
+    Harness bench(config);
+    Recorder recorder(bench);
+    double frame_ps = kSlot * kLinePs;
+    double dec_line_ps = 3600 * sample_ps();
+
+    // healthy cameras on one stamp, camera 1 opposite, port B carrying all four
+    bench.run_for_us(300);
+    const double phases[4] = {0, 375, 0, 0};
+    place_cameras(bench, recorder, config, phases, 0x0F);
+    ports_up(bench);
+    bench.write_register(reg::kPortDown, 0x01);
+    uint64_t down_at = bench.now();
+    bench.write_register(reg::kChannelEnable, 0x0F);
+    bench.run_lines(3.5 * kSlot);
+
+    // camera 1 lost, its timer flywheels on the old phase
+    CameraSettings absent = config.cameras[1];
+    absent.unplugged.push_back({0, UINT64_MAX});
+    bench.replace_camera(1, absent);
+    bench.run_lines(1.2 * kSlot);
+
+    // The latest frame of vc1 with a known decision, and the healthy phase
+    const ChannelRecord& one = recorder.channel(1);
+    const TimerStart* last = nullptr;
+    for (const TimerStart& start : one.timer_starts)
+        if (start.time_ps + uint64_t(4 * kLinePs) < bench.now())
+            last = &start;
+    int healthy_stamp = -1;
+    for (const TimerStart& start : recorder.channel(0).timer_starts)
+        if (!start.flagged)
+            healthy_stamp = start.stamp;
+    if (!last || healthy_stamp < 0) {
+        bench.results().check(name + "_worst_phase", false, "no decided frame of vc1 or no live frame of vc0 to aim at");
+        bench.finish_checks();
+        return;
+    }
+    bool last_sent = false;
+    for (const ReceivedFrame& frame : one.frames)
+        last_sent |= frame.number == last->number;
+
+    // Pick the first flywheel frame of vc1 that alternation skips and that
+    // leaves time for the replug, and put the live start on the healthy phase
+    // inside it.
+    double now_stamp = recorder.stamp_now();
+    double last_at = now_stamp - wrapped(now_stamp - last->stamp, 2 * kSlot);
+    double target = 0;
+    for (int k = 1; k < 8 && !target; ++k) {
+        bool sent = k % 2 ? !last_sent : last_sent;
+        double cut_start = last_at + k * kSlot;
+        double live = cut_start + 1 + wrapped(healthy_stamp - (cut_start + 1), kSlot);
+        if (!sent && live - now_stamp > kReplugToLive + 5)
+            target = live;
+    }
+    uint64_t replug_at = bench.now() + uint64_t((target - now_stamp - kReplugToLive) * dec_line_ps);
+    bench.run_until(replug_at);
+    CameraSettings back = config.cameras[1];
+    back.start_position = double(kReplugLine) * kLinePeriods;
+    bench.replace_camera(1, back);
+    std::printf("%s: camera 1 back at %.3f ms for a live start at stamp %.0f, healthy stamp %d\n", name.c_str(),
+                replug_at * 1e-9, wrapped(target, 2 * kSlot), healthy_stamp);
+
+    // run to the relock and 2.2 frame periods on
+    uint64_t relocked = 0;
+    for (int step = 0; step < 12 * kField && !relocked; ++step) {
+        bench.run_lines(1);
+        for (uint64_t time : one.relock_ps)
+            if (time > replug_at)
+                relocked = time;
+    }
+    bench.run_lines(2.2 * kSlot);
+    uint64_t stop = bench.now();
+    bench.finish_checks();
+    check_port_relock(bench, recorder, name, replug_at);
+
+    // the phases reached: healthy live stamps together, vc1's last sent stamp
+    // before the relock opposite them, its cut frame skipped, its live start on theirs
+    auto reached = [&](double shift, std::string& listed) {
+        int stamps[4] = {-1, -1, -1, -1};
+        for (int c : {0, 2, 3})
+            for (const TimerStart& start : recorder.channel(c).timer_starts)
+                if (!start.flagged && start.time_ps < relocked)
+                    stamps[c] = start.stamp;
+        int old_sent = -1, cut = -1, live = -1;
+        bool cut_skipped = false;
+        for (const ReceivedFrame& frame : one.frames)
+            if (frame.start_ps < relocked)
+                old_sent = frame_stamp(one, frame);
+        for (const TimerStart& start : one.timer_starts) {
+            if (start.time_ps < relocked) {
+                cut = start.stamp;
+                cut_skipped = true;
+                for (const ReceivedFrame& frame : one.frames)
+                    cut_skipped &= frame.number != start.number;
+            } else if (live < 0) {
+                live = start.stamp;
+            }
+        }
+        auto off = [](double a, double b) { return std::fabs(wrapped(a - b + kSlot / 2, kSlot) - kSlot / 2); };
+        double healthy = stamps[0] + shift;
+        bool near = stamps[0] >= 0 && stamps[2] >= 0 && stamps[3] >= 0 && old_sent >= 0 && live >= 0 &&
+                    off(stamps[2], healthy) <= 6 && off(stamps[3], healthy) <= 6 &&
+                    off(old_sent, healthy + kSlot / 2) <= 30 && off(live, healthy) <= 10 && cut_skipped;
+        listed = format(" healthy vc0, vc2, vc3 live at stamps %d, %d, %d; vc1 sent last at %d before the relock, its "
+                        "cut frame at %d %s, its live start at %d",
+                        stamps[0], stamps[2], stamps[3], old_sent, cut, cut_skipped ? "skipped" : "sent", live);
+        return near;
+    };
+    std::string listed, unused;
+    bool near = reached(0, listed);
+    bench.results().check(name + "_worst_phase", near,
+                          "healthy points within 6 lines, vc1's last sent point within 30 of opposite, its live start "
+                          "within 10 of theirs after a skipped frame:" +
+                              listed);
+    bench.results().check(name + "_worst_phase_negative", !reached(20, unused),
+                          "the same stamps against a healthy phase 20 lines later are rejected");
+
+    // Four channels inside sent frames only within vc1's first sent frame
+    // after the relock, and for at most 720 line periods
+    const ReceivedFrame* first = nullptr;
+    for (const ReceivedFrame& frame : one.frames)
+        if (!first && frame.start_ps >= relocked && !frame.flag_start)
+            first = &frame;
+    auto overlap = [&](const std::vector<ReceivedFrame> frames[4], uint64_t from, uint64_t to, std::string& text) {
+        std::vector<std::pair<uint64_t, int>> steps;
+        for (int c = 0; c < 4; ++c)
+            for (const ReceivedFrame& frame : frames[c])
+                if (frame.port == 1 && frame.start_ps < stop) {
+                    steps.push_back({frame.start_ps, 1});
+                    steps.push_back({frame.ended ? std::min(frame.end_ps, stop) : stop, -1});
+                }
+        std::sort(steps.begin(), steps.end());
+        int inside = 0;
+        uint64_t since = 0, outside = 0;
+        double total = 0;
+        for (const auto& step : steps) {
+            if (inside == 4) {
+                uint64_t a = std::max(since, from), b = std::min(step.first, to);
+                total += double(step.first - since);
+                outside += (step.first - since) - (b > a ? b - a : 0);
+            }
+            inside += step.second;
+            since = step.first;
+        }
+        text = format(" %.1f line periods with four inside, %.1f of them outside vc1's first sent frame after the "
+                      "relock",
+                      total / kLinePs, outside / kLinePs);
+        return outside < uint64_t(2 * kLinePs) && total <= (kOverlapLines + 2) * kLinePs;
+    };
+    std::vector<ReceivedFrame> frames[4];
+    for (int c = 0; c < 4; ++c)
+        frames[c] = recorder.channel(c).frames;
+    uint64_t first_from = first ? first->start_ps : 0, first_to = first ? first->end_ps : 0;
+    std::string overlap_text;
+    bool bounded = first && overlap(frames, first_from, first_to, overlap_text);
+    bench.results().check(name + "_overlap", bounded,
+                          format("limit %d line periods, only within vc1's first sent frame", kOverlapLines) +
+                              overlap_text);
+    std::vector<ReceivedFrame> planted[4] = {frames[0], frames[1], frames[2], frames[3]};
+    for (int c : {0, 2, 3})
+        planted[c].push_back({1, 0, first_to, first_to + uint64_t(100 * kLinePs), 0, false, false, 0, true});
+    planted[1].push_back({1, 0, first_to, first_to + uint64_t(100 * kLinePs), 0, false, false, 0, true});
+    bench.results().check(name + "_overlap_negative", !(first && overlap(planted, first_from, first_to, unused)),
+                          "the same frames with all four inside for 100 line periods after vc1's first frame are "
+                          "rejected");
+
+    // the balance checks on every other frame
+    Recorder rest = recorder;
+    if (first) {
+        std::vector<ReceivedFrame>& kept = rest.channel(1).frames;
+        kept.erase(std::remove_if(kept.begin(), kept.end(),
+                                  [&](const ReceivedFrame& frame) { return frame.start_ps == first_from; }),
+                   kept.end());
+    }
+    BalanceSettings settings;
+    settings.windows.push_back({down_at + uint64_t(3 * kLinePs), stop, 1});
+    settings.stop = stop;
+    settings.healthy = 0x0D;
+    settings.events.push_back({down_at, 4, "the port-down write"});
+    for (int c = 0; c < 4; ++c)
+        for (uint64_t time : recorder.channel(c).relock_ps)
+            settings.events.push_back({time, 1, format("the lock of vc%d at %.3f ms", c, time * 1e-9)});
+    for (const OrderEvent& event : order_changes(recorder, 0))
+        settings.events.push_back(event);
+    check_balance(bench, rest, name, settings);
+    check_embedded(bench, recorder, name, stop - uint64_t(frame_ps));
+    std::printf("%s: %s\n", name.c_str(), run_time(wall_start, bench).c_str());
+}
+
 bool release_12_scenario(const std::string& scenario, const std::string& result_path) {
     if (scenario == "failover_vcmap")
         failover_vcmap(result_path);
@@ -344,6 +543,8 @@ bool release_12_scenario(const std::string& scenario, const std::string& result_
         failover_reset(result_path, reg::kDec);
     else if (scenario == "failover_reset_sclk")
         failover_reset(result_path, reg::kSclkB);
+    else if (scenario == "failover_relock_worst")
+        failover_relock_worst(result_path);
     else
         return false;
     return true;
