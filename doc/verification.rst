@@ -920,7 +920,7 @@ Acceptance scenarios
 ~~~~~~~~~~~~~~~~~~~~
 
 ``tb-acceptance`` builds the top-level harness once with ``ACTIVE_LINES`` =
-360 and runs six scenarios side by side, each against the bit-exact model
+360 and runs its scenarios side by side, each against the bit-exact model
 with every check of the top-level scenarios. The reference is at +30 ppm and
 cameras 0 to 3 at +100, -100, +50 and -20 ppm. Each check has a negative case
 judged on the same run with one input spoiled.
@@ -1004,6 +1004,58 @@ Check                     Passes when                                    Negativ
                           from the model (also in bringup and unplug)
 ========================= ============================================== ===============================
 
+The relock scenarios also check the relock at the port
+(``*_vc1_relock_at_port``): the first live frame of vc1 on the port starts
+within ten fields of camera 1's return. Its negative moves that frame ten
+fields later.
+
+The scenarios of release 1.2 are in ``tb/release/acceptance_12.cpp``, which
+is compiled as part of the acceptance program so that it shares the recorder
+and the decimation checks. Where the maps are not the identity, the recorder
+takes each frame's channel from the virtual channel watch of the top-level
+scenarios, which also adds its ``vc_open_once`` and ``vc_map`` checks to
+every scenario of this group. The resets come 3.2 frame periods after the
+ports start, with port B carrying the four cameras placed on stamps 0, 187,
+375 and 562.
+
+=========================== ================================================ ================================
+Scenario                    Case and checks                                  Negative case
+=========================== ================================================ ================================
+``failover_vcmap``          ``VC_MAP`` 0x44 and ``VC_MAP_FAILOVER`` 0x4E,    as in the top-level scenarios,
+                            port A down in the middle of a channel 0 frame   and one more drop of vc0 than
+                            for 2.1 frame periods, up for 0.6, then port B   its held VCs
+                            down for 1.3. No frame start on an open VC at
+                            any switch, every frame on its map's port and
+                            VC, every ``VC_DROPS`` count matched by a frame
+                            not sent while another channel's frame held its
+                            VC, and the decimation checks
+``failover_reset_dec``      a dec reset. On the first frame start after the  channel 1 sending its first frame
+                            release channels 0 and 2 send and 1 and 3 skip
+                            (``_split_after_reset``). The decimation checks
+                            judge everything after the release
+``failover_reset_sclk``     an sclk reset of port B, 100 line periods into   the next frame of the first cut
+                            a frame that it sends. Each cut frame is         channel sent; the first whole
+                            followed by a skipped and then a sent frame of   frame after a cut removed
+                            its channel (``_cut_counts_as_sent``), and that
+                            channel's whole frames around the cut start at
+                            most 3000 of its camera's line periods apart
+                            (``_cut_gap``). The decimation checks judge the
+                            other channels from a frame period after the
+                            last lock
+``failover_relock_worst``   the worst phase of the relock sweep (*CSI-2      a healthy phase 20 lines later;
+                            ports*, *Balanced failover*, *Relocks*): cameras all four inside for 100 line
+                            0, 2 and 3 on one stamp, camera 1 opposite,      periods after vc1's first sent
+                            lost after 3.5 frame periods and back so that    frame
+                            its live start falls on their stamp in a frame
+                            that the port skips. The phases must be met
+                            (``_worst_phase``), the relock at the port
+                            within ten fields, four channels inside sent
+                            frames only within vc1's first sent frame after
+                            the relock and for at most 720 line periods
+                            (``_overlap``), and the decimation checks hold
+                            on every other frame
+=========================== ================================================ ================================
+
 Prepare times at the pads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1039,8 +1091,8 @@ Coverage
 
 ``make tb-coverage`` builds the top-level testbench with
 ``--coverage-line``, runs every top-level scenario of ``make test`` in
-parallel (the fourteen of ``mk/tb.mk`` and those of ``mk/regtests.mk`` and
-``mk/countertests.mk``), merges the data with ``verilator_coverage`` and
+parallel (the fourteen of ``mk/tb.mk`` and those of ``mk/regtests.mk``,
+``mk/countertests.mk`` and ``mk/modetests.mk``), merges the data with ``verilator_coverage`` and
 checks the line coverage of the files under ``rtl/`` against 90 %
 (``tb/top/coverage_summary.py``). The per-file table goes to
 ``build/tb/coverage/files.txt``.
