@@ -484,9 +484,7 @@ Scenario                    Case                                                
                             the first 4 line periods after its frame start
 ``timestamp``               ports off, ``TIMESTAMP`` read 200 us after power-up, then    timestamp
                             across the count reaching 0x10000 (809 us after the
-                            release), 0x1000000 and 0x100000000, each followed by
-                            one more read. For the last two the counter is loaded
-                            first (below)
+                            release) and once more after it
 ``i2c_streaming``           cameras 5 line periods apart on both ports, then the         I2C
                             transfers of ``i2c_repeated_start``, ``i2c_sr_writes`` and   transfers
                             ``i2c_bus_errors`` in turn, ``IRQ_ENABLE`` cleared between
@@ -498,13 +496,12 @@ detuned reference, since the harness last saw ``rst_dec`` released. It must
 lie between the count 1 us before the read's repeated start and the count
 when the slave has loaded the first byte at the latest, 40 quarter periods
 of SCL after the repeated start. The carry from bits 7:0 falls inside every four-byte read.
-The carries into bits 31:24 and beyond come only after 207 ms and 53 s, so
-the testbench wrapper loads the counter (``tb_load_timestamp``, a DPI
-function of ``tb/top/tb_top.sv`` that writes ``timestamp`` of
-``kingsnake_top`` on a falling dec edge) with a value 20 us short of the
-boundary at the first byte's load. The counter, the held-word crossing and
-the register read are the RTL's own. The netlist build gets an empty
-function.
+The carry into bits 31:24 and the wrap come only after 207 ms and 53 s. The
+control bench (``control_block``) covers them with its own count preset 1000
+dec cycles short of each boundary at the copy, through the RTL's held-word
+crossing and register read. Loading the counter of ``kingsnake_top`` from the
+top-level wrapper was tried and dropped, because the second driver changed
+the line data of every channel in ``tb_smoke`` although it never loaded.
 
 =============================== ====================================================== ======================================
 Check                           Passes when                                            Negative case
@@ -532,10 +529,8 @@ Check                           Passes when                                     
                                 frames ends whole
 ``timestamp_timestamp_live``    the value fits its window                              the value of a counter started 1 ms
                                                                                        before the release
-``timestamp_timestamp_carry_*``  a read whose bytes span the count reaching 0x10000,   bytes 0x0046 and 0x0047 taken from
-                                0x1000000 or 0x100000000 (16, 24, 32) fits its         the counter as they are sent
-                                window, and so does the read after it, past the
-                                carry or the wrap
+``timestamp_timestamp_carry``   a read whose bytes span the count reaching 0x10000     bytes 0x0046 and 0x0047 taken from
+                                fits its window, and so does the read after it         the counter as they are sent
 =============================== ====================================================== ======================================
 
 Unit benches
@@ -738,7 +733,9 @@ Target                   Contents                                               
                          destination cycle, ``cfg_valid`` after a reset on either
                          side, a ref reset, 32 counters exact, coherent four-byte
                          reads, clears, saturation, interrupts, I2C at 100 kHz and
-                         with 60 ns spikes. Five planted faults (forwarding,
+                         with 60 ns spikes, ``TIMESTAMP`` reads across the carry
+                         into bits 31:24 and across the wrap from a preset count
+                         (``control_timestamp_carry``). Five planted faults (forwarding,
                          shadow, wrap, valid, spike filter) and a four-state run
                          with its own fault
 ``control_fifo``         ``ks_cdc_fifo`` at depths 2 and 5, with and without the      R7

@@ -682,6 +682,53 @@ int main(int argc, char** argv) {
                      std::to_string(held_in_reset) + " read in the reset, " +
                      std::to_string(restarted) + " from the count restarted at the release");
 
+    // Carries into bits 31:24 and the wrap, which the top level reaches only
+    // after 207 ms and 53 s: the bench's count is preset so that the carry
+    // falls between the copy of the word and the read of its last byte. The
+    // first read measures how many dec cycles pass from the start of a read
+    // to the copy.
+    std::printf("control: timestamp carries\n");
+    uint32_t start_count = bench.timestamp;
+    bench.read(0x0044, 4);
+    int64_t to_copy = int64_t(bench.timestamp_at_copy) - int64_t(start_count);
+    struct Carry {
+        const char* name;
+        uint64_t boundary;
+        uint32_t value = 0;
+        int64_t age = 0;
+        uint32_t after = 0;
+        uint32_t copied = 0;
+    };
+    std::vector<Carry> carries = {{"24", 0x01000000ull}, {"32", 0x100000000ull}};
+    for (Carry& carry : carries) {
+        bench.timestamp = uint32_t(carry.boundary - uint64_t(to_copy) - 1000);
+        carry.value = timestamp_of(bench.read(0x0044, 4));
+        carry.copied = bench.timestamp_at_copy;
+        carry.age = int64_t(uint32_t(carry.copied - carry.value));
+        carry.after = bench.timestamp;
+    }
+    auto carried = [&](const Carry& carry, uint32_t value) {
+        int64_t age = int64_t(uint32_t(carry.copied - value));
+        bool crossed = carry.boundary == 0x100000000ull
+                           ? carry.after < carry.copied
+                           : carry.copied < carry.boundary && carry.after >= carry.boundary;
+        return crossed && age >= kAgeLeast && age <= kAgeMost;
+    };
+    std::string carry_note;
+    bool carries_ok = true, torn_caught = true;
+    for (const Carry& carry : carries) {
+        carries_ok &= carried(carry, carry.value);
+        torn_caught &= !carried(carry, (carry.value & 0xFFFF0000u) | (carry.after & 0xFFFFu));
+        char text[160];
+        std::snprintf(text, sizeof text, "%s0x%08X copied at 0x%08X (%lld cycles old), count 0x%08X after the read",
+                      carry_note.empty() ? "" : "; ", carry.value, carry.copied, (long long)carry.age, carry.after);
+        carry_note += text;
+    }
+    result.check("control_timestamp_carry", carries_ok,
+                 "reads across the carry into bits 31:24 and across the wrap, each one word: " + carry_note);
+    result.check("control_timestamp_carry_negative", torn_caught,
+                 "the same reads with bytes 2 and 3 taken from the count after the read are rejected");
+
     // interrupt from an overrun, cleared by writing one
     bench.write(kIrqStatus, {0xFF});
     bench.write(kIrqEnable, {0x08});
@@ -690,7 +737,10 @@ int main(int argc, char** argv) {
     bench.events_on = true;
     bench.run_for(100'000);
     bench.events_on = false;
-    bench.run_for(1'000'000);
+
+    // Wait past the 1.4 us in which the counter sweep sets bit 3. With 1 us
+    // the bit was still clear at one phase of the sweep.
+    bench.run_for(2'000'000);
     bool raised = bench.top().irq == 1;
     bench.write(kIrqStatus, {0x08});
     bool cleared_irq = bench.top().irq == 0;

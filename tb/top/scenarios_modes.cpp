@@ -8,9 +8,7 @@
 #include <vector>
 
 #include "Vtb_top.h"
-#include "Vtb_top__Dpi.h"
 #include "scenarios.h"
-#include "svdpi.h"
 #include "vc_watch.h"
 
 namespace ks {
@@ -101,52 +99,36 @@ uint64_t write_now(Harness& bench, uint16_t address, uint8_t value) {
 // Duration of a one-byte write from its start to SDA rising for the stop
 constexpr double kWriteToStopPs = (5 + 4 * 36 + 3) * kQuarterPs + 38 * kQuarterPs / 16;
 
-// Releases of rst_dec as the top level shows them, and values loaded into the
-// timestamp counter, each the start of a count
+// Releases of rst_dec as the top level shows them
 class DecReleases {
   public:
     explicit DecReleases(Harness& bench) : bench_(bench) {
         auto step_hook = bench.on_step;
         bench.on_step = [this, step_hook] {
             bool reset = bench_.top().probe_rst_dec;
-            if (in_reset_ && !reset) {
+            if (in_reset_ && !reset)
                 times.push_back(bench_.now());
-                origins_.push_back({bench_.now(), 0});
-            }
             in_reset_ = reset;
             if (step_hook)
                 step_hook();
         };
     }
 
-    // Load the counter now. It counts on from the value.
-    void load(uint32_t value) {
-        svSetScope(svGetScopeFromName("TOP.tb_top"));
-        tb_load_timestamp(value);
-        origins_.push_back({bench_.now(), double(value)});
-        std::printf("timestamp counter loaded with 0x%08X at %.3f us\n", value, bench_.now() * 1e-6);
-    }
-
-    // The count at a time, not wrapped, -1 before the first release
+    // dec cycles since the last release before the given time, -1 before the first
     double cycles_at(uint64_t time_ps, double reference_ppm) const {
         double period_ps = 1e12 / 81e6 * (1 - reference_ppm * 1e-6);
-        const Origin* origin = nullptr;
-        for (const Origin& candidate : origins_)
-            if (candidate.time <= time_ps)
-                origin = &candidate;
-        return origin ? origin->value + (time_ps - origin->time) / period_ps : -1;
+        uint64_t release = 0;
+        for (uint64_t release_ps : times)
+            if (release_ps <= time_ps)
+                release = release_ps;
+        return release ? (time_ps - release) / period_ps : -1;
     }
 
     std::vector<uint64_t> times;
 
   private:
-    struct Origin {
-        uint64_t time;
-        double value;
-    };
     Harness& bench_;
     bool in_reset_ = true;
-    std::vector<Origin> origins_;
 };
 
 // One TIMESTAMP read: the address phase, a repeated start and four bytes.
@@ -184,8 +166,6 @@ bool timestamp_fits(const DecReleases& dec, const TimestampRead& read, double re
     double low = dec.cycles_at(read.repeated_start, reference_ppm) - kTimestampAgeUs * 81;
     double high = dec.cycles_at(read.loaded, reference_ppm) + 1;
     double seen = value;
-    if (high >= 4294967296.0 && seen < low)
-        seen += 4294967296.0;
     char text[160];
     std::snprintf(text, sizeof text, "0x%08X against %.0f to %.0f dec cycles", value, std::max(low, 0.0), high);
     note = text;
@@ -632,8 +612,7 @@ void vc_failover(HarnessConfig config) {
 }
 
 // Live TIMESTAMP reads with the ports off: one coherent value within the age
-// bound, also when a carry into bits 23:16, 31:24 or beyond falls inside the
-// transfer
+// bound, also when the carry into bits 23:16 falls inside the transfer
 void timestamp(HarnessConfig config) {
     Harness bench(config);
     DecReleases dec(bench);
@@ -646,33 +625,18 @@ void timestamp(HarnessConfig config) {
     std::string first_note;
     bool first_fits = timestamp_fits(dec, first, config.ref_ppm, first.value(), first_note);
 
-    // A read whose first byte is loaded 20 us before the count reaches a
-    // boundary, so that the carry falls between its first and last byte. The
-    // carry into bits 23:16 comes 809 us after the release. For the higher
-    // ones the counter is loaded first.
+    // A read whose first byte is loaded 20 us before the count reaches
+    // 0x10000, 809 us after the release, so that the carry into bits 23:16
+    // falls between its first and last byte. The higher carries come after
+    // 207 ms and 53 s and are left to the control bench.
     double period_ps = 1e12 / 81e6 * (1 - config.ref_ppm * 1e-6);
     double to_load_ps = (5 + 3 * 36 + 5 + 40) * kQuarterPs;
-    auto across = [&](double boundary, bool load) {
-        if (load)
-            dec.load(uint32_t(uint64_t(boundary - (to_load_ps + 20e6) / period_ps)));
-        else if (!dec.times.empty())
-            bench.run_until(dec.times.back() + uint64_t(boundary * period_ps - to_load_ps - 20e6));
-        return read_timestamp(bench);
-    };
-    struct Carry {
-        const char* bits;
-        double boundary;
-        bool load;
-        TimestampRead read;
-        TimestampRead after;
-    };
-    std::vector<Carry> carries = {{"16", 65536.0, false, {}, {}}, {"24", 16777216.0, true, {}, {}},
-                                  {"32", 4294967296.0, true, {}, {}}};
-    for (Carry& carry : carries) {
-        std::printf("%s: carry into bit %s\n", name.c_str(), carry.bits);
-        carry.read = across(carry.boundary, carry.load);
-        carry.after = read_timestamp(bench);
-    }
+    const double boundary = 65536;
+    if (!dec.times.empty())
+        bench.run_until(dec.times.back() + uint64_t(boundary * period_ps - to_load_ps - 20e6));
+    std::printf("%s: carry into bit 16\n", name.c_str());
+    TimestampRead across = read_timestamp(bench);
+    TimestampRead after = read_timestamp(bench);
 
     bench.run_lines(2);
     bench.finish_checks();
@@ -683,31 +647,25 @@ void timestamp(HarnessConfig config) {
                   !timestamp_fits(dec, first, config.ref_ppm, first.value() + 81000, unused),
                   "the same value from a counter started 1 ms before the release is rejected");
 
-    // each carry read holds one value, the read after it shows the carry, and
-    // bytes 0x0046 and 0x0047 taken from the live counter when they are sent
-    // would not fit
-    for (const Carry& carry : carries) {
-        const TimestampRead& read = carry.read;
-        std::string fit_note, after_note;
-        bool fits = timestamp_fits(dec, read, config.ref_ppm, read.value(), fit_note) &&
-                    timestamp_fits(dec, carry.after, config.ref_ppm, carry.after.value(), after_note);
-        uint64_t last_byte = read.loaded + uint64_t(3 * 36 * kQuarterPs);
-        bool spans = dec.cycles_at(read.loaded, config.ref_ppm) < carry.boundary &&
-                     dec.cycles_at(last_byte, config.ref_ppm) > carry.boundary;
-        std::snprintf(note, sizeof note, "%s, the count passes 0x%llX %s%s; the next read %s", fit_note.c_str(),
-                      (unsigned long long)carry.boundary, spans ? "between the first and last byte" : "outside the transfer",
-                      carry.load ? " after the counter was loaded" : "", after_note.c_str());
-        results.check(name + "_timestamp_carry_" + carry.bits, fits && spans, note);
-        auto live_byte = [&](uint64_t time) {
-            return uint32_t(uint64_t(dec.cycles_at(time, config.ref_ppm)) & 0xFFFFFFFF);
-        };
-        uint32_t torn = (read.value() & 0xFFFF0000) | (live_byte(read.loaded + uint64_t(2 * 36 * kQuarterPs)) & 0xFF00) |
-                        (live_byte(last_byte) & 0xFF);
-        bool torn_caught = !timestamp_fits(dec, read, config.ref_ppm, torn, unused);
-        std::snprintf(note, sizeof note, "0x%08X, the low bytes read from the counter as they are sent, is %s", torn,
-                      torn_caught ? "rejected" : "accepted");
-        results.check(name + "_timestamp_carry_" + carry.bits + "_negative", spans && torn_caught, note);
-    }
+    // The carry read holds one value and the read after it shows the carry.
+    // Bytes 0x0046 and 0x0047 taken from the live counter when they are sent
+    // would not fit.
+    std::string across_note, after_note;
+    bool fits = timestamp_fits(dec, across, config.ref_ppm, across.value(), across_note) &&
+                timestamp_fits(dec, after, config.ref_ppm, after.value(), after_note);
+    uint64_t last_byte = across.loaded + uint64_t(3 * 36 * kQuarterPs);
+    bool spans = dec.cycles_at(across.loaded, config.ref_ppm) < boundary &&
+                 dec.cycles_at(last_byte, config.ref_ppm) > boundary;
+    std::snprintf(note, sizeof note, "%s, the count passes 0x10000 %s; the next read %s", across_note.c_str(),
+                  spans ? "between the first and last byte" : "outside the transfer", after_note.c_str());
+    results.check(name + "_timestamp_carry", fits && spans, note);
+    auto live_byte = [&](uint64_t time) { return uint32_t(dec.cycles_at(time, config.ref_ppm)); };
+    uint32_t torn = (across.value() & 0xFFFF0000) | (live_byte(across.loaded + uint64_t(2 * 36 * kQuarterPs)) & 0xFF00) |
+                    (live_byte(last_byte) & 0xFF);
+    bool torn_caught = !timestamp_fits(dec, across, config.ref_ppm, torn, unused);
+    std::snprintf(note, sizeof note, "0x%08X, the low bytes read from the counter as they are sent, is %s", torn,
+                  torn_caught ? "rejected" : "accepted");
+    results.check(name + "_timestamp_carry_negative", spans && torn_caught, note);
 }
 
 }  // namespace

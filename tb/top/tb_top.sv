@@ -77,30 +77,4 @@ module tb_top #(
     // The model's decoder starts on the first sample after this reset ends.
     assign probe_rst_dec = dut.rst_dec;
 
-    // Load the timestamp counter from the harness, so that a short run reaches
-    // the carry into bits 31:24 and the wrap. The load lands within a dec
-    // cycle, and the counter counts on from the value. The netlist keeps no such
-    // register name, so its build gets an empty function.
-    export "DPI-C" function tb_load_timestamp;
-`ifdef TB_NETLIST
-    function void tb_load_timestamp(input int unsigned value);
-    endfunction
-`else
-    logic        load_request = 1'b0;
-    logic        load_done = 1'b0;
-    logic [31:0] load_value = '0;
-
-    function void tb_load_timestamp(input int unsigned value);
-        load_value = value;
-        load_request = !load_request;
-    endfunction
-
-    // on the falling edge, away from the counter's own update
-    always @(negedge dut.clk_dec)
-        if (load_request != load_done) begin
-            dut.timestamp <= load_value;
-            load_done <= load_request;
-        end
-`endif
-
 endmodule
