@@ -155,6 +155,19 @@ Recorder recorder_after(const Recorder& recorder, uint64_t from_ps) {
     return copy;
 }
 
+// Give every frame that a link loss cut its end at the loss
+void end_cut_frames(Recorder& recorder, const VcSorting& sorting) {
+    for (const VcFrame& cut : sorting.frames) {
+        if (!cut.cut || cut.channel < 0)
+            continue;
+        for (ReceivedFrame& frame : recorder.channel(cut.channel).frames)
+            if (frame.start_ps == cut.start_ps && !frame.ended) {
+                frame.ended = true;
+                frame.end_ps = cut.end_ps;
+            }
+    }
+}
+
 // Gap between the whole frames of a channel around a frame that an sclk reset
 // cuts, in line periods of its camera (CSI-2 ports, Balanced failover)
 const int kCutGapLines = 3000;
@@ -225,6 +238,7 @@ void failover_reset(const std::string& result_path, uint8_t domain) {
 
         // balance of what follows the release, every channel relocking
         Recorder fresh = recorder_after(recorder, released);
+        end_cut_frames(fresh, sorting);
         settings.windows.push_back({released, stop, 1});
         for (int c = 0; c < 4; ++c)
             for (uint64_t time : fresh.channel(c).relock_ps)
@@ -283,24 +297,29 @@ void failover_reset(const std::string& result_path, uint8_t domain) {
                               format("limit %d line periods of the camera from start to start:", kCutGapLines) +
                                   gap_text);
         VcSorting longer = sorting;
-        for (VcFrame& frame : longer.frames)
-            if (frame.cut && frame.port == 1 && frame.channel >= 0 && frame.end_ps >= reset_at) {
-                for (VcFrame& other : longer.frames)
-                    if (other.channel == frame.channel && other.start_ps > frame.start_ps && other.ended && !other.cut) {
-                        other.ended = false;
-                        break;
-                    }
-                break;
-            }
+        for (const VcFrame& frame : sorting.frames) {
+            if (!frame.cut || frame.port != 1 || frame.channel < 0 || frame.end_ps < reset_at || frame.end_ps > stop)
+                continue;
+            for (VcFrame& other : longer.frames)
+                if (other.channel == frame.channel && other.start_ps > frame.start_ps && other.ended && !other.cut) {
+                    other.start_ps += uint64_t(frame_ps);
+                    other.end_ps += uint64_t(frame_ps);
+                    break;
+                }
+        }
         bench.results().check(name + "_cut_gap_negative", !gaps(longer, unused),
-                              "the same frames with the first whole frame after a cut removed are rejected");
+                              "the same frames with the first whole frame after each cut a frame period later are "
+                              "rejected");
 
+        // A cut frame ends at the link loss. The recorder, which sees no
+        // frame end, would keep it inside until the stop.
         unsigned healthy = 0x0F;
         for (const VcFrame& frame : sorting.frames)
             if (frame.cut && frame.port == 1 && frame.channel >= 0 && frame.end_ps >= reset_at && frame.end_ps <= stop)
                 healthy &= ~(1u << frame.channel);
         settings.healthy = healthy;
         Recorder fresh = recorder_after(recorder, settled);
+        end_cut_frames(fresh, sorting);
         settings.windows.push_back({settled, stop, 1});
         for (const OrderEvent& event : order_changes(fresh, settled))
             settings.events.push_back(event);
