@@ -393,9 +393,10 @@ Top-level scenarios
 Every scenario is one target ``tb_<scenario>`` of the same Verilator build of
 ``kingsnake_top`` with ``ACTIVE_LINES`` = 8 (a frame of 46 line periods,
 2.04 ms) at full width. ``mk/tb.mk`` holds the first fourteen,
-``mk/regtests.mk`` the register, embedded-data and I2C scenarios and
+``mk/regtests.mk`` the register, embedded-data and I2C scenarios,
 ``mk/countertests.mk`` the channel enable, full port and late line
-scenarios. At the end of each scenario both ports are disabled,
+scenarios, and ``mk/modetests.mk`` those of the virtual channel maps, the
+timestamp, the resets in failover and the streaming I2C transfers. At the end of each scenario both ports are disabled,
 which must show the clock lane's exit, and the counters are read over I2C.
 These checks are made in every scenario.
 
@@ -527,6 +528,120 @@ In ``port_counters`` the sclk reset is placed 3 us into a line burst in the
 middle of a frame, and the scenario runs 1.5 frame periods on after it, so
 that the frame after the cut one ends. Only the port A underflow bit may be
 set around that reset.
+
+Virtual channels and resets in failover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scenarios of ``mk/modetests.mk`` also sort both ports by virtual channel
+as an SoC receiver would (``tb/top/vc_watch.cpp``). A frame is open on its
+port and VC from its frame start to its frame end, or until the port's clock
+lane leaves HS. The watch finds each frame's channel from its port, VC and
+frame number and the registers in force one and three line periods after
+that channel's frame start tick, or when the packet arrived. Camera c is
+placed 5c line periods ahead, so that the channels' ticks lie apart and a
+frame is never taken for that of another channel with the same number. The
+frames that start together after a dec reset are told apart by their VC
+alone. Two checks are added to every scenario of this group.
+
+================== ================================================= =================================
+Check              Passes when                                       Negative case
+================== ================================================= =================================
+``vc_open_once``   no frame start comes on a VC already open on its  a frame start planted inside a
+                   port, and no packet on a VC without an open frame whole frame, and a line after its
+                                                                     end
+``vc_map``         every frame is on the port and VC that exactly    the same frames against maps
+                   one channel's maps give it, or that two could     with every VC inverted
+                   give it
+================== ================================================= =================================
+
+In the reset scenarios port A is reported down, so port B decimates all four
+channels, with ``VC_MAP`` at 0x44 (VC 0 and 1 on each port) and
+``VC_MAP_FAILOVER`` at 0x4E (channels 0 to 3 on VC 2, 3, 0 and 1). The soft
+reset comes 1.5 frame periods and 11 line periods after the ports start. One
+setting is written while the domain is held, and 0x0020 to 0x0028 and that
+setting are read back in the first transfer after the release.
+
+=========================== ============================================================ ==========
+Scenario                    Case                                                         Covers
+=========================== ============================================================ ==========
+``reset_dec_failover``      ``EMBEDDED_ENABLE`` 0x0B written in reset. 0x0044 read       R7, R19,
+                            before the reset, 0x0045 to 0x0047 and then 0x0044 to        timestamp
+                            0x0047 read in it, ``TIMESTAMP`` read first after the
+                            release and three frame periods later
+``reset_mem_failover``      ``PATTERN_ENABLE`` 0x08 written in reset                     R7
+``reset_byte_failover``     ``VC_MAP_FAILOVER`` 0xB1 (VC 1, 0, 3 and 2) written in       R7, R19
+                            reset
+``reset_sclk_a_failover``   ``T_HS_ZERO`` 14 written in reset, the port that is          R7
+                            reported down
+``reset_sclk_b_failover``   ``T_HS_ZERO`` 12 written in reset, the reset aimed 3 line    R7, R19
+                            periods into a frame that port B sends
+``vc_swap``                 cameras 0, 10, 20 and 30 line periods ahead, identity maps.  R18
+                            ``VC_MAP`` 0xE1 swaps channels 0 and 1 as soon as channel
+                            1's frame start arrives on VC1, 10 line periods before
+                            channel 0's tick
+``vc_timing``               channel 0's VC written as 2 half a frame period before its   R18
+                            frame start, as 3 with the stop 2 us ahead of where its
+                            next frame start packet will be, and as 0 just after that
+                            packet
+``vc_failover``             maps 0x44 and 0x4E, then ``PORT_DOWN`` 0x01,                 R18
+                            ``VC_MAP_FAILOVER`` 0xB1, ``PORT_DOWN`` 0x00 and
+                            ``PORT_DOWN`` 0x02, each 4 line periods after a frame start
+                            and a frame period or more apart
+``settings_mid_frame``      ``VC_MAP`` 0x44, ``CH_ENABLE`` 0x0D, ``EMBEDDED_ENABLE``     V5
+                            0x0B, ``PORT_MAP`` 0x09, ``CH_ENABLE`` 0x0F,
+                            ``EMBEDDED_ENABLE`` 0x0F, ``VC_MAP_FAILOVER`` 0x4E and
+                            ``VC_MAP`` 0xE4, two in each of four frames of channel 0,
+                            the first 4 line periods after its frame start
+``timestamp``               ports off, ``TIMESTAMP`` read 200 us after power-up, then    timestamp
+                            across the count reaching 0x10000 (809 us after the
+                            release) and once more after it
+``i2c_streaming``           cameras 5 line periods apart on both ports, then the         I2C
+                            transfers of ``i2c_repeated_start``, ``i2c_sr_writes`` and   transfers
+                            ``i2c_bus_errors`` in turn, ``IRQ_ENABLE`` cleared between
+                            the first two
+=========================== ============================================================ ==========
+
+A ``TIMESTAMP`` value is judged against the count of 81 MHz cycles, on the
+detuned reference, since the harness last saw ``rst_dec`` released. It must
+lie between the count 1 us before the read's repeated start and the count
+when the slave has loaded the first byte at the latest, 40 quarter periods
+of SCL after the repeated start. The carry from bits 7:0 falls inside every four-byte read.
+The carry into bits 31:24 and the wrap come only after 207 ms and 53 s. The
+control bench (``control_block``) covers them with its own count preset 1000
+dec cycles short of each boundary at the copy, through the RTL's held-word
+crossing and register read. Loading the counter of ``kingsnake_top`` from the
+top-level wrapper was tried and dropped, because the second driver changed
+the line data of every channel in ``tb_smoke`` although it never loaded.
+
+=============================== ====================================================== ======================================
+Check                           Passes when                                            Negative case
+=============================== ====================================================== ======================================
+``_access_after_reset``         every byte read back as written, the one written in    the same bytes against the settings
+                                reset included                                         before that write
+``_split_after_reset``          on the first frame start of each channel after a dec   channel 1 sending its first frame
+                                release, or 4 line periods after a byte release,
+                                channels 0 and 2 send and 1 and 3 skip
+``_cut_counts_as_sent``         every frame that port B's sclk reset cuts is followed  the next frame of the first cut
+                                by a skipped frame of its channel and then a sent one  channel sent
+``_timestamp_across_reset``     the shadow copied before the reset holds a word in     a counter still running in reset,
+                                that read's window, the held word reads 0 in reset,    and the shadow emptied by the reset
+                                and both reads after the release fit their windows
+``vc_swap_vc_drop``             exactly one frame of channel 0 is not sent, and        the same registers against a
+                                ``VC_DROPS`` equals the frames not sent of each        dropped frame of channel 1 as well
+                                channel. ``FRAMES_DROPPED`` of channel 0 rises by one,
+                                ``IRQ_VC_STATUS`` reads 0x01 with ``irq_n`` low and 0
+                                with it high after ones are written
+``vc_timing_vc_at_write``       a write before the tick applies to that frame, one     writes one frame period later
+                                between the tick and the frame start packet to that
+                                frame or the next, a later one to the next, and every
+                                frame ends on its VC
+``_written_mid_frame``          a frame is open at each write, and each of those      one frame end removed
+                                frames ends whole
+``timestamp_timestamp_live``    the value fits its window                              the value of a counter started 1 ms
+                                                                                       before the release
+``timestamp_timestamp_carry``   a read whose bytes span the count reaching 0x10000     bytes 0x0046 and 0x0047 taken from
+                                fits its window, and so does the read after it         the counter as they are sent
+=============================== ====================================================== ======================================
 
 Unit benches
 ------------
@@ -772,7 +887,9 @@ Target                   Contents                                               
                          destination cycle, ``cfg_valid`` after a reset on either
                          side, a ref reset, 32 counters exact, coherent four-byte
                          reads, clears, saturation, interrupts, I2C at 100 kHz and
-                         with 60 ns spikes. Five planted faults (forwarding,
+                         with 60 ns spikes, ``TIMESTAMP`` reads across the carry
+                         into bits 31:24 and across the wrap from a preset count
+                         (``control_timestamp_carry``). Five planted faults (forwarding,
                          shadow, wrap, valid, spike filter) and a four-state run
                          with its own fault
 ``control_fifo``         ``ks_cdc_fifo`` at depths 2 and 5, with and without the      R7
@@ -1035,7 +1152,7 @@ Acceptance scenarios
 ~~~~~~~~~~~~~~~~~~~~
 
 ``tb-acceptance`` builds the top-level harness once with ``ACTIVE_LINES`` =
-360 and runs six scenarios side by side, each against the bit-exact model
+360 and runs its scenarios side by side, each against the bit-exact model
 with every check of the top-level scenarios. The reference is at +30 ppm and
 cameras 0 to 3 at +100, -100, +50 and -20 ppm. Each check has a negative case
 judged on the same run with one input spoiled.
@@ -1130,16 +1247,6 @@ Check                     Passes when                                    Negativ
                           from the model (also in bringup and unplug)
 ========================= ============================================== ===============================
 
-Cameras beyond the line-lock range
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``tb-off-range`` builds the same harness with its own main program
-(``tb/release/off_range.cpp``) and runs four scenarios side by side. Cameras
-0, 2 and 3 and the reference are those of the acceptance scenarios, and
-camera 1 is the odd one. All four channels are enabled on both ports
-(channels 0 and 1 on port A) and run for six frame periods.
-
-================= ==========================================================
 Scenario          Camera 1
 ================= ==========================================================
 ``minus_1500ppm`` 0.15 % slow in line and pixel rate
@@ -1192,7 +1299,69 @@ its runs at 2ed1264 every check passes except ``_vc1_nominal_rate`` in the
 three scenarios beyond the range, which are listed misses (README, known
 issue 37). The figures and the faults of the checks found on the way are in
 ``runs/acceptance.md``.
+=======
+The relock scenarios also check the relock at the port
+(``*_vc1_relock_at_port``): the first live frame of vc1 on the port starts
+within ten fields of camera 1's return. Its negative moves that frame ten
+fields later.
 
+The scenarios of release 1.2 are in ``tb/release/acceptance_12.cpp``, which
+is compiled as part of the acceptance program so that it shares the recorder
+and the decimation checks. Where the maps are not the identity, the recorder
+takes each frame's channel from the virtual channel watch of the top-level
+scenarios, which also adds its ``vc_open_once`` and ``vc_map`` checks to
+every scenario of this group. The resets come 3.2 frame periods after the
+ports start, with port B carrying the four cameras placed on stamps 0, 187,
+375 and 562.
+
+=========================== ================================================ ================================
+Scenario                    Case and checks                                  Negative case
+=========================== ================================================ ================================
+``failover_vcmap``          ``VC_MAP`` 0x44 and ``VC_MAP_FAILOVER`` 0x4E,    as in the top-level scenarios,
+                            port A down in the middle of a channel 0 frame   and one more drop of vc0 than
+                            for 2.1 frame periods, up for 0.6, then port B   its held VCs
+                            down for 1.3. No frame start on an open VC at
+                            any switch, every frame on its map's port and
+                            VC, every ``VC_DROPS`` count matched by a frame
+                            not sent while another channel's frame held its
+                            VC, and the decimation checks
+``failover_reset_dec``      a dec reset. On the first frame start after the  channel 1 sending its first frame
+                            release channels 0 and 2 send and 1 and 3 skip
+                            (``_split_after_reset``). The decimation checks
+                            judge everything after the release
+``failover_reset_sclk``     an sclk reset of port B, 100 line periods into   the next frame of the first cut
+                            a frame that it sends. Each cut frame is         channel sent; the first whole
+                            followed by a skipped and then a sent frame of   frame after a cut removed
+                            its channel (``_cut_counts_as_sent``), and that
+                            channel's whole frames around the cut start at
+                            most 3000 of its camera's line periods apart
+                            (``_cut_gap``). The decimation checks judge the
+                            other channels from a frame period after the
+                            last lock
+``failover_relock_worst``   the worst phase of the relock sweep (*CSI-2      a healthy phase 20 lines later;
+                            ports*, *Balanced failover*, *Relocks*): cameras all four inside for 100 line
+                            0, 2 and 3 on one stamp, camera 1 opposite,      periods after vc1's first sent
+                            lost after 3.5 frame periods and back so that    frame
+                            its live start falls on their stamp in a frame
+                            that the port skips. The phases must be met
+                            (``_worst_phase``), the relock at the port
+                            within ten fields, four channels inside sent
+                            frames only within vc1's first sent frame after
+                            the relock and for at most 720 line periods
+                            (``_overlap``), and the decimation checks hold
+                            on every other frame
+=========================== ================================================ ================================
+
+Cameras beyond the line-lock range
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb-off-range`` builds the same harness with its own main program
+(``tb/release/off_range.cpp``) and runs four scenarios side by side. Cameras
+0, 2 and 3 and the reference are those of the acceptance scenarios, and
+camera 1 is the odd one. All four channels are enabled on both ports
+(channels 0 and 1 on port A) and run for six frame periods.
+
+================= ===================================================
 Prepare times at the pads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1228,8 +1397,8 @@ Coverage
 
 ``make tb-coverage`` builds the top-level testbench with
 ``--coverage-line``, runs every top-level scenario of ``make test`` in
-parallel (the fourteen of ``mk/tb.mk`` and those of ``mk/regtests.mk`` and
-``mk/countertests.mk``), merges the data with ``verilator_coverage`` and
+parallel (the fourteen of ``mk/tb.mk`` and those of ``mk/regtests.mk``,
+``mk/countertests.mk`` and ``mk/modetests.mk``), merges the data with ``verilator_coverage`` and
 checks the line coverage of the files under ``rtl/`` against 90 %
 (``tb/top/coverage_summary.py``). The per-file table goes to
 ``build/tb/coverage/files.txt``.

@@ -41,7 +41,8 @@ constexpr uint16_t kIrqStatus = 0x0040;  // write one to clear
 constexpr uint16_t kIrqEnable = 0x0041;
 constexpr uint16_t kIrqVcStatus = 0x0042;  // write one to clear
 constexpr uint16_t kIrqVcEnable = 0x0043;
-constexpr uint16_t kTimestamp = 0x0044;  // 32 bits, high byte first
+constexpr uint16_t kTimestamp = 0x0044;     // bits 31:24 first, read in order for one coherent value
+constexpr uint8_t kVcMapReset = 0xE4;
 
 // Limits of the D-PHY counts from 0x0032 on, in register order; a write
 // outside is clamped. t_init is limited to 7426 and above.
@@ -110,6 +111,15 @@ class RegisterShadow {
         settings.pattern_kind = (value(reg::kPatternKind) >> (2 * c)) & 3;
         settings.embedded_enable = (value(reg::kEmbeddedEnable) >> c) & 1;
         return settings;
+    }
+
+    // One register as it stood at an earlier time
+    uint8_t value_at(uint16_t address, uint64_t time_ps) const {
+        uint8_t value = this->value(address);
+        for (auto change = history_.rbegin(); change != history_.rend() && change->time > time_ps; ++change)
+            if (change->address == address)
+                value = change->old_value;
+        return value;
     }
 
     // Port settings as they stood at an earlier time
