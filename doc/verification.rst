@@ -635,7 +635,7 @@ Check                           Passes when                                     
                                 between the tick and the frame start packet to that
                                 frame or the next, a later one to the next, and every
                                 frame ends on its VC
-``_written_mid_frame``          a frame is open at each write, and each of those      one frame end removed
+``_written_mid_frame``          a frame is open at each write, and each of those       one frame end removed
                                 frames ends whole
 ``timestamp_timestamp_live``    the value fits its window                              the value of a counter started 1 ms
                                                                                        before the release
