@@ -889,9 +889,9 @@ Target                   Contents                                               
                          reads, clears, saturation, interrupts, I2C at 100 kHz and
                          with 60 ns spikes, ``TIMESTAMP`` reads across the carry
                          into bits 31:24 and across the wrap from a preset count
-                         (``control_timestamp_carry``). Five planted faults (forwarding,
-                         shadow, wrap, valid, spike filter) and a four-state run
-                         with its own fault
+                         (``control_timestamp_carry``). Five planted faults
+                         (forwarding, shadow, wrap, valid, spike filter) and a
+                         four-state run with its own fault
 ``control_fifo``         ``ks_cdc_fifo`` at depths 2 and 5, with and without the      R7
                          output register and on the ``PDPW16KD`` model, 12 seeds
                          of random clocks and resets on both sides, three planted
@@ -1247,59 +1247,6 @@ Check                     Passes when                                    Negativ
                           from the model (also in bringup and unplug)
 ========================= ============================================== ===============================
 
-Scenario          Camera 1
-================= ==========================================================
-``minus_1500ppm`` 0.15 % slow in line and pixel rate
-``plus_3000ppm``  0.3 % fast
-``minus_3000ppm`` 0.3 % slow
-``sync_drop``     -100 ppm, with the sync of the first 3 lines in every 40
-                  left out (``sync_drop_period`` and ``sync_drop_lines`` of
-                  the encoder)
-================= ==========================================================
-
-Every frame of every channel is compared with the model and every counter is
-read at the end, as in the acceptance scenarios. A frame end of camera 1 that
-an underrun flags differs from the model, which leaves the line SRAM out, so
-those frames are counted in ``_frames_lost`` instead. The underruns are
-followed on the line SRAM's own signals (NCO tick, fill, frame in progress,
-carried trim), as in the acceptance fill check.
-
-============================ ============================================ =============================
-Check                        Passes when                                  Negative case
-============================ ============================================ =============================
-``*_vc1_flags``              beyond the range: every frame is a           the last judged frame live,
-                             no-signal frame (reason 0x01) of 720 lines   or flagged
-                             whose embedded data show no line lock and
-                             timer state 0, its end is flagged (reason
-                             0x08) exactly when it underran, and the
-                             channel never relocks; ``sync_drop``: every
-                             frame from the first live one is live,
-                             unbroken and locked, after one relock
-``*_vc1_frame_interval``     frame start intervals within 0.5 us at the   a camera 100 ppm further off
-                             timer and 12 us at the port of 750 of the
-                             camera's lines
-``*_vc1_nominal_rate``       the same intervals against 750 lines of 3600 nominal intervals with one
-                             samples (beyond the range only)              start a line period late
-``*_vc1_underruns``          in every whole frame the underruns start     one more underrun at NCO
-                             within one NCO tick of the forecast of       tick 100 of a frame
-                             *Output path*, *Camera rate*, and number
-                             within one of the forecast, taken from the
-                             frame's own camera line period and carried
-                             trim;
-                             ``UNDERRUNS`` read over I2C lies between the
-                             counts seen before and after the read
-``*_vc1_overruns``           ``OVERRUNS`` is 0, none is seen and the      one overrun counted
-                             forecast fill stays at 4 lines or below
-``*_others_no_packet_lost``  channels 0, 2 and 3 each send 3 frames or    a whole frame of vc0 with one
-                             more, none short and no number missing       line removed
-============================ ============================================ =============================
-
-The target was added after release 1.1 and has not run in a release run. In
-its runs at 2ed1264 every check passes except ``_vc1_nominal_rate`` in the
-three scenarios beyond the range, which are listed misses (README, known
-issue 37). The figures and the faults of the checks found on the way are in
-``runs/acceptance.md``.
-=======
 The relock scenarios also check the relock at the port
 (``*_vc1_relock_at_port``): the first live frame of vc1 on the port starts
 within ten fields of camera 1's return. Its negative moves that frame ten
@@ -1361,7 +1308,60 @@ Cameras beyond the line-lock range
 camera 1 is the odd one. All four channels are enabled on both ports
 (channels 0 and 1 on port A) and run for six frame periods.
 
-================= ===================================================
+================= ==========================================================
+Scenario          Camera 1
+================= ==========================================================
+``minus_1500ppm`` 0.15 % slow in line and pixel rate
+``plus_3000ppm``  0.3 % fast
+``minus_3000ppm`` 0.3 % slow
+``sync_drop``     -100 ppm, with the sync of the first 3 lines in every 40
+                  left out (``sync_drop_period`` and ``sync_drop_lines`` of
+                  the encoder)
+================= ==========================================================
+
+Every frame of every channel is compared with the model and every counter is
+read at the end, as in the acceptance scenarios. A frame end of camera 1 that
+an underrun flags differs from the model, which leaves the line SRAM out, so
+those frames are counted in ``_frames_lost`` instead. The underruns are
+followed on the line SRAM's own signals (NCO tick, fill, frame in progress,
+carried trim), as in the acceptance fill check.
+
+============================ ============================================ =============================
+Check                        Passes when                                  Negative case
+============================ ============================================ =============================
+``*_vc1_flags``              beyond the range: every frame is a           the last judged frame live,
+                             no-signal frame (reason 0x01) of 720 lines   or flagged
+                             whose embedded data show no line lock and
+                             timer state 0, its end is flagged (reason
+                             0x08) exactly when it underran, and the
+                             channel never relocks; ``sync_drop``: every
+                             frame from the first live one is live,
+                             unbroken and locked, after one relock
+``*_vc1_frame_interval``     frame start intervals within 0.5 us at the   a camera 100 ppm further off
+                             timer and 12 us at the port of 750 of the
+                             camera's lines
+``*_vc1_nominal_rate``       the same intervals against 750 lines of 3600 nominal intervals with one
+                             samples (beyond the range only)              start a line period late
+``*_vc1_underruns``          in every whole frame the underruns start     one more underrun at NCO
+                             within one NCO tick of the forecast of       tick 100 of a frame
+                             *Output path*, *Camera rate*, and number
+                             within one of the forecast, taken from the
+                             frame's own camera line period and carried
+                             trim;
+                             ``UNDERRUNS`` read over I2C lies between the
+                             counts seen before and after the read
+``*_vc1_overruns``           ``OVERRUNS`` is 0, none is seen and the      one overrun counted
+                             forecast fill stays at 4 lines or below
+``*_others_no_packet_lost``  channels 0, 2 and 3 each send 3 frames or    a whole frame of vc0 with one
+                             more, none short and no number missing       line removed
+============================ ============================================ =============================
+
+The target was added after release 1.1 and has not run in a release run. In
+its runs at 2ed1264 every check passes except ``_vc1_nominal_rate`` in the
+three scenarios beyond the range, which are listed misses (README, known
+issue 37). The figures and the faults of the checks found on the way are in
+``runs/acceptance.md``.
+
 Prepare times at the pads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
