@@ -1359,7 +1359,7 @@ Check                        Passes when                                  Negati
 The target was added after release 1.1 and has not run in a release run. In
 its runs at 2ed1264 every check passes except ``_vc1_nominal_rate`` in the
 three scenarios beyond the range, which are listed misses (README, known
-issue 37). The figures and the faults of the checks found on the way are in
+issue 36). The figures and the faults of the checks found on the way are in
 ``runs/acceptance.md``.
 
 Prepare times at the pads

@@ -16,13 +16,14 @@ crossings, I/O timing, decode quality, verification and the design review.
 
 The tools are those of the project's machine: yosys with read_slang,
 nextpnr-ecp5 and ecppack with the Trellis database, Verilator 5, Icarus
-Verilog, g++ and Python 3. `make model` also installs Debian's rumur.
+Verilog, g++ and Python 3 with numpy (Debian's python3-numpy, which `.ci/run`
+installs). `make model` also installs Debian's rumur.
 
 | Command | What it does |
 |---|---|
 | `make test` | The test command, run by CI: lint, unit tests against the models, the top-level testbench on short fields, synthesis and pack of the whole design with its resource report, the planted-fault check. It prints `N passed, N failed` and fails on any failed check. |
 | `make model` | The Murphi models of the field-store protocol and the SDRAM command pipeline, each with planted faults that must be found, and the bit-exact model tool. |
-| `make release` | Every check of `make test` and every full-size run: place and route on four seeds with the timing summary, crossing check, bitstream and placement picture, the acceptance scenarios and the rate run at 720 lines, decode quality, full-size model and output runs, coverage, the four-state run, the smoke test on the mapped netlist and the Murphi models. It writes `build/release/report.md` with the bitstream's checksum, the timing of each seed, the resources, the crossing table and every result line, and fails if a part is missing. Run it from a clean checkout with an empty `build/`. Synthesis, each seed's place and route, the netlist smoke build, the release testbench builds and coverage are redone only when the content of their inputs or settings changes. |
+| `make release` | Every check of `make test` and every full-size run: place and route on four seeds with the timing summary, crossing check, bitstream and placement picture, the acceptance scenarios, the cameras beyond the line-lock range and the rate run at 720 lines, decode quality, full-size model and output runs, coverage, the four-state run, the smoke test on the mapped netlist and the Murphi models. It writes `build/release/report.md` with the bitstream's checksum, the timing of each seed, the resources, the crossing table and every result line, and fails if a part is missing. Run it from a clean checkout with an empty `build/`. Synthesis, each seed's place and route, the netlist smoke build, the release testbench builds and coverage are redone only when the content of their inputs or settings changes. |
 | `make pnr`, `make synth`, `make ooc UNIT=...` | Single stages of the flow. |
 
 `build/` holds every output and is never committed. CI runs `.ci/run`, which
@@ -93,20 +94,29 @@ keeps them visible in every run without failing CI or the release.
    every margin is positive at both corners (SDRAM read hold 0.71 ns). The PLL
    phase convention comes from the Trellis PLL tool, not from the vendor's
    guide, and is not checked on hardware.
-3. `OVERRUNS` has not counted through the top level, because no stimulus
-   that a camera or the SoC can give fills a line SRAM. Lines enter it at most
-   one a tick, the ticks follow the camera within the 0.1 % range of line lock
-   or run on the 3600-sample flywheel, and every frame start restarts the
-   pacing. A camera at the edge of that range gains 0.58 of a line in a
-   720-line frame on the NCO's 199.3 ppm, against two spare slots. No legal
-   port setting overloads a port either (four channels on one port are
-   decimated, and at every D-PHY maximum four line bursts take 3292 of 3299.3
-   byte cycles, `tb_port_full`). A camera beyond the range of line lock, which
-   loses and regains lock every few lines, was not tried at 720 lines. The
-   output unit bench forces overruns and checks every drop and carried flag
-   against the output chapter. `UNDERRUNS` counts through the top level in
-   `tb_late_lines`, now part of `make test`, where camera 1 stretches two
-   lines of one frame by 0.9 of a line each.
+3. `OVERRUNS` has not counted through the top level from any camera. Lines
+   enter a line SRAM at most one a tick, and every frame start restarts the
+   pacing. A camera at the edge of the 0.1 % range of line lock gains 0.58 of
+   a line in a 720-line frame on the NCO's 199.3 ppm, against two spare
+   slots. No legal port setting overloads a port either (four channels on one
+   port are decimated, and at every D-PHY maximum four line bursts take 3292
+   of 3299.3 byte cycles, `tb_port_full`). Beyond that range the ticks still
+   follow the camera, and *Output path*, *Camera rate* gives the arithmetic:
+   the fill of a fast camera reaches 4 lines from 0.285 % and 5 from 0.43 %,
+   and a line is dropped only at a fill of 5. In `tb-off-range` at 2ed1264 a
+   camera 0.3 % fast reached a fill of 4 with at most 4 of 6 slots in use and
+   no overrun. No camera beyond 0.43 % was run. A camera more than 0.149 %
+   slow runs its line SRAM dry near the end of every frame. In the same runs
+   the 0.15 % slow camera underran 5 times a frame from NCO tick 715 and the
+   0.3 % slow camera 376 or 377 times from tick 344, each within one tick of
+   the forecast, and `UNDERRUNS` read over I2C equalled the count seen on the
+   line SRAM (30 and 2,258). A camera that leaves out 3 syncs in every 40
+   lines stays locked with neither. `UNDERRUNS` also counts in
+   `tb_late_lines` of `make test`, where camera 1 stretches two lines of one
+   frame by 0.9 of a line each, and the output unit bench forces overruns and
+   checks every drop and carried flag against the output chapter. These runs
+   were made on the RTL of the off-range branch before the release 1.2 RTL
+   was merged, and have not been repeated on the merged design.
 4. The frame in which a replugged camera returns holds the decoder's
    acquisition line (up to 7135 samples). At 145c33d that frame-start
    interval was 750.32 line periods at the port against the 750 of
@@ -285,35 +295,48 @@ keeps them visible in every run without failing CI or the release.
     shows four at once from 50.078 ms while the cameras lock one after
     another (82.72 %). Both runs are otherwise clean (`runs/balance_1_2.md`),
     and their `_channels_at_once` and `_line_load` checks stay listed misses.
-35. The decoder alone out of context (`decode-rtl-ooc-ks_decoder`, release
-    only) reached 106.4 MHz in the release 1.1 run against the 108 MHz that a
-    third above 81 MHz asks (115.5 MHz at 145c33d). Its critical path ran from
-    the resampler's pixel valid through `fire` to the clock enable of the
-    position register, 1.29 ns of logic and 8.10 ns of route. Besides the
-    position accumulator, `fire` enabled some 240 pixel job registers beside
-    the multipliers, so its LUT was placed about 40 columns away and the path
-    crossed the unit twice. The fan-out was the same at 145c33d. The job
-    registers now load on every cycle (11b0206), and the decoder reaches
-    128.4, 127.5 and 124.1 MHz on seeds 1, 2 and 3 (106.4, 113.9 and
-    108.4 MHz before), bit-exact with the model (`runs/decode_ooc.md`). It is
-    no longer a listed miss. The whole design has not been placed and routed
-    with the change.
-36. In the release 1.1 run the negative case of the sent-interval check
-    (`tb_acceptance_failover_relock_450_sent_intervals_negative`, and the
-    same of `failover_relock_1200` and `failover_drift`) was not rejected,
-    because it took too little out of these short runs. The check itself
-    passed in all four failover scenarios. The negative now moves the frame
-    before the last judged one two frame periods earlier (d0cf618, after the
-    release commit). The three scenarios were run again with it on the RTL of
-    the release: the drift and relock-450 negatives are rejected at 133.32 ms,
-    but in the relock-1200 run the moved frame lands before the one ahead of
-    it and the interval wraps (18,446,744,073.7 ms), so that negative is
-    rejected for the wrong reason and its power there is not shown. The other
-    checks gave the same results as in the release run.
-37. A frame dropped because its virtual channel is still open on its port
+35. A frame dropped because its virtual channel is still open on its port
     counts as sent in `ks_port_balance`, as the specification decides. A
     decimated channel that skipped frame n and loses frame n+1 this way also
     skips frame n+2, so its sent frames n-1 and n+3 are four frame periods
     apart, against the two that balanced failover keeps otherwise. Duplicate
     virtual channels in `VC_MAP_FAILOVER` can repeat this on every frame of
     the channels that share one. No test covers it.
+36. A camera beyond the range of line lock is tracked but never reported
+    locked (*Decode chain*, *Cameras beyond the step range*), so its channel
+    sends no-signal frames whose ticks are the camera's own lines and not the
+    flywheel's (*Output path*, *Signal*). In `tb-off-range` at 2ed1264 those
+    frames came every 33.383 ms at 0.15 % slow, 33.233 ms at 0.3 % fast and
+    33.433 ms at 0.3 % slow, 50 to 100 us from the nominal 33.333 ms that the
+    requirements ask of a lost camera. The `_vc1_nominal_rate` checks of the
+    three runs are listed misses. The other channels are not affected. Holding
+    such a channel on the flywheel would need line lock to give up a camera
+    that it tracks without lock, which has not been designed.
+37. The model predicts the open-VC rule exactly only where the frame starts
+    of the two channels that meet on one virtual channel lie more than about
+    four line periods apart. Closer together, the scheduler may take either
+    start entry first, so the model marks both frames optional and the frame
+    checker shows only that each frame was allowed. In the scenarios whose
+    cameras start in phase every clash is of this kind. The receivers'
+    `frame_start_on_open_vc` counter still rejects two open frames on one VC
+    in every scenario.
+38. The harness learns a register write when its I2C transfer is done,
+    about 2.5 us after the stop that applies it. A frame start packet that
+    leaves in between is taken to a channel by its frame number and tick
+    alone. With cameras in phase and equal frame numbers it can go to the
+    wrong channel, whose frame comparison then fails.
+39. `FRAMES_DROPPED` is judged against the model only in scenarios without
+    a soft reset. After a reset only the upper bounds of `VC_DROPS` and of
+    the `IRQ_VC_STATUS` bits are judged, because the model cannot tell how
+    the scheduler counts a frame that the reset cuts.
+40. Rows M9 to M12 of the planted-fault table are equivalent faults. Each
+    widens a bit range of the timestamp register by one bit where the value
+    is truncated again to the same bits: a select read into the 8-bit read
+    value (M9, M12), the `timestamp` port of `ks_regfile` at 33 bits fed with
+    32 (M10), and a 25-bit shadow loaded with 24 bits (M11). No check can
+    tell them from the design, so `control_timestamp` does not catch them.
+    They stay in the table as listed misses, and M13, drawn after them, is
+    caught.
+41. The resampler's coefficient ROM addressing assumes that two pixel fires
+    never fall in consecutive dec cycles. Only the minimum step of line lock
+    (2.18 samples) guarantees it, and no assertion checks it.

@@ -458,7 +458,7 @@ tb_off_range_sync_drop_vc1_flags pass 4 frames judged, 0 wrong, 1 relocks (1 exp
 The `_vc1_nominal_rate` check fails in the three runs beyond the range. The
 no-signal frames of such a camera follow its own lines (*Output path*,
 *Signal*), so they are 50 to 100 us a frame from the nominal 33.333 ms. These
-are listed misses (README, known issue 37).
+are listed misses (README, known issue 36).
 
 ### Faults of the checks
 
