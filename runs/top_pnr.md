@@ -412,3 +412,48 @@ fell to 106.4 MHz against its 108 MHz target in the release run (115.5 MHz at
 145c33d), on the path from the resampler's pixel valid through `fire` to the clock
 enable of its position register (1.29 ns of logic, 8.10 ns of route).
 In the whole design dec keeps 7.1 % on its worst seed.
+
+## Release 1.2 candidate (59dbd51)
+
+The release 1.2 RTL (virtual channel maps, timestamp, the rewritten balance
+with its dec reset restart, and the decoder's pixel fire fix) was placed and
+routed with `make pnr` on the four seeds in a clean working tree of 59dbd51,
+before the release run. Every clock is met on every seed and no hold
+violation is reported. The placement picture above is now that of seed 23 of
+this run.
+
+```
+clock          target     seed 23      seed 1     seed 11     seed 37  worst margin
+clk_byte        74.25       88.39       75.59       89.18       80.91          1.8%
+clk_dec         81.00       85.59       87.50       86.90       90.74          5.7%
+clk_mem        135.01      143.02      144.61      145.35      138.50          2.6%
+clk_ref_27      27.00       64.79       59.10       58.49       58.54        116.6%
+sclk_a         148.50      171.12      244.80      213.77      174.83         15.2%
+sclk_b         148.50      270.93      206.48      244.80      250.94         39.0%
+hold                            0           0           0           0
+pnr-crossings pass 16 clock pairs within their bound, 774 synchronizer and 201 held-word endpoints in 6 listed held words, 20 endpoints between clocks of one VCO, 12 asynchronous reset and stop inputs, 545 pin paths left out
+```
+
+The design takes 55,682 LUT4 after pack (55,272 at a1c6c14). byte keeps only
+1.8 % on seed 1 (19.0 % in release 1.1). Its path runs from a byte reset copy
+through port A's gearbox `wr_ready` and `port_running` into channel 0's
+`entry_done` and the scheduler's `end_sent` and `todo`, 2.54 ns of logic and
+10.69 ns of route:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_rst_byte[5].copy.copy_TRELLIS_FF_Q.Q
+Info:      logic  0.18  5.34 Source port_a.port_running_LUT4_Z.F
+Info:      logic  0.31  9.69 Source g_channel[0].channel.entry_done_..._BLUT_LUT4_Z.OFX
+Info:      setup  0.00  13.23 Source port_sched.todo[0]_TRELLIS_FF_Q_5.M
+Info: 2.54 ns logic, 10.69 ns routing
+```
+
+The scheduler now gives up a frame in the cycle in which its link goes down,
+so `port_running` reaches the entry logic of every channel in one cycle.
+Registering the link state in the scheduler would take this path apart; it
+was not done before this run. mem keeps 2.6 % on seed 37, on the SDRAM data
+output enable of `g_data[26]` to the pad of `g_data[62]` (6.72 ns of route),
+and dec 5.7 % on seed 23, on a dec reset copy to the de-interlacer's
+`stale_any` of channel 3. The whole-design checks that the release adds
+(netlist smoke, coverage, four-state run, acceptance) were not run on this
+commit.
