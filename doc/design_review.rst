@@ -570,7 +570,13 @@ clean clone, added cases X7 to X14.
        the normal map or from a failover map while a port is reported down.
        A frame whose virtual channel is still open on its port is dropped
        whole, counted in ``VC_DROPS`` and flagged in ``IRQ_VC_STATUS``.
-     - open
+     - ``unit_csi_port`` virtual channel scenarios against the
+       open-VC rule; top level ``tb_vc_swap``, ``tb_vc_timing``,
+       ``tb_vc_failover`` and ``tb_settings_mid_frame`` with the receiver's
+       ``frame_start_on_open_vc`` and ``packet_outside_frame`` counters and
+       their planted streams; ``control_registers`` for ``VC_DROPS`` and
+       ``IRQ_VC_STATUS``; full size ``failover_vcmap`` (release, not yet run
+       on the merged design)
    * - R19
      - Points at 0, 375, 750 and 1125 and an sclk reset at stamp 500 cut the
        frames at 0 and 375. Counted as skipped, they move their channels onto
@@ -588,8 +594,12 @@ clean clone, added cases X7 to X14.
        ``-r19_sclk_negative``, ``-r19_dec_reset``, ``-r19_byte_reset``,
        ``port_balance-sweep-restart-skip-run``; ``unit_port_balance-r19_sclk``,
        ``-r19_dec_reset``, ``-r19_byte_reset`` with the planted copy without
-       step 2. Each reset alone while a port decimates at the top level, and
-       at full size for dec and sclk of the carrying port: open
+       step 2. Each reset alone while a port decimates at the top level
+       (``tb_reset_dec_failover``, ``tb_reset_mem_failover``,
+       ``tb_reset_byte_failover``, ``tb_reset_sclk_a_failover``,
+       ``tb_reset_sclk_b_failover``); at full size ``failover_reset_dec``
+       and ``failover_reset_sclk`` (release, not yet run on the merged
+       design)
    * - R20
      - With healthy points at 0, 375 and 1312, each after a skip, a channel
        relocking at 1200 overlaps the other three from 1875 to 1922 if it
@@ -605,8 +615,9 @@ clean clone, added cases X7 to X14.
        negative, ``port_balance-sweep-*`` in steps of 50 line periods, the
        sweep in steps of 10 by hand (*CSI-2 ports*, *Relocks*);
        ``unit_port_balance-r13_1200``, ``-relock_overlap`` with the planted
-       copy without step 5. Relock at the port in failover within ten fields
-       at 720 lines: open
+       copy without step 5. At 720 lines ``failover_relock_worst`` and the
+       ``_vc1_relock_at_port`` checks of the relock scenarios (release, not
+       yet run on the merged design)
    * - R21
      - A clock lane stop at reset through the normal trail cannot be built,
        because the sclk reset holds the output cells and the byte reset the
@@ -620,45 +631,62 @@ clean clone, added cases X7 to X14.
        gave, which the last bits of a least-squares solve decide, so another
        numpy build wrote another table and ``decode-tables`` failed.
      - medium
-     - open
-     - open
+     - Every choice of the generator treats values closer than 1e-7 LSB as
+       equal and breaks the tie by the lower index, so it writes the same
+       tables on every host. ``.ci/run`` installs numpy.
+     - ``decode-tables``, ``decode-tables-noise`` (the generator with
+       noise added to its intermediates writes identical tables) and their
+       negatives
    * - X8
      - The acceptance runs of release 1.1 were shorter than those of
        release 1.0, and no port's load was judged while it carried all four
        channels.
      - medium
-     - open
-     - open
+     - Every scenario runs at least its release 1.0 length, each port is
+       judged while it carries all four channels for three frame periods or
+       more, and each healthy channel gets three intervals after its lock.
+     - ``tb-acceptance`` (release, not yet run at these lengths on the
+       merged design)
    * - X9
      - The negative of the sent-interval check moved a frame ahead of the one
        before it, and the unsigned interval wrapped, so it was rejected for
        the wrong reason.
      - low
-     - open
-     - open
+     - An out-of-order sent frame fails its own check, and the negative
+       takes one frame out.
+     - ``*_sent_order`` and ``*_sent_intervals`` with their negatives in
+       the four failover scenarios (``runs/acceptance.md``)
    * - X10
      - The decoder alone reached 106.4 MHz against the 108 MHz that a third
        above 81 MHz asks.
      - low
-     - open
-     - open
+     - The resampler's job registers load on every cycle, so the pixel fire
+       no longer enables some 240 registers beside the multipliers.
+     - ``decode-rtl-ooc-ks_decoder`` (128.4 MHz at 11b0206,
+       ``runs/decode_ooc.md``)
    * - X11
      - A camera outside the range of line lock, or one that loses and regains
        sync every few lines, had never run at 720 lines.
      - medium
-     - open
-     - open
+     - *Decode chain* and *Output path* state what such a camera gives. Its
+       no-signal frames follow the camera's own rate, which misses the
+       nominal rate (README known issues).
+     - ``tb-off-range`` at 2ed1264 (release): 0.15 % and 0.3 % slow, 0.3 %
+       fast and 3 syncs left out in every 40 lines
    * - X12
      - Nothing in the RTL checked that a frame's start entry left the frame
        timer before the next frame start tick overwrote its snapshot.
      - low
-     - open
-     - open
+     - A simulation check in ``ks_line_sram`` stops the run when the next
+       snapshot is loaded before the start entry was written.
+     - ``output-snapshot-hold`` and ``output-snapshot-hold-negative``
    * - X13
      - The planted faults all lay in logic of release 1.0.
      - low
-     - open
-     - open
+     - Rows M5 to M13 drawn with the project's script on the balance, the
+       snapshot, the line SRAM's snapshot words, the VC map and the
+       timestamp. M9 to M12 are equivalent and stay listed.
+     - ``mutation`` (``make test``)
    * - X14
      - A frame start that an overrun moves onto a bare entry goes out without
        its embedded-data packet, while *Interface* said every such frame
@@ -666,4 +694,4 @@ clean clone, added cases X7 to X14.
      - low
      - *Interface* states the exception, and the overrun that causes it
        counts in ``OVERRUNS``.
-     - open
+     - ``unit_output-overrun-bare-start``
