@@ -573,7 +573,7 @@ clean clone, added cases X7 to X14.
      - ``unit_csi_port`` virtual channel scenarios against the
        open-VC rule; top level ``tb_vc_swap``, ``tb_vc_timing``,
        ``tb_vc_failover`` and ``tb_settings_mid_frame`` with the receiver's
-       ``frame_start_on_open_vc`` and ``packet_outside_frame`` counters and
+       ``frame_start_on_open_vc`` and ``packet_on_closed_vc`` counters and
        their planted streams; ``control_registers`` for ``VC_DROPS`` and
        ``IRQ_VC_STATUS``; full size ``failover_vcmap`` (release, not yet run
        on the merged design)
