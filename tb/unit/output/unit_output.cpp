@@ -640,7 +640,6 @@ void Bench::model_tick(uint8_t kind, bool locked) {
         TimerSnapshot timer = command.snapshot;
         timer.timestamp = at_snapshot;
         std::vector<uint8_t> model_bytes = embedded_payload(decoder, timer, command.tag);
-        snapshot.model_size = model_bytes.size();
         for (size_t b = 0; b < model_bytes.size() && b < kPayloadBytes; ++b)
             snapshot.model_bytes[b] = model_bytes[b];
         snapshots.push_back(snapshot);

@@ -50,6 +50,24 @@ build folder (`runs/release_1_1.md`). *Release notes* in `doc/` gives the same
 figures with the bitstream's checksum, the changes since release 1.0 and the
 growth table.
 
+The release 1.2 features are built and merged: virtual channel maps with
+the open-VC drop, the frame timestamp in a 20-byte embedded-data payload and
+in the `TIMESTAMP` register, and balanced failover at resets and relocks. Its
+release run has not been made yet. The first table gives what has been run on
+the release 1.2 RTL, each figure with the commit it comes from. The second
+gives the release 1.1 run, which remains the last complete one.
+
+| Release 1.2 target | Result | Commit |
+|---|---|---|
+| Whole function at full size with the release 1.2 features | `VC_MAP`, `VC_MAP_FAILOVER`, `IRQ_VC_STATUS`, `VC_DROPS`, `TIMESTAMP` and the 20-byte payload of format 0x02 built and wired in `kingsnake_top`; `VERSION` and `REVISION` read 1.2 | 59dbd51 |
+| Every clock met, hold too, on the committed seed and on three others | met on all four seeds (23, 1, 11, 37), no hold violation; worst margins byte 75.59 MHz (1.8 %), dec 85.59 (5.7 %), mem 138.50 (2.6 %), sclk_a 171.12 (15.2 %), sclk_b 206.48 (39.0 %); 55,682 LUT4 | 59dbd51, `runs/top_pnr.md` |
+| Every crossing listed, synchronized and bounded in the routed delays | 16 clock pairs within their bounds, 774 synchronizer and 201 held-word endpoints in 6 listed held words, the timestamp word among them (1.46 ns against 74.07 ns), planted faults refused | 59dbd51 |
+| Growth of the port side and control block | port side 2,359 LUT4 against 2,212 at release 1.1 (+6.6 %), control block 3,529 against 3,180 (+11.0 %) | 59dbd51, `runs/growth_1_2.md` |
+| Balanced failover rule at resets and relocks | `ks_port_balance` 291 LUT4 alone (337 at a1c6c14), `csi2-ooc` 129.5 MHz on `clk_byte` against 99; model sweep of relocks in steps of 10 line periods: four channels inside sent frames only within the relocked channel's first sent frame, at most 720 line periods | 9b5f50e, `runs/balance_1_2.md` |
+| Decoder alone out of context, 108 MHz | 128.4, 127.5 and 124.1 MHz on seeds 1, 2 and 3 | 11b0206, `runs/decode_ooc.md` |
+| Cameras beyond the line-lock range at 720 lines | 0.15 % and 0.3 % slow, 0.3 % fast and 3 syncs left out in every 40 lines, beside three cameras in range: flags and underruns as specified, other channels lose no packet, `OVERRUNS` 0; the no-signal frames of a camera beyond the range follow its own rate (listed misses, known issue 36) | 2ed1264, `runs/acceptance.md` |
+| `make test` on the merged design | see the row of `.ci/run` below | |
+
 | Target | Result | Commit |
 |---|---|---|
 | Whole function at full size: four channels, both ports, real pinout | every unit built and wired in `kingsnake_top`, 166 ports on 176 balls, per-frame embedded-data packet on every channel, balanced failover | a1c6c14 |
@@ -65,7 +83,7 @@ growth table.
 | Four-state run shows no unknown control output after reset | 2,474,501 checks, no unknown; prepare times at the pads of every lane within their limits; both negative cases caught | a1c6c14 |
 | Smoke test on the synthesized netlist | all 21 checks pass on the `synth_ecp5` netlist with the project's block RAM models, which spoil a same-edge read (synthesis 572 s, build 935 s, run 1038 s) | a1c6c14 |
 | Decode quality thresholds, fixed before the decode RTL | committed at 10e4ec8, remeasured at 683cf2b; every scene passes at -100 to +100 ppm in the release run | a1c6c14 |
-| Every check of `make test` and the release | 1796 result lines: 1787 passed, 4 listed misses, 5 failed: the decoder alone out of context (106.4 MHz against 108, known issue 35), the sent-interval negative of three failover scenarios, corrected after the release commit (known issue 36), and a progress line of `tb_port_full_negative` in its result file, counted as unparsed while its check passed (fixed in d38d834)  | a1c6c14 |
+| Every check of `make test` and the release | 1796 result lines: 1787 passed, 4 listed misses, 5 failed: the decoder alone out of context (106.4 MHz against 108, fixed in 11b0206), the sent-interval negative of three failover scenarios, corrected after the release commit (`runs/acceptance.md`), and a progress line of `tb_port_full_negative` in its result file, counted as unparsed while its check passed (fixed in d38d834)  | a1c6c14 |
 | `make test` on a clean clone through `.ci/run`, aim 20 minutes | 1430 passed, 0 failed in 775 s (12.9 minutes), with three acceptance runs beside it | 2ed9e36 |
 | Planted faults caught by CI | 4 of 4 (packetizer, frame timer, dual-clock FIFO, pin plan) | a1c6c14 |
 | Murphi models of the field store protocol and SDRAM pipeline | both pass in the release run, all 12 planted faults found | a1c6c14 |
