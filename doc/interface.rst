@@ -540,7 +540,9 @@ frame without a camera carries 0x8000 and 0x0380 in bytes 2 to 5.
 Frame                        Timer state Reason    Notes
 ============================ =========== ========= ===========================
 live                         2           0x00
-flagged, no signal           0           0x01      camera absent or lost
+flagged, no signal           0           0x01      camera absent or lost,
+                                                   or beyond the range of
+                                                   line lock
 flagged, acquiring           1           0x01      sync and line lock can
                                                    already be set
 flagged, field store not     0 or 1      0x02      bit 6 clear, reason 0x03
