@@ -270,7 +270,9 @@ keeps them visible in every run without failing CI or the release.
     decimated channel normally skips its next frame too, and its whole frames
     can then be three frame periods apart. A dec reset restarts the stamp
     counter while the stored points keep the old count until each channel
-    has decided again. No test resets a domain while a port decimates.
+    has decided again. `tb_reset_<domain>_failover` resets each domain alone
+    while port B decimates, and the acceptance runs `failover_reset_dec` and
+    `failover_reset_sclk` do so at 720 lines.
 34. A camera that relocks while its port decimates can put a fourth channel
     inside a sent frame. In `tb_acceptance_failover_relock_1200` at 89480db
     vc0, vc2 and vc3 send from stamps 749, 1124 and 1311, and vc1 relocks
