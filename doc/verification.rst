@@ -499,9 +499,8 @@ of SCL after the repeated start. The carry from bits 7:0 falls inside every four
 The carry into bits 31:24 and the wrap come only after 207 ms and 53 s. The
 control bench (``control_block``) covers them with its own count preset 1000
 dec cycles short of each boundary at the copy, through the RTL's held-word
-crossing and register read. Loading the counter of ``kingsnake_top`` from the
-top-level wrapper was tried and dropped, because the second driver changed
-the line data of every channel in ``tb_smoke`` although it never loaded.
+crossing and register read, so the top-level testbench never drives the
+counter of ``kingsnake_top`` itself.
 
 =============================== ====================================================== ======================================
 Check                           Passes when                                            Negative case

@@ -5,6 +5,7 @@
 #include <algorithm>
 #include <cstdio>
 #include <cstdlib>
+#include <fstream>
 
 #include "Vtb_top.h"
 #include "ks_picture.h"
@@ -47,6 +48,15 @@ bool same(const DphyPins& a, const DphyPins& b) {
 
 Harness::Harness(HarnessConfig config)
     : config_(std::move(config)), results_(config_.result_path), i2c_(reg::kDevice) {
+    // The RTL reads its ROM tables with $readmemh relative to the working
+    // folder, and Verilator only warns when a file is missing, so a run from
+    // another folder would send wrong pictures. Stop it instead.
+    if (!std::ifstream("model/tables/ks_sine.hex")) {
+        std::fprintf(stderr, "%s: model/tables not found, run from the top of the checkout\n",
+                     config_.name.c_str());
+        std::exit(3);
+    }
+
     context_.reset(new VerilatedContext);
     context_->debug(0);
     context_->randReset(0);
