@@ -297,9 +297,11 @@ keeps them visible in every run without failing CI or the release.
     failover*, *Resets*). Such a channel skips its next frame too, and its
     next whole frame can start 3000 line periods after its last whole one,
     2280 after that frame's end. The model's review cases and the unit bench
-    cover each reset (`port_balance-case-r19_*`, `unit_port_balance-r19_*`),
-    but no top-level or full-size test resets a domain while a port
-    decimates yet.
+    cover each reset (`port_balance-case-r19_*`, `unit_port_balance-r19_*`).
+    `tb_reset_<domain>_failover` resets each domain alone while port B
+    decimates, and the acceptance runs `failover_reset_dec` and
+    `failover_reset_sclk` do so at 720 lines, though these have not run to
+    their end on the merged design.
 34. A camera that relocks while its port decimates can put a fourth channel
     inside a sent frame, within its own first sent frame (*CSI-2 ports*,
     *Relocks*). In `tb_acceptance_failover_relock_1200` at 9b5f50e vc0, vc2
