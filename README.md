@@ -360,3 +360,11 @@ keeps them visible in every run without failing CI or the release.
 41. The resampler's coefficient ROM addressing assumes that two pixel fires
     never fall in consecutive dec cycles. Only the minimum step of line lock
     (2.18 samples) guarantees it, and no assertion checks it.
+42. `tb_reset_mem_failover`, which resets mem alone while port B carries
+    the four channels with a non-identity map, fails its frame comparison
+    on vc0 and vc1: each has one frame that the frame checker finds cut and
+    that the model does not predict (`cut_frame=1`), while its other 22
+    checks pass, the receiver counters among them. The same mem reset
+    without failover (`tb_reset_mem`) passes. The cause, in the RTL or in
+    the model's account of the field store restart in failover, is not
+    established. Both checks are listed misses.
