@@ -66,7 +66,7 @@ gives the release 1.1 run, which remains the last complete one.
 | Balanced failover rule at resets and relocks | `ks_port_balance` 291 LUT4 alone (337 at a1c6c14), `csi2-ooc` 129.5 MHz on `clk_byte` against 99; model sweep of relocks in steps of 10 line periods: four channels inside sent frames only within the relocked channel's first sent frame, at most 720 line periods | 9b5f50e, `runs/balance_1_2.md` |
 | Decoder alone out of context, 108 MHz | 128.4, 127.5 and 124.1 MHz on seeds 1, 2 and 3 | 11b0206, `runs/decode_ooc.md` |
 | Cameras beyond the line-lock range at 720 lines | 0.15 % and 0.3 % slow, 0.3 % fast and 3 syncs left out in every 40 lines, beside three cameras in range: flags and underruns as specified, other channels lose no packet, `OVERRUNS` 0; the no-signal frames of a camera beyond the range follow its own rate (listed misses, known issue 36) | 2ed1264, `runs/acceptance.md` |
-| `make test` on the merged design | see the row of `.ci/run` below | |
+| `make test` on the merged design | 2077 passed, 5 failed at 7625912 (52 minutes at a load average of about 40): three planted-fault rows whose clean output bench did not build after a merge, fixed in e8dbc8c and caught on the rerun (M2, M6, M7), and the vc0 and vc1 frame comparisons of `tb_reset_mem_failover` (listed misses, known issue 42); rows M9 to M12 equivalent and listed; the planted-fault check rerun at 1af518c catches M1 to M8 and M13 | 7625912, 1af518c |
 
 | Target | Result | Commit |
 |---|---|---|
