@@ -1,8 +1,8 @@
 # Acceptance runs at full size
 
 `make tb-acceptance` builds the top-level harness once with `ACTIVE_LINES=360`
-and its own main program (`tb/release/acceptance.cpp`), then runs the three
-scenarios below side by side. Each writes `tb_acceptance_<scenario>.result`
+and its own main program (`tb/release/acceptance.cpp`), then runs its
+scenarios side by side. Each writes `tb_acceptance_<scenario>.result`
 to the results folder. In every scenario the reference runs at +30 ppm and
 cameras 0 to 3 at +100, -100, +50 and -20 ppm. A camera's offset is taken
 against the ADC clock, so in simulated time camera 0 runs at +130 ppm. Every
@@ -68,6 +68,93 @@ scenarios gave the same results but for that negative, which is rejected at
 133.32 ms in the drift and relock-450 runs. In the relock-1200 run the moved
 frame lands before the one ahead of it and the interval wraps
 (18,446,744,073.7 ms), so there it is rejected for the wrong reason.
+
+## Full lengths and the sent-interval negative (e1303de)
+
+Release 1.1 had cut the runs to fit an hour on a loaded machine. Commit
+e1303de gives every scenario at least its release 1.0 length again, judges the
+two-frame load of each port while it carries all four channels, and lets the
+relock runs go on until every healthy channel has sent three live frames after
+the relock. The release run has no hour limit, so the time-out of a scenario is
+now 4 hours.
+
+| Scenario | Runs | Release 1.1 | Release 1.0 |
+|---|---|---|---|
+| bringup | each channel alone (1.6, then 1.1 frame periods), then all four for 5.0 frame periods, each rate judged over at least 4 intervals | 3.2 periods, 2 intervals | 5.0 periods, 4 intervals |
+| unplug | unchanged: 1.8 frame periods, the unplug, two no-signal frames, the relock and 1.1 frame periods on | the same | the same |
+| failover | 1.6 frame periods, then port A down for 3.1, up for 1.0 and port B down for 3.1 | 3.05, 0.5 and 1.1 | 3.1, 1.0 and 3.1 |
+| failover_relock_450, failover_relock_1200 | relock past three frame periods, then 1.6 frame periods and on until vc0, vc2 and vc3 have each sent three live frames after it | 1.1 periods after the relock | not in 1.0 (1.6 periods after the relock when added) |
+| failover_drift | 8.0 frame periods, load windows from two frame periods after the last lock | 5.7 periods, windows one period earlier | not in 1.0 (6.2 periods when added) |
+
+The sent intervals are now taken in signed time. A frame that starts no later
+than the frame before it, or whose number does not advance, is listed by the
+new `_sent_order` check and gives no interval. Its negative moves the frame
+before the last judged one to one line period ahead of the frame before it.
+The sent-interval check asks for at least three intervals a healthy channel.
+Its negative takes out the judged frame whose removal leaves the longest gap
+and passes only if exactly that interval is the one rejected.
+
+### Failover scenarios
+
+The four failover scenarios ran side by side from the build of e1303de (the
+later commits change only documents), from 02:06 to 04:00, while other jobs
+kept the load average at 30 to 78 on the 15 cores.
+
+| Scenario | Simulated | Wall time | Checks | Failing |
+|---|---|---|---|---|
+| failover | 310.9 ms | 108.9 min | 41 pass | none |
+| failover_relock_450 | 330.3 ms | 112.1 min | 33 pass | none |
+| failover_relock_1200 | 303.6 ms | 107.2 min | 31 pass, 2 fail | `_channels_at_once`, `_line_load` (listed misses, known issue 34) |
+| failover_drift | 271.0 ms | 101.9 min | 33 pass, 2 fail | `_channels_at_once`, `_line_load` (listed misses, known issue 34) |
+
+A frame period took 11 to 13 minutes of wall time. In the relock runs vc1
+relocked at 153.335 ms (stamp 450) and 120.003 ms (stamp 1200), and the runs
+stopped at 326.707 and 300.041 ms, when vc0, vc2 and vc3 had each sent three
+live frames after the relock.
+
+```
+tb_acceptance_failover_port_b_carrying_load pass 37.34 % of 594 Mb/s per lane with all four channels, two cameras at 30 frames/s give 37.32 % (38.88 % measured on this port before the first switch); port A carries 0.00 %
+tb_acceptance_failover_port_a_carrying_load pass 37.32 % of 594 Mb/s per lane with all four channels, two cameras at 30 frames/s give 37.32 % (38.88 % measured on this port before the first switch); port B carries 0.00 %
+tb_acceptance_failover_sent_intervals_negative pass vc0 without frame 4 is rejected for the planted interval of 99.98734 ms, longest 99.98734 ms before frame 6, limit 66.69400 ms
+tb_acceptance_failover_relock_450_sent_intervals_negative pass vc0 without frame 6 is rejected for the planted interval of 133.31868 ms, longest 133.31868 ms before frame 8, limit 66.69400 ms
+tb_acceptance_failover_relock_1200_sent_intervals_negative pass vc0 without frame 6 is rejected for the planted interval of 133.31627 ms, longest 133.31627 ms before frame 8, limit 66.69400 ms
+tb_acceptance_failover_drift_sent_intervals_negative pass vc0 without frame 6 is rejected for the planted interval of 133.31627 ms, longest 133.31627 ms before frame 8, limit 66.69400 ms
+tb_acceptance_failover_relock_1200_sent_order_negative pass vc0 with frame 8 moved one line period ahead of frame 6 is rejected: vc0 frame 8 at 166.655 ms after frame 6 at 166.699 ms
+```
+
+| Figure | failover | relock_450 | relock_1200 | drift |
+|---|---|---|---|---|
+| sent-interval negative at 091b5b7 | rejected at 18,446,744,040.37 ms (wrapped) | rejected at 133.32 ms | rejected at 18,446,744,073.7 ms (wrapped) | rejected at 133.32 ms |
+| sent-interval negative at e1303de | rejected for its planted 99.987 ms | 133.319 ms | 133.316 ms | 133.316 ms |
+| intervals judged, vc0 to vc3 (relocking vc1 not judged) | 6, 4, 4, 4 | 4, -, 4, 4 | 4, -, 4, 3 | 3, 3, 3, 3 |
+| longest sent interval of a healthy channel, limits 66.694 to 66.707 ms | 66.675 ms (vc1) | 66.666 ms (vc3) | 66.666 ms (vc3) | 66.679 ms (vc1) |
+| `_sent_order`, and its negative | pass, rejected | pass, rejected | pass, rejected | pass, rejected |
+| two-frame load, two cameras give 37.32 % | 37.32 to 37.34 % in 16 windows, port B and port A | not judged | not judged | 37.32 to 37.34 % in 152 windows |
+| most channels inside a sent frame at once | 3 | 3 | 4, from 125.036 ms | 4, from 50.078 ms |
+| largest lane load over four line periods | 63.28 % | 63.23 % | 82.67 % | 82.72 % |
+| extra frames | none | vc1 frame 6, 0.06 ms after its relock | vc2 frame 6, 30.0 ms after the relock of vc1 | vc1 frame 4, 8.4 ms after vc0 locked |
+
+Every frame and embedded-data payload matched the model, and every receiver,
+channel and port counter was zero, in all four runs. The four-at-once
+failures are those of known issue 34, at the same times as before. In the
+drift run vc3 passed vc2 once (0.63 line periods behind at its first live
+frame, 0.85 ahead at the last), with no extra frame after the settled time.
+
+One frame taken out now gives an interval of three frame periods (failover)
+or four (the other three). The interval at 091b5b7 wrapped because moving a frame two frame
+periods earlier put it ahead of the frame before it, and the unsigned
+difference of the two start times became a huge interval.
+
+### Bringup and unplug
+
+The bringup and unplug runs at these lengths were started twice and stopped
+before their end, because at that load they needed several hours. They have
+not run at these lengths yet and belong to the release run.
+
+### Not checked
+
+- The relock runs still judge no two-frame load, as before.
+- One seed of camera noise (none) and one set of camera offsets, as before.
 
 ## Release 1.1 candidates
 
