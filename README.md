@@ -84,7 +84,7 @@ gives the release 1.1 run, which remains the last complete one.
 | Smoke test on the synthesized netlist | all 21 checks pass on the `synth_ecp5` netlist with the project's block RAM models, which spoil a same-edge read (synthesis 572 s, build 935 s, run 1038 s) | a1c6c14 |
 | Decode quality thresholds, fixed before the decode RTL | committed at 10e4ec8, remeasured at 683cf2b; every scene passes at -100 to +100 ppm in the release run | a1c6c14 |
 | Every check of `make test` and the release | 1796 result lines: 1787 passed, 4 listed misses, 5 failed: the decoder alone out of context (106.4 MHz against 108, fixed in 11b0206), the sent-interval negative of three failover scenarios, corrected after the release commit (`runs/acceptance.md`), and a progress line of `tb_port_full_negative` in its result file, counted as unparsed while its check passed (fixed in d38d834)  | a1c6c14 |
-| `make test` on a clean clone through `.ci/run`, aim 20 minutes | 1430 passed, 0 failed in 775 s (12.9 minutes), with three acceptance runs beside it | 2ed9e36 |
+| `make test` on a clean clone through `.ci/run`, aim 20 minutes | 2080 passed, 0 failed, 6 listed misses in 1963 s (32.7 minutes, over the aim) with full-size runs beside it for its first 19 minutes; at release 1.1 1430 passed in 775 s (2ed9e36) | 3846f8f |
 | Planted faults caught by CI | 4 of 4 (packetizer, frame timer, dual-clock FIFO, pin plan) | a1c6c14 |
 | Murphi models of the field store protocol and SDRAM pipeline | both pass in the release run, all 12 planted faults found | a1c6c14 |
 | Growth of the port side and control block, under a tenth | embedded-data packet +1.9 % on the port side; with balanced failover +21.5 % (missed, known issue 5); control block -0.3 % | a1c6c14, `runs/growth_1_1.md` |
