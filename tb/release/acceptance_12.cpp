@@ -215,7 +215,9 @@ void failover_reset(const std::string& result_path, uint8_t domain) {
     std::printf("%s: %s reset at %.3f ms\n", name.c_str(), domain == reg::kDec ? "dec" : "sclk_b", reset_at * 1e-9);
     bench.soft_reset(domain);
     uint64_t released = bench.now();
-    bench.run_lines((domain == reg::kDec ? 5.2 : 3.2) * kSlot);
+
+    // run on for three sent intervals of every channel after the reset
+    bench.run_lines((domain == reg::kDec ? 8.5 : 7.5) * kSlot);
     uint64_t stop = bench.now();
     bench.finish_checks();
     watch.check(name, stop);
