@@ -337,6 +337,29 @@ more leave the timestamp word out of the listing and stretch a held word past
 two destination periods. Each of these must also be refused. Each case is a line of
 ``pnr.result`` (``pnr-crossings-negative``).
 
+Routed figures of release 1.2
+-----------------------------
+
+The release run of 1.2 (commit 98771bd, seed 23) passed the crossing check
+with 16 clock pairs, 774 synchronizer and 201 held-word endpoints in six
+listed held words and 20 endpoints between clocks of one VCO. The held words
+and their worst routed delays:
+
+========== ========== ======= ======= ============================================
+From       To         Worst   Bound   Held word
+                      ns      ns
+========== ========== ======= ======= ============================================
+ref        dec        1.60    24.69   configuration lane 0, 20 endpoints
+ref        byte       1.70    26.94   configuration lane 1, 124 endpoints
+dec        ref        1.89    74.07   dec status, 20 endpoints
+mem        ref        0.92    74.07   mem status, 1 endpoint
+byte       ref        1.86    74.07   byte status, 4 endpoints
+dec        ref        1.46    74.07   timestamp, 32 endpoints
+========== ========== ======= ======= ============================================
+
+The worst synchronizer delay of any pair is 2.32 ns (``rst_sclk_a`` into the
+reset status, bound 6.73 ns).
+
 Routed figures of release 1.1
 -----------------------------
 

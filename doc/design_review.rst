@@ -575,8 +575,8 @@ clean clone, added cases X7 to X14.
        ``tb_vc_failover`` and ``tb_settings_mid_frame`` with the receiver's
        ``frame_start_on_open_vc`` and ``packet_on_closed_vc`` counters and
        their planted streams; ``control_registers`` for ``VC_DROPS`` and
-       ``IRQ_VC_STATUS``; full size ``failover_vcmap`` (release, not yet run
-       on the merged design)
+       ``IRQ_VC_STATUS``; full size ``failover_vcmap`` (release run of
+       98771bd, every check passes)
    * - R19
      - Points at 0, 375, 750 and 1125 and an sclk reset at stamp 500 cut the
        frames at 0 and 375. Counted as skipped, they move their channels onto
@@ -598,8 +598,8 @@ clean clone, added cases X7 to X14.
        (``tb_reset_dec_failover``, ``tb_reset_mem_failover``,
        ``tb_reset_byte_failover``, ``tb_reset_sclk_a_failover``,
        ``tb_reset_sclk_b_failover``); at full size ``failover_reset_dec``
-       and ``failover_reset_sclk`` (release, not yet run on the merged
-       design)
+       and ``failover_reset_sclk`` (release run of 98771bd, and lengthened
+       at c0b5a21, every check passes)
    * - R20
      - With healthy points at 0, 375 and 1312, each after a skip, a channel
        relocking at 1200 overlaps the other three from 1875 to 1922 if it
@@ -616,8 +616,8 @@ clean clone, added cases X7 to X14.
        sweep in steps of 10 by hand (*CSI-2 ports*, *Relocks*);
        ``unit_port_balance-r13_1200``, ``-relock_overlap`` with the planted
        copy without step 5. At 720 lines ``failover_relock_worst`` and the
-       ``_vc1_relock_at_port`` checks of the relock scenarios (release, not
-       yet run on the merged design)
+       ``_vc1_relock_at_port`` checks of the relock scenarios (release run
+       of 98771bd, all pass)
    * - R21
      - A clock lane stop at reset through the normal trail cannot be built,
        because the sclk reset holds the output cells and the byte reset the
@@ -645,8 +645,7 @@ clean clone, added cases X7 to X14.
      - Every scenario runs at least its release 1.0 length, each port is
        judged while it carries all four channels for three frame periods or
        more, and each healthy channel gets three intervals after its lock.
-     - ``tb-acceptance`` (release, not yet run at these lengths on the
-       merged design)
+     - ``tb-acceptance`` (release run of 98771bd at these lengths)
    * - X9
      - The negative of the sent-interval check moved a frame ahead of the one
        before it, and the unsigned interval wrapped, so it was rejected for
@@ -671,7 +670,7 @@ clean clone, added cases X7 to X14.
      - *Decode chain* and *Output path* state what such a camera gives. Its
        no-signal frames follow the camera's own rate, which misses the
        nominal rate (README known issues).
-     - ``tb-off-range`` at 2ed1264 (release): 0.15 % and 0.3 % slow, 0.3 %
+     - ``tb-off-range`` (release run of 98771bd): 0.15 % and 0.3 % slow, 0.3 %
        fast and 3 syncs left out in every 40 lines
    * - X12
      - Nothing in the RTL checked that a frame's start entry left the frame

@@ -83,21 +83,21 @@ with most cells in it, ``units.txt`` with the extent of each unit, and a site
 for every cell in ``cells.csv`` of each seed. Columns run from 0 at the left
 edge (banks 6 and 7) to 126 at the right edge (banks 2 and 3), and rows from 0
 at the top (banks 0 and 1) to 95 at the bottom (bank 8). On the committed seed
-of the release 1.1 run (a1c6c14) the middle 90 % of each unit's cells lay
+of the release 1.2 run (98771bd) the middle 90 % of each unit's cells lay
 here.
 
 ============== ====== ======== ====== ========
 Unit           Cells  Columns  Rows   Centre
 ============== ====== ======== ====== ========
-channel 0      20302  3-57     8-53   26, 30
-channel 1      20188  5-55     48-90  29, 69
-channel 2      20272  64-122   6-43   95, 25
-channel 3      20291  61-122   52-91  91, 72
-field store    6602   36-78    2-20   55, 10
-port A         963    3-77     40-54  42, 47
-port B         1488   59-109   38-53  84, 43
-port scheduler 788    63-77    53-65  70, 58
-control        5713   72-121   40-85  97, 55
+channel 0      20428  4-57     7-55   27, 30
+channel 1      20173  4-52     47-90  28, 69
+channel 2      20535  60-122   7-47   95, 26
+channel 3      20280  60-122   51-91  91, 72
+field store    6654   37-82    2-20   58, 10
+port A         1531   19-81    39-57  54, 46
+port B         887    59-124   40-57  96, 47
+port scheduler 808    62-77    54-69  69, 62
+control        5930   63-111   40-81  91, 54
 ============== ====== ======== ====== ========
 
 The port scheduler grew with the balance unit of release 1.1 and sits between
@@ -141,6 +141,13 @@ In release 1.1 the worst dec paths are mostly route, 8.3 to 9.5 ns of about
 the global copy of the dec reset. The frame timer's tick evaluation, which
 limited dec in the trial runs, is split over two cycles (run record). sclk_a
 gained from the clock lane's reset stage on a rising edge.
+
+The release run of 1.2 (98771bd) met every clock on all four seeds with no
+hold violation. Its worst seeds are byte 75.59 MHz (1.8 %, seed 1), dec 85.59
+(5.7 %, seed 23), mem 138.50 (2.6 %, seed 37), sclk_a 171.12 (15.2 %, seed
+23), sclk_b 206.48 (39.0 %, seed 1) and ref 58.49 (seed 11). The byte path
+of seed 1 runs from the link state into the scheduler's entry logic
+(*Place and route* run record).
 
 The seed of each worst figure is given in parentheses. The ninth run met every
 clock on all four seeds with no hold violation. It was made on the RTL of the

@@ -1,6 +1,122 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the image of commit 98771bd. Its register file reads
+``VERSION`` 1 and ``REVISION`` 2. Every figure below comes from one
+``make release`` run of that commit, from a fresh clone with an empty build
+folder (run record ``runs/release_1_2.md``), unless a row names another run.
+
+=================== ===========================================================
+Bitstream           ``kingsnake_top.bit``, 1,426,755 bytes, SHA-256
+                    ``2006b6f4e4593a1dbe03fb9fdc98f12f66513a5ad2654d345532a8071275934a``
+Device              LFE5U-85F, speed grade 8, CABGA381
+Committed seed      23, with seeds 1, 11 and 37 also run
+=================== ===========================================================
+
+What changed
+~~~~~~~~~~~~
+
+* Each port has a normal and a failover virtual channel map
+  (``VC_MAP``, ``VC_MAP_FAILOVER``). The scheduler takes a frame's virtual
+  channel at its frame start entry and keeps it for every packet of the
+  frame. A frame whose virtual channel is still open on its port is dropped
+  whole, counted in ``VC_DROPS`` and flagged in ``IRQ_VC_STATUS``
+  (*Interface*, *Virtual channels*).
+* A 32-bit timestamp in dec cycles, cleared by the dec reset, goes into the
+  embedded-data payload, now 20 bytes of format 0x02, and can be read over
+  I2C as one coherent value from ``TIMESTAMP`` (0x0044 to 0x0047).
+* Balanced failover restarts after a dec or byte reset with the first frames
+  split by channel number, counts a frame cut by an sclk reset as sent, and
+  never lets a channel skip two frames in a row after a relock. The rule in
+  ``ks_port_balance`` is written as six named steps.
+* The ROM table generator breaks ties by a stated rule, so it writes the same
+  tables on every host.
+* The resampler's job registers load on every cycle, and the decoder alone
+  reaches 128.4 MHz against 108.
+* A simulation check in ``ks_line_sram`` stops a run in which a frame's
+  snapshot is overwritten before its start entry is written.
+
+Growth of the port side and the control block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+LUT4 after pack, each unit alone with ``make ooc`` at a1c6c14 and 59dbd51,
+which holds the release 1.2 RTL of both (run record ``runs/growth_1_2.md``).
+
+================================== ======= ======= =======
+Unit                               1.1     1.2     Growth
+================================== ======= ======= =======
+Packetizer                         233     233     0
+Port scheduler with balance        1,101   1,248   +147
+Sequencer                          648     648     0
+Gearbox                            230     230     0
+Port side                          2,212   2,359   +6.6 %
+Control block                      3,180   3,529   +11.0 %
+================================== ======= ======= =======
+
+What is met
+~~~~~~~~~~~
+
+========================================= ====================================================
+Target                                    Result
+========================================= ====================================================
+Whole function at full size               four channels, both ports, the real pinout (166
+                                          ports on 176 balls)
+Resources after pack                      55,682 LUT4 (66.6 %), 47,691 FF, 116 of 208 EBR,
+                                          92 of 156 MULT18X18D, 3 of 4 PLLs
+Every clock met, hold too                 on all four seeds, no hold violation
+Crossings bounded in the routed delays    16 clock pairs within their bounds, the timestamp
+                                          held word 1.46 ns against 74.07 ns, six planted
+                                          faults refused
+Acceptance scenarios at 720 lines         ten scenarios match the bit-exact model frame for
+                                          frame with every embedded payload and no receiver
+                                          error. No frame start on an open VC at three
+                                          switches with distinct maps
+Full-length rates                         720 lines a frame, lane load 37.7 % a port
+Line coverage                             96.8 % of 3,832 RTL lines (target 90 %)
+Four-state run after reset                2,474,501 checks, no unknown control output
+Smoke test on the synthesized netlist     26 of 26 checks on the ``synth_ecp5`` netlist
+Murphi models                             both pass, all 12 planted faults found
+Checks of the release run                 2793 passed, 13 listed misses, 4 failed (below)
+========================================= ====================================================
+
+=========== ======= ============ ============ ============ ============ ============
+Clock       Target  Seed 23      Seed 1       Seed 11      Seed 37      Margin
+            MHz
+=========== ======= ============ ============ ============ ============ ============
+clk_byte    74.25   88.39        75.59        89.18        80.91        1.8 %
+clk_dec     81.00   85.59        87.50        86.90        90.74        5.7 %
+clk_mem     135.01  143.02       144.61       145.35       138.50       2.6 %
+clk_ref     27.00   64.79        59.10        58.49        58.54        116.6 %
+sclk_a      148.50  171.12       244.80       213.77       174.83       15.2 %
+sclk_b      148.50  270.93       206.48       244.80       250.94       39.0 %
+=========== ======= ============ ============ ============ ============ ============
+
+What is open
+~~~~~~~~~~~~
+
+The known-issues list of ``README.md`` gives every open point with its
+reason. The points that bear on a board or a system are these:
+
+* The four failures of the release run are the interval checks of the two
+  new reset scenarios, which stopped before each channel had three sent
+  intervals. Lengthened after the release commit (c0b5a21), both pass every
+  check on the release RTL.
+* A camera that relocks while its port decimates, or cameras that lock one
+  after another in failover, can still put four channels inside sent frames
+  for a few line periods, within the relocked channel's first sent frame.
+* A mem reset while port B carries all four channels gives one frame of vc0
+  and of vc1 that the model does not predict; the cause is not established.
+* A camera beyond the line-lock range sends its no-signal frames at its own
+  rate, up to 100 us a frame from the nominal rate.
+* The byte clock keeps 1.8 % on seed 1, on the path from the link state to
+  the scheduler's entry logic.
+* The CSI-2 lane skew budget misses the D-PHY limit when its terms are added
+  linearly, and the I/O budgets use assumed FPGA figures and a stand-in SDRAM
+  data sheet.
+
 Release 1.1
 -----------
 

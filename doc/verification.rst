@@ -1355,10 +1355,9 @@ Check                        Passes when                                  Negati
                              more, none short and no number missing       line removed
 ============================ ============================================ =============================
 
-The target was added after release 1.1 and has not run in a release run. In
-its runs at 2ed1264 every check passes except ``_vc1_nominal_rate`` in the
-three scenarios beyond the range, which are listed misses (README, known
-issue 36). The figures and the faults of the checks found on the way are in
+In the release run of 1.2 (98771bd) every check passes except
+``_vc1_nominal_rate`` in the three scenarios beyond the range, which are
+listed misses (README, known issue 36), as in its first runs at 2ed1264. The figures and the faults of the checks found on the way are in
 ``runs/acceptance.md``.
 
 Prepare times at the pads
@@ -1416,6 +1415,20 @@ is allowed 4 hours.
 
 Results
 -------
+
+The release run of 1.2, ``make release`` on a fresh clone of commit 98771bd
+with an empty build folder, gave 2793 passed, 13 listed misses and 4 failed
+(``runs/release_1_2.md``). The four failures are the sent-interval check of
+``failover_reset_dec`` and the same check with both its negatives in
+``failover_reset_sclk``. Both scenarios stopped before each channel had three
+sent intervals after its first live frame. They run 8.5 and 7.5 frame periods
+past the reset since c0b5a21, and on the release RTL they pass 36 of 36 and
+38 of 38 checks. The 13 listed misses are rows M9 to M12 of the planted-fault
+table, the four-channel checks of ``failover_relock_1200`` and
+``failover_drift``, the three nominal-rate checks of the cameras beyond line
+lock and the vc0 and vc1 frame comparisons of ``tb_reset_mem_failover``.
+The per-target table of that run has not been written here. The table below
+is of the release run of 1.1.
 
 The figures below come from the release run of 1.1: ``make release`` on a
 fresh clone of commit a1c6c14 with an empty build folder, which runs every

@@ -44,50 +44,34 @@ installs its packages, checks the tools and runs `make -j15 test`.
 
 ## Status
 
-Release 1.1 is commit a1c6c14. Unless a row says otherwise, each figure comes
+Release 1.2 is commit 98771bd. Unless a row says otherwise, each figure comes
 from one `make release` run of that commit on a fresh clone with an empty
-build folder (`runs/release_1_1.md`). *Release notes* in `doc/` gives the same
-figures with the bitstream's checksum, the changes since release 1.0 and the
+build folder (`runs/release_1_2.md`). *Release notes* in `doc/` gives the same
+figures with the bitstream's checksum, the changes since release 1.1 and the
 growth table.
-
-The release 1.2 features are built and merged: virtual channel maps with
-the open-VC drop, the frame timestamp in a 20-byte embedded-data payload and
-in the `TIMESTAMP` register, and balanced failover at resets and relocks. Its
-release run has not been made yet. The first table gives what has been run on
-the release 1.2 RTL, each figure with the commit it comes from. The second
-gives the release 1.1 run, which remains the last complete one.
-
-| Release 1.2 target | Result | Commit |
-|---|---|---|
-| Whole function at full size with the release 1.2 features | `VC_MAP`, `VC_MAP_FAILOVER`, `IRQ_VC_STATUS`, `VC_DROPS`, `TIMESTAMP` and the 20-byte payload of format 0x02 built and wired in `kingsnake_top`; `VERSION` and `REVISION` read 1.2 | 59dbd51 |
-| Every clock met, hold too, on the committed seed and on three others | met on all four seeds (23, 1, 11, 37), no hold violation; worst margins byte 75.59 MHz (1.8 %), dec 85.59 (5.7 %), mem 138.50 (2.6 %), sclk_a 171.12 (15.2 %), sclk_b 206.48 (39.0 %); 55,682 LUT4 | 59dbd51, `runs/top_pnr.md` |
-| Every crossing listed, synchronized and bounded in the routed delays | 16 clock pairs within their bounds, 774 synchronizer and 201 held-word endpoints in 6 listed held words, the timestamp word among them (1.46 ns against 74.07 ns), planted faults refused | 59dbd51 |
-| Growth of the port side and control block | port side 2,359 LUT4 against 2,212 at release 1.1 (+6.6 %), control block 3,529 against 3,180 (+11.0 %) | 59dbd51, `runs/growth_1_2.md` |
-| Balanced failover rule at resets and relocks | `ks_port_balance` 291 LUT4 alone (337 at a1c6c14), `csi2-ooc` 129.5 MHz on `clk_byte` against 99; model sweep of relocks in steps of 10 line periods: four channels inside sent frames only within the relocked channel's first sent frame, at most 720 line periods | 9b5f50e, `runs/balance_1_2.md` |
-| Decoder alone out of context, 108 MHz | 128.4, 127.5 and 124.1 MHz on seeds 1, 2 and 3 | 11b0206, `runs/decode_ooc.md` |
-| Cameras beyond the line-lock range at 720 lines | 0.15 % and 0.3 % slow, 0.3 % fast and 3 syncs left out in every 40 lines, beside three cameras in range: flags and underruns as specified, other channels lose no packet, `OVERRUNS` 0; the no-signal frames of a camera beyond the range follow its own rate (listed misses, known issue 36) | 2ed1264, `runs/acceptance.md` |
-| `make test` on the merged design | 2077 passed, 5 failed at 7625912 (52 minutes at a load average of about 40): three planted-fault rows whose clean output bench did not build after a merge, fixed in e8dbc8c and caught on the rerun (M2, M6, M7), and the vc0 and vc1 frame comparisons of `tb_reset_mem_failover` (listed misses, known issue 42); rows M9 to M12 equivalent and listed; the planted-fault check rerun at 1af518c catches M1 to M8 and M13 | 7625912, 1af518c |
 
 | Target | Result | Commit |
 |---|---|---|
-| Whole function at full size: four channels, both ports, real pinout | every unit built and wired in `kingsnake_top`, 166 ports on 176 balls, per-frame embedded-data packet on every channel, balanced failover | a1c6c14 |
-| Resources after synthesis and pack | 55,272 LUT4 (66.1 %), 47,321 FF (56.6 %), 116 of 208 EBR, 92 of 156 MULT18X18D, 3 of 4 PLLs | a1c6c14 |
-| Every clock met, hold too, on the committed seed and on three others | met on all four seeds (23, 1, 11, 37), no hold violation; worst margins byte 88.35 MHz (19.0 %), dec 86.78 (7.1 %), mem 145.03 (7.4 %), sclk_a 273.90 (84.4 %), sclk_b 201.29 (35.5 %) | a1c6c14, `runs/top_pnr.md` |
-| Bitstream packs | `ecppack` packs seed 23, 1,419,400 bytes, SHA-256 in *Release notes* | a1c6c14 |
-| Every crossing listed, synchronized and bounded in the routed delays | 16 clock pairs within their bounds, 738 synchronizer and 153 held-word endpoints sorted by structure, 20 sclk to `sclk_90` paths within their launch-to-capture time, four planted faults refused | a1c6c14 |
-| Acceptance scenarios at 720 lines against the bit-exact model | bringup, unplug and failover match the model frame for frame, every embedded-data payload included, no receiver error; bringup latency at most 742.67 of 750 line periods, line SRAM at most 2 of 6 slots; unplug relock in 4.03 fields (limit 10), longest frame-start interval 750.23 line periods (within 750 plus one line packet), the other three channels lose no packet; failover at most three channels inside sent frames, 63.28 % of a lane at the busiest four line periods, 37.34 % over two frame periods against 37.32 % for two cameras, no packet lost at three switches | a1c6c14, `runs/acceptance.md` |
-| Failover review cases at 720 lines | relock at stamp 450: at most three at once, one extra frame; relock at stamp 1200 and camera drift: four channels at once for a few line periods, 82.7 % of each lane (listed misses, known issue 34); no healthy channel's sent frames further apart than two frame periods | a1c6c14 |
-| Full-length rates | 720 lines a frame, each channel's frame interval within 0.102 us of its camera's (vc3 2.27 us behind vc2 on its port), 22,501 line packets/s inside a frame, lane load 37.7 % a port, every counter zero | a1c6c14 |
-| Top-level testbench on short fields, every frame against the model | every CI scenario passes with the embedded-data packet on and the counters at zero, `tb_embedded_off` with it off on one channel, the I2C transfer scenarios, `tb_late_lines` with its underrun through the top level | a1c6c14 |
-| Line coverage of the RTL by the testbench, 90 % | 96.4 % of 3,733 lines | a1c6c14 |
-| Four-state run shows no unknown control output after reset | 2,474,501 checks, no unknown; prepare times at the pads of every lane within their limits; both negative cases caught | a1c6c14 |
-| Smoke test on the synthesized netlist | all 21 checks pass on the `synth_ecp5` netlist with the project's block RAM models, which spoil a same-edge read (synthesis 572 s, build 935 s, run 1038 s) | a1c6c14 |
-| Decode quality thresholds, fixed before the decode RTL | committed at 10e4ec8, remeasured at 683cf2b; every scene passes at -100 to +100 ppm in the release run | a1c6c14 |
-| Every check of `make test` and the release | 1796 result lines: 1787 passed, 4 listed misses, 5 failed: the decoder alone out of context (106.4 MHz against 108, fixed in 11b0206), the sent-interval negative of three failover scenarios, corrected after the release commit (`runs/acceptance.md`), and a progress line of `tb_port_full_negative` in its result file, counted as unparsed while its check passed (fixed in d38d834)  | a1c6c14 |
-| `make test` on a clean clone through `.ci/run`, aim 20 minutes | 2080 passed, 0 failed, 6 listed misses in 1963 s (32.7 minutes, over the aim) with full-size runs beside it for its first 19 minutes; at release 1.1 1430 passed in 775 s (2ed9e36) | 3846f8f |
-| Planted faults caught by CI | 4 of 4 (packetizer, frame timer, dual-clock FIFO, pin plan) | a1c6c14 |
-| Murphi models of the field store protocol and SDRAM pipeline | both pass in the release run, all 12 planted faults found | a1c6c14 |
-| Growth of the port side and control block, under a tenth | embedded-data packet +1.9 % on the port side; with balanced failover +21.5 % (missed, known issue 5); control block -0.3 % | a1c6c14, `runs/growth_1_1.md` |
+| Whole function at full size: four channels, both ports, real pinout | every unit built and wired in `kingsnake_top`, 166 ports on 176 balls, virtual channel maps with the open-VC drop, the frame timestamp in the 20-byte embedded payload and in `TIMESTAMP`, balanced failover at resets and relocks; `VERSION` and `REVISION` read 1.2 | 98771bd |
+| Resources after synthesis and pack | 55,682 LUT4 (66.6 %), 47,691 FF (57.0 %), 116 of 208 EBR, 92 of 156 MULT18X18D, 3 of 4 PLLs | 98771bd |
+| Every clock met, hold too, on the committed seed and on three others | met on all four seeds (23, 1, 11, 37), no hold violation; worst margins byte 75.59 MHz (1.8 %, seed 1), dec 85.59 (5.7 %), mem 138.50 (2.6 %), sclk_a 171.12 (15.2 %), sclk_b 206.48 (39.0 %) | 98771bd, `runs/top_pnr.md` |
+| Bitstream packs | `ecppack` packs seed 23, 1,426,755 bytes, SHA-256 in *Release notes* | 98771bd |
+| Every crossing listed, synchronized and bounded in the routed delays | 16 clock pairs within their bounds, 774 synchronizer and 201 held-word endpoints in 6 listed held words, the timestamp word among them (1.46 ns against 74.07 ns), 20 sclk to `sclk_90` paths within their window, six planted faults refused | 98771bd |
+| Acceptance scenarios at 720 lines against the bit-exact model | 10 scenarios at release 1.0 lengths or longer, every frame and embedded payload matched, no receiver error; bringup latency at most 742.67 of 750 line periods; unplug relock in 4.03 fields, longest interval 750.23 line periods; failover at most three channels inside sent frames, 63.29 % of a lane at the busiest four line periods, 37.32 to 37.34 % over two frame periods on each carrying port | 98771bd |
+| Failover with VC maps, resets and relocks at 720 lines | `failover_vcmap`: no frame start on an open VC at three switches; `failover_reset_dec`: first frames split 0/2 send, 1/3 skip; `failover_reset_sclk`: cut frames count as sent, whole frames at most 2999.41 line periods apart; `failover_relock_worst`: vc1 live at the port in 4.04 fields, no four-channel overlap; relock at stamp 1200 and drift: four channels at once for a few line periods (listed misses, known issue 34). The reset runs stopped before three sent intervals a channel and failed `_sent_intervals` (4 checks); lengthened in c0b5a21 and run again on the release RTL, 36 of 36 and 38 of 38 pass | 98771bd, c0b5a21 |
+| Cameras beyond the line-lock range at 720 lines | 0.15 % and 0.3 % slow, 0.3 % fast and 3 syncs left out in every 40 lines: flags and underruns as specified, other channels lose no packet, `OVERRUNS` 0; no-signal frames follow the camera's own rate (3 listed misses, known issue 36) | 98771bd |
+| Full-length rates | 720 lines a frame, each channel's frame interval within 0.116 us of its camera's (vc3 2.27 us behind vc2 on its port), lane load 37.7 % a port, every counter zero | 98771bd |
+| Top-level testbench on short fields, every frame against the model | every CI scenario passes with the counters at zero, the reset, VC map, timestamp and mid-frame register scenarios among them, but the vc0 and vc1 frame comparisons of `tb_reset_mem_failover` (listed misses, known issue 42) | 98771bd |
+| Line coverage of the RTL by the testbench, 90 % | 96.8 % of 3,832 lines | 98771bd |
+| Four-state run shows no unknown control output after reset | 2,474,501 checks, no unknown; prepare times at the pads of every lane within their limits; both negative cases caught | 98771bd |
+| Smoke test on the synthesized netlist | 26 of 26 checks on the `synth_ecp5` netlist with the project's block RAM models | 98771bd |
+| Decoder alone out of context, 108 MHz | 128.4 MHz | 98771bd, `runs/decode_ooc.md` |
+| Every check of `make test` and the release | 2810 result lines: 2793 passed, 13 listed misses, 4 failed (the reset scenarios' interval checks above) | 98771bd |
+| `make test` on a clean clone through `.ci/run`, aim 20 minutes | 2080 passed, 0 failed, 6 listed misses in 1963 s (32.7 minutes, over the aim) with full-size runs beside it for its first 19 minutes | 3846f8f |
+| Planted faults caught by CI | 4 rows of release 1.0 and M5 to M8 and M13 caught; M9 to M12 equivalent (listed misses, known issue 40) | 98771bd |
+| Murphi models of the field store protocol and SDRAM pipeline | both pass, all 12 planted faults found | 98771bd |
+| Growth of the port side and control block against release 1.1 | port side 2,359 LUT4 against 2,212 (+6.6 %), control block 3,529 against 3,180 (+11.0 %) | 59dbd51, `runs/growth_1_2.md` |
+| Balanced failover rule | `ks_port_balance` 291 LUT4 alone (337 at release 1.1), `csi2-ooc` 129.5 MHz on `clk_byte` against 99 | 9b5f50e, `runs/balance_1_2.md` |
 | I/O budgets at both corners | every margin positive with cited and assumed figures (ADC setup 1.50 ns, SDRAM read hold 0.71 ns at the tightest); lane skew misses when added linearly (known issue 1) | 55df1fa, `doc/io_timing.rst` |
 
 ## Known issues
@@ -133,8 +117,8 @@ keeps them visible in every run without failing CI or the release.
    `tb_late_lines` of `make test`, where camera 1 stretches two lines of one
    frame by 0.9 of a line each, and the output unit bench forces overruns and
    checks every drop and carried flag against the output chapter. These runs
-   were made on the RTL of the off-range branch before the release 1.2 RTL
-   was merged, and have not been repeated on the merged design.
+   were made on the RTL of the off-range branch, and the release run of
+   98771bd gave the same results on the merged design.
 4. The frame in which a replugged camera returns holds the decoder's
    acquisition line (up to 7135 samples). At 145c33d that frame-start
    interval was 750.32 line periods at the port against the 750 of
@@ -300,8 +284,8 @@ keeps them visible in every run without failing CI or the release.
     cover each reset (`port_balance-case-r19_*`, `unit_port_balance-r19_*`).
     `tb_reset_<domain>_failover` resets each domain alone while port B
     decimates, and the acceptance runs `failover_reset_dec` and
-    `failover_reset_sclk` do so at 720 lines, though these have not run to
-    their end on the merged design.
+    `failover_reset_sclk` do so at 720 lines (release run of 98771bd,
+    lengthened and run again at c0b5a21).
 34. A camera that relocks while its port decimates can put a fourth channel
     inside a sent frame, within its own first sent frame (*CSI-2 ports*,
     *Relocks*). In `tb_acceptance_failover_relock_1200` at 9b5f50e vc0, vc2
