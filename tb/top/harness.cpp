@@ -271,13 +271,11 @@ void Harness::observe() {
     sdram_before_.dqm = top_->sdram_dqm;
     sdram_before_.dq = top_->sdram_dq_seen;
 
-    // The memory expects its new initialization from the first edge with CKE
-    // low after a mem reset was written, because the controller issues normal
-    // commands until the write's stop.
-    if (mem_restart_armed_ && !top_->sdram_cke) {
-        mem_restart_armed_ = false;
-        sdram_.expect_restart();
-    }
+    // The memory expects its new initialization, and the models lose the
+    // field store, from the first edge with CKE low after a mem reset was
+    // asked for, because the controller runs on until the write's stop.
+    if (mem_restart_armed_ && !top_->sdram_cke)
+        restart_memory();
 
     DphyPins a = port_pins(top_->csi_a_hs, top_->csi_a_lp_p, top_->csi_a_lp_n);
     DphyPins b = port_pins(top_->csi_b_hs, top_->csi_b_lp_p, top_->csi_b_lp_n);
@@ -385,6 +383,14 @@ const Harness::Candidate& Harness::best(int c) const {
             chosen = &candidate;
     }
     return *chosen;
+}
+
+void Harness::restart_memory() {
+    mem_restart_armed_ = false;
+    mem_reset_pending_ = true;
+    modes_at_mem_reset_ = sdram_.modes;
+    sdram_.expect_restart();
+    std::printf("%s: mem reset reaches the SDRAM at %.3f us\n", config_.name.c_str(), now_ * 1e-6);
 }
 
 // The field store is ready once the SDRAM has been initialized since the last mem reset.
@@ -603,22 +609,18 @@ void Harness::soft_reset(uint8_t domains, std::function<void()> while_held) {
     if (domains & reg::kDec)
         restart_us = std::max(restart_us, frame_us);
     uint64_t from = now_;
+    std::printf("%s: soft reset 0x%02X asked for at %.3f us\n", config_.name.c_str(), domains, from * 1e-6);
     reset_windows_.push_back({from, UINT64_MAX});
     for (auto& channel : candidates_)
         for (Candidate& candidate : channel)
             candidate.checker->reset_window(from, UINT64_MAX);
-    if (domains & reg::kMem) {
-        mem_reset_pending_ = true;
-        modes_at_mem_reset_ = sdram_.modes;
+    if (domains & reg::kMem)
         mem_restart_armed_ = true;
-    }
     write_register(reg::kSoftReset, domains);
 
     // A controller that kept CKE high through the reset must still initialize again.
-    if (mem_restart_armed_) {
-        mem_restart_armed_ = false;
-        sdram_.expect_restart();
-    }
+    if (mem_restart_armed_)
+        restart_memory();
     if (domains & reg::kByte)
         for (auto& channel : candidates_)
             for (Candidate& candidate : channel)

@@ -129,6 +129,7 @@ class Harness {
     sys::PortSettings port_settings_at(uint64_t time_ps) const;
     std::array<std::vector<std::pair<uint64_t, bool>>, 2> link_changes_;
     bool store_ready_model() const;
+    void restart_memory();
     bool in_reset_window(uint64_t time_ps) const;
 
     HarnessConfig config_;
