@@ -107,8 +107,11 @@ reason. The points that bear on a board or a system are these:
 * A camera that relocks while its port decimates, or cameras that lock one
   after another in failover, can still put four channels inside sent frames
   for a few line periods, within the relocked channel's first sent frame.
-* A mem reset while port B carries all four channels gives one frame of vc0
-  and of vc1 that the model does not predict; the cause is not established.
+* In the release run a mem reset while port B carried all four channels gave
+  one frame of vc0 and of vc1 that the models did not predict. The testbench
+  harness took the field store from the models about 97 us before the reset
+  reached the RTL. It was corrected after the release commit (933e16d), and
+  the scenario passes every check on the release RTL.
 * A camera beyond the line-lock range sends its no-signal frames at its own
   rate, up to 100 us a frame from the nominal rate.
 * The byte clock keeps 1.8 % on seed 1, on the path from the link state to

@@ -61,13 +61,13 @@ growth table.
 | Failover with VC maps, resets and relocks at 720 lines | `failover_vcmap`: no frame start on an open VC at three switches; `failover_reset_dec`: first frames split 0/2 send, 1/3 skip; `failover_reset_sclk`: cut frames count as sent, whole frames at most 2999.41 line periods apart; `failover_relock_worst`: vc1 live at the port in 4.04 fields, no four-channel overlap; relock at stamp 1200 and drift: four channels at once for a few line periods (listed misses, known issue 34). The reset runs stopped before three sent intervals a channel and failed `_sent_intervals` (4 checks); lengthened in c0b5a21 and run again on the release RTL, 36 of 36 and 38 of 38 pass | 98771bd, c0b5a21 |
 | Cameras beyond the line-lock range at 720 lines | 0.15 % and 0.3 % slow, 0.3 % fast and 3 syncs left out in every 40 lines: flags and underruns as specified, other channels lose no packet, `OVERRUNS` 0; no-signal frames follow the camera's own rate (3 listed misses, known issue 36) | 98771bd |
 | Full-length rates | 720 lines a frame, each channel's frame interval within 0.116 us of its camera's (vc3 2.27 us behind vc2 on its port), lane load 37.7 % a port, every counter zero | 98771bd |
-| Top-level testbench on short fields, every frame against the model | every CI scenario passes with the counters at zero, the reset, VC map, timestamp and mid-frame register scenarios among them, but the vc0 and vc1 frame comparisons of `tb_reset_mem_failover` (listed misses, known issue 42) | 98771bd |
+| Top-level testbench on short fields, every frame against the model | every CI scenario passes with the counters at zero, the reset, VC map, timestamp and mid-frame register scenarios among them, but the vc0 and vc1 frame comparisons of `tb_reset_mem_failover` (listed misses in that run); with the harness fix of 933e16d (known issue 42) it passes 24 of 24 | 98771bd, 933e16d |
 | Line coverage of the RTL by the testbench, 90 % | 96.8 % of 3,832 lines | 98771bd |
 | Four-state run shows no unknown control output after reset | 2,474,501 checks, no unknown; prepare times at the pads of every lane within their limits; both negative cases caught | 98771bd |
 | Smoke test on the synthesized netlist | 26 of 26 checks on the `synth_ecp5` netlist with the project's block RAM models | 98771bd |
 | Decoder alone out of context, 108 MHz | 128.4 MHz | 98771bd, `runs/decode_ooc.md` |
 | Every check of `make test` and the release | 2810 result lines: 2793 passed, 13 listed misses, 4 failed (the reset scenarios' interval checks above) | 98771bd |
-| `make test` on a clean clone through `.ci/run`, aim 20 minutes | 2080 passed, 0 failed, 6 listed misses in 1963 s (32.7 minutes, over the aim) with full-size runs beside it for its first 19 minutes | 3846f8f |
+| `make test`, aim 20 minutes | 2082 passed, 0 failed, 4 listed misses in about 16 minutes on an otherwise idle machine, `tb_reset_mem_failover` 24 of 24 with the harness fix; on a clean clone through `.ci/run` at 3846f8f 2080 passed in 1963 s with full-size runs beside it | be5d36d, 3846f8f |
 | Planted faults caught by CI | 4 rows of release 1.0 and M5 to M8 and M13 caught; M9 to M12 equivalent (listed misses, known issue 40) | 98771bd |
 | Murphi models of the field store protocol and SDRAM pipeline | both pass, all 12 planted faults found | 98771bd |
 | Growth of the port side and control block against release 1.1 | port side 2,359 LUT4 against 2,212 (+6.6 %), control block 3,529 against 3,180 (+11.0 %) | 59dbd51, `runs/growth_1_2.md` |
@@ -345,10 +345,12 @@ keeps them visible in every run without failing CI or the release.
     never fall in consecutive dec cycles. Only the minimum step of line lock
     (2.18 samples) guarantees it, and no assertion checks it.
 42. `tb_reset_mem_failover`, which resets mem alone while port B carries
-    the four channels with a non-identity map, fails its frame comparison
-    on vc0 and vc1: each has one frame that the frame checker finds cut and
-    that the model does not predict (`cut_frame=1`), while its other 22
-    checks pass, the receiver counters among them. The same mem reset
-    without failover (`tb_reset_mem`) passes. The cause, in the RTL or in
-    the model's account of the field store restart in failover, is not
-    established. Both checks are listed misses.
+    the four channels with a non-identity map, failed its vc0 and vc1 frame
+    comparisons in the release run of 98771bd (listed misses there). The
+    cause was the testbench harness: it took the field store away from the
+    models when the reset was asked for, about 97 us before the I2C write
+    that applies it reached the RTL, so the models predicted lines that the
+    RTL still sent. Since 933e16d the harness does so at the first edge with
+    `sdram_cke` low, and the scenario passes 24 of 24 checks. The RTL's
+    `store_ready` falls a few dec cycles after that edge, and no check
+    covers a line tick inside those cycles.
