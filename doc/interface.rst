@@ -180,19 +180,23 @@ Summary
 =============== ============================== ================================
 Address         Registers                      Domain of the contents
 =============== ============================== ================================
-0x0000-0x0004   identification                 fixed
+0x0000-0x0008   identification and             fixed
+                ``SOURCE_ID``
 0x0010-0x0013   PLL lock, reset and memory     ref, mem
                 status, soft resets
 0x0020-0x0028   channel and port settings      copied to dec and byte
 0x0030-0x003B   D-PHY counts                   copied to byte
 0x0040-0x0043   interrupt status and enable    ref
 0x0044-0x0047   live timestamp                 dec
+0x0050-0x005F   SDRAM test: start and result   mem
 0x0100-0x017F   channel c at 0x0100 + 0x20 c:  dec and byte
                 status and seven counters
 0x0200-0x021F   port p at 0x0200 + 0x10 p:     byte
                 status and packet counter
 0x0300-0x030F   channel c at 0x0300 + 4 c:     byte
                 open-VC drop counter
+0x0400-0x041F   channel c at 0x0400 + 8 c:     dec
+                ADC input check
 =============== ============================== ================================
 
 Identification and status
@@ -206,6 +210,11 @@ Address Name             Access Reset   Bits
 0x0002  ``VERSION``      R      0x01    major version, 1
 0x0003  ``REVISION``     R      0x02    minor version, 2
 0x0004  ``STRAP``        R      strap   1:0 low bits of the device address
+0x0005  ``SOURCE_ID``    R      build   bits 31:24 of the build's source
+                                        identity
+0x0006                                  bits 23:16
+0x0007                                  bits 15:8
+0x0008                                  bits 7:0
 0x0010  ``PLL_LOCK``     R      -       0 PLL_SYS, 1 PLL_CSI_L, 2 PLL_CSI_R
                                         locked
 0x0011  ``RESET_STATE``  R      -       0 dec, 1 mem, 2 byte, 3 sclk_a,
@@ -216,6 +225,17 @@ Address Name             Access Reset   Bits
 ======= ================ ====== ======= ======================================
 
 ``VERSION`` and ``REVISION`` read 1.2, the register map of this chapter.
+
+``SOURCE_ID`` is a constant of the image: the first 32 bits (the first four
+bytes, most significant first) of a SHA-256 hash that the build flow computes
+over the content of the RTL files, the constraint files and the flow's
+settings, in a fixed order, leaving out the place-and-route seed. It is given
+to synthesis as a parameter of the top level and is not itself in any hashed
+file, so two builds of one source read the same value, a change of one byte
+of those inputs gives another, and the four seeds of a release, routed from
+one netlist, read one value. The release report prints it beside each seed
+and the bitstream checksum. A simulation built without the flow reads 0.
+*Build identity* in *Verification* names the files and settings hashed.
 
 A soft reset bit holds its domain in reset for as long as it is 1, so you
 release the domain by writing 0. ``RESET_STATE`` shows each domain's own
@@ -415,6 +435,132 @@ which its last byte enters the gearbox. A packet whose link goes down
 the port enable never abandons a packet, because the burst in progress
 finishes first. A packet lost to a reset of the byte domain itself is counted
 in neither, because the counting logic is in reset too.
+
+SDRAM test
+~~~~~~~~~~
+
+The SDRAM test checks the board's SDRAM bus and array for the factory and for
+board bring-up. While it runs, the field store is out of use, every enabled
+channel sends frames flagged with the store-not-ready reason at the nominal
+rate, and the ports lose no packet. *Field store*, *SDRAM test* specifies its
+four phases, the faults each finds and its duration.
+
+======= ======================= ====== ======= ===============================
+Address Name                    Access Reset   Bits
+======= ======================= ====== ======= ===============================
+0x0050  ``MEM_TEST_START``      W      0x00    0 start the test (reads 0)
+0x0051  ``MEM_TEST_STATUS``     R      0x00    0 busy, 1 done, 2 pass,
+                                               3 ended before it finished,
+                                               6:4 failing phase (0 none,
+                                               1 data bus, 2 address bus,
+                                               3 masks, 4 array)
+0x0052  ``MEM_TEST_ERRORS``     R      0x00    bits 15:8 of the error count
+0x0053                                         bits 7:0
+0x0054  ``MEM_TEST_ADDRESS``    R      0x00    bits 31:24 of the first failing
+                                               word address (always 0)
+0x0055                                         bits 23:16: 21:20 bank
+0x0056                                         bits 15:8: row 11:0 in 19:8
+0x0057                                         bits 7:0: column
+0x0058  ``MEM_TEST_MASK``       R      0x00    bits 63:56 of the failing-bit
+                                               mask
+...                                            ...
+0x005F                                         bits 7:0
+======= ======================= ====== ======= ===============================
+
+A write of 1 to bit 0 of ``MEM_TEST_START`` asks for a test. Like every write
+it takes effect at the stop of its transfer. A read of ``MEM_TEST_STATUS``
+copies the whole result (status, error count, address and mask) into a result
+shadow and returns its status byte, and reads of 0x0052 to 0x005F return the
+other bytes of the shadow without copying. Read 0x0051 to 0x005F in one
+transfer, in order, to get one coherent result. The shadow is its own and is
+not disturbed by other reads.
+
+The error count counts failing word reads, and stops at 0xFFFF. The mask has
+bit i set when data bit i (``sdram_dq[i]``) differed in at least one failing
+read of the failing phase. The address is the word address of the controller's
+mapping (bank, row, column) of the first failing read. Bit 1 (done) and bit 2
+(pass) are set together at the end of a test that passed every phase. A test
+that fails stops at the end of its first failing phase, with done set, pass
+clear and the phase, count, address and mask of that phase. After a reset of
+ref, and before the first test, the result reads 0x00 in every byte.
+
+Outcomes where requests meet:
+
+========================================= ====================================
+Case                                      Outcome
+========================================= ====================================
+start while no test runs                  the test starts: busy 1, done 0,
+                                          the rest of the result 0, the field
+                                          store out of use
+start before the SDRAM is initialized,    taken; the store's restart is
+or while the field store restarts         abandoned and the first test command
+                                          waits for the SDRAM's initialization
+start while a test runs                   ends the running test: busy 0,
+                                          done 1, pass 0, bit 3 set, the
+                                          phase that ran; no new test starts
+mem reset (soft or PLL) during a test     ends the test with the same result
+                                          as a second start; the field store
+                                          restarts after the reset as usual
+dec reset during a test                   ends the test with the same result
+                                          as a second start
+byte, sclk or ref reset                   byte and sclk resets do not touch
+                                          the test; a ref reset clears the
+                                          result to 0 and ends a running test
+                                          as a mem reset does
+read of the result during a test          busy 1 and the count, address and
+                                          mask found so far in the running
+                                          phase
+channel or port setting written during    takes effect as at any other time;
+a test                                    every enabled channel's frames stay
+                                          flagged until the store is back
+end of the test                           the field store restarts as after a
+                                          mem reset, and frames carry the
+                                          camera again from the first field
+                                          written after the restart
+========================================= ====================================
+
+The test overwrites every word the field store uses, so the frames after it
+are flagged until each channel has written a new field, as after a mem reset.
+
+ADC input check
+~~~~~~~~~~~~~~~
+
+Each channel keeps, since the last read of its set, which bits of its ADC
+were seen high and which were seen low, and its lowest and highest sample.
+With a camera connected every bit toggles, so a bit missing from one mask
+points at a stuck bit or at two shorted bits, and the extremes show clipping
+and offset before the gain loop compensates them. The check takes every
+sample at the clamp input, before any decode stage, and does not change the
+decode path.
+
+Channel c (0 to 3) has its set at 0x0400 + 8 c.
+
+======= ===================== ====== ======= =================================
+Offset  Name                  Access Reset   Bits
+======= ===================== ====== ======= =================================
+0x00    ``ADC_SEEN_HIGH``     R      0x00    1:0 ADC bits 9:8 seen high
+0x01                                         7:0 ADC bits 7:0 seen high
+0x02    ``ADC_SEEN_LOW``      R      0x00    same for bits seen low
+0x03
+0x04    ``ADC_MIN``           R      0x03    1:0 bits 9:8 of the lowest
+                                             sample
+0x05                                 0xFF    7:0 bits 7:0
+0x06    ``ADC_MAX``           R      0x00    1:0 bits 9:8 of the highest
+                                             sample
+0x07                                 0x00    7:0 bits 7:0
+======= ===================== ====== ======= =================================
+
+A read of offset 0x00 moves the channel's set into its shadow and empties the
+set in the same cycle; reads of 0x01 to 0x07 return the shadow without
+moving. Read the eight bytes in one transfer, in order. An empty set reads
+0x000 in both masks, 0x3FF as the lowest and 0x000 as the highest sample. No
+sample is lost or counted twice between two reads: dec empties its own set in
+the cycle it copies it into each status round, and the register side merges
+every round into the set that a read moves. A set read less than one status
+round after a sample may hold the sample in the next read instead (*Clock
+domain crossings* bounds the delay). Samples that dec holds when a dec reset
+starts are lost; the samples that reached the register side stay. A ref
+reset empties the set and the shadow.
 
 Virtual channels
 ----------------
