@@ -97,8 +97,9 @@ never blocks it, because its end entry is done before its next frame start
 entry is taken.
 
 The maps may hold duplicates, and the scheduler never corrects them. For a
-decimated channel the balance decision is taken first, and a frame dropped
-for its virtual channel counts as sent in ``ks_port_balance``.
+decimated channel the balance decision is taken first. A decimated channel
+whose frame is dropped for its virtual channel sends its next frame where it
+can (see *Balanced failover*, *Open virtual channels in failover*).
 
 Balanced failover
 ~~~~~~~~~~~~~~~~~
@@ -136,7 +137,9 @@ number and name.
 2. **First frame.** A channel with no decision since the restart sends its
    first frame if it is channel 0 or 2 and skips it if it is channel 1 or 3.
 3. **Send after a skip.** A channel that skipped its previous frame sends
-   this one.
+   this one. A channel whose previous frame the scheduler dropped whole for
+   its virtual channel also sends this one, unless sending would leave the
+   points within an arc shorter than 722 line periods.
 4. **Extra frame.** A channel that sent its previous frame sends this one
    too if skipping would leave the points within an arc shorter than 742
    line periods and sending leaves no gap between neighbouring points above
@@ -148,12 +151,17 @@ number and name.
 The balance records its own answer, whatever becomes of the frame. A frame
 that it chose to send counts as sent when an sclk reset cuts it, when the
 link is down at its start entry, and when the scheduler drops it whole
-because its virtual channel is still open on the port.
+because its virtual channel is still open on the port. In the last case the
+channel also keeps a mark of the drop, which only its own next decision reads
+(step 3). The point that the other channels see does not move. The scheduler
+reports the drop one cycle after the decision and can take two frame starts
+within 4 line periods of each other in either order, so a moved point would
+make their choices depend on that order.
 
-Steps 4 and 5 count the other channels that decimate and have decided a
-frame since the restart, and act only when at least two of them count. The
-scheduler can take two frame starts that lie within 4 line periods of each
-other in either order, so the rule must not depend on which of them comes
+Steps 4 and 5, and the test of step 3 after a drop, count the other channels
+that decimate and have decided a frame since the restart, and act only when
+at least two of them count. The scheduler can take two frame starts that lie
+within 4 line periods of each other in either order, so the rule must not depend on which of them comes
 first. A channel whose latest stamp lies within 4 line periods of the
 deciding stamp counts only if it had decided a frame before that one. A
 point within 4 line periods of the deciding channel's own frame start or of
@@ -184,7 +192,8 @@ cameras must drift at least 7 line periods apart. Cameras within 100 ppm of
 nominal drift apart by at most 0.15 line periods per frame period, so a port
 sends at most one extra frame in 47 frame periods (1.6 s) once the order has
 settled. The sent frames of a healthy channel are never more than two of its
-own frame periods apart.
+own frame periods apart, unless the scheduler drops its frames for their
+virtual channel (see *Open virtual channels in failover*).
 
 Resets
 ^^^^^^
@@ -288,6 +297,71 @@ no overrun. The frame end that closes the overlap adds at most 364 cycles
 in a period that already has three channels. ``tb_port_full`` runs four
 channels on one port at every D-PHY maximum, where the short fields put all
 four frames on the lanes together, and counts no overrun.
+
+Open virtual channels in failover
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A decimated channel loses a frame to the open-VC check when another
+channel's frame holds its virtual channel on the carrying port at its frame
+start entry. This happens once after a VC map write, or a failover entry,
+that gives a channel the virtual channel of a frame in progress. It happens
+at every clash while ``VC_MAP_FAILOVER`` gives two channels of the carrying
+port one virtual channel.
+
+After the drop the channel sends its next frame (step 3). In the table frame
+n + 1 is the dropped one.
+
+========================================== ============= ================
+Channel at the drop                        Frames sent   Longest interval
+========================================== ============= ================
+decimated, frame n skipped                 n - 1, n + 2  3 frame periods
+decimated, frame n sent (n + 1 an extra    n, n + 2      2 frame periods
+frame)
+not decimated                              n, n + 2      2 frame periods
+decimated, frame n skipped, and sending    n - 1, n + 3  4 frame periods
+n + 2 would put four channels inside
+========================================== ============= ================
+
+After a skip no rule can keep two frame periods, because frame n was skipped
+before the drop could be known and frame n + 1 cannot be sent. The test of
+step 3 gives up frame n + 2 only where the points would lie within an arc
+shorter than 722 line periods, so that at most three channels stay inside
+sent frames. The channel then sends frame n + 3, the interval of four frame
+periods that every such drop gave in release 1.2.
+
+Two channels on one virtual channel
++++++++++++++++++++++++++++++++++++
+
+A frame holds its virtual channel from its start entry to its end entry,
+about 722 of the 750 line periods of a frame period. Two channels that share
+a virtual channel on the carrying port are therefore never inside sent frames
+together, so at most three channels are inside sent frames while the map
+holds the duplicate. A frame of one can start only about 722 line periods or
+more after a frame of the other has started.
+
+If the two cameras' frame starts lie within about 28 line periods of each
+other (750 less 722), the two channels send alternate frames. The first clash
+drops a frame, the channel that lost it sends its next one, and from then on
+each channel's sent frames are two frame periods apart (15 frames/s). The
+drop leaves one interval of three frame periods.
+
+If the frame starts lie further apart, a frame of one channel is still open
+at the start of the other's frame that follows it one frame period later.
+Take channel A's frame at 0 and channel B's frames d line periods after A's
+frames, with d between 28 and 722. The virtual channel is free from 722, B's
+next frame starts at d + 750 and holds it until d + 1472, after A's frame
+start at 1500, so A's next frame can start only at 2250. Every two frames on
+the virtual channel take three frame periods, and in steady operation each
+channel sends every third frame (10 frames/s). The rule reaches this limit, because every drop is
+followed by a sent frame. The rule of release 1.2 counted the drop as sent
+and skipped the next frame, so that A lost every frame while the phases held.
+
+Free-running cameras are in phase for 56 of the 750 line periods of relative
+phase, about 7.5 % of the time. Four channels move to the carrying port at
+15 frames/s only when ``VC_MAP_FAILOVER`` gives them four virtual channels,
+or while the two cameras that share one are in phase. With three or four
+channels of the port on one virtual channel, only one of their frames is open
+at a time, and they share at most one frame a frame period.
 
 Review cases
 ^^^^^^^^^^^^
@@ -941,6 +1015,8 @@ Port           Dir Width Meaning
 ``decimate``   in  4     the channel's effective port carries more than two
                          enabled channels
 ``stamp``      in  44    tag bits 37:27 of each head entry
+``vc_dropped`` in  4     the frame decided in the previous cycle was dropped
+                         whole for its virtual channel
 ``valid``      out 4     registered: the answer for the channel is ready, held
                          until ``decide`` or until ``request`` falls
 ``send``       out 4     registered: send the channel's frame, with ``valid``
@@ -948,11 +1024,13 @@ Port           Dir Width Meaning
 
 ``CYCLE`` (1500), ``HYSTERESIS`` (8), ``WINDOW`` (4) and ``OVERLAP`` (722) are
 parameters, in line periods. The scheduler drives ``restart`` while any bit
-of ``crossing_ready`` is low. The scheduler decides a decimated frame start only in a cycle
-with ``valid[c]``, and its ``frame_send`` for channel c becomes
-``port_usable && link_up && (!decimate[c] || send[c])`` at ``decide[c]``,
-unless another channel's frame holds the same virtual channel open on that
-port.
+of ``crossing_ready`` is low. The scheduler decides a decimated frame start
+only in a cycle with ``valid[c]``, and its ``frame_send`` for channel c
+becomes ``port_usable && link_up && (!decimate[c] || send[c])`` at
+``decide[c]``, unless another channel's frame holds the same virtual channel
+open on that port. ``vc_dropped`` is the scheduler's own ``status_vc_dropped``
+register, so the drop reaches the balance from a flip-flop and adds no logic
+to the path from ``port_running`` to the entry decision.
 
 ``ks_csi_port`` (byte, sclk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

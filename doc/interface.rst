@@ -590,8 +590,22 @@ it, ``IRQ_VC_STATUS`` bit c is set, and its frame end entry counts in
 ``FRAMES_DROPPED``. The receiver therefore never sees two open frames on one
 virtual channel. This happens after a write that swaps two channels' virtual
 channels while their frames run, or at a failover entry whose failover map
-repeats a virtual channel still open on the carrying port. In balanced
-failover such a frame counts as sent.
+repeats a virtual channel still open on the carrying port.
+
+In balanced failover a channel that loses a frame this way sends its next
+frame, unless that would put four channels inside sent frames. Its sent
+frames are then three frame periods apart across the drop if it had skipped
+the frame before, and two if it had sent it. The counters keep their meaning.
+
+If you keep a duplicate in ``VC_MAP_FAILOVER``, the two channels that share a
+virtual channel on the carrying port send alternate frames at 15 frames/s
+only while their cameras' frame starts lie within about 28 line periods of
+each other. Otherwise each of them sends every third frame (10 frames/s),
+because a frame holds its virtual channel for about 722 of the 750 line
+periods of a frame period. Give the four channels four virtual channels in
+``VC_MAP_FAILOVER`` to keep all of them at 15 frames/s. *CSI-2 ports*,
+*Balanced failover*, *Open virtual channels in failover*, derives these
+intervals.
 
 ============================================== ===============================
 Case                                           Virtual channel of the frame
