@@ -139,7 +139,8 @@ number and name.
 3. **Send after a skip.** A channel that skipped its previous frame sends
    this one. A channel whose previous frame the scheduler dropped whole for
    its virtual channel also sends this one, unless sending would leave the
-   points within an arc shorter than 722 line periods.
+   points within an arc shorter than 722 line periods and no other enabled
+   channel of its port shares its virtual channel.
 4. **Extra frame.** A channel that sent its previous frame sends this one
    too if skipping would leave the points within an arc shorter than 742
    line periods and sending leaves no gap between neighbouring points above
@@ -149,14 +150,19 @@ number and name.
 6. **Skip.** Otherwise the channel skips the frame.
 
 The balance records its own answer, whatever becomes of the frame. A frame
-that it chose to send counts as sent when an sclk reset cuts it, when the
-link is down at its start entry, and when the scheduler drops it whole
-because its virtual channel is still open on the port. In the last case the
-channel also keeps a mark of the drop, which only its own next decision reads
-(step 3). The point that the other channels see does not move. The scheduler
-reports the drop one cycle after the decision and can take two frame starts
-within 4 line periods of each other in either order, so a moved point would
-make their choices depend on that order.
+that it chose to send counts as sent when an sclk reset cuts it and when the
+link is down at its start entry. A frame that the scheduler drops whole
+because its virtual channel is still open on the port counts as skipped, and
+its channel keeps a mark of the drop for its own next decision (step 3). The
+scheduler reports the drop one cycle after the decision. Another channel
+whose frame start lies within 4 line periods of the dropped one still places
+it by the balance's answer, because the scheduler can take the two frame
+starts in either order.
+
+A channel whose virtual channel another enabled channel of its port shares
+sends no extra frame and no overlap frame (steps 4 and 5). The two channels
+are never inside sent frames together, so they cannot be the four, and an
+extra frame of one would only keep the other off the virtual channel.
 
 Steps 4 and 5, and the test of step 3 after a drop, count the other channels
 that decimate and have decided a frame since the restart, and act only when
@@ -306,7 +312,8 @@ channel's frame holds its virtual channel on the carrying port at its frame
 start entry. This happens once after a VC map write, or a failover entry,
 that gives a channel the virtual channel of a frame in progress. It happens
 at every clash while ``VC_MAP_FAILOVER`` gives two channels of the carrying
-port one virtual channel.
+port one virtual channel. The other channels see the channel's point half a
+cycle later, where its next frame will start.
 
 After the drop the channel sends its next frame (step 3). In the table frame
 n + 1 is the dropped one.
@@ -325,9 +332,10 @@ n + 2 would put four channels inside
 After a skip no rule can keep two frame periods, because frame n was skipped
 before the drop could be known and frame n + 1 cannot be sent. The test of
 step 3 gives up frame n + 2 only where the points would lie within an arc
-shorter than 722 line periods, so that at most three channels stay inside
-sent frames. The channel then sends frame n + 3, the interval of four frame
-periods that every such drop gave in release 1.2.
+shorter than 722 line periods and no other channel shares the virtual
+channel, so that at most three channels stay inside sent frames. The channel
+then sends frame n + 3, the interval of four frame periods that every such
+drop gave in release 1.2.
 
 Two channels on one virtual channel
 +++++++++++++++++++++++++++++++++++
@@ -340,21 +348,35 @@ holds the duplicate. A frame of one can start only about 722 line periods or
 more after a frame of the other has started.
 
 If the two cameras' frame starts lie within about 28 line periods of each
-other (750 less 722), the two channels send alternate frames. The first clash
-drops a frame, the channel that lost it sends its next one, and from then on
-each channel's sent frames are two frame periods apart (15 frames/s). The
-drop leaves one interval of three frame periods.
+other (750 less 722), the two channels send alternate frames, each with its
+sent frames two frame periods apart (15 frames/s). Where the balance has put
+both on the same frames, the first clash drops one of them, and the channel
+that lost it sends its next frame and alternates from then on. That drop
+leaves one interval of three frame periods.
 
 If the frame starts lie further apart, a frame of one channel is still open
 at the start of the other's frame that follows it one frame period later.
 Take channel A's frame at 0 and channel B's frames d line periods after A's
 frames, with d between 28 and 722. The virtual channel is free from 722, B's
 next frame starts at d + 750 and holds it until d + 1472, after A's frame
-start at 1500, so A's next frame can start only at 2250. Every two frames on
-the virtual channel take three frame periods, and in steady operation each
-channel sends every third frame (10 frames/s). The rule reaches this limit, because every drop is
-followed by a sent frame. The rule of release 1.2 counted the drop as sent
-and skipped the next frame, so that A lost every frame while the phases held.
+start at 1500, so A's next frame can start only at 2250. Two frames that
+alternate on the virtual channel therefore take three frame periods, and in
+steady operation each channel sends every third frame (10 frames/s). The rule
+reaches this, because every drop is followed by a sent frame and neither
+channel sends an extra frame. The rule of release 1.2 counted the drop as
+sent and skipped the next frame, so that A lost every frame while the phases
+held.
+
+``make system_model`` runs this case through the port filter of the system
+model (check ``vc_drop_next_sent``). Channels 0 and 1 share VC0 and start 187
+line periods apart, and channels 2 and 3 have their own. Over 100 frame
+periods channels 0 and 1 each send every third frame, with 66 drops, and
+channels 2 and 3 every other frame. With the rule of release 1.2
+(``vc_drop_next_sent_negative``) channel 0 sends its first frame and no
+other. A copy of the check with 720-line frames and channel 1 moved from 0
+to 745 line periods after channel 0 (built by hand, not kept) gave
+alternate frames with no drop up to 31 line periods, every third frame from
+35 to 715, and one drop followed by alternate frames from 718.
 
 Free-running cameras are in phase for 56 of the 750 line periods of relative
 phase, about 7.5 % of the time. Four channels move to the carrying port at
@@ -1017,6 +1039,8 @@ Port           Dir Width Meaning
 ``stamp``      in  44    tag bits 37:27 of each head entry
 ``vc_dropped`` in  4     the frame decided in the previous cycle was dropped
                          whole for its virtual channel
+``vc_shared``  in  4     another enabled channel of the channel's port has
+                         its virtual channel, registered
 ``valid``      out 4     registered: the answer for the channel is ready, held
                          until ``decide`` or until ``request`` falls
 ``send``       out 4     registered: send the channel's frame, with ``valid``
@@ -1029,8 +1053,8 @@ only in a cycle with ``valid[c]``, and its ``frame_send`` for channel c
 becomes ``port_usable && link_up && (!decimate[c] || send[c])`` at
 ``decide[c]``, unless another channel's frame holds the same virtual channel
 open on that port. ``vc_dropped`` is the scheduler's own ``status_vc_dropped``
-register, so the drop reaches the balance from a flip-flop and adds no logic
-to the path from ``port_running`` to the entry decision.
+register and ``vc_shared`` comes from a register of the settings, so neither
+adds logic to the path from ``port_running`` to the entry decision.
 
 ``ks_csi_port`` (byte, sclk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
