@@ -13,6 +13,8 @@ module ks_port_balance #(
     input  logic [3:0]   decide,
     input  logic [3:0]   decimate,
     input  logic [43:0]  stamp,
+    input  logic [3:0]   vc_dropped,
+    input  logic [3:0]   vc_shared,
     output logic [3:0]   valid,
     output logic [3:0]   send
 );
@@ -82,7 +84,7 @@ module ks_port_balance #(
 
     // Channel state after its latest decision
     logic [1:0]  decisions [4];
-    logic [3:0]  sent;
+    logic [3:0]  sent, dropped;
     logic [10:0] last [4];
 
     // Serve one requesting channel at a time, the lowest first
@@ -127,7 +129,7 @@ module ks_port_balance #(
     logic [10:0] offset;
     logic [9:0]  phase;
     distance_t   result;
-    logic        result_low, result_high;
+    logic        result_low, result_high, result_fresh;
 
     always_ff @(posedge clk_byte) begin
         difference <= {1'b0, last[read_channel]} - {1'b0, held};
@@ -147,6 +149,9 @@ module ks_port_balance #(
         result.above_overlap = !below(phase, 10'(HALF - OVERLAP + 1));
         result_low           = below(phase, 10'(WINDOW + 1));
         result_high          = !below(phase, 10'(HALF - WINDOW));
+
+        // The other channel's latest stamp lies within WINDOW of the deciding one
+        result_fresh         = result.second_half ? result_high : result_low;
     end
 
     // Keep each distance under the name of its step. between[] holds the
@@ -155,16 +160,16 @@ module ks_port_balance #(
     // latest stamp to the deciding stamp.
     distance_t  between [3];
     distance_t  gap [3];
-    logic [2:0] gap_low, gap_high;
+    logic [2:0] gap_low, gap_high, gap_fresh;
 
     always_ff @(posedge clk_byte) begin
         case (32'(measured[2]))
             PAIR_01: between[0] <= result;
             PAIR_02: between[1] <= result;
             PAIR_12: between[2] <= result;
-            GAP_0:   {gap[0], gap_low[0], gap_high[0]} <= {result, result_low, result_high};
-            GAP_1:   {gap[1], gap_low[1], gap_high[1]} <= {result, result_low, result_high};
-            GAP_2:   {gap[2], gap_low[2], gap_high[2]} <= {result, result_low, result_high};
+            GAP_0:   {gap[0], gap_low[0], gap_high[0], gap_fresh[0]} <= {result, result_low, result_high, result_fresh};
+            GAP_1:   {gap[1], gap_low[1], gap_high[1], gap_fresh[1]} <= {result, result_low, result_high, result_fresh};
+            GAP_2:   {gap[2], gap_low[2], gap_high[2], gap_fresh[2]} <= {result, result_low, result_high, result_fresh};
             default: ;
         endcase
     end
@@ -189,20 +194,22 @@ module ks_port_balance #(
 
     always_comb begin
         for (int k = 0; k < 3; k++) begin
-            other_sent[k] = sent[other(deciding, k)];
-            to_own        = turned(gap[k], !other_sent[k]);
-            apart[k][OWN] = to_own;
-            apart[OWN][k] = reversed(to_own);
-
             // A point within WINDOW of the deciding stamp or of the skip
             // point is taken as exactly there
-            near[k]     = gap_low[k] || gap_high[k];
-            opposite[k] = to_own.second_half ? gap_low[k] : gap_high[k];
+            near[k] = gap_low[k] || gap_high[k];
 
             // Count a channel that decided within WINDOW only by its decision before
-            fresh[k]   = near[k] && (opposite[k] ^ other_sent[k]);
-            counted[k] = decimate[other(deciding, k)] && decisions[other(deciding, k)] > (fresh[k] ? 2'd1 : 2'd0);
-            placed[k]  = counted[k] && !near[k];
+            fresh[k]      = gap_fresh[k];
+            counted[k]    = decimate[other(deciding, k)] && decisions[other(deciding, k)] > (fresh[k] ? 2'd1 : 2'd0);
+            placed[k]     = counted[k] && !near[k];
+
+            // Move the point of an open-VC drop half a cycle on, but not
+            // within WINDOW, where the scheduler may have taken either start first
+            other_sent[k] = sent[other(deciding, k)] && !(dropped[other(deciding, k)] && !fresh[k]);
+            to_own        = turned(gap[k], !other_sent[k]);
+            opposite[k]   = to_own.second_half ? gap_low[k] : gap_high[k];
+            apart[k][OWN] = to_own;
+            apart[OWN][k] = reversed(to_own);
         end
 
         for (int k = 0; k < 3; k++)
@@ -260,7 +267,7 @@ module ks_port_balance #(
     end
 
     // Decide by the numbered steps of the rule
-    logic first_frame, after_skip, free_choice, extra_frame, overlap_frame, blocked, choice;
+    logic first_frame, after_skip, after_drop, enough, free_choice, extra_frame, overlap_frame, blocked, choice;
 
     always_comb begin
         // Step 2, first frame: channels 0 and 2 send, 1 and 3 skip
@@ -274,7 +281,14 @@ module ks_port_balance #(
         for (int k = 0; k < 3; k++)
             if (counted[k] && near[k] && other(deciding, k) < deciding)
                 blocked = 1'b1;
-        free_choice = (counted[0] && (counted[1] || counted[2]) || counted[1] && counted[2]) && !blocked;
+        enough      = counted[0] && (counted[1] || counted[2]) || counted[1] && counted[2];
+        free_choice = enough && !blocked && !vc_shared[deciding];
+
+        // Step 3, send after an open-VC drop unless the points bunch within
+        // OVERLAP. A channel that shares its VC is never the fourth inside,
+        // and it sends no extra or overlap frame, which would keep the other
+        // channel on its VC off.
+        after_drop = dropped[deciding] && (vc_shared[deciding] || !(enough && send_bunched_overlap));
 
         // Step 4, extra frame: skipping bunches the points within SPAN and
         // sending leaves no gap above HALF
@@ -288,7 +302,7 @@ module ks_port_balance #(
         if (first_frame)
             choice = !deciding[0];
         else
-            choice = after_skip || extra_frame || overlap_frame;
+            choice = after_skip || after_drop || extra_frame || overlap_frame;
     end
 
     // Run the measurements and hold the answer until it is taken. Another
@@ -329,10 +343,16 @@ module ks_port_balance #(
             if (decide[c]) begin
                 decisions[c] <= decisions[c] == 2'd2 ? 2'd2 : decisions[c] + 2'd1;
                 sent[c]      <= !decimate[c] || send[c];
+                dropped[c]   <= 1'b0;
             end
+
+            // Mark an open-VC drop one cycle after its decision
+            if (vc_dropped[c])
+                dropped[c] <= 1'b1;
         end
         if (rst_byte || restart) begin
-            sent <= '0;
+            sent    <= '0;
+            dropped <= '0;
             for (int c = 0; c < 4; c++)
                 decisions[c] <= '0;
         end

@@ -94,7 +94,7 @@ module ks_port_sched
     logic [1:0] frame_vc [4];
     logic [3:0] done_q, done_d, blank, ready, send, drop, granted, finish, cut;
     logic [3:0] closed_sent, decide, decimate, balance_request, balance_valid, balance_send;
-    logic [3:0] would_send, vc_taken, opening;
+    logic [3:0] would_send, vc_taken, opening, vc_shared, vc_shared_q;
 
     assign blank = done_q | done_d;
     assign entry_done = done_q;
@@ -124,6 +124,8 @@ module ks_port_sched
         .decide(decide),
         .decimate(decimate),
         .stamp(stamp),
+        .vc_dropped(status_vc_dropped),
+        .vc_shared(vc_shared_q),
         .valid(balance_valid),
         .send(balance_send)
     );
@@ -132,7 +134,8 @@ module ks_port_sched
     // on the same port. Frame starts decided in the same cycle are taken
     // lowest channel first.
     always_comb begin
-        opening = '0;
+        opening   = '0;
+        vc_shared = '0;
         for (int c = 0; c < 4; c++) begin
             would_send[c] = port_usable[c] && link_up[port_of[c]] && (!decimate[c] || balance_send[c]);
             vc_taken[c] = 1'b0;
@@ -143,8 +146,16 @@ module ks_port_sched
                     vc_taken[c] = 1'b1;
             end
             opening[c] = decide[c] && would_send[c] && !vc_taken[c];
+
+            // Mark a channel whose VC another enabled channel of its port shares
+            for (int k = 0; k < 4; k++)
+                if (k != c && cfg_ch_enable[k] && port_usable[k] && port_of[k] == port_of[c] && vc_of[k] == vc_of[c])
+                    vc_shared[c] = 1'b1;
         end
     end
+
+    always_ff @(posedge clk_byte)
+        vc_shared_q <= vc_shared;
 
     always_ff @(posedge clk_byte) begin
         if (rst_byte) begin

@@ -39,7 +39,7 @@ bool bunched(const int position[3], const bool counted[3], int span) {
 
 }  // namespace
 
-bool Balance::wanted(int channel, uint16_t stamp, unsigned decimating) const {
+bool Balance::wanted(int channel, uint16_t stamp, unsigned decimating, bool shared) const {
     const State& own = state_[channel];
 
     // Step 2, first frame: channels 0 and 2 send, 1 and 3 skip
@@ -77,7 +77,13 @@ bool Balance::wanted(int channel, uint16_t stamp, unsigned decimating) const {
         blocked = blocked || (counted[k] && near && other < channel);
         others += counted[k];
     }
-    bool free_choice = others >= 2 && !blocked;
+    bool enough = others >= 2;
+    bool free_choice = enough && !blocked && !shared;
+
+    // Step 3, send after an open-VC drop unless the points bunch within
+    // kOverlap. A channel that shares its VC can never be the fourth inside.
+    if (own.dropped && (shared || !(enough && bunched(send_position, counted, kOverlap))))
+        return true;
 
     // Step 4, extra frame: skipping bunches the points within span_ and
     // sending leaves no gap above half the cycle
@@ -98,6 +104,7 @@ void Balance::record(int channel, uint16_t stamp, bool sent) {
     previous_[channel] = state;
     state.valid = true;
     state.sent = sent;
+    state.dropped = false;
     state.stamp = stamp % kCycle;
     state.point = sent ? state.stamp : wrap(state.stamp + kHalf);
 }

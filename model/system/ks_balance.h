@@ -9,8 +9,9 @@ namespace sys {
 
 // Planted faults of the stress runs
 struct BalanceFaults {
-    bool same_first = false;  // every first frame sent (step 2 lost)
-    bool no_overlap = false;  // no overlap frame (step 5 lost)
+    bool same_first = false;    // every first frame sent (step 2 lost)
+    bool no_overlap = false;    // no overlap frame (step 5 lost)
+    bool drop_as_sent = false;  // an open-VC drop ignored, the rule of release 1.2
 };
 
 // Frame choice of the channels that share a decimating port, decided at each
@@ -27,11 +28,23 @@ class Balance {
     explicit Balance(int hysteresis = kHysteresis, BalanceFaults faults = BalanceFaults())
         : span_(kHalf - hysteresis), faults_(faults) {}
 
-    // Send decision for a deciding channel on a decimating port, not recorded
-    bool wanted(int channel, uint16_t stamp, unsigned decimating) const;
+    // Send decision for a deciding channel on a decimating port, not recorded.
+    // Shared: another enabled channel of the port has the channel's VC.
+    bool wanted(int channel, uint16_t stamp, unsigned decimating, bool shared = false) const;
 
     // Record what the channel's frame start decided
     void record(int channel, uint16_t stamp, bool sent);
+
+    // The scheduler dropped the channel's latest frame whole for its open VC.
+    // The frame counts as skipped for the other channels' points, and the
+    // mark lets the channel's own next decision send it (step 3).
+    void vc_dropped(int channel) {
+        State& state = state_[channel];
+        if (!state.valid || faults_.drop_as_sent)
+            return;
+        state.dropped = true;
+        state.point = (state.stamp + kHalf) % kCycle;
+    }
 
     bool decide(int channel, uint16_t stamp, unsigned decimating) {
         bool decimated = (decimating >> channel) & 1;
@@ -50,6 +63,7 @@ class Balance {
     struct State {
         bool valid = false;
         bool sent = false;
+        bool dropped = false;  // dropped for its open VC after the balance chose it
         int stamp = 0;
         int point = 0;  // stamp of the channel's sent frames, modulo two frames
     };

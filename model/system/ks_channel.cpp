@@ -169,6 +169,15 @@ int channel_vc(const PortSettings& settings, int channel) {
     return (map >> (2 * channel)) & 3;
 }
 
+bool channel_vc_shared(const PortSettings& settings, int channel) {
+    int port = channel_port(settings, channel);
+    for (int other = 0; other < 4; ++other)
+        if (other != channel && settings.channel_enable[other] && port >= 0 &&
+            channel_port(settings, other) == port && channel_vc(settings, other) == channel_vc(settings, channel))
+            return true;
+    return false;
+}
+
 int OpenChannels::open(int channel, int port, int vc, Window start, State state) {
     Hold hold;
     hold.channel = channel;
@@ -240,16 +249,36 @@ bool OpenChannels::contested(int channel, int port, int vc, Window window) const
     return false;
 }
 
+void OpenChannels::wait(ChannelOutput* output) {
+    if (std::find(waiting_.begin(), waiting_.end(), output) == waiting_.end())
+        waiting_.push_back(output);
+}
+
+void OpenChannels::decide_waiting(uint64_t time) {
+    for (;;) {
+        ChannelOutput* first = nullptr;
+        for (ChannelOutput* output : waiting_)
+            if (output->waiting_before(time) && (!first || output->start_taken_by() < first->start_taken_by()))
+                first = output;
+        if (!first)
+            break;
+        first->decide_vc();
+    }
+}
+
 // A decimated channel sends the frames that the balance chooses.
 bool ChannelOutput::decide(const Tag& tag, const PortSettings& settings) const {
     int port = channel_port(settings, channel_);
     if (port < 0 || !settings.enable[port])
         return false;
     return !channel_decimates(settings, channel_) ||
-           (balance && balance->wanted(channel_, tag.stamp, decimating_channels(settings)));
+           (balance && balance->wanted(channel_, tag.stamp, decimating_channels(settings),
+                                       channel_vc_shared(settings, channel_)));
 }
 
 void ChannelOutput::entry(const Entry& entry, const PortSettings& early, const PortSettings& late, Window window) {
+    if (open)
+        open->decide_waiting(window.from);
     if (entry.tag.frame_start)
         start(entry, early, late, window);
     if (!in_frame_)
@@ -284,11 +313,13 @@ void ChannelOutput::start(const Entry& entry, const PortSettings& early, const P
         unsigned decimating = decimating_channels(late);
         bool decimated = (decimating >> channel_) & 1;
         balance->record(channel_, entry.tag.stamp,
-                        !decimated || balance->wanted(channel_, entry.tag.stamp, decimating));
+                        !decimated || balance->wanted(channel_, entry.tag.stamp, decimating,
+                                                      channel_vc_shared(late, channel_)));
     }
     in_frame_ = true;
     start_window_ = window;
     link_cut_ = UINT64_MAX;
+    drop_possible_ = false;
     route_ = Route();
 
     // Another channel that holds this VC or may take it at the same time
@@ -315,8 +346,10 @@ void ChannelOutput::start(const Entry& entry, const PortSettings& early, const P
         else
             choice.hold = open->open(channel_, choice.port, choice.vc, window, OpenChannels::kPossible);
     }
-    if (pending_)
+    if (pending_) {
+        open->wait(this);
         return;
+    }
 
     settle({{choices_[0].want, choices_[1].want}}, {{true, true}});
 }
@@ -339,6 +372,14 @@ void ChannelOutput::resolve() {
     }
     vc_drops += vc_sure;
     vc_drops_possible += vc_possible;
+
+    // Pass a sure drop to the balance, and a possible one once the scheduler
+    // has reported it
+    drop_possible_ = vc_possible && !vc_sure;
+    if (balance && (vc_sure || (drop_possible_ && drop_seen()))) {
+        balance->vc_dropped(channel_);
+        drop_possible_ = false;
+    }
 
     // a route whose VC may be held is only possible
     std::array<bool, 2> allowed{};
@@ -400,6 +441,22 @@ void ChannelOutput::finish(Window window, bool ended) {
     sending_ = false;
     optional_ = false;
     link_cut_ = UINT64_MAX;
+}
+
+bool ChannelOutput::drop_seen() const {
+    for (uint64_t time : drops_seen_)
+        if (time != UINT64_MAX && time >= start_window_.from && time <= start_window_.to)
+            return true;
+    return false;
+}
+
+void ChannelOutput::vc_drop_seen(uint64_t time) {
+    std::rotate(drops_seen_.begin(), drops_seen_.begin() + 1, drops_seen_.end());
+    drops_seen_.back() = time;
+    if (in_frame_ && drop_possible_ && balance && drop_seen()) {
+        balance->vc_dropped(channel_);
+        drop_possible_ = false;
+    }
 }
 
 void ChannelOutput::link_down(int port, uint64_t time) {

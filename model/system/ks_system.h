@@ -296,12 +296,17 @@ bool channel_decimates(const PortSettings& settings, int channel);
 // Virtual channel of the channel's frames, from the failover map while a port is down
 int channel_vc(const PortSettings& settings, int channel);
 
+// Another enabled channel of the channel's port has the same virtual channel
+bool channel_vc_shared(const PortSettings& settings, int channel);
+
 // Times between which the scheduler takes an entry, in a unit that the four
 // channels share (ps in the testbench, dec cycles in ks_model)
 struct Window {
     uint64_t from = 0;
     uint64_t to = 0;
 };
+
+class ChannelOutput;
 
 // Virtual channels held open on the ports by sent frames, shared by the four
 // outputs of one model. A frame holds its VC from its start entry to its end
@@ -328,6 +333,13 @@ class OpenChannels {
     // Whether another channel's frame may still hold the VC from before the window
     bool contested(int channel, int port, int vc, Window window) const;
 
+    // Outputs whose frame waits for its VC to be decided. Before an entry
+    // whose window opens at the given time, every wait whose start window has
+    // closed is decided, earliest first, so that the balance learns a drop
+    // before the next frame start that it can affect.
+    void wait(ChannelOutput* output);
+    void decide_waiting(uint64_t time);
+
   private:
     struct Hold {
         int channel = 0;
@@ -341,6 +353,7 @@ class OpenChannels {
     void end_at(Hold& hold, uint64_t time);
 
     std::vector<Hold> holds_;
+    std::vector<ChannelOutput*> waiting_;
 };
 
 // Frame filter of the port scheduler for one channel. The enable of a port
@@ -383,6 +396,21 @@ class ChannelOutput {
     // VC drops so far at most, a frame still undecided included
     uint64_t vc_drops_bound() const { return vc_drops_possible + pending_; }
 
+    // The frame waits for its VC although its start entry is taken before the time
+    bool waiting_before(uint64_t time) const { return pending_ && start_window_.to < time; }
+    uint64_t start_taken_by() const { return start_window_.to; }
+    void decide_vc() {
+        if (pending_)
+            resolve();
+    }
+
+    // The scheduler reported a frame start dropped for its VC at this time.
+    // Where the model only knows that its frame may be dropped, a report
+    // inside the window of its start entry decides the balance, because either
+    // order of two close frame starts is allowed. The report can come before
+    // the model releases the entry.
+    void vc_drop_seen(uint64_t time);
+
     // The port's link went down: the frame in progress loses the rest of its packets.
     void link_down(int port, uint64_t time);
 
@@ -412,6 +440,9 @@ class ChannelOutput {
     bool sending_ = false;
     bool optional_ = false;
     bool pending_ = false;
+    bool drop_possible_ = false;  // decided as possibly dropped, not yet passed to the balance
+    std::array<uint64_t, 4> drops_seen_{{UINT64_MAX, UINT64_MAX, UINT64_MAX, UINT64_MAX}};
+    bool drop_seen() const;
     Window start_window_;
     std::array<Choice, 2> choices_{};
     std::vector<Entry> held_back_;

@@ -409,43 +409,75 @@ void port_tests() {
         check("vc_failover_map", bench.find(2, 1) && bench.find(2, 1)->vcs == 2);
     }
 
-    // In balanced failover a frame dropped for its VC counts as sent, so every
-    // channel takes the same decisions with and without the clash.
+    // In balanced failover a channel whose frame is dropped for its VC sends
+    // its next frame. Channels 0 and 1 share VC0 and start 187 line periods
+    // apart, so their frames clash.
     {
-        auto run = [](uint8_t failover_map, uint64_t& vc_drops) {
+        struct Outcome {
+            std::string decisions;
+            uint64_t drops = 0;
+            int followed = 0;
+            int longest = 0;  // frame periods between sent frames of channels 0 and 1
+            int fewest = 0;   // frames sent by channel 0 or 1, whichever sent fewer
+        };
+        constexpr int periods = 100;
+        auto run = [](uint8_t failover_map, BalanceFaults faults) {
             PortBench bench(true, true);
+            bench.balance = Balance(Balance::kHysteresis, faults);
             bench.settings.down[0] = true;
             bench.settings.vc_map_failover = failover_map;
-            for (int period = 0; period < 8; ++period)
+            std::array<std::array<uint64_t, periods>, 4> drops_after{};
+            for (int period = 0; period < periods; ++period)
                 for (int c = 0; c < 4; ++c) {
                     uint64_t line = uint64_t(period) * 750 + uint64_t(c) * 187;
                     bench.frame(c, uint16_t(period + 1), line * PortBench::kLine, uint16_t(line % 1500), 700);
+                    bench.at((line + 701) * PortBench::kLine, [&bench, &drops_after, c, period] {
+                        drops_after[size_t(c)][size_t(period)] = bench.outputs[size_t(c)]->vc_drops;
+                    });
                 }
             bench.run();
-            std::string decisions;
-            for (int c = 0; c < 4; ++c) {
-                for (int period = 0; period < 8; ++period)
-                    decisions += bench.find(c, uint16_t(period + 1)) ? "S" : "-";
-                decisions += c < 3 ? " " : "";
-                vc_drops += bench.outputs[size_t(c)]->vc_drops;
-            }
-            return decisions;
-        };
-        uint64_t plain_drops = 0, clash_drops = 0;
-        std::string plain = run(0xE4, plain_drops);
-        std::string clash = run(0xE0, clash_drops);
 
-        // the frames that the clash took away were sent without it
-        std::string merged = clash;
-        uint64_t taken = 0;
-        for (size_t i = 0; i < merged.size(); ++i)
-            if (merged[i] == '-' && plain[i] == 'S') {
-                merged[i] = 'S';
-                ++taken;
+            Outcome outcome;
+            outcome.fewest = periods;
+            for (int c = 0; c < 4; ++c) {
+                int last = -1, count = 0;
+                for (int period = 0; period < periods; ++period) {
+                    bool sent = bench.find(c, uint16_t(period + 1)) != nullptr;
+                    count += sent;
+                    if (period < 24)
+                        outcome.decisions += sent ? "S" : "-";
+                    if (sent && last >= 0 && c < 2)
+                        outcome.longest = std::max(outcome.longest, period - last);
+                    last = sent ? period : last;
+                    uint64_t before = period > 0 ? drops_after[size_t(c)][size_t(period - 1)] : 0;
+                    bool dropped = drops_after[size_t(c)][size_t(period)] > before;
+                    if (dropped && period + 1 < periods)
+                        outcome.followed += bench.find(c, uint16_t(period + 2)) != nullptr ? 1 : -100;
+                }
+                outcome.decisions += c < 3 ? " " : "";
+                outcome.drops += bench.outputs[size_t(c)]->vc_drops;
+                if (c < 2)
+                    outcome.fewest = std::min(outcome.fewest, count);
             }
-        check("vc_drop_counts_as_sent", plain_drops == 0 && clash_drops > 0 && taken == clash_drops && merged == plain,
-              "own VCs " + plain + ", channels 0 and 1 on VC0 " + clash + ", " + std::to_string(clash_drops) +
-                  " VC drops");
+            return outcome;
+        };
+        auto judge = [](const Outcome& clash) {
+            return clash.drops >= 2 && clash.followed > 0 && clash.longest <= 3 && clash.fewest >= periods / 3 - 1;
+        };
+        auto describe = [](const Outcome& outcome) {
+            return "first 24 frame periods " + outcome.decisions + ", " + std::to_string(outcome.drops) +
+                   " VC drops in " + std::to_string(periods) + ", vc0 and vc1 at least " +
+                   std::to_string(outcome.fewest) + " frames each, at most " + std::to_string(outcome.longest) +
+                   " frame periods apart";
+        };
+        Outcome plain = run(0xE4, BalanceFaults());
+        Outcome clash = run(0xE0, BalanceFaults());
+        BalanceFaults old_rule;
+        old_rule.drop_as_sent = true;
+        Outcome clash_old = run(0xE0, old_rule);
+        check("vc_drop_next_sent", plain.drops == 0 && judge(clash),
+              "own VCs " + plain.decisions + "; channels 0 and 1 on VC0 " + describe(clash));
+        check("vc_drop_next_sent_negative", !judge(clash_old), "a drop counted as sent: " + describe(clash_old));
 }
 }
 

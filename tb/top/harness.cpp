@@ -303,6 +303,14 @@ void Harness::observe() {
         i2c_.step(now_, !i2c_.scl_low(), sda);
     }
 
+    // Pass the scheduler's open-VC drops to the models
+    uint8_t dropped = top_->probe_vc_dropped;
+    for (int c = 0; c < 4; ++c)
+        if ((dropped >> c) & ~(vc_dropped_ >> c) & 1)
+            for (Candidate& candidate : candidates_[c])
+                candidate.output->vc_drop_seen(now_);
+    vc_dropped_ = dropped;
+
     bool reset = top_->probe_rst_dec;
     if (reset != dec_reset_) {
         dec_reset_ = reset;

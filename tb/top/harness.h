@@ -177,6 +177,7 @@ class Harness {
 
     // model
     bool dec_reset_ = true;
+    uint8_t vc_dropped_ = 0;
     uint64_t ambiguous_ = 0;
     bool finishing_ = false;
     bool holding_ = false;

@@ -39,7 +39,8 @@ module tb_top #(
     output logic        i2c_sda_seen,
     output logic        irq_n_seen,
 
-    output logic        probe_rst_dec
+    output logic        probe_rst_dec,
+    output logic [3:0]  probe_vc_dropped
 );
 
     // SDRAM data bus, driven by the memory model or the bridge
@@ -76,5 +77,14 @@ module tb_top #(
 
     // The model's decoder starts on the first sample after this reset ends.
     assign probe_rst_dec = dut.rst_dec;
+
+    // Frames dropped for an open VC, which decide the model's balance where
+    // two frame starts may be taken in either order. The netlist has no such
+    // net, so its models decide only the sure drops.
+`ifdef TB_NETLIST
+    assign probe_vc_dropped = '0;
+`else
+    assign probe_vc_dropped = dut.vc_dropped;
+`endif
 
 endmodule
