@@ -79,9 +79,10 @@ byte reset. After a dec reset the byte side ends the frame in progress within
 two line periods, which frees its VC.
 
 A frame that would be sent while another channel's frame may hold its VC is
-decided only when its own frame end entry is released, because the holder's
-end may still be ahead in the model. Its entries are held back until then.
-The frame is then:
+decided only once the window of its start entry has closed, before the first
+entry of any channel whose window opens later, because until then the
+holder's end may still be ahead in the model. Its entries are held back until
+the decision. The frame is:
 
 * dropped whole and counted as a VC drop when the holder surely started
   before the earliest time of its start entry and ended after the latest,
@@ -93,8 +94,12 @@ A frame end leaves up to a line period after its entry, and that slack is
 added to the end of every hold. The frame checker can only show that an
 optional frame is allowed, so a scenario tests the open-VC rule exactly only
 where the frame starts of the two channels lie more than about four line
-periods apart. A VC drop does not change the balance, which records the frame
-as sent.
+periods apart. A sure VC drop reaches the balance when the frame is decided,
+before any frame start that it can affect. A possible drop reaches it only
+when the scheduler reports it: the harness passes each ``status_vc_dropped``
+pulse of the RTL (``probe_vc_dropped`` of ``tb_top``) to the model, which
+takes it for the frame whose start window holds it. The netlist build of
+``tb_top`` has no such net, so its models pass on only the sure drops.
 
 Running the model alone
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -377,8 +382,10 @@ Target                         Contents
                                without the open-VC state, which must not drop
                                it), entries near a holder's end, two channels
                                on one VC at once, a VC closed by a link down
-                               and by a byte reset, and balance decisions
-                               unchanged by VC drops
+                               and by a byte reset, and two decimated
+                               channels on one VC out of phase, each sending
+                               the frame after every VC drop (a drop counted
+                               as sent must fail)
 ``system_model_tool``          ``ks_model`` on short fields, with frame starts
                                and ends paired on every channel and the
                                timestamps of consecutive live frames one frame

@@ -299,13 +299,22 @@ keeps them visible in every run without failing CI or the release.
     shows four at once from 50.078 ms while the cameras lock one after
     another (82.72 %). Both runs are otherwise clean (`runs/balance_1_2.md`),
     and their `_channels_at_once` and `_line_load` checks stay listed misses.
-35. A frame dropped because its virtual channel is still open on its port
-    counts as sent in `ks_port_balance`, as the specification decides. A
-    decimated channel that skipped frame n and loses frame n+1 this way also
-    skips frame n+2, so its sent frames n-1 and n+3 are four frame periods
-    apart, against the two that balanced failover keeps otherwise. Duplicate
-    virtual channels in `VC_MAP_FAILOVER` can repeat this on every frame of
-    the channels that share one. No test covers it.
+35. A decimated channel whose frame is dropped because its virtual channel
+    is still open on its port sends its next frame, unless that would put
+    four channels inside sent frames (*CSI-2 ports*, *Open virtual channels
+    in failover*). If it had skipped the frame before, its sent frames are
+    three frame periods apart across the drop, and four where step 3 holds
+    the next frame back. Two channels that share a virtual channel in
+    `VC_MAP_FAILOVER` send alternate frames at 15 frames/s only while their
+    cameras' frame starts lie within about 28 line periods of each other.
+    Otherwise each sends every third frame (10 frames/s), because a frame
+    holds its virtual channel for about 722 of the 750 line periods of a
+    frame period, so such a map cannot meet the 15 frames/s that the
+    requirements ask of every channel in failover. The system model's
+    `vc_drop_next_sent` shows the case with cameras 187 line periods apart.
+    No unit bench drives the `vc_dropped` and `vc_shared` inputs of
+    `ks_port_balance`, and no top-level scenario has two decimated channels
+    on one virtual channel.
 36. A camera beyond the range of line lock is tracked but never reported
     locked (*Decode chain*, *Cameras beyond the step range*), so its channel
     sends no-signal frames whose ticks are the camera's own lines and not the
@@ -318,10 +327,15 @@ keeps them visible in every run without failing CI or the release.
     that it tracks without lock, which has not been designed.
 37. The model predicts the open-VC rule exactly only where the frame starts
     of the two channels that meet on one virtual channel lie more than about
-    four line periods apart. Closer together, the scheduler may take either
-    start entry first, so the model marks both frames optional and the frame
-    checker shows only that each frame was allowed. In the scenarios whose
-    cameras start in phase every clash is of this kind. The receivers'
+    four line periods apart, and where the holder's frame end does not lie
+    within that distance of the other frame's start. Closer together, the
+    scheduler may take either entry first, so the model marks the frames
+    optional and the frame checker shows only that each frame was allowed.
+    In the scenarios whose cameras start in phase every clash is of this
+    kind. A decimated channel sends the frame after a drop, so the harness
+    passes the RTL's `status_vc_dropped` to the model, which takes it for a
+    frame that it could only mark optional. The netlist smoke test has no
+    such net and can expect the wrong frame after such a drop. The receivers'
     `frame_start_on_open_vc` counter still rejects two open frames on one VC
     in every scenario.
 38. The harness learns a register write when its I2C transfer is done,
