@@ -83,6 +83,7 @@ a third above 74.25 MHz asks.
 | `system_model`, `system_model_tool` | 52 and 7 passed |
 | `docs` | 20 passed |
 | `tb_selftest_frame_checker` | 22 passed |
+| `mutation` at 842ebb7 | M5 and M8 caught as before, M9 to M12 not caught (listed misses), every other row caught |
 | `tb_failover`, `tb_vc_failover`, `tb_vc_swap`, `tb_vc_timing` | 24, 30, 30, 30 passed, 0 failed |
 | `tb_reset_<domain>_failover` for dec, mem, byte, sclk A, sclk B | 28, 24, 26, 24, 26 passed, 0 failed |
 | `tb_settings_mid_frame`, `tb_smoke`, `tb_reset_byte` | 30, 26, 19 passed, 0 failed |
