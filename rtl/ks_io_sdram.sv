@@ -75,17 +75,19 @@ module ks_io_sdram (
 
     // Data pins. The three registers of a pin sit in one I/O cell and must
     // share its reset. Each pin has its own reset synchronizer and its own
-    // two fabric stages on both sides, kept apart so that the 64 copies of
-    // the drive enable are not merged into one net that spans the die. The
-    // enable is inverted ahead of the stages so that nothing but a route
-    // lies between the last stage and the pin.
+    // two fabric stages on both sides. The keep on the block stops synthesis
+    // from merging the 64 drive enable stages, which share their input, into
+    // one chain whose last stage drives every pin across the die (a keep on
+    // the signal alone does not). The enable is inverted between the two
+    // stages, so that the first stages load dq_drive with nothing but a
+    // route and the last stage reaches its pin through a route alone.
     for (genvar i = 0; i < 64; i++) begin : g_data
         logic tristate_q, data_q, pad_in, capture_q, pin_rst;
-        (* keep *) logic [1:0] data_stage, release_stage, capture_stage;
+        logic [1:0] data_stage, release_stage, capture_stage;
 
-        always_ff @(posedge clk_mem) begin
+        (* keep *) always_ff @(posedge clk_mem) begin
             data_stage <= {data_stage[0], dq_out[i]};
-            release_stage <= {release_stage[0], !dq_drive};
+            release_stage <= {!release_stage[0], dq_drive};
             capture_stage <= {capture_stage[0], capture_q};
         end
 

@@ -66,9 +66,20 @@ module ks_port_sched
     logic [3:0] port_of, port_usable;
     logic [1:0] vc_of [4];
     logic [2:0] load [2];
-    logic [1:0] link_up;
+    logic [1:0] link_up, running_q;
 
-    assign link_up = cfg_port_enable & port_running;
+    // Take port_running through a register, so that a link change reaches
+    // the entry logic of the channels one byte cycle later and not from the
+    // port's reset copy in the same cycle. The port accepts no packet while
+    // port_running is low, so an entry taken in that cycle is cut unsent.
+    always_ff @(posedge clk_byte) begin
+        if (rst_byte)
+            running_q <= '0;
+        else
+            running_q <= port_running;
+    end
+
+    assign link_up = cfg_port_enable & running_q;
 
     always_comb begin
         for (int c = 0; c < 4; c++) begin
