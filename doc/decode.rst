@@ -554,6 +554,13 @@ to luma steps. The gain is within 2.5 % of 1 up to 16 MHz and 0.98 at
 18.5 MHz, and falls to 0.5 at 24 MHz and 0.1 at 30 MHz, so it also takes off
 part of what is left of the subcarrier.
 
+Three ROM copies give six weights a cycle, so a pixel takes its twelve taps in
+the two cycles after its fire, and the ROMs read the next pixel's first taps
+in between. Two pixels must therefore never fire in consecutive cycles, which
+holds for any step of at least 2 samples. The minimum step of line lock is
+2.18 samples. Every simulation of the RTL stops with a fatal error at the
+second of two fires in consecutive cycles, and synthesis leaves the check out.
+
 Chroma
 ~~~~~~
 
@@ -879,3 +886,8 @@ where the model makes them, 3709 samples ahead of its input. The streams cover
 the tolerance corners with a 1 kHz tilt, an unplug and replug with a parity
 glitch, and a zone plate at 50 ppm. Each bench must also reject a copy of the
 first stream's dump with one value changed.
+
+``make decode-rtl-fire-spacing`` runs ``ks_resampler`` alone on one line, in
+Icarus and in Verilator, at the minimum step of line lock, where all 1280
+pixels must come out. A second run of each at a step of 1.5 samples must stop
+at the second pixel.

@@ -42,6 +42,42 @@ decode-rtl-lint:
 	else echo "decode-rtl-lint-negative pass a planted unused signal is reported"; fi >> $(DECODE_RTL_RESULTS)/decode_rtl_lint.result
 	@cat $(DECODE_RTL_RESULTS)/decode_rtl_lint.result
 
+# Resampler fire spacing in both simulators: one line at the minimum step of
+# line lock must run through, and one at 1.5 samples must stop on its second
+# pixel
+FIRE_SPACING := $(DECODE_RTL)/fire_spacing
+FIRE_SPACING_RTL := $(DECODE_RTL_COMMON) rtl/ks_resampler.sv tb/decode/tb_fire_spacing.sv
+FIRE_SPACING_PLANTED := +step=25165824
+
+.PHONY: decode-rtl-fire-spacing
+TEST_TARGETS += decode-rtl-fire-spacing
+
+decode-rtl-fire-spacing:
+	@mkdir -p $(FIRE_SPACING) $(DECODE_RTL_RESULTS)
+	@rm -f $(DECODE_RTL_RESULTS)/decode_rtl_fire_spacing.result $(FIRE_SPACING)/*.log
+	@echo "decode-rtl: fire spacing in Icarus"
+	@if iverilog -g2012 -o $(FIRE_SPACING)/fire.vvp $(FIRE_SPACING_RTL) > $(FIRE_SPACING)/icarus_build.log 2>&1; then \
+	  timeout 120 vvp -n $(FIRE_SPACING)/fire.vvp > $(FIRE_SPACING)/icarus.log 2>&1; \
+	  timeout 120 vvp -n $(FIRE_SPACING)/fire.vvp $(FIRE_SPACING_PLANTED) > $(FIRE_SPACING)/icarus_planted.log 2>&1; \
+	fi; true
+	@echo "decode-rtl: fire spacing in Verilator"
+	@if verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -O2 --top-module tb_fire_spacing \
+	    -Mdir $(FIRE_SPACING)/vobj $(FIRE_SPACING_RTL) > $(FIRE_SPACING)/verilator_build.log 2>&1; then \
+	  timeout 120 $(FIRE_SPACING)/vobj/Vtb_fire_spacing > $(FIRE_SPACING)/verilator.log 2>&1; \
+	  timeout 120 $(FIRE_SPACING)/vobj/Vtb_fire_spacing $(FIRE_SPACING_PLANTED) > $(FIRE_SPACING)/verilator_planted.log 2>&1; \
+	fi; true
+	@for simulator in icarus verilator; do \
+	  if grep -q "fire_spacing: 1280 pixels, no two fires" $(FIRE_SPACING)/$$simulator.log 2>/dev/null \
+	     && ! grep -qi "fatal" $(FIRE_SPACING)/$$simulator.log; \
+	  then echo "decode-rtl-fire-spacing-$$simulator pass 1280 pixels at the minimum step of line lock, no two fires in consecutive cycles"; \
+	  else echo "decode-rtl-fire-spacing-$$simulator fail the run at the minimum step did not finish its line, see $(FIRE_SPACING)/$$simulator.log"; fi; \
+	  if grep -q "pixel 1 fired in the cycle after pixel 0" $(FIRE_SPACING)/$${simulator}_planted.log 2>/dev/null \
+	     && ! grep -q "fire_spacing: [0-9]* pixels" $(FIRE_SPACING)/$${simulator}_planted.log; \
+	  then echo "decode-rtl-fire-spacing-$$simulator-negative pass a step of 1.5 samples stops the run at its second pixel"; \
+	  else echo "decode-rtl-fire-spacing-$$simulator-negative fail a step of 1.5 samples did not stop the run, see $(FIRE_SPACING)/$${simulator}_planted.log"; fi; \
+	done > $(DECODE_RTL_RESULTS)/decode_rtl_fire_spacing.result
+	@cat $(DECODE_RTL_RESULTS)/decode_rtl_fire_spacing.result
+
 # Synthesis of one unit ($(1)) with its files ($(2)) into folder $(5), then
 # out-of-context place and route on clock $(3) unless $(4) is "synth"
 define decode_rtl_unit

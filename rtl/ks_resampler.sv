@@ -396,6 +396,16 @@ module ks_resampler
         even_stage <= {even_stage[LATENCY-2:0], !pixel[0]};
     end
 
+`ifndef SYNTHESIS
+    // Stop on two fires in consecutive cycles. The ROMs serve a fire only
+    // every other cycle, and nothing but the minimum step of line lock
+    // (2.18 samples) keeps the fires that far apart.
+    always @(posedge clk) begin
+        if (!rst && fire_stage[0] && fire && !pixel_tick)
+            $fatal(1, "%m: pixel %0d fired in the cycle after pixel %0d, step %0d", pixel, pixel - 11'd1, step);
+    end
+`endif
+
     // ------------------------------------------------------------------
     // Luma taps. Three ROM copies give six weights a cycle, taps 0 to 5 in
     // the cycle after the fire and taps 6 to 11 in the next. The ROMs read
