@@ -4,14 +4,13 @@
 import argparse
 import hashlib
 import pathlib
+import re
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
-from summary import MISSES, read_misses, stale_misses  # noqa: E402
-
-import fnmatch  # noqa: E402
+from summary import MISSES, patterns, read_misses, stale_misses  # noqa: E402
 
 
 def commit():
@@ -21,6 +20,24 @@ def commit():
     if head.returncode != 0:
         return "unknown", False
     return head.stdout.strip(), not dirty.stdout.strip()
+
+
+def limit_reached(note):
+    # Tell how far a run got when its wall time limit stopped it, from the
+    # last progress line of its log. GNU timeout exits with status 124.
+    found = re.search(r"exited with status 124, see (\S+)", note)
+    if not found:
+        return note
+    log = pathlib.Path(found.group(1))
+    reached = None
+    if log.exists():
+        for line in log.read_text(errors="replace").splitlines():
+            progress = re.search(r": ([0-9.]+) ms, [0-9]+ and [0-9]+ packets on ports A and B$", line)
+            if progress:
+                reached = progress.group(1)
+    if reached is None:
+        return f"{note}, stopped by its time limit, simulated time reached unknown (no progress line in the log)"
+    return f"{note}, stopped by its time limit at {reached} ms of simulated time"
 
 
 def section(lines, title, path):
@@ -71,6 +88,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("build", type=pathlib.Path)
     parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--misses", type=pathlib.Path, default=MISSES)
     args = parser.parse_args()
 
     head, clean = commit()
@@ -100,11 +118,15 @@ def main():
     complete &= models(lines, args.build / "results" / "model.result")
 
     # every result line of the run
-    misses = read_misses(MISSES)
+    misses = read_misses(args.misses)
+    listed_names = {name for name, _ in misses}
     passed = failed = listed = 0
     rows = []
     seen_misses = set()
     passed_names = []
+    for name in patterns(misses):
+        rows.append(f"| known misses | fail | {name} is a pattern, list each miss by its full check name |")
+        failed += 1
     for path in sorted((args.build / "results").glob("*.result")):
         for line in path.read_text().splitlines():
             parts = line.split(maxsplit=2)
@@ -114,11 +136,12 @@ def main():
                 continue
             name, verdict = parts[0], parts[1]
             note = parts[2] if len(parts) > 2 else ""
-            matched = [p for p, _ in misses if fnmatch.fnmatchcase(name, p)]
-            if verdict == "fail" and matched:
+            if verdict == "fail":
+                note = limit_reached(note)
+            if verdict == "fail" and name in listed_names:
                 verdict = "listed miss"
                 listed += 1
-                seen_misses.add(matched[0])
+                seen_misses.add(name)
             elif verdict == "fail":
                 failed += 1
             else:

@@ -1,16 +1,16 @@
 #!/usr/bin/env python3
 # Test summary
 
-import fnmatch
 import pathlib
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 MISSES = ROOT / "tests" / "known_misses.txt"
+WILDCARDS = set("*?[]")
 
 
 def read_misses(path):
-    # one listed miss a line: a check name or glob, then its reason
+    # one listed miss a line: the full check name, then its reason
     misses = []
     if path.exists():
         for line in path.read_text().splitlines():
@@ -22,10 +22,16 @@ def read_misses(path):
     return misses
 
 
+def patterns(misses):
+    # A wildcard would also hide any later check whose name it matches, so a
+    # listed miss must name exactly one check.
+    return [name for name, _ in misses if WILDCARDS & set(name)]
+
+
 def stale_misses(misses, seen_misses, passed_names):
     # a listed miss that no check failed, but that a check of this run passed
-    return [pattern for pattern, _ in misses
-            if pattern not in seen_misses and any(fnmatch.fnmatchcase(name, pattern) for name in passed_names)]
+    passed = set(passed_names)
+    return [name for name, _ in misses if name not in seen_misses and name in passed]
 
 
 def main():
@@ -34,6 +40,7 @@ def main():
     passed = failed = missed = 0
     seen_misses = set()
     passed_names = []
+    listed_reasons = dict(misses)
 
     # collect one line per check: "<name> pass|fail <note>"
     for path in sorted(folder.glob("*.result")):
@@ -51,26 +58,31 @@ def main():
                 passed += 1
                 passed_names.append(name)
                 continue
-            listed = [(pattern, reason) for pattern, reason in misses if fnmatch.fnmatchcase(name, pattern)]
-            if listed:
+            if name in listed_reasons:
                 missed += 1
-                seen_misses.add(listed[0][0])
-                print(f"MISS {name} {note} [listed: {listed[0][1]}]")
+                seen_misses.add(name)
+                print(f"MISS {name} {note} [listed: {listed_reasons[name]}]")
             else:
                 failed += 1
                 print(f"FAIL {name} {note}")
 
     # name listed misses that passed, and those that did not run
     stale = stale_misses(misses, seen_misses, passed_names)
-    for pattern in stale:
-        print(f"listed miss {pattern} passed: remove it from tests/known_misses.txt")
-    for pattern, _ in misses:
-        if pattern not in seen_misses and pattern not in stale:
-            print(f"note: listed miss {pattern} did not run")
+    for name in stale:
+        print(f"listed miss {name} passed: remove it from tests/known_misses.txt")
+    for name, _ in misses:
+        if name not in seen_misses and name not in stale:
+            print(f"note: listed miss {name} did not run")
 
     if passed + failed + missed == 0:
         print("FAIL no results found")
         failed = 1
+
+    # refuse a listed miss that is a pattern
+    for name in patterns(misses):
+        print(f"FAIL known misses: {name} is a pattern, list each miss by its full check name")
+        failed += 1
+
     print(f"{missed} listed misses (see README.md, known issues), {len(stale)} listed misses passed")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
