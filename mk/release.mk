@@ -10,8 +10,12 @@ TB_STAMP_INPUTS = $(shell cat flow/rtl.f) flow/rtl.f $(TB_TOP_SOURCES) \
 TB_STAMP_SETTINGS = --setting "$(TB_VERILATOR) $(TB_TOP_CXX_FLAGS)" \
   --setting "$$(verilator --version) $$(g++ --version | head -1)"
 
-# Full-size frames, as many as run in about 20 minutes. The testbench fragment
-# is read after this one, so its names are expanded late.
+# Full-size frames and the acceptance scenarios at full size, each built once.
+# The full-size run starts beside the acceptance runs and has the same wall
+# time limit, because a loaded machine slows them all alike (a limit of one
+# hour stopped five frame periods at 157.0 ms). The testbench fragment is read
+# after this one, so its names are expanded late.
+RELEASE_LONG_TIMEOUT := 28800
 RELEASE_FULL_BUILD := $(RELEASE_BUILD)/full
 RELEASE_FULL_FRAMES := 5
 RELEASE_FULL_SOURCES = $(filter-out %/tb_main.cpp,$(TB_TOP_SOURCES)) $(abspath tb/release/full_rates.cpp)
@@ -31,29 +35,31 @@ $(RELEASE_FULL_BUILD)/build.status: $(RELEASE_FULL_BUILD)/inputs.stamp
 	      >> $(RELEASE_FULL_BUILD)/build.log 2>&1; \
 	then echo ok > $@; else echo "does not build, see $(RELEASE_FULL_BUILD)/build.log" > $@; rm -f $<; fi
 
+# Run the full-size frames, or record why they could not run
+define release_full_run
+	result=$(BUILD)/results/tb_full.result; log=$(RELEASE_FULL_BUILD)/full.log; \
+	rm -f $$result; \
+	if [ "$$(cat $(RELEASE_FULL_BUILD)/build.status 2>/dev/null)" = ok ]; then \
+	  echo "release: full-size run of $(RELEASE_FULL_FRAMES) frames started"; \
+	  timeout $(RELEASE_LONG_TIMEOUT) $(RELEASE_FULL_BUILD)/obj/tb_full --frames $(RELEASE_FULL_FRAMES) \
+	    --result $$result > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ]; then echo "tb_full fail exited with status $$status, see $$log" >> $$result; fi; \
+	  test -s $$result || echo "tb_full fail no checks recorded" > $$result; \
+	  echo "release: full-size run done, $$(grep -c ' fail' $$result) failing"; \
+	else echo "tb_full fail $$(cat $(RELEASE_FULL_BUILD)/build.status 2>/dev/null)" > $$result; fi
+endef
+
 .PHONY: tb-full
 tb-full: $(RELEASE_FULL_BUILD)/build.status
 	@mkdir -p $(BUILD)/results
-	@rm -f $(BUILD)/results/tb_full.result
-	@if [ "$$(cat $<)" = ok ]; then \
-	  echo "release: running $(RELEASE_FULL_FRAMES) full-size frames"; \
-	  timeout 3600 $(RELEASE_FULL_BUILD)/obj/tb_full --frames $(RELEASE_FULL_FRAMES) \
-	    --result $(BUILD)/results/tb_full.result > $(RELEASE_FULL_BUILD)/full.log 2>&1; status=$$?; \
-	  if [ $$status -ne 0 ]; then echo "tb_full fail exited with status $$status, see $(RELEASE_FULL_BUILD)/full.log" \
-	    >> $(BUILD)/results/tb_full.result; fi; \
-	  test -s $(BUILD)/results/tb_full.result || echo "tb_full fail no checks recorded" > $(BUILD)/results/tb_full.result; \
-	else echo "tb_full fail $$(cat $< 2>/dev/null)" > $(BUILD)/results/tb_full.result; fi
+	@$(release_full_run)
 	@cat $(BUILD)/results/tb_full.result
 
-RELEASE_TARGETS += tb-full
-
-# Acceptance scenarios at full size, built once and run side by side. Each run
-# covers eight to eleven frame periods, at up to thirty minutes of wall time
-# a frame period on a loaded machine.
+# Each acceptance run covers eight to eleven frame periods, at up to thirty
+# minutes of wall time a frame period on a loaded machine.
 RELEASE_ACCEPTANCE_BUILD := $(RELEASE_BUILD)/acceptance
 RELEASE_ACCEPTANCE_SCENARIOS := bringup unplug failover failover_relock_450 failover_relock_1200 failover_drift
 RELEASE_ACCEPTANCE_SCENARIOS += failover_vcmap failover_reset_dec failover_reset_sclk failover_relock_worst
-RELEASE_ACCEPTANCE_TIMEOUT := 28800
 RELEASE_ACCEPTANCE_SIM := $(RELEASE_ACCEPTANCE_BUILD)/obj/tb_acceptance
 RELEASE_ACCEPTANCE_SOURCES = $(filter-out %/tb_main.cpp,$(TB_TOP_SOURCES)) $(abspath tb/release/acceptance.cpp)
 
@@ -70,26 +76,30 @@ $(RELEASE_ACCEPTANCE_BUILD)/build.status: $(RELEASE_ACCEPTANCE_BUILD)/inputs.sta
 	      -o tb_acceptance >> $(RELEASE_ACCEPTANCE_BUILD)/build.log 2>&1; \
 	then echo ok > $@; else echo "does not build, see $(RELEASE_ACCEPTANCE_BUILD)/build.log" > $@; rm -f $<; fi
 
+# The release starts the full-size run here, in the same group as the
+# acceptance runs, and not as a target of its own
 .PHONY: tb-acceptance
-tb-acceptance: $(RELEASE_ACCEPTANCE_BUILD)/build.status
+tb-acceptance: $(RELEASE_ACCEPTANCE_BUILD)/build.status $(RELEASE_FULL_BUILD)/build.status
 	@mkdir -p $(BUILD)/results
 	@rm -f $(patsubst %,$(BUILD)/results/tb_acceptance_%.result,$(RELEASE_ACCEPTANCE_SCENARIOS))
-	@if [ "$$(cat $<)" = ok ]; then \
+	@( $(release_full_run) ) & \
+	if [ "$$(cat $<)" = ok ]; then \
 	  for scenario in $(RELEASE_ACCEPTANCE_SCENARIOS); do \
 	    ( result=$(BUILD)/results/tb_acceptance_$$scenario.result; \
 	      echo "release: acceptance $$scenario started"; \
-	      timeout $(RELEASE_ACCEPTANCE_TIMEOUT) $(RELEASE_ACCEPTANCE_SIM) --scenario $$scenario --result $$result \
+	      timeout $(RELEASE_LONG_TIMEOUT) $(RELEASE_ACCEPTANCE_SIM) --scenario $$scenario --result $$result \
 	        > $(RELEASE_ACCEPTANCE_BUILD)/$$scenario.log 2>&1; status=$$?; \
 	      log=$(RELEASE_ACCEPTANCE_BUILD)/$$scenario.log; \
 	      if [ $$status -ne 0 ]; then echo "tb_acceptance_$$scenario fail exited with status $$status, see $$log" \
 	        >> $$result; fi; \
 	      test -s $$result || echo "tb_acceptance_$$scenario fail no checks recorded" > $$result; \
 	      echo "release: acceptance $$scenario done, $$(grep -c ' fail' $$result) failing" ) & \
-	  done; wait; \
+	  done; \
 	else for scenario in $(RELEASE_ACCEPTANCE_SCENARIOS); do \
 	  echo "tb_acceptance_$$scenario fail $$(cat $< 2>/dev/null)" \
-	    > $(BUILD)/results/tb_acceptance_$$scenario.result; done; fi
-	@cat $(patsubst %,$(BUILD)/results/tb_acceptance_%.result,$(RELEASE_ACCEPTANCE_SCENARIOS))
+	    > $(BUILD)/results/tb_acceptance_$$scenario.result; done; fi; \
+	wait
+	@cat $(patsubst %,$(BUILD)/results/tb_acceptance_%.result,$(RELEASE_ACCEPTANCE_SCENARIOS)) $(BUILD)/results/tb_full.result
 
 RELEASE_TARGETS += tb-acceptance
 
