@@ -334,7 +334,9 @@ writes ``build/results/<target>.result`` with one line a check (name, ``pass``
 or ``fail``, a note). A check that cannot run writes a fail, and so does a
 build that fails, a crash, a time-out or a result file left empty. A failing
 check that is named in ``tests/known_misses.txt`` still runs and prints, but
-does not fail the summary. You can run any target alone, for example
+does not fail the summary. Each line of that file names one check in full,
+and the summary fails on a name with a wildcard, which would also hide any
+later check that it matches. You can run any target alone, for example
 ``make tb_smoke`` or ``make unit_output``, and you should give each run its
 own ``BUILD`` folder when others share the machine.
 
@@ -994,8 +996,15 @@ Target                   Contents                                               
 ``chroma-rtl``,          third above each clock, synthesis and packing of the whole
 ``synth``, ``pinplan``   design with an empty report that must be refused, pin plan
                          rules with bad tables that must be refused
-``summary-selftest``     an unlisted fail, an unparsed line and an empty results
-                         folder must fail the summary, a listed miss must not
+``decode-rtl-fire-``      ``ks_resampler`` on one line at the minimum step of line
+``spacing``              lock in Icarus and Verilator, and at a step of 1.5
+                         samples, which must stop at the second pixel
+``summary-selftest``     an unlisted fail, an unparsed line, an empty results
+                         folder and a listed miss given as a pattern must fail the
+                         summary, a listed miss must not
+``release-report-``      the release report on a planted results folder must
+``selftest``             refuse a listed pattern and give the simulated time that
+                         a run stopped by its time limit had reached
 ``docs``                 every chapter of ``doc/`` built by docutils with warnings
                          refused, and every chapter in the table of contents or
                          included by one. A table row shifted into its column
@@ -1091,9 +1100,11 @@ Release runs
 below, then ``scripts/release_report.py`` writes
 ``build/release/report.md``. The report holds the bitstream's SHA-256, the
 timing of each seed, the resources after packing, the crossing table of the
-committed seed and every result line, with listed misses marked. It fails when
-a part is missing, when a check fails that is not a listed miss, or when the
-tree has uncommitted changes to tracked files. The requirements ask for these
+committed seed and every result line, with listed misses marked. When a run
+was stopped by its time limit, its line also gives the simulated time that
+the last progress line of its log had reached. The report fails when a part
+is missing, when a check fails that is not a listed miss, or when the tree has
+uncommitted changes to tracked files. The requirements ask for these
 runs from a clean checkout.
 
 The long stages are redone only when their inputs change in content. Each
@@ -1125,7 +1136,8 @@ Target                     Run
                            interval of each channel against its camera, 720 lines a
                            frame, 22,500 line packets a second inside a frame within
                            0.1 %, lane load between 30 % and 50 %
-``tb-acceptance``          the acceptance scenarios below, side by side
+``tb-acceptance``          the acceptance scenarios below and ``tb-full``, side by
+                           side, each with a limit of 28,800 s of wall time
 ``tb-off-range``           camera 1 beyond the line-lock range or with left-out
                            syncs, beside three cameras inside it (below)
 ``tb-coverage``            line coverage (below)

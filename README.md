@@ -343,7 +343,10 @@ keeps them visible in every run without failing CI or the release.
     caught.
 41. The resampler's coefficient ROM addressing assumes that two pixel fires
     never fall in consecutive dec cycles. Only the minimum step of line lock
-    (2.18 samples) guarantees it, and no assertion checks it.
+    (2.18 samples) guarantees it. A simulation check in `ks_resampler` stops
+    every RTL run with two such fires, and `decode-rtl-fire-spacing` shows it
+    stopping a run at a step of 1.5 samples. The check is left out of
+    synthesis, so the hardware has no guard of its own.
 42. `tb_reset_mem_failover`, which resets mem alone while port B carries
     the four channels with a non-identity map, failed its vc0 and vc1 frame
     comparisons in the release run of 98771bd (listed misses there). The
