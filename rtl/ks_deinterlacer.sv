@@ -203,6 +203,11 @@ module ks_deinterlacer (
     logic [10:0] words_owed, stale_words, owed_next, stale_next;
     logic        stale_any, hand_over, discard;
     logic        grant, take_word, take_current, t_gap;
+
+    // Keep the read enable as a net of its own. Without it synthesis folds
+    // the read FIFO's ready into these LUTs, and a bottom channel then has a
+    // round trip to the field store at the top of the die in one dec cycle.
+    (* keep *) logic read_ready;
     logic        phase_bottom, phase_luma, phase_top;
     logic [8:0]  word_index;
     logic        abort_store, abort_late;
@@ -238,8 +243,9 @@ module ks_deinterlacer (
         take_current = !aborted && !stale_any && !hand_over && !(phase_top && t_gap)
             && ((state == FETCH && receive_count < fetch_total)
                 || (state == BLEND && receive_count < receive_total));
-        rd_ready = stale_any || take_current;
-        take_word = rd_valid && rd_ready;
+        read_ready = stale_any || take_current;
+        rd_ready = read_ready;
+        take_word = rd_valid && read_ready;
 
         // what an abandoned pair is still owed moves to the stale count a cycle later
         owed_next = (hand_over ? 11'd0 : words_owed) + (grant ? 11'd160 : 11'd0)
