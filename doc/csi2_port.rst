@@ -54,7 +54,10 @@ port, that port's link is up, either the port's load is at most two or
 ``ks_port_balance`` chooses the frame (see *Balanced failover* below), and no
 frame of another channel holds the same virtual channel open on that port
 (see *Open virtual channels*). A link is up when ``cfg_port_enable`` is set
-and the port reports ``port_running``.
+and the port reported ``port_running`` in the previous byte cycle. The
+scheduler takes ``port_running`` through a register, so it sees the link come
+up and go down one cycle after the port reports it, while a cleared enable
+acts in its own cycle.
 
 The port, the virtual channel and the decision hold until the frame's end
 entry, whatever is written meanwhile. A write to the port map, the port-down
@@ -69,8 +72,11 @@ is not sent, when no frame start has been seen since reset, or when the link
 of the latched port is down. Dropping keeps the line SRAM draining at the
 camera rate. Once one entry of a frame is dropped or cut short, the rest of
 that frame is dropped too, so a frame is never completed on the lanes after a
-gap. A frame is also given up as soon as its link goes down, even between two
-of its entries, so it does not resume when the link returns. The next frame
+gap. A frame is also given up when its link goes down, even between two of its
+entries, so it does not resume when the link returns. The frame is closed in
+the cycle after the scheduler sees the link down, which is the second cycle
+after the port reports it, and a simulation check in the scheduler stops a
+run in which a frame is still open after that. The next frame
 start on the port is then a whole frame. While ``cfg_valid`` is low the
 scheduler neither sends nor drops.
 
@@ -416,7 +422,16 @@ Link down
 and from an sclk or byte reset until the port has run ``t_init`` and the clock
 entry again. The scheduler treats that time as a disabled port. An entry the
 port is working on loses its remaining packets, and the packet in the lanes
-is abandoned with ``pkt_done``. An sclk reset over I2C in standard mode is
+is abandoned with ``pkt_done``.
+
+Because the scheduler sees the link one cycle late, it can still take an
+entry, or decide a frame as sent, in the cycle in which the port reports the
+link down. The port accepts no packet while ``port_running`` is low, so such
+an entry sends nothing. It is cut in the next cycle and gets ``entry_done``
+two cycles later than a dropped entry would, without ``status_skipped``, and
+a frame end entry taken this way pulses ``status_frame_dropped``. In the same
+way, a frame start entry taken in the first cycle in which the port reports
+``port_running`` is decided with the link down, so that frame is not sent. An sclk reset over I2C in standard mode is
 held for about 8 line periods, so waiting for the link instead would overrun
 the line SRAM.
 
@@ -886,7 +901,8 @@ Port                  Dir Width Meaning
 ``cfg_vc_map``        in  8     virtual channel of channel c in bits 2c+1:2c
 ``cfg_vc_map_``       in  8     the same, used while a bit of
 ``failover``                    ``cfg_port_down`` is set
-``port_running``      in  2     from each port, the link is up
+``port_running``      in  2     from each port, the link is up, registered
+                                before use
 ``entry_valid``       in  4     line SRAM head, see *Line SRAM, port side*
 ``entry_tag``         in  152
 ``word_valid``        in  4
@@ -1021,7 +1037,9 @@ Target             Checks
 
 The smoke test feeds the scheduler from line SRAM heads in the testbench,
 which release an entry as soon as it is queued, and decodes the pads with a
-receiver model. Its negative cases are a run with one flipped lane bit and a
+receiver model. The planted runs raise Verilator's error limit, so that the
+scheduler's check reports a planted fault without stopping the run before the
+named check. Its negative cases are a run with one flipped lane bit and a
 build for each planted fault that ``tb/csi2/plant_fault.py`` writes into a
 copy of the RTL.
 
@@ -1050,9 +1068,9 @@ Check                               Scenario                           Negative 
                                     (no clock start) and during the
                                     clock HS-0 (one start, one stop
                                     with a trail in range, no burst)
-``csi2-smoke-link-reset``           sclk reset held for three line     ``link-wait``
-                                    periods from the middle of a line,
-                                    that line cut, the queue drained
+``csi2-smoke-link-reset``           sclk reset held for three line     ``link-wait``, ``link-late``
+                                    periods from the middle of a line, (the scheduler's simulation
+                                    that line cut, the queue drained   check)
                                     during the reset, no packet of the
                                     interrupted frame afterwards, the
                                     next frame whole

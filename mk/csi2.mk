@@ -39,10 +39,12 @@ csi2-lint:
 
 # Two ports and the scheduler in Verilator, then the same run with a flipped
 # lane bit, which the CRC check must catch, and with each planted fault below,
-# which the check after its colon must catch
+# which the check after its colon must catch ("rtl-check" asks for an error
+# of a simulation check in the RTL). The planted runs raise the error limit,
+# so that such a check does not stop a run before the named check is made.
 CSI2_PLANTS := link-wait:csi2-smoke-link-reset phase-even:csi2-smoke-decimation \
 	enable-drop:csi2-smoke-channel-enable init-runs-on:csi2-smoke-enable-during-entry \
-	zero-aborts:csi2-smoke-enable-during-entry
+	zero-aborts:csi2-smoke-enable-during-entry link-late:rtl-check
 
 csi2-smoke:
 	@mkdir -p $(CSI2) $(CSI2_RESULTS)
@@ -70,11 +72,14 @@ csi2-smoke:
 	         -MAKEFLAGS OPT_FAST=-O2 -j 2 --top-module csi2_smoke_tb -Mdir $$dir/obj -o csi2_smoke \
 	         $$(cat $$dir/sources) $(CSI2_PRIMS) tb/csi2/csi2_centre_check.sv tb/csi2/csi2_smoke_rx.sv tb/csi2/csi2_smoke_tb.sv \
 	         > $$dir/build.log 2>&1; \
-	    then timeout 300 $$dir/obj/csi2_smoke +result=$$dir/smoke.result > $$dir/smoke.log 2>&1; fi ) & \
+	    then timeout 300 $$dir/obj/csi2_smoke +verilator+error+limit+1000 +result=$$dir/smoke.result \
+	      > $$dir/smoke.log 2>&1; fi ) & \
 	done; wait
 	@for entry in $(CSI2_PLANTS); do \
 	  plant=$${entry%%:*}; check=$${entry#*:}; dir=$(CSI2)/plant/$$plant; \
-	  if grep -q "^$$check fail" $$dir/smoke.result 2>/dev/null; \
+	  if [ $$check = rtl-check ] && grep -q "%Error: .*still open two cycles" $$dir/smoke.log 2>/dev/null; \
+	  then echo "csi2-smoke-plant-$$plant pass a planted $$(cat $$dir/description) is reported: $$(grep -m1 -o 'frame of channel.*' $$dir/smoke.log)"; \
+	  elif grep -q "^$$check fail" $$dir/smoke.result 2>/dev/null; \
 	  then echo "csi2-smoke-plant-$$plant pass a planted $$(cat $$dir/description) fails $$check"; \
 	  else echo "csi2-smoke-plant-$$plant fail $$check did not catch the plant, see $$dir"; fi \
 	    >> $(CSI2_RESULTS)/csi2_smoke.result; \

@@ -206,6 +206,31 @@ module ks_port_sched
         end
     end
 
+`ifndef SYNTHESIS
+    // Report a frame still open two cycles after its port reported the link
+    // down. The registered link state allows exactly one cycle. Verilator
+    // stops at the first error unless its error limit is raised.
+    logic [1:0] down_once, down_twice;
+    logic [3:0] reported;
+
+    always @(posedge clk_byte) begin
+        if (rst_byte) begin
+            down_once <= '0;
+            down_twice <= '0;
+            reported <= '0;
+        end else begin
+            down_once <= ~port_running;
+            down_twice <= down_once & ~port_running;
+            for (int c = 0; c < 4; c++) begin
+                if (frame_send[c] && down_twice[frame_port[c]] && !reported[c])
+                    $error("%m: frame of channel %0d still open two cycles after port %0d went down", c,
+                           frame_port[c]);
+                reported[c] <= frame_send[c] && down_twice[frame_port[c]];
+            end
+        end
+    end
+`endif
+
     // Port engines: one whole entry at a time, round robin over channels
     logic [1:0] channel [2];
     logic [1:0] next_first [2];

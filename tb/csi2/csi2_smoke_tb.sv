@@ -263,7 +263,12 @@ module csi2_smoke_tb;
         rst_byte <= 1'b0;
         repeat (4) @(posedge clk_byte);
         cfg_valid <= 1'b1;
+
+        // Queue the first frames two edges after both ports run. The entries
+        // can be taken at the edge that queues them, and the scheduler sees
+        // port_running through a register.
         wait (port_running == 2'b11);
+        repeat (2) @(posedge clk_byte);
 
         // Two channels a port, two frames each
         $display("csi2 smoke: normal traffic");

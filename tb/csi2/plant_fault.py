@@ -8,9 +8,15 @@ import sys
 PLANTS = {
     "link-wait": (
         "rtl/ks_port_sched.sv",
-        "assign link_up = cfg_port_enable & port_running;",
+        "assign link_up = cfg_port_enable & running_q;",
         "assign link_up = cfg_port_enable;",
         "scheduler that waits on pkt_ready while the link is down",
+    ),
+    "link-late": (
+        "rtl/ks_port_sched.sv",
+        "running_q <= port_running;",
+        "running_q <= $past(port_running);",
+        "scheduler that sees its link two cycles after the port",
     ),
     "phase-even": (
         "rtl/ks_port_sched.sv",
