@@ -175,7 +175,11 @@ structural fix:
   logic.
 * SDRAM pins. Every pin has two fabric stages on each side and its own reset
   synchronizer, so no single net runs from the field store to bank 8 in the
-  bottom corner.
+  bottom corner. The 64 drive enable stages share their input, and synthesis
+  merged them into one chain until the stages were kept, so one pin's stage
+  drove the pads of all 64 (mem 2.6 % in the release 1.2 run, on pin 26's
+  stage to the pad of pin 62). ``make synth`` now checks that every data and
+  drive enable I/O register is fed by a flip-flop of its own pin.
 * Crossings. Each crossing net ends at a synchronizer close to its
   destination, and ``flow/crossings.py`` bounds its routed delay by the
   shorter of its two clock periods.

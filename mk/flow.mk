@@ -76,6 +76,8 @@ synth: $(SYNTH)/$(TOP).json
 	else echo "synth-pack fail see $(SYNTH)/pack.log"; fi >> $(RESULTS)/synth.result
 	@python3 flow/report.py resources --report $(SYNTH)/pack.json --table $(SYNTH)/resources.txt >> $(RESULTS)/synth.result
 	@python3 flow/report.py clocks --log $(SYNTH)/pack.log >> $(RESULTS)/synth.result
+	@python3 flow/sdram_stages.py $(SYNTH)/$(TOP).json >> $(RESULTS)/synth.result || true
+	@python3 flow/sdram_stages.py $(SYNTH)/$(TOP).json --self-test >> $(RESULTS)/synth.result || true
 	@echo '{"utilization": {}}' > $(SYNTH)/empty.json
 	@if python3 flow/report.py resources --report $(SYNTH)/empty.json | grep -q " fail "; \
 	then echo "synth-report-negative pass an empty report is refused"; \
