@@ -201,7 +201,8 @@ module ks_deinterlacer (
     logic [2:0]  request_index;
     logic [9:0]  receive_count, fetch_total, receive_total;
     logic [10:0] words_owed, stale_words, owed_next, stale_next;
-    logic        stale_any, hand_over, discard;
+    logic [10:0] owed_base, stale_base, owed_less, stale_less;
+    logic        stale_any, stale_left, hand_over, discard;
     logic        grant, take_word, take_current, t_gap;
 
     // Keep the read enable as a net of its own. Without it synthesis folds
@@ -247,13 +248,21 @@ module ks_deinterlacer (
         rd_ready = read_ready;
         take_word = rd_valid && read_ready;
 
-        // what an abandoned pair is still owed moves to the stale count a cycle later
-        owed_next = (hand_over ? 11'd0 : words_owed) + (grant ? 11'd160 : 11'd0)
-            - 11'(take_word && take_current);
-        stale_next = stale_words - 11'(take_word && !take_current) + (hand_over ? words_owed : 11'd0);
+        // What an abandoned pair is still owed moves to the stale count a
+        // cycle later. Both outcomes of a word are formed from registers and
+        // the word picks one last, because rd_valid crosses the die from the
+        // field store and missed the dec cycle through the adders.
+        owed_base = (hand_over ? 11'd0 : words_owed) + (grant ? 11'd160 : 11'd0);
+        stale_base = stale_words + (hand_over ? words_owed : 11'd0);
+        owed_less = owed_base - 11'd1;
+        stale_less = stale_base - 11'd1;
+        owed_next = take_word && take_current ? owed_less : owed_base;
+        stale_next = take_word && !take_current ? stale_less : stale_base;
+        stale_left = take_word && !take_current ? stale_less != 11'd0 : stale_base != 11'd0;
         if (!store_ready) begin
             owed_next = 11'd0;
             stale_next = 11'd0;
+            stale_left = 1'b0;
         end
 
         // a line other than the blend of the fetched pair abandons it
@@ -310,7 +319,7 @@ module ks_deinterlacer (
 
         words_owed <= owed_next;
         stale_words <= stale_next;
-        stale_any <= stale_next != 11'd0;
+        stale_any <= stale_left;
         hand_over <= abort_late || discard;
         t_gap <= 1'b0;
         if (take_word && take_current) begin
