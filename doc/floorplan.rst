@@ -166,7 +166,7 @@ it.
 Long paths
 ----------
 
-Four kinds of path crossed the die in earlier runs. Each now has a
+Six kinds of path crossed the die in earlier runs. Each now has a
 structural fix:
 
 * Domain resets. Every unit takes its own reset copy, each CSI-2 port its own
@@ -180,6 +180,14 @@ structural fix:
   drove the pads of all 64 (mem 2.6 % in the release 1.2 run, on pin 26's
   stage to the pad of pin 62). ``make synth`` now checks that every data and
   drive enable I/O register is fed by a flip-flop of its own pin.
+* Field store read words. The read FIFOs of the bottom channels sit with the
+  field store at the top of the die. The de-interlacer keeps its read enable
+  as a net of its own, so synthesis cannot fold the FIFO's ready into its
+  LUTs and send it down and back in one dec cycle, and a word that arrives
+  only selects between counts formed from registers.
+* Link state. The port scheduler registers each port's ``port_running``, so
+  a byte reset copy no longer reaches every channel's entry logic in one
+  cycle.
 * Crossings. Each crossing net ends at a synchronizer close to its
   destination, and ``flow/crossings.py`` bounds its routed delay by the
   shorter of its two clock periods.

@@ -356,4 +356,9 @@ keeps them visible in every run without failing CI or the release.
     RTL still sent. Since 933e16d the harness does so at the first edge with
     `sdram_cke` low, and the scenario passes 24 of 24 checks. The RTL's
     `store_ready` falls a few dec cycles after that edge, and no check
-    covers a line tick inside those cycles.
+    covers a line tick inside those cycles.43. Release 1.3 asks every clock to keep 5 % on each of the four seeds. At
+    ad69e5b byte keeps 9.1 % and mem 17.2 %, but dec keeps 4.7 % on seed 37
+    and 4.9 % on seed 1 (`runs/top_pnr.md`, *Release 1.3 closure*). Its two
+    paths are the read word handshake between the field store and a bottom
+    channel's de-interlacer, whose valid and ready product both sides share
+    across the die, and the frame timer's tick evaluation into `line_tag`.

@@ -457,3 +457,145 @@ and dec 5.7 % on seed 23, on a dec reset copy to the de-interlacer's
 `stale_any` of channel 3. The whole-design checks that the release adds
 (netlist smoke, coverage, four-state run, acceptance) were not run on this
 commit.
+
+## Release 1.3 closure
+
+Release 1.2 left byte with 1.8 % on seed 1 and mem with 2.6 % on seed 37.
+Both paths had a structural cause, and each run below was read path by path
+before the next. Every run is `make pnr` on the four seeds in a clean tree of
+the commit named, with the same flow settings and floorplan as release 1.2.
+
+### Causes and fixes
+
+byte. The scheduler gave up a frame in the cycle in which its link went down,
+so `port_running` of each port, which comes from the port's byte reset copy
+through the gearbox's `wr_ready`, reached every channel's entry logic and the
+port engines' `todo` in one byte cycle. The scheduler now takes
+`port_running` through a register (69fcf35). It sees the link one cycle late,
+so a frame is closed in the second cycle after the port reports the link
+down. *CSI-2 ports*, *Link down* gives the outcome of an entry taken in that
+cycle. A simulation check in the scheduler reports a frame still open after
+that, and the planted `link-late` copy of `csi2-smoke` shows it caught.
+
+mem. The 64 drive enable stages of the SDRAM data pins all sample
+`!dq_drive`, and synthesis merged them into one chain, because the keep
+attribute sat on the signal and not on the block. One stage, named after pin
+26 or 53, drove every pin's output enable register, and its net spanned three
+edges of the die:
+
+```
+g_data[0].tristate_reg g_data[53].release_stage_TRELLIS_FF_Q
+g_data[26].tristate_reg g_data[53].release_stage_TRELLIS_FF_Q
+g_data[62].tristate_reg g_data[53].release_stage_TRELLIS_FF_Q
+```
+
+The keep now sits on the block of each pin's stages, and the inversion moved
+between the two stages, so the first stage takes `dq_drive` and the last
+reaches its pin through a route only (69fcf35). `make synth` checks that every
+data and drive enable I/O register is fed by a flip-flop of its own pin.
+
+### First run (69fcf35)
+
+byte and mem were met with margin, but dec fell to 1.4 % on seed 37. Its path
+was a round trip between the field store at the top of the die and channel 3
+at the bottom. Synthesis had folded the read FIFO's `ready` into LUTs of the
+de-interlacer, so the FIFO's state went down to channel 3 and came back as its
+own fetch:
+
+```
+Info:  routing  3.11  5.51 Net field_store.g_channel[3].read_fifo.rd_fetch_LUT4_Z_D[2] (72,23) -> (75,77)
+Info:  routing  2.88  9.21 Net g_channel[3].channel.deinterlacer.t_gap_LUT4_B_1_Z[0] (75,77) -> (74,26)
+Info: 1.49 ns logic, 10.69 ns routing
+```
+
+The de-interlacer now keeps its read enable as a net of its own (71238d9).
+
+### Second run (71238d9)
+
+The round trip was gone. dec kept 4.6 % on seed 11, on a single crossing:
+the read FIFO's `rd_valid` went down the die (3.62 ns) into the
+de-interlacer's owed and stale word adders and the compare of `stale_any`. The
+de-interlacer now forms both outcomes of a word from registers and lets the
+word select one at the end (ad69e5b), which leaves its arithmetic unchanged.
+
+### Third run (ad69e5b)
+
+byte kept 9.1 % and mem 17.2 %, but dec stayed at 4.7 % on seed 37 and 4.9 %
+on seed 1, so the target of 5 % on every seed is still missed for dec. Two
+causes remain, and neither was fixed in this work.
+
+The first is the read word handshake of a bottom channel. The field store
+pops its read FIFO with `rd_valid && rd_ready` and the de-interlacer takes the
+word with the same product, so synthesis makes one LUT of both. Wherever that
+LUT is placed, one side's state reaches it across the die and its output goes
+back. On seed 37 `rd_ready` of channel 1 went up the die and the shared take
+came down again into the de-interlacer's output valid:
+
+```
+Info:  routing  2.39  7.12 Net rd_ready[1] (39,78) -> (39,32)
+Info:  routing  2.42  9.72 Net g_channel[1].channel.deinterlacer.read_ready_LUT4_D_Z[4] (39,32) -> (39,79)
+Info: 2.66 ns logic, 9.13 ns routing
+```
+
+A register slice does not take this apart, because the slice's own handshake
+is shared the same way. The read port needs a flow control in which neither
+side updates its state from the other's in the same cycle, such as a
+registered valid forward and registered credits back, or the dec side of the
+bottom channels' read FIFOs placed beside those channels.
+
+The second is the frame timer's tick evaluation, from `phase_valid` through
+`live_start`, `slot_next` and `last_line` to the load of `line_tag` (seed 1,
+2.49 ns of logic and 9.28 ns of route, the last net 2.78 ns to a `line_tag`
+register placed 35 columns from the timer). The same chain ends at the
+snapshot load on seeds 23 and 1 of the second run.
+
+### Results
+
+| Run | byte, worst seed | dec, worst seed | mem, worst seed | sclk_a | sclk_b |
+|---|---|---|---|---|---|
+| Release 1.2 (59dbd51) | 75.59 (1.8 %, seed 1) | 85.59 (5.7 %, seed 23) | 138.50 (2.6 %, seed 37) | 171.12 | 206.48 |
+| First (69fcf35) | 79.23 (6.7 %, seed 1) | 82.13 (1.4 %, seed 37) | 145.45 (7.7 %, seed 37) | 220.85 | 244.50 |
+| Second (71238d9) | 84.32 (13.6 %, seed 1) | 84.77 (4.6 %, seed 11) | 148.13 (9.7 %, seed 1) | 261.71 | 237.02 |
+| Third (ad69e5b) | 81.04 (9.1 %, seed 1) | 84.77 (4.7 %, seed 37) | 158.20 (17.2 %, seed 23) | 181.79 | 223.81 |
+
+All figures are MHz after routing, the worst of the four seeds. No run
+reported a hold violation, and the crossing check passed on every committed
+seed. The summary now also lists `sclk_90_a` and `sclk_90_b`, whose few
+timed paths run at 969 MHz and above.
+
+```
+clock          target     seed 23      seed 1     seed 11     seed 37  worst margin       (third run)
+clk_byte        74.25       86.30       81.04       82.78       82.16          9.1%
+clk_dec         81.00       89.24       84.94       88.27       84.77          4.7%
+clk_mem        135.01      158.20      166.28      161.24      160.00         17.2%
+clk_ref_27      27.00       59.84       62.21       59.24       58.17        115.5%
+sclk_a         148.50      186.39      201.45      181.79      181.88         22.4%
+sclk_b         148.50      302.11      228.52      223.81      245.40         50.7%
+hold                            0           0           0           0
+pnr-crossings pass 16 clock pairs within their bound, 774 synchronizer and 201 held-word endpoints in 6 listed held words, 20 endpoints between clocks of one VCO, 12 asynchronous reset and stop inputs, 545 pin paths left out
+```
+
+The design takes 55,747 LUT4 and 47,819 flip-flops after pack (55,682 and
+47,691 in release 1.2). The difference is the 126 drive enable stages that
+are no longer merged, their 64 inverters and the scheduler's two link
+registers.
+
+The remaining byte path runs from a byte reset copy through the gearbox's
+`wr_ready` and the packetizer's word ready into a line SRAM's read of its
+block RAM (seed 1, 12.08 ns). It is the same reset-to-link term as the one
+fixed here, on the word path instead of the entry path. mem is now limited
+by the Gray to binary conversion of the field store FIFO pointers, a chain of
+ten LUTs.
+
+### Not checked
+
+The acceptance runs, netlist smoke, coverage and four-state run were not made
+on these commits. Of the checks that the changes touch, these ran and passed
+on ad69e5b or the commit before it: `csi2-lint`, `csi2-smoke` with its six
+plants, `unit_csi_port` (65), `port_balance` (148), `io`, `unit_output`
+(253), `synth`, and `tb_smoke`, `tb_bringup`, `tb_unplug`, `tb_parity`,
+`tb_failover`, `tb_reset_dec`, `tb_reset_mem`, `tb_reset_byte`,
+`tb_reset_sclk_a`, `tb_reset_sclk_b`, `tb_reset_mem_failover`,
+`tb_reset_byte_failover`, `tb_reset_sclk_a_failover` and
+`tb_reset_sclk_b_failover`, none with a failing check. `csi2-ooc`, `csi2-io`
+and `csi2-centre` were not run.
