@@ -357,7 +357,10 @@ keeps them visible in every run without failing CI or the release.
     caught.
 41. The resampler's coefficient ROM addressing assumes that two pixel fires
     never fall in consecutive dec cycles. Only the minimum step of line lock
-    (2.18 samples) guarantees it, and no assertion checks it.
+    (2.18 samples) guarantees it. A simulation check in `ks_resampler` stops
+    every RTL run with two such fires, and `decode-rtl-fire-spacing` shows it
+    stopping a run at a step of 1.5 samples. The check is left out of
+    synthesis, so the hardware has no guard of its own.
 42. `tb_reset_mem_failover`, which resets mem alone while port B carries
     the four channels with a non-identity map, failed its vc0 and vc1 frame
     comparisons in the release run of 98771bd (listed misses there). The
@@ -367,4 +370,9 @@ keeps them visible in every run without failing CI or the release.
     RTL still sent. Since 933e16d the harness does so at the first edge with
     `sdram_cke` low, and the scenario passes 24 of 24 checks. The RTL's
     `store_ready` falls a few dec cycles after that edge, and no check
-    covers a line tick inside those cycles.
+    covers a line tick inside those cycles.43. Release 1.3 asks every clock to keep 5 % on each of the four seeds. At
+    ad69e5b byte keeps 9.1 % and mem 17.2 %, but dec keeps 4.7 % on seed 37
+    and 4.9 % on seed 1 (`runs/top_pnr.md`, *Release 1.3 closure*). Its two
+    paths are the read word handshake between the field store and a bottom
+    channel's de-interlacer, whose valid and ready product both sides share
+    across the die, and the frame timer's tick evaluation into `line_tag`.
