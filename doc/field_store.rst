@@ -4,9 +4,10 @@ Field store
 The field store keeps the last four fields of every channel in two x32 SDR
 SDRAMs that share one 64-bit bus at 135 MHz. Each channel writes the lines of
 its arriving field and reads back half lines in the order its de-interlacer
-consumes them. Two modules do the work in the mem domain:
-``ks_field_store`` holds the channel crossings and the arbiter, and
-``ks_sdram_ctrl`` turns one burst at a time into SDRAM commands.
+consumes them. Three modules do the work in the mem domain:
+``ks_field_store`` holds the channel crossings and the arbiter,
+``ks_sdram_ctrl`` turns one burst at a time into SDRAM commands, and
+``ks_sdram_test`` tests the SDRAM bus and array when the SoC asks for it.
 
 Every line count in this chapter is written for ``ACTIVE_LINES`` = 360 (A) and
 a field of F = A + 15 = 375 line periods. Testbenches use a smaller A.
@@ -362,6 +363,313 @@ dec alone           low until released        kept, the de-interlacer treats
                                               its buffers as invalid
 =================== ========================= ===============================
 
+SDRAM test
+----------
+
+The SDRAM test engine (``ks_sdram_test``) sits in ``ks_field_store`` in the
+mem domain, beside the arbiter. When the SoC starts a test over I2C, the
+engine takes the controller's command port from the arbiter, runs four phases
+over both x32 devices as one 64-bit word, and gives the port back when it
+ends. The controller keeps its own initialization and refresh throughout and
+still runs only its 160-word bursts at column 0, so every test access is a
+whole burst in which the engine writes or compares the words it needs. The
+phases run in order, and the test stops at the end of the first phase that
+finds an error.
+
+Word addresses
+~~~~~~~~~~~~~~
+
+Every address in this section is a word address of the controller's mapping,
+in the layout of ``MEM_TEST_ADDRESS``:
+
+========= ======= =========================================
+Bits      Field   Range used by the test
+========= ======= =========================================
+21:20     bank    0 to 3
+19:8      row     0 to 4095 (phase 2), 0 to R - 1 (phase 4)
+7:0       column  0 to 159, the word's place in its burst
+========= ======= =========================================
+
+R = 32 x ceil(A / 4) is the number of rows that the field store uses in each
+bank (2880 for A = 360). Columns 160 to 255 are never accessed. The
+controller always drives column address 0 and the SDRAM counts the columns of
+the burst itself, so each of the twelve address lines is exercised by the row
+addresses of phase 2, and the column addresses test the burst's own column
+sequence.
+
+Phases
+~~~~~~
+
+The engine issues its bursts in the order given here, and a testbench can
+predict every word from it. A write burst writes all 160 words unless a word
+is said to be masked, which means both DQM bits are set for it. Only the words
+named as compared are checked on a read burst.
+
+1. **Data bus**, at word 0 (bank 0, row 0). For n = 0 to 127 in order, one
+   write burst in which every word holds the pattern P(n), then one read burst
+   whose word at column 0 is compared with P(n). P(n) is a walking one,
+   1 << n, for n < 64, and a walking zero, the complement of 1 << (n - 64),
+   for n >= 64. That is 256 bursts.
+
+2. **Address bus**. The test set holds 23 words: index 0 is word 0, and index
+   i = 1 to 22 is the word whose address has only bit i - 1 set. Indices 1 to
+   8 are columns 1, 2, 4 ... 128 of bank 0, row 0. Indices 9 to 20 are column
+   0 of rows 1, 2, 4 ... 2048 in bank 0. Indices 21 and 22 are column 0 of row
+   0 in banks 1 and 2. The value of index i is V(i), the byte i + 1 repeated
+   in all eight bytes (0x0101010101010101 x (i + 1)). The 15 rows that hold
+   the test set are visited in the order bank 0 row 0, bank 0 rows 1 to 2048,
+   bank 1 row 0, bank 2 row 0.
+
+   a. Fill: one write burst to each of the 15 rows, with V(i) in the words of
+      the test set and zero in every other word.
+   b. For j = 0 to 22 in order: one write burst to the row of index j in
+      which only word j is written, with the complement of V(j), and every
+      other word masked. Then one read burst of each of the 15 rows, in the
+      order above, comparing all 23 words of the test set: word j with the
+      complement of V(j) and every other word i with V(i). Then one write
+      burst that puts V(j) back in word j alone, every other word masked.
+
+   That is 15 + 23 x 17 = 406 bursts and 23 x 23 = 529 compared reads.
+
+3. **Masks**, at word 0. Device 0 holds data bits 31:0 and is masked by
+   ``sdram_dqm[0]``, device 1 holds bits 63:32 and is masked by
+   ``sdram_dqm[1]``. For device d = 0, then 1: one write burst of zeros in
+   every word with no mask, one write burst with all ones in word 0 written
+   with DQM bit d set and bit 1 - d clear and every other word masked, then
+   one read burst comparing word 0. The expected word has zeros in device d
+   and ones in the other device (0xFFFFFFFF00000000 for d = 0,
+   0x00000000FFFFFFFF for d = 1). That is 6 bursts and 2 compared reads.
+
+4. **Array**, every word that the field store can use: rows 0 to R - 1 of
+   all four banks, columns 0 to 159. Four passes run in turn: write the
+   sequence, read and compare it, write its complement, read and compare the
+   complement. Each pass visits the rows in ascending order and, within each
+   row, banks 0 to 3, one burst each, so consecutive bursts are in different
+   banks. Word n of a pass is the word at row r, bank b, column c with
+   n = (4r + b) x 160 + c. Its value is x(n) in the first two passes and the
+   complement of x(n) in the last two, where x is the xorshift sequence
+
+   x(0) = 0x9E3779B97F4A7C15, and x(n + 1) = s3 with
+   s1 = x(n) ^ (x(n) << 13), s2 = s1 ^ (s1 >> 7), s3 = s2 ^ (s2 << 17),
+
+   on 64-bit words with logical shifts. Its period is 2^64 - 1, so no two
+   words of a pass have a value that one alias could explain. That is
+   16 R bursts (46,080 for A = 360) and 8 x 160 R compared reads.
+
+Results
+~~~~~~~
+
+Each phase counts its failing compared reads, records the address of the
+first one, and ORs the difference of every failing read into the mask. A
+compared read fails when any of its 64 bits differs from the expected word.
+The count, address and mask start from zero at each phase, and a phase passes
+when its count is zero at its end. The count stops at 65,535.
+
+========== ================================ ===================== ==========================
+Phase      Compared words                   First address         Mask
+========== ================================ ===================== ==========================
+1 data     word 0 of each of the 128 reads  always 0              lines that differed
+2 address  the 23 words of every read round first failing word    bits that differed in any
+                                            of the test set       failing word
+3 masks    word 0 of the 2 reads            always 0              bits that differed
+4 array    every word of both read passes   first failing word    bits that differed in any
+                                                                  failing word
+========== ================================ ===================== ==========================
+
+Reads are compared in the order the engine issued them and, within one burst,
+in column order. In phase 2 the first failing word of the bank 0, row 0 burst
+is therefore the one with the lowest column.
+
+These are the outcomes for the usual board faults, with every other line
+good:
+
+============================== ===== ======================================
+Fault                          Phase Count and mask
+============================== ===== ======================================
+one data line stuck high or    1     64 failing reads, the mask holds that
+low                                  line
+two data lines shorted         1     the mask holds both lines
+an address or bank line stuck  2     the mask and first address depend on
+or shorted                           the aliased words, count above zero
+DQM line of device d stuck low 3     1 failing read, the mask holds the 32
+                                     bits of device d
+DQM line of device d stuck     1     the device takes no write, so the mask
+high                                 holds its 32 bits
+a bad cell or a row aliased    4     one failing read per bad word and pass
+past the field store's rows
+============================== ===== ======================================
+
+A DQM line stuck high is found in phase 1, not phase 3, because no write
+reaches its device at all. Phase 3 then names the line that is stuck low.
+
+Status bits 6:4 of ``MEM_TEST_STATUS`` show the phase in progress while the
+test is busy (0 until the engine has the command port). After a pass they
+read 0, after a failure the failing phase, and after a test that was ended
+before it finished the phase in progress at that moment.
+
+Start and hand-over
+~~~~~~~~~~~~~~~~~~~
+
+A start does to the field store exactly what a mem reset does to its
+crossings and arbiter. In the mem cycle after the engine takes a start it
+raises ``hold``, and the field store registers ``rst_mem`` or ``hold`` into
+the reset of the mem side of every channel crossing, of the arbiter and of
+its credit and take logic. The crossings then go through their reset
+handshake with dec as they do for a mem reset. Every queued request,
+descriptor and word is dropped, ``store_ready`` falls in dec, and the
+de-interlacers forget the words they are owed. The controller itself is not
+reset.
+
+The engine then waits until the controller reports ``idle``: it is
+initialized, holds no burst in its slots, and has no write or read word left
+in its pipeline. Words of a read burst that was granted before the start
+reach no FIFO, and write bursts granted before the start are finished with
+every word masked, because their channel is no longer up. Only then does the
+engine take the command port (``owner`` rises) and issue its first burst. A
+start before the SDRAM has finished initialization, or while the field store
+is restarting, is taken the same way, and the first test burst waits for the
+initialization.
+
+At the end the engine issues nothing more, waits for ``idle`` and for its
+last compare, writes the result, and drops ``owner`` and then ``hold``. The
+crossings come out of reset through their handshake into the field store's
+normal restart, as after a mem reset, and ``store_ready`` returns in dec when
+every crossing reports both sides released. The array then holds test
+patterns, so every channel sends flagged frames until it has written new
+fields.
+
+The command multiplexer takes ``req_valid``, ``req_write``, ``req_bank``,
+``req_row``, ``req_tag``, ``wr_data`` and ``wr_mask`` from the engine while
+``owner`` is high and from the arbiter otherwise. Every engine output into it
+comes from a flip-flop, and ``owner`` changes only while the controller is
+idle and the arbiter is held.
+
+Refresh and channels during the test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Refresh needs nothing from the engine. The controller holds back the next
+burst while a refresh is due, as it does for the arbiter, so the refresh
+bound of *Burst schedule* holds during the test.
+
+While the test runs, ``store_ready`` is low for every channel. Each enabled
+channel keeps its frame timer and sends flagged frames with reason bit 1
+(field store not ready) at the nominal rate, or at its camera's rate while
+the camera is locked. The line SRAMs and ports see the same traffic as in any
+flagged frame, so no packet is lost and the lanes keep their load. Channel and
+port settings written during the test take effect as at any other time.
+
+Ending early
+~~~~~~~~~~~~
+
+A running test ends before it finishes in any of these cases:
+
+=============================== ===========================================
+Case                            Seen in mem as
+=============================== ===========================================
+second start                    a start while busy
+dec reset                       ``rst_dec`` through a two-flop synchronizer
+                                into mem, high in any cycle of the test
+ref reset                       the test crossing's link falls
+mem reset                       the engine itself is reset
+=============================== ===========================================
+
+In the first three cases the engine stops issuing bursts, freezes the count,
+address and mask at the cycle it sees the case, hands the port back as at a
+normal end, and reports busy 0, done 1, pass 0, bit 3 set and the phase in
+progress. A second start never starts another test. A test started while dec
+is in reset therefore ends at once with phase 0.
+
+A mem reset clears the engine, so the register side makes the same result
+itself from its last copy: when the crossing to mem goes down while its copy
+says busy, it clears busy and sets done and bit 3, keeping the phase, count,
+address and mask of that copy. The copy is refreshed every status round, so
+failing reads of the last microsecond or so before the reset can be missing
+from it. A ref reset clears the register side's result to zero.
+
+Result crossing
+~~~~~~~~~~~~~~~
+
+``ks_mem_test_sync`` carries the start from ref to mem and the result from
+mem to ref through one pair of reset bridges. The start is a request toggle
+with its answer, so a start written while mem is in reset is taken once mem
+is released and the bridges are up. The result is one held word, refreshed
+in every status round, and carries the answer toggle of the last start that
+mem took and a valid bit that mem sets at its first start after its own
+reset. The register side copies a round only when it is valid and its answer
+matches the last start sent, so a result that mem made before a start, or the
+cleared result after a mem reset, never replaces the register side's own. On
+a start write the register side sets busy and clears the rest of its copy at
+once, unless its copy is already busy, so a read straight after the start
+shows busy 1. A read of ``MEM_TEST_STATUS`` copies this result into the
+register file's result shadow.
+
+Duration
+~~~~~~~~
+
+The controller's burst spacing of *Turnarounds* gives the time. Phases 1 to 3
+stay in one or few banks and take 167 cycles a burst, the array phase changes
+bank with every burst and takes 160, and refresh adds 16 cycles in every 1701.
+
+============== ======================== ==================== ==============
+Phase          Bursts                   Cycles               At 135 MHz
+============== ======================== ==================== ==============
+1 data bus     256                      256 x 167 = 42,752   0.32 ms
+2 address bus  406                      at most 67,802       0.50 ms
+3 masks        6                        1,002                0.01 ms
+4 array        16 R = 46,080            7,372,800            54.61 ms
+refresh        every 1701 cycles        about 70,400         0.52 ms
+total                                   about 7,555,000      55.96 ms
+============== ======================== ==================== ==============
+
+To this add the wait for the bursts that the controller held at the start
+(at most two, 340 cycles) and a few tens of cycles between phases. A test
+started before the SDRAM is initialized waits up to ``INIT_CYCLES`` more
+(200 us). A test that fails stops at the end of its failing phase, so a data
+bus fault ends after about 0.3 ms. With the testbenches' A = 8, R = 64 and
+the array phase takes 163,840 cycles, about 278,000 for the whole test.
+
+Engine ports
+~~~~~~~~~~~~
+
+Every output of ``ks_sdram_test`` is registered. A testbench of the engine
+drives it through ``ks_field_store``, whose ``test_start``, ``test_link`` and
+``test_result`` ports reach the engine directly, with the controller and an
+SDRAM model behind it.
+
+===================== === ===== ===============================================
+Port                  Dir Width Meaning
+===================== === ===== ===============================================
+``clk``, ``rst``      in  1     mem clock and reset
+``start``             in  1     one-cycle pulse: a start written by the SoC
+``link``              in  1     the test crossing is up, low ends a test
+``dec_reset``         in  1     ``rst_dec`` synchronized into mem
+``hold``              out 1     hold the store's crossings and arbiter
+``owner``             out 1     the engine drives the command port
+``ctrl_idle``         in  1     the controller's ``idle``
+``req_valid`` to      --  --    as the controller's request port, 12-bit tag
+``req_tag``
+``wr_take``,          in  1, 12 the controller's write word port
+``wr_first``,
+``wr_tag``
+``wr_data``           out 64    registered, two cycles after its take
+``wr_mask``           out 2     DQM of device 1 and device 0 for that word
+``rd_valid``,         in  1, 12 the controller's read word port
+``rd_tag``,
+``rd_data``                 64
+``result``            out 110   {valid, status 6:0, count 15:0,
+                                address 21:0, mask 63:0}
+===================== === ===== ===============================================
+
+``result`` holds the status byte of ``MEM_TEST_STATUS`` in bits 108:102
+(bit 102 busy, 103 done, 104 pass, 105 ended, 108:106 phase), the count, the
+address and the mask as the registers give them, and ``valid`` in bit 109.
+After ``rst`` it is all zero. ``test_result`` of ``ks_field_store`` is this
+vector, and ``test_start`` and ``test_link`` are ``start`` and ``link``.
+
+Note that the address phase reaches rows 1 to 2048 and banks 1 and 2
+regardless of A, so an SDRAM model that flags rows beyond the field store's
+R must allow them while the test runs.
+
 Ports
 -----
 
@@ -393,6 +701,9 @@ Port                  Dir Width     Meaning
 ``rd_ready``          in  4
 ``store_ready``       out 4
 ``store_error``       out 4
+``test_start``        in  1         mem, a start of the SDRAM test
+``test_link``         in  1         mem, the test crossing is up
+``test_result``       out 110       mem, the engine's ``result``
 ``cke`` to ``dq_in``  --  --        the controller's SDRAM ports, passed through
 ===================== === ========= ============================================
 
@@ -404,6 +715,7 @@ Port                  Dir Width Meaning
 ===================== === ===== ==============================================
 ``clk``, ``rst``      in  1     mem clock and reset
 ``ready``             out 1     initialization done
+``idle``              out 1     ready, no burst held and no word in flight
 ``req_valid``         in  1     a burst: direction, bank, row, tag
 ``req_ready``         out 1     the next slot is free (registered)
 ``req_write``         in  1
@@ -414,13 +726,14 @@ Port                  Dir Width Meaning
 ``wr_tag``            out 12
 ``wr_first``          out 1     with ``wr_take``: word 0 of a burst
 ``wr_data``           in  64    the word taken, two cycles after its take
-``wr_mask``           in  1     mask that word with DQM, with ``wr_data``
+``wr_mask``           in  2     DQM of device 1 and device 0 for that word,
+                                with ``wr_data``
 ``rd_valid``          out 1     ``dq_in`` holds a read word
 ``rd_tag``            out 12
 ``rd_data``           out 64
 ``cke`` to ``we_n``   out 1     registered command
 ``ba``, ``a``         out 2, 12
-``dqm``               out 2     one bit per chip, all four byte masks
+``dqm``               out 2     one bit per device, all four byte masks
 ``dq_out``            out 64
 ``dq_drive``          out 1     registered output enable
 ``dq_in``             in  64    from the top level's capture register
