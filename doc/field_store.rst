@@ -422,14 +422,15 @@ named as compared are checked on a read burst.
 
    a. Fill: one write burst to each of the 15 rows, with V(i) in the words of
       the test set and zero in every other word.
-   b. For j = 0 to 22 in order: one write burst to the row of index j in
-      which only word j is written, with the complement of V(j), and every
-      other word masked. Then one read burst of each of the 15 rows, in the
-      order above, comparing all 23 words of the test set: word j with the
-      complement of V(j) and every other word i with V(i). Then one write
-      burst that puts V(j) back in word j alone, every other word masked.
+   b. For j = 0 to 22 in order: one write burst to the row of index j that
+      writes it as the fill does, but with the complement of V(j) in word j.
+      Then one read burst of each of the 15 rows, in the order above,
+      comparing all 23 words of the test set: word j with the complement of
+      V(j) and every other word i with V(i). Then one write burst that
+      writes the row of index j again as the fill does.
 
-   That is 15 + 23 x 17 = 406 bursts and 23 x 23 = 529 compared reads.
+   That is 15 + 23 x 17 = 406 bursts and 23 x 23 = 529 compared reads. No
+   write of this phase is masked, so a DQM fault cannot show here.
 
 3. **Masks**, at word 0. Device 0 holds data bits 31:0 and is masked by
    ``sdram_dqm[0]``, device 1 holds bits 63:32 and is masked by

@@ -24,6 +24,7 @@ rtl/ks_deinterlacer.sv
 rtl/ks_line_sram.sv
 rtl/ks_channel.sv
 rtl/ks_sdram_ctrl.sv
+rtl/ks_sdram_test.sv
 rtl/ks_field_store.sv
 rtl/ks_csi_packetizer.sv
 rtl/ks_csi_sequencer.sv
@@ -36,5 +37,6 @@ rtl/ks_i2c_slave.sv
 rtl/ks_regfile.sv
 rtl/ks_cfg_sync.sv
 rtl/ks_stat_sync.sv
+rtl/ks_mem_test_sync.sv
 rtl/ks_control.sv
 rtl/kingsnake_top.sv

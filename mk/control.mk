@@ -62,7 +62,7 @@ control_ooc:
 	done
 	@echo "control: whole control block out of context"
 	@yosys -q -l $(CONTROL_OOC)/control_synth.log -p "read_slang rtl/ks_csi_pkg.sv rtl/ks_sync.sv \
-	  rtl/ks_reset_bridge.sv rtl/ks_i2c_slave.sv rtl/ks_regfile.sv rtl/ks_cfg_sync.sv rtl/ks_stat_sync.sv \
+	  rtl/ks_reset_bridge.sv rtl/ks_i2c_slave.sv rtl/ks_regfile.sv rtl/ks_cfg_sync.sv rtl/ks_stat_sync.sv rtl/ks_mem_test_sync.sv \
 	  rtl/ks_control.sv --top ks_control; synth_ecp5 -top ks_control -json $(CONTROL_OOC)/control.json" \
 	  > /dev/null 2>&1 || true
 	@$(CONTROL_PNR) --json $(CONTROL_OOC)/control.json --pre-pack tb/control/ooc_control_clocks.py \

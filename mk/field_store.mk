@@ -13,7 +13,7 @@ MODEL_TARGETS += fs_model
 
 # Unit testbench with a simple SDRAM model, and a copy whose model returns
 # read words a cycle early, which must fail
-FS_SOURCES := rtl/ks_field_store.sv rtl/ks_sdram_ctrl.sv rtl/ks_cdc_fifo.sv \
+FS_SOURCES := rtl/ks_field_store.sv rtl/ks_sdram_ctrl.sv rtl/ks_sdram_test.sv rtl/ks_cdc_fifo.sv \
               rtl/ks_reset_bridge.sv rtl/ks_sync.sv
 FS_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
                 --timescale 1ns/1ps -O2 --top-module tb_field_store
@@ -150,3 +150,34 @@ fs_netlist:
 	@cat $(BUILD)/results/fs_netlist.result
 
 TEST_TARGETS += fs_netlist
+
+# SDRAM test engine self-check: a good memory passes, a data line and a DQM
+# line stuck low are reported as specified, and the pass check must fail on
+# the stuck data line
+FS_MEMTEST := $(FS_BUILD)/memtest
+
+.PHONY: fs_memtest
+fs_memtest:
+	@mkdir -p $(FS_MEMTEST) $(BUILD)/results
+	@rm -f $(BUILD)/results/fs_memtest.result
+	@echo "fs_memtest: building"
+	@if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 \
+	      --top-module tb_sdram_test -Mdir $(FS_MEMTEST)/obj tb/field_store/tb_sdram_test.sv $(FS_SOURCES) \
+	      > $(FS_MEMTEST)/build.log 2>&1; then \
+	  for run in good:pass: dq17:dq17:+dq17 dqm1:dqm1:+dqm1; do \
+	    name=$${run%%:*}; rest=$${run#*:}; outcome=$${rest%%:*}; fault=$${rest#*:}; \
+	    echo "fs_memtest: $$name"; \
+	    timeout 300 $(FS_MEMTEST)/obj/Vtb_sdram_test +expect=$$outcome $$fault > $(FS_MEMTEST)/$$name.log 2>&1; \
+	    if grep -q "tb_sdram_test: [1-9][0-9]* checks, 0 failed" $(FS_MEMTEST)/$$name.log; \
+	    then echo "fs-memtest-$$name pass $$(grep -o 'ended after [0-9]* mem cycles: status [01]*, count [0-9]*' $(FS_MEMTEST)/$$name.log | head -1)"; \
+	    else echo "fs-memtest-$$name fail see $(FS_MEMTEST)/$$name.log"; fi >> $(BUILD)/results/fs_memtest.result; \
+	  done; \
+	  echo "fs_memtest: negative, a stuck data line against the pass check"; \
+	  timeout 300 $(FS_MEMTEST)/obj/Vtb_sdram_test +expect=pass +dq17 > $(FS_MEMTEST)/negative.log 2>&1; \
+	  if grep -q "tb_sdram_test: [0-9]* checks, [1-9][0-9]* failed" $(FS_MEMTEST)/negative.log; \
+	  then echo "fs-memtest-negative pass the stuck data line fails the pass check"; \
+	  else echo "fs-memtest-negative fail the stuck data line passed the pass check"; fi >> $(BUILD)/results/fs_memtest.result; \
+	else echo "fs-memtest fail does not build, see $(FS_MEMTEST)/build.log" > $(BUILD)/results/fs_memtest.result; fi
+	@cat $(BUILD)/results/fs_memtest.result
+
+TEST_TARGETS += fs_memtest

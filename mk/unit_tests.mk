@@ -53,7 +53,7 @@ unit_output_run:
 	$(call unit_run,unit_output,$(UNIT_OUTPUT_SCENARIOS))
 
 # Field store: arbiter and SDRAM controller with the I/O cells and the SDRAM model
-UNIT_FIELD_STORE_RTL := rtl/ks_field_store.sv rtl/ks_sdram_ctrl.sv rtl/ks_io_sdram.sv rtl/ks_reset_sync.sv $(UNIT_CDC)
+UNIT_FIELD_STORE_RTL := rtl/ks_field_store.sv rtl/ks_sdram_ctrl.sv rtl/ks_sdram_test.sv rtl/ks_io_sdram.sv rtl/ks_reset_sync.sv $(UNIT_CDC)
 UNIT_FIELD_STORE_SCENARIOS := traffic saturate directed mem_reset dec_reset negative negative_timing
 
 unit_field_store:

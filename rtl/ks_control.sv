@@ -33,6 +33,9 @@ module ks_control #(
     input  logic        clk_mem,
     input  logic        rst_mem,
     input  logic        sdram_ready,
+    output logic        mem_test_start,
+    output logic        mem_test_link,
+    input  logic [109:0] mem_test_result,
 
     input  logic        clk_byte,
     input  logic        rst_byte,
@@ -153,6 +156,16 @@ module ks_control #(
         .ref_status(sclk_status[1]), .ref_pointer(sclk_pointer[1]), .ref_up()
     );
 
+    // SDRAM test start and result
+    logic         test_start;
+    logic [108:0] test_result;
+
+    ks_mem_test_sync mem_test (
+        .clk_ref(clk_ref), .rst_ref(rst_ref), .ref_start(test_start), .ref_result(test_result),
+        .clk_mem(clk_mem), .rst_mem(rst_mem), .mem_start(mem_test_start), .mem_link(mem_test_link),
+        .mem_result(mem_test_result)
+    );
+
     // registers
     logic [3:0] cfg_ch_enable, cfg_pattern_enable, cfg_embedded_enable, cfg_port_map;
     logic [7:0] cfg_pattern_kind;
@@ -171,6 +184,7 @@ module ks_control #(
         .status_signal(dec_status[11:8]), .status_state(dec_status[19:12]),
         .status_port_running(byte_status[1:0]), .status_port_idle(byte_status[3:2]),
         .timestamp(timestamp_word),
+        .mem_test_start(test_start), .mem_test_result(test_result),
         .event_relock(dec_pointer[0 +: 4*PTR]), .event_no_signal(dec_pointer[4*PTR +: 4*PTR]),
         .event_overrun(dec_pointer[8*PTR +: 4*PTR]), .event_store_error(dec_pointer[12*PTR +: 4*PTR]),
         .event_underrun(byte_pointer[0 +: 4*PTR]), .event_frame_sent(byte_pointer[4*PTR +: 4*PTR]),

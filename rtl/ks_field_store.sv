@@ -30,6 +30,10 @@ module ks_field_store #(
     output logic [3:0]   store_error,
     output logic         sdram_ready,
 
+    input  logic         test_start,
+    input  logic         test_link,
+    output logic [109:0] test_result,
+
     output logic         cke,
     output logic         cs_n,
     output logic         ras_n,
@@ -54,16 +58,15 @@ module ks_field_store #(
     localparam int DESC_WIDTH = 20;
 
     // SDRAM controller and its ready level in dec
-    logic                 ctrl_ready, ctrl_ready_dec;
+    logic                 ctrl_ready, ctrl_ready_dec, ctrl_idle;
     logic                 req_valid, req_ready, req_write;
     logic [1:0]           req_bank;
     logic [11:0]          req_row;
     logic [TAG_WIDTH-1:0] req_tag;
-    logic                 wr_take, wr_first, wr_mask;
+    logic                 wr_take, wr_first;
+    logic [1:0]           wr_mask;
     logic [TAG_WIDTH-1:0] wr_tag;
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [TAG_WIDTH-1:0] rd_tag;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic [63:0]          take_data, return_data;
     logic                 return_valid;
 
@@ -74,7 +77,7 @@ module ks_field_store #(
         .READ_CAPTURE(READ_CAPTURE),
         .TAG_WIDTH(TAG_WIDTH)
     ) ctrl (
-        .clk(clk_mem), .rst(rst_mem), .ready(ctrl_ready),
+        .clk(clk_mem), .rst(rst_mem), .ready(ctrl_ready), .idle(ctrl_idle),
         .req_valid(req_valid), .req_ready(req_ready), .req_write(req_write),
         .req_bank(req_bank), .req_row(req_row), .req_tag(req_tag),
         .wr_take(wr_take), .wr_tag(wr_tag), .wr_first(wr_first),
@@ -83,6 +86,51 @@ module ks_field_store #(
         .cke(cke), .cs_n(cs_n), .ras_n(ras_n), .cas_n(cas_n), .we_n(we_n),
         .ba(ba), .a(a), .dqm(dqm), .dq_out(dq_out), .dq_drive(dq_drive), .dq_in(dq_in)
     );
+
+    // SDRAM test engine
+    logic                 dec_reset_mem, test_hold, test_owner;
+    logic                 test_req_valid, test_req_write;
+    logic [1:0]           test_req_bank, test_wr_mask;
+    logic [11:0]          test_req_row;
+    logic [TAG_WIDTH-1:0] test_req_tag;
+    logic [63:0]          test_wr_data;
+
+    ks_sync dec_reset_sync (.clk(clk_mem), .clear(1'b0), .d(rst_dec), .q(dec_reset_mem));
+
+    ks_sdram_test #(.ACTIVE_LINES(ACTIVE_LINES)) test (
+        .clk(clk_mem), .rst(rst_mem),
+        .start(test_start), .link(test_link), .dec_reset(dec_reset_mem),
+        .hold(test_hold), .owner(test_owner), .ctrl_idle(ctrl_idle),
+        .req_valid(test_req_valid), .req_ready(req_ready), .req_write(test_req_write),
+        .req_bank(test_req_bank), .req_row(test_req_row), .req_tag(test_req_tag),
+        .wr_take(wr_take), .wr_first(wr_first), .wr_tag(wr_tag),
+        .wr_data(test_wr_data), .wr_mask(test_wr_mask),
+        .rd_valid(return_valid), .rd_tag(rd_tag), .rd_data(return_data),
+        .result(test_result)
+    );
+
+    // A test holds the mem side of every crossing and the arbiter in reset,
+    // as a mem reset does, but leaves the controller running.
+    logic store_reset;
+
+    always_ff @(posedge clk_mem)
+        store_reset <= rst_mem || test_hold;
+
+    // command port: the engine while it owns it, else the arbiter
+    logic                 arb_req_valid, arb_req_write;
+    logic [1:0]           arb_req_bank;
+    logic [11:0]          arb_req_row;
+    logic [TAG_WIDTH-1:0] arb_req_tag;
+    logic [63:0]          arb_wr_data;
+    logic                 arb_wr_mask;
+
+    assign req_valid = test_owner ? test_req_valid : arb_req_valid;
+    assign req_write = test_owner ? test_req_write : arb_req_write;
+    assign req_bank = test_owner ? test_req_bank : arb_req_bank;
+    assign req_row = test_owner ? test_req_row : arb_req_row;
+    assign req_tag = test_owner ? test_req_tag : arb_req_tag;
+    assign take_data = test_owner ? test_wr_data : arb_wr_data;
+    assign wr_mask = test_owner ? test_wr_mask : {2{arb_wr_mask}};
 
     // read words enter the read FIFOs a cycle after dq_in
     logic [63:0] return_word;
@@ -136,14 +184,14 @@ module ks_field_store #(
         ks_cdc_fifo #(.WIDTH(64), .DEPTH_LOG2(9), .OUTPUT_REGISTER(1)) write_fifo (
             .wr_clk(clk_dec), .wr_rst(rst_dec), .wr_en(data_push), .wr_data(data_in),
             .wr_full(), .wr_free(data_free), .wr_ready(data_ready),
-            .rd_clk(clk_mem), .rd_rst(rst_mem), .rd_en(write_pop[c]), .rd_data(write_head[c]),
+            .rd_clk(clk_mem), .rd_rst(store_reset), .rd_en(write_pop[c]), .rd_data(write_head[c]),
             .rd_empty(), .rd_count(write_count[c]), .rd_ready(write_ready_mem[c])
         );
 
         ks_cdc_fifo #(.WIDTH(DESC_WIDTH), .DEPTH_LOG2(4)) desc_fifo (
             .wr_clk(clk_dec), .wr_rst(rst_dec), .wr_en(desc_push), .wr_data(desc_in),
             .wr_full(desc_full), .wr_free(), .wr_ready(desc_ready),
-            .rd_clk(clk_mem), .rd_rst(rst_mem), .rd_en(desc_pop[c]), .rd_data(desc_head[c]),
+            .rd_clk(clk_mem), .rd_rst(store_reset), .rd_en(desc_pop[c]), .rd_data(desc_head[c]),
             .rd_empty(desc_empty[c]), .rd_count(), .rd_ready(desc_ready_mem[c])
         );
 
@@ -151,12 +199,12 @@ module ks_field_store #(
             .wr_clk(clk_dec), .wr_rst(rst_dec), .wr_en(request_push),
             .wr_data({rd_req_half[c], rd_req_line[9*c +: 9], rd_req_buffer[2*c +: 2]}),
             .wr_full(request_full), .wr_free(), .wr_ready(request_ready),
-            .rd_clk(clk_mem), .rd_rst(rst_mem), .rd_en(request_pop[c]), .rd_data(request_head[c]),
+            .rd_clk(clk_mem), .rd_rst(store_reset), .rd_en(request_pop[c]), .rd_data(request_head[c]),
             .rd_empty(request_empty[c]), .rd_count(), .rd_ready(request_ready_mem[c])
         );
 
         ks_cdc_fifo #(.WIDTH(64), .DEPTH_LOG2(9), .OUTPUT_REGISTER(1)) read_fifo (
-            .wr_clk(clk_mem), .wr_rst(rst_mem), .wr_en(return_push[c]), .wr_data(return_word),
+            .wr_clk(clk_mem), .wr_rst(store_reset), .wr_en(return_push[c]), .wr_data(return_word),
             .wr_full(), .wr_free(return_free[c]), .wr_ready(return_ready_mem[c]),
             .rd_clk(clk_dec), .rd_rst(rst_dec), .rd_en(return_pop), .rd_data(rd_data[64*c +: 64]),
             .rd_empty(return_empty), .rd_count(), .rd_ready(return_ready)
@@ -365,15 +413,15 @@ module ks_field_store #(
     end
 
     always_ff @(posedge clk_mem) begin
-        if (rst_mem) begin
+        if (store_reset) begin
             choice_valid <= 1'b0;
             choice_write <= 1'b0;
             choice_channel <= '0;
-            req_valid <= 1'b0;
-            req_write <= 1'b0;
-            req_bank <= '0;
-            req_row <= '0;
-            req_tag <= '0;
+            arb_req_valid <= 1'b0;
+            arb_req_write <= 1'b0;
+            arb_req_bank <= '0;
+            arb_req_row <= '0;
+            arb_req_tag <= '0;
             last_write <= 2'd3;
             last_read <= 2'd3;
             write_history[0] <= '0;
@@ -388,7 +436,7 @@ module ks_field_store #(
 
             // choose
             choice_valid <= 1'b0;
-            if (!choice_valid && !req_valid && (pick_write || pick_read)) begin
+            if (!choice_valid && !arb_req_valid && (pick_write || pick_read)) begin
                 choice_valid <= 1'b1;
                 choice_write <= pick_write;
                 choice_channel <= pick_write ? write_choice : read_choice;
@@ -399,19 +447,19 @@ module ks_field_store #(
             end
 
             // hand the chosen burst to the controller
-            if (req_valid && req_ready)
-                req_valid <= 1'b0;
+            if (arb_req_valid && req_ready)
+                arb_req_valid <= 1'b0;
             if (choice_valid) begin
-                req_valid <= 1'b1;
-                req_write <= choice_write;
+                arb_req_valid <= 1'b1;
+                arb_req_write <= choice_write;
                 if (choice_write) begin
-                    req_bank <= write_bank[choice_channel];
-                    req_row <= write_row[choice_channel];
-                    req_tag <= {epoch[choice_channel], write_words[choice_channel], choice_channel};
+                    arb_req_bank <= write_bank[choice_channel];
+                    arb_req_row <= write_row[choice_channel];
+                    arb_req_tag <= {epoch[choice_channel], write_words[choice_channel], choice_channel};
                 end else begin
-                    req_bank <= read_bank[choice_channel];
-                    req_row <= read_row[choice_channel];
-                    req_tag <= {epoch[choice_channel], 8'(BURST), choice_channel};
+                    arb_req_bank <= read_bank[choice_channel];
+                    arb_req_row <= read_row[choice_channel];
+                    arb_req_tag <= {epoch[choice_channel], 8'(BURST), choice_channel};
                 end
             end
         end
@@ -474,7 +522,7 @@ module ks_field_store #(
             write_pop[channel_q] = 1'b1;
     end
 
-    assign take_data = head_q[channel_qq];
-    assign wr_mask = skip_qq;
+    assign arb_wr_data = head_q[channel_qq];
+    assign arb_wr_mask = skip_qq;
 
 endmodule

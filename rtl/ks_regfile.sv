@@ -26,6 +26,8 @@ module ks_regfile
     input  logic [1:0]  status_port_running,
     input  logic [1:0]  status_port_idle,
     input  logic [31:0] timestamp,
+    output logic        mem_test_start,
+    input  logic [108:0] mem_test_result,
 
     input  logic [4*POINTER_BITS-1:0]   event_relock,
     input  logic [4*POINTER_BITS-1:0]   event_no_signal,
@@ -246,6 +248,48 @@ module ks_regfile
             timestamp_shadow <= '0;
         else if (reg_read && reg_address == 16'h0044)
             timestamp_shadow <= timestamp[23:0];
+    end
+
+    // SDRAM test start, sent at the stop of its transfer
+    logic test_start_pending;
+
+    always_ff @(posedge clk_ref) begin
+        if (rst_ref || reg_commit)
+            test_start_pending <= 1'b0;
+        else if (reg_write && reg_address == 16'h0050 && reg_write_data[0])
+            test_start_pending <= 1'b1;
+    end
+
+    always_ff @(posedge clk_ref) begin
+        if (rst_ref)
+            mem_test_start <= 1'b0;
+        else
+            mem_test_start <= reg_commit && test_start_pending;
+    end
+
+    // SDRAM test result shadow, copied by a read of 0x0051, which returns
+    // the status byte itself
+    logic [101:0] test_shadow;
+    logic [7:0]   test_byte [16];
+
+    always_ff @(posedge clk_ref) begin
+        if (rst_ref)
+            test_shadow <= '0;
+        else if (reg_read && reg_address == 16'h0051)
+            test_shadow <= mem_test_result[101:0];
+    end
+
+    always_comb begin
+        test_byte[0] = 8'h00;
+        test_byte[1] = {1'b0, mem_test_result[108:102]};
+        test_byte[2] = test_shadow[101:94];
+        test_byte[3] = test_shadow[93:86];
+        test_byte[4] = 8'h00;
+        test_byte[5] = {2'b00, test_shadow[85:80]};
+        test_byte[6] = test_shadow[79:72];
+        test_byte[7] = test_shadow[71:64];
+        for (int i = 0; i < 8; i++)
+            test_byte[8 + i] = test_shadow[63 - 8*i -: 8];
     end
 
     // D-PHY count limits, byte i for register 0x0032 + i. They are flat
@@ -492,6 +536,8 @@ module ks_regfile
             read_value = {6'b0, status_port_idle[reg_address[4]], status_port_running[reg_address[4]]};
         end else if (reg_address[15:5] == 11'h010 && reg_address[3:0] == 4'd1) begin
             read_value = {5'b0, reg_address[4] ? port_errors[5:3] : port_errors[2:0]};
+        end else if (reg_address[15:4] == 12'h005) begin
+            read_value = test_byte[reg_address[3:0]];
         end else begin
             case (reg_address)
                 16'h0000: read_value = 8'h4B;

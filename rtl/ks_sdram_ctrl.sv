@@ -11,6 +11,7 @@ module ks_sdram_ctrl #(
     input  logic                 clk,
     input  logic                 rst,
     output logic                 ready,
+    output logic                 idle,
 
     input  logic                 req_valid,
     output logic                 req_ready,
@@ -23,7 +24,7 @@ module ks_sdram_ctrl #(
     output logic [TAG_WIDTH-1:0] wr_tag,
     output logic                 wr_first,
     input  logic [63:0]          wr_data,
-    input  logic                 wr_mask,
+    input  logic [1:0]           wr_mask,
 
     output logic                 rd_valid,
     output logic [TAG_WIDTH-1:0] rd_tag,
@@ -458,7 +459,7 @@ module ks_sdram_ctrl #(
             {cs_n, ras_n, cas_n, we_n} <= command_s[2];
             ba <= bank_s[2];
             a <= address_s[2];
-            dqm <= {2{masked_s[2] || (write_s[2] && wr_mask)}};
+            dqm <= {2{masked_s[2]}} | (write_s[2] ? wr_mask : 2'b00);
             dq_drive <= write_s[2];
         end
     end
@@ -482,6 +483,10 @@ module ks_sdram_ctrl #(
     end
 
     assign rd_valid = capture_valid[CAPTURE_DELAY-1];
+
+    // nothing held and no word left in flight
+    assign idle = ready && !next_valid && !current_valid && write_s == '0 && read_s == '0
+                  && capture_valid == '0;
     assign rd_tag = capture_tag[CAPTURE_DELAY-1];
     assign rd_data = dq_in;
 

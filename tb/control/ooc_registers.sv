@@ -56,6 +56,7 @@ module ooc_registers (
         .status_carrier(status_carrier), .status_signal(status_signal),
         .status_state(status_state), .status_port_running(status_port_running),
         .status_port_idle(status_port_idle), .timestamp(timestamp),
+        .mem_test_start(), .mem_test_result(109'd0),
         .event_relock(event_relock), .event_no_signal(event_no_signal), .event_overrun(event_overrun),
         .event_underrun(event_underrun), .event_store_error(event_store_error),
         .event_frame_sent(event_frame_sent), .event_frame_dropped(event_frame_dropped),

@@ -8,7 +8,7 @@ mkdir -p "$build" "$(dirname "$result")"
 : > "$result"
 
 sources="rtl/ks_csi_pkg.sv rtl/ks_sync.sv rtl/ks_reset_bridge.sv rtl/ks_i2c_slave.sv rtl/ks_regfile.sv
-         rtl/ks_cfg_sync.sv rtl/ks_stat_sync.sv rtl/ks_control.sv"
+         rtl/ks_cfg_sync.sv rtl/ks_stat_sync.sv rtl/ks_mem_test_sync.sv rtl/ks_control.sv"
 bench="$PWD/tb/control/registers_tb.cpp $PWD/tb/bfm/i2c_master.cpp"
 
 # The top level only ever sees strap 0, so this build answers at 0x3F.

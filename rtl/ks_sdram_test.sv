@@ -1,0 +1,593 @@
+// SDRAM test engine
+
+module ks_sdram_test #(
+    parameter int ACTIVE_LINES = 360
+) (
+    input  logic         clk,
+    input  logic         rst,
+
+    input  logic         start,
+    input  logic         link,
+    input  logic         dec_reset,
+
+    output logic         hold,
+    output logic         owner,
+    input  logic         ctrl_idle,
+
+    output logic         req_valid,
+    input  logic         req_ready,
+    output logic         req_write,
+    output logic [1:0]   req_bank,
+    output logic [11:0]  req_row,
+    output logic [11:0]  req_tag,
+
+    input  logic         wr_take,
+    input  logic         wr_first,
+    input  logic [11:0]  wr_tag,
+    output logic [63:0]  wr_data,
+    output logic [1:0]   wr_mask,
+
+    input  logic         rd_valid,
+    input  logic [11:0]  rd_tag,
+    input  logic [63:0]  rd_data,
+
+    output logic [109:0] result
+);
+
+    localparam int BURST = 160;
+    localparam int ROWS = 32 * ((ACTIVE_LINES + 3) / 4);
+    localparam logic [63:0] SEED = 64'h9E37_79B9_7F4A_7C15;
+
+    localparam logic [2:0] S_IDLE = 3'd0;
+    localparam logic [2:0] S_TAKE = 3'd1;
+    localparam logic [2:0] S_RUN = 3'd2;
+    localparam logic [2:0] S_DRAIN = 3'd3;
+    localparam logic [2:0] S_STOP = 3'd4;
+    localparam logic [2:0] S_GIVE = 3'd5;
+
+    // burst kinds of the address phase, in tag bits 11:10
+    localparam logic [1:0] K_FILL = 2'd0;
+    localparam logic [1:0] K_CHANGE = 2'd1;
+    localparam logic [1:0] K_READ = 2'd2;
+    localparam logic [1:0] K_RESTORE = 2'd3;
+
+    function automatic logic [63:0] xorshift(input logic [63:0] x);
+        logic [63:0] s;
+        s = x ^ (x << 13);
+        s = s ^ (s >> 7);
+        return s ^ (s << 17);
+    endfunction
+
+    // walking one for n < 64, walking zero above
+    function automatic logic [63:0] walking(input logic [6:0] n);
+        logic [63:0] one;
+        one = 64'd1 << n[5:0];
+        return n[6] ? ~one : one;
+    endfunction
+
+    // address-phase value of test-set index i
+    function automatic logic [63:0] set_value(input logic [4:0] index);
+        return {8{3'b000, index + 5'd1}};
+    endfunction
+
+    // bank and row of test row t
+    function automatic logic [13:0] test_row(input logic [3:0] t);
+        if (t == 4'd13)
+            return {2'd1, 12'd0};
+        else if (t == 4'd14)
+            return {2'd2, 12'd0};
+        else if (t == 4'd0)
+            return 14'd0;
+        else
+            return {2'd0, 12'd1 << (t - 4'd1)};
+    endfunction
+
+    // test row of test-set index j
+    function automatic logic [3:0] row_of_index(input logic [4:0] index);
+        return index <= 5'd8 ? 4'd0 : 4'(index - 5'd8);
+    endfunction
+
+    // Index of the test-set word at a column of test row t, bit 5 set when
+    // the column holds no test-set word.
+    function automatic logic [5:0] set_index(input logic [3:0] t, input logic [7:0] column);
+        logic [5:0] index;
+        index = 6'h20;
+        if (t != 4'd0) begin
+            if (column == 8'd0)
+                index = 6'(t) + 6'd8;
+        end else if (column == 8'd0) begin
+            index = 6'd0;
+        end else begin
+            for (int b = 0; b < 8; b++)
+                if (column == 8'd1 << b)
+                    index = 6'(b + 1);
+        end
+        return index;
+    endfunction
+
+    // control
+    logic [2:0]  state;
+    logic [2:0]  phase;
+    logic        busy, done, pass, ended, valid;
+    logic        idle_q, stop;
+    logic [1:0]  guard;
+
+    // issue position
+    logic [7:0]  step;
+    logic [1:0]  kind;
+    logic [4:0]  index;
+    logic [3:0]  t;
+    logic        device;
+    logic [1:0]  pass_number, bank;
+    logic [11:0] row;
+    logic        last;
+
+    // compare results
+    logic [15:0] errors;
+    logic [21:0] first_address;
+    logic [63:0] fail_mask;
+    logic        pipe_busy, drained, next_phase;
+
+    assign stop = busy && (start || !link || dec_reset);
+
+    always_ff @(posedge clk)
+        idle_q <= ctrl_idle;
+
+    // next burst of each phase, loaded into the request registers
+    logic        next_write;
+    logic [1:0]  next_bank;
+    logic [11:0] next_row;
+    logic [11:0] next_tag;
+
+    always_comb begin
+        next_write = 1'b0;
+        next_bank = 2'd0;
+        next_row = 12'd0;
+        next_tag = 12'd0;
+        last = 1'b0;
+        case (phase)
+            3'd1: begin
+                next_write = !step[0];
+                next_tag = {5'd0, step[7:1]};
+                last = step == 8'd255;
+            end
+            3'd2: begin
+                next_write = kind != K_READ;
+                next_tag = {kind, 1'b0, index, t};
+                {next_bank, next_row} = test_row(t);
+                last = kind == K_RESTORE && index == 5'd22;
+            end
+            3'd3: begin
+                next_write = kind != K_READ;
+                next_tag = {kind, 7'd0, device, 2'd0};
+                last = kind == K_READ && device;
+            end
+            default: begin
+                next_write = !pass_number[0];
+                next_bank = bank;
+                next_row = row;
+                next_tag = {11'd0, pass_number[1]};
+                last = pass_number == 2'd3 && bank == 2'd3 && row == 12'(ROWS - 1);
+            end
+        endcase
+    end
+
+    // position after this burst
+    logic [7:0]  after_step;
+    logic [1:0]  after_kind;
+    logic [4:0]  after_index;
+    logic [3:0]  after_t;
+    logic        after_device;
+    logic [1:0]  after_pass, after_bank;
+    logic [11:0] after_row;
+
+    always_comb begin
+        after_step = step;
+        after_kind = kind;
+        after_index = index;
+        after_t = t;
+        after_device = device;
+        after_pass = pass_number;
+        after_bank = bank;
+        after_row = row;
+        case (phase)
+            3'd1: after_step = step + 1'b1;
+            3'd2: begin
+                if (kind == K_FILL) begin
+                    after_t = t + 1'b1;
+                    if (t == 4'd14) begin
+                        after_kind = K_CHANGE;
+                        after_t = 4'd0;
+                    end
+                end else if (kind == K_CHANGE) begin
+                    after_kind = K_READ;
+                    after_t = 4'd0;
+                end else if (kind == K_READ) begin
+                    after_t = t + 1'b1;
+                    if (t == 4'd14) begin
+                        after_kind = K_RESTORE;
+                        after_t = row_of_index(index);
+                    end
+                end else begin
+                    after_kind = K_CHANGE;
+                    after_index = index + 1'b1;
+                    after_t = row_of_index(index + 1'b1);
+                end
+            end
+            3'd3: begin
+                if (kind == K_READ) begin
+                    after_kind = K_FILL;
+                    after_device = 1'b1;
+                end else begin
+                    after_kind = kind == K_FILL ? K_CHANGE : K_READ;
+                end
+            end
+            default: begin
+                after_bank = bank + 1'b1;
+                if (bank == 2'd3) begin
+                    after_row = row + 1'b1;
+                    if (row == 12'(ROWS - 1)) begin
+                        after_row = 12'd0;
+                        after_pass = pass_number + 1'b1;
+                    end
+                end
+            end
+        endcase
+    end
+
+    // The generators restart at the first burst of each array pass. The
+    // previous pass is of the other kind, so none of its words are in flight.
+    logic write_restart, read_restart;
+
+    assign write_restart = state == S_RUN && phase == 3'd4 && bank == 2'd0 && row == 12'd0
+                           && !pass_number[0] && (!req_valid || req_ready);
+    assign read_restart = state == S_RUN && phase == 3'd4 && bank == 2'd0 && row == 12'd0
+                          && pass_number[0] && (!req_valid || req_ready);
+
+    // sequence
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state <= S_IDLE;
+            phase <= 3'd0;
+            busy <= 1'b0;
+            done <= 1'b0;
+            pass <= 1'b0;
+            ended <= 1'b0;
+            valid <= 1'b0;
+            hold <= 1'b0;
+            owner <= 1'b0;
+            guard <= '0;
+            req_valid <= 1'b0;
+            req_write <= 1'b0;
+            req_bank <= '0;
+            req_row <= '0;
+            req_tag <= '0;
+            step <= '0;
+            kind <= K_FILL;
+            index <= '0;
+            t <= '0;
+            device <= 1'b0;
+            pass_number <= '0;
+            bank <= '0;
+            row <= '0;
+        end else begin
+            if (guard != 2'd0)
+                guard <= guard - 1'b1;
+            if (!link)
+                valid <= 1'b0;
+
+            // a start while idle begins a test
+            if (state == S_IDLE && start) begin
+                state <= S_TAKE;
+                phase <= 3'd0;
+                busy <= 1'b1;
+                done <= 1'b0;
+                pass <= 1'b0;
+                ended <= 1'b0;
+                valid <= 1'b1;
+                hold <= 1'b1;
+                guard <= 2'd3;
+            end
+
+            // a second start, a link loss or a dec reset ends it
+            if (stop && state == S_GIVE) begin
+                ended <= 1'b1;
+                pass <= 1'b0;
+            end
+            if (stop && state != S_STOP && state != S_GIVE) begin
+                state <= S_STOP;
+                ended <= 1'b1;
+                req_valid <= 1'b0;
+                guard <= 2'd3;
+            end else begin
+                case (state)
+                    // wait for the bursts that the controller holds
+                    S_TAKE: begin
+                        if (guard == 2'd0 && idle_q) begin
+                            state <= S_RUN;
+                            owner <= 1'b1;
+                            phase <= 3'd1;
+                            step <= '0;
+                        end
+                    end
+
+                    S_RUN: begin
+                        if (req_valid && req_ready)
+                            req_valid <= 1'b0;
+                        if (!req_valid || req_ready) begin
+                            req_valid <= 1'b1;
+                            req_write <= next_write;
+                            req_bank <= next_bank;
+                            req_row <= next_row;
+                            req_tag <= next_tag;
+                            step <= after_step;
+                            kind <= after_kind;
+                            index <= after_index;
+                            t <= after_t;
+                            device <= after_device;
+                            pass_number <= after_pass;
+                            bank <= after_bank;
+                            row <= after_row;
+                            if (last) begin
+                                state <= S_DRAIN;
+                                guard <= 2'd3;
+                            end
+                        end
+                    end
+
+                    // wait for the last burst and its compares, then judge
+                    S_DRAIN: begin
+                        if (req_valid && req_ready) begin
+                            req_valid <= 1'b0;
+                            guard <= 2'd3;
+                        end
+                        if (drained) begin
+                            if (errors != 16'd0) begin
+                                state <= S_GIVE;
+                            end else if (phase == 3'd4) begin
+                                state <= S_GIVE;
+                                pass <= 1'b1;
+                                phase <= 3'd0;
+                            end else begin
+                                state <= S_RUN;
+                                phase <= phase + 1'b1;
+                                kind <= K_FILL;
+                                index <= '0;
+                                t <= '0;
+                                device <= 1'b0;
+                                pass_number <= '0;
+                                bank <= '0;
+                                row <= '0;
+                            end
+                        end
+                    end
+
+                    // nothing was issued before the port was taken
+                    S_STOP: begin
+                        if (!owner || (guard == 2'd0 && idle_q))
+                            state <= S_GIVE;
+                    end
+
+                    // hand the port back, then release the store
+                    S_GIVE: begin
+                        if (owner) begin
+                            owner <= 1'b0;
+                        end else begin
+                            state <= S_IDLE;
+                            hold <= 1'b0;
+                            busy <= 1'b0;
+                            done <= 1'b1;
+                        end
+                    end
+
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    // Write words: the column and the array sequence are registered in the
+    // cycle of the take, and the word leaves in the next, two cycles after
+    // the take as the controller expects.
+    logic [63:0] write_random;
+    logic        take_q;
+    logic [7:0]  take_column, next_column;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [11:0] take_tag;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [63:0] take_random;
+    logic [5:0]  take_index;
+    logic [7:0]  column_of_take;
+
+    assign column_of_take = wr_first ? 8'd0 : next_column;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            take_q <= 1'b0;
+            next_column <= '0;
+            write_random <= SEED;
+        end else begin
+            take_q <= wr_take && owner;
+            if (wr_take)
+                next_column <= column_of_take + 1'b1;
+            if (write_restart)
+                write_random <= SEED;
+            else if (wr_take && owner && phase == 3'd4)
+                write_random <= xorshift(write_random);
+        end
+        take_tag <= wr_tag;
+        take_column <= column_of_take;
+        take_index <= set_index(wr_tag[3:0], column_of_take);
+        take_random <= write_random;
+    end
+
+    // word of each phase
+    logic        take_selected;
+
+    assign take_selected = !take_index[5] && take_index[4:0] == take_tag[8:4];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            wr_data <= '0;
+            wr_mask <= 2'b11;
+        end else if (take_q) begin
+            case (phase)
+                3'd1: begin
+                    wr_data <= walking(take_tag[6:0]);
+                    wr_mask <= 2'b00;
+                end
+                3'd2: begin
+                    wr_data <= take_index[5] ? 64'd0 : set_value(take_index[4:0])
+                               ^ {64{take_selected && take_tag[11:10] == K_CHANGE}};
+                    wr_mask <= 2'b00;
+                end
+                3'd3: begin
+                    if (take_tag[11:10] == K_FILL) begin
+                        wr_data <= 64'd0;
+                        wr_mask <= 2'b00;
+                    end else begin
+                        wr_data <= '1;
+                        wr_mask <= take_column != 8'd0 ? 2'b11 : (take_tag[2] ? 2'b10 : 2'b01);
+                    end
+                end
+                default: begin
+                    wr_data <= take_random ^ {64{take_tag[0]}};
+                    wr_mask <= 2'b00;
+                end
+            endcase
+        end
+    end
+
+    // Read words: register the word with its column, tag and array place
+    logic        read_q;
+    logic [7:0]  read_column, column_count;
+    logic [11:0] array_row, read_row;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [11:0] read_tag;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [1:0]  array_bank, read_bank;
+    logic [63:0] read_word, read_random, read_sequence;
+    logic [5:0]  read_index;
+    logic [13:0] read_place;
+
+    always_ff @(posedge clk) begin
+        if (rst || state == S_TAKE) begin
+            read_q <= 1'b0;
+            column_count <= '0;
+            array_bank <= '0;
+            array_row <= '0;
+            read_sequence <= SEED;
+        end else begin
+            read_q <= rd_valid && owner;
+            if (rd_valid && owner) begin
+                column_count <= column_count == 8'(BURST - 1) ? 8'd0 : column_count + 1'b1;
+                if (phase == 3'd4 && column_count == 8'(BURST - 1)) begin
+                    array_bank <= array_bank + 1'b1;
+                    if (array_bank == 2'd3)
+                        array_row <= array_row + 1'b1;
+                end
+            end
+            if (read_restart) begin
+                array_bank <= '0;
+                array_row <= '0;
+                read_sequence <= SEED;
+            end else if (rd_valid && owner && phase == 3'd4) begin
+                read_sequence <= xorshift(read_sequence);
+            end
+        end
+        read_column <= column_count;
+        read_index <= set_index(rd_tag[3:0], column_count);
+        read_place <= test_row(rd_tag[3:0]);
+        read_tag <= rd_tag;
+        read_word <= rd_data;
+        read_random <= read_sequence;
+        read_bank <= array_bank;
+        read_row <= array_row;
+    end
+
+    // expected word, compare enable and word address
+    logic        check_q;
+    logic [63:0] check_word, check_expected;
+    logic [21:0] check_address;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            check_q <= 1'b0;
+        end else begin
+            case (phase)
+                3'd1: check_q <= read_q && read_column == 8'd0;
+                3'd2: check_q <= read_q && !read_index[5];
+                3'd3: check_q <= read_q && read_column == 8'd0;
+                default: check_q <= read_q;
+            endcase
+        end
+        check_word <= read_word;
+        case (phase)
+            3'd1: begin
+                check_expected <= walking(read_tag[6:0]);
+                check_address <= '0;
+            end
+            3'd2: begin
+                check_expected <= set_value(read_index[4:0])
+                                  ^ {64{read_index[4:0] == read_tag[8:4]}};
+                check_address <= {read_place, read_column};
+            end
+            3'd3: begin
+                check_expected <= read_tag[2] ? 64'h0000_0000_FFFF_FFFF : 64'hFFFF_FFFF_0000_0000;
+                check_address <= '0;
+            end
+            default: begin
+                check_expected <= read_random ^ {64{read_tag[0]}};
+                check_address <= {read_bank, read_row, read_column};
+            end
+        endcase
+    end
+
+    // difference, then its OR in two registered steps
+    logic        differ_q, reduce_q, fail_q;
+    logic [63:0] difference, reduce_difference, fail_difference;
+    logic [21:0] differ_address, reduce_address, fail_address;
+    logic [15:0] partial;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            differ_q <= 1'b0;
+            reduce_q <= 1'b0;
+            fail_q <= 1'b0;
+        end else begin
+            differ_q <= check_q;
+            reduce_q <= differ_q;
+            fail_q <= reduce_q && partial != 16'd0;
+        end
+        difference <= check_word ^ check_expected;
+        differ_address <= check_address;
+        for (int i = 0; i < 16; i++)
+            partial[i] <= |difference[4*i +: 4];
+        reduce_difference <= difference;
+        reduce_address <= differ_address;
+        fail_difference <= reduce_difference;
+        fail_address <= reduce_address;
+    end
+
+    assign pipe_busy = read_q || check_q || differ_q || reduce_q || fail_q;
+    assign drained = state == S_DRAIN && !req_valid && guard == 2'd0 && idle_q && !pipe_busy;
+    assign next_phase = drained && !stop && errors == 16'd0 && phase != 3'd4;
+
+    // count, first address and mask of the phase, frozen once a test ends
+    always_ff @(posedge clk) begin
+        if (rst || state == S_TAKE || next_phase) begin
+            errors <= '0;
+            first_address <= '0;
+            fail_mask <= '0;
+        end else if (fail_q && busy && !ended && !stop) begin
+            if (errors != 16'hFFFF)
+                errors <= errors + 1'b1;
+            if (errors == 16'd0)
+                first_address <= fail_address;
+            fail_mask <= fail_mask | fail_difference;
+        end
+    end
+
+    assign result = {valid, phase, ended, pass, done, busy, errors, first_address, fail_mask};
+
+endmodule
