@@ -41,6 +41,17 @@ Instance                        From, to     Count Mechanism
                                                    event pointer tied off
 ``ks_stat_sync`` mem_stat       mem, ref     1     1 status bit held, one
                                                    event pointer tied off
+``ks_mem_test_sync`` mem_test   ref, mem     1     SDRAM test start as a
+                                                   request toggle and its
+                                                   answer, one synchronizer
+                                                   each way
+``ks_mem_test_sync`` mem_test   mem, ref     1     SDRAM test result, 111 bits
+                                                   held, request and
+                                                   acknowledge
+``ks_mem_test_sync``            dec, mem     1     two-flop synchronizer on
+dec_reset_sync                                     the control block's dec
+                                                   reset copy, which ends a
+                                                   running SDRAM test
 ``ks_stat_sync`` byte_stat      byte, ref    1     4 status bits held, 24
                                                    Gray event pointers of 7
                                                    bits
@@ -311,10 +322,10 @@ the structure of the netlist, not by instance names:
 
 Held-word endpoints are also grouped by the register that holds the word,
 taken from the name of the source net. ``HELD_WORDS`` in the script lists the
-six held words of the design with their clocks: the two lanes of
-``ks_cfg_sync`` (``control.settings.lane[0].hold`` and ``lane[1].hold``) and
+seven held words of the design with their clocks: the two lanes of
+``ks_cfg_sync`` (``control.settings.lane[0].hold`` and ``lane[1].hold``),
 the status words of ``dec_stat``, ``mem_stat``, ``byte_stat`` and
-``timestamp_stat``. Each listed word must be found in the report with its
+``timestamp_stat``, and the SDRAM test result (``control.mem_test.hold``). Each listed word must be found in the report with its
 clocks, and its worst routed delay must stay below two periods of its
 destination clock, the bound of *Timing bounds*. A held word that is found
 but not listed fails the check, as does a listed one that is missing, so a

@@ -415,13 +415,14 @@ named as compared are checked on a read burst.
    i = 1 to 22 is the word whose address has only bit i - 1 set. Indices 1 to
    8 are columns 1, 2, 4 ... 128 of bank 0, row 0. Indices 9 to 20 are column
    0 of rows 1, 2, 4 ... 2048 in bank 0. Indices 21 and 22 are column 0 of row
-   0 in banks 1 and 2. The value of index i is V(i), the byte i + 1 repeated
-   in all eight bytes (0x0101010101010101 x (i + 1)). The 15 rows that hold
-   the test set are visited in the order bank 0 row 0, bank 0 rows 1 to 2048,
-   bank 1 row 0, bank 2 row 0.
+   0 in banks 1 and 2. Every word written in this phase holds the value V(w)
+   of its own word address w: bits 63:54 hold 0x296, bits 53:32 hold w, bits
+   31:22 hold 0x169 and bits 21:0 hold w. No complement of one value equals
+   another value, because bits 63:54 differ. V(i) below stands for the value
+   of test-set index i. The 15 rows that hold the test set are visited in the
+   order bank 0 row 0, bank 0 rows 1 to 2048, bank 1 row 0, bank 2 row 0.
 
-   a. Fill: one write burst to each of the 15 rows, with V(i) in the words of
-      the test set and zero in every other word.
+   a. Fill: one write burst to each of the 15 rows, with V(w) in every word.
    b. For j = 0 to 22 in order: one write burst to the row of index j that
       writes it as the fill does, but with the complement of V(j) in word j.
       Then one read burst of each of the 15 rows, in the order above,
@@ -568,14 +569,16 @@ A running test ends before it finishes in any of these cases:
 Case                            Seen in mem as
 =============================== ===========================================
 second start                    a start while busy
-dec reset                       ``rst_dec`` through a two-flop synchronizer
-                                into mem, high in any cycle of the test
+dec reset                       the control block's copy of ``rst_dec``
+                                through a two-flop synchronizer into mem
+                                (``test_dec_reset``), high in any cycle of
+                                the test
 ref reset                       the test crossing's link falls
 mem reset                       the engine itself is reset
 =============================== ===========================================
 
-In the first three cases the engine stops issuing bursts, freezes the count,
-address and mask at the cycle it sees the case, hands the port back as at a
+In the first three cases the engine registers the cause, then stops issuing
+bursts, freezes the count, address and mask, hands the port back as at a
 normal end, and reports busy 0, done 1, pass 0, bit 3 set and the phase in
 progress. A second start never starts another test. A test started while dec
 is in reset therefore ends at once with phase 0.
@@ -595,8 +598,8 @@ mem to ref through one pair of reset bridges. The start is a request toggle
 with its answer, so a start written while mem is in reset is taken once mem
 is released and the bridges are up. The result is one held word, refreshed
 in every status round, and carries the answer toggle of the last start that
-mem took and a valid bit that mem sets at its first start after its own
-reset. The register side copies a round only when it is valid and its answer
+mem took and a valid bit that mem sets at a start and clears while the link
+is down, that is after its own reset and during a ref reset. The register side copies a round only when it is valid and its answer
 matches the last start sent, so a result that mem made before a start, or the
 cleared result after a mem reset, never replaces the register side's own. On
 a start write the register side sets busy and clears the rest of its copy at
@@ -629,13 +632,28 @@ started before the SDRAM is initialized waits up to ``INIT_CYCLES`` more
 bus fault ends after about 0.3 ms. With the testbenches' A = 8, R = 64 and
 the array phase takes 163,840 cycles, about 278,000 for the whole test.
 
+The self-check ``fs_memtest`` measures the time from the start pulse to the
+fall of busy, with an SDRAM model that keeps the controller's timing:
+
+================ ================ ================
+A                Measured cycles  At 135 MHz
+================ ================ ================
+8                277,496          2.06 ms
+360              7,546,536        55.90 ms
+================ ================ ================
+
+The run at A = 360 is the same bench built with ``-DTEST_LINES=360``, which
+``make test`` does not run.
+
 Engine ports
 ~~~~~~~~~~~~
 
 Every output of ``ks_sdram_test`` is registered. A testbench of the engine
-drives it through ``ks_field_store``, whose ``test_start``, ``test_link`` and
-``test_result`` ports reach the engine directly, with the controller and an
-SDRAM model behind it.
+drives it through ``ks_field_store``, whose ``test_start``, ``test_link``,
+``test_dec_reset`` and ``test_result`` ports reach the engine directly, with
+the controller and an SDRAM model behind it. The synchronizer of the dec
+reset sits in ``ks_mem_test_sync``, so a testbench of the field store alone
+drives ``test_dec_reset`` as a mem-domain level.
 
 ===================== === ===== ===============================================
 Port                  Dir Width Meaning
@@ -643,7 +661,7 @@ Port                  Dir Width Meaning
 ``clk``, ``rst``      in  1     mem clock and reset
 ``start``             in  1     one-cycle pulse: a start written by the SoC
 ``link``              in  1     the test crossing is up, low ends a test
-``dec_reset``         in  1     ``rst_dec`` synchronized into mem
+``dec_reset``         in  1     dec reset synchronized into mem
 ``hold``              out 1     hold the store's crossings and arbiter
 ``owner``             out 1     the engine drives the command port
 ``ctrl_idle``         in  1     the controller's ``idle``
@@ -665,7 +683,8 @@ Port                  Dir Width Meaning
 (bit 102 busy, 103 done, 104 pass, 105 ended, 108:106 phase), the count, the
 address and the mask as the registers give them, and ``valid`` in bit 109.
 After ``rst`` it is all zero. ``test_result`` of ``ks_field_store`` is this
-vector, and ``test_start`` and ``test_link`` are ``start`` and ``link``.
+vector, and ``test_start``, ``test_link`` and ``test_dec_reset`` are
+``start``, ``link`` and ``dec_reset``.
 
 Note that the address phase reaches rows 1 to 2048 and banks 1 and 2
 regardless of A, so an SDRAM model that flags rows beyond the field store's
@@ -704,6 +723,7 @@ Port                  Dir Width     Meaning
 ``store_error``       out 4
 ``test_start``        in  1         mem, a start of the SDRAM test
 ``test_link``         in  1         mem, the test crossing is up
+``test_dec_reset``    in  1         mem, the dec reset, synchronized
 ``test_result``       out 110       mem, the engine's ``result``
 ``cke`` to ``dq_in``  --  --        the controller's SDRAM ports, passed through
 ===================== === ========= ============================================
@@ -908,7 +928,21 @@ Check                   Result
 ``fs-netlist``          138,668 read words in order and equal on the netlist,
                         and the netlist without the EBR output register is
                         caught
+``fs-memtest-good``     the SDRAM test passes on a good memory, busy from the
+                        start, ``store_ready`` low during the test and back
+                        after it, a second start ends a later test in phase 1
+``fs-memtest-dq17``     data line 17 stuck low: phase 1 fails with 64 failing
+                        reads, address 0 and mask 0x20000
+``fs-memtest-dqm1``     DQM line of device 1 stuck low: phase 3 fails with one
+                        failing read and mask 0xFFFFFFFF00000000
+``fs-memtest-negative`` the stuck data line run against the good-memory
+                        expectation fails
 ======================= =====================================================
+
+``fs-memtest`` runs ``tb/field_store/tb_sdram_test.sv``, a short self-check of
+the engine with a plain SDRAM model that checks no command timing. The
+engine's own testbench with planted board faults and the top-level SDRAM test
+scenarios are separate.
 
 The full write FIFO, four-channel refresh-under-load and three-streams
 interleaving cases are left to the independent testbench.

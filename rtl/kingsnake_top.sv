@@ -201,7 +201,7 @@ module kingsnake_top #(
     // command register in cycle 0 passes two output stages and the I/O
     // register, is taken by the SDRAM at 3.5, and at CAS latency 3 its first
     // word is captured at 7 and reaches dq_in through two input stages at 9.
-    logic         sdram_ready, mem_test_start, mem_test_link;
+    logic         sdram_ready, mem_test_start, mem_test_link, mem_test_dec_reset;
     logic [109:0] mem_test_result;
 
     ks_field_store #(.ACTIVE_LINES(ACTIVE_LINES), .READ_CAPTURE(9)) field_store (
@@ -212,7 +212,8 @@ module kingsnake_top #(
         .rd_req_buffer(rd_req_buffer), .rd_req_line(rd_req_line), .rd_req_half(rd_req_half),
         .rd_valid(rd_valid), .rd_data(rd_data), .rd_ready(rd_ready),
         .store_ready(store_ready), .store_error(store_error), .sdram_ready(sdram_ready),
-        .test_start(mem_test_start), .test_link(mem_test_link), .test_result(mem_test_result),
+        .test_start(mem_test_start), .test_link(mem_test_link),
+        .test_dec_reset(mem_test_dec_reset), .test_result(mem_test_result),
         .cke(mem_cke), .cs_n(mem_cs_n), .ras_n(mem_ras_n), .cas_n(mem_cas_n), .we_n(mem_we_n),
         .ba(mem_ba), .a(mem_a), .dqm(mem_dqm),
         .dq_out(mem_dq_out), .dq_drive(mem_dq_drive), .dq_in(mem_dq_in)
@@ -307,6 +308,7 @@ module kingsnake_top #(
         .dec_cfg_embedded_enable(dec_cfg_embedded_enable),
         .clk_mem(clk_mem), .rst_mem(rst_mem_local[1]), .sdram_ready(sdram_ready),
         .mem_test_start(mem_test_start), .mem_test_link(mem_test_link),
+        .mem_test_dec_reset(mem_test_dec_reset),
         .mem_test_result(mem_test_result),
         .clk_byte(clk_byte), .rst_byte(rst_byte_local[7]),
         .port_running(port_running), .port_idle(port_idle), .stat_underrun(stat_underrun),

@@ -35,6 +35,7 @@ module ks_control #(
     input  logic        sdram_ready,
     output logic        mem_test_start,
     output logic        mem_test_link,
+    output logic        mem_test_dec_reset,
     input  logic [109:0] mem_test_result,
 
     input  logic        clk_byte,
@@ -163,6 +164,7 @@ module ks_control #(
     ks_mem_test_sync mem_test (
         .clk_ref(clk_ref), .rst_ref(rst_ref), .ref_start(test_start), .ref_result(test_result),
         .clk_mem(clk_mem), .rst_mem(rst_mem), .mem_start(mem_test_start), .mem_link(mem_test_link),
+        .dec_reset(rst_dec), .mem_dec_reset(mem_test_dec_reset),
         .mem_result(mem_test_result)
     );
 

@@ -32,6 +32,7 @@ module ks_field_store #(
 
     input  logic         test_start,
     input  logic         test_link,
+    input  logic         test_dec_reset,
     output logic [109:0] test_result,
 
     output logic         cke,
@@ -88,18 +89,16 @@ module ks_field_store #(
     );
 
     // SDRAM test engine
-    logic                 dec_reset_mem, test_hold, test_owner;
+    logic                 test_hold, test_owner;
     logic                 test_req_valid, test_req_write;
     logic [1:0]           test_req_bank, test_wr_mask;
     logic [11:0]          test_req_row;
     logic [TAG_WIDTH-1:0] test_req_tag;
     logic [63:0]          test_wr_data;
 
-    ks_sync dec_reset_sync (.clk(clk_mem), .clear(1'b0), .d(rst_dec), .q(dec_reset_mem));
-
     ks_sdram_test #(.ACTIVE_LINES(ACTIVE_LINES)) test (
         .clk(clk_mem), .rst(rst_mem),
-        .start(test_start), .link(test_link), .dec_reset(dec_reset_mem),
+        .start(test_start), .link(test_link), .dec_reset(test_dec_reset),
         .hold(test_hold), .owner(test_owner), .ctrl_idle(ctrl_idle),
         .req_valid(test_req_valid), .req_ready(req_ready), .req_write(test_req_write),
         .req_bank(test_req_bank), .req_row(test_req_row), .req_tag(test_req_tag),
@@ -110,11 +109,17 @@ module ks_field_store #(
     );
 
     // A test holds the mem side of every crossing and the arbiter in reset,
-    // as a mem reset does, but leaves the controller running.
-    logic store_reset;
+    // as a mem reset does, but leaves the controller running. The held reset
+    // reaches each crossing's ready logic in the same cycle, so every crossing
+    // and the arbiter get a flip-flop copy of their own, placed beside them.
+    // One copy for all took up to 2.3 ns of routing out of context, and a
+    // global buffer made nextpnr stop while routing.
+    logic [16:0] store_reset;
 
-    always_ff @(posedge clk_mem)
-        store_reset <= rst_mem || test_hold;
+    for (genvar i = 0; i < 17; i++) begin : g_store_reset
+        (* keep *) always_ff @(posedge clk_mem)
+            store_reset[i] <= rst_mem || test_hold;
+    end
 
     // command port: the engine while it owns it, else the arbiter
     logic                 arb_req_valid, arb_req_write;
@@ -184,14 +189,14 @@ module ks_field_store #(
         ks_cdc_fifo #(.WIDTH(64), .DEPTH_LOG2(9), .OUTPUT_REGISTER(1)) write_fifo (
             .wr_clk(clk_dec), .wr_rst(rst_dec), .wr_en(data_push), .wr_data(data_in),
             .wr_full(), .wr_free(data_free), .wr_ready(data_ready),
-            .rd_clk(clk_mem), .rd_rst(store_reset), .rd_en(write_pop[c]), .rd_data(write_head[c]),
+            .rd_clk(clk_mem), .rd_rst(store_reset[4*c]), .rd_en(write_pop[c]), .rd_data(write_head[c]),
             .rd_empty(), .rd_count(write_count[c]), .rd_ready(write_ready_mem[c])
         );
 
         ks_cdc_fifo #(.WIDTH(DESC_WIDTH), .DEPTH_LOG2(4)) desc_fifo (
             .wr_clk(clk_dec), .wr_rst(rst_dec), .wr_en(desc_push), .wr_data(desc_in),
             .wr_full(desc_full), .wr_free(), .wr_ready(desc_ready),
-            .rd_clk(clk_mem), .rd_rst(store_reset), .rd_en(desc_pop[c]), .rd_data(desc_head[c]),
+            .rd_clk(clk_mem), .rd_rst(store_reset[4*c+1]), .rd_en(desc_pop[c]), .rd_data(desc_head[c]),
             .rd_empty(desc_empty[c]), .rd_count(), .rd_ready(desc_ready_mem[c])
         );
 
@@ -199,12 +204,12 @@ module ks_field_store #(
             .wr_clk(clk_dec), .wr_rst(rst_dec), .wr_en(request_push),
             .wr_data({rd_req_half[c], rd_req_line[9*c +: 9], rd_req_buffer[2*c +: 2]}),
             .wr_full(request_full), .wr_free(), .wr_ready(request_ready),
-            .rd_clk(clk_mem), .rd_rst(store_reset), .rd_en(request_pop[c]), .rd_data(request_head[c]),
+            .rd_clk(clk_mem), .rd_rst(store_reset[4*c+2]), .rd_en(request_pop[c]), .rd_data(request_head[c]),
             .rd_empty(request_empty[c]), .rd_count(), .rd_ready(request_ready_mem[c])
         );
 
         ks_cdc_fifo #(.WIDTH(64), .DEPTH_LOG2(9), .OUTPUT_REGISTER(1)) read_fifo (
-            .wr_clk(clk_mem), .wr_rst(store_reset), .wr_en(return_push[c]), .wr_data(return_word),
+            .wr_clk(clk_mem), .wr_rst(store_reset[4*c+3]), .wr_en(return_push[c]), .wr_data(return_word),
             .wr_full(), .wr_free(return_free[c]), .wr_ready(return_ready_mem[c]),
             .rd_clk(clk_dec), .rd_rst(rst_dec), .rd_en(return_pop), .rd_data(rd_data[64*c +: 64]),
             .rd_empty(return_empty), .rd_count(), .rd_ready(return_ready)
@@ -413,7 +418,7 @@ module ks_field_store #(
     end
 
     always_ff @(posedge clk_mem) begin
-        if (store_reset) begin
+        if (store_reset[16]) begin
             choice_valid <= 1'b0;
             choice_write <= 1'b0;
             choice_channel <= '0;

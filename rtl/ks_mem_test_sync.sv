@@ -10,6 +10,8 @@ module ks_mem_test_sync (
     input  logic         rst_mem,
     output logic         mem_start,
     output logic         mem_link,
+    input  logic         dec_reset,
+    output logic         mem_dec_reset,
     input  logic [109:0] mem_result
 );
 
@@ -32,6 +34,10 @@ module ks_mem_test_sync (
     );
 
     assign mem_link = mem_ready;
+
+    // Bring the dec reset into mem from a copy without a global buffer, so
+    // the synchronizer is fed straight from a flip-flop.
+    ks_sync dec_reset_sync (.clk(clk_mem), .clear(1'b0), .d(dec_reset), .q(mem_dec_reset));
 
     // Start request toggle and its answer. A start waits in ref until the
     // crossing is up and the previous start has been answered, so two

@@ -23,12 +23,16 @@ module ks_sdram_test #(
 
     input  logic         wr_take,
     input  logic         wr_first,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [11:0]  wr_tag,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic [63:0]  wr_data,
     output logic [1:0]   wr_mask,
 
     input  logic         rd_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [11:0]  rd_tag,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [63:0]  rd_data,
 
     output logic [109:0] result
@@ -65,9 +69,9 @@ module ks_sdram_test #(
         return n[6] ? ~one : one;
     endfunction
 
-    // address-phase value of test-set index i
-    function automatic logic [63:0] set_value(input logic [4:0] index);
-        return {8{3'b000, index + 5'd1}};
+    // address-phase value of the word at address w
+    function automatic logic [63:0] set_value(input logic [21:0] address);
+        return {10'h296, address, 10'h169, address};
     endfunction
 
     // bank and row of test row t
@@ -87,29 +91,16 @@ module ks_sdram_test #(
         return index <= 5'd8 ? 4'd0 : 4'(index - 5'd8);
     endfunction
 
-    // Index of the test-set word at a column of test row t, bit 5 set when
-    // the column holds no test-set word.
-    function automatic logic [5:0] set_index(input logic [3:0] t, input logic [7:0] column);
-        logic [5:0] index;
-        index = 6'h20;
-        if (t != 4'd0) begin
-            if (column == 8'd0)
-                index = 6'(t) + 6'd8;
-        end else if (column == 8'd0) begin
-            index = 6'd0;
-        end else begin
-            for (int b = 0; b < 8; b++)
-                if (column == 8'd1 << b)
-                    index = 6'(b + 1);
-        end
-        return index;
+    // column of test-set index j within its row
+    function automatic logic [7:0] column_of_index(input logic [4:0] index);
+        return (index == 5'd0 || index > 5'd8) ? 8'd0 : 8'd1 << (index - 5'd1);
     endfunction
 
     // control
     logic [2:0]  state;
     logic [2:0]  phase;
     logic        busy, done, pass, ended, valid;
-    logic        idle_q, stop;
+    logic        idle_q, stop, drained, clear_results;
     logic [1:0]  guard;
 
     // issue position
@@ -124,14 +115,26 @@ module ks_sdram_test #(
 
     // compare results
     logic [15:0] errors;
+    logic        failed;
     logic [21:0] first_address;
     logic [63:0] fail_mask;
-    logic        pipe_busy, drained, next_phase;
-
-    assign stop = busy && (start || !link || dec_reset);
+    logic        pipe_busy;
 
     always_ff @(posedge clk)
         idle_q <= ctrl_idle;
+
+    // Register the end causes. A test that is already idle ignores one
+    // that is a cycle late.
+    logic stop_cause;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            stop_cause <= 1'b0;
+        else
+            stop_cause <= busy && (start || !link || dec_reset);
+    end
+
+    assign stop = stop_cause && busy;
 
     // next burst of each phase, loaded into the request registers
     logic        next_write;
@@ -235,14 +238,22 @@ module ks_sdram_test #(
         endcase
     end
 
-    // The generators restart at the first burst of each array pass. The
-    // previous pass is of the other kind, so none of its words are in flight.
+    // The generators restart a cycle after the first burst of each array
+    // pass is loaded. The previous pass is of the other kind, so none of
+    // its words are in flight.
     logic write_restart, read_restart;
 
-    assign write_restart = state == S_RUN && phase == 3'd4 && bank == 2'd0 && row == 12'd0
-                           && !pass_number[0] && (!req_valid || req_ready);
-    assign read_restart = state == S_RUN && phase == 3'd4 && bank == 2'd0 && row == 12'd0
-                          && pass_number[0] && (!req_valid || req_ready);
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            write_restart <= 1'b0;
+            read_restart <= 1'b0;
+        end else begin
+            write_restart <= state == S_RUN && phase == 3'd4 && bank == 2'd0 && row == 12'd0
+                             && !pass_number[0] && (!req_valid || req_ready);
+            read_restart <= state == S_RUN && phase == 3'd4 && bank == 2'd0 && row == 12'd0
+                            && pass_number[0] && (!req_valid || req_ready);
+        end
+    end
 
     // sequence
     always_ff @(posedge clk) begin
@@ -342,7 +353,7 @@ module ks_sdram_test #(
                             guard <= 2'd3;
                         end
                         if (drained) begin
-                            if (errors != 16'd0) begin
+                            if (failed) begin
                                 state <= S_GIVE;
                             end else if (phase == 3'd4) begin
                                 state <= S_GIVE;
@@ -386,17 +397,14 @@ module ks_sdram_test #(
         end
     end
 
-    // Write words: the column and the array sequence are registered in the
-    // cycle of the take, and the word leaves in the next, two cycles after
-    // the take as the controller expects.
-    logic [63:0] write_random;
-    logic        take_q;
-    logic [7:0]  take_column, next_column;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [11:0] take_tag;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [63:0] take_random;
-    logic [5:0]  take_index;
+    // Write words. A take and its burst's constants are registered first,
+    // with no more than a multiplexer behind the controller's flip-flops,
+    // and the word is made from those registers in the next cycle, two
+    // cycles after the take as the controller expects.
+    logic [63:0] write_random, take_random, take_walking;
+    logic        take_q, take_change, take_fill, take_device, take_complement, take_select;
+    logic [7:0]  take_column, next_column, take_column_j;
+    logic [13:0] take_place;
     logic [7:0]  column_of_take;
 
     assign column_of_take = wr_first ? 8'd0 : next_column;
@@ -415,17 +423,26 @@ module ks_sdram_test #(
             else if (wr_take && owner && phase == 3'd4)
                 write_random <= xorshift(write_random);
         end
-        take_tag <= wr_tag;
         take_column <= column_of_take;
-        take_index <= set_index(wr_tag[3:0], column_of_take);
         take_random <= write_random;
+        take_walking <= walking(wr_tag[6:0]);
+        take_place <= test_row(wr_tag[3:0]);
+        take_column_j <= column_of_index(wr_tag[8:4]);
+        take_change <= wr_tag[11:10] == K_CHANGE;
+
+        // The word to complement is found from the previous take's registers
+        // after the first word of a burst, to keep the compare off the
+        // controller's flip-flops.
+        if (wr_first)
+            take_select <= wr_tag[11:10] == K_CHANGE && (wr_tag[8:4] == 5'd0 || wr_tag[8:4] > 5'd8);
+        else
+            take_select <= take_change && next_column == take_column_j;
+        take_fill <= wr_tag[11:10] == K_FILL;
+        take_device <= wr_tag[2];
+        take_complement <= wr_tag[0];
     end
 
     // word of each phase
-    logic        take_selected;
-
-    assign take_selected = !take_index[5] && take_index[4:0] == take_tag[8:4];
-
     always_ff @(posedge clk) begin
         if (rst) begin
             wr_data <= '0;
@@ -433,53 +450,60 @@ module ks_sdram_test #(
         end else if (take_q) begin
             case (phase)
                 3'd1: begin
-                    wr_data <= walking(take_tag[6:0]);
+                    wr_data <= take_walking;
                     wr_mask <= 2'b00;
                 end
                 3'd2: begin
-                    wr_data <= take_index[5] ? 64'd0 : set_value(take_index[4:0])
-                               ^ {64{take_selected && take_tag[11:10] == K_CHANGE}};
+                    wr_data <= set_value({take_place, take_column}) ^ {64{take_select}};
                     wr_mask <= 2'b00;
                 end
                 3'd3: begin
-                    if (take_tag[11:10] == K_FILL) begin
+                    if (take_fill) begin
                         wr_data <= 64'd0;
                         wr_mask <= 2'b00;
                     end else begin
                         wr_data <= '1;
-                        wr_mask <= take_column != 8'd0 ? 2'b11 : (take_tag[2] ? 2'b10 : 2'b01);
+                        wr_mask <= take_column != 8'd0 ? 2'b11 : (take_device ? 2'b10 : 2'b01);
                     end
                 end
                 default: begin
-                    wr_data <= take_random ^ {64{take_tag[0]}};
+                    wr_data <= take_random ^ {64{take_complement}};
                     wr_mask <= 2'b00;
                 end
             endcase
         end
     end
 
-    // Read words: register the word with its column, tag and array place
-    logic        read_q;
-    logic [7:0]  read_column, column_count;
-    logic [11:0] array_row, read_row;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [11:0] read_tag;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [1:0]  array_bank, read_bank;
-    logic [63:0] read_word, read_random, read_sequence;
-    logic [5:0]  read_index;
-    logic [13:0] read_place;
+    // Read words: registered as they arrive, then placed by local counters
+    logic        read_q, place_q;
+    logic [7:0]  column_count, place_column, place_column_j;
+    logic [8:0]  read_tag;
+    logic [11:0] array_row, place_row;
+    logic [1:0]  array_bank, place_bank;
+    logic [63:0] read_word, place_word, place_random, read_sequence;
+    logic [13:0] place_test_row;
+    logic        place_in_row, place_is_j, place_device, place_complement;
+    logic [63:0] place_walking;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            read_q <= 1'b0;
+        else
+            read_q <= rd_valid && owner;
+        read_tag <= rd_tag[8:0];
+        read_word <= rd_data;
+    end
 
     always_ff @(posedge clk) begin
         if (rst || state == S_TAKE) begin
-            read_q <= 1'b0;
+            place_q <= 1'b0;
             column_count <= '0;
             array_bank <= '0;
             array_row <= '0;
             read_sequence <= SEED;
         end else begin
-            read_q <= rd_valid && owner;
-            if (rd_valid && owner) begin
+            place_q <= read_q;
+            if (read_q) begin
                 column_count <= column_count == 8'(BURST - 1) ? 8'd0 : column_count + 1'b1;
                 if (phase == 3'd4 && column_count == 8'(BURST - 1)) begin
                     array_bank <= array_bank + 1'b1;
@@ -491,54 +515,61 @@ module ks_sdram_test #(
                 array_bank <= '0;
                 array_row <= '0;
                 read_sequence <= SEED;
-            end else if (rd_valid && owner && phase == 3'd4) begin
+            end else if (read_q && phase == 3'd4) begin
                 read_sequence <= xorshift(read_sequence);
             end
         end
-        read_column <= column_count;
-        read_index <= set_index(rd_tag[3:0], column_count);
-        read_place <= test_row(rd_tag[3:0]);
-        read_tag <= rd_tag;
-        read_word <= rd_data;
-        read_random <= read_sequence;
-        read_bank <= array_bank;
-        read_row <= array_row;
+        place_column <= column_count;
+        place_word <= read_word;
+        place_random <= read_sequence;
+        place_bank <= array_bank;
+        place_row <= array_row;
+        place_test_row <= test_row(read_tag[3:0]);
+        place_column_j <= column_of_index(read_tag[8:4]);
+        place_is_j <= read_tag[3:0] == row_of_index(read_tag[8:4]);
+        place_in_row <= read_tag[3:0] == 4'd0;
+        place_walking <= walking(read_tag[6:0]);
+        place_device <= read_tag[2];
+        place_complement <= read_tag[0];
     end
 
     // expected word, compare enable and word address
-    logic        check_q;
+    logic        check_q, column_zero, column_power;
     logic [63:0] check_word, check_expected;
     logic [21:0] check_address;
+
+    assign column_zero = place_column == 8'd0;
+    assign column_power = (place_column & (place_column - 8'd1)) == 8'd0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             check_q <= 1'b0;
         end else begin
             case (phase)
-                3'd1: check_q <= read_q && read_column == 8'd0;
-                3'd2: check_q <= read_q && !read_index[5];
-                3'd3: check_q <= read_q && read_column == 8'd0;
-                default: check_q <= read_q;
+                3'd1: check_q <= place_q && column_zero;
+                3'd2: check_q <= place_q && (column_zero || (place_in_row && column_power));
+                3'd3: check_q <= place_q && column_zero;
+                default: check_q <= place_q;
             endcase
         end
-        check_word <= read_word;
+        check_word <= place_word;
         case (phase)
             3'd1: begin
-                check_expected <= walking(read_tag[6:0]);
+                check_expected <= place_walking;
                 check_address <= '0;
             end
             3'd2: begin
-                check_expected <= set_value(read_index[4:0])
-                                  ^ {64{read_index[4:0] == read_tag[8:4]}};
-                check_address <= {read_place, read_column};
+                check_expected <= set_value({place_test_row, place_column})
+                                  ^ {64{place_is_j && place_column == place_column_j}};
+                check_address <= {place_test_row, place_column};
             end
             3'd3: begin
-                check_expected <= read_tag[2] ? 64'h0000_0000_FFFF_FFFF : 64'hFFFF_FFFF_0000_0000;
+                check_expected <= place_device ? 64'h0000_0000_FFFF_FFFF : 64'hFFFF_FFFF_0000_0000;
                 check_address <= '0;
             end
             default: begin
-                check_expected <= read_random ^ {64{read_tag[0]}};
-                check_address <= {read_bank, read_row, read_column};
+                check_expected <= place_random ^ {64{place_complement}};
+                check_address <= {place_bank, place_row, place_column};
             end
         endcase
     end
@@ -569,20 +600,39 @@ module ks_sdram_test #(
         fail_address <= reduce_address;
     end
 
-    assign pipe_busy = read_q || check_q || differ_q || reduce_q || fail_q;
-    assign drained = state == S_DRAIN && !req_valid && guard == 2'd0 && idle_q && !pipe_busy;
-    assign next_phase = drained && !stop && errors == 16'd0 && phase != 3'd4;
+    assign pipe_busy = read_q || place_q || check_q || differ_q || reduce_q || fail_q;
+
+    // The drain conditions hold once reached, so they are judged a cycle
+    // late from a register. A stale value after leaving S_DRAIN is never
+    // used, because the next S_DRAIN starts after at least one S_RUN cycle.
+    always_ff @(posedge clk) begin
+        if (rst)
+            drained <= 1'b0;
+        else
+            drained <= state == S_DRAIN && !req_valid && guard == 2'd0 && idle_q && !pipe_busy;
+    end
+
+    // clear the phase results a cycle after a start or a phase change
+    always_ff @(posedge clk) begin
+        if (rst)
+            clear_results <= 1'b1;
+        else
+            clear_results <= (state == S_IDLE && start)
+                             || (state == S_DRAIN && drained && !stop && !failed && phase != 3'd4);
+    end
 
     // count, first address and mask of the phase, frozen once a test ends
     always_ff @(posedge clk) begin
-        if (rst || state == S_TAKE || next_phase) begin
+        if (rst || clear_results) begin
             errors <= '0;
+            failed <= 1'b0;
             first_address <= '0;
             fail_mask <= '0;
         end else if (fail_q && busy && !ended && !stop) begin
             if (errors != 16'hFFFF)
                 errors <= errors + 1'b1;
-            if (errors == 16'd0)
+            failed <= 1'b1;
+            if (!failed)
                 first_address <= fail_address;
             fail_mask <= fail_mask | fail_difference;
         end

@@ -36,7 +36,7 @@ module control_x_tb;
         .dec_cfg_valid(dec_cfg_valid), .dec_cfg_ch_enable(dec_cfg_ch_enable),
         .dec_cfg_pattern_enable(dec_cfg_pattern_enable), .dec_cfg_pattern_kind(dec_cfg_pattern_kind),
         .clk_mem(clk_mem), .rst_mem(rst_mem), .sdram_ready(1'b0),
-        .mem_test_start(), .mem_test_link(), .mem_test_result(110'd0),
+        .mem_test_start(), .mem_test_link(), .mem_test_dec_reset(), .mem_test_result(110'd0),
         .clk_byte(clk_byte), .rst_byte(rst_byte),
         .port_running(2'b0), .port_idle(2'b11), .stat_underrun(4'b0), .stat_frame_sent(4'b0),
         .stat_frame_dropped(4'b0), .stat_packet_sent(2'b0), .stat_packet_abandoned(2'b0),

@@ -22,6 +22,9 @@ module tb_sdram_test;
     logic [255:0] rd_data;
     logic         test_start = 1'b0, test_link = 1'b0;
     logic [109:0] test_result;
+    logic         dec_reset_mem;
+
+    ks_sync dec_reset_sync (.clk(clk_mem), .clear(1'b0), .d(rst_dec), .q(dec_reset_mem));
 
     logic        cke, cs_n, ras_n, cas_n, we_n, dq_drive;
     logic [1:0]  ba, dqm;
@@ -34,7 +37,8 @@ module tb_sdram_test;
         .rd_req_valid('0), .rd_req_ready(rd_req_ready), .rd_req_buffer('0), .rd_req_line('0),
         .rd_req_half('0), .rd_valid(rd_valid), .rd_data(rd_data), .rd_ready('1),
         .store_ready(store_ready), .store_error(store_error), .sdram_ready(),
-        .test_start(test_start), .test_link(test_link), .test_result(test_result),
+        .test_start(test_start), .test_link(test_link), .test_dec_reset(dec_reset_mem),
+        .test_result(test_result),
         .cke(cke), .cs_n(cs_n), .ras_n(ras_n), .cas_n(cas_n), .we_n(we_n),
         .ba(ba), .a(a), .dqm(dqm), .dq_out(dq_out), .dq_drive(dq_drive), .dq_in(dq_in)
     );

@@ -62,7 +62,7 @@ module unit_field_store_top #(
         .rd_req_buffer(rd_req_buffer), .rd_req_line(rd_req_line), .rd_req_half(rd_req_half),
         .rd_valid(rd_valid), .rd_data(rd_data), .rd_ready(rd_ready),
         .store_ready(store_ready), .store_error(store_error), .sdram_ready(),
-        .test_start(1'b0), .test_link(1'b0), .test_result(),
+        .test_start(1'b0), .test_link(1'b0), .test_dec_reset(1'b0), .test_result(),
         .cke(cke), .cs_n(cs_n), .ras_n(ras_n), .cas_n(cas_n), .we_n(we_n),
         .ba(ba), .a(a), .dqm(dqm), .dq_out(dq_out), .dq_drive(dq_drive), .dq_in(dq_in)
     );
