@@ -950,8 +950,10 @@ interleaving cases are left to the independent testbench.
 Known issues
 ------------
 
-Out of context, clk_mem reaches 180 MHz on seeds 1 and 3 but not on seeds 2
-and 4 (169 and 176 MHz). The worst paths there are the controller's ACTIVE
-decision into its bank counters and the full test of a read data FIFO into
-its EBR. The real rate of 135 MHz is met on every seed with 25 % or more to
-spare.
+Out of context, with the SDRAM test engine, clk_mem reaches 177.1 to
+179.8 MHz on seeds 1 to 4 and misses the 180 MHz target on all four by up to
+1.6 %. The same run of the field store without the engine gave 181.3,
+187.9, 176.8 and 175.9 MHz. The worst paths are a write FIFO's read enable
+into its EBR (seeds 1 and 3), the arbiter's read choice (seed 2) and the
+engine's burst position (seed 4). The real rate of 135 MHz is met on every
+seed with 31 % or more to spare.

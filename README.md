@@ -211,7 +211,9 @@ keeps them visible in every run without failing CI or the release.
     5-word bursts and leaves out initialization. `make release` runs them
     and lists both models with their planted faults in its report.
 20. The field store alone out of context reaches 179.5 MHz on mem against the
-    180 MHz that a third above 135 MHz asks (seed 23).
+    180 MHz that a third above 135 MHz asks (seed 23). With the SDRAM test
+    engine it reaches 177.1 to 179.8 MHz on seeds 1 to 4, where the same run
+    without the engine gave 175.9 to 187.9 MHz (`runs/sdram_test_ooc.md`).
 21. A byte reset ends the frame in progress with no frame end on the lanes,
     and an sclk reset drops the rest of the interrupted frame, as specified.
     A packet lost to a byte reset is counted in neither packet counter.
