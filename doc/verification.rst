@@ -970,6 +970,9 @@ Target                   Contents                                               
 ``fs_unit``,             field store bench with a simple SDRAM model, its netlist     V9
 ``fs_netlist``,          with ``PDPW16KD``, and its four-state run, each with a case
 ``fs_xcheck``            that must fail
+``fs_memtest``           SDRAM test engine self-check: a good memory passes, a stuck    V9
+                         data line and a stuck DQM line are reported as specified,
+                         and the stuck data line must fail the pass check
 ``netlist_prims``        ``DP16KD``, ``PDPW16KD`` and ``MULT18X18D`` models against
                          the RTL they are mapped from by the flow's own synthesis
                          script, every memory and multiplier shape of the design
