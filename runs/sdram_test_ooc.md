@@ -82,7 +82,12 @@ row counter enable (seed 4, 5.57 ns).
 | Flip-flops | 3,039 | 4,369 |
 | DP16KD | 16 | 16 |
 
-The unit's budget is 5,500 LUTs and 24 EBR. `make synth` of the whole design
+The unit's budget is 5,500 LUTs and 24 EBR. The control block, which gains
+the test crossing and the registers 0x0050-0x005F, was synthesized alone
+before and after (`synth_ecp5 -top ks_control`, no place and route): 2,951
+against 2,850 LUT4, 790 against 561 PFUMX and 2,681 against 3,160
+flip-flops. Its LUT mapping moves with any change of the read multiplexer,
+so the drop says nothing about the registers' own cost. `make synth` of the whole design
 with the engine reports 58,132 LUT4 (69.5 %) and 49,552 flip-flops.
 
 ## Not checked
