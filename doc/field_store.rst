@@ -597,15 +597,20 @@ Result crossing
 mem to ref through one pair of reset bridges. The start is a request toggle
 with its answer, so a start written while mem is in reset is taken once mem
 is released and the bridges are up. The result is one held word, refreshed
-in every status round, and carries the answer toggle of the last start that
-mem took and a valid bit that mem sets at a start and clears while the link
-is down, that is after its own reset and during a ref reset. The register side copies a round only when it is valid and its answer
-matches the last start sent, so a result that mem made before a start, or the
-cleared result after a mem reset, never replaces the register side's own. On
-a start write the register side sets busy and clears the rest of its copy at
-once, unless its copy is already busy, so a read straight after the start
-shows busy 1. A read of ``MEM_TEST_STATUS`` copies this result into the
-register file's result shadow.
+in every status round. It carries the answer toggle of the last start that
+mem took and a valid bit, which mem sets at a start and clears while the
+link is down, that is after its own reset and during a ref reset.
+
+The register side copies a round only while the link is up, and only when
+it is valid and its answer matches the last start sent. A result that mem
+made before a start, or the cleared result after a mem reset, therefore
+never replaces the register side's own. The link test is needed because a
+mem reset clears the answer of a round in flight, which can complete that
+round with a word held before the reset. On a start write the register side
+sets busy and clears the rest of its copy at once, unless its copy is
+already busy, so a read straight after the start shows busy 1. A read of
+``MEM_TEST_STATUS`` copies this result into the register file's result
+shadow.
 
 Duration
 ~~~~~~~~
@@ -632,14 +637,14 @@ started before the SDRAM is initialized waits up to ``INIT_CYCLES`` more
 bus fault ends after about 0.3 ms. With the testbenches' A = 8, R = 64 and
 the array phase takes 163,840 cycles, about 278,000 for the whole test.
 
-The self-check ``fs_memtest`` measures the time from the start pulse to the
-fall of busy, with an SDRAM model that keeps the controller's timing:
+The self-check ``fs_memtest`` measures the time from the start pulse in mem
+to the fall of busy, with an SDRAM model that keeps the controller's timing:
 
 ================ ================ ================
 A                Measured cycles  At 135 MHz
 ================ ================ ================
-8                277,496          2.06 ms
-360              7,546,536        55.90 ms
+8                277,482          2.06 ms
+360              7,546,522        55.90 ms
 ================ ================ ================
 
 The run at A = 360 is the same bench built with ``-DTEST_LINES=360``, which
@@ -928,15 +933,23 @@ Check                   Result
 ``fs-netlist``          138,668 read words in order and equal on the netlist,
                         and the netlist without the EBR output register is
                         caught
-``fs-memtest-good``     the SDRAM test passes on a good memory, busy from the
-                        start, ``store_ready`` low during the test and back
-                        after it, a second start ends a later test in phase 1
+``fs-memtest-good``     started through ``ks_mem_test_sync``: the SDRAM test
+                        passes on a good memory, busy on the register side at
+                        once, ``store_ready`` low during the test and back
+                        after it, the register side's result equal to the
+                        engine's, a second start ends a test in phase 1, a mem
+                        reset at 12 phases of the result loop ends a test
+                        there and the ended result stays, and a start written
+                        during a mem reset runs after it
 ``fs-memtest-dq17``     data line 17 stuck low: phase 1 fails with 64 failing
                         reads, address 0 and mask 0x20000
 ``fs-memtest-dqm1``     DQM line of device 1 stuck low: phase 3 fails with one
                         failing read and mask 0xFFFFFFFF00000000
 ``fs-memtest-negative`` the stuck data line run against the good-memory
                         expectation fails
+``fs-memtest-link-``    a copy of ``ks_mem_test_sync`` that takes result
+``negative``            rounds while the link is down fails the mem reset
+                        cases
 ======================= =====================================================
 
 ``fs-memtest`` runs ``tb/field_store/tb_sdram_test.sv``, a short self-check of

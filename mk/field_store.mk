@@ -162,7 +162,7 @@ fs_memtest:
 	@rm -f $(BUILD)/results/fs_memtest.result
 	@echo "fs_memtest: building"
 	@if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 \
-	      --top-module tb_sdram_test -Mdir $(FS_MEMTEST)/obj tb/field_store/tb_sdram_test.sv $(FS_SOURCES) \
+	      --top-module tb_sdram_test -Mdir $(FS_MEMTEST)/obj tb/field_store/tb_sdram_test.sv $(FS_SOURCES) rtl/ks_mem_test_sync.sv \
 	      > $(FS_MEMTEST)/build.log 2>&1; then \
 	  for run in good:pass: dq17:dq17:+dq17 dqm1:dqm1:+dqm1; do \
 	    name=$${run%%:*}; rest=$${run#*:}; outcome=$${rest%%:*}; fault=$${rest#*:}; \
@@ -178,6 +178,21 @@ fs_memtest:
 	  then echo "fs-memtest-negative pass the stuck data line fails the pass check"; \
 	  else echo "fs-memtest-negative fail the stuck data line passed the pass check"; fi >> $(BUILD)/results/fs_memtest.result; \
 	else echo "fs-memtest fail does not build, see $(FS_MEMTEST)/build.log" > $(BUILD)/results/fs_memtest.result; fi
+	@echo "fs_memtest: planted, the register side takes result rounds while the link is down"
+	@sed -e 's/snapshot_new <= round_done && ref_ready;/snapshot_new <= round_done;/' \
+	     -e 's/snapshot_new && ref_up && snapshot/snapshot_new \&\& snapshot/' \
+	     rtl/ks_mem_test_sync.sv > $(FS_MEMTEST)/ks_mem_test_sync.sv
+	@if [ "$$(grep -c 'ref_up && snapshot\|round_done && ref_ready' $(FS_MEMTEST)/ks_mem_test_sync.sv)" != 0 ]; then \
+	  echo "fs-memtest-link-negative fail the fault could not be planted"; \
+	elif ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 \
+	      --top-module tb_sdram_test -Mdir $(FS_MEMTEST)/planted_obj tb/field_store/tb_sdram_test.sv $(FS_SOURCES) \
+	      $(FS_MEMTEST)/ks_mem_test_sync.sv > $(FS_MEMTEST)/planted_build.log 2>&1; then \
+	  echo "fs-memtest-link-negative fail the planted copy does not build"; \
+	else timeout 300 $(FS_MEMTEST)/planted_obj/Vtb_sdram_test > $(FS_MEMTEST)/planted.log 2>&1; \
+	  if grep -q "tb_sdram_test: [0-9]* checks, [1-9][0-9]* failed" $(FS_MEMTEST)/planted.log; \
+	  then echo "fs-memtest-link-negative pass a stale round after a mem reset is caught"; \
+	  else echo "fs-memtest-link-negative fail a stale round after a mem reset went unseen"; fi; \
+	fi >> $(BUILD)/results/fs_memtest.result
 	@cat $(BUILD)/results/fs_memtest.result
 
 TEST_TARGETS += fs_memtest

@@ -135,13 +135,15 @@ module ks_mem_test_sync (
             snapshot_new <= 1'b0;
             link_was <= 1'b0;
         end else begin
-            snapshot_new <= round_done && !ref_clear;
+            snapshot_new <= round_done && ref_ready;
             link_was <= ref_up;
         end
     end
 
-    // Take a round only if mem has answered the last start sent and has
-    // run a test since its own reset. A start shows busy at once, and a lost
+    // Take a round only while the link is up, and only if mem has answered
+    // the last start sent and has run a test since its own reset. A mem
+    // reset clears the answer of a round in flight, which can complete that
+    // round with a word held before the reset, so the link test is needed. A start shows busy at once, and a lost
     // link turns a busy result into one that ended before it finished.
     always_ff @(posedge clk_ref) begin
         if (rst_ref) begin
@@ -149,7 +151,8 @@ module ks_mem_test_sync (
         end else if (ref_start) begin
             if (!ref_result[102])
                 ref_result <= {7'b000_0001, 102'd0};
-        end else if (snapshot_new && snapshot[109] && snapshot[110] == start_request && !start_pending) begin
+        end else if (snapshot_new && ref_up && snapshot[109] && snapshot[110] == start_request
+                     && !start_pending) begin
             ref_result <= snapshot[108:0];
         end else if (link_was && !ref_up && ref_result[102]) begin
             ref_result[105:102] <= 4'b1010;

@@ -12,19 +12,25 @@ module tb_sdram_test;
     localparam int BURST = 160;
     localparam int INIT_CYCLES = 400;
 
-    logic clk_dec = 1'b0, clk_mem = 1'b0;
-    logic rst_dec = 1'b1, rst_mem = 1'b1;
+    logic clk_ref = 1'b0, clk_dec = 1'b0, clk_mem = 1'b0;
+    logic rst_ref = 1'b1, rst_dec = 1'b1, rst_mem = 1'b1;
 
+    always #18.519 clk_ref = !clk_ref;
     always #6.173 clk_dec = !clk_dec;
     always #3.7037 clk_mem = !clk_mem;
 
     logic [3:0]   rd_req_ready, rd_valid, store_ready, store_error;
     logic [255:0] rd_data;
-    logic         test_start = 1'b0, test_link = 1'b0;
+    logic         test_start, test_link, dec_reset_mem;
     logic [109:0] test_result;
-    logic         dec_reset_mem;
+    logic         ref_start = 1'b0;
+    logic [108:0] ref_result;
 
-    ks_sync dec_reset_sync (.clk(clk_mem), .clear(1'b0), .d(rst_dec), .q(dec_reset_mem));
+    ks_mem_test_sync crossing (
+        .clk_ref(clk_ref), .rst_ref(rst_ref), .ref_start(ref_start), .ref_result(ref_result),
+        .clk_mem(clk_mem), .rst_mem(rst_mem), .mem_start(test_start), .mem_link(test_link),
+        .dec_reset(rst_dec), .mem_dec_reset(dec_reset_mem), .mem_result(test_result)
+    );
 
     logic        cke, cs_n, ras_n, cas_n, we_n, dq_drive;
     logic [1:0]  ba, dqm;
@@ -142,22 +148,32 @@ module tb_sdram_test;
         if (busy && !store_ready[0])
             store_fell = 1'b1;
 
+    // start over I2C as the register file does, one ref cycle
+    task automatic start_test();
+        @(posedge clk_ref);
+        ref_start <= 1'b1;
+        @(posedge clk_ref);
+        ref_start <= 1'b0;
+        @(posedge clk_ref);
+    endtask
+
+    always @(posedge clk_mem)
+        if (test_start)
+            started = cycle;
+
     initial begin
         $display("tb_sdram_test: reset, then wait for the store");
         repeat (20) @(posedge clk_mem);
+        rst_ref = 1'b0;
         rst_mem = 1'b0;
         rst_dec = 1'b0;
-        test_link = 1'b1;
         wait (store_ready == 4'hF);
+        repeat (50) @(posedge clk_ref);
 
         $display("tb_sdram_test: start the test");
-        @(posedge clk_mem);
-        test_start <= 1'b1;
-        started = cycle;
-        @(posedge clk_mem);
-        test_start <= 1'b0;
-        @(posedge clk_mem);
-        check(busy && !done, "busy after the start");
+        start_test();
+        check(ref_result[102] && !ref_result[103], "busy on the register side at once");
+        wait (busy);
         wait (!busy);
         finished = cycle;
         $display("tb_sdram_test: ended after %0d mem cycles: status %b, count %0d, address %h, mask %h",
@@ -176,19 +192,52 @@ module tb_sdram_test;
         check(store_fell, "store_ready low during the test");
         wait (store_ready == 4'hF);
         $display("tb_sdram_test: store ready again %0d mem cycles after the end", cycle - finished);
+        wait (!ref_result[102]);
+        repeat (10) @(posedge clk_ref);
+        check(ref_result == test_result[108:0], "register side holds the engine's result");
 
         $display("tb_sdram_test: start, then end it with a second start");
-        @(posedge clk_mem);
-        test_start <= 1'b1;
-        @(posedge clk_mem);
-        test_start <= 1'b0;
+        start_test();
         repeat (5000) @(posedge clk_mem);
-        test_start <= 1'b1;
-        @(posedge clk_mem);
-        test_start <= 1'b0;
+        start_test();
         wait (!busy);
         check(done && !pass && ended && phase == 3'd1, "second start ends the test in phase 1");
         wait (store_ready == 4'hF);
+        wait (!ref_result[102]);
+        repeat (10) @(posedge clk_ref);
+        check(ref_result == test_result[108:0], "register side holds the ended result");
+
+        // Step the reset through the phase of the result loop, because a
+        // round in flight at the reset completes only at some phases.
+        for (int k = 0; k < 12; k++) begin
+            $display("tb_sdram_test: start, then reset mem during the test, offset %0d", k);
+            start_test();
+            repeat (5000 + 3 * k) @(posedge clk_mem);
+            rst_mem = 1'b1;
+            repeat (20) @(posedge clk_mem);
+            rst_mem = 1'b0;
+            wait (!ref_result[102]);
+            check(ref_result[105:102] == 4'b1010 && ref_result[108:106] == 3'd1,
+                  "mem reset ends the test on the register side in phase 1");
+            wait (store_ready == 4'hF);
+            repeat (200) @(posedge clk_ref);
+            check(ref_result[105:102] == 4'b1010, "ended result kept after mem comes back");
+        end
+
+        $display("tb_sdram_test: start while mem is in reset, end it with a second start");
+        rst_mem = 1'b1;
+        repeat (20) @(posedge clk_mem);
+        start_test();
+        check(ref_result[102], "busy while mem is in reset");
+        rst_mem = 1'b0;
+        wait (busy);
+        repeat (5000) @(posedge clk_mem);
+        start_test();
+        wait (!busy);
+        wait (!ref_result[102]);
+        repeat (10) @(posedge clk_ref);
+        check(ref_result[105:102] == 4'b1010 && ref_result == test_result[108:0],
+              "start held over a mem reset runs and a second start ends it");
 
         $display("tb_sdram_test: %0d checks, %0d failed", checks, errors);
         $finish;
