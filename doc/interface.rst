@@ -195,7 +195,7 @@ Address         Registers                      Domain of the contents
                 status and packet counter
 0x0300-0x030F   channel c at 0x0300 + 4 c:     byte
                 open-VC drop counter
-0x0400-0x041F   channel c at 0x0400 + 8 c:     dec
+0x0400-0x043F   channel c at 0x0400 + 0x10 c:  dec
                 ADC input check
 =============== ============================== ================================
 
@@ -526,14 +526,17 @@ ADC input check
 ~~~~~~~~~~~~~~~
 
 Each channel keeps, since the last read of its set, which bits of its ADC
-were seen high and which were seen low, and its lowest and highest sample.
-With a camera connected every bit toggles, so a bit missing from one mask
-points at a stuck bit or at two shorted bits, and the extremes show clipping
-and offset before the gain loop compensates them. The check takes every
+were seen high and which were seen low, which pairs of neighbouring bits were
+seen unequal, and its lowest and highest sample. With a camera connected
+every bit toggles and every neighbouring pair differs now and then, so a bit
+missing from the high or low mask points at a stuck bit, a pair missing from
+the unequal mask points at two neighbouring bits shorted together (a solder
+bridge at the ADC's data pins), and the extremes show clipping and offset
+before the gain loop compensates them. The check takes every
 sample at the clamp input, before any decode stage, and does not change the
 decode path.
 
-Channel c (0 to 3) has its set at 0x0400 + 8 c.
+Channel c (0 to 3) has its set at 0x0400 + 0x10 c.
 
 ======= ===================== ====== ======= =================================
 Offset  Name                  Access Reset   Bits
@@ -548,12 +551,16 @@ Offset  Name                  Access Reset   Bits
 0x06    ``ADC_MAX``           R      0x00    1:0 bits 9:8 of the highest
                                              sample
 0x07                                 0x00    7:0 bits 7:0
+0x08    ``ADC_SEEN_SPLIT``    R      0x00    0 bits 8 and 9 seen unequal
+0x09                                 0x00    i: bits i and i+1 seen unequal
+                                             (i from 0 to 7)
 ======= ===================== ====== ======= =================================
 
-A read of offset 0x00 moves the channel's set into its shadow and empties the
-set in the same cycle; reads of 0x01 to 0x07 return the shadow without
-moving. Read the eight bytes in one transfer, in order. An empty set reads
-0x000 in both masks, 0x3FF as the lowest and 0x000 as the highest sample. No
+Offsets 0x0A to 0x0F read 0. A read of offset 0x00 moves the channel's set
+into its shadow and empties the set in the same cycle; reads of 0x01 to 0x09
+return the shadow without moving. Read the ten bytes in one transfer, in
+order. An empty set reads 0 in the three masks, 0x3FF as the lowest and 0x000
+as the highest sample. No
 sample is lost or counted twice between two reads: dec empties its own set in
 the cycle it copies it into each status round, and the register side merges
 every round into the set that a read moves. A set read less than one status
