@@ -39,6 +39,10 @@ Instance                        From, to     Count Mechanism
                                                    bits
 ``ks_stat_sync`` timestamp_stat dec, ref     1     32-bit timestamp held, one
                                                    event pointer tied off
+``ks_stat_sync`` adc_stat       dec, ref     1     160 bits of ADC input check
+                                                   held, cleared in dec at each
+                                                   copy, one event pointer tied
+                                                   off
 ``ks_stat_sync`` mem_stat       mem, ref     1     1 status bit held, one
                                                    event pointer tied off
 ``ks_stat_sync`` byte_stat      byte, ref    1     4 status bits held, 24
@@ -246,6 +250,47 @@ In the place and route of commit 490c318 (seed 23) the crossing check listed
 the timestamp word with 32 endpoints and a worst routed delay of 1.66 ns
 against its bound of 74.07 ns.
 
+ADC input check crossing
+------------------------
+
+``adc_stat`` is a status loop of its own whose status word is the four
+channels' ADC input check sets (*Decode chain*, *ADC input check*). It differs
+from the other status loops in two outputs. ``src_take`` is high in the dec
+cycle in which the held word copies the status, and the channels start new
+sets in that cycle. ``ref_load`` is high in the ref cycle after the word is
+loaded into ``ref_status``, and the register file merges the word into its own
+sets on the edge that ends that cycle. The held word and its load are those of
+every status loop, so the crossing check sorts its 160 endpoints as a held
+word.
+
+The delay from a code at ``adc_code`` to the register side's set follows from
+the loop, with the steps of *Timestamp crossing*. In the worst case the copy
+falls in the cycle in which the code enters the dec set, so the code waits for
+the next round.
+
+================================================= ===================
+Step                                              At most
+================================================= ===================
+code at ``adc_code`` to the new dec set            2 T_dec
+that copy to the next copy (a whole round)         4 T_ref + 3 T_dec
+next copy to its load in ref                       3 T_ref
+load to the merge into the register side's set     T_ref
+**code at adc_code to the register side's set**    **8 T_ref + 5 T_dec
+                                                   = 358 ns**
+================================================= ===================
+
+A read strobe more than 0.36 us (29 samples) after a code is at ``adc_code``
+therefore returns that code, and an earlier one may leave it to the next
+read. No code is lost between reads whatever the delay, because dec empties
+its set only in the cycle that copies it, and the register side empties its
+set only in the edge that moves it into the shadow.
+
+A dec reset raises the source side's request and stops the loop. A round
+copied before the reset is merged if ref loads it before it sees the request,
+and is lost otherwise, together with the dec sets that the reset empties.
+The register side's sets and shadows are registers of the register file and
+are reset only by ``rst_ref``.
+
 Timing bounds
 -------------
 
@@ -311,10 +356,10 @@ the structure of the netlist, not by instance names:
 
 Held-word endpoints are also grouped by the register that holds the word,
 taken from the name of the source net. ``HELD_WORDS`` in the script lists the
-six held words of the design with their clocks: the two lanes of
+seven held words of the design with their clocks: the two lanes of
 ``ks_cfg_sync`` (``control.settings.lane[0].hold`` and ``lane[1].hold``) and
-the status words of ``dec_stat``, ``mem_stat``, ``byte_stat`` and
-``timestamp_stat``. Each listed word must be found in the report with its
+the status words of ``dec_stat``, ``mem_stat``, ``byte_stat``,
+``timestamp_stat`` and ``adc_stat``. Each listed word must be found in the report with its
 clocks, and its worst routed delay must stay below two periods of its
 destination clock, the bound of *Timing bounds*. A held word that is found
 but not listed fails the check, as does a listed one that is missing, so a

@@ -734,6 +734,75 @@ status_carrier     a locked burst was seen within the last 16 lines
 status_signal      a sync was seen within the last 8 lines
 ================== ============================================================
 
+ADC input check (``ks_adc_check``)
+----------------------------------
+
+Each channel has an ADC input check beside its decoder. ``ks_adc_check``
+takes the same ``adc_code`` as ``ks_cgs``, through a register of its own, and
+drives nothing in the chain, so the decode path and its timing are not
+changed. It takes every code from the first cycle after ``rst_dec``, whatever
+the channel's settings and lock state, so the check also runs while the test
+pattern replaces the camera or the channel is disabled.
+
+The check keeps a set of four fields. A code x is added to the set as below.
+
+============= ========================= =========
+Field         After code x              Empty
+============= ========================= =========
+``seen_high`` ``seen_high | x``         0x000
+``seen_low``  ``seen_low | ~x``         0x000
+``lowest``    ``min(lowest, x)``        0x3FF
+``highest``   ``max(highest, x)``       0x000
+============= ========================= =========
+
+The empty values leave every field unchanged, so two sets are merged field by
+field with the same operations, and the merge of the sets of two runs of
+codes is the set of all their codes. A bit that is stuck high never appears in
+``seen_low``, a stuck low bit never in ``seen_high``, and two bits shorted
+together appear only in codes where they are equal, which a camera signal
+soon contradicts.
+
+Status rounds
+~~~~~~~~~~~~~
+
+The four sets reach ref through ``adc_stat``, a status loop of
+``ks_stat_sync`` in the control block (*Clock domain crossings*, *ADC input
+check crossing*). Its held word is 160 bits wide, with channel c in bits
+40 c + 39 to 40 c and the fields in the order of the table from the top.
+
+In the dec cycle in which the loop copies the sets into its held word, the
+loop asserts ``adc_take``, and every channel starts a new set that holds only
+the code it takes in that same cycle. The copied set therefore holds every
+code since the previous copy and none of the codes after it, so each code
+travels in exactly one round.
+
+When ref loads a round, the register file merges the word of each channel
+into that channel's own set on the next ref edge. A read of offset 0x00 of
+channel c moves the register side's set of channel c into its shadow on the
+edge after the read strobe, and in the same edge the set starts again empty,
+or with the round's word if a round is merged on that edge. Reads of offsets
+0x01 to 0x07 return the shadow, and the read of 0x00 returns the byte of the
+set that it moves. Every code is therefore in exactly one read. A code is in
+the register side's set at most 0.36 us after it reaches ``adc_code``, so a
+read strobe that comes later than that returns it.
+
+Resets
+~~~~~~
+
+A dec reset empties the set of every channel at once, and the check takes
+codes again from the first cycle after the reset ends. No round runs until
+the crossing has restarted, and the first round after the restart holds
+every code since the end of the reset. A round that was copied into the held
+word before the reset began reaches the register side if ref loads it before
+it learns of the reset, and is lost otherwise. The register side's set and
+shadow keep their contents through a dec reset.
+
+A ref reset empties the register side's set and shadow. The dec sets are not
+emptied, and no round runs until the crossing has restarted, so the first set
+read after a ref reset can hold codes from before it. The ref domain is reset
+only by the board reset, which resets dec too, so the case does not arise in
+use.
+
 Module ports
 ------------
 
@@ -767,6 +836,23 @@ Port                   Dir Width Meaning
 ``blank``              out 12    current clamp level
 ``gain``               out 16    current gain
 ====================== === ===== ==============================================
+
+``ks_adc_check``
+~~~~~~~~~~~~~~~~
+
+====================== === ===== ==============================================
+Port                   Dir Width Meaning
+====================== === ===== ==============================================
+``adc_code``           in  10    one code every cycle after reset
+``take``               in  1     the status loop copies ``check_set`` in this
+                                 cycle, and a new set starts with this
+                                 cycle's code
+``check_set``          out 40    ``seen_high``, ``seen_low``, ``lowest``,
+                                 ``highest`` from the top, registered
+====================== === ===== ==============================================
+
+The code taken in a cycle enters ``check_set`` two cycles after it is at
+``adc_code``.
 
 ``ks_line_lock``
 ~~~~~~~~~~~~~~~~

@@ -563,9 +563,9 @@ order. An empty set reads 0 in the three masks, 0x3FF as the lowest and 0x000
 as the highest sample. No
 sample is lost or counted twice between two reads: dec empties its own set in
 the cycle it copies it into each status round, and the register side merges
-every round into the set that a read moves. A set read less than one status
-round after a sample may hold the sample in the next read instead (*Clock
-domain crossings* bounds the delay). Samples that dec holds when a dec reset
+every round into the set that a read moves. A read less than 0.36 us after a
+sample may leave the sample to the next read (*Clock domain crossings*, *ADC
+input check crossing*, derives the bound). Samples that dec holds when a dec reset
 starts are lost; the samples that reached the register side stay. A ref
 reset empties the set and the shadow.
 

@@ -1413,6 +1413,64 @@ The block RAM and multiplier models are those of ``tb/prims``, which
 ``netlist_prims`` checks against the RTL in every ``make test``. The smoke run
 is allowed 4 hours.
 
+Build identity
+--------------
+
+``flow/source_id.py`` computes the ``SOURCE_ID`` of *Interface*,
+*Identification and status*. It feeds a SHA-256 hash with the inputs below,
+in this order, and prints the first 32 bits of the digest as eight hex digits.
+
+===== ========================================================================
+Order Input
+===== ========================================================================
+1     every RTL file, in the order of ``flow/rtl.f``
+2     the constraint files, ``constraints/pinplan.csv`` and
+      ``constraints/kingsnake.lpf``
+3     the synthesis script, ``flow/synth.tcl``
+4     the placement script that nextpnr runs before placing,
+      ``flow/floorplan.py``
+5     the settings of ``mk/flow.mk`` that change the image: the top level,
+      the device options of nextpnr, the placer and the options of
+      ``ecppack``
+===== ========================================================================
+
+A file enters the hash as its path in the checkout, its length and its
+content, and a setting as its text, so a renamed file or a byte moved from
+one file to the next also gives another value. The seed is left out, as are
+the tool versions, file dates, the commit, the testbenches and models, the
+documents and ``flow/unit_map.py``, which only reports the placement after
+routing. Two builds of one source with different tool versions therefore read
+one ``SOURCE_ID`` but can differ in their bitstreams.
+
+``make synth`` computes the value and gives it to yosys as
+``-G SOURCE_ID=32'h...`` outside every hashed file. The synthesis stamp takes
+the value as a setting, so synthesis is redone whenever it changes, also when
+only the LPF or a flow setting changed. ``kingsnake_top`` passes the parameter
+to the register file, where a kept wire (``source_id_word``) holds it in the
+netlist. Builds that do not go through the flow, such as the Verilator and
+Icarus testbenches and the netlist smoke build, read 0. The release report
+prints the value beside the seed of the bitstream and its checksum.
+
+``make source-id``, part of ``make test``, writes these checks:
+
+============================ ====================================================
+Check                        Passes when
+============================ ====================================================
+``source-id-repeat``         two computations on the checkout give one value
+``source-id-copy``           a copy of the inputs in another folder gives that
+                             same value
+``source-id-byte``           the copy with one byte of ``rtl/ks_regfile.sv``
+                             changed gives another value
+``source-id-seed``           the value that make computes with ``SEED`` set to
+                             each other seed of the release equals the value with
+                             the committed seed
+``synth-source-id``          ``source_id_word`` in the synthesized netlist equals
+                             the value that the flow computed (a line of
+                             ``make synth``)
+``synth-source-id-negative`` the same comparison against the flow's value with
+                             one bit flipped is refused
+============================ ====================================================
+
 Results
 -------
 
