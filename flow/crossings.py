@@ -31,6 +31,7 @@ HELD_WORDS = {
     "control.mem_stat.hold": ("clk_mem", "clk_ref_27"),
     "control.byte_stat.hold": ("clk_byte", "clk_ref_27"),
     "control.timestamp_stat.hold": ("clk_dec", "clk_ref_27"),
+    "control.adc_stat.hold": ("clk_dec", "clk_ref_27"),
 }
 
 

@@ -22,6 +22,7 @@ rtl/ks_frame_timer.sv
 rtl/ks_test_pattern.sv
 rtl/ks_deinterlacer.sv
 rtl/ks_line_sram.sv
+rtl/ks_adc_check.sv
 rtl/ks_channel.sv
 rtl/ks_sdram_ctrl.sv
 rtl/ks_field_store.sv

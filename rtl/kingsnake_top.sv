@@ -1,7 +1,8 @@
 // Kingsnake top level
 
 module kingsnake_top #(
-    parameter int ACTIVE_LINES = 360
+    parameter int ACTIVE_LINES = 360,
+    parameter logic [31:0] SOURCE_ID = 32'h0
 ) (
     input  logic        clk_ref_27,
     input  logic        rst_n,
@@ -170,6 +171,8 @@ module kingsnake_top #(
     logic [3:0]   status_line_lock, status_carrier, status_signal;
     logic [7:0]   stat_state;
     logic [3:0]   stat_relock, stat_flagged, stat_overrun, stat_underrun;
+    logic         adc_take;
+    logic [159:0] adc_set;
 
     for (genvar c = 0; c < 4; c++) begin : g_channel
         ks_channel #(.ACTIVE_LINES(ACTIVE_LINES)) channel (
@@ -193,7 +196,8 @@ module kingsnake_top #(
             .status_line_lock(status_line_lock[c]), .status_carrier(status_carrier[c]),
             .status_signal(status_signal[c]), .stat_state(stat_state[2*c +: 2]),
             .stat_relock(stat_relock[c]), .stat_flagged(stat_flagged[c]),
-            .stat_overrun(stat_overrun[c]), .stat_underrun(stat_underrun[c])
+            .stat_overrun(stat_overrun[c]), .stat_underrun(stat_underrun[c]),
+            .adc_take(adc_take), .adc_set(adc_set[40*c +: 40])
         );
     end
 
@@ -290,7 +294,7 @@ module kingsnake_top #(
     // I2C, register file and the configuration and status crossings
     logic i2c_sda_drive_low, irq;
 
-    ks_control control (
+    ks_control #(.SOURCE_ID(SOURCE_ID)) control (
         .clk_ref(clk_ref), .rst_ref(rst_ref),
         .i2c_scl(i2c_scl), .i2c_sda_in(i2c_sda), .i2c_sda_drive_low(i2c_sda_drive_low),
         .irq(irq), .status_lock(status_lock), .status_reset(status_reset),
@@ -299,6 +303,7 @@ module kingsnake_top #(
         .status_line_lock(status_line_lock), .status_carrier(status_carrier),
         .status_signal(status_signal), .stat_state(stat_state), .stat_relock(stat_relock),
         .stat_flagged(stat_flagged), .stat_overrun(stat_overrun), .store_error(store_error),
+        .adc_set(adc_set), .adc_take(adc_take),
         .dec_cfg_valid(dec_cfg_valid), .dec_cfg_ch_enable(dec_cfg_ch_enable),
         .dec_cfg_pattern_enable(dec_cfg_pattern_enable),
         .dec_cfg_pattern_kind(dec_cfg_pattern_kind),

@@ -47,8 +47,18 @@ module ks_channel #(
     output logic        stat_relock,
     output logic        stat_flagged,
     output logic        stat_overrun,
-    output logic        stat_underrun
+    output logic        stat_underrun,
+    input  logic        adc_take,
+    output logic [39:0] adc_set
 );
+
+    ks_adc_check adc_check (
+        .clk_dec(clk_dec),
+        .rst_dec(rst_dec),
+        .adc_code(adc_code),
+        .take(adc_take),
+        .check_set(adc_set)
+    );
 
     logic        line_tick, line_locked, pix_valid;
     logic [1:0]  line_kind;

@@ -1,7 +1,8 @@
 // Control block
 
 module ks_control #(
-    parameter logic [1:0] ADDRESS_STRAP = 2'b00
+    parameter logic [1:0] ADDRESS_STRAP = 2'b00,
+    parameter logic [31:0] SOURCE_ID = 32'h0
 ) (
     input  logic        clk_ref,
     input  logic        rst_ref,
@@ -24,6 +25,8 @@ module ks_control #(
     input  logic [3:0]  stat_flagged,
     input  logic [3:0]  stat_overrun,
     input  logic [3:0]  store_error,
+    input  logic [159:0] adc_set,
+    output logic        adc_take,
     output logic        dec_cfg_valid,
     output logic [3:0]  dec_cfg_ch_enable,
     output logic [3:0]  dec_cfg_pattern_enable,
@@ -105,7 +108,8 @@ module ks_control #(
         .src_status({stat_state, status_signal, status_carrier, status_line_lock}),
         .src_event({store_error, stat_overrun, stat_flagged, stat_relock}),
         .clk_ref(clk_ref), .rst_ref(rst_ref),
-        .ref_status(dec_status), .ref_pointer(dec_pointer), .ref_up()
+        .ref_status(dec_status), .ref_pointer(dec_pointer), .ref_up(),
+        .src_take(), .ref_load()
     );
 
     // The timestamp takes a loop of its own, so its word is refreshed
@@ -119,14 +123,32 @@ module ks_control #(
         .src_clk(clk_dec), .src_rst(rst_dec),
         .src_status(timestamp), .src_event(1'b0),
         .clk_ref(clk_ref), .rst_ref(rst_ref),
-        .ref_status(timestamp_word), .ref_pointer(timestamp_pointer), .ref_up()
+        .ref_status(timestamp_word), .ref_pointer(timestamp_pointer), .ref_up(),
+        .src_take(), .ref_load()
+    );
+
+    // ADC input check sets. The channels start new sets in the dec cycle
+    // that copies them, and the register file merges every loaded round.
+    logic [159:0] adc_word;
+    logic adc_load;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [PTR-1:0] adc_pointer;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    ks_stat_sync #(.STATUS_WIDTH(160), .EVENTS(1), .POINTER_BITS(PTR)) adc_stat (
+        .src_clk(clk_dec), .src_rst(rst_dec),
+        .src_status(adc_set), .src_event(1'b0),
+        .clk_ref(clk_ref), .rst_ref(rst_ref),
+        .ref_status(adc_word), .ref_pointer(adc_pointer), .ref_up(),
+        .src_take(adc_take), .ref_load(adc_load)
     );
 
     ks_stat_sync #(.STATUS_WIDTH(1), .EVENTS(1), .POINTER_BITS(PTR)) mem_stat (
         .src_clk(clk_mem), .src_rst(rst_mem),
         .src_status(sdram_ready), .src_event(1'b0),
         .clk_ref(clk_ref), .rst_ref(rst_ref),
-        .ref_status(mem_status), .ref_pointer(mem_pointer), .ref_up()
+        .ref_status(mem_status), .ref_pointer(mem_pointer), .ref_up(),
+        .src_take(), .ref_load()
     );
 
     ks_stat_sync #(.STATUS_WIDTH(4), .EVENTS(24), .POINTER_BITS(PTR)) byte_stat (
@@ -135,7 +157,8 @@ module ks_control #(
         .src_event({stat_vc_dropped, stat_gearbox_overflow, stat_port_underrun, stat_packet_abandoned,
                     stat_packet_sent, stat_frame_dropped, stat_frame_sent, stat_underrun}),
         .clk_ref(clk_ref), .rst_ref(rst_ref),
-        .ref_status(byte_status), .ref_pointer(byte_pointer), .ref_up()
+        .ref_status(byte_status), .ref_pointer(byte_pointer), .ref_up(),
+        .src_take(), .ref_load()
     );
 
     // The gearbox underflow pulse exists only in each port's sclk
@@ -143,14 +166,16 @@ module ks_control #(
         .src_clk(sclk_a), .src_rst(rst_sclk_a),
         .src_status(1'b0), .src_event(stat_gearbox_underflow[0]),
         .clk_ref(clk_ref), .rst_ref(rst_ref),
-        .ref_status(sclk_status[0]), .ref_pointer(sclk_pointer[0]), .ref_up()
+        .ref_status(sclk_status[0]), .ref_pointer(sclk_pointer[0]), .ref_up(),
+        .src_take(), .ref_load()
     );
 
     ks_stat_sync #(.STATUS_WIDTH(1), .EVENTS(1), .POINTER_BITS(PTR)) sclk_b_stat (
         .src_clk(sclk_b), .src_rst(rst_sclk_b),
         .src_status(1'b0), .src_event(stat_gearbox_underflow[1]),
         .clk_ref(clk_ref), .rst_ref(rst_ref),
-        .ref_status(sclk_status[1]), .ref_pointer(sclk_pointer[1]), .ref_up()
+        .ref_status(sclk_status[1]), .ref_pointer(sclk_pointer[1]), .ref_up(),
+        .src_take(), .ref_load()
     );
 
     // registers
@@ -162,7 +187,7 @@ module ks_control #(
     logic [7:0] cfg_t_lpx, cfg_t_hs_prepare, cfg_t_hs_zero, cfg_t_hs_trail, cfg_t_hs_exit;
     logic [7:0] cfg_t_clk_prepare, cfg_t_clk_zero, cfg_t_clk_pre, cfg_t_clk_post, cfg_t_clk_trail;
 
-    ks_regfile #(.ADDRESS_STRAP(ADDRESS_STRAP), .POINTER_BITS(PTR)) registers (
+    ks_regfile #(.ADDRESS_STRAP(ADDRESS_STRAP), .POINTER_BITS(PTR), .SOURCE_ID(SOURCE_ID)) registers (
         .clk_ref(clk_ref), .rst_ref(rst_ref),
         .reg_write(reg_write), .reg_commit(reg_commit), .reg_read(reg_read), .reg_address(reg_address),
         .reg_write_data(reg_write_data), .reg_read_data(reg_read_data),
@@ -170,7 +195,7 @@ module ks_control #(
         .status_line_lock(dec_status[3:0]), .status_carrier(dec_status[7:4]),
         .status_signal(dec_status[11:8]), .status_state(dec_status[19:12]),
         .status_port_running(byte_status[1:0]), .status_port_idle(byte_status[3:2]),
-        .timestamp(timestamp_word),
+        .timestamp(timestamp_word), .adc_word(adc_word), .adc_load(adc_load),
         .event_relock(dec_pointer[0 +: 4*PTR]), .event_no_signal(dec_pointer[4*PTR +: 4*PTR]),
         .event_overrun(dec_pointer[8*PTR +: 4*PTR]), .event_store_error(dec_pointer[12*PTR +: 4*PTR]),
         .event_underrun(byte_pointer[0 +: 4*PTR]), .event_frame_sent(byte_pointer[4*PTR +: 4*PTR]),

@@ -4,7 +4,8 @@ module ks_regfile
     import ks_csi_pkg::*;
 #(
     parameter logic [1:0] ADDRESS_STRAP = 2'b00,
-    parameter int POINTER_BITS = 7
+    parameter int POINTER_BITS = 7,
+    parameter logic [31:0] SOURCE_ID = 32'h0
 ) (
     input  logic        clk_ref,
     input  logic        rst_ref,
@@ -26,6 +27,8 @@ module ks_regfile
     input  logic [1:0]  status_port_running,
     input  logic [1:0]  status_port_idle,
     input  logic [31:0] timestamp,
+    input  logic [159:0] adc_word,
+    input  logic        adc_load,
 
     input  logic [4*POINTER_BITS-1:0]   event_relock,
     input  logic [4*POINTER_BITS-1:0]   event_no_signal,
@@ -247,6 +250,46 @@ module ks_regfile
         else if (reg_read && reg_address == 16'h0044)
             timestamp_shadow <= timestamp[23:0];
     end
+
+    // ADC input check sets, channel c at 0x0400 + 8 c
+    localparam logic [39:0] ADC_EMPTY = {10'h000, 10'h000, 10'h3FF, 10'h000};
+
+    function automatic logic [39:0] adc_merge(input logic [39:0] a, input logic [39:0] b);
+        adc_merge[39:30] = a[39:30] | b[39:30];
+        adc_merge[29:20] = a[29:20] | b[29:20];
+        adc_merge[19:10] = a[19:10] < b[19:10] ? a[19:10] : b[19:10];
+        adc_merge[9:0] = a[9:0] > b[9:0] ? a[9:0] : b[9:0];
+    endfunction
+
+    logic [3:0][39:0] adc_set, adc_shadow;
+    logic adc_hit;
+    logic [1:0] adc_channel;
+    logic [37:0] adc_read_set;
+
+    assign adc_hit = reg_address[15:5] == 11'h020;
+    assign adc_channel = reg_address[4:3];
+
+    // Move the set at a read of offset 0x00. A round loaded in the same
+    // cycle starts the new set, so it is in the next read and no other.
+    always_ff @(posedge clk_ref) begin
+        for (int c = 0; c < 4; c++) begin
+            if (rst_ref) begin
+                adc_set[c] <= ADC_EMPTY;
+                adc_shadow[c] <= ADC_EMPTY;
+            end else if (reg_read && adc_hit && reg_address[2:0] == 3'd0 && adc_channel == 2'(c)) begin
+                adc_shadow[c] <= adc_set[c];
+                adc_set[c] <= adc_load ? adc_word[40*c +: 40] : ADC_EMPTY;
+            end else if (adc_load) begin
+                adc_set[c] <= adc_merge(adc_set[c], adc_word[40*c +: 40]);
+            end
+        end
+    end
+
+    // Keep the build's identity as a named wire, so the flow can read it
+    // back from the netlist.
+    (* keep *) logic [31:0] source_id_word;
+
+    assign source_id_word = SOURCE_ID;
 
     // D-PHY count limits, byte i for register 0x0032 + i. They are flat
     // vectors because Icarus takes no packed array parameters.
@@ -486,12 +529,25 @@ module ks_regfile
 
     always_comb begin
         read_value = 8'h00;
+        adc_read_set = '0;
         if (reg_address[15:7] == 9'h002 && reg_address[4:0] == 5'd0) begin
             read_value = channel_status[channel];
         end else if (reg_address[15:5] == 11'h010 && reg_address[3:0] == 4'd0) begin
             read_value = {6'b0, status_port_idle[reg_address[4]], status_port_running[reg_address[4]]};
         end else if (reg_address[15:5] == 11'h010 && reg_address[3:0] == 4'd1) begin
             read_value = {5'b0, reg_address[4] ? port_errors[5:3] : port_errors[2:0]};
+        end else if (adc_hit) begin
+            adc_read_set = adc_shadow[adc_channel][37:0];
+            case (reg_address[2:0])
+                3'd0: read_value = {6'b0, adc_set[adc_channel][39:38]};
+                3'd1: read_value = adc_read_set[37:30];
+                3'd2: read_value = {6'b0, adc_read_set[29:28]};
+                3'd3: read_value = adc_read_set[27:20];
+                3'd4: read_value = {6'b0, adc_read_set[19:18]};
+                3'd5: read_value = adc_read_set[17:10];
+                3'd6: read_value = {6'b0, adc_read_set[9:8]};
+                default: read_value = adc_read_set[7:0];
+            endcase
         end else begin
             case (reg_address)
                 16'h0000: read_value = 8'h4B;
@@ -499,6 +555,10 @@ module ks_regfile
                 16'h0002: read_value = 8'h01;
                 16'h0003: read_value = 8'h02;
                 16'h0004: read_value = {6'b0, ADDRESS_STRAP};
+                16'h0005: read_value = source_id_word[31:24];
+                16'h0006: read_value = source_id_word[23:16];
+                16'h0007: read_value = source_id_word[15:8];
+                16'h0008: read_value = source_id_word[7:0];
                 16'h0010: read_value = {5'b0, status_lock};
                 16'h0011: read_value = {3'b0, status_reset};
                 16'h0012: read_value = {3'b0, soft_reset};

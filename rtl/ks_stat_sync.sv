@@ -14,7 +14,9 @@ module ks_stat_sync #(
     input  logic                           rst_ref,
     output logic [STATUS_WIDTH-1:0]        ref_status,
     output logic [EVENTS*POINTER_BITS-1:0] ref_pointer,
-    output logic                           ref_up
+    output logic                           ref_up,
+    output logic                           src_take,
+    output logic                           ref_load
 );
 
     // reset handshake
@@ -58,13 +60,19 @@ module ks_stat_sync #(
             ref_status <= hold;
     end
 
+    // mark the cycle after a load
+    always_ff @(posedge clk_ref)
+        ref_load <= ref_ready && busy && answer_at_ref == request;
+
     ks_sync request_sync (.clk(src_clk), .clear(!src_sample), .d(request), .q(request_at_src));
     ks_sync answer_sync (.clk(clk_ref), .clear(!ref_sample), .d(answer), .q(answer_at_ref));
+
+    assign src_take = src_ready && request_at_src != answer;
 
     always_ff @(posedge src_clk) begin
         if (src_clear)
             answer <= 1'b0;
-        else if (src_ready && request_at_src != answer) begin
+        else if (src_take) begin
             hold <= src_status;
             answer <= request_at_src;
         end
