@@ -76,6 +76,11 @@ synth: $(SYNTH)/$(TOP).json
 	else echo "synth-pack fail see $(SYNTH)/pack.log"; fi >> $(RESULTS)/synth.result
 	@python3 flow/report.py resources --report $(SYNTH)/pack.json --table $(SYNTH)/resources.txt >> $(RESULTS)/synth.result
 	@python3 flow/report.py clocks --log $(SYNTH)/pack.log >> $(RESULTS)/synth.result
+	@python3 flow/source_id.py --netlist $(SYNTH)/$(TOP).json --expect "$(SOURCE_ID)" >> $(RESULTS)/synth.result || true
+	@flipped=$$(printf '%08x' $$(( 0x$(SOURCE_ID) ^ 1 )) 2> /dev/null); \
+	if [ -n "$$flipped" ] && [ -f $(SYNTH)/$(TOP).json ] && ! python3 flow/source_id.py --netlist $(SYNTH)/$(TOP).json --expect "$$flipped" > /dev/null; \
+	then echo "synth-source-id-negative pass the netlist is refused against 0x$$flipped"; \
+	else echo "synth-source-id-negative fail the netlist was accepted against 0x$$flipped"; fi >> $(RESULTS)/synth.result
 	@echo '{"utilization": {}}' > $(SYNTH)/empty.json
 	@if python3 flow/report.py resources --report $(SYNTH)/empty.json | grep -q " fail "; \
 	then echo "synth-report-negative pass an empty report is refused"; \
@@ -84,6 +89,49 @@ synth: $(SYNTH)/$(TOP).json
 	@test ! -f $(SYNTH)/resources.txt || cat $(SYNTH)/resources.txt
 
 TEST_TARGETS += synth
+
+# Build identity, a hash of everything that shapes the image but the seed
+PACK := ecppack --compress
+SOURCE_ID_INPUTS = $(RTL_FILES) constraints/pinplan.csv $(LPF) flow/synth.tcl $(FLOORPLAN)
+SOURCE_ID_SETTINGS = --setting "top $(TOP)" --setting "$(NEXTPNR)" --setting "placer $(PLACER)" --setting "$(PACK)"
+SOURCE_ID = $(shell python3 flow/source_id.py $(SOURCE_ID_SETTINGS) $(SOURCE_ID_INPUTS))
+SOURCE_ID_CHECK := $(FLOW)/source_id
+
+.PHONY: source-id source-id-value
+source-id-value:
+	@echo "$(SOURCE_ID)"
+
+# Same source, a copy elsewhere, one changed byte and every seed
+source-id:
+	@mkdir -p $(RESULTS) $(SOURCE_ID_CHECK)
+	@rm -rf $(SOURCE_ID_CHECK)/copy $(RESULTS)/source_id.result
+	@echo "source-id: hashing $(words $(SOURCE_ID_INPUTS)) files twice"
+	@first=$$(python3 flow/source_id.py $(SOURCE_ID_SETTINGS) $(SOURCE_ID_INPUTS)); \
+	second=$$(python3 flow/source_id.py $(SOURCE_ID_SETTINGS) $(SOURCE_ID_INPUTS)); \
+	if echo "$$first" | grep -qx '[0-9a-f]\{8\}' && [ "$$first" = "$$second" ]; \
+	then echo "source-id-repeat pass 0x$$first twice"; \
+	else echo "source-id-repeat fail gave '$$first' and '$$second'"; fi >> $(RESULTS)/source_id.result
+	@echo "source-id: a copy of the inputs, then one byte changed"
+	@mkdir -p $(SOURCE_ID_CHECK)/copy && cp --parents $(SOURCE_ID_INPUTS) $(SOURCE_ID_CHECK)/copy/
+	@copied=$$(python3 flow/source_id.py --root $(SOURCE_ID_CHECK)/copy $(SOURCE_ID_SETTINGS) $(SOURCE_ID_INPUTS)); \
+	if [ -n "$$copied" ] && [ "$$copied" = "$(SOURCE_ID)" ]; \
+	then echo "source-id-copy pass 0x$$copied in $(SOURCE_ID_CHECK)/copy"; \
+	else echo "source-id-copy fail 0x$$copied in the copy against 0x$(SOURCE_ID)"; fi >> $(RESULTS)/source_id.result
+	@printf 'X' | dd of=$(SOURCE_ID_CHECK)/copy/rtl/ks_regfile.sv bs=1 seek=100 count=1 conv=notrunc 2> /dev/null
+	@changed=$$(python3 flow/source_id.py --root $(SOURCE_ID_CHECK)/copy $(SOURCE_ID_SETTINGS) $(SOURCE_ID_INPUTS)); \
+	bytes=$$(cmp -l rtl/ks_regfile.sv $(SOURCE_ID_CHECK)/copy/rtl/ks_regfile.sv | wc -l); \
+	if [ "$$bytes" = 1 ] && echo "$$changed" | grep -qx '[0-9a-f]\{8\}' && [ "$$changed" != "$(SOURCE_ID)" ]; \
+	then echo "source-id-byte pass one byte of rtl/ks_regfile.sv changed gives 0x$$changed"; \
+	else echo "source-id-byte fail $$bytes bytes changed gave '$$changed'"; fi >> $(RESULTS)/source_id.result
+	@echo "source-id: seeds $(SEED) $(OTHER_SEEDS)"
+	@values=$$(for seed in $(SEED) $(OTHER_SEEDS); do $(MAKE) --no-print-directory -s source-id-value SEED=$$seed; done); \
+	if [ "$$(echo "$$values" | sort -u | wc -l)" = 1 ] && [ "$$(echo "$$values" | head -1)" = "$(SOURCE_ID)" ] \
+	   && [ "$$(echo "$$values" | wc -l)" = "$(words $(SEED) $(OTHER_SEEDS))" ]; \
+	then echo "source-id-seed pass 0x$(SOURCE_ID) with each of seeds $(SEED) $(OTHER_SEEDS)"; \
+	else echo "source-id-seed fail gave $$(echo $$values)"; fi >> $(RESULTS)/source_id.result
+	@cat $(RESULTS)/source_id.result
+
+TEST_TARGETS += source-id
 
 # Clock and reset bench in both simulators, and a build with a wrong
 # expectation that must fail
@@ -125,16 +173,21 @@ PLACER := static
 RTL_FILES := $(shell cat $(RTL_LIST))
 
 $(SYNTH)/inputs.stamp: stamp-check
-	@$(STAMP) $@ --stage synthesis --setting "top $(TOP)" --setting "$$(yosys -V)" $(RTL_FILES) $(RTL_LIST) flow/synth.tcl
+	@$(STAMP) $@ --stage synthesis --setting "top $(TOP)" --setting "$$(yosys -V)" --setting "SOURCE_ID $(SOURCE_ID)" \
+	    $(RTL_FILES) $(RTL_LIST) flow/synth.tcl
 
 # Synthesis for both synth and pnr, run only when its stamp changes. A failed
 # or stopped run leaves no netlist, so the next make runs it again.
 $(SYNTH)/$(TOP).json: $(SYNTH)/inputs.stamp
 	@mkdir -p $(SYNTH)
 	@rm -f $@
-	@echo "synth: yosys on $$(wc -l < $(RTL_LIST)) files"
-	@TOP=$(TOP) OUT=$(SYNTH) RTL_LIST=$(RTL_LIST) PARAMS="" timeout 2400 yosys -q -l $(SYNTH)/yosys.log \
-	    -c flow/synth.tcl > /dev/null 2>&1 || { rm -f $@; echo "synth: yosys failed, see $(SYNTH)/yosys.log"; }
+	@rm -f $(SYNTH)/source_id.txt
+	@echo "synth: yosys on $$(wc -l < $(RTL_LIST)) files, SOURCE_ID 0x$(SOURCE_ID)"
+	@if echo "$(SOURCE_ID)" | grep -qx '[0-9a-f]\{8\}'; then \
+	  TOP=$(TOP) OUT=$(SYNTH) RTL_LIST=$(RTL_LIST) PARAMS="-G SOURCE_ID=32'h$(SOURCE_ID)" timeout 2400 yosys -q \
+	    -l $(SYNTH)/yosys.log -c flow/synth.tcl > /dev/null 2>&1 || { rm -f $@; echo "synth: yosys failed, see $(SYNTH)/yosys.log"; }; \
+	else echo "synth: flow/source_id.py gave no value, synthesis not run"; fi
+	@test ! -f $@ || echo "$(SOURCE_ID)" > $(SYNTH)/source_id.txt
 
 FLOORPLAN := flow/floorplan.py
 
@@ -173,7 +226,8 @@ pnr: $(SYNTH)/$(TOP).json
 	    || echo "pnr-crossings-negative fail see the lines above" >> $(PNR)/pnr.result
 	@cat $(PNR)/crossings.txt
 	@echo "pnr: bitstream from seed $(SEED)"
-	@ecppack --compress $(PNR)/seed_$(SEED)/$(TOP).config $(PNR)/$(TOP).bit && ls -l $(PNR)/$(TOP).bit
+	@rm -f $(PNR)/bitstream_seed.txt
+	@$(PACK) $(PNR)/seed_$(SEED)/$(TOP).config $(PNR)/$(TOP).bit && ls -l $(PNR)/$(TOP).bit && echo $(SEED) > $(PNR)/bitstream_seed.txt
 	@echo "pnr: placement picture"
 	@python3 flow/svg_png.py $(PNR)/seed_$(SEED)/placed.svg $(PNR)/placed.png
 	@test ! -f $(PNR)/seed_$(SEED)/unit_map.csv || \

@@ -261,13 +261,17 @@ module ks_regfile
         adc_merge[9:0] = a[9:0] > b[9:0] ? a[9:0] : b[9:0];
     endfunction
 
-    logic [3:0][39:0] adc_set, adc_shadow;
+    logic [39:0] adc_set [4], adc_shadow [4];
     logic adc_hit;
     logic [1:0] adc_channel;
-    logic [37:0] adc_read_set;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [39:0] adc_read_set, adc_read_shadow;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign adc_hit = reg_address[15:5] == 11'h020;
     assign adc_channel = reg_address[4:3];
+    assign adc_read_set = adc_set[adc_channel];
+    assign adc_read_shadow = adc_shadow[adc_channel];
 
     // Move the set at a read of offset 0x00. A round loaded in the same
     // cycle starts the new set, so it is in the next read and no other.
@@ -529,7 +533,6 @@ module ks_regfile
 
     always_comb begin
         read_value = 8'h00;
-        adc_read_set = '0;
         if (reg_address[15:7] == 9'h002 && reg_address[4:0] == 5'd0) begin
             read_value = channel_status[channel];
         end else if (reg_address[15:5] == 11'h010 && reg_address[3:0] == 4'd0) begin
@@ -537,16 +540,15 @@ module ks_regfile
         end else if (reg_address[15:5] == 11'h010 && reg_address[3:0] == 4'd1) begin
             read_value = {5'b0, reg_address[4] ? port_errors[5:3] : port_errors[2:0]};
         end else if (adc_hit) begin
-            adc_read_set = adc_shadow[adc_channel][37:0];
             case (reg_address[2:0])
-                3'd0: read_value = {6'b0, adc_set[adc_channel][39:38]};
-                3'd1: read_value = adc_read_set[37:30];
-                3'd2: read_value = {6'b0, adc_read_set[29:28]};
-                3'd3: read_value = adc_read_set[27:20];
-                3'd4: read_value = {6'b0, adc_read_set[19:18]};
-                3'd5: read_value = adc_read_set[17:10];
-                3'd6: read_value = {6'b0, adc_read_set[9:8]};
-                default: read_value = adc_read_set[7:0];
+                3'd0: read_value = {6'b0, adc_read_set[39:38]};
+                3'd1: read_value = adc_read_shadow[37:30];
+                3'd2: read_value = {6'b0, adc_read_shadow[29:28]};
+                3'd3: read_value = adc_read_shadow[27:20];
+                3'd4: read_value = {6'b0, adc_read_shadow[19:18]};
+                3'd5: read_value = adc_read_shadow[17:10];
+                3'd6: read_value = {6'b0, adc_read_shadow[9:8]};
+                default: read_value = adc_read_shadow[7:0];
             endcase
         end else begin
             case (reg_address)
