@@ -14,6 +14,14 @@ TEST_TARGETS += control_block
 control_block:
 	@tb/control/run_control.sh
 
+# ADC input check sets read over I2C against every code driven, with clips
+# placed around each read strobe and a dec reset between two reads
+TEST_TARGETS += control_adc_check
+
+.PHONY: control_adc_check
+control_adc_check:
+	@tb/control/run_adc_check.sh
+
 # Live timestamp reads across every carry and a dec reset, with the bench
 # driving the dec-side counter of ks_control
 TEST_TARGETS += control_timestamp
