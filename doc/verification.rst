@@ -891,6 +891,18 @@ Target                   Contents                                               
                          (``control_timestamp_carry``). Five planted faults
                          (forwarding, shadow, wrap, valid, spike filter) and a
                          four-state run with its own fault
+``control_adc_check``    four ``ks_adc_check`` beside ``ks_control``, 61 reads of all R25
+                         four sets in one 32-byte transfer on two seeds. Each set
+                         must be the set of one run of the codes driven, starting
+                         where the last read's run ended and holding every code
+                         older than 358 ns at the strobe. Both clips of each
+                         channel fall at random within 0.6 us before to 0.15 us
+                         after the expected strobe, and a dec reset falls between
+                         two reads, after which a run from before the reset may
+                         be cut. Planted faults: a new set without the code of
+                         the copy cycle, a set never emptied, a read that drops a
+                         round loaded in its own cycle, the code of the last
+                         reset cycle taken
 ``control_fifo``         ``ks_cdc_fifo`` at depths 2 and 5, with and without the      R7
                          output register and on the ``PDPW16KD`` model, 12 seeds
                          of random clocks and resets on both sides, three planted
@@ -1089,8 +1101,8 @@ Release runs
 
 ``make release`` runs every test target together with the release targets
 below, then ``scripts/release_report.py`` writes
-``build/release/report.md``. The report holds the bitstream's SHA-256, the
-timing of each seed, the resources after packing, the crossing table of the
+``build/release/report.md``. The report holds the bitstream's SHA-256 beside
+its seed and ``SOURCE_ID``, the timing of each seed, the resources after packing, the crossing table of the
 committed seed and every result line, with listed misses marked. It fails when
 a part is missing, when a check fails that is not a listed miss, or when the
 tree has uncommitted changes to tracked files. The requirements ask for these

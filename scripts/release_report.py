@@ -80,14 +80,21 @@ def main():
         lines.append("The tree had uncommitted changes to tracked files, so this is not a release run.")
         complete = False
 
-    # bitstream checksum
+    # bitstream checksum, its seed and the build identity of its netlist
     bitstream = args.build / "flow" / "pnr" / "kingsnake_top.bit"
+    seed_file = args.build / "flow" / "pnr" / "bitstream_seed.txt"
+    source_file = args.build / "flow" / "synth" / "source_id.txt"
     lines += ["## Bitstream", ""]
-    if bitstream.exists():
+    seed = seed_file.read_text().strip() if seed_file.exists() else ""
+    source_id = source_file.read_text().strip() if source_file.exists() else ""
+    if bitstream.exists() and seed and source_id:
         digest = hashlib.sha256(bitstream.read_bytes()).hexdigest()
-        lines.append(f"`kingsnake_top.bit`, {bitstream.stat().st_size} bytes, SHA-256 `{digest}`")
+        lines.append(f"`kingsnake_top.bit`, seed {seed}, SOURCE_ID `0x{source_id}`, "
+                     f"{bitstream.stat().st_size} bytes, SHA-256 `{digest}`")
     else:
-        lines.append("missing: no bitstream")
+        for path, present in ((bitstream, bitstream.exists()), (seed_file, seed), (source_file, source_id)):
+            if not present:
+                lines.append(f"missing: {path}")
         complete = False
 
     pnr = args.build / "flow" / "pnr"
