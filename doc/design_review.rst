@@ -625,6 +625,29 @@ clean clone, added cases X7 to X14.
      - low
      - The release 1.1 stop at reset stays as specified.
      - no test beyond the release 1.1 ones (``unit_csi_port`` reset cases)
+   * - R25
+     - A read of the ADC input check answers from the last status word, up to
+       about 300 ns old, and its clear reaches dec through a synchronizer
+       later still, so about 50 samples fall in neither read. A single clip
+       or the only high of a bit can be lost.
+     - medium
+     - Dec empties each channel's set in the cycle that copies it into the
+       held word of ``adc_stat``, the register file merges every round into
+       its own set, and a read of offset 0x00 moves that set into the shadow
+       and empties it on one edge (*Decode chain*, *ADC input check*).
+     - ``control_adc_check``: single-sample clips within 0.6 us of every
+       read strobe on both seeds, each read one run of codes, four planted
+       faults caught. No top-level test yet.
+   * - R26
+     - With the seed in ``SOURCE_ID`` each seed needs its own synthesis, and
+       a changed constant moves the control block's mapping by up to about
+       1,100 LUT4, so the four seeds no longer stand for one image.
+     - medium
+     - ``flow/source_id.py`` hashes the RTL, constraints and flow settings
+       without the seed, and make gives the value to yosys as a top-level
+       parameter (*Verification*, *Build identity*).
+     - ``source-id-repeat``, ``-copy``, ``-byte``, ``-seed``,
+       ``synth-source-id`` and its negative
    * - X7
      - The ROM table generator broke the tie between the two equal centre
        taps of the half-sample luma phase by the order that ``np.argsort``
