@@ -762,6 +762,10 @@ codes is the set of all their codes. A bit that is stuck high never appears in
 together appear only in codes where they are equal, which a camera signal
 soon contradicts.
 
+Synthesized alone, one check maps to 34 LUT4, 10 carry cells and 51
+flip-flops. Its longest path is a 10-bit compare followed by the select into
+the set registers.
+
 Status rounds
 ~~~~~~~~~~~~~
 
