@@ -1476,6 +1476,9 @@ Check                        Passes when
 ``source-id-seed``           the value that make computes with ``SEED`` set to
                              each other seed of the release equals the value with
                              the committed seed
+``source-id-stamp``          the synthesis stamp of a build folder of its own is
+                             kept when made again and rewritten when ``SOURCE_ID``
+                             is set to another value
 ``synth-source-id``          ``source_id_word`` in the synthesized netlist equals
                              the value that the flow computed (a line of
                              ``make synth``)

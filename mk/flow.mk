@@ -129,6 +129,13 @@ source-id:
 	   && [ "$$(echo "$$values" | wc -l)" = "$(words $(SEED) $(OTHER_SEEDS))" ]; \
 	then echo "source-id-seed pass 0x$(SOURCE_ID) with each of seeds $(SEED) $(OTHER_SEEDS)"; \
 	else echo "source-id-seed fail gave $$(echo $$values)"; fi >> $(RESULTS)/source_id.result
+	@echo "source-id: synthesis stamp in a build folder of its own"
+	@probe=$(SOURCE_ID_CHECK)/stamp_build; rm -rf $$probe; \
+	stamp="$(MAKE) --no-print-directory -s BUILD=$$probe $$probe/flow/synth/inputs.stamp"; \
+	first=$$($$stamp); again=$$($$stamp); other=$$($$stamp SOURCE_ID=00000000); \
+	if echo "$$again" | grep -q "inputs unchanged" && echo "$$other" | grep -q "inputs changed"; \
+	then echo "source-id-stamp pass the synthesis stamp is kept for one SOURCE_ID and rewritten for another"; \
+	else echo "source-id-stamp fail gave '$$first', '$$again' and '$$other'"; fi >> $(RESULTS)/source_id.result
 	@cat $(RESULTS)/source_id.result
 
 TEST_TARGETS += source-id
