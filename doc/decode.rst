@@ -739,8 +739,7 @@ ADC input check (``ks_adc_check``)
 
 Each channel has an ADC input check beside its decoder. ``ks_adc_check``
 takes the same ``adc_code`` as ``ks_cgs``, through a register of its own, and
-drives nothing in the chain, so the decode path and its timing are not
-changed. It takes every code from the first cycle after ``rst_dec``, whatever
+drives nothing in the chain, so no path of the decoder passes through it. It takes every code from the first cycle after ``rst_dec``, whatever
 the channel's settings and lock state, so the check also runs while the test
 pattern replaces the camera or the channel is disabled.
 
