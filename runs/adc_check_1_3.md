@@ -96,6 +96,12 @@ pnr-crossings pass 16 clock pairs within their bound, 782 synchronizer and 361 h
 ## Not run
 
 `make pnr` as a whole was not run, so neither the bitstream nor the placement
-picture of 941a793 was made. The crossing check's planted faults
-(`pnr-crossings-negative`) were not run on this netlist. No top-level test
-reads the ADC check or `SOURCE_ID` yet.
+picture of 941a793 was made. The crossing check's planted faults were run on
+seed 23 by hand and each was refused, among them the `adc_stat` word
+stretched past two ref periods:
+
+```
+pnr-crossings-negative pass held word control.adc_stat.hold past two destination periods refused
+```
+
+No top-level test reads the ADC check or `SOURCE_ID` yet.
