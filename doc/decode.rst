@@ -739,8 +739,9 @@ ADC input check (``ks_adc_check``)
 
 Each channel has an ADC input check beside its decoder. ``ks_adc_check``
 takes the same ``adc_code`` as ``ks_cgs``, through a register of its own, and
-drives nothing in the chain, so no path of the decoder passes through it. It takes every code from the first cycle after ``rst_dec``, whatever
-the channel's settings and lock state, so the check also runs while the test
+drives nothing in the chain, so no path of the decoder passes through it. It
+takes every code from the first cycle after ``rst_dec``, whatever the
+channel's settings and lock state, so the check also runs while the test
 pattern replaces the camera or the channel is disabled.
 
 The check keeps a set of four fields. A code x is added to the set as below.
@@ -757,9 +758,9 @@ Field         After code x              Empty
 The empty values leave every field unchanged, so two sets are merged field by
 field with the same operations, and the merge of the sets of two runs of
 codes is the set of all their codes. A bit that is stuck high never appears in
-``seen_low``, a stuck low bit never in ``seen_high``, and two bits shorted
-together appear only in codes where they are equal, which a camera signal
-soon contradicts.
+``seen_low``, and a stuck low bit never in ``seen_high``. Two bits shorted to
+each other still toggle, so the masks show such a short only where it holds a
+bit at one level. The extremes show clipping and offset.
 
 Synthesized alone, one check maps to 34 LUT4, 10 carry cells and 51
 flip-flops. Its longest path is a 10-bit compare followed by the select into
