@@ -172,7 +172,7 @@ module kingsnake_top #(
     logic [7:0]   stat_state;
     logic [3:0]   stat_relock, stat_flagged, stat_overrun, stat_underrun;
     logic         adc_take;
-    logic [159:0] adc_set;
+    logic [195:0] adc_set;
 
     for (genvar c = 0; c < 4; c++) begin : g_channel
         ks_channel #(.ACTIVE_LINES(ACTIVE_LINES)) channel (
@@ -197,7 +197,7 @@ module kingsnake_top #(
             .status_signal(status_signal[c]), .stat_state(stat_state[2*c +: 2]),
             .stat_relock(stat_relock[c]), .stat_flagged(stat_flagged[c]),
             .stat_overrun(stat_overrun[c]), .stat_underrun(stat_underrun[c]),
-            .adc_take(adc_take), .adc_set(adc_set[40*c +: 40])
+            .adc_take(adc_take), .adc_set(adc_set[49*c +: 49])
         );
     end
 

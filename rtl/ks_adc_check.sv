@@ -5,10 +5,11 @@ module ks_adc_check (
     input  logic        rst_dec,
     input  logic [9:0]  adc_code,
     input  logic        take,
-    output logic [39:0] check_set
+    output logic [48:0] check_set
 );
 
     logic [9:0] code, seen_high, seen_low, lowest, highest;
+    logic [8:0] split, seen_split;
     logic code_valid;
 
     // Take the code through a register of its own, so the check adds no load
@@ -18,22 +19,28 @@ module ks_adc_check (
         code_valid <= !rst_dec;
     end
 
+    // neighbouring bits that differ
+    assign split = code[9:1] ^ code[8:0];
+
     // Start a new set with this cycle's code when the status loop copies the
     // set, so each code travels in exactly one round.
     always_ff @(posedge clk_dec) begin
         if (rst_dec || !code_valid) begin
             seen_high <= '0;
             seen_low <= '0;
+            seen_split <= '0;
             lowest <= 10'h3FF;
             highest <= '0;
         end else if (take) begin
             seen_high <= code;
             seen_low <= ~code;
+            seen_split <= split;
             lowest <= code;
             highest <= code;
         end else begin
             seen_high <= seen_high | code;
             seen_low <= seen_low | ~code;
+            seen_split <= seen_split | split;
             if (code < lowest)
                 lowest <= code;
             if (code > highest)
@@ -41,6 +48,6 @@ module ks_adc_check (
         end
     end
 
-    assign check_set = {seen_high, seen_low, lowest, highest};
+    assign check_set = {seen_split, seen_high, seen_low, lowest, highest};
 
 endmodule

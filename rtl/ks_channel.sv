@@ -49,7 +49,7 @@ module ks_channel #(
     output logic        stat_overrun,
     output logic        stat_underrun,
     input  logic        adc_take,
-    output logic [39:0] adc_set
+    output logic [48:0] adc_set
 );
 
     ks_adc_check adc_check (

@@ -25,7 +25,7 @@ module ks_control #(
     input  logic [3:0]  stat_flagged,
     input  logic [3:0]  stat_overrun,
     input  logic [3:0]  store_error,
-    input  logic [159:0] adc_set,
+    input  logic [195:0] adc_set,
     output logic        adc_take,
     output logic        dec_cfg_valid,
     output logic [3:0]  dec_cfg_ch_enable,
@@ -129,13 +129,13 @@ module ks_control #(
 
     // ADC input check sets. The channels start new sets in the dec cycle
     // that copies them, and the register file merges every loaded round.
-    logic [159:0] adc_word;
+    logic [195:0] adc_word;
     logic adc_load;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [PTR-1:0] adc_pointer;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    ks_stat_sync #(.STATUS_WIDTH(160), .EVENTS(1), .POINTER_BITS(PTR)) adc_stat (
+    ks_stat_sync #(.STATUS_WIDTH(196), .EVENTS(1), .POINTER_BITS(PTR)) adc_stat (
         .src_clk(clk_dec), .src_rst(rst_dec),
         .src_status(adc_set), .src_event(1'b0),
         .clk_ref(clk_ref), .rst_ref(rst_ref),

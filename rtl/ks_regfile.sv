@@ -27,7 +27,7 @@ module ks_regfile
     input  logic [1:0]  status_port_running,
     input  logic [1:0]  status_port_idle,
     input  logic [31:0] timestamp,
-    input  logic [159:0] adc_word,
+    input  logic [195:0] adc_word,
     input  logic        adc_load,
 
     input  logic [4*POINTER_BITS-1:0]   event_relock,
@@ -251,25 +251,26 @@ module ks_regfile
             timestamp_shadow <= timestamp[23:0];
     end
 
-    // ADC input check sets, channel c at 0x0400 + 8 c
-    localparam logic [39:0] ADC_EMPTY = {10'h000, 10'h000, 10'h3FF, 10'h000};
+    // ADC input check sets, channel c at 0x0400 + 0x10 c
+    localparam logic [48:0] ADC_EMPTY = {9'h000, 10'h000, 10'h000, 10'h3FF, 10'h000};
 
-    function automatic logic [39:0] adc_merge(input logic [39:0] a, input logic [39:0] b);
+    function automatic logic [48:0] adc_merge(input logic [48:0] a, input logic [48:0] b);
+        adc_merge[48:40] = a[48:40] | b[48:40];
         adc_merge[39:30] = a[39:30] | b[39:30];
         adc_merge[29:20] = a[29:20] | b[29:20];
         adc_merge[19:10] = a[19:10] < b[19:10] ? a[19:10] : b[19:10];
         adc_merge[9:0] = a[9:0] > b[9:0] ? a[9:0] : b[9:0];
     endfunction
 
-    logic [39:0] adc_set [4], adc_shadow [4];
+    logic [48:0] adc_set [4], adc_shadow [4];
     logic adc_hit;
     logic [1:0] adc_channel;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [39:0] adc_read_set, adc_read_shadow;
+    logic [48:0] adc_read_set, adc_read_shadow;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign adc_hit = reg_address[15:5] == 11'h020;
-    assign adc_channel = reg_address[4:3];
+    assign adc_hit = reg_address[15:6] == 10'h010;
+    assign adc_channel = reg_address[5:4];
     assign adc_read_set = adc_set[adc_channel];
     assign adc_read_shadow = adc_shadow[adc_channel];
 
@@ -280,11 +281,11 @@ module ks_regfile
             if (rst_ref) begin
                 adc_set[c] <= ADC_EMPTY;
                 adc_shadow[c] <= ADC_EMPTY;
-            end else if (reg_read && adc_hit && reg_address[2:0] == 3'd0 && adc_channel == 2'(c)) begin
+            end else if (reg_read && adc_hit && reg_address[3:0] == 4'd0 && adc_channel == 2'(c)) begin
                 adc_shadow[c] <= adc_set[c];
-                adc_set[c] <= adc_load ? adc_word[40*c +: 40] : ADC_EMPTY;
+                adc_set[c] <= adc_load ? adc_word[49*c +: 49] : ADC_EMPTY;
             end else if (adc_load) begin
-                adc_set[c] <= adc_merge(adc_set[c], adc_word[40*c +: 40]);
+                adc_set[c] <= adc_merge(adc_set[c], adc_word[49*c +: 49]);
             end
         end
     end
@@ -595,15 +596,18 @@ module ks_regfile
     logic [7:0] adc_value;
 
     always_comb begin
-        case (reg_address[2:0])
-            3'd0: adc_value = {6'b0, adc_read_set[39:38]};
-            3'd1: adc_value = adc_read_shadow[37:30];
-            3'd2: adc_value = {6'b0, adc_read_shadow[29:28]};
-            3'd3: adc_value = adc_read_shadow[27:20];
-            3'd4: adc_value = {6'b0, adc_read_shadow[19:18]};
-            3'd5: adc_value = adc_read_shadow[17:10];
-            3'd6: adc_value = {6'b0, adc_read_shadow[9:8]};
-            default: adc_value = adc_read_shadow[7:0];
+        case (reg_address[3:0])
+            4'h0: adc_value = {6'b0, adc_read_set[39:38]};
+            4'h1: adc_value = adc_read_shadow[37:30];
+            4'h2: adc_value = {6'b0, adc_read_shadow[29:28]};
+            4'h3: adc_value = adc_read_shadow[27:20];
+            4'h4: adc_value = {6'b0, adc_read_shadow[19:18]};
+            4'h5: adc_value = adc_read_shadow[17:10];
+            4'h6: adc_value = {6'b0, adc_read_shadow[9:8]};
+            4'h7: adc_value = adc_read_shadow[7:0];
+            4'h8: adc_value = {7'b0, adc_read_shadow[48]};
+            4'h9: adc_value = adc_read_shadow[47:40];
+            default: adc_value = 8'h00;
         endcase
     end
 

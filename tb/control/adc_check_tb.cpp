@@ -18,36 +18,44 @@ namespace {
 
 constexpr int kChannels = 4;
 constexpr uint16_t kCheckBase = 0x0400;
+constexpr int kStride = 0x10;
 constexpr uint16_t kNormalLow = 0x040;
-constexpr uint16_t kNormalHigh = 0x1BF;
+constexpr uint16_t kNormalHigh = 0x0FF;
 constexpr uint16_t kClipHigh = 0x3FF;
 constexpr uint16_t kClipLow = 0x000;
+// the only code whose bits 8 and 9 differ
+constexpr uint16_t kSplit = 0x100;
+constexpr int kRareKinds = 3;
 
 // A code reaches the register side's set within this time of reaching
 // adc_code: 8 ref periods and 5 dec periods.
 constexpr uint64_t kBoundPs = 8 * 37037 + 5 * 12346;
 
 struct Set {
-    uint16_t high = 0, low = 0, lowest = 0x3FF, highest = 0;
+    uint16_t high = 0, low = 0, split = 0, lowest = 0x3FF, highest = 0;
 
     void add(uint16_t code) {
         high |= code;
         low |= uint16_t(~code & 0x3FF);
+        split |= uint16_t(((code >> 1) ^ code) & 0x1FF);
         lowest = std::min(lowest, code);
         highest = std::max(highest, code);
     }
     void merge(const Set& other) {
         high |= other.high;
         low |= other.low;
+        split |= other.split;
         lowest = std::min(lowest, other.lowest);
         highest = std::max(highest, other.highest);
     }
     bool operator==(const Set& other) const {
-        return high == other.high && low == other.low && lowest == other.lowest && highest == other.highest;
+        return high == other.high && low == other.low && split == other.split && lowest == other.lowest &&
+               highest == other.highest;
     }
     std::string text() const {
-        char buffer[64];
-        std::snprintf(buffer, sizeof buffer, "high %03x low %03x min %03x max %03x", high, low, lowest, highest);
+        char buffer[80];
+        std::snprintf(buffer, sizeof buffer, "high %03x low %03x split %03x min %03x max %03x", high, low, split,
+                      lowest, highest);
         return buffer;
     }
 };
@@ -60,8 +68,8 @@ struct Stream {
     std::vector<size_t> cuts{0};
     // first code after a dec reset that no read has passed yet
     size_t reset_index = SIZE_MAX;
-    uint64_t clip_time[2] = {UINT64_MAX, UINT64_MAX};
-    // clips taken and not yet placed in a read
+    uint64_t clip_time[kRareKinds] = {UINT64_MAX, UINT64_MAX, UINT64_MAX};
+    // rare codes taken and not yet placed in a read
     std::vector<size_t> clips;
 };
 
@@ -109,10 +117,10 @@ class Bench {
         return data;
     }
 
-    // Place one clip of each kind near the time that a read strobe is expected.
+    // Place one rare code of each kind near the time that a read strobe is expected.
     void place_clips(int c, uint64_t expected_ps) {
         std::uniform_int_distribution<int64_t> offset(-600'000, 150'000);
-        for (int kind = 0; kind < 2; ++kind) {
+        for (int kind = 0; kind < kRareKinds; ++kind) {
             streams_[c].clip_time[kind] = uint64_t(int64_t(expected_ps) + offset(rng_));
             ++clips_placed;
         }
@@ -148,8 +156,8 @@ class Bench {
 
     void after_ref() {
         top_->rst_ref = ref_reset;
-        if (top_->read_strobe && (top_->read_address & 0xFFE7) == kCheckBase)
-            strobe_ps[(top_->read_address >> 3) & 3] = now_;
+        if (top_->read_strobe && (top_->read_address & 0xFFCF) == kCheckBase)
+            strobe_ps[(top_->read_address >> 4) & 3] = now_;
     }
 
     // Drive the next codes. The codes of the cycle just ended count if the
@@ -158,7 +166,7 @@ class Bench {
         for (int c = 0; c < kChannels; ++c) {
             Stream& s = streams_[c];
             if (!top_->rst_dec) {
-                if (driven_[c] == kClipHigh || driven_[c] == kClipLow)
+                if (driven_[c] == kClipHigh || driven_[c] == kClipLow || driven_[c] == kSplit)
                     s.clips.push_back(s.code.size());
                 s.code.push_back(driven_[c]);
                 s.time.push_back(driven_ps_);
@@ -166,9 +174,9 @@ class Bench {
             uint16_t code = uint16_t(std::uniform_int_distribution<int>(kNormalLow, kNormalHigh)(rng_));
             if (dec_reset)
                 code = kClipHigh;
-            for (int kind = 0; kind < 2; ++kind) {
+            for (int kind = 0; kind < kRareKinds; ++kind) {
                 if (now_ >= s.clip_time[kind]) {
-                    code = kind == 0 ? kClipHigh : kClipLow;
+                    code = kind == 0 ? kClipHigh : kind == 1 ? kClipLow : kSplit;
                     s.clip_time[kind] = UINT64_MAX;
                     break;
                 }
@@ -214,12 +222,13 @@ class Bench {
 };
 
 Set decode(const std::vector<uint8_t>& bytes, int c) {
-    const uint8_t* b = &bytes[8 * c];
+    const uint8_t* b = &bytes[kStride * c];
     Set set;
     set.high = uint16_t((b[0] & 3) << 8 | b[1]);
     set.low = uint16_t((b[2] & 3) << 8 | b[3]);
     set.lowest = uint16_t((b[4] & 3) << 8 | b[5]);
     set.highest = uint16_t((b[6] & 3) << 8 | b[7]);
+    set.split = uint16_t((b[8] & 1) << 8 | b[9]);
     return set;
 }
 
@@ -326,8 +335,8 @@ int main(int argc, char** argv) {
     bench.run_for(5'000'000);
 
     // Learn when each channel's strobe comes in a 32-byte read, then place
-    // both clips of every channel around it in each later read.
-    uint64_t failures = 0, judged = 0;
+    // the rare codes of every channel around it in each later read.
+    uint64_t failures = 0, judged = 0, stray_bits = 0;
     uint64_t youngest_in = UINT64_MAX, oldest_deferred = 0;
     int in_read = 0, deferred = 0;
     uint64_t delay_ps[kChannels] = {};
@@ -341,12 +350,17 @@ int main(int argc, char** argv) {
         }
         if (r % 10 == 0)
             std::printf("adc_check: read %d of %d\n", r, reads);
-        auto bytes = bench.read(kCheckBase, 8 * kChannels);
-        if (bytes.size() != 8 * kChannels) {
+        auto bytes = bench.read(kCheckBase, kStride * kChannels);
+        if (bytes.size() != kStride * kChannels) {
             result.check("adc_check_read", false, "read " + std::to_string(r) + " was not acknowledged");
             return 1;
         }
         for (int c = 0; c < kChannels; ++c) {
+            // unused bits and offsets 0x0A to 0x0F read 0
+            const uint8_t* b = &bytes[kStride * c];
+            stray_bits += (b[0] >> 2) + (b[2] >> 2) + (b[4] >> 2) + (b[6] >> 2) + (b[8] >> 1);
+            for (int offset = 10; offset < kStride; ++offset)
+                stray_bits += b[offset];
             if (r == 0)
                 delay_ps[c] = bench.strobe_ps[c] - start;
             Judgement judgement = judge(bench.stream(c), decode(bytes, c), bench.strobe_ps[c]);
@@ -379,7 +393,7 @@ int main(int argc, char** argv) {
     char note[320];
     std::snprintf(note, sizeof note,
                   "%llu sets of %d reads each one run of codes with a dec reset between two reads, "
-                  "%llu single-sample clips placed within 0.6 us of a strobe, none lost",
+                  "%llu single-sample clips and splits of bits 8 and 9 placed within 0.6 us of a strobe, none lost",
                   (unsigned long long)(judged - failures), reads + 1, (unsigned long long)bench.clips_placed);
     result.check("adc_check_every_code_once", failures == 0 && judged > 0 && reset_judged,
                  failures == 0 ? std::string(note) : first_failure);
@@ -387,10 +401,12 @@ int main(int argc, char** argv) {
     // Clips on both sides of the strobe show the phases met, and the oldest
     // clip left to the next read shows the delay against the bound.
     std::snprintf(note, sizeof note,
-                  "%d clips read, the youngest %.0f ns before its strobe; %d left to the read after the "
+                  "%d of them read, the youngest %.0f ns before its strobe; %d left to the read after the "
                   "first strobe that followed them, the oldest %.0f ns before it (bound %.0f ns)",
                   in_read, youngest_in == UINT64_MAX ? 0.0 : youngest_in * 1e-3, deferred, oldest_deferred * 1e-3,
                   kBoundPs * 1e-3);
+    result.check("adc_check_unused_zero", stray_bits == 0,
+                 "unused bits of offsets 0x00 to 0x09 and offsets 0x0A to 0x0F read 0 in every read");
     result.check("adc_check_delay_bound", failures == 0 && in_read > 0 && deferred > 0 &&
                  oldest_deferred < kBoundPs, note);
     return result.failed() ? 1 : 0;

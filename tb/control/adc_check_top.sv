@@ -14,12 +14,12 @@ module adc_check_top (
     output logic        take
 );
 
-    logic [159:0] adc_set;
+    logic [195:0] adc_set;
 
     for (genvar c = 0; c < 4; c++) begin : g_check
         ks_adc_check check (
             .clk_dec(clk_dec), .rst_dec(rst_dec), .adc_code(adc_code[10*c +: 10]),
-            .take(take), .check_set(adc_set[40*c +: 40])
+            .take(take), .check_set(adc_set[49*c +: 49])
         );
     end
 

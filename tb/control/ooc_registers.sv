@@ -17,7 +17,7 @@ module ooc_registers (
     input  logic [1:0]  status_port_running,
     input  logic [1:0]  status_port_idle,
     input  logic [31:0] timestamp,
-    input  logic [159:0] adc_word,
+    input  logic [195:0] adc_word,
     input  logic        adc_load,
     input  logic [27:0] event_relock,
     input  logic [27:0] event_no_signal,

@@ -41,8 +41,9 @@ fi
 
 # Plant faults that each lose codes, and require the bench to catch each:
 # a new set that leaves out the code of the copy cycle, a set that is never
-# emptied, a read that drops a round loaded in its own cycle, and a set that
-# takes the code of the last reset cycle.
+# emptied, a split mask that keeps only the code of the copy cycle, a read
+# that drops a round loaded in its own cycle, and a set that takes the code of
+# the last reset cycle.
 plant() {
     local name=$1 file=$2 from=$3 to=$4
     local dir="$build/fault_$name"
@@ -68,6 +69,7 @@ plant() {
 
 plant take_drops_code ks_adc_check.sv "seen_high <= code;" "seen_high <= '0;"
 plant never_emptied ks_adc_check.sv "end else if (take) begin" "end else if (1'b0) begin"
-plant read_drops_round ks_regfile.sv "adc_set\[c\] <= adc_load ? adc_word\[40\*c +: 40\] : ADC_EMPTY;" "adc_set[c] <= ADC_EMPTY;"
+plant split_kept ks_adc_check.sv "seen_split <= seen_split | split;" "seen_split <= seen_split;"
+plant read_drops_round ks_regfile.sv "adc_set\[c\] <= adc_load ? adc_word\[49\*c +: 49\] : ADC_EMPTY;" "adc_set[c] <= ADC_EMPTY;"
 plant reset_code ks_adc_check.sv "if (rst_dec || !code_valid) begin" "if (rst_dec) begin"
 cat "$result"
