@@ -39,7 +39,7 @@ Instance                        From, to     Count Mechanism
                                                    bits
 ``ks_stat_sync`` timestamp_stat dec, ref     1     32-bit timestamp held, one
                                                    event pointer tied off
-``ks_stat_sync`` adc_stat       dec, ref     1     160 bits of ADC input check
+``ks_stat_sync`` adc_stat       dec, ref     1     196 bits of ADC input check
                                                    held, cleared in dec at each
                                                    copy, one event pointer tied
                                                    off
@@ -260,7 +260,7 @@ cycle in which the held word copies the status, and the channels start new
 sets in that cycle. ``ref_load`` is high in the ref cycle after the word is
 loaded into ``ref_status``, and the register file merges the word into its own
 sets on the edge that ends that cycle. The held word and its load are those of
-every status loop, so the crossing check sorts its 160 endpoints as a held
+every status loop, so the crossing check sorts its 196 endpoints as a held
 word.
 
 The delay from a code at ``adc_code`` to the register side's set follows from
@@ -291,9 +291,9 @@ and is lost otherwise, together with the dec sets that the reset empties.
 The register side's sets and shadows are registers of the register file and
 are reset only by ``rst_ref``.
 
-In the place and route of commit 941a793 (seed 23) the crossing check listed
-the ``adc_stat`` word with 160 endpoints and a worst routed delay of 2.12 ns
-against its bound of 74.07 ns.
+In the place and route of commit 941a793 (seed 23), before the split mask
+was added, the crossing check listed the ``adc_stat`` word with 160 endpoints
+and a worst routed delay of 2.12 ns against its bound of 74.07 ns.
 
 Timing bounds
 -------------

@@ -744,25 +744,28 @@ takes every code from the first cycle after ``rst_dec``, whatever the
 channel's settings and lock state, so the check also runs while the test
 pattern replaces the camera or the channel is disabled.
 
-The check keeps a set of four fields. A code x is added to the set as below.
+The check keeps a set of five fields. A code x is added to the set as below,
+where ``split(x)`` is the 9-bit word whose bit i is bit i of x exclusive-or
+bit i + 1.
 
-============= ========================= =========
-Field         After code x              Empty
-============= ========================= =========
-``seen_high`` ``seen_high | x``         0x000
-``seen_low``  ``seen_low | ~x``         0x000
-``lowest``    ``min(lowest, x)``        0x3FF
-``highest``   ``max(highest, x)``       0x000
-============= ========================= =========
+============== ================================== =========
+Field          After code x                       Empty
+============== ================================== =========
+``seen_split`` ``seen_split | split(x)``          0x000
+``seen_high``  ``seen_high | x``                  0x000
+``seen_low``   ``seen_low | ~x``                  0x000
+``lowest``     ``min(lowest, x)``                 0x3FF
+``highest``    ``max(highest, x)``                0x000
+============== ================================== =========
 
 The empty values leave every field unchanged, so two sets are merged field by
 field with the same operations, and the merge of the sets of two runs of
 codes is the set of all their codes. A bit that is stuck high never appears in
-``seen_low``, and a stuck low bit never in ``seen_high``. Two bits shorted to
-each other still toggle, so the masks show such a short only where it holds a
-bit at one level. The extremes show clipping and offset.
+``seen_low``, and a stuck low bit never in ``seen_high``. Two neighbouring
+bits shorted to each other always read equal, so their bit never appears in
+``seen_split``, although both toggle. The extremes show clipping and offset.
 
-Synthesized alone, one check maps to 34 LUT4, 10 carry cells and 51
+Synthesized alone, one check maps to 48 LUT4, 10 carry cells and 60
 flip-flops. Its longest path is a 10-bit compare followed by the select into
 the set registers.
 
@@ -771,8 +774,8 @@ Status rounds
 
 The four sets reach ref through ``adc_stat``, a status loop of
 ``ks_stat_sync`` in the control block (*Clock domain crossings*, *ADC input
-check crossing*). Its held word is 160 bits wide, with channel c in bits
-40 c + 39 to 40 c and the fields in the order of the table from the top.
+check crossing*). Its held word is 196 bits wide, with channel c in bits
+49 c + 48 to 49 c and the fields in the order of the table from the top.
 
 In the dec cycle in which the loop copies the sets into its held word, the
 loop asserts ``adc_take``, and every channel starts a new set that holds only
@@ -785,7 +788,7 @@ into that channel's own set on the next ref edge. A read of offset 0x00 of
 channel c moves the register side's set of channel c into its shadow on the
 edge after the read strobe, and in the same edge the set starts again empty,
 or with the round's word if a round is merged on that edge. Reads of offsets
-0x01 to 0x07 return the shadow, and the read of 0x00 returns the byte of the
+0x01 to 0x09 return the shadow, and the read of 0x00 returns the byte of the
 set that it moves. Every code is therefore in exactly one read. A code is in
 the register side's set at most 0.36 us after it reaches ``adc_code``, so a
 read strobe that comes later than that returns it.
@@ -851,8 +854,9 @@ Port                   Dir Width Meaning
 ``take``               in  1     the status loop copies ``check_set`` in this
                                  cycle, and a new set starts with this
                                  cycle's code
-``check_set``          out 40    ``seen_high``, ``seen_low``, ``lowest``,
-                                 ``highest`` from the top, registered
+``check_set``          out 49    ``seen_split``, ``seen_high``, ``seen_low``,
+                                 ``lowest``, ``highest`` from the top,
+                                 registered
 ====================== === ===== ==============================================
 
 The code taken in a cycle enters ``check_set`` two cycles after it is at

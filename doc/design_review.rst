@@ -636,7 +636,7 @@ clean clone, added cases X7 to X14.
        its own set, and a read of offset 0x00 moves that set into the shadow
        and empties it on one edge (*Decode chain*, *ADC input check*).
      - ``control_adc_check``: single-sample clips within 0.6 us of every
-       read strobe on both seeds, each read one run of codes, four planted
+       read strobe on both seeds, each read one run of codes, five planted
        faults caught. No top-level test yet.
    * - R26
      - With the seed in ``SOURCE_ID`` each seed needs its own synthesis, and

@@ -892,17 +892,20 @@ Target                   Contents                                               
                          (forwarding, shadow, wrap, valid, spike filter) and a
                          four-state run with its own fault
 ``control_adc_check``    four ``ks_adc_check`` beside ``ks_control``, 61 reads of all R25
-                         four sets in one 32-byte transfer on two seeds. Each set
+                         four sets in one 64-byte transfer on two seeds. Each set
                          must be the set of one run of the codes driven, starting
                          where the last read's run ended and holding every code
-                         older than 358 ns at the strobe. Both clips of each
-                         channel fall at random within 0.6 us before to 0.15 us
-                         after the expected strobe, and a dec reset falls between
-                         two reads, after which a run from before the reset may
-                         be cut. Planted faults: a new set without the code of
-                         the copy cycle, a set never emptied, a read that drops a
-                         round loaded in its own cycle, the code of the last
-                         reset cycle taken
+                         older than 358 ns at the strobe. Three single-sample
+                         codes a channel and read (0x3FF, 0x000 and 0x100, the
+                         only code with bits 8 and 9 unequal) fall at random
+                         within 0.6 us before to 0.15 us after the expected
+                         strobe, and a dec reset falls between two reads, after
+                         which a run from before the reset may be cut. Unused
+                         bits and offsets 0x0A to 0x0F must read 0. Planted
+                         faults: a new set without the code of the copy cycle, a
+                         set never emptied, a split mask that keeps only the copy
+                         cycle's code, a read that drops a round loaded in its
+                         own cycle, the code of the last reset cycle taken
 ``control_fifo``         ``ks_cdc_fifo`` at depths 2 and 5, with and without the      R7
                          output register and on the ``PDPW16KD`` model, 12 seeds
                          of random clocks and resets on both sides, three planted

@@ -93,6 +93,30 @@ pnr-crossings pass 16 clock pairs within their bound, 782 synchronizer and 361 h
   in 7 listed held words, 20 endpoints between clocks of one VCO
 ```
 
+## Split mask
+
+The interface then gained `ADC_SEEN_SPLIT`, the mask of neighbouring bit
+pairs seen unequal, and moved the channel sets to 0x0400 + 0x10 c. At 1e4c74e
+each set has 49 bits and the held word 196. The whole design was synthesized
+again, but not placed and routed in time for this record, so the timing above
+is that of the 40-bit sets.
+
+```
+1e4c74e: synth-resources pass LUT4 56479/83640, FF 48699/83640, EBR 116/208, MULT18X18D 92/156
+1e4c74e: synth-source-id pass control.registers.source_id_word holds 0xe1afd38b, the flow's value
+```
+
+| Build | LUT4 after pack | FF | Growth against 85bd2ee |
+|---|---|---|---|
+| 85bd2ee | 55,682 | 47,691 | |
+| 941a793, 40-bit sets | 56,040 | 48,497 | +358 LUT4, +806 FF |
+| 1e4c74e, 49-bit sets | 56,479 | 48,699 | +797 LUT4, +1,008 FF |
+
+The nine split bits a channel account for about 36 flip-flops in dec, 72 in
+ref and 36 in the held word, and one check alone grows from 34 to 48 LUT4.
+The other 380 or so LUT4 of the difference between the two builds are the
+mapping variation of the read chain described above, which was not chased.
+
 ## Not run
 
 `make pnr` as a whole was not run, so neither the bitstream nor the placement
