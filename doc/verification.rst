@@ -900,6 +900,21 @@ Target                   Contents                                               
                          (``control_timestamp_carry``). Five planted faults
                          (forwarding, shadow, wrap, valid, spike filter) and a
                          four-state run with its own fault
+``control_adc_check``    four ``ks_adc_check`` beside ``ks_control``, 61 reads of all R25
+                         four sets in one 64-byte transfer on two seeds. Each set
+                         must be the set of one run of the codes driven, starting
+                         where the last read's run ended and holding every code
+                         older than 358 ns at the strobe. Three single-sample
+                         codes a channel and read (0x3FF, 0x000 and 0x100, the
+                         only code with bits 8 and 9 unequal) fall at random
+                         within 0.6 us before to 0.15 us after the expected
+                         strobe, and a dec reset falls between two reads, after
+                         which a run from before the reset may be cut. Unused
+                         bits and offsets 0x0A to 0x0F must read 0. Planted
+                         faults: a new set without the code of the copy cycle, a
+                         set never emptied, a split mask that keeps only the copy
+                         cycle's code, a read that drops a round loaded in its
+                         own cycle, the code of the last reset cycle taken
 ``control_fifo``         ``ks_cdc_fifo`` at depths 2 and 5, with and without the      R7
                          output register and on the ``PDPW16KD`` model, 12 seeds
                          of random clocks and resets on both sides, three planted
@@ -1108,13 +1123,14 @@ Release runs
 
 ``make release`` runs every test target together with the release targets
 below, then ``scripts/release_report.py`` writes
-``build/release/report.md``. The report holds the bitstream's SHA-256, the
-timing of each seed, the resources after packing, the crossing table of the
-committed seed and every result line, with listed misses marked. When a run
-was stopped by its time limit, its line also gives the simulated time that
-the last progress line of its log had reached. The report fails when a part
-is missing, when a check fails that is not a listed miss, or when the tree has
-uncommitted changes to tracked files. The requirements ask for these
+``build/release/report.md``. The report holds the bitstream's SHA-256 beside
+its seed and ``SOURCE_ID``, the timing of each seed, the resources after
+packing, the crossing table of the committed seed and every result line, with
+listed misses marked. When a run was stopped by its time limit, its line also
+gives the simulated time that the last progress line of its log had reached.
+The report fails when a part is missing, when a check fails that is not a
+listed miss, or when the tree has uncommitted changes to tracked files. The
+requirements ask for these
 runs from a clean checkout.
 
 The long stages are redone only when their inputs change in content. Each
@@ -1434,6 +1450,67 @@ the cell models leaves it out and ``tb/netlist/trellis_io.v`` takes its place.
 The block RAM and multiplier models are those of ``tb/prims``, which
 ``netlist_prims`` checks against the RTL in every ``make test``. The smoke run
 is allowed 4 hours.
+
+Build identity
+--------------
+
+``flow/source_id.py`` computes the ``SOURCE_ID`` of *Interface*,
+*Identification and status*. It feeds a SHA-256 hash with the inputs below,
+in this order, and prints the first 32 bits of the digest as eight hex digits.
+
+===== ========================================================================
+Order Input
+===== ========================================================================
+1     every RTL file, in the order of ``flow/rtl.f``
+2     the constraint files, ``constraints/pinplan.csv`` and
+      ``constraints/kingsnake.lpf``
+3     the synthesis script, ``flow/synth.tcl``
+4     the placement script that nextpnr runs before placing,
+      ``flow/floorplan.py``
+5     the settings of ``mk/flow.mk`` that change the image: the top level,
+      the device options of nextpnr, the placer and the options of
+      ``ecppack``
+===== ========================================================================
+
+A file enters the hash as its path in the checkout, its length and its
+content, and a setting as its text, so a renamed file or a byte moved from
+one file to the next also gives another value. The seed is left out, as are
+the tool versions, file dates, the commit, the testbenches and models, the
+documents and ``flow/unit_map.py``, which only reports the placement after
+routing. Two builds of one source with different tool versions therefore read
+one ``SOURCE_ID`` but can differ in their bitstreams.
+
+``make synth`` computes the value and gives it to yosys as
+``-G SOURCE_ID=32'h...`` outside every hashed file. The synthesis stamp takes
+the value as a setting, so synthesis is redone whenever it changes, also when
+only the LPF or a flow setting changed. ``kingsnake_top`` passes the parameter
+to the register file, where a kept wire (``source_id_word``) holds it in the
+netlist. Builds that do not go through the flow, such as the Verilator and
+Icarus testbenches and the netlist smoke build, read 0. The release report
+prints the value beside the seed of the bitstream and its checksum.
+
+``make source-id``, part of ``make test``, writes these checks:
+
+============================ ====================================================
+Check                        Passes when
+============================ ====================================================
+``source-id-repeat``         two computations on the checkout give one value
+``source-id-copy``           a copy of the inputs in another folder gives that
+                             same value
+``source-id-byte``           the copy with one byte of ``rtl/ks_regfile.sv``
+                             changed gives another value
+``source-id-seed``           the value that make computes with ``SEED`` set to
+                             each other seed of the release equals the value with
+                             the committed seed
+``source-id-stamp``          the synthesis stamp of a build folder of its own is
+                             kept when made again and rewritten when ``SOURCE_ID``
+                             is set to another value
+``synth-source-id``          ``source_id_word`` in the synthesized netlist equals
+                             the value that the flow computed (a line of
+                             ``make synth``)
+``synth-source-id-negative`` the same comparison against the flow's value with
+                             one bit flipped is refused
+============================ ====================================================
 
 Results
 -------
