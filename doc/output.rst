@@ -30,20 +30,40 @@ frame slot                      2F           750
 lines of a frame                2A           720
 position after the last active  10 + A       370
 live frame start position       10 + D       16
-slot position at a parity       2F - 16,     734, 359
-re-phase                        F - 16
+slot position at a parity       2F - 17,     733, 358
+re-phase                        F - 17
 =============================== ============ =========
 
-The live frame delay is D = 6 ticks. All rules are stated per ``line_tick``
-(a tick). On every tick the frame timer works in this order, and each step sees
-the results of the steps before it:
+The live frame delay is D = 6 ticks. The timer works on two kinds of tick.
+A camera tick is a ``line_tick`` of the decoder. A slot tick moves the frame
+slot and issues the frame's lines, and it is either a camera tick that the slot
+takes or a tick of the timer's own flywheel (see *Slot ticks*). Where this
+chapter says only "tick", a camera tick is meant, with two exceptions: the frame
+position, and the lines and entries issued on it, count slot ticks. On every
+camera tick and every slot tick the frame timer works in this order, and each
+step sees the results of the steps before it:
 
-#. the signal counters,
-#. the broad-line run and its VS end,
-#. the field position, parity, index m, buffer valid bits and good flags,
-#. the frame slot: usable frame, cut or close, frame start with its settings,
-#. the break of a live frame,
-#. the entry for this tick's frame position, then a fetch (see *Reads*).
+#. the signal counters (camera tick),
+#. the broad-line run and its VS end (camera tick),
+#. the field position, parity, index m, buffer valid bits and good flags
+   (camera tick),
+#. the usable frame, the fetch of pair 0 and the parity re-phase (camera
+   tick), then the slot: cut or close, frame start with its settings (slot
+   tick),
+#. the break of a live frame (camera tick),
+#. the entry for the frame position (slot tick), then a fetch (see *Reads*).
+
+============================================ ==================
+Purpose                                      Tick
+============================================ ==================
+signal, VS ends, field position and parity   every camera tick
+index m, buffer valid bits, good fields      every camera tick
+field writes                                 every camera tick
+usable frame, fetch of pair 0                every camera tick
+break of a live frame, parity re-phase       every camera tick
+frame position, frame starts, output lines   slot tick
+fetch of pairs 1 to 359                      slot tick
+============================================ ==================
 
 Field tracking
 --------------
@@ -58,25 +78,11 @@ while both counters are below 8. Both counters are 8 after reset, so you start
 without a signal.
 
 A camera beyond the step range of line lock (*Decode chain*, *Cameras beyond
-the step range*) gives one tick for each of its lines, always with
+the step range*) gives one camera tick for each of its lines, always with
 ``line_locked`` low. The signal stays absent for as long as that camera is
 connected, so the channel sends no-signal frames (reason 0x01) and never
-relocks. Their ticks are the camera's lines and not the flywheel's, so each
-frame lasts 750 of the camera's lines and the frame interval follows the
-camera instead of the nominal 33.333 ms.
-
-============== ==================
-Camera offset  Frame interval
-============== ==================
-+0.3 %         33.2336 ms
-+0.15 %        33.2834 ms
--0.15 %        33.3834 ms
--0.3 %         33.4336 ms
-============== ==================
-
-The requirements ask for no-signal frames at the nominal rate from a lost
-camera, so this is a listed miss (README, known issues). The line SRAM of such
-a channel can run dry near the end of each frame (see *Camera rate*).
+relocks. Those frames take their slot ticks from the flywheel, so they come
+every 33.333 ms like those of a lost camera, whatever the camera's rate.
 
 Vertical sync
 ~~~~~~~~~~~~~
@@ -279,14 +285,51 @@ These rules follow:
 Frames
 ------
 
+Slot ticks
+~~~~~~~~~~
+
+The slot takes these camera ticks:
+
+* every camera tick while the timer is Locked (see *Timer states*),
+* a usable tick (see *Relock cut*),
+* a camera tick with a parity re-phase,
+* the first camera tick after a dec reset.
+
+Every other slot tick comes from the flywheel. The flywheel restarts at each
+camera tick that the slot takes, and a flywheel tick falls due every 3600 dec
+cycles after it until the slot takes the next camera tick. A flywheel tick
+takes effect 16 dec cycles after it falls due. A camera tick whose step comes
+in those cycles, or in the two cycles after them, takes its place. If the slot
+takes that camera tick the flywheel tick is dropped, and otherwise the
+flywheel tick's step is done together with that camera tick's step. A flywheel
+tick never takes effect while the timer is Locked.
+
+The slot therefore follows the camera only in a live frame that is not broken.
+The tick on which a live frame breaks is still taken, because the timer is
+Locked on it, so the rest of that frame and every flagged frame after it run on
+the flywheel at 3600 dec cycles a line and 2,700,000 (33.333 ms) a frame,
+whatever line lock does. Flagged frame starts are 2,700,000 dec cycles apart
+within 18 cycles, against the 100 ppm (270 cycles) of a camera. Camera ticks
+keep driving the field tracking, the field writes and the fetch of pair 0 in
+the meantime, and a camera tick that the slot does not take issues no line.
+The relock cut at a usable tick is the only way back to camera timing. A
+camera that was beyond the range of line lock and comes into it, or that
+regains its sync, therefore returns as a replugged camera does (see *Relock
+time*).
+
+Two slot ticks never come closer than 3 dec cycles, so the entries of one
+have left the timer before the next. A flywheel tick and the camera tick that
+takes its place make one step of the timer.
+
 Frame slot
 ~~~~~~~~~~
 
-The timer runs a frame position from 0 to 749 that adds one on every tick and
-wraps to 0. A frame starts where the position becomes 0, and output line j
-(0 to 719) is issued on the tick at position j. Line 0 carries the frame start
-and line 719 the frame end. Positions 720 to 749 are idle. After reset the
-position is 749 with no frame in progress, so the first tick starts a frame.
+The timer runs a frame position from 0 to 749 that adds one on every slot tick
+and wraps to 0. A frame starts where the position becomes 0, and output line j
+(0 to 719) is issued on the slot tick at position j. Line 0 carries the frame
+start and line 719 the frame end. Positions 720 to 749 are idle. After reset
+the position is 749 with no frame in progress, so the first camera tick starts a
+frame.
 
 A frame m is usable on the tick at position 16 (10 + D) of a bottom field when
 all of these hold:
@@ -297,8 +340,9 @@ all of these hold:
 
 On a usable tick the live frame m starts (frame position 0) whatever the frame
 position was. Its output line j is issued at tick D + j after the first active
-line of B(m). Because fields are 375 ticks, the next usable tick falls exactly
-where the position wraps again.
+line of B(m). Because fields are 375 ticks and the slot takes every camera tick
+of a live frame, the next usable tick falls exactly where the position wraps
+again.
 
 Timer states
 ~~~~~~~~~~~~
@@ -312,8 +356,8 @@ Locked (2)       the last frame started was live and is not broken
 ================ =====================================================
 
 The timer becomes locked at a live frame start. It stops being locked on any
-tick on which the camera is not locked or the field store is not ready, at a
-frame start that is not usable, and at a parity re-phase. Every
+camera tick on which the camera is not locked or the field store is not ready,
+at a frame start that is not usable, and at a parity re-phase. Every
 change into Locked pulses ``stat_relock``.
 
 Flagged frames
@@ -322,7 +366,9 @@ Flagged frames
 A frame that starts on the frame slot without being usable is flagged. Every
 line is black (Y 16, Cb and Cr 128), line 0 carries ``flag_start``, and line
 719 carries no ``flag_end``. The reason depends only on the camera and the
-field store on the tick of the frame start. Bit 1 is set exactly when the
+field store as the last camera tick up to the frame start decided them, which
+is the frame start's own tick when it is a camera tick. Bit 1 is set exactly
+when the
 field store is not ready. Bit 0 is set when the camera is not locked, and also
 whenever the field store is ready, because a flagged start with the field
 store ready means that the timer is still waiting for its first usable frame.
@@ -352,8 +398,9 @@ present at the frame start, the whole frame is bob only.
 A live frame breaks on the first tick on which the camera is not locked or
 the field store is not ready. From that tick on, its lines are black, and line
 719 carries ``flag_end`` with reason bit 0 if the camera was not locked and bit
-1 if the field store was not ready on any tick since the break. The frame keeps
-its slot and all 720 lines.
+1 if the field store was not ready on any camera tick from the break until
+line 719 is issued. The frame keeps its slot and all 720 lines, which after the
+break come from the flywheel.
 
 When ``store_ready`` falls, the lines issued from the first tick that sees the
 field store not ready are black. Of the lines issued before it, at most one
@@ -371,17 +418,32 @@ flagged frame on the flywheel), the timer cuts that frame. Its remaining lines
 are not sent. On the usable tick it issues a bare frame end of the cut frame,
 with ``flag_end`` and reason 0x10 (bit 4), and then line 0 of the live frame.
 That makes the cut frame the only short one, and two frame starts are never
-more than 750 ticks apart.
+more than 750 slot ticks apart.
+
+The flywheel and the camera drift apart while the channel is flagged, by the
+camera's offset and by any line that line lock lengthens or leaves out, so
+the cut can fall anywhere in the flagged frame. When the flywheel starts a
+frame just before the usable tick, the cut frame holds only its line 0, and
+the two frame starts can be as close as 3 dec cycles. Two frame starts are at
+least one line period apart only while the slot takes camera ticks.
+
+The cut frame's last line and line 0 of the live frame can reach the line SRAM
+within one line period. That is one line more than a steady frame brings, and
+the line SRAM absorbs it (see *Depth*).
 
 Parity re-phase
 ~~~~~~~~~~~~~~~
 
 When a new parity phase is accepted, the timer closes the frame in progress, if
 there is one, at once with a bare frame end (``flag_end``, reason 0x10), and
-moves the frame position so that the next frame starts on the next bottom
-field's position 16. The position becomes 734 if the field is taken as bottom
-and 359 if it is taken as top, with no frame in progress. That frame is flagged
-unless it is usable.
+moves the frame position so that the next frame starts one slot tick after the
+next bottom field's position 16. The position becomes 733 if the field is taken
+as bottom and 358 if it is taken as top, with no frame in progress. The slot
+takes the re-phase tick, so the flywheel restarts there. If the tick at
+position 16 is usable, the live frame starts on it. Otherwise the frame starts
+flagged on the next slot tick, from the flywheel. The one tick of margin keeps
+a camera that is slower than the flywheel, by up to a line in 392 lines, from
+having its live start cut a frame that has only just begun.
 
 Position changes
 ~~~~~~~~~~~~~~~~
@@ -393,7 +455,7 @@ field re-sync   VS end at an unexpected position 0              runs on
                 while not confirmed, or the
                 third in a row at one position
 relock cut      usable tick                      runs on        0
-parity re-phase third opposite marker in a row   runs on        734 or 359
+parity re-phase third opposite marker in a row   runs on        733 or 358
 =============== ================================ ============== ===============
 
 A field re-sync drops the confirmation, so a live frame in progress breaks
@@ -428,7 +490,11 @@ field re-sync because the phase is not confirmed, at the same tick.
 
 A camera that returns after a lost signal needs no stray count, because its
 first VS end finds the phase not valid. Its live start comes at most 3F + 16
-ticks (3.04 fields) after that VS end.
+ticks (3.04 fields) after that VS end. A camera beyond the range of line lock
+has no signal, so when it comes into range, or when a camera that loses its
+sync every few tens of lines keeps it long enough, it is a returning camera in
+the same way. Its signal returns on the first tick with ``line_locked`` high,
+and its first VS end comes at most F ticks later.
 
 A limit of 3 for both counts lets two faults in a row pass, such as a broad
 run stretched past its expected position followed by a missed VS end in the
@@ -439,9 +505,9 @@ Channel settings
 ~~~~~~~~~~~~~~~~
 
 The timer samples ``cfg_valid``, ``cfg_ch_enable``, ``cfg_embedded_enable``,
-``cfg_pattern_enable`` and ``cfg_pattern_kind`` of its channel on the tick of
-every frame start, flagged or live, and holds them for the whole frame. The
-embedded-data enable sets ``has_embedded`` in the frame's first line, so a
+``cfg_pattern_enable`` and ``cfg_pattern_kind`` of its channel on the slot
+tick of every frame start, flagged or live, and holds them for the whole
+frame. The embedded-data enable sets ``has_embedded`` in the frame's first line, so a
 frame carries its snapshot from the start or not at all. The channel enable is
 applied here and nowhere later. A frame whose start sees the channel enabled
 is sent whole even if the enable is cleared a line later, and a frame whose
@@ -479,10 +545,12 @@ De-interlacer
 
 Each line the timer issues becomes one line SRAM entry. The de-interlacer
 works through them, and the fetch commands below, in order from a command
-queue of eight. The timer pushes at most three commands a tick (a bare frame
+queue of eight. The timer pushes at most three commands a step (a bare frame
 end, a line and a fetch), and a fetch or blend that is running when three
-commands wait is abandoned (see *Cycle budget*). The queue therefore holds at
-most five commands, and none is ever lost to a full queue.
+commands other than black and pattern lines wait is abandoned (see *Cycle
+budget*). Black and pattern lines come from the flywheel at most one a line
+period, so the queue holds at most six commands, and none is ever lost to a
+full queue.
 
 For output line 2k, take a = B(m)[k - 1], b = B(m)[k], t = T(m)[k],
 ap = B(m - 1)[k - 1] and bp = B(m - 1)[k], with k - 1 replaced by 0 when
@@ -508,12 +576,14 @@ Reads
 The reads of pair k are fetched one line period ahead of its blend. The timer
 issues a fetch command for pair k after the copy of line 2k - 1 (tick
 D + 2k - 1) of a live frame that is sent and not broken. For pair 0 it issues
-the fetch on the tick at position 15 of a bottom field when the conditions of
-a usable frame hold there, with the m and bob-only choice that the frame will
-have. They are checked again on the next tick, and a frame that does not
-start leaves the fetch unused. The channel enable is not one of these
-conditions, because it is sampled at the frame start, so a disabled channel
-still fetches pair 0 of every usable frame and leaves it unused.
+the fetch on the camera tick at position 15 of a bottom field when the
+conditions of a usable frame hold there, with the m and bob-only choice that
+the frame will have. They are checked again on the next camera tick, and a
+frame that does not start leaves the fetch unused. The channel enable is not
+one of these conditions, because it is sampled at the frame start, so a
+disabled channel still fetches pair 0 of every usable frame and leaves it
+unused. While the slot is on the flywheel, one flagged line can come between
+this fetch and its blend line.
 
 A fetch requests half lines from the field store in the order they are
 consumed: B(m)[k] halves 0 and 1, then B(m - 1)[k] halves 0 and 1 (left out in
@@ -527,10 +597,12 @@ line SRAM words per field-store word. A line 2k + 1 command copies B(m)[k]
 from its local line buffer, so B(m)[k - 1] and B(m - 1)[k - 1] are always the
 local copies of the previous pair.
 
-Any line other than the blend of the fetched pair (a bare frame end aside)
-abandons the fetch, and the words still owed for it are read and dropped
-before the next fetch's words. A blend line without its fetched pair is sent
-black with ``line_late``.
+A blend or copy line other than the blend of the fetched pair, and the next
+fetch, abandon the fetch, and the words still owed for it are read and dropped
+before the next fetch's words. Bare frame ends, black lines and pattern lines
+leave it alone, because they read nothing from the field store, and the words
+of T(m)[k] wait in the read FIFO meanwhile. A blend line without its fetched
+pair is sent black with ``line_late``.
 
 A fall of ``store_ready`` ends every read in flight. The field store resets
 its request and read data crossings while ``store_ready`` is low, so the
@@ -565,11 +637,13 @@ D + 2k - 1 or later, at least five line periods after the line arrived, which
 meets the field store's rule of one line period.
 
 If a line 2k is still not complete when the commands of tick D + 2k + 1
-arrive (three commands queued), the de-interlacer finishes it with black
-words, discards the words still owed by the field store, and raises
-``line_late``, which the line SRAM counts as an overrun. A fetch that is still
-running then is abandoned the same way, and its blend line goes out black.
-This never happens while the field store meets the wait above.
+arrive (three commands queued, not counting black and pattern lines), the
+de-interlacer finishes it with black words, discards the words still owed by
+the field store, and raises ``line_late``, which the line SRAM counts as an
+overrun. A fetch that is still running then is abandoned the same way, and its
+blend line goes out black. This never happens while the field store meets the
+wait above. A flagged line between the fetch of pair 0 and its blend takes
+640 of the cycles, which leaves about 4,600 cycles (57 us) of wait.
 
 Test pattern
 ------------
@@ -652,15 +726,18 @@ Snapshot
 ~~~~~~~~
 
 The embedded-data payload of a frame is taken by the frame timer on the dec
-cycle of its frame start tick (``slot_step`` with ``starting``). That cycle
-gives the decoder's three status levels, ``gain`` and ``clamp`` as they stand
-on it, and the value of the top-level ``timestamp`` register in it (*Clocks
-and resets*, *Timestamp counter*). The field store bit is the one the tick
-decided with (``store_ok`` on the ``line_tick`` cycle before), and the timer
-state is the one the tick leaves, which is 2 at a live start and 1 at any
+cycle of its frame start step (``slot_step`` with ``starting``). For a camera
+tick that is two cycles after its ``line_tick``, and for a flywheel tick it is
+the cycle in which the tick takes effect. That cycle gives the decoder's three
+status levels, ``gain`` and ``clamp`` as they stand on it, and the value of the
+top-level ``timestamp`` register in it (*Clocks and resets*, *Timestamp
+counter*). The field store bit and the signal are those that the last camera
+tick decided with (``store_ok`` on its ``line_tick`` cycle), and the timer
+state is the one the step leaves, which is 2 at a live start and 1 at any
 other start with a signal. Only a frame start whose frame carries the packet
-loads the snapshot, and it pulses ``snapshot_load`` in that cycle. The timer
-holds the 20 bytes as five words until the next such frame start and sets
+takes a snapshot. The timer loads it and pulses ``snapshot_load`` in that
+cycle, or later if the last one has not been taken (see *Snapshot hold*). It
+holds the 20 bytes as five words until it loads the next snapshot and sets
 ``has_embedded`` and the stamp in the tag of the frame's first line.
 
 The line SRAM copies the words when it accepts that entry, or the entry to
@@ -684,14 +761,23 @@ also when its start moved onto a later line.
 Snapshot hold
 ~~~~~~~~~~~~~
 
-The timer keeps one snapshot, so a start entry must reach the line SRAM and
-have its words written before the timer loads the next one. The
-de-interlacer passes the start entry on within about a line period, and two
-frame starts come closer than a frame slot only at a relock or a parity
-re-phase, at least one line period apart. In the ``embedded`` scenario of the
-output unit bench (``unit_output`` at commit 490c318) the closest case, a
-relock one line period after a frame start, writes the entry 3594 dec cycles
-ahead of the next tick.
+A start entry must reach the line SRAM and have its words written before the
+timer loads the next snapshot on ``snapshot``. The de-interlacer passes the
+start entry on within about a line period, and two frame starts come closer
+than a frame slot only at a relock or a parity re-phase. On camera ticks they
+are at least one line period apart. At a relock cut from the flywheel they can
+be 3 dec cycles apart, and the flagged start entry can wait behind the fetch of
+pair 0 in the de-interlacer's queue.
+
+The timer therefore holds a second snapshot. ``start_taken`` is high in the
+cycle in which the de-interlacer opens a start entry with ``has_embedded`` at
+the line SRAM. A frame start that carries the packet while the last snapshot
+loaded has not been taken keeps its own snapshot waiting, and the timer loads
+it 8 dec cycles after the next ``start_taken``, when the line SRAM has written
+the five words. The waiting snapshot belongs to a start entry that follows at
+least one black or pattern line in the queue, so it is loaded at least 600 cycles before
+that entry opens. The snapshot content is still taken in the cycle of its
+frame start step.
 
 In simulation ``ks_line_sram`` checks the hold and stops the run with an error
 when either of these happens:
@@ -704,7 +790,10 @@ when either of these happens:
 A start entry that is dropped or turned into a bare entry releases the
 snapshot, and so does a dec reset. The check is left out when ``SYNTHESIS`` is
 defined, so it is active in every Verilator and Icarus run of the RTL, the
-top-level and acceptance runs included, and absent from the netlist.
+top-level and acceptance runs included, and absent from the netlist. Note that
+a start entry dropped by an overrun also counts as taken, so a waiting
+snapshot replaces it 8 cycles later. If that start is carried to a later entry
+of the cut frame, the second check stops the run.
 
 Pacing
 ~~~~~~
@@ -824,14 +913,27 @@ register is a ninth entry. The dec side drifts from the byte side by at most
 100 ppm, which is 0.07 line in a frame, and the hold at every frame start
 removes it.
 
+At a relock cut the last line of the cut frame and line 0 of the live frame can
+come within a few cycles of each other. The cut frame then has at most two
+lines waiting (the target fill), which leave on the credit, and its bare frame
+end leaves as soon as it is the head. Line 0 waits for line 1, so the slots hold
+at most the two waiting lines, line 0, line 1 being written and one line in the
+crossing, five in all.
+
 Camera rate
 ~~~~~~~~~~~
 
 The hold at every frame start keeps one line period in hand, and the trim
 moves the NCO by up to 199.3 ppm, so a camera within the 0.1 % of line lock
-neither fills nor drains a line SRAM in a 720-line frame. A camera beyond it
-can, because the ticks follow its lines (*Decode chain*, *Cameras beyond the
-step range*).
+neither fills nor drains a line SRAM in a 720-line frame. Only live frames
+follow the camera, and line lock keeps its lock only up to 0.11 %. Flagged
+frames run on the flywheel, whose 3600 dec cycles are exactly 3300 byte cycles
+of the same crystal, so a camera at any offset neither fills nor drains the
+line SRAM while its frames are flagged, and a slow camera beyond the range
+never overruns it.
+
+The rules below hold for any rate of slot ticks and show the margin that live
+frames keep beyond the range of line lock.
 
 Take P(c) as the camera's line period in byte cycles and P(t) =
 3300 x 2^20 / (2^20 + t) as the NCO period at trim t. Line k of a frame is
@@ -868,9 +970,9 @@ Camera offset   Underruns a frame (first tick)  Largest fill
 =============== =============================== ===============
 
 A new line is dropped only when all six slots hold entries that are complete
-or being sent, which takes a fill of five at the NCO tick before it. A camera
-less than 0.43 % fast therefore never overruns the line SRAM, and
-``OVERRUNS`` stays at 0.
+or being sent, which takes a fill of five at the NCO tick before it. Slot ticks
+less than 0.43 % fast therefore never overrun the line SRAM, and ``OVERRUNS``
+stays at 0.
 
 Ports
 -----
@@ -885,6 +987,8 @@ Port                    Dir Width Meaning
 ``line_kind``           in  2
 ``line_locked``         in  1
 ``store_ready``         in  1     from the field store
+``start_taken``         in  1     the de-interlacer opens a start entry with
+                                  ``has_embedded``
 ``status_signal``       in  1     decoder status levels, for the snapshot
 ``status_line_lock``    in  1
 ``status_carrier``      in  1
@@ -912,7 +1016,7 @@ Port                    Dir Width Meaning
 ``cmd_bob``             out 1     bob only
 ``snapshot``            out 160   payload of the last frame start that
                                   carries the packet, byte 0 in bits 7:0,
-                                  held until the next one
+                                  held until the next one is loaded
 ``snapshot_load``       out 1     pulse, ``snapshot`` loaded in this cycle
 ``stat_state``          out 2     timer state
 ``stat_relock``         out 1     pulse
@@ -944,7 +1048,9 @@ The byte side has the ports of *Line SRAM, port side* and ``stat_underrun``.
 The de-interlacer takes the decoder's ``pix_valid``, ``pix_y`` and ``pix_c``,
 every ``write_*`` and ``cmd_*`` output of the timer, and ``store_ready``. It
 drives the field store ports of *Field store, channel side* and the write side
-of the line SRAM.
+of the line SRAM. ``ks_channel`` forms the timer's ``start_taken`` from its
+``line_start`` and the ``frame_start`` and ``has_embedded`` bits of
+``line_tag``.
 
 ``ks_channel`` (dec, byte)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

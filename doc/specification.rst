@@ -162,8 +162,8 @@ Timer state    Behaviour
 ============== =============================================================
 No signal      line lock lost or not reporting lock; frames of 750 ticks,
                every line black (Y 16, Cb and Cr 128), frames flagged at the
-               start. The ticks run on the flywheel, except for a camera
-               beyond the range of line lock, whose own lines they follow
+               start. The lines run on the timer's own flywheel of 3600
+               dec cycles, whatever line lock tracks
 Acquiring      line lock holds but the vertical phase or the field store is
                not ready; flagged frames continue on the flywheel
 Locked         frames follow the camera; output line j at B(m) + D + j
