@@ -90,6 +90,7 @@ module ks_channel #(
         .line_kind(line_kind),
         .line_locked(line_locked),
         .store_ready(store_ready),
+        .start_taken(line_start && line_tag[24] && line_tag[26]),
         .status_signal(status_signal),
         .status_line_lock(status_line_lock),
         .status_carrier(status_carrier),

@@ -44,6 +44,7 @@ module ks_deinterlacer (
 );
 
     localparam logic [2:0] OP_BARE = 3'd0;
+    localparam logic [2:0] OP_BLACK = 3'd1;
     localparam logic [2:0] OP_PATTERN = 3'd2;
     localparam logic [2:0] OP_BLEND = 3'd3;
     localparam logic [2:0] OP_COPY = 3'd4;
@@ -100,11 +101,15 @@ module ks_deinterlacer (
 
     logic [CMD_WIDTH-1:0] queue [8];
     logic [2:0]  queue_head, queue_tail;
-    logic [3:0]  queue_count;
-    logic        queue_pop;
+    logic [3:0]  queue_count, plain_count;
+    logic        queue_pop, plain_push, plain_pop;
     logic [CMD_WIDTH-1:0] head;
 
     assign head = queue[queue_head];
+
+    // count black and pattern lines, which wait without reading the store
+    assign plain_push = cmd_valid && queue_count != 4'd8 && (cmd_op == OP_BLACK || cmd_op == OP_PATTERN);
+    assign plain_pop = queue_pop && (head[CMD_WIDTH-1 -: 3] == OP_BLACK || head[CMD_WIDTH-1 -: 3] == OP_PATTERN);
 
     always_ff @(posedge clk_dec) begin
         if (cmd_valid && queue_count != 4'd8) begin
@@ -114,10 +119,12 @@ module ks_deinterlacer (
         if (queue_pop)
             queue_head <= queue_head + 3'd1;
         queue_count <= queue_count + 4'(cmd_valid && queue_count != 4'd8) - 4'(queue_pop);
+        plain_count <= plain_count + 4'(plain_push) - 4'(plain_pop);
         if (rst_dec) begin
             queue_head <= 3'd0;
             queue_tail <= 3'd0;
             queue_count <= 4'd0;
+            plain_count <= 4'd0;
         end
     end
 
@@ -221,7 +228,7 @@ module ks_deinterlacer (
             word_index = 9'(receive_count - 10'd640);
 
         abort_store = (state == FETCH || state == BLEND) && !aborted && !store_ready;
-        abort_late = (state == FETCH || state == BLEND) && !aborted && queue_count >= 4'd3;
+        abort_late = (state == FETCH || state == BLEND) && !aborted && queue_count - plain_count >= 4'd3;
 
         // request half lines in consumption order
         rd_req_valid = fetching && store_ready && request_index < 3'd6;
@@ -250,8 +257,9 @@ module ks_deinterlacer (
             stale_next = 11'd0;
         end
 
-        // a line other than the blend of the fetched pair abandons it
-        discard = queue_pop && fetched && head_op != OP_BARE && !(head_op == OP_BLEND && head_matches);
+        // a blend, copy or fetch other than the blend of the fetched pair abandons it
+        discard = queue_pop && fetched && head_op != OP_BARE && head_op != OP_BLACK && head_op != OP_PATTERN
+            && !(head_op == OP_BLEND && head_matches);
     end
 
     always_ff @(posedge clk_dec) begin

@@ -10,6 +10,7 @@ module ks_frame_timer #(
     input  logic [1:0]  line_kind,
     input  logic        line_locked,
     input  logic        store_ready,
+    input  logic        start_taken,
 
     input  logic        status_signal,
     input  logic        status_line_lock,
@@ -51,6 +52,9 @@ module ks_frame_timer #(
     localparam int DELAY = 6;
     localparam int LIVE_POSITION = 10 + DELAY;
     localparam int PW = $clog2(SLOT);
+    localparam logic [11:0] WHEEL_PERIOD = 12'd3600;
+    localparam logic [4:0] WHEEL_LAG = 5'd16;
+    localparam logic [3:0] TAKE_DELAY = 4'd8;
 
     localparam logic [2:0] OP_BARE = 3'd0;
     localparam logic [2:0] OP_BLACK = 3'd1;
@@ -251,13 +255,13 @@ module ks_frame_timer #(
             store_dropped <= 1'b1;
     end
 
-    logic          slot_step;
+    logic          camera_step, slot_step;
     logic          usable, upcoming, bottom_present;
     logic [1:0]    previous_bottom;
 
     always_ff @(posedge clk_dec) begin
         field_step <= line_tick && !rst_dec;
-        slot_step <= field_step && !rst_dec;
+        camera_step <= field_step && !rst_dec;
         if (line_tick) begin
             accept_q <= accept_phase;
             locked_q <= camera_locked;
@@ -281,6 +285,51 @@ module ks_frame_timer #(
             && buffer_index[previous_bottom] == pair_index - 16'd1;
     end
 
+    // flywheel
+    // A flywheel tick waits WHEEL_LAG cycles after it falls due, and a camera
+    // step inside that wait takes its place, so two slot steps are never
+    // closer than three cycles and the entries of one have left first.
+    logic [11:0]   wheel_count;
+    logic [4:0]    wheel_wait;
+    logic          wheel_running, wheel_pending;
+    logic          wheel_end, wheel_due, wheel_step, wheel_merge, take, advance;
+
+    always_comb begin
+        wheel_end = wheel_running && wheel_count == WHEEL_PERIOD - 12'd1;
+        wheel_due = wheel_pending || wheel_end;
+        take = camera_step && (locked || usable || accept_q || !wheel_running);
+        wheel_merge = camera_step && wheel_due && !locked && !take;
+        wheel_step = wheel_pending && wheel_wait == WHEEL_LAG && !locked
+            && !line_tick && !field_step && !camera_step;
+        advance = take || wheel_merge || wheel_step;
+        slot_step = camera_step || wheel_step;
+    end
+
+    always_ff @(posedge clk_dec) begin
+        wheel_count <= wheel_end ? 12'd0 : wheel_count + 12'd1;
+        if (wheel_end) begin
+            wheel_pending <= 1'b1;
+            wheel_wait <= 5'd1;
+        end else if (wheel_pending && wheel_wait != WHEEL_LAG) begin
+            wheel_wait <= wheel_wait + 5'd1;
+        end
+        if (wheel_step || wheel_merge)
+            wheel_pending <= 1'b0;
+
+        // restart at every camera tick that the slot takes
+        if (take) begin
+            wheel_count <= 12'd0;
+            wheel_running <= 1'b1;
+            wheel_pending <= 1'b0;
+        end
+
+        if (rst_dec) begin
+            wheel_count <= 12'd0;
+            wheel_running <= 1'b0;
+            wheel_pending <= 1'b0;
+        end
+    end
+
     // frame slot
     logic [PW-1:0] slot_next;
     logic          starting, live_start, closing, send_now, issue;
@@ -290,20 +339,25 @@ module ks_frame_timer #(
     logic [4:0]    reason_start, reason_end;
     logic [2:0]    op;
     logic          first_line, last_line;
+    logic [159:0]  snapshot_now, snapshot_next;
+    logic          snapshot_owed, snapshot_waiting, release_now, snapshot_busy;
+    logic [3:0]    take_count;
 
     always_comb begin
         slot_next = slot_position == PW'(SLOT - 1) ? '0 : slot_position + 1'b1;
         starting = 1'b0;
         live_start = 1'b0;
         closing = 1'b0;
-        if (usable) begin
+        if (camera_step && usable) begin
             closing = frame_active;
             slot_next = '0;
             starting = 1'b1;
             live_start = 1'b1;
-        end else if (accept_q) begin
+        end else if (camera_step && accept_q) begin
             closing = frame_active;
-            slot_next = parity ? PW'(SLOT - LIVE_POSITION) : PW'(FIELD - LIVE_POSITION);
+            slot_next = parity ? PW'(SLOT - LIVE_POSITION - 1) : PW'(FIELD - LIVE_POSITION - 1);
+        end else if (!advance) begin
+            slot_next = slot_position;
         end else if (slot_next == '0) begin
             starting = 1'b1;
         end
@@ -314,7 +368,7 @@ module ks_frame_timer #(
         if (starting && send_now)
             number = frame_number == 16'hffff ? 16'd1 : frame_number + 16'd1;
 
-        issue = (starting || (frame_active && !closing)) && slot_next < PW'(LINES);
+        issue = advance && (starting || (frame_active && !closing)) && slot_next < PW'(LINES);
         sent = starting ? send_now : frame_sent;
         live = starting ? live_start : frame_live;
         pattern = starting ? cfg_pattern_enable : frame_pattern;
@@ -332,6 +386,13 @@ module ks_frame_timer #(
             op = slot_next[0] ? OP_COPY : OP_BLEND;
         else
             op = OP_BLACK;
+
+        release_now = take_count == 4'd1;
+        snapshot_busy = (snapshot_owed && !release_now) || snapshot_waiting;
+        snapshot_now = {timestamp, 27'd0, flagged ? reason_start : 5'd0, number, field_count,
+                        4'd0, clamp, gain,
+                        1'b0, store_q, state_after, parity,
+                        status_carrier, status_line_lock, status_signal, 8'h02};
     end
 
     always_ff @(posedge clk_dec) begin
@@ -339,6 +400,21 @@ module ks_frame_timer #(
         stat_relock <= 1'b0;
         stat_flagged <= 1'b0;
         snapshot_load <= 1'b0;
+
+        // load a waiting snapshot once the line SRAM has written the last one
+        if (start_taken && snapshot_owed) begin
+            take_count <= TAKE_DELAY;
+        end else if (take_count != 4'd0) begin
+            take_count <= take_count - 4'd1;
+            if (release_now) begin
+                snapshot_owed <= snapshot_waiting;
+                snapshot_waiting <= 1'b0;
+                if (snapshot_waiting) begin
+                    snapshot <= snapshot_next;
+                    snapshot_load <= 1'b1;
+                end
+            end
+        end
 
         if (line_tick) begin
             // update the signal and broad-run counters
@@ -393,8 +469,16 @@ module ks_frame_timer #(
             bare_tag <= {11'd0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 5'b10000, frame_number};
             if (closing)
                 frame_active <= 1'b0;
-            if (!locked_q || !store_q || accept_q || (starting && !live_start))
+            if (camera_step && (!locked_q || !store_q || accept_q))
                 locked <= 1'b0;
+            if (starting && !live_start)
+                locked <= 1'b0;
+
+            // collect the reasons of a broken live frame on every step
+            if (frame_active && !closing && !starting && broken) begin
+                frame_broken <= 1'b1;
+                end_reason <= reason_end;
+            end
 
             // start a frame with its settings
             if (starting) begin
@@ -410,16 +494,18 @@ module ks_frame_timer #(
                 frame_number <= number;
                 stat_flagged <= send_now && !live_start && !cfg_pattern_enable;
 
-                // The line SRAM copies the snapshot when it takes the start
-                // entry, up to a line period after this tick. Only a frame
-                // that carries the packet loads it, so the words are held
-                // until the next such frame start.
+                // A start cut off by a relock can still wait in the
+                // de-interlacer's queue, so a second snapshot waits until the
+                // line SRAM has taken the first.
                 if (embedded) begin
-                    snapshot <= {timestamp, 27'd0, flagged ? reason_start : 5'd0, number, field_count,
-                                 4'd0, clamp, gain,
-                                 1'b0, store_q, state_after, parity,
-                                 status_carrier, status_line_lock, status_signal, 8'h02};
-                    snapshot_load <= 1'b1;
+                    if (snapshot_busy) begin
+                        snapshot_next <= snapshot_now;
+                        snapshot_waiting <= 1'b1;
+                    end else begin
+                        snapshot <= snapshot_now;
+                        snapshot_load <= 1'b1;
+                        snapshot_owed <= 1'b1;
+                    end
                 end
                 if (live_start) begin
                     locked <= 1'b1;
@@ -430,14 +516,8 @@ module ks_frame_timer #(
 
             // issue this tick's line
             line_pending <= issue && sent;
-            if (issue) begin
-                if (broken) begin
-                    frame_broken <= 1'b1;
-                    end_reason <= reason_end;
-                end
-                if (last_line)
-                    frame_active <= 1'b0;
-            end
+            if (issue && last_line)
+                frame_active <= 1'b0;
             line_op <= op;
             line_index <= 10'(slot_next);
             line_tag <= {first_line ? stamp : 11'd0, first_line && embedded,
@@ -455,14 +535,14 @@ module ks_frame_timer #(
                 fetch_line <= 10'(slot_next) + 10'd1;
                 fetch_pair <= frame_pair;
                 fetch_bob <= frame_bob;
-            end else if (upcoming) begin
+            end else if (camera_step && upcoming) begin
                 fetch_pending <= 1'b1;
                 fetch_line <= 10'd0;
                 fetch_pair <= pair_index[0];
                 fetch_bob <= !bottom_present;
             end
-        end else if (!line_tick) begin
-            // drain the later entries of a tick
+        end else begin
+            // drain the later entries of a step
             if (bare_pending)
                 bare_pending <= 1'b0;
             else if (line_pending)
@@ -505,6 +585,9 @@ module ks_frame_timer #(
             stat_relock <= 1'b0;
             stat_flagged <= 1'b0;
             snapshot_load <= 1'b0;
+            snapshot_owed <= 1'b0;
+            snapshot_waiting <= 1'b0;
+            take_count <= 4'd0;
         end
     end
 

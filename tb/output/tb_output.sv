@@ -79,6 +79,9 @@ module tb_output #(
     logic        line_start, line_valid, line_late;
     logic [37:0] line_tag;
     logic [31:0] line_data;
+    logic        start_taken;
+
+    assign start_taken = line_start && line_tag[24] && line_tag[26];
 
     logic        entry_valid, word_valid, word_ready, entry_done, crossing_ready;
     logic [37:0] entry_tag;

@@ -77,7 +77,7 @@ module unit_output_top #(
     ) timer (
         .clk_dec(clk_dec), .rst_dec(rst_dec),
         .line_tick(line_tick), .line_kind(line_kind), .line_locked(line_locked),
-        .store_ready(store_ready),
+        .store_ready(store_ready), .start_taken(line_start && line_tag[24] && line_tag[26]),
         .status_signal(status_signal), .status_line_lock(status_line_lock),
         .status_carrier(status_carrier), .gain(gain), .clamp(clamp), .stamp(stamp),
         .timestamp(timestamp),
