@@ -73,6 +73,7 @@ struct RegisterChange {
 struct Decoder::State {
     const Tables &table = tables();
     uint64_t t = 0;
+    int64_t last_tau = -1;
     std::FILE *files[4] = {};
 
     // line lock
@@ -633,6 +634,7 @@ void Decoder::State::resample(Decoder &decoder, int64_t tau, int64_t luma_value,
     luma.push(luma_value);
     chroma_u.push(u);
     chroma_v.push(v);
+    last_tau = tau;
 
     // flywheel tick with no pixels
     if (!flywheels.empty() && flywheels.front() == uint64_t(tau)) {
@@ -729,6 +731,11 @@ Status Decoder::status() const
 }
 
 uint64_t Decoder::samples() const { return state_->t; }
+
+uint64_t Decoder::tick_horizon() const
+{
+    return state_->last_tau < 0 ? 0 : uint64_t(state_->last_tau) + kTickLatency;
+}
 
 Registers Decoder::registers_at(uint64_t cycle) const
 {

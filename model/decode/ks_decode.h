@@ -69,6 +69,9 @@ public:
     Status status() const;
     uint64_t samples() const;
 
+    // every line tick up to this sample has been given to on_tick
+    uint64_t tick_horizon() const;
+
     // Register values that logic beside ks_decoder samples at the clock edge of
     // a cycle, where cycle c has sample c at adc_code, as in the decoder unit
     // bench. The cycle must be at most 65536 samples behind the last one pushed

@@ -46,14 +46,22 @@ void ChannelModel::reset() {
 void ChannelModel::push(uint16_t code) {
     ++samples_;
     decoder_->decoder.push(code);
+
+    // run the flywheel up to where no camera tick can still take its place
+    for (const TickOutput& out : timer_->flywheel(decoder_->decoder.tick_horizon() + 1, settings))
+        handle_step(out);
 }
 
 void ChannelModel::handle_tick(uint8_t kind, bool locked, uint64_t sample) {
+    for (const TickOutput& out : timer_->flywheel(sample, settings))
+        handle_step(out);
+
     TickInput input;
     input.kind = kind;
     input.locked = locked;
     input.store_ready = store_ready && store_ready_seen_;
     input.settings = settings;
+    input.sample = sample;
 
     // a blend line issued on one of the two ticks before a store drop may end in black words
     if (!input.store_ready && store_ready_seen_)
@@ -69,6 +77,12 @@ void ChannelModel::handle_tick(uint8_t kind, bool locked, uint64_t sample) {
         write_buffer_ = out.write_buffer;
         write_line_ = out.write_line;
     }
+    handle_step(out);
+}
+
+// Entries of one step of the timer, a camera tick or the flywheel
+void ChannelModel::handle_step(const TickOutput& out) {
+    uint64_t sample = out.sample;
     relocks += out.relock;
     flagged_frames += out.flagged;
 

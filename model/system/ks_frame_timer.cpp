@@ -3,6 +3,7 @@
 #include "ks_system.h"
 
 #include <algorithm>
+#include <stdexcept>
 
 namespace ks {
 namespace sys {
@@ -57,8 +58,9 @@ FrameTimer::FrameTimer(int active_lines)
 
 TickOutput FrameTimer::tick(const TickInput& input) {
     TickOutput out;
-    const int slot = 2 * field_;
-    const int lines = 2 * active_;
+    out.sample = input.sample;
+    if (wheel_running_ && !timer_locked_ && wheel_due_ + kWheelLag + 2 < input.sample)
+        throw std::logic_error("frame timer model: flywheel steps left before a camera tick");
 
     // signal counters
     unlocked_ticks_ = input.locked ? 0 : std::min(unlocked_ticks_ + 1, 8);
@@ -187,9 +189,45 @@ TickOutput FrameTimer::tick(const TickInput& input) {
         out.write_line = position_ - 10;
     }
 
-    // frame slot
+    // usable frame, then the slot takes this tick, the flywheel's place or nothing
     bool usable = position_ == 10 + kDelay && !top_ && camera_locked && input.store_ready && field_good_ &&
                   previous_top_ && previous_good_;
+    store_ok_ = input.store_ready;
+    bool take = timer_locked_ || usable || rephase || !wheel_running_;
+    bool merged = !take && wheel_running_ && wheel_due_ <= input.sample;
+    slot_step(out, input.settings, true, take || merged, usable, rephase);
+    if (take) {
+        wheel_running_ = true;
+        wheel_due_ = input.sample + kWheelPeriod;
+    } else if (merged) {
+        wheel_due_ += kWheelPeriod;
+    }
+    return out;
+}
+
+std::vector<TickOutput> FrameTimer::flywheel(uint64_t limit, const ChannelSettings& settings) {
+    std::vector<TickOutput> steps;
+    while (wheel_running_ && wheel_due_ + kWheelLag + 2 < limit) {
+        uint64_t due = wheel_due_;
+        wheel_due_ += kWheelPeriod;
+        if (timer_locked_)
+            continue;
+        TickOutput out;
+        out.flywheel = true;
+        out.sample = due + kWheelLag;
+        slot_step(out, settings, false, true, false, false);
+        steps.push_back(out);
+    }
+    return steps;
+}
+
+void FrameTimer::slot_step(TickOutput& out, const ChannelSettings& settings, bool camera, bool advance, bool usable,
+                           bool rephase) {
+    const int slot = 2 * field_;
+    const int lines = 2 * active_;
+    bool camera_locked = this->camera_locked();
+    bool store_ready = store_ok_;
+
     auto bare_end = [&](uint8_t reason) {
         if (in_progress_ && frame_sent_) {
             Command command;
@@ -205,14 +243,14 @@ TickOutput FrameTimer::tick(const TickInput& input) {
     bool start = false;
     if (rephase) {
         bare_end(kCut);
-        frame_position_ = top_ ? field_ - 16 : slot - 16;
+        frame_position_ = top_ ? field_ - 17 : slot - 17;
         timer_locked_ = false;
     } else if (usable) {
         if (in_progress_)
             bare_end(kCut);
         frame_position_ = 0;
         start = true;
-    } else {
+    } else if (advance) {
         frame_position_ = (frame_position_ + 1) % slot;
         start = frame_position_ == 0;
     }
@@ -221,14 +259,13 @@ TickOutput FrameTimer::tick(const TickInput& input) {
     TimerSnapshot snapshot;
     snapshot.bottom = !top_;
     snapshot.state = !signal_ ? 0 : usable ? 2 : 1;
-    snapshot.store_ready = input.store_ready;
+    snapshot.store_ready = store_ready;
     snapshot.field_count = field_count_;
 
     bool was_locked = timer_locked_;
-    if (!camera_locked || !input.store_ready)
+    if (camera && (!camera_locked || !store_ready))
         timer_locked_ = false;
     if (start) {
-        const ChannelSettings& settings = input.settings;
         in_progress_ = true;
         frame_live_ = usable;
         frame_sent_ = settings.valid && settings.enable;
@@ -245,8 +282,8 @@ TickOutput FrameTimer::tick(const TickInput& input) {
             timer_locked_ = true;
         } else {
             timer_locked_ = false;
-            frame_start_reason_ = uint8_t(((!camera_locked || input.store_ready) ? kNoSignal : 0) |
-                                          (!input.store_ready ? kStoreNotReady : 0));
+            frame_start_reason_ = uint8_t(((!camera_locked || store_ready) ? kNoSignal : 0) |
+                                          (!store_ready ? kStoreNotReady : 0));
         }
         if (frame_sent_) {
             frame_number_ = frame_number_ == 65535 ? 1 : uint16_t(frame_number_ + 1);
@@ -256,19 +293,18 @@ TickOutput FrameTimer::tick(const TickInput& input) {
     }
     out.relock = timer_locked_ && !was_locked;
 
-    // break of a live frame
-    if (in_progress_ && frame_live_ && !start && (!camera_locked || !input.store_ready)) {
+    // break of a live frame, its reasons from every step up to line 719
+    if (in_progress_ && frame_live_ && !start && (!camera_locked || !store_ready))
         broken_ = true;
-    }
     if (in_progress_ && frame_live_ && broken_) {
         if (!camera_locked)
             break_reason_ |= kNoSignal;
-        if (!input.store_ready)
+        if (!store_ready)
             break_reason_ |= kStoreNotReady;
     }
 
     // entry for this frame position
-    if (in_progress_ && frame_position_ < lines) {
+    if (advance && in_progress_ && frame_position_ < lines) {
         int line = frame_position_;
         if (frame_sent_) {
             Command command;
@@ -307,7 +343,6 @@ TickOutput FrameTimer::tick(const TickInput& input) {
     }
 
     out.state = !signal_ ? 0 : timer_locked_ ? 2 : 1;
-    return out;
 }
 
 }  // namespace sys

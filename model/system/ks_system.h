@@ -28,6 +28,12 @@ constexpr uint8_t kEmbeddedFormat = 0x02;
 constexpr uint64_t kTickCycles = 92;
 constexpr uint64_t kSnapshotCycles = kTickCycles + 2;
 
+// The frame timer's flywheel: a tick falls due every 3600 dec cycles after the
+// last camera tick that the slot takes, and takes effect 16 cycles later
+// unless a camera tick comes first.
+constexpr uint64_t kWheelPeriod = 3600;
+constexpr uint64_t kWheelLag = 16;
+
 // dec line-period counter of the stamp
 constexpr uint64_t kStampCycles = 3600;
 constexpr uint64_t kStampLines = 1500;
@@ -65,12 +71,14 @@ struct ChannelSettings {
     bool embedded_enable = true;
 };
 
-// What the frame timer sees on one line_tick
+// What the frame timer sees on one line_tick. The sample counts dec cycles in
+// any unit whose step is the timer's slot step, two cycles after line_tick.
 struct TickInput {
     uint8_t kind = 3;  // 0 normal, 1 broad top, 2 broad bottom, 3 no sync
     bool locked = false;
     bool store_ready = true;  // high on every cycle since the previous tick
     ChannelSettings settings;
+    uint64_t sample = 0;
 };
 
 // Frame timer's part of the embedded-data snapshot, and the timestamp that
@@ -101,27 +109,49 @@ struct TickOutput {
     int state = 0;  // 0 no signal, 1 acquiring, 2 locked
     bool relock = false;
     bool flagged = false;
+    bool flywheel = false;  // a step of the flywheel alone, no camera tick
+    uint64_t sample = 0;    // of the step, as TickInput
 };
 
-// Channel frame timer, one call per line_tick
+// Channel frame timer. Call flywheel() with the sample of each camera tick
+// before tick(), and with a later sample whenever no camera tick up to that
+// sample can still come.
 class FrameTimer {
   public:
     explicit FrameTimer(int active_lines);
 
     TickOutput tick(const TickInput& input);
 
+    // steps of the flywheel that no camera tick before limit can replace
+    std::vector<TickOutput> flywheel(uint64_t limit, const ChannelSettings& settings);
+
     int field_lines() const { return field_; }
     int frame_slot() const { return 2 * field_; }
     int frame_position() const { return frame_position_; }
     int field_position() const { return position_; }
     bool camera_locked() const { return signal_ && phase_valid_ && confirmed_; }
+    bool locked() const { return timer_locked_; }
+    bool wheel_running() const { return wheel_running_; }
+    uint64_t wheel_due() const { return wheel_due_; }
     bool top() const { return top_; }
     uint16_t m() const { return m_; }
     uint32_t field_count() const { return field_count_; }
 
   private:
+    // the slot part of a step
+    void slot_step(TickOutput& out, const ChannelSettings& settings, bool camera, bool advance, bool usable,
+                   bool rephase);
+
     int active_;
     int field_;
+
+    // last camera tick
+    bool store_ok_ = false;
+    bool usable_ = false;
+
+    // flywheel
+    bool wheel_running_ = false;
+    uint64_t wheel_due_ = 0;
 
     // signal
     int unlocked_ticks_ = 8;
@@ -250,6 +280,7 @@ class ChannelModel {
         TimerSnapshot timer;
     };
     void handle_tick(uint8_t kind, bool locked, uint64_t sample);
+    void handle_step(const TickOutput& out);
     void handle_line(const uint8_t* y, const uint8_t* c);
     void finish_snapshot(Pending& pending);
 

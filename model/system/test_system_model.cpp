@@ -85,18 +85,26 @@ struct Bench {
     bool store_ready = true;
     ChannelSettings settings;
 
+    // camera lines of exactly 3600 cycles, so the flywheel keeps their phase
     void run(long ticks) {
         for (long i = 0; i < ticks; ++i) {
             TickInput input = camera.next();
             input.store_ready = store_ready;
             input.settings = settings;
+            input.sample = uint64_t(tick_count) * kWheelPeriod;
+            for (const TickOutput& out : timer.flywheel(input.sample, settings))
+                step(out);
             TickOutput out = timer.tick(input);
-            relocks += out.relock;
+            step(out);
             states.push_back(out.state);
-            for (const Command& command : out.commands)
-                take(command);
             ++tick_count;
         }
+    }
+
+    void step(const TickOutput& out) {
+        relocks += out.relock;
+        for (const Command& command : out.commands)
+            take(command);
     }
 
     void take(const Command& command) {

@@ -7,7 +7,10 @@ import sys
 
 DELAY = 6
 LIVE = 10 + DELAY
-LINE_PS = 3600 * 12346
+DEC_PS = 12346
+LINE_PS = 3600 * DEC_PS
+WHEEL_PERIOD = 3600
+WHEEL_LAG = 16
 BYTE_PS = 13468
 PACKET_CYCLES = 672
 
@@ -138,8 +141,22 @@ class Timer:
         self.local = {}
         self.skipped = False
         self.after_gap = set()
+        self.wheel_running = False
+        self.wheel_due = 0
+        self.camera_locked = False
+        self.store_ok = False
+        self.bottom_present = False
 
-    def tick(self, kind, locked, field, active, store_ok, cfg, number=0):
+    def flywheel(self, limit, cfg):
+        """Flywheel steps that no camera tick before limit (dec cycles) can replace."""
+        entries = []
+        while self.wheel_running and self.wheel_due + WHEEL_LAG + 2 < limit:
+            self.wheel_due += WHEEL_PERIOD
+            if not self.locked:
+                entries += self.slot_step(cfg, camera=False, advance=True, usable=False, accept=False)
+        return entries
+
+    def tick(self, kind, locked, field, active, store_ok, cfg, number=0, cycle=0):
         entries = []
         self.tick_number = number
         lock_miss = 0 if locked else min(self.lock_miss + 1, 8)
@@ -240,10 +257,26 @@ class Timer:
                   and self.parity == 1 and self.good
                   and self.previous_parity == 0 and self.previous_good)
         previous_bottom = 2 * (1 - (self.m & 1)) + 1
-        bottom_present = (self.valid[previous_bottom]
-                          and self.index[previous_bottom] == (self.m - 1) & 0xFFFF)
+        self.bottom_present = (self.valid[previous_bottom]
+                               and self.index[previous_bottom] == (self.m - 1) & 0xFFFF)
+        self.camera_locked = camera_locked
+        self.store_ok = store_ok
 
-        # frame slot
+        # the slot takes this tick, the flywheel's place or nothing
+        take = self.locked or usable or accept or not self.wheel_running
+        merged = not take and self.wheel_running and self.wheel_due <= cycle
+        entries += self.slot_step(cfg, camera=True, advance=take or merged, usable=usable, accept=accept)
+        if take:
+            self.wheel_running = True
+            self.wheel_due = cycle + WHEEL_PERIOD
+        elif merged:
+            self.wheel_due += WHEEL_PERIOD
+        return entries
+
+    def slot_step(self, cfg, camera, advance, usable, accept):
+        entries = []
+        camera_locked, store_ok = self.camera_locked, self.store_ok
+        bottom_present = self.bottom_present
         slot = 0 if self.slot == SLOT - 1 else self.slot + 1
         starting = live_start = closing = False
         if usable:
@@ -252,7 +285,9 @@ class Timer:
             starting = live_start = True
         elif accept:
             closing = self.active
-            slot = SLOT - LIVE if self.parity == 1 else FIELD - LIVE
+            slot = SLOT - LIVE - 1 if self.parity == 1 else FIELD - LIVE - 1
+        elif not advance:
+            slot = self.slot
         elif slot == 0:
             starting = True
 
@@ -260,7 +295,9 @@ class Timer:
             entries.append((make_tag(0, 0, 1, 0, 1, 0x10, self.number), None, None, None))
         if closing:
             self.active = False
-        if not camera_locked or not store_ok or accept or (starting and not live_start):
+        if camera and (not camera_locked or not store_ok or accept):
+            self.locked = False
+        if starting and not live_start:
             self.locked = False
 
         if starting:
@@ -284,13 +321,18 @@ class Timer:
                 self.locked = True
         self.slot = slot
 
-        if self.active and slot < LINES:
+        # a broken live frame collects its reasons on every step
+        broken = False
+        if self.active:
             frame = self.frame
             broken = (not starting and frame["live"]
                       and (frame["broken"] or not camera_locked or not store_ok))
             if broken:
                 frame["broken"] = True
                 frame["end_reason"] |= (0 if store_ok else 2) | (0 if camera_locked else 1)
+
+        if advance and self.active and slot < LINES:
+            frame = self.frame
             flagged = not frame["live"] and not frame["pattern"]
             first, last = slot == 0, slot == LINES - 1
             reason = 0
@@ -409,8 +451,10 @@ def run_checks(log, scenario, quiet=False):
                 gaps.update((len(segments) - 1, n) for n in timer.after_gap)
                 timer = Timer()
                 segments.append([])
-            entries = timer.tick(tick["kind"], tick["locked"], tick["field"], tick["active"],
-                                 bool(tick["store_ok"]), tick["cfg"], position)
+            cycle = tick["time"] // DEC_PS
+            entries = timer.flywheel(cycle, tick["cfg"])
+            entries += timer.tick(tick["kind"], tick["locked"], tick["field"], tick["active"],
+                                  bool(tick["store_ok"]), tick["cfg"], position, cycle)
             next_ok = ticks[position + 1]["store_ok"] if position + 1 < len(ticks) else 1
             for tag, op, words, source in entries:
                 skip = op == OP_BLEND and not next_ok

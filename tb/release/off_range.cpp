@@ -515,17 +515,21 @@ void run(const Case& test, const std::string& result_path) {
             first_live = start.time_ps;
             break;
         }
+    // live frames at the camera's rate, no-signal frames at the flywheel's
     uint64_t from = test.off_range() ? 0 : first_live;
     Intervals measured = intervals(odd, from, stop, !test.off_range());
     std::string listed;
-    bool camera_rate = (test.off_range() || first_live) && within(measured, camera_frame_ps(test.ppm), &listed);
-    bench.results().check(channel_name(name, kOdd) + "_frame_interval", camera_rate,
+    double expected_ps = test.off_range() ? flywheel_frame_ps() : camera_frame_ps(test.ppm);
+    bool right_rate = (test.off_range() || first_live) && within(measured, expected_ps, &listed);
+    bench.results().check(channel_name(name, kOdd) + "_frame_interval", right_rate,
                           format("camera %+.0f ppm, %s frames: ", test.ppm, test.off_range() ? "no-signal" : "live") +
                               listed);
     double further = test.ppm + (test.ppm < 0 ? -100 : 100);
-    bench.results().check(channel_name(name, kOdd) + "_frame_interval_negative",
-                          !within(measured, camera_frame_ps(further)),
-                          format("the same starts are rejected against a camera at %+.0f ppm", further));
+    double wrong_ps = test.off_range() ? camera_frame_ps(test.ppm) : camera_frame_ps(further);
+    bench.results().check(channel_name(name, kOdd) + "_frame_interval_negative", !within(measured, wrong_ps),
+                          test.off_range()
+                              ? format("the same starts are rejected against the camera's own %+.0f ppm", test.ppm)
+                              : format("the same starts are rejected against a camera at %+.0f ppm", further));
 
     // no-signal frames against the nominal rate of the flywheel
     if (test.off_range()) {

@@ -109,7 +109,7 @@ Harness::Harness(HarnessConfig config)
         first.model->on_tick = [this, c, &first](uint64_t tick, const sys::TickOutput& out) {
             first.tick_times.resize(tick + 1, now_);
             // store_ready reaches dec a few cycles after the SDRAM's initialization ends
-            if (store_ready_since_ && now_ < store_ready_since_ + 2000000) {
+            if (!out.flywheel && store_ready_since_ && now_ < store_ready_since_ + 2000000) {
                 ++ambiguous_;
                 std::printf("%s: channel %d tick within 2 us of the field store becoming ready\n",
                             config_.name.c_str(), c);
