@@ -447,6 +447,9 @@ class Bench {
     void byte_edge();
     void camera_tick_inputs(uint8_t& kind, bool& locked);
     void model_tick(uint8_t kind, bool locked);
+    void model_flywheel();
+    void model_step(const TickOutput& out, bool store_ready_now);
+    void flush_pending();
     void store_side();
     void write_side_observe();
     void byte_consumer();
@@ -457,6 +460,7 @@ class Bench {
     std::unique_ptr<Vunit_output_top> top_;
     std::unique_ptr<FrameTimer> model_;
     std::unique_ptr<Deinterlacer> deinterlacer_;
+    bool model_store_ready_ = false;
 
     double dec_time_ = kDecPs / 2, byte_time_ = kBytePs / 3;
     uint64_t dec_cycles_ = 0, byte_cycles_ = 0;
@@ -565,6 +569,15 @@ void Bench::camera_tick_inputs(uint8_t& kind, bool& locked) {
     row_of_line_ = position >= 10 && position < 10 + kActive ? position - 10 : -1;
 }
 
+// Flywheel steps of the model that no camera tick from this cycle on can replace
+void Bench::model_flywheel() {
+    ChannelSettings now = settings;
+    now.embedded_enable = embedded_enable;
+    for (const TickOutput& out : model_->flywheel(dec_cycles_, now))
+        model_step(out, false);
+    flush_pending();
+}
+
 void Bench::model_tick(uint8_t kind, bool locked) {
     TickInput input;
     input.kind = kind;
@@ -572,6 +585,8 @@ void Bench::model_tick(uint8_t kind, bool locked) {
     input.store_ready = ready_since_tick_;
     input.settings = settings;
     input.settings.embedded_enable = embedded_enable;
+    input.sample = dec_cycles_;
+    model_flywheel();
 
     // a line being built when the store drops may end in black words
     if (!input.store_ready)
@@ -599,22 +614,32 @@ void Bench::model_tick(uint8_t kind, bool locked) {
     rule_m.push_back(rule_m_);
 
     TickOutput out = model_->tick(input);
+    fields_from_vs += vs_end && model_->field_position() == 0;
+    model_step(out, input.store_ready);
+}
+
+// Snapshots and records of one step of the model, a camera tick or the flywheel
+void Bench::model_step(const TickOutput& out, bool store_ready_now) {
+    // a flywheel step came this many cycles ago
+    uint64_t behind = dec_cycles_ - out.sample;
+    bool store_bit = out.flywheel ? model_store_ready_ : store_ready_now;
+    if (!out.flywheel)
+        model_store_ready_ = store_ready_now;
 
     // reference snapshot of a frame start, by the interface chapter
-    fields_from_vs += vs_end && model_->field_position() == 0;
     for (const Command& command : out.commands) {
         if (!command.tag.frame_start)
             continue;
         Snapshot snapshot;
         snapshot.tick = tick_count_;
-        snapshot.cycle = dec_cycles_;
+        snapshot.cycle = dec_cycles_ - behind;
         snapshot.number = command.tag.frame_number;
         snapshot.wanted = settings.valid && settings.enable && embedded_enable;
         int state = out.state;
         Payload& bytes = snapshot.bytes;
         bytes[0] = 0x02;
         bytes[1] = uint8_t(status_signal | status_line_lock << 1 | status_carrier << 2 | !model_->top() << 3 |
-                           state << 4 | input.store_ready << 6);
+                           state << 4 | store_bit << 6);
         uint16_t snapshot_gain = gain_from_timestamp ? gain_of(timestamp + 3) : gain;
         bytes[2] = uint8_t(snapshot_gain);
         bytes[3] = uint8_t(snapshot_gain >> 8);
@@ -628,10 +653,13 @@ void Bench::model_tick(uint8_t kind, bool locked) {
 
         // The timer takes the snapshot two cycles after the cycle that sees
         // the tick, and the timestamp driven then is three steps on.
-        uint32_t at_snapshot = timestamp + 3;
+        uint32_t at_snapshot = timestamp + 3 - uint32_t(behind);
         for (int b = 0; b < 4; ++b)
             bytes[16 + b] = uint8_t(at_snapshot >> (8 * b));
-        snapshot.stamps = {stamp_line, stamp_cycle + 3 >= kLinePeriod ? (stamp_line + 1) % 1500 : stamp_line};
+        long stamp_at = long(stamp_line) * kLinePeriod + stamp_cycle - long(behind);
+        stamp_at = (stamp_at % (1500L * kLinePeriod) + 1500L * kLinePeriod) % (1500L * kLinePeriod);
+        int line_at = int(stamp_at / kLinePeriod), cycle_at = int(stamp_at % kLinePeriod);
+        snapshot.stamps = {line_at, cycle_at + 3 >= kLinePeriod ? (line_at + 1) % 1500 : line_at};
         snapshot.pattern = settings.pattern_enable;
         snapshot.first_after_reset = ticks_since_reset_ == 0;
         // The channel model adds the timestamp to the timer's snapshot, so
@@ -644,11 +672,13 @@ void Bench::model_tick(uint8_t kind, bool locked) {
             snapshot.model_bytes[b] = model_bytes[b];
         snapshots.push_back(snapshot);
     }
-    model_write_ = out.write;
-    model_buffer_ = out.write_buffer;
-    model_line_ = out.write_line;
-    if (out.write)
-        write_expect_.push_back({out.write_buffer, out.write_line, field_of_line_, row_of_line_, present});
+    if (!out.flywheel) {
+        model_write_ = out.write;
+        model_buffer_ = out.write_buffer;
+        model_line_ = out.write_line;
+        if (out.write)
+            write_expect_.push_back({out.write_buffer, out.write_line, field_of_line_, row_of_line_, present});
+    }
     relocks_model += out.relock;
     flagged_model += out.flagged;
     for (const Command& command : out.commands) {
@@ -657,7 +687,7 @@ void Bench::model_tick(uint8_t kind, bool locked) {
         std::vector<uint8_t> bytes = deinterlacer_->build(command);
         for (size_t i = 0; i + 3 < bytes.size(); i += 4)
             record.words.push_back(pack_word(&bytes[i]));
-        record.cycle = dec_cycles_;
+        record.cycle = dec_cycles_ - behind;
         record.tick = tick_count_;
         record.first_after_reset = ticks_since_reset_ == 0;
         if (command.op == Op::bare_end && command.tag.reason == kCut)
@@ -666,7 +696,13 @@ void Bench::model_tick(uint8_t kind, bool locked) {
             live_start_ticks.push_back(long(tick_count_));
         pending_.push_back(record);
     }
-    while (!pending_.empty() && pending_.front().tick + 3 <= tick_count_) {
+    flush_pending();
+}
+
+// Records leave three ticks later, or three line periods later while the camera is stopped
+void Bench::flush_pending() {
+    while (!pending_.empty() && (pending_.front().tick + 3 <= tick_count_ ||
+                                 pending_.front().cycle + 3 * kLinePeriod <= dec_cycles_)) {
         expected.push_back(pending_.front());
         pending_.pop_front();
     }
@@ -756,6 +792,8 @@ void Bench::dec_edge() {
     }
     ready_since_tick_ = ready_since_tick_ && store_ready;
     top_->store_ready = store_ready && !in_reset;
+    if (dec_running_ && !tick)
+        model_flywheel();
     if (tick) {
         ++camera_line;
         uint8_t kind;
