@@ -1,6 +1,7 @@
 // Output path unit test
 
 #include <algorithm>
+#include <cmath>
 #include <climits>
 #include <cstdio>
 #include <cstdlib>
@@ -301,6 +302,7 @@ class Bench {
     std::vector<long> noise_bursts;  // camera lines that begin three broad lines of noise
     std::vector<long> missing_vs_fields;  // camera fields whose broad lines come as blank lines
     bool camera_stopped = false;     // no line ticks and no pixels while set
+    bool line_lock_off = false;      // ticks with syncs but line_locked low, as beyond the lock range
 
     // channel settings seen by both the RTL and the model
     ChannelSettings settings;
@@ -563,7 +565,7 @@ void Bench::camera_tick_inputs(uint8_t& kind, bool& locked) {
         bool missing = std::find(missing_vs_fields.begin(), missing_vs_fields.end(), marked_field) !=
                        missing_vs_fields.end();
         kind = position >= kActive + 10 && !missing ? (top ? 1 : 2) : 0;
-        locked = true;
+        locked = !line_lock_off;
     }
     field_of_line_ = field;
     row_of_line_ = position >= 10 && position < 10 + kActive ? position - 10 : -1;
@@ -3088,6 +3090,50 @@ TimestampResult check_timestamps(const Bench& bench, int shift, bool big_endian)
 
 // Every kind of frame with its timestamp: no signal, acquiring, live, a
 // flagged frame cut at a relock, the field store not ready, the test pattern
+// A camera that line lock tracks without lock, 0.3 % slow, sends its flagged
+// frames on the flywheel, then comes into range and relocks
+void scenario_flywheel(Bench& bench) {
+    start(bench);
+    bench.present = true;
+    bench.line_lock_off = true;
+    bench.ppm = 3000;
+    bench.run_lines(6 * kSlot);
+
+    // timestamps of the flagged frame starts, from bytes 16 to 19 of their snapshots
+    std::vector<uint32_t> starts;
+    for (const Record& record : bench.received)
+        if (record.tag.frame_start && record.tag.flag_start && record.embedded.size() == kSnapshotWords)
+            starts.push_back(record.embedded[4]);
+    auto worst_off = [&](double line) {
+        double worst = 0;
+        for (size_t k = 1; k < starts.size(); ++k)
+            worst = std::max(worst, std::fabs(double(starts[k] - starts[k - 1]) - kSlot * line));
+        return worst;
+    };
+    double off = worst_off(kLinePeriod);
+    bench.results().check("unit_output-flywheel-rate", starts.size() >= 4 && off <= 18,
+                          std::to_string(starts.size()) + " flagged starts, intervals at most " +
+                              std::to_string(int(off)) + " cycles from " + std::to_string(kSlot) +
+                              " lines of 3600, limit 18");
+    double camera_line = kLinePeriod * 1.003;
+    bench.results().check("unit_output-flywheel-rate-negative", !(starts.size() >= 4 && worst_off(camera_line) <= 18),
+                          "the same starts are rejected against the camera's own lines of 3610.8 cycles");
+
+    // back in range
+    long back = long(bench.ticks());
+    bench.ppm = 0;
+    bench.line_lock_off = false;
+    bench.run_lines(8 * kSlot);
+    long first_live = -1;
+    for (long tick : bench.live_start_ticks)
+        if (tick >= back && first_live < 0)
+            first_live = tick;
+    bench.results().check("unit_output-flywheel-relock", first_live >= 0 && first_live - back <= 10 * kField,
+                          "first live frame " + std::to_string(first_live - back) +
+                              " ticks after the camera came into range, limit ten fields");
+    standard_checks(bench, "unit_output-flywheel");
+}
+
 void scenario_timestamp(Bench& bench) {
     start(bench);
     bench.gain_from_timestamp = true;
@@ -3314,6 +3360,8 @@ int main(int argc, char** argv) {
         scenario_embedded_resets(bench);
     else if (options.scenario == "timestamp")
         scenario_timestamp(bench);
+    else if (options.scenario == "flywheel")
+        scenario_flywheel(bench);
     else
         bench.results().check("unit_output-" + options.scenario, false, "unknown scenario");
     std::printf("unit_output: %s done after %llu ticks\n", options.scenario.c_str(),
