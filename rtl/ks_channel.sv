@@ -82,6 +82,8 @@ module ks_channel #(
     logic [37:0] cmd_tag;
     logic [159:0] snapshot;
     logic        snapshot_load;
+    logic        line_start;
+    logic [37:0] line_tag;
 
     ks_frame_timer #(.ACTIVE_LINES(ACTIVE_LINES)) timer (
         .clk_dec(clk_dec),
@@ -121,8 +123,7 @@ module ks_channel #(
     );
 
     // de-interlacer
-    logic        line_start, line_valid, line_late;
-    logic [37:0] line_tag;
+    logic        line_valid, line_late;
     logic [31:0] line_data;
 
     ks_deinterlacer deinterlacer (

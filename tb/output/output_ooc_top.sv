@@ -65,6 +65,8 @@ module output_ooc_top #(
     logic [37:0] cmd_tag;
     logic [159:0] snapshot;
     logic        snapshot_load;
+    logic        line_start, line_valid, line_late;
+    logic [37:0] line_tag;
 
     ks_frame_timer #(.ACTIVE_LINES(ACTIVE_LINES)) timer (
         .clk_dec(clk_dec),
@@ -73,6 +75,7 @@ module output_ooc_top #(
         .line_kind(line_kind),
         .line_locked(line_locked),
         .store_ready(store_ready),
+        .start_taken(line_start && line_tag[24] && line_tag[26]),
         .status_signal(status_signal),
         .status_line_lock(status_line_lock),
         .status_carrier(status_carrier),
@@ -103,8 +106,6 @@ module output_ooc_top #(
     );
 
     // de-interlacer
-    logic        line_start, line_valid, line_late;
-    logic [37:0] line_tag;
     logic [31:0] line_data;
 
     ks_deinterlacer deinterlacer (
