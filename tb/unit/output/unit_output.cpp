@@ -303,6 +303,7 @@ class Bench {
     std::vector<long> missing_vs_fields;  // camera fields whose broad lines come as blank lines
     bool camera_stopped = false;     // no line ticks and no pixels while set
     bool line_lock_off = false;      // ticks with syncs but line_locked low, as beyond the lock range
+    double phase_shift = 0;          // cycles by which the next camera tick comes late, once
 
     // channel settings seen by both the RTL and the model
     ChannelSettings settings;
@@ -783,7 +784,8 @@ void Bench::dec_edge() {
         tick = true;
         line_phase_ = 0;
     } else {
-        line_phase_ += 1.0;
+        line_phase_ += 1.0 - phase_shift;
+        phase_shift = 0;
         double length = line_length_ * (1.0 + ppm * 1e-6);
         if (late_sample_position >= 0 && int(camera_line % kField) == late_sample_position)
             length += 1.0;
@@ -3131,6 +3133,51 @@ void scenario_flywheel(Bench& bench) {
     bench.results().check("unit_output-flywheel-relock", first_live >= 0 && first_live - back <= 10 * kField,
                           "first live frame " + std::to_string(first_live - back) +
                               " ticks after the camera came into range, limit ten fields");
+
+    // Replug with the camera's ticks 900 cycles behind the flywheel's, at
+    // field phases that put the live start just after a flagged frame start.
+    std::vector<int> cut_lines;
+    for (int target : {44, 45, 0, 1}) {
+        bench.present = false;
+        bench.run_lines(kSlot + 11);
+        bench.phase_shift = 900;
+        bench.camera_line += (45 - target + kSlot) % kSlot;
+        bench.present = true;
+        size_t lives = bench.live_start_ticks.size();
+        size_t seen = bench.received.size();
+        bench.run_until([&] { return bench.live_start_ticks.size() > lives; }, 12 * kField);
+        bench.run_lines(kSlot + 20);
+
+        // lines of the frame that the relock cut
+        int lines = -1, open_lines = 0;
+        for (size_t k = seen; k < bench.received.size(); ++k) {
+            const Record& record = bench.received[k];
+            if (record.tag.frame_start)
+                open_lines = 0;
+            open_lines += record.tag.has_line;
+            if (record.tag.frame_end && record.tag.flag_end && record.tag.reason == kCut && lines < 0)
+                lines = open_lines;
+        }
+        cut_lines.push_back(lines);
+        std::printf("flywheel: replug for position %d, cut frame of %d lines\n", target, lines);
+    }
+    auto shortest = [](const std::vector<int>& lines) {
+        int best = INT_MAX;
+        for (int value : lines)
+            if (value >= 0)
+                best = std::min(best, value);
+        return best;
+    };
+    std::string listed;
+    for (int value : cut_lines)
+        listed += (listed.empty() ? "" : " ") + std::to_string(value);
+    bench.results().check("unit_output-flywheel-short-cut", shortest(cut_lines) <= 1,
+                          "cut frames of " + listed + " lines, one of at most its line 0 needed");
+    std::vector<int> longer = cut_lines;
+    for (int& value : longer)
+        value = value >= 0 ? value + 2 : value;
+    bench.results().check("unit_output-flywheel-short-cut-negative", !(shortest(longer) <= 1),
+                          "the same cuts two lines longer are rejected");
     standard_checks(bench, "unit_output-flywheel");
 }
 
