@@ -295,7 +295,6 @@ module ks_frame_timer #(
     logic          wheel_end, wheel_due, wheel_step, wheel_merge, take, advance;
 
     always_comb begin
-        wheel_end = wheel_running && wheel_count == WHEEL_PERIOD - 12'd1;
         wheel_due = wheel_pending || wheel_end;
         take = camera_step && (locked || usable || accept_q || !wheel_running);
         wheel_merge = camera_step && wheel_due && !locked && !take;
@@ -305,7 +304,10 @@ module ks_frame_timer #(
         slot_step = camera_step || wheel_step;
     end
 
+    // The period end is registered from the cycle before to keep the count
+    // compare off the slot path. A take restarts the count, so it clears it too.
     always_ff @(posedge clk_dec) begin
+        wheel_end <= wheel_running && !take && !rst_dec && wheel_count == WHEEL_PERIOD - 12'd2;
         wheel_count <= wheel_end ? 12'd0 : wheel_count + 12'd1;
         if (wheel_end) begin
             wheel_pending <= 1'b1;
