@@ -667,9 +667,10 @@ clean clone, added cases X7 to X14.
      - A camera outside the range of line lock, or one that loses and regains
        sync every few lines, had never run at 720 lines.
      - medium
-     - *Decode chain* and *Output path* state what such a camera gives. Its
-       no-signal frames follow the camera's own rate, which misses the
-       nominal rate (README known issues).
+     - *Decode chain* and *Output path* state what such a camera gives. In
+       release 1.2 its no-signal frames followed the camera's own rate, which
+       missed the nominal rate. Release 1.3 puts them on the frame timer's
+       flywheel (R23).
      - ``tb-off-range`` (release run of 98771bd): 0.15 % and 0.3 % slow, 0.3 %
        fast and 3 syncs left out in every 40 lines
    * - X12
@@ -694,3 +695,38 @@ clean clone, added cases X7 to X14.
      - *Interface* states the exception, and the overrun that causes it
        counts in ``OVERRUNS``.
      - ``unit_output-overrun-bare-start``
+
+Release 1.3
+-----------
+
+The plan for release 1.3 was reviewed in the same way before any of it was
+built, on top of release 1.2 as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - If "not locked" switches the frame timer between camera and flywheel
+       ticks, a camera that locks and loses lock repeatedly switches many
+       times a frame, and a camera tick just after a flywheel tick adds a
+       line, so frames follow neither rate and a slow camera can overrun its
+       line SRAM. If the timer's field tracking takes flywheel ticks, which
+       carry no line kinds, the vertical phase never confirms and no camera
+       relocks.
+     - high
+     - Field tracking, field writes and the fetch of pair 0 take every
+       camera tick. The frame slot takes camera ticks only while the timer is
+       Locked, at a usable tick, at a parity re-phase and after a dec reset,
+       and otherwise a 3600-cycle flywheel that restarts at each of them
+       (*Output path*, *Slot ticks*). The relock cut is the only way back.
+       Flagged lines keep a fetched pair, and a second snapshot waits for the
+       start entry of a cut frame that holds only its line 0.
+     - ``unit_output`` scenario ``flywheel`` (rate, relock, a cut frame of
+       one line), the ``_vc1_frame_interval`` and ``_vc1_nominal_rate``
+       checks of ``tb-off-range``

@@ -760,6 +760,13 @@ timestamp       no signal, acquiring, live, a relock cut, the field store not  t
                 from the timestamp on every dec cycle. Bytes 16 to 19 of every
                 payload must be the timestamp of the snapshot cycle, least
                 significant first, and bytes 2 and 3 the gain of that cycle
+flywheel        a camera tracked without lock 0.3 % slow: the timestamps of    R23
+                its flagged frame starts must be a slot of 3600-cycle lines
+                apart within 18 cycles, and not the camera's own lines. It
+                then comes into range and must go live within ten fields.
+                Four replugs follow with the camera's ticks 900 cycles behind
+                the flywheel, one of which must cut a flagged frame that holds
+                only its line 0
 =============== ============================================================== ==========
 
 Field store
@@ -1336,9 +1343,10 @@ Check                        Passes when                                  Negati
                              channel never relocks; ``sync_drop``: every
                              frame from the first live one is live,
                              unbroken and locked, after one relock
-``*_vc1_frame_interval``     frame start intervals within 0.5 us at the   a camera 100 ppm further off
-                             timer and 12 us at the port of 750 of the
-                             camera's lines
+``*_vc1_frame_interval``     frame start intervals within 0.5 us at the   the camera's own lines beyond
+                             timer and 12 us at the port of 750 lines,    the range, a camera 100 ppm
+                             of 3600 samples beyond the range and of the  further off in ``sync_drop``
+                             camera's own lines in ``sync_drop``
 ``*_vc1_nominal_rate``       the same intervals against 750 lines of 3600 nominal intervals with one
                              samples (beyond the range only)              start a line period late
 ``*_vc1_underruns``          in every whole frame the underruns start     one more underrun at NCO
