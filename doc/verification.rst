@@ -765,8 +765,10 @@ flywheel        a camera tracked without lock 0.3 % slow: the timestamps of    R
                 apart within 18 cycles, and not the camera's own lines. It
                 then comes into range and must go live within ten fields.
                 Four replugs follow with the camera's ticks 900 cycles behind
-                the flywheel, one of which must cut a flagged frame that holds
-                only its line 0
+                the flywheel and reads 3000 cycles late, one of which must cut
+                a flagged frame that holds only its line 0 while its start
+                entry waits behind the fetch of pair 0. Every snapshot is
+                checked against the reference
 =============== ============================================================== ==========
 
 Field store

@@ -304,6 +304,7 @@ class Bench {
     bool camera_stopped = false;     // no line ticks and no pixels while set
     bool line_lock_off = false;      // ticks with syncs but line_locked low, as beyond the lock range
     double phase_shift = 0;          // cycles by which the next camera tick comes late, once
+    uint64_t read_latency = 200;     // dec cycles from a read grant to its first word
 
     // channel settings seen by both the RTL and the model
     ChannelSettings settings;
@@ -982,7 +983,7 @@ void Bench::store_side() {
     }
 
     if (top_->rd_req_valid && top_->rd_req_ready) {
-        requests_.push_back({top_->rd_req_buffer, top_->rd_req_line, top_->rd_req_half, dec_cycles_ + 200});
+        requests_.push_back({top_->rd_req_buffer, top_->rd_req_line, top_->rd_req_half, dec_cycles_ + read_latency});
         long held = top_->rd_req_line < kActive ? store_fields_[top_->rd_req_buffer * kActive + top_->rd_req_line] : -1;
         read_requests.push_back({tick_count_, top_->rd_req_buffer, top_->rd_req_line, top_->rd_req_half, held,
                                  field_of_line_, int(camera_line % kField)});
@@ -3136,7 +3137,10 @@ void scenario_flywheel(Bench& bench) {
 
     // Replug with the camera's ticks 900 cycles behind the flywheel's, at
     // field phases that put the live start just after a flagged frame start.
+    // Reads 3000 cycles late keep the fetch of pair 0 running past the
+    // flywheel's frame start, so its start entry waits behind the fetch.
     std::vector<int> cut_lines;
+    bench.read_latency = 3000;
     for (int target : {44, 45, 0, 1}) {
         bench.present = false;
         bench.run_lines(kSlot + 11);
@@ -3179,6 +3183,7 @@ void scenario_flywheel(Bench& bench) {
     bench.results().check("unit_output-flywheel-short-cut-negative", !(shortest(longer) <= 1),
                           "the same cuts two lines longer are rejected");
     standard_checks(bench, "unit_output-flywheel");
+    snapshot_checks(bench, "unit_output-flywheel", {"live", "no signal", "acquiring"});
 }
 
 void scenario_timestamp(Bench& bench) {
