@@ -59,7 +59,7 @@ growth table.
 | Every crossing listed, synchronized and bounded in the routed delays | 16 clock pairs within their bounds, 774 synchronizer and 201 held-word endpoints in 6 listed held words, the timestamp word among them (1.46 ns against 74.07 ns), 20 sclk to `sclk_90` paths within their window, six planted faults refused | 98771bd |
 | Acceptance scenarios at 720 lines against the bit-exact model | 10 scenarios at release 1.0 lengths or longer, every frame and embedded payload matched, no receiver error; bringup latency at most 742.67 of 750 line periods; unplug relock in 4.03 fields, longest interval 750.23 line periods; failover at most three channels inside sent frames, 63.29 % of a lane at the busiest four line periods, 37.32 to 37.34 % over two frame periods on each carrying port | 98771bd |
 | Failover with VC maps, resets and relocks at 720 lines | `failover_vcmap`: no frame start on an open VC at three switches; `failover_reset_dec`: first frames split 0/2 send, 1/3 skip; `failover_reset_sclk`: cut frames count as sent, whole frames at most 2999.41 line periods apart; `failover_relock_worst`: vc1 live at the port in 4.04 fields, no four-channel overlap; relock at stamp 1200 and drift: four channels at once for a few line periods (listed misses, known issue 34). The reset runs stopped before three sent intervals a channel and failed `_sent_intervals` (4 checks); lengthened in c0b5a21 and run again on the release RTL, 36 of 36 and 38 of 38 pass | 98771bd, c0b5a21 |
-| Cameras beyond the line-lock range at 720 lines | 0.15 % and 0.3 % slow, 0.3 % fast and 3 syncs left out in every 40 lines: flags and underruns as specified, other channels lose no packet, `OVERRUNS` 0; no-signal frames follow the camera's own rate (3 listed misses, known issue 36) | 98771bd |
+| Cameras beyond the line-lock range at 720 lines | 0.15 % and 0.3 % slow, 0.3 % fast and 3 syncs left out in every 40 lines: flags as specified, other channels lose no packet, `OVERRUNS` 0; at 98771bd no-signal frames followed the camera's own rate. With the flywheel (2ea25f4) the three cameras beyond the range give no-signal frames every 33.33245 ms at the timer, 36 of 36 checks each, `UNDERRUNS` 0 | 98771bd, 2ea25f4 |
 | Full-length rates | 720 lines a frame, each channel's frame interval within 0.116 us of its camera's (vc3 2.27 us behind vc2 on its port), lane load 37.7 % a port, every counter zero | 98771bd |
 | Top-level testbench on short fields, every frame against the model | every CI scenario passes with the counters at zero, the reset, VC map, timestamp and mid-frame register scenarios among them, but the vc0 and vc1 frame comparisons of `tb_reset_mem_failover` (listed misses in that run); with the harness fix of 933e16d (known issue 42) it passes 24 of 24 | 98771bd, 933e16d |
 | Line coverage of the RTL by the testbench, 90 % | 96.8 % of 3,832 lines | 98771bd |
@@ -102,23 +102,16 @@ keeps them visible in every run without failing CI or the release.
    a line in a 720-line frame on the NCO's 199.3 ppm, against two spare
    slots. No legal port setting overloads a port either (four channels on one
    port are decimated, and at every D-PHY maximum four line bursts take 3292
-   of 3299.3 byte cycles, `tb_port_full`). Beyond that range the ticks still
-   follow the camera, and *Output path*, *Camera rate* gives the arithmetic:
-   the fill of a fast camera reaches 4 lines from 0.285 % and 5 from 0.43 %,
-   and a line is dropped only at a fill of 5. In `tb-off-range` at 2ed1264 a
-   camera 0.3 % fast reached a fill of 4 with at most 4 of 6 slots in use and
-   no overrun. No camera beyond 0.43 % was run. A camera more than 0.149 %
-   slow runs its line SRAM dry near the end of every frame. In the same runs
-   the 0.15 % slow camera underran 5 times a frame from NCO tick 715 and the
-   0.3 % slow camera 376 or 377 times from tick 344, each within one tick of
-   the forecast, and `UNDERRUNS` read over I2C equalled the count seen on the
-   line SRAM (30 and 2,258). A camera that leaves out 3 syncs in every 40
-   lines stays locked with neither. `UNDERRUNS` also counts in
-   `tb_late_lines` of `make test`, where camera 1 stretches two lines of one
-   frame by 0.9 of a line each, and the output unit bench forces overruns and
-   checks every drop and carried flag against the output chapter. These runs
-   were made on the RTL of the off-range branch, and the release run of
-   98771bd gave the same results on the merged design.
+   of 3299.3 byte cycles, `tb_port_full`). Beyond that range a camera's
+   frames are flagged and take their lines from the frame timer's flywheel,
+   so they neither fill nor drain the line SRAM (*Output path*, *Camera
+   rate*). Before the flywheel (release 1.2) the 0.15 % and 0.3 % slow
+   cameras of `tb-off-range` underran 5 and 376 or 377 times a frame and the
+   0.3 % fast one reached a fill of 4. A camera that leaves out 3 syncs in
+   every 40 lines stays locked with neither. Since the flywheel no camera
+   makes `UNDERRUNS` count through the top level (known issue 43). The output
+   unit bench forces overruns and underruns and checks every drop and carried
+   flag against the output chapter.
 4. The frame in which a replugged camera returns holds the decoder's
    acquisition line (up to 7135 samples). At 145c33d that frame-start
    interval was 750.32 line periods at the port against the 750 of
@@ -307,15 +300,21 @@ keeps them visible in every run without failing CI or the release.
     virtual channels in `VC_MAP_FAILOVER` can repeat this on every frame of
     the channels that share one. No test covers it.
 36. A camera beyond the range of line lock is tracked but never reported
-    locked (*Decode chain*, *Cameras beyond the step range*), so its channel
-    sends no-signal frames whose ticks are the camera's own lines and not the
-    flywheel's (*Output path*, *Signal*). In `tb-off-range` at 2ed1264 those
-    frames came every 33.383 ms at 0.15 % slow, 33.233 ms at 0.3 % fast and
-    33.433 ms at 0.3 % slow, 50 to 100 us from the nominal 33.333 ms that the
-    requirements ask of a lost camera. The `_vc1_nominal_rate` checks of the
-    three runs are listed misses. The other channels are not affected. Holding
-    such a channel on the flywheel would need line lock to give up a camera
-    that it tracks without lock, which has not been designed.
+    locked (*Decode chain*, *Cameras beyond the step range*). Its no-signal
+    frames take their lines from the frame timer's own flywheel (*Output
+    path*, *Slot ticks*), which line lock does not have to give up. In
+    `tb-off-range` at 2ea25f4 they came every 33.33245 ms at the timer at
+    0.15 % and 0.3 % slow and 0.3 % fast, against the 33.33233 ms of 750
+    lines of 3600 cycles at the testbench's dec clock (at most 0.36 us off),
+    and the `_vc1_nominal_rate` checks pass. In release 1.2 they came every
+    33.383, 33.433 and 33.233 ms. The relock cut from the flywheel can now
+    leave a cut frame that holds only its line 0, with two frame starts a few
+    dec cycles apart, and the timer then holds the live frame's snapshot until
+    the de-interlacer has passed the flagged start entry on. Only the output
+    unit bench's `flywheel` scenario shows that case, and it is the only test
+    of a camera that comes back into the lock range. No top-level or
+    full-size run has a camera that drifts back into the range or loses its
+    sync for more than 8 lines every few tens of lines.
 37. The model predicts the open-VC rule exactly only where the frame starts
     of the two channels that meet on one virtual channel lie more than about
     four line periods apart. Closer together, the scheduler may take either
@@ -354,3 +353,12 @@ keeps them visible in every run without failing CI or the release.
     `sdram_cke` low, and the scenario passes 24 of 24 checks. The RTL's
     `store_ready` falls a few dec cycles after that edge, and no check
     covers a line tick inside those cycles.
+43. `tb_late_lines` fails `_underruns` and `_irq` since the flywheel (listed
+    misses). Its camera 1 misses eight syncs, so the timer loses the camera,
+    the rest of the frame runs on the flywheel and no tick comes late. Every
+    frame still matches the model. No camera can now run a line SRAM dry,
+    because only live frames follow the camera and line lock holds only
+    cameras within 0.11 % (*Output path*, *Camera rate*), so `UNDERRUNS` and
+    `IRQ_STATUS` bit 3 have no top-level test until the scenario takes its
+    late lines from another source, such as a slow field store.
+
