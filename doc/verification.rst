@@ -1365,10 +1365,12 @@ Check                        Passes when                                  Negati
                              more, none short and no number missing       line removed
 ============================ ============================================ =============================
 
-In the release run of 1.2 (98771bd) every check passes except
-``_vc1_nominal_rate`` in the three scenarios beyond the range, which are
-listed misses (README, known issue 36), as in its first runs at 2ed1264. The figures and the faults of the checks found on the way are in
-``runs/acceptance.md``.
+In the release run of 1.2 (98771bd) every check passed except
+``_vc1_nominal_rate`` in the three scenarios beyond the range, whose
+no-signal frames then followed the camera. Since the flywheel of *Output
+path*, *Slot ticks*, the three scenarios beyond the range pass all 36 checks
+each (2ea25f4, ``runs/flywheel.md``). The figures of the earlier runs and the
+faults of the checks found on the way are in ``runs/acceptance.md``.
 
 Prepare times at the pads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
