@@ -172,7 +172,9 @@ Locked         frames follow the camera; output line j at B(m) + D + j
 A flagged frame in progress is cut only at the camera's first usable
 B(m) + D, where the timer issues the cut frame's end and the live frame's
 start on the same tick, so no two frame starts are more than 750 line periods
-apart. When the camera is lost mid-frame, the timer keeps the frame's timing
+apart. Because flagged frames run on the timer's own flywheel, the cut can
+fall anywhere in the flagged frame, and the cut frame keeps at least its
+line 0. When the camera is lost mid-frame, the timer keeps the frame's timing
 on the flywheel, replaces the remaining lines with black lines and sets
 ``flag_end``. Field parity is flywheeled: the timer predicts alternation and
 accepts a new parity phase only after the new phase has been seen on three
