@@ -77,6 +77,19 @@ into the copy word (7.99 ns, 4.26 ns of it EBR clock-to-out). Most of the
 482 TRELLIS_COMB and 182 FF come from the second snapshot and its
 multiplexer, about 1,900 LUT4 over four channels.
 
+## Whole design
+
+`make synth` on this branch and on 85bd2ee, the same flow and tools:
+
+| Resource after pack | 85bd2ee | this branch |
+|---|---|---|
+| LUT4 | 55,682 (66.6 %) | 57,450 (68.7 %) |
+| FF | 47,691 | 48,419 |
+| EBR, MULT18X18D | 116, 92 | 116, 92 |
+
+The 1,768 LUT4 and 728 FF are four channels' flywheel, second snapshot and
+queue count, in line with the out-of-context figures above.
+
 ## Other checks
 
 | Target | Result |
