@@ -227,16 +227,15 @@ keeps them visible in every run without failing CI or the release.
     through the top level. `control_ooc` and `csi2-ooc` refuse an unreachable
     target and a log cut before routing in every run.
 28. The frame timer holds the embedded-data snapshot from the frame start
-    tick of a frame that carries the packet until the next such tick, and the
-    line SRAM must write the start entry's words before then. The
-    de-interlacer passes the entry on within about a line period, and two
-    frame starts come one line period apart at the least, at a relock or a
-    parity re-phase. A simulation check in `ks_line_sram` stops every RTL run
-    in which the next snapshot is loaded first, and `output-snapshot-hold`
-    shows it firing on a planted late entry. The check is left out of
-    synthesis, so the hardware has no guard of its own. In the output unit
-    bench the closest start entry is written 3594 dec cycles ahead of the
-    next tick.
+    of a frame that carries the packet until its start entry has reached the
+    line SRAM, and keeps one more snapshot waiting meanwhile (*Output path*,
+    *Snapshot hold*). A relock cut from the flywheel can put two frame starts
+    3 dec cycles apart, and the unit bench's `flywheel` scenario holds a
+    snapshot there once. A third frame start inside that wait would replace
+    the waiting snapshot, and no design case or test gives one. A simulation
+    check in `ks_line_sram` stops every RTL run in which the next snapshot is
+    loaded first, and `output-snapshot-hold` shows it firing on a planted
+    late entry. The check is left out of synthesis.
 29. The negative case of the full-size unplug run's lost-packet check
     (`tb_acceptance_unplug_others_no_packet_lost_negative`) failed in the
     release run of 145c33d and passed in that of 0cf9351. The run is
