@@ -769,6 +769,15 @@ timestamp       no signal, acquiring, live, a relock cut, the field store not  t
                 from the timestamp on every dec cycle. Bytes 16 to 19 of every
                 payload must be the timestamp of the snapshot cycle, least
                 significant first, and bytes 2 and 3 the gain of that cycle
+flywheel        a camera tracked without lock 0.3 % slow: the timestamps of    R23
+                its flagged frame starts must be a slot of 3600-cycle lines
+                apart within 18 cycles, and not the camera's own lines. It
+                then comes into range and must go live within ten fields.
+                Four replugs follow with the camera's ticks 900 cycles behind
+                the flywheel and reads 3000 cycles late, one of which must cut
+                a flagged frame that holds only its line 0 while its start
+                entry waits behind the fetch of pair 0. Every snapshot is
+                checked against the reference
 =============== ============================================================== ==========
 
 Field store
@@ -1374,9 +1383,10 @@ Check                        Passes when                                  Negati
                              channel never relocks; ``sync_drop``: every
                              frame from the first live one is live,
                              unbroken and locked, after one relock
-``*_vc1_frame_interval``     frame start intervals within 0.5 us at the   a camera 100 ppm further off
-                             timer and 12 us at the port of 750 of the
-                             camera's lines
+``*_vc1_frame_interval``     frame start intervals within 0.5 us at the   the camera's own lines beyond
+                             timer and 12 us at the port of 750 lines,    the range, a camera 100 ppm
+                             of 3600 samples beyond the range and of the  further off in ``sync_drop``
+                             camera's own lines in ``sync_drop``
 ``*_vc1_nominal_rate``       the same intervals against 750 lines of 3600 nominal intervals with one
                              samples (beyond the range only)              start a line period late
 ``*_vc1_underruns``          in every whole frame the underruns start     one more underrun at NCO
@@ -1393,10 +1403,12 @@ Check                        Passes when                                  Negati
                              more, none short and no number missing       line removed
 ============================ ============================================ =============================
 
-In the release run of 1.2 (98771bd) every check passes except
-``_vc1_nominal_rate`` in the three scenarios beyond the range, which are
-listed misses (README, known issue 36), as in its first runs at 2ed1264. The figures and the faults of the checks found on the way are in
-``runs/acceptance.md``.
+In the release run of 1.2 (98771bd) every check passed except
+``_vc1_nominal_rate`` in the three scenarios beyond the range, whose
+no-signal frames then followed the camera. Since the flywheel of *Output
+path*, *Slot ticks*, the three scenarios beyond the range pass all 36 checks
+each (2ea25f4, ``runs/flywheel.md``). The figures of the earlier runs and the
+faults of the checks found on the way are in ``runs/acceptance.md``.
 
 Prepare times at the pads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
