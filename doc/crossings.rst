@@ -291,9 +291,9 @@ and is lost otherwise, together with the dec sets that the reset empties.
 The register side's sets and shadows are registers of the register file and
 are reset only by ``rst_ref``.
 
-In the place and route of commit 941a793 (seed 23), before the split mask
-was added, the crossing check listed the ``adc_stat`` word with 160 endpoints
-and a worst routed delay of 2.12 ns against its bound of 74.07 ns.
+In the place and route of commit 1e4c74e (seed 23) the crossing check listed
+the ``adc_stat`` word with 196 endpoints and a worst routed delay of 2.06 ns
+against its bound of 74.07 ns.
 
 Timing bounds
 -------------

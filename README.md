@@ -353,11 +353,12 @@ keeps them visible in every run without failing CI or the release.
     RTL still sent. Since 933e16d the harness does so at the first edge with
     `sdram_cke` low, and the scenario passes 24 of 24 checks. The RTL's
     `store_ready` falls a few dec cycles after that edge, and no check
-    covers a line tick inside those cycles.43. With the ADC input check (941a793) dec misses 81 MHz on seeds 11 and
-    37 (79.88 and 79.17 MHz) and mem misses on seed 11 (134.68 MHz), while
-    the netlist of 85bd2ee meets every clock on both seeds with the same
-    tools (dec 86.90 and 90.74 MHz). The failing paths run through the field
-    store's read FIFO and the frame timer, not through the check, whose
-    flip-flops and 160-bit bus into `adc_stat` move the placement. Seeds 23
-    and 1 meet every clock, dec with 1.0 % and 5.6 %. `pnr-seed-11` and
-    `pnr-seed-37` are listed misses (`runs/adc_check_1_3.md`).
+    covers a line tick inside those cycles.43. With the ADC input check dec misses 81 MHz on three of the four seeds.
+    At 1e4c74e dec reaches 79.82, 85.51, 76.43 and 80.35 MHz on seeds 23, 1,
+    11 and 37, so the committed seed fails. The netlist of 85bd2ee meets
+    every clock on seeds 11 and 37 with the same tools (dec 86.90 and
+    90.74 MHz). The failing paths run in the frame timer of channel 0 and the
+    field store's read FIFO, not through the check, whose flip-flops and
+    196-bit bus into `adc_stat` move the placement. `pnr-committed-seed`,
+    `pnr-seed-11` and `pnr-seed-37` are listed misses
+    (`runs/adc_check_1_3.md`).

@@ -97,9 +97,8 @@ pnr-crossings pass 16 clock pairs within their bound, 782 synchronizer and 361 h
 
 The interface then gained `ADC_SEEN_SPLIT`, the mask of neighbouring bit
 pairs seen unequal, and moved the channel sets to 0x0400 + 0x10 c. At 1e4c74e
-each set has 49 bits and the held word 196. The whole design was synthesized
-again, but not placed and routed in time for this record, so the timing above
-is that of the 40-bit sets.
+each set has 49 bits and the held word 196. The whole design was synthesized,
+placed and routed again on the four seeds.
 
 ```
 1e4c74e: synth-resources pass LUT4 56479/83640, FF 48699/83640, EBR 116/208, MULT18X18D 92/156
@@ -116,6 +115,28 @@ The nine split bits a channel account for about 36 flip-flops in dec, 72 in
 ref and 36 in the held word, and one check alone grows from 34 to 48 LUT4.
 The other 380 or so LUT4 of the difference between the two builds are the
 mapping variation of the read chain described above, which was not chased.
+
+| Clock | seed 23 | seed 1 | seed 11 | seed 37 |
+|---|---|---|---|---|
+| clk_dec | 79.82 | 85.51 | 76.43 | 80.35 |
+| clk_mem | 153.33 | 147.30 | 148.15 | 149.52 |
+| clk_byte | 85.46 | 85.81 | 86.12 | 86.82 |
+
+```
+pnr-committed-seed fail seed 23, failing clk_dec, 0 hold violations, no paths on clk_adc clk_sdram
+pnr-seed-1 pass seed 1, 8 clocks met, no paths on clk_adc clk_sdram
+pnr-seed-11 fail seed 11, failing clk_dec, 0 hold violations, no paths on clk_adc clk_sdram
+pnr-seed-37 fail seed 37, failing clk_dec, 0 hold violations, no paths on clk_adc clk_sdram
+clk_dec    clk_ref_27   2.06   74.07  held word     control.adc_stat.hold (196 endpoints)
+```
+
+Now dec misses on the committed seed as well. On seeds 23 and 11 the worst
+path runs in the frame timer of channel 0, from `locked_q` through eight
+LUTs into the reset input of `line_tag` or `snapshot`, with 4.39 ns of its
+12.5 ns in the last route on seed 23. It does not pass through the check. The
+release needs the committed seed met, so this design cannot be released until
+dec is closed again, for example by a register in that timer path or by
+keeping the check's cells away from the channel's timer. Neither was tried.
 
 ## Not run
 
