@@ -46,7 +46,7 @@ The whole design grows by 358 LUT4 (+0.6 %) and 806 flip-flops: four sets of
 40 bits and a code register in dec, the 160-bit held word and its load in
 ref, and the register side's sets and shadows.
 
-## Place and route
+## Place and route of 941a793, 40-bit sets
 
 | Clock | Target MHz | seed 23 | seed 1 | seed 11 | seed 37 |
 |---|---|---|---|---|---|
