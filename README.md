@@ -394,3 +394,12 @@ keeps them visible in every run without failing CI or the release.
     `IRQ_STATUS` bit 3 have no top-level test until the scenario takes its
     late lines from another source, such as a slow field store.
 
+    covers a line tick inside those cycles.43. With the ADC input check dec misses 81 MHz on three of the four seeds.
+    At 1e4c74e dec reaches 79.82, 85.51, 76.43 and 80.35 MHz on seeds 23, 1,
+    11 and 37, so the committed seed fails. The netlist of 85bd2ee meets
+    every clock on seeds 11 and 37 with the same tools (dec 86.90 and
+    90.74 MHz). The failing paths run in the frame timer of channel 0 and the
+    field store's read FIFO, not through the check, whose flip-flops and
+    196-bit bus into `adc_stat` move the placement. `pnr-committed-seed`,
+    `pnr-seed-11` and `pnr-seed-37` are listed misses
+    (`runs/adc_check_1_3.md`).
