@@ -112,19 +112,22 @@ keeps them visible in every run without failing CI or the release.
    makes `UNDERRUNS` count through the top level (known issue 43). The output
    unit bench forces overruns and underruns and checks every drop and carried
    flag against the output chapter.
-4. The frame in which a replugged camera returns holds the decoder's
-   acquisition line (up to 7135 samples). At 145c33d that frame-start
+4. The frame in which a replugged camera returns held the decoder's
+   acquisition line (up to 7135 samples), and at 145c33d that frame-start
    interval was 750.32 line periods at the port against the 750 of
-   *Specification*, *Frame timing*. A long acquisition line after a whole
-   search line now keeps a flywheel tick at 3600 samples (*Decode chain*,
-   *Flywheel tick*). In a full-size unplug run on the RTL with the decoder of
-   ae2c0ba that frame lasts 749.32 line periods, and the longest interval is
-   750.23 at the port, an acquiring frame at the -100 ppm camera's rate
-   (750.07 at the frame timer in a run of the models), only 1.9 us inside the
-   allowance of one line packet of another channel. An acquisition line up to
-   180 samples longer than 3600 gets no flywheel tick and lengthens its
-   interval by up to 2.2 us, and an acquisition that starts in a tracked
-   line, after a camera has moved, gets none at all.
+   *Specification*, *Frame timing*. Flagged frames now take their lines from
+   the frame timer's flywheel, so no acquisition line reaches their slot. In
+   the full-size unplug run at 2ea25f4 every no-signal and acquiring frame
+   lasts 33.33240 to 33.33260 ms at the port (750 lines of the testbench's
+   dec clock), the longest interval is 750.05 line periods, a live frame of
+   the -100 ppm camera (750.23 at 98771bd), and the relock takes 4.03 fields
+   as before. The first live frame after a relock from the flywheel leaves
+   up to one black line (640 dec cycles) later, because a flagged line waits
+   behind the fetch of pair 0. In that run the first live frame, which the
+   unplug breaks, left that much late, so its interval to the next frame
+   start is 33.32357 ms at the port, 0.2 line period shorter than the 750.04
+   line periods of the frame timer (33.33404 ms at 98771bd). A run of the
+   models with the same unplug gives that timer interval.
 5. In failover the carrying port spreads the decimated channels' frames, so
    that in steady operation at most three are inside sent frames at once
    (*CSI-2 ports*, *Balanced failover*). A relock or a reset can still put
