@@ -57,6 +57,38 @@ port. The `_vc1_frame_interval`
 check now expects the same nominal intervals beyond the range, and its
 negative rejects the camera's own rate.
 
+The fourth scenario, `sync_drop` (a -100 ppm camera with 3 syncs left out in
+every 40 lines), stays locked and passes 34 of 34 checks.
+
+## Unplug at 720 lines
+
+`tb-acceptance` was built in the same way and its `unplug` scenario run alone
+at 2ea25f4 (292.2 ms simulated in 52.2 minutes). All 36 checks pass.
+
+```
+tb_acceptance_unplug_vc1_relock pass live frame start 1512.1 line periods (4.03 fields) after the
+  camera returned, limit 10 fields
+tb_acceptance_unplug_vc1_longest_interval pass longest frame start interval 33.33573 ms (750.05 line
+  periods), limit 750 line periods (33.33333 ms) plus one line packet of another channel
+```
+
+| vc1 frame-start interval at the port | 98771bd and earlier runs | 2ea25f4 |
+|---|---|---|
+| first live frame, broken by the unplug | 33.33404 ms | 33.32357 ms |
+| no signal | 33.33240, 33.33240 ms | 33.33240, 33.33240 ms |
+| acquiring | 33.34767, 33.34227, 33.32919 ms | 33.33260, 33.33240, 33.33240 ms |
+| longest | 750.23 line periods | 750.05 line periods |
+| relock | 4.03 fields | 4.03 fields |
+
+The acquiring frames no longer hold the decoder's acquisition line. The first
+live frame's start left the line SRAM about 10 us later than before, since a
+flagged line from the flywheel waited behind the fetch of pair 0 ahead of its
+line 0, so its interval at the port is 0.2 line period short. The system model
+run with the same unplug (`ks_model --ppm 1=-100 --unplug 1=5425000:9000000`
+with a local print of each frame start's sample) gives 2,700,133 samples
+(750.04 lines) for that interval at the frame timer, and shows a cut frame of
+661 samples at its relock.
+
 ## Out-of-context timing of the output path
 
 `make output-ooc`, seed 1, against the main branch at 85bd2ee in the same
@@ -111,9 +143,10 @@ issues).
 The top-level place and route on four seeds was not run, so the dec margin
 of the whole design (5.7 % on the worst seed of release 1.2) is not known for
 this RTL. The output path out of context was run on seed 1 only. The
-coverage run and the rest of `make release` were not run. No top-level or
-full-size run has a camera that drifts back into the lock range or loses its
-sync for more than 8 lines every few tens of lines. The top-level scenarios
-and the three off-range runs used the RTL of 0ffff18, before the period end
+coverage run and the rest of `make release` were not run. The other nine
+acceptance scenarios were not run. No top-level or full-size run has a camera
+that drifts back into the lock range or loses its sync for more than 8 lines
+every few tens of lines. The top-level scenarios,
+the off-range runs and the unplug run used the RTL of 0ffff18, before the period end
 was registered, which changes no output (`output-smoke` and `unit_output`
 pass unchanged on both).
