@@ -8,7 +8,7 @@ mkdir -p "$build" "$(dirname "$result")"
 : > "$result"
 
 sources="rtl/ks_csi_pkg.sv rtl/ks_sync.sv rtl/ks_reset_bridge.sv rtl/ks_i2c_slave.sv rtl/ks_regfile.sv
-         rtl/ks_cfg_sync.sv rtl/ks_stat_sync.sv rtl/ks_control.sv rtl/ks_adc_check.sv"
+         rtl/ks_cfg_sync.sv rtl/ks_stat_sync.sv rtl/ks_mem_test_sync.sv rtl/ks_control.sv rtl/ks_adc_check.sv"
 bench="$PWD/tb/control/adc_check_tb.cpp $PWD/tb/bfm/i2c_master.cpp"
 flags="--cc --exe --build -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module adc_check_top
        -CFLAGS -O2 -CFLAGS -std=c++17"
