@@ -4,6 +4,7 @@
 
 #include <algorithm>
 #include <cstdio>
+#include <cstdlib>
 
 namespace ks {
 
@@ -35,7 +36,148 @@ uint64_t lane_mask(uint8_t dqm) {
     return mask;
 }
 
+uint64_t set_bit(uint64_t value, int bit, bool level) {
+    return level ? value | (1ull << bit) : value & ~(1ull << bit);
+}
+
+// Both lines of a short take the AND of their two levels
+uint64_t short_bits(uint64_t value, int first, int second) {
+    bool level = (value >> first & 1) && (value >> second & 1);
+    return set_bit(set_bit(value, first, level), second, level);
+}
+
+bool take_line(const std::string& text, const std::string& prefix, size_t& at, int& line) {
+    if (text.compare(at, prefix.size(), prefix) != 0)
+        return false;
+    at += prefix.size();
+    char* end = nullptr;
+    long value = std::strtol(text.c_str() + at, &end, 10);
+    if (end == text.c_str() + at)
+        return false;
+    at = size_t(end - text.c_str());
+    line = int(value);
+    return true;
+}
+
 }  // namespace
+
+bool parse_fault(const std::string& text, BoardFault& fault) {
+    using Kind = BoardFault::Kind;
+    fault = BoardFault();
+    if (text.empty() || text == "none")
+        return true;
+
+    // one bad cell: bank, row, column and data bit
+    if (text.compare(0, 5, "cell:") == 0) {
+        int bank, row, column, bit, level;
+        if (std::sscanf(text.c_str(), "cell:%d:%d:%d:%d=%d", &bank, &row, &column, &bit, &level) != 5)
+            return false;
+        fault.kind = Kind::bad_cell;
+        fault.bank = bank;
+        fault.row = row;
+        fault.column = column;
+        fault.line = bit;
+        fault.level = level != 0;
+        return bank >= 0 && bank < 4 && row >= 0 && row < SdramModel::kRows && column >= 0 &&
+               column < SdramModel::kColumns && bit >= 0 && bit < 64 && level >= 0 && level <= 1;
+    }
+
+    // one pin stuck or two pins shorted
+    struct Pins {
+        const char* prefix;
+        int count;
+        Kind stuck, shorted;
+    };
+    static const Pins kPins[] = {{"dqm", 2, Kind::mask_stuck, Kind::none},
+                                 {"dq", 64, Kind::data_stuck, Kind::data_short},
+                                 {"ba", 2, Kind::bank_stuck, Kind::none},
+                                 {"a", 12, Kind::address_stuck, Kind::address_short}};
+    for (const Pins& pins : kPins) {
+        size_t at = 0;
+        int line;
+        if (!take_line(text, pins.prefix, at, line) || line < 0 || line >= pins.count)
+            continue;
+        fault.line = line;
+        if (text.compare(at, 1, "=") == 0 && at + 2 == text.size() && (text[at + 1] == '0' || text[at + 1] == '1')) {
+            fault.kind = pins.stuck;
+            fault.level = text[at + 1] == '1';
+            return true;
+        }
+        int other;
+        if (pins.shorted != Kind::none && text.compare(at, 1, "+") == 0 && take_line(text, pins.prefix, ++at, other) &&
+            at == text.size() && other >= 0 && other < pins.count && other != line) {
+            fault.kind = pins.shorted;
+            fault.other = other;
+            return true;
+        }
+        return false;
+    }
+    return false;
+}
+
+std::string fault_name(const BoardFault& fault) {
+    using Kind = BoardFault::Kind;
+    std::string level = fault.level ? "1" : "0";
+    switch (fault.kind) {
+    case Kind::data_stuck: return "dq" + std::to_string(fault.line) + "=" + level;
+    case Kind::data_short: return "dq" + std::to_string(fault.line) + "+dq" + std::to_string(fault.other);
+    case Kind::address_stuck: return "a" + std::to_string(fault.line) + "=" + level;
+    case Kind::address_short: return "a" + std::to_string(fault.line) + "+a" + std::to_string(fault.other);
+    case Kind::bank_stuck: return "ba" + std::to_string(fault.line) + "=" + level;
+    case Kind::mask_stuck: return "dqm" + std::to_string(fault.line) + "=" + level;
+    case Kind::bad_cell:
+        return "cell:" + std::to_string(fault.bank) + ":" + std::to_string(fault.row) + ":" +
+               std::to_string(fault.column) + ":" + std::to_string(fault.line) + "=" + level;
+    default: return "none";
+    }
+}
+
+uint64_t SdramModel::data_fault(uint64_t value) const {
+    using Kind = BoardFault::Kind;
+    if (fault_.kind == Kind::data_stuck)
+        return set_bit(value, fault_.line, fault_.level);
+    if (fault_.kind == Kind::data_short)
+        return short_bits(value, fault_.line, fault_.other);
+    return value;
+}
+
+uint64_t SdramModel::cell_fault(int bank, int row, int column, uint64_t value) const {
+    if (fault_.kind == BoardFault::Kind::bad_cell && bank == fault_.bank && row == fault_.row &&
+        column == fault_.column)
+        return set_bit(value, fault_.line, fault_.level);
+    return value;
+}
+
+SdramPins SdramModel::at_sdram(const SdramPins& pins) const {
+    using Kind = BoardFault::Kind;
+    SdramPins seen = pins;
+    switch (fault_.kind) {
+    case Kind::address_stuck:
+        seen.a = uint16_t(set_bit(pins.a, fault_.line, fault_.level));
+        break;
+    case Kind::address_short:
+        seen.a = uint16_t(short_bits(pins.a, fault_.line, fault_.other));
+        break;
+    case Kind::bank_stuck:
+        seen.ba = uint8_t(set_bit(pins.ba, fault_.line, fault_.level));
+        break;
+    case Kind::mask_stuck:
+        seen.dqm = uint8_t(set_bit(pins.dqm, fault_.line, fault_.level));
+        break;
+    default:
+        break;
+    }
+    seen.dq = data_fault(pins.dq);
+    return seen;
+}
+
+uint64_t SdramModel::at_fpga(uint64_t fpga_value, uint64_t fpga_drive) {
+    uint64_t bus = (fpga_value & fpga_drive) | (dq_out_ & drive_mask_ & ~fpga_drive) |
+                   (bus_kept_ & ~fpga_drive & ~drive_mask_);
+    bus = data_fault(bus);
+    bus_kept_ = bus;
+    return bus;
+}
 
 SdramModel::SdramModel(SdramTiming timing)
     : timing_(timing), rows_(kBanks * kRows), written_(kBanks * kRows) {}
@@ -68,7 +210,7 @@ uint64_t* SdramModel::row_data(int bank, int row, bool create) {
 
 uint64_t SdramModel::peek(int bank, int row, int column) const {
     const auto& slot = rows_[bank * kRows + row];
-    return slot ? slot[column] : 0;
+    return cell_fault(bank, row, column, slot ? slot[column] : 0);
 }
 
 void SdramModel::poke(int bank, int row, int column, uint64_t value) {
@@ -107,7 +249,8 @@ void SdramModel::expect_restart() {
     init_refresh_count_ = 0;
 }
 
-void SdramModel::rising_edge(uint64_t time_ps, const SdramPins& pins) {
+void SdramModel::rising_edge(uint64_t time_ps, const SdramPins& board_pins) {
+    const SdramPins pins = at_sdram(board_pins);
     double now = double(time_ps);
     if (first_edge_time_ < 0)
         first_edge_time_ = now;
@@ -302,7 +445,7 @@ void SdramModel::data_phase(uint64_t time_ps, const SdramPins& pins) {
         if (check_address(burst.row, column, time_ps)) {
             uint64_t mask = lane_mask(pins.dqm);
             uint64_t* data = row_data(burst.bank, burst.row, true);
-            data[column] = (data[column] & ~mask) | (pins.dq & mask);
+            data[column] = cell_fault(burst.bank, burst.row, column, (data[column] & ~mask) | (pins.dq & mask));
             if (mask == ~0ull)
                 written_[burst.bank * kRows + burst.row].set(column);
         }
@@ -310,8 +453,8 @@ void SdramModel::data_phase(uint64_t time_ps, const SdramPins& pins) {
             state.close_after = now + timing_.t_wr;
     }
 
-    // read beat for the next edge
-    bool drive = false;
+    // read beat for the next edge, each device driving unless its DQM was high
+    uint64_t drive = 0;
     uint64_t value = 0;
     uint64_t next = edge_ + 1;
     for (auto& burst : bursts_) {
@@ -324,10 +467,9 @@ void SdramModel::data_phase(uint64_t time_ps, const SdramPins& pins) {
             continue;
         if (!written_[burst.bank * kRows + burst.row].test(column))
             ++read_unwritten;
-        if (dqm != 3) {
-            drive = true;
+        drive = lane_mask(dqm);
+        if (drive)
             value = peek(burst.bank, burst.row, column);
-        }
         if (burst.auto_precharge && next + 1 == burst.end_edge)
             banks_[burst.bank].close_after = now + period_;
     }
@@ -340,16 +482,16 @@ void SdramModel::data_phase(uint64_t time_ps, const SdramPins& pins) {
     uint64_t hold = time_ps + uint64_t(timing_.t_oh);
     uint64_t access = time_ps + uint64_t(timing_.t_ac);
     if (drive) {
-        changes_.push_back({hold, true, ~value});
-        changes_.push_back({access, true, value});
-    } else if (driving_ || !changes_.empty()) {
-        changes_.push_back({hold, false, 0});
+        changes_.push_back({hold, drive, ~value});
+        changes_.push_back({access, drive, value});
+    } else if (drive_mask_ || !changes_.empty()) {
+        changes_.push_back({hold, 0, 0});
     }
 }
 
 void SdramModel::advance(uint64_t time_ps) {
     while (!changes_.empty() && changes_.front().time <= time_ps) {
-        driving_ = changes_.front().drive;
+        drive_mask_ = changes_.front().drive;
         dq_out_ = changes_.front().value;
         changes_.pop_front();
     }

@@ -45,6 +45,32 @@ struct SdramPins {
     uint64_t dq = 0;
 };
 
+// A fault of the board between the FPGA's pads and the two SDRAMs, or one
+// bad cell inside them. A short is modelled as wired AND, the stronger low
+// driver winning.
+struct BoardFault {
+    enum class Kind {
+        none,
+        data_stuck,
+        data_short,
+        address_stuck,
+        address_short,
+        bank_stuck,
+        mask_stuck,
+        bad_cell
+    };
+    Kind kind = Kind::none;
+    int line = 0;
+    int other = 0;
+    bool level = false;
+    int bank = 0, row = 0, column = 0;
+};
+
+// Names as "dq3=0", "dq5+dq9", "a11=0", "a8+a9", "ba1=1", "dqm0=1",
+// "cell:3:2879:159:37=0"; an empty text or "none" is a clean board.
+bool parse_fault(const std::string& text, BoardFault& fault);
+std::string fault_name(const BoardFault& fault);
+
 class SdramModel {
   public:
     static constexpr int kBanks = 4;
@@ -58,8 +84,20 @@ class SdramModel {
     // Bus drive from the model: apply at next_change(), in time order.
     uint64_t next_change() const { return changes_.empty() ? UINT64_MAX : changes_.front().time; }
     void advance(uint64_t time_ps);
-    bool driving() const { return driving_; }
+    bool driving() const { return drive_mask_ != 0; }
+    uint64_t drive_mask() const { return drive_mask_; }
     uint64_t dq() const { return dq_out_; }
+
+    // Board fault, applied to every command, to write data as the SDRAMs
+    // sample it and to the bus as the FPGA sees it
+    void set_fault(const BoardFault& fault) { fault_ = fault; }
+    const BoardFault& fault() const { return fault_; }
+    SdramPins at_sdram(const SdramPins& pins) const;
+
+    // Data bus at the FPGA's pads from the FPGA's own drive and this model's.
+    // No pull is fitted, so a line that nobody drives keeps the last level
+    // driven onto it.
+    uint64_t at_fpga(uint64_t fpga_value, uint64_t fpga_drive);
 
     // Field-store address rules from the specification
     int column_limit = 160;
@@ -103,11 +141,13 @@ class SdramModel {
 
     struct Change {
         uint64_t time;
-        bool drive;
+        uint64_t drive;
         uint64_t value;
     };
 
     void violation(const std::string& kind, uint64_t time_ps);
+    uint64_t data_fault(uint64_t value) const;
+    uint64_t cell_fault(int bank, int row, int column, uint64_t value) const;
     void since(const std::string& kind, double now, double then, double limit);
     void command(uint64_t time_ps, const SdramPins& pins);
     void data_phase(uint64_t time_ps, const SdramPins& pins);
@@ -140,8 +180,10 @@ class SdramModel {
     bool restarting_ = false;
     int burst_length_ = 1;
     bool single_write_ = false;
-    bool driving_ = false;
+    uint64_t drive_mask_ = 0;
     uint64_t dq_out_ = 0;
+    uint64_t bus_kept_ = 0;
+    BoardFault fault_;
     std::map<std::string, uint64_t> violations_;
 };
 

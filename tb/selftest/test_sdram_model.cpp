@@ -23,11 +23,15 @@ struct Controller {
     std::vector<std::pair<uint64_t, uint64_t>> captured;
     uint64_t edge = 0;
 
-    void edge_with(const SdramPins& pins) {
+    // The bus passes through the board, whose keeper holds the last level
+    // driven, so write data update it too.
+    void edge_with(const SdramPins& pins, bool drive = false) {
         model.advance(time - 1);
+        SdramPins board = pins;
+        board.dq = model.at_fpga(pins.dq, drive ? ~0ull : 0);
         if (model.driving())
-            captured.push_back({edge, model.dq()});
-        model.rising_edge(time, pins);
+            captured.push_back({edge, board.dq});
+        model.rising_edge(time, board);
         time += kPeriod;
         ++edge;
     }
@@ -58,14 +62,14 @@ struct Controller {
         SdramPins p = pins(1, 0, 0, bank, column);
         p.dq = data;
         p.dqm = dqm;
-        edge_with(p);
+        edge_with(p, true);
     }
     void data(uint64_t value, uint8_t dqm = 0) {
         SdramPins p;
         p.cke = true;
         p.dq = value;
         p.dqm = dqm;
-        edge_with(p);
+        edge_with(p, true);
     }
     void precharge(int bank, bool all = false) { edge_with(pins(0, 1, 0, bank, all << 10)); }
     void refresh() { edge_with(pins(0, 0, 1)); }
@@ -99,6 +103,59 @@ struct Controller {
 };
 
 uint64_t pattern(int index) { return 0x0123456789ABCDEFull * (index + 1) ^ (uint64_t(index) << 40); }
+
+// Single-word accesses with BL 1, each opening and closing its row
+void write_word(Controller& c, int bank, int row, int column, uint64_t value, uint8_t dqm = 0) {
+    c.active(bank, row);
+    c.nop(2);
+    c.write(bank, column, value, dqm);
+    c.nop(2);
+    c.precharge(bank);
+    c.nop(3);
+}
+
+uint64_t read_word(Controller& c, int bank, int row, int column, uint8_t dqm = 0) {
+    c.active(bank, row);
+    c.nop(2);
+    c.captured.clear();
+    SdramPins read = c.pins(1, 0, 1, bank, column);
+    read.dqm = dqm;
+    c.edge_with(read);
+    SdramPins hold;
+    hold.cke = true;
+    hold.dqm = dqm;
+    c.edge_with(hold);
+    c.nop(4);
+    c.precharge(bank);
+    c.nop(3);
+    return c.captured.empty() ? 0xDEADDEADDEADDEADull : c.captured.front().second;
+}
+
+std::string hex(uint64_t value) {
+    char text[24];
+    std::snprintf(text, sizeof text, "%016llx", (unsigned long long)value);
+    return text;
+}
+
+// Run the same steps on a board with the fault and on a clean one, both with
+// BL 1 and CL 3. The steps return true where the board shows the fault, which
+// the faulty board must do and the clean one must not.
+void fault_check(ResultFile& results, const std::string& name, const std::string& fault_text,
+                 std::function<bool(Controller&, std::string&)> shows_fault) {
+    BoardFault fault;
+    bool parsed = parse_fault(fault_text, fault);
+    Controller faulty, clean;
+    faulty.model.set_fault(fault);
+    faulty.initialize(0x030);
+    clean.initialize(0x030);
+    std::string faulty_note, clean_note;
+    bool seen = shows_fault(faulty, faulty_note);
+    bool seen_clean = shows_fault(clean, clean_note);
+    results.check(name, parsed && fault.kind != BoardFault::Kind::none && seen,
+                  fault_name(fault) + ": " + faulty_note);
+    results.check(name + "-negative", !seen_clean && clean.model.violation_total() == 0,
+                  "clean board: " + clean_note + ", " + clean.summary());
+}
 
 // Run a legal initialization, then the bad step, and expect one kind to move.
 void negative(ResultFile& results, const std::string& name, const std::string& kind,
@@ -266,6 +323,114 @@ int main(int argc, char** argv) {
         early.active(0, 1);
         early.nop(4);
         results.check("sdram_restart_before_init", early.count("before_init") == 1, early.summary());
+    }
+
+    // board faults, each against a clean board
+    std::printf("board faults\n");
+    fault_check(results, "sdram_fault_dq_stuck_low", "dq17=0", [](Controller& c, std::string& note) {
+        write_word(c, 0, 5, 3, ~0ull);
+        uint64_t read = read_word(c, 0, 5, 3);
+        note = "ones written, " + hex(read) + " read, " + hex(c.model.peek(0, 5, 3)) + " stored";
+        return read == ~(1ull << 17) && c.model.peek(0, 5, 3) == ~(1ull << 17);
+    });
+    fault_check(results, "sdram_fault_dq_stuck_high", "dq40=1", [](Controller& c, std::string& note) {
+        write_word(c, 0, 5, 3, 0);
+        uint64_t read = read_word(c, 0, 5, 3);
+        note = "zero written, " + hex(read) + " read";
+        return read == 1ull << 40;
+    });
+    fault_check(results, "sdram_fault_dq_short", "dq5+dq9", [](Controller& c, std::string& note) {
+        write_word(c, 1, 6, 7, 1ull << 5);
+        uint64_t one = read_word(c, 1, 6, 7);
+        write_word(c, 1, 6, 7, 1ull << 5 | 1ull << 9);
+        uint64_t both = read_word(c, 1, 6, 7);
+        note = "dq5 alone reads " + hex(one) + ", both read " + hex(both);
+        return one == 0 && both == (1ull << 5 | 1ull << 9);
+    });
+    fault_check(results, "sdram_fault_row_stuck", "a11=0", [](Controller& c, std::string& note) {
+        write_word(c, 0, 2048 + 7, 3, pattern(1));
+        write_word(c, 0, 7, 3, pattern(2));
+        uint64_t read = read_word(c, 0, 2048 + 7, 3);
+        note = "row 2055 reads " + hex(read) + " after row 7 was written";
+        return read == pattern(2);
+    });
+    fault_check(results, "sdram_fault_column_stuck", "a3=1", [](Controller& c, std::string& note) {
+        write_word(c, 1, 0, 0, pattern(3));
+        uint64_t read = read_word(c, 1, 8, 8);
+        note = "row 8 column 8 reads " + hex(read) + " after row 0 column 0 was written";
+        return read == pattern(3);
+    });
+    fault_check(results, "sdram_fault_address_short", "a8+a9", [](Controller& c, std::string& note) {
+        write_word(c, 2, 0x100, 1, pattern(4));
+        uint64_t read = read_word(c, 2, 0, 1);
+        note = "row 0 reads " + hex(read) + " after row 256 was written";
+        return read == pattern(4);
+    });
+    fault_check(results, "sdram_fault_bank_stuck_low", "ba1=0", [](Controller& c, std::string& note) {
+        write_word(c, 2, 9, 4, pattern(5));
+        uint64_t read = read_word(c, 0, 9, 4);
+        note = "bank 0 reads " + hex(read) + " after bank 2 was written";
+        return read == pattern(5);
+    });
+    fault_check(results, "sdram_fault_bank_stuck_high", "ba0=1", [](Controller& c, std::string& note) {
+        write_word(c, 0, 9, 4, pattern(6));
+        uint64_t read = read_word(c, 1, 9, 4);
+        note = "bank 1 reads " + hex(read) + " after bank 0 was written";
+        return read == pattern(6);
+    });
+
+    // The masked device neither stores nor drives, so its lanes read what the
+    // board's lines last held, here the other word just written.
+    fault_check(results, "sdram_fault_mask_stuck_high", "dqm0=1", [](Controller& c, std::string& note) {
+        write_word(c, 3, 1, 2, pattern(7));
+        write_word(c, 3, 2, 2, pattern(8));
+        uint64_t read = read_word(c, 3, 1, 2);
+        uint64_t stored = c.model.peek(3, 1, 2);
+        note = "read " + hex(read) + ", stored " + hex(stored);
+        return (read & 0xFFFFFFFFull) == (pattern(8) & 0xFFFFFFFFull) && (read >> 32) == (pattern(7) >> 32) &&
+               (stored & 0xFFFFFFFFull) == 0;
+    });
+    fault_check(results, "sdram_fault_mask_stuck_low", "dqm1=0", [](Controller& c, std::string& note) {
+        write_word(c, 0, 3, 3, pattern(9));
+        write_word(c, 0, 3, 3, pattern(10), 2);
+        uint64_t stored = c.model.peek(0, 3, 3);
+        uint64_t masked_read = read_word(c, 0, 3, 3, 3);
+        note = "upper lanes written through the mask, " + hex(stored) + " stored, a read with both masks high gives " +
+               hex(masked_read);
+        return stored == pattern(10) && (masked_read >> 32) == (pattern(10) >> 32);
+    });
+    fault_check(results, "sdram_fault_cell_low", "cell:3:2879:159:37=0", [](Controller& c, std::string& note) {
+        write_word(c, 3, 2879, 159, ~0ull);
+        write_word(c, 3, 2879, 158, ~0ull);
+        uint64_t bad = read_word(c, 3, 2879, 159), next = read_word(c, 3, 2879, 158);
+        note = "ones written, column 159 reads " + hex(bad) + ", column 158 " + hex(next);
+        return bad == ~(1ull << 37) && next == ~0ull;
+    });
+    fault_check(results, "sdram_fault_cell_high", "cell:3:2879:159:37=1", [](Controller& c, std::string& note) {
+        write_word(c, 3, 2879, 159, 0);
+        uint64_t bad = read_word(c, 3, 2879, 159);
+        note = "zero written, " + hex(bad) + " read";
+        return bad == 1ull << 37;
+    });
+
+    // fault names
+    {
+        const char* good[] = {"dq0=0", "dq63=1", "dq5+dq9", "a11=0", "a8+a9", "ba1=1", "dqm0=1", "cell:3:2879:159:37=0"};
+        const char* bad[] = {"dq64=0", "a3+a3", "ba0+ba1", "dqm0+dqm1", "a12=1", "cell:4:0:0:0=0", "dq3=2", "dq3=0x",
+                             "xyz", "dq5+a9"};
+        std::string wrong;
+        for (const char* text : good) {
+            BoardFault fault;
+            if (!parse_fault(text, fault) || fault_name(fault) != text)
+                wrong += std::string(" ") + text;
+        }
+        int refused = 0;
+        for (const char* text : bad) {
+            BoardFault fault;
+            refused += !parse_fault(text, fault);
+        }
+        results.check("sdram_fault_names", wrong.empty(), "8 names read back" + (wrong.empty() ? "" : ", wrong:" + wrong));
+        results.check("sdram_fault_names-negative", refused == 10, std::to_string(refused) + " of 10 bad names refused");
     }
 
     std::printf("%s\n", results.failed() ? "sdram model self-test failed" : "sdram model self-test passed");
