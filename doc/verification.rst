@@ -207,6 +207,46 @@ chapter lets the SDRAM contents go, but any ACTIVE counts as a violation.
 Each rule has a counter, and the model's self-test breaks each rule once on
 a hand-made command sequence.
 
+Board faults
+^^^^^^^^^^^^
+
+The model can carry one board fault for a run, named as below. It applies
+the fault to every command and write word as the SDRAMs sample them, and to
+the data bus as the FPGA sees it. A short is a wired AND, because the driver
+that pulls low wins. No pull is fitted on ``sdram_dq``, so a line that
+neither side drives keeps the last level driven onto it. A bench can clear
+``bus_keeps`` to read such lines low instead.
+
+==================== ===================== ==========================================
+Fault                Name                  Behaviour
+==================== ===================== ==========================================
+data line stuck      ``dq17=0``            the SDRAM stores and the FPGA reads the
+                                           fixed level on that line
+two data lines       ``dq5+dq9``           both lines carry the AND of the two levels
+shorted                                    in both directions
+address line stuck   ``a3=0``              every ACTIVE, READ, WRITE, PRECHARGE and
+                                           LOAD MODE takes the fixed level, so rows
+                                           (and column starts) alias
+two address lines    ``a8+a9``             both lines carry the AND in every command
+shorted
+bank line stuck      ``ba1=0``             banks alias, and the controller's bank
+                                           interleave meets an open bank
+DQM line stuck high  ``dqm1=1``            that device takes no write and never
+                                           drives a read
+DQM line stuck low   ``dqm0=0``            that device writes words that should have
+                                           been masked and drives masked reads
+bad cell             ``cell:3:2879:159:37=0`` one bit of one word stays at the level
+==================== ===================== ==========================================
+
+A stuck address line changes the mode register too. The benches therefore
+plant lines whose stuck level equals the bit of 0x037 (for example ``a3=0``
+or ``a5=1``) and leave A10, which also selects PRECHARGE ALL and auto
+precharge, alone. The self-test (``tb_selftest_sdram_model``) runs each fault
+and a clean board through the same single-word accesses. The fault must
+show (a row read back from its alias, a masked byte written, a lane left to
+the bus), and the same check on the clean board must fail. It also refuses
+ten malformed fault names.
+
 CSI-2 receiver
 ~~~~~~~~~~~~~~
 
@@ -799,6 +839,75 @@ Every half line read back must be wholly new or wholly old, and the
 a second SDRAM model sees the whole run and may count exactly the four rules
 that the specification excuses there (CKE low with a bank open, a burst past
 the half line, tRAS max and the refresh interval).
+
+SDRAM test
+~~~~~~~~~~
+
+``unit_sdram_test`` drives the SDRAM test through ``test_start``,
+``test_link`` and ``test_result`` of ``ks_field_store``, with the controller,
+the I/O cells and the SDRAM model behind it, as *Field store*, *SDRAM test*
+asks of a bench of the engine. The channels stay idle. The harness resolves
+the data bus itself from the pads' output enables, so a board fault and the
+lines that nobody drives behave as on the board. A second SDRAM model sees
+the FPGA's own pins and checks every timing rule and the refresh gaps
+throughout the test. It allows every row, because phase 2 reaches rows 1 to
+2048 whatever the field store uses.
+
+``unit_sdram_test`` runs the reduced array (``ACTIVE_LINES`` = 8, 64 rows a
+bank) and ``unit_sdram_test_full`` the full array (2880 rows a bank, 1,843,200
+words), both in ``make test``. A full-array scenario takes about 40 s.
+
+Each planted fault is judged twice. Its row of the specification's fault
+table gives the phase and what it says of the count, address and mask. A
+word-level model of the four phases, written from the specification, runs
+the same bursts against the same fault and gives the exact count, first
+address and mask. That model is left out where the outcome depends on bank
+conflicts at the SDRAM (a bank line) or on the level of undriven lines after
+masked writes (a DQM line). There the result must only differ from a clean
+board's.
+
+==================== ================================================ =======================
+Scenario             Case                                             Expected
+==================== ================================================ =======================
+clean                a good board                                     done, pass, every byte
+                                                                      0, duration within 2 %
+                                                                      of the specification's
+                                                                      figure, every used word
+                                                                      left at its complement
+dq17_low, dq40_high  a data line stuck low or high                    phase 1, 64 reads, that
+                                                                      line
+dq_short             dq5 and dq9 shorted                              phase 1, 4 reads, both
+                                                                      lines
+a3_low, a_short      a3 stuck low, a8 and a9 shorted                  phase 2, as the model
+ba1_low              ba1 stuck low                                    phase 2, first address
+                                                                      in the test set
+dqm0_low             DQM of device 0 stuck low                        phase 3, 1 read, bits
+                                                                      31:0
+dqm1_high            DQM of device 1 stuck high, lines keep their     phase 1, bits 63:32
+                     level
+dqm1_high_pulled     the same with undriven lines read low            phase 1, 96 reads, bits
+                                                                      63:32
+cell                 bit 37 of bank 3, row R - 1, column 150 stuck    phase 4, 1 read, that
+                     low                                              word and bit
+second_start,        a second start, ``rst_dec`` for 40 cycles, or    busy 0, done, ended,
+dec_reset, link_down ``test_link`` low, in phase 4                    phase 4
+start_in_dec_reset   a start while ``rst_dec`` is high                ended, phase 0
+start_before_init    a start 400 cycles after ``rst_mem`` falls       the test waits, passes
+==================== ================================================ =======================
+
+Every scenario also checks the SDRAM rules at the pins, refresh gaps of at
+most 2109 cycles and ``store_ready`` high again after the test. Each result
+check is repeated against the expected result with one mask bit changed,
+which must be refused, and the clean board's duration and array checks are
+repeated against half the duration and the uncomplemented sequence.
+
+``dqm1_high`` fails and is a listed miss. A device whose DQM is stuck high
+never drives its lanes, and with no pull those lines keep the last word the
+FPGA wrote. In phase 1 that word is the very pattern that the read compares,
+so phase 1 passes and the fault is reported in phase 2 (529 reads, bits
+63:32), where the fault table points at an address or bank line. The board
+still fails. With the lines read low (``dqm1_high_pulled``) the outcome is
+that of the table.
 
 CSI-2 ports
 ~~~~~~~~~~~

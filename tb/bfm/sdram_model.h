@@ -96,8 +96,9 @@ class SdramModel {
 
     // Data bus at the FPGA's pads from the FPGA's own drive and this model's.
     // No pull is fitted, so a line that nobody drives keeps the last level
-    // driven onto it.
+    // driven onto it, or reads low with bus_keeps cleared.
     uint64_t at_fpga(uint64_t fpga_value, uint64_t fpga_drive);
+    bool bus_keeps = true;
 
     // Field-store address rules from the specification
     int column_limit = 160;

@@ -354,3 +354,13 @@ keeps them visible in every run without failing CI or the release.
     `sdram_cke` low, and the scenario passes 24 of 24 checks. The RTL's
     `store_ready` falls a few dec cycles after that edge, and no check
     covers a line tick inside those cycles.
+43. The SDRAM test reports a DQM line stuck high in phase 2, not in phase 1
+    as *Field store*, *SDRAM test* gives it (`unit_sdram_test-dqm1_high-table`,
+    listed miss). The device never drives its lanes, and `sdram_dq` has no
+    pull, so the lines keep the last word the FPGA wrote. Phase 1 writes its
+    pattern into all 160 words of the burst and then compares word 0 of the
+    read, so the kept level is the expected one and phase 1 passes. Phase 2
+    then fails all 529 reads with the device's 32 bits in the mask, where the
+    fault table points at an address or bank line. The board is still
+    failed. Writing the complement of the pattern into the last words of
+    each phase 1 burst would make the kept level differ.
