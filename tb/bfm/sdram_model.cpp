@@ -190,6 +190,11 @@ uint64_t SdramModel::violation_total() const {
 }
 
 void SdramModel::violation(const std::string& kind, uint64_t time_ps) {
+    // A burst past the half line and a row open past tRAS max are excused from
+    // a controller reset to the end of its initialization, as CKE low and the
+    // refresh interval are.
+    if (restarting_ && (kind == "address_map" || kind == "tRAS_max"))
+        return;
     if (violations_[kind]++ < 4)
         std::printf("sdram: %s at %.3f us\n", kind.c_str(), time_ps * 1e-6);
 }
@@ -440,10 +445,11 @@ void SdramModel::data_phase(uint64_t time_ps, const SdramPins& pins) {
             continue;
         int column = int((burst.column + (edge_ - burst.first_edge)) % kColumns);
         Bank& state = banks_[burst.bank];
-        state.last_write = now;
+        uint64_t mask = lane_mask(pins.dqm);
+        if (mask)
+            state.last_write = now;
         ++write_beats;
         if (check_address(burst.row, column, time_ps)) {
-            uint64_t mask = lane_mask(pins.dqm);
             uint64_t* data = row_data(burst.bank, burst.row, true);
             data[column] = cell_fault(burst.bank, burst.row, column, (data[column] & ~mask) | (pins.dq & mask));
             if (mask == ~0ull)

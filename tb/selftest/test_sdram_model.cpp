@@ -325,6 +325,57 @@ int main(int argc, char** argv) {
         results.check("sdram_restart_before_init", early.count("before_init") == 1, early.summary());
     }
 
+    // A reset cuts a full-page write burst: it runs past the half line with
+    // its row open until the next initialization, which only an announced
+    // restart excuses.
+    for (bool announced : {true, false}) {
+        Controller c;
+        c.initialize();
+        c.active(2, 9);
+        c.nop(2);
+        c.write(2, 0, pattern(0));
+        for (int i = 1; i < 20; ++i)
+            c.data(pattern(i));
+        if (announced)
+            c.model.expect_restart();
+        SdramPins low;
+        low.dqm = 3;
+        for (int i = 0; i < int(120e6 / kPeriod); ++i)
+            c.edge_with(low);
+
+        // initialize again with every word masked until PRECHARGE ALL, as the controller does
+        low.cke = true;
+        for (int i = 0; i < int(100e6 / kPeriod) + 2; ++i)
+            c.edge_with(low);
+        c.precharge(0, true);
+        c.nop(2);
+        c.refresh();
+        c.nop(8);
+        c.refresh();
+        c.nop(8);
+        c.mode(0x037);
+        c.nop(4);
+        bool cut = c.count("address_map") > 0 && c.count("tRAS_max") > 0;
+        if (announced)
+            results.check("sdram_restart_excuses", c.model.violation_total() == 0,
+                          "a write burst cut by an announced reset, " + c.summary());
+        else
+            results.check("sdram_restart_excuses-negative", cut,
+                          "the same burst without the announcement counts " + c.summary());
+    }
+
+    // tWR runs from the last word written, and a masked word writes nothing.
+    {
+        Controller c;
+        c.initialize();
+        c.active(0, 1);
+        c.nop(6);
+        c.write(0, 0, 1, 3);
+        c.precharge(0);
+        c.nop(4);
+        results.check("sdram_tWR_masked", c.model.violation_total() == 0, "a masked word before PRECHARGE, " + c.summary());
+    }
+
     // board faults, each against a clean board
     std::printf("board faults\n");
     fault_check(results, "sdram_fault_dq_stuck_low", "dq17=0", [](Controller& c, std::string& note) {
