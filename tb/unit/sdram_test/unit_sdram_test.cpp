@@ -206,51 +206,46 @@ class Reference {
         return end_phase(1);
     }
 
+    // Every word of the phase holds V(w) of its own word address w.
+    static uint64_t address_value(uint32_t w) {
+        uint64_t low = w & 0x3FFFFF;
+        return 0x296ull << 54 | low << 32 | 0x169ull << 22 | low;
+    }
+
     bool phase_address() {
         begin_phase();
-        struct Word {
-            int bank, row, column;
-            uint64_t value;
-        };
-        std::vector<Word> set;
-        for (int i = 0; i < 23; ++i) {
-            Word word{0, 0, 0, 0x0101010101010101ull * uint64_t(i + 1)};
-            if (i >= 1 && i <= 8)
-                word.column = 1 << (i - 1);
-            else if (i >= 9 && i <= 20)
-                word.row = 1 << (i - 9);
-            else if (i > 20)
-                word.bank = i - 20;
-            set.push_back(word);
-        }
+        std::vector<uint32_t> set;
+        for (int i = 0; i < 23; ++i)
+            set.push_back(i == 0 ? 0 : 1u << (i - 1));
         std::vector<std::pair<int, int>> rows = {{0, 0}};
         for (int bit = 0; bit < 12; ++bit)
             rows.push_back({0, 1 << bit});
         rows.push_back({1, 0});
         rows.push_back({2, 0});
 
-        // every write of the phase is a whole row as the fill leaves it
         std::vector<uint8_t> open(kBurst, 0);
         auto fill = [&](int bank, int row, int flipped) {
-            std::vector<uint64_t> words(kBurst, 0);
-            for (int i = 0; i < 23; ++i)
-                if (set[i].bank == bank && set[i].row == row)
-                    words[set[i].column] = i == flipped ? ~set[i].value : set[i].value;
+            std::vector<uint64_t> words(kBurst);
+            for (int c = 0; c < kBurst; ++c) {
+                uint32_t w = uint32_t(bank << 20 | row << 8 | c);
+                words[c] = flipped >= 0 && set[flipped] == w ? ~address_value(w) : address_value(w);
+            }
             write(bank, row, words, open);
         };
+        auto row_of = [](uint32_t w) { return std::make_pair(int(w >> 20), int((w >> 8) & 0xFFF)); };
         for (auto& row : rows)
             fill(row.first, row.second, -1);
         for (int j = 0; j < 23; ++j) {
-            fill(set[j].bank, set[j].row, j);
+            auto target = row_of(set[j]);
+            fill(target.first, target.second, j);
             for (auto& row : rows) {
                 std::vector<uint64_t> seen = read(row.first, row.second);
                 for (int column = 0; column < kBurst; ++column)
                     for (int i = 0; i < 23; ++i)
-                        if (set[i].bank == row.first && set[i].row == row.second && set[i].column == column)
-                            compare(uint32_t(row.first << 20 | row.second << 8 | column), seen[column],
-                                    i == j ? ~set[i].value : set[i].value);
+                        if (set[i] == uint32_t(row.first << 20 | row.second << 8 | column))
+                            compare(set[i], seen[column], i == j ? ~address_value(set[i]) : address_value(set[i]));
             }
-            fill(set[j].bank, set[j].row, -1);
+            fill(target.first, target.second, -1);
         }
         return end_phase(2);
     }
@@ -325,6 +320,7 @@ class Bench {
         top_->rst_dec = 1;
         top_->rst_mem = 1;
         top_->test_link = 1;
+        top_->test_dec_reset = 1;
     }
 
     ks::ResultFile& results() { return results_; }
@@ -336,7 +332,12 @@ class Bench {
     bool store_ready_all() const { return top_->store_ready == 0xF; }
     bool store_ready_none() const { return top_->store_ready == 0; }
 
-    void set_dec_reset(bool level) { top_->rst_dec = level; }
+    // The engine sees the dec reset as a mem level, which the field store's
+    // own ports leave to the bench.
+    void set_dec_reset(bool level) {
+        top_->rst_dec = level;
+        dec_reset_request_ = level ? 1 : 0;
+    }
     void set_mem_reset(bool level) { top_->rst_mem = level; }
     void set_link(bool level) { link_request_ = level ? 1 : 0; }
     void start() { start_request_ = true; }
@@ -388,6 +389,7 @@ class Bench {
     int start_phase_ = 0;
     uint64_t start_cycle_ = 0;
     int link_request_ = -1;
+    int dec_reset_request_ = -1;
     ks::SdramPins before_{}, raw_before_{};
     ks::SdramPins edge_pins_{}, raw_edge_pins_{};
     double edge_due_ = 1e30;
@@ -428,6 +430,10 @@ void Bench::step() {
             if (link_request_ >= 0) {
                 top_->test_link = link_request_;
                 link_request_ = -1;
+            }
+            if (dec_reset_request_ >= 0) {
+                top_->test_dec_reset = dec_reset_request_;
+                dec_reset_request_ = -1;
             }
         }
     }

@@ -11,6 +11,7 @@ module unit_sdram_test_top #(
 
     input  logic          test_start,
     input  logic          test_link,
+    input  logic          test_dec_reset,
     output logic [109:0]  test_result,
     output logic [3:0]    store_ready,
     output logic [3:0]    store_error,
@@ -54,7 +55,8 @@ module unit_sdram_test_top #(
         .rd_req_valid(4'b0), .rd_req_ready(), .rd_req_buffer(8'b0), .rd_req_line(36'b0),
         .rd_req_half(4'b0), .rd_valid(), .rd_data(), .rd_ready(4'hf),
         .store_ready(store_ready), .store_error(store_error), .sdram_ready(),
-        .test_start(test_start), .test_link(test_link), .test_result(test_result),
+        .test_start(test_start), .test_link(test_link), .test_dec_reset(test_dec_reset),
+        .test_result(test_result),
         .cke(cke), .cs_n(cs_n), .ras_n(ras_n), .cas_n(cas_n), .we_n(we_n),
         .ba(ba), .a(a), .dqm(dqm), .dq_out(dq_out), .dq_drive(dq_drive), .dq_in(dq_in)
     );
