@@ -201,8 +201,11 @@ read to write         a WRITE while an unmasked read word is due on the bus
 ===================== =======================================================
 
 A mem reset is announced to the model. From then until the next complete
-initialization, CKE may be low and refresh may stop, because the field store
-chapter lets the SDRAM contents go, but any ACTIVE counts as a violation.
+initialization, CKE may be low, refresh may stop, a cut full-page burst may
+run past its half line and its row may stay open past tRAS max, the four
+rules that the field store chapter excuses there. Any ACTIVE still counts as
+a violation. tWR runs from the last word written, so the masked words of a
+cut write burst that runs on through the initialization do not count.
 
 Each rule has a counter, and the model's self-test breaks each rule once on
 a hand-made command sequence.
@@ -436,7 +439,8 @@ Every scenario is one target ``tb_<scenario>`` of the same Verilator build of
 ``mk/regtests.mk`` the register, embedded-data and I2C scenarios,
 ``mk/countertests.mk`` the channel enable, full port and late line
 scenarios, and ``mk/modetests.mk`` those of the virtual channel maps, the
-timestamp, the resets in failover and the streaming I2C transfers. At the end of each scenario both ports are disabled,
+timestamp, the resets in failover and the streaming I2C transfers, and
+``mk/memtests.mk`` those of the SDRAM test. At the end of each scenario both ports are disabled,
 which must show the clock lane's exit, and the counters are read over I2C.
 These checks are made in every scenario.
 
@@ -682,6 +686,74 @@ Check                           Passes when                                     
                                 fits its window, and so does the read after it         the counter as they are sent
 =============================== ====================================================== ======================================
 
+SDRAM test
+~~~~~~~~~~
+
+The scenarios of ``mk/memtests.mk`` start the SDRAM test over I2C while all
+four cameras stream, with the cameras 5 line periods apart. The harness takes
+the field store from the models for as long as the engine's ``hold`` is high
+(``probe_test_hold`` of ``tb_top``), as it does from the first CKE low edge of
+a mem reset, and lets its SDRAM model open any row meanwhile. ``hold`` is the
+first instant of the test that the RTL shows, one mem cycle after the start
+arrives in mem, and its fall is the last. A model tick within 2 us after
+``hold`` rises counts as ambiguous, as one after the store's return does, so
+the harness lets a start's stop go only 4 to 30 us after every channel's
+last tick. It holds SCL low ahead of the stop for that (``hold_stop`` of the
+I2C master). The test runs about 278,000 mem cycles (2.06 ms) at
+``ACTIVE_LINES`` = 8, about one frame period.
+
+====================== ========================================================
+Scenario               Case
+====================== ========================================================
+``memtest_streaming``  both ports, identity maps, the test started after three
+                       frame periods and four frame periods run after its end
+``memtest_failover``   the same with port A reported down, so that port B
+                       decimates all four channels, ``VC_MAP`` 0x44 and
+                       ``VC_MAP_FAILOVER`` 0x4E
+``memtest_queued_reads`` as ``memtest_streaming``, the start's stop held until
+                       every channel has a request in its read request FIFO and
+                       words owed at its read port (R22)
+``memtest_second_start`` a second start while the status reads phase 4
+``memtest_reset_mem``  a soft mem reset while the status reads phase 4
+``memtest_reset_dec``  a soft dec reset while the status reads phase 4
+====================== ========================================================
+
+=========================== ================================================= ==================================
+Check                       Passes when                                       Negative case
+=========================== ================================================= ==================================
+``_busy_at_once``           a read of 0x0051 to 0x005F straight after the
+                            start shows busy and nothing found
+``_read_during_run``        a read 400 us into the test shows busy, the
+                            phase in progress and nothing found
+``_result``                 the last read gives the interface table's         the same read with pass and
+                            outcome: pass, or done, ended and phase 4         ended swapped
+``_hand_over``              ``hold`` rises after the start began and within
+                            2 us of its transfer, ``store_ready`` of every
+                            channel falls within 2 us of ``hold`` and returns
+                            within 10 us of its fall
+``_duration``               ``hold`` lasts the specification's figure within
+                            3 %
+``_reads_at_start``         at the rise of ``hold`` every channel has a
+                            request queued and words owed (R22 only)
+``_flagged_during_test``    every frame that starts while the store is held   the frames of the two periods
+                            carries reason bit 1, and each channel has one    before the start
+                            (in failover the period after the test counts
+                            too, because port B may skip the one frame)
+``_nominal_rate``           frame starts keep the frame period (one or two    a period three line periods
+                            on a decimating port) within a line period, from  longer
+                            two periods before the test to two after it
+``_store_back_live``        the last whole frame of each channel after the
+                            store's return carries no store reason
+``_no_new_test``            1 ms after an early end the result is unchanged
+                            and the store was held once
+``_released``               the engine releases the store within 150 us of
+                            the start of the transfer that ends the test
+=========================== ================================================= ==================================
+
+The frame, counter and receiver checks of every scenario then show that no
+packet was lost and that every frame before, during and after the test,
+flagged or live, matched the model.
+
 Unit benches
 ------------
 
@@ -844,7 +916,7 @@ SDRAM test
 ~~~~~~~~~~
 
 ``unit_sdram_test`` drives the SDRAM test through ``test_start``,
-``test_link`` and ``test_result`` of ``ks_field_store``, with the controller,
+``test_link``, ``test_dec_reset`` and ``test_result`` of ``ks_field_store``, with the controller,
 the I/O cells and the SDRAM model behind it, as *Field store*, *SDRAM test*
 asks of a bench of the engine. The channels stay idle. The harness resolves
 the data bus itself from the pads' output enables, so a board fault and the
@@ -889,8 +961,9 @@ dqm1_high_pulled     the same with undriven lines read low            phase 1, 9
                                                                       63:32
 cell                 bit 37 of bank 3, row R - 1, column 150 stuck    phase 4, 1 read, that
                      low                                              word and bit
-second_start,        a second start, ``rst_dec`` for 40 cycles, or    busy 0, done, ended,
-dec_reset, link_down ``test_link`` low, in phase 4                    phase 4
+second_start,        a second start, ``rst_dec`` with                 busy 0, done, ended,
+dec_reset, link_down ``test_dec_reset`` for 40 cycles, or             phase 4
+                     ``test_link`` low, in phase 4
 start_in_dec_reset   a start while ``rst_dec`` is high                ended, phase 0
 start_before_init    a start 400 cycles after ``rst_mem`` falls       the test waits, passes
 ==================== ================================================ =======================

@@ -96,6 +96,7 @@ void I2cMaster::add_start(bool repeated) {
 
 void I2cMaster::add_stop() {
     ops_.push_back({kSda, 0});
+    ops_.push_back({kHold});
     ops_.push_back({kWait, 1});
     ops_.push_back({kScl, 1});
     ops_.push_back({kWait, 2});
@@ -271,6 +272,13 @@ void I2cMaster::step(uint64_t time_ps, bool scl, bool sda) {
             next_ = time_ps + op.value * quarter_ps_;
             ops_.pop_front();
             return;
+        case kHold:
+            if (hold_stop && hold_stop()) {
+                next_ = time_ps + quarter_ps_ / 4;
+                return;
+            }
+            ops_.pop_front();
+            break;
         case kSample:
             if (op.value == kAckFromSlave)
                 collected_[segment_].acks.push_back(!sda);

@@ -74,8 +74,12 @@ class I2cMaster {
     // Quarter periods that SCL stays low after every acknowledge, a master that stalls
     int stall_quarters = 0;
 
+    // While this returns true the master keeps SCL low ahead of the stop, so
+    // a write takes effect at a moment the caller chooses.
+    std::function<bool()> hold_stop;
+
   private:
-    enum OpKind { kSda, kScl, kWait, kSample, kStartBit, kStopBit, kSegment, kEnd };
+    enum OpKind { kSda, kScl, kWait, kHold, kSample, kStartBit, kStopBit, kSegment, kEnd };
     struct Op {
         OpKind kind;
         int value = 0;

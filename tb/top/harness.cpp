@@ -114,6 +114,11 @@ Harness::Harness(HarnessConfig config)
                 std::printf("%s: channel %d tick within 2 us of the field store becoming ready\n",
                             config_.name.c_str(), c);
             }
+            if (!test_holds_.empty() && now_ < test_holds_.back() + 2000000) {
+                ++ambiguous_;
+                std::printf("%s: channel %d tick within 2 us of the SDRAM test taking the field store\n",
+                            config_.name.c_str(), c);
+            }
             for (const auto& command : out.commands) {
                 if (!command.tag.frame_start)
                     continue;
@@ -277,6 +282,18 @@ void Harness::observe() {
     if (mem_restart_armed_ && !top_->sdram_cke)
         restart_memory();
 
+    // The SDRAM test takes the field store from the models while its engine
+    // holds the store's crossings, and its address phase opens rows beyond
+    // those the store uses.
+    bool hold = top_->probe_test_hold;
+    if (hold != test_hold_) {
+        test_hold_ = hold;
+        (hold ? test_holds_ : test_releases_).push_back(now_);
+        sdram_.row_limit = hold ? SdramModel::kRows : 16 * ((config_.active_lines + 3) / 4) * 2;
+        std::printf("%s: SDRAM test %s the field store at %.3f us\n", config_.name.c_str(), hold ? "holds" : "releases",
+                    now_ * 1e-6);
+    }
+
     DphyPins a = port_pins(top_->csi_a_hs, top_->csi_a_lp_p, top_->csi_a_lp_n);
     DphyPins b = port_pins(top_->csi_b_hs, top_->csi_b_lp_p, top_->csi_b_lp_n);
     if (injection_.armed)
@@ -393,8 +410,11 @@ void Harness::restart_memory() {
     std::printf("%s: mem reset reaches the SDRAM at %.3f us\n", config_.name.c_str(), now_ * 1e-6);
 }
 
-// The field store is ready once the SDRAM has been initialized since the last mem reset.
+// The field store is ready once the SDRAM has been initialized since the last
+// mem reset and while no SDRAM test holds it.
 bool Harness::store_ready_model() const {
+    if (test_hold_)
+        return false;
     if (mem_reset_pending_)
         return sdram_.modes > modes_at_mem_reset_;
     return sdram_.initialized();

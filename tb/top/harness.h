@@ -86,6 +86,10 @@ class Harness {
     I2cMaster& i2c() { return i2c_; }
     uint64_t ambiguous_events() const { return ambiguous_; }
 
+    // Times at which the SDRAM test's engine took and released the field store
+    const std::vector<uint64_t>& test_holds() const { return test_holds_; }
+    const std::vector<uint64_t>& test_releases() const { return test_releases_; }
+
     // probes for measurements: the top level after every evaluation, and every
     // tick of each channel's first model with the time the model saw it
     Vtb_top& top() { return *top_; }
@@ -202,6 +206,8 @@ class Harness {
     bool store_ready_seen_ = false;
     bool mem_reset_pending_ = false;
     bool mem_restart_armed_ = false;
+    bool test_hold_ = false;
+    std::vector<uint64_t> test_holds_, test_releases_;
     std::array<std::map<std::string, uint64_t>, 2> window_errors_;
 };
 

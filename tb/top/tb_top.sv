@@ -39,7 +39,11 @@ module tb_top #(
     output logic        i2c_sda_seen,
     output logic        irq_n_seen,
 
-    output logic        probe_rst_dec
+    output logic        probe_rst_dec,
+    output logic        probe_test_hold,
+    output logic [3:0]  probe_store_ready,
+    output logic [3:0]  probe_requests_queued,
+    output logic [63:0] probe_words_owed
 );
 
     // SDRAM data bus, driven by the memory model or the bridge
@@ -76,5 +80,34 @@ module tb_top #(
 
     // The model's decoder starts on the first sample after this reset ends.
     assign probe_rst_dec = dut.rst_dec;
+
+    // SDRAM test: the engine's hold, the store's own readiness, the read
+    // requests waiting in each channel's request FIFO, and the words each
+    // channel is owed as its read ports show them (16 bits a channel). The
+    // flat netlist keeps none of these names, and its smoke run starts no test.
+`ifdef TB_NETLIST
+    assign probe_test_hold = 1'b0;
+    assign probe_store_ready = '0;
+    assign probe_requests_queued = '0;
+    assign probe_words_owed = '0;
+`else
+    assign probe_test_hold = dut.field_store.test.hold;
+    assign probe_store_ready = dut.field_store.store_ready;
+
+    for (genvar c = 0; c < 4; c++) begin : g_probe
+        logic [15:0] owed = '0;
+
+        assign probe_requests_queued[c] = dut.field_store.g_channel[c].request_fifo.rd_count != 0;
+        assign probe_words_owed[16*c +: 16] = owed;
+
+        // count 160 words for each request taken and one for each word given
+        always_ff @(posedge dut.clk_dec)
+            if (!dut.field_store.store_ready[c])
+                owed <= '0;
+            else
+                owed <= owed + (dut.field_store.rd_req_valid[c] && dut.field_store.rd_req_ready[c] ? 16'd160 : 16'd0)
+                        - 16'(dut.field_store.rd_valid[c] && dut.field_store.rd_ready[c]);
+    end
+`endif
 
 endmodule

@@ -1,0 +1,529 @@
+// SDRAM test scenarios
+
+#include <algorithm>
+#include <array>
+#include <cmath>
+#include <cstdio>
+#include <functional>
+#include <string>
+#include <vector>
+
+#include "Vtb_top.h"
+#include "scenarios.h"
+
+namespace ks {
+
+namespace {
+
+constexpr uint16_t kMemTestStart = 0x0050;
+constexpr uint16_t kMemTestStatus = 0x0051;
+
+// per-port normal map 0, 1, 0, 1 and failover map 2, 3, 0, 1
+constexpr uint8_t kPerPortMap = 0x44;
+constexpr uint8_t kFailoverMap = 0x4E;
+
+// Generic short packet after a frame start, reason bit 1: field store not ready
+constexpr uint8_t kGenericShort = 0x08;
+constexpr uint8_t kStoreNotReady = 0x02;
+
+// The specification's duration at ACTIVE_LINES 8 (R = 64), in mem cycles
+double spec_cycles(int active_lines) {
+    int rows = 32 * ((active_lines + 3) / 4);
+    double phases = 256 * 167 + 67802 + 6 * 167 + 16.0 * rows * 160;
+    return phases * 1701.0 / 1685.0;
+}
+
+struct MemTestResult {
+    bool read = false;
+    bool busy = false, done = false, pass = false, ended = false;
+    int phase = 0;
+    unsigned count = 0;
+    uint32_t address = 0;
+    uint64_t mask = 0;
+};
+
+std::string describe(const MemTestResult& result) {
+    if (!result.read)
+        return "no result read";
+    char text[160];
+    std::snprintf(text, sizeof text, "busy %d done %d pass %d ended %d phase %d count %u address 0x%06X mask 0x%016llX",
+                  result.busy, result.done, result.pass, result.ended, result.phase, result.count, result.address,
+                  (unsigned long long)result.mask);
+    return text;
+}
+
+bool same(const MemTestResult& a, const MemTestResult& b) {
+    return a.read && b.read && a.busy == b.busy && a.done == b.done && a.pass == b.pass && a.ended == b.ended &&
+           a.phase == b.phase && a.count == b.count && a.address == b.address && a.mask == b.mask;
+}
+
+// Read 0x0051 to 0x005F in one transfer, one coherent result
+MemTestResult read_result(Harness& bench) {
+    std::vector<uint8_t> bytes = bench.read_bytes(kMemTestStatus, 15);
+    MemTestResult result;
+    result.read = bytes.size() == 15;
+    if (!result.read)
+        return result;
+    result.busy = bytes[0] & 1;
+    result.done = bytes[0] >> 1 & 1;
+    result.pass = bytes[0] >> 2 & 1;
+    result.ended = bytes[0] >> 3 & 1;
+    result.phase = bytes[0] >> 4 & 7;
+    result.count = unsigned(bytes[1]) << 8 | bytes[2];
+    for (int i = 3; i < 7; ++i)
+        result.address = result.address << 8 | bytes[i];
+    for (int i = 7; i < 15; ++i)
+        result.mask = result.mask << 8 | bytes[i];
+    std::printf("%s: MEM_TEST read at %.3f us: %s\n", "memtest", bench.now() * 1e-6, describe(result).c_str());
+    return result;
+}
+
+MemTestResult expected(bool pass, bool ended, int phase) {
+    MemTestResult result;
+    result.read = true;
+    result.done = true;
+    result.pass = pass;
+    result.ended = ended;
+    result.phase = phase;
+    return result;
+}
+
+// Compare with the interface table's outcome, and show that the comparison
+// refuses the same result with pass and ended swapped
+void check_outcome(Harness& bench, const std::string& name, const MemTestResult& seen, const MemTestResult& want,
+                   const std::string& why) {
+    bench.results().check(name, same(seen, want), describe(seen) + " against " + describe(want) + " (" + why + ")");
+    MemTestResult wrong = want;
+    wrong.pass = !want.pass;
+    wrong.ended = !want.ended;
+    bench.results().check(name + "_negative", !same(seen, wrong), "the same read against " + describe(wrong) + " is refused");
+}
+
+// Frames of every channel as the ports deliver them, with the reason bits of
+// the generic packet that follows each frame start
+struct Frame {
+    uint64_t start_ps = 0;
+    int port = 0, vc = 0;
+    uint8_t reason = 0;
+    bool reason_seen = false;
+    bool ended = false;
+};
+
+class FrameLog {
+  public:
+    explicit FrameLog(Harness& bench) : bench_(bench) {
+        auto hook = bench.on_packet;
+        bench.on_packet = [this, hook](int port, const Packet& packet, uint64_t time_ps) {
+            take(port, packet, time_ps);
+            if (hook)
+                hook(port, packet, time_ps);
+        };
+    }
+
+    std::array<std::vector<Frame>, 4> frames;
+
+  private:
+    void take(int port, const Packet& packet, uint64_t time_ps) {
+        int vc = packet.virtual_channel & 3;
+        if (packet.data_type == kFrameStart) {
+            int c = bench_.channel_on(port, vc);
+            open_[port][vc] = c;
+            if (c >= 0)
+                frames[c].push_back({time_ps, port, vc, 0, false, false});
+            return;
+        }
+        int c = open_[port][vc];
+        if (c < 0 || frames[c].empty())
+            return;
+        Frame& frame = frames[c].back();
+        if (packet.data_type == kGenericShort && !frame.reason_seen && frame.port == port) {
+            frame.reason = uint8_t(packet.word_count);
+            frame.reason_seen = true;
+        }
+        if (packet.data_type == kFrameEnd && frame.port == port) {
+            frame.ended = true;
+            open_[port][vc] = -1;
+        }
+    }
+
+    Harness& bench_;
+    std::array<std::array<int, 4>, 2> open_{{{{-1, -1, -1, -1}}, {{-1, -1, -1, -1}}}};
+};
+
+// Store lost and back as the RTL's own store_ready shows it
+struct StoreWatch {
+    explicit StoreWatch(Harness& bench) {
+        auto hook = bench.on_step;
+        bench.on_step = [this, &bench, hook] {
+            bool none = bench.top().probe_store_ready == 0, all = bench.top().probe_store_ready == 0xF;
+            if (none && was_all)
+                lost.push_back(bench.now());
+            if (all && !was_all)
+                back.push_back(bench.now());
+            if (all || none)
+                was_all = all;
+            if (hook)
+                hook();
+        };
+    }
+    bool was_all = false;
+    std::vector<uint64_t> lost, back;
+};
+
+// Last line tick of each channel's model
+struct TickWatch {
+    explicit TickWatch(Harness& bench) {
+        auto hook = bench.on_model_tick;
+        bench.on_model_tick = [this, &bench, hook](int c, uint64_t tick, const sys::TickOutput& out) {
+            last[c] = bench.now();
+            if (hook)
+                hook(c, tick, out);
+        };
+    }
+    std::array<uint64_t, 4> last{};
+
+    // The store changes hands about a microsecond after a write's stop, and the
+    // models cannot tell on which side of that change a tick falls, so a stop
+    // is let go only between 4 and 30 us after every channel's last tick.
+    bool quiet(uint64_t now) const {
+        for (uint64_t tick : last)
+            if (tick == 0 || now < tick + 4000000 || now > tick + 30000000)
+                return false;
+        return true;
+    }
+};
+
+// Hold the stop of the next write until the condition holds, for at most
+// 10 ms, and report whether it held
+bool write_when(Harness& bench, uint16_t address, uint8_t value, std::function<bool()> condition) {
+    uint64_t limit = bench.now() + 10000000000ull;
+    bool held = false;
+    bench.i2c().hold_stop = [&] {
+        held = condition();
+        return !held && bench.now() < limit;
+    };
+    bench.write_register(address, value);
+    bench.i2c().hold_stop = nullptr;
+    if (!held)
+        std::printf("the stop of the write of 0x%04X waited 10 ms for its moment in vain\n", address);
+    return held;
+}
+
+uint64_t first_after(const std::vector<uint64_t>& times, uint64_t from) {
+    for (uint64_t time : times)
+        if (time >= from)
+            return time;
+    return 0;
+}
+
+struct Setup {
+    bool failover = false;
+};
+
+// All four cameras streaming: on both ports, or on port B alone with its
+// decimation and the per-port maps
+void stream(Harness& bench, const HarnessConfig& config, const Setup& setup) {
+    bench.run_for_us(300);
+    if (setup.failover) {
+        std::printf("%s: port A reported down, maps 0x%02X and 0x%02X\n", config.name.c_str(), kPerPortMap, kFailoverMap);
+        bench.write_register(reg::kVcMap, kPerPortMap);
+        bench.write_register(reg::kVcMapFailover, kFailoverMap);
+        bench.write_register(reg::kPortDown, 0x01);
+        bench.write_register(reg::kPortMap, 0x0C);
+        bench.write_register(reg::kPortEnable, 0x03);
+    } else {
+        bring_up(bench, {0, 1, 2, 3}, 1);
+    }
+    bench.run_lines(3 * frame_lines(config));
+}
+
+// Poll the status byte until the phase is reached or the test ends
+int wait_for_phase(Harness& bench, int phase, double limit_us) {
+    uint64_t end = bench.now() + uint64_t(limit_us * 1e6);
+    while (bench.now() < end) {
+        uint8_t status = uint8_t(bench.read_register(kMemTestStatus));
+        if (!(status & 1))
+            return -1;
+        if ((status >> 4 & 7) == phase)
+            return phase;
+        bench.run_for_us(20);
+    }
+    return -1;
+}
+
+MemTestResult wait_for_end(Harness& bench, double limit_us) {
+    uint64_t end = bench.now() + uint64_t(limit_us * 1e6);
+    MemTestResult result;
+    while (bench.now() < end) {
+        uint8_t status = uint8_t(bench.read_register(kMemTestStatus));
+        if (!(status & 1))
+            return read_result(bench);
+        bench.run_for_us(100);
+    }
+    return result;
+}
+
+// Frames of each channel started while the test held the store carry the
+// store-not-ready reason, and frame starts keep the nominal period (or up to
+// two of them on a decimating port).
+void check_frames(Harness& bench, const HarnessConfig& config, const FrameLog& log, uint64_t hold, uint64_t release,
+                  bool failover) {
+    const std::string& name = config.name;
+    double line = bench.line_us() * 1e6;
+    double period = frame_lines(config) * line;
+    auto flagged = [&](int c, uint64_t from, uint64_t to, std::string& list) {
+        bool all = true;
+        int count = 0;
+        char item[48];
+        for (const Frame& frame : log.frames[c])
+            if (frame.start_ps >= from && frame.start_ps <= to) {
+                ++count;
+                all &= frame.reason_seen && (frame.reason & kStoreNotReady);
+                std::snprintf(item, sizeof item, " %.3f ms 0x%02X", frame.start_ps * 1e-9,
+                              frame.reason_seen ? frame.reason : 0);
+                list += item;
+            }
+        return all && count > 0;
+    };
+    // A decimating port may skip a channel's one frame inside the test, so in
+    // failover two channels with a frame there are enough.
+    std::string text, before_text;
+    bool all_flagged = true, before_flagged = false;
+    int with_frames = 0;
+    for (int c = 0; c < 4; ++c) {
+        std::string during, before;
+        bool ok = flagged(c, hold + uint64_t(4 * line), release, during);
+        with_frames += !during.empty();
+        all_flagged &= ok || (failover && during.empty());
+        before_flagged |= flagged(c, hold - uint64_t(2 * period), hold, before);
+        text += ", vc" + std::to_string(c) + during;
+        before_text += ", vc" + std::to_string(c) + before;
+    }
+    all_flagged &= with_frames >= (failover ? 2 : 4);
+    bench.results().check(name + "_flagged_during_test", all_flagged,
+                          "frames started while the test held the store, all with reason bit 1" + text);
+    bench.results().check(name + "_flagged_during_test_negative", !before_flagged,
+                          "the same check on the frames of the two periods before the start refuses them" +
+                              before_text);
+
+    // frame start intervals from two periods before the start to two after the release
+    auto intervals = [&](double nominal, std::string& worst) {
+        bool ok = true;
+        double far = 0;
+        for (int c = 0; c < 4; ++c) {
+            const Frame* last = nullptr;
+            for (const Frame& frame : log.frames[c]) {
+                if (frame.start_ps + uint64_t(2 * period) < hold || frame.start_ps > release + uint64_t(2 * period))
+                    continue;
+                if (last) {
+                    double gap = double(frame.start_ps - last->start_ps);
+                    double periods = std::round(gap / nominal);
+                    double off = std::abs(gap - periods * nominal);
+                    far = std::max(far, off);
+                    ok &= off <= line && periods >= 1 && periods <= (failover ? 2 : 1);
+                }
+                last = &frame;
+            }
+        }
+        char note[120];
+        std::snprintf(note, sizeof note, "largest distance from a whole period %.2f us", far * 1e-6);
+        worst = note;
+        return ok;
+    };
+    std::string worst, planted;
+    bool rate = intervals(period, worst);
+    bool planted_refused = !intervals(period + 3 * line, planted);
+    bench.results().check(name + "_nominal_rate", rate,
+                          std::string(failover ? "one or two" : "one") + " frame period of " +
+                              std::to_string(period * 1e-6) + " us between frame starts around the test, " + worst);
+    bench.results().check(name + "_nominal_rate_negative", planted_refused,
+                          "the same frame starts against a period three line periods longer are refused, " + planted);
+}
+
+// Each channel's frames after the store is back end live again.
+void check_back(Harness& bench, const HarnessConfig& config, const FrameLog& log, uint64_t release) {
+    std::string text;
+    bool live = true;
+    for (int c = 0; c < 4; ++c) {
+        const Frame* last = nullptr;
+        for (const Frame& frame : log.frames[c])
+            if (frame.ended && frame.start_ps > release)
+                last = &frame;
+        bool ok = last && !(last->reason_seen && (last->reason & kStoreNotReady));
+        live &= ok;
+        text += " vc" + std::to_string(c) + (ok ? " live" : " flagged or none");
+    }
+    bench.results().check(config.name + "_store_back_live", live, "last whole frame of each channel:" + text);
+}
+
+// The start taken, busy at once, the store handed over and back, frames
+// flagged during the test and the result read at its end
+// With the cameras 2 line periods apart all four channels fetch their pairs
+// on the same ticks and read during 10 common line periods of each short
+// frame, which R22 needs. Their identity maps still tell their frames apart.
+void memtest_run(HarnessConfig config, const Setup& setup, bool queued_reads) {
+    for (int c = 0; c < 4; ++c)
+        config.cameras[c].start_position = (queued_reads ? 2.0 : 5.0) * c * kLinePeriods;
+    Harness bench(config);
+    FrameLog log(bench);
+    StoreWatch store(bench);
+    TickWatch ticks(bench);
+    const std::string& name = config.name;
+    stream(bench, config, setup);
+
+    // R22: the start's stop also waits until every channel owes words and has reads queued
+    auto every_channel_reads = [&] {
+        for (int c = 0; c < 4; ++c)
+            if (!((bench.top().probe_requests_queued >> c) & 1) ||
+                ((bench.top().probe_words_owed >> (16 * c)) & 0xFFFF) == 0)
+                return false;
+        return true;
+    };
+    if (queued_reads)
+        std::printf("%s: the start's stop waits until every channel has reads queued and words owed\n", name.c_str());
+
+    std::array<uint64_t, 4> owed_at_hold{};
+    std::array<bool, 4> queued_at_hold{};
+    bool taken = false;
+    size_t holds = bench.test_holds().size();
+    auto step_hook = bench.on_step;
+    bench.on_step = [&, step_hook] {
+        if (bench.test_holds().size() > holds && !taken) {
+            taken = true;
+            for (int c = 0; c < 4; ++c) {
+                owed_at_hold[c] = (bench.top().probe_words_owed >> (16 * c)) & 0xFFFF;
+                queued_at_hold[c] = (bench.top().probe_requests_queued >> c) & 1;
+            }
+        }
+        if (step_hook)
+            step_hook();
+    };
+
+    std::printf("%s: starting the SDRAM test\n", name.c_str());
+    uint64_t asked = bench.now();
+    bool condition_at_stop = write_when(bench, kMemTestStart, 1, [&] {
+        return (!queued_reads || every_channel_reads()) && ticks.quiet(bench.now());
+    });
+    uint64_t written = bench.now();
+    MemTestResult at_once = read_result(bench);
+    bench.run_for_us(400);
+    MemTestResult during = read_result(bench);
+    MemTestResult end = wait_for_end(bench, 3 * spec_cycles(config.active_lines) / 135.0);
+    uint64_t hold = bench.test_holds().size() > holds ? bench.test_holds()[holds] : 0;
+    uint64_t release = bench.test_releases().size() > holds ? bench.test_releases()[holds] : 0;
+
+    MemTestResult busy = expected(false, false, 0);
+    busy.done = false;
+    busy.busy = true;
+    busy.phase = at_once.phase;
+    bench.results().check(name + "_busy_at_once", at_once.read && at_once.busy && !at_once.done && at_once.count == 0 &&
+                                                       at_once.address == 0 && at_once.mask == 0,
+                          "read straight after the start: " + describe(at_once));
+    busy.phase = during.phase;
+    bench.results().check(name + "_read_during_run", same(during, busy) && during.phase >= 1 && during.phase <= 4,
+                          "read 400 us into the test: " + describe(during) + ", expected busy with the phase in "
+                          "progress and nothing found");
+    check_outcome(bench, name + "_result", end, expected(true, false, 0), "a good SDRAM passes every phase");
+
+    // hand-over at both ends as the RTL's store_ready shows it
+    uint64_t lost = first_after(store.lost, asked), back = release ? first_after(store.back, release) : 0;
+    char note[300];
+    std::snprintf(note, sizeof note,
+                  "write started at %.3f us and done at %.3f us, engine holds the store at %.3f us, store_ready low "
+                  "on every channel at %.3f us, released at %.3f us, store_ready back at %.3f us",
+                  asked * 1e-6, written * 1e-6, hold * 1e-6, lost * 1e-6, release * 1e-6, back * 1e-6);
+    bool handed = hold >= asked && hold <= written + 2000000 && lost >= hold && lost <= hold + 2000000 && release > hold && back >= release &&
+                  back <= release + 10000000;
+    bench.results().check(name + "_hand_over", handed, note);
+
+    double cycles = release > hold ? (release - hold) * 135e6 * 1e-12 : 0;
+    double spec = spec_cycles(config.active_lines);
+    std::snprintf(note, sizeof note, "the engine held the store %.0f mem cycles (%.3f ms), the specification gives about "
+                  "%.0f, within 3 %%", cycles, cycles / 135e3, spec);
+    bench.results().check(name + "_duration", std::abs(cycles - spec) <= 0.03 * spec, note);
+
+    if (queued_reads) {
+        std::string text;
+        bool every = true;
+        for (int c = 0; c < 4; ++c) {
+            every &= queued_at_hold[c] && owed_at_hold[c] > 0;
+            text += " vc" + std::to_string(c) + " " + std::to_string(owed_at_hold[c]) + " words" +
+                    (queued_at_hold[c] ? " queued" : "");
+        }
+        bench.results().check(name + "_reads_at_start", condition_at_stop && every,
+                              std::string(condition_at_stop ? "" : "no moment found for the stop, ") +
+                                  "at the hold every channel has reads queued and words owed:" + text);
+    }
+
+    bench.run_lines(4 * frame_lines(config));
+    check_frames(bench, config, log, hold, release, setup.failover);
+    check_back(bench, config, log, release);
+    bench.finish_checks();
+}
+
+void memtest_streaming(HarnessConfig config) { memtest_run(config, {false}, false); }
+void memtest_failover(HarnessConfig config) { memtest_run(config, {true}, false); }
+void memtest_queued_reads(HarnessConfig config) { memtest_run(config, {false}, true); }
+
+// A test ended in its array phase by a second start, a mem reset or a dec
+// reset: the interface table's result, no new test, the store back afterwards
+void memtest_end(HarnessConfig config, const std::string& how) {
+    for (int c = 0; c < 4; ++c)
+        config.cameras[c].start_position = 5.0 * c * kLinePeriods;
+    Harness bench(config);
+    FrameLog log(bench);
+    const std::string& name = config.name;
+    stream(bench, config, {false});
+
+    std::printf("%s: starting the SDRAM test, then a %s in phase 4\n", name.c_str(), how.c_str());
+    TickWatch ticks(bench);
+    auto quiet = [&] { return ticks.quiet(bench.now()); };
+    size_t holds = bench.test_holds().size();
+    write_when(bench, kMemTestStart, 1, quiet);
+    int phase = wait_for_phase(bench, 4, 3 * spec_cycles(config.active_lines) / 135.0);
+    uint64_t asked = bench.now();
+    if (how == "second start")
+        write_when(bench, kMemTestStart, 1, quiet);
+    else if (how == "mem reset")
+        bench.soft_reset(reg::kMem);
+    else
+        bench.soft_reset(reg::kDec);
+    uint64_t ended_at = bench.now();
+    bench.run_for_us(50);
+    MemTestResult result = read_result(bench);
+    check_outcome(bench, name + "_result", result, expected(false, true, 4),
+                  how + " while the status read phase " + std::to_string(phase));
+
+    // no test starts again
+    bench.run_for_us(1000);
+    MemTestResult later = read_result(bench);
+    size_t holds_after = bench.test_holds().size();
+    bench.results().check(name + "_no_new_test", same(later, result) && holds_after == holds + 1 &&
+                                                     bench.test_releases().size() == holds + 1,
+                          "1 ms later " + describe(later) + ", " + std::to_string(holds_after - holds) +
+                              " hold of the store in all");
+    uint64_t release = bench.test_releases().size() > holds ? bench.test_releases()[holds] : 0;
+    // A one-byte write lasts about 100 us up to its stop.
+    bench.results().check(name + "_released", release > asked && release <= asked + 150000000,
+                          "the engine released the store " +
+                              std::to_string(release ? (double(release) - double(asked)) * 1e-6 : -1.0) +
+                              " us after the " + how + " transfer began");
+
+    bench.run_lines(4 * frame_lines(config));
+    check_back(bench, config, log, std::max(release, ended_at));
+    bench.finish_checks();
+}
+
+void memtest_second_start(HarnessConfig config) { memtest_end(config, "second start"); }
+void memtest_reset_mem(HarnessConfig config) { memtest_end(config, "mem reset"); }
+void memtest_reset_dec(HarnessConfig config) { memtest_end(config, "dec reset"); }
+
+}  // namespace
+
+const ScenarioTable kMemTestScenarios = {
+    {"memtest_streaming", memtest_streaming},     {"memtest_failover", memtest_failover},
+    {"memtest_queued_reads", memtest_queued_reads}, {"memtest_second_start", memtest_second_start},
+    {"memtest_reset_mem", memtest_reset_mem},     {"memtest_reset_dec", memtest_reset_dec},
+};
+
+}  // namespace ks
