@@ -721,32 +721,32 @@ Scenario               Case
 =========================== ================================================= ==================================
 Check                       Passes when                                       Negative case
 =========================== ================================================= ==================================
-``_busy_at_once``           a read of 0x0051 to 0x005F straight after the
+``_busy_at_once``           a read of 0x0051 to 0x005F straight after the     the read after the end
                             start shows busy and nothing found
-``_read_during_run``        a read 400 us into the test shows busy, the
+``_read_during_run``        a read 400 us into the test shows busy, the       the same read with phase 0
                             phase in progress and nothing found
 ``_result``                 the last read gives the interface table's         the same read with pass and
                             outcome: pass, or done, ended and phase 4         ended swapped
-``_hand_over``              ``hold`` rises after the start began and within
-                            2 us of its transfer, ``store_ready`` of every
+``_hand_over``              ``hold`` rises after the start began and within   the release moved after
+                            2 us of its transfer, ``store_ready`` of every    ``store_ready`` returns
                             channel falls within 2 us of ``hold`` and returns
                             within 10 us of its fall
-``_duration``               ``hold`` lasts the specification's figure within
+``_duration``               ``hold`` lasts the specification's figure within  the figure for twice the lines
                             3 %
-``_reads_at_start``         at the rise of ``hold`` every channel has a
+``_reads_at_start``         at the rise of ``hold`` every channel has a       the same probes at the release
                             request queued and words owed (R22 only)
 ``_flagged_during_test``    every frame that starts while the store is held   the frames of the two periods
                             carries reason bit 1, and each channel has one    before the start
-                            (in failover the period after the test counts
-                            too, because port B may skip the one frame)
+                            (in failover two channels are enough, because
+                            port B may skip a channel's one frame there)
 ``_nominal_rate``           frame starts keep the frame period (one or two    a period three line periods
                             on a decimating port) within a line period, from  longer
                             two periods before the test to two after it
-``_store_back_live``        the last whole frame of each channel after the
-                            store's return carries no store reason
-``_no_new_test``            1 ms after an early end the result is unchanged
+``_store_back_live``        the last whole frame of each channel after the    each channel's first frame
+                            store's return carries no reason bit              after the release
+``_no_new_test``            1 ms after an early end the result is unchanged   a passed test
                             and the store was held once
-``_released``               the engine releases the store within 150 us of
+``_released``               the engine releases the store within 150 us of    the first 50 us, before the stop
                             the start of the transfer that ends the test
 =========================== ================================================= ==================================
 

@@ -354,6 +354,17 @@ void check_back(Harness& bench, const HarnessConfig& config, const FrameLog& log
         text += " vc" + std::to_string(c) + (ok ? " live" : " flagged or none");
     }
     bench.results().check(config.name + "_store_back_live", live, "last whole frame of each channel:" + text);
+
+    // the first frame after the release is still flagged in every case here
+    bool first_live = true;
+    for (int c = 0; c < 4; ++c)
+        for (const Frame& frame : log.frames[c])
+            if (frame.start_ps > release) {
+                first_live &= !(frame.reason_seen && frame.reason);
+                break;
+            }
+    bench.results().check(config.name + "_store_back_live_negative", !first_live,
+                          "the same check on each channel's first frame after the release refuses it");
 }
 
 // The start taken, busy at once, the store handed over and back, frames
@@ -382,18 +393,25 @@ void memtest_run(HarnessConfig config, const Setup& setup, bool queued_reads) {
     if (queued_reads)
         std::printf("%s: the start's stop waits until every channel has reads queued and words owed\n", name.c_str());
 
-    std::array<uint64_t, 4> owed_at_hold{};
-    std::array<bool, 4> queued_at_hold{};
-    bool taken = false;
+    std::array<uint64_t, 4> owed_at_hold{}, owed_at_release{};
+    std::array<bool, 4> queued_at_hold{}, queued_at_release{};
+    bool taken = false, given = false;
     size_t holds = bench.test_holds().size();
     auto step_hook = bench.on_step;
     bench.on_step = [&, step_hook] {
+        auto sample = [&](std::array<uint64_t, 4>& owed, std::array<bool, 4>& queued) {
+            for (int c = 0; c < 4; ++c) {
+                owed[c] = (bench.top().probe_words_owed >> (16 * c)) & 0xFFFF;
+                queued[c] = (bench.top().probe_requests_queued >> c) & 1;
+            }
+        };
         if (bench.test_holds().size() > holds && !taken) {
             taken = true;
-            for (int c = 0; c < 4; ++c) {
-                owed_at_hold[c] = (bench.top().probe_words_owed >> (16 * c)) & 0xFFFF;
-                queued_at_hold[c] = (bench.top().probe_requests_queued >> c) & 1;
-            }
+            sample(owed_at_hold, queued_at_hold);
+        }
+        if (bench.test_releases().size() > holds && !given) {
+            given = true;
+            sample(owed_at_release, queued_at_release);
         }
         if (step_hook)
             step_hook();
@@ -412,17 +430,20 @@ void memtest_run(HarnessConfig config, const Setup& setup, bool queued_reads) {
     uint64_t hold = bench.test_holds().size() > holds ? bench.test_holds()[holds] : 0;
     uint64_t release = bench.test_releases().size() > holds ? bench.test_releases()[holds] : 0;
 
-    MemTestResult busy = expected(false, false, 0);
-    busy.done = false;
-    busy.busy = true;
-    busy.phase = at_once.phase;
-    bench.results().check(name + "_busy_at_once", at_once.read && at_once.busy && !at_once.done && at_once.count == 0 &&
-                                                       at_once.address == 0 && at_once.mask == 0,
-                          "read straight after the start: " + describe(at_once));
-    busy.phase = during.phase;
-    bench.results().check(name + "_read_during_run", same(during, busy) && during.phase >= 1 && during.phase <= 4,
-                          "read 400 us into the test: " + describe(during) + ", expected busy with the phase in "
-                          "progress and nothing found");
+    // A read while the test runs shows busy, the phase in progress and nothing found.
+    auto running = [](const MemTestResult& read) {
+        return read.read && read.busy && !read.done && !read.pass && !read.ended && read.count == 0 &&
+               read.address == 0 && read.mask == 0;
+    };
+    bench.results().check(name + "_busy_at_once", running(at_once), "read straight after the start: " + describe(at_once));
+    bench.results().check(name + "_busy_at_once_negative", !running(end),
+                          "the same check on the read after the end refuses it");
+    bench.results().check(name + "_read_during_run", running(during) && during.phase >= 1 && during.phase <= 4,
+                          "read 400 us into the test: " + describe(during));
+    MemTestResult idle_phase = during;
+    idle_phase.phase = 0;
+    bench.results().check(name + "_read_during_run_negative", !(running(idle_phase) && idle_phase.phase >= 1),
+                          "the same read with phase 0 is refused");
     check_outcome(bench, name + "_result", end, expected(true, false, 0), "a good SDRAM passes every phase");
 
     // hand-over at both ends as the RTL's store_ready shows it
@@ -432,15 +453,21 @@ void memtest_run(HarnessConfig config, const Setup& setup, bool queued_reads) {
                   "write started at %.3f us and done at %.3f us, engine holds the store at %.3f us, store_ready low "
                   "on every channel at %.3f us, released at %.3f us, store_ready back at %.3f us",
                   asked * 1e-6, written * 1e-6, hold * 1e-6, lost * 1e-6, release * 1e-6, back * 1e-6);
-    bool handed = hold >= asked && hold <= written + 2000000 && lost >= hold && lost <= hold + 2000000 && release > hold && back >= release &&
-                  back <= release + 10000000;
-    bench.results().check(name + "_hand_over", handed, note);
+    auto handed = [&](uint64_t taken, uint64_t given) {
+        return taken >= asked && taken <= written + 2000000 && lost >= taken && lost <= taken + 2000000 &&
+               given > taken && back >= given && back <= given + 10000000;
+    };
+    bench.results().check(name + "_hand_over", handed(hold, release), note);
+    bench.results().check(name + "_hand_over_negative", !handed(hold, back + 1),
+                          "the same times with the release after store_ready's return are refused");
 
     double cycles = release > hold ? (release - hold) * 135e6 * 1e-12 : 0;
-    double spec = spec_cycles(config.active_lines);
+    double spec = spec_cycles(config.active_lines), longer = spec_cycles(2 * config.active_lines);
     std::snprintf(note, sizeof note, "the engine held the store %.0f mem cycles (%.3f ms), the specification gives about "
                   "%.0f, within 3 %%", cycles, cycles / 135e3, spec);
     bench.results().check(name + "_duration", std::abs(cycles - spec) <= 0.03 * spec, note);
+    bench.results().check(name + "_duration_negative", !(std::abs(cycles - longer) <= 0.03 * longer),
+                          "the same duration against the figure for twice the lines is refused");
 
     if (queued_reads) {
         std::string text;
@@ -453,6 +480,11 @@ void memtest_run(HarnessConfig config, const Setup& setup, bool queued_reads) {
         bench.results().check(name + "_reads_at_start", condition_at_stop && every,
                               std::string(condition_at_stop ? "" : "no moment found for the stop, ") +
                                   "at the hold every channel has reads queued and words owed:" + text);
+        bool every_at_release = true;
+        for (int c = 0; c < 4; ++c)
+            every_at_release &= queued_at_release[c] && owed_at_release[c] > 0;
+        bench.results().check(name + "_reads_at_start_negative", !every_at_release,
+                              "the same check at the release, with the store held, refuses it");
     }
 
     bench.run_lines(4 * frame_lines(config));
@@ -504,6 +536,10 @@ void memtest_end(HarnessConfig config, const std::string& how) {
                               " hold of the store in all");
     uint64_t release = bench.test_releases().size() > holds ? bench.test_releases()[holds] : 0;
     // A one-byte write lasts about 100 us up to its stop.
+    bench.results().check(name + "_no_new_test_negative", !same(later, expected(true, false, 0)),
+                          "the same read against a test that passed is refused");
+    bench.results().check(name + "_released_negative", !(release > asked && release <= asked + 50000000),
+                          "the same release against the first 50 us of the transfer, before its stop, is refused");
     bench.results().check(name + "_released", release > asked && release <= asked + 150000000,
                           "the engine released the store " +
                               std::to_string(release ? (double(release) - double(asked)) * 1e-6 : -1.0) +
