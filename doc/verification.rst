@@ -713,7 +713,9 @@ Scenario               Case
 ``memtest_queued_reads`` as ``memtest_streaming``, the start's stop held until
                        every channel has a request in its read request FIFO and
                        words owed at its read port (R22)
-``memtest_second_start`` a second start while the status reads phase 4
+``memtest_second_start`` a second start while the status reads phase 4, then
+                       a third start once the store is back, which runs a
+                       whole test
 ``memtest_reset_mem``  a soft mem reset while the status reads phase 4
 ``memtest_reset_dec``  a soft dec reset while the status reads phase 4
 ====================== ========================================================
@@ -748,6 +750,8 @@ Check                       Passes when                                       Ne
                             and the store was held once
 ``_released``               the engine releases the store within 150 us of    the first 50 us, before the stop
                             the start of the transfer that ends the test
+``_start_after_end``        the third start reads busy with the result        the read before the third start
+                            cleared at once, and passes at its end
 =========================== ================================================= ==================================
 
 The frame, counter and receiver checks of every scenario then show that no

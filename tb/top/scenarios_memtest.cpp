@@ -545,8 +545,24 @@ void memtest_end(HarnessConfig config, const std::string& how) {
                               std::to_string(release ? (double(release) - double(asked)) * 1e-6 : -1.0) +
                               " us after the " + how + " transfer began");
 
+    // A start after a test that ended early begins a new test with the rest of
+    // the result cleared, and that test runs to its end.
+    uint64_t back_from = std::max(release, ended_at);
+    if (how == "second start") {
+        write_when(bench, kMemTestStart, 1, quiet);
+        MemTestResult fresh = read_result(bench);
+        MemTestResult end = wait_for_end(bench, 3 * spec_cycles(config.active_lines) / 135.0);
+        bool cleared = fresh.read && fresh.busy && !fresh.done && !fresh.ended && fresh.count == 0;
+        bench.results().check(name + "_start_after_end", cleared && same(end, expected(true, false, 0)),
+                              "a third start reads " + describe(fresh) + " at once and " + describe(end) + " at its end");
+        bench.results().check(name + "_start_after_end_negative", !(later.busy && !later.ended),
+                              "the same check on the read before the third start refuses it");
+        if (bench.test_releases().size() > holds + 1)
+            back_from = bench.test_releases()[holds + 1];
+    }
+
     bench.run_lines(4 * frame_lines(config));
-    check_back(bench, config, log, std::max(release, ended_at));
+    check_back(bench, config, log, back_from);
     bench.finish_checks();
 }
 
