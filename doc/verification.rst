@@ -239,6 +239,7 @@ DQM line stuck high  ``dqm1=1``            that device takes no write and never
 DQM line stuck low   ``dqm0=0``            that device writes words that should have
                                            been masked and drives masked reads
 bad cell             ``cell:3:2879:159:37=0`` one bit of one word stays at the level
+dead bank            ``bank3=0``           every cell of that bank stays at the level
 ==================== ===================== ==========================================
 
 A stuck address line changes the mode register too. The benches therefore
@@ -931,7 +932,9 @@ throughout the test. It allows every row, because phase 2 reaches rows 1 to
 
 ``unit_sdram_test`` runs the reduced array (``ACTIVE_LINES`` = 8, 64 rows a
 bank) and ``unit_sdram_test_full`` the full array (2880 rows a bank, 1,843,200
-words), both in ``make test``. A full-array scenario takes about 40 s.
+words), both in ``make test``. The full array runs the clean board, the bad
+cell and the dead bank, whose 921,600 failing reads exceed the count. A
+full-array scenario takes about 40 s.
 
 Each planted fault is judged twice. Its row of the specification's fault
 table gives the phase and what it says of the count, address and mask. A
@@ -965,6 +968,9 @@ dqm1_high_pulled     the same with undriven lines read low            phase 1, 9
                                                                       63:32
 cell                 bit 37 of bank 3, row R - 1, column 150 stuck    phase 4, 1 read, that
                      low                                              word and bit
+bank3_dead           every cell of bank 3 stuck low                   phase 4, first word of
+                                                                      bank 3, count 65,535
+                                                                      at the full array
 second_start,        a second start, ``rst_dec`` with                 busy 0, done, ended,
 dec_reset, link_down ``test_dec_reset`` for 40 cycles, or             phase 4
                      ``test_link`` low, in phase 4

@@ -5,7 +5,8 @@ SDRAM_TEST_RTL := rtl/ks_field_store.sv rtl/ks_sdram_ctrl.sv rtl/ks_sdram_test.s
 	rtl/ks_reset_sync.sv rtl/ks_cdc_fifo.sv rtl/ks_reset_bridge.sv rtl/ks_sync.sv
 SDRAM_TEST_SOURCES := tb/unit/sdram_test/unit_sdram_test_top.sv $(SDRAM_TEST_RTL) \
 	$(abspath tb/unit/sdram_test/unit_sdram_test.cpp tb/bfm/sdram_model.cpp)
-SDRAM_TEST_FAULTS := dq17_low dq40_high dq_short a3_low a_short ba1_low dqm0_low dqm1_high dqm1_high_pulled cell
+SDRAM_TEST_FAULTS := dq17_low dq40_high dq_short a3_low a_short ba1_low dqm0_low dqm1_high dqm1_high_pulled cell \
+	bank3_dead
 SDRAM_TEST_SCENARIOS := clean $(SDRAM_TEST_FAULTS) second_start dec_reset link_down start_in_dec_reset \
 	start_before_init
 
@@ -34,7 +35,8 @@ unit_sdram_test:
 unit_sdram_test_run:
 	$(call unit_run,unit_sdram_test,$(SDRAM_TEST_SCENARIOS))
 
-# Full array of 2880 rows a bank, about 40 s a scenario
+# Full array of 2880 rows a bank, about 40 s a scenario. A dead bank there
+# fails more reads than the count holds.
 .PHONY: unit_sdram_test_full unit_sdram_test_full_run
 TEST_TARGETS += unit_sdram_test_full
 
@@ -42,4 +44,4 @@ unit_sdram_test_full:
 	$(call sdram_test_build,unit_sdram_test_full,360)
 
 unit_sdram_test_full_run:
-	$(call unit_run,unit_sdram_test_full,clean cell)
+	$(call unit_run,unit_sdram_test_full,clean cell bank3_dead)

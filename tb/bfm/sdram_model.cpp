@@ -82,6 +82,19 @@ bool parse_fault(const std::string& text, BoardFault& fault) {
                column < SdramModel::kColumns && bit >= 0 && bit < 64 && level >= 0 && level <= 1;
     }
 
+    // every cell of one bank stuck
+    if (text.compare(0, 4, "bank") == 0) {
+        int bank, level;
+        char tail;
+        if (std::sscanf(text.c_str(), "bank%d=%d%c", &bank, &level, &tail) != 2 || bank < 0 || bank > 3 || level < 0 ||
+            level > 1)
+            return false;
+        fault.kind = Kind::bad_bank;
+        fault.bank = bank;
+        fault.level = level != 0;
+        return true;
+    }
+
     // one pin stuck or two pins shorted
     struct Pins {
         const char* prefix;
@@ -128,6 +141,7 @@ std::string fault_name(const BoardFault& fault) {
     case Kind::bad_cell:
         return "cell:" + std::to_string(fault.bank) + ":" + std::to_string(fault.row) + ":" +
                std::to_string(fault.column) + ":" + std::to_string(fault.line) + "=" + level;
+    case Kind::bad_bank: return "bank" + std::to_string(fault.bank) + "=" + level;
     default: return "none";
     }
 }
@@ -145,6 +159,8 @@ uint64_t SdramModel::cell_fault(int bank, int row, int column, uint64_t value) c
     if (fault_.kind == BoardFault::Kind::bad_cell && bank == fault_.bank && row == fault_.row &&
         column == fault_.column)
         return set_bit(value, fault_.line, fault_.level);
+    if (fault_.kind == BoardFault::Kind::bad_bank && bank == fault_.bank)
+        return fault_.level ? ~0ull : 0;
     return value;
 }
 

@@ -57,7 +57,8 @@ struct BoardFault {
         address_short,
         bank_stuck,
         mask_stuck,
-        bad_cell
+        bad_cell,
+        bad_bank
     };
     Kind kind = Kind::none;
     int line = 0;
@@ -67,7 +68,8 @@ struct BoardFault {
 };
 
 // Names as "dq3=0", "dq5+dq9", "a11=0", "a8+a9", "ba1=1", "dqm0=1",
-// "cell:3:2879:159:37=0"; an empty text or "none" is a clean board.
+// "cell:3:2879:159:37=0" and "bank3=0", a bank whose every cell is stuck;
+// an empty text or "none" is a clean board.
 bool parse_fault(const std::string& text, BoardFault& fault);
 std::string fault_name(const BoardFault& fault);
 

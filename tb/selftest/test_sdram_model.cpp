@@ -464,11 +464,20 @@ int main(int argc, char** argv) {
         return bad == 1ull << 37;
     });
 
+    fault_check(results, "sdram_fault_bank_dead", "bank3=0", [](Controller& c, std::string& note) {
+        write_word(c, 3, 100, 7, pattern(11));
+        write_word(c, 2, 100, 7, pattern(12));
+        uint64_t dead = read_word(c, 3, 100, 7), live = read_word(c, 2, 100, 7);
+        note = "bank 3 reads " + hex(dead) + ", bank 2 " + hex(live);
+        return dead == 0 && live == pattern(12);
+    });
+
     // fault names
     {
-        const char* good[] = {"dq0=0", "dq63=1", "dq5+dq9", "a11=0", "a8+a9", "ba1=1", "dqm0=1", "cell:3:2879:159:37=0"};
+        const char* good[] = {"dq0=0", "dq63=1", "dq5+dq9", "a11=0", "a8+a9", "ba1=1", "dqm0=1", "cell:3:2879:159:37=0",
+                              "bank3=0"};
         const char* bad[] = {"dq64=0", "a3+a3", "ba0+ba1", "dqm0+dqm1", "a12=1", "cell:4:0:0:0=0", "dq3=2", "dq3=0x",
-                             "xyz", "dq5+a9"};
+                             "xyz", "dq5+a9", "bank4=0", "bank3=1x"};
         std::string wrong;
         for (const char* text : good) {
             BoardFault fault;
@@ -480,8 +489,8 @@ int main(int argc, char** argv) {
             BoardFault fault;
             refused += !parse_fault(text, fault);
         }
-        results.check("sdram_fault_names", wrong.empty(), "8 names read back" + (wrong.empty() ? "" : ", wrong:" + wrong));
-        results.check("sdram_fault_names-negative", refused == 10, std::to_string(refused) + " of 10 bad names refused");
+        results.check("sdram_fault_names", wrong.empty(), "9 names read back" + (wrong.empty() ? "" : ", wrong:" + wrong));
+        results.check("sdram_fault_names-negative", refused == 12, std::to_string(refused) + " of 12 bad names refused");
     }
 
     std::printf("%s\n", results.failed() ? "sdram model self-test failed" : "sdram model self-test passed");

@@ -800,6 +800,9 @@ int main(int argc, char** argv) {
         {"dqm1_high", {"dqm1=1", true, 1, -1, 0, device1, "DQM of device 1 stuck high, lines keep their level"}},
         {"dqm1_high_pulled", {"dqm1=1", false, 1, -1, 0, device1, "DQM of device 1 stuck high, lines read low"}},
         {"cell", {top_cell, true, 4, 1, top_address, 1ull << 37, "bad cell near the top of the array"}},
+        {"bank3_dead",
+         {"bank3=0", true, 4, 2 * kUsedRows * kBurst > 0xFFFF ? 0xFFFF : -1, 3 << 20, 0,
+          "every cell of bank 3 stuck low, the count stopping at 65,535 at the full array"}},
     };
 
     std::printf("%s: scenario %s, ACTIVE_LINES %d, %d rows a bank\n", kBench.c_str(), options.scenario.c_str(), kActive,
