@@ -979,7 +979,10 @@ start_before_init    a start 400 cycles after ``rst_mem`` falls       the test w
 ==================== ================================================ =======================
 
 Every scenario also checks the SDRAM rules at the pins, refresh gaps of at
-most 2109 cycles and ``store_ready`` high again after the test. Each result
+most 2109 cycles and ``store_ready`` high again after the test. Where a fault
+fails more than one read, the first result that shows a miscompare while the
+test is busy must already hold the final first address, a smaller count and
+part of the final mask. Each result
 check is repeated against the expected result with one mask bit changed,
 which must be refused, and the clean board's duration and array checks are
 repeated against half the duration and the uncomplemented sequence.

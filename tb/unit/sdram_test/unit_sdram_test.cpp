@@ -667,9 +667,30 @@ void scenario_planted(Bench& bench, const Planted& planted) {
     bring_up(bench);
     std::printf("%s: start with %s on the board\n", bench.name().c_str(), ks::fault_name(fault).c_str());
     bench.start();
-    bool done = wait_done(bench);
+
+    // keep the first result seen while busy with a failure found
+    Result partial;
+    bool done = bench.run_until(
+        [&] {
+            Result now = bench.result();
+            if (now.busy && now.count > 0 && partial.count == 0)
+                partial = now;
+            return now.done && !now.busy;
+        },
+        test_limit());
     Result seen = bench.result();
     std::printf("%s: %s\n", bench.name().c_str(), describe(seen).c_str());
+
+    // A read during the failing phase gives the count, address and mask so far.
+    if (seen.count > 1) {
+        bool so_far = partial.busy && partial.phase == seen.phase && partial.count < seen.count &&
+                      partial.address == seen.address && (partial.mask & ~seen.mask) == 0;
+        bench.results().check(bench.name() + "-so-far", so_far,
+                              "first result while busy after a miscompare " + describe(partial) +
+                                  ", below the final count with the final first address");
+        bench.results().check(bench.name() + "-so-far-negative", !(partial.busy && partial.phase == seen.phase + 1),
+                              "the same result against the next phase is refused");
+    }
 
     bool table = done && seen.done && !seen.pass && seen.phase == planted.phase &&
                  (planted.count < 0 ? seen.count > 0 : seen.count == unsigned(planted.count)) &&

@@ -27,6 +27,13 @@ with the refresh share of 16 cycles in 1701 on every phase. At the top level
 the engine held the store 277,492 to 277,682 mem cycles in the four scenarios
 that run the test to its end.
 
+A dead bank (`bank3=0`) passes phases 1 to 3, and at the full array its
+921,600 failing reads in the array phase stop the count at 65,535:
+
+```
+unit_sdram_test_full-bank3_dead-table pass idle done phase 4 count 65535 address 300000 mask ffffffffffffffff against phase 4, count 65535, address 300000, mask not 0 (every cell of bank 3 stuck low, the count stopping at 65,535 at the full array)
+```
+
 ## DQM line stuck high
 
 With `sdram_dq` left without a pull (`PULLMODE=NONE` in the LPF), the lines
