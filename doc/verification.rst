@@ -220,27 +220,30 @@ that pulls low wins. No pull is fitted on ``sdram_dq``, so a line that
 neither side drives keeps the last level driven onto it. A bench can clear
 ``bus_keeps`` to read such lines low instead.
 
-==================== ===================== ==========================================
-Fault                Name                  Behaviour
-==================== ===================== ==========================================
-data line stuck      ``dq17=0``            the SDRAM stores and the FPGA reads the
-                                           fixed level on that line
-two data lines       ``dq5+dq9``           both lines carry the AND of the two levels
-shorted                                    in both directions
-address line stuck   ``a3=0``              every ACTIVE, READ, WRITE, PRECHARGE and
-                                           LOAD MODE takes the fixed level, so rows
-                                           (and column starts) alias
-two address lines    ``a8+a9``             both lines carry the AND in every command
-shorted
-bank line stuck      ``ba1=0``             banks alias, and the controller's bank
-                                           interleave meets an open bank
-DQM line stuck high  ``dqm1=1``            that device takes no write and never
-                                           drives a read
-DQM line stuck low   ``dqm0=0``            that device writes words that should have
-                                           been masked and drives masked reads
-bad cell             ``cell:3:2879:159:37=0`` one bit of one word stays at the level
-dead bank            ``bank3=0``           every cell of that bank stays at the level
-==================== ===================== ==========================================
+==================== ============================ ======================================
+Fault                Name                         Behaviour
+==================== ============================ ======================================
+data line stuck      ``dq17=0``                   the SDRAM stores and the FPGA reads
+                                                  the fixed level on that line
+two data lines       ``dq5+dq9``                  both lines carry the AND of the two
+shorted                                           levels in both directions
+address line stuck   ``a3=0``                     every ACTIVE, READ, WRITE, PRECHARGE
+                                                  and LOAD MODE takes the fixed level,
+                                                  so rows (and column starts) alias
+two address lines    ``a8+a9``                    both lines carry the AND in every
+shorted                                           command
+bank line stuck      ``ba1=0``                    banks alias, and the controller's
+                                                  bank interleave meets an open bank
+DQM line stuck high  ``dqm1=1``                   that device takes no write and never
+                                                  drives a read
+DQM line stuck low   ``dqm0=0``                   that device writes words that should
+                                                  have been masked and drives masked
+                                                  reads
+bad cell             ``cell:3:2879:159:37=0``     one bit of one word stays at the
+                                                  level
+dead bank            ``bank3=0``                  every cell of that bank stays at the
+                                                  level
+==================== ============================ ======================================
 
 A stuck address line changes the mode register too. The benches therefore
 plant lines whose stuck level equals the bit of 0x037 (for example ``a3=0``
@@ -703,23 +706,31 @@ last tick. It holds SCL low ahead of the stop for that (``hold_stop`` of the
 I2C master). The test runs about 278,000 mem cycles (2.06 ms) at
 ``ACTIVE_LINES`` = 8, about one frame period.
 
-====================== ========================================================
-Scenario               Case
-====================== ========================================================
-``memtest_streaming``  both ports, identity maps, the test started after three
-                       frame periods and four frame periods run after its end
-``memtest_failover``   the same with port A reported down, so that port B
-                       decimates all four channels, ``VC_MAP`` 0x44 and
-                       ``VC_MAP_FAILOVER`` 0x4E
-``memtest_queued_reads`` as ``memtest_streaming``, the start's stop held until
-                       every channel has a request in its read request FIFO and
-                       words owed at its read port (R22)
-``memtest_second_start`` a second start while the status reads phase 4, then
-                       a third start once the store is back, which runs a
-                       whole test
-``memtest_reset_mem``  a soft mem reset while the status reads phase 4
-``memtest_reset_dec``  a soft dec reset while the status reads phase 4
-====================== ========================================================
+================================ ==============================================
+Scenario                         Case
+================================ ==============================================
+``memtest_streaming``            both ports, identity maps, the test started
+                                 after three frame periods and four frame
+                                 periods run after its end
+``memtest_failover``             the same with port A reported down, so that
+                                 port B decimates all four channels,
+                                 ``VC_MAP`` 0x44 and ``VC_MAP_FAILOVER`` 0x4E
+``memtest_queued_reads``         as ``memtest_streaming`` with the cameras 2
+                                 line periods apart, the start's stop held
+                                 until every channel has a request in its read
+                                 request FIFO and words owed at its read port
+                                 (R22)
+``memtest_second_start``         a second start while the status reads phase
+                                 4, then a third start once the store is back,
+                                 which runs a whole test
+``memtest_reset_mem``            a soft mem reset while the status reads phase
+                                 4
+``memtest_reset_dec``            a soft dec reset while the status reads phase
+                                 4
+``memtest_start_in_mem_reset``   the start written and the result read while a
+                                 soft mem reset holds mem, the test taken after
+                                 the release and the SDRAM's initialization
+================================ ==============================================
 
 =========================== ================================================= ==================================
 Check                       Passes when                                       Negative case
@@ -753,6 +764,10 @@ Check                       Passes when                                       Ne
                             the start of the transfer that ends the test
 ``_start_after_end``        the third start reads busy with the result        the read before the third start
                             cleared at once, and passes at its end
+``_busy_in_reset``          a read with mem held in reset shows busy and      the read after the end
+                            nothing found
+``_taken_after_release``    ``hold`` rises only after the write that          a hold while mem is held
+                            releases mem began
 =========================== ================================================= ==================================
 
 The frame, counter and receiver checks of every scenario then show that no

@@ -566,6 +566,47 @@ void memtest_end(HarnessConfig config, const std::string& how) {
     bench.finish_checks();
 }
 
+// A start written while mem is held in reset is taken once mem is released
+// and the crossing is up, and the test waits for the SDRAM's initialization.
+void memtest_start_in_mem_reset(HarnessConfig config) {
+    for (int c = 0; c < 4; ++c)
+        config.cameras[c].start_position = 5.0 * c * kLinePeriods;
+    Harness bench(config);
+    FrameLog log(bench);
+    const std::string& name = config.name;
+    stream(bench, config, {false});
+
+    std::printf("%s: the SDRAM test started while mem is held in reset\n", name.c_str());
+    size_t holds = bench.test_holds().size();
+    MemTestResult in_reset;
+    uint64_t releasing = 0;
+    bench.soft_reset(reg::kMem, [&] {
+        bench.write_register(kMemTestStart, 1);
+        in_reset = read_result(bench);
+        releasing = bench.now();
+    });
+    uint64_t released = bench.now();
+    MemTestResult end = wait_for_end(bench, 3 * spec_cycles(config.active_lines) / 135.0 + 400);
+    uint64_t hold = bench.test_holds().size() > holds ? bench.test_holds()[holds] : 0;
+    uint64_t release = bench.test_releases().size() > holds ? bench.test_releases()[holds] : 0;
+
+    bool busy = in_reset.read && in_reset.busy && !in_reset.done && in_reset.count == 0;
+    bench.results().check(name + "_busy_in_reset", busy, "read with mem held in reset: " + describe(in_reset));
+    bench.results().check(name + "_busy_in_reset_negative", !(end.busy && !end.done),
+                          "the same check on the read after the end refuses it");
+    check_outcome(bench, name + "_result", end, expected(true, false, 0), "a start written during a mem reset");
+    char note[200];
+    std::snprintf(note, sizeof note, "the write that releases mem began at %.3f us and ended at %.3f us, the engine "
+                  "held the store from %.3f to %.3f us", releasing * 1e-6, released * 1e-6, hold * 1e-6, release * 1e-6);
+    bench.results().check(name + "_taken_after_release", hold > releasing && release > hold, note);
+    bench.results().check(name + "_taken_after_release_negative", !(hold > 0 && hold <= releasing),
+                          "the same hold against a start taken while mem was still held is refused");
+
+    bench.run_lines(4 * frame_lines(config));
+    check_back(bench, config, log, release);
+    bench.finish_checks();
+}
+
 void memtest_second_start(HarnessConfig config) { memtest_end(config, "second start"); }
 void memtest_reset_mem(HarnessConfig config) { memtest_end(config, "mem reset"); }
 void memtest_reset_dec(HarnessConfig config) { memtest_end(config, "dec reset"); }
@@ -576,6 +617,7 @@ const ScenarioTable kMemTestScenarios = {
     {"memtest_streaming", memtest_streaming},     {"memtest_failover", memtest_failover},
     {"memtest_queued_reads", memtest_queued_reads}, {"memtest_second_start", memtest_second_start},
     {"memtest_reset_mem", memtest_reset_mem},     {"memtest_reset_dec", memtest_reset_dec},
+    {"memtest_start_in_mem_reset", memtest_start_in_mem_reset},
 };
 
 }  // namespace ks
