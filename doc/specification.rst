@@ -162,8 +162,8 @@ Timer state    Behaviour
 ============== =============================================================
 No signal      line lock lost or not reporting lock; frames of 750 ticks,
                every line black (Y 16, Cb and Cr 128), frames flagged at the
-               start. The ticks run on the flywheel, except for a camera
-               beyond the range of line lock, whose own lines they follow
+               start. The lines run on the timer's own flywheel of 3600
+               dec cycles, whatever line lock tracks
 Acquiring      line lock holds but the vertical phase or the field store is
                not ready; flagged frames continue on the flywheel
 Locked         frames follow the camera; output line j at B(m) + D + j
@@ -172,7 +172,9 @@ Locked         frames follow the camera; output line j at B(m) + D + j
 A flagged frame in progress is cut only at the camera's first usable
 B(m) + D, where the timer issues the cut frame's end and the live frame's
 start on the same tick, so no two frame starts are more than 750 line periods
-apart. When the camera is lost mid-frame, the timer keeps the frame's timing
+apart. Because flagged frames run on the timer's own flywheel, the cut can
+fall anywhere in the flagged frame, and the cut frame keeps at least its
+line 0. When the camera is lost mid-frame, the timer keeps the frame's timing
 on the flywheel, replaces the remaining lines with black lines and sets
 ``flag_end``. Field parity is flywheeled: the timer predicts alternation and
 accepts a new parity phase only after the new phase has been seen on three

@@ -79,9 +79,10 @@ byte reset. After a dec reset the byte side ends the frame in progress within
 two line periods, which frees its VC.
 
 A frame that would be sent while another channel's frame may hold its VC is
-decided only when its own frame end entry is released, because the holder's
-end may still be ahead in the model. Its entries are held back until then.
-The frame is then:
+decided only once the window of its start entry has closed, before the first
+entry of any channel whose window opens later, because until then the
+holder's end may still be ahead in the model. Its entries are held back until
+the decision. The frame is:
 
 * dropped whole and counted as a VC drop when the holder surely started
   before the earliest time of its start entry and ended after the latest,
@@ -93,8 +94,12 @@ A frame end leaves up to a line period after its entry, and that slack is
 added to the end of every hold. The frame checker can only show that an
 optional frame is allowed, so a scenario tests the open-VC rule exactly only
 where the frame starts of the two channels lie more than about four line
-periods apart. A VC drop does not change the balance, which records the frame
-as sent.
+periods apart. A sure VC drop reaches the balance when the frame is decided,
+before any frame start that it can affect. A possible drop reaches it only
+when the scheduler reports it: the harness passes each ``status_vc_dropped``
+pulse of the RTL (``probe_vc_dropped`` of ``tb_top``) to the model, which
+takes it for the frame whose start window holds it. The netlist build of
+``tb_top`` has no such net, so its models pass on only the sure drops.
 
 Running the model alone
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -381,7 +386,9 @@ writes ``build/results/<target>.result`` with one line a check (name, ``pass``
 or ``fail``, a note). A check that cannot run writes a fail, and so does a
 build that fails, a crash, a time-out or a result file left empty. A failing
 check that is named in ``tests/known_misses.txt`` still runs and prints, but
-does not fail the summary. You can run any target alone, for example
+does not fail the summary. Each line of that file names one check in full,
+and the summary fails on a name with a wildcard, which would also hide any
+later check that it matches. You can run any target alone, for example
 ``make tb_smoke`` or ``make unit_output``, and you should give each run its
 own ``BUILD`` folder when others share the machine.
 
@@ -424,8 +431,10 @@ Target                         Contents
                                without the open-VC state, which must not drop
                                it), entries near a holder's end, two channels
                                on one VC at once, a VC closed by a link down
-                               and by a byte reset, and balance decisions
-                               unchanged by VC drops
+                               and by a byte reset, and two decimated
+                               channels on one VC out of phase, each sending
+                               the frame after every VC drop (a drop counted
+                               as sent must fail)
 ``system_model_tool``          ``ks_model`` on short fields, with frame starts
                                and ends paired on every channel and the
                                timestamps of consecutive live frames one frame
@@ -892,6 +901,15 @@ timestamp       no signal, acquiring, live, a relock cut, the field store not  t
                 from the timestamp on every dec cycle. Bytes 16 to 19 of every
                 payload must be the timestamp of the snapshot cycle, least
                 significant first, and bytes 2 and 3 the gain of that cycle
+flywheel        a camera tracked without lock 0.3 % slow: the timestamps of    R23
+                its flagged frame starts must be a slot of 3600-cycle lines
+                apart within 18 cycles, and not the camera's own lines. It
+                then comes into range and must go live within ten fields.
+                Four replugs follow with the camera's ticks 900 cycles behind
+                the flywheel and reads 3000 cycles late, one of which must cut
+                a flagged frame that holds only its line 0 while its start
+                entry waits behind the fetch of pair 0. Every snapshot is
+                checked against the reference
 =============== ============================================================== ==========
 
 Field store
@@ -1101,6 +1119,21 @@ Target                   Contents                                               
                          (``control_timestamp_carry``). Five planted faults
                          (forwarding, shadow, wrap, valid, spike filter) and a
                          four-state run with its own fault
+``control_adc_check``    four ``ks_adc_check`` beside ``ks_control``, 61 reads of all R25
+                         four sets in one 64-byte transfer on two seeds. Each set
+                         must be the set of one run of the codes driven, starting
+                         where the last read's run ended and holding every code
+                         older than 358 ns at the strobe. Three single-sample
+                         codes a channel and read (0x3FF, 0x000 and 0x100, the
+                         only code with bits 8 and 9 unequal) fall at random
+                         within 0.6 us before to 0.15 us after the expected
+                         strobe, and a dec reset falls between two reads, after
+                         which a run from before the reset may be cut. Unused
+                         bits and offsets 0x0A to 0x0F must read 0. Planted
+                         faults: a new set without the code of the copy cycle, a
+                         set never emptied, a split mask that keeps only the copy
+                         cycle's code, a read that drops a round loaded in its
+                         own cycle, the code of the last reset cycle taken
 ``control_fifo``         ``ks_cdc_fifo`` at depths 2 and 5, with and without the      R7
                          output register and on the ``PDPW16KD`` model, 12 seeds
                          of random clocks and resets on both sides, three planted
@@ -1207,8 +1240,15 @@ Target                   Contents                                               
 ``chroma-rtl``,          third above each clock, synthesis and packing of the whole
 ``synth``, ``pinplan``   design with an empty report that must be refused, pin plan
                          rules with bad tables that must be refused
-``summary-selftest``     an unlisted fail, an unparsed line and an empty results
-                         folder must fail the summary, a listed miss must not
+``decode-rtl-fire-``      ``ks_resampler`` on one line at the minimum step of line
+``spacing``              lock in Icarus and Verilator, and at a step of 1.5
+                         samples, which must stop at the second pixel
+``summary-selftest``     an unlisted fail, an unparsed line, an empty results
+                         folder and a listed miss given as a pattern must fail the
+                         summary, a listed miss must not
+``release-report-``      the release report on a planted results folder must
+``selftest``             refuse a listed pattern and give the simulated time that
+                         a run stopped by its time limit had reached
 ``docs``                 every chapter of ``doc/`` built by docutils with warnings
                          refused, and every chapter in the table of contents or
                          included by one. A table row shifted into its column
@@ -1302,11 +1342,14 @@ Release runs
 
 ``make release`` runs every test target together with the release targets
 below, then ``scripts/release_report.py`` writes
-``build/release/report.md``. The report holds the bitstream's SHA-256, the
-timing of each seed, the resources after packing, the crossing table of the
-committed seed and every result line, with listed misses marked. It fails when
-a part is missing, when a check fails that is not a listed miss, or when the
-tree has uncommitted changes to tracked files. The requirements ask for these
+``build/release/report.md``. The report holds the bitstream's SHA-256 beside
+its seed and ``SOURCE_ID``, the timing of each seed, the resources after
+packing, the crossing table of the committed seed and every result line, with
+listed misses marked. When a run was stopped by its time limit, its line also
+gives the simulated time that the last progress line of its log had reached.
+The report fails when a part is missing, when a check fails that is not a
+listed miss, or when the tree has uncommitted changes to tracked files. The
+requirements ask for these
 runs from a clean checkout.
 
 The long stages are redone only when their inputs change in content. Each
@@ -1338,7 +1381,8 @@ Target                     Run
                            interval of each channel against its camera, 720 lines a
                            frame, 22,500 line packets a second inside a frame within
                            0.1 %, lane load between 30 % and 50 %
-``tb-acceptance``          the acceptance scenarios below, side by side
+``tb-acceptance``          the acceptance scenarios below and ``tb-full``, side by
+                           side, each with a limit of 28,800 s of wall time
 ``tb-off-range``           camera 1 beyond the line-lock range or with left-out
                            syncs, beside three cameras inside it (below)
 ``tb-coverage``            line coverage (below)
@@ -1549,9 +1593,10 @@ Check                        Passes when                                  Negati
                              channel never relocks; ``sync_drop``: every
                              frame from the first live one is live,
                              unbroken and locked, after one relock
-``*_vc1_frame_interval``     frame start intervals within 0.5 us at the   a camera 100 ppm further off
-                             timer and 12 us at the port of 750 of the
-                             camera's lines
+``*_vc1_frame_interval``     frame start intervals within 0.5 us at the   the camera's own lines beyond
+                             timer and 12 us at the port of 750 lines,    the range, a camera 100 ppm
+                             of 3600 samples beyond the range and of the  further off in ``sync_drop``
+                             camera's own lines in ``sync_drop``
 ``*_vc1_nominal_rate``       the same intervals against 750 lines of 3600 nominal intervals with one
                              samples (beyond the range only)              start a line period late
 ``*_vc1_underruns``          in every whole frame the underruns start     one more underrun at NCO
@@ -1568,10 +1613,12 @@ Check                        Passes when                                  Negati
                              more, none short and no number missing       line removed
 ============================ ============================================ =============================
 
-In the release run of 1.2 (98771bd) every check passes except
-``_vc1_nominal_rate`` in the three scenarios beyond the range, which are
-listed misses (README, known issue 36), as in its first runs at 2ed1264. The figures and the faults of the checks found on the way are in
-``runs/acceptance.md``.
+In the release run of 1.2 (98771bd) every check passed except
+``_vc1_nominal_rate`` in the three scenarios beyond the range, whose
+no-signal frames then followed the camera. Since the flywheel of *Output
+path*, *Slot ticks*, the three scenarios beyond the range pass all 36 checks
+each (2ea25f4, ``runs/flywheel.md``). The figures of the earlier runs and the
+faults of the checks found on the way are in ``runs/acceptance.md``.
 
 Prepare times at the pads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1625,6 +1672,67 @@ the cell models leaves it out and ``tb/netlist/trellis_io.v`` takes its place.
 The block RAM and multiplier models are those of ``tb/prims``, which
 ``netlist_prims`` checks against the RTL in every ``make test``. The smoke run
 is allowed 4 hours.
+
+Build identity
+--------------
+
+``flow/source_id.py`` computes the ``SOURCE_ID`` of *Interface*,
+*Identification and status*. It feeds a SHA-256 hash with the inputs below,
+in this order, and prints the first 32 bits of the digest as eight hex digits.
+
+===== ========================================================================
+Order Input
+===== ========================================================================
+1     every RTL file, in the order of ``flow/rtl.f``
+2     the constraint files, ``constraints/pinplan.csv`` and
+      ``constraints/kingsnake.lpf``
+3     the synthesis script, ``flow/synth.tcl``
+4     the placement script that nextpnr runs before placing,
+      ``flow/floorplan.py``
+5     the settings of ``mk/flow.mk`` that change the image: the top level,
+      the device options of nextpnr, the placer and the options of
+      ``ecppack``
+===== ========================================================================
+
+A file enters the hash as its path in the checkout, its length and its
+content, and a setting as its text, so a renamed file or a byte moved from
+one file to the next also gives another value. The seed is left out, as are
+the tool versions, file dates, the commit, the testbenches and models, the
+documents and ``flow/unit_map.py``, which only reports the placement after
+routing. Two builds of one source with different tool versions therefore read
+one ``SOURCE_ID`` but can differ in their bitstreams.
+
+``make synth`` computes the value and gives it to yosys as
+``-G SOURCE_ID=32'h...`` outside every hashed file. The synthesis stamp takes
+the value as a setting, so synthesis is redone whenever it changes, also when
+only the LPF or a flow setting changed. ``kingsnake_top`` passes the parameter
+to the register file, where a kept wire (``source_id_word``) holds it in the
+netlist. Builds that do not go through the flow, such as the Verilator and
+Icarus testbenches and the netlist smoke build, read 0. The release report
+prints the value beside the seed of the bitstream and its checksum.
+
+``make source-id``, part of ``make test``, writes these checks:
+
+============================ ====================================================
+Check                        Passes when
+============================ ====================================================
+``source-id-repeat``         two computations on the checkout give one value
+``source-id-copy``           a copy of the inputs in another folder gives that
+                             same value
+``source-id-byte``           the copy with one byte of ``rtl/ks_regfile.sv``
+                             changed gives another value
+``source-id-seed``           the value that make computes with ``SEED`` set to
+                             each other seed of the release equals the value with
+                             the committed seed
+``source-id-stamp``          the synthesis stamp of a build folder of its own is
+                             kept when made again and rewritten when ``SOURCE_ID``
+                             is set to another value
+``synth-source-id``          ``source_id_word`` in the synthesized netlist equals
+                             the value that the flow computed (a line of
+                             ``make synth``)
+``synth-source-id-negative`` the same comparison against the flow's value with
+                             one bit flipped is refused
+============================ ====================================================
 
 Results
 -------

@@ -32,6 +32,7 @@ HELD_WORDS = {
     "control.byte_stat.hold": ("clk_byte", "clk_ref_27"),
     "control.timestamp_stat.hold": ("clk_dec", "clk_ref_27"),
     "control.mem_test.hold": ("clk_mem", "clk_ref_27"),
+    "control.adc_stat.hold": ("clk_dec", "clk_ref_27"),
 }
 
 

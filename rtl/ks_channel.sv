@@ -47,8 +47,18 @@ module ks_channel #(
     output logic        stat_relock,
     output logic        stat_flagged,
     output logic        stat_overrun,
-    output logic        stat_underrun
+    output logic        stat_underrun,
+    input  logic        adc_take,
+    output logic [48:0] adc_set
 );
+
+    ks_adc_check adc_check (
+        .clk_dec(clk_dec),
+        .rst_dec(rst_dec),
+        .adc_code(adc_code),
+        .take(adc_take),
+        .check_set(adc_set)
+    );
 
     logic        line_tick, line_locked, pix_valid;
     logic [1:0]  line_kind;
@@ -82,6 +92,8 @@ module ks_channel #(
     logic [37:0] cmd_tag;
     logic [159:0] snapshot;
     logic        snapshot_load;
+    logic        line_start;
+    logic [37:0] line_tag;
 
     ks_frame_timer #(.ACTIVE_LINES(ACTIVE_LINES)) timer (
         .clk_dec(clk_dec),
@@ -90,6 +102,7 @@ module ks_channel #(
         .line_kind(line_kind),
         .line_locked(line_locked),
         .store_ready(store_ready),
+        .start_taken(line_start && line_tag[24] && line_tag[26]),
         .status_signal(status_signal),
         .status_line_lock(status_line_lock),
         .status_carrier(status_carrier),
@@ -120,8 +133,7 @@ module ks_channel #(
     );
 
     // de-interlacer
-    logic        line_start, line_valid, line_late;
-    logic [37:0] line_tag;
+    logic        line_valid, line_late;
     logic [31:0] line_data;
 
     ks_deinterlacer deinterlacer (

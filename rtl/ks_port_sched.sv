@@ -66,9 +66,20 @@ module ks_port_sched
     logic [3:0] port_of, port_usable;
     logic [1:0] vc_of [4];
     logic [2:0] load [2];
-    logic [1:0] link_up;
+    logic [1:0] link_up, running_q;
 
-    assign link_up = cfg_port_enable & port_running;
+    // Take port_running through a register, so that a link change reaches
+    // the entry logic of the channels one byte cycle later and not from the
+    // port's reset copy in the same cycle. The port accepts no packet while
+    // port_running is low, so an entry taken in that cycle is cut unsent.
+    always_ff @(posedge clk_byte) begin
+        if (rst_byte)
+            running_q <= '0;
+        else
+            running_q <= port_running;
+    end
+
+    assign link_up = cfg_port_enable & running_q;
 
     always_comb begin
         for (int c = 0; c < 4; c++) begin
@@ -94,7 +105,7 @@ module ks_port_sched
     logic [1:0] frame_vc [4];
     logic [3:0] done_q, done_d, blank, ready, send, drop, granted, finish, cut;
     logic [3:0] closed_sent, decide, decimate, balance_request, balance_valid, balance_send;
-    logic [3:0] would_send, vc_taken, opening;
+    logic [3:0] would_send, vc_taken, opening, vc_shared, vc_shared_q;
 
     assign blank = done_q | done_d;
     assign entry_done = done_q;
@@ -124,6 +135,8 @@ module ks_port_sched
         .decide(decide),
         .decimate(decimate),
         .stamp(stamp),
+        .vc_dropped(status_vc_dropped),
+        .vc_shared(vc_shared_q),
         .valid(balance_valid),
         .send(balance_send)
     );
@@ -132,7 +145,8 @@ module ks_port_sched
     // on the same port. Frame starts decided in the same cycle are taken
     // lowest channel first.
     always_comb begin
-        opening = '0;
+        opening   = '0;
+        vc_shared = '0;
         for (int c = 0; c < 4; c++) begin
             would_send[c] = port_usable[c] && link_up[port_of[c]] && (!decimate[c] || balance_send[c]);
             vc_taken[c] = 1'b0;
@@ -143,8 +157,16 @@ module ks_port_sched
                     vc_taken[c] = 1'b1;
             end
             opening[c] = decide[c] && would_send[c] && !vc_taken[c];
+
+            // Mark a channel whose VC another enabled channel of its port shares
+            for (int k = 0; k < 4; k++)
+                if (k != c && cfg_ch_enable[k] && port_usable[k] && port_of[k] == port_of[c] && vc_of[k] == vc_of[c])
+                    vc_shared[c] = 1'b1;
         end
     end
+
+    always_ff @(posedge clk_byte)
+        vc_shared_q <= vc_shared;
 
     always_ff @(posedge clk_byte) begin
         if (rst_byte) begin
@@ -194,6 +216,31 @@ module ks_port_sched
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // Report a frame still open two cycles after its port reported the link
+    // down. The registered link state allows exactly one cycle. Verilator
+    // stops at the first error unless its error limit is raised.
+    logic [1:0] down_once, down_twice;
+    logic [3:0] reported;
+
+    always @(posedge clk_byte) begin
+        if (rst_byte) begin
+            down_once <= '0;
+            down_twice <= '0;
+            reported <= '0;
+        end else begin
+            down_once <= ~port_running;
+            down_twice <= down_once & ~port_running;
+            for (int c = 0; c < 4; c++) begin
+                if (frame_send[c] && down_twice[frame_port[c]] && !reported[c])
+                    $error("%m: frame of channel %0d still open two cycles after port %0d went down", c,
+                           frame_port[c]);
+                reported[c] <= frame_send[c] && down_twice[frame_port[c]];
+            end
+        end
+    end
+`endif
 
     // Port engines: one whole entry at a time, round robin over channels
     logic [1:0] channel [2];

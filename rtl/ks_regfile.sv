@@ -4,7 +4,8 @@ module ks_regfile
     import ks_csi_pkg::*;
 #(
     parameter logic [1:0] ADDRESS_STRAP = 2'b00,
-    parameter int POINTER_BITS = 7
+    parameter int POINTER_BITS = 7,
+    parameter logic [31:0] SOURCE_ID = 32'h0
 ) (
     input  logic        clk_ref,
     input  logic        rst_ref,
@@ -28,6 +29,8 @@ module ks_regfile
     input  logic [31:0] timestamp,
     output logic        mem_test_start,
     input  logic [108:0] mem_test_result,
+    input  logic [195:0] adc_word,
+    input  logic        adc_load,
 
     input  logic [4*POINTER_BITS-1:0]   event_relock,
     input  logic [4*POINTER_BITS-1:0]   event_no_signal,
@@ -291,6 +294,50 @@ module ks_regfile
         for (int i = 0; i < 8; i++)
             test_byte[8 + i] = test_shadow[63 - 8*i -: 8];
     end
+    // ADC input check sets, channel c at 0x0400 + 0x10 c
+    localparam logic [48:0] ADC_EMPTY = {9'h000, 10'h000, 10'h000, 10'h3FF, 10'h000};
+
+    function automatic logic [48:0] adc_merge(input logic [48:0] a, input logic [48:0] b);
+        adc_merge[48:40] = a[48:40] | b[48:40];
+        adc_merge[39:30] = a[39:30] | b[39:30];
+        adc_merge[29:20] = a[29:20] | b[29:20];
+        adc_merge[19:10] = a[19:10] < b[19:10] ? a[19:10] : b[19:10];
+        adc_merge[9:0] = a[9:0] > b[9:0] ? a[9:0] : b[9:0];
+    endfunction
+
+    logic [48:0] adc_set [4], adc_shadow [4];
+    logic adc_hit;
+    logic [1:0] adc_channel;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [48:0] adc_read_set, adc_read_shadow;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign adc_hit = reg_address[15:6] == 10'h010;
+    assign adc_channel = reg_address[5:4];
+    assign adc_read_set = adc_set[adc_channel];
+    assign adc_read_shadow = adc_shadow[adc_channel];
+
+    // Move the set at a read of offset 0x00. A round loaded in the same
+    // cycle starts the new set, so it is in the next read and no other.
+    always_ff @(posedge clk_ref) begin
+        for (int c = 0; c < 4; c++) begin
+            if (rst_ref) begin
+                adc_set[c] <= ADC_EMPTY;
+                adc_shadow[c] <= ADC_EMPTY;
+            end else if (reg_read && adc_hit && reg_address[3:0] == 4'd0 && adc_channel == 2'(c)) begin
+                adc_shadow[c] <= adc_set[c];
+                adc_set[c] <= adc_load ? adc_word[49*c +: 49] : ADC_EMPTY;
+            end else if (adc_load) begin
+                adc_set[c] <= adc_merge(adc_set[c], adc_word[49*c +: 49]);
+            end
+        end
+    end
+
+    // Keep the build's identity as a named wire, so the flow can read it
+    // back from the netlist.
+    (* keep *) logic [31:0] source_id_word;
+
+    assign source_id_word = SOURCE_ID;
 
     // D-PHY count limits, byte i for register 0x0032 + i. They are flat
     // vectors because Icarus takes no packed array parameters.
@@ -545,6 +592,10 @@ module ks_regfile
                 16'h0002: read_value = 8'h01;
                 16'h0003: read_value = 8'h02;
                 16'h0004: read_value = {6'b0, ADDRESS_STRAP};
+                16'h0005: read_value = source_id_word[31:24];
+                16'h0006: read_value = source_id_word[23:16];
+                16'h0007: read_value = source_id_word[15:8];
+                16'h0008: read_value = source_id_word[7:0];
                 16'h0010: read_value = {5'b0, status_lock};
                 16'h0011: read_value = {3'b0, status_reset};
                 16'h0012: read_value = {3'b0, soft_reset};
@@ -585,6 +636,26 @@ module ks_regfile
         end
     end
 
+    // Select the ADC check bytes apart from the other registers. As a branch
+    // of the read chain they made the control block about 850 LUT4 larger.
+    logic [7:0] adc_value;
+
+    always_comb begin
+        case (reg_address[3:0])
+            4'h0: adc_value = {6'b0, adc_read_set[39:38]};
+            4'h1: adc_value = adc_read_shadow[37:30];
+            4'h2: adc_value = {6'b0, adc_read_shadow[29:28]};
+            4'h3: adc_value = adc_read_shadow[27:20];
+            4'h4: adc_value = {6'b0, adc_read_shadow[19:18]};
+            4'h5: adc_value = adc_read_shadow[17:10];
+            4'h6: adc_value = {6'b0, adc_read_shadow[9:8]};
+            4'h7: adc_value = adc_read_shadow[7:0];
+            4'h8: adc_value = {7'b0, adc_read_shadow[48]};
+            4'h9: adc_value = adc_read_shadow[47:40];
+            default: adc_value = 8'h00;
+        endcase
+    end
+
     always_ff @(posedge clk_ref) begin
         if (rst_ref) begin
             staged_value <= '0;
@@ -594,7 +665,7 @@ module ks_regfile
             staged_byte <= '0;
         end else begin
             staged_valid <= reg_read;
-            staged_value <= read_value;
+            staged_value <= adc_hit ? adc_value : read_value;
             staged_counter <= counter_hit;
             staged_fetch <= fetch_now;
             staged_byte <= counter_byte;

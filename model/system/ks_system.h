@@ -28,6 +28,12 @@ constexpr uint8_t kEmbeddedFormat = 0x02;
 constexpr uint64_t kTickCycles = 92;
 constexpr uint64_t kSnapshotCycles = kTickCycles + 2;
 
+// The frame timer's flywheel: a tick falls due every 3600 dec cycles after the
+// last camera tick that the slot takes, and takes effect 16 cycles later
+// unless a camera tick comes first.
+constexpr uint64_t kWheelPeriod = 3600;
+constexpr uint64_t kWheelLag = 16;
+
 // dec line-period counter of the stamp
 constexpr uint64_t kStampCycles = 3600;
 constexpr uint64_t kStampLines = 1500;
@@ -65,12 +71,14 @@ struct ChannelSettings {
     bool embedded_enable = true;
 };
 
-// What the frame timer sees on one line_tick
+// What the frame timer sees on one line_tick. The sample counts dec cycles in
+// any unit whose step is the timer's slot step, two cycles after line_tick.
 struct TickInput {
     uint8_t kind = 3;  // 0 normal, 1 broad top, 2 broad bottom, 3 no sync
     bool locked = false;
     bool store_ready = true;  // high on every cycle since the previous tick
     ChannelSettings settings;
+    uint64_t sample = 0;
 };
 
 // Frame timer's part of the embedded-data snapshot, and the timestamp that
@@ -101,27 +109,49 @@ struct TickOutput {
     int state = 0;  // 0 no signal, 1 acquiring, 2 locked
     bool relock = false;
     bool flagged = false;
+    bool flywheel = false;  // a step of the flywheel alone, no camera tick
+    uint64_t sample = 0;    // of the step, as TickInput
 };
 
-// Channel frame timer, one call per line_tick
+// Channel frame timer. Call flywheel() with the sample of each camera tick
+// before tick(), and with a later sample whenever no camera tick up to that
+// sample can still come.
 class FrameTimer {
   public:
     explicit FrameTimer(int active_lines);
 
     TickOutput tick(const TickInput& input);
 
+    // steps of the flywheel that no camera tick before limit can replace
+    std::vector<TickOutput> flywheel(uint64_t limit, const ChannelSettings& settings);
+
     int field_lines() const { return field_; }
     int frame_slot() const { return 2 * field_; }
     int frame_position() const { return frame_position_; }
     int field_position() const { return position_; }
     bool camera_locked() const { return signal_ && phase_valid_ && confirmed_; }
+    bool locked() const { return timer_locked_; }
+    bool wheel_running() const { return wheel_running_; }
+    uint64_t wheel_due() const { return wheel_due_; }
     bool top() const { return top_; }
     uint16_t m() const { return m_; }
     uint32_t field_count() const { return field_count_; }
 
   private:
+    // the slot part of a step
+    void slot_step(TickOutput& out, const ChannelSettings& settings, bool camera, bool advance, bool usable,
+                   bool rephase);
+
     int active_;
     int field_;
+
+    // last camera tick
+    bool store_ok_ = false;
+    bool usable_ = false;
+
+    // flywheel
+    bool wheel_running_ = false;
+    uint64_t wheel_due_ = 0;
 
     // signal
     int unlocked_ticks_ = 8;
@@ -250,6 +280,7 @@ class ChannelModel {
         TimerSnapshot timer;
     };
     void handle_tick(uint8_t kind, bool locked, uint64_t sample);
+    void handle_step(const TickOutput& out);
     void handle_line(const uint8_t* y, const uint8_t* c);
     void finish_snapshot(Pending& pending);
 
@@ -296,12 +327,17 @@ bool channel_decimates(const PortSettings& settings, int channel);
 // Virtual channel of the channel's frames, from the failover map while a port is down
 int channel_vc(const PortSettings& settings, int channel);
 
+// Another enabled channel of the channel's port has the same virtual channel
+bool channel_vc_shared(const PortSettings& settings, int channel);
+
 // Times between which the scheduler takes an entry, in a unit that the four
 // channels share (ps in the testbench, dec cycles in ks_model)
 struct Window {
     uint64_t from = 0;
     uint64_t to = 0;
 };
+
+class ChannelOutput;
 
 // Virtual channels held open on the ports by sent frames, shared by the four
 // outputs of one model. A frame holds its VC from its start entry to its end
@@ -328,6 +364,13 @@ class OpenChannels {
     // Whether another channel's frame may still hold the VC from before the window
     bool contested(int channel, int port, int vc, Window window) const;
 
+    // Outputs whose frame waits for its VC to be decided. Before an entry
+    // whose window opens at the given time, every wait whose start window has
+    // closed is decided, earliest first, so that the balance learns a drop
+    // before the next frame start that it can affect.
+    void wait(ChannelOutput* output);
+    void decide_waiting(uint64_t time);
+
   private:
     struct Hold {
         int channel = 0;
@@ -341,6 +384,7 @@ class OpenChannels {
     void end_at(Hold& hold, uint64_t time);
 
     std::vector<Hold> holds_;
+    std::vector<ChannelOutput*> waiting_;
 };
 
 // Frame filter of the port scheduler for one channel. The enable of a port
@@ -383,6 +427,21 @@ class ChannelOutput {
     // VC drops so far at most, a frame still undecided included
     uint64_t vc_drops_bound() const { return vc_drops_possible + pending_; }
 
+    // The frame waits for its VC although its start entry is taken before the time
+    bool waiting_before(uint64_t time) const { return pending_ && start_window_.to < time; }
+    uint64_t start_taken_by() const { return start_window_.to; }
+    void decide_vc() {
+        if (pending_)
+            resolve();
+    }
+
+    // The scheduler reported a frame start dropped for its VC at this time.
+    // Where the model only knows that its frame may be dropped, a report
+    // inside the window of its start entry decides the balance, because either
+    // order of two close frame starts is allowed. The report can come before
+    // the model releases the entry.
+    void vc_drop_seen(uint64_t time);
+
     // The port's link went down: the frame in progress loses the rest of its packets.
     void link_down(int port, uint64_t time);
 
@@ -412,6 +471,9 @@ class ChannelOutput {
     bool sending_ = false;
     bool optional_ = false;
     bool pending_ = false;
+    bool drop_possible_ = false;  // decided as possibly dropped, not yet passed to the balance
+    std::array<uint64_t, 4> drops_seen_{{UINT64_MAX, UINT64_MAX, UINT64_MAX, UINT64_MAX}};
+    bool drop_seen() const;
     Window start_window_;
     std::array<Choice, 2> choices_{};
     std::vector<Entry> held_back_;

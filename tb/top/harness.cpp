@@ -109,7 +109,7 @@ Harness::Harness(HarnessConfig config)
         first.model->on_tick = [this, c, &first](uint64_t tick, const sys::TickOutput& out) {
             first.tick_times.resize(tick + 1, now_);
             // store_ready reaches dec a few cycles after the SDRAM's initialization ends
-            if (store_ready_since_ && now_ < store_ready_since_ + 2000000) {
+            if (!out.flywheel && store_ready_since_ && now_ < store_ready_since_ + 2000000) {
                 ++ambiguous_;
                 std::printf("%s: channel %d tick within 2 us of the field store becoming ready\n",
                             config_.name.c_str(), c);
@@ -319,6 +319,14 @@ void Harness::observe() {
         sda_seen_ = sda;
         i2c_.step(now_, !i2c_.scl_low(), sda);
     }
+
+    // Pass the scheduler's open-VC drops to the models
+    uint8_t dropped = top_->probe_vc_dropped;
+    for (int c = 0; c < 4; ++c)
+        if ((dropped >> c) & ~(vc_dropped_ >> c) & 1)
+            for (Candidate& candidate : candidates_[c])
+                candidate.output->vc_drop_seen(now_);
+    vc_dropped_ = dropped;
 
     bool reset = top_->probe_rst_dec;
     if (reset != dec_reset_) {

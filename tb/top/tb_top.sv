@@ -40,6 +40,7 @@ module tb_top #(
     output logic        irq_n_seen,
 
     output logic        probe_rst_dec,
+    output logic [3:0]  probe_vc_dropped,
     output logic        probe_test_hold,
     output logic [3:0]  probe_store_ready,
     output logic [3:0]  probe_requests_queued,
@@ -80,6 +81,15 @@ module tb_top #(
 
     // The model's decoder starts on the first sample after this reset ends.
     assign probe_rst_dec = dut.rst_dec;
+
+    // Frames dropped for an open VC, which decide the model's balance where
+    // two frame starts may be taken in either order. The netlist has no such
+    // net, so its models decide only the sure drops.
+`ifdef TB_NETLIST
+    assign probe_vc_dropped = '0;
+`else
+    assign probe_vc_dropped = dut.vc_dropped;
+`endif
 
     // SDRAM test: the engine's hold, the store's own readiness, the read
     // requests waiting in each channel's request FIFO, and the words each
