@@ -2,9 +2,9 @@
 
 The engine of *Field store*, *SDRAM test* was run in its unit bench
 (`unit_sdram_test`, `unit_sdram_test_full`) with the board faults of the SDRAM
-model, and in six top-level scenarios (`mk/memtests.mk`). Every figure below
-comes from the RTL of 5757320 merged into this branch, with the commands
-given.
+model, and in six top-level scenarios (`mk/memtests.mk`). The figures below
+come from the RTL of 5757320 merged into this branch, and were repeated after
+main with a46a6d4 was merged, with the commands given.
 
 ## Duration
 
@@ -57,14 +57,16 @@ leave the opposite level on the lines. The check stays a listed miss.
 
 On 48fe717 `memtest_reset_mem` read busy 1 from `MEM_TEST_STATUS` 0.5 ms and
 2 ms after a soft mem reset in phase 4, where the interface table asks for
-done and ended. The same scenario passes on 5757320, whose engine registers
-its end causes. The scenario's own timing changed between the two runs too
-(its writes now wait for a quiet moment), so this record does not pin the
-cause.
+done and ended. The same scenario passed on 5757320, with its writes by then
+placed at a quiet moment. a46a6d4 names the cause: a mem reset could complete
+a result round in flight with the word held before it, and the register side
+took that round and showed busy again. Since a46a6d4 the register side takes
+rounds only while the link is up. The scenario passes on the merge of main
+that carries it.
 
-| Scenario | 48fe717 | 5757320 |
-|---|---|---|
-| `memtest_reset_mem_result` | busy 1 done 0 ended 0 phase 4 | busy 0 done 1 ended 1 phase 4 |
+| Scenario | 48fe717 | 5757320 | a46a6d4 merged |
+|---|---|---|---|
+| `memtest_reset_mem_result` | busy 1 done 0 ended 0 phase 4 | busy 0 done 1 ended 1 phase 4 | busy 0 done 1 ended 1 phase 4 |
 
 ## Not run
 
