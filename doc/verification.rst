@@ -206,11 +206,58 @@ read to write         a WRITE while an unmasked read word is due on the bus
 ===================== =======================================================
 
 A mem reset is announced to the model. From then until the next complete
-initialization, CKE may be low and refresh may stop, because the field store
-chapter lets the SDRAM contents go, but any ACTIVE counts as a violation.
+initialization, CKE may be low, refresh may stop, a cut full-page burst may
+run past its half line and its row may stay open past tRAS max, the four
+rules that the field store chapter excuses there. Any ACTIVE still counts as
+a violation. tWR runs from the last word written, so the masked words of a
+cut write burst that runs on through the initialization do not count.
 
 Each rule has a counter, and the model's self-test breaks each rule once on
 a hand-made command sequence.
+
+Board faults
+^^^^^^^^^^^^
+
+The model can carry one board fault for a run, named as below. It applies
+the fault to every command and write word as the SDRAMs sample them, and to
+the data bus as the FPGA sees it. A short is a wired AND, because the driver
+that pulls low wins. No pull is fitted on ``sdram_dq``, so a line that
+neither side drives keeps the last level driven onto it. A bench can clear
+``bus_keeps`` to read such lines low instead.
+
+==================== ============================ ======================================
+Fault                Name                         Behaviour
+==================== ============================ ======================================
+data line stuck      ``dq17=0``                   the SDRAM stores and the FPGA reads
+                                                  the fixed level on that line
+two data lines       ``dq5+dq9``                  both lines carry the AND of the two
+shorted                                           levels in both directions
+address line stuck   ``a3=0``                     every ACTIVE, READ, WRITE, PRECHARGE
+                                                  and LOAD MODE takes the fixed level,
+                                                  so rows (and column starts) alias
+two address lines    ``a8+a9``                    both lines carry the AND in every
+shorted                                           command
+bank line stuck      ``ba1=0``                    banks alias, and the controller's
+                                                  bank interleave meets an open bank
+DQM line stuck high  ``dqm1=1``                   that device takes no write and never
+                                                  drives a read
+DQM line stuck low   ``dqm0=0``                   that device writes words that should
+                                                  have been masked and drives masked
+                                                  reads
+bad cell             ``cell:3:2879:159:37=0``     one bit of one word stays at the
+                                                  level
+dead bank            ``bank3=0``                  every cell of that bank stays at the
+                                                  level
+==================== ============================ ======================================
+
+A stuck address line changes the mode register too. The benches therefore
+plant lines whose stuck level equals the bit of 0x037 (for example ``a3=0``
+or ``a5=1``) and leave A10, which also selects PRECHARGE ALL and auto
+precharge, alone. The self-test (``tb_selftest_sdram_model``) runs each fault
+and a clean board through the same single-word accesses. The fault must
+show (a row read back from its alias, a masked byte written, a lane left to
+the bus), and the same check on the clean board must fail. It also refuses
+ten malformed fault names.
 
 CSI-2 receiver
 ~~~~~~~~~~~~~~
@@ -405,7 +452,8 @@ Every scenario is one target ``tb_<scenario>`` of the same Verilator build of
 ``mk/regtests.mk`` the register, embedded-data and I2C scenarios,
 ``mk/countertests.mk`` the channel enable, full port and late line
 scenarios, and ``mk/modetests.mk`` those of the virtual channel maps, the
-timestamp, the resets in failover and the streaming I2C transfers. At the end of each scenario both ports are disabled,
+timestamp, the resets in failover and the streaming I2C transfers, and
+``mk/memtests.mk`` those of the SDRAM test. At the end of each scenario both ports are disabled,
 which must show the clock lane's exit, and the counters are read over I2C.
 These checks are made in every scenario.
 
@@ -651,6 +699,90 @@ Check                           Passes when                                     
                                 fits its window, and so does the read after it         the counter as they are sent
 =============================== ====================================================== ======================================
 
+SDRAM test
+~~~~~~~~~~
+
+The scenarios of ``mk/memtests.mk`` start the SDRAM test over I2C while all
+four cameras stream, with the cameras 5 line periods apart. The harness takes
+the field store from the models for as long as the engine's ``hold`` is high
+(``probe_test_hold`` of ``tb_top``), as it does from the first CKE low edge of
+a mem reset, and lets its SDRAM model open any row meanwhile. ``hold`` is the
+first instant of the test that the RTL shows, one mem cycle after the start
+arrives in mem, and its fall is the last. A model tick within 2 us after
+``hold`` rises counts as ambiguous, as one after the store's return does, so
+the harness lets a start's stop go only 4 to 30 us after every channel's
+last tick. It holds SCL low ahead of the stop for that (``hold_stop`` of the
+I2C master). The test runs about 278,000 mem cycles (2.06 ms) at
+``ACTIVE_LINES`` = 8, about one frame period.
+
+================================ ==============================================
+Scenario                         Case
+================================ ==============================================
+``memtest_streaming``            both ports, identity maps, the test started
+                                 after three frame periods and four frame
+                                 periods run after its end
+``memtest_failover``             the same with port A reported down, so that
+                                 port B decimates all four channels,
+                                 ``VC_MAP`` 0x44 and ``VC_MAP_FAILOVER`` 0x4E
+``memtest_queued_reads``         as ``memtest_streaming`` with the cameras 2
+                                 line periods apart, the start's stop held
+                                 until every channel has a request in its read
+                                 request FIFO and words owed at its read port
+                                 (R22)
+``memtest_second_start``         a second start while the status reads phase
+                                 4, then a third start once the store is back,
+                                 which runs a whole test
+``memtest_reset_mem``            a soft mem reset while the status reads phase
+                                 4
+``memtest_reset_dec``            a soft dec reset while the status reads phase
+                                 4
+``memtest_start_in_mem_reset``   the start written and the result read while a
+                                 soft mem reset holds mem, the test taken after
+                                 the release and the SDRAM's initialization
+================================ ==============================================
+
+=========================== ================================================= ==================================
+Check                       Passes when                                       Negative case
+=========================== ================================================= ==================================
+``_busy_at_once``           a read of 0x0051 to 0x005F straight after the     the read after the end
+                            start shows busy and nothing found
+``_read_during_run``        a read 400 us into the test shows busy, the       the same read with phase 0
+                            phase in progress and nothing found
+``_result``                 the last read gives the interface table's         the same read with pass and
+                            outcome: pass, or done, ended and phase 4         ended swapped
+``_hand_over``              ``hold`` rises after the start began and within   the release moved after
+                            2 us of its transfer, ``store_ready`` of every    ``store_ready`` returns
+                            channel falls within 2 us of ``hold`` and returns
+                            within 10 us of its fall
+``_duration``               ``hold`` lasts the specification's figure within  the figure for twice the lines
+                            3 %
+``_reads_at_start``         at the rise of ``hold`` every channel has a       the same probes at the release
+                            request queued and words owed (R22 only)
+``_flagged_during_test``    every frame that starts while the store is held   the frames of the two periods
+                            carries reason bit 1, and each channel has one    before the start
+                            (in failover two channels are enough, because
+                            port B may skip a channel's one frame there)
+``_nominal_rate``           frame starts keep the frame period (one or two    a period three line periods
+                            on a decimating port) within a line period, from  longer
+                            two periods before the test to two after it
+``_store_back_live``        the last whole frame of each channel after the    each channel's first frame
+                            store's return carries no reason bit              after the release
+``_no_new_test``            1 ms after an early end the result is unchanged   a passed test
+                            and the store was held once
+``_released``               the engine releases the store within 150 us of    the first 50 us, before the stop
+                            the start of the transfer that ends the test
+``_start_after_end``        the third start reads busy with the result        the read before the third start
+                            cleared at once, and passes at its end
+``_busy_in_reset``          a read with mem held in reset shows busy and      the read after the end
+                            nothing found
+``_taken_after_release``    ``hold`` rises only after the write that          a hold while mem is held
+                            releases mem began
+=========================== ================================================= ==================================
+
+The frame, counter and receiver checks of every scenario then show that no
+packet was lost and that every frame before, during and after the test,
+flagged or live, matched the model.
+
 Unit benches
 ------------
 
@@ -817,6 +949,84 @@ Every half line read back must be wholly new or wholly old, and the
 a second SDRAM model sees the whole run and may count exactly the four rules
 that the specification excuses there (CKE low with a bank open, a burst past
 the half line, tRAS max and the refresh interval).
+
+SDRAM test
+~~~~~~~~~~
+
+``unit_sdram_test`` drives the SDRAM test through ``test_start``,
+``test_link``, ``test_dec_reset`` and ``test_result`` of ``ks_field_store``, with the controller,
+the I/O cells and the SDRAM model behind it, as *Field store*, *SDRAM test*
+asks of a bench of the engine. The channels stay idle. The harness resolves
+the data bus itself from the pads' output enables, so a board fault and the
+lines that nobody drives behave as on the board. A second SDRAM model sees
+the FPGA's own pins and checks every timing rule and the refresh gaps
+throughout the test. It allows every row, because phase 2 reaches rows 1 to
+2048 whatever the field store uses.
+
+``unit_sdram_test`` runs the reduced array (``ACTIVE_LINES`` = 8, 64 rows a
+bank) and ``unit_sdram_test_full`` the full array (2880 rows a bank, 1,843,200
+words), both in ``make test``. The full array runs the clean board, the bad
+cell and the dead bank, whose 921,600 failing reads exceed the count. A
+full-array scenario takes about 40 s.
+
+Each planted fault is judged twice. Its row of the specification's fault
+table gives the phase and what it says of the count, address and mask. A
+word-level model of the four phases, written from the specification, runs
+the same bursts against the same fault and gives the exact count, first
+address and mask. That model is left out where the outcome depends on bank
+conflicts at the SDRAM (a bank line) or on the level of undriven lines after
+masked writes (a DQM line). There the result must only differ from a clean
+board's.
+
+==================== ================================================ =======================
+Scenario             Case                                             Expected
+==================== ================================================ =======================
+clean                a good board                                     done, pass, every byte
+                                                                      0, duration within 2 %
+                                                                      of the specification's
+                                                                      figure, every used word
+                                                                      left at its complement
+dq17_low, dq40_high  a data line stuck low or high                    phase 1, 64 reads, that
+                                                                      line
+dq_short             dq5 and dq9 shorted                              phase 1, 4 reads, both
+                                                                      lines
+a3_low, a_short      a3 stuck low, a8 and a9 shorted                  phase 2, as the model
+ba1_low              ba1 stuck low                                    phase 2, first address
+                                                                      in the test set
+dqm0_low             DQM of device 0 stuck low                        phase 3, 1 read, bits
+                                                                      31:0
+dqm1_high            DQM of device 1 stuck high, lines keep their     phase 1, bits 63:32
+                     level
+dqm1_high_pulled     the same with undriven lines read low            phase 1, 96 reads, bits
+                                                                      63:32
+cell                 bit 37 of bank 3, row R - 1, column 150 stuck    phase 4, 1 read, that
+                     low                                              word and bit
+bank3_dead           every cell of bank 3 stuck low                   phase 4, first word of
+                                                                      bank 3, count 65,535
+                                                                      at the full array
+second_start,        a second start, ``rst_dec`` with                 busy 0, done, ended,
+dec_reset, link_down ``test_dec_reset`` for 40 cycles, or             phase 4
+                     ``test_link`` low, in phase 4
+start_in_dec_reset   a start while ``rst_dec`` is high                ended, phase 0
+start_before_init    a start 400 cycles after ``rst_mem`` falls       the test waits, passes
+==================== ================================================ =======================
+
+Every scenario also checks the SDRAM rules at the pins, refresh gaps of at
+most 2109 cycles and ``store_ready`` high again after the test. Where a fault
+fails more than one read, the first result that shows a miscompare while the
+test is busy must already hold the final first address, a smaller count and
+part of the final mask. Each result
+check is repeated against the expected result with one mask bit changed,
+which must be refused, and the clean board's duration and array checks are
+repeated against half the duration and the uncomplemented sequence.
+
+``dqm1_high`` fails and is a listed miss. A device whose DQM is stuck high
+never drives its lanes, and with no pull those lines keep the last word the
+FPGA wrote. In phase 1 that word is the very pattern that the read compares,
+so phase 1 passes and the fault is reported in phase 2 (529 reads, bits
+63:32), where the fault table points at an address or bank line. The board
+still fails. With the lines read low (``dqm1_high_pulled``) the outcome is
+that of the table.
 
 CSI-2 ports
 ~~~~~~~~~~~
