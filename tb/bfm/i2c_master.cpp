@@ -45,11 +45,13 @@ void I2cMaster::count(const std::string& kind, uint64_t time_ps) {
 }
 
 void I2cMaster::write(uint16_t address, std::vector<uint8_t> data,
-                      std::function<void(const I2cTransfer&)> done) {
+                      std::function<void(const I2cTransfer&)> done,
+                      std::function<void(const I2cTransfer&)> stopped) {
     I2cTransfer transfer;
     transfer.address = address;
     transfer.data = std::move(data);
     transfer.done = std::move(done);
+    transfer.stopped = std::move(stopped);
     queue_.push_back(std::move(transfer));
     wake();
 }
@@ -181,6 +183,19 @@ void I2cMaster::load(I2cTransfer& transfer) {
     ops_.push_back({kEnd});
 }
 
+// Every acknowledge slot so far answered, in segments that expect an answer
+bool I2cMaster::answered() const {
+    const I2cTransfer& transfer = queue_.front();
+    for (size_t index = 0; index < transfer.segments.size() && index < collected_.size(); ++index) {
+        if (transfer.segments[index].expect_nack)
+            continue;
+        for (bool ack : collected_[index].acks)
+            if (!ack)
+                return false;
+    }
+    return true;
+}
+
 // Sort the sampled bits into each segment's results and hand the transfer back.
 void I2cMaster::finish(uint64_t time_ps, bool scl, bool sda) {
     I2cTransfer transfer = std::move(queue_.front());
@@ -289,6 +304,12 @@ void I2cMaster::step(uint64_t time_ps, bool scl, bool sda) {
             slave_drives_ = false;
             stop_ps_ = time_ps;
             ops_.pop_front();
+            if (queue_.front().stopped) {
+                I2cTransfer& transfer = queue_.front();
+                transfer.stop_ps = time_ps;
+                transfer.acknowledged = answered();
+                transfer.stopped(transfer);
+            }
             break;
         case kSegment:
             segment_ = size_t(op.value);

@@ -45,6 +45,9 @@ struct I2cTransfer {
     uint64_t stop_ps = 0;
     std::vector<uint64_t> start_ps;
     std::function<void(const I2cTransfer&)> done;
+    // Called as SDA rises for the stop, with stop_ps set and acknowledged
+    // telling whether every acknowledge slot so far was answered
+    std::function<void(const I2cTransfer&)> stopped;
 };
 
 // Open-drain master: it only pulls low or releases, and waits while the slave
@@ -54,7 +57,8 @@ class I2cMaster {
     explicit I2cMaster(uint8_t device = 0x3C, double bit_rate = 400e3);
 
     void write(uint16_t address, std::vector<uint8_t> data,
-               std::function<void(const I2cTransfer&)> done = nullptr);
+               std::function<void(const I2cTransfer&)> done = nullptr,
+               std::function<void(const I2cTransfer&)> stopped = nullptr);
     void read(uint16_t address, size_t length, std::function<void(const I2cTransfer&)> done = nullptr);
     void transfer(std::vector<I2cSegment> segments, std::function<void(const I2cTransfer&)> done = nullptr);
     bool idle() const { return ops_.empty() && queue_.empty(); }
@@ -93,6 +97,7 @@ class I2cMaster {
     void add_start(bool repeated);
     void add_stop();
     void finish(uint64_t time_ps, bool scl, bool sda);
+    bool answered() const;
     void count(const std::string& kind, uint64_t time_ps);
 
     uint8_t device_;

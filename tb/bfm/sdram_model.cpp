@@ -101,6 +101,12 @@ void SdramModel::end_bursts(uint64_t edge, bool reads, bool writes, int bank) {
 }
 
 void SdramModel::expect_restart() {
+    // A mem reset can cut a burst and leave rows open until the next
+    // initialization precharges them. The contents are lost anyway, so the
+    // model drops the bursts and the open rows with their timing.
+    bursts_.clear();
+    for (Bank& bank : banks_)
+        bank = Bank();
     restarting_ = true;
     precharged_all_ = false;
     mode_set_ = false;

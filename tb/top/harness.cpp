@@ -17,6 +17,16 @@ namespace {
 
 const uint64_t kWindowPs = 5000000;
 
+// Stop to commit strobe in the RTL: two synchronizer stages, the three-cycle
+// filter and the stop detector, seven or eight ref cycles
+const uint64_t kCommitAfterStopPs = 280000;
+
+// A setting reaches the scheduler up to 0.30 us after its commit (*Crossings*),
+// and a frame start packet that leaves on an idle port at the reset D-PHY
+// counts ends at the receiver at least 0.30 us after the decision (LP-01,
+// LP-00 and HS-zero take 21 byte cycles, then the sync byte and header).
+const uint64_t kDecisionToPacketPs = 600000;
+
 // Mid values of the assumed I/O register to pad delay and board trace. The
 // clock, command and data all reach the SDRAM this much after the FPGA's
 // register, and read data take one more trace back. Without them the capture
@@ -108,6 +118,8 @@ Harness::Harness(HarnessConfig config)
         Candidate& first = candidates_[c][0];
         first.model->on_tick = [this, c, &first](uint64_t tick, const sys::TickOutput& out) {
             first.tick_times.resize(tick + 1, now_);
+            model_ticks_[c].push_back({now_, first.model->store_ready});
+            compare_store(c, false);
             // store_ready reaches dec a few cycles after the SDRAM's initialization ends
             if (store_ready_since_ && now_ < store_ready_since_ + 2000000) {
                 ++ambiguous_;
@@ -297,6 +309,19 @@ void Harness::observe() {
             link_changes_[port].push_back({now_, running});
     }
 
+    uint8_t line_ticks = top_->probe_line_tick;
+    for (int c = 0; c < 4; ++c)
+        if (((line_ticks & ~line_tick_level_) >> c) & 1) {
+            rtl_ticks_[c].push_back({now_, bool((top_->probe_store_ready >> c) & 1)});
+            compare_store(c, true);
+        }
+    line_tick_level_ = line_ticks;
+
+    bool commit_level = top_->probe_reg_commit;
+    if (commit_level && !commit_level_)
+        commit(now_);
+    commit_level_ = commit_level;
+
     bool sda = top_->i2c_sda_seen;
     if (sda != sda_seen_) {
         sda_seen_ = sda;
@@ -307,6 +332,10 @@ void Harness::observe() {
     if (reset != dec_reset_) {
         dec_reset_ = reset;
         if (!reset) {
+            for (int c = 0; c < 4; ++c) {
+                rtl_ticks_[c].clear();
+                model_ticks_[c].clear();
+            }
             start_models();
         } else {
             // The byte side ends each frame in progress soon after the
@@ -340,6 +369,25 @@ void Harness::inject(int port, DphyPins& pins) {
     injected_at_ = now_;
     std::printf("%s: lane %d of port %c inverted at %.3f us\n", config_.name.c_str(), injection_.lane,
                 'A' + port, now_ * 1e-6);
+}
+
+// The model's tick k and the RTL's tick k since the release of rst_dec must
+// see the same field store state where the RTL saw it ready on tick k - 1. A
+// disagreement counts as an ambiguous event. Rises are left to the 2 us rule
+// on the model's ticks after the store becomes ready.
+void Harness::compare_store(int c, bool rtl_side) {
+    const std::vector<TickStore>& rtl = rtl_ticks_[c];
+    const std::vector<TickStore>& model = model_ticks_[c];
+    size_t k = rtl_side ? rtl.size() : model.size();
+    if (k == 0 || k > (rtl_side ? model.size() : rtl.size()))
+        return;
+    --k;
+    if (k == 0 || !rtl[k - 1].ready || rtl[k].ready == model[k].ready)
+        return;
+    ++ambiguous_;
+    if (store_disagreements_++ < 6)
+        std::printf("%s: channel %d tick %zu at %.3f us, field store ready %d at the RTL's timer, %d at the model\n",
+                    config_.name.c_str(), c, k, rtl[k].time * 1e-6, rtl[k].ready, model[k].ready);
 }
 
 void Harness::on_adc_edge(int c) {
@@ -474,8 +522,10 @@ int Harness::entry_channel(const Candidate& candidate) const {
 // port to the channel whose frame it begins until the frame end or a link down.
 void Harness::receive(int port, const Packet& packet, uint64_t time_ps) {
     int vc = packet.virtual_channel & 3;
-    if (packet.data_type == kFrameStart)
+    if (packet.data_type == kFrameStart) {
         routes_[port][vc] = start_channel(port, packet, time_ps);
+        route_numbers_[port][vc] = packet.word_count;
+    }
     int c = routes_[port][vc];
     if (c >= 0)
         for (Candidate& candidate : candidates_[c])
@@ -488,10 +538,12 @@ void Harness::receive(int port, const Packet& packet, uint64_t time_ps) {
 
 // The channel that had a frame start tick with this frame number shortly
 // before, preferably one whose port and VC are these under the settings that
-// its start entry may have taken. A write that ends within a few us of the
-// packet reaches the register shadow only when its transfer is done, so a
-// channel that fits by number and time alone is taken too, and the frame
-// checker then judges the frame's port and VC against the model.
+// its start entry may have taken. Cameras in phase give their frames equal
+// numbers and ticks, so the settings that the scheduler can last have seen
+// count double: those of kDecisionToPacketPs before the packet's arrival. A
+// channel whose frame of this number is already open on the port is passed
+// over. A channel that fits by number and time alone is taken too, and the
+// frame checker then judges the frame's port and VC against the model.
 int Harness::start_channel(int port, const Packet& packet, uint64_t time_ps) {
     double line = line_us() * 1e6;
     int vc = packet.virtual_channel & 3;
@@ -501,11 +553,20 @@ int Harness::start_channel(int port, const Packet& packet, uint64_t time_ps) {
         for (const auto& start : frame_starts_[c]) {
             if (start.second != packet.word_count || start.first > time_ps || start.first + uint64_t(6 * line) < time_ps)
                 continue;
-            int fit = 0;
-            for (uint64_t at : {start.first + uint64_t(line) - kWindowPs, start.first + uint64_t(3 * line) + kWindowPs}) {
+
+            // a frame already started on another VC of this port
+            bool started = false;
+            for (int other = 0; other < 4; ++other)
+                started |= other != vc && routes_[port][other] == c && route_numbers_[port][other] == packet.word_count;
+            if (started)
+                continue;
+
+            auto fits_at = [&](uint64_t at) {
                 sys::PortSettings settings = shadow_.ports_at(at);
-                fit += sys::channel_port(settings, c) == port && sys::channel_vc(settings, c) == vc;
-            }
+                return sys::channel_port(settings, c) == port && sys::channel_vc(settings, c) == vc;
+            };
+            uint64_t late = std::min(time_ps - kDecisionToPacketPs, start.first + uint64_t(3 * line) + kWindowPs);
+            int fit = fits_at(start.first + uint64_t(line) - kWindowPs) + 2 * fits_at(late);
             fitting += fit > 0;
             double distance = std::abs(double(time_ps - start.first) - 2 * line);
             if (fit > chosen_fit || (fit == chosen_fit && distance < chosen_distance)) {
@@ -571,15 +632,56 @@ void Harness::write_register(uint16_t address, uint32_t value, int bytes) {
     for (int i = bytes - 1; i >= 0; --i)
         data.push_back(uint8_t(value >> (8 * i)));
     bool done = false;
-    i2c_.write(address, data, [&, address, data](const I2cTransfer& transfer) {
-        if (transfer.acknowledged)
-            for (size_t i = 0; i < data.size(); ++i)
-                shadow_.write(uint16_t(address + i), data[i], transfer.finished_ps);
-        done = true;
-    });
+    write_async(address, data, [&done](const I2cTransfer&) { done = true; });
     while (!done && !context_->gotFinish())
         run_for_us(1);
     std::printf("%s: wrote 0x%04X = 0x%X at %.3f us\n", config_.name.c_str(), address, value, now_ * 1e-6);
+}
+
+void Harness::write_async(uint16_t address, std::vector<uint8_t> data, std::function<void(const I2cTransfer&)> done) {
+    auto stopped = [this, address, data](const I2cTransfer& transfer) {
+        if (!transfer.acknowledged || config_.writes_at_transfer_end)
+            return;
+        // The netlist has no strobe, and its commit follows the stop by the slave's fixed delay.
+        if (!top_->probe_commit_present) {
+            for (size_t i = 0; i < data.size(); ++i)
+                shadow_.write(uint16_t(address + i), data[i], transfer.stop_ps + kCommitAfterStopPs);
+            return;
+        }
+        stopped_writes_.push_back({address, data, transfer.stop_ps});
+    };
+    auto finished = [this, address, data, done](const I2cTransfer& transfer) {
+        if (transfer.acknowledged && config_.writes_at_transfer_end)
+            for (size_t i = 0; i < data.size(); ++i)
+                shadow_.write(uint16_t(address + i), data[i], transfer.finished_ps);
+
+        // a write that no strobe applied still reaches the shadow, and fails the I2C check
+        while (!stopped_writes_.empty() && stopped_writes_.front().stop_ps <= transfer.stop_ps) {
+            const StoppedWrite& write = stopped_writes_.front();
+            ++writes_without_commit_;
+            std::printf("%s: no commit strobe after the stop at %.3f us of the write to 0x%04X\n",
+                        config_.name.c_str(), write.stop_ps * 1e-6, write.address);
+            for (size_t i = 0; i < write.data.size(); ++i)
+                shadow_.write(uint16_t(write.address + i), write.data[i], transfer.finished_ps);
+            stopped_writes_.pop_front();
+        }
+        if (done)
+            done(transfer);
+    };
+    i2c_.write(address, std::move(data), finished, stopped);
+}
+
+// The register file applies every write held since the stop.
+void Harness::commit(uint64_t time_ps) {
+    for (const StoppedWrite& write : stopped_writes_) {
+        for (size_t i = 0; i < write.data.size(); ++i)
+            shadow_.write(uint16_t(write.address + i), write.data[i], time_ps);
+        commits_.push_back({write.stop_ps, time_ps});
+        if (commits_.size() == 1)
+            std::printf("%s: first commit strobe %.0f ns after its stop\n", config_.name.c_str(),
+                        (time_ps - write.stop_ps) * 1e-3);
+    }
+    stopped_writes_.clear();
 }
 
 uint32_t Harness::read_register(uint16_t address, int bytes) {
@@ -603,7 +705,7 @@ std::vector<uint8_t> Harness::read_bytes(uint16_t address, int count) {
 }
 
 // Frames that a reset touches may be cut; the window covers the restart that follows.
-void Harness::soft_reset(uint8_t domains, std::function<void()> while_held) {
+void Harness::soft_reset(uint8_t domains, std::function<void()> while_held, bool aimed) {
     double frame_us = 2 * (config_.active_lines + 15) * line_us();
     double restart_us = (domains & (reg::kByte | reg::kSclkA | reg::kSclkB)) ? frame_us + 150 : 2 * line_us();
     if (domains & reg::kDec)
@@ -616,7 +718,9 @@ void Harness::soft_reset(uint8_t domains, std::function<void()> while_held) {
             candidate.checker->reset_window(from, UINT64_MAX);
     if (domains & reg::kMem)
         mem_restart_armed_ = true;
+    holding_ = aimed;
     write_register(reg::kSoftReset, domains);
+    holding_ = false;
 
     // A controller that kept CKE high through the reset must still initialize again.
     if (mem_restart_armed_)
@@ -838,10 +942,13 @@ void Harness::finish_checks(const std::vector<std::string>& allowed, uint64_t fr
     results_.check(name + "_sdram_rules", sdram_.violation_total() == 0,
                    std::to_string(sdram_.activates) + " activates, " + std::to_string(sdram_.refreshes) +
                        " refreshes" + (violations.empty() ? "" : ", " + violations));
-    results_.check(name + "_i2c", i2c_.error_total() == 0,
-                   std::to_string(i2c_.transfers_done) + " transfers");
+    results_.check(name + "_i2c", i2c_.error_total() == 0 && writes_without_commit_ == 0,
+                   std::to_string(i2c_.transfers_done) + " transfers, " + std::to_string(writes_without_commit_) +
+                       " writes without a commit strobe");
     results_.check(name + "_timing_unambiguous", ambiguous_ == 0,
-                   std::to_string(ambiguous_) + " frame starts near a register write or ticks near store ready");
+                   std::to_string(ambiguous_) + " frame starts near a register write, ticks near store ready or "
+                   "ticks with a field store state other than the RTL's (" + std::to_string(store_disagreements_) +
+                   " of these)");
     results_.check(name + "_vc_routing", unrouted_ == 0,
                    std::to_string(routed_) + " frame starts taken to a channel, " + std::to_string(unrouted_) +
                        " after no frame start tick with their number, " + std::to_string(routes_in_doubt_) +

@@ -38,6 +38,9 @@ struct HarnessConfig {
     uint64_t reset_release_ps = 500000;
     // Channels whose OVERRUNS and UNDERRUNS the scenario checks itself
     std::array<bool, 4> line_sram_events{};
+    // Planted fault for negative runs: the register shadow takes a write when
+    // its transfer is done, 2.5 us after the stop, instead of at the commit strobe
+    bool writes_at_transfer_end = false;
 };
 
 class Harness {
@@ -53,11 +56,22 @@ class Harness {
 
     // register access over I2C; blocking forms run the simulation until done
     void write_register(uint16_t address, uint32_t value, int bytes = 1);
+    // One write transfer queued now, without waiting. The register shadow takes
+    // its bytes at the register file's commit strobe after the stop.
+    void write_async(uint16_t address, std::vector<uint8_t> data,
+                     std::function<void(const I2cTransfer&)> done = nullptr);
+    // stop and commit strobe of every write applied at a strobe
+    struct Commit {
+        uint64_t stop_ps;
+        uint64_t commit_ps;
+    };
+    const std::vector<Commit>& commits() const { return commits_; }
     uint32_t read_register(uint16_t address, int bytes = 1);
     std::vector<uint8_t> read_bytes(uint16_t address, int count);
     // Hold domains in reset, do while_held (a write that the domain must receive in
-    // its first cycles out of reset), then release them.
-    void soft_reset(uint8_t domains, std::function<void()> while_held = nullptr);
+    // its first cycles out of reset), then release them. An aimed reset starts
+    // its write at once, without waiting for a time away from frame starts.
+    void soft_reset(uint8_t domains, std::function<void()> while_held = nullptr, bool aimed = false);
 
     // camera plug state from now on
     void set_present(int channel, bool present);
@@ -85,6 +99,17 @@ class Harness {
     RegisterShadow& shadow() { return shadow_; }
     I2cMaster& i2c() { return i2c_; }
     uint64_t ambiguous_events() const { return ambiguous_; }
+
+    // Field store state on every line tick of a channel since the last dec
+    // reset release, as the RTL's frame timer and the channel's first model
+    // saw it. The model runs on each sample as it leaves the ADC, so its ticks
+    // come about 1.2 us ahead of the RTL's.
+    struct TickStore {
+        uint64_t time = 0;
+        bool ready = false;
+    };
+    const std::vector<TickStore>& rtl_ticks(int channel) const { return rtl_ticks_[channel]; }
+    const std::vector<TickStore>& model_ticks(int channel) const { return model_ticks_[channel]; }
 
     // probes for measurements: the top level after every evaluation, and every
     // tick of each channel's first model with the time the model saw it
@@ -165,6 +190,7 @@ class Harness {
     std::array<std::unique_ptr<Csi2Receiver>, 2> receivers_;
     std::array<DphyPins, 2> dphy_last_{};
     std::array<std::array<int, 4>, 2> routes_{{{{-1, -1, -1, -1}}, {{-1, -1, -1, -1}}}};
+    std::array<std::array<uint16_t, 4>, 2> route_numbers_{};
     std::array<std::deque<std::pair<uint64_t, uint16_t>>, 4> frame_starts_;  // tick time, frame number
     uint64_t routed_ = 0;
     uint64_t unrouted_ = 0;
@@ -174,6 +200,16 @@ class Harness {
     I2cMaster i2c_;
     bool sda_seen_ = true;
     RegisterShadow shadow_;
+    struct StoppedWrite {
+        uint16_t address;
+        std::vector<uint8_t> data;
+        uint64_t stop_ps;
+    };
+    std::deque<StoppedWrite> stopped_writes_;
+    std::vector<Commit> commits_;
+    bool commit_level_ = false;
+    uint64_t writes_without_commit_ = 0;
+    void commit(uint64_t time_ps);
 
     // model
     bool dec_reset_ = true;
@@ -194,6 +230,12 @@ class Harness {
     void inject(int port, DphyPins& pins);
     const Candidate& best(int channel) const;
     std::array<std::vector<Candidate>, 4> candidates_;
+
+    // field store state at the ticks, and ticks at which the model and the RTL disagree
+    std::array<std::vector<TickStore>, 4> rtl_ticks_, model_ticks_;
+    uint8_t line_tick_level_ = 0;
+    uint64_t store_disagreements_ = 0;
+    void compare_store(int channel, bool rtl_side);
 
     // resets
     std::vector<std::pair<uint64_t, uint64_t>> reset_windows_;

@@ -2,6 +2,7 @@
 
 #include <algorithm>
 #include <array>
+#include <cmath>
 #include <cstdio>
 #include <functional>
 #include <string>
@@ -79,15 +80,13 @@ uint64_t next_frame_start(Harness& bench, const VcWatch& watch, const HarnessCon
 }
 
 // One write transfer started now, with the harness's register shadow taking
-// the byte at its end as write_register does, but without waiting for a
-// quiet time. Returns the time at which SDA rose for the stop.
+// the byte at the commit strobe as write_register does, but without waiting
+// for a quiet time. Returns the time at which SDA rose for the stop.
 uint64_t write_now(Harness& bench, uint16_t address, uint8_t value) {
     bool done = false;
     uint64_t stop = 0;
-    bench.i2c().write(address, {value}, [&](const I2cTransfer& transfer) {
+    bench.write_async(address, {value}, [&](const I2cTransfer& transfer) {
         stop = transfer.stop_ps;
-        if (transfer.acknowledged)
-            bench.shadow().write(address, value, transfer.finished_ps);
         done = true;
     });
     while (!done)
@@ -96,8 +95,10 @@ uint64_t write_now(Harness& bench, uint16_t address, uint8_t value) {
     return stop;
 }
 
-// Duration of a one-byte write from its start to SDA rising for the stop
-constexpr double kWriteToStopPs = (5 + 4 * 36 + 3) * kQuarterPs + 38 * kQuarterPs / 16;
+// Duration of a one-byte write from its start to SDA rising for the stop. The
+// master waits a sixteenth of a quarter period at each of the 37 SCL rises
+// before the stop, where it sees its own SCL still low.
+constexpr double kWriteToStopPs = (5 + 4 * 36 + 3) * kQuarterPs + 37 * kQuarterPs / 16;
 
 // Releases of rst_dec as the top level shows them
 class DecReleases {
@@ -611,6 +612,305 @@ void vc_failover(HarnessConfig config) {
     check_mid_frame(bench, watch, name, writes);
 }
 
+// One run of the in-phase map writes
+struct InPhaseRun {
+    int rounds = 0;
+    int between = 0;  // rounds with a frame start packet between the stop and the end of the transfer
+    uint64_t frame_errors = 0;  // of channels 0 and 1
+    std::string listed;
+};
+
+// Cameras in phase give channels 0 and 1 equal frame numbers and ticks. Each
+// round swaps their VCs on port A with the stop 0.8 to 2.0 us ahead of the
+// next frame start packet of port A, so that the packet leaves between the
+// stop and the end of the transfer, and the scheduler takes the written map
+// or the one before depending on the lead.
+InPhaseRun write_in_phase(HarnessConfig config, std::function<void(Harness&, const InPhaseRun&)> judge = nullptr) {
+    Harness bench(config);
+    VcWatch watch(bench);
+    const std::string& name = config.name;
+    double frame_ps = frame_lines(config) * bench.line_us() * 1e6;
+    char note[200];
+
+    struct Start {
+        uint64_t time_ps;
+        int vc;
+        int channel;
+        uint16_t number;
+    };
+    std::vector<Start> starts;
+    auto packet_hook = bench.on_packet;
+    bench.on_packet = [&](int port, const Packet& packet, uint64_t time_ps) {
+        if (packet_hook)
+            packet_hook(port, packet, time_ps);
+        if (port == 0 && packet.data_type == kFrameStart)
+            starts.push_back({time_ps, packet.virtual_channel & 3, bench.channel_on(0, packet.virtual_channel),
+                              packet.word_count});
+    };
+
+    bench.run_for_us(300);
+    start_streaming(bench, reg::kVcMapReset, reg::kVcMapReset, 0x00);
+    bench.run_lines(1.5 * frame_lines(config));
+
+    // one round a frame period, from the first frame start after streaming
+    InPhaseRun run;
+    const double leads_us[] = {0.8, 1.2, 1.6, 2.0};
+    uint8_t map = reg::kVcMapReset;
+    uint64_t first = next_frame_start(bench, watch, config, 0, -1);
+    for (double lead : leads_us) {
+        ++run.rounds;
+        uint64_t expected = first + uint64_t(run.rounds * frame_ps);
+        map = map == reg::kVcMapReset ? kSwapZeroOne : reg::kVcMapReset;
+        bench.run_until(expected - uint64_t(lead * 1e6) - uint64_t(kWriteToStopPs));
+        uint64_t stop = 0, end = 0;
+        bench.write_async(reg::kVcMap, {map}, [&](const I2cTransfer& transfer) {
+            stop = transfer.stop_ps;
+            end = transfer.finished_ps;
+        });
+        while (!end)
+            bench.run_for_us(1);
+        bench.run_lines(1);
+
+        // the first frame start packet of port A after the stop
+        std::snprintf(note, sizeof note, " map 0x%02X stop %.3f us, no frame start before the end;", map, stop * 1e-6);
+        for (const Start& start : starts) {
+            if (start.time_ps <= stop || start.time_ps >= end)
+                continue;
+            int written = start.vc == (map & 3) ? 0 : start.vc == ((map >> 2) & 3) ? 1 : -1;
+            std::snprintf(note, sizeof note, " map 0x%02X stop %.3f us, frame %u on VC%d %.3f us later taken as "
+                          "channel %d (%d by the written map);", map, stop * 1e-6, start.number, start.vc,
+                          (start.time_ps - stop) * 1e-6, start.channel, written);
+            ++run.between;
+            break;
+        }
+        run.listed += note;
+        std::printf("%s: round %d,%s\n", name.c_str(), run.rounds, note);
+    }
+    bench.run_lines(frame_lines(config));
+    uint64_t stop = bench.now();
+    bench.finish_checks();
+    watch.check(name, stop);
+    run.frame_errors = bench.checker(0).error_total() + bench.checker(1).error_total();
+    if (!run.listed.empty())
+        run.listed.pop_back();
+    if (judge)
+        judge(bench, run);
+    return run;
+}
+
+void vc_in_phase(HarnessConfig config) {
+    // the same rounds with the planted write timing, on a bench of their own
+    HarnessConfig planted = config;
+    planted.name = config.name + "_planted";
+    planted.result_path.clear();
+    planted.writes_at_transfer_end = true;
+    std::printf("%s: planted run, writes taken at the end of their transfers\n", config.name.c_str());
+    InPhaseRun old_timing = write_in_phase(planted);
+
+    std::printf("%s: run with writes taken at the commit strobe\n", config.name.c_str());
+    write_in_phase(config, [&](Harness& bench, const InPhaseRun& run) {
+        ResultFile& results = bench.results();
+        results.check(config.name + "_write_before_packet", run.between == run.rounds && run.frame_errors == 0,
+                      std::to_string(run.between) + " of " + std::to_string(run.rounds) +
+                          " rounds with a frame start packet of port A between the stop and the end of the transfer, " +
+                          std::to_string(run.frame_errors) + " frame comparison errors of vc0 and vc1:" + run.listed);
+        results.check(config.name + "_write_before_packet_negative",
+                      old_timing.between == old_timing.rounds && old_timing.frame_errors > 0,
+                      "the same rounds with the writes taken at the end of their transfers: " +
+                          std::to_string(old_timing.frame_errors) + " frame comparison errors of vc0 and vc1:" +
+                          old_timing.listed);
+    });
+}
+
+// Line ticks, SDRAM clock enable and store_ready at the top level, and the
+// ticks of each channel's model
+class StoreWatch {
+  public:
+    explicit StoreWatch(Harness& bench) : bench_(bench) {
+        auto step_hook = bench.on_step;
+        bench.on_step = [this, step_hook] {
+            sample();
+            if (step_hook)
+                step_hook();
+        };
+        auto tick_hook = bench.on_model_tick;
+        bench.on_model_tick = [this, tick_hook](int c, uint64_t tick, const sys::TickOutput& out) {
+            model_ticks[c].push_back(bench_.now());
+            if (tick_hook)
+                tick_hook(c, tick, out);
+        };
+    }
+
+    std::array<std::vector<uint64_t>, 4> ticks, model_ticks, ready_falls;
+    std::vector<uint64_t> cke_falls;
+
+    // first time in a list at or after a time, 0 if none
+    static uint64_t after(const std::vector<uint64_t>& times, uint64_t from) {
+        for (uint64_t time : times)
+            if (time >= from)
+                return time;
+        return 0;
+    }
+
+  private:
+    void sample() {
+        Vtb_top& top = bench_.top();
+        for (int c = 0; c < 4; ++c) {
+            bool tick = (top.probe_line_tick >> c) & 1;
+            bool ready = (top.probe_store_ready >> c) & 1;
+            if (tick && !tick_[c])
+                ticks[c].push_back(bench_.now());
+            if (!ready && ready_[c])
+                ready_falls[c].push_back(bench_.now());
+            tick_[c] = tick;
+            ready_[c] = ready;
+        }
+        bool cke = top.sdram_cke;
+        if (!cke && cke_)
+            cke_falls.push_back(bench_.now());
+        cke_ = cke;
+    }
+
+    Harness& bench_;
+    std::array<bool, 4> tick_{}, ready_{};
+    bool cke_ = false;
+};
+
+// A line tick placed between the first edge with sdram_cke low and the fall
+// of store_ready, found from a first mem reset that measures the delays
+struct TickWindow {
+    int channel = -1;
+    uint64_t tick = 0, cke = 0, ready_fall = 0;
+    int position = 0;
+    bool rtl_ready = false, model_ready = false;
+    bool inside() const { return channel >= 0 && cke <= tick && tick < ready_fall; }
+};
+
+std::string window_note(const TickWindow& window) {
+    char text[240];
+    std::snprintf(text, sizeof text, "channel %d tick at frame position %d, %.1f ns after the CKE fall and %.1f ns "
+                  "before store_ready falls, field store ready %d at the RTL's timer and %d at the model",
+                  window.channel, window.position, (double(window.tick) - double(window.cke)) * 1e-3,
+                  (double(window.ready_fall) - double(window.tick)) * 1e-3, window.rtl_ready, window.model_ready);
+    return text;
+}
+
+void mem_reset_tick(HarnessConfig config) {
+    // Put the channels' ticks a quarter line apart and on different dec cycles
+    // of the ref period. A tick of another channel within 1.2 us after the
+    // fall would meet the model's lead over the RTL and fail the run.
+    for (int c = 0; c < 4; ++c)
+        config.cameras[c].start_position = c * (5.25 * kLinePeriods + 1.0);
+    Harness bench(config);
+    StoreWatch store(bench);
+    ResultFile& results = bench.results();
+    const std::string& name = config.name;
+    double dec_ps = 1e12 / 81e6 * (1 - config.ref_ppm * 1e-6);
+    double ref_ps = 3 * dec_ps;
+
+    // An eighth of a line more keeps every tick 2 us clear of the first restart.
+    bench.run_for_us(300);
+    bring_up(bench, {0, 1, 2, 3}, 1);
+    bench.run_lines(2.5 * frame_lines(config) + 0.125);
+
+    // measure on a first reset: stop to commit, commit to CKE, CKE to each store_ready
+    size_t before = bench.commits().size();
+    bench.soft_reset(reg::kMem);
+    Harness::Commit calibration = bench.commits()[before];
+    uint64_t cke = StoreWatch::after(store.cke_falls, calibration.commit_ps);
+    std::array<double, 4> ready_after{};
+    for (int c = 0; c < 4; ++c)
+        ready_after[c] = double(StoreWatch::after(store.ready_falls[c], cke)) - double(cke);
+    double commit_to_cke = double(cke) - double(calibration.commit_ps);
+    double stop_to_commit = double(calibration.commit_ps) - double(calibration.stop_ps);
+    std::printf("%s: stop to commit %.1f ns, commit to CKE low %.1f ns, CKE low to store_ready low %.1f %.1f %.1f "
+                "%.1f ns\n", name.c_str(), stop_to_commit * 1e-3, commit_to_cke * 1e-3, ready_after[0] * 1e-3,
+                ready_after[1] * 1e-3, ready_after[2] * 1e-3, ready_after[3] * 1e-3);
+
+    // Aim at a tick that issues a line, 30 to 60 line periods ahead, away from
+    // every frame start, whose dec cycle falls inside the window of a commit on
+    // the ref grid. The window moves by a dec cycle with the clock phases, so
+    // up to three attempts are made.
+    TickWindow hit;
+    double correction = 0;
+    for (int attempt = 0; attempt < 3 && !hit.inside(); ++attempt) {
+        bench.run_lines(3 * frame_lines(config));
+        double line_ps = 3600 * dec_ps;
+        int slot = bench.model(0).timer().frame_slot();
+        TickWindow aim;
+        double commit_at = 0, best = 1e18;
+        for (int ahead = 30; ahead < 60; ++ahead)
+            for (int c = 0; c < 4; ++c) {
+                const auto& ticks = bench.rtl_ticks(c);
+                double tick = double(ticks.back().time) + ahead * line_ps;
+                auto position = [&](int channel, double at) {
+                    const auto& own = bench.rtl_ticks(channel);
+                    long steps = std::lround((at - double(own.back().time)) / line_ps);
+                    long index = long(own.size()) - 1 + steps;
+                    long known = long(bench.model_ticks(channel).size()) - 1;
+                    return int(((bench.model(channel).timer().frame_position() + index - known) % slot + slot) % slot);
+                };
+                // a copy line, which the model predicts whole
+                int own = position(c, tick);
+                if (own < 2 || own > 13 || own % 2 == 0)
+                    continue;
+                bool clear = true;
+                for (int other = 0; other < 4; ++other)
+                    for (int step = -1; step <= 1; ++step)
+                        clear &= position(other, tick + step * 10e6) != 0;
+                double grid = double(calibration.commit_ps) +
+                              std::floor((tick - commit_to_cke - double(calibration.commit_ps)) / ref_ps) * ref_ps;
+                // the tick about one dec cycle after the CKE fall
+                double into = tick - grid - commit_to_cke;
+                if (!clear || into >= ready_after[c] || std::fabs(into - dec_ps) >= best)
+                    continue;
+                best = std::fabs(into - dec_ps);
+                aim.channel = c;
+                aim.tick = uint64_t(tick);
+                aim.position = own;
+                commit_at = grid;
+            }
+        if (aim.channel < 0)
+            break;
+        uint64_t stop_aim = uint64_t(commit_at - stop_to_commit);
+        std::printf("%s: attempt %d aims at channel %d's tick at %.4f us, frame position %d, stop at %.4f us\n",
+                    name.c_str(), attempt + 1, aim.channel, aim.tick * 1e-6, aim.position, stop_aim * 1e-6);
+        bench.run_until(stop_aim - uint64_t(kWriteToStopPs + correction));
+        before = bench.commits().size();
+        bench.soft_reset(reg::kMem, nullptr, true);
+        Harness::Commit aimed = bench.commits()[before];
+        correction += double(aimed.stop_ps) - double(stop_aim);
+
+        // the RTL's tick nearest the aim, and the model's tick of the same index
+        aim.cke = StoreWatch::after(store.cke_falls, aimed.commit_ps);
+        aim.ready_fall = StoreWatch::after(store.ready_falls[aim.channel], aim.cke);
+        const auto& rtl = bench.rtl_ticks(aim.channel);
+        const auto& model = bench.model_ticks(aim.channel);
+        uint64_t aimed_tick = aim.tick;
+        for (size_t k = 0; k < rtl.size(); ++k)
+            if (std::fabs(double(rtl[k].time) - double(aim.tick)) < line_ps / 2) {
+                aim.tick = rtl[k].time;
+                aim.rtl_ready = rtl[k].ready;
+                aim.model_ready = k < model.size() && model[k].ready;
+            }
+        std::printf("%s: stop %.1f ns and tick %.1f ns off the aim, commit %.1f ns after the stop, %s\n", name.c_str(),
+                    (double(aimed.stop_ps) - double(stop_aim)) * 1e-3, (double(aim.tick) - double(aimed_tick)) * 1e-3,
+                    (double(aimed.commit_ps) - double(aimed.stop_ps)) * 1e-3, window_note(aim).c_str());
+        hit = aim;
+    }
+    bench.run_lines(3 * frame_lines(config));
+    bench.finish_checks();
+
+    // The tick lies in the window, and the RTL's timer and the model both saw the store ready on it.
+    auto judge = [](const TickWindow& window) { return window.inside() && window.rtl_ready && window.model_ready; };
+    results.check(name + "_tick_in_window", judge(hit), window_note(hit));
+    TickWindow planted = hit;
+    planted.model_ready = planted.tick < planted.cke;
+    results.check(name + "_tick_in_window_negative", !judge(planted),
+                  "the same tick against a model that loses the field store at the CKE fall in the RTL's time is "
+                  "rejected");
+}
+
 // Live TIMESTAMP reads with the ports off: one coherent value within the age
 // bound, also when the carry into bits 23:16 falls inside the transfer
 void timestamp(HarnessConfig config) {
@@ -680,6 +980,8 @@ const ScenarioTable kModeScenarios = {
     {"vc_timing", vc_timing},
     {"settings_mid_frame", settings_mid_frame},
     {"vc_failover", vc_failover},
+    {"vc_in_phase", vc_in_phase},
+    {"mem_reset_tick", mem_reset_tick},
     {"timestamp", timestamp},
 };
 

@@ -59,18 +59,19 @@ uint32_t big_endian(const std::vector<uint8_t>& bytes, size_t at) {
 }
 
 // One write transfer, run to its end. With model set, the harness's register
-// shadow takes the bytes at the end of the transfer, as write_register does.
+// shadow takes the bytes at the commit strobe, as write_register does.
 // Returns the time at which SDA rose for the stop.
 uint64_t write_bytes(Harness& bench, uint16_t address, const std::vector<uint8_t>& data, bool model = false) {
     bool done = false;
     uint64_t finished = 0;
-    bench.i2c().write(address, data, [&](const I2cTransfer& transfer) {
+    auto end = [&](const I2cTransfer& transfer) {
         finished = transfer.finished_ps;
-        if (model && transfer.acknowledged)
-            for (size_t i = 0; i < data.size(); ++i)
-                bench.shadow().write(uint16_t(address + i), data[i], transfer.finished_ps);
         done = true;
-    });
+    };
+    if (model)
+        bench.write_async(address, data, end);
+    else
+        bench.i2c().write(address, data, end);
     while (!done)
         bench.run_for_us(1);
     uint64_t stop = finished - uint64_t(4 * kQuarterPs);

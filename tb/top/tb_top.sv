@@ -39,7 +39,11 @@ module tb_top #(
     output logic        i2c_sda_seen,
     output logic        irq_n_seen,
 
-    output logic        probe_rst_dec
+    output logic        probe_rst_dec,
+    output logic        probe_commit_present,
+    output logic        probe_reg_commit,
+    output logic [3:0]  probe_store_ready,
+    output logic [3:0]  probe_line_tick
 );
 
     // SDRAM data bus, driven by the memory model or the bridge
@@ -76,5 +80,22 @@ module tb_top #(
 
     // The model's decoder starts on the first sample after this reset ends.
     assign probe_rst_dec = dut.rst_dec;
+
+    // Settings written over I2C take effect in the ref cycle after the commit
+    // strobe, and each frame timer sees the field store state on its ticks. The
+    // mapped netlist keeps none of these nets, so the harness times writes from
+    // the stop there and the field store probes read low.
+`ifdef TB_NETLIST
+    assign probe_commit_present = 1'b0;
+    assign probe_reg_commit = 1'b0;
+    assign probe_store_ready = '0;
+    assign probe_line_tick = '0;
+`else
+    assign probe_commit_present = 1'b1;
+    assign probe_reg_commit = dut.control.reg_commit;
+    assign probe_store_ready = dut.store_ready;
+    assign probe_line_tick = {dut.g_channel[3].channel.line_tick, dut.g_channel[2].channel.line_tick,
+                              dut.g_channel[1].channel.line_tick, dut.g_channel[0].channel.line_tick};
+`endif
 
 endmodule
