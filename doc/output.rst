@@ -363,6 +363,21 @@ fall, and if it is still waiting for its pair, it goes out black. Neither
 raises ``line_late``, because the field store and not the de-interlacer lost
 the line. A check must skip that one line.
 
+A mem reset lowers ``sdram_cke`` before ``store_ready`` falls. The command
+pins take the reset from its cause through their own synchronizers, while
+``store_ready`` falls only when the crossings of the field store drop their
+ready through the handshakes and the dec register copies it. In the top-level
+runs the fall comes 27 to 44 ns (two to four dec cycles) after the first edge
+with CKE low. A tick inside that window still sees the field store ready, so
+its line is issued as it would be without the reset. A copy line (2k + 1) or a
+pattern line goes out whole, because it comes from the local line buffer or
+the pattern generator and needs no field store word. A blend line (2k) ends
+in black words from the cycle of the fall, as the blend line of the paragraph
+above. A frame start on such a tick starts as usable or flagged by the rules
+of *Frame slot*. The next tick sees the field store not ready and breaks the
+frame. Such a line therefore carries nothing that a line issued before the
+fall cannot, and a check treats it as one.
+
 Relock cut
 ~~~~~~~~~~
 

@@ -160,10 +160,25 @@ frame checker       one per virtual channel, compares with the model
 =================== ==============================================================
 
 The model is fed in step with the device. Every ADC code that the harness
-puts on a pin also goes to that channel's model. Register writes are applied
-to the model when their I2C transfer ends. The field store counts as ready in
-the model once the SDRAM model has seen the power-up sequence complete, and
-after a mem reset once it has seen the sequence again.
+puts on a pin also goes to that channel's model. A register write reaches the
+harness's register shadow, and so the model, at the register file's commit
+strobe (``reg_commit``, 240 ns after SDA rises for the stop), which the
+wrapper brings out as ``probe_reg_commit``. A write that no strobe follows
+before the end of its transfer fails the ``i2c`` check. The mapped netlist
+keeps no such net, so the netlist smoke test takes each write 280 ns after its
+stop. The field store counts as ready in the model once the SDRAM model has
+seen the power-up sequence complete, and after a mem reset once it has seen
+the sequence again. From a mem reset to that point the SDRAM model drops the
+bursts in flight and the open rows, whose contents are lost anyway.
+
+The model sees each sample as it leaves the ADC, so its ticks come about
+1.2 us ahead of the RTL's. The wrapper also brings out each channel's
+``line_tick`` and ``store_ready``, and the harness compares the field store
+state of the model's tick k since the release of ``rst_dec`` with that of the
+RTL's tick k. Where the RTL's timer saw the store ready on tick k - 1 and the
+two differ on tick k, the scenario fails ``timing_unambiguous``. That is the
+case of a tick that comes less than 1.2 us after the first edge with CKE low
+but after ``store_ready`` has fallen. Rises are left to the 2 us rule below.
 
 The decoder's sample 0 is the first code after ``rst_dec`` is released, which
 is the code that the capture register already holds in the first cycle out of
@@ -271,13 +286,17 @@ Frame comparison
 The harness gives a port's VC to a channel at each frame start on it, and
 every packet on that port and VC goes to that channel's frame checker until
 the frame end or a link down. The channel is one that had a frame start tick
-with the same frame number within the last six line periods. Of those, the
-one that the port settings at both ends of its entry window put on this port
-and VC is taken first, then one that they put there at either end, then any,
-and among equals the one whose tick lies nearest two line periods back. The
-last case is needed because a write reaches the harness's register shadow
-only when its transfer is done, a few us after the stop that applies it. The
-frame checker judges every frame's port and VC against the model, so a frame
+with the same frame number within the last six line periods and whose frame
+of that number is not already open on another VC of the port. Each is scored
+by the port settings that put it on this port and VC: one point for those at
+the start of its entry window and two for those 0.6 us before the packet
+arrived, the last the scheduler can have taken for a packet that leaves on an
+idle port (0.30 us for the setting to cross, at least 0.30 us from the
+decision to the end of the frame start packet at the reset D-PHY counts). The
+highest score is taken, and among equals the channel whose tick lies nearest
+two line periods back. Cameras in phase give channels equal frame numbers and
+ticks, so only the settings tell them apart. The frame checker judges every
+frame's port and VC against the model, so a frame
 taken to a channel on the wrong VC fails there. A frame start that follows no
 tick with its number fails ``vc_routing``, and its frame goes to no checker. The frame
 checker collects each frame from its frame start to its frame end. The model
@@ -430,10 +449,12 @@ Check                      Pass condition
                            damages on purpose (``lane_error`` only)
 ``sdram_rules``            no SDRAM rule broken
 ``i2c``                    every transfer acknowledged, no SDA change while
-                           SCL is high
-``timing_unambiguous``     no frame start within 5 us of a register write and
-                           no tick within 2 us of the field store becoming
-                           ready
+                           SCL is high, every write applied at a commit strobe
+``timing_unambiguous``     no frame start within 5 us of a register write, no
+                           tick within 2 us of the field store becoming ready,
+                           and no tick after a fall of ``store_ready`` whose
+                           field store state differs between the model and
+                           the RTL's timer
 ========================== ===================================================
 
 The register scenarios also watch the pads of both ports after every
@@ -583,6 +604,15 @@ Scenario                    Case                                                
                             frame start, as 3 with the stop 2 us ahead of where its
                             next frame start packet will be, and as 0 just after that
                             packet
+``vc_in_phase``             cameras in phase, identity maps. ``VC_MAP`` 0xE1 and 0xE4    R18
+                            in turn, each stop 0.8, 1.2, 1.6 and 2.0 us ahead of the
+                            next frame start packet of port A, which then leaves
+                            between the stop and the end of the transfer
+``mem_reset_tick``          cameras 5.25 line periods and one pixel apart. A first mem   R7
+                            reset measures the stop, commit, CKE and ``store_ready``
+                            delays, then a mem reset is placed so that a tick of a
+                            copy line comes after the first edge with CKE low and
+                            before ``store_ready`` falls (up to three attempts)
 ``vc_failover``             maps 0x44 and 0x4E, then ``PORT_DOWN`` 0x01,                 R18
                             ``VC_MAP_FAILOVER`` 0xB1, ``PORT_DOWN`` 0x00 and
                             ``PORT_DOWN`` 0x02, each 4 line periods after a frame start
@@ -634,6 +664,14 @@ Check                           Passes when                                     
                                 between the tick and the frame start packet to that
                                 frame or the next, a later one to the next, and every
                                 frame ends on its VC
+``vc_in_phase_write_before_``    in every round a frame start packet of port A leaves   the same rounds on a bench of their
+``packet``                      between the stop and the end of the transfer, and      own whose shadow takes each write at
+                                the frames of channels 0 and 1 match the model         the end of its transfer, which must
+                                                                                       fail frame comparisons
+``mem_reset_tick_tick_in_``     a tick of a copy line lies between the first edge      the same tick against a model that
+``window``                      with CKE low and the fall of its channel's             loses the field store at the CKE
+                                ``store_ready``, and the RTL's timer and the model     fall in the RTL's time
+                                both saw the field store ready on it
 ``_written_mid_frame``          a frame is open at each write, and each of those       one frame end removed
                                 frames ends whole
 ``timestamp_timestamp_live``    the value fits its window                              the value of a counter started 1 ms

@@ -324,11 +324,18 @@ keeps them visible in every run without failing CI or the release.
     cameras start in phase every clash is of this kind. The receivers'
     `frame_start_on_open_vc` counter still rejects two open frames on one VC
     in every scenario.
-38. The harness learns a register write when its I2C transfer is done,
-    about 2.5 us after the stop that applies it. A frame start packet that
-    leaves in between is taken to a channel by its frame number and tick
-    alone. With cameras in phase and equal frame numbers it can go to the
-    wrong channel, whose frame comparison then fails.
+38. The harness takes a register write at the register file's commit strobe,
+    240 ns after the stop, and routes a frame start packet by the settings
+    that the scheduler can last have taken, 0.6 us before the packet arrived.
+    Before, it learned a write when the transfer ended, 2.5 us after the
+    stop, and with cameras in phase and equal frame numbers a frame start
+    packet in between went to the wrong channel (`tb_vc_in_phase` keeps that
+    timing as its negative run, 96 frame comparison errors). A write that
+    commits after the scheduler decided a frame start entry but before its
+    packet leaves, where the packet waits behind another channel's entry, can
+    still send that frame to the wrong checker when the cameras are in phase,
+    and its comparison then fails. The netlist smoke test has no strobe and
+    takes writes 280 ns after the stop.
 39. `FRAMES_DROPPED` is judged against the model only in scenarios without
     a soft reset. After a reset only the upper bounds of `VC_DROPS` and of
     the `IRQ_VC_STATUS` bits are judged, because the model cannot tell how
@@ -351,6 +358,13 @@ keeps them visible in every run without failing CI or the release.
     models when the reset was asked for, about 97 us before the I2C write
     that applies it reached the RTL, so the models predicted lines that the
     RTL still sent. Since 933e16d the harness does so at the first edge with
-    `sdram_cke` low, and the scenario passes 24 of 24 checks. The RTL's
-    `store_ready` falls a few dec cycles after that edge, and no check
-    covers a line tick inside those cycles.
+    `sdram_cke` low. `store_ready` falls 27 to 44 ns later, and a tick in
+    between sees the field store ready in the RTL and in the model, which
+    *Output path*, *Live frames* states and `tb_mem_reset_tick` shows on a
+    copy line. The model, however, sees each sample as it leaves the ADC and
+    runs about 1.2 us ahead of the RTL's ticks. A tick of the RTL after the
+    fall of `store_ready` but less than 1.2 us after the CKE fall is seen not
+    ready by the RTL's timer and ready by the model, which then predicts a
+    line that the RTL sends black. The harness compares the field store state
+    at every tick and fails `timing_unambiguous` there, but the model is not
+    yet given the RTL's timing.
