@@ -808,14 +808,14 @@ void mem_reset_tick(HarnessConfig config) {
     double dec_ps = 1e12 / 81e6 * (1 - config.ref_ppm * 1e-6);
     double ref_ps = 3 * dec_ps;
 
-    // An eighth of a line more keeps every tick 2 us clear of the first restart.
     bench.run_for_us(300);
     bring_up(bench, {0, 1, 2, 3}, 1);
-    bench.run_lines(2.5 * frame_lines(config) + 0.125);
+    bench.run_lines(2.5 * frame_lines(config));
 
-    // measure on a first reset: stop to commit, commit to CKE, CKE to each store_ready
+    // Measure on a first reset: stop to commit, commit to CKE, CKE to each
+    // store_ready. Holding it 5.5 us keeps every tick 2 us clear of its restart.
     size_t before = bench.commits().size();
-    bench.soft_reset(reg::kMem);
+    bench.soft_reset(reg::kMem, [&] { bench.run_for_us(5.5); });
     Harness::Commit calibration = bench.commits()[before];
     uint64_t cke = StoreWatch::after(store.cke_falls, calibration.commit_ps);
     std::array<double, 4> ready_after{};
