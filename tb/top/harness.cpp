@@ -121,7 +121,7 @@ Harness::Harness(HarnessConfig config)
             model_ticks_[c].push_back({now_, first.model->store_ready});
             compare_store(c, false);
             // store_ready reaches dec a few cycles after the SDRAM's initialization ends
-            if (store_ready_since_ && now_ < store_ready_since_ + 2000000) {
+            if (!out.flywheel && store_ready_since_ && now_ < store_ready_since_ + 2000000) {
                 ++ambiguous_;
                 std::printf("%s: channel %d tick within 2 us of the field store becoming ready\n",
                             config_.name.c_str(), c);

@@ -1,6 +1,7 @@
 // Output path unit test
 
 #include <algorithm>
+#include <cmath>
 #include <climits>
 #include <cstdio>
 #include <cstdlib>
@@ -301,6 +302,9 @@ class Bench {
     std::vector<long> noise_bursts;  // camera lines that begin three broad lines of noise
     std::vector<long> missing_vs_fields;  // camera fields whose broad lines come as blank lines
     bool camera_stopped = false;     // no line ticks and no pixels while set
+    bool line_lock_off = false;      // ticks with syncs but line_locked low, as beyond the lock range
+    double phase_shift = 0;          // cycles by which the next camera tick comes late, once
+    uint64_t read_latency = 200;     // dec cycles from a read grant to its first word
 
     // channel settings seen by both the RTL and the model
     ChannelSettings settings;
@@ -447,6 +451,9 @@ class Bench {
     void byte_edge();
     void camera_tick_inputs(uint8_t& kind, bool& locked);
     void model_tick(uint8_t kind, bool locked);
+    void model_flywheel();
+    void model_step(const TickOutput& out, bool store_ready_now);
+    void flush_pending();
     void store_side();
     void write_side_observe();
     void byte_consumer();
@@ -457,6 +464,7 @@ class Bench {
     std::unique_ptr<Vunit_output_top> top_;
     std::unique_ptr<FrameTimer> model_;
     std::unique_ptr<Deinterlacer> deinterlacer_;
+    bool model_store_ready_ = false;
 
     double dec_time_ = kDecPs / 2, byte_time_ = kBytePs / 3;
     uint64_t dec_cycles_ = 0, byte_cycles_ = 0;
@@ -559,10 +567,19 @@ void Bench::camera_tick_inputs(uint8_t& kind, bool& locked) {
         bool missing = std::find(missing_vs_fields.begin(), missing_vs_fields.end(), marked_field) !=
                        missing_vs_fields.end();
         kind = position >= kActive + 10 && !missing ? (top ? 1 : 2) : 0;
-        locked = true;
+        locked = !line_lock_off;
     }
     field_of_line_ = field;
     row_of_line_ = position >= 10 && position < 10 + kActive ? position - 10 : -1;
+}
+
+// Flywheel steps of the model that no camera tick from this cycle on can replace
+void Bench::model_flywheel() {
+    ChannelSettings now = settings;
+    now.embedded_enable = embedded_enable;
+    for (const TickOutput& out : model_->flywheel(dec_cycles_, now))
+        model_step(out, false);
+    flush_pending();
 }
 
 void Bench::model_tick(uint8_t kind, bool locked) {
@@ -572,6 +589,8 @@ void Bench::model_tick(uint8_t kind, bool locked) {
     input.store_ready = ready_since_tick_;
     input.settings = settings;
     input.settings.embedded_enable = embedded_enable;
+    input.sample = dec_cycles_;
+    model_flywheel();
 
     // a line being built when the store drops may end in black words
     if (!input.store_ready)
@@ -599,22 +618,32 @@ void Bench::model_tick(uint8_t kind, bool locked) {
     rule_m.push_back(rule_m_);
 
     TickOutput out = model_->tick(input);
+    fields_from_vs += vs_end && model_->field_position() == 0;
+    model_step(out, input.store_ready);
+}
+
+// Snapshots and records of one step of the model, a camera tick or the flywheel
+void Bench::model_step(const TickOutput& out, bool store_ready_now) {
+    // a flywheel step came this many cycles ago
+    uint64_t behind = dec_cycles_ - out.sample;
+    bool store_bit = out.flywheel ? model_store_ready_ : store_ready_now;
+    if (!out.flywheel)
+        model_store_ready_ = store_ready_now;
 
     // reference snapshot of a frame start, by the interface chapter
-    fields_from_vs += vs_end && model_->field_position() == 0;
     for (const Command& command : out.commands) {
         if (!command.tag.frame_start)
             continue;
         Snapshot snapshot;
         snapshot.tick = tick_count_;
-        snapshot.cycle = dec_cycles_;
+        snapshot.cycle = dec_cycles_ - behind;
         snapshot.number = command.tag.frame_number;
         snapshot.wanted = settings.valid && settings.enable && embedded_enable;
         int state = out.state;
         Payload& bytes = snapshot.bytes;
         bytes[0] = 0x02;
         bytes[1] = uint8_t(status_signal | status_line_lock << 1 | status_carrier << 2 | !model_->top() << 3 |
-                           state << 4 | input.store_ready << 6);
+                           state << 4 | store_bit << 6);
         uint16_t snapshot_gain = gain_from_timestamp ? gain_of(timestamp + 3) : gain;
         bytes[2] = uint8_t(snapshot_gain);
         bytes[3] = uint8_t(snapshot_gain >> 8);
@@ -628,10 +657,13 @@ void Bench::model_tick(uint8_t kind, bool locked) {
 
         // The timer takes the snapshot two cycles after the cycle that sees
         // the tick, and the timestamp driven then is three steps on.
-        uint32_t at_snapshot = timestamp + 3;
+        uint32_t at_snapshot = timestamp + 3 - uint32_t(behind);
         for (int b = 0; b < 4; ++b)
             bytes[16 + b] = uint8_t(at_snapshot >> (8 * b));
-        snapshot.stamps = {stamp_line, stamp_cycle + 3 >= kLinePeriod ? (stamp_line + 1) % 1500 : stamp_line};
+        long stamp_at = long(stamp_line) * kLinePeriod + stamp_cycle - long(behind);
+        stamp_at = (stamp_at % (1500L * kLinePeriod) + 1500L * kLinePeriod) % (1500L * kLinePeriod);
+        int line_at = int(stamp_at / kLinePeriod), cycle_at = int(stamp_at % kLinePeriod);
+        snapshot.stamps = {line_at, cycle_at + 3 >= kLinePeriod ? (line_at + 1) % 1500 : line_at};
         snapshot.pattern = settings.pattern_enable;
         snapshot.first_after_reset = ticks_since_reset_ == 0;
         // The channel model adds the timestamp to the timer's snapshot, so
@@ -644,11 +676,13 @@ void Bench::model_tick(uint8_t kind, bool locked) {
             snapshot.model_bytes[b] = model_bytes[b];
         snapshots.push_back(snapshot);
     }
-    model_write_ = out.write;
-    model_buffer_ = out.write_buffer;
-    model_line_ = out.write_line;
-    if (out.write)
-        write_expect_.push_back({out.write_buffer, out.write_line, field_of_line_, row_of_line_, present});
+    if (!out.flywheel) {
+        model_write_ = out.write;
+        model_buffer_ = out.write_buffer;
+        model_line_ = out.write_line;
+        if (out.write)
+            write_expect_.push_back({out.write_buffer, out.write_line, field_of_line_, row_of_line_, present});
+    }
     relocks_model += out.relock;
     flagged_model += out.flagged;
     for (const Command& command : out.commands) {
@@ -657,7 +691,7 @@ void Bench::model_tick(uint8_t kind, bool locked) {
         std::vector<uint8_t> bytes = deinterlacer_->build(command);
         for (size_t i = 0; i + 3 < bytes.size(); i += 4)
             record.words.push_back(pack_word(&bytes[i]));
-        record.cycle = dec_cycles_;
+        record.cycle = dec_cycles_ - behind;
         record.tick = tick_count_;
         record.first_after_reset = ticks_since_reset_ == 0;
         if (command.op == Op::bare_end && command.tag.reason == kCut)
@@ -666,7 +700,13 @@ void Bench::model_tick(uint8_t kind, bool locked) {
             live_start_ticks.push_back(long(tick_count_));
         pending_.push_back(record);
     }
-    while (!pending_.empty() && pending_.front().tick + 3 <= tick_count_) {
+    flush_pending();
+}
+
+// Records leave three ticks later, or three line periods later while the camera is stopped
+void Bench::flush_pending() {
+    while (!pending_.empty() && (pending_.front().tick + 3 <= tick_count_ ||
+                                 pending_.front().cycle + 3 * kLinePeriod <= dec_cycles_)) {
         expected.push_back(pending_.front());
         pending_.pop_front();
     }
@@ -745,7 +785,8 @@ void Bench::dec_edge() {
         tick = true;
         line_phase_ = 0;
     } else {
-        line_phase_ += 1.0;
+        line_phase_ += 1.0 - phase_shift;
+        phase_shift = 0;
         double length = line_length_ * (1.0 + ppm * 1e-6);
         if (late_sample_position >= 0 && int(camera_line % kField) == late_sample_position)
             length += 1.0;
@@ -756,6 +797,8 @@ void Bench::dec_edge() {
     }
     ready_since_tick_ = ready_since_tick_ && store_ready;
     top_->store_ready = store_ready && !in_reset;
+    if (dec_running_ && !tick)
+        model_flywheel();
     if (tick) {
         ++camera_line;
         uint8_t kind;
@@ -940,7 +983,7 @@ void Bench::store_side() {
     }
 
     if (top_->rd_req_valid && top_->rd_req_ready) {
-        requests_.push_back({top_->rd_req_buffer, top_->rd_req_line, top_->rd_req_half, dec_cycles_ + 200});
+        requests_.push_back({top_->rd_req_buffer, top_->rd_req_line, top_->rd_req_half, dec_cycles_ + read_latency});
         long held = top_->rd_req_line < kActive ? store_fields_[top_->rd_req_buffer * kActive + top_->rd_req_line] : -1;
         read_requests.push_back({tick_count_, top_->rd_req_buffer, top_->rd_req_line, top_->rd_req_half, held,
                                  field_of_line_, int(camera_line % kField)});
@@ -3050,6 +3093,99 @@ TimestampResult check_timestamps(const Bench& bench, int shift, bool big_endian)
 
 // Every kind of frame with its timestamp: no signal, acquiring, live, a
 // flagged frame cut at a relock, the field store not ready, the test pattern
+// A camera that line lock tracks without lock, 0.3 % slow, sends its flagged
+// frames on the flywheel, then comes into range and relocks
+void scenario_flywheel(Bench& bench) {
+    start(bench);
+    bench.present = true;
+    bench.line_lock_off = true;
+    bench.ppm = 3000;
+    bench.run_lines(6 * kSlot);
+
+    // timestamps of the flagged frame starts, from bytes 16 to 19 of their snapshots
+    std::vector<uint32_t> starts;
+    for (const Record& record : bench.received)
+        if (record.tag.frame_start && record.tag.flag_start && record.embedded.size() == kSnapshotWords)
+            starts.push_back(record.embedded[4]);
+    auto worst_off = [&](double line) {
+        double worst = 0;
+        for (size_t k = 1; k < starts.size(); ++k)
+            worst = std::max(worst, std::fabs(double(starts[k] - starts[k - 1]) - kSlot * line));
+        return worst;
+    };
+    double off = worst_off(kLinePeriod);
+    bench.results().check("unit_output-flywheel-rate", starts.size() >= 4 && off <= 18,
+                          std::to_string(starts.size()) + " flagged starts, intervals at most " +
+                              std::to_string(int(off)) + " cycles from " + std::to_string(kSlot) +
+                              " lines of 3600, limit 18");
+    double camera_line = kLinePeriod * 1.003;
+    bench.results().check("unit_output-flywheel-rate-negative", !(starts.size() >= 4 && worst_off(camera_line) <= 18),
+                          "the same starts are rejected against the camera's own lines of 3610.8 cycles");
+
+    // back in range
+    long back = long(bench.ticks());
+    bench.ppm = 0;
+    bench.line_lock_off = false;
+    bench.run_lines(8 * kSlot);
+    long first_live = -1;
+    for (long tick : bench.live_start_ticks)
+        if (tick >= back && first_live < 0)
+            first_live = tick;
+    bench.results().check("unit_output-flywheel-relock", first_live >= 0 && first_live - back <= 10 * kField,
+                          "first live frame " + std::to_string(first_live - back) +
+                              " ticks after the camera came into range, limit ten fields");
+
+    // Replug with the camera's ticks 900 cycles behind the flywheel's, at
+    // field phases that put the live start just after a flagged frame start.
+    // Reads 3000 cycles late keep the fetch of pair 0 running past the
+    // flywheel's frame start, so its start entry waits behind the fetch.
+    std::vector<int> cut_lines;
+    bench.read_latency = 3000;
+    for (int target : {44, 45, 0, 1}) {
+        bench.present = false;
+        bench.run_lines(kSlot + 11);
+        bench.phase_shift = 900;
+        bench.camera_line += (45 - target + kSlot) % kSlot;
+        bench.present = true;
+        size_t lives = bench.live_start_ticks.size();
+        size_t seen = bench.received.size();
+        bench.run_until([&] { return bench.live_start_ticks.size() > lives; }, 12 * kField);
+        bench.run_lines(kSlot + 20);
+
+        // lines of the frame that the relock cut
+        int lines = -1, open_lines = 0;
+        for (size_t k = seen; k < bench.received.size(); ++k) {
+            const Record& record = bench.received[k];
+            if (record.tag.frame_start)
+                open_lines = 0;
+            open_lines += record.tag.has_line;
+            if (record.tag.frame_end && record.tag.flag_end && record.tag.reason == kCut && lines < 0)
+                lines = open_lines;
+        }
+        cut_lines.push_back(lines);
+        std::printf("flywheel: replug for position %d, cut frame of %d lines\n", target, lines);
+    }
+    auto shortest = [](const std::vector<int>& lines) {
+        int best = INT_MAX;
+        for (int value : lines)
+            if (value >= 0)
+                best = std::min(best, value);
+        return best;
+    };
+    std::string listed;
+    for (int value : cut_lines)
+        listed += (listed.empty() ? "" : " ") + std::to_string(value);
+    bench.results().check("unit_output-flywheel-short-cut", shortest(cut_lines) <= 1,
+                          "cut frames of " + listed + " lines, one of at most its line 0 needed");
+    std::vector<int> longer = cut_lines;
+    for (int& value : longer)
+        value = value >= 0 ? value + 2 : value;
+    bench.results().check("unit_output-flywheel-short-cut-negative", !(shortest(longer) <= 1),
+                          "the same cuts two lines longer are rejected");
+    standard_checks(bench, "unit_output-flywheel");
+    snapshot_checks(bench, "unit_output-flywheel", {"live", "no signal", "acquiring"});
+}
+
 void scenario_timestamp(Bench& bench) {
     start(bench);
     bench.gain_from_timestamp = true;
@@ -3276,6 +3412,8 @@ int main(int argc, char** argv) {
         scenario_embedded_resets(bench);
     else if (options.scenario == "timestamp")
         scenario_timestamp(bench);
+    else if (options.scenario == "flywheel")
+        scenario_flywheel(bench);
     else
         bench.results().check("unit_output-" + options.scenario, false, "unknown scenario");
     std::printf("unit_output: %s done after %llu ticks\n", options.scenario.c_str(),
