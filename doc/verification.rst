@@ -680,6 +680,45 @@ Check                           Passes when                                     
                                 fits its window, and so does the read after it         the counter as they are sent
 =============================== ====================================================== ======================================
 
+Cameras without lock
+~~~~~~~~~~~~~~~~~~~~
+
+The scenarios of ``mk/flywheeltests.mk`` hold a camera that line lock tracks
+but cannot keep locked, and check *Output path*, *Slot ticks* from outside:
+every flagged frame runs on the flywheel, 46 x 3600 dec cycles (2.0444 ms) a
+frame, whatever the camera does. The tolerances are those of a lost camera at
+full size, 0.5 us between frame starts at the model's timer and 12 us at the
+port, where a frame start can wait behind a line packet of the other channel.
+Camera 1 is the odd one, and the maps keep their reset values.
+
+======================= ============================================================
+Scenario                Case
+======================= ============================================================
+``flywheel_sync_loss``  camera 1 leaves out its sync on 10 lines of every 40, two
+                        more than line lock's count of missing lines allows, so it
+                        loses lock every 40 lines, for ten frame periods
+``flywheel_drift_in``   camera 1 starts 0.3 % fast and moves linearly to 0.03 %
+                        from 4 ms to 16 ms after power-up (the encoder's offset
+                        ramp), and the run goes on 12 fields past the point where it
+                        comes within the 0.1 % of line lock
+======================= ============================================================
+
+=============================== ================================================= ===============================
+Check                           Passes when                                       Negative case
+=============================== ================================================= ===============================
+``_vc1_nominal_rate``           at least four (three before the range in          the same intervals with one
+                                ``flywheel_drift_in``) intervals between          frame start a line period late
+                                consecutive flagged frames of vc1, none cut at a
+                                relock, each within the tolerances above
+``_vc1_no_overrun``             ``OVERRUNS`` of channel 1 reads 0 and every frame one overrun counted
+                                of vc1 ends whole or is the cut frame of a relock
+``_vc1_relock``                 the first live frame of vc1 leaves the port       a limit of two fields
+                                within ten fields (10.2 ms) of the camera coming
+                                within 0.1 %
+``_others_no_packet_lost``      every frame of channels 0, 2 and 3 ends with all  a whole frame of vc0 with one
+                                16 lines, no frame number is left out             line removed
+=============================== ================================================= ===============================
+
 Unit benches
 ------------
 

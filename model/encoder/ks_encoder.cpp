@@ -270,6 +270,7 @@ Camera::Camera(const CameraSettings &settings, PictureSource source)
       field_lines_(ks::field_lines(settings.active_lines)),
       frame_lines_(ks::frame_lines(settings.active_lines)),
       periods_per_sample_(kPixelHz / kAdcHz * (1.0 + settings.ppm * 1e-6)),
+      periods_per_sample_to_(kPixelHz / kAdcHz * (1.0 + settings.ppm_to * 1e-6)),
       tilt_alpha_(1.0 - std::exp(-2.0 * M_PI * settings.tilt_hz / kAdcHz)),
       luma_(kPixelArray),
       cb_(kPixelArray),
@@ -291,10 +292,31 @@ Camera::Camera(const CameraSettings &settings, PictureSource source)
     }
 }
 
+// pixel periods a sample at this point, moving linearly along the ramp
+double Camera::rate_at(uint64_t sample) const
+{
+    if (settings_.ramp_samples == 0 || sample <= settings_.ramp_from)
+        return periods_per_sample_;
+    const double along = std::min(1.0, double(sample - settings_.ramp_from) / double(settings_.ramp_samples));
+    return periods_per_sample_ + along * (periods_per_sample_to_ - periods_per_sample_);
+}
+
+// pixel periods from sample 0 to this sample, the integral of the rate
+double Camera::advance(uint64_t sample) const
+{
+    double periods = double(sample) * periods_per_sample_;
+    if (settings_.ramp_samples == 0 || sample <= settings_.ramp_from)
+        return periods;
+    const double length = double(settings_.ramp_samples);
+    const double within = std::min(double(sample - settings_.ramp_from), length);
+    const double after = double(sample - settings_.ramp_from) - within;
+    return periods + (periods_per_sample_to_ - periods_per_sample_) * (within * within / (2.0 * length) + after);
+}
+
 // position of a sample, and the stretch that holds it if any
 double Camera::locate(uint64_t sample, const Stretch **held) const
 {
-    double position = settings_.start_position + double(sample) * periods_per_sample_;
+    double position = settings_.start_position + advance(sample);
     *held = nullptr;
     for (const Stretch &stretch : stretches_) {
         if (position <= stretch.position)
@@ -488,6 +510,7 @@ void Camera::render_line()
     const Tables &table = tables();
     const uint64_t first = sample_;
     const double first_position = position(first);
+    const double step = rate_at(first);
     const long absolute_line = long(std::floor(first_position / kLinePeriods));
     if (absolute_line != line_)
         enter_line(absolute_line);
@@ -509,7 +532,7 @@ void Camera::render_line()
         while (stretch_at(end) == held)
             end++;
     } else {
-        end = first + uint64_t((limit - first_position) / periods_per_sample_);
+        end = first + uint64_t((limit - first_position) / step);
         while (end > first && position(end - 1) >= limit)
             end--;
         while (position(end) < limit)
@@ -537,7 +560,7 @@ void Camera::render_line()
     values_.resize(count);
     // grid position in 32.32 fixed point, so the phase is a shift and a mask
     const double grid_first = (first_position - line_start_) * kGridScale + kGridPad;
-    const double grid_step = periods_per_sample_ * kGridScale;
+    const double grid_step = step * kGridScale;
     uint64_t position_fixed = uint64_t(grid_first * 0x1.0p32);
     const uint64_t step_fixed = uint64_t(grid_step * 0x1.0p32 + 0.5);
     constexpr int kPhaseShift = 32 - 10;
@@ -570,7 +593,7 @@ void Camera::render_line()
         const bool this_line = sync_dropped(line_);
         const bool next_line = sync_dropped(line_ + 1);
         double p = first_position - line_start_;
-        for (size_t i = 0; i < count; i++, p += periods_per_sample_)
+        for (size_t i = 0; i < count; i++, p += step)
             if ((this_line && p < sync_end + kEdgeWidth / 2) || (next_line && p > kLinePeriods - kEdgeWidth / 2))
                 values_[i] = float(kBlankLevel);
     }

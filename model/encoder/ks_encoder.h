@@ -29,6 +29,9 @@ struct CameraSettings {
     std::vector<std::pair<long, double>> stretched_lines;   // absolute line, P of blanking added to its porch
     int sync_drop_period = 0;                              // absolute lines, 0 keeps every sync
     int sync_drop_lines = 0;                               // lines without sync at the start of each period
+    double ppm_to = 0.0;                                   // offset at the end of a linear ramp
+    uint64_t ramp_from = 0;                                // ADC sample where the ramp starts
+    uint64_t ramp_samples = 0;                             // ramp length, 0 keeps ppm throughout
 };
 
 class Camera {
@@ -79,6 +82,9 @@ private:
     int field_lines_;
     int frame_lines_;
     double periods_per_sample_;
+    double periods_per_sample_to_;
+    double rate_at(uint64_t sample) const;
+    double advance(uint64_t sample) const;
     double tilt_alpha_;
 
     // per line

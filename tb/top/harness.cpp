@@ -118,8 +118,10 @@ Harness::Harness(HarnessConfig config)
         Candidate& first = candidates_[c][0];
         first.model->on_tick = [this, c, &first](uint64_t tick, const sys::TickOutput& out) {
             first.tick_times.resize(tick + 1, now_);
-            model_ticks_[c].push_back({now_, first.model->store_ready});
-            compare_store(c, false);
+            if (!out.flywheel) {
+                model_ticks_[c].push_back({now_, first.model->store_ready});
+                compare_store(c, false);
+            }
             // store_ready reaches dec a few cycles after the SDRAM's initialization ends
             if (!out.flywheel && store_ready_since_ && now_ < store_ready_since_ + 2000000) {
                 ++ambiguous_;

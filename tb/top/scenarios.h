@@ -30,6 +30,9 @@ extern const ScenarioTable kEmbeddedScenarios;
 // virtual channel map, timestamp and reset-in-failover scenarios
 extern const ScenarioTable kModeScenarios;
 
+// cameras without lock on the flywheel
+extern const ScenarioTable kFlywheelScenarios;
+
 constexpr uint16_t kEmbeddedEnableRegister = 0x0026;
 constexpr uint8_t kEmbeddedData = 0x12;
 

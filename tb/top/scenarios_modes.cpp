@@ -722,8 +722,7 @@ void vc_in_phase(HarnessConfig config) {
     });
 }
 
-// Line ticks, SDRAM clock enable and store_ready at the top level, and the
-// ticks of each channel's model
+// Line ticks, SDRAM clock enable and store_ready at the top level
 class StoreWatch {
   public:
     explicit StoreWatch(Harness& bench) : bench_(bench) {
@@ -733,15 +732,9 @@ class StoreWatch {
             if (step_hook)
                 step_hook();
         };
-        auto tick_hook = bench.on_model_tick;
-        bench.on_model_tick = [this, tick_hook](int c, uint64_t tick, const sys::TickOutput& out) {
-            model_ticks[c].push_back(bench_.now());
-            if (tick_hook)
-                tick_hook(c, tick, out);
-        };
     }
 
-    std::array<std::vector<uint64_t>, 4> ticks, model_ticks, ready_falls;
+    std::array<std::vector<uint64_t>, 4> ticks, ready_falls;
     std::vector<uint64_t> cke_falls;
 
     // first time in a list at or after a time, 0 if none
@@ -813,9 +806,11 @@ void mem_reset_tick(HarnessConfig config) {
     bench.run_lines(2.5 * frame_lines(config));
 
     // Measure on a first reset: stop to commit, commit to CKE, CKE to each
-    // store_ready. Holding it 5.5 us keeps every tick 2 us clear of its restart.
+    // store_ready. Holding it 130 us takes the release write past the quiet
+    // wait that would tie the restart to a frame start, where a tick came
+    // within 2 us of the field store becoming ready.
     size_t before = bench.commits().size();
-    bench.soft_reset(reg::kMem, [&] { bench.run_for_us(5.5); });
+    bench.soft_reset(reg::kMem, [&] { bench.run_for_us(130); });
     Harness::Commit calibration = bench.commits()[before];
     uint64_t cke = StoreWatch::after(store.cke_falls, calibration.commit_ps);
     std::array<double, 4> ready_after{};
