@@ -173,12 +173,17 @@ bursts in flight and the open rows, whose contents are lost anyway.
 
 The model sees each sample as it leaves the ADC, so its ticks come about
 1.2 us ahead of the RTL's. The wrapper also brings out each channel's
-``line_tick`` and ``store_ready``, and the harness compares the field store
+``line_tick`` and ``store_ready``, and the harness measures that lead on
+every tick. At a mem reset it takes the field store away from each channel's
+model at the stop of the reset write plus 0.31 us (the commit strobe, 37 ns to
+the CKE fall and about 31 ns to the fall of ``store_ready``) less that
+channel's lead, which is before the stop. A tick then sees the store in the
+model as the RTL's timer sees it. The harness also compares the field store
 state of the model's tick k since the release of ``rst_dec`` with that of the
 RTL's tick k. Where the RTL's timer saw the store ready on tick k - 1 and the
-two differ on tick k, the scenario fails ``timing_unambiguous``. That is the
-case of a tick that comes less than 1.2 us after the first edge with CKE low
-but after ``store_ready`` has fallen. Rises are left to the 2 us rule below.
+two differ on tick k, the scenario fails ``timing_unambiguous``, so a tick
+within a few ns of the predicted fall fails the run instead of passing
+unchecked. Rises are left to the 2 us rule below.
 
 The decoder's sample 0 is the first code after ``rst_dec`` is released, which
 is the code that the capture register already holds in the first cycle out of
@@ -608,7 +613,7 @@ Scenario                    Case                                                
                             in turn, each stop 0.8, 1.2, 1.6 and 2.0 us ahead of the
                             next frame start packet of port A, which then leaves
                             between the stop and the end of the transfer
-``mem_reset_tick``          cameras 5.25 line periods and one pixel apart. A first mem   R7
+``mem_reset_tick``          cameras 5 line periods and one pixel apart. A first mem      R7
                             reset measures the stop, commit, CKE and ``store_ready``
                             delays, then a mem reset is placed so that a tick of a
                             copy line comes after the first edge with CKE low and
@@ -672,6 +677,10 @@ Check                           Passes when                                     
 ``window``                      with CKE low and the fall of its channel's             loses the field store at the CKE
                                 ``store_ready``, and the RTL's timer and the model     fall in the RTL's time
                                 both saw the field store ready on it
+``mem_reset_tick_ticks_after_`` at least one tick comes after the fall of its          the same ticks against a model that
+``fall``                        channel's ``store_ready`` and less than the model's    loses the field store at the CKE
+                                lead after the CKE fall, and every such tick is not    fall in its own time, as the
+                                ready at both                                          harness did before
 ``_written_mid_frame``          a frame is open at each write, and each of those       one frame end removed
                                 frames ends whole
 ``timestamp_timestamp_live``    the value fits its window                              the value of a counter started 1 ms

@@ -21,6 +21,16 @@ const uint64_t kWindowPs = 5000000;
 // filter and the stop detector, seven or eight ref cycles
 const uint64_t kCommitAfterStopPs = 280000;
 
+// A soft reset write from its start to the stop (152 quarter periods of SCL
+// at 400 kHz and a sixteenth at each of 37 SCL rises), and from the stop to
+// the fall of store_ready: the commit strobe, 37 ns to the CKE fall and about
+// 31 ns more through the field store's crossings.
+const uint64_t kResetWriteToStopPs = 152 * 625000 + 37 * 625000 / 16;
+const uint64_t kStopToStoreLossPs = 240000 + 37000 + 31000;
+
+// The model's ticks come this much before the RTL's where no probe tells.
+const uint64_t kModelLeadPs = 1199400;
+
 // A setting reaches the scheduler up to 0.30 us after its commit (*Crossings*),
 // and a frame start packet that leaves on an idle port at the reset D-PHY
 // counts ends at the receiver at least 0.30 us after the decision (LP-01,
@@ -408,6 +418,9 @@ void Harness::model_sample(int c, uint16_t code) {
     if (ready && !store_ready_seen_)
         store_ready_since_ = now_;
     store_ready_seen_ = ready;
+
+    // each channel's model loses the store ahead of the CKE fall at a mem reset
+    ready = ready && !(store_loss_ps_[c] && now_ >= store_loss_ps_[c]);
     if (dec_reset_)
         return;
     for (Candidate& candidate : candidates_[c]) {
@@ -437,10 +450,20 @@ const Harness::Candidate& Harness::best(int c) const {
 
 void Harness::restart_memory() {
     mem_restart_armed_ = false;
+    store_loss_ps_.fill(0);
     mem_reset_pending_ = true;
     modes_at_mem_reset_ = sdram_.modes;
     sdram_.expect_restart();
     std::printf("%s: mem reset reaches the SDRAM at %.3f us\n", config_.name.c_str(), now_ * 1e-6);
+}
+
+// Lead of a channel's model ticks over the RTL's, from the last tick that both
+// have seen. The netlist has no tick probe and takes the figure of the RTL runs.
+uint64_t Harness::model_lead(int c) const {
+    size_t both = std::min(rtl_ticks_[c].size(), model_ticks_[c].size());
+    if (both && rtl_ticks_[c][both - 1].time > model_ticks_[c][both - 1].time)
+        return rtl_ticks_[c][both - 1].time - model_ticks_[c][both - 1].time;
+    return kModelLeadPs;
 }
 
 // The field store is ready once the SDRAM has been initialized since the last mem reset.
@@ -718,9 +741,20 @@ void Harness::soft_reset(uint8_t domains, std::function<void()> while_held, bool
     for (auto& channel : candidates_)
         for (Candidate& candidate : channel)
             candidate.checker->reset_window(from, UINT64_MAX);
-    if (domains & reg::kMem)
+    if (domains & reg::kMem) {
         mem_restart_armed_ = true;
-    holding_ = aimed;
+        if (!aimed)
+            wait_for_quiet(25.0 * 5);
+
+        // The RTL's timer loses the store kStopToStoreLossPs after the stop,
+        // and the model sees each tick before the RTL's timer does, so the
+        // model loses it that much earlier, before the stop.
+        for (int c = 0; c < 4; ++c)
+            store_loss_ps_[c] = now_ + kResetWriteToStopPs + kStopToStoreLossPs - model_lead(c);
+        std::printf("%s: models lead the RTL's ticks by %.1f, %.1f, %.1f and %.1f ns\n", config_.name.c_str(),
+                    model_lead(0) * 1e-3, model_lead(1) * 1e-3, model_lead(2) * 1e-3, model_lead(3) * 1e-3);
+    }
+    holding_ = aimed || (domains & reg::kMem);
     write_register(reg::kSoftReset, domains);
     holding_ = false;
 

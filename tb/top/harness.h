@@ -236,6 +236,8 @@ class Harness {
     uint8_t line_tick_level_ = 0;
     uint64_t store_disagreements_ = 0;
     void compare_store(int channel, bool rtl_side);
+    uint64_t model_lead(int channel) const;
+    std::array<uint64_t, 4> store_loss_ps_{};
 
     // resets
     std::vector<std::pair<uint64_t, uint64_t>> reset_windows_;

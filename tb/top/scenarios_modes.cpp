@@ -789,11 +789,11 @@ std::string window_note(const TickWindow& window) {
 }
 
 void mem_reset_tick(HarnessConfig config) {
-    // Put the channels' ticks a quarter line apart and on different dec cycles
-    // of the ref period. A tick of another channel within 1.2 us after the
-    // fall would meet the model's lead over the RTL and fail the run.
+    // Put the channels' ticks on different dec cycles of the ref period and
+    // within 75 ns of each other, so that the ticks of the other channels come
+    // after the fall of store_ready but well inside the model's lead.
     for (int c = 0; c < 4; ++c)
-        config.cameras[c].start_position = c * (5.25 * kLinePeriods + 1.0);
+        config.cameras[c].start_position = c * (5 * kLinePeriods + 1.0);
     Harness bench(config);
     StoreWatch store(bench);
     ResultFile& results = bench.results();
@@ -805,12 +805,9 @@ void mem_reset_tick(HarnessConfig config) {
     bring_up(bench, {0, 1, 2, 3}, 1);
     bench.run_lines(2.5 * frame_lines(config));
 
-    // Measure on a first reset: stop to commit, commit to CKE, CKE to each
-    // store_ready. Holding it 130 us takes the release write past the quiet
-    // wait that would tie the restart to a frame start, where a tick came
-    // within 2 us of the field store becoming ready.
+    // measure on a first reset: stop to commit, commit to CKE, CKE to each store_ready
     size_t before = bench.commits().size();
-    bench.soft_reset(reg::kMem, [&] { bench.run_for_us(130); });
+    bench.soft_reset(reg::kMem);
     Harness::Commit calibration = bench.commits()[before];
     uint64_t cke = StoreWatch::after(store.cke_falls, calibration.commit_ps);
     std::array<double, 4> ready_after{};
@@ -828,6 +825,11 @@ void mem_reset_tick(HarnessConfig config) {
     // up to three attempts are made.
     TickWindow hit;
     double correction = 0;
+    struct AfterFall {
+        int channel;
+        bool rtl_ready, model_ready, before_cke;
+    };
+    std::vector<AfterFall> after_fall;
     for (int attempt = 0; attempt < 3 && !hit.inside(); ++attempt) {
         bench.run_lines(3 * frame_lines(config));
         double line_ps = 3600 * dec_ps;
@@ -871,8 +873,9 @@ void mem_reset_tick(HarnessConfig config) {
         std::printf("%s: attempt %d aims at channel %d's tick at %.4f us, frame position %d, stop at %.4f us\n",
                     name.c_str(), attempt + 1, aim.channel, aim.tick * 1e-6, aim.position, stop_aim * 1e-6);
         bench.run_until(stop_aim - uint64_t(kWriteToStopPs + correction));
+        // Hold the reset 20 us, which takes the restart away from the ticks.
         before = bench.commits().size();
-        bench.soft_reset(reg::kMem, nullptr, true);
+        bench.soft_reset(reg::kMem, [&] { bench.run_for_us(20); }, true);
         Harness::Commit aimed = bench.commits()[before];
         correction += double(aimed.stop_ps) - double(stop_aim);
 
@@ -888,6 +891,16 @@ void mem_reset_tick(HarnessConfig config) {
                 aim.rtl_ready = rtl[k].ready;
                 aim.model_ready = k < model.size() && model[k].ready;
             }
+        // ticks of every channel from its store_ready fall to the model's lead after the CKE fall
+        after_fall.clear();
+        for (int c = 0; c < 4; ++c) {
+            uint64_t fall = StoreWatch::after(store.ready_falls[c], aim.cke);
+            const auto& ticks = bench.rtl_ticks(c);
+            const auto& seen = bench.model_ticks(c);
+            for (size_t k = 0; k < ticks.size() && k < seen.size(); ++k)
+                if (ticks[k].time >= fall && ticks[k].time < aim.cke + (ticks[k].time - seen[k].time))
+                    after_fall.push_back({c, ticks[k].ready, seen[k].ready, seen[k].time < aim.cke});
+        }
         std::printf("%s: stop %.1f ns and tick %.1f ns off the aim, commit %.1f ns after the stop, %s\n", name.c_str(),
                     (double(aimed.stop_ps) - double(stop_aim)) * 1e-3, (double(aim.tick) - double(aimed_tick)) * 1e-3,
                     (double(aimed.commit_ps) - double(aimed.stop_ps)) * 1e-3, window_note(aim).c_str());
@@ -904,6 +917,24 @@ void mem_reset_tick(HarnessConfig config) {
     results.check(name + "_tick_in_window_negative", !judge(planted),
                   "the same tick against a model that loses the field store at the CKE fall in the RTL's time is "
                   "rejected");
+
+    // Ticks after the fall but inside the model's lead are not ready at both.
+    auto agree = [](const std::vector<AfterFall>& ticks, bool earlier_harness) {
+        bool passed = !ticks.empty();
+        for (const AfterFall& tick : ticks)
+            passed &= !tick.rtl_ready && (earlier_harness ? !tick.before_cke : !tick.model_ready);
+        return passed;
+    };
+    std::string listed;
+    for (const AfterFall& tick : after_fall)
+        listed += " vc" + std::to_string(tick.channel) + " " + std::to_string(tick.rtl_ready) + "/" +
+                  std::to_string(tick.model_ready) + ";";
+    results.check(name + "_ticks_after_fall", agree(after_fall, false),
+                  std::to_string(after_fall.size()) + " ticks after the store_ready fall and within the model's lead "
+                  "after the CKE fall, ready at the RTL's timer and the model:" + listed);
+    results.check(name + "_ticks_after_fall_negative", !agree(after_fall, true),
+                  "the same ticks against a model that loses the field store at the CKE fall in its own time, as "
+                  "before, are rejected");
 }
 
 // Live TIMESTAMP reads with the ports off: one coherent value within the age

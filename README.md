@@ -359,14 +359,21 @@ keeps them visible in every run without failing CI or the release.
     cause was the testbench harness: it took the field store away from the
     models when the reset was asked for, about 97 us before the I2C write
     that applies it reached the RTL, so the models predicted lines that the
-    RTL still sent. Since 933e16d the harness does so at the first edge with
-    `sdram_cke` low. `store_ready` falls 27 to 44 ns later, and a tick in
-    between sees the field store ready in the RTL and in the model, which
-    *Output path*, *Live frames* states and `tb_mem_reset_tick` shows on a
-    copy line. The model, however, sees each sample as it leaves the ADC and
-    runs about 1.2 us ahead of the RTL's ticks. A tick of the RTL after the
-    fall of `store_ready` but less than 1.2 us after the CKE fall is seen not
-    ready by the RTL's timer and ready by the model, which then predicts a
-    line that the RTL sends black. The harness compares the field store state
-    at every tick and fails `timing_unambiguous` there, but the model is not
-    yet given the RTL's timing.
+    RTL still sent. Since 933e16d the harness did so at the first edge with
+    `sdram_cke` low. `store_ready` falls 27 to 44 ns after that edge, and a
+    tick in between sees the field store ready, as *Output path*, *Live
+    frames* states. The models, however, see each sample as it leaves the
+    ADC and run 1.15 to 1.22 us ahead of the RTL's ticks, so a tick after
+    the fall of `store_ready` but within that lead of the CKE fall was seen
+    not ready by the RTL's timer and ready by the model. The harness now
+    takes the store from each model at the reset write's stop plus 0.31 us,
+    less that channel's measured lead, and compares the store state of every
+    tick with the RTL's (`tb_mem_reset_tick`). The 0.31 us come from the
+    top-level runs and not from a specification, so a tick within a few ns
+    of the predicted fall still fails `timing_unambiguous` rather than
+    passing unchecked.
+43. The start of an SDRAM test takes the field store away as a mem reset
+    does, but without a CKE fall, and no top-level scenario places a tick
+    between the start's commit and the fall of `store_ready`. The harness
+    does not model the field store's loss and restart around a test, so the
+    models cannot yet follow a test at the top level.

@@ -1,0 +1,96 @@
+# Harness timing of register writes and of the field store loss
+
+The top-level harness gives the models a register write and the loss of the
+field store at instants of its own, and two findings questioned them. This
+record gives the runs that decided the changes and what they left open. Every run is one scenario of `make test` on the merged design of the
+harness branch, `make BUILD=<folder> tb_<scenario>`.
+
+## Register writes
+
+The harness took a write when its I2C transfer ended, 2.5 us after the stop.
+With cameras in phase, channels 0 and 1 have equal frame numbers and ticks on
+port A, so only the VC map tells their frames apart, and a frame start packet
+that leaves between the stop and the end of the transfer was routed with the
+old map. `tb_vc_in_phase` swaps the two channels' VCs four times, each stop
+0.8 to 2.0 us ahead of the next frame start packet of port A, and runs the
+same rounds twice: once with the shadow written at the end of the transfer
+(the planted run) and once at the register file's `reg_commit`, which the
+wrapper now brings out.
+
+```
+tb_vc_in_phase: first commit strobe 240 ns after its stop
+tb_vc_in_phase: round 1, map 0xE1 stop 6146.078 us, frame 4 on VC0 0.837 us later taken as channel 0 (1 by the written map);
+tb_vc_in_phase: round 2, map 0xE4 stop 8190.122 us, frame 5 on VC0 1.235 us later taken as channel 0 (0 by the written map);
+FAIL tb_vc_in_phase_planted_vc0_frames 4 frames, 96 lines and 6 embedded packets matched, ..., line_data=48
+PASS tb_vc_in_phase_write_before_packet 4 of 4 rounds with a frame start packet of port A between the stop and the end of the transfer, 0 frame comparison errors of vc0 and vc1: ...
+```
+
+Round 1 shows that the commit alone does not decide the frame. Its packet
+left 0.60 us after the commit and still carried the old map, because the
+setting needs up to 0.30 us to cross to byte and the packet leaves at least
+0.30 us after the scheduler's decision. The router now scores the settings
+of 0.6 us before the packet double and passes over a channel whose frame of
+that number is already open on the port.
+
+| Run of `tb_vc_in_phase` | Frame comparison errors of vc0 and vc1 | Checks |
+|---|---|---|
+| shadow at the end of the transfer | 96 | planted, 4 failing |
+| shadow at the commit strobe, settings at the packet | 20 (the second packet of round 1) | 28 of 30 |
+| shadow at the commit strobe, settings 0.6 us before, open frames passed over | 0 | 30 of 30 |
+
+The run takes 4 min 38 s on the loaded machine, both benches together.
+
+## Field store loss at a mem reset
+
+`tb_mem_reset_tick` measures the delays on a first mem reset and then places
+a stop so that a line tick of one channel comes between the first edge with
+`sdram_cke` low and the fall of `store_ready`.
+
+```
+tb_mem_reset_tick: stop to commit 239.9 ns, commit to CKE low 37.0 ns, CKE low to store_ready low 30.8 30.8 30.8 30.8 ns
+tb_mem_reset_tick: stop -0.0 ns and tick -2.0 ns off the aim, commit 239.9 ns after the stop, channel 1 tick at frame position 13, 10.1 ns after the CKE fall and 24.7 ns before store_ready falls, field store ready 1 at the RTL's timer and 1 at the model
+```
+
+The window is 27 to 44 ns, depending on the phase of the clocks, and a tick
+inside it sees the field store ready in the RTL. The model, however, runs on
+each sample as it leaves the ADC, and its ticks come 1.15 to 1.22 us ahead of
+the RTL's, by channel. With the store taken from the model at the CKE fall, a
+tick of the RTL after the fall of `store_ready` but within that lead of the
+CKE fall was seen not ready by the RTL's timer and ready by the model. The
+first version of the scenario put the four channels' ticks within 75 ns of
+each other and showed it at once:
+
+```
+tb_mem_reset_tick: channel 3 tick 312 at 13915.943 us, field store ready 0 at the RTL's timer, 1 at the model
+FAIL tb_mem_reset_tick_vc3_frames 17 frames, 224 lines and 14 embedded packets matched, ..., cut_frame=1
+```
+
+The harness now measures each channel's lead on every tick and takes the
+store from the model at the reset write's stop plus 0.31 us less that lead.
+A first try with the lead of channel 0 for all four put the aimed tick of
+channel 1 on the wrong side, so the lead is taken per channel.
+
+```
+tb_mem_reset_tick: models lead the RTL's ticks by 1199.4, 1174.7, 1150.0 and 1224.1 ns
+PASS tb_mem_reset_tick_ticks_after_fall 1 ticks after the store_ready fall and within the model's lead after the CKE fall, ready at the RTL's timer and the model: vc0 0/0;
+```
+
+| Field store loss in the model | Aimed tick (10.5 ns after CKE) | Tick after the fall, within the lead | Store disagreements |
+|---|---|---|---|
+| at the CKE fall, model time | ready at both | ready at the model, not at the RTL | 9 to 11 a run |
+| stop + 0.31 us less channel 0's lead | not ready at the model | not ready at both | 2 |
+| stop + 0.31 us less each channel's lead | ready at both | not ready at both | 0 |
+
+The same runs found that a mem reset inside a burst left the SDRAM model with
+bursts running past the row and open rows that broke tRAS max and tWR after
+the restart (`address_map=64522 tRAS_max=6 tWR=3`). The model now drops both
+at the reset, because the field store chapter lets the contents go.
+
+## Not run
+
+The SDRAM test start opens the same window without a CKE fall. The harness
+does not model the field store's loss and restart around a test, so no
+top-level scenario places a tick there. The 0.31 us from the stop to the fall
+of `store_ready` is measured, not specified, and was seen only at the clock
+phases of these runs. The full `make test` was not run on this branch, only
+the top-level scenarios one by one.
