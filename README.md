@@ -377,3 +377,11 @@ keeps them visible in every run without failing CI or the release.
     between the start's commit and the fall of `store_ready`. The harness
     does not model the field store's loss and restart around a test, so the
     models cannot yet follow a test at the top level.
+44. `tb_late_lines` stretches two lines of camera 1 by 0.9 of a line each to
+    make its line SRAM run dry. On the flywheel frame timer the stretches
+    break the channel's live frame (`RELOCKS` 2 and two more flagged frames,
+    both as the model predicts), and the rest of that frame runs on the
+    flywheel, so no line comes late, `UNDERRUNS` stays 0 and `IRQ_STATUS`
+    bit 3 stays clear. Its `_underruns` and `_irq` checks fail in the same way
+    on a build of the flywheel branch alone and are listed misses until the
+    scenario gets a camera that stays locked while its lines come late.
