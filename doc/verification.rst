@@ -419,8 +419,9 @@ Every scenario is one target ``tb_<scenario>`` of the same Verilator build of
 2.04 ms) at full width. ``mk/tb.mk`` holds the first fourteen,
 ``mk/regtests.mk`` the register, embedded-data and I2C scenarios,
 ``mk/countertests.mk`` the channel enable, full port and late line
-scenarios, and ``mk/modetests.mk`` those of the virtual channel maps, the
-timestamp, the resets in failover and the streaming I2C transfers. At the end of each scenario both ports are disabled,
+scenarios, ``mk/modetests.mk`` those of the virtual channel maps, the
+timestamp, the resets in failover and the streaming I2C transfers, and
+``mk/flywheeltests.mk`` those of cameras without lock. At the end of each scenario both ports are disabled,
 which must show the clock lane's exit, and the counters are read over I2C.
 These checks are made in every scenario.
 
