@@ -704,9 +704,10 @@ Camera 1 is the odd one, and the maps keep their reset values.
 ======================= ============================================================
 Scenario                Case
 ======================= ============================================================
-``flywheel_sync_loss``  camera 1 leaves out its sync on 10 lines of every 40, two
-                        more than line lock's count of missing lines allows, so it
-                        loses lock every 40 lines, for ten frame periods
+``flywheel_sync_loss``  camera 1, 0.1 % fast, leaves out its sync on 10 lines of
+                        every 40, two more than line lock's count of missing lines
+                        allows, so it loses lock every 40 lines, for ten frame
+                        periods. Frames on its own lines would come 2 us early
 ``flywheel_drift_in``   camera 1 starts 0.3 % fast and moves linearly to 0.03 %
                         from 4 ms to 16 ms after power-up (the encoder's offset
                         ramp), and the run goes on 12 fields past the point where it

@@ -176,8 +176,10 @@ double flywheel_frame_ps(const HarnessConfig& config) {
 
 // Camera 1 leaves out its sync on 10 lines of every 40, two more than line
 // lock's count of missing lines allows, so it loses lock every 40 lines and
-// its flagged frames run on the flywheel.
+// its flagged frames run on the flywheel. It runs 0.1 % fast, so that frames
+// on its own lines would come 2 us early at these short fields.
 void flywheel_sync_loss(HarnessConfig config) {
+    config.cameras[1].ppm = 1000;
     config.cameras[1].sync_drop_period = 40;
     config.cameras[1].sync_drop_lines = 10;
     Harness bench(config);

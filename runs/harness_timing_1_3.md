@@ -86,6 +86,28 @@ bursts running past the row and open rows that broke tRAS max and tWR after
 the restart (`address_map=64522 tRAS_max=6 tWR=3`). The model now drops both
 at the reset, because the field store chapter lets the contents go.
 
+## Cameras without lock
+
+The two flywheel scenarios were written from *Output path*, *Slot ticks* and
+run on the merged flywheel RTL, and once on the RTL before it (the harness
+branch at 139cc90 with the same scenarios and encoder) to see that they tell
+the two apart. The first form of `flywheel_sync_loss` used a camera at 0 ppm,
+whose own lines are nominal, and passed on both, so the camera now runs 0.1 %
+fast.
+
+| Check | Before the flywheel | Flywheel RTL |
+|---|---|---|
+| `tb_flywheel_sync_loss_vc1_nominal_rate`, camera at 0 ppm | pass, 0.002 us at the timer, 10.925 us at the port | pass, 0.294 and 1.941 us |
+| `tb_flywheel_sync_loss_vc1_nominal_rate`, camera 0.1 % fast | fail, 2.076 and 2.076 us | pass, 0.294 and 1.941 us |
+| `tb_flywheel_drift_in_vc1_nominal_rate` before the range | fail, 6.323 and 6.117 us | pass, 0.294 and 1.941 us |
+| `tb_flywheel_drift_in_vc1_relock` | pass, 3.37 fields | pass, 3.37 fields |
+| `tb_flywheel_drift_in_others_no_packet_lost` | pass | pass |
+
+The relock and lost-packet checks pass on both, as the requirements ask of
+both designs. `tb_late_lines_underruns` and `_irq` fail on the flywheel RTL,
+also on a build of the flywheel branch alone, because the stretched lines
+break the live frame and its rest runs on the flywheel.
+
 ## Not run
 
 The SDRAM test start opens the same window without a CKE fall. The harness
