@@ -165,10 +165,30 @@ frame checker       one per virtual channel, compares with the model
 =================== ==============================================================
 
 The model is fed in step with the device. Every ADC code that the harness
-puts on a pin also goes to that channel's model. Register writes are applied
-to the model when their I2C transfer ends. The field store counts as ready in
-the model once the SDRAM model has seen the power-up sequence complete, and
-after a mem reset once it has seen the sequence again.
+puts on a pin also goes to that channel's model. A register write reaches the
+harness's register shadow, and so the model, at the register file's commit
+strobe (``reg_commit``, 240 ns after SDA rises for the stop), which the
+wrapper brings out as ``probe_reg_commit``. A write that no strobe follows
+before the end of its transfer fails the ``i2c`` check. The mapped netlist
+keeps no such net, so the netlist smoke test takes each write 280 ns after its
+stop. The field store counts as ready in the model once the SDRAM model has
+seen the power-up sequence complete, and after a mem reset once it has seen
+the sequence again. From a mem reset to that point the SDRAM model drops the
+bursts in flight and the open rows, whose contents are lost anyway.
+
+The model sees each sample as it leaves the ADC, so its ticks come about
+1.2 us ahead of the RTL's. The wrapper also brings out each channel's
+``line_tick`` and ``store_ready``, and the harness measures that lead on
+every tick. At a mem reset it takes the field store away from each channel's
+model at the stop of the reset write plus 0.31 us (the commit strobe, 37 ns to
+the CKE fall and about 31 ns to the fall of ``store_ready``) less that
+channel's lead, which is before the stop. A tick then sees the store in the
+model as the RTL's timer sees it. The harness also compares the field store
+state of the model's tick k since the release of ``rst_dec`` with that of the
+RTL's tick k. Where the RTL's timer saw the store ready on tick k - 1 and the
+two differ on tick k, the scenario fails ``timing_unambiguous``, so a tick
+within a few ns of the predicted fall fails the run instead of passing
+unchecked. Rises are left to the 2 us rule below.
 
 The decoder's sample 0 is the first code after ``rst_dec`` is released, which
 is the code that the capture register already holds in the first cycle out of
@@ -323,13 +343,17 @@ Frame comparison
 The harness gives a port's VC to a channel at each frame start on it, and
 every packet on that port and VC goes to that channel's frame checker until
 the frame end or a link down. The channel is one that had a frame start tick
-with the same frame number within the last six line periods. Of those, the
-one that the port settings at both ends of its entry window put on this port
-and VC is taken first, then one that they put there at either end, then any,
-and among equals the one whose tick lies nearest two line periods back. The
-last case is needed because a write reaches the harness's register shadow
-only when its transfer is done, a few us after the stop that applies it. The
-frame checker judges every frame's port and VC against the model, so a frame
+with the same frame number within the last six line periods and whose frame
+of that number is not already open on another VC of the port. Each is scored
+by the port settings that put it on this port and VC: one point for those at
+the start of its entry window and two for those 0.6 us before the packet
+arrived, the last the scheduler can have taken for a packet that leaves on an
+idle port (0.30 us for the setting to cross, at least 0.30 us from the
+decision to the end of the frame start packet at the reset D-PHY counts). The
+highest score is taken, and among equals the channel whose tick lies nearest
+two line periods back. Cameras in phase give channels equal frame numbers and
+ticks, so only the settings tell them apart. The frame checker judges every
+frame's port and VC against the model, so a frame
 taken to a channel on the wrong VC fails there. A frame start that follows no
 tick with its number fails ``vc_routing``, and its frame goes to no checker. The frame
 checker collects each frame from its frame start to its frame end. The model
@@ -451,9 +475,10 @@ Every scenario is one target ``tb_<scenario>`` of the same Verilator build of
 2.04 ms) at full width. ``mk/tb.mk`` holds the first fourteen,
 ``mk/regtests.mk`` the register, embedded-data and I2C scenarios,
 ``mk/countertests.mk`` the channel enable, full port and late line
-scenarios, and ``mk/modetests.mk`` those of the virtual channel maps, the
-timestamp, the resets in failover and the streaming I2C transfers, and
-``mk/memtests.mk`` those of the SDRAM test. At the end of each scenario both ports are disabled,
+scenarios, ``mk/modetests.mk`` those of the virtual channel maps, the
+timestamp, the resets in failover and the streaming I2C transfers,
+``mk/memtests.mk`` those of the SDRAM test, and ``mk/flywheeltests.mk`` those
+of cameras without lock. At the end of each scenario both ports are disabled,
 which must show the clock lane's exit, and the counters are read over I2C.
 These checks are made in every scenario.
 
@@ -487,10 +512,12 @@ Check                      Pass condition
                            damages on purpose (``lane_error`` only)
 ``sdram_rules``            no SDRAM rule broken
 ``i2c``                    every transfer acknowledged, no SDA change while
-                           SCL is high
-``timing_unambiguous``     no frame start within 5 us of a register write and
-                           no tick within 2 us of the field store becoming
-                           ready
+                           SCL is high, every write applied at a commit strobe
+``timing_unambiguous``     no frame start within 5 us of a register write, no
+                           tick within 2 us of the field store becoming ready,
+                           and no tick after a fall of ``store_ready`` whose
+                           field store state differs between the model and
+                           the RTL's timer
 ========================== ===================================================
 
 The register scenarios also watch the pads of both ports after every
@@ -640,6 +667,15 @@ Scenario                    Case                                                
                             frame start, as 3 with the stop 2 us ahead of where its
                             next frame start packet will be, and as 0 just after that
                             packet
+``vc_in_phase``             cameras in phase, identity maps. ``VC_MAP`` 0xE1 and 0xE4    R18
+                            in turn, each stop 0.8, 1.2, 1.6 and 2.0 us ahead of the
+                            next frame start packet of port A, which then leaves
+                            between the stop and the end of the transfer
+``mem_reset_tick``          cameras 5 line periods and one pixel apart. A first mem      R7
+                            reset measures the stop, commit, CKE and ``store_ready``
+                            delays, then a mem reset is placed so that a tick of a
+                            copy line comes after the first edge with CKE low and
+                            before ``store_ready`` falls (up to three attempts)
 ``vc_failover``             maps 0x44 and 0x4E, then ``PORT_DOWN`` 0x01,                 R18
                             ``VC_MAP_FAILOVER`` 0xB1, ``PORT_DOWN`` 0x00 and
                             ``PORT_DOWN`` 0x02, each 4 line periods after a frame start
@@ -691,6 +727,18 @@ Check                           Passes when                                     
                                 between the tick and the frame start packet to that
                                 frame or the next, a later one to the next, and every
                                 frame ends on its VC
+``vc_in_phase_write_before_``    in every round a frame start packet of port A leaves   the same rounds on a bench of their
+``packet``                      between the stop and the end of the transfer, and      own whose shadow takes each write at
+                                the frames of channels 0 and 1 match the model         the end of its transfer, which must
+                                                                                       fail frame comparisons
+``mem_reset_tick_tick_in_``     a tick of a copy line lies between the first edge      the same tick against a model that
+``window``                      with CKE low and the fall of its channel's             loses the field store at the CKE
+                                ``store_ready``, and the RTL's timer and the model     fall in the RTL's time
+                                both saw the field store ready on it
+``mem_reset_tick_ticks_after_`` at least one tick comes after the fall of its          the same ticks against a model that
+``fall``                        channel's ``store_ready`` and less than the model's    loses the field store at the CKE
+                                lead after the CKE fall, and every such tick is not    fall in its own time, as the
+                                ready at both                                          harness did before
 ``_written_mid_frame``          a frame is open at each write, and each of those       one frame end removed
                                 frames ends whole
 ``timestamp_timestamp_live``    the value fits its window                              the value of a counter started 1 ms
@@ -715,7 +763,7 @@ last tick. It holds SCL low ahead of the stop for that (``hold_stop`` of the
 I2C master). The test runs about 278,000 mem cycles (2.06 ms) at
 ``ACTIVE_LINES`` = 8, about one frame period.
 
-================================ ==============================================
+================================ =======================================
 Scenario                         Case
 ================================ ==============================================
 ``memtest_streaming``            both ports, identity maps, the test started
@@ -782,6 +830,46 @@ Check                       Passes when                                       Ne
 The frame, counter and receiver checks of every scenario then show that no
 packet was lost and that every frame before, during and after the test,
 flagged or live, matched the model.
+=======
+Cameras without lock
+~~~~~~~~~~~~~~~~~~~~
+
+The scenarios of ``mk/flywheeltests.mk`` hold a camera that line lock tracks
+but cannot keep locked, and check *Output path*, *Slot ticks* from outside:
+every flagged frame runs on the flywheel, 46 x 3600 dec cycles (2.0444 ms) a
+frame, whatever the camera does. The tolerances are those of a lost camera at
+full size, 0.5 us between frame starts at the model's timer and 12 us at the
+port, where a frame start can wait behind a line packet of the other channel.
+Camera 1 is the odd one, and the maps keep their reset values.
+
+======================= ============================================================
+Scenario                Case
+======================= ============================================================
+``flywheel_sync_loss``  camera 1, 0.1 % fast, leaves out its sync on 10 lines of
+                        every 40, two more than line lock's count of missing lines
+                        allows, so it loses lock every 40 lines, for ten frame
+                        periods. Frames on its own lines would come 2 us early
+``flywheel_drift_in``   camera 1 starts 0.3 % fast and moves linearly to 0.03 %
+                        from 4 ms to 16 ms after power-up (the encoder's offset
+                        ramp), and the run goes on 12 fields past the point where it
+                        comes within the 0.1 % of line lock
+======================= ============================================================
+
+=============================== ================================================= ===============================
+Check                           Passes when                                       Negative case
+=============================== ================================================= ===============================
+``_vc1_nominal_rate``           at least four (three before the range in          the same intervals with one
+                                ``flywheel_drift_in``) intervals between          frame start a line period late
+                                consecutive flagged frames of vc1, none cut at a
+                                relock, each within the tolerances above
+``_vc1_no_overrun``             ``OVERRUNS`` of channel 1 reads 0 and every frame one overrun counted
+                                of vc1 ends whole or is the cut frame of a relock
+``_vc1_relock``                 the first live frame of vc1 leaves the port       a limit of two fields
+                                within ten fields (10.2 ms) of the camera coming
+                                within 0.1 %
+``_others_no_packet_lost``      every frame of channels 0, 2 and 3 ends with all  a whole frame of vc0 with one
+                                16 lines, no frame number is left out             line removed
+=============================== ================================================= ===============================
 
 Unit benches
 ------------

@@ -32,6 +32,8 @@ extern const ScenarioTable kModeScenarios;
 
 // SDRAM test scenarios
 extern const ScenarioTable kMemTestScenarios;
+// cameras without lock on the flywheel
+extern const ScenarioTable kFlywheelScenarios;
 
 constexpr uint16_t kEmbeddedEnableRegister = 0x0026;
 constexpr uint8_t kEmbeddedData = 0x12;

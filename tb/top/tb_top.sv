@@ -44,7 +44,10 @@ module tb_top #(
     output logic        probe_test_hold,
     output logic [3:0]  probe_store_ready,
     output logic [3:0]  probe_requests_queued,
-    output logic [63:0] probe_words_owed
+    output logic [63:0] probe_words_owed,
+    output logic        probe_commit_present,
+    output logic        probe_reg_commit,
+    output logic [3:0]  probe_line_tick
 );
 
     // SDRAM data bus, driven by the memory model or the bridge
@@ -118,6 +121,21 @@ module tb_top #(
                 owed <= owed + (dut.field_store.rd_req_valid[c] && dut.field_store.rd_req_ready[c] ? 16'd160 : 16'd0)
                         - 16'(dut.field_store.rd_valid[c] && dut.field_store.rd_ready[c]);
     end
+`endif
+
+    // Settings written over I2C take effect in the ref cycle after the commit
+    // strobe, and each frame timer sees the field store state on its ticks. The
+    // mapped netlist keeps none of these nets, so the harness times writes from
+    // the stop there and the field store probes read low.
+`ifdef TB_NETLIST
+    assign probe_commit_present = 1'b0;
+    assign probe_reg_commit = 1'b0;
+    assign probe_line_tick = '0;
+`else
+    assign probe_commit_present = 1'b1;
+    assign probe_reg_commit = dut.control.reg_commit;
+    assign probe_line_tick = {dut.g_channel[3].channel.line_tick, dut.g_channel[2].channel.line_tick,
+                              dut.g_channel[1].channel.line_tick, dut.g_channel[0].channel.line_tick};
 `endif
 
 endmodule

@@ -341,11 +341,18 @@ keeps them visible in every run without failing CI or the release.
     such net and can expect the wrong frame after such a drop. The receivers'
     `frame_start_on_open_vc` counter still rejects two open frames on one VC
     in every scenario.
-38. The harness learns a register write when its I2C transfer is done,
-    about 2.5 us after the stop that applies it. A frame start packet that
-    leaves in between is taken to a channel by its frame number and tick
-    alone. With cameras in phase and equal frame numbers it can go to the
-    wrong channel, whose frame comparison then fails.
+38. The harness takes a register write at the register file's commit strobe,
+    240 ns after the stop, and routes a frame start packet by the settings
+    that the scheduler can last have taken, 0.6 us before the packet arrived.
+    Before, it learned a write when the transfer ended, 2.5 us after the
+    stop, and with cameras in phase and equal frame numbers a frame start
+    packet in between went to the wrong channel (`tb_vc_in_phase` keeps that
+    timing as its negative run, 96 frame comparison errors). A write that
+    commits after the scheduler decided a frame start entry but before its
+    packet leaves, where the packet waits behind another channel's entry, can
+    still send that frame to the wrong checker when the cameras are in phase,
+    and its comparison then fails. The netlist smoke test has no strobe and
+    takes writes 280 ns after the stop.
 39. `FRAMES_DROPPED` is judged against the model only in scenarios without
     a soft reset. After a reset only the upper bounds of `VC_DROPS` and of
     the `IRQ_VC_STATUS` bits are judged, because the model cannot tell how
@@ -416,3 +423,29 @@ keeps them visible in every run without failing CI or the release.
     fault table points at an address or bank line. The board is still
     failed. Writing the complement of the pattern into the last words of
     each phase 1 burst would make the kept level differ.
+    RTL still sent. Since 933e16d the harness did so at the first edge with
+    `sdram_cke` low. `store_ready` falls 27 to 44 ns after that edge, and a
+    tick in between sees the field store ready, as *Output path*, *Live
+    frames* states. The models, however, see each sample as it leaves the
+    ADC and run 1.15 to 1.22 us ahead of the RTL's ticks, so a tick after
+    the fall of `store_ready` but within that lead of the CKE fall was seen
+    not ready by the RTL's timer and ready by the model. The harness now
+    takes the store from each model at the reset write's stop plus 0.31 us,
+    less that channel's measured lead, and compares the store state of every
+    tick with the RTL's (`tb_mem_reset_tick`). The 0.31 us come from the
+    top-level runs and not from a specification, so a tick within a few ns
+    of the predicted fall still fails `timing_unambiguous` rather than
+    passing unchecked.
+43. The start of an SDRAM test takes the field store away as a mem reset
+    does, but without a CKE fall, and no top-level scenario places a tick
+    between the start's commit and the fall of `store_ready`. The harness
+    does not model the field store's loss and restart around a test, so the
+    models cannot yet follow a test at the top level.
+44. `tb_late_lines` stretches two lines of camera 1 by 0.9 of a line each to
+    make its line SRAM run dry. On the flywheel frame timer the stretches
+    break the channel's live frame (`RELOCKS` 2 and two more flagged frames,
+    both as the model predicts), and the rest of that frame runs on the
+    flywheel, so no line comes late, `UNDERRUNS` stays 0 and `IRQ_STATUS`
+    bit 3 stays clear. Its `_underruns` and `_irq` checks fail in the same way
+    on a build of the flywheel branch alone and are listed misses until the
+    scenario gets a camera that stays locked while its lines come late.
