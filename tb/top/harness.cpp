@@ -342,8 +342,57 @@ void Harness::inject(int port, DphyPins& pins) {
                 'A' + port, now_ * 1e-6);
 }
 
+uint16_t AdcFault::apply(uint16_t code) const {
+    if (shorted_bits[0] >= 0) {
+        int first = (code >> shorted_bits[0]) & 1, second = (code >> shorted_bits[1]) & 1;
+        int wired = wired_or ? first | second : first & second;
+        code = uint16_t(code & ~(1 << shorted_bits[0]) & ~(1 << shorted_bits[1]));
+        code = uint16_t(code | wired << shorted_bits[0] | wired << shorted_bits[1]);
+    }
+    if (stuck_bit >= 0)
+        code = uint16_t(stuck_high ? code | 1 << stuck_bit : code & ~(1 << stuck_bit));
+    return code;
+}
+
+size_t Harness::plant_sample(int channel, uint64_t time_ps, uint16_t code) {
+    planted_.push_back({channel, time_ps, uint16_t(code & 0x3FF), false});
+    planted_queue_[channel].push_back(planted_.size() - 1);
+    return planted_.size() - 1;
+}
+
+AdcSeen Harness::adc_sent(int c, uint64_t from_ps, uint64_t to_ps, bool inside, bool camera) const {
+    const std::vector<AdcSeen>& record = camera ? adc_camera_[c] : adc_sent_[c];
+    AdcSeen seen;
+    if (to_ps < from_ps)
+        return seen;
+    uint64_t first = inside ? (from_ps + 999999) / 1000000 : from_ps / 1000000;
+    uint64_t end = inside ? to_ps / 1000000 : to_ps / 1000000 + 1;
+    for (uint64_t us = first; us < end && us < record.size(); ++us)
+        seen.merge(record[us]);
+    return seen;
+}
+
 void Harness::on_adc_edge(int c) {
-    uint16_t code = cameras_[c]->next_sample() & 0x3FF;
+    uint16_t camera = cameras_[c]->next_sample() & 0x3FF;
+    uint16_t code = camera;
+    if (!planted_queue_[c].empty() && planted_[planted_queue_[c].front()].time_ps <= now_) {
+        PlantedSample& planted = planted_[planted_queue_[c].front()];
+        planted_queue_[c].pop_front();
+        code = planted.code;
+        planted.sent = true;
+        planted.time_ps = now_;
+    }
+    code = config_.adc_faults[c].apply(code);
+
+    // record both codes a microsecond at a time
+    size_t us = size_t(now_ / 1000000);
+    if (adc_sent_[c].size() <= us) {
+        adc_sent_[c].resize(us + 1);
+        adc_camera_[c].resize(us + 1);
+    }
+    adc_sent_[c][us].add(code);
+    adc_camera_[c][us].add(camera);
+
     adc_value_[c] = code;
     adc_time_[c] = now_ + uint64_t(config_.adc_delay_ps);
     adc_pending_[c] = true;

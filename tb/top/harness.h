@@ -1,6 +1,7 @@
 // Top-level testbench harness
 #pragma once
 
+#include <algorithm>
 #include <array>
 #include <cstdint>
 #include <deque>
@@ -24,6 +25,54 @@ class VerilatedContext;
 
 namespace ks {
 
+// Faults on the lines between one ADC and the FPGA
+struct AdcFault {
+    int stuck_bit = -1;
+    bool stuck_high = false;
+    // two bits shorted together, both reading the AND (or the OR) of what the ADC drives
+    int shorted_bits[2] = {-1, -1};
+    bool wired_or = false;
+
+    uint16_t apply(uint16_t code) const;
+    bool any() const { return stuck_bit >= 0 || shorted_bits[0] >= 0; }
+};
+
+// Bits seen high and low, neighbouring bits seen unequal (bit i for bits i
+// and i + 1) and the extremes of a run of ADC samples
+struct AdcSeen {
+    uint16_t high = 0;
+    uint16_t low = 0;
+    uint16_t split = 0;
+    uint16_t lowest = 0x3FF;
+    uint16_t highest = 0;
+    uint64_t samples = 0;
+
+    void add(uint16_t code) {
+        high |= code;
+        low |= uint16_t(~code & 0x3FF);
+        split |= uint16_t((code ^ code >> 1) & 0x1FF);
+        lowest = std::min(lowest, code);
+        highest = std::max(highest, code);
+        ++samples;
+    }
+    void merge(const AdcSeen& other) {
+        high |= other.high;
+        low |= other.low;
+        split |= other.split;
+        lowest = std::min(lowest, other.lowest);
+        highest = std::max(highest, other.highest);
+        samples += other.samples;
+    }
+};
+
+// One sample sent in place of the camera's
+struct PlantedSample {
+    int channel = 0;
+    uint64_t time_ps = 0;
+    uint16_t code = 0;
+    bool sent = false;
+};
+
 struct HarnessConfig {
     std::string name = "smoke";
     std::string result_path;
@@ -38,6 +87,7 @@ struct HarnessConfig {
     uint64_t reset_release_ps = 500000;
     // Channels whose OVERRUNS and UNDERRUNS the scenario checks itself
     std::array<bool, 4> line_sram_events{};
+    std::array<AdcFault, 4> adc_faults{};
 };
 
 class Harness {
@@ -70,6 +120,18 @@ class Harness {
     // Flip one HS bit of a data lane, 1 us into the next line burst after now
     void inject_lane_error(int port, int lane) { injection_ = {port, lane, true}; }
     uint64_t injected_at() const { return injected_at_; }
+
+    // ADC lines from now on, and samples sent in place of the camera's at the
+    // first ADC edge at or after a time. Plant each channel's samples in time
+    // order, because only the oldest waiting one is compared with the time.
+    void set_adc_fault(int channel, const AdcFault& fault) { config_.adc_faults[channel] = fault; }
+    size_t plant_sample(int channel, uint64_t time_ps, uint16_t code);
+    const std::vector<PlantedSample>& planted() const { return planted_; }
+
+    // Samples sent on a channel between two times, taken a microsecond at a
+    // time: every microsecond that touches the span, or only those inside it.
+    // With camera set, the camera's codes before the faults and planted samples.
+    AdcSeen adc_sent(int channel, uint64_t from_ps, uint64_t to_ps, bool inside, bool camera = false) const;
 
     // checks
     ResultFile& results() { return results_; }
@@ -152,6 +214,10 @@ class Harness {
     std::array<uint64_t, 4> adc_time_{};
     std::array<uint16_t, 4> adc_value_{};
     std::array<std::deque<uint16_t>, 4> adc_history_;
+    std::array<std::vector<AdcSeen>, 4> adc_sent_;
+    std::array<std::vector<AdcSeen>, 4> adc_camera_;
+    std::vector<PlantedSample> planted_;
+    std::array<std::deque<size_t>, 4> planted_queue_;
 
     // memory
     SdramModel sdram_;

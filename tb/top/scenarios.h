@@ -30,6 +30,9 @@ extern const ScenarioTable kEmbeddedScenarios;
 // virtual channel map, timestamp and reset-in-failover scenarios
 extern const ScenarioTable kModeScenarios;
 
+// ADC input check and build identity scenarios
+extern const ScenarioTable kAdcScenarios;
+
 constexpr uint16_t kEmbeddedEnableRegister = 0x0026;
 constexpr uint8_t kEmbeddedData = 0x12;
 

@@ -1,0 +1,24 @@
+# ADC input check and build identity scenarios of the top-level testbench
+
+ADCTEST_SCENARIOS := adc_faults adc_round
+ADCTEST_TARGETS := $(addprefix tb_,$(ADCTEST_SCENARIOS))
+
+.PHONY: $(ADCTEST_TARGETS)
+TEST_TARGETS += $(ADCTEST_TARGETS)
+
+# tb.mk is read after this file and sets its scenario list plainly.
+tb-coverage: TB_SCENARIOS += $(ADCTEST_SCENARIOS)
+
+# Same run and result rules as the scenarios of tb.mk
+$(ADCTEST_TARGETS): tb_%: tb_top_build
+	@mkdir -p $(BUILD)/results
+	@echo "tb: scenario $*"
+	@rm -f $(BUILD)/results/tb_$*.result
+	@if [ "$$(cat $(TB_TOP_BUILD)/build.status 2>/dev/null)" = ok ]; then \
+	  timeout $(TB_SCENARIO_TIMEOUT) $(TB_TOP_SIM) --scenario $* --result $(BUILD)/results/tb_$*.result \
+	    > $(TB_TOP_BUILD)/$*.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ]; then echo "tb_$* fail exited with status $$status, see $(TB_TOP_BUILD)/$*.log" \
+	    >> $(BUILD)/results/tb_$*.result; fi; \
+	  test -s $(BUILD)/results/tb_$*.result || echo "tb_$* fail no checks recorded" > $(BUILD)/results/tb_$*.result; \
+	else echo "tb_$* fail testbench $$(cat $(TB_TOP_BUILD)/build.status 2>/dev/null)" > $(BUILD)/results/tb_$*.result; fi
+	@echo "tb: $* $$(grep -c ' pass' $(BUILD)/results/tb_$*.result) passed, $$(grep -c ' fail' $(BUILD)/results/tb_$*.result) failed"
