@@ -395,8 +395,10 @@ Every scenario is one target ``tb_<scenario>`` of the same Verilator build of
 2.04 ms) at full width. ``mk/tb.mk`` holds the first fourteen,
 ``mk/regtests.mk`` the register, embedded-data and I2C scenarios,
 ``mk/countertests.mk`` the channel enable, full port and late line
-scenarios, and ``mk/modetests.mk`` those of the virtual channel maps, the
-timestamp, the resets in failover and the streaming I2C transfers. At the end of each scenario both ports are disabled,
+scenarios, ``mk/modetests.mk`` those of the virtual channel maps, the
+timestamp, the resets in failover and the streaming I2C transfers, and
+``mk/adctests.mk`` those of the ADC input check and ``SOURCE_ID``. The
+testbench build gives ``kingsnake_top`` a ``SOURCE_ID`` of 0x5A3C96E1. At the end of each scenario both ports are disabled,
 which must show the clock lane's exit, and the counters are read over I2C.
 These checks are made in every scenario.
 
@@ -641,6 +643,95 @@ Check                           Passes when                                     
 ``timestamp_timestamp_carry``   a read whose bytes span the count reaching 0x10000     bytes 0x0046 and 0x0047 taken from
                                 fits its window, and so does the read after it         the counter as they are sent
 =============================== ====================================================== ======================================
+
+ADC input check and build identity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scenarios of ``mk/adctests.mk`` judge the ADC input check of *Interface*
+against the codes that the harness drives onto the ADC pins. For every
+channel and every microsecond the harness keeps the bits seen high and low,
+the neighbouring pairs seen unequal and the lowest and highest code, both of
+the codes sent and of the camera's codes before any change. You can change
+the codes of a channel in two ways:
+
+- a fault on the lines of one ADC (``HarnessConfig::adc_faults`` or
+  ``Harness::set_adc_fault``): one bit stuck at 0 or 1, two bits shorted so
+  that both read the AND or the OR of what the ADC drives, or both;
+- a planted sample (``Harness::plant_sample``), sent in place of the camera's
+  at the first ADC edge at or after a given time. A channel's planted samples
+  must be given in time order.
+
+The models receive the codes as sent, so every frame is still compared with
+the model while a fault or a planted sample is in place.
+
+A read moves a set when the slave fetches offset 0x00 of that set. The
+harness records the SCL rises of each read and places the move between the
+rise of the R/W bit (for the first set of a transfer) or of the first bit of
+the byte before (for a later set) and the rise of the first bit of offset
+0x00, plus 0.1 us. A code is then surely in a read if it was sent after the
+latest move of the read before and more than 0.4 us before the earliest move
+of this read. That is the 0.36 us of *Clock domain crossings*, *ADC input
+check crossing*, with the input registers at the pins. A code may be in the
+read if it was sent no more than 0.4 us before the earliest move of the read
+before and before the latest move of this read. A code sent while
+``rst_dec`` is high may be in no read, and one sent less than 0.4 us before
+the reset begins may be lost.
+
+=============== ============================================================ ==========
+Scenario        Case                                                         Covers
+=============== ============================================================ ==========
+``adc_faults``  bit 1 of camera 2's ADC stuck at 0 and bits 2 and 3 shorted  ADC input
+                (wired-AND), the four sets read four times, half a frame     check
+                period apart, from one frame period after the ports start
+``adc_round``   cameras 0 and 2 unplugged (code 224). A ramp on channels 0   R25
+                and 2 finds the sample at which a read moves each set, then
+                ten transfers read the four sets with one sample planted per
+                channel before each: bit 9 or 8 set on channels 0 and 2, a
+                clip to 0x3FF or 0x000 on 1 and 3, alternating from one
+                transfer to the next. Channel c takes the offsets
+                -32 + c + 4 k samples (k from 0 to 9) from the found move, so
+                the four channels cover every offset from -32 to +7
+``adc_resets``  clips to 0x3FF and 0x000 on each side of a byte reset         ADC input
+                (channel 2) and of a mem reset (channel 1), then on channel  check,
+                3 a clip to 0x3FF before a dec reset and one to 0x000 inside  resets
+                it, with the four sets read while dec is held and after its
+                release
+``source_id``   ``SOURCE_ID`` read 150 us after power-up, and again with     build
+                0x0000 to 0x0008 after a soft reset of every domain, against identity
+                ``TB_SOURCE_ID`` of ``mk/tb.mk``
+=============== ============================================================ ==========
+
+=========================== ===================================================== =====================================
+Check                       Passes when                                           Negative case
+=========================== ===================================================== =====================================
+``_adc_masks``              every read's three masks hold the masks of the sure   the same reads against the camera's
+                            codes and no bit outside those of the possible ones,  codes before the faults
+                            and offset 0x08 bits 7:1 and 0x0A to 0x0F read 0
+``_adc_extremes``           every read's lowest sample lies between the lowest    the same reads against extremes
+                            possible and the lowest sure code, and likewise its   moved one code inward
+                            highest sample
+``_adc_faults_shown``       in every read after the first, channel 2 misses bit   the faults expected on channel 1, and
+                            1 from ``ADC_SEEN_HIGH`` and pair 2 from              the short not expected
+                            ``ADC_SEEN_SPLIT`` and has every other bit, and the
+                            other channels read 0x3FF, 0x3FF and 0x1FF
+``_adc_move_found``         the ramp found the move of channels 0 and 2           none, the check only places the
+                                                                                  markers
+``_adc_markers_once``       each planted sample shows in the read of its          one marker taken out of its read,
+                            transfer or in the next, and never in both            and one shown in both
+``_adc_across_byte_reset``, both clips in the read after the reset               the read after the mem reset against
+``_adc_across_mem_reset``                                                         an emptied set
+``_adc_across_dec_reset``   the 0x3FF clip in the read made while dec is held,    the read after the release with the
+                            neither clip in the read after the release, and the   0x000 clip kept
+                            0x000 clip sent while ``rst_dec`` was high
+``source_id``               both reads return 0x5A3C96E1                          0, the value of a build without the
+                                                                                  parameter, and the bytes reversed
+=========================== ===================================================== =====================================
+
+The negatives of the reset checks are reported together as
+``_adc_across_reset_negative``. A ref reset is not run, because the harness
+has only the board reset, which resets every domain and its models with
+them. A short between two bits that are not neighbours is not planted, and
+no mask of the interface would show it.
 
 Unit benches
 ------------
@@ -1447,8 +1538,10 @@ one ``SOURCE_ID`` but can differ in their bitstreams.
 the value as a setting, so synthesis is redone whenever it changes, also when
 only the LPF or a flow setting changed. ``kingsnake_top`` passes the parameter
 to the register file, where a kept wire (``source_id_word``) holds it in the
-netlist. Builds that do not go through the flow, such as the Verilator and
-Icarus testbenches and the netlist smoke build, read 0. The release report
+netlist. Builds that do not go through the flow, such as the Icarus
+testbenches and the netlist smoke build, read 0. The top-level Verilator
+testbench is built with 0x5A3C96E1, which ``tb_source_id`` reads back over
+I2C. The release report
 prints the value beside the seed of the bitstream and its checksum.
 
 ``make source-id``, part of ``make test``, writes these checks:

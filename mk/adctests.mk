@@ -1,6 +1,6 @@
 # ADC input check and build identity scenarios of the top-level testbench
 
-ADCTEST_SCENARIOS := adc_faults adc_round
+ADCTEST_SCENARIOS := adc_faults adc_round adc_resets source_id
 ADCTEST_TARGETS := $(addprefix tb_,$(ADCTEST_SCENARIOS))
 
 .PHONY: $(ADCTEST_TARGETS)

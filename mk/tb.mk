@@ -30,12 +30,14 @@ $(TB_SELFTESTS): tb_selftest_%: $(TB_BFM_SOURCES) $(TB_BFM_HEADERS)
 TB_TOP_BUILD := $(TB_BUILD)/top
 TB_TOP_SIM := $(TB_TOP_BUILD)/obj/tb_top_sim
 TB_ACTIVE_LINES := 8
+# SOURCE_ID of the testbench build, 0x5A3C96E1, which tb_source_id reads back
+TB_SOURCE_ID := 1513920225
 TB_SCENARIOS := smoke bringup unplug parity failover late_port reset_dec reset_mem reset_byte reset_sclk_a \
   reset_sclk_b dphy_timing pattern lane_error
 TB_SCENARIO_TARGETS := $(addprefix tb_,$(TB_SCENARIOS))
 TB_SCENARIO_TIMEOUT := 1800
 TB_MODEL_LIBS := $(SYSTEM_LIB) $(ENCODER_OBJECT) $(DECODE_BUILD)/libks_decode.a
-TB_TOP_CXX_FLAGS := -O2 -std=c++17 -I$(abspath model/system) -I$(abspath model/common) \
+TB_TOP_CXX_FLAGS := -O2 -std=c++17 -DTB_SOURCE_ID=$(TB_SOURCE_ID) -I$(abspath model/system) -I$(abspath model/common) \
   -I$(abspath model/encoder) -I$(abspath model/decode)
 TB_TOP_SOURCES := tb/top/tb_top.sv $(abspath tb/top/tb_main.cpp tb/top/scenarios_registers.cpp tb/top/scenarios_counters.cpp tb/top/scenarios_i2c.cpp tb/top/scenarios_embedded.cpp tb/top/scenarios_modes.cpp tb/top/scenarios_adc.cpp tb/top/vc_watch.cpp tb/top/harness.cpp \
   tb/top/frame_checker.cpp \
@@ -53,7 +55,7 @@ tb_top_build:
 	@echo "tb: building the top-level testbench"
 	@rm -f $(TB_TOP_BUILD)/build.status
 	@if $(MAKE) --no-print-directory $(TB_MODEL_LIBS) > $(TB_TOP_BUILD)/build.log 2>&1 && \
-	    $(TB_VERILATOR) -GACTIVE_LINES=$(TB_ACTIVE_LINES) -Mdir $(TB_TOP_BUILD)/obj -CFLAGS "$(TB_TOP_CXX_FLAGS)" \
+	    $(TB_VERILATOR) -GACTIVE_LINES=$(TB_ACTIVE_LINES) -GSOURCE_ID=$(TB_SOURCE_ID) -Mdir $(TB_TOP_BUILD)/obj -CFLAGS "$(TB_TOP_CXX_FLAGS)" \
 	      -f flow/rtl.f $(TB_TOP_SOURCES) $(abspath $(TB_MODEL_LIBS)) -o tb_top_sim >> $(TB_TOP_BUILD)/build.log 2>&1; \
 	then echo ok > $(TB_TOP_BUILD)/build.status; \
 	else echo "does not build, see $(TB_TOP_BUILD)/build.log" > $(TB_TOP_BUILD)/build.status; fi
@@ -89,7 +91,7 @@ $(TB_COVERAGE_BUILD)/coverage.result: $(TB_COVERAGE_BUILD)/inputs.stamp
 	@echo "tb: coverage build"
 	@rm -f $(TB_COVERAGE_BUILD)/*.dat
 	@if $(MAKE) --no-print-directory $(TB_MODEL_LIBS) > $(TB_COVERAGE_BUILD)/build.log 2>&1 && \
-	    $(TB_VERILATOR) --coverage-line -GACTIVE_LINES=$(TB_ACTIVE_LINES) -Mdir $(TB_COVERAGE_BUILD)/obj \
+	    $(TB_VERILATOR) --coverage-line -GACTIVE_LINES=$(TB_ACTIVE_LINES) -GSOURCE_ID=$(TB_SOURCE_ID) -Mdir $(TB_COVERAGE_BUILD)/obj \
 	      -CFLAGS "$(TB_TOP_CXX_FLAGS)" -f flow/rtl.f $(TB_TOP_SOURCES) $(abspath $(TB_MODEL_LIBS)) -o tb_top_cov \
 	      >> $(TB_COVERAGE_BUILD)/build.log 2>&1; then \
 	  echo "tb: coverage runs of $(words $(TB_SCENARIOS)) scenarios in parallel" >&2; \

@@ -23,12 +23,10 @@ constexpr uint16_t adc_set(int c) { return uint16_t(0x0400 + kSetStride * c); }
 constexpr double kQuarterPs = 1e12 / 400e3 / 4;
 constexpr double kSamplePs = 1e12 / 81e6;
 
-// A read moves the set of offset 0x00 after the read's device byte and before
-// the first data bit goes out. Each further data byte takes 36 quarter periods,
-// and the slave may fetch a byte while the one before it goes out.
-constexpr double kMoveEarliestQuarters = 32;
-constexpr double kMoveLatestQuarters = 40;
-constexpr double kByteQuarters = 36;
+// The slave must have a read byte before the master clocks its first bit.
+// It may fetch the byte from the acknowledge of the byte before, or from the
+// R/W bit for the first, and a move can take one ref edge after the strobe.
+constexpr uint64_t kMoveAfterBitPs = 100000;
 
 // A sample reaches the register side's set at most 0.36 us after it is at
 // adc_code, and the input registers at the pins add a few dec cycles.
@@ -46,6 +44,7 @@ struct AdcRead {
     bool complete = false;
     uint64_t earliest = 0;
     uint64_t latest = 0;
+    uint64_t queued = 0;
 };
 
 // Times at which the harness saw rst_dec rise and fall
@@ -74,12 +73,27 @@ struct DecResets {
     bool in_reset_ = true;
 };
 
-// Read the sets of count channels from first in one transfer
+// Read the sets of count channels from first in one transfer. SCL rises
+// after the repeated start give each set's move window: rise 8 is the R/W bit,
+// and data byte j begins with rise 10 + 9 j.
 std::vector<AdcRead> read_sets(Harness& bench, const std::string& name, int first, int count) {
     size_t length = size_t(kSetStride * (count - 1) + kSetBytes);
     std::vector<I2cSegment> segments = {I2cSegment::write(reg::kDevice, adc_set(first)),
                                         I2cSegment::receive(reg::kDevice, length)};
+    std::vector<uint64_t> rises;
+    bool scl = true;
+    auto hook = bench.on_step;
+    bench.on_step = [&] {
+        bool level = bench.top().i2c_scl;
+        if (level && !scl)
+            rises.push_back(bench.now());
+        scl = level;
+        if (hook)
+            hook();
+    };
+
     bool done = false;
+    uint64_t queued = bench.now();
     uint64_t repeated = 0;
     std::vector<uint8_t> bytes;
     bench.i2c().transfer(segments, [&](const I2cTransfer& transfer) {
@@ -91,27 +105,36 @@ std::vector<AdcRead> read_sets(Harness& bench, const std::string& name, int firs
     });
     while (!done)
         bench.run_for_us(1);
+    bench.on_step = hook;
 
+    std::vector<uint64_t> after;
+    for (uint64_t rise : rises)
+        if (rise > repeated)
+            after.push_back(rise);
     std::vector<AdcRead> reads;
     for (int i = 0; i < count; ++i) {
         AdcRead read;
         read.channel = first + i;
-        double byte_quarters = kSetStride * i * kByteQuarters;
-        read.earliest = repeated + uint64_t((kMoveEarliestQuarters + byte_quarters - (i ? kByteQuarters : 0)) * kQuarterPs);
-        read.latest = repeated + uint64_t((kMoveLatestQuarters + byte_quarters) * kQuarterPs);
-        size_t at = size_t(kSetStride * i);
-        read.complete = repeated && bytes.size() >= std::min(length, at + kSetStride);
-        if (read.complete) {
-            const uint8_t* b = &bytes[at];
-            read.high = uint16_t((b[0] & 3) << 8 | b[1]);
-            read.low = uint16_t((b[2] & 3) << 8 | b[3]);
-            read.lowest = uint16_t((b[4] & 3) << 8 | b[5]);
-            read.highest = uint16_t((b[6] & 3) << 8 | b[7]);
-            read.split = uint16_t((b[8] & 1) << 8 | b[9]);
-            read.unused_bits = uint8_t((b[0] | b[2] | b[4] | b[6]) & 0xFC) | uint8_t(b[8] & 0xFE);
-            for (size_t k = at + kSetBytes; k < std::min(length, at + kSetStride); ++k)
-                read.unused_bits |= bytes[k];
+        read.queued = queued;
+        size_t byte = size_t(kSetStride * i);
+        size_t from = byte ? 10 + 9 * (byte - 1) : 8;
+        size_t to = 10 + 9 * byte;
+        read.complete = repeated && after.size() >= to && bytes.size() >= std::min(length, byte + kSetStride);
+        if (!read.complete) {
+            reads.push_back(read);
+            continue;
         }
+        read.earliest = after[from - 1];
+        read.latest = after[to - 1] + kMoveAfterBitPs;
+        const uint8_t* b = &bytes[byte];
+        read.high = uint16_t((b[0] & 3) << 8 | b[1]);
+        read.low = uint16_t((b[2] & 3) << 8 | b[3]);
+        read.lowest = uint16_t((b[4] & 3) << 8 | b[5]);
+        read.highest = uint16_t((b[6] & 3) << 8 | b[7]);
+        read.split = uint16_t((b[8] & 1) << 8 | b[9]);
+        read.unused_bits = uint8_t((b[0] | b[2] | b[4] | b[6]) & 0xFC) | uint8_t(b[8] & 0xFE);
+        for (size_t k = byte + kSetBytes; k < std::min(length, byte + kSetStride); ++k)
+            read.unused_bits |= bytes[k];
         reads.push_back(read);
     }
     std::printf("%s: ADC sets of channels %d to %d read, repeated start at %.3f us\n", name.c_str(), first,
@@ -157,7 +180,7 @@ class AdcLedger {
         std::vector<std::pair<uint64_t, uint64_t>> possible_spans = {
             {after_earliest > delay ? after_earliest - delay : 0, read.latest}};
         for (const auto& span : resets_.spans) {
-            uint64_t release = span.second == UINT64_MAX ? UINT64_MAX : span.second;
+            uint64_t release = span.second;
             cut(sure_spans, span.first > delay ? span.first - delay : 0,
                 release == UINT64_MAX ? UINT64_MAX : release + delay);
             cut(possible_spans, span.first + uint64_t(kSamplePs), release);
@@ -170,7 +193,8 @@ class AdcLedger {
             possible.merge(bench_.adc_sent(c, span.first, span.second, false, camera));
     }
 
-    // Faults of one read against the samples, empty if it fits
+    // Faults of one read against the samples, empty if it fits, with the
+    // kinds of fault before the bar
     std::string judge(int c, size_t k, bool camera = false, int extremes_moved = 0) const {
         const AdcRead& read = reads_[c][k];
         if (!read.complete)
@@ -200,7 +224,8 @@ class AdcLedger {
             faults += "highest, ";
         if (faults.empty())
             return faults;
-        return faults + describe(read) + " against sure " + describe(sure) + " and possible " + describe(possible);
+        return faults + "| " + describe(read) + " against sure " + describe(sure) + " and possible " +
+               describe(possible);
     }
 
     // Reads that do not fit, for one aspect, with the first fault for the note
@@ -209,7 +234,8 @@ class AdcLedger {
         for (int c = 0; c < 4; ++c)
             for (size_t k = 0; k < reads_[c].size(); ++k) {
                 std::string faults = judge(c, k, camera, extremes_moved);
-                if (faults.empty() || faults.find(aspect) == std::string::npos)
+                bool incomplete = !reads_[c][k].complete;
+                if (faults.empty() || (!incomplete && faults.substr(0, faults.find('|')).find(aspect) == std::string::npos))
                     continue;
                 if (!count++)
                     first = "channel " + std::to_string(c) + " read " + std::to_string(k) + ": " + faults;
@@ -245,8 +271,9 @@ void check_ledger(Harness& bench, const std::string& name, const AdcLedger& ledg
     ResultFile& results = bench.results();
     std::string first;
     size_t masks = ledger.misfits("mask", first);
-    std::string masks_note = std::to_string(ledger.total()) + " reads, " + std::to_string(masks) + " with a mask outside the samples sent";
-    results.check(name + "_adc_masks", ledger.total() > 0 && masks == 0, masks_note + (first.empty() ? "" : ", " + first));
+    results.check(name + "_adc_masks", ledger.total() > 0 && masks == 0,
+                  std::to_string(ledger.total()) + " reads, " + std::to_string(masks) +
+                      " with a mask outside the samples sent" + (first.empty() ? "" : ", " + first));
 
     first.clear();
     size_t extremes = ledger.misfits("est", first);
@@ -345,8 +372,8 @@ void adc_faults(HarnessConfig config) {
 // each channel is planted near the moment its read moves the set: a high bit 9
 // or bit 8 on channels 0 and 2, a high or low clip on 1 and 3. The marker
 // alternates, so that a read can hold its own marker and the one before.
-// Channels 0 and 1 take the even offsets from the found move, 2 and 3 the odd.
-constexpr int kRoundTransfers = 20;
+// Channel c takes the offsets from the found move that leave c in steps of 4.
+constexpr int kRoundTransfers = 10;
 constexpr int kRoundFirstOffset = -32;
 constexpr uint16_t kUnpluggedCode = 224;
 
@@ -400,45 +427,49 @@ void adc_round(HarnessConfig config) {
     ResultFile& results = bench.results();
     const std::string& name = config.name;
     start(bench, config);
-    ledger.add(read_sets(bench, name, 0, 4));
-    bench.run_lines(1);
 
-    // Find where each read moves its set: a ramp on each unplugged channel
-    // around the estimated move, first one code every 8 samples, then one
-    // code a sample around the first result.
+    // Find where each read moves its set: a ramp of one code every four
+    // samples on each unplugged channel across its move window of the read
+    // before, then a read that takes the rest of the ramps.
+    std::vector<AdcRead> cleared = read_sets(bench, name, 0, 4);
+    ledger.add(cleared);
+    bench.run_lines(1);
     std::array<double, 4> move{};
-    for (int c : {0, 2})
-        move[c] = (116 + (kMoveEarliestQuarters + kMoveLatestQuarters) / 2 + kSetStride * c * kByteQuarters) * kQuarterPs;
+    for (int c = 0; c < 4; ++c)
+        move[c] = (cleared[c].earliest + cleared[c].latest) / 2.0 - double(cleared[c].queued);
+    const int codes = 768;
+    const int first_code = 256;
+    const int step = 4;
+    uint64_t queued = bench.now();
+    std::array<std::vector<size_t>, 4> ramps;
+    for (int c : {0, 2}) {
+        uint64_t from = queued + uint64_t(std::max(0.0, move[c] - codes * step / 2 * kSamplePs));
+        for (int n = 0; n < codes * step; ++n)
+            ramps[c].push_back(bench.plant_sample(c, from, uint16_t(first_code + n / step)));
+    }
+    std::vector<AdcRead> found = read_sets(bench, name, 0, 4);
+    ledger.add(found);
     bool calibrated = true;
     std::string calibration_note;
-    for (int step : {8, 1}) {
-        const int codes = 768;
-        const int first_code = 256;
-        uint64_t queued = bench.now();
-        std::array<std::vector<size_t>, 4> ramps;
-        for (int c : {0, 2}) {
-            uint64_t from = queued + uint64_t(std::max(0.0, move[c] - codes * step / 2 * kSamplePs));
-            for (int n = 0; n < codes * step; ++n)
-                ramps[c].push_back(bench.plant_sample(c, from, uint16_t(first_code + n / step)));
-        }
-        std::vector<AdcRead> found = read_sets(bench, name, 0, 4);
-        ledger.add(found);
-        for (int c : {0, 2}) {
-            int last = int(found[c].highest) - first_code;
-            bool inside = found[c].complete && last >= 0 && last < codes - 1;
-            calibrated &= inside;
-            if (inside)
-                move[c] = double(bench.planted()[ramps[c][size_t(last * step + step / 2)]].time_ps - queued);
-            char text[140];
-            std::snprintf(text, sizeof text, "%sstep %d channel %d code %u, %.3f us after the transfer was queued",
-                          calibration_note.empty() ? "" : "; ", step, c, found[c].highest, move[c] * 1e-6);
-            calibration_note += text;
-        }
-        bench.run_lines(1);
+    for (int c : {0, 2}) {
+        int last = int(found[c].highest) - first_code;
+        bool inside = found[c].complete && last >= 0 && last < codes - 1;
+        calibrated &= inside;
+        double window = move[c];
+        if (inside)
+            move[c] = double(bench.planted()[ramps[c][size_t(last * step + step - 1)]].time_ps - queued);
+        char text[160];
+        std::snprintf(text, sizeof text, "%schannel %d code %u, last sample %.3f us after the transfer was queued "
+                      "(window middle %.3f us)", c ? "; " : "", c, found[c].highest, move[c] * 1e-6, window * 1e-6);
+        calibration_note += text;
     }
-    move[1] = (move[0] + move[2]) / 2;
-    move[3] = move[2] + (move[2] - move[0]) / 2;
+    double window_1 = (cleared[1].earliest + cleared[1].latest) / 2.0 - double(cleared[1].queued);
+    double window_3 = (cleared[3].earliest + cleared[3].latest) / 2.0 - double(cleared[3].queued);
+    move[1] = move[0] + window_1 - (cleared[0].earliest + cleared[0].latest) / 2.0 + double(cleared[0].queued);
+    move[3] = move[2] + window_3 - (cleared[2].earliest + cleared[2].latest) / 2.0 + double(cleared[2].queued);
     results.check(name + "_adc_move_found", calibrated, calibration_note);
+    bench.run_lines(1);
+    ledger.add(read_sets(bench, name, 0, 4));
 
     // Markers from 32 samples before the found move to 7 after
     std::vector<Marker> markers;
@@ -446,7 +477,7 @@ void adc_round(HarnessConfig config) {
         bench.run_lines(1);
         uint64_t queued = bench.now();
         for (int c = 0; c < 4; ++c) {
-            int offset = kRoundFirstOffset + 2 * transfer + c / 2;
+            int offset = kRoundFirstOffset + 4 * transfer + c;
             uint64_t at = queued + uint64_t(move[c] + offset * kSamplePs);
             markers.push_back({transfer, c, offset, bench.plant_sample(c, at, marker_code(c, transfer))});
         }
@@ -457,7 +488,7 @@ void adc_round(HarnessConfig config) {
     bench.finish_checks();
     check_ledger(bench, name, ledger, false);
 
-    // reads from the last calibration on, so that transfer t's read is t + 1
+    // reads from the one after the ramps on, so that transfer t's read is t + 1
     std::array<std::vector<AdcRead>, 4> reads;
     for (int c = 0; c < 4; ++c)
         reads[c].assign(ledger.reads(c).begin() + 2, ledger.reads(c).end());
@@ -467,7 +498,7 @@ void adc_round(HarnessConfig config) {
     char note[200];
     std::snprintf(note, sizeof note,
                   "%zu markers at offsets %d to %d samples from the found move, %d in their own read, %d in the next",
-                  markers.size(), kRoundFirstOffset, kRoundFirstOffset + 2 * kRoundTransfers - 1, where[0], where[1]);
+                  markers.size(), kRoundFirstOffset, kRoundFirstOffset + 4 * kRoundTransfers - 1, where[0], where[1]);
     results.check(name + "_adc_markers_once", calibrated && !markers.empty() && wrong == 0,
                   note + (first.empty() ? std::string() : ", " + first));
 
@@ -502,11 +533,131 @@ void adc_round(HarnessConfig config) {
                       ", with it in both reads " + (doubled_caught ? "rejected" : "accepted"));
 }
 
+// A clip on each side of a mem reset and of a byte reset must reach the read
+// after it. A clip before a dec reset must reach the read made in the reset,
+// and a clip sent in the reset must not be taken.
+void plant_clips(Harness& bench, int c, std::function<void()> between) {
+    bench.plant_sample(c, bench.now() + 20000000, 0x3FF);
+    bench.run_for_us(40);
+    between();
+    bench.plant_sample(c, bench.now() + 20000000, 0x000);
+    bench.run_for_us(40);
+}
+
+bool clips_in(const AdcRead& read, bool high, bool low) {
+    return read.complete && (read.highest == 0x3FF) == high && (read.lowest == 0) == low;
+}
+
+void adc_resets(HarnessConfig config) {
+    Harness bench(config);
+    DecResets resets(bench);
+    AdcLedger ledger(bench, resets);
+    ResultFile& results = bench.results();
+    const std::string& name = config.name;
+    start(bench, config);
+    ledger.add(read_sets(bench, name, 0, 4));
+
+    // byte reset on channel 2, mem reset on channel 1
+    std::array<std::vector<AdcRead>, 2> after;
+    const std::array<uint8_t, 2> domains = {reg::kByte, reg::kMem};
+    const std::array<int, 2> channels = {2, 1};
+    for (int i = 0; i < 2; ++i) {
+        std::printf("%s: clips on channel %d before and after a soft reset 0x%02X\n", name.c_str(), channels[i],
+                    domains[i]);
+        plant_clips(bench, channels[i], [&] { bench.soft_reset(domains[i]); });
+        bench.run_lines(frame_lines(config) / 2);
+        after[i] = read_sets(bench, name, 0, 4);
+        ledger.add(after[i]);
+
+        // The harness judges the frames near a reset on their own only if its
+        // window has closed before the next reset opens one.
+        bench.run_lines(frame_lines(config));
+    }
+    results.check(name + "_adc_across_byte_reset", clips_in(after[0][2], true, true),
+                  "channel 2 read after the reset: " + describe(after[0][2]));
+    results.check(name + "_adc_across_mem_reset", clips_in(after[1][1], true, true),
+                  "channel 1 read after the reset: " + describe(after[1][1]));
+
+    // dec reset on channel 3, with a read while dec is held
+    size_t before = bench.plant_sample(3, bench.now() + 20000000, 0x3FF);
+    bench.run_for_us(40);
+    size_t inside = 0;
+    std::vector<AdcRead> held;
+    bench.soft_reset(reg::kDec, [&] {
+        inside = bench.plant_sample(3, bench.now() + 20000000, 0x000);
+        bench.run_for_us(60);
+        held = read_sets(bench, name, 0, 4);
+    });
+    ledger.add(held);
+    bench.run_lines(frame_lines(config) / 2);
+    std::vector<AdcRead> released = read_sets(bench, name, 0, 4);
+    ledger.add(released);
+    bench.finish_checks();
+    check_ledger(bench, name, ledger, false);
+
+    uint64_t low_at = bench.planted()[inside].time_ps;
+    bool low_in_reset = false;
+    for (const auto& span : resets.spans)
+        low_in_reset |= low_at > span.first && low_at < span.second;
+    auto dec_fits = [&](const AdcRead& in_reset, const AdcRead& after) {
+        return low_in_reset && clips_in(in_reset, true, false) && clips_in(after, false, false);
+    };
+    char note[300];
+    std::snprintf(note, sizeof note,
+                  "high clip at %.3f us before the reset, low clip at %.3f us %s; channel 3 read in the reset: %s; "
+                  "after the release: %s",
+                  bench.planted()[before].time_ps * 1e-6, low_at * 1e-6, low_in_reset ? "in it" : "not in it",
+                  describe(held[3]).c_str(), describe(released[3]).c_str());
+    results.check(name + "_adc_across_dec_reset", dec_fits(held[3], released[3]), note);
+
+    // the same reads as if a mem reset emptied the set and a dec reset kept the codes sent in it
+    bool mem_caught = !clips_in(after[1][1], false, false);
+    AdcRead kept = released[3];
+    kept.lowest = 0;
+    bool dec_caught = !dec_fits(held[3], kept);
+    results.check(name + "_adc_across_reset_negative", mem_caught && dec_caught,
+                  std::string("the mem read against an emptied set is ") + (mem_caught ? "rejected" : "accepted") +
+                      ", the read after the dec release with the low clip kept " +
+                      (dec_caught ? "rejected" : "accepted"));
+}
+
+// SOURCE_ID read over I2C equals the value the testbench build was given
+void source_id(HarnessConfig config) {
+    Harness bench(config);
+    ResultFile& results = bench.results();
+    const std::string& name = config.name;
+    bench.run_for_us(150);
+    std::vector<uint8_t> first = bench.read_bytes(0x0005, 4);
+    bench.soft_reset(reg::kDec | reg::kMem | reg::kByte | reg::kSclkA | reg::kSclkB);
+    std::vector<uint8_t> again = bench.read_bytes(0x0000, 9);
+    auto value = [](const uint8_t* b) {
+        return uint32_t(b[0]) << 24 | uint32_t(b[1]) << 16 | uint32_t(b[2]) << 8 | b[3];
+    };
+    auto fits = [&](uint32_t expected) {
+        return first.size() == 4 && again.size() == 9 && value(first.data()) == expected &&
+               value(&again[5]) == expected;
+    };
+    char note[160];
+    std::snprintf(note, sizeof note, "0x%08X, 0x%08X after a soft reset of every domain, build given 0x%08X",
+                  first.size() == 4 ? value(first.data()) : 0, again.size() == 9 ? value(&again[5]) : 0,
+                  uint32_t(TB_SOURCE_ID));
+    results.check(name + "_source_id", fits(uint32_t(TB_SOURCE_ID)), note);
+    uint32_t reversed = __builtin_bswap32(uint32_t(TB_SOURCE_ID));
+    bool zero_caught = !fits(0), reversed_caught = !fits(reversed);
+    results.check(name + "_source_id_negative", zero_caught && reversed_caught,
+                  std::string("the same reads against 0, the value of a build without the parameter, are ") +
+                      (zero_caught ? "rejected" : "accepted") + ", against the bytes in reverse order " +
+                      (reversed_caught ? "rejected" : "accepted"));
+    bench.finish_checks();
+}
+
 }  // namespace
 
 const ScenarioTable kAdcScenarios = {
     {"adc_faults", adc_faults},
     {"adc_round", adc_round},
+    {"adc_resets", adc_resets},
+    {"source_id", source_id},
 };
 
 }  // namespace ks

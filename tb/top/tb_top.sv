@@ -3,7 +3,8 @@
 `timescale 1ns / 1ps
 
 module tb_top #(
-    parameter int ACTIVE_LINES = 8
+    parameter int ACTIVE_LINES = 8,
+    parameter logic [31:0] SOURCE_ID = 32'h0
 ) (
     input  logic        clk_ref_27,
     input  logic        rst_n,
@@ -61,7 +62,8 @@ module tb_top #(
     kingsnake_top dut (
 `else
     kingsnake_top #(
-        .ACTIVE_LINES(ACTIVE_LINES)
+        .ACTIVE_LINES(ACTIVE_LINES),
+        .SOURCE_ID(SOURCE_ID)
     ) dut (
 `endif
         .clk_ref_27(clk_ref_27), .rst_n(rst_n),
