@@ -952,7 +952,34 @@ vc_failover port A reported down and back with ``VC_MAP`` 0x44 and       R18
             ``VC_MAP_FAILOVER`` 0xE4, first with four channels, then
             with channels 0 and 2 alone, which port B carries without
             decimation
+vc_drop     port A down from the start, every frame start stamped as a   open VC in
+            full-size frame would be (channel c at 750 n + 375 c).       failover
+            ``VC_MAP_FAILOVER`` 0xC6 swaps channels 0 and 2 a line into
+            frame 5 of channel 0, so channel 2's frame 5 is dropped, then
+            0x46 puts channels 1 and 3 on VC 1 from frame 10, in phase
 =========== ============================================================ ==========
+
+In ``vc_drop`` each frame of channel 2 starts two line periods into one of
+channel 0, and each of channel 3 two line periods into one of channel 1,
+while the stamps give the balance four spread points. The sent intervals are
+counted in frame numbers of the frames received whole, and the channels
+inside sent frames are counted from the stamps, a sent frame holding 722 of
+its 1500.
+
+====================================== ================================================ ====================================
+Check                                  Passes when                                      Negative case
+====================================== ================================================ ====================================
+``vc-drop-swap-interval``              channel 2 sends 3 frame periods apart across     the frame after the drop moved one
+                                       its dropped frame 5                              later, as when a drop counts as sent
+``vc-drop-duplicate-intervals``        channel 3 sends 3 frame periods apart across     channel 3's second frame after the
+                                       its frame 10, and channels 1 and 3 then send     drop left out
+                                       every other frame
+``vc-drop-channels-at-once``           at most three channels inside sent frames        frames 13, 12, 12 and 11 of channels
+                                                                                        0 to 3 added, which gives four
+====================================== ================================================ ====================================
+
+These checks are judged against the table of *CSI-2 ports*, *Open virtual
+channels in failover*, not yet against the system model's balance.
 
 With four channels on the carrying port, failover entry drops no frame for an
 open virtual channel in ``vc_failover``. The first decimated frame of every

@@ -153,6 +153,7 @@ class Bench {
     std::array<int, 4> words_taken{};  // words of the head entry taken by the scheduler
     std::array<bool, 4> head_embedded{};
     int embedded_off_every = 0;  // frames whose number is a multiple of this carry no snapshot
+    std::map<uint16_t, uint16_t> stamps;  // stamp of a frame by number, in place of the byte cycle's
     bool ready_in_reset = false;
     bool ready_not_running = false;
     uint64_t link_dropped = 0;  // entries the reference drops because their link went down
@@ -256,6 +257,8 @@ class Bench {
             entry.tag.frame_start = line == 0;
             entry.tag.has_embedded = line == 0 && !(embedded_off_every && number % embedded_off_every == 0);
             entry.tag.stamp = line == 0 ? uint16_t((at / kLinePeriod) % 1500) : 0;
+            if (line == 0 && stamps.count(number))
+                entry.tag.stamp = stamps[number];
             entry.tag.flag_start = line == 0 && start_reason;
             entry.tag.frame_end = line == kFrameLines - 1 && !bare_end;
             entry.tag.flag_end = line == kFrameLines - 1 && end_reason && !bare_end;
@@ -1787,6 +1790,179 @@ void scenario_vc_failover(Bench& bench) {
     packet_checks_vc(bench, "unit_csi_port-vc-failover");
 }
 
+// Open-VC drops in failover. Port A is down from the start and port B
+// decimates all four channels. The frames keep the bench's short slots, but
+// each frame start carries the stamp a full-size frame would have, channel c
+// a quarter cycle after channel c - 1, so the balance sees spread points.
+// Channels 0 and 2 send odd frames and 1 and 3 even ones. Each frame of
+// channel 2 starts inside channel 0's, and each of channel 3 inside
+// channel 1's.
+const uint16_t kDropSwapFrame = 5;       // channel 0's frame open at the swap
+const uint16_t kDropDuplicateFrame = 10; // first frame of channel 1 with the duplicate
+const int kDropFrames = 16;
+
+uint16_t full_size_stamp(int c, int n) { return uint16_t((750 * n + 375 * c) % 1500); }
+
+// Sent frame numbers of one channel from the received whole frames
+std::vector<int> sent_numbers(const VcStreams& streams, int c) {
+    std::vector<int> numbers;
+    for (const auto& entry : streams.whole)
+        if (vc_channel(entry.first) == c)
+            numbers.push_back(entry.first % 100);
+    return numbers;
+}
+
+std::string intervals_text(const std::vector<int>& numbers) {
+    std::string text;
+    for (size_t k = 1; k < numbers.size(); ++k)
+        text += (text.empty() ? "" : " ") + std::to_string(numbers[k] - numbers[k - 1]);
+    return text.empty() ? "none" : text;
+}
+
+// Interval across the drop of frame dropped: from the last sent frame before
+// it to the first one after it, 0 if either is missing
+int interval_across(const std::vector<int>& numbers, int dropped) {
+    int before = 0, after = 0;
+    for (int n : numbers) {
+        if (n < dropped)
+            before = n;
+        if (n > dropped && !after)
+            after = n;
+    }
+    return before && after ? after - before : 0;
+}
+
+// Most channels inside sent frames at once, a sent frame taking the 722 of
+// its stamp's 1500 that a full-size frame holds
+int channels_at_once(const std::array<std::vector<int>, 4>& sent) {
+    std::vector<std::pair<int, int>> frames;
+    for (int c = 0; c < 4; ++c)
+        for (int n : sent[c])
+            frames.push_back({750 * n + 375 * c, c});
+    int most = 0;
+    for (const auto& frame : frames) {
+        int inside = 0;
+        for (const auto& other : frames)
+            inside += other.first <= frame.first && frame.first < other.first + 722;
+        most = std::max(most, inside);
+    }
+    return most;
+}
+
+void scenario_vc_drop_rule(Bench& bench) {
+    start(bench);
+    bench.vc_reference = true;
+    bench.config.port_enable = {{true, true}};
+    bench.config.port_down = {{true, false}};
+    bench.config.vc_map_failover = 0xE4;
+    bench.apply_config();
+    const uint64_t base = 12000, slot = uint64_t(kFrameSlot) * kLinePeriod;
+    const uint64_t offsets[4] = {0, 3 * kLinePeriod, 2 * kLinePeriod, 5 * kLinePeriod};
+    for (int c = 0; c < 4; ++c)
+        for (int n = 1; n <= kDropFrames; ++n) {
+            bench.stamps[vc_number(c, n)] = full_size_stamp(c, n);
+            bench.add_frame(c, vc_number(c, n), base + offsets[c] + uint64_t(n - 1) * slot, 0, 0, false);
+        }
+
+    // swap the VCs of channels 0 and 2 a line into channel 0's frame
+    uint64_t swap = base + (kDropSwapFrame - 1) * slot + kLinePeriod;
+    bench.run_until([&] { return bench.byte_cycle() >= swap; }, 800000);
+    std::printf("csi port: failover map 0xC6, VCs of channels 0 and 2 swapped inside frame %d of channel 0\n",
+                kDropSwapFrame);
+    bench.config.vc_map_failover = 0xC6;
+    bench.apply_config();
+
+    // channels 1 and 3 on VC 1 from a line before channel 1's frame
+    uint64_t duplicate = base + offsets[1] + (kDropDuplicateFrame - 1) * slot - kLinePeriod;
+    bench.run_until([&] { return bench.byte_cycle() >= duplicate; }, 800000);
+    std::printf("csi port: failover map 0x46, channels 1 and 3 on VC 1 from frame %d of channel 1\n",
+                kDropDuplicateFrame);
+    bench.config.vc_map_failover = 0x46;
+    bench.apply_config();
+    drain(bench);
+
+    VcStreams streams = parse_vc_streams(bench.received);
+    std::array<std::vector<int>, 4> sent;
+    std::string listed;
+    for (int c = 0; c < 4; ++c) {
+        sent[c] = sent_numbers(streams, c);
+        listed += " vc" + std::to_string(c) + " " + intervals_text(sent[c]) + ";";
+    }
+    listed.pop_back();
+    std::string drops;
+    for (const auto& frame : bench.vc_frames)
+        if (frame.vc_drop)
+            drops += " " + std::to_string(frame.number);
+
+    // A channel that had skipped the frame before a drop sends the frame
+    // after it, three frame periods after its last sent one.
+    auto judge_swap = [&](const std::array<std::vector<int>, 4>& frames, int& interval) {
+        interval = interval_across(frames[2], kDropSwapFrame);
+        return interval == 3;
+    };
+    int swap_interval = 0, unused = 0;
+    bool swap_ok = judge_swap(sent, swap_interval);
+    bench.results().check("unit_csi_port-vc-drop-swap-interval", swap_ok,
+                          "channel 2 sends " + std::to_string(swap_interval) +
+                              " frame periods apart across its frame " + std::to_string(kDropSwapFrame) +
+                              " dropped for VC 0, 3 wanted; open-VC drops:" + (drops.empty() ? " none" : drops) +
+                              "; sent intervals:" + listed);
+    std::array<std::vector<int>, 4> as_sent = sent;
+    for (int& n : as_sent[2])
+        if (n == kDropSwapFrame + 1)
+            n = kDropSwapFrame + 2;
+    bench.results().check("unit_csi_port-vc-drop-swap-interval-negative", !judge_swap(as_sent, unused),
+                          "the same frames with the frame after the drop moved to the one after it, as when a drop "
+                          "counts as sent, are rejected");
+
+    // With channels 1 and 3 on one VC in phase, channel 3 loses the first
+    // clash, sends its next frame, and both then send every other frame.
+    auto judge_duplicate = [&](const std::array<std::vector<int>, 4>& frames, std::string& text) {
+        bool ok = interval_across(frames[3], kDropDuplicateFrame) == 3;
+        for (int c : {1, 3}) {
+            int longest = 0, shortest = 99;
+            for (size_t k = 1; k < frames[c].size(); ++k)
+                if (frames[c][k - 1] > kDropDuplicateFrame) {
+                    longest = std::max(longest, frames[c][k] - frames[c][k - 1]);
+                    shortest = std::min(shortest, frames[c][k] - frames[c][k - 1]);
+                }
+            text += " vc" + std::to_string(c) + " " + std::to_string(shortest) + " to " + std::to_string(longest);
+            ok = ok && longest == 2 && shortest == 2;
+        }
+        return ok;
+    };
+    std::string duplicate_text, unused_text;
+    bool duplicate_ok = judge_duplicate(sent, duplicate_text);
+    bench.results().check("unit_csi_port-vc-drop-duplicate-intervals", duplicate_ok,
+                          "channel 3 sends " + std::to_string(interval_across(sent[3], kDropDuplicateFrame)) +
+                              " frame periods apart across its frame " + std::to_string(kDropDuplicateFrame) +
+                              ", 3 wanted; intervals after it, 2 wanted:" + duplicate_text);
+    std::array<std::vector<int>, 4> starved = sent;
+    auto second = std::find_if(starved[3].begin(), starved[3].end(), [](int n) { return n > kDropDuplicateFrame; });
+    if (second != starved[3].end() && ++second != starved[3].end())
+        starved[3].erase(second);
+    bench.results().check("unit_csi_port-vc-drop-duplicate-intervals-negative",
+                          !judge_duplicate(starved, unused_text),
+                          "the same frames with channel 3's second frame after the drop left out are rejected");
+
+    // Frames 13 of channel 0, 12 of channels 1 and 2 and 11 of channel 3 would
+    // all be inside at the start of channel 0's.
+    int most = channels_at_once(sent);
+    std::array<std::vector<int>, 4> crowded = sent;
+    const int crowding[4] = {13, 12, 12, 11};
+    for (int c = 0; c < 4; ++c)
+        if (!std::count(crowded[c].begin(), crowded[c].end(), crowding[c]))
+            crowded[c].push_back(crowding[c]);
+    int crowded_most = channels_at_once(crowded);
+    bench.results().check("unit_csi_port-vc-drop-channels-at-once", most <= 3 && !sent[0].empty(),
+                          std::to_string(most) + " channels at most inside sent frames by their stamps, 3 allowed");
+    bench.results().check("unit_csi_port-vc-drop-channels-at-once-negative", crowded_most == 4,
+                          "the same frames with frames 13, 12, 12 and 11 of channels 0 to 3 give " +
+                              std::to_string(crowded_most));
+    vc_checks(bench, "unit_csi_port-vc-drop");
+    packet_checks_vc(bench, "unit_csi_port-vc-drop");
+}
+
 // Planted faults: an inverted lane bit and a trail count of 9
 void scenario_negative(Bench& bench) {
     start(bench);
@@ -1850,6 +2026,8 @@ int main(int argc, char** argv) {
         scenario_vc_swap(bench);
     else if (scenario == "vc_failover")
         scenario_vc_failover(bench);
+    else if (scenario == "vc_drop")
+        scenario_vc_drop_rule(bench);
     else
         bench.results().check("unit_csi_port-" + scenario, false, "unknown scenario");
     std::printf("unit_csi_port: %s done at %.1f us, entries done %llu %llu %llu %llu, skipped %llu %llu %llu %llu, link drops %llu %llu\n", scenario.c_str(), bench.now() * 1e-6, (unsigned long long)bench.done[0], (unsigned long long)bench.done[1], (unsigned long long)bench.done[2], (unsigned long long)bench.done[3], (unsigned long long)bench.skipped[0], (unsigned long long)bench.skipped[1], (unsigned long long)bench.skipped[2], (unsigned long long)bench.skipped[3], (unsigned long long)bench.link_drops[0], (unsigned long long)bench.link_drops[1]);

@@ -353,4 +353,22 @@ keeps them visible in every run without failing CI or the release.
     RTL still sent. Since 933e16d the harness does so at the first edge with
     `sdram_cke` low, and the scenario passes 24 of 24 checks. The RTL's
     `store_ready` falls a few dec cycles after that edge, and no check
-    covers a line tick inside those cycles.
+    covers a line tick inside those cycles.43. The ADC input check of the RTL keeps each channel's set at
+    0x0400 + 8 c and has no `ADC_SEEN_SPLIT`, while *Interface* places the
+    sets at 0x0400 + 0x10 c with ten bytes each. The ADC scenarios follow
+    the interface, so 14 of their checks fail and are listed misses
+    (`tb_adc_faults`, `tb_adc_round`, `tb_adc_resets`). Run with reads at the
+    RTL's own layout and the split mask left out, the same scenarios passed
+    every other check: `adc_round` found each of 40 one-sample markers in
+    exactly one read (30 in the read they were placed before, 10 in the
+    next), and the clips across a byte, mem and dec reset came out as
+    *Interface* gives. A ref reset is not run, because the harness has only
+    the board reset. `tb_source_id` reads the 0x5A3C96E1 that the testbench
+    build gives `kingsnake_top`.
+44. `unit_csi_port`'s `vc_drop` scenario expects the rule of *CSI-2 ports*,
+    *Open virtual channels in failover*: a decimated channel that loses a
+    frame to an open virtual channel sends its next frame. The RTL still
+    counts such a frame as sent, so channel 2 sends 4 frame periods apart
+    across its dropped frame (3 expected), and with channels 1 and 3 on one
+    virtual channel in phase channel 3 loses every frame after the first
+    clash. Both checks are listed misses (known issue 35).
