@@ -589,6 +589,12 @@ Scenario                    Case                                                
                             ``VC_MAP_FAILOVER`` 0xB1, ``PORT_DOWN`` 0x00 and
                             ``PORT_DOWN`` 0x02, each 4 line periods after a frame start
                             and a frame period or more apart
+``vc_drop_failover``        ``PORT_DOWN`` 0x01 from the start, cameras 0, 30, 6 and 18   open VC in
+                            line periods ahead. ``VC_MAP_FAILOVER`` 0xC6 swaps channels  failover
+                            0 and 2 as a frame of channel 2 starts, 6 line periods
+                            before channel 0's, so channel 0's frame meets VC 2 open.
+                            Four frame periods later 0xC4 puts channels 0 and 2 on VC 0
+                            for eight frame periods
 ``settings_mid_frame``      ``VC_MAP`` 0x44, ``CH_ENABLE`` 0x0D, ``EMBEDDED_ENABLE``     V5
                             0x0B, ``PORT_MAP`` 0x09, ``CH_ENABLE`` 0x0F,
                             ``EMBEDDED_ENABLE`` 0x0F, ``VC_MAP_FAILOVER`` 0x4E and
@@ -632,6 +638,12 @@ Check                           Passes when                                     
                                 channel. ``FRAMES_DROPPED`` of channel 0 rises by one,
                                 ``IRQ_VC_STATUS`` reads 0x01 with ``irq_n`` low and 0
                                 with it high after ones are written
+``_sent_intervals``             in ``vc_drop_failover``, no channel's sent frames lie  channel 1's second and third frame
+                                more than 4 frame periods apart after the swap, the    after the duplicate left out
+                                longest interval of *CSI-2 ports*, *Open virtual
+                                channels in failover*
+``_channels_at_once``           in ``vc_drop_failover``, at most three channels        a frame of every channel left open
+                                inside sent frames on port B                           from the swap
 ``vc_timing_vc_at_write``       a write before the tick applies to that frame, one     writes one frame period later
                                 between the tick and the frame start packet to that
                                 frame or the next, a later one to the next, and every
@@ -643,6 +655,12 @@ Check                           Passes when                                     
 ``timestamp_timestamp_carry``   a read whose bytes span the count reaching 0x10000     bytes 0x0046 and 0x0047 taken from
                                 fits its window, and so does the read after it         the counter as they are sent
 =============================== ====================================================== ======================================
+
+With the short fields a frame holds its virtual channel for about 15 of its
+46 line periods, and the balance's stamps still count 1500 line periods, so
+``vc_drop_failover`` cannot show the three-frame interval across a drop of
+*CSI-2 ports*. It judges the four-frame bound and the three channels, and its
+frames are compared with the model as in every scenario.
 
 ADC input check and build identity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,7 +2,7 @@
 # of the top-level testbench
 
 MODETEST_SCENARIOS := reset_dec_failover reset_mem_failover reset_byte_failover reset_sclk_a_failover \
-  reset_sclk_b_failover vc_swap vc_timing vc_failover settings_mid_frame timestamp i2c_streaming
+  reset_sclk_b_failover vc_swap vc_timing vc_failover settings_mid_frame timestamp i2c_streaming vc_drop_failover
 MODETEST_TARGETS := $(addprefix tb_,$(MODETEST_SCENARIOS))
 
 .PHONY: $(MODETEST_TARGETS)

@@ -33,6 +33,9 @@ extern const ScenarioTable kModeScenarios;
 // ADC input check and build identity scenarios
 extern const ScenarioTable kAdcScenarios;
 
+// open-VC drop scenarios in failover
+extern const ScenarioTable kFailoverVcScenarios;
+
 constexpr uint16_t kEmbeddedEnableRegister = 0x0026;
 constexpr uint8_t kEmbeddedData = 0x12;
 

@@ -222,7 +222,7 @@ int main(int argc, char** argv) {
     }
     ScenarioTable table = kScenarios;
     for (const ScenarioTable* extra : {&kRegisterScenarios, &kCounterScenarios, &kI2cScenarios, &kEmbeddedScenarios,
-                                      &kModeScenarios, &kAdcScenarios})
+                                      &kModeScenarios, &kAdcScenarios, &kFailoverVcScenarios})
         table.insert(extra->begin(), extra->end());
     auto found = table.find(scenario);
     if (found == table.end()) {

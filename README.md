@@ -371,4 +371,7 @@ keeps them visible in every run without failing CI or the release.
     counts such a frame as sent, so channel 2 sends 4 frame periods apart
     across its dropped frame (3 expected), and with channels 1 and 3 on one
     virtual channel in phase channel 3 loses every frame after the first
-    clash. Both checks are listed misses (known issue 35).
+    clash. Both checks are listed misses (known issue 35). At the top level
+    `tb_vc_drop_failover` shows the same: while channels 0 and 2 share VC 0
+    in failover, channel 0 sends one frame in eight frame periods
+    (`_sent_intervals`, listed).
