@@ -86,7 +86,7 @@ unit_csi_port:
 	@if $(UNIT_VERILATOR) --timing --timescale 1ns/1ps -CFLAGS "$(UNIT_CFLAGS)" -y tb/prims \
 	    --top-module unit_csi_port_top -Mdir $(UNIT_BUILD)/unit_csi_port/obj -o unit_csi_port \
 	    $(UNIT_CSI_RTL) tb/unit/csi_port/unit_csi_port_top.sv \
-	    $(abspath tb/unit/csi_port/unit_csi_port.cpp tb/bfm/csi2_receiver.cpp tb/bfm/csi2_packet.cpp) \
+	    $(abspath tb/unit/csi_port/unit_csi_port.cpp tb/bfm/csi2_receiver.cpp tb/bfm/csi2_packet.cpp model/system/ks_balance.cpp) \
 	    > $(UNIT_BUILD)/unit_csi_port/build.log 2>&1; then \
 	  $(MAKE) --no-print-directory unit_csi_port_run; \
 	else echo "unit_csi_port-build fail does not build, see $(UNIT_BUILD)/unit_csi_port/build.log" \

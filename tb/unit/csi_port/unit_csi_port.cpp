@@ -15,6 +15,7 @@
 #include "Vunit_csi_port_top.h"
 #include "csi2_packet.h"
 #include "csi2_receiver.h"
+#include "ks_balance.h"
 #include "result_file.h"
 #include "verilated.h"
 
@@ -154,6 +155,12 @@ class Bench {
     std::array<bool, 4> head_embedded{};
     int embedded_off_every = 0;  // frames whose number is a multiple of this carry no snapshot
     std::map<uint16_t, uint16_t> stamps;  // stamp of a frame by number, in place of the byte cycle's
+
+    // The system model's balance, fed every decimated frame start and every
+    // open-VC drop, against the scheduler's answers (vc_drop only)
+    std::unique_ptr<ks::sys::Balance> balance_model, balance_planted;
+    int balance_decisions = 0, balance_mismatches = 0, planted_mismatches = 0;
+    std::string first_balance_mismatch;
     bool ready_in_reset = false;
     bool ready_not_running = false;
     uint64_t link_dropped = 0;  // entries the reference drops because their link went down
@@ -477,6 +484,25 @@ void Bench::vc_step() {
         for (int other = 0; other < 4; ++other)
             load += config.enable[other] && usable[other] && port_of[other] == port;
         bool balance = load <= 2 || ((top_->sched_balance_send >> c) & 1);
+        if (balance_model && load > 2) {
+            unsigned decimating = 0;
+            for (int other = 0; other < 4; ++other)
+                decimating |= unsigned(config.enable[other] && usable[other] && port_of[other] == port) << other;
+            bool shared = false;
+            for (int other = 0; other < 4; ++other)
+                shared |= other != c && ((decimating >> other) & 1) && ((map >> (2 * other)) & 3) == ((map >> (2 * c)) & 3);
+            uint16_t stamp = queue[c].front().tag.stamp;
+            bool wanted = balance_model->wanted(c, stamp, decimating, shared);
+            balance_model->record(c, stamp, wanted);
+            bool planted = balance_planted->wanted(c, stamp, decimating, shared);
+            balance_planted->record(c, stamp, planted);
+            planted_mismatches += planted != balance;
+            ++balance_decisions;
+            if (wanted != balance && !balance_mismatches++)
+                first_balance_mismatch = "frame " + std::to_string(queue[c].front().tag.number) + " at stamp " +
+                                         std::to_string(stamp) + ": model " + (wanted ? "sends" : "skips") +
+                                         ", scheduler " + (balance ? "sends" : "skips");
+        }
         VcFrame frame;
         frame.channel = c;
         frame.number = queue[c].front().tag.number;
@@ -489,6 +515,10 @@ void Bench::vc_step() {
         frame.ambiguous = cycle <= vc_changed[port][frame.vc] + 2;
         frame.vc_drop = would_send && holder >= 0 && holder != c;
         frame.sent = would_send && !frame.vc_drop;
+        if (balance_model && frame.vc_drop && load > 2) {
+            balance_model->vc_dropped(c);
+            balance_planted->vc_dropped(c);
+        }
 
         // The order of two start entries taken in one cycle on one VC is not
         // specified, so either frame may be the one sent.
@@ -1852,6 +1882,10 @@ int channels_at_once(const std::array<std::vector<int>, 4>& sent) {
 void scenario_vc_drop_rule(Bench& bench) {
     start(bench);
     bench.vc_reference = true;
+    bench.balance_model.reset(new ks::sys::Balance());
+    ks::sys::BalanceFaults release_1_2;
+    release_1_2.drop_as_sent = true;
+    bench.balance_planted.reset(new ks::sys::Balance(ks::sys::Balance::kHysteresis, release_1_2));
     bench.config.port_enable = {{true, true}};
     bench.config.port_down = {{true, false}};
     bench.config.vc_map_failover = 0xE4;
@@ -1959,6 +1993,13 @@ void scenario_vc_drop_rule(Bench& bench) {
     bench.results().check("unit_csi_port-vc-drop-channels-at-once-negative", crowded_most == 4,
                           "the same frames with frames 13, 12, 12 and 11 of channels 0 to 3 give " +
                               std::to_string(crowded_most));
+    bench.results().check("unit_csi_port-vc-drop-model", bench.balance_decisions > 0 && bench.balance_mismatches == 0,
+                          std::to_string(bench.balance_decisions) + " decimated frame starts, " +
+                              std::to_string(bench.balance_mismatches) + " where the model's balance answers otherwise" +
+                              (bench.first_balance_mismatch.empty() ? "" : ", first " + bench.first_balance_mismatch));
+    bench.results().check("unit_csi_port-vc-drop-model-negative", bench.planted_mismatches > 0,
+                          "the same frame starts against the model with a drop counted as sent: " +
+                              std::to_string(bench.planted_mismatches) + " answers differ");
     vc_checks(bench, "unit_csi_port-vc-drop");
     packet_checks_vc(bench, "unit_csi_port-vc-drop");
 }

@@ -379,13 +379,18 @@ keeps them visible in every run without failing CI or the release.
     *Interface* gives. A ref reset is not run, because the harness has only
     the board reset. `tb_source_id` reads the 0x5A3C96E1 that the testbench
     build gives `kingsnake_top`.
-44. `unit_csi_port`'s `vc_drop` scenario expects the rule of *CSI-2 ports*,
-    *Open virtual channels in failover*: a decimated channel that loses a
-    frame to an open virtual channel sends its next frame. The RTL still
-    counts such a frame as sent, so channel 2 sends 4 frame periods apart
-    across its dropped frame (3 expected), and with channels 1 and 3 on one
-    virtual channel in phase channel 3 loses every frame after the first
-    clash. Both checks are listed misses (known issue 35). At the top level
-    `tb_vc_drop_failover` shows the same: while channels 0 and 2 share VC 0
-    in failover, channel 0 sends one frame in eight frame periods
-    (`_sent_intervals`, listed).
+44. The open-VC drop rule of *CSI-2 ports*, *Open virtual channels in
+    failover*, is tested on short frames only. `unit_csi_port`'s `vc_drop`
+    gives its 4-line frames the stamps of full-size ones: channel 2 sends 3
+    frame periods apart across the frame that a VC swap drops, channels 1
+    and 3 on one VC in phase alternate at 2 frame periods after one drop,
+    at most three channels are inside sent frames, and the system model's
+    balance gives the scheduler's answer at all 64 decimated frame starts
+    (13 of 13 checks). `tb_vc_drop_failover` runs the swap and a duplicate
+    VC at the top level, where channel 0 sends 3 frame periods apart across
+    its dropped frame and the two channels that share VC 0 then alternate
+    (32 of 32). With the release 1.2 rule both failed, channel 3 and channel
+    0 losing every frame while they shared a VC. At the top level a frame
+    holds its VC for about 15 of its 46 line periods, so the case of two
+    channels out of phase (every third frame) is not reached, and no run at
+    720 lines has been written.
