@@ -387,8 +387,8 @@ keeps them visible in every run without failing CI or the release.
     at most three channels are inside sent frames, and the system model's
     balance gives the scheduler's answer at all 64 decimated frame starts
     (13 of 13 checks). `tb_vc_drop_failover` runs the swap and a duplicate
-    VC at the top level, where channel 0 sends 3 frame periods apart across
-    its dropped frame and the two channels that share VC 0 then alternate
+    VC at the top level, where channel 0 sends frame 8 after the swap drops
+    its frame 7, and the two channels that share VC 0 then alternate
     (32 of 32). With the release 1.2 rule both failed, channel 3 and channel
     0 losing every frame while they shared a VC. At the top level a frame
     holds its VC for about 15 of its 46 line periods, so the case of two
