@@ -637,7 +637,10 @@ clean clone, added cases X7 to X14.
        and empties it on one edge (*Decode chain*, *ADC input check*).
      - ``control_adc_check``: single-sample clips within 0.6 us of every
        read strobe on both seeds, each read one run of codes, four planted
-       faults caught. No top-level test yet.
+       faults caught. At the top level ``tb_adc_round`` plants 40 markers
+       from 32 samples before to 7 after each read's move, which fail against
+       the RTL's 0x0400 + 8 c layout (listed misses, README known issue 43)
+       and passed with reads at that layout
    * - R26
      - With the seed in ``SOURCE_ID`` each seed needs its own synthesis, and
        a changed constant moves the control block's mapping by up to about
@@ -647,7 +650,8 @@ clean clone, added cases X7 to X14.
        without the seed, and make gives the value to yosys as a top-level
        parameter (*Verification*, *Build identity*).
      - ``source-id-repeat``, ``-copy``, ``-byte``, ``-seed``,
-       ``synth-source-id`` and its negative
+       ``synth-source-id`` and its negative, ``tb_source_id`` over I2C on a
+       top level built with 0x5A3C96E1
    * - X7
      - The ROM table generator broke the tie between the two equal centre
        taps of the half-sample luma phase by the order that ``np.argsort``
