@@ -477,8 +477,10 @@ Every scenario is one target ``tb_<scenario>`` of the same Verilator build of
 ``mk/countertests.mk`` the channel enable, full port and late line
 scenarios, ``mk/modetests.mk`` those of the virtual channel maps, the
 timestamp, the resets in failover and the streaming I2C transfers,
-``mk/memtests.mk`` those of the SDRAM test, and ``mk/flywheeltests.mk`` those
-of cameras without lock. At the end of each scenario both ports are disabled,
+``mk/memtests.mk`` those of the SDRAM test, ``mk/flywheeltests.mk`` those
+of cameras without lock, and ``mk/adctests.mk`` those of the ADC input check
+and ``SOURCE_ID``. The testbench build gives ``kingsnake_top`` a
+``SOURCE_ID`` of 0x5A3C96E1. At the end of each scenario both ports are disabled,
 which must show the clock lane's exit, and the counters are read over I2C.
 These checks are made in every scenario.
 
@@ -680,6 +682,12 @@ Scenario                    Case                                                
                             ``VC_MAP_FAILOVER`` 0xB1, ``PORT_DOWN`` 0x00 and
                             ``PORT_DOWN`` 0x02, each 4 line periods after a frame start
                             and a frame period or more apart
+``vc_drop_failover``        ``PORT_DOWN`` 0x01 from the start, cameras 0, 30, 6 and 18   open VC in
+                            line periods ahead. ``VC_MAP_FAILOVER`` 0xC6 swaps channels  failover
+                            0 and 2 as a frame of channel 2 starts, 6 line periods
+                            before channel 0's, so channel 0's frame meets VC 2 open.
+                            Four frame periods later 0xC4 puts channels 0 and 2 on VC 0
+                            for eight frame periods
 ``settings_mid_frame``      ``VC_MAP`` 0x44, ``CH_ENABLE`` 0x0D, ``EMBEDDED_ENABLE``     V5
                             0x0B, ``PORT_MAP`` 0x09, ``CH_ENABLE`` 0x0F,
                             ``EMBEDDED_ENABLE`` 0x0F, ``VC_MAP_FAILOVER`` 0x4E and
@@ -723,6 +731,12 @@ Check                           Passes when                                     
                                 channel. ``FRAMES_DROPPED`` of channel 0 rises by one,
                                 ``IRQ_VC_STATUS`` reads 0x01 with ``irq_n`` low and 0
                                 with it high after ones are written
+``_sent_intervals``             in ``vc_drop_failover``, no channel's sent frames lie  channel 1's second and third frame
+                                more than 4 frame periods apart after the swap, the    after the duplicate left out
+                                longest interval of *CSI-2 ports*, *Open virtual
+                                channels in failover*
+``_channels_at_once``           in ``vc_drop_failover``, at most three channels        a frame of every channel left open
+                                inside sent frames on port B                           from the swap
 ``vc_timing_vc_at_write``       a write before the tick applies to that frame, one     writes one frame period later
                                 between the tick and the frame start packet to that
                                 frame or the next, a later one to the next, and every
@@ -763,7 +777,7 @@ last tick. It holds SCL low ahead of the stop for that (``hold_stop`` of the
 I2C master). The test runs about 278,000 mem cycles (2.06 ms) at
 ``ACTIVE_LINES`` = 8, about one frame period.
 
-================================ =======================================
+================================ ================================
 Scenario                         Case
 ================================ ==============================================
 ``memtest_streaming``            both ports, identity maps, the test started
@@ -870,6 +884,101 @@ Check                           Passes when                                     
 ``_others_no_packet_lost``      every frame of channels 0, 2 and 3 ends with all  a whole frame of vc0 with one
                                 16 lines, no frame number is left out             line removed
 =============================== ================================================= ===============================
+=======
+With the short fields a frame holds its virtual channel for about 15 of its
+46 line periods, and the balance's stamps still count 1500 line periods, so
+``vc_drop_failover`` cannot show the three-frame interval across a drop of
+*CSI-2 ports*. It judges the four-frame bound and the three channels, and its
+frames are compared with the model as in every scenario.
+
+ADC input check and build identity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scenarios of ``mk/adctests.mk`` judge the ADC input check of *Interface*
+against the codes that the harness drives onto the ADC pins. For every
+channel and every microsecond the harness keeps the bits seen high and low,
+the neighbouring pairs seen unequal and the lowest and highest code, both of
+the codes sent and of the camera's codes before any change. You can change
+the codes of a channel in two ways:
+
+- a fault on the lines of one ADC (``HarnessConfig::adc_faults`` or
+  ``Harness::set_adc_fault``): one bit stuck at 0 or 1, two bits shorted so
+  that both read the AND or the OR of what the ADC drives, or both;
+- a planted sample (``Harness::plant_sample``), sent in place of the camera's
+  at the first ADC edge at or after a given time. A channel's planted samples
+  must be given in time order.
+
+The models receive the codes as sent, so every frame is still compared with
+the model while a fault or a planted sample is in place.
+
+A read moves a set when the slave fetches offset 0x00 of that set. The
+harness records the SCL rises of each read and places the move between the
+rise of the R/W bit (for the first set of a transfer) or of the first bit of
+the byte before (for a later set) and the rise of the first bit of offset
+0x00, plus 0.1 us. A code is then surely in a read if it was sent after the
+latest move of the read before and more than 0.4 us before the earliest move
+of this read. That is the 0.36 us of *Clock domain crossings*, *ADC input
+check crossing*, with the input registers at the pins. A code may be in the
+read if it was sent no more than 0.4 us before the earliest move of the read
+before and before the latest move of this read. A code sent while
+``rst_dec`` is high may be in no read, and one sent less than 0.4 us before
+the reset begins may be lost.
+
+=============== ============================================================ ==========
+Scenario        Case                                                         Covers
+=============== ============================================================ ==========
+``adc_faults``  bit 1 of camera 2's ADC stuck at 0 and bits 2 and 3 shorted  ADC input
+                (wired-AND), the four sets read four times, half a frame     check
+                period apart, from one frame period after the ports start
+``adc_round``   cameras 0 and 2 unplugged (code 224). A ramp on channels 0   R25
+                and 2 finds the sample at which a read moves each set, then
+                ten transfers read the four sets with one sample planted per
+                channel before each: bit 9 or 8 set on channels 0 and 2, a
+                clip to 0x3FF or 0x000 on 1 and 3, alternating from one
+                transfer to the next. Channel c takes the offsets
+                -32 + c + 4 k samples (k from 0 to 9) from the found move, so
+                the four channels cover every offset from -32 to +7
+``adc_resets``  clips to 0x3FF and 0x000 on each side of a byte reset         ADC input
+                (channel 2) and of a mem reset (channel 1), then on channel  check,
+                3 a clip to 0x3FF before a dec reset and one to 0x000 inside  resets
+                it, with the four sets read while dec is held and after its
+                release
+``source_id``   ``SOURCE_ID`` read 150 us after power-up, and again with     build
+                0x0000 to 0x0008 after a soft reset of every domain, against identity
+                ``TB_SOURCE_ID`` of ``mk/tb.mk``
+=============== ============================================================ ==========
+
+=========================== ===================================================== =====================================
+Check                       Passes when                                           Negative case
+=========================== ===================================================== =====================================
+``_adc_masks``              every read's three masks hold the masks of the sure   the same reads against the camera's
+                            codes and no bit outside those of the possible ones,  codes before the faults
+                            and offset 0x08 bits 7:1 and 0x0A to 0x0F read 0
+``_adc_extremes``           every read's lowest sample lies between the lowest    the same reads against extremes
+                            possible and the lowest sure code, and likewise its   moved one code inward
+                            highest sample
+``_adc_faults_shown``       in every read after the first, channel 2 misses bit   the faults expected on channel 1, and
+                            1 from ``ADC_SEEN_HIGH`` and pair 2 from              the short not expected
+                            ``ADC_SEEN_SPLIT`` and has every other bit, and the
+                            other channels read 0x3FF, 0x3FF and 0x1FF
+``_adc_move_found``         the ramp found the move of channels 0 and 2           none, the check only places the
+                                                                                  markers
+``_adc_markers_once``       each planted sample shows in the read of its          one marker taken out of its read,
+                            transfer or in the next, and never in both            and one shown in both
+``_adc_across_byte_reset``, both clips in the read after the reset               the read after the mem reset against
+``_adc_across_mem_reset``                                                         an emptied set
+``_adc_across_dec_reset``   the 0x3FF clip in the read made while dec is held,    the read after the release with the
+                            neither clip in the read after the release, and the   0x000 clip kept
+                            0x000 clip sent while ``rst_dec`` was high
+``source_id``               both reads return 0x5A3C96E1                          0, the value of a build without the
+                                                                                  parameter, and the bytes reversed
+=========================== ===================================================== =====================================
+
+The negatives of the reset checks are reported together as
+``_adc_across_reset_negative``. A ref reset is not run, because the harness
+has only the board reset, which resets every domain and its models with
+them. A short between two bits that are not neighbours is not planted, and
+no mask of the interface would show it.
 
 Unit benches
 ------------
@@ -1177,7 +1286,34 @@ vc_failover port A reported down and back with ``VC_MAP`` 0x44 and       R18
             ``VC_MAP_FAILOVER`` 0xE4, first with four channels, then
             with channels 0 and 2 alone, which port B carries without
             decimation
+vc_drop     port A down from the start, every frame start stamped as a   open VC in
+            full-size frame would be (channel c at 750 n + 375 c).       failover
+            ``VC_MAP_FAILOVER`` 0xC6 swaps channels 0 and 2 a line into
+            frame 5 of channel 0, so channel 2's frame 5 is dropped, then
+            0x46 puts channels 1 and 3 on VC 1 from frame 10, in phase
 =========== ============================================================ ==========
+
+In ``vc_drop`` each frame of channel 2 starts two line periods into one of
+channel 0, and each of channel 3 two line periods into one of channel 1,
+while the stamps give the balance four spread points. The sent intervals are
+counted in frame numbers of the frames received whole, and the channels
+inside sent frames are counted from the stamps, a sent frame holding 722 of
+its 1500.
+
+====================================== ================================================ ====================================
+Check                                  Passes when                                      Negative case
+====================================== ================================================ ====================================
+``vc-drop-swap-interval``              channel 2 sends 3 frame periods apart across     the frame after the drop moved one
+                                       its dropped frame 5                              later, as when a drop counts as sent
+``vc-drop-duplicate-intervals``        channel 3 sends 3 frame periods apart across     channel 3's second frame after the
+                                       its frame 10, and channels 1 and 3 then send     drop left out
+                                       every other frame
+``vc-drop-channels-at-once``           at most three channels inside sent frames        frames 13, 12, 12 and 11 of channels
+                                                                                        0 to 3 added, which gives four
+====================================== ================================================ ====================================
+
+These checks are judged against the table of *CSI-2 ports*, *Open virtual
+channels in failover*, not yet against the system model's balance.
 
 With four channels on the carrying port, failover entry drops no frame for an
 open virtual channel in ``vc_failover``. The first decimated frame of every
@@ -1795,8 +1931,10 @@ one ``SOURCE_ID`` but can differ in their bitstreams.
 the value as a setting, so synthesis is redone whenever it changes, also when
 only the LPF or a flow setting changed. ``kingsnake_top`` passes the parameter
 to the register file, where a kept wire (``source_id_word``) holds it in the
-netlist. Builds that do not go through the flow, such as the Verilator and
-Icarus testbenches and the netlist smoke build, read 0. The release report
+netlist. Builds that do not go through the flow, such as the Icarus
+testbenches and the netlist smoke build, read 0. The top-level Verilator
+testbench is built with 0x5A3C96E1, which ``tb_source_id`` reads back over
+I2C. The release report
 prints the value beside the seed of the bitstream and its checksum.
 
 ``make source-id``, part of ``make test``, writes these checks:

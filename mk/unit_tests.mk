@@ -77,7 +77,7 @@ unit_field_store_run:
 # CSI-2 ports: scheduler and both ports with the primitive models and the receivers
 UNIT_CSI_RTL := rtl/ks_csi_pkg.sv rtl/ks_port_balance.sv rtl/ks_port_sched.sv rtl/ks_csi_port.sv rtl/ks_csi_packetizer.sv \
 	rtl/ks_csi_sequencer.sv rtl/ks_csi_gearbox.sv rtl/ks_csi_phy.sv rtl/ks_reset_bridge.sv rtl/ks_sync.sv
-UNIT_CSI_SCENARIOS := traffic failover dphy resets negative embedded vc_map vc_swap vc_failover
+UNIT_CSI_SCENARIOS := traffic failover dphy resets negative embedded vc_map vc_swap vc_failover vc_drop
 
 unit_csi_port:
 	@mkdir -p $(UNIT_BUILD)/unit_csi_port $(UNIT_RESULTS)
@@ -86,7 +86,7 @@ unit_csi_port:
 	@if $(UNIT_VERILATOR) --timing --timescale 1ns/1ps -CFLAGS "$(UNIT_CFLAGS)" -y tb/prims \
 	    --top-module unit_csi_port_top -Mdir $(UNIT_BUILD)/unit_csi_port/obj -o unit_csi_port \
 	    $(UNIT_CSI_RTL) tb/unit/csi_port/unit_csi_port_top.sv \
-	    $(abspath tb/unit/csi_port/unit_csi_port.cpp tb/bfm/csi2_receiver.cpp tb/bfm/csi2_packet.cpp) \
+	    $(abspath tb/unit/csi_port/unit_csi_port.cpp tb/bfm/csi2_receiver.cpp tb/bfm/csi2_packet.cpp model/system/ks_balance.cpp) \
 	    > $(UNIT_BUILD)/unit_csi_port/build.log 2>&1; then \
 	  $(MAKE) --no-print-directory unit_csi_port_run; \
 	else echo "unit_csi_port-build fail does not build, see $(UNIT_BUILD)/unit_csi_port/build.log" \

@@ -34,6 +34,11 @@ extern const ScenarioTable kModeScenarios;
 extern const ScenarioTable kMemTestScenarios;
 // cameras without lock on the flywheel
 extern const ScenarioTable kFlywheelScenarios;
+// ADC input check and build identity scenarios
+extern const ScenarioTable kAdcScenarios;
+
+// open-VC drop scenarios in failover
+extern const ScenarioTable kFailoverVcScenarios;
 
 constexpr uint16_t kEmbeddedEnableRegister = 0x0026;
 constexpr uint8_t kEmbeddedData = 0x12;

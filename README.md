@@ -449,3 +449,30 @@ keeps them visible in every run without failing CI or the release.
     bit 3 stays clear. Its `_underruns` and `_irq` checks fail in the same way
     on a build of the flywheel branch alone and are listed misses until the
     scenario gets a camera that stays locked while its lines come late.
+    covers a line tick inside those cycles.43. The ADC input check of the RTL keeps each channel's set at
+    0x0400 + 8 c and has no `ADC_SEEN_SPLIT`, while *Interface* places the
+    sets at 0x0400 + 0x10 c with ten bytes each. The ADC scenarios follow
+    the interface, so 14 of their checks fail and are listed misses
+    (`tb_adc_faults`, `tb_adc_round`, `tb_adc_resets`). Run with reads at the
+    RTL's own layout and the split mask left out, the same scenarios passed
+    every other check: `adc_round` found each of 40 one-sample markers in
+    exactly one read (30 in the read they were placed before, 10 in the
+    next), and the clips across a byte, mem and dec reset came out as
+    *Interface* gives. A ref reset is not run, because the harness has only
+    the board reset. `tb_source_id` reads the 0x5A3C96E1 that the testbench
+    build gives `kingsnake_top`.
+44. The open-VC drop rule of *CSI-2 ports*, *Open virtual channels in
+    failover*, is tested on short frames only. `unit_csi_port`'s `vc_drop`
+    gives its 4-line frames the stamps of full-size ones: channel 2 sends 3
+    frame periods apart across the frame that a VC swap drops, channels 1
+    and 3 on one VC in phase alternate at 2 frame periods after one drop,
+    at most three channels are inside sent frames, and the system model's
+    balance gives the scheduler's answer at all 64 decimated frame starts
+    (13 of 13 checks). `tb_vc_drop_failover` runs the swap and a duplicate
+    VC at the top level, where channel 0 sends frame 8 after the swap drops
+    its frame 7, and the two channels that share VC 0 then alternate
+    (32 of 32). With the release 1.2 rule both failed, channel 3 and channel
+    0 losing every frame while they shared a VC. At the top level a frame
+    holds its VC for about 15 of its 46 line periods, so the case of two
+    channels out of phase (every third frame) is not reached, and no run at
+    720 lines has been written.
