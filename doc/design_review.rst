@@ -625,31 +625,6 @@ clean clone, added cases X7 to X14.
      - low
      - The release 1.1 stop at reset stays as specified.
      - no test beyond the release 1.1 ones (``unit_csi_port`` reset cases)
-   * - R25
-     - A read of the ADC input check answers from the last status word, up to
-       about 300 ns old, and its clear reaches dec through a synchronizer
-       later still, so about 50 samples fall in neither read. A single clip
-       or the only high of a bit can be lost.
-     - medium
-     - Dec empties each channel's set in the cycle that copies it into the
-       held word of ``adc_stat``, the register file merges every round into
-       its own set, and a read of offset 0x00 moves that set into the shadow
-       and empties it on one edge (*Decode chain*, *ADC input check*).
-     - ``control_adc_check``: single-sample clips within 0.6 us of every
-       read strobe on both seeds, each read one run of codes, five planted
-       faults caught. At the top level ``tb_adc_round`` plants 40 markers
-       from 32 samples before to 7 after each read's move
-   * - R26
-     - With the seed in ``SOURCE_ID`` each seed needs its own synthesis, and
-       a changed constant moves the control block's mapping by up to about
-       1,100 LUT4, so the four seeds no longer stand for one image.
-     - medium
-     - ``flow/source_id.py`` hashes the RTL, constraints and flow settings
-       without the seed, and make gives the value to yosys as a top-level
-       parameter (*Verification*, *Build identity*).
-     - ``source-id-repeat``, ``-copy``, ``-byte``, ``-seed``,
-       ``synth-source-id`` and its negative, ``tb_source_id`` over I2C on a
-       top level built with 0x5A3C96E1
    * - X7
      - The ROM table generator broke the tie between the two equal centre
        taps of the half-sample luma phase by the order that ``np.argsort``
@@ -736,6 +711,21 @@ built, on top of release 1.2 as built.
      - Severity
      - Fix
      - Covered by
+   * - R22
+     - An SDRAM test started under traffic by masking the controller's ready
+       leaves the crossings out of reset. After the test the arbiter grants
+       the old requests, the de-interlacers take their words as the first
+       words of new fetches, and every later read is shifted until a reset.
+     - high
+     - A start holds the field store's crossings and arbiter in reset through
+       their handshakes, as a mem reset does, the engine issues its first
+       burst only when the controller is idle, and the hand-back releases the
+       crossings into the store's normal restart (*Field store*, *SDRAM
+       test*, *Start and hand-over*).
+     - ``tb_memtest_queued_reads`` (a request queued and words owed on every
+       channel at the start, every frame after the restart matching the
+       model), ``tb_memtest_streaming``, ``tb_memtest_failover``, and the
+       early-end cases of ``unit_sdram_test``
    * - R23
      - If "not locked" switches the frame timer between camera and flywheel
        ticks, a camera that locks and loses lock repeatedly switches many
@@ -755,3 +745,116 @@ built, on top of release 1.2 as built.
      - ``unit_output`` scenario ``flywheel`` (rate, relock, a cut frame of
        one line), the ``_vc1_frame_interval`` and ``_vc1_nominal_rate``
        checks of ``tb-off-range``
+   * - R24
+     - The board has one DQM pin per SDRAM device and the controller drove
+       both from one mask bit, so a stuck DQM line of one device is never
+       exposed by a phase that masks byte lanes.
+     - medium
+     - The controller's write mask is one bit per device, and the mask phase
+       masks each device in turn (*Field store*, *SDRAM test*, *Phases*).
+     - ``unit_sdram_test`` faults ``dqm0_low``, ``dqm1_high`` and
+       ``dqm1_high_pulled`` in the bus model, each against the fault table
+   * - R25
+     - A read of the ADC input check answers from the last status word, up to
+       about 300 ns old, and its clear reaches dec through a synchronizer
+       later still, so about 50 samples fall in neither read. A single clip
+       or the only high of a bit can be lost.
+     - medium
+     - Dec empties each channel's set in the cycle that copies it into the
+       held word of ``adc_stat``, the register file merges every round into
+       its own set, and a read of offset 0x00 moves that set into the shadow
+       and empties it on one edge (*Decode chain*, *ADC input check*).
+     - ``control_adc_check``: single-sample clips within 0.6 us of every
+       read strobe on both seeds, each read one run of codes, five planted
+       faults caught. At the top level ``tb_adc_round`` plants 40 markers
+       from 32 samples before to 7 after each read's move
+   * - R26
+     - With the seed in ``SOURCE_ID`` each seed needs its own synthesis, and
+       a changed constant moves the control block's mapping by up to about
+       1,100 LUT4, so the four seeds no longer stand for one image.
+     - medium
+     - ``flow/source_id.py`` hashes the RTL, constraints and flow settings
+       without the seed, and make gives the value to yosys as a top-level
+       parameter (*Verification*, *Build identity*).
+     - ``source-id-repeat``, ``-copy``, ``-byte``, ``-seed``,
+       ``synth-source-id`` and its negative, ``tb_source_id`` over I2C on a
+       top level built with 0x5A3C96E1
+
+Release 1.2 as built
+--------------------
+
+Release 1.2 (98771bd) was read again as an engineer taking the image into
+production would read it, with one ``make release`` run on a clean clone of
+main at 75738ed on a loaded machine. It added cases X15 to X20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X15
+     - A decimated channel that skipped frame n and loses frame n+1 to the
+       open-VC drop also skips frame n+2, so its sent frames are four frame
+       periods apart, and a failover map with two channels on one virtual
+       channel repeats this on every frame.
+     - medium
+     - A frame dropped for its virtual channel counts as skipped, so the
+       channel sends its next frame unless four channels would be inside
+       sent frames. Two channels that share a virtual channel send at 15
+       frames/s only when their cameras are nearly in phase, which *CSI-2
+       ports* states with its reason.
+     - ``unit_csi_port`` scenario ``vc_drop`` against the model,
+       ``tb_vc_drop_failover`` (a swap of two decimated channels inside a
+       frame and a duplicate virtual channel, sent intervals and channels
+       inside sent frames reported), ``system_model`` check
+       ``vc_drop_next_sent`` and its negative
+   * - X16
+     - The resampler's coefficient addressing assumes that no two pixel
+       fires fall in consecutive dec cycles, which only the minimum step of
+       line lock guarantees, and nothing checked it.
+     - low
+     - A simulation check in ``ks_resampler`` stops every unit, top-level and
+       acceptance run on two fires in consecutive cycles.
+     - ``decode-rtl-fire-spacing`` in Icarus and Verilator, with a planted
+       step of 1.5 samples that each must stop on
+   * - X17
+     - After a mem reset ``store_ready`` falls a few dec cycles after the
+       first edge with ``sdram_cke`` low, and no check covered a line tick in
+       between. The SDRAM test opens the same window at its start.
+     - low
+     - *Output path* bounds what a line whose tick falls in the window
+       carries. The harness takes each channel's field store from its model
+       at the RTL's instant, less the model's measured lead.
+     - ``tb_mem_reset_tick`` with its negatives
+   * - X18
+     - The known-miss list held a pattern, which also hid any new check whose
+       name matched it.
+     - low
+     - Every listed miss is a full check name, and the summary and the
+       release report fail on a name with a wildcard.
+     - ``summary-selftest`` and the release report's self-test, each with a
+       planted pattern
+   * - X19
+     - The harness learned a register write at the end of its I2C transfer,
+       about 2.5 us after the stop that applies it, so a frame start packet
+       in between could be credited to the wrong channel with cameras in
+       phase.
+     - medium
+     - The harness applies each write at the register file's commit strobe
+       and weighs the settings that the byte domain holds when the packet is
+       decided.
+     - ``tb_vc_in_phase`` (cameras in phase, equal frame numbers, a map
+       write between the stop and the end of its transfer in every round),
+       and its second bench with the old timing, which must fail
+   * - X20
+     - The full-length rate run was stopped by a one-hour wall-clock limit at
+       157.0 ms of simulated time on a loaded machine.
+     - low
+     - ``tb_full`` starts with the acceptance runs under their 28,800 s
+       limit, and the release report gives the simulated time that a run
+       stopped by its limit had reached.
+     - release run (``tb-full`` in the ``tb-acceptance`` group)

@@ -777,7 +777,7 @@ last tick. It holds SCL low ahead of the stop for that (``hold_stop`` of the
 I2C master). The test runs about 278,000 mem cycles (2.06 ms) at
 ``ACTIVE_LINES`` = 8, about one frame period.
 
-================================ ================================
+================================ ==============================================
 Scenario                         Case
 ================================ ==============================================
 ``memtest_streaming``            both ports, identity maps, the test started
@@ -844,7 +844,6 @@ Check                       Passes when                                       Ne
 The frame, counter and receiver checks of every scenario then show that no
 packet was lost and that every frame before, during and after the test,
 flagged or live, matched the model.
-=======
 Cameras without lock
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -884,7 +883,7 @@ Check                           Passes when                                     
 ``_others_no_packet_lost``      every frame of channels 0, 2 and 3 ends with all  a whole frame of vc0 with one
                                 16 lines, no frame number is left out             line removed
 =============================== ================================================= ===============================
-=======
+
 With the short fields a frame holds its virtual channel for about 15 of its
 46 line periods, and the balance's stamps still count 1500 line periods, so
 ``vc_drop_failover`` cannot show the three-frame interval across a drop of
@@ -936,43 +935,43 @@ Scenario        Case                                                         Cov
                 channel before each: bit 9 or 8 set on channels 0 and 2, a
                 clip to 0x3FF or 0x000 on 1 and 3, alternating from one
                 transfer to the next. Channel c takes the offsets
-                -32 + c + 4 k samples (k from 0 to 9) from the found move, so
-                the four channels cover every offset from -32 to +7
-``adc_resets``  clips to 0x3FF and 0x000 on each side of a byte reset         ADC input
-                (channel 2) and of a mem reset (channel 1), then on channel  check,
-                3 a clip to 0x3FF before a dec reset and one to 0x000 inside  resets
-                it, with the four sets read while dec is held and after its
-                release
+                c + 4 k - 32 samples (k from 0 to 9) from the found move,
+                so the four channels cover every offset from -32 to +7
+``adc_resets``  clips to 0x3FF and 0x000 on each side of a byte reset on     ADC input
+                channel 2 and of a mem reset on channel 1, then on channel   check,
+                three a clip to 0x3FF before a dec reset and one to 0x000    resets
+                inside it, with the four sets read while dec is held and
+                after its release
 ``source_id``   ``SOURCE_ID`` read 150 us after power-up, and again with     build
                 0x0000 to 0x0008 after a soft reset of every domain, against identity
                 ``TB_SOURCE_ID`` of ``mk/tb.mk``
 =============== ============================================================ ==========
 
-=========================== ===================================================== =====================================
-Check                       Passes when                                           Negative case
-=========================== ===================================================== =====================================
-``_adc_masks``              every read's three masks hold the masks of the sure   the same reads against the camera's
-                            codes and no bit outside those of the possible ones,  codes before the faults
-                            and offset 0x08 bits 7:1 and 0x0A to 0x0F read 0
-``_adc_extremes``           every read's lowest sample lies between the lowest    the same reads against extremes
-                            possible and the lowest sure code, and likewise its   moved one code inward
-                            highest sample
-``_adc_faults_shown``       in every read after the first, channel 2 misses bit   the faults expected on channel 1, and
-                            1 from ``ADC_SEEN_HIGH`` and pair 2 from              the short not expected
-                            ``ADC_SEEN_SPLIT`` and has every other bit, and the
-                            other channels read 0x3FF, 0x3FF and 0x1FF
-``_adc_move_found``         the ramp found the move of channels 0 and 2           none, the check only places the
-                                                                                  markers
-``_adc_markers_once``       each planted sample shows in the read of its          one marker taken out of its read,
-                            transfer or in the next, and never in both            and one shown in both
-``_adc_across_byte_reset``, both clips in the read after the reset               the read after the mem reset against
-``_adc_across_mem_reset``                                                         an emptied set
-``_adc_across_dec_reset``   the 0x3FF clip in the read made while dec is held,    the read after the release with the
-                            neither clip in the read after the release, and the   0x000 clip kept
-                            0x000 clip sent while ``rst_dec`` was high
-``source_id``               both reads return 0x5A3C96E1                          0, the value of a build without the
-                                                                                  parameter, and the bytes reversed
-=========================== ===================================================== =====================================
+============================ ===================================================== =====================================
+Check                        Passes when                                           Negative case
+============================ ===================================================== =====================================
+``_adc_masks``               every read's three masks hold the masks of the sure   the same reads against the camera's
+                             codes and no bit outside those of the possible ones,  codes before the faults
+                             and offset 0x08 bits 7:1 and 0x0A to 0x0F read 0
+``_adc_extremes``            every read's lowest sample lies between the lowest    the same reads against extremes
+                             possible and the lowest sure code, and likewise its   moved one code inward
+                             highest sample
+``_adc_faults_shown``        in every read after the first, channel 2 misses bit   the faults expected on channel 1, and
+                             1 from ``ADC_SEEN_HIGH`` and pair 2 from              the short not expected
+                             ``ADC_SEEN_SPLIT`` and has every other bit, and the
+                             other channels read 0x3FF, 0x3FF and 0x1FF
+``_adc_move_found``          the ramp found the move of channels 0 and 2           none, the check only places the
+                                                                                   markers
+``_adc_markers_once``        each planted sample shows in the read of its          one marker taken out of its read,
+                             transfer or in the next, and never in both            and one shown in both
+``_adc_across_byte_reset``,  both clips in the read after the reset                the read after the mem reset against
+``_adc_across_mem_reset``                                                          an emptied set
+``_adc_across_dec_reset``    the 0x3FF clip in the read made while dec is held,    the read after the release with the
+                             neither clip in the read after the release, and the   0x000 clip kept
+                             0x000 clip sent while ``rst_dec`` was high
+``source_id``                both reads return 0x5A3C96E1                          0, the value of a build without the
+                                                                                   parameter, and the bytes reversed
+============================ ===================================================== =====================================
 
 The negatives of the reset checks are reported together as
 ``_adc_across_reset_negative``. A ref reset is not run, because the harness
@@ -1289,8 +1288,9 @@ vc_failover port A reported down and back with ``VC_MAP`` 0x44 and       R18
 vc_drop     port A down from the start, every frame start stamped as a   open VC in
             full-size frame would be (channel c at 750 n + 375 c).       failover
             ``VC_MAP_FAILOVER`` 0xC6 swaps channels 0 and 2 a line into
-            frame 5 of channel 0, so channel 2's frame 5 is dropped, then
-            0x46 puts channels 1 and 3 on VC 1 from frame 10, in phase
+            frame 5 of channel 0, so channel 2's frame 5 is dropped,
+            then 0x46 puts channels 1 and 3 on VC 1 from frame 10, in
+            phase
 =========== ============================================================ ==========
 
 In ``vc_drop`` each frame of channel 2 starts two line periods into one of
