@@ -115,6 +115,21 @@ def main():
                 lines.append(f"missing: {path}")
         complete = False
 
+    # tool versions, which SOURCE_ID leaves out
+    lines += ["", "Tools:", ""]
+    for command in (["yosys", "-V"], ["nextpnr-ecp5", "--version"], ["ecppack", "--version"],
+                    ["verilator", "--version"], ["iverilog", "-V"]):
+        try:
+            result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+            text = (result.stdout or result.stderr).strip().splitlines()
+        except (OSError, subprocess.TimeoutExpired):
+            text = []
+        if text:
+            lines.append(f"- `{command[0]}`: {text[0].strip()}")
+        else:
+            lines.append(f"- `{command[0]}`: no version reported")
+            complete = False
+
     pnr = args.build / "flow" / "pnr"
     for title, path in (("Timing per seed (MHz)", pnr / "summary.txt"),
                         ("Resources after pack", args.build / "flow" / "synth" / "resources.txt"),

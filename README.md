@@ -109,7 +109,7 @@ keeps them visible in every run without failing CI or the release.
    cameras of `tb-off-range` underran 5 and 376 or 377 times a frame and the
    0.3 % fast one reached a fill of 4. A camera that leaves out 3 syncs in
    every 40 lines stays locked with neither. Since the flywheel no camera
-   makes `UNDERRUNS` count through the top level (known issue 43). The output
+   makes `UNDERRUNS` count through the top level (known issue 44). The output
    unit bench forces overruns and underruns and checks every drop and carried
    flag against the output chapter.
 4. The frame in which a replugged camera returns held the decoder's
@@ -373,95 +373,40 @@ keeps them visible in every run without failing CI or the release.
     synthesis, so the hardware has no guard of its own.
 42. `tb_reset_mem_failover`, which resets mem alone while port B carries
     the four channels with a non-identity map, failed its vc0 and vc1 frame
-    comparisons in the release run of 98771bd (listed misses there). The
-    cause was the testbench harness: it took the field store away from the
-    models when the reset was asked for, about 97 us before the I2C write
-    that applies it reached the RTL, so the models predicted lines that the
-    RTL still sent. Since 933e16d the harness does so at the first edge with
-    `sdram_cke` low, and the scenario passes 24 of 24 checks. The RTL's
-    `store_ready` falls a few dec cycles after that edge, and no check
-    covers a line tick inside those cycles.43. Release 1.3 asks every clock to keep 5 % on each of the four seeds. At
-    ad69e5b byte keeps 9.1 % and mem 17.2 %, but dec keeps 4.7 % on seed 37
-    and 4.9 % on seed 1 (`runs/top_pnr.md`, *Release 1.3 closure*). Its two
-    paths are the read word handshake between the field store and a bottom
-    channel's de-interlacer, whose valid and ready product both sides share
-    across the die, and the frame timer's tick evaluation into `line_tag`.
-    covers a line tick inside those cycles.43. With the ADC input check (941a793) dec misses 81 MHz on seeds 11 and
-    37 (79.88 and 79.17 MHz) and mem misses on seed 11 (134.68 MHz), while
-    the netlist of 85bd2ee meets every clock on both seeds with the same
-    tools (dec 86.90 and 90.74 MHz). The failing paths run through the field
-    store's read FIFO and the frame timer, not through the check, whose
-    flip-flops and 160-bit bus into `adc_stat` move the placement. Seeds 23
-    and 1 meet every clock, dec with 1.0 % and 5.6 %. `pnr-seed-11` and
-    `pnr-seed-37` are listed misses (`runs/adc_check_1_3.md`).
-    covers a line tick inside those cycles.
-43. `tb_late_lines` fails `_underruns` and `_irq` since the flywheel (listed
-    misses). Its camera 1 misses eight syncs, so the timer loses the camera,
-    the rest of the frame runs on the flywheel and no tick comes late. Every
-    frame still matches the model. No camera can now run a line SRAM dry,
-    because only live frames follow the camera and line lock holds only
-    cameras within 0.11 % (*Output path*, *Camera rate*), so `UNDERRUNS` and
-    `IRQ_STATUS` bit 3 have no top-level test until the scenario takes its
-    late lines from another source, such as a slow field store.
-
-    covers a line tick inside those cycles.43. With the ADC input check dec misses 81 MHz on three of the four seeds.
-    At 1e4c74e dec reaches 79.82, 85.51, 76.43 and 80.35 MHz on seeds 23, 1,
-    11 and 37, so the committed seed fails. The netlist of 85bd2ee meets
-    every clock on seeds 11 and 37 with the same tools (dec 86.90 and
-    90.74 MHz). The failing paths run in the frame timer of channel 0 and the
-    field store's read FIFO, not through the check, whose flip-flops and
-    196-bit bus into `adc_stat` move the placement. `pnr-committed-seed`,
-    `pnr-seed-11` and `pnr-seed-37` are listed misses
-    (`runs/adc_check_1_3.md`).
-44. The SDRAM test reports a DQM line stuck high in phase 2, not in phase 1
-    as *Field store*, *SDRAM test* gives it (`unit_sdram_test-dqm1_high-table`,
-    listed miss). The device never drives its lanes, and `sdram_dq` has no
-    pull, so the lines keep the last word the FPGA wrote. Phase 1 writes its
-    pattern into all 160 words of the burst and then compares word 0 of the
-    read, so the kept level is the expected one and phase 1 passes. Phase 2
-    then fails all 529 reads with the device's 32 bits in the mask, where the
-    fault table points at an address or bank line. The board is still
-    failed. Writing the complement of the pattern into the last words of
-    each phase 1 burst would make the kept level differ.
-    RTL still sent. Since 933e16d the harness did so at the first edge with
-    `sdram_cke` low. `store_ready` falls 27 to 44 ns after that edge, and a
-    tick in between sees the field store ready, as *Output path*, *Live
-    frames* states. The models, however, see each sample as it leaves the
-    ADC and run 1.15 to 1.22 us ahead of the RTL's ticks, so a tick after
-    the fall of `store_ready` but within that lead of the CKE fall was seen
-    not ready by the RTL's timer and ready by the model. The harness now
-    takes the store from each model at the reset write's stop plus 0.31 us,
-    less that channel's measured lead, and compares the store state of every
-    tick with the RTL's (`tb_mem_reset_tick`). The 0.31 us come from the
-    top-level runs and not from a specification, so a tick within a few ns
-    of the predicted fall still fails `timing_unambiguous` rather than
-    passing unchecked.
-43. The start of an SDRAM test takes the field store away as a mem reset
-    does, but without a CKE fall, and no top-level scenario places a tick
-    between the start's commit and the fall of `store_ready`. The harness
-    does not model the field store's loss and restart around a test, so the
-    models cannot yet follow a test at the top level.
+    comparisons in the release run of 98771bd. The harness took the field
+    store away from the models about 97 us before the reset reached the RTL
+    (fixed in 933e16d). `store_ready` falls 27 to 44 ns after the first edge
+    with `sdram_cke` low, and a tick in between sees the field store ready,
+    as *Output path*, *Live frames* states. The models see each sample as it
+    leaves the ADC and run 1.15 to 1.22 us ahead of the RTL's ticks, so the
+    harness takes the store from each model at the reset write's stop plus
+    0.31 us, less that channel's measured lead, and compares the store state
+    of every tick with the RTL's (`tb_mem_reset_tick`, a copy line's tick
+    10.5 ns after the CKE fall). The 0.31 us come from the top-level runs and
+    not from a specification, so a tick within a few ns of the predicted fall
+    fails `timing_unambiguous` rather than passing unchecked.
+43. DEC_CLOSURE_PLACEHOLDER
 44. `tb_late_lines` stretches two lines of camera 1 by 0.9 of a line each to
     make its line SRAM run dry. On the flywheel frame timer the stretches
     break the channel's live frame (`RELOCKS` 2 and two more flagged frames,
     both as the model predicts), and the rest of that frame runs on the
     flywheel, so no line comes late, `UNDERRUNS` stays 0 and `IRQ_STATUS`
-    bit 3 stays clear. Its `_underruns` and `_irq` checks fail in the same way
-    on a build of the flywheel branch alone and are listed misses until the
-    scenario gets a camera that stays locked while its lines come late.
-    covers a line tick inside those cycles.43. The ADC input check of the RTL keeps each channel's set at
-    0x0400 + 8 c and has no `ADC_SEEN_SPLIT`, while *Interface* places the
-    sets at 0x0400 + 0x10 c with ten bytes each. The ADC scenarios follow
-    the interface, so 14 of their checks fail and are listed misses
-    (`tb_adc_faults`, `tb_adc_round`, `tb_adc_resets`). Run with reads at the
-    RTL's own layout and the split mask left out, the same scenarios passed
-    every other check: `adc_round` found each of 40 one-sample markers in
-    exactly one read (30 in the read they were placed before, 10 in the
-    next), and the clips across a byte, mem and dec reset came out as
-    *Interface* gives. A ref reset is not run, because the harness has only
-    the board reset. `tb_source_id` reads the 0x5A3C96E1 that the testbench
-    build gives `kingsnake_top`.
-44. The open-VC drop rule of *CSI-2 ports*, *Open virtual channels in
+    bit 3 stays clear. Its `_underruns` and `_irq` checks are listed misses.
+    No camera can now run a line SRAM dry, because only live frames follow
+    the camera and line lock holds only cameras within 0.11 % (*Output path*,
+    *Camera rate*), so `UNDERRUNS` and `IRQ_STATUS` bit 3 have no top-level
+    test until the scenario takes its late lines from another source, such
+    as a slow field store.
+45. DQM_PLACEHOLDER
+46. TESTWIN_PLACEHOLDER
+47. The ADC input check shows two shorted data lines only where they are
+    neighbours (`ADC_SEEN_SPLIT`). A short between two bits that are not
+    neighbours leaves every mask full with a camera, and is not planted in
+    any test. If the SoC abandons the read of offset 0x00 of a set inside its
+    byte, the set has already moved, so that read's bits 9:8 of
+    `ADC_SEEN_HIGH` are lost. No ref reset is run at the top level, because
+    the harness has only the board reset.
+48. The open-VC drop rule of *CSI-2 ports*, *Open virtual channels in
     failover*, is tested on short frames only. `unit_csi_port`'s `vc_drop`
     gives its 4-line frames the stamps of full-size ones: channel 2 sends 3
     frame periods apart across the frame that a VC swap drops, channels 1
@@ -469,10 +414,29 @@ keeps them visible in every run without failing CI or the release.
     at most three channels are inside sent frames, and the system model's
     balance gives the scheduler's answer at all 64 decimated frame starts
     (13 of 13 checks). `tb_vc_drop_failover` runs the swap and a duplicate
-    VC at the top level, where channel 0 sends frame 8 after the swap drops
-    its frame 7, and the two channels that share VC 0 then alternate
-    (32 of 32). With the release 1.2 rule both failed, channel 3 and channel
-    0 losing every frame while they shared a VC. At the top level a frame
-    holds its VC for about 15 of its 46 line periods, so the case of two
-    channels out of phase (every third frame) is not reached, and no run at
-    720 lines has been written.
+    VC at the top level (32 of 32). With the release 1.2 rule both failed.
+    At the top level a frame holds its VC for about 15 of its 46 line
+    periods, so two channels out of phase on one VC (every third frame) are
+    not reached, and no run at 720 lines has been written. `vc_shared` uses
+    the map in force when the balance answers, so a partner frame decided
+    under an earlier map and still open is not covered, which could put four
+    channels inside sent frames for that one transition (not tested). In
+    normal operation, without decimation, two out-of-phase cameras that
+    share a virtual channel in `VC_MAP` on one port leave one of them
+    without a sent frame for as long as the map stays, because the other
+    wins every clash. Neither rule addresses it.
+49. `SOURCE_ID` hashes the RTL, constraints and flow settings, not the tool
+    versions, so two tool versions give one value but can give different
+    bitstreams. The release report prints the tool versions beside it.
+50. In one trial of `tb_adc_resets`, a mem reset about 2 ms before a byte
+    reset gave every channel a frame whose line the model does not predict,
+    while each reset alone passes. Whether the harness or the RTL is at
+    fault was not found, and the scenario now runs the resets in the other
+    order.
+51. The harness's I2C master delays every SCL rise by a sixteenth of a
+    quarter period, so the bus runs about 1.6 % below 400 kHz.
+52. The release 1.3 run (`make release` at the release commit on a clean
+    checkout) has not been made. Until it is, the figures of this release
+    come from the runs named in each item and in `runs/`, and the
+    full-length rate run's new place beside the acceptance runs has been
+    tried only with stand-in binaries.
