@@ -11,6 +11,7 @@ kingsnake-csi
    field_store
    csi2_port
    interface
+   board_test
    clocks_resets
    crossings
    io_timing
