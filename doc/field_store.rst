@@ -406,10 +406,10 @@ is said to be masked, which means both DQM bits are set for it. Only the words
 named as compared are checked on a read burst.
 
 1. **Data bus**, at word 0 (bank 0, row 0). For n = 0 to 127 in order, one
-   write burst in which every word holds the pattern P(n), then one read burst
-   whose word at column 0 is compared with P(n). P(n) is a walking one,
-   1 << n, for n < 64, and a walking zero, the complement of 1 << (n - 64),
-   for n >= 64. That is 256 bursts.
+   write burst with the pattern P(n) in word 0 and the complement of P(n) in
+   words 1 to 159, then one read burst whose word at column 0 is compared
+   with P(n). P(n) is a walking one, 1 << n, for n < 64, and a walking zero,
+   the complement of 1 << (n - 64), for n >= 64. That is 256 bursts.
 
 2. **Address bus**. The test set holds 23 words: index 0 is word 0, and index
    i = 1 to 22 is the word whose address has only bit i - 1 set. Indices 1 to
@@ -495,14 +495,32 @@ an address or bank line stuck  2     the mask and first address depend on
 or shorted                           the aliased words, count above zero
 DQM line of device d stuck low 3     1 failing read, the mask holds the 32
                                      bits of device d
-DQM line of device d stuck     1     the device takes no write, so the mask
-high                                 holds its 32 bits
+DQM line of device d stuck     1     128 failing reads where the lines keep
+high                                 their level, 96 with a pull either
+                                     way, the mask holds the 32 bits of
+                                     device d
 a bad cell or a row aliased    4     one failing read per bad word and pass
 past the field store's rows
 ============================== ===== ======================================
 
-A DQM line stuck high is found in phase 1, not phase 3, because no write
-reaches its device at all. Phase 3 then names the line that is stuck low.
+A DQM line stuck high is found in phase 1, not phase 3, because its device
+takes no write and never drives a read. Phase 3 then names the line that is
+stuck low.
+
+Phase 1 writes the complement of P(n) after word 0 so that such a device
+fails whatever its undriven lanes read. ``sdram_dq`` has no pull
+(``PULLMODE=NONE``), so a lane that no device drives keeps the level last
+driven onto it. In phase 1 that is word 159 of the write burst just before
+the read, the complement of P(n), and every compared read then differs in all
+32 bits of the device. Had word 159 held P(n), the kept level would be the
+expected one and phase 1 would pass. A lane held by a weak pull instead reads
+a constant level. Each bit of P(n) is 1 for 64 of the 128 patterns and 0 for
+the other 64, so a constant differs from each bit in at least one read, and
+the mask again holds all 32 bits. The device's half of P(n) is all zeros for
+32 patterns and all ones for another 32, so with a pull down or a pull up 32
+reads pass and 96 fail. The other faults of the table show in word 0, which
+the devices drive on every read, so the words after it do not change their
+outcome.
 
 Status bits 6:4 of ``MEM_TEST_STATUS`` show the phase in progress while the
 test is busy (0 until the engine has the command port). After a pass they
