@@ -402,7 +402,7 @@ module ks_sdram_test #(
     // and the word is made from those registers in the next cycle, two
     // cycles after the take as the controller expects.
     logic [63:0] write_random, take_random, take_walking;
-    logic        take_q, take_change, take_fill, take_device, take_complement, take_select;
+    logic        take_q, take_change, take_fill, take_device, take_complement, take_select, take_later;
     logic [7:0]  take_column, next_column, take_column_j;
     logic [13:0] take_place;
     logic [7:0]  column_of_take;
@@ -437,6 +437,7 @@ module ks_sdram_test #(
             take_select <= wr_tag[11:10] == K_CHANGE && (wr_tag[8:4] == 5'd0 || wr_tag[8:4] > 5'd8);
         else
             take_select <= take_change && next_column == take_column_j;
+        take_later <= !wr_first;
         take_fill <= wr_tag[11:10] == K_FILL;
         take_device <= wr_tag[2];
         take_complement <= wr_tag[0];
@@ -449,8 +450,11 @@ module ks_sdram_test #(
             wr_mask <= 2'b11;
         end else if (take_q) begin
             case (phase)
+                // Complement every word after word 0, so the last level
+                // driven before the read is not the expected one and an
+                // undriven device fails.
                 3'd1: begin
-                    wr_data <= take_walking;
+                    wr_data <= take_walking ^ {64{take_later}};
                     wr_mask <= 2'b00;
                 end
                 3'd2: begin
