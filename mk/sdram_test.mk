@@ -5,7 +5,7 @@ SDRAM_TEST_RTL := rtl/ks_field_store.sv rtl/ks_sdram_ctrl.sv rtl/ks_sdram_test.s
 	rtl/ks_reset_sync.sv rtl/ks_cdc_fifo.sv rtl/ks_reset_bridge.sv rtl/ks_sync.sv
 SDRAM_TEST_SOURCES := tb/unit/sdram_test/unit_sdram_test_top.sv $(SDRAM_TEST_RTL) \
 	$(abspath tb/unit/sdram_test/unit_sdram_test.cpp tb/bfm/sdram_model.cpp)
-SDRAM_TEST_FAULTS := dq17_low dq40_high dq_short a3_low a_short ba1_low dqm0_low dqm1_high dqm1_high_pulled cell \
+SDRAM_TEST_FAULTS := dq17_low dq40_high dq_short a3_low a_short ba1_low dqm0_low dqm1_high dqm1_high_pulled dqm1_high_pullup cell \
 	bank3_dead
 SDRAM_TEST_SCENARIOS := clean $(SDRAM_TEST_FAULTS) second_start dec_reset link_down start_in_dec_reset \
 	start_before_init
@@ -45,3 +45,34 @@ unit_sdram_test_full:
 
 unit_sdram_test_full_run:
 	$(call unit_run,unit_sdram_test_full,clean cell bank3_dead)
+
+# An engine that writes P(n) into every word of a phase 1 burst leaves the
+# pattern on the undriven lanes, and the dqm1_high table check must refuse it
+SDRAM_TEST_PLANTED := $(UNIT_BUILD)/unit_sdram_test_negative
+
+.PHONY: unit_sdram_test_negative
+TEST_TARGETS += unit_sdram_test_negative
+
+unit_sdram_test_negative:
+	@mkdir -p $(SDRAM_TEST_PLANTED) $(UNIT_RESULTS)
+	@rm -f $(UNIT_RESULTS)/unit_sdram_test_negative.result $(SDRAM_TEST_PLANTED)/dqm1_high.result
+	@echo "unit_sdram_test_negative: building an engine with P(n) in every phase 1 word"
+	@sed 's/take_walking ^ {64{take_later}}/take_walking/' rtl/ks_sdram_test.sv > $(SDRAM_TEST_PLANTED)/ks_sdram_test.sv
+	@if cmp -s rtl/ks_sdram_test.sv $(SDRAM_TEST_PLANTED)/ks_sdram_test.sv; then \
+	  echo "unit_sdram_test_negative-phase1_uniform fail the fault could not be planted"; \
+	elif ! $(UNIT_VERILATOR) -GACTIVE_LINES=$(UNIT_ACTIVE_LINES) \
+	    -CFLAGS "-O2 -std=c++17 -DACTIVE_LINES=$(UNIT_ACTIVE_LINES) -DBENCH_NAME=unit_sdram_test_negative -I$(abspath tb/bfm)" \
+	    -y tb/prims --top-module unit_sdram_test_top -Mdir $(SDRAM_TEST_PLANTED)/obj -o unit_sdram_test_negative \
+	    tb/unit/sdram_test/unit_sdram_test_top.sv $(filter-out rtl/ks_sdram_test.sv,$(SDRAM_TEST_RTL)) \
+	    $(SDRAM_TEST_PLANTED)/ks_sdram_test.sv $(abspath tb/unit/sdram_test/unit_sdram_test.cpp tb/bfm/sdram_model.cpp) \
+	    > $(SDRAM_TEST_PLANTED)/build.log 2>&1; then \
+	  echo "unit_sdram_test_negative-phase1_uniform fail the planted copy does not build, see $(SDRAM_TEST_PLANTED)/build.log"; \
+	else \
+	  echo "unit_sdram_test_negative: running dqm1_high" >&2; \
+	  timeout $(UNIT_TIMEOUT) $(SDRAM_TEST_PLANTED)/obj/unit_sdram_test_negative --scenario dqm1_high \
+	    --result $(SDRAM_TEST_PLANTED)/dqm1_high.result > $(SDRAM_TEST_PLANTED)/dqm1_high.log 2>&1; \
+	  if grep -q '^unit_sdram_test_negative-dqm1_high-table fail' $(SDRAM_TEST_PLANTED)/dqm1_high.result 2>/dev/null; \
+	  then echo "unit_sdram_test_negative-phase1_uniform pass P(n) in every phase 1 word is refused by the dqm1_high table check: $$(grep -o 'idle done phase [0-9] count [0-9]*' $(SDRAM_TEST_PLANTED)/dqm1_high.result | head -1)"; \
+	  else echo "unit_sdram_test_negative-phase1_uniform fail P(n) in every phase 1 word went unseen, see $(SDRAM_TEST_PLANTED)/dqm1_high.log"; fi; \
+	fi > $(UNIT_RESULTS)/unit_sdram_test_negative.result
+	@cat $(UNIT_RESULTS)/unit_sdram_test_negative.result

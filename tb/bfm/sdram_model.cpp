@@ -188,7 +188,7 @@ SdramPins SdramModel::at_sdram(const SdramPins& pins) const {
 }
 
 uint64_t SdramModel::at_fpga(uint64_t fpga_value, uint64_t fpga_drive) {
-    uint64_t kept = bus_keeps ? bus_kept_ : 0;
+    uint64_t kept = bus_keeps ? bus_kept_ : bus_pulls_high ? ~0ull : 0;
     uint64_t bus = (fpga_value & fpga_drive) | (dq_out_ & drive_mask_ & ~fpga_drive) | (kept & ~fpga_drive & ~drive_mask_);
     bus = data_fault(bus);
     bus_kept_ = bus;

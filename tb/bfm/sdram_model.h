@@ -98,9 +98,11 @@ class SdramModel {
 
     // Data bus at the FPGA's pads from the FPGA's own drive and this model's.
     // No pull is fitted, so a line that nobody drives keeps the last level
-    // driven onto it, or reads low with bus_keeps cleared.
+    // driven onto it. With bus_keeps cleared it reads as if weakly pulled,
+    // low or, with bus_pulls_high, high.
     uint64_t at_fpga(uint64_t fpga_value, uint64_t fpga_drive);
     bool bus_keeps = true;
+    bool bus_pulls_high = false;
 
     // Field-store address rules from the specification
     int column_limit = 160;

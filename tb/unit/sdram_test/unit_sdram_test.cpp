@@ -93,7 +93,8 @@ std::string address_text(uint32_t address) {
 
 class Reference {
   public:
-    Reference(const ks::BoardFault& fault, bool keeps, int rows) : rows_(rows), keeps_(keeps) {
+    Reference(const ks::BoardFault& fault, bool keeps, bool pulls_high, int rows)
+        : rows_(rows), keeps_(keeps), floating_(pulls_high ? ~0ull : 0) {
         memory_.set_fault(fault);
         memory_.row_limit = ks::SdramModel::kRows;
         memory_.column_limit = ks::SdramModel::kColumns;
@@ -159,7 +160,7 @@ class Reference {
         std::vector<uint64_t> words(kBurst);
         for (int c = 0; c < kBurst; ++c) {
             uint64_t value = memory_.peek(seen_bank, seen_row, (start + c) % ks::SdramModel::kColumns);
-            uint64_t bus = (value & driven) | ((keeps_ ? bus_ : 0) & ~driven);
+            uint64_t bus = (value & driven) | ((keeps_ ? bus_ : floating_) & ~driven);
             bus_ = data(bus);
             words[c] = bus_;
         }
@@ -200,7 +201,9 @@ class Reference {
         std::vector<uint8_t> open(kBurst, 0);
         for (int n = 0; n < 128; ++n) {
             uint64_t pattern = n < 64 ? 1ull << n : ~(1ull << (n - 64));
-            write(0, 0, std::vector<uint64_t>(kBurst, pattern), open);
+            std::vector<uint64_t> words(kBurst, ~pattern);
+            words[0] = pattern;
+            write(0, 0, words, open);
             compare(0, read(0, 0)[0], pattern);
         }
         return end_phase(1);
@@ -294,6 +297,7 @@ class Reference {
     ks::SdramModel memory_;
     int rows_;
     bool keeps_;
+    uint64_t floating_;
     uint64_t bus_ = 0;
 };
 
@@ -307,13 +311,14 @@ struct Options {
 
 class Bench {
   public:
-    Bench(const Options& options, const ks::BoardFault& fault, bool keeps)
+    Bench(const Options& options, const ks::BoardFault& fault, bool keeps, bool pulls_high)
         : results_(options.result), name_(kBench + "-" + options.scenario) {
         context_.reset(new VerilatedContext);
         context_->randReset(0);
         top_.reset(new Vunit_sdram_test_top(context_.get()));
         chip_.set_fault(fault);
         chip_.bus_keeps = keeps;
+        chip_.bus_pulls_high = pulls_high;
         chip_.row_limit = ks::SdramModel::kRows;
         chip_.column_limit = ks::SdramModel::kColumns;
         checker_.row_limit = ks::SdramModel::kRows;
@@ -650,6 +655,7 @@ struct Planted {
     int64_t address;     // -1 where the table gives none
     uint64_t mask;       // 0 where the table gives none
     std::string why;
+    bool pulls_high = false;  // undriven lines read high where they are not kept
 };
 
 bool in_test_set(uint32_t address) {
@@ -702,7 +708,7 @@ void scenario_planted(Bench& bench, const Planted& planted) {
                          (planted.mask ? ", mask " + hex(planted.mask) : ", mask not 0");
     bench.results().check(bench.name() + "-table", table, describe(seen) + " against " + wanted + " (" + planted.why + ")");
 
-    Reference reference(fault, planted.keeps, kUsedRows);
+    Reference reference(fault, planted.keeps, planted.pulls_high, kUsedRows);
     if (reference.exact) {
         reference.run();
         check_result(bench, "-exact", seen, reference.result,
@@ -818,8 +824,10 @@ int main(int argc, char** argv) {
         {"a_short", {"a8+a9", true, 2, -1, -1, 0, "two address lines shorted"}},
         {"ba1_low", {"ba1=0", true, 2, -1, -1, 0, "bank line stuck"}},
         {"dqm0_low", {"dqm0=0", true, 3, 1, 0, device0, "DQM of device 0 stuck low"}},
-        {"dqm1_high", {"dqm1=1", true, 1, -1, 0, device1, "DQM of device 1 stuck high, lines keep their level"}},
-        {"dqm1_high_pulled", {"dqm1=1", false, 1, -1, 0, device1, "DQM of device 1 stuck high, lines read low"}},
+        {"dqm1_high", {"dqm1=1", true, 1, 128, 0, device1, "DQM of device 1 stuck high, lines keep their level"}},
+        {"dqm1_high_pulled", {"dqm1=1", false, 1, 96, 0, device1, "DQM of device 1 stuck high, lines read low"}},
+        {"dqm1_high_pullup",
+         {"dqm1=1", false, 1, 96, 0, device1, "DQM of device 1 stuck high, lines read high", true}},
         {"cell", {top_cell, true, 4, 1, top_address, 1ull << 37, "bad cell near the top of the array"}},
         {"bank3_dead",
          {"bank3=0", true, 4, 2 * kUsedRows * kBurst > 0xFFFF ? 0xFFFF : -1, 3 << 20, 0,
@@ -829,15 +837,16 @@ int main(int argc, char** argv) {
     std::printf("%s: scenario %s, ACTIVE_LINES %d, %d rows a bank\n", kBench.c_str(), options.scenario.c_str(), kActive,
                 kUsedRows);
     ks::BoardFault fault;
-    bool keeps = true;
+    bool keeps = true, pulls_high = false;
     const Planted* planted = nullptr;
     for (auto& entry : faults)
         if (entry.scenario == options.scenario) {
             planted = &entry.planted;
             ks::parse_fault(planted->fault, fault);
             keeps = planted->keeps;
+            pulls_high = planted->pulls_high;
         }
-    Bench bench(options, fault, keeps);
+    Bench bench(options, fault, keeps, pulls_high);
     if (planted)
         scenario_planted(bench, *planted);
     else if (options.scenario == "clean")
