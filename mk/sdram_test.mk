@@ -48,7 +48,7 @@ unit_sdram_test_full_run:
 
 # An engine that writes P(n) into every word of a phase 1 burst leaves the
 # pattern on the undriven lanes, and the dqm1_high table check must refuse it
-SDRAM_TEST_PLANTED := $(UNIT_BUILD)/unit_sdram_test_negative
+SDRAM_TEST_PLANTED = $(UNIT_BUILD)/unit_sdram_test_negative
 
 .PHONY: unit_sdram_test_negative
 TEST_TARGETS += unit_sdram_test_negative
@@ -57,7 +57,7 @@ unit_sdram_test_negative:
 	@mkdir -p $(SDRAM_TEST_PLANTED) $(UNIT_RESULTS)
 	@rm -f $(UNIT_RESULTS)/unit_sdram_test_negative.result $(SDRAM_TEST_PLANTED)/dqm1_high.result
 	@echo "unit_sdram_test_negative: building an engine with P(n) in every phase 1 word"
-	@sed 's/take_walking ^ {64{take_later}}/take_walking/' rtl/ks_sdram_test.sv > $(SDRAM_TEST_PLANTED)/ks_sdram_test.sv
+	@sed 's/walking(wr_tag\[6:0\]) ^ {64{!wr_first}}/walking(wr_tag[6:0])/' rtl/ks_sdram_test.sv > $(SDRAM_TEST_PLANTED)/ks_sdram_test.sv
 	@if cmp -s rtl/ks_sdram_test.sv $(SDRAM_TEST_PLANTED)/ks_sdram_test.sv; then \
 	  echo "unit_sdram_test_negative-phase1_uniform fail the fault could not be planted"; \
 	elif ! $(UNIT_VERILATOR) -GACTIVE_LINES=$(UNIT_ACTIVE_LINES) \

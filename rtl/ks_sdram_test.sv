@@ -111,7 +111,7 @@ module ks_sdram_test #(
     logic        device;
     logic [1:0]  pass_number, bank;
     logic [11:0] row;
-    logic        last;
+    logic        last, penultimate;
 
     // compare results
     logic [15:0] errors;
@@ -136,7 +136,9 @@ module ks_sdram_test #(
 
     assign stop = stop_cause && busy;
 
-    // next burst of each phase, loaded into the request registers
+    // Next burst of each phase, loaded into the request registers. Whether
+    // a burst ends its phase is decided when the burst before it is loaded,
+    // to keep the position decode off the state and guard logic.
     logic        next_write;
     logic [1:0]  next_bank;
     logic [11:0] next_row;
@@ -147,30 +149,30 @@ module ks_sdram_test #(
         next_bank = 2'd0;
         next_row = 12'd0;
         next_tag = 12'd0;
-        last = 1'b0;
+        penultimate = 1'b0;
         case (phase)
             3'd1: begin
                 next_write = !step[0];
                 next_tag = {5'd0, step[7:1]};
-                last = step == 8'd255;
+                penultimate = step == 8'd254;
             end
             3'd2: begin
                 next_write = kind != K_READ;
                 next_tag = {kind, 1'b0, index, t};
                 {next_bank, next_row} = test_row(t);
-                last = kind == K_RESTORE && index == 5'd22;
+                penultimate = kind == K_READ && t == 4'd14 && index == 5'd22;
             end
             3'd3: begin
                 next_write = kind != K_READ;
                 next_tag = {kind, 7'd0, device, 2'd0};
-                last = kind == K_READ && device;
+                penultimate = kind == K_CHANGE && device;
             end
             default: begin
                 next_write = !pass_number[0];
                 next_bank = bank;
                 next_row = row;
                 next_tag = {11'd0, pass_number[1]};
-                last = pass_number == 2'd3 && bank == 2'd3 && row == 12'(ROWS - 1);
+                penultimate = pass_number == 2'd3 && bank == 2'd2 && row == 12'(ROWS - 1);
             end
         endcase
     end
@@ -281,6 +283,7 @@ module ks_sdram_test #(
             pass_number <= '0;
             bank <= '0;
             row <= '0;
+            last <= 1'b0;
         end else begin
             if (guard != 2'd0)
                 guard <= guard - 1'b1;
@@ -319,6 +322,7 @@ module ks_sdram_test #(
                             owner <= 1'b1;
                             phase <= 3'd1;
                             step <= '0;
+                            last <= 1'b0;
                         end
                     end
 
@@ -339,6 +343,7 @@ module ks_sdram_test #(
                             pass_number <= after_pass;
                             bank <= after_bank;
                             row <= after_row;
+                            last <= penultimate;
                             if (last) begin
                                 state <= S_DRAIN;
                                 guard <= 2'd3;
@@ -363,6 +368,7 @@ module ks_sdram_test #(
                                 state <= S_RUN;
                                 phase <= phase + 1'b1;
                                 kind <= K_FILL;
+                                last <= 1'b0;
                                 index <= '0;
                                 t <= '0;
                                 device <= 1'b0;
@@ -402,10 +408,11 @@ module ks_sdram_test #(
     // and the word is made from those registers in the next cycle, two
     // cycles after the take as the controller expects.
     logic [63:0] write_random, take_random, take_walking;
-    logic        take_q, take_change, take_fill, take_device, take_complement, take_select, take_later;
+    logic        take_q, take_change, take_fill, take_device, take_complement, take_select;
     logic [7:0]  take_column, next_column, take_column_j;
     logic [13:0] take_place;
     logic [7:0]  column_of_take;
+    logic [2:0]  take_phase;
 
     assign column_of_take = wr_first ? 8'd0 : next_column;
 
@@ -425,7 +432,16 @@ module ks_sdram_test #(
         end
         take_column <= column_of_take;
         take_random <= write_random;
-        take_walking <= walking(wr_tag[6:0]);
+
+        // Copy the phase beside each word stage to keep the state registers'
+        // fan-out short. The phase changes only while no word is in flight.
+        take_phase <= phase;
+
+        // Complement every phase 1 word after word 0, so the last level
+        // driven before the read is not the expected one and an undriven
+        // device fails.
+        take_walking <= walking(wr_tag[6:0]) ^ {64{!wr_first}};
+
         take_place <= test_row(wr_tag[3:0]);
         take_column_j <= column_of_index(wr_tag[8:4]);
         take_change <= wr_tag[11:10] == K_CHANGE;
@@ -437,7 +453,6 @@ module ks_sdram_test #(
             take_select <= wr_tag[11:10] == K_CHANGE && (wr_tag[8:4] == 5'd0 || wr_tag[8:4] > 5'd8);
         else
             take_select <= take_change && next_column == take_column_j;
-        take_later <= !wr_first;
         take_fill <= wr_tag[11:10] == K_FILL;
         take_device <= wr_tag[2];
         take_complement <= wr_tag[0];
@@ -449,12 +464,9 @@ module ks_sdram_test #(
             wr_data <= '0;
             wr_mask <= 2'b11;
         end else if (take_q) begin
-            case (phase)
-                // Complement every word after word 0, so the last level
-                // driven before the read is not the expected one and an
-                // undriven device fails.
+            case (take_phase)
                 3'd1: begin
-                    wr_data <= take_walking ^ {64{take_later}};
+                    wr_data <= take_walking;
                     wr_mask <= 2'b00;
                 end
                 3'd2: begin
@@ -480,6 +492,7 @@ module ks_sdram_test #(
 
     // Read words: registered as they arrive, then placed by local counters
     logic        read_q, place_q;
+    logic [2:0]  place_phase;
     logic [7:0]  column_count, place_column, place_column_j;
     logic [8:0]  read_tag;
     logic [11:0] array_row, place_row;
@@ -523,6 +536,7 @@ module ks_sdram_test #(
                 read_sequence <= xorshift(read_sequence);
             end
         end
+        place_phase <= phase;
         place_column <= column_count;
         place_word <= read_word;
         place_random <= read_sequence;
@@ -549,7 +563,7 @@ module ks_sdram_test #(
         if (rst) begin
             check_q <= 1'b0;
         end else begin
-            case (phase)
+            case (place_phase)
                 3'd1: check_q <= place_q && column_zero;
                 3'd2: check_q <= place_q && (column_zero || (place_in_row && column_power));
                 3'd3: check_q <= place_q && column_zero;
@@ -557,7 +571,7 @@ module ks_sdram_test #(
             endcase
         end
         check_word <= place_word;
-        case (phase)
+        case (place_phase)
             3'd1: begin
                 check_expected <= place_walking;
                 check_address <= '0;
