@@ -243,7 +243,8 @@ the fault to every command and write word as the SDRAMs sample them, and to
 the data bus as the FPGA sees it. A short is a wired AND, because the driver
 that pulls low wins. No pull is fitted on ``sdram_dq``, so a line that
 neither side drives keeps the last level driven onto it. A bench can clear
-``bus_keeps`` to read such lines low instead.
+``bus_keeps`` to read such lines low instead, or high with
+``bus_pulls_high`` set as well.
 
 ==================== ============================ ======================================
 Fault                Name                         Behaviour
@@ -1192,9 +1193,11 @@ ba1_low              ba1 stuck low                                    phase 2, f
                                                                       in the test set
 dqm0_low             DQM of device 0 stuck low                        phase 3, 1 read, bits
                                                                       31:0
-dqm1_high            DQM of device 1 stuck high, lines keep their     phase 1, bits 63:32
-                     level
+dqm1_high            DQM of device 1 stuck high, lines keep their     phase 1, 128 reads,
+                     level                                            bits 63:32
 dqm1_high_pulled     the same with undriven lines read low            phase 1, 96 reads, bits
+                                                                      63:32
+dqm1_high_pullup     the same with undriven lines read high           phase 1, 96 reads, bits
                                                                       63:32
 cell                 bit 37 of bank 3, row R - 1, column 150 stuck    phase 4, 1 read, that
                      low                                              word and bit
@@ -1217,13 +1220,9 @@ check is repeated against the expected result with one mask bit changed,
 which must be refused, and the clean board's duration and array checks are
 repeated against half the duration and the uncomplemented sequence.
 
-``dqm1_high`` fails and is a listed miss. A device whose DQM is stuck high
-never drives its lanes, and with no pull those lines keep the last word the
-FPGA wrote. In phase 1 that word is the very pattern that the read compares,
-so phase 1 passes and the fault is reported in phase 2 (529 reads, bits
-63:32), where the fault table points at an address or bank line. The board
-still fails. With the lines read low (``dqm1_high_pulled``) the outcome is
-that of the table.
+``unit_sdram_test_negative`` builds a copy of the engine that writes P(n)
+into every word of a phase 1 burst, so the undriven lines of device 1 keep
+the expected word. Its ``dqm1_high`` table check must fail.
 
 CSI-2 ports
 ~~~~~~~~~~~

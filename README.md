@@ -413,16 +413,6 @@ keeps them visible in every run without failing CI or the release.
     196-bit bus into `adc_stat` move the placement. `pnr-committed-seed`,
     `pnr-seed-11` and `pnr-seed-37` are listed misses
     (`runs/adc_check_1_3.md`).
-44. The SDRAM test reports a DQM line stuck high in phase 2, not in phase 1
-    as *Field store*, *SDRAM test* gives it (`unit_sdram_test-dqm1_high-table`,
-    listed miss). The device never drives its lanes, and `sdram_dq` has no
-    pull, so the lines keep the last word the FPGA wrote. Phase 1 writes its
-    pattern into all 160 words of the burst and then compares word 0 of the
-    read, so the kept level is the expected one and phase 1 passes. Phase 2
-    then fails all 529 reads with the device's 32 bits in the mask, where the
-    fault table points at an address or bank line. The board is still
-    failed. Writing the complement of the pattern into the last words of
-    each phase 1 burst would make the kept level differ.
     RTL still sent. Since 933e16d the harness did so at the first edge with
     `sdram_cke` low. `store_ready` falls 27 to 44 ns after that edge, and a
     tick in between sees the field store ready, as *Output path*, *Live
