@@ -778,7 +778,7 @@ last tick. It holds SCL low ahead of the stop for that (``hold_stop`` of the
 I2C master). The test runs about 278,000 mem cycles (2.06 ms) at
 ``ACTIVE_LINES`` = 8, about one frame period.
 
-================================ ================================
+================================ ==============================================
 Scenario                         Case
 ================================ ==============================================
 ``memtest_streaming``            both ports, identity maps, the test started
@@ -845,7 +845,6 @@ Check                       Passes when                                       Ne
 The frame, counter and receiver checks of every scenario then show that no
 packet was lost and that every frame before, during and after the test,
 flagged or live, matched the model.
-=======
 Cameras without lock
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -885,7 +884,7 @@ Check                           Passes when                                     
 ``_others_no_packet_lost``      every frame of channels 0, 2 and 3 ends with all  a whole frame of vc0 with one
                                 16 lines, no frame number is left out             line removed
 =============================== ================================================= ===============================
-=======
+
 With the short fields a frame holds its virtual channel for about 15 of its
 46 line periods, and the balance's stamps still count 1500 line periods, so
 ``vc_drop_failover`` cannot show the three-frame interval across a drop of
