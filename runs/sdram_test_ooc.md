@@ -90,6 +90,59 @@ flip-flops. Its LUT mapping moves with any change of the read multiplexer,
 so the drop says nothing about the registers' own cost. `make synth` of the whole design
 with the engine reports 58,132 LUT4 (69.5 %) and 49,552 flip-flops.
 
+## Phase 1 complement
+
+The complement of P(n) after word 0 of each phase 1 burst (1ab4955) adds one
+flip-flop and an XOR in the phase 1 branch of the write word. The run above,
+repeated with the four seeds in parallel, dropped clk_mem to 150.33 MHz on
+seed 4. The field store of ed4fff1 gave the figures of the last clk_mem row
+above again, to the hundredth. None of the new worst paths went through the
+XOR. They ran from `phase` through the decode of the phase's last burst into
+`state` and `guard`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source test.phase_TRELLIS_FF_Q.Q
+Info:    routing  1.01  2.37 Net test.next_row_LUT4_Z_10_D[2] (51,6) -> (54,5)
+Info:    routing  0.73  6.65 Net test_start_LUT4_A_Z_PFUMX_BLUT_Z[2] (55,11) -> (58,12)
+Info:      setup  0.00  6.65 Source test.state_TRELLIS_FF_Q_1.M
+Info: 1.50 ns logic, 5.15 ns routing
+```
+
+Three changes followed, each run on seeds 1 to 4. None changes a cycle of
+the test, and the unit bench's clean run still takes 277,573 cycles.
+
+- `last` is a register, set when the burst before the phase's last is
+  loaded (`penultimate`), so the position decode no longer feeds the state
+  and guard logic.
+- The complement is made in the take stage with the walking pattern, and the
+  phase 1 branch of the write word is as before.
+- The write word and compare stages take a copy of `phase` (`take_phase`,
+  `place_phase`, merged by yosys into one set of three flip-flops). The phase
+  changes only after the drain, with no word in flight, or before the engine
+  owns the port.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| clk_mem, ed4fff1 | 179.82 | 178.86 | 177.12 | 179.63 |
+| clk_mem, complement after word 0 (1ab4955) | 174.95 | 165.32 | 176.12 | 150.33 |
+| clk_mem, `last` registered | 171.64 | 173.37 | 180.18 | 178.06 |
+| clk_mem, complement in the take stage | 168.44 | 170.91 | 168.86 | 167.87 |
+| clk_mem, phase copied beside the word stages (3dd58da) | 180.93 | 176.18 | 191.53 | 185.36 |
+| clk_dec, ed4fff1 | 142.47 | 160.21 | 159.77 | 161.81 |
+| clk_dec, 3dd58da | 153.68 | 155.91 | 150.51 | 161.16 |
+
+All figures are MHz after routing. On 3dd58da clk_mem misses 180 MHz only on
+seed 2, by 2.1 %, against all four seeds of ed4fff1, and its worst seed is
+0.9 MHz below the worst of ed4fff1. It keeps 30 % above 135 MHz. The seed 2
+path runs from the controller's `ready` through the engine's issue enable
+into the test-set index (5.68 ns). The rows between show the placer's spread:
+netlists a few cells apart moved the worst seed by up to 26 MHz, so part of
+the last step's gain is placement. After packing the field store takes 5,358
+LUT4 and 4,373 flip-flops (5,332 and 4,369 on ed4fff1) and 16 DP16KD.
+
+The commands are those at the top of this record with the build folder's
+paths. The whole design was not placed and routed for these changes.
+
 ## Not checked
 
 The whole design was not placed and routed on all four seeds for this change,
