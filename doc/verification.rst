@@ -936,16 +936,16 @@ Scenario        Case                                                         Cov
                 channel before each: bit 9 or 8 set on channels 0 and 2, a
                 clip to 0x3FF or 0x000 on 1 and 3, alternating from one
                 transfer to the next. Channel c takes the offsets
-                -32 + c + 4 k samples (k from 0 to 9) from the found move, so
-                the four channels cover every offset from -32 to +7
-``adc_resets``  clips to 0x3FF and 0x000 on each side of a byte reset         ADC input
+                -32 + c + 4 k samples (k from 0 to 9) from the found move,
+                so the four channels cover every offset from -32 to +7
+``adc_resets``  clips to 0x3FF and 0x000 on each side of a byte reset        ADC input
                 (channel 2) and of a mem reset (channel 1), then on channel  check,
-                3 a clip to 0x3FF before a dec reset and one to 0x000 inside  resets
-                it, with the four sets read while dec is held and after its
-                release
+                3 a clip to 0x3FF before a dec reset and one to 0x000        resets
+                inside it, with the four sets read while dec is held and
+                after its release
 ``source_id``   ``SOURCE_ID`` read 150 us after power-up, and again with     build
-                0x0000 to 0x0008 after a soft reset of every domain, against identity
-                ``TB_SOURCE_ID`` of ``mk/tb.mk``
+                0x0000 to 0x0008 after a soft reset of every domain,         identity
+                against ``TB_SOURCE_ID`` of ``mk/tb.mk``
 =============== ============================================================ ==========
 
 =========================== ===================================================== =====================================
@@ -965,7 +965,7 @@ Check                       Passes when                                         
                                                                                   markers
 ``_adc_markers_once``       each planted sample shows in the read of its          one marker taken out of its read,
                             transfer or in the next, and never in both            and one shown in both
-``_adc_across_byte_reset``, both clips in the read after the reset               the read after the mem reset against
+``_adc_across_byte_reset``, both clips in the read after the reset                the read after the mem reset against
 ``_adc_across_mem_reset``                                                         an emptied set
 ``_adc_across_dec_reset``   the 0x3FF clip in the read made while dec is held,    the read after the release with the
                             neither clip in the read after the release, and the   0x000 clip kept
@@ -1287,8 +1287,9 @@ vc_failover port A reported down and back with ``VC_MAP`` 0x44 and       R18
 vc_drop     port A down from the start, every frame start stamped as a   open VC in
             full-size frame would be (channel c at 750 n + 375 c).       failover
             ``VC_MAP_FAILOVER`` 0xC6 swaps channels 0 and 2 a line into
-            frame 5 of channel 0, so channel 2's frame 5 is dropped, then
-            0x46 puts channels 1 and 3 on VC 1 from frame 10, in phase
+            frame 5 of channel 0, so channel 2's frame 5 is dropped,
+            then 0x46 puts channels 1 and 3 on VC 1 from frame 10, in
+            phase
 =========== ============================================================ ==========
 
 In ``vc_drop`` each frame of channel 2 starts two line periods into one of
