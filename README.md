@@ -397,7 +397,18 @@ keeps them visible in every run without failing CI or the release.
     *Camera rate*), so `UNDERRUNS` and `IRQ_STATUS` bit 3 have no top-level
     test until the scenario takes its late lines from another source, such
     as a slow field store.
-45. DQM_PLACEHOLDER
+45. The SDRAM test finds a DQM line stuck high in phase 1 only because phase
+    1 writes the complement of its pattern into the words after word 0, so
+    the undriven lanes of that device hold the complement or a pulled level
+    (*Field store*, *SDRAM test*). The unit bench plants the fault with the
+    lines keeping their level and pulled either way, and an engine copy with
+    the pattern in every word must fail (`unit_sdram_test_negative`). No open
+    data line is planted in the bus model. The controller always drives
+    column address 0, so the column words of phase 2 test the SDRAM's own
+    burst counter, and every address line is exercised through the rows.
+    When a mem reset ends a test, the count, address and mask come from the
+    last status round, so failing reads of about the last microsecond can be
+    missing from them.
 46. TESTWIN_PLACEHOLDER
 47. The ADC input check shows two shorted data lines only where they are
     neighbours (`ADC_SEEN_SPLIT`). A short between two bits that are not
