@@ -762,6 +762,12 @@ Check                           Passes when                                     
                                 fits its window, and so does the read after it         the counter as they are sent
 =============================== ====================================================== ======================================
 
+With the short fields a frame holds its virtual channel for about 15 of its
+46 line periods, and the balance's stamps still count 1500 line periods, so
+``vc_drop_failover`` cannot show the three-frame interval across a drop of
+*CSI-2 ports*. It judges the four-frame bound and the three channels, and its
+frames are compared with the model as in every scenario.
+
 SDRAM test
 ~~~~~~~~~~
 
@@ -884,12 +890,6 @@ Check                           Passes when                                     
 ``_others_no_packet_lost``      every frame of channels 0, 2 and 3 ends with all  a whole frame of vc0 with one
                                 16 lines, no frame number is left out             line removed
 =============================== ================================================= ===============================
-
-With the short fields a frame holds its virtual channel for about 15 of its
-46 line periods, and the balance's stamps still count 1500 line periods, so
-``vc_drop_failover`` cannot show the three-frame interval across a drop of
-*CSI-2 ports*. It judges the four-frame bound and the three channels, and its
-frames are compared with the model as in every scenario.
 
 ADC input check and build identity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
