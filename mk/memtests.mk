@@ -1,7 +1,7 @@
 # SDRAM test scenarios of the top-level testbench
 
 MEMTEST_SCENARIOS := memtest_streaming memtest_failover memtest_queued_reads memtest_second_start \
-  memtest_reset_mem memtest_reset_dec memtest_start_in_mem_reset
+  memtest_reset_mem memtest_reset_dec memtest_start_in_mem_reset memtest_start_tick
 MEMTEST_TARGETS := $(addprefix tb_,$(MEMTEST_SCENARIOS))
 
 .PHONY: $(MEMTEST_TARGETS)

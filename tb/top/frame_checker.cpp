@@ -170,9 +170,12 @@ void FrameChecker::compare_frame(const ReceivedFrame& frame_received) {
                        failed);
     }
     size_t size = std::min(frame.packets.size(), received.size());
+    int line = 0;
     for (size_t i = 0; i < size; ++i) {
         const sys::ExpectedPacket& want = frame.packets[i];
         const Packet& got = received[i];
+        if (on_line && got.is_long() && got.data_type == want.data_type && got.data_type != sys::kEmbeddedType)
+            on_line(frame_received.start_ps, line++, want, got);
         std::string where = "frame " + std::to_string(number) + " packet " + std::to_string(i);
         if (got.data_type != want.data_type) {
             char text[64];

@@ -3,6 +3,7 @@
 
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <map>
 #include <string>
 #include <vector>
@@ -79,6 +80,9 @@ class FrameChecker {
     uint64_t lines_compared = 0;
     uint64_t lines_unpredictable = 0;
     uint64_t embedded_compared = 0;
+
+    // every line packet of a compared frame, with the frame's start and the line number
+    std::function<void(uint64_t start_ps, int line, const sys::ExpectedPacket& want, const Packet& got)> on_line;
     const std::map<std::string, uint64_t>& errors() const { return errors_; }
     uint64_t error_total() const;
     std::vector<uint16_t> received_numbers;

@@ -98,10 +98,12 @@ Harness::Harness(HarnessConfig config)
         }));
         present_[c] = config_.present[c];
 
-        candidates_[c].resize(config_.model_offsets.size());
+        size_t offsets = config_.model_offsets.size();
+        candidates_[c].resize(offsets + size_t(std::max(config_.planted_store_models, 0)));
         for (size_t k = 0; k < candidates_[c].size(); ++k) {
             Candidate& candidate = candidates_[c][k];
-            candidate.offset = config_.model_offsets[k];
+            candidate.planted = k >= offsets;
+            candidate.offset = config_.model_offsets[candidate.planted ? 0 : k];
             candidate.model.reset(new sys::ChannelModel(c, config_.active_lines));
             candidate.output.reset(new sys::ChannelOutput(c));
             candidate.balance = c == 0 ? std::make_shared<sys::Balance>() : candidates_[0][k].balance;
@@ -138,7 +140,7 @@ Harness::Harness(HarnessConfig config)
                 std::printf("%s: channel %d tick within 2 us of the field store becoming ready\n",
                             config_.name.c_str(), c);
             }
-            if (!test_holds_.empty() && now_ < test_holds_.back() + 2000000) {
+            if (!loss_planned_ && !test_holds_.empty() && now_ < test_holds_.back() + 2000000) {
                 ++ambiguous_;
                 std::printf("%s: channel %d tick within 2 us of the SDRAM test taking the field store\n",
                             config_.name.c_str(), c);
@@ -313,6 +315,8 @@ void Harness::observe() {
     if (hold != test_hold_) {
         test_hold_ = hold;
         (hold ? test_holds_ : test_releases_).push_back(now_);
+        if (!hold && loss_planned_)
+            clear_store_loss();
         sdram_.row_limit = hold ? SdramModel::kRows : 16 * ((config_.active_lines + 3) / 4) * 2;
         std::printf("%s: SDRAM test %s the field store at %.3f us\n", config_.name.c_str(), hold ? "holds" : "releases",
                     now_ * 1e-6);
@@ -493,7 +497,9 @@ void Harness::model_sample(int c, uint16_t code) {
         store_ready_since_ = now_;
     store_ready_seen_ = ready;
 
-    // each channel's model loses the store ahead of the CKE fall at a mem reset
+    // each channel's model loses the store ahead of the RTL's store_ready fall
+    // at a mem reset or a planned SDRAM test start
+    bool unplanned = ready;
     ready = ready && !(store_loss_ps_[c] && now_ >= store_loss_ps_[c]);
     if (dec_reset_)
         return;
@@ -503,7 +509,8 @@ void Harness::model_sample(int c, uint16_t code) {
             continue;
         }
         candidate.model->settings = shadow_.channel(c);
-        candidate.model->store_ready = ready;
+        candidate.model->store_ready =
+            candidate.planted ? unplanned && !(candidate.loss_ps && now_ >= candidate.loss_ps) : ready;
         candidate.model->push(code);
     }
 }
@@ -512,6 +519,8 @@ void Harness::model_sample(int c, uint16_t code) {
 const Harness::Candidate& Harness::best(int c) const {
     const Candidate* chosen = &candidates_[c][0];
     for (const Candidate& candidate : candidates_[c]) {
+        if (candidate.planted)
+            continue;
         uint64_t errors = candidate.checker->error_total(), chosen_errors = chosen->checker->error_total();
         if (errors < chosen_errors ||
             (errors == chosen_errors && candidate.checker->frames_matched > chosen->checker->frames_matched) ||
@@ -524,11 +533,38 @@ const Harness::Candidate& Harness::best(int c) const {
 
 void Harness::restart_memory() {
     mem_restart_armed_ = false;
-    store_loss_ps_.fill(0);
+    clear_store_loss();
     mem_reset_pending_ = true;
     modes_at_mem_reset_ = sdram_.modes;
     sdram_.expect_restart();
     std::printf("%s: mem reset reaches the SDRAM at %.3f us\n", config_.name.c_str(), now_ * 1e-6);
+}
+
+void Harness::plan_store_loss(const std::array<uint64_t, 4>& fall_ps) {
+    for (int c = 0; c < 4; ++c)
+        store_loss_ps_[c] = fall_ps[c] - model_lead(c);
+    loss_planned_ = true;
+    std::printf("%s: models lose the field store at %.4f, %.4f, %.4f and %.4f us of the RTL's time\n",
+                config_.name.c_str(), fall_ps[0] * 1e-6, fall_ps[1] * 1e-6, fall_ps[2] * 1e-6, fall_ps[3] * 1e-6);
+}
+
+void Harness::plant_store_loss(size_t planted, const std::array<uint64_t, 4>& fall_ps) {
+    size_t index = config_.model_offsets.size() + planted;
+    for (int c = 0; c < 4; ++c)
+        if (index < candidates_[c].size())
+            candidates_[c][index].loss_ps = fall_ps[c] - model_lead(c);
+}
+
+FrameChecker& Harness::planted_checker(size_t planted, int channel) {
+    return *candidates_[channel].at(config_.model_offsets.size() + planted).checker;
+}
+
+void Harness::clear_store_loss() {
+    store_loss_ps_.fill(0);
+    loss_planned_ = false;
+    for (auto& channel : candidates_)
+        for (Candidate& candidate : channel)
+            candidate.loss_ps = 0;
 }
 
 // Lead of a channel's model ticks over the RTL's, from the last tick that both

@@ -91,6 +91,11 @@ struct HarnessConfig {
     // its transfer is done, 2.5 us after the stop, instead of at the commit strobe
     bool writes_at_transfer_end = false;
     std::array<AdcFault, 4> adc_faults{};
+    // Extra models of every channel for negative runs of a planned field
+    // store loss. They are never taken as the best model, and each loses the
+    // store where plant_store_loss says, or else when the SDRAM test's hold
+    // rises in its own time.
+    int planted_store_models = 0;
 };
 
 class Harness {
@@ -162,6 +167,15 @@ class Harness {
     I2cMaster& i2c() { return i2c_; }
     uint64_t ambiguous_events() const { return ambiguous_; }
 
+    // Each channel's models lose the field store at an instant of the RTL's
+    // store_ready fall, less the lead of their ticks, until the SDRAM test
+    // releases the store. Plan it before the write that causes the fall,
+    // because the models see every tick before the RTL's timer does.
+    void plan_store_loss(const std::array<uint64_t, 4>& fall_ps);
+    void plant_store_loss(size_t planted, const std::array<uint64_t, 4>& fall_ps);
+    FrameChecker& planted_checker(size_t planted, int channel);
+    uint64_t lead_of(int channel) const { return model_lead(channel); }
+
     // Times at which the SDRAM test's engine took and released the field store
     const std::vector<uint64_t>& test_holds() const { return test_holds_; }
     const std::vector<uint64_t>& test_releases() const { return test_releases_; }
@@ -188,6 +202,8 @@ class Harness {
     struct Candidate {
         int offset = 0;
         int skip = 0;
+        bool planted = false;
+        uint64_t loss_ps = 0;  // planted store loss in model time, 0 for none
         std::unique_ptr<sys::ChannelModel> model;
         std::unique_ptr<sys::ChannelOutput> output;
         std::shared_ptr<sys::Balance> balance;  // shared by the same candidate of the four channels
@@ -308,6 +324,8 @@ class Harness {
     void compare_store(int channel, bool rtl_side);
     uint64_t model_lead(int channel) const;
     std::array<uint64_t, 4> store_loss_ps_{};
+    bool loss_planned_ = false;
+    void clear_store_loss();
 
     // resets
     std::vector<std::pair<uint64_t, uint64_t>> reset_windows_;

@@ -4,6 +4,7 @@
 #include <array>
 #include <cmath>
 #include <cstdio>
+#include <cstdlib>
 #include <functional>
 #include <string>
 #include <vector>
@@ -607,6 +608,413 @@ void memtest_start_in_mem_reset(HarnessConfig config) {
     bench.finish_checks();
 }
 
+// Duration of a one-byte write from its start to SDA rising for the stop,
+// with a sixteenth of a quarter period at each of the 37 SCL rises
+constexpr double kQuarterPs = 1e12 / 400e3 / 4;
+constexpr double kWriteToStopPs = (5 + 4 * 36 + 3) * kQuarterPs + 37 * kQuarterPs / 16;
+
+// Each channel's store_ready falls as the RTL shows them
+struct ReadyFalls {
+    explicit ReadyFalls(Harness& bench) {
+        auto hook = bench.on_step;
+        bench.on_step = [this, &bench, hook] {
+            for (int c = 0; c < 4; ++c) {
+                bool ready = (bench.top().probe_store_ready >> c) & 1;
+                if (!ready && was[c])
+                    falls[c].push_back(bench.now());
+                was[c] = ready;
+            }
+            if (hook)
+                hook();
+        };
+    }
+    std::array<std::vector<uint64_t>, 4> falls;
+    std::array<bool, 4> was{};
+};
+
+// One line packet as a checker compared it
+struct SeenLine {
+    int channel = 0;
+    uint64_t frame_ps = 0;
+    int line = 0;
+    std::vector<uint8_t> want, got;
+};
+
+// A tick of one channel near a test start, with the field store state that
+// the RTL's timer and the model saw on it
+struct StartTick {
+    int channel = -1;
+    uint64_t time = 0;
+    int position = -1;
+    bool rtl_ready = false, model_ready = false;
+    bool copy() const { return position >= 3 && position <= 13 && position % 2 == 1; }
+    bool blend() const { return position >= 2 && position <= 12 && position % 2 == 0; }
+};
+
+bool black(const std::vector<uint8_t>& bytes, size_t from) {
+    for (size_t i = from; i < bytes.size(); ++i)
+        if (bytes[i] != (i % 2 ? 16 : 128))
+            return false;
+    return true;
+}
+
+// Line ticks inside the window between the engine's hold and the fall of
+// store_ready at a test start, with the models losing the store at the
+// instant the RTL's store fell. A first test measures the delays, then a
+// start is aimed so that a copy line, and if the ticks allow a blend line
+// of another channel, falls in the window. A second start takes the blend
+// line if the first could not.
+void memtest_start_tick(HarnessConfig config) {
+    for (int c = 0; c < 4; ++c)
+        config.cameras[c].start_position = c * (5 * kLinePeriods + 1.0);
+    config.planted_store_models = 2;
+    const size_t kEarly = 0, kLate = 1;
+    Harness bench(config);
+    std::printf("%s: two planted models a channel lose the store at the hold, in the RTL's time and in their own, "
+                "and their line mismatches are printed too\n", config.name.c_str());
+    ReadyFalls falls(bench);
+    TickWatch ticks(bench);
+    ResultFile& results = bench.results();
+    const std::string& name = config.name;
+    double dec_ps = 1e12 / 81e6 * (1 - config.ref_ppm * 1e-6);
+    double ref_ps = 3 * dec_ps;
+    double line_ps = 3600 * dec_ps;
+    stream(bench, config, {false});
+
+    // record every line that the checkers compare, the planted models' too
+    std::vector<SeenLine> lines, early_lines, late_lines;
+    auto record = [](std::vector<SeenLine>& into, int c) {
+        return [&into, c](uint64_t start, int line, const sys::ExpectedPacket& want, const Packet& got) {
+            into.push_back({c, start, line, want.payload, got.payload});
+        };
+    };
+    for (int c = 0; c < 4; ++c) {
+        bench.checker(c).on_line = record(lines, c);
+        bench.planted_checker(kEarly, c).on_line = record(early_lines, c);
+        bench.planted_checker(kLate, c).on_line = record(late_lines, c);
+    }
+
+    // measure the delays on a first test started at a quiet moment
+    std::printf("%s: first test, delays from the stop to each store_ready fall\n", name.c_str());
+    size_t commits = bench.commits().size(), holds = bench.test_holds().size();
+    write_when(bench, kMemTestStart, 1, [&] { return ticks.quiet(bench.now()); });
+    bool measured = bench.commits().size() > commits && bench.test_holds().size() > holds;
+    Harness::Commit first = measured ? bench.commits()[commits] : Harness::Commit{};
+    uint64_t first_hold = measured ? bench.test_holds()[holds] : 0;
+    double stop_to_commit = double(first.commit_ps) - double(first.stop_ps);
+    double commit_to_hold = double(first_hold) - double(first.commit_ps);
+    std::array<double, 4> window{};
+    for (int c = 0; c < 4; ++c) {
+        uint64_t fall = first_after(falls.falls[c], first_hold);
+        measured &= fall > 0;
+        window[c] = double(fall) - double(first_hold);
+    }
+    std::printf("%s: stop to commit %.1f ns, commit to hold %.1f ns, hold to store_ready low %.1f %.1f %.1f %.1f ns\n",
+                name.c_str(), stop_to_commit * 1e-3, commit_to_hold * 1e-3, window[0] * 1e-3, window[1] * 1e-3,
+                window[2] * 1e-3, window[3] * 1e-3);
+    MemTestResult first_end = wait_for_end(bench, 3 * spec_cycles(config.active_lines) / 135.0);
+    bench.run_lines(3 * frame_lines(config));
+
+    // Aim a start so that the store falls around a cluster of ticks 30 to 60
+    // line periods ahead, away from every frame start: a copy line inside the
+    // window is needed, a blend line of another channel inside it and a copy
+    // line after the fall but within the models' lead count too.
+    struct Aim {
+        double score = -1, margin = 0;
+        uint64_t commit = 0;
+        std::array<StartTick, 4> ticks{};
+    };
+    auto position = [&](int channel, double at) {
+        int slot = bench.model(channel).timer().frame_slot();
+        const auto& own = bench.rtl_ticks(channel);
+        long steps = std::lround((at - double(own.back().time)) / line_ps);
+        long index = long(own.size()) - 1 + steps;
+        long known = long(bench.model_ticks(channel).size()) - 1;
+        return int(((bench.model(channel).timer().frame_position() + index - known) % slot + slot) % slot);
+    };
+    auto find_aim = [&](bool want_copy, bool want_blend) {
+        Aim best;
+        for (int ahead = 30; ahead < 60; ++ahead)
+            for (int a = 0; a < 4; ++a) {
+                double tick = double(bench.rtl_ticks(a).back().time) + ahead * line_ps;
+                double grid = double(first.commit_ps) +
+                              std::floor((tick - commit_to_hold - double(first.commit_ps)) / ref_ps) * ref_ps;
+                double hold = grid + commit_to_hold;
+                Aim aim;
+                aim.commit = uint64_t(grid);
+                bool copy_in = false, blend_in = false, copy_after = false, clear = true;
+                double margin = 1e18;
+                for (int c = 0; c < 4; ++c) {
+                    const auto& own = bench.rtl_ticks(c);
+                    double at = double(own.back().time) + std::round((tick - double(own.back().time)) / line_ps) * line_ps;
+                    StartTick& seen = aim.ticks[c];
+                    seen.channel = c;
+                    seen.time = uint64_t(at);
+                    seen.position = position(c, at);
+                    clear &= seen.position != 0;
+                    bool inside = at >= hold && at < hold + window[c];
+                    bool after = at >= hold + window[c] && at < hold + double(bench.lead_of(c));
+                    copy_in |= inside && seen.copy();
+                    blend_in |= inside && seen.blend();
+                    copy_after |= after && seen.copy();
+                    if (inside)
+                        margin = std::min({margin, at - hold, hold + window[c] - at});
+                }
+                if (!clear || (want_copy && !copy_in) || (want_blend && !blend_in))
+                    continue;
+                aim.score = 4 * copy_in + 2 * blend_in + copy_after;
+                aim.margin = margin;
+                if (aim.score > best.score || (aim.score == best.score && margin > best.margin))
+                    best = aim;
+            }
+        return best;
+    };
+
+    struct Shot {
+        bool taken = false;
+        uint64_t stop_aim = 0, stop = 0, hold_aim = 0, hold = 0;
+        std::array<uint64_t, 4> fall_aim{}, loss{}, fall{};
+        std::vector<StartTick> near;
+        MemTestResult end;
+    };
+    std::vector<Shot> shots;
+    double correction = 0;
+    auto shoot = [&](const Aim& aim) {
+        Shot shot;
+        shot.stop_aim = uint64_t(double(aim.commit) - stop_to_commit);
+        shot.hold_aim = uint64_t(double(aim.commit) + commit_to_hold);
+        // Plan the loss half a dec cycle ahead of the predicted fall. The
+        // timer sees store_ready only on dec edges, and the hold moves by up
+        // to a mem cycle against the aim with the phase of the clocks.
+        for (int c = 0; c < 4; ++c) {
+            shot.fall_aim[c] = uint64_t(double(shot.hold_aim) + window[c]);
+            shot.loss[c] = uint64_t(double(shot.fall_aim[c]) - dec_ps / 2);
+        }
+        std::printf("%s: start aimed at hold %.4f us, ticks", name.c_str(), shot.hold_aim * 1e-6);
+        for (const StartTick& tick : aim.ticks)
+            std::printf(" vc%d %+.1f ns at position %d;", tick.channel,
+                        (double(tick.time) - double(shot.hold_aim)) * 1e-3, tick.position);
+        std::printf("\n");
+
+        // tell the models the planned falls, the early planted model the hold
+        bench.run_until(uint64_t(double(shot.stop_aim) - kWriteToStopPs - correction));
+        bench.plan_store_loss(shot.loss);
+        bench.plant_store_loss(kEarly, {shot.hold_aim, shot.hold_aim, shot.hold_aim, shot.hold_aim});
+        size_t holds_before = bench.test_holds().size();
+        bool done = false;
+        bench.write_async(kMemTestStart, {1}, [&](const I2cTransfer& transfer) {
+            shot.stop = transfer.stop_ps;
+            done = true;
+        });
+        while (!done)
+            bench.run_for_us(1);
+        correction += double(shot.stop) - double(shot.stop_aim);
+        shot.taken = bench.test_holds().size() > holds_before;
+        shot.hold = shot.taken ? bench.test_holds()[holds_before] : 0;
+        for (int c = 0; c < 4; ++c)
+            shot.fall[c] = first_after(falls.falls[c], shot.hold);
+        bench.run_for_us(5);
+
+        // every tick from the hold to the models' lead after it
+        for (int c = 0; c < 4; ++c) {
+            const auto& rtl = bench.rtl_ticks(c);
+            const auto& model = bench.model_ticks(c);
+            for (size_t k = 0; k < rtl.size() && k < model.size(); ++k)
+                if (rtl[k].time + 100000 >= shot.hold && rtl[k].time < shot.hold + bench.lead_of(c) + 100000) {
+                    StartTick tick;
+                    tick.channel = c;
+                    tick.time = rtl[k].time;
+                    tick.position = aim.ticks[c].position;
+                    tick.rtl_ready = rtl[k].ready;
+                    tick.model_ready = model[k].ready;
+                    shot.near.push_back(tick);
+                }
+        }
+        std::printf("%s: stop %.1f ns off the aim, hold %.1f ns off, store_ready falls %.1f %.1f %.1f %.1f ns off\n",
+                    name.c_str(), (double(shot.stop) - double(shot.stop_aim)) * 1e-3,
+                    (double(shot.hold) - double(shot.hold_aim)) * 1e-3,
+                    (double(shot.fall[0]) - double(shot.fall_aim[0])) * 1e-3,
+                    (double(shot.fall[1]) - double(shot.fall_aim[1])) * 1e-3,
+                    (double(shot.fall[2]) - double(shot.fall_aim[2])) * 1e-3,
+                    (double(shot.fall[3]) - double(shot.fall_aim[3])) * 1e-3);
+        for (const StartTick& tick : shot.near)
+            std::printf("%s: vc%d tick %+.1f ns from the hold at position %d, ready %d at the RTL's timer and %d at "
+                        "the model\n", name.c_str(), tick.channel, (double(tick.time) - double(shot.hold)) * 1e-3,
+                        tick.position, tick.rtl_ready, tick.model_ready);
+        shot.end = wait_for_end(bench, 3 * spec_cycles(config.active_lines) / 135.0);
+        bench.run_lines(3 * frame_lines(config));
+        shots.push_back(shot);
+    };
+
+    Aim aim = measured ? find_aim(true, false) : Aim{};
+    if (aim.score >= 0)
+        shoot(aim);
+    bool blend_taken = aim.score >= 6;
+    if (measured && !blend_taken) {
+        std::printf("%s: no blend line inside the first window, a second start aims at one\n", name.c_str());
+        Aim second = find_aim(false, true);
+        if (second.score >= 0)
+            shoot(second);
+    }
+    bench.run_lines(frame_lines(config));
+    bench.finish_checks();
+
+    // the window at each start
+    char note[400];
+    std::string text;
+    auto windows = [&](double earlier) {
+        bool inside = measured && !shots.empty();
+        for (const Shot& shot : shots)
+            for (int c = 0; c < 4; ++c) {
+                double span = double(shot.fall[c]) - (double(shot.hold) - earlier);
+                inside &= shot.taken && span > 0 && span < 8 * dec_ps;
+            }
+        return inside;
+    };
+    for (const Shot& shot : shots)
+        for (int c = 0; c < 4; ++c) {
+            double span = double(shot.fall[c]) - double(shot.hold);
+            std::snprintf(note, sizeof note, " vc%d %.1f ns (%.1f dec cycles);", c, span * 1e-3, span / dec_ps);
+            text += note;
+        }
+    results.check(name + "_window", windows(0),
+                  "hold rise to store_ready fall at the aimed starts:" + text + " first test " +
+                      describe(first_end));
+    results.check(name + "_window_negative", !windows(8 * dec_ps),
+                  "the same falls against a hold 8 dec cycles earlier are refused");
+
+    // The models lost the store in the dec cycle that ends at the RTL's fall.
+    auto same_cycle = [&](uint64_t planned, uint64_t fall) {
+        return fall > 0 && planned <= fall && double(planned) > double(fall) - dec_ps;
+    };
+    bool exact = !shots.empty(), early_exact = !shots.empty();
+    text.clear();
+    for (const Shot& shot : shots) {
+        for (int c = 0; c < 4; ++c) {
+            exact &= same_cycle(shot.loss[c], shot.fall[c]);
+            early_exact &= same_cycle(shot.hold_aim, shot.fall[c]);
+        }
+        std::snprintf(note, sizeof note, " stop %.1f ns and hold %.1f ns off the aim, loss %.1f %.1f %.1f %.1f ns "
+                      "before the fall;", (double(shot.stop) - double(shot.stop_aim)) * 1e-3,
+                      (double(shot.hold) - double(shot.hold_aim)) * 1e-3,
+                      (double(shot.fall[0]) - double(shot.loss[0])) * 1e-3,
+                      (double(shot.fall[1]) - double(shot.loss[1])) * 1e-3,
+                      (double(shot.fall[2]) - double(shot.loss[2])) * 1e-3,
+                      (double(shot.fall[3]) - double(shot.loss[3])) * 1e-3);
+        text += note;
+    }
+    results.check(name + "_loss_at_fall", exact,
+                  "every model's planned loss in the dec cycle that ends at its channel's store_ready fall:" + text);
+    results.check(name + "_loss_at_fall_negative", !early_exact,
+                  "the same falls against a loss planned at the hold rise are refused");
+
+    // the line of a tick in a window, as received and as a model predicted it
+    auto line_of = [&](const std::vector<SeenLine>& seen, const StartTick& tick) -> const SeenLine* {
+        for (const SeenLine& line : seen)
+            if (line.channel == tick.channel && line.line == tick.position &&
+                double(line.frame_ps) > double(tick.time) - (tick.position + 4) * line_ps &&
+                double(line.frame_ps) < double(tick.time) + 4 * line_ps)
+                return &line;
+        return nullptr;
+    };
+    auto inside = [&](const Shot& shot, const StartTick& tick) {
+        return tick.time >= shot.hold && tick.time < shot.fall[tick.channel];
+    };
+
+    // copy lines in a window go out whole, as the model predicts
+    bool copy_found = false, copy_whole = true, copy_early_refused = true;
+    text.clear();
+    for (const Shot& shot : shots)
+        for (const StartTick& tick : shot.near) {
+            if (!inside(shot, tick) || !tick.copy())
+                continue;
+            copy_found = true;
+            const SeenLine* line = line_of(lines, tick);
+            const SeenLine* early = line_of(early_lines, tick);
+            bool whole = line && line->got == line->want && !black(line->want, 0);
+            copy_whole &= tick.rtl_ready && tick.model_ready && whole;
+            copy_early_refused &= early && early->got != early->want;
+            std::snprintf(note, sizeof note,
+                          " vc%d line %d, tick %.1f ns after the hold and %.1f ns before its fall, ready %d/%d, %s;",
+                          tick.channel, tick.position, (double(tick.time) - double(shot.hold)) * 1e-3,
+                          (double(shot.fall[tick.channel]) - double(tick.time)) * 1e-3, tick.rtl_ready,
+                          tick.model_ready,
+                          !line ? "line not compared" : whole ? "whole and as predicted" : "not as predicted");
+            text += note;
+        }
+    results.check(name + "_copy_in_window", copy_found && copy_whole,
+                  "copy lines whose tick lies in the window, ready at the RTL's timer and the model:" + text);
+    results.check(name + "_copy_in_window_negative", copy_found && copy_early_refused,
+                  "the same lines against a model that loses the store at the hold rise in the RTL's time are refused");
+
+    // A blend line in a window carries the model's words up to the fall and
+    // black words after, at most one line word (4 bytes) a dec cycle.
+    bool blend_found = false, blend_bound = true, whole_refused = true;
+    text.clear();
+    auto fits = [&](const std::vector<uint8_t>& got, const std::vector<uint8_t>& want, size_t most) {
+        size_t prefix = 0;
+        while (prefix < got.size() && prefix < want.size() && got[prefix] == want[prefix])
+            ++prefix;
+        for (size_t start = 0; start <= std::min(prefix, most); start += 4)
+            if (got.size() == want.size() && black(got, start))
+                return true;
+        return false;
+    };
+    for (const Shot& shot : shots)
+        for (const StartTick& tick : shot.near) {
+            if (!inside(shot, tick) || !tick.blend())
+                continue;
+            blend_found = true;
+            const SeenLine* line = line_of(lines, tick);
+            size_t most = 4 * size_t(std::ceil((double(shot.fall[tick.channel]) - double(tick.time)) / dec_ps));
+            bool fit = line && fits(line->got, line->want, most) && !black(line->want, 0);
+            blend_bound &= tick.rtl_ready && tick.model_ready && fit;
+            whole_refused &= line && !fits(line->want, line->want, most);
+            size_t prefix = 0;
+            while (line && prefix < line->got.size() && line->got[prefix] == line->want[prefix])
+                ++prefix;
+            std::snprintf(note, sizeof note,
+                          " vc%d line %d, tick %.1f ns after the hold and %.1f ns before its fall, ready %d/%d, %s, "
+                          "first %zu bytes as predicted, at most %zu allowed;",
+                          tick.channel, tick.position, (double(tick.time) - double(shot.hold)) * 1e-3,
+                          (double(shot.fall[tick.channel]) - double(tick.time)) * 1e-3, tick.rtl_ready,
+                          tick.model_ready, !line ? "line not compared" : fit ? "black after them" : "not black after them",
+                          prefix, most);
+            text += note;
+        }
+    results.check(name + "_blend_in_window", blend_found && blend_bound,
+                  "blend lines whose tick lies in the window:" + text);
+    results.check(name + "_blend_in_window_negative", blend_found && whole_refused,
+                  "the model's whole line in place of the received one is refused");
+
+    // Ticks after the fall but inside the models' lead are not ready at both.
+    // A model that loses the store at the hold in its own time sends a copy
+    // line whole where the RTL sends it black.
+    bool after_found = false, after_agree = true, late_refused = false, late_copy = false;
+    text.clear();
+    for (const Shot& shot : shots)
+        for (const StartTick& tick : shot.near) {
+            if (tick.time < shot.fall[tick.channel] || tick.time >= shot.hold + bench.lead_of(tick.channel))
+                continue;
+            after_found = true;
+            after_agree &= !tick.rtl_ready && !tick.model_ready;
+            if (tick.copy()) {
+                late_copy = true;
+                const SeenLine* late = line_of(late_lines, tick);
+                late_refused |= late && late->got != late->want;
+            }
+            std::snprintf(note, sizeof note, " vc%d %.1f ns after the hold, ready %d/%d;", tick.channel,
+                          (double(tick.time) - double(shot.hold)) * 1e-3, tick.rtl_ready, tick.model_ready);
+            text += note;
+        }
+    results.check(name + "_ticks_after_fall", after_found && after_agree,
+                  "ticks after the store_ready fall and within the models' lead after the hold, ready at the RTL's "
+                  "timer and the model:" + text);
+    results.check(name + "_ticks_after_fall_negative", late_copy && late_refused,
+                  "the copy lines among them against a model that loses the store at the hold in its own time are "
+                  "refused");
+}
+
 void memtest_second_start(HarnessConfig config) { memtest_end(config, "second start"); }
 void memtest_reset_mem(HarnessConfig config) { memtest_end(config, "mem reset"); }
 void memtest_reset_dec(HarnessConfig config) { memtest_end(config, "dec reset"); }
@@ -618,6 +1026,7 @@ const ScenarioTable kMemTestScenarios = {
     {"memtest_queued_reads", memtest_queued_reads}, {"memtest_second_start", memtest_second_start},
     {"memtest_reset_mem", memtest_reset_mem},     {"memtest_reset_dec", memtest_reset_dec},
     {"memtest_start_in_mem_reset", memtest_start_in_mem_reset},
+    {"memtest_start_tick", memtest_start_tick},
 };
 
 }  // namespace ks
