@@ -774,10 +774,14 @@ arrives in mem, and its fall is the last. A model tick within 2 us after
 ``hold`` rises counts as ambiguous, as one after the store's return does, so
 the harness lets a start's stop go only 4 to 30 us after every channel's
 last tick. It holds SCL low ahead of the stop for that (``hold_stop`` of the
-I2C master). The test runs about 278,000 mem cycles (2.06 ms) at
+I2C master). A scenario that aims its start at a tick plans the loss instead
+(``plan_store_loss`` of the harness). Each model then loses the store half a
+dec cycle before the predicted fall of its channel's ``store_ready``, less
+the lead of its ticks over the RTL's, and the 2 us rule is left out until
+``hold`` falls. The test runs about 278,000 mem cycles (2.06 ms) at
 ``ACTIVE_LINES`` = 8, about one frame period.
 
-================================ ================================
+================================ ==============================================
 Scenario                         Case
 ================================ ==============================================
 ``memtest_streaming``            both ports, identity maps, the test started
@@ -801,6 +805,17 @@ Scenario                         Case
 ``memtest_start_in_mem_reset``   the start written and the result read while a
                                  soft mem reset holds mem, the test taken after
                                  the release and the SDRAM's initialization
+``memtest_start_tick``           cameras 5 line periods and one pixel apart. A
+                                 first test measures the stop, commit, ``hold``
+                                 and ``store_ready`` delays, then a start is
+                                 aimed so that a copy line, and a blend line of
+                                 another channel if the ticks allow, comes
+                                 between the rise of ``hold`` and the fall of
+                                 ``store_ready``. A second start takes the
+                                 blend line if the first could not. Two planted
+                                 models a channel lose the store at the rise of
+                                 ``hold``, one in the RTL's time and one in its
+                                 own
 ================================ ==============================================
 
 =========================== ================================================= ==================================
@@ -839,12 +854,27 @@ Check                       Passes when                                       Ne
                             nothing found
 ``_taken_after_release``    ``hold`` rises only after the write that          a hold while mem is held
                             releases mem began
+``_window``                 at every aimed start each channel's               a ``hold`` 8 dec cycles earlier
+                            ``store_ready`` falls after ``hold`` rises and
+                            less than 8 dec cycles later
+``_loss_at_fall``           every model's planned loss lies in the dec cycle  a loss planned at the rise of
+                            that ends at its channel's ``store_ready`` fall   ``hold``
+``_copy_in_window``         a copy line's tick lies in the window, the RTL's  the planted model that loses the
+                            timer and the model saw the store ready on it,    store at the rise of ``hold`` in
+                            and the line went out whole as predicted          the RTL's time
+``_blend_in_window``        a blend line's tick lies in the window, both saw  the model's whole line in place
+                            the store ready, and the line carries the         of the received one
+                            model's words up to the fall and black words
+                            after, at most 4 bytes a dec cycle from the tick
+``_ticks_after_fall``       ticks after the fall and within the models' lead  the planted model that loses the
+                            after the rise of ``hold`` are not ready at both  store at the rise of ``hold`` in
+                                                                              its own time, on a copy line
 =========================== ================================================= ==================================
 
 The frame, counter and receiver checks of every scenario then show that no
 packet was lost and that every frame before, during and after the test,
 flagged or live, matched the model.
-=======
+
 Cameras without lock
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -884,7 +914,7 @@ Check                           Passes when                                     
 ``_others_no_packet_lost``      every frame of channels 0, 2 and 3 ends with all  a whole frame of vc0 with one
                                 16 lines, no frame number is left out             line removed
 =============================== ================================================= ===============================
-=======
+
 With the short fields a frame holds its virtual channel for about 15 of its
 46 line periods, and the balance's stamps still count 1500 line periods, so
 ``vc_drop_failover`` cannot show the three-frame interval across a drop of

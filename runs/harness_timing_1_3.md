@@ -86,6 +86,47 @@ bursts running past the row and open rows that broke tRAS max and tWR after
 the restart (`address_map=64522 tRAS_max=6 tWR=3`). The model now drops both
 at the reset, because the field store chapter lets the contents go.
 
+## Field store loss at an SDRAM test start
+
+A test start takes the store as a mem reset does, without a CKE edge. The
+engine's `hold` is the first instant that the RTL shows, and the harness took
+the store from the models from its rise in their own time, so every SDRAM
+test scenario kept its stop 4 to 30 us clear of the channels' ticks.
+`tb_memtest_start_tick` (11c182c, on the design of ed4fff1) measures the
+delays on a first test and then aims a second start at a cluster of ticks, with the cameras 5 line periods and one
+pixel apart as in `tb_mem_reset_tick`.
+
+```
+tb_memtest_start_tick: stop to commit 239.9 ns, commit to hold 133.4 ns, hold to store_ready low 44.4 44.4 44.4 44.4 ns
+tb_memtest_start_tick: stop -0.0 ns off the aim, hold 3.8 ns off, store_ready falls 1.4 1.4 1.4 1.4 ns off
+tb_memtest_start_tick: vc1 tick +54.3 ns from the hold at position 3, ready 0 at the RTL's timer and 0 at the model
+tb_memtest_start_tick: vc2 tick +29.6 ns from the hold at position 8, ready 1 at the RTL's timer and 1 at the model
+tb_memtest_start_tick: vc3 tick +4.9 ns from the hold at position 13, ready 1 at the RTL's timer and 1 at the model
+```
+
+The window is 42.0 ns at the aimed start and 44.4 ns at the first, 3.4 to
+3.6 dec cycles. The hold came 3.8 ns after the aim, because the mem clock's
+phase against the reference grid is not the same at both starts. The first
+version planned the models' loss at the predicted fall and asked for it
+within 1 ns, and `_loss_at_fall` failed at 1.4 ns although every tick agreed.
+The timer sees `store_ready` only on dec edges, so the loss is now planned
+half a dec cycle ahead of the predicted fall (7.5 ns before the actual one)
+and the check asks for the dec cycle that ends at the fall.
+
+Two planted models of every channel lose the store at the rise of `hold`,
+one in the RTL's time and one in their own, and their checkers see the same
+packets.
+
+| Field store loss in the model | vc3 copy line 13, 4.9 ns after `hold` | vc1 copy line 3, 54.3 ns after `hold` |
+|---|---|---|
+| at `hold` in the model's own time, as the harness did | whole at both | whole at the model, black from the RTL |
+| at `hold` in the RTL's time | black at the model, whole from the RTL | black at both |
+| half a dec cycle before the fall, less each lead | whole at both | black at both |
+
+The blend line of vc2 went out black, as its tick came one dec cycle before
+the fall and no word of T(m)[k] reached it. Every frame of the four channels
+matched the model, and the run takes about 4 minutes on the loaded machine.
+
 ## Cameras without lock
 
 The two flywheel scenarios were written from *Output path*, *Slot ticks* and
@@ -110,9 +151,9 @@ break the live frame and its rest runs on the flywheel.
 
 ## Not run
 
-The SDRAM test start opens the same window without a CKE fall. The harness
-does not model the field store's loss and restart around a test, so no
-top-level scenario places a tick there. The 0.31 us from the stop to the fall
-of `store_ready` is measured, not specified, and was seen only at the clock
-phases of these runs. The full `make test` was not run on this branch, only
+A test start was aimed at one clock phase only, with the reference at
+0 ppm, and no blend line has received a word of its pair before the fall at
+the top level. The 0.31 us from a mem reset's stop to the fall of
+`store_ready` and the delays of a test start are measured, not specified,
+and were seen only at the clock phases of these runs. The full `make test` was not run on this branch, only
 the top-level scenarios one by one.
