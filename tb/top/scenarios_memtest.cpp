@@ -678,7 +678,6 @@ void memtest_start_tick(HarnessConfig config) {
     const std::string& name = config.name;
     double dec_ps = 1e12 / 81e6 * (1 - config.ref_ppm * 1e-6);
     double ref_ps = 3 * dec_ps;
-    double line_ps = 3600 * dec_ps;
     stream(bench, config, {false});
 
     // record every line that the checkers compare, the planted models' too
@@ -724,19 +723,28 @@ void memtest_start_tick(HarnessConfig config) {
         uint64_t commit = 0;
         std::array<StartTick, 4> ticks{};
     };
+    // Take each channel's line period from its last 20 ticks, because the
+    // cameras keep their own rate when the reference is detuned.
+    auto period = [&](int channel) {
+        const auto& own = bench.rtl_ticks(channel);
+        if (own.size() < 21)
+            return 3600 * dec_ps;
+        return (double(own.back().time) - double(own[own.size() - 21].time)) / 20;
+    };
+    double line_ps = 3600 * dec_ps;
     auto position = [&](int channel, double at) {
         int slot = bench.model(channel).timer().frame_slot();
         const auto& own = bench.rtl_ticks(channel);
-        long steps = std::lround((at - double(own.back().time)) / line_ps);
+        long steps = std::lround((at - double(own.back().time)) / period(channel));
         long index = long(own.size()) - 1 + steps;
         long known = long(bench.model_ticks(channel).size()) - 1;
         return int(((bench.model(channel).timer().frame_position() + index - known) % slot + slot) % slot);
     };
-    auto find_aim = [&](bool want_copy, bool want_blend) {
+    auto find_aim = [&](bool want_blend, bool want_after) {
         Aim best;
         for (int ahead = 30; ahead < 60; ++ahead)
             for (int a = 0; a < 4; ++a) {
-                double tick = double(bench.rtl_ticks(a).back().time) + ahead * line_ps;
+                double tick = double(bench.rtl_ticks(a).back().time) + ahead * period(a);
                 double grid = double(first.commit_ps) +
                               std::floor((tick - commit_to_hold - double(first.commit_ps)) / ref_ps) * ref_ps;
                 double hold = grid + commit_to_hold;
@@ -746,7 +754,8 @@ void memtest_start_tick(HarnessConfig config) {
                 double margin = 1e18;
                 for (int c = 0; c < 4; ++c) {
                     const auto& own = bench.rtl_ticks(c);
-                    double at = double(own.back().time) + std::round((tick - double(own.back().time)) / line_ps) * line_ps;
+                    double at = double(own.back().time) +
+                                std::round((tick - double(own.back().time)) / period(c)) * period(c);
                     StartTick& seen = aim.ticks[c];
                     seen.channel = c;
                     seen.time = uint64_t(at);
@@ -760,9 +769,9 @@ void memtest_start_tick(HarnessConfig config) {
                     if (inside)
                         margin = std::min({margin, at - hold, hold + window[c] - at});
                 }
-                if (!clear || (want_copy && !copy_in) || (want_blend && !blend_in))
+                if (!clear || !copy_in || (want_blend && !blend_in) || (want_after && !copy_after))
                     continue;
-                aim.score = 4 * copy_in + 2 * blend_in + copy_after;
+                aim.score = blend_in + copy_after;
                 aim.margin = margin;
                 if (aim.score > best.score || (aim.score == best.score && margin > best.margin))
                     best = aim;
@@ -846,13 +855,20 @@ void memtest_start_tick(HarnessConfig config) {
         shots.push_back(shot);
     };
 
-    Aim aim = measured ? find_aim(true, false) : Aim{};
+    // A second start takes what the first could not.
+    Aim aim = measured ? find_aim(false, false) : Aim{};
     if (aim.score >= 0)
         shoot(aim);
-    bool blend_taken = aim.score >= 6;
-    if (measured && !blend_taken) {
-        std::printf("%s: no blend line inside the first window, a second start aims at one\n", name.c_str());
-        Aim second = find_aim(false, true);
+    if (measured && aim.score >= 0 && aim.score < 2) {
+        bool blend = false, after = false;
+        for (const StartTick& tick : aim.ticks) {
+            double hold = double(aim.commit) + commit_to_hold;
+            blend |= tick.blend() && tick.time >= hold && tick.time < hold + window[tick.channel];
+            after |= tick.copy() && tick.time >= hold + window[tick.channel];
+        }
+        std::printf("%s: a second start aims at a copy line%s%s\n", name.c_str(),
+                    blend ? "" : " and a blend line in the window", after ? "" : " and a copy line after the fall");
+        Aim second = find_aim(!blend, !after);
         if (second.score >= 0)
             shoot(second);
     }

@@ -219,6 +219,8 @@ int main(int argc, char** argv) {
             config.result_path = argv[++i];
         else if (!std::strcmp(argv[i], "--model-offset"))
             config.model_offsets = {std::atoi(argv[++i])};
+        else if (!std::strcmp(argv[i], "--ref-ppm"))
+            config.ref_ppm = std::atof(argv[++i]);
     }
     ScenarioTable table = kScenarios;
     for (const ScenarioTable* extra : {&kRegisterScenarios, &kCounterScenarios, &kI2cScenarios, &kEmbeddedScenarios,
