@@ -429,20 +429,21 @@ The start of an SDRAM test opens a window of the same kind, without a CKE
 edge. The engine raises ``hold`` in the mem cycle after it takes the start,
 and ``store_ready`` falls when the crossings have dropped their ready through
 the handshakes and the dec register has copied it (*Field store*, *Start and
-hand-over*). In the top-level runs the fall comes 42 to 44 ns (3.4 to 3.6 dec
-cycles) after the rise of ``hold``. A tick inside that window sees the field
-store ready, so its line is issued as it would be without the test. A copy
-line or a pattern line goes out whole. A blend line takes the words of T(m)[k]
-that are already in its read FIFO until the fall and ends in black words from
-the cycle of the fall. Every such word was read from the array before the
-start, because the field store registers ``hold`` into the reset of the mem
-side of every crossing, so the read FIFOs take no word after the first mem
-edge that follows the rise, and the engine issues its first burst only after
-the controller is idle. No word of a test pattern can reach a line. A field
-write that starts on such a tick loses the rest of its words with the write
-crossing, and its field is not good. A frame start on such a tick and the
-break on the next tick follow the paragraph above. Such a line also carries
-nothing that a line issued before the fall cannot.
+hand-over*). In the top-level runs the fall comes 42 to 52 ns (3.4 to 4.2 dec
+cycles) after the rise of ``hold``, with the reference at 0, +73 and -41 ppm.
+A tick inside that window sees the field store ready, so its line is issued as
+it would be without the test. A copy line or a pattern line goes out whole. A
+blend line takes the words of T(m)[k] that are already in its read FIFO until
+the fall and ends in black words from the cycle of the fall. Every such word
+was read from the array before the start, because the field store registers
+``hold`` into the reset of the mem side of every crossing, so the read FIFOs
+take no word after the first mem edge that follows the rise, and the engine
+issues its first burst only after the controller is idle. No word of a test
+pattern can reach a line. A field write that starts on such a tick loses the
+rest of its words with the write crossing, and its field is not good. A frame
+start on such a tick and the break on the next tick follow the paragraph
+above. Such a line also carries nothing that a line issued before the fall
+cannot.
 
 Relock cut
 ~~~~~~~~~~

@@ -808,12 +808,13 @@ Scenario                         Case
 ``memtest_start_tick``           cameras 5 line periods and one pixel apart. A
                                  first test measures the stop, commit, ``hold``
                                  and ``store_ready`` delays, then a start is
-                                 aimed so that a copy line, and a blend line of
-                                 another channel if the ticks allow, comes
-                                 between the rise of ``hold`` and the fall of
-                                 ``store_ready``. A second start takes the
-                                 blend line if the first could not. Two planted
-                                 models a channel lose the store at the rise of
+                                 aimed so that a copy line comes between the
+                                 rise of ``hold`` and the fall of
+                                 ``store_ready``, with a blend line of another
+                                 channel there and a copy line just after the
+                                 fall if the ticks allow. A second start takes
+                                 what the first could not. Two planted models a
+                                 channel lose the store at the rise of
                                  ``hold``, one in the RTL's time and one in its
                                  own
 ================================ ==============================================

@@ -437,8 +437,8 @@ keeps them visible in every run without failing CI or the release.
     of the predicted fall still fails `timing_unambiguous` rather than
     passing unchecked.
 43. The start of an SDRAM test takes the field store away as a mem reset
-    does, but without a CKE fall. `store_ready` falls 42 to 44 ns (3.4 to
-    3.6 dec cycles) after the engine raises `hold`, and a tick in between
+    does, but without a CKE fall. `store_ready` falls 42 to 52 ns (3.4 to
+    4.2 dec cycles) after the engine raises `hold`, and a tick in between
     sees the field store ready (*Output path*, *Live frames*). The harness
     takes the store from the models while `hold` is high, in their own time,
     which is up to 1.22 us early for the RTL's ticks, so the SDRAM test
@@ -450,10 +450,11 @@ keeps them visible in every run without failing CI or the release.
     blend line black, and every frame matches the model, while two planted
     models that take the store at the rise of `hold` are refused. The delays
     are measured in the run and move with the phase of the clocks (the hold
-    came 3.8 ns after the aim), so a start aimed at another phase can miss a
-    tick by a dec cycle, which fails `_loss_at_fall` or `timing_unambiguous`
-    rather than passing unchecked. Only this one clock phase and a reference
-    at 0 ppm have been run.
+    came up to 5 ns after the aim), so a start aimed at another phase can
+    miss a tick by a dec cycle, which fails `_loss_at_fall` or
+    `timing_unambiguous` rather than passing unchecked. The scenario passes
+    with the reference at 0, +73 and -41 ppm, and no blend line has taken a
+    word of its pair before the fall.
 44. `tb_late_lines` stretches two lines of camera 1 by 0.9 of a line each to
     make its line SRAM run dry. On the flywheel frame timer the stretches
     break the channel's live frame (`RELOCKS` 2 and two more flagged frames,

@@ -127,6 +127,26 @@ The blend line of vc2 went out black, as its tick came one dec cycle before
 the fall and no word of T(m)[k] reached it. Every frame of the four channels
 matched the model, and the run takes about 4 minutes on the loaded machine.
 
+The same scenario was then run with the reference detuned
+(`tb_top_sim --scenario memtest_start_tick --ref-ppm 73`, and -41). The
+aim first took the cameras' line period as 3600 cycles of the detuned dec
+clock, 146 ns off over 45 lines at +73 ppm, so no copy line came inside the
+window (`_copy_in_window` failed), and at -41 ppm no copy line came after
+the fall (`_ticks_after_fall_negative` failed, since the planted model had
+nothing to be refused on). The aim now takes each channel's period from its
+last 20 ticks, and a second start is made for whatever the first lacks.
+At 035eb4a:
+
+| Reference | Window, first test / aimed start | Copy line in the window | Blend line in the window | Checks |
+|---|---|---|---|---|
+| 0 ppm | 44.4 / 42.0 ns | vc3 line 13, 4.9 ns after `hold` | vc2 line 8, 12.3 ns before the fall | 34 of 34 |
+| +73 ppm | 46.9 / 42.0 ns | vc3 line 13, 4.9 ns | vc2 line 8, 12.3 ns before | 34 of 34 |
+| -41 ppm | 51.9 / 49.4 ns | vc3 line 13, 12.3 ns | vc2 line 8, 12.3 ns before | 34 of 34 |
+
+Every blend line in a window went out wholly black, so the part of the bound
+that lets such a line keep the words that reached it before the fall was not
+exercised at the top level.
+
 ## Cameras without lock
 
 The two flywheel scenarios were written from *Output path*, *Slot ticks* and
@@ -151,9 +171,9 @@ break the live frame and its rest runs on the flywheel.
 
 ## Not run
 
-A test start was aimed at one clock phase only, with the reference at
-0 ppm, and no blend line has received a word of its pair before the fall at
-the top level. The 0.31 us from a mem reset's stop to the fall of
+A test start was aimed only with the cameras of `tb_memtest_start_tick` and
+the reference at 0, +73 and -41 ppm, and no blend line has received a word
+of its pair before the fall at the top level. The 0.31 us from a mem reset's stop to the fall of
 `store_ready` and the delays of a test start are measured, not specified,
 and were seen only at the clock phases of these runs. The full `make test` was not run on this branch, only
 the top-level scenarios one by one.
