@@ -661,9 +661,9 @@ bool black(const std::vector<uint8_t>& bytes, size_t from) {
 // Line ticks inside the window between the engine's hold and the fall of
 // store_ready at a test start, with the models losing the store at the
 // instant the RTL's store fell. A first test measures the delays, then a
-// start is aimed so that a copy line, and if the ticks allow a blend line
-// of another channel, falls in the window. A second start takes the blend
-// line if the first could not.
+// start is aimed so that a copy line falls in the window, with a blend line
+// of another channel there and a copy line just after the fall if the ticks
+// allow.
 void memtest_start_tick(HarnessConfig config) {
     for (int c = 0; c < 4; ++c)
         config.cameras[c].start_position = c * (5 * kLinePeriods + 1.0);
