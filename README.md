@@ -409,7 +409,18 @@ keeps them visible in every run without failing CI or the release.
     When a mem reset ends a test, the count, address and mask come from the
     last status round, so failing reads of about the last microsecond can be
     missing from them.
-46. TESTWIN_PLACEHOLDER
+46. The window at the start of an SDRAM test, from the rise of the engine's
+    `hold` to the fall of `store_ready`, lasts 42 to 52 ns in the top-level
+    runs, and *Output path* bounds what a line whose tick falls in it
+    carries. `tb_memtest_start_tick` aims a second start at a cluster of
+    ticks and places a copy line 4.9 ns and a blend line 29.6 ns after
+    `hold`, against the model (34 of 34). No blend line has yet taken a word
+    of its pair before the fall, so that part of the bound is untested. The
+    delays are measured, not specified, and were aimed at three reference
+    offsets only. The other SDRAM test scenarios take the store at `hold` in
+    the models' own time and rely on a quiet 4 to 30 us before the start's
+    stop. `tb_mem_reset_tick` times its aim from the dec clock and runs only
+    at the nominal reference.
 47. The ADC input check shows two shorted data lines only where they are
     neighbours (`ADC_SEEN_SPLIT`). A short between two bits that are not
     neighbours leaves every mask full with a camera, and is not planted in
