@@ -8,8 +8,8 @@ OUTPUT_RTL := rtl/ks_frame_timer.sv rtl/ks_deinterlacer.sv rtl/ks_test_pattern.s
 OUTPUT_LINT := verilator --lint-only -Wall -Wno-PINCONNECTEMPTY
 OUTPUT_SCENARIOS := live drift pattern unplug parity store store_busy reset reset_edge byte_reset busy late stall stall_long
 
-.PHONY: output-lint output-smoke output-ooc output-icarus output-icarus-negative output-snapshot-hold output-full
-TEST_TARGETS += output-lint output-smoke output-ooc output-icarus output-icarus-negative output-snapshot-hold
+.PHONY: output-lint output-smoke output-ooc output-icarus output-icarus-negative output-snapshot-hold output-slot-flags output-full
+TEST_TARGETS += output-lint output-smoke output-ooc output-icarus output-icarus-negative output-snapshot-hold output-slot-flags
 RELEASE_TARGETS += output-full
 
 # Lint every unit, compile in Icarus, and prove the lint fails on a planted
@@ -94,6 +94,29 @@ output-snapshot-hold:
 	  else echo "output-snapshot-hold-negative fail the planted late start entry went unseen (status $$status), see $(OUTPUT)/hold/planted.log"; fi; \
 	else echo "output-snapshot-hold fail does not build, see $(OUTPUT)/hold/build.log"; fi > $(OUTPUT_RESULTS)/output_snapshot_hold.result
 	@cat $(OUTPUT_RESULTS)/output_snapshot_hold.result
+
+# The frame timer alone on camera and flywheel steps: its check of the values
+# derived ahead of a step must stay quiet, and two ticks in consecutive cycles
+# must stop the run.
+output-slot-flags:
+	@mkdir -p $(OUTPUT)/slot_flags $(OUTPUT_RESULTS)
+	@rm -f $(OUTPUT_RESULTS)/output_slot_flags.result
+	@echo "output: building the slot step bench"
+	@if verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -O2 --top-module tb_slot_flags \
+	    -Mdir $(OUTPUT)/slot_flags/obj -o tb_slot_flags tb/output/tb_slot_flags.sv rtl/ks_frame_timer.sv \
+	    > $(OUTPUT)/slot_flags/build.log 2>&1; then \
+	  echo "output: slot steps, clean run" >&2; \
+	  timeout 120 $(OUTPUT)/slot_flags/obj/tb_slot_flags > $(OUTPUT)/slot_flags/clean.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "tb_slot_flags: 40 lines, no step check stopped the run" $(OUTPUT)/slot_flags/clean.log; \
+	  then echo "output-slot-flags pass 40 lines of camera and flywheel steps, every step on current values"; \
+	  else echo "output-slot-flags fail the clean run stopped with status $$status, see $(OUTPUT)/slot_flags/clean.log"; fi; \
+	  echo "output: slot steps, two ticks one cycle apart" >&2; \
+	  timeout 120 $(OUTPUT)/slot_flags/obj/tb_slot_flags +plant > $(OUTPUT)/slot_flags/planted.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "ks_frame_timer: slot step .*stale" $(OUTPUT)/slot_flags/planted.log; \
+	  then echo "output-slot-flags-negative pass two ticks one cycle apart stop the run: $$(grep -m1 -o 'slot step .*stale[a-z ]*' $(OUTPUT)/slot_flags/planted.log)"; \
+	  else echo "output-slot-flags-negative fail two ticks one cycle apart went unseen (status $$status), see $(OUTPUT)/slot_flags/planted.log"; fi; \
+	else echo "output-slot-flags fail does not build, see $(OUTPUT)/slot_flags/build.log"; fi > $(OUTPUT_RESULTS)/output_slot_flags.result
+	@cat $(OUTPUT_RESULTS)/output_slot_flags.result
 
 # One channel's output path out of context, a third above the clock rates:
 # 108 MHz for dec and 99 MHz for byte. A target above the result must fail.

@@ -271,15 +271,27 @@ module ks_frame_timer #(
         end
     end
 
+    // Judge usable and upcoming in the field step from the field state that
+    // the step stores, so the camera step starts from two flip-flops. Every
+    // other input is loaded on the tick and holds until the camera step.
+    always_ff @(posedge clk_dec) begin
+        if (field_step) begin
+            usable <= locked_q && store_q && phase_valid
+                && field_position == 9'(LIVE_POSITION)
+                && parity && n_field_good
+                && !n_previous_parity && n_previous_good;
+            upcoming <= locked_q && store_q && phase_valid
+                && field_position == 9'(LIVE_POSITION - 1)
+                && parity && n_field_good
+                && !n_previous_parity && n_previous_good;
+        end
+        if (rst_dec) begin
+            usable <= 1'b0;
+            upcoming <= 1'b0;
+        end
+    end
+
     always_comb begin
-        usable = locked_q && store_q && phase_valid
-            && field_position == 9'(LIVE_POSITION)
-            && parity && field_good
-            && !previous_parity && previous_good;
-        upcoming = locked_q && store_q && phase_valid
-            && field_position == 9'(LIVE_POSITION - 1)
-            && parity && field_good
-            && !previous_parity && previous_good;
         previous_bottom = {!pair_index[0], 1'b1};
         bottom_present = buffer_valid[previous_bottom]
             && buffer_index[previous_bottom] == pair_index - 16'd1;
@@ -345,32 +357,66 @@ module ks_frame_timer #(
     logic          snapshot_owed, snapshot_waiting, release_now, snapshot_busy;
     logic [3:0]    take_count;
 
+    // Derive the position compares and the next frame number a cycle ahead
+    // of any step. They lag a step by one cycle, which is safe because slot
+    // steps are at least three cycles apart. The check below stops any RTL
+    // run in which a step uses a stale value.
+    localparam logic [PW-1:0] CUT_TOP = PW'(SLOT - LIVE_POSITION - 1);
+    localparam logic [PW-1:0] CUT_BOTTOM = PW'(FIELD - LIVE_POSITION - 1);
+
+    logic [PW-1:0] slot_following;
+    logic          slot_wraps, following_last, following_in_frame;
+    logic          position_zero, position_last, position_in_frame;
+    logic [15:0]   number_following;
+    logic          in_frame;
+
+    always_ff @(posedge clk_dec) begin
+        slot_wraps <= slot_position == PW'(SLOT - 1);
+        slot_following <= slot_position == PW'(SLOT - 1) ? '0 : slot_position + 1'b1;
+        following_last <= slot_position == PW'(LINES - 2);
+        following_in_frame <= slot_position == PW'(SLOT - 1) || slot_position < PW'(LINES - 1);
+        position_zero <= slot_position == '0;
+        position_last <= slot_position == PW'(LINES - 1);
+        position_in_frame <= slot_position < PW'(LINES);
+        number_following <= frame_number == 16'hffff ? 16'd1 : frame_number + 16'd1;
+    end
+
     always_comb begin
-        slot_next = slot_position == PW'(SLOT - 1) ? '0 : slot_position + 1'b1;
+        slot_next = slot_following;
+        first_line = slot_wraps;
+        last_line = following_last;
+        in_frame = following_in_frame;
         starting = 1'b0;
         live_start = 1'b0;
         closing = 1'b0;
         if (camera_step && usable) begin
             closing = frame_active;
             slot_next = '0;
+            first_line = 1'b1;
+            last_line = LINES == 1;
+            in_frame = 1'b1;
             starting = 1'b1;
             live_start = 1'b1;
         end else if (camera_step && accept_q) begin
             closing = frame_active;
-            slot_next = parity ? PW'(SLOT - LIVE_POSITION - 1) : PW'(FIELD - LIVE_POSITION - 1);
+            slot_next = parity ? CUT_TOP : CUT_BOTTOM;
+            first_line = parity ? CUT_TOP == '0 : CUT_BOTTOM == '0;
+            last_line = parity ? CUT_TOP == PW'(LINES - 1) : CUT_BOTTOM == PW'(LINES - 1);
+            in_frame = parity ? CUT_TOP < PW'(LINES) : CUT_BOTTOM < PW'(LINES);
         end else if (!advance) begin
             slot_next = slot_position;
-        end else if (slot_next == '0) begin
+            first_line = position_zero;
+            last_line = position_last;
+            in_frame = position_in_frame;
+        end else if (slot_wraps) begin
             starting = 1'b1;
         end
 
         send_now = cfg_valid && cfg_ch_enable;
         embedded = send_now && cfg_embedded_enable;
-        number = frame_number;
-        if (starting && send_now)
-            number = frame_number == 16'hffff ? 16'd1 : frame_number + 16'd1;
+        number = starting && send_now ? number_following : frame_number;
 
-        issue = advance && (starting || (frame_active && !closing)) && slot_next < PW'(LINES);
+        issue = advance && (starting || (frame_active && !closing)) && in_frame;
         sent = starting ? send_now : frame_sent;
         live = starting ? live_start : frame_live;
         pattern = starting ? cfg_pattern_enable : frame_pattern;
@@ -378,8 +424,6 @@ module ks_frame_timer #(
         flagged = !live && !pattern;
         reason_start = {3'b000, !store_q, !locked_q || store_q};
         reason_end = end_reason | {3'b000, !store_q, !locked_q};
-        first_line = slot_next == '0;
-        last_line = slot_next == PW'(LINES - 1);
         state_after = !(lock_miss != 4'd8 && sync_miss != 4'd8) ? 2'd0 : (live_start ? 2'd2 : 2'd1);
 
         if (pattern)
@@ -610,5 +654,29 @@ module ks_frame_timer #(
     end
 
     assign stat_state = !(lock_miss != 4'd8 && sync_miss != 4'd8) ? 2'd0 : (locked ? 2'd2 : 2'd1);
+
+`ifndef SYNTHESIS
+    // stop on a step that used a value derived ahead and not yet current
+    always_ff @(posedge clk_dec) begin
+        if (!rst_dec && slot_step) begin
+            if (advance && !(camera_step && (usable || accept_q))
+                    && (slot_next != (slot_position == PW'(SLOT - 1) ? '0 : slot_position + 1'b1)
+                        || starting != (slot_next == '0)))
+                $fatal(1, "ks_frame_timer: slot step at position %0d used a stale next position", slot_position);
+            if (first_line != (slot_next == '0) || last_line != (slot_next == PW'(LINES - 1))
+                    || in_frame != (slot_next < PW'(LINES)))
+                $fatal(1, "ks_frame_timer: slot step at position %0d used stale line compares", slot_position);
+            if (number_following != (frame_number == 16'hffff ? 16'd1 : frame_number + 16'd1))
+                $fatal(1, "ks_frame_timer: slot step used a stale frame number %0d", frame_number);
+        end
+        if (!rst_dec && camera_step && (usable != (locked_q && store_q && phase_valid
+                && field_position == 9'(LIVE_POSITION) && parity && field_good
+                && !previous_parity && previous_good)
+                || upcoming != (locked_q && store_q && phase_valid
+                && field_position == 9'(LIVE_POSITION - 1) && parity && field_good
+                && !previous_parity && previous_good)))
+            $fatal(1, "ks_frame_timer: camera step at field position %0d judged the field state early", field_position);
+    end
+`endif
 
 endmodule
