@@ -160,6 +160,8 @@ module kingsnake_top #(
     // Channels, channel c in slice c of every vector
     logic [3:0]   wr_start, wr_valid, rd_req_valid, rd_req_ready, rd_req_half;
     logic [3:0]   rd_valid, rd_ready, store_ready, store_error;
+    logic [3:0]   store_rd_valid, store_rd_ready;
+    logic [255:0] store_rd_data;
     logic [7:0]   wr_buffer, rd_req_buffer;
     logic [35:0]  wr_line, rd_req_line;
     logic [255:0] wr_data, rd_data;
@@ -199,6 +201,15 @@ module kingsnake_top #(
             .stat_overrun(stat_overrun[c]), .stat_underrun(stat_underrun[c]),
             .adc_take(adc_take), .adc_set(adc_set[49*c +: 49])
         );
+
+        // Pass read words from the field store to the channel with credits,
+        // because a handshake between the two spans the die in one cycle
+        ks_read_link read_link (
+            .clk(clk_dec), .rst(rst_dec_local[c]), .store_ready(store_ready[c]),
+            .fifo_valid(store_rd_valid[c]), .fifo_data(store_rd_data[64*c +: 64]),
+            .fifo_ready(store_rd_ready[c]),
+            .rd_valid(rd_valid[c]), .rd_data(rd_data[64*c +: 64]), .rd_ready(rd_ready[c])
+        );
     end
 
     // Field store and SDRAM controller. A READ held in the controller's
@@ -214,7 +225,7 @@ module kingsnake_top #(
         .wr_valid(wr_valid), .wr_data(wr_data),
         .rd_req_valid(rd_req_valid), .rd_req_ready(rd_req_ready),
         .rd_req_buffer(rd_req_buffer), .rd_req_line(rd_req_line), .rd_req_half(rd_req_half),
-        .rd_valid(rd_valid), .rd_data(rd_data), .rd_ready(rd_ready),
+        .rd_valid(store_rd_valid), .rd_data(store_rd_data), .rd_ready(store_rd_ready),
         .store_ready(store_ready), .store_error(store_error), .sdram_ready(sdram_ready),
         .test_start(mem_test_start), .test_link(mem_test_link),
         .test_dec_reset(mem_test_dec_reset), .test_result(mem_test_result),
