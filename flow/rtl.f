@@ -27,7 +27,7 @@ rtl/ks_channel.sv
 rtl/ks_sdram_ctrl.sv
 rtl/ks_sdram_test.sv
 rtl/ks_field_store.sv
-rtl/ks_read_link.sv
+rtl/ks_credit_link.sv
 rtl/ks_csi_packetizer.sv
 rtl/ks_csi_sequencer.sv
 rtl/ks_csi_gearbox.sv

@@ -85,45 +85,45 @@ fs_lint:
 
 TEST_TARGETS += fs_lint
 
-# Read link between the field store and a channel: order, full rate, flush and
-# reset, then a build with three credits and a copy that ignores store_ready,
-# each of which must fail
-READ_LINK := $(FS_BUILD)/read_link
-READ_LINK_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 \
-                       --top-module tb_read_link
+# Credit link of the read requests and words between the field store and a
+# channel: order, full rate, flush and reset, then a build with three credits
+# and a copy that ignores store_ready, each of which must fail
+CREDIT_LINK := $(FS_BUILD)/credit_link
+CREDIT_LINK_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 \
+                       --top-module tb_credit_link
 
-.PHONY: read_link
-read_link:
-	@mkdir -p $(READ_LINK) $(BUILD)/results
-	@rm -f $(BUILD)/results/read_link.result
-	@echo "read_link: building with four credits"
-	@if $(READ_LINK_VERILATOR) -Mdir $(READ_LINK)/obj tb/field_store/tb_read_link.sv rtl/ks_read_link.sv \
-	      > $(READ_LINK)/build.log 2>&1 \
-	   && timeout 120 $(READ_LINK)/obj/Vtb_read_link > $(READ_LINK)/run.log 2>&1 \
-	   && grep -q "tb_read_link: [1-9][0-9]* checks, 0 failed" $(READ_LINK)/run.log; \
-	then grep "^read_link-" $(READ_LINK)/run.log; \
-	else echo "read_link fail see $(READ_LINK)/run.log"; fi > $(BUILD)/results/read_link.result
-	@echo "read_link: building with three credits"
-	@$(READ_LINK_VERILATOR) -GCREDITS=3 -Mdir $(READ_LINK)/three tb/field_store/tb_read_link.sv rtl/ks_read_link.sv \
-	    > $(READ_LINK)/three_build.log 2>&1; \
-	timeout 120 $(READ_LINK)/three/Vtb_read_link > $(READ_LINK)/three.log 2>&1; \
-	if grep -q "^read_link-full-rate fail" $(READ_LINK)/three.log; \
-	then echo "read_link-three-credits-negative pass $$(grep -o '[0-9]* words in [0-9]* cycles' $(READ_LINK)/three.log | head -1) with three credits"; \
-	else echo "read_link-three-credits-negative fail three credits kept the full rate or did not run"; fi >> $(BUILD)/results/read_link.result
-	@echo "read_link: building a copy that ignores store_ready"
-	@sed 's/assign flush = rst || !store_ready;/assign flush = rst;/' rtl/ks_read_link.sv > $(READ_LINK)/planted.sv
-	@if cmp -s rtl/ks_read_link.sv $(READ_LINK)/planted.sv; \
-	then echo "read_link-no-flush-negative fail the flush line was not found"; \
-	else $(READ_LINK_VERILATOR) -Mdir $(READ_LINK)/planted tb/field_store/tb_read_link.sv $(READ_LINK)/planted.sv \
-	    > $(READ_LINK)/planted_build.log 2>&1; \
-	  timeout 120 $(READ_LINK)/planted/Vtb_read_link > $(READ_LINK)/planted.log 2>&1; \
-	  if grep -q "^read_link-flush fail" $(READ_LINK)/planted.log; \
-	  then echo "read_link-no-flush-negative pass words of before a store_ready fall are seen after it"; \
-	  else echo "read_link-no-flush-negative fail a link that ignores store_ready passed"; fi; \
-	fi >> $(BUILD)/results/read_link.result
-	@cat $(BUILD)/results/read_link.result
+.PHONY: credit_link
+credit_link:
+	@mkdir -p $(CREDIT_LINK) $(BUILD)/results
+	@rm -f $(BUILD)/results/credit_link.result
+	@echo "credit_link: building with four credits"
+	@if $(CREDIT_LINK_VERILATOR) -Mdir $(CREDIT_LINK)/obj tb/field_store/tb_credit_link.sv rtl/ks_credit_link.sv \
+	      > $(CREDIT_LINK)/build.log 2>&1 \
+	   && timeout 120 $(CREDIT_LINK)/obj/Vtb_credit_link > $(CREDIT_LINK)/run.log 2>&1 \
+	   && grep -q "tb_credit_link: [1-9][0-9]* checks, 0 failed" $(CREDIT_LINK)/run.log; \
+	then grep "^credit_link-" $(CREDIT_LINK)/run.log; \
+	else echo "credit_link fail see $(CREDIT_LINK)/run.log"; fi > $(BUILD)/results/credit_link.result
+	@echo "credit_link: building with three credits"
+	@$(CREDIT_LINK_VERILATOR) -GCREDITS=3 -Mdir $(CREDIT_LINK)/three tb/field_store/tb_credit_link.sv rtl/ks_credit_link.sv \
+	    > $(CREDIT_LINK)/three_build.log 2>&1; \
+	timeout 120 $(CREDIT_LINK)/three/Vtb_credit_link > $(CREDIT_LINK)/three.log 2>&1; \
+	if grep -q "^credit_link-full-rate fail" $(CREDIT_LINK)/three.log; \
+	then echo "credit_link-three-credits-negative pass $$(grep -o '[0-9]* words in [0-9]* cycles' $(CREDIT_LINK)/three.log | head -1) with three credits"; \
+	else echo "credit_link-three-credits-negative fail three credits kept the full rate or did not run"; fi >> $(BUILD)/results/credit_link.result
+	@echo "credit_link: building a copy that ignores store_ready"
+	@sed 's/assign flush = rst || !store_ready;/assign flush = rst;/' rtl/ks_credit_link.sv > $(CREDIT_LINK)/planted.sv
+	@if cmp -s rtl/ks_credit_link.sv $(CREDIT_LINK)/planted.sv; \
+	then echo "credit_link-no-flush-negative fail the flush line was not found"; \
+	else $(CREDIT_LINK_VERILATOR) -Mdir $(CREDIT_LINK)/planted tb/field_store/tb_credit_link.sv $(CREDIT_LINK)/planted.sv \
+	    > $(CREDIT_LINK)/planted_build.log 2>&1; \
+	  timeout 120 $(CREDIT_LINK)/planted/Vtb_credit_link > $(CREDIT_LINK)/planted.log 2>&1; \
+	  if grep -q "^credit_link-flush fail" $(CREDIT_LINK)/planted.log; \
+	  then echo "credit_link-no-flush-negative pass words of before a store_ready fall are seen after it"; \
+	  else echo "credit_link-no-flush-negative fail a link that ignores store_ready passed"; fi; \
+	fi >> $(BUILD)/results/credit_link.result
+	@cat $(BUILD)/results/credit_link.result
 
-TEST_TARGETS += read_link
+TEST_TARGETS += credit_link
 
 # Four-state run in Icarus: no unknown control output after reset, and an
 # unknown input must show up

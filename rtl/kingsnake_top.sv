@@ -160,7 +160,9 @@ module kingsnake_top #(
     // Channels, channel c in slice c of every vector
     logic [3:0]   wr_start, wr_valid, rd_req_valid, rd_req_ready, rd_req_half;
     logic [3:0]   rd_valid, rd_ready, store_ready, store_error;
-    logic [3:0]   store_rd_valid, store_rd_ready;
+    logic [3:0]   store_req_valid, store_req_ready, store_req_half, store_rd_valid, store_rd_ready;
+    logic [7:0]   store_req_buffer;
+    logic [35:0]  store_req_line;
     logic [255:0] store_rd_data;
     logic [7:0]   wr_buffer, rd_req_buffer;
     logic [35:0]  wr_line, rd_req_line;
@@ -202,13 +204,23 @@ module kingsnake_top #(
             .adc_take(adc_take), .adc_set(adc_set[49*c +: 49])
         );
 
-        // Pass read words from the field store to the channel with credits,
-        // because a handshake between the two spans the die in one cycle
-        ks_read_link read_link (
+        // Pass read requests and words between the channel and the field
+        // store with credits, because a handshake between the two would
+        // span the die and come back in one cycle
+        ks_credit_link #(.WIDTH(12)) request_link (
             .clk(clk_dec), .rst(rst_dec_local[c]), .store_ready(store_ready[c]),
-            .fifo_valid(store_rd_valid[c]), .fifo_data(store_rd_data[64*c +: 64]),
-            .fifo_ready(store_rd_ready[c]),
-            .rd_valid(rd_valid[c]), .rd_data(rd_data[64*c +: 64]), .rd_ready(rd_ready[c])
+            .in_valid(rd_req_valid[c]),
+            .in_data({rd_req_half[c], rd_req_line[9*c +: 9], rd_req_buffer[2*c +: 2]}),
+            .in_ready(rd_req_ready[c]),
+            .out_valid(store_req_valid[c]),
+            .out_data({store_req_half[c], store_req_line[9*c +: 9], store_req_buffer[2*c +: 2]}),
+            .out_ready(store_req_ready[c])
+        );
+
+        ks_credit_link #(.WIDTH(64)) read_link (
+            .clk(clk_dec), .rst(rst_dec_local[c]), .store_ready(store_ready[c]),
+            .in_valid(store_rd_valid[c]), .in_data(store_rd_data[64*c +: 64]), .in_ready(store_rd_ready[c]),
+            .out_valid(rd_valid[c]), .out_data(rd_data[64*c +: 64]), .out_ready(rd_ready[c])
         );
     end
 
@@ -223,8 +235,8 @@ module kingsnake_top #(
         .clk_dec(clk_dec), .rst_dec(rst_dec_local[4]), .clk_mem(clk_mem), .rst_mem(rst_mem_local[0]),
         .wr_start(wr_start), .wr_buffer(wr_buffer), .wr_line(wr_line),
         .wr_valid(wr_valid), .wr_data(wr_data),
-        .rd_req_valid(rd_req_valid), .rd_req_ready(rd_req_ready),
-        .rd_req_buffer(rd_req_buffer), .rd_req_line(rd_req_line), .rd_req_half(rd_req_half),
+        .rd_req_valid(store_req_valid), .rd_req_ready(store_req_ready),
+        .rd_req_buffer(store_req_buffer), .rd_req_line(store_req_line), .rd_req_half(store_req_half),
         .rd_valid(store_rd_valid), .rd_data(store_rd_data), .rd_ready(store_rd_ready),
         .store_ready(store_ready), .store_error(store_error), .sdram_ready(sdram_ready),
         .test_start(mem_test_start), .test_link(mem_test_link),

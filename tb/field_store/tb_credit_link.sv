@@ -1,6 +1,6 @@
-// Read link testbench
+// Credit link testbench
 
-module tb_read_link #(
+module tb_credit_link #(
     parameter int CREDITS = 4
 );
 
@@ -12,10 +12,10 @@ module tb_read_link #(
 
     always #6.17 clk = !clk;
 
-    ks_read_link #(.CREDITS(CREDITS)) link (
+    ks_credit_link #(.WIDTH(64), .CREDITS(CREDITS)) link (
         .clk(clk), .rst(rst), .store_ready(store_ready),
-        .fifo_valid(fifo_valid), .fifo_data(fifo_data), .fifo_ready(fifo_ready),
-        .rd_valid(rd_valid), .rd_data(rd_data), .rd_ready(rd_ready)
+        .in_valid(fifo_valid), .in_data(fifo_data), .in_ready(fifo_ready),
+        .out_valid(rd_valid), .out_data(rd_data), .out_ready(rd_ready)
     );
 
     int checks = 0;
@@ -25,7 +25,7 @@ module tb_read_link #(
         checks++;
         if (!ok)
             failed++;
-        $display("read_link-%s %s %s", name, ok ? "pass" : "fail", detail);
+        $display("credit_link-%s %s %s", name, ok ? "pass" : "fail", detail);
     endtask
 
     // source: the read FIFO's head word, a sequence number
@@ -100,14 +100,14 @@ module tb_read_link #(
         cycles(3);
         store_ready = 1'b1;
 
-        $display("read_link: full rate, credits %0d", CREDITS);
+        $display("credit_link: full rate, credits %0d", CREDITS);
         source_on = 1'b1;
         cycles(20);
         measure_rate(1000);
         check("full-rate", busy_words == busy_cycles,
               $sformatf("%0d words in %0d cycles with the source and sink always ready", busy_words, busy_cycles));
 
-        $display("read_link: random source and sink");
+        $display("credit_link: random source and sink");
         source_chance = 60;
         sink_chance = 40;
         cycles(20000);
@@ -119,7 +119,7 @@ module tb_read_link #(
                   : $sformatf("%0d words taken, %0d out of order, the first at word %0d", taken,
                               order_errors, first_error));
 
-        $display("read_link: store_ready falls with words in flight");
+        $display("credit_link: store_ready falls with words in flight");
         source_on = 1'b1;
         source_chance = 100;
         sink_chance = 0;
@@ -138,7 +138,7 @@ module tb_read_link #(
         check("flush-credits", busy_words == busy_cycles,
               $sformatf("%0d words in %0d cycles after the rise", busy_words, busy_cycles));
 
-        $display("read_link: reset in mid-stream");
+        $display("credit_link: reset in mid-stream");
         sink_chance = 50;
         cycles(15);
         @(negedge clk);
@@ -158,7 +158,7 @@ module tb_read_link #(
         check("reset", order_errors == 0 && expected == next_word,
               $sformatf("%0d out of order after the reset, %0d left in the link", order_errors, next_word - expected));
 
-        $display("tb_read_link: %0d checks, %0d failed", checks, failed);
+        $display("tb_credit_link: %0d checks, %0d failed", checks, failed);
         $finish;
     end
 
