@@ -249,9 +249,9 @@ module ks_sdram_test #(
             read_restart <= 1'b0;
         end else begin
             write_restart <= state == S_RUN && phase == 3'd4 && bank == 2'd0 && row == 12'd0
-                             && !pass_number[0] && (!req_valid || req_ready);
+                             && !pass_number[0] && !req_valid;
             read_restart <= state == S_RUN && phase == 3'd4 && bank == 2'd0 && row == 12'd0
-                            && pass_number[0] && (!req_valid || req_ready);
+                            && pass_number[0] && !req_valid;
         end
     end
 
@@ -322,10 +322,14 @@ module ks_sdram_test #(
                         end
                     end
 
+                    // Load the next burst only while the request register is
+                    // empty, so the controller's ready does not reach the
+                    // position counters in one mem cycle. A burst lasts 160
+                    // cycles, so the cycle lost between bursts is hidden.
                     S_RUN: begin
                         if (req_valid && req_ready)
                             req_valid <= 1'b0;
-                        if (!req_valid || req_ready) begin
+                        if (!req_valid) begin
                             req_valid <= 1'b1;
                             req_write <= next_write;
                             req_bank <= next_bank;
