@@ -145,6 +145,46 @@ room in the middle. Three half lines (480 words) fit at once.
 in a cycle with ``rd_valid`` and ``rd_ready`` both high. ``rd_req_ready`` is
 low while the read request FIFO is full or ``store_ready`` is low.
 
+Credit links
+~~~~~~~~~~~~
+
+In the top level the field store sits at the top of the die, and channels 1
+and 3 are placed at the bottom. A plain handshake between them needs the
+product of valid and ready on both sides in the same cycle, so one side's
+state always crossed the die and came back. Each channel therefore reaches
+the read port through two ``ks_credit_link`` instances, one for its requests
+(12 bits) and one for its read words (64 bits). A link is placed in two
+halves. The sending half takes a request or word whenever it holds a credit
+and registers it. The receiving half writes it into a small buffer, which the
+far side reads with its own valid and ready. Every entry taken from the
+buffer sends its credit back through a register, so no net between the two
+halves starts anywhere but at a flip-flop.
+
+A credit is away for four cycles:
+
+===== ====================================================================
+Cycle Step
+===== ====================================================================
+0     the sending half takes an entry and spends a credit
+1     the entry register holds it, and it is written into the buffer
+2     the buffer shows it, and the far side takes it
+3     the credit register holds the credit
+4     the credit can be spent again
+===== ====================================================================
+
+Four credits (and a four-entry buffer) therefore let an entry pass in every
+cycle, which is the rate of the read FIFO's output register. With three a
+link passes three entries in four cycles. Each request reaches the request
+FIFO and each word reaches the de-interlacer two dec cycles later than over a
+plain handshake. The de-interlacer's words do not change, because it takes
+them in order and counts them by request, but a line that it builds from
+read words ends two cycles later.
+
+While ``store_ready`` is low a link holds its four credits and empties its
+entry register and buffer. A request or word taken before ``store_ready``
+falls is thus dropped like those still in the FIFOs, and never reaches the
+other side after the restart. A dec reset does the same.
+
 Arbiter
 -------
 
@@ -545,6 +585,12 @@ The command multiplexer takes ``req_valid``, ``req_write``, ``req_bank``,
 ``owner`` is high and from the arbiter otherwise. Every engine output into it
 comes from a flip-flop, and ``owner`` changes only while the controller is
 idle and the arbiter is held.
+
+The engine loads its next burst into its request register only in a cycle in
+which that register is empty, never in the cycle in which the controller
+takes the last one. This costs one cycle between two bursts, which the
+controller's next slot hides, and keeps ``req_ready`` off the engine's
+position counters. The durations below are unchanged.
 
 Refresh and channels during the test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

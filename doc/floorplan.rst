@@ -181,10 +181,12 @@ structural fix:
   stage to the pad of pin 62). ``make synth`` now checks that every data and
   drive enable I/O register is fed by a flip-flop of its own pin.
 * Field store read words. The read FIFOs of the bottom channels sit with the
-  field store at the top of the die. The de-interlacer keeps its read enable
-  as a net of its own, so synthesis cannot fold the FIFO's ready into its
-  LUTs and send it down and back in one dec cycle, and a word that arrives
-  only selects between counts formed from registers.
+  field store at the top of the die. Each channel sends its requests and
+  takes its words through credit links, with registered entries forward and
+  registered credits back (*Field store*, *Credit links*), so no valid and
+  ready product is shared across the die. The de-interlacer keeps its read enable as a net of its
+  own, and a word that arrives only selects between counts formed from
+  registers.
 * Link state. The port scheduler registers each port's ``port_running``, so
   a byte reset copy no longer reaches every channel's entry logic in one
   cycle.

@@ -321,6 +321,14 @@ Two slot ticks never come closer than 3 dec cycles, so the entries of one
 have left the timer before the next. A flywheel tick and the camera tick that
 takes its place make one step of the timer.
 
+The timer relies on that spacing to keep its step short. It judges a usable
+and an upcoming tick in the field step, and it derives the next position, its
+compares with 0, 719 and 720 and the next frame number in the cycle after each
+step, so a step only selects among flip-flops. No step, entry or snapshot
+moves by a cycle. In simulation the timer stops the run with an error when a
+step uses one of these values before it is current, and
+``output-slot-flags`` shows that check firing on two ticks one cycle apart.
+
 Frame slot
 ~~~~~~~~~~
 

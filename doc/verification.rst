@@ -1000,12 +1000,19 @@ Target                   Contents                                               
 ``output-icarus``        three frames in Icarus, four-state, with no unknown control
                          output after reset (``output-icarus-negative`` leaves a
                          line SRAM reset out and must show unknowns)
+``output-slot-flags``    the frame timer alone for 40 lines of camera and flywheel
+                         steps with its step check quiet, and two ticks one cycle
+                         apart, which must stop the run
 ``fs_unit``,             field store bench with a simple SDRAM model, its netlist     V9
 ``fs_netlist``,          with ``PDPW16KD``, and its four-state run, each with a case
 ``fs_xcheck``            that must fail
 ``fs_memtest``           SDRAM test engine self-check: a good memory passes, a stuck    V9
                          data line and a stuck DQM line are reported as specified,
                          and the stuck data line must fail the pass check
+``credit_link``          the credit link under random traffic: every entry in
+                         order, one a cycle at full load, none across a
+                         ``store_ready`` fall or a reset. Three credits must lose
+                         the full rate, and a copy without the flush must fail
 ``netlist_prims``        ``DP16KD``, ``PDPW16KD`` and ``MULT18X18D`` models against
                          the RTL they are mapped from by the flow's own synthesis
                          script, every memory and multiplier shape of the design
