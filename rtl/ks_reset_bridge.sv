@@ -33,26 +33,23 @@ module ks_reset_bridge (
 
     // A reset freezes our pointers instead of zeroing them, because the peer
     // may still be sampling them. They are zeroed once the peer acknowledges.
+    // Form the next states as plain logic, so synthesis gives these
+    // flip-flops no enable or reset of their own. With a control set each,
+    // the placer's legaliser put them across the die from their logic.
+    logic starting;
+    logic req_next, waiting_next, run_next, restarted_next;
+
+    assign starting = !req && !waiting && !ack && (restarted || peer_run_s);
+    assign req_next = rst || (req && !peer_ack_s);
+    assign waiting_next = !rst && peer_ack_s && (req || waiting);
+    assign run_next = !rst && !peer_req_s && (run || starting);
+    assign restarted_next = rst || (restarted && (peer_req_s || !starting));
+
     always_ff @(posedge clk) begin
-        if (rst) begin
-            req <= 1'b1;
-            waiting <= 1'b0;
-            run <= 1'b0;
-            restarted <= 1'b1;
-        end else begin
-            if (req && peer_ack_s) begin
-                req <= 1'b0;
-                waiting <= 1'b1;
-            end
-            if (waiting && !peer_ack_s)
-                waiting <= 1'b0;
-            if (peer_req_s)
-                run <= 1'b0;
-            else if (!req && !waiting && !ack && (restarted || peer_run_s)) begin
-                run <= 1'b1;
-                restarted <= 1'b0;
-            end
-        end
+        req <= req_next;
+        waiting <= waiting_next;
+        run <= run_next;
+        restarted <= restarted_next;
     end
 
     assign clear = peer_req_s || (req && peer_ack_s);
