@@ -51,8 +51,9 @@ module ks_credit_link #(
         word <= in_data;
     end
 
-    // receiver
-    logic [WIDTH-1:0] buffer [CREDITS];
+    // Keep the buffer in flip-flops. With these buffers in LUT RAM the
+    // static placer's legaliser did not finish in 17 minutes.
+    logic [CREDITS-1:0][WIDTH-1:0] buffer;
     logic [IW-1:0]    write_index, read_index;
     logic [CW-1:0]    held, held_next;
     logic             take_out;
@@ -66,8 +67,9 @@ module ks_credit_link #(
     assign out_data = buffer[read_index];
 
     always_ff @(posedge clk) begin
-        if (word_valid)
-            buffer[write_index] <= word;
+        for (int i = 0; i < CREDITS; i++)
+            if (word_valid && write_index == IW'(i))
+                buffer[i] <= word;
     end
 
     always_ff @(posedge clk) begin
