@@ -196,6 +196,14 @@ structural fix:
 * Channel hard blocks. Each channel's multipliers and block RAMs are held in
   the rows beside its ADC pins.
 
+A seventh kind has no general fix yet. A flip-flop whose enable and reset
+no other flip-flop shares needs a slice half of its own, and at 72 % of the
+LUTs the static placer's strict legaliser can find that only across the die
+from its logic. The reset bridges of the crossings therefore form their
+state as plain next-state logic, with neither enable nor reset. 545 such
+flip-flops remain in the integrated design, and three of them limit dec and
+mem on seeds 23 and 11 (run record, *Release 1.3, integrated tree*).
+
 ``flow/near_critical.py`` lists, for each clock and seed, the blocks whose
 endpoints arrive after 85 % of the cycle, and ``make pnr`` prints it for every
 seed. Read it before you change the floorplan, because the timing report names

@@ -370,20 +370,6 @@ keeps them visible in every run without failing CI or the release.
     RTL still sent. Since 933e16d the harness does so at the first edge with
     `sdram_cke` low, and the scenario passes 24 of 24 checks. The RTL's
     `store_ready` falls a few dec cycles after that edge, and no check
-    covers a line tick inside those cycles.43. Release 1.3 asks every clock to keep 5 % on each of the four seeds. At
-    ad69e5b byte keeps 9.1 % and mem 17.2 %, but dec keeps 4.7 % on seed 37
-    and 4.9 % on seed 1 (`runs/top_pnr.md`, *Release 1.3 closure*). Its two
-    paths are the read word handshake between the field store and a bottom
-    channel's de-interlacer, whose valid and ready product both sides share
-    across the die, and the frame timer's tick evaluation into `line_tag`.
-    covers a line tick inside those cycles.43. With the ADC input check (941a793) dec misses 81 MHz on seeds 11 and
-    37 (79.88 and 79.17 MHz) and mem misses on seed 11 (134.68 MHz), while
-    the netlist of 85bd2ee meets every clock on both seeds with the same
-    tools (dec 86.90 and 90.74 MHz). The failing paths run through the field
-    store's read FIFO and the frame timer, not through the check, whose
-    flip-flops and 160-bit bus into `adc_stat` move the placement. Seeds 23
-    and 1 meet every clock, dec with 1.0 % and 5.6 %. `pnr-seed-11` and
-    `pnr-seed-37` are listed misses (`runs/adc_check_1_3.md`).
     covers a line tick inside those cycles.
 43. `tb_late_lines` fails `_underruns` and `_irq` since the flywheel (listed
     misses). Its camera 1 misses eight syncs, so the timer loses the camera,
@@ -393,4 +379,19 @@ keeps them visible in every run without failing CI or the release.
     cameras within 0.11 % (*Output path*, *Camera rate*), so `UNDERRUNS` and
     `IRQ_STATUS` bit 3 have no top-level test until the scenario takes its
     late lines from another source, such as a slow field store.
+44. Release 1.3 asks every clock to keep 5 % on each of the four seeds, and
+    the integrated tree (80bf526) missed dec and mem on all four. With the
+    credit links, the frame timer's values derived ahead of a step, the SDRAM
+    test engine's load rule and the reset bridge without control sets
+    (4227f18 to ca05b94), dec meets on every seed, with 2.9 %
+    on seed 23 and 5.5 % or more on the others, byte keeps 11.1 %, and
+    seeds 1 and 37 meet every clock. mem misses on seed 23 (100.24 MHz) and
+    seed 11 (117.05 MHz), so `pnr-committed-seed` and `pnr-seed-11` are
+    listed misses. Each remaining worst path of dec and mem starts at a
+    flip-flop that shares its enable and reset with at most three others
+    (the frame timer's `wheel_pending`, the SDRAM test result loop's
+    synchronizer, the SDRAM controller's `close_valid`), which the static
+    placer's strict legaliser put 30 to 80 columns from its logic. 545
+    flip-flops of the design still have a control set of their own
+    (`runs/top_pnr.md`, *Release 1.3, integrated tree*).
 

@@ -599,3 +599,150 @@ plants, `unit_csi_port` (65), `port_balance` (148), `io`, `unit_output`
 `tb_reset_byte_failover`, `tb_reset_sclk_a_failover` and
 `tb_reset_sclk_b_failover`, none with a failing check. `csi2-ooc`, `csi2-io`
 and `csi2-centre` were not run.
+
+## Release 1.3, integrated tree
+
+The closure above was made on its own branch. Once the SDRAM test engine,
+the ADC input check, `SOURCE_ID` and the frame timer's flywheel were merged
+with it (80bf526), the tree was routed again with the same flow, floorplan
+and seeds, and then with the fixes below. Each run is `make pnr` in a build
+folder of its own, the first from an export of 80bf526.
+
+### Baseline (80bf526)
+
+dec and mem missed on all four seeds, mem by up to 17.6 %:
+
+```
+clock          target     seed 23      seed 1     seed 11     seed 37  worst margin
+clk_byte        74.25       80.87       80.82       82.77       85.36          8.8%
+clk_dec         81.00       77.22       75.66       72.00       79.38        -11.1%
+clk_mem        135.01      121.57      122.43      123.70      111.21        -17.6%
+```
+
+Every seed's dec path was the read request handshake of channel 3, a handshake
+of the same kind as the read word handshake of the closure runs. The
+field store's `store_ready` went down into the de-interlacer's
+`rd_req_valid`, up again into the request FIFO's accept, which synthesis
+shares with the de-interlacer's grant, and down once more into the owed word
+adder:
+
+```
+Info:    routing  2.46  2.86 Net store_ready[3] (68,9) -> (68,52)
+Info:    routing  2.41  5.45 Net g_channel[3].channel.deinterlacer.fetching_LUT4_D_Z[3] (68,52) -> (62,9)
+Info:    routing  4.89 11.01 Net field_store.g_channel[3].request_fifo.wr_accept (62,9) -> (81,90)
+Info: 2.41 ns logic, 11.48 ns routing                                    (seed 11)
+```
+
+The mem paths of seeds 23, 1 and 37 ran through a reset bridge of a crossing,
+whose `req`, `waiting`, `run` and `restarted` flip-flops each had an enable
+and a reset of their own. The static placer's strict legaliser found no
+free slice for such a flip-flop near its logic and put it across the die,
+so a one-LUT loop took two long routes:
+
+```
+Info:    routing  3.67  4.07 Net field_store.g_channel[1].write_fifo.rd_bridge.waiting (66,88) -> (66,16)
+Info:    routing  3.69  7.94 Net field_store.g_channel[1].write_fifo.rd_bridge.waiting_TRELLIS_FF_Q_LSR (66,16) -> (66,88)
+Info: 0.86 ns logic, 7.36 ns routing                                     (seed 23)
+```
+
+789 flip-flops of the netlist had a control set that no other flip-flop
+shares. The mem path of seed 11 ran from the SDRAM controller's `ready`
+through `req_ready` into the SDRAM test engine's position counters (eight
+LUTs, 6.43 ns of routing).
+
+### Fixes
+
+* Credit links (`ks_credit_link`). Each channel's read requests (12 bits) and
+  read words (64 bits) pass between the field store and the channel through
+  a registered entry forward and registered credits back, four credits for
+  one entry a cycle (*Field store*, *Credit links*). No valid and ready
+  product is shared across the die.
+* Frame timer. Usable and upcoming are judged in the field step, and the next
+  slot position, its line compares and the next frame number are derived a
+  cycle ahead of each step, so a camera step starts from flip-flops. Nothing
+  visible moves. `make ooc UNIT=ks_frame_timer` gives 147.6 MHz against
+  127.7 at 80bf526 (108 MHz asked), with 931 LUT4 against 1,008.
+* SDRAM test engine. The next burst is loaded only while the request
+  register is empty, so `req_ready` no longer reaches the position counters.
+  `fs_memtest` gives the same durations (277,482, 43,210 and 112,255 mem
+  cycles). The engine alone out of context gives 208.5 MHz against 218.9
+  (180 asked). That run does not see the fix, because `req_ready` is a port
+  there.
+* Reset bridge. The four state flip-flops take plain next-state logic with
+  neither enable nor reset. yosys `equiv_make`, `equiv_simple -seq 4` and
+  `equiv_induct` prove the new bridge equal to the old one, and the same
+  proof fails on a copy with `req`'s acknowledge term inverted. Flip-flops
+  with a control set of their own fall from 789 to 545, and none is left in
+  a bridge.
+
+### Stopped run
+
+The first run with the links kept each link's four-entry buffer in LUT RAM
+(76 more TRELLIS_DPR16X4). All four seeds were still in the strict
+legalisation of 56,535 cells after 17 minutes, where the baseline took about
+a minute, and the run was stopped. The buffers now sit in flip-flops
+(`ks_credit_link` alone: 292 LUT4, 334 flip-flops, 362.2 MHz out of context).
+
+### Result (ca05b94)
+
+```
+clock          target     seed 23      seed 1     seed 11     seed 37  worst margin
+clk_byte        74.25       89.53       82.69       86.69       82.51         11.1%
+clk_dec         81.00       83.34       95.28       85.48       91.13          2.9%
+clk_mem        135.01      100.24      136.31      117.05      141.52        -25.8%
+clk_ref_27      27.00       73.59       62.49       69.38       77.04        131.5%
+sclk_a         148.50      244.80      306.09      252.14      215.42         45.1%
+sclk_b         148.50      267.52      251.00      260.15      262.67         69.0%
+hold                            0           0           0           0
+pnr-other-seeds pass 2 of 3 other seeds meet every clock
+pnr-crossings pass 16 clock pairs within their bound, 793 synchronizer and 508 held-word endpoints in 8 listed held words, 20 endpoints between clocks of one VCO, 12 asynchronous reset and stop inputs, 545 pin paths left out
+```
+
+| Clock, worst seed | 80bf526 | With the fixes |
+|---|---|---|
+| dec | 72.00 MHz (-11.1 %, seed 11) | 83.34 MHz (2.9 %, seed 23) |
+| mem | 111.21 MHz (-17.6 %, seed 37) | 100.24 MHz (-25.8 %, seed 23) |
+| byte | 80.82 MHz (8.8 %, seed 1) | 82.51 MHz (11.1 %, seed 37) |
+| Seeds meeting every clock | none | 1 and 37 |
+
+After pack the design takes 60,171 LUT4 and 53,103 flip-flops on seed 23,
+against 59,611 and 51,383 at 80bf526. The links account for most of the
+1,720 flip-flops.
+
+dec now meets on every seed, but keeps only 2.9 % on seed 23. Its path starts
+at the frame timer's `wheel_pending`, a flip-flop with a control set of its
+own placed 45 columns from the timer, and runs through the flywheel step
+into the slot logic. mem fails on seeds 23 and 11, again from flip-flops
+placed far from their logic. On seed 23 the synchronized round request of
+the SDRAM test result loop (`control.mem_test`) sits 81 columns from the
+compare that loads the 111-bit result word, and on seed 11 the SDRAM
+controller's `close_valid` sits 31 columns from the address stage it feeds:
+
+```
+Info:    routing  5.50  5.89 Net control.mem_test.round_request_at_mem (118,75) -> (37,27)
+Info:    routing  2.41  9.98 Net control.mem_test.round_answer_LUT4_B_Z_LUT4_D_Z (37,9) -> (48,37)
+Info: 0.75 ns logic, 9.22 ns routing                                     (seed 23)
+Info:    routing  3.04  6.45 Net field_store.ctrl.close_valid_LUT4_C_Z_LUT4_D_Z[1] (89,4) -> (56,28)
+Info: 1.22 ns logic, 7.32 ns routing                                     (seed 11)
+```
+
+The remaining misses have one cause, the legaliser's treatment of
+flip-flops whose enable and reset few others share, at 72 % of the LUTs.
+Removing the control sets from the bridges moved the failures to the next
+such flip-flops. No further run was made.
+
+### Not checked
+
+The acceptance runs, netlist smoke, coverage, four-state run and
+`make release` were not run. `tb_smoke`, `tb_bringup`, `tb_unplug`,
+`tb_failover`, `tb_reset_dec`, `tb_reset_mem`, `tb_reset_byte`,
+`tb_reset_sclk_a`, `tb_reset_dec_failover`, `tb_reset_mem_failover`,
+`tb_parity`, `tb_late_lines` and `tb_timestamp` ran on the final RTL with no
+failing check but the two listed misses of `tb_late_lines`. `credit_link`,
+`output-lint`, `output-smoke`, `output-icarus`, `output-slot-flags`,
+`unit_output` (272 checks), `control_fifo`, `control_block`, `fs_unit`,
+`fs_xcheck`, `unit_field_store`, `fs_memtest` and `decode-rtl-test` ran on
+the same RTL and passed.
+The top-level scenarios were also run on the stopped run's RTL, with the
+same outcome. No top-level scenario starts the SDRAM test or runs a camera
+beyond the lock range.
