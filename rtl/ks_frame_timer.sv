@@ -302,33 +302,18 @@ module ks_frame_timer #(
     // step inside that wait takes its place, so two slot steps are never
     // closer than three cycles and the entries of one have left first.
     logic [11:0]   wheel_count;
-    logic [4:0]    wheel_wait, wheel_wait_next;
-    logic          wheel_running, wheel_pending, wheel_at_lag;
+    logic [4:0]    wheel_wait;
+    logic          wheel_running, wheel_pending;
     logic          wheel_end, wheel_due, wheel_step, wheel_merge, take, advance;
 
     always_comb begin
         wheel_due = wheel_pending || wheel_end;
         take = camera_step && (locked || usable || accept_q || !wheel_running);
         wheel_merge = camera_step && wheel_due && !locked && !take;
-        wheel_step = wheel_pending && wheel_at_lag && !locked
+        wheel_step = wheel_pending && wheel_wait == WHEEL_LAG && !locked
             && !line_tick && !field_step && !camera_step;
         advance = take || wheel_merge || wheel_step;
         slot_step = camera_step || wheel_step;
-
-        wheel_wait_next = wheel_wait;
-        if (wheel_end)
-            wheel_wait_next = 5'd1;
-        else if (wheel_pending && wheel_wait != WHEEL_LAG)
-            wheel_wait_next = wheel_wait + 5'd1;
-    end
-
-    // Form the pending flag as plain next-state logic and keep the end of the
-    // wait in a flip-flop. With an enable and reset of its own, the placer's
-    // legaliser put wheel_pending 45 columns from the timer.
-    always_ff @(posedge clk_dec) begin
-        wheel_wait <= wheel_wait_next;
-        wheel_at_lag <= wheel_wait_next == WHEEL_LAG;
-        wheel_pending <= !rst_dec && !take && !wheel_step && !wheel_merge && (wheel_end || wheel_pending);
     end
 
     // The period end is registered from the cycle before to keep the count
@@ -336,16 +321,26 @@ module ks_frame_timer #(
     always_ff @(posedge clk_dec) begin
         wheel_end <= wheel_running && !take && !rst_dec && wheel_count == WHEEL_PERIOD - 12'd2;
         wheel_count <= wheel_end ? 12'd0 : wheel_count + 12'd1;
+        if (wheel_end) begin
+            wheel_pending <= 1'b1;
+            wheel_wait <= 5'd1;
+        end else if (wheel_pending && wheel_wait != WHEEL_LAG) begin
+            wheel_wait <= wheel_wait + 5'd1;
+        end
+        if (wheel_step || wheel_merge)
+            wheel_pending <= 1'b0;
 
         // restart at every camera tick that the slot takes
         if (take) begin
             wheel_count <= 12'd0;
             wheel_running <= 1'b1;
+            wheel_pending <= 1'b0;
         end
 
         if (rst_dec) begin
             wheel_count <= 12'd0;
             wheel_running <= 1'b0;
+            wheel_pending <= 1'b0;
         end
     end
 
@@ -681,8 +676,6 @@ module ks_frame_timer #(
                 && field_position == 9'(LIVE_POSITION - 1) && parity && field_good
                 && !previous_parity && previous_good)))
             $fatal(1, "ks_frame_timer: camera step at field position %0d judged the field state early", field_position);
-        if (!rst_dec && wheel_pending && wheel_at_lag != (wheel_wait == WHEEL_LAG))
-            $fatal(1, "ks_frame_timer: flywheel wait %0d and its end flag disagree", wheel_wait);
     end
 `endif
 
