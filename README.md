@@ -392,6 +392,9 @@ keeps them visible in every run without failing CI or the release.
     (the frame timer's `wheel_pending`, the SDRAM test result loop's
     synchronizer, the SDRAM controller's `close_valid`), which the static
     placer's strict legaliser put 30 to 80 columns from its logic. 545
-    flip-flops of the design still have a control set of their own
-    (`runs/top_pnr.md`, *Release 1.3, integrated tree*).
+    flip-flops of the design still have a control set of their own. Two
+    runs of small edits to this tree (link buffers in LUT RAM, a plain
+    `wheel_pending`) stayed in the legaliser for 15 minutes or more on
+    every seed and were stopped (`runs/top_pnr.md`, *Release 1.3, integrated
+    tree*).
 

@@ -679,8 +679,8 @@ LUTs, 6.43 ns of routing).
 
 The first run with the links kept each link's four-entry buffer in LUT RAM
 (76 more TRELLIS_DPR16X4). All four seeds were still in the strict
-legalisation of 56,535 cells after 17 minutes, where the baseline took about
-a minute, and the run was stopped. The buffers now sit in flip-flops
+legalisation of 56,535 cells after 17 minutes, while the whole baseline run
+had taken 23 minutes, and the run was stopped. The buffers now sit in flip-flops
 (`ks_credit_link` alone: 292 LUT4, 334 flip-flops, 362.2 MHz out of context).
 
 ### Result (ca05b94)
@@ -729,7 +729,16 @@ Info: 1.22 ns logic, 7.32 ns routing                                     (seed 1
 The remaining misses have one cause, the legaliser's treatment of
 flip-flops whose enable and reset few others share, at 72 % of the LUTs.
 Removing the control sets from the bridges moved the failures to the next
-such flip-flops. No further run was made.
+such flip-flops.
+
+A last run formed the frame timer's `wheel_pending` the same way (5e430a5).
+All four seeds were still in the strict legalisation of 58,153 cells after
+15 minutes, while the whole run of ca05b94 had taken about 13, and the run
+was stopped. The
+change is reverted, so the tree holds the RTL of ca05b94. With the stopped
+LUT RAM run, two of four runs of small changes to this tree did not leave
+the legaliser, so a closure run on it must be watched and may need to be
+repeated after any edit.
 
 ### Not checked
 
