@@ -181,10 +181,12 @@ structural fix:
   stage to the pad of pin 62). ``make synth`` now checks that every data and
   drive enable I/O register is fed by a flip-flop of its own pin.
 * Field store read words. The read FIFOs of the bottom channels sit with the
-  field store at the top of the die. The de-interlacer keeps its read enable
-  as a net of its own, so synthesis cannot fold the FIFO's ready into its
-  LUTs and send it down and back in one dec cycle, and a word that arrives
-  only selects between counts formed from registers.
+  field store at the top of the die. Each channel sends its requests and
+  takes its words through credit links, with registered entries forward and
+  registered credits back (*Field store*, *Credit links*), so no valid and
+  ready product is shared across the die. The de-interlacer keeps its read enable as a net of its
+  own, and a word that arrives only selects between counts formed from
+  registers.
 * Link state. The port scheduler registers each port's ``port_running``, so
   a byte reset copy no longer reaches every channel's entry logic in one
   cycle.
@@ -193,6 +195,14 @@ structural fix:
   shorter of its two clock periods.
 * Channel hard blocks. Each channel's multipliers and block RAMs are held in
   the rows beside its ADC pins.
+
+A seventh kind has no general fix yet. A flip-flop whose enable and reset
+no other flip-flop shares needs a slice half of its own, and at 72 % of the
+LUTs the static placer's strict legaliser can find that only across the die
+from its logic. The reset bridges of the crossings therefore form their
+state as plain next-state logic, with neither enable nor reset. 545 such
+flip-flops remain in the integrated design, and three of them limit dec and
+mem on seeds 23 and 11 (run record, *Release 1.3, integrated tree*).
 
 ``flow/near_critical.py`` lists, for each clock and seed, the blocks whose
 endpoints arrive after 85 % of the cycle, and ``make pnr`` prints it for every

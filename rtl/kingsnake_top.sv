@@ -160,6 +160,10 @@ module kingsnake_top #(
     // Channels, channel c in slice c of every vector
     logic [3:0]   wr_start, wr_valid, rd_req_valid, rd_req_ready, rd_req_half;
     logic [3:0]   rd_valid, rd_ready, store_ready, store_error;
+    logic [3:0]   store_req_valid, store_req_ready, store_req_half, store_rd_valid, store_rd_ready;
+    logic [7:0]   store_req_buffer;
+    logic [35:0]  store_req_line;
+    logic [255:0] store_rd_data;
     logic [7:0]   wr_buffer, rd_req_buffer;
     logic [35:0]  wr_line, rd_req_line;
     logic [255:0] wr_data, rd_data;
@@ -199,6 +203,25 @@ module kingsnake_top #(
             .stat_overrun(stat_overrun[c]), .stat_underrun(stat_underrun[c]),
             .adc_take(adc_take), .adc_set(adc_set[49*c +: 49])
         );
+
+        // Pass read requests and words between the channel and the field
+        // store with credits, because a handshake between the two would
+        // span the die and come back in one cycle
+        ks_credit_link #(.WIDTH(12)) request_link (
+            .clk(clk_dec), .rst(rst_dec_local[c]), .store_ready(store_ready[c]),
+            .in_valid(rd_req_valid[c]),
+            .in_data({rd_req_half[c], rd_req_line[9*c +: 9], rd_req_buffer[2*c +: 2]}),
+            .in_ready(rd_req_ready[c]),
+            .out_valid(store_req_valid[c]),
+            .out_data({store_req_half[c], store_req_line[9*c +: 9], store_req_buffer[2*c +: 2]}),
+            .out_ready(store_req_ready[c])
+        );
+
+        ks_credit_link #(.WIDTH(64)) read_link (
+            .clk(clk_dec), .rst(rst_dec_local[c]), .store_ready(store_ready[c]),
+            .in_valid(store_rd_valid[c]), .in_data(store_rd_data[64*c +: 64]), .in_ready(store_rd_ready[c]),
+            .out_valid(rd_valid[c]), .out_data(rd_data[64*c +: 64]), .out_ready(rd_ready[c])
+        );
     end
 
     // Field store and SDRAM controller. A READ held in the controller's
@@ -212,9 +235,9 @@ module kingsnake_top #(
         .clk_dec(clk_dec), .rst_dec(rst_dec_local[4]), .clk_mem(clk_mem), .rst_mem(rst_mem_local[0]),
         .wr_start(wr_start), .wr_buffer(wr_buffer), .wr_line(wr_line),
         .wr_valid(wr_valid), .wr_data(wr_data),
-        .rd_req_valid(rd_req_valid), .rd_req_ready(rd_req_ready),
-        .rd_req_buffer(rd_req_buffer), .rd_req_line(rd_req_line), .rd_req_half(rd_req_half),
-        .rd_valid(rd_valid), .rd_data(rd_data), .rd_ready(rd_ready),
+        .rd_req_valid(store_req_valid), .rd_req_ready(store_req_ready),
+        .rd_req_buffer(store_req_buffer), .rd_req_line(store_req_line), .rd_req_half(store_req_half),
+        .rd_valid(store_rd_valid), .rd_data(store_rd_data), .rd_ready(store_rd_ready),
         .store_ready(store_ready), .store_error(store_error), .sdram_ready(sdram_ready),
         .test_start(mem_test_start), .test_link(mem_test_link),
         .test_dec_reset(mem_test_dec_reset), .test_result(mem_test_result),

@@ -385,7 +385,27 @@ keeps them visible in every run without failing CI or the release.
     10.5 ns after the CKE fall). The 0.31 us come from the top-level runs and
     not from a specification, so a tick within a few ns of the predicted fall
     fails `timing_unambiguous` rather than passing unchecked.
-43. DEC_CLOSURE_PLACEHOLDER
+43. Release 1.3 asks every clock to keep 5 % on each of the four seeds, and
+    the integrated tree (80bf526) missed dec and mem on all four. With the
+    credit links, the frame timer's values derived ahead of a step, the SDRAM
+    test engine's load rule and the reset bridge without control sets
+    (4227f18 to ca05b94), dec meets on every seed, with 2.9 % on seed 23 and
+    5.5 % or more on the others, byte keeps 11.1 %, and seeds 1 and 37 meet
+    every clock. mem misses on seed 23 (100.24 MHz) and seed 11
+    (117.05 MHz), so `pnr-committed-seed` and `pnr-seed-11` are listed
+    misses. Each remaining worst path of dec and mem starts at a flip-flop
+    that shares its enable and reset with at most three others (the frame
+    timer's `wheel_pending`, the SDRAM test result loop's synchronizer, the
+    SDRAM controller's `close_valid`), which the static placer's strict
+    legaliser put 30 to 80 columns from its logic. 545 flip-flops of the
+    design still have a control set of their own. Two runs of small edits to
+    this tree (link buffers in LUT RAM, a plain `wheel_pending`) stayed in
+    the legaliser for 15 minutes or more on every seed and were stopped, and
+    a run of the tree before the last two merges (with the SDRAM test's
+    phase 1 fix and the start-window scenario, bc42e3d) with nextpnr's heap
+    placer found no legal place for a flip-flop of the SDRAM test engine on
+    any seed (`runs/top_pnr.md`, *Release 1.3, integrated tree*). The tree
+    that lands has not been placed and routed as a whole.
 44. `tb_late_lines` stretches two lines of camera 1 by 0.9 of a line each to
     make its line SRAM run dry. On the flywheel frame timer the stretches
     break the channel's live frame (`RELOCKS` 2 and two more flagged frames,
