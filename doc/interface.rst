@@ -451,9 +451,11 @@ Address Name                    Access Reset   Bits
 0x0050  ``MEM_TEST_START``      W      0x00    0 start the test (reads 0)
 0x0051  ``MEM_TEST_STATUS``     R      0x00    0 busy, 1 done, 2 pass,
                                                3 ended before it finished,
-                                               6:4 failing phase (0 none,
-                                               1 data bus, 2 address bus,
-                                               3 masks, 4 array)
+                                               6:4 phase (0 none, 1 data
+                                               bus, 2 address bus, 3 masks,
+                                               4 array): the phase in
+                                               progress while busy, then the
+                                               failing or ended one
 0x0052  ``MEM_TEST_ERRORS``     R      0x00    bits 15:8 of the error count
 0x0053                                         bits 7:0
 0x0054  ``MEM_TEST_ADDRESS``    R      0x00    bits 31:24 of the first failing

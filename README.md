@@ -74,6 +74,29 @@ growth table.
 | Balanced failover rule | `ks_port_balance` 291 LUT4 alone (337 at release 1.1), `csi2-ooc` 129.5 MHz on `clk_byte` against 99 | 9b5f50e, `runs/balance_1_2.md` |
 | I/O budgets at both corners | every margin positive with cited and assumed figures (ADC setup 1.50 ns, SDRAM read hold 0.71 ns at the tightest); lane skew misses when added linearly (known issue 1) | 55df1fa, `doc/io_timing.rst` |
 
+### Release 1.3 on main, not yet released
+
+Main holds the release 1.3 function: the SDRAM test, the ADC input check,
+`SOURCE_ID`, flagged frames on the frame timer's flywheel for every camera
+without lock, the open-VC drop rule of failover, the closure work of byte,
+mem and dec, and the checks of the release 1.2 reading (*Design review*, R22
+to R26 and X15 to X20). `VERSION` and `REVISION` read 1.3. The release run
+has not been made (known issue 52), so these figures come from the runs
+named in each row.
+
+| Target | Result | Commit |
+|---|---|---|
+| SDRAM test | at the full array a clean board passes every phase in 7,546,613 mem cycles (55.90 ms against the derived 55.96 ms), and a bad cell and a dead bank are found in phase 4; on the reduced array ten planted board faults in twelve cases are each reported with the phase, count, address and mask of the fault table, the DQM line stuck high in phase 1 with the lines keeping their level or pulled either way | `unit_sdram_test_full`, `unit_sdram_test` at 3dd58da |
+| SDRAM test at the top level | started while four cameras stream, in failover with port B decimating and non-identity maps, with reads queued and words owed on every channel (R22), under a second start, a mem and a dec reset and a start inside a mem reset: no packet lost, frames flagged store-not-ready at the nominal rate and matching the model before, during and after; a line tick 4.9 ns after `hold` | `tb_memtest_*` (8 scenarios) at bc42e3d |
+| ADC input check | a stuck bit and two shorted neighbouring bits shown on their channel only, extremes against the stimulus, 40 one-sample markers at every phase of the status round each in exactly one read, reads across byte, mem and dec resets; 196-bit `adc_stat` word 2.06 ns against 74.07 ns routed | `tb_adc_*`, `control_adc_check` at bc42e3d; crossing figure at 1e4c74e |
+| `SOURCE_ID` | one value for two builds of one source and for every seed, another for one changed byte; read back from the netlist and over I2C | `source-id`, `synth-source-id`, `tb_source_id` at bc42e3d |
+| Cameras without lock at the nominal rate | three cameras beyond the range at 720 lines send no-signal frames every 33.33245 ms at the timer, 36 of 36 checks each; a camera losing sync on 10 of every 40 lines stays within 0.294 us of nominal with no overrun; a camera drifting from +3000 into the range goes live 3.37 fields after entering it; unplug at 720 lines relocks in 4.03 fields, longest interval 750.05 line periods | `tb-off-range` at 2ea25f4, `tb_flywheel_*` at b5e1553, acceptance `unplug` at 633a196 |
+| Open-VC drop in failover | a channel whose frame is dropped for its virtual channel sends its next frame, 3 frame periods across a drop after a skip (4 in release 1.2); model and scheduler agree at all 64 decimated frame starts | `unit_csi_port` `vc_drop`, `tb_vc_drop_failover`, `system_model` at bc42e3d |
+| Every clock at least 5 % on four seeds | not met: at ca05b94 dec meets on every seed (2.9 % on seed 23), byte 11.1 %, seeds 1 and 37 meet every clock, mem misses on seeds 23 and 11 (known issue 43); the landing tree has not been placed and routed as a whole | ca05b94, `runs/top_pnr.md` |
+| Resources after pack | 60,171 LUT4 and 53,103 FF on seed 23 (55,682 and 47,691 in release 1.2) | ca05b94 |
+| `make test`, aim 20 minutes | 2862 passed, 0 failed, 6 listed misses in 36 minutes with four place-and-route runs beside it (not timed on an idle machine, nor through `.ci/run` on a clean clone) | 07d4779 |
+| Synthesis and pack of the landing tree | 61,519 LUT4 (73.6 %), 53,129 FF | 07d4779 |
+
 ## Known issues
 
 Misses, failing tests and parts not built, each with its reason. Failing
@@ -405,7 +428,9 @@ keeps them visible in every run without failing CI or the release.
     phase 1 fix and the start-window scenario, bc42e3d) with nextpnr's heap
     placer found no legal place for a flip-flop of the SDRAM test engine on
     any seed (`runs/top_pnr.md`, *Release 1.3, integrated tree*). The tree
-    that lands has not been placed and routed as a whole.
+    that lands (07d4779, 58,306 cells) stayed in the static placer's strict
+    legaliser for more than 50 minutes on all four seeds and was stopped, so
+    it has not been placed and routed as a whole.
 44. `tb_late_lines` stretches two lines of camera 1 by 0.9 of a line each to
     make its line SRAM run dry. On the flywheel frame timer the stretches
     break the channel's live frame (`RELOCKS` 2 and two more flagged frames,

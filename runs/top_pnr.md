@@ -755,3 +755,15 @@ the same RTL and passed.
 The top-level scenarios were also run on the stopped run's RTL, with the
 same outcome. No top-level scenario starts the SDRAM test or runs a camera
 beyond the lock range.
+
+### Landing tree (07d4779)
+
+The merged tree, with the SDRAM test's phase 1 fix on top of ca05b94, was
+run with `make pnr` on the four seeds. Every seed reached
+`Strict legalising 58306 cells...` after about 15 minutes and was still there
+more than 50 minutes later, so the run was stopped with no timing result. An
+earlier run of bc42e3d with `PLACER=heap` stopped on every seed with
+`Unable to find legal placement for cell 'field_store.test.take_column_j_TRELLIS_FF_Q_3'`
+(seed 37: a flip-flop of a write FIFO's reset bridge). Both point at the
+flip-flops with control sets of their own, which the next closure run must
+reduce before any figure of this tree can be given.
