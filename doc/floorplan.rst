@@ -158,10 +158,10 @@ met every clock on all four seeds (23, 1, 11 and 37) with no hold violation,
 on the whole design with the register, status and clock lane changes. The
 ``sclk_90`` clocks of the clock lanes have no timed path of their own (1154.7
 MHz is the I/O cell limit), and their paths from sclk are bounded by the
-crossing check. The mem margin is the thinnest. Its worst path is the gray-to-binary
-decode of a read FIFO pointer inside ``ks_cdc_fifo``, nine LUTs whose cells
-already sit within a few tiles of each other, so a region would not shorten
-it.
+crossing check. The mem margin is the thinnest. In release 1.2 its worst path
+was the gray-to-binary decode of a read FIFO pointer inside ``ks_cdc_fifo``,
+nine LUTs in a chain. Since release 1.3 each bit of the decode is written as
+a parity of its own, and synthesis builds a tree for each.
 
 Long paths
 ----------
@@ -196,13 +196,24 @@ structural fix:
 * Channel hard blocks. Each channel's multipliers and block RAMs are held in
   the rows beside its ADC pins.
 
-A seventh kind has no general fix yet. A flip-flop whose enable and reset
-no other flip-flop shares needs a slice half of its own, and at 72 % of the
-LUTs the static placer's strict legaliser can find that only across the die
-from its logic. The reset bridges of the crossings therefore form their
-state as plain next-state logic, with neither enable nor reset. 545 such
-flip-flops remain in the integrated design, and three of them limit dec and
-mem on seeds 23 and 11 (run record, *Release 1.3, integrated tree*).
+A seventh kind is fixed in synthesis. nextpnr places the eight flip-flops
+of a logic tile only if they share one clock and one set/reset net, so a
+flip-flop with a reset net of its own claims a whole tile, and at 72 % of the
+LUTs the static placer's strict legaliser found such a tile only across the
+die from the flip-flop's logic. yosys takes every conditional clear as a
+synchronous reset, and the release 1.3 tree had 827 clock and reset groups.
+``flow/synth.tcl`` therefore folds a synchronous reset that fewer than eight
+flip-flops use into the LUT in front of them (426 groups are left, and the
+fold saved LUTs), and ``make synth`` fails if more than 32 flip-flops
+outside the pad files remain in such small groups
+(``synth-control-sets``, with a planted negative). The reset bridges of the
+crossings also form their state as plain next-state logic.
+
+The same flow maps logic into LUTs of at most five inputs. A wider function
+becomes a LUT6 or LUT7 macro of two or four slices, which the legaliser can
+place only where no other macro sits; with 563 such macros the strict
+legaliser did not finish on any of the four seeds in 40 minutes, and without
+them it finished in about a minute (run record, *Release 1.3, legaliser*).
 
 ``flow/near_critical.py`` lists, for each clock and seed, the blocks whose
 endpoints arrive after 85 % of the cycle, and ``make pnr`` prints it for every

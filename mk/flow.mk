@@ -78,6 +78,8 @@ synth: $(SYNTH)/$(TOP).json
 	@python3 flow/report.py clocks --log $(SYNTH)/pack.log >> $(RESULTS)/synth.result
 	@python3 flow/sdram_stages.py $(SYNTH)/$(TOP).json >> $(RESULTS)/synth.result || true
 	@python3 flow/sdram_stages.py $(SYNTH)/$(TOP).json --self-test >> $(RESULTS)/synth.result || true
+	@python3 flow/control_sets.py $(SYNTH)/$(TOP).json >> $(RESULTS)/synth.result || true
+	@python3 flow/control_sets.py $(SYNTH)/$(TOP).json --self-test >> $(RESULTS)/synth.result || true
 	@python3 flow/source_id.py --netlist $(SYNTH)/$(TOP).json --expect "$(SOURCE_ID)" >> $(RESULTS)/synth.result || true
 	@flipped=$$(printf '%08x' $$(( 0x$(SOURCE_ID) ^ 1 )) 2> /dev/null); \
 	if [ -n "$$flipped" ] && [ -f $(SYNTH)/$(TOP).json ] && ! python3 flow/source_id.py --netlist $(SYNTH)/$(TOP).json --expect "$$flipped" > /dev/null; \
@@ -177,7 +179,9 @@ TEST_TARGETS += clocks
 # Place and route on the committed seed and three others, side by side
 PNR := $(FLOW)/pnr
 SEED := $(shell cat flow/seed)
-OTHER_SEEDS := 1 11 37
+# The release seeds are 23, 1, 11 and 37; flow/seed names the one whose
+# bitstream is packed, the others run beside it.
+OTHER_SEEDS := $(filter-out $(SEED),23 1 11 37)
 PLACER := static
 RTL_FILES := $(shell cat $(RTL_LIST))
 
@@ -250,6 +254,7 @@ RELEASE_TARGETS += pnr
 # (make ooc UNIT=ks_port_sched, optional OOC_CLOCKS="clk=108" and PARAMS="-G NAME=VALUE")
 OOC = $(FLOW)/ooc/$(UNIT)
 OOC_CLOCKS ?=
+OOC_SEED ?= 23
 PARAMS ?=
 
 .PHONY: ooc
@@ -260,9 +265,9 @@ ooc:
 	@TOP=$(UNIT) OUT=$(OOC) RTL_LIST=$(RTL_LIST) PARAMS="$(PARAMS)" \
 	    yosys -q -l $(OOC)/yosys.log -c flow/synth.tcl > /dev/null
 	@python3 flow/ooc_sdc.py $(OOC)/$(UNIT).json $(UNIT) $(OOC)/ooc.sdc $(OOC_CLOCKS)
-	@echo "ooc: nextpnr, seed $(SEED)"
+	@echo "ooc: nextpnr, seed $(OOC_SEED)"
 	@$(NEXTPNR) --out-of-context --sdc $(OOC)/ooc.sdc --json $(OOC)/$(UNIT).json \
-	    --placer $(PLACER) --seed $(SEED) --report $(OOC)/report.json -l $(OOC)/nextpnr.log \
+	    --placer $(PLACER) --seed $(OOC_SEED) --report $(OOC)/report.json -l $(OOC)/nextpnr.log \
 	    > /dev/null 2>&1; echo $$? > $(OOC)/status
 	@python3 flow/report.py timing --log $(OOC)/nextpnr.log --prefix ooc-$(UNIT) | tee $(OOC)/ooc.result
 	@python3 flow/report.py resources --report $(OOC)/report.json --prefix ooc-$(UNIT) | tee -a $(OOC)/ooc.result
