@@ -28,11 +28,14 @@ module ks_cdc_fifo #(
         return value ^ (value >> 1);
     endfunction
 
+    // Each bit is the parity of the gray bits at and above it, written as a
+    // reduction of its own so that synthesis builds a tree for every bit. The
+    // running form (each bit from the one above) was mapped as a chain of ten
+    // LUTs on the 512-word FIFOs' mem side.
     function automatic logic [DEPTH_LOG2:0] from_gray(input logic [DEPTH_LOG2:0] gray);
         logic [DEPTH_LOG2:0] value;
-        value[DEPTH_LOG2] = gray[DEPTH_LOG2];
-        for (int i = DEPTH_LOG2 - 1; i >= 0; i--)
-            value[i] = value[i+1] ^ gray[i];
+        for (int i = 0; i <= DEPTH_LOG2; i++)
+            value[i] = ^(gray >> i);
         return value;
     endfunction
 

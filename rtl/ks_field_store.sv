@@ -161,7 +161,7 @@ module ks_field_store #(
     endfunction
 
     // mem side views of each channel
-    logic [3:0]            up, up_q, write_ok, read_ok;
+    logic [3:0]            up, up_q, write_elig, read_elig;
     logic [1:0]            epoch [4];
     logic [9:0]            write_reserved [4], read_owed [4];
     logic [3:0]            write_pop, desc_pop, request_pop, return_push;
@@ -175,6 +175,7 @@ module ks_field_store #(
     logic [11:0]           write_row [4], read_row [4];
     logic [7:0]            write_words [4];
     logic [3:0]            write_granted, read_granted;
+    logic [3:0]            write_history [1], read_history [1];
 
     for (genvar c = 0; c < 4; c++) begin : g_channel
 
@@ -359,8 +360,13 @@ module ks_field_store #(
             read_free <= return_free[c];
             read_need <= read_owed[c] + 10'(BURST);
             read_pending <= up[c] && !request_empty[c];
-            write_ok[c] <= write_pending && write_have >= write_need;
-            read_ok[c] <= read_pending && read_free >= read_need;
+            // Eligible: room enough, and not granted in the last two
+            // cycles (the grant and the first history stage of this cycle,
+            // unless the arbiter is held in reset).
+            write_elig[c] <= write_pending && write_have >= write_need
+                             && (store_reset[16] || !(write_granted[c] || write_history[0][c]));
+            read_elig[c] <= read_pending && read_free >= read_need
+                            && (store_reset[16] || !(read_granted[c] || read_history[0][c]));
 
             write_bank[c] <= desc_head[c][3:2] + desc_head[c][1:0];
             write_row[c] <= row_of(2'(c), desc_head[c][1:0], desc_head[c][10:4], desc_head[c][11]);
@@ -376,7 +382,6 @@ module ks_field_store #(
 
     // arbiter: writes first, round robin within each kind
     logic [1:0] last_write, last_read;
-    logic [3:0] write_block, read_block;
     logic       pick_write, pick_read;
     logic [1:0] write_choice, read_choice;
 
@@ -386,11 +391,11 @@ module ks_field_store #(
         write_choice = last_write;
         read_choice = last_read;
         for (int step = 4; step >= 1; step--) begin
-            if (write_ok[2'(last_write + step)] && !write_block[2'(last_write + step)]) begin
+            if (write_elig[2'(last_write + step)]) begin
                 pick_write = 1'b1;
                 write_choice = 2'(last_write + step);
             end
-            if (read_ok[2'(last_read + step)] && !read_block[2'(last_read + step)]) begin
+            if (read_elig[2'(last_read + step)]) begin
                 pick_read = 1'b1;
                 read_choice = 2'(last_read + step);
             end
@@ -400,13 +405,13 @@ module ks_field_store #(
     // A choice is registered, then pops its FIFO and fills the request in
     // the next cycle. One burst is chosen at a time, since a burst lasts 160
     // cycles. The popped channel's eligibility is two cycles old until the
-    // head and counters have moved, so it sits out two more cycles.
+    // head and counters have moved, so it sits out two more cycles: its
+    // eligibility register is loaded low in the cycle of the grant and in the
+    // cycle after it (the first history stage), which gives the same cycles
+    // as a block formed from two history stages after the register, with the
+    // round robin starting from flip-flops.
     logic       choice_valid, choice_write;
     logic [1:0] choice_channel;
-    logic [3:0] write_history [2], read_history [2];
-
-    assign write_block = write_history[0] | write_history[1];
-    assign read_block = read_history[0] | read_history[1];
 
     always_comb begin
         write_granted = '0;
@@ -430,14 +435,10 @@ module ks_field_store #(
             last_write <= 2'd3;
             last_read <= 2'd3;
             write_history[0] <= '0;
-            write_history[1] <= '0;
             read_history[0] <= '0;
-            read_history[1] <= '0;
         end else begin
             write_history[0] <= write_granted;
-            write_history[1] <= write_history[0];
             read_history[0] <= read_granted;
-            read_history[1] <= read_history[0];
 
             // choose
             choice_valid <= 1'b0;

@@ -112,13 +112,31 @@ module ks_mem_test_sync (
     ks_sync round_answer_sync (.clk(clk_ref), .clear(!ref_sample), .d(round_answer),
                                .q(round_answer_at_ref));
 
+    // A round is taken in two steps: a registered take, then the load of the
+    // held word and the answer together. The 111 enables of the held word
+    // are spread between the engine and the register side, so they start
+    // from the take flip-flop rather than from the synchronizer's compare.
+    // The answer still leaves with the word, and the ref side copies the
+    // word only after it sees the answer.
+    logic round_take;
+
+    always_ff @(posedge clk_mem) begin
+        if (mem_clear)
+            round_take <= 1'b0;
+        else
+            round_take <= mem_ready && round_request_at_mem != round_answer && !round_take;
+    end
+
     always_ff @(posedge clk_mem) begin
         if (mem_clear)
             round_answer <= 1'b0;
-        else if (mem_ready && round_request_at_mem != round_answer) begin
-            hold <= {answer_delay[2], mem_result};
+        else if (round_take)
             round_answer <= round_request_at_mem;
-        end
+    end
+
+    always_ff @(posedge clk_mem) begin
+        if (round_take)
+            hold <= {answer_delay[2], mem_result};
     end
 
     // Copy each round as it arrives, then judge it in ref

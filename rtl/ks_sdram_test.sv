@@ -257,6 +257,47 @@ module ks_sdram_test #(
         end
     end
 
+    // Burst position and request words. They load on the sequence's own
+    // conditions but without the end causes, which the sequence alone obeys:
+    // after an end the test runs phase 1 again, which uses none of them, and
+    // the request words count only while req_valid is high. This keeps the
+    // stop decode off their enables.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            req_write <= 1'b0;
+            req_bank <= '0;
+            req_row <= '0;
+            req_tag <= '0;
+            kind <= K_FILL;
+            index <= '0;
+            t <= '0;
+            device <= 1'b0;
+            pass_number <= '0;
+            bank <= '0;
+            row <= '0;
+        end else if (state == S_RUN && !req_valid) begin
+            req_write <= next_write;
+            req_bank <= next_bank;
+            req_row <= next_row;
+            req_tag <= next_tag;
+            kind <= after_kind;
+            index <= after_index;
+            t <= after_t;
+            device <= after_device;
+            pass_number <= after_pass;
+            bank <= after_bank;
+            row <= after_row;
+        end else if (state == S_DRAIN && drained && !failed && phase != 3'd4) begin
+            kind <= K_FILL;
+            index <= '0;
+            t <= '0;
+            device <= 1'b0;
+            pass_number <= '0;
+            bank <= '0;
+            row <= '0;
+        end
+    end
+
     // sequence
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -271,18 +312,7 @@ module ks_sdram_test #(
             owner <= 1'b0;
             guard <= '0;
             req_valid <= 1'b0;
-            req_write <= 1'b0;
-            req_bank <= '0;
-            req_row <= '0;
-            req_tag <= '0;
             step <= '0;
-            kind <= K_FILL;
-            index <= '0;
-            t <= '0;
-            device <= 1'b0;
-            pass_number <= '0;
-            bank <= '0;
-            row <= '0;
             last <= 1'b0;
         end else begin
             if (guard != 2'd0)
@@ -335,18 +365,7 @@ module ks_sdram_test #(
                             req_valid <= 1'b0;
                         if (!req_valid) begin
                             req_valid <= 1'b1;
-                            req_write <= next_write;
-                            req_bank <= next_bank;
-                            req_row <= next_row;
-                            req_tag <= next_tag;
                             step <= after_step;
-                            kind <= after_kind;
-                            index <= after_index;
-                            t <= after_t;
-                            device <= after_device;
-                            pass_number <= after_pass;
-                            bank <= after_bank;
-                            row <= after_row;
                             last <= penultimate;
                             if (last) begin
                                 state <= S_DRAIN;
@@ -371,14 +390,7 @@ module ks_sdram_test #(
                             end else begin
                                 state <= S_RUN;
                                 phase <= phase + 1'b1;
-                                kind <= K_FILL;
                                 last <= 1'b0;
-                                index <= '0;
-                                t <= '0;
-                                device <= 1'b0;
-                                pass_number <= '0;
-                                bank <= '0;
-                                row <= '0;
                             end
                         end
                     end
