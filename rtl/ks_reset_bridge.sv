@@ -16,7 +16,19 @@ module ks_reset_bridge (
 );
 
     logic peer_req_s, peer_ack_s, peer_run_s;
-    logic waiting, restarted;
+
+    // Every ECP5 flip-flop holds 0 after configuration, and the states below
+    // say so: the peer may leave its reset while this side's clock has not
+    // yet run, and then sees these flip-flops as configuration left them. A
+    // four-state simulation would otherwise carry X from the waiting side
+    // into the peer's pointers.
+    /* verilator lint_off PROCASSINIT */
+    logic req_q = 1'b0, ack_q = 1'b0, run_q = 1'b0, waiting = 1'b0, restarted = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    assign req = req_q;
+    assign ack = ack_q;
+    assign run = run_q;
 
     // bring the peer's levels into this clock
     ks_sync #(.WIDTH(3)) peer_sync (
@@ -29,7 +41,7 @@ module ks_reset_bridge (
     // The acknowledge echoes the peer's request in reset too. It is only
     // raised together with clear, so it always means our pointers are zero.
     always_ff @(posedge clk)
-        ack <= peer_req_s;
+        ack_q <= peer_req_s;
 
     // A reset freezes our pointers instead of zeroing them, because the peer
     // may still be sampling them. They are zeroed once the peer acknowledges.
@@ -46,9 +58,9 @@ module ks_reset_bridge (
     assign restarted_next = rst || (restarted && (peer_req_s || !starting));
 
     always_ff @(posedge clk) begin
-        req <= req_next;
+        req_q <= req_next;
         waiting <= waiting_next;
-        run <= run_next;
+        run_q <= run_next;
         restarted <= restarted_next;
     end
 

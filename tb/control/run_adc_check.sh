@@ -27,7 +27,11 @@ echo "adc_check: build"
 if verilator $flags -Mdir "$build/obj" $sources tb/control/adc_check_top.sv $bench > "$build/build.log" 2>&1; then
     for seed in 1 2; do
         echo "adc_check: seed $seed"
-        timeout 600 "$build/obj/Vadc_check_top" "$build/seed$seed.result" $seed $reads > "$build/seed$seed.log" 2>&1
+        # a seed runs in about 15 s; one that has not ended in 120 s fails
+        timeout 120 "$build/obj/Vadc_check_top" "$build/seed$seed.result" $seed $reads > "$build/seed$seed.log" 2>&1
+        if [ $? -eq 124 ]; then
+            echo "control_adc_check_seed${seed}_time fail the bench had not ended after 120 s" >> "$result"
+        fi
         grep "^adc_check" "$build/seed$seed.log"
         if [ -s "$build/seed$seed.result" ]; then
             sed "s/^\(adc_check_[a-z_]*\) /control_\1_seed$seed /" "$build/seed$seed.result" >> "$result"
@@ -59,7 +63,7 @@ plant() {
         return
     fi
     echo "adc_check: planted fault $name"
-    timeout 600 "$dir/obj/Vadc_check_top" "$dir/run.result" 1 $reads > "$dir/run.log" 2>&1
+    timeout 120 "$dir/obj/Vadc_check_top" "$dir/run.result" 1 $reads > "$dir/run.log" 2>&1
     if grep -q "^adc_check_every_code_once fail " "$dir/run.result"; then
         echo "control_adc_check_fault_$name pass caught: $(grep -m1 ' fail ' "$dir/run.result" | cut -d' ' -f3-)" >> "$result"
     else
