@@ -7,7 +7,9 @@
 # by flow/synth.tcl. This check counts what is left: the flip-flops outside
 # the pad files that sit in a synchronous clock and reset group smaller than
 # the fold threshold, against a limit. The pad files keep their resets,
-# because an I/O register shares its reset with the pad's other registers.
+# because an I/O register shares its reset with the pad's other registers,
+# and so do the synchronizers, whose first stage takes the other clock's bit
+# with no logic in front of it.
 
 import argparse
 import collections
@@ -15,7 +17,7 @@ import copy
 import json
 import sys
 
-PAD_FILES = ("ks_csi_phy.sv", "ks_io_sdram.sv", "ks_io_adc.sv")
+PAD_FILES = ("ks_csi_phy.sv", "ks_io_sdram.sv", "ks_io_adc.sv", "ks_sync.sv")
 SMALL = 8   # groups below this size are small (the fold threshold of flow/synth.tcl)
 LIMIT = 32  # small-group flip-flops allowed outside the pad files
 
@@ -95,7 +97,7 @@ def main():
     verdict = "pass" if len(small) <= LIMIT else "fail"
     first = f", first {sorted(small)[0]}" if small else ""
     print(f"synth-control-sets {verdict} {flops} flip-flops in {len(found)} clock and reset groups; "
-          f"{len(small)} outside the pad files in a synchronous reset group of fewer than {SMALL} "
+          f"{len(small)} outside the pad files and synchronizers in a synchronous reset group of fewer than {SMALL} "
           f"(limit {LIMIT}){first}")
     return 0 if verdict == "pass" else 1
 
