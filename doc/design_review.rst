@@ -857,4 +857,6 @@ main at 75738ed on a loaded machine. It added cases X15 to X20.
      - ``tb_full`` starts with the acceptance runs under their 28,800 s
        limit, and the release report gives the simulated time that a run
        stopped by its limit had reached.
-     - release run (``tb-full`` in the ``tb-acceptance`` group)
+     - release run (``tb-full`` in the ``tb-acceptance`` group); in the
+       candidate release run of 86e2d73 it ran its five frames, 172.3 ms, in
+       49.3 minutes without reaching the limit

@@ -54,6 +54,15 @@ copies and six reset synchronizer stages in regions it had not finished after
 For the same reason the packetizer of port A is not held beside its lanes
 (see below).
 
+Release 1.3 tried regions that held each SDRAM data pin's last stages
+within three tiles of the pin. With the pin's reset synchronizer output in
+them the legaliser had not finished after 6 minutes on any seed. With the
+last data stage and the first capture stage only, one seed of four had not
+finished after 10 minutes. With the last drive enable stage added every seed
+legalised, but the stage before each region then sat beside the controller
+and mem missed by up to 10.8 % (run record, *Release 1.3, legaliser*). The
+regions were not kept.
+
 Fixed sites
 -----------
 
@@ -212,8 +221,9 @@ crossings also form their state as plain next-state logic.
 The same flow maps logic into LUTs of at most five inputs. A wider function
 becomes a LUT6 or LUT7 macro of two or four slices, which the legaliser can
 place only where no other macro sits; with 563 such macros the strict
-legaliser did not finish on any of the four seeds in 40 minutes, and without
-them it finished in about a minute (run record, *Release 1.3, legaliser*).
+legaliser did not finish on any of the four seeds in 37 minutes, and without
+them every seed placed and routed in about 20 minutes (run record,
+*Release 1.3, legaliser*).
 
 ``flow/near_critical.py`` lists, for each clock and seed, the blocks whose
 endpoints arrive after 85 % of the cycle, and ``make pnr`` prints it for every

@@ -19,6 +19,12 @@ out-of-context target, a third above its clock.
 | `ks_csi_sequencer` | 525 | 525 | 0 | 149 | 149 | 181.4/99 |
 | `ks_csi_gearbox` | 228 | 229 | +1 | 165 | 165 | byte 339.3/99, sclk 344.7/198 |
 
+The whole design, synthesized and packed by `make synth` in the same flow,
+takes 55,117 LUT4 and 47,625 flip-flops at 98771bd and 60,255 LUT4 and
+53,100 flip-flops at 86e2d73 (+5,138 LUT4, +9.3 %; the candidate release
+run). Four channels account for 1,852 of the added LUT4, the field store
+for 1,477 and the control block for 722.
+
 What each unit gained:
 
 * Channel: the ADC input check (`ks_adc_check`, high and low masks,

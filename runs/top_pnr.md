@@ -363,14 +363,29 @@ pnr-crossings pass 16 clock pairs within their bound, 738 synchronizer and 149 h
 
 ## Placement
 
-![Units on seed 23 of the release 1.1 run, one block a tile coloured by the unit with most cells in it](top_pnr_units.png)
+![Units on seed 11 of the release 1.3 candidate run, one block a tile coloured by the unit with most cells in it](top_pnr_units.png)
 
-The picture is `units.png` of the release 1.1 run (a1c6c14) on seed 23, which `make pnr`
-draws from the placement with `flow/unit_png.py`. Channel 0 is blue (top
-left), channel 1 orange (bottom left), channel 2 green (top right), channel 3
-red (bottom right), the field store purple along the top, control yellow in
-the middle right, the port scheduler cyan in the centre, port B pink above
-control. Its unit table is in *Floorplan*.
+The picture is `units.png` of the release 1.3 candidate run (86e2d73) on
+seed 11, the packed seed, which `make pnr` draws from the placement with
+`flow/unit_png.py`. Channel 0 is blue (top left), channel 1 orange (bottom
+left), channel 2 green (top right), channel 3 red (bottom right), the field
+store purple along the top, control yellow in the middle right, the port
+scheduler cyan in the centre, port B pink above control. The unit table of
+that run:
+
+```
+unit             cells   columns      rows    centre
+channel 0        21244    3-56      6-54     26,30
+channel 1        21153    4-55     51-91     28,71
+channel 2        21369   62-123     6-55     95,28
+channel 3        21174   59-121    51-92     91,73
+control           7096   51-119    23-81     92,53
+field store       9416   36-91      2-20     63,10
+other             9720    5-121     2-91     61,42
+port A             886    3-87     41-56     38,48
+port B            1499   60-123    39-57     93,44
+port scheduler     812   65-84     52-65     75,59
+```
 
 ## Not checked
 
@@ -767,3 +782,174 @@ earlier run of bc42e3d with `PLACER=heap` stopped on every seed with
 (seed 37: a flip-flop of a write FIFO's reset bridge). Both point at the
 flip-flops with control sets of their own, which the next closure run must
 reduce before any figure of this tree can be given.
+
+## Release 1.3, legaliser
+
+The landing tree stalled in the static placer's strict legaliser on every
+seed (above). Each run below is `make pnr` on the four seeds in a build folder
+of its own, on the RTL of 904bce2 with the changes named in its row, unless
+it says otherwise; stopped runs are recorded with the time they had spent in
+the legaliser.
+
+### What blocks the legaliser
+
+nextpnr-0.11.1 accepts the eight flip-flops of an ECP5 logic tile only if they
+share one clock and one set/reset net, and it packs most flip-flops with the
+LUT that drives them into one macro that the legaliser cannot rip up. The
+landing tree's netlist had 827 clock and reset groups, 547 flip-flops in
+groups of one, because yosys takes every conditional clear as a synchronous
+reset. It also had 563 `L6MUX21` (LUT6 and LUT7 macros of two and four
+slices) and 3,347 `PFUMX`.
+
+| Run | Change | Result |
+|---|---|---|
+| srst8 | synchronous resets of fewer than 8 flip-flops folded into LUTs (`dfflegalize -minsrst 8`, pad files excluded): 426 groups, 31,901 LUT4 before pack against 32,013 | still in `Strict legalising 58086 cells` after 37 minutes on all four seeds, stopped |
+| srst16 | the same with 16: 281 groups, 32,623 LUT4 | still legalising after 24 minutes on all four seeds, stopped |
+| heap | srst8's netlist, nextpnr run by hand with `--placer heap` and the same floorplan, seeds 23 and 1 | placed and routed; byte 66.24 and 66.41 MHz against 74.25, dec 82.97 and 79.64 |
+| nwl | srst8 with `synth_ecp5 -nowidelut`: 30,481 LUT4, no wide LUT | left the legaliser on every seed and routed, each seed in about 20 minutes |
+| ml5 | srst8 with LUTs of at most five inputs (`abc9 -maxlut 5`): 30,532 LUT4, 2,570 `PFUMX`, no `L6MUX21` | left the legaliser on every seed and routed, each seed in about 20 minutes |
+
+The first run of the first pad stage fold (srst8 before the pad files were
+excluded) stopped at pack: the fold had taken the reset off the clock lane's
+drive enable flip-flop, which shares an I/O cell with a register that keeps
+it (`IOLOGIC 'port_b.phy.clock_buffer$IOL' has conflicting LSR signals`).
+
+```
+nwl
+clock          target     seed 23      seed 1     seed 11     seed 37  worst margin
+clk_byte        74.25       85.81       84.64       92.02       89.02         14.0%
+clk_dec         81.00       93.95       93.53       94.96       98.25         15.5%
+clk_mem        135.01      140.15      135.24      134.92      117.73        -12.8%
+ml5
+clk_byte        74.25       92.18       92.34       93.68       89.98         21.2%
+clk_dec         81.00       89.81       87.45       90.90       90.89          8.0%
+clk_mem        135.01      129.85      155.18      147.89      144.49         -3.8%
+```
+
+With the legaliser through, dec and byte met on every seed in both. The mem
+misses had three causes: the gray-to-binary decode of a 512-word FIFO
+pointer mapped as a chain of ten LUTs (nwl seed 37), the SDRAM test engine's
+end causes reaching the enables of its burst position and request flip-flops (nwl seed 11,
+and the field store alone at 179.6 MHz against 180), and an SDRAM data pin's
+last stage placed 95 columns from its pin (ml5 seed 23, 7.21 ns of route).
+
+### Fixes and the runs that tested them
+
+* Gray decode: each bit of `from_gray` is the parity of the bits at and above
+  it, written as a reduction of its own, so synthesis builds a tree for each.
+* SDRAM test engine: the burst position and request words load on the
+  sequence's conditions without the end causes, which the sequence alone
+  obeys (phase 1, the only phase run after an end, uses none of them); the
+  compare takes its word-j match as one registered bit computed where the
+  column count and tag are registers. Durations are unchanged (`fs_memtest`
+  277,482, 43,210 and 112,255 mem cycles; `unit_sdram_test` 131 checks).
+* Result loop: the mem side takes a round in a registered step before it
+  loads the 111-bit held word and the answer together, so the held word's
+  enables start from a flip-flop.
+* Field store arbiter: each channel's eligibility register is loaded low in
+  the cycle of its grant and the cycle after, which gives the cycles of the
+  old two-stage block, and the round robin starts from flip-flops.
+
+| Run | Tree | Result |
+|---|---|---|
+| candnr | ml5 with the gray decode and engine enables | mem 133.03 MHz on seed 23 (`control.mem_test.hold` enable, 5.46 ns of route to one bit of the held word), 139.10 (3.0 %) on seed 11 (arbiter) |
+| cand | candnr with regions holding each data pin's last stages and reset synchronizer output beside the pin | still legalising after 6 minutes on all four seeds, stopped |
+| cand2 | candnr with the result loop and arbiter fixes | every clock met on seeds 1, 11 and 37; mem 133.71 on seed 23 (pin 61's last data stage 98 columns from its pin, 6.98 ns), 136.18 (0.9 %) on seed 1 (engine compare) |
+| r1 | cand2 with the engine compare fix and a region for each data pin's last data stage and first capture stage | seed 1 still legalising after 10 minutes; seeds 23, 11 and 37 met every clock, mem 137.78 (2.1 %) |
+| r2 | r1 with the last drive enable stage in the region too | legalised on every seed; mem 120.38, 133.46 and 128.42 MHz on seeds 23, 1 and 11: the stage before the pin's region now sat beside the controller (7.39 ns to the region), and the controller's command decode spread over 50 columns |
+
+```
+cand2
+clock          target     seed 23      seed 1     seed 11     seed 37  worst margin
+clk_byte        74.25       81.03       78.80       85.16       81.17          6.1%
+clk_dec         81.00      100.24       90.02       89.29       93.95         10.2%
+clk_mem        135.01      133.71      136.18      144.24      143.78         -1.0%
+r2
+clk_byte        74.25       82.43       87.05       87.40       84.27         11.0%
+clk_dec         81.00       94.67       90.48       86.70       90.65          7.0%
+clk_mem        135.01      120.38      133.46      128.42      146.67        -10.8%
+```
+
+The pin regions were not kept.
+
+| Run | Tree | Result |
+|---|---|---|
+| cand3 | cand2 with the engine compare fix, no regions | mem 123.08, 133.60 and 131.77 MHz on seeds 23, 11 and 37: the SDRAM controller's command decision into its address register spread over 30 columns (8.12 ns, seed 23), and pin 61's stages again (7.09 ns, seeds 11 and 37) |
+| cand3n | cand3 with `synth_ecp5 -nowidelut` | mem 133.87, 129.30, 132.54 on seeds 23, 1 and 11 (the same command decision), byte 4.5 % on seed 37 |
+
+```
+cand3n
+clock          target     seed 23      seed 1     seed 11     seed 37  worst margin
+clk_byte        74.25       83.02       80.55       80.03       77.56          4.5%
+clk_dec         81.00       97.20       95.64       94.32       94.93         16.4%
+clk_mem        135.01      133.87      129.30      132.54      139.16         -4.2%
+```
+
+### Choice for the release
+
+The engine compare fix helps the field store alone (182.7 MHz against
+171.6) but its whole-design runs did worse on mem, through paths it does not
+touch: the result of each run moves with any change to the netlist, by more
+than the margins in question. The release takes the tree of cand2 (86e2d73,
+`SOURCE_ID` 0x95e57b70, the same hashed inputs), whose seeds 1, 11 and 37
+meet every clock, and packs its bitstream from seed 11, which has the widest
+margins of the four (byte 14.7 %, dec 10.2 %, mem 6.8 %). Seed 23 misses mem
+by 1.0 % on pin 61's last data stage and seed 1 keeps 0.9 % on the engine
+compare, so the release 1.3 target of 5 % on every seed is not met (README
+known issues). The release run below repeats these runs from a clean
+checkout.
+
+Two ways out are not built. The SDRAM pins in the bottom-left corner (60 to
+63) are reached from the field store at the top through two fabric stages,
+and the placer does not always spread the two along the way; a third stage
+on every pin would need the command pins and the read capture moved by one
+cycle too. The controller's command decision and its address multiplexer
+are one cycle, about eight LUTs; registering the decision moves every
+command by a cycle against its data.
+
+### Candidate release run and the tree after it
+
+The candidate release run of 86e2d73 (`runs/release_1_3.md`) placed and
+routed the same netlist as cand2 and gave the same figures on every seed,
+so nextpnr-0.11.1 repeats a placement for the same netlist and seed. Its
+crossing check failed, because the reset fold had taken in the clear of the
+one-bit synchronizers, and its four-state run failed on the reset bridge;
+both were fixed in synthesis and RTL after it, which makes a new netlist.
+
+The first form of the synthesis fix (50beeb4) named the synchronizers by
+their source file, but their flip-flops carry the source line of the
+instance, so it changed nothing in the netlist's crossing structure; this
+run (with the reset bridge fix) shows the effect of the netlist change alone:
+
+```
+xfix2 (e605d42 with 50beeb4's synthesis script)
+clock          target     seed 11     seed 23      seed 1     seed 37  worst margin
+clk_byte        74.25       85.57       82.38       85.54       80.15          7.9%
+clk_dec         81.00       91.24       93.55       87.97       90.22          8.6%
+clk_mem        135.01      151.24      130.21      143.14      126.86         -6.0%
+pnr-crossings fail 383 crossing nets without a synchronizer
+```
+
+Seeds 11 and 1 meet every clock with at least 6.0 %; seeds 23 and 37 miss
+mem on the SDRAM controller's command decision into its address register,
+the path that limited cand3 and cand3n too. The synthesis script now names
+the synchronizer flip-flops by the stage array they drive:
+
+```
+xfix3 (e605d42 with the stage arrays left out of the fold)
+clock          target     seed 11     seed 23      seed 1     seed 37  worst margin
+clk_byte        74.25       78.30       84.22       83.56       81.40          5.5%
+clk_dec         81.00       91.80       99.52       97.34       91.07         12.4%
+clk_mem        135.01      126.68      150.35      145.79      155.16         -6.2%
+pnr-crossings fail 115 crossing nets without a synchronizer, first control.byte_stat.ref_status_TRELLIS_FF_Q_1_DI
+```
+
+Every synchronizer first stage now takes its bit straight from the other
+clock (the two I2C line synchronizers take theirs from the pins). Seeds 23,
+1 and 37 meet every clock with at least 8.0 % (mem, seed 1); seed 11, the
+packed seed since 86e2d73, misses mem. The crossing check still refused 115 held-word
+endpoints, the SDRAM test result copy (`control.mem_test.snapshot`, 111)
+and four bits of `control.byte_stat.ref_status`, whose load the fold had
+put into a LUT ahead of their data input. The script now leaves those
+destination registers out of the fold too; that tree had not been placed
+and routed when this record was written.
