@@ -15,9 +15,11 @@ import argparse
 import collections
 import copy
 import json
+import re
 import sys
 
-PAD_FILES = ("ks_csi_phy.sv", "ks_io_sdram.sv", "ks_io_adc.sv", "ks_sync.sv")
+PAD_FILES = ("ks_csi_phy.sv", "ks_io_sdram.sv", "ks_io_adc.sv")
+SYNC_STAGE = re.compile(r"\.stage\[")  # flip-flops of a ks_sync stage array
 SMALL = 8   # groups below this size are small (the fold threshold of flow/synth.tcl)
 LIMIT = 32  # small-group flip-flops allowed outside the pad files
 
@@ -37,9 +39,9 @@ def groups(module):
     return found
 
 
-def in_pad_file(cell):
+def in_pad_file(cell, name=""):
     source = cell.get("attributes", {}).get("src", "")
-    return any(pad in source for pad in PAD_FILES)
+    return any(pad in source for pad in PAD_FILES) or bool(SYNC_STAGE.search(name))
 
 
 def check(module):
@@ -50,7 +52,7 @@ def check(module):
     for (clock, lsr, mode), names in found.items():
         if lsr is None or mode == "ASYNC" or len(names) >= SMALL:
             continue
-        small += [n for n in names if not in_pad_file(module["cells"][n])]
+        small += [n for n in names if not in_pad_file(module["cells"][n], n)]
     return found, small
 
 
@@ -74,7 +76,7 @@ def main():
         taken = 0
         next_bit = 1 + max(b for n in planted["netnames"].values() for b in n["bits"] if isinstance(b, int))
         for name, cell in planted["cells"].items():
-            if cell["type"] != "TRELLIS_FF" or in_pad_file(cell):
+            if cell["type"] != "TRELLIS_FF" or in_pad_file(cell, name):
                 continue
             cell["connections"]["LSR"] = [next_bit]
             cell["parameters"]["SRMODE"] = "LSR_OVER_CE"

@@ -99,7 +99,7 @@ run, the others from the runs named in their row.
 | Resources after pack | 60,255 LUT4 (72.0 %), 53,100 FF, 116 of 208 EBR, 92 of 156 MULT18X18D, 3 of 4 PLLs (55,682 and 47,691 in release 1.2, 55,117 LUT4 for 98771bd in the release 1.3 flow) | 86e2d73 |
 | Growth of each unit against 98771bd, same flow | whole design 60,255 LUT4 against 55,117 (+9.3 %); channel +4.1 % (11,798 LUT4), field store +37.7 % (5,396), control block +23.0 % (3,863), port scheduler +3.9 % (1,061), packetizer, sequencer and gearbox unchanged | `runs/growth_1_3.md` |
 | Bitstream packs | seed 11, 1,498,993 bytes, SHA-256 `396c2234...f6f8` (`runs/release_1_3.md`) | 86e2d73 |
-| Crossings | failed in the candidate run: the synthesis fold put a LUT ahead of the stages of seven one-bit synchronizers, and 363 held-word endpoints answered by them were refused with them; the fold now leaves the synchronizer stages out (every first stage then takes its bit straight from the other clock, seeds 23, 1 and 37 met every clock, seed 11 missed mem) but still folded the load of 115 held-word destination flip-flops, which the check refused; the script also leaves those registers out, a tree not yet placed and routed (known issue 55) | 86e2d73, `runs/top_pnr.md` |
+| Crossings | failed in the candidate run: the synthesis fold put a LUT ahead of the stages of seven one-bit synchronizers, and 363 held-word endpoints answered by them were refused with them; the fold now leaves the synchronizer stages out (every first stage then takes its bit straight from the other clock, seeds 23, 1 and 37 met every clock, seed 11 missed mem) but still folded the load of 115 held-word destination flip-flops; with those left out too, only the 111 endpoints of the SDRAM test result copy are refused, since its registered take is one register behind the synchronizer (known issue 55) | 86e2d73, `runs/top_pnr.md` |
 | Four-state run | failed in the candidate run (81 unknown gearbox overflow samples, no burst); with the reset bridge states declared at their configuration value, 2,474,501 checks, no unknown, prepare 67.3 ns, prepare and zero 218.9 and 380.5 ns at the pads; both negative runs caught (no SDRAM controller state reset, prepare counts outside their limits) | e605d42 |
 | Line coverage, 90 % | 96.9 % of 4,500 lines | 86e2d73 |
 | Full-length rates | 720 lines a frame, four frames of each channel matched, lane load 37.7 % a port, no packet lost; `tb_full_vc3_frame_interval` failed (worst frame start 12.56 us off the camera's interval against a 12 us bound, known issue 53) | 86e2d73 |
@@ -546,11 +546,17 @@ keeps them visible in every run without failing CI or the release.
     lines may be those of the frames around vc0's channel-off period, but
     the cause is not found; the check stays as it is and is a listed miss.
 55. The crossing check has not passed on the tree after the candidate
-    release run. With the synchronizer stages left out of the reset fold
-    (e605d42 and this synthesis script's first form), it still refused 115
-    held-word endpoints whose destination flip-flops had their load folded
-    into a LUT ahead of the data input (`control.mem_test.snapshot`,
-    `control.byte_stat.ref_status`). The script on main also leaves the
-    `ref_status` and `snapshot` registers out of the fold, but that tree has
-    not been placed and routed, so its crossings and its timing on the four
-    seeds are not known; the next release run gives both.
+    release run. With the synchronizer stages, `ref_status` and `snapshot`
+    left out of the reset fold (main's synthesis script), every first stage
+    and held-word destination takes its data straight from flip-flops, and
+    the check refuses only the 111 endpoints of the SDRAM test result copy:
+    since b9f1bf7 the mem side loads that held word from a registered take
+    one cycle after the synchronized request, and `flow/crossings.py` looks
+    for the synchronizer only in the logic ahead of the word's enable. The
+    check is to learn that structure, with a negative, or the take is to
+    return to the compare; either changes what the next release run shows.
+    In that run of main's tree (xfix4, `runs/top_pnr.md`) seeds 23, 1 and 37
+    meet every clock with at least 5.8 % and seed 11 misses mem by 1.0 %
+    (listed miss `pnr-seed-11`), so the packed seed is 23 again.
+    `synth-control-sets` counts 32 flip-flops in small groups there, at its
+    limit.

@@ -951,5 +951,24 @@ packed seed since 86e2d73, misses mem. The crossing check still refused 115 held
 endpoints, the SDRAM test result copy (`control.mem_test.snapshot`, 111)
 and four bits of `control.byte_stat.ref_status`, whose load the fold had
 put into a LUT ahead of their data input. The script now leaves those
-destination registers out of the fold too; that tree had not been placed
-and routed when this record was written.
+destination registers out of the fold too:
+
+```
+xfix4 (main's tree: e605d42 with the stage arrays, ref_status and snapshot left out of the fold)
+clock          target     seed 11     seed 23      seed 1     seed 37  worst margin
+clk_byte        74.25       84.21       86.15       84.52       81.88         10.3%
+clk_dec         81.00       85.49       85.73       94.25       95.25          5.5%
+clk_mem        135.01      133.69      150.15      151.06      144.61         -1.0%
+pnr-crossings fail 111 crossing nets without a synchronizer, first control.mem_test.hold[0] -> control.mem_test.snapshot_TRELLIS_FF_Q.M
+```
+
+Seeds 23, 1 and 37 meet every clock with at least 5.8 % (dec, seed 23);
+seed 11 misses mem by 1.0 %, so the packed seed goes back to 23. Every
+synchronizer first stage and every held-word destination now takes its data
+straight from flip-flops. The 111 endpoints still refused are the SDRAM
+test result copy: since b9f1bf7 the mem side loads its held word from a
+registered take one cycle after the synchronized request, and
+`flow/crossings.py` looks for the synchronizer only in the logic ahead of
+the word's enable, not behind one register. The structure is safe (the
+answer leaves with the word), but the check has not been taught it with a
+negative, so it stays a failure (README known issue 55).
