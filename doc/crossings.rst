@@ -356,7 +356,13 @@ the structure of the netlist, not by instance names:
   clock, while the source flop's own clock enable depends in the same way on
   a synchronizer from the endpoint's clock. This is the request and
   acknowledge loop of ``ks_cfg_sync`` and ``ks_stat_sync``, in which the word
-  is still while it is loaded.
+  is still while it is loaded. The source side may take its round through one
+  registered step: a free-running flop of the source clock whose next state
+  is computed, through logic only, from that second stage. This is the take
+  of ``ks_mem_test_sync``, which loads the 111 result bits and toggles the
+  answer in the same cycle, one cycle after the compare of the synchronized
+  request, so that the wide load enable starts from a flip-flop. Only one
+  such step is followed; a take computed from another take is refused.
 * A path between two clocks of one VCO is synchronous. The check knows the
   two such pairs, sclk and ``sclk_90`` of each port, whose rising edges are an
   eighth of the sclk period apart once ``ks_eclk_start`` has aligned the
@@ -371,7 +377,7 @@ the structure of the netlist, not by instance names:
 
 Held-word endpoints are also grouped by the register that holds the word,
 taken from the name of the source net. ``HELD_WORDS`` in the script lists the
-nine held words of the design with their clocks: the two lanes of
+eight held words of the design with their clocks: the two lanes of
 ``ks_cfg_sync`` (``control.settings.lane[0].hold`` and ``lane[1].hold``),
 the status words of ``dec_stat``, ``mem_stat``, ``byte_stat``,
 ``timestamp_stat`` and ``adc_stat``, and the SDRAM test result
@@ -389,10 +395,12 @@ pointer from a bus of independent bits, so the Gray coding of the FIFO and
 event pointers rests on the unit tests of ``ks_cdc_fifo`` and the control
 block.
 
-After every run the check plants three faults in copies of the real netlist
+After every run the check plants four faults in copies of the real netlist
 and must refuse each: a held word whose clock enable is removed, so that it
-loads on every cycle, a first stage whose output also drives logic, and a
-gate placed between the source flop and a first stage. A fourth copy of the
+loads on every cycle, a first stage whose output also drives logic, a
+gate placed between the source flop and a first stage, and a registered take
+computed from the request before it is synchronized (on the SDRAM test
+result, the one held word loaded through a take). A fourth copy of the
 report stretches one path between clocks of one VCO past its window, and two
 more leave the timestamp word out of the listing and stretch a held word past
 two destination periods. Each of these must also be refused. Each case is a line of

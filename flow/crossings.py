@@ -102,8 +102,12 @@ class Netlist:
         cell = self.cells[name]
         if cell["parameters"].get("CEMUX", "").strip() != "CE":
             return set()
+        return self.cone_flops(self.bit(name, "CE"))
+
+    def cone_flops(self, bit):
+        """Flip-flops reached from a net bit back through logic cells only."""
         found = set()
-        frontier = [self.bit(name, "CE")]
+        frontier = [bit]
         for _ in range(CONE_DEPTH):
             following = []
             for bit in frontier:
@@ -142,12 +146,34 @@ class Netlist:
         source = self.driving_flop(self.bit(stage, "DI"))
         return self.bit(source, "CLK") == from_clock
 
+    def registered_take(self, name, from_clock):
+        """A free-running flop whose next state is computed from a second stage that samples from_clock.
+
+        A round may be taken one cycle after the synchronized request, through
+        one such flop, so that the load enables of a wide held word start from
+        a flip-flop. Only one registered step is followed: the take itself
+        must be computed from the second stage, not from another take.
+        """
+        if self.cells[name]["parameters"].get("CEMUX", "").strip() == "CE":
+            return False
+        return any(self.second_stage(f, from_clock) for f in self.cone_flops(self.bit(name, "DI")))
+
+    def request_take(self, source, target_clock):
+        """How a held word's source is loaded: 'synchronized', 'registered take' or None."""
+        enables = self.enable_flops(source)
+        if any(self.second_stage(f, target_clock) for f in enables):
+            return "synchronized"
+        if any(self.bit(f, "CLK") == self.bit(source, "CLK") and self.registered_take(f, target_clock)
+               for f in enables):
+            return "registered take"
+        return None
+
     def held_word(self, source, target):
         """Target loads only on a synchronized answer, source only on a synchronized request."""
         source_clock = self.bit(source, "CLK")
         target_clock = self.bit(target, "CLK")
         answered = any(self.second_stage(f, source_clock) for f in self.enable_flops(target))
-        requested = any(self.second_stage(f, target_clock) for f in self.enable_flops(source))
+        requested = self.request_take(source, target_clock) is not None
         return answered and requested
 
 
@@ -244,6 +270,35 @@ def planted_cases(netlist, report):
             if synchronized is None and netlist.first_stage(cell):
                 synchronized = cell
 
+    # compute the registered take of a held word from the request before it is synchronized
+    taken = None
+    for net in report["detailed_net_timings"]:
+        for end in net["endpoints"]:
+            cell = end["cell"]
+            if taken or clock_name(end["event"]) == clock_name(net["event"]) or not netlist.flop(cell):
+                continue
+            driver = netlist.driving_flop(netlist.bit(cell, "DI"))
+            if driver and netlist.held_word(driver, cell) and \
+                    netlist.request_take(driver, netlist.bit(cell, "CLK")) == "registered take":
+                taken = (cell, driver)
+    if taken:
+        cell, driver = taken
+        target_clock = netlist.bit(cell, "CLK")
+        cells = copy.deepcopy(netlist.cells)
+        for take in netlist.enable_flops(driver):
+            if not netlist.registered_take(take, target_clock):
+                continue
+            request = None
+            for flop in netlist.cone_flops(netlist.bit(take, "DI")):
+                if netlist.second_stage(flop, target_clock):
+                    first = netlist.driving_flop(netlist.bit(flop, "DI"))
+                    request = netlist.driving_flop(netlist.bit(first, "DI"))
+            cells[take]["connections"]["DI"] = [10 ** 9 + 2]
+            cells[f"planted_take_{take}"] = {
+                "type": "LUT4", "parameters": {}, "port_directions": {"A": "input", "Z": "output"},
+                "connections": {"A": [netlist.bit(request, "Q")], "Z": [10 ** 9 + 2]}}
+        cases.append(("registered take computed from the unsynchronized request", cell, cells))
+
     # remove the load enable of a held word
     if held:
         cells = copy.deepcopy(netlist.cells)
@@ -272,8 +327,9 @@ def planted_cases(netlist, report):
 
 def self_test(netlist, report, periods):
     results = []
-    if len(planted_cases(netlist, report)) < 3:
-        return ["pnr-crossings-negative fail the report holds no held word and synchronizer to plant faults on"]
+    if len(planted_cases(netlist, report)) < 4:
+        return ["pnr-crossings-negative fail the report holds no held word behind a registered take, "
+                "held word and synchronizer to plant faults on"]
     for label, cell, cells in planted_cases(netlist, report):
         planted = Netlist({"modules": {"top": {"attributes": {"top": 1}, "cells": cells}}})
         _, unsynchronized, _, _, _ = classify(planted, report)
