@@ -182,10 +182,14 @@ module ks_sdram_ctrl #(
         end else if (do_activate) begin
             command = C_ACT;
             command_bank = next_bank;
-            command_address = next_row;
         end else if (do_refresh) begin
             command = C_REF;
         end
+
+        // An ACTIVE needs next_open low and a column command needs it high, so
+        // the row is chosen without waiting for the column decision.
+        if (ready && do_activate)
+            command_address = next_row;
 
         // words of this cycle
         if (start) begin
