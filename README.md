@@ -94,12 +94,12 @@ run, the others from the runs named in their row.
 | `SOURCE_ID` | one value for two builds of one source and for every seed, another for one changed byte; read back from the netlist and over I2C | `source-id`, `synth-source-id`, `tb_source_id` at bc42e3d |
 | Cameras without lock at the nominal rate | three cameras beyond the range at 720 lines send no-signal frames every 33.33245 ms at the timer, 36 of 36 checks each; a camera losing sync on 10 of every 40 lines stays within 0.294 us of nominal with no overrun; a camera drifting from +3000 into the range goes live 3.37 fields after entering it; unplug at 720 lines relocks in 4.03 fields, longest interval 750.05 line periods | `tb-off-range` at 2ea25f4, `tb_flywheel_*` at b5e1553, acceptance `unplug` at 633a196 |
 | Open-VC drop in failover | a channel whose frame is dropped for its virtual channel sends its next frame, 3 frame periods across a drop after a skip (4 in release 1.2); model and scheduler agree at all 64 decimated frame starts | `unit_csi_port` `vc_drop`, `tb_vc_drop_failover`, `system_model` at bc42e3d |
-| Every clock at least 5 % on four seeds | not met: seeds 11 (packed), 1 and 37 meet every clock with no hold violation, seed 23 misses mem at 133.71 MHz (-1.0 %, listed miss); worst margins byte 78.80 MHz (6.1 %, seed 1), dec 89.29 (10.2 %, seed 11), mem 136.18 (0.9 %, seed 1) among the seeds that meet; the packed seed keeps byte 14.7 %, dec 10.2 %, mem 6.8 % (known issue 43) | 86e2d73, `runs/top_pnr.md` |
+| Every clock at least 5 % on four seeds | met on main's tree: every clock on seeds 23 (packed), 1, 11 and 37 with no hold violation; worst margins byte 85.81 MHz (15.6 %, seed 1), dec 87.12 (7.6 %, seed 23), mem 145.94 (8.1 %, seed 11), sclk_a 170.53 (14.8 %), sclk_b 192.31 (29.5 %); the candidate run of 86e2d73 had missed mem on seed 23 (-1.0 %) | 4614b03, `runs/top_pnr.md` (`ctrl`) |
 | Static placer's legaliser finishes | on every run since synthesis folds small synchronous resets (827 clock and reset groups to 426) and maps LUTs of at most five inputs; `synth-control-sets` with its negative | 86e2d73 |
 | Resources after pack | 60,255 LUT4 (72.0 %), 53,100 FF, 116 of 208 EBR, 92 of 156 MULT18X18D, 3 of 4 PLLs (55,682 and 47,691 in release 1.2, 55,117 LUT4 for 98771bd in the release 1.3 flow) | 86e2d73 |
 | Growth of each unit against 98771bd, same flow | whole design 60,255 LUT4 against 55,117 (+9.3 %); channel +4.1 % (11,798 LUT4), field store +37.7 % (5,396), control block +23.0 % (3,863), port scheduler +3.9 % (1,061), packetizer, sequencer and gearbox unchanged | `runs/growth_1_3.md` |
 | Bitstream packs | seed 11, 1,498,993 bytes, SHA-256 `396c2234...f6f8` (`runs/release_1_3.md`) | 86e2d73 |
-| Crossings | failed in the candidate run: the synthesis fold put a LUT ahead of the stages of seven one-bit synchronizers, and 363 held-word endpoints answered by them were refused with them; the fold now leaves the synchronizer stages out (every first stage then takes its bit straight from the other clock, seeds 23, 1 and 37 met every clock, seed 11 missed mem) but still folded the load of 115 held-word destination flip-flops; with those left out too, only the 111 endpoints of the SDRAM test result copy are refused, since its registered take is one register behind the synchronizer (known issue 55) | 86e2d73, `runs/top_pnr.md` |
+| Crossings | pass on main's tree: 16 clock pairs within their bounds, 793 synchronizer and 508 held-word endpoints in 8 listed held words (the SDRAM test result 111 endpoints, the ADC check 196), seven planted faults refused; the candidate run had failed on a LUT that the synthesis fold put ahead of seven synchronizer first stages (fixed) | 4614b03, `runs/top_pnr.md` (`ctrl`) |
 | Four-state run | failed in the candidate run (81 unknown gearbox overflow samples, no burst); with the reset bridge states declared at their configuration value, 2,474,501 checks, no unknown, prepare 67.3 ns, prepare and zero 218.9 and 380.5 ns at the pads; both negative runs caught (no SDRAM controller state reset, prepare counts outside their limits) | e605d42 |
 | Line coverage, 90 % | 96.9 % of 4,500 lines | 86e2d73 |
 | Full-length rates | 720 lines a frame, four frames of each channel matched, lane load 37.7 % a port, no packet lost; `tb_full_vc3_frame_interval` failed (worst frame start 12.56 us off the camera's interval against a 12 us bound, known issue 53) | 86e2d73 |
@@ -425,25 +425,16 @@ keeps them visible in every run without failing CI or the release.
     10.5 ns after the CKE fall). The 0.31 us come from the top-level runs and
     not from a specification, so a tick within a few ns of the predicted fall
     fails `timing_unambiguous` rather than passing unchecked.
-43. Release 1.3 asks every clock to keep 5 % on each of the four seeds, and
-    that is not met. The landing tree of the first release 1.3 merge stalled
-    in the static placer's strict legaliser on every seed; synthesis now
-    folds small synchronous resets into LUTs and maps LUTs of at most five
-    inputs, and every run since has placed (`runs/top_pnr.md`, *Release 1.3,
-    legaliser*). Each later edit moved the placement by more than the margins
-    in question. In the candidate release run of 86e2d73 seeds 11 (packed),
-    1 and 37 meet every clock, seed 1 with mem at 136.18 MHz (0.9 %, the SDRAM
-    test engine's compare) and byte at 78.80 MHz (6.1 %), and seed 23 misses
-    mem at 133.71 MHz (-1.0 %, listed miss `pnr-seed-23`) on SDRAM data pin
-    61's last stage, which the placer put 98 columns from its pin. The pins
-    in the bottom-left corner (60 to 63) are reached from the field store at
-    the top through two fabric stages that the placer does not always
-    spread; a third stage would move the command pins and read capture by a
-    cycle. Regions holding those stages beside their pins stalled the
-    legaliser or moved the long route to the stage before. The SDRAM
-    controller's command decision into its address register (about eight
-    LUTs) limited mem in two other runs. The tree after the candidate run's
-    fixes is a new netlist, with its own placement (*Status*).
+43. Every clock keeps at least 5 % on each of the four seeds on main's tree
+    (4614b03, run `ctrl` in `runs/top_pnr.md`): byte 15.6 %, dec 7.6 %, mem
+    8.1 % at the worst seed, no hold violation. The margins rest on one
+    placement of one netlist, and each edit of the RTL, constraints or flow
+    settings moves the placement by several per cent (in the runs of this
+    release mem ranged from -6.2 % to +17.1 % across trees and seeds). The
+    SDRAM data pins in the bottom-left corner (60 to 63) are reached from the
+    field store through two fabric stages that the placer does not always
+    spread, and regions holding those stages beside their pins stalled the
+    static placer's legaliser (`runs/top_pnr.md`, *Release 1.3, legaliser*).
 44. `tb_late_lines` stretches two lines of camera 1 by 0.9 of a line each to
     make its line SRAM run dry. On the flywheel frame timer the stretches
     break the channel's live frame (`RELOCKS` 2 and two more flagged frames,
@@ -545,18 +536,10 @@ keeps them visible in every run without failing CI or the release.
     live now take their lines from the nominal flywheel, and the unpaired
     lines may be those of the frames around vc0's channel-off period, but
     the cause is not found; the check stays as it is and is a listed miss.
-55. The crossing check has not passed on the tree after the candidate
-    release run. With the synchronizer stages, `ref_status` and `snapshot`
-    left out of the reset fold (main's synthesis script), every first stage
-    and held-word destination takes its data straight from flip-flops, and
-    the check refuses only the 111 endpoints of the SDRAM test result copy:
-    since b9f1bf7 the mem side loads that held word from a registered take
-    one cycle after the synchronized request, and `flow/crossings.py` looks
-    for the synchronizer only in the logic ahead of the word's enable. The
-    check is to learn that structure, with a negative, or the take is to
-    return to the compare; either changes what the next release run shows.
-    In that run of main's tree (xfix4, `runs/top_pnr.md`) seeds 23, 1 and 37
-    meet every clock with at least 5.8 % and seed 11 misses mem by 1.0 %
-    (listed miss `pnr-seed-11`), so the packed seed is 23 again.
-    `synth-control-sets` counts 32 flip-flops in small groups there, at its
-    limit.
+55. The crossing check accepts the SDRAM test result copy, whose source
+    loads from a registered take one cycle after the synchronized request,
+    by following one free-running flop whose next state is computed from the
+    second stage (e5e0c58, with a planted take computed from the
+    unsynchronized request refused). It trusts that the take also toggles the
+    answer in the same cycle as the load, which the structure check does not
+    see. The `tb_memtest_*` scenarios read the result over I2C at the top level.

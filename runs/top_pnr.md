@@ -972,3 +972,47 @@ registered take one cycle after the synchronized request, and
 the word's enable, not behind one register. The structure is safe (the
 answer leaves with the word), but the check has not been taught it with a
 negative, so it stays a failure (README known issue 55).
+
+### Closure of seed 11 and the crossing check (4614b03)
+
+Seed 11 of xfix4 missed mem on the SDRAM controller's command decision:
+from `end_slot` through `start` and the command encoder into the first
+address stage, five LUTs and a 2.21 ns net across the controller.
+
+```
+clk-to-q  0.40  0.40 Source field_store.ctrl.end_slot_TRELLIS_FF_Q.Q
+routing   2.21  7.18 Net field_store.ctrl.command_LUT4_Z_1_C_LUT4_Z_D_LUT4_C_Z[1] (82,5) -> (45,7)
+setup     0.00  7.48 Source field_store.ctrl.address_s[0]_TRELLIS_FF_Q_11.DI
+```
+
+The address waited for the column decision only because the encoder gives
+`start` priority over the ACTIVE. An ACTIVE needs `next_open` low and a
+column command needs it high, so the two never meet, and the controller now
+chooses the row from the ACTIVE decision alone. The change was proven equal
+to the previous controller with yosys (`equiv_make`, `equiv_simple -seq 2`,
+`equiv_induct -seq 2`, `equiv_status -assert`: 418 of 418 equivalence cells
+proven); the same script refuses a copy with one row bit inverted.
+
+`flow/crossings.py` now follows one registered take: the source of a held
+word may load on a free-running flop of its own clock whose next state is
+computed, through logic only, from the second stage of the synchronized
+request. A planted case that computes the take from the request before its
+synchronizer is refused. On xfix4's routed seed 23 the check passes with
+508 held-word endpoints in eight listed words.
+
+```
+ctrl (4614b03)
+clock          target     seed 23      seed 1     seed 11     seed 37  worst margin
+clk_byte        74.25       85.83       85.81       92.47       94.34         15.6%
+clk_dec         81.00       87.12       92.82       93.14       97.13          7.6%
+clk_mem        135.01      158.13      147.02      145.94      157.46          8.1%
+clk_ref_27      27.00       77.00       86.90       80.98       82.69        185.2%
+sclk_a         148.50      177.81      173.16      170.53      173.19         14.8%
+sclk_b         148.50      271.81      261.37      192.31      267.52         29.5%
+hold                            0           0           0           0
+pnr-crossings pass 16 clock pairs within their bound, 793 synchronizer and 508 held-word endpoints in 8 listed held words, 20 endpoints between clocks of one VCO, 12 asynchronous reset and stop inputs, 545 pin paths left out
+```
+
+Every clock keeps at least 7.6 % on each of the four seeds, with no hold
+violation, which meets the release 1.3 target of 5 %. The packed seed stays
+23. The run shared the machine with two simulation jobs.
