@@ -242,14 +242,11 @@ keeps them visible in every run without failing CI or the release.
     three channels, and the SDRAM pipeline model uses 2 banks, 2 rows and
     5-word bursts and leaves out initialization. `make release` runs them
     and lists both models with their planted faults in its report.
-20. The field store alone out of context misses its target on mem. With the
-    release 1.3 synthesis script it reaches 171.6 MHz against the 180 MHz
-    that a third above 135 MHz asks (seed 23), on the SDRAM controller's
-    refresh decision into `since_ref`, seven LUTs that release 1.3 did not
-    change; 98771bd's field store reaches 180.4 MHz in the same flow. A trial
-    that took the SDRAM test engine's word-j match from registers reached
-    182.7 MHz alone but missed mem on three seeds in the whole design, and
-    was not kept (`runs/growth_1_3.md`, `runs/top_pnr.md`).
+20. The field store alone out of context meets its target with 1.4 % to
+    spare: 182.6 MHz on mem against the 180 MHz that a third above 135 MHz
+    asks (`make ooc UNIT=ks_field_store`, seed 23, at 4614b03), on the SDRAM
+    controller's command decision (four LUTs and two LUT muxes). At 86e2d73 it reached
+    171.6 MHz (`runs/growth_1_3.md`).
 21. A byte reset ends the frame in progress with no frame end on the lanes,
     and an sclk reset drops the rest of the interrupted frame, as specified.
     A packet lost to a byte reset is counted in neither packet counter.

@@ -73,3 +73,15 @@ SDRAM test engine's word-j match from registers gave 5,299 LUT4 and 182.7 MHz
 alone, but its whole-design placement missed mem on three seeds
 (`runs/top_pnr.md`, *Release 1.3, legaliser*), so the release keeps the
 engine without it.
+
+At 4614b03, where the controller chooses the ACTIVE row apart from the
+column decision (`runs/top_pnr.md`, *Closure of seed 11*), the field store
+alone meets its target, `make ooc UNIT=ks_field_store`, seed 23:
+
+```
+ooc-ks_field_store-timing pass clk_dec 169.1/108.0, clk_mem 182.6/180.0
+ooc-ks_field_store-resources pass LUT4 5323/83640, FF 4365/83640, EBR 16/208, ...
+```
+
+Its limiting path is now the controller's command decision from `ready`
+into the command register, four LUTs and two LUT muxes.
