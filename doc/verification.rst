@@ -1680,11 +1680,12 @@ Scenario     Case and checks                                           Negative 
 bringup      each channel alone, then all four for 5.0 frame           a window stretched over the
              periods. Only the enabled channel sends while alone.      four channels, another
              Frame start intervals at the timer (within 0.5 us) and    camera's rate, every line sent
-             at the port (within 12 us) follow each camera's rate      one field later, one NCO tick
-             over at least four intervals. Every line leaves within    at fill 0
-             two fields of its start at the ADC. The line SRAM fill
-             stays at 1 or more at every NCO tick inside a frame,
-             with fewer than 6 slots in use
+             at the port (within 12 us) follow each camera's rate      one field later, the field
+             over at least four intervals. Every line of a live        write behind the longest line
+             frame leaves within two fields of its start at the ADC    taken out, one flywheel step
+             (see below). The line SRAM fill stays at 1 or more at     counted as a camera tick
+             every NCO tick inside a frame, with fewer than 6 slots    before it, one NCO tick at
+             in use                                                    fill 0
 unplug       camera 1 unplugged in the middle of a live frame and      a limit of two fields, the
              back 5 lines after a bottom field's VS end, so that two   camera's own rate, one
              no-signal frames pass whole. It must relock within ten    no-signal frame taken out, one
@@ -1702,6 +1703,20 @@ failover     port A reported down in the middle of a channel 0 frame   every fra
              port, no packet is lost at a switch, and the decimation
              checks below hold
 ============ ========================================================= ===============================
+
+The latency check of bringup measures every line of a live frame, that is a
+frame whose start at the frame timer is usable and which the receiver sees
+with neither ``flag_start`` nor ``flag_end`` (a frame still open when the run
+stops counts by its start). Output line 2k is paired with T(m) line k and line
+2k + 1 with B(m) line k. If the frame starts on camera tick s, B(m) line k is
+written on camera tick s - D + k and T(m) line k on camera tick s - D + k - F.
+The flywheel's steps are not camera ticks and are never counted here, because
+they write no field (*Output path*, *Slot ticks*). They fall among the camera
+ticks of a frame's fields when that frame is the first live one after a relock
+cut. The tick must write line k of buffer 2 (m mod 2) for T(m) or 2 (m mod 2)
++ 1 for B(m), or the line has no camera line and the check fails. The latency
+runs from that tick less the decoder's tick latency (``kTickLatency``) to the
+end of the line's packet, and it must stay below 750 line periods.
 
 The three scenarios of balanced failover report port A down from the start,
 so port B decimates all four channels. Before the decoders lock, the cameras

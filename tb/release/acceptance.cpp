@@ -60,7 +60,8 @@ double camera_frame_ps(int channel) {
 double flywheel_frame_ps() { return kSlot * 3600 * sample_ps(); }
 
 struct TimerStart {
-    uint64_t tick = 0;
+    int64_t camera_tick = -1;  // -1 for a start on a flywheel step
+    uint16_t m = 0;
     uint64_t time_ps = 0;
     uint16_t number = 0;
     bool flagged = false;
@@ -78,28 +79,33 @@ struct ReceivedFrame {
     bool flag_end = false;
     uint8_t end_reason = 0;
     bool ended = false;
-    double worst_latency_ps = 0;
-    int worst_line = -1;
-    int measured_lines = 0;
+    int64_t camera_tick = -1;
+    uint16_t m = 0;
     int embedded = 0;
     bool embedded_late = false;
 };
 
+struct ReceivedLine {
+    size_t frame = 0;
+    int line = 0;
+    uint64_t time_ps = 0;
+};
+
 struct ChannelRecord {
+    // Camera ticks only, because the timer's flywheel steps write no field
+    // and issue no line of a live frame.
     std::vector<uint64_t> tick_ps;
     std::vector<int> tick_write;  // buffer * 1024 + line written on that tick, or -1
+    std::vector<uint64_t> flywheel_steps;  // flywheel steps before each camera tick
+    uint64_t flywheel_count = 0;
     std::vector<TimerStart> timer_starts;
     std::map<uint16_t, size_t> start_by_number;
     std::vector<uint64_t> relock_ps;
     std::vector<ReceivedFrame> frames;
     bool open = false;
 
-    // latency over lines of frames flagged at neither end
-    double worst_latency_ps = 0;
-    uint16_t worst_frame = 0;
-    int worst_line = -1;
-    uint64_t latency_lines = 0;
-    uint64_t unmapped_lines = 0;
+    // lines of frames that start live at the timer and unflagged at the port
+    std::vector<ReceivedLine> live_lines;
 
     // line SRAM at NCO ticks inside a frame, and slots in use at any time
     int fill_low = 99;
@@ -107,6 +113,65 @@ struct ChannelRecord {
     uint64_t fill_samples = 0;
     int slots_high = 0;
 };
+
+// Output line 2k of a live frame is built on T(m) line k and line 2k + 1 is
+// B(m) line k. With the frame started on camera tick s, B(m) line k is written
+// on camera tick s - D + k and T(m) line k one field earlier. A line whose tick
+// wrote another line or buffer has no camera line, and the check refuses it.
+struct Latency {
+    double worst_ps = 0;
+    uint16_t worst_frame = 0;
+    int worst_line = -1;
+    int64_t worst_tick = -1;
+    uint64_t measured = 0;
+    uint64_t unpaired = 0;
+    std::string unpaired_frames;
+};
+
+Latency measure_latency(const ChannelRecord& record, const std::vector<uint64_t>& tick_ps,
+                        const std::vector<int>& writes, size_t only_frame = SIZE_MAX) {
+    Latency result;
+    std::map<size_t, std::vector<int>> unpaired;
+    for (const ReceivedLine& line : record.live_lines) {
+        const ReceivedFrame& frame = record.frames[line.frame];
+        if (frame.flag_end || (only_frame != SIZE_MAX && line.frame != only_frame))
+            continue;
+
+        // find the camera tick of the source line
+        int k = line.line / 2;
+        bool top = line.line % 2 == 0;
+        int64_t tick = frame.camera_tick - sys::kDelay + k - (top ? kField : 0);
+        int buffer = 2 * (frame.m % 2) + (top ? 0 : 1);
+        if (tick < 0 || uint64_t(tick) >= writes.size() || writes[tick] != buffer * 1024 + k) {
+            ++result.unpaired;
+            unpaired[line.frame].push_back(line.line);
+            continue;
+        }
+
+        double latency = double(line.time_ps) - (double(tick_ps[tick]) - double(decode::kTickLatency) * sample_ps());
+        ++result.measured;
+        if (latency > result.worst_ps) {
+            result.worst_ps = latency;
+            result.worst_frame = frame.number;
+            result.worst_line = line.line;
+            result.worst_tick = tick;
+        }
+    }
+
+    // list the unpaired lines by frame
+    for (const auto& entry : unpaired) {
+        const std::vector<int>& lines = entry.second;
+        int top = 0;
+        for (int j : lines)
+            top += j % 2 == 0;
+        result.unpaired_frames += format(" frame %u: %zu lines (%d of T(m), %zu of B(m), lines %d to %d);",
+                                         record.frames[entry.first].number, lines.size(), top, lines.size() - top,
+                                         lines.front(), lines.back());
+    }
+    if (!result.unpaired_frames.empty())
+        result.unpaired_frames.pop_back();
+    return result;
+}
 
 struct PortPacket {
     uint64_t time_ps;
@@ -151,6 +216,9 @@ class Recorder {
 
     ChannelRecord& channel(int c) { return channels_[c]; }
 
+    // Name under which each live frame's latency is reported as it ends, or none
+    std::string latency_report;
+
     // Channel of a frame start on a port; without it the VC is the channel.
     std::function<int(int port, const Packet&, uint64_t)> channel_of;
 
@@ -183,19 +251,25 @@ class Recorder {
         }
     }
 
-    void model_tick(int c, uint64_t tick, const sys::TickOutput& out) {
+    void model_tick(int c, uint64_t, const sys::TickOutput& out) {
         ChannelRecord& record = channels_[c];
-        record.tick_ps.resize(tick + 1, bench_.now());
-        record.tick_write.resize(tick + 1, -1);
-        if (out.write)
-            record.tick_write[tick] = out.write_buffer * 1024 + out.write_line;
+        int64_t camera_tick = -1;
+        if (!out.flywheel) {
+            camera_tick = int64_t(record.tick_ps.size());
+            record.tick_ps.push_back(bench_.now());
+            record.tick_write.push_back(out.write ? out.write_buffer * 1024 + out.write_line : -1);
+            record.flywheel_steps.push_back(record.flywheel_count);
+        } else {
+            ++record.flywheel_count;
+        }
         if (out.relock)
             record.relock_ps.push_back(bench_.now());
         for (const sys::Command& command : out.commands) {
             if (!command.tag.frame_start)
                 continue;
             TimerStart start;
-            start.tick = tick;
+            start.camera_tick = camera_tick;
+            start.m = command.m;
             start.time_ps = bench_.now();
             start.number = command.tag.frame_number;
             start.flagged = command.tag.flag_start || command.op == sys::Op::pattern;
@@ -207,22 +281,6 @@ class Recorder {
             record.start_by_number[start.number] = record.timer_starts.size();
             record.timer_starts.push_back(start);
         }
-    }
-
-    // Line start at the ADC of the camera line behind output line j of a live frame.
-    // Line 2k is built on T(m) line k and line 2k + 1 is B(m) line k, and the write
-    // on that tick must be the same line of a top or bottom buffer.
-    bool source_line_ps(const ChannelRecord& record, uint64_t start_tick, int j, double& line_start_ps) const {
-        int k = j / 2;
-        bool top = j % 2 == 0;
-        int64_t tick = int64_t(start_tick) - sys::kDelay + k - (top ? kField : 0);
-        if (tick < 0 || uint64_t(tick) >= record.tick_ps.size())
-            return false;
-        int write = record.tick_write[tick];
-        if (write < 0 || write % 1024 != k || ((write / 1024) % 2 == 0) != top)
-            return false;
-        line_start_ps = double(record.tick_ps[tick]) - double(decode::kTickLatency) * sample_ps();
-        return true;
     }
 
     void receive(int port, const Packet& packet, uint64_t time_ps) {
@@ -244,6 +302,11 @@ class Recorder {
             frame.port = port;
             frame.number = packet.word_count;
             frame.start_ps = time_ps;
+            auto found = record.start_by_number.find(frame.number);
+            if (found != record.start_by_number.end() && !record.timer_starts[found->second].flagged) {
+                frame.camera_tick = record.timer_starts[found->second].camera_tick;
+                frame.m = record.timer_starts[found->second].m;
+            }
             record.frames.push_back(frame);
             record.open = true;
             return;
@@ -263,36 +326,33 @@ class Recorder {
             }
         } else if (packet.data_type == kYuv422) {
             int j = frame.lines++;
-            auto found = record.start_by_number.find(frame.number);
-            if (frame.flag_start || found == record.start_by_number.end())
-                return;
-            const TimerStart& start = record.timer_starts[found->second];
-            double line_start_ps = 0;
-            if (start.flagged) {
-                return;
-            } else if (!source_line_ps(record, start.tick, j, line_start_ps)) {
-                ++record.unmapped_lines;
-                return;
-            }
-            double latency = double(time_ps) - line_start_ps;
-            ++frame.measured_lines;
-            if (latency > frame.worst_latency_ps) {
-                frame.worst_latency_ps = latency;
-                frame.worst_line = j;
-            }
+            if (frame.camera_tick >= 0 && !frame.flag_start)
+                record.live_lines.push_back({record.frames.size() - 1, j, time_ps});
         } else if (packet.data_type == kFrameEnd) {
             frame.ended = true;
             frame.end_ps = time_ps;
             record.open = false;
-            if (frame.flag_start || frame.flag_end)
-                return;
-            record.latency_lines += frame.measured_lines;
-            if (frame.worst_latency_ps > record.worst_latency_ps) {
-                record.worst_latency_ps = frame.worst_latency_ps;
-                record.worst_frame = frame.number;
-                record.worst_line = frame.worst_line;
-            }
+            if (frame.camera_tick >= 0 && !frame.flag_start && !latency_report.empty())
+                report_live_frame(c, record.frames.size() - 1);
         }
+    }
+
+    // Report a live frame as it ends, with the flywheel steps that came among
+    // the camera ticks of its two fields
+    void report_live_frame(int c, size_t index) {
+        const ChannelRecord& record = channels_[c];
+        const ReceivedFrame& frame = record.frames[index];
+        Latency latency = measure_latency(record, record.tick_ps, record.tick_write, index);
+        int64_t first = std::max<int64_t>(frame.camera_tick - sys::kDelay - kField, 0);
+        uint64_t steps = record.flywheel_steps[frame.camera_tick] - record.flywheel_steps[first];
+        std::printf("%s: vc%d live frame %u%s, %d lines, %llu with their camera line, longest %.2f line periods at "
+                    "line %d; %llu flywheel steps among the camera ticks of its fields\n",
+                    latency_report.c_str(), c, frame.number, frame.flag_end ? " flagged at its end" : "",
+                    frame.lines, (unsigned long long)latency.measured, latency.worst_ps / kLinePs, latency.worst_line,
+                    (unsigned long long)steps);
+        if (latency.unpaired)
+            std::printf("%s: vc%d without their camera line:%s\n", latency_report.c_str(), c,
+                        latency.unpaired_frames.c_str());
     }
 
     Harness& bench_;
@@ -385,15 +445,41 @@ void check_rate(Harness& bench, Recorder& recorder, const std::string& name, int
 
 void check_latency(Harness& bench, Recorder& recorder, const std::string& name, int c) {
     const ChannelRecord& record = recorder.channel(c);
-    double lines = record.worst_latency_ps / kLinePs;
+    Latency latency = measure_latency(record, record.tick_ps, record.tick_write);
+    auto passes = [](const Latency& result) {
+        return result.measured > 0 && result.unpaired == 0 && result.worst_ps / kLinePs < 2 * kField;
+    };
+    double lines = latency.worst_ps / kLinePs;
     bench.results().check(
-        channel_name(name, c) + "_latency", record.latency_lines > 0 && record.unmapped_lines == 0 && lines < 2 * kField,
+        channel_name(name, c) + "_latency", passes(latency),
         format("longest %.2f line periods (%.1f us) from the line start at the ADC to the packet end, output line %d of "
                "frame %u, limit %d; %llu lines of live frames measured, %llu without their camera line",
-               lines, record.worst_latency_ps * 1e-6, record.worst_line, record.worst_frame, 2 * kField,
-               (unsigned long long)record.latency_lines, (unsigned long long)record.unmapped_lines));
+               lines, latency.worst_ps * 1e-6, latency.worst_line, latency.worst_frame, 2 * kField,
+               (unsigned long long)latency.measured, (unsigned long long)latency.unpaired) +
+            (latency.unpaired ? ":" + latency.unpaired_frames : std::string()));
     bench.results().check(channel_name(name, c) + "_latency_negative", !(lines + kField < 2 * kField),
                           "the same lines sent one field later are rejected");
+
+    // plant a lost field write, then a flywheel step counted as a camera tick
+    std::vector<uint64_t> times = record.tick_ps;
+    std::vector<int> writes = record.tick_write;
+    Latency lost, counted;
+    if (latency.worst_tick >= 0) {
+        writes[latency.worst_tick] = -1;
+        lost = measure_latency(record, times, writes);
+        writes = record.tick_write;
+        times.insert(times.begin() + latency.worst_tick, times[latency.worst_tick]);
+        writes.insert(writes.begin() + latency.worst_tick, -1);
+        counted = measure_latency(record, times, writes);
+    }
+    bench.results().check(
+        channel_name(name, c) + "_latency_pairing_negative",
+        latency.worst_tick >= 0 && lost.unpaired == 1 && !passes(lost) && counted.unpaired > 0 && !passes(counted),
+        format("the same lines with the write behind line %d of frame %u taken out leave %llu without their camera "
+               "line, and with a flywheel step counted before that write %llu; %s",
+               latency.worst_line, latency.worst_frame, (unsigned long long)lost.unpaired,
+               (unsigned long long)counted.unpaired,
+               !passes(lost) && !passes(counted) ? "both rejected" : "not both rejected"));
 }
 
 // The fill is that of the pacing loop at each NCO tick of a frame in progress, so 0
@@ -968,6 +1054,7 @@ void bringup(const std::string& result_path) {
     std::string name = "tb_acceptance_bringup";
     Harness bench(drifting(name, result_path));
     Recorder recorder(bench);
+    recorder.latency_report = name;
 
     bench.run_for_us(300);
     ports_up(bench);
