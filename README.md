@@ -539,12 +539,15 @@ keeps them visible in every run without failing CI or the release.
     is a listed miss.
 54. In the candidate release run (86e2d73) `tb_acceptance_bringup_vc0_latency`
     failed although its longest latency, 742.53 line periods, is within the
-    750 limit: it measured 3,234 lines of vc0's live frames and found 366
-    more without a camera line to pair them with, which it refuses (each
-    other channel had 3,600 lines measured). In the release 1.2 run every line was paired. Frames that are not
-    live now take their lines from the nominal flywheel, and the unpaired
-    lines may be those of the frames around vc0's channel-off period, but
-    the cause is not found; the check stays as it is and is a listed miss.
+    750 limit, because 366 lines of vc0's live frames had no camera line to
+    pair them with. They were all of T(m) and B(m) lines 0 to 5 of frame 3,
+    vc0's first live frame after the relock cut. The bench numbered the
+    flywheel steps of the flagged frames before it as camera ticks. The RTL
+    sent those lines as specified and every frame matched the model. The
+    bench now counts camera ticks only (6279bad), and in bringup run again
+    every line of every live frame is paired and all 56 checks pass
+    (`runs/acceptance.md`). The check is no longer a listed miss, and the
+    release run still has to confirm it.
 55. The crossing check has not passed on the tree after the candidate
     release run. With the synchronizer stages, `ref_status` and `snapshot`
     left out of the reset fold (main's synthesis script), every first stage

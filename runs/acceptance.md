@@ -596,3 +596,58 @@ probe of the state.
   that meets the broad lines of three fields in a row was not tried.
 - Camera 1 only, on port A, in normal mode. No failover, reset or register
   write was applied while camera 1 was out of range.
+
+## Bringup latency pairing (6279bad)
+
+The candidate release run of 86e2d73 failed `tb_acceptance_bringup_vc0_latency`
+with its longest latency inside the limit:
+
+```
+tb_acceptance_bringup_vc0_latency fail longest 742.53 line periods (33001.3 us) from the line start at the
+ADC to the packet end, output line 718 of frame 4, limit 750; 3234 lines of live frames measured, 366 without
+their camera line
+```
+
+A copy of the bench that also applied the old pairing printed every frame of
+vc0 as it ended. Frame 1 never reached the port (`FRAMES_DROPPED` 1, as the
+model gives), frame 2 was a no-signal frame (reason 0x01) cut after 396 lines by the relock
+(reason 0x10), and frame 3 was vc0's first live frame, started at 51.03 ms on
+port A with neither flag and the field store ready. All 366 unpaired lines
+belonged to frame 3: the 360 even lines (every line of T(m)) and lines 1 to 11
+(B(m) lines 0 to 5). Frames 4 to 7, sent after channel 0 came back at
+164.3 ms, paired in full.
+
+The RTL sent these lines as *Output path*, *Live frames* gives them, and
+every frame matched the model. The fault was in the bench, which numbered
+every step of the model's frame timer as a tick, flywheel steps included.
+Before frame 3 the timer was acquiring and its flagged frames ran on the
+flywheel, so 381 flywheel steps fell among the camera ticks of T(m) and of
+B(m) up to its line 5, which are written before the usable tick. The
+arithmetic then landed on ticks that wrote other lines. Once the timer is
+locked no flywheel step takes effect, so B(m) line 6 onwards and every later
+frame paired. The other channels' first live frames started while they were
+disabled and were not sent, so none of their sent frames had flywheel steps
+among its fields' ticks. Release 1.2 had no flywheel steps for flagged
+frames, which is why every line paired there.
+
+The bench now numbers camera ticks only and also checks that the write went
+to the buffer of the frame's m. It measures a frame still open at the stop by
+its start, as the verification chapter now states. A second negative takes
+out the field write behind the longest line (1 line unpaired) and counts one
+flywheel step as a camera tick before it (2102 to 3543 lines unpaired), and
+the check refuses both. Bringup was run again at 6279bad (RTL of main at
+e5e0c58, which differs from 86e2d73 only in `ks_reset_bridge.sv`) with
+`tb_acceptance --scenario bringup`, built by the `tb-acceptance` rules, in
+35.4 min. All 56 checks passed.
+
+| Figure | 86e2d73 | 6279bad |
+|---|---|---|
+| vc0 lines measured | 3234 | 3903 |
+| vc0 lines without their camera line | 366 | 0 |
+| vc0 frame 3 lines paired | 354 of 720 | 720 of 720, longest 742.42 |
+| Longest latency, vc0 to vc3 (line periods) | 742.53, 742.67, 742.43, 742.44 | 742.53, 742.67, 742.43, 742.44 |
+| Lines measured, vc1 to vc3 | 3600 each | 3901, 3902, 3902 |
+
+The extra 301 to 303 lines of each channel are those of the frame still open
+at the stop. Only bringup was run again. No other scenario checks latency,
+and the full release run was not repeated.
