@@ -569,6 +569,59 @@ entry's own word stream, which the line SRAM shows ahead of the line, so the
 line packet then takes the next 640 words and the port needs no other data
 path.
 
+Frame start timing
+~~~~~~~~~~~~~~~~~~
+
+A frame start packet leaves with its frame's start entry, which the line SRAM
+releases once line 1 of the frame is complete (*Output path*, *Pacing*). In a
+live frame line 1 is the copy of B(m) line 0. It starts on camera tick D + 1
+and takes 640 dec cycles, so the release keeps a fixed distance from the
+camera's tick. This holds while the field store meets its worst case of
+*Output path*, *Cycle budget*, because line 0 is then complete before tick
+D + 1, even with a flagged line ahead of it.
+
+The port sends the released entry at once, or after the rest of the entry it
+is sending for the other channel. It serves one entry at a time and then turns
+to the next channel in round robin order, so with two channels on a port a
+frame start waits for at most one entry of the other channel. The longest
+entry is the start entry of a flagged frame with embedded data. At the reset
+counts the bursts of *Lane budget* give these figures.
+
+====================================== =========== ========
+Part                                   Byte cycles Time
+====================================== =========== ========
+short packet burst                     41          0.55 us
+embedded-data burst, 26 bytes          47          0.63 us
+line burst                             682         9.19 us
+gap between two entries, at most       4           0.05 us
+longest entry: frame start, generic    815         10.98 us
+packet, embedded data, line and gap
+====================================== =========== ========
+
+A live frame start therefore leaves 0 to 815 byte cycles after its own fixed
+point, and the interval between two of a channel's live frame starts differs
+from its camera's frame period by less than 10.98 us. With three or four
+channels on a port the wait can take one entry of each of the others.
+
+The first frame after a relock cut or a parity re-phase waits longer. The
+frame that was closed still has up to two lines in the line SRAM, which leave
+on the NCO credit at the flywheel's phase, and its bare frame end follows them
+(*Output path*, *Depth*). A channel's entries leave in order, so the live
+frame's start entry waits for them as well. When the camera's usable tick
+comes shortly after a flywheel tick, which a camera slightly slower than the
+flywheel gives, the credit of the last black line falls just before line 1 of
+the live frame is complete. The frame start then follows that line, the bare
+frame end with its generic packet, and at most one entry of the other channel
+ahead of each of the three:
+
+   682 + 4 + 2 x 41 + 4 + 3 x 815 = 3217 byte cycles (43.33 us)
+
+The interval from that frame start to the next can thus be up to 43.33 us
+shorter than the camera's frame period, and at most 10.98 us longer. The
+timer's frame start keeps camera timing, and only the instant at the port
+moves. The three waits are an upper bound taken from the round robin rule and
+have not been shown to occur together.
+
 Packetizer
 ----------
 
@@ -961,15 +1014,15 @@ frame                                        = 1364
 failover peak, three lines in one period     3 x 682 = 2046    62.0 %
 failover after a relock or byte reset, four  4 x 682 = 2728    82.7 %
 lines in one period
-the same with a flagged frame start and      4 x (682 + 2 x    98.2 %
-embedded data on every channel               41 + 46) = 3240
+the same with a flagged frame start and      4 x (682 + 2 x    98.3 %
+embedded data on every channel               41 + 47) = 3244
 ============================================ ================= ======
 
-A short packet takes 41 cycles and the embedded-data packet 46. Frame starts
-and ends with the embedded-data packet add 128 cycles per channel every 750
-line periods, which does not show in these figures. The real load of 41.3 % is
-below the planned 46.5 % because a 2560-byte line uses 93.8 % of its burst for
-payload, more than the 80 % the planning rule assumes. Even the worst peak
+A short packet takes 41 cycles and the embedded-data packet of 26 bytes 47.
+Frame starts and ends with the embedded-data packet add 129 cycles per channel
+every 750 line periods, which does not show in these figures. The real load of
+41.3 % is below the planned 46.5 % because a 2560-byte line uses 93.8 % of its
+burst for payload, more than the 80 % the planning rule assumes. Even the worst peak
 fits in one line period, and the line SRAM's two spare lines absorb a period
 that overruns.
 
