@@ -1639,9 +1639,16 @@ Target                     Run
 ``tb-full``                five frame periods of the top-level testbench at 720
                            lines, cameras at +100, -100, +50 and -20 ppm and the
                            reference at +30 ppm: lock, ``STORE_STATE``, frame
-                           interval of each channel against its camera, 720 lines a
-                           frame, 22,500 line packets a second inside a frame within
-                           0.1 %, lane load between 30 % and 50 %
+                           interval of each channel against its camera within the
+                           bounds of *CSI-2 ports*, *Frame start timing*, and the
+                           0.5 us of the timer (11.48 us, or 43.83 us short for the
+                           interval from the first live frame after the relock),
+                           720 lines a frame, 22,500 line packets a second inside a
+                           frame within 0.1 %, lane load between 30 % and 50 %. The
+                           same run plants a start 1 us beyond each bound, and
+                           ``tb_full_frame_interval_negative`` and
+                           ``_relock_interval_negative`` fail unless the judge
+                           refuses it
 ``tb-acceptance``          the acceptance scenarios below and ``tb-full``, side by
                            side, each with a limit of 28,800 s of wall time
 ``tb-off-range``           camera 1 beyond the line-lock range or with left-out

@@ -6,10 +6,13 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <deque>
 #include <string>
 #include <vector>
 
 #include "../top/harness.h"
+#include "Vtb_top.h"
+#include "Vtb_top___024root.h"
 #include "verilated.h"
 
 using namespace ks;
@@ -18,10 +21,30 @@ namespace {
 
 const double kLinePs = 1e12 / 22.5e3;
 const double kLaneBytesPerSecond = 594e6 / 8;
+const double kBytePs = 1e12 / 74.25e6;
+
+// Frame start bounds at the port, from *CSI-2 ports*, *Frame start timing*,
+// in byte cycles at the reset counts
+// burst: idle, LP-01, LP-00, HS-0, sync, trail and exit around the data cycles
+const int kBurstOverhead = 1 + 5 + 5 + 11 + 1 + 7 + 10;
+const int kShortBurst = kBurstOverhead + 1;
+const int kEmbeddedBurst = kBurstOverhead + 7;
+const int kLineBurst = kBurstOverhead + 642;
+const int kEntryGap = 4;
+const int kLongestEntry = 2 * kShortBurst + kEmbeddedBurst + kLineBurst + kEntryGap;
+const int kRelockWait = kLineBurst + 2 * kShortBurst + 2 * kEntryGap + 3 * kLongestEntry;
+
+// Tolerance of a frame interval at the timer, as in the acceptance runs
+const double kTimerPs = 0.5e6;
+
+const double kSteadyBoundPs = kLongestEntry * kBytePs + kTimerPs;
+const double kRelockBoundPs = kRelockWait * kBytePs + kTimerPs;
 
 struct ChannelRecord {
     std::vector<uint64_t> starts;
     std::vector<bool> flagged;
+    std::vector<bool> cut;
+    bool open_cut = false;
     std::vector<int> lines;
     bool open = false;
     int open_lines = 0;
@@ -39,6 +62,75 @@ struct PortRecord {
     uint64_t bytes = 0;
     uint64_t packets = 0;
 };
+
+// Line SRAM of one channel: the last line complete and the release of a
+// frame start entry, to show what a frame start waited for
+struct SramTrace {
+    const CData* push;
+    const CData* released;
+    const QData* head_tag;
+    bool was_push = false, was_released = false;
+    uint64_t push_ps = 0, line1_ps = 0, release_ps = 0;
+};
+
+#define KS_SRAM(root, c, name) \
+    &(root).tb_top__DOT__dut__DOT__g_channel__BRA__##c##__KET____DOT__channel__DOT__line_sram__DOT__##name
+#define KS_SRAM_TRACE(root, c) \
+    SramTrace { KS_SRAM(root, c, fifo_push), KS_SRAM(root, c, released), KS_SRAM(root, c, head_tag) }
+
+struct PortEvent {
+    uint64_t time_ps;
+    int channel;
+    uint8_t data_type;
+};
+
+const char* packet_name(uint8_t data_type) {
+    switch (data_type) {
+    case kFrameStart: return "frame start";
+    case kFrameEnd: return "frame end";
+    case kGenericShort1: return "generic";
+    case kEmbedded8: return "embedded";
+    case kYuv422: return "line";
+    default: return "other";
+    }
+}
+
+struct Judged {
+    int intervals = 0;
+    int after_relock = 0;
+    double worst = 0;
+    double worst_after_relock = 0;
+    double mean = 0;
+    bool passed = false;
+    std::string listed;
+};
+
+// Intervals between unflagged frame starts against the camera's frame period.
+// An interval that begins at the first frame after a cut or closed frame
+// (reason bit 4) may be short by the relock wait.
+Judged judge(const ChannelRecord& channel, const std::vector<uint64_t>& starts, double expected) {
+    Judged result;
+    result.passed = true;
+    for (size_t k = 1; k < channel.flagged.size() && k < starts.size(); ++k) {
+        if (channel.flagged[k - 1] || channel.flagged[k])
+            continue;
+        bool after_relock = k >= 2 && channel.cut[k - 2];
+        double off = double(starts[k] - starts[k - 1]) - expected;
+        result.passed &= off < kSteadyBoundPs && -off < (after_relock ? kRelockBoundPs : kSteadyBoundPs);
+        double& worst = after_relock ? result.worst_after_relock : result.worst;
+        worst = std::max(worst, std::fabs(off));
+        result.mean += double(starts[k] - starts[k - 1]);
+        ++result.intervals;
+        result.after_relock += after_relock;
+        char text[48];
+        std::snprintf(text, sizeof text, " %.4f%s", (expected + off) * 1e-9, after_relock ? " (relock)" : "");
+        result.listed += text;
+    }
+    result.passed &= result.intervals > 0;
+    if (result.intervals)
+        result.mean /= result.intervals;
+    return result;
+}
 
 std::string format(const char* pattern, double a, double b = 0, double c = 0, double d = 0) {
     char text[256];
@@ -77,9 +169,27 @@ int main(int argc, char** argv) {
     auto wall_start = std::chrono::steady_clock::now();
     Harness bench(config);
 
+    // follow the line SRAMs
+    Vtb_top___024root& root = *bench.top().rootp;
+    SramTrace traces[4] = {KS_SRAM_TRACE(root, 0), KS_SRAM_TRACE(root, 1), KS_SRAM_TRACE(root, 2),
+                           KS_SRAM_TRACE(root, 3)};
+    bench.on_step = [&] {
+        for (SramTrace& trace : traces) {
+            if (*trace.push && !trace.was_push)
+                trace.push_ps = bench.now();
+            trace.was_push = *trace.push;
+            if (*trace.released && !trace.was_released && (*trace.head_tag >> 24 & 1)) {
+                trace.line1_ps = trace.push_ps;
+                trace.release_ps = bench.now();
+            }
+            trace.was_released = *trace.released;
+        }
+    };
+
     // hook the receivers behind the harness
     ChannelRecord channels[4];
     PortRecord ports[2];
+    std::deque<PortEvent> port_events[2];
     for (int port = 0; port < 2; ++port) {
         auto previous = bench.receiver(port).on_packet;
         bench.receiver(port).on_packet = [&, previous, port](const Packet& packet, uint64_t time_ps) {
@@ -91,14 +201,28 @@ int main(int argc, char** argv) {
             record.bytes += encode_packet(packet).size();
             ++record.packets;
 
-            ChannelRecord& channel = channels[packet.virtual_channel & 3];
+            int c = packet.virtual_channel & 3;
+            ChannelRecord& channel = channels[c];
             if (packet.data_type == kFrameStart) {
+                // show what the frame start waited for since its line 1 was complete
+                const SramTrace& trace = traces[c];
+                std::string waited;
+                for (const PortEvent& event : port_events[port])
+                    if (event.time_ps > trace.line1_ps)
+                        waited += format(", vc%.0f ", event.channel) + packet_name(event.data_type) +
+                                  format(" %.3f", event.time_ps * 1e-6);
+                std::printf("tb_full: vc%d frame %u starts at %.3f us on port %c, line 1 complete at %.3f us, "
+                            "entry released at %.3f us%s\n",
+                            c, packet.word_count, time_ps * 1e-6, 'A' + port, trace.line1_ps * 1e-6,
+                            trace.release_ps * 1e-6, waited.c_str());
                 channel.open = true;
                 channel.open_lines = 0;
                 channel.open_flagged = false;
+                channel.open_cut = false;
                 channel.starts.push_back(time_ps);
             } else if (packet.data_type == kGenericShort1) {
                 channel.open_flagged = true;
+                channel.open_cut |= (packet.word_count >> 4 & 1) != 0;
             } else if (packet.data_type == kYuv422) {
                 ++channel.open_lines;
                 if (channel.open_lines == 1)
@@ -109,9 +233,14 @@ int main(int argc, char** argv) {
                     channel.line_gap_max = std::max(channel.line_gap_max, gap);
                 }
                 channel.last_line = time_ps;
-            } else if (packet.data_type == kFrameEnd && channel.open) {
+            }
+            port_events[port].push_back({time_ps, c, packet.data_type});
+            if (port_events[port].size() > 8)
+                port_events[port].pop_front();
+            if (packet.data_type == kFrameEnd && channel.open) {
                 channel.open = false;
                 channel.flagged.push_back(channel.open_flagged);
+                channel.cut.push_back(channel.open_cut);
                 channel.lines.push_back(channel.open_lines);
                 if (!channel.open_flagged && channel.open_lines > 1)
                     channel.in_frame_rates.push_back((channel.open_lines - 1) /
@@ -146,30 +275,25 @@ int main(int argc, char** argv) {
     // Frame start interval over unflagged frames, against the camera's rate.
     // A run with --frames 1 ends before the first locked frame, and the
     // interval, lines and rate checks below must then fail.
+    std::printf("tb_full: frame start bounds %.3f us, %.3f us short after a relock\n", kSteadyBoundPs * 1e-6,
+                kRelockBoundPs * 1e-6);
+    double expected_ps[4];
     for (int c = 0; c < 4; ++c) {
         ChannelRecord& channel = channels[c];
         double expected = 750 * kLinePs / (1 + camera_ppm[c] * 1e-6) / (1 + config.ref_ppm * 1e-6);
-        double worst = 0, sum = 0;
-        int intervals = 0;
-        std::string listed;
-        for (size_t k = 1; k < channel.flagged.size() && k < channel.starts.size(); ++k) {
-            if (channel.flagged[k - 1] || channel.flagged[k])
-                continue;
-            double interval = double(channel.starts[k] - channel.starts[k - 1]);
-            worst = std::max(worst, std::fabs(interval - expected));
-            sum += interval;
-            ++intervals;
-            listed += format(" %.4f", interval * 1e-9);
-        }
-        double mean = intervals ? sum / intervals : 0;
-        // A frame start can wait behind one line packet of the other channel on
-        // its port (8.6 us of HS data plus the burst entry and exit).
+        expected_ps[c] = expected;
+        Judged judged = judge(channel, channel.starts, expected);
+        double mean = judged.mean;
         bench.results().check(
-            "tb_full_vc" + std::to_string(c) + "_frame_interval", intervals > 0 && worst < 12e6,
-            std::to_string(intervals) + " intervals, mean " + format("%.4f ms (%+.1f ppm from 33.3333 ms), ", mean * 1e-9,
-                                                                    (33.3333333e9 / mean - 1) * 1e6) +
-                format("expected %.4f ms, worst %.3f us off, intervals", expected * 1e-9, worst * 1e-6) + listed +
-                " ms");
+            "tb_full_vc" + std::to_string(c) + "_frame_interval", judged.passed,
+            std::to_string(judged.intervals) + " intervals (" + std::to_string(judged.after_relock) +
+                " after a relock), mean " +
+                format("%.4f ms (%+.1f ppm from 33.3333 ms), ", mean * 1e-9, (33.3333333e9 / mean - 1) * 1e6) +
+                format("expected %.4f ms, worst %.3f us off against %.3f us, ", expected * 1e-9, judged.worst * 1e-6,
+                       kSteadyBoundPs * 1e-6) +
+                format("after a relock %.3f us off against %.3f us short, intervals", judged.worst_after_relock * 1e-6,
+                       kRelockBoundPs * 1e-6) +
+                judged.listed + " ms");
 
         // lines per frame and line packet rate inside unflagged frames
         int full = 0, short_frames = 0;
@@ -192,6 +316,39 @@ int main(int argc, char** argv) {
                                      in_frame, over_frames, channel.line_gap_min * 1e-6,
                                      channel.line_gap_max * 1e-6));
     }
+
+    // Plant a bad interval of each kind on the first channel that has one: a
+    // frame start just past the bound in a steady interval and in one after a
+    // relock, which the same judge must refuse.
+    bool steady_planted = false, relock_planted = false, steady_refused = true, relock_refused = true;
+    for (int c = 0; c < 4; ++c) {
+        const ChannelRecord& channel = channels[c];
+        for (size_t k = 1; k < channel.flagged.size() && k < channel.starts.size(); ++k) {
+            if (channel.flagged[k - 1] || channel.flagged[k])
+                continue;
+            bool after_relock = k >= 2 && channel.cut[k - 2];
+            if (after_relock ? relock_planted : steady_planted)
+                continue;
+            std::vector<uint64_t> planted = channel.starts;
+            if (after_relock)
+                planted[k - 1] += uint64_t(kRelockBoundPs + 1e6);
+            else
+                for (size_t later = k; later < planted.size(); ++later)
+                    planted[later] += uint64_t(kSteadyBoundPs + 1e6);
+            bool refused = !judge(channel, planted, expected_ps[c]).passed;
+            (after_relock ? relock_refused : steady_refused) = refused;
+            (after_relock ? relock_planted : steady_planted) = true;
+        }
+    }
+    bench.results().check("tb_full_frame_interval_negative", steady_planted && steady_refused,
+                          steady_planted ? format("a steady interval %.3f us longer than the camera's is ", (kSteadyBoundPs + 1e6) * 1e-6) +
+                                               (steady_refused ? "refused" : "accepted")
+                                         : std::string("no steady interval to plant in"));
+    bench.results().check("tb_full_relock_interval_negative", relock_planted && relock_refused,
+                          relock_planted
+                              ? format("an interval after a relock %.3f us short is ", (kRelockBoundPs + 1e6) * 1e-6) +
+                                    (relock_refused ? "refused" : "accepted")
+                              : std::string("no interval after a relock to plant in"));
 
     // lane load as bytes on the lanes, without HS entry and exit
     for (int port = 0; port < 2; ++port) {
