@@ -527,16 +527,19 @@ keeps them visible in every run without failing CI or the release.
     figures of this release come from the candidate run and the runs named
     in each row.
 53. In the candidate release run (86e2d73) `tb_full_vc3_frame_interval`
-    failed: vc3's two intervals between unflagged frames were 33.3204 and
-    33.3307 ms against its camera's 33.3330 ms, 12.56 us off where the check
-    allows 12 us (one line packet of the port's other channel, 8.6 us of HS
-    data, with the burst entry and exit); vc1 was 10.41 us off. Every frame,
-    line and embedded packet matched the model and no packet was lost. In
-    the release 1.2 run each channel was within 0.116 us, because no frame
-    start met the other channel's line packet. The cause of the extra
-    0.56 us (a longer wait than the bound assumes, or the first live frame's
-    start after the relock cut) is not found, so the check stays as it is and
-    is a listed miss.
+    failed, 12.56 us off its camera's interval against a 12 us bound taken
+    as one line packet of the other channel. The interval began at the first
+    live frame after the relock cut. The cut frame's last black line left on
+    the flywheel-phased NCO credit 0.74 us before line 1 of the live frame
+    was complete, and the live frame start followed that line and the bare
+    frame end, as *Output path*, *Depth* specifies, 17.09 us late in all
+    (`runs/frame_start_wait_1_3.md`). *CSI-2 ports*, *Frame start timing*
+    now derives the bounds: a frame start waits for at most one entry of the
+    other channel (10.98 us at the reset counts), and the first frame after a
+    relock cut or a parity re-phase for up to 43.33 us. `tb-full` judges
+    against those, with a planted interval beyond each bound. The other
+    release benches still judge every port interval, that after a relock
+    included, against 12 us.
 54. In the candidate release run (86e2d73) `tb_acceptance_bringup_vc0_latency`
     failed although its longest latency, 742.53 line periods, is within the
     750 limit: it measured 3,234 lines of vc0's live frames and found 366
