@@ -53,7 +53,7 @@ bit first. The header bytes are the data identifier (virtual channel in bits
 byte, and the ECC. The ECC and the payload CRC are those of the CSI-2
 specification, the CRC low byte first. A line packet is 2566 bytes, so lanes
 0 and 1 carry 642 bytes and lanes 2 and 3 carry 641. An embedded-data packet
-is 22 bytes and splits in the same way, 6 bytes on lanes 0 and 1 and 5 on
+is 26 bytes and splits in the same way, 7 bytes on lanes 0 and 1 and 6 on
 lanes 2 and 3.
 
 Bursts

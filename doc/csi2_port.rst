@@ -544,7 +544,7 @@ Condition                          Data type Data field or payload
 ================================== ========= ==================================
 ``frame_start``                    0x00      ``frame_number``
 ``frame_start`` and ``flag_start`` 0x08      ``reason``, zero extended
-``has_embedded``                   0x12      the four snapshot words, 16 bytes
+``has_embedded``                   0x12      the five snapshot words, 20 bytes
 ``has_line``                       0x1E      640 words of the entry, 2560 bytes
 ``frame_end`` and ``flag_end``     0x08      ``reason``, zero extended
 ``frame_end``                      0x01      ``frame_number``
@@ -564,7 +564,7 @@ the cycle after ``entry_done``. Words of a line are taken with
 byte. A word taken while ``word_valid`` is low is sent as it is and pulses
 ``status_underrun`` of the port.
 
-The payload of the embedded-data packet is the first four words of the
+The payload of the embedded-data packet is the first five words of the
 entry's own word stream, which the line SRAM shows ahead of the line, so the
 line packet then takes the next 640 words and the port needs no other data
 path.

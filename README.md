@@ -157,9 +157,12 @@ keeps them visible in every run without failing CI or the release.
    lasts 33.33240 to 33.33260 ms at the port (750 lines of the testbench's
    dec clock), the longest interval is 750.05 line periods, a live frame of
    the -100 ppm camera (750.23 at 98771bd), and the relock takes 4.03 fields
-   as before. The first live frame after a relock from the flywheel leaves
-   up to one black line (640 dec cycles) later, because a flagged line waits
-   behind the fetch of pair 0. In that run the first live frame, which the
+   as before. The first live frame after a relock from the flywheel can
+   leave later, because the cut frame's last black line and bare frame end
+   may go out ahead of its frame start (*CSI-2 ports*, *Frame start timing*,
+   up to 43.33 us). That cause was traced in the full-length rate run
+   (`runs/frame_start_wait_1_3.md`); the unplug run was not traced again,
+   and its figure fits it. In that run the first live frame, which the
    unplug breaks, left that much late, so its interval to the next frame
    start is 33.32357 ms at the port, 0.2 line period shorter than the 750.04
    line periods of the frame timer (33.33404 ms at 98771bd). A run of the
@@ -527,7 +530,12 @@ keeps them visible in every run without failing CI or the release.
     relock cut or a parity re-phase for up to 43.33 us. `tb-full` judges
     against those, with a planted interval beyond each bound. The other
     release benches still judge every port interval, that after a relock
-    included, against 12 us.
+    included, against 12 us, so another camera phase could fail them
+    (`tb_off_range_sync_drop_vc1_frame_interval` was 10.41 us off by the same
+    path). The bound is derived at the reset D-PHY counts and for two
+    channels on a port: at the D-PHY maxima the longest entry is 1375 byte
+    cycles (18.5 us), which no bench checks, and the bound after a relock
+    with three or four channels on a port (failover) is not derived.
 54. In the candidate release run (86e2d73) `tb_acceptance_bringup_vc0_latency`
     failed although its longest latency, 742.53 line periods, is within the
     750 limit, because 366 lines of vc0's live frames had no camera line to
