@@ -859,4 +859,5 @@ main at 75738ed on a loaded machine. It added cases X15 to X20.
        stopped by its limit had reached.
      - release run (``tb-full`` in the ``tb-acceptance`` group); in the
        candidate release run of 86e2d73 it ran its five frames, 172.3 ms, in
-       49.3 minutes without reaching the limit
+       49.3 minutes, and in the release run of 786b93b in 34.1 minutes,
+       without reaching the limit

@@ -151,6 +151,14 @@ the global copy of the dec reset. The frame timer's tick evaluation, which
 limited dec in the trial runs, is split over two cycles (run record). sclk_a
 gained from the clock lane's reset stage on a rising edge.
 
+The release run of 1.3 (786b93b) met every clock on all four seeds with no
+hold violation and at least 7.6 % on each. Its worst seeds are byte 85.81 MHz
+(15.6 %, seed 1), dec 87.12 (7.6 %, seed 23), mem 145.94 (8.1 %, seed 11),
+sclk_a 170.53 (14.8 %, seed 11) and sclk_b 192.31 (29.5 %, seed 11). Seed 11
+had missed mem by 1.0 % on the SDRAM controller's choice of the ACTIVE row,
+which waited for the column decision; the controller now chooses the row
+from the ACTIVE decision alone (*Place and route* run record).
+
 The release run of 1.2 (98771bd) met every clock on all four seeds with no
 hold violation. Its worst seeds are byte 75.59 MHz (1.8 %, seed 1), dec 85.59
 (5.7 %, seed 23), mem 138.50 (2.6 %, seed 37), sclk_a 171.12 (15.2 %, seed

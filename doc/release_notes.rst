@@ -1,6 +1,155 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is the image of commit 786b93b. Its register file reads
+``VERSION`` 1 and ``REVISION`` 3. Every figure below comes from one
+``make release`` run of that commit, from a fresh clone with an empty build
+folder (run record ``runs/release_1_3.md``), unless a row names another run.
+
+=================== ===========================================================
+Bitstream           ``kingsnake_top.bit``, 1,500,369 bytes, SHA-256
+                    ``e13e272d86efa54e7c45b52511faa87c2a659bf8693fe7cbdebfcf8c2c35f040``
+``SOURCE_ID``       0xd26eac42
+Device              LFE5U-85F, speed grade 8, CABGA381
+Committed seed      23, with seeds 1, 11 and 37 also run
+=================== ===========================================================
+
+What changed
+~~~~~~~~~~~~
+
+* An SDRAM test for the factory and for board bring-up runs in the mem
+  domain on a write of ``MEM_TEST_START``. It walks a one and a zero over the
+  64 data lines, writes every power-of-two word address of the controller's
+  mapping, checks each device's DQM line and writes the whole array that the
+  field store uses with a pseudo-random sequence and then its complement,
+  in about 56 ms at 135 MHz. The result (phase, error count, first failing
+  word and a 64-bit mask) is read over I2C as one coherent set. The channels
+  send store-not-ready frames at the nominal rate during the test and lose
+  no packet (*Field store*, *SDRAM test*, and *Board test*).
+* Each channel keeps an ADC input check beside its clamp input: the bits
+  seen high and low, the neighbouring bit pairs seen apart and the lowest
+  and highest sample, read coherently over I2C and moved to a shadow by the
+  read of their first byte (*Decode chain*, *ADC input check*).
+* ``SOURCE_ID`` (0x0005 to 0x0008) holds a hash of the RTL, constraints and
+  flow settings, computed by the flow without the seed, so that two builds
+  between releases can be told apart.
+* Every frame that is not live, of a lost camera or of one beyond the
+  line-lock range, takes its slot and lines from the frame timer's nominal
+  3600-cycle flywheel, so it leaves at the nominal 33.333 ms. In release 1.2
+  a camera beyond the range sent its frames at its own rate.
+* In failover a frame dropped for its open virtual channel counts as
+  skipped, so the channel sends its next frame.
+* The closure work of release 1.3: the link state reaches the channels'
+  entry logic through a registered copy, the SDRAM output-enable stage of
+  each pin stays beside its pin, the controller chooses the ACTIVE row
+  apart from the column decision, and synthesis maps LUTs of at most five
+  inputs and folds small synchronous resets, which the static placer needs
+  at this fill (*Floorplan*).
+
+Growth of the design
+~~~~~~~~~~~~~~~~~~~~
+
+LUT4 after pack, each unit alone with ``make ooc`` in the release 1.3 flow,
+at 98771bd (release 1.2) and at 86e2d73 (run record ``runs/growth_1_3.md``).
+The release changes only the reset bridge's initial values and the SDRAM
+controller after 86e2d73, so the field store is given at 4614b03, whose RTL
+is the release's.
+
+================================== ======= ======= ==================
+Unit                               1.2     1.3     Growth
+================================== ======= ======= ==================
+Channel (each of four)             11,335  11,798  +463 (+4.1 %)
+Field store                        3,919   5,323   +1,404 (+35.8 %)
+Control block                      3,141   3,863   +722 (+23.0 %)
+Port scheduler with balance        1,021   1,061   +40 (+3.9 %)
+Packetizer                         216     216     0
+Sequencer                          525     525     0
+Gearbox                            228     229     +1
+Whole design                       55,117  60,191  +5,074 (+9.2 %)
+================================== ======= ======= ==================
+
+The whole design is packed by ``make synth`` in the same flow, at 98771bd
+and in the release run. The SDRAM test engine accounts for most of the
+field store's growth, and the ADC input check and the flywheel for the
+channel's. The control block gained the SDRAM test and ADC check result
+loops (held words of 111 and 196 bits) and ``SOURCE_ID``.
+
+What is met
+~~~~~~~~~~~
+
+========================================= ====================================================
+Target                                    Result
+========================================= ====================================================
+Whole function at full size               four channels, both ports, the real pinout (166
+                                          ports on 176 balls)
+Resources after pack                      60,191 LUT4 (72.0 %), 53,100 FF, 116 of 208 EBR,
+                                          92 of 156 MULT18X18D, 3 of 4 PLLs
+Every clock met, hold too                 on all four seeds with at least 7.6 %, no hold
+                                          violation
+Crossings bounded in the routed delays    16 clock pairs within their bounds, eight listed
+                                          held words, the SDRAM test result 3.00 ns and the
+                                          ADC check word 1.69 ns against 74.07 ns, seven
+                                          planted faults refused
+SDRAM test                                eight top-level scenarios (268 checks) with the
+                                          result read over I2C, no packet lost; the engine
+                                          bench finds ten planted board faults with phase,
+                                          address and mask
+ADC input check                           stuck and shorted bits on their channel only, no
+                                          one-sample marker lost (85 checks)
+Cameras without lock                      no-signal frames at the nominal rate beyond the
+                                          line-lock range (142 checks), after sync loss and
+                                          while drifting back into the range (58 checks)
+Acceptance scenarios at 720 lines         ten scenarios match the bit-exact model frame for
+                                          frame with every embedded payload and no receiver
+                                          error; bringup latency at most 742.67 of 750 line
+                                          periods; unplug relock in 4.03 fields
+Full-length rates                         720 lines a frame, lane load 37.7 % a port, every
+                                          frame start within the bounds of *CSI-2 ports*,
+                                          *Frame start timing*
+Line coverage                             96.9 % of 4,502 RTL lines (target 90 %)
+Four-state run after reset                2,474,501 checks, no unknown control output
+Smoke test on the synthesized netlist     26 of 26 checks on the ``synth_ecp5`` netlist
+Murphi models                             both pass, all 12 planted faults found
+Planted faults                            M1 to M8 and M13 to M17 caught, M9 to M12
+                                          equivalent
+Checks of the release run                 3589 passed, 10 listed misses, none failed
+========================================= ====================================================
+
+=========== ======= ============ ============ ============ ============ ============
+Clock       Target  Seed 23      Seed 1       Seed 11      Seed 37      Margin
+            MHz
+=========== ======= ============ ============ ============ ============ ============
+clk_byte    74.25   85.83        85.81        92.47        94.34        15.6 %
+clk_dec     81.00   87.12        92.82        93.14        97.13        7.6 %
+clk_mem     135.01  158.13       147.02       145.94       157.46       8.1 %
+clk_ref     27.00   77.00        86.90        80.98        82.69        185.2 %
+sclk_a      148.50  177.81       173.16       170.53       173.19       14.8 %
+sclk_b      148.50  271.81       261.37       192.31       267.52       29.5 %
+=========== ======= ============ ============ ============ ============ ============
+
+What is open
+~~~~~~~~~~~~
+
+The known-issues list of ``README.md`` gives every open point with its
+reason. The points that bear on a board or a system are these:
+
+* The ten listed misses of the release run: four equivalent planted faults
+  of the timestamp read, the late-line scenario, which can no longer run a
+  line SRAM dry, and the four-channel overlap of the relock at stamp 1200
+  and of the drift run in failover (82.7 % of each lane for a few line
+  periods).
+* The ADC input check shows a short only between neighbouring bits.
+* The frame start of the first live frame after a relock can leave the port
+  up to 43.33 us late with two channels on a port. The bound with three or
+  four channels in failover is not derived.
+* ``SOURCE_ID`` does not hash the tool versions.
+* The CSI-2 lane skew budget misses the D-PHY limit when its terms are added
+  linearly, and the I/O budgets use assumed FPGA figures and a stand-in SDRAM
+  data sheet.
+
 Release 1.2
 -----------
 

@@ -1900,7 +1900,8 @@ In the release run of 1.2 (98771bd) every check passed except
 ``_vc1_nominal_rate`` in the three scenarios beyond the range, whose
 no-signal frames then followed the camera. Since the flywheel of *Output
 path*, *Slot ticks*, the three scenarios beyond the range pass all 36 checks
-each (2ea25f4, ``runs/flywheel.md``). The figures of the earlier runs and the
+each (2ea25f4, ``runs/flywheel.md``), and in the release run of 1.3
+(786b93b) the four scenarios pass all 142 checks. The figures of the earlier runs and the
 faults of the checks found on the way are in ``runs/acceptance.md``.
 
 Prepare times at the pads
@@ -2021,6 +2022,15 @@ Check                        Passes when
 
 Results
 -------
+
+The release run of 1.3, ``make release`` on a fresh clone of commit 786b93b
+with an empty build folder, gave 3589 passed, 10 listed misses and none
+failed (``runs/release_1_3.md``). The listed misses are rows M9 to M12 of the
+planted-fault table, the four-channel and line-load checks of
+``failover_relock_1200`` and ``failover_drift``, and the underrun and
+interrupt checks of ``tb_late_lines``. A candidate run of 86e2d73 before it
+had failed five checks, each fixed or traced to its bench before the release
+commit. The per-target table of these runs has not been written here.
 
 The release run of 1.2, ``make release`` on a fresh clone of commit 98771bd
 with an empty build folder, gave 2793 passed, 13 listed misses and 4 failed

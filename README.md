@@ -44,71 +44,34 @@ installs its packages, checks the tools and runs `make -j15 test`.
 
 ## Status
 
-Release 1.2 is commit 98771bd. Unless a row says otherwise, each figure comes
+Release 1.3 is commit 786b93b. Unless a row says otherwise, each figure comes
 from one `make release` run of that commit on a fresh clone with an empty
-build folder (`runs/release_1_2.md`). *Release notes* in `doc/` gives the same
-figures with the bitstream's checksum, the changes since release 1.1 and the
-growth table.
+build folder (`runs/release_1_3.md`). *Release notes* in `doc/` gives the same
+figures with the bitstream's checksum, the changes since release 1.2 and the
+growth table; release 1.2's figures stand there too.
 
 | Target | Result | Commit |
 |---|---|---|
-| Whole function at full size: four channels, both ports, real pinout | every unit built and wired in `kingsnake_top`, 166 ports on 176 balls, virtual channel maps with the open-VC drop, the frame timestamp in the 20-byte embedded payload and in `TIMESTAMP`, balanced failover at resets and relocks; `VERSION` and `REVISION` read 1.2 | 98771bd |
-| Resources after synthesis and pack | 55,682 LUT4 (66.6 %), 47,691 FF (57.0 %), 116 of 208 EBR, 92 of 156 MULT18X18D, 3 of 4 PLLs | 98771bd |
-| Every clock met, hold too, on the committed seed and on three others | met on all four seeds (23, 1, 11, 37), no hold violation; worst margins byte 75.59 MHz (1.8 %, seed 1), dec 85.59 (5.7 %), mem 138.50 (2.6 %), sclk_a 171.12 (15.2 %), sclk_b 206.48 (39.0 %) | 98771bd, `runs/top_pnr.md` |
-| Bitstream packs | `ecppack` packs seed 23, 1,426,755 bytes, SHA-256 in *Release notes* | 98771bd |
-| Every crossing listed, synchronized and bounded in the routed delays | 16 clock pairs within their bounds, 774 synchronizer and 201 held-word endpoints in 6 listed held words, the timestamp word among them (1.46 ns against 74.07 ns), 20 sclk to `sclk_90` paths within their window, six planted faults refused | 98771bd |
-| Acceptance scenarios at 720 lines against the bit-exact model | 10 scenarios at release 1.0 lengths or longer, every frame and embedded payload matched, no receiver error; bringup latency at most 742.67 of 750 line periods; unplug relock in 4.03 fields, longest interval 750.23 line periods; failover at most three channels inside sent frames, 63.29 % of a lane at the busiest four line periods, 37.32 to 37.34 % over two frame periods on each carrying port | 98771bd |
-| Failover with VC maps, resets and relocks at 720 lines | `failover_vcmap`: no frame start on an open VC at three switches; `failover_reset_dec`: first frames split 0/2 send, 1/3 skip; `failover_reset_sclk`: cut frames count as sent, whole frames at most 2999.41 line periods apart; `failover_relock_worst`: vc1 live at the port in 4.04 fields, no four-channel overlap; relock at stamp 1200 and drift: four channels at once for a few line periods (listed misses, known issue 34). The reset runs stopped before three sent intervals a channel and failed `_sent_intervals` (4 checks); lengthened in c0b5a21 and run again on the release RTL, 36 of 36 and 38 of 38 pass | 98771bd, c0b5a21 |
-| Cameras beyond the line-lock range at 720 lines | 0.15 % and 0.3 % slow, 0.3 % fast and 3 syncs left out in every 40 lines: flags as specified, other channels lose no packet, `OVERRUNS` 0; at 98771bd no-signal frames followed the camera's own rate. With the flywheel (2ea25f4) the three cameras beyond the range give no-signal frames every 33.33245 ms at the timer, 36 of 36 checks each, `UNDERRUNS` 0 | 98771bd, 2ea25f4 |
-| Full-length rates | 720 lines a frame, each channel's frame interval within 0.116 us of its camera's (vc3 2.27 us behind vc2 on its port), lane load 37.7 % a port, every counter zero | 98771bd |
-| Top-level testbench on short fields, every frame against the model | every CI scenario passes with the counters at zero, the reset, VC map, timestamp and mid-frame register scenarios among them, but the vc0 and vc1 frame comparisons of `tb_reset_mem_failover` (listed misses in that run); with the harness fix of 933e16d (known issue 42) it passes 24 of 24 | 98771bd, 933e16d |
-| Line coverage of the RTL by the testbench, 90 % | 96.8 % of 3,832 lines | 98771bd |
-| Four-state run shows no unknown control output after reset | 2,474,501 checks, no unknown; prepare times at the pads of every lane within their limits; both negative cases caught | 98771bd |
-| Smoke test on the synthesized netlist | 26 of 26 checks on the `synth_ecp5` netlist with the project's block RAM models | 98771bd |
-| Decoder alone out of context, 108 MHz | 128.4 MHz | 98771bd, `runs/decode_ooc.md` |
-| Every check of `make test` and the release | 2810 result lines: 2793 passed, 13 listed misses, 4 failed (the reset scenarios' interval checks above) | 98771bd |
-| `make test`, aim 20 minutes | 2082 passed, 0 failed, 4 listed misses in about 16 minutes on an otherwise idle machine, `tb_reset_mem_failover` 24 of 24 with the harness fix; on a clean clone through `.ci/run` at 3846f8f 2080 passed in 1963 s with full-size runs beside it | be5d36d, 3846f8f |
-| Planted faults caught by CI | 4 rows of release 1.0 and M5 to M8 and M13 caught; M9 to M12 equivalent (listed misses, known issue 40) | 98771bd |
-| Murphi models of the field store protocol and SDRAM pipeline | both pass, all 12 planted faults found | 98771bd |
-| Growth of the port side and control block against release 1.1 | port side 2,359 LUT4 against 2,212 (+6.6 %), control block 3,529 against 3,180 (+11.0 %) | 59dbd51, `runs/growth_1_2.md` |
-| Balanced failover rule | `ks_port_balance` 291 LUT4 alone (337 at release 1.1), `csi2-ooc` 129.5 MHz on `clk_byte` against 99 | 9b5f50e, `runs/balance_1_2.md` |
+| Whole function at full size: four channels, both ports, real pinout | every unit built and wired in `kingsnake_top`, 166 ports on 176 balls; the SDRAM test, the ADC input check, `SOURCE_ID`, the flywheel for frames that are not live and the open-VC drop rule of failover on top of release 1.2; `VERSION` and `REVISION` read 1.3 | 786b93b |
+| Resources after synthesis and pack | 60,191 LUT4 (72.0 %), 53,100 FF (63.5 %), 116 of 208 EBR, 92 of 156 MULT18X18D, 3 of 4 PLLs | 786b93b |
+| Every clock met, hold too, on the committed seed and on three others, each with at least 5 % | met on all four seeds (23, 1, 11, 37), no hold violation; worst margins byte 85.81 MHz (15.6 %, seed 1), dec 87.12 (7.6 %, seed 23), mem 145.94 (8.1 %, seed 11), sclk_a 170.53 (14.8 %, seed 11), sclk_b 192.31 (29.5 %, seed 11) | 786b93b, `runs/top_pnr.md` |
+| Bitstream packs | `ecppack` packs seed 23, 1,500,369 bytes, SHA-256 `e13e272d...f040` (*Release notes*), `SOURCE_ID` 0xd26eac42 read back from the netlist and over I2C | 786b93b |
+| Every crossing listed, synchronized and bounded in the routed delays | 16 clock pairs within their bounds, 793 synchronizer and 508 held-word endpoints in 8 listed held words (the SDRAM test result 3.00 ns and the ADC check word 1.69 ns against 74.07 ns), 20 sclk to `sclk_90` paths within their window, seven planted faults refused | 786b93b |
+| SDRAM test | eight top-level scenarios, 268 checks: started while four cameras stream, in failover with port B decimating and non-identity maps, with reads queued and words owed (R22), under a second start, a mem and a dec reset and a start inside a mem reset; no packet lost, store-not-ready frames at the nominal rate matching the model; the engine bench finds ten planted board faults in twelve cases with phase, count, address and mask; at the full array a clean board passes in 55.90 ms against the derived 55.96 ms (`unit_sdram_test_full` at 3dd58da) | 786b93b |
+| ADC input check | a stuck bit and two shorted neighbouring bits shown on their channel only, extremes against the stimulus, one-sample markers at every phase of the status round each read once, reads across resets (85 checks); planted faults M14 and M15 caught | 786b93b |
+| Cameras without lock at the nominal rate | three cameras beyond the line-lock range and one dropping 3 syncs in every 40 lines at 720 lines (142 checks); a camera losing sync on 10 of every 40 lines and one drifting back into the range (58 checks); unplug relock 4.03 fields, longest interval 750.05 line periods | 786b93b |
+| Acceptance scenarios at 720 lines against the bit-exact model | 10 scenarios, every frame and embedded payload matched, no receiver error; bringup latency at most 742.67 of 750 line periods with every live line paired; failover at most three channels inside sent frames, except the relock at stamp 1200 and the drift run (four listed misses, known issue 34) | 786b93b |
+| Full-length rates | 720 lines a frame, four frames of each channel matched, 5,909 packets a port with none lost, lane load 37.7 % a port; every frame interval within the bounds of *CSI-2 ports*, *Frame start timing* (vc3 12.56 us short after its relock against 43.83 us, 2.27 us otherwise against 11.48 us) | 786b93b |
+| Line coverage of the RTL by the testbench, 90 % | 96.9 % of 4,502 lines | 786b93b |
+| Four-state run shows no unknown control output after reset | 2,474,501 checks, no unknown; prepare times at the pads of every lane within their limits; both negative runs caught | 786b93b |
+| Smoke test on the synthesized netlist | 26 of 26 checks on the `synth_ecp5` netlist with the project's block RAM and multiplier models | 786b93b |
+| Units alone out of context, a third above their clocks | decoder 128.4 MHz against 108; field store mem 182.6 against 180 and dec 169.1 against 108 (4614b03, the release's RTL); channel, control block, port scheduler, packetizer, sequencer and gearbox met at 86e2d73 (`runs/growth_1_3.md`) | 786b93b, 4614b03 |
+| Growth against release 1.2 in the same flow | whole design 60,191 LUT4 against 55,117 (+9.2 %); channel +4.1 %, field store +35.8 %, control block +23.0 %, port scheduler +3.9 % | `runs/growth_1_3.md`, 786b93b |
+| Every check of the release | 3599 result lines: 3589 passed, 10 listed misses, none failed | 786b93b |
+| Planted faults caught | M1 to M8 and M13 to M17 caught; M9 to M12 equivalent (listed misses, known issue 40) | 786b93b |
+| Murphi models of the field store protocol and SDRAM pipeline | both pass, all 12 planted faults found | 786b93b |
+| `make test`, aim 20 minutes | 2864 passed, 0 failed, 6 listed misses in 31 minutes at `-j7` beside two full-size simulations; the last landing passed CI in 1173 s | 4614b03 |
 | I/O budgets at both corners | every margin positive with cited and assumed figures (ADC setup 1.50 ns, SDRAM read hold 0.71 ns at the tightest); lane skew misses when added linearly (known issue 1) | 55df1fa, `doc/io_timing.rst` |
-
-### Release 1.3 on main, not yet released
-
-Main holds the release 1.3 function: the SDRAM test, the ADC input check,
-`SOURCE_ID`, flagged frames on the frame timer's flywheel for every camera
-without lock, the open-VC drop rule of failover, the closure work of byte,
-mem and dec, and the checks of the release 1.2 reading (*Design review*, R22
-to R26 and X15 to X20). `VERSION` and `REVISION` read 1.3. A candidate
-release run of 86e2d73 (`runs/release_1_3.md`) failed five checks that are
-not listed misses; three are fixed after it, two are listed with their cause
-not found, and the release run is to be made again (known issues 52 to 54). Figures marked 86e2d73 come from that
-run, the others from the runs named in their row.
-
-| Target | Result | Commit |
-|---|---|---|
-| SDRAM test | at the full array a clean board passes every phase in 7,546,613 mem cycles (55.90 ms against the derived 55.96 ms), and a bad cell and a dead bank are found in phase 4; on the reduced array ten planted board faults in twelve cases are each reported with the phase, count, address and mask of the fault table, the DQM line stuck high in phase 1 with the lines keeping their level or pulled either way | `unit_sdram_test_full`, `unit_sdram_test` at 3dd58da |
-| SDRAM test at the top level | started while four cameras stream, in failover with port B decimating and non-identity maps, with reads queued and words owed on every channel (R22), under a second start, a mem and a dec reset and a start inside a mem reset: no packet lost, frames flagged store-not-ready at the nominal rate and matching the model before, during and after; a line tick 4.9 ns after `hold` | `tb_memtest_*` (8 scenarios) at bc42e3d |
-| ADC input check | a stuck bit and two shorted neighbouring bits shown on their channel only, extremes against the stimulus, 40 one-sample markers at every phase of the status round each in exactly one read, reads across byte, mem and dec resets; 196-bit `adc_stat` word 2.06 ns against 74.07 ns routed | `tb_adc_*`, `control_adc_check` at bc42e3d; crossing figure at 1e4c74e |
-| `SOURCE_ID` | one value for two builds of one source and for every seed, another for one changed byte; read back from the netlist and over I2C | `source-id`, `synth-source-id`, `tb_source_id` at bc42e3d |
-| Cameras without lock at the nominal rate | three cameras beyond the range at 720 lines send no-signal frames every 33.33245 ms at the timer, 36 of 36 checks each; a camera losing sync on 10 of every 40 lines stays within 0.294 us of nominal with no overrun; a camera drifting from +3000 into the range goes live 3.37 fields after entering it; unplug at 720 lines relocks in 4.03 fields, longest interval 750.05 line periods | `tb-off-range` at 2ea25f4, `tb_flywheel_*` at b5e1553, acceptance `unplug` at 633a196 |
-| Open-VC drop in failover | a channel whose frame is dropped for its virtual channel sends its next frame, 3 frame periods across a drop after a skip (4 in release 1.2); model and scheduler agree at all 64 decimated frame starts | `unit_csi_port` `vc_drop`, `tb_vc_drop_failover`, `system_model` at bc42e3d |
-| Every clock at least 5 % on four seeds | met on main's tree: every clock on seeds 23 (packed), 1, 11 and 37 with no hold violation; worst margins byte 85.81 MHz (15.6 %, seed 1), dec 87.12 (7.6 %, seed 23), mem 145.94 (8.1 %, seed 11), sclk_a 170.53 (14.8 %), sclk_b 192.31 (29.5 %); the candidate run of 86e2d73 had missed mem on seed 23 (-1.0 %) | 4614b03, `runs/top_pnr.md` (`ctrl`) |
-| Static placer's legaliser finishes | on every run since synthesis folds small synchronous resets (827 clock and reset groups to 426) and maps LUTs of at most five inputs; `synth-control-sets` with its negative | 86e2d73 |
-| Resources after pack | 60,255 LUT4 (72.0 %), 53,100 FF, 116 of 208 EBR, 92 of 156 MULT18X18D, 3 of 4 PLLs (55,682 and 47,691 in release 1.2, 55,117 LUT4 for 98771bd in the release 1.3 flow) | 86e2d73 |
-| Growth of each unit against 98771bd, same flow | whole design 60,255 LUT4 against 55,117 (+9.3 %); channel +4.1 % (11,798 LUT4), field store +37.7 % (5,396), control block +23.0 % (3,863), port scheduler +3.9 % (1,061), packetizer, sequencer and gearbox unchanged | `runs/growth_1_3.md` |
-| Bitstream packs | seed 11, 1,498,993 bytes, SHA-256 `396c2234...f6f8` (`runs/release_1_3.md`) | 86e2d73 |
-| Crossings | pass on main's tree: 16 clock pairs within their bounds, 793 synchronizer and 508 held-word endpoints in 8 listed held words (the SDRAM test result 111 endpoints, the ADC check 196), seven planted faults refused; the candidate run had failed on a LUT that the synthesis fold put ahead of seven synchronizer first stages (fixed) | 4614b03, `runs/top_pnr.md` (`ctrl`) |
-| Four-state run | failed in the candidate run (81 unknown gearbox overflow samples, no burst); with the reset bridge states declared at their configuration value, 2,474,501 checks, no unknown, prepare 67.3 ns, prepare and zero 218.9 and 380.5 ns at the pads; both negative runs caught (no SDRAM controller state reset, prepare counts outside their limits) | e605d42 |
-| Line coverage, 90 % | 96.9 % of 4,500 lines | 86e2d73 |
-| Full-length rates | 720 lines a frame, four frames of each channel matched, lane load 37.7 % a port, no packet lost; `tb_full_vc3_frame_interval` failed (worst frame start 12.56 us off the camera's interval against a 12 us bound, known issue 53) | 86e2d73 |
-| Every check of the candidate release run | 3581 result lines: 3571 passed, 11 listed misses, 10 failed in five checks (crossings, four-state run, M15, `tb_full_vc3_frame_interval`, `tb_acceptance_bringup_vc0_latency`) | 86e2d73 |
-| Acceptance scenarios at 720 lines against the bit-exact model | 10 scenarios, every frame and embedded payload matched, no receiver error; bringup latency at most 742.67 of 750 line periods (vc0's check failed on unpaired lines, known issue 54); unplug relock 4.03 fields, longest interval 750.05 line periods; both reset scenarios pass; relock at stamp 1200 and drift keep their four listed misses | 86e2d73 |
-| Cameras beyond the line-lock range at 720 lines | four runs of 205.4 ms, 142 checks pass | 86e2d73 |
-| Smoke test on the synthesized netlist | 26 of 26, with the block RAM and multiplier model checks | 86e2d73 |
-| Murphi models | both pass, 12 of 12 planted faults found | 86e2d73 |
-| `make test`, aim 20 minutes | the last landing passed CI in 1755 s (29 min); planted fault M15 took 1,157 s of it on the ADC check bench's 600 s limits, now 120 s (e605d42) | 904bce2, e605d42 |
 
 ## Known issues
 
@@ -506,17 +469,12 @@ keeps them visible in every run without failing CI or the release.
     order.
 51. The harness's I2C master delays every SCL rise by a sixteenth of a
     quarter period, so the bus runs about 1.6 % below 400 kHz.
-52. The release 1.3 run is not made. The candidate run of 86e2d73
-    (`runs/release_1_3.md`) failed five checks that are not listed misses.
-    Three are fixed after that commit: the crossing check (the synthesis fold
-    had put a LUT ahead of the stages of seven one-bit synchronizers), the
-    four-state run (the reset bridge carried X from a peer whose clock had
-    not run) and planted fault M15 (the ADC check bench ran into the mutation
-    runner's time limit). The other two are listed with their cause not found
-    (known issues 53 and 54). `make release` is to be run again at the commit
-    that carries the fixes, which places a new netlist; until then the
-    figures of this release come from the candidate run and the runs named
-    in each row.
+52. The release 1.3 run of 786b93b passed every check but its ten listed
+    misses. The candidate run before it (86e2d73) failed five checks. In
+    both runs `tb-full` ran inside the acceptance group with its 28,800 s
+    limit and ended by itself (49 and 34 minutes). The fixes
+    between the two runs (crossing check, SDRAM controller, the two release
+    benches) and their figures are in `runs/release_1_3.md`.
 53. In the candidate release run (86e2d73) `tb_full_vc3_frame_interval`
     failed, 12.56 us off its camera's interval against a 12 us bound taken
     as one line packet of the other channel. The interval began at the first
@@ -528,7 +486,9 @@ keeps them visible in every run without failing CI or the release.
     now derives the bounds: a frame start waits for at most one entry of the
     other channel (10.98 us at the reset counts), and the first frame after a
     relock cut or a parity re-phase for up to 43.33 us. `tb-full` judges
-    against those, with a planted interval beyond each bound. The other
+    against those, with a planted interval beyond each bound, and in the
+    release run every interval passes (vc3 12.56 us short after its relock,
+    2.27 us otherwise). The other
     release benches still judge every port interval, that after a relock
     included, against 12 us, so another camera phase could fail them
     (`tb_off_range_sync_drop_vc1_frame_interval` was 10.41 us off by the same
@@ -545,8 +505,10 @@ keeps them visible in every run without failing CI or the release.
     sent those lines as specified and every frame matched the model. The
     bench now counts camera ticks only (6279bad), and in bringup run again
     every line of every live frame is paired and all 56 checks pass
-    (`runs/acceptance.md`). The check is no longer a listed miss, and the
-    release run still has to confirm it.
+    (`runs/acceptance.md`). The check is no longer a listed miss, and in the
+    release run vc0 had 3,903 lines paired and none unpaired. A live frame
+    flagged at its end is left out of the measurement and prints a progress
+    line without meaning (no run has had one).
 55. The crossing check accepts the SDRAM test result copy, whose source
     loads from a registered take one cycle after the synchronized request,
     by following one free-running flop whose next state is computed from the

@@ -363,10 +363,10 @@ pnr-crossings pass 16 clock pairs within their bound, 738 synchronizer and 149 h
 
 ## Placement
 
-![Units on seed 11 of the release 1.3 candidate run, one block a tile coloured by the unit with most cells in it](top_pnr_units.png)
+![Units on seed 23 of the release 1.3 run (786b93b), one block a tile coloured by the unit with most cells in it](top_pnr_units.png)
 
-The picture is `units.png` of the release 1.3 candidate run (86e2d73) on
-seed 11, the packed seed, which `make pnr` draws from the placement with
+The picture is `units.png` of the release 1.3 run (786b93b) on seed 23,
+the packed seed, which `make pnr` draws from the placement with
 `flow/unit_png.py`. Channel 0 is blue (top left), channel 1 orange (bottom
 left), channel 2 green (top right), channel 3 red (bottom right), the field
 store purple along the top, control yellow in the middle right, the port
@@ -375,16 +375,16 @@ that run:
 
 ```
 unit             cells   columns      rows    centre
-channel 0        21244    3-56      6-54     26,30
-channel 1        21153    4-55     51-91     28,71
-channel 2        21369   62-123     6-55     95,28
-channel 3        21174   59-121    51-92     91,73
-control           7096   51-119    23-81     92,53
-field store       9416   36-91      2-20     63,10
-other             9720    5-121     2-91     61,42
-port A             886    3-87     41-56     38,48
-port B            1499   60-123    39-57     93,44
-port scheduler     812   65-84     52-65     75,59
+channel 0        21228    3-55      6-56     26,31
+channel 1        21177    4-56     52-91     28,71
+channel 2        21214   62-123     5-52     95,27
+channel 3        21379   59-121    50-92     91,73
+control           7145   57-120    28-86     93,54
+field store       9372   34-88      3-20     60,11
+other             9534    5-120     2-90     60,41
+port A             946    2-80     40-59     36,49
+port B            1496   62-123    38-57     91,43
+port scheduler     814   66-87     55-67     76,61
 ```
 
 ## Not checked
