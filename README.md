@@ -388,9 +388,10 @@ keeps them visible in every run without failing CI or the release.
     10.5 ns after the CKE fall). The 0.31 us come from the top-level runs and
     not from a specification, so a tick within a few ns of the predicted fall
     fails `timing_unambiguous` rather than passing unchecked.
-43. Every clock keeps at least 5 % on each of the four seeds on main's tree
-    (4614b03, run `ctrl` in `runs/top_pnr.md`): byte 15.6 %, dec 7.6 %, mem
-    8.1 % at the worst seed, no hold violation. The margins rest on one
+43. Every clock keeps at least 5 % on each of the four seeds in the release
+    run of 786b93b (the same netlist and figures as run `ctrl` of 4614b03 in
+    `runs/top_pnr.md`): byte 15.6 %, dec 7.6 %, mem 8.1 % at the worst seed,
+    no hold violation. The margins rest on one
     placement of one netlist, and each edit of the RTL, constraints or flow
     settings moves the placement by several per cent (in the runs of this
     release mem ranged from -6.2 % to +17.1 % across trees and seeds). The
