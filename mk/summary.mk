@@ -23,9 +23,9 @@ summary-selftest:
 	python3 scripts/summary.py $(BUILD)/summary/miss /dev/null > /dev/null && ok=0; \
 	python3 scripts/summary.py $(BUILD)/summary/miss $(BUILD)/summary/patterns.txt > /dev/null && ok=0; \
 	python3 scripts/summary.py $(BUILD)/summary/miss $(BUILD)/summary/patterns.txt \
-	  | grep -q "^FAIL known misses: demo_mis\* is a pattern" || ok=0; \
+	  | grep "^FAIL known misses: demo_mis\* is a pattern" > /dev/null || ok=0; \
 	python3 scripts/summary.py $(BUILD)/summary/stale $(BUILD)/summary/misses.txt \
-	  | grep -q "^listed miss demo_miss passed: remove it from tests/known_misses.txt" || ok=0; \
+	  | grep "^listed miss demo_miss passed: remove it from tests/known_misses.txt" > /dev/null || ok=0; \
 	if [ $$ok = 1 ]; then echo "summary-selftest pass unlisted fail, unparsed line, no results and a listed pattern are refused, a listed miss is not, a listed miss that passed is named"; \
 	else echo "summary-selftest fail the summary accepted a bad results folder or refused a listed miss"; fi \
 	  > $(BUILD)/results/summary_selftest.result

@@ -176,6 +176,24 @@ def copy_tree(tree):
             shutil.copy2(source, target)
 
 
+def prune(tree):
+    """Drop a judged copy but its results, so a run holds at most one build per worker."""
+    for child in tree.iterdir():
+        if child.name != "build":
+            if child.is_dir():
+                shutil.rmtree(child, ignore_errors=True)
+            else:
+                child.unlink()
+    build = tree / "build"
+    if build.is_dir():
+        for child in build.iterdir():
+            if child.name != "results":
+                if child.is_dir():
+                    shutil.rmtree(child, ignore_errors=True)
+                else:
+                    child.unlink()
+
+
 def run_check(tree, check, prefix, timeout):
     build = tree / "build"
     started = time.time()
@@ -200,6 +218,7 @@ def judge(row, work, baselines, timeout):
     if problem:
         return row["id"], "fail", f"could not plant: {problem}"
     verdicts, elapsed = run_check(tree, row["check"], row["result_prefix"], timeout)
+    prune(tree)
     baseline = baselines[(row["check"], row["result_prefix"])]
     if baseline is None or not baseline:
         return row["id"], "fail", f"check {row['check']} gave no result on the clean tree"
@@ -227,7 +246,9 @@ def run(args):
         tree = pathlib.Path(args.work) / ("clean_" + key[0])
         copy_tree(tree)
         print(f"mutate: clean run of {key[0]}")
-        return key, run_check(tree, key[0], key[1], args.timeout)[0]
+        verdicts = run_check(tree, key[0], key[1], args.timeout)[0]
+        prune(tree)
+        return key, verdicts
 
     with ThreadPoolExecutor(max_workers=8) as pool:
         baselines = dict(pool.map(baseline, checks))
