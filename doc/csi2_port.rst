@@ -581,27 +581,39 @@ camera's tick. This holds while the field store meets its worst case of
 D + 1, even with a flagged line ahead of it.
 
 The port sends the released entry at once, or after the rest of the entry it
-is sending for the other channel. It serves one entry at a time and then turns
-to the next channel in round robin order, so with two channels on a port a
-frame start waits for at most one entry of the other channel. The longest
-entry is the start entry of a flagged frame with embedded data. At the reset
-counts the bursts of *Lane budget* give these figures.
+is sending for another channel. It serves one entry at a time and then turns
+to the next channel in round robin order, so a frame start waits for at most
+one entry of each other channel that has one pending. With n channels on the
+port (two in normal operation, up to four on the carrying port in failover)
+that is n - 1 entries. The longest entry is the start entry of a flagged frame
+with embedded data: frame start, generic packet, embedded data and line 1.
 
-====================================== =========== ========
-Part                                   Byte cycles Time
-====================================== =========== ========
-short packet burst                     41          0.55 us
-embedded-data burst, 26 bytes          47          0.63 us
-line burst                             682         9.19 us
-gap between two entries, at most       4           0.05 us
-longest entry: frame start, generic    815         10.98 us
-packet, embedded data, line and gap
-====================================== =========== ========
+The burst lengths follow from the D-PHY counts in use (*Lane sequencing*,
+*D-PHY count limits*). With the overhead of one burst
 
-A live frame start therefore leaves 0 to 815 byte cycles after its own fixed
-point, and the interval between two of a channel's live frame starts differs
-from its camera's frame period by less than 10.98 us. With three or four
-channels on a port the wait can take one entry of each of the others.
+   o = 2 + ``t_lpx`` + ``t_hs_prepare`` + ``t_hs_zero`` + ``t_hs_trail`` + ``t_hs_exit``
+
+byte cycles, the parts are:
+
+====================================== ===================== ===== =======
+Part                                   Byte cycles           Reset Maxima
+====================================== ===================== ===== =======
+burst overhead o                       as above              40    181
+short packet burst S                   o + 1                 41    182
+embedded-data burst E, 26 bytes        o + 7                 47    188
+line burst B                           o + 642               682   823
+gap between two entries, at most g     4                     4     4
+longest entry L                        2 S + E + B + g       815   1379
+                                       = 4 o + 655
+====================================== ===================== ===== =======
+
+A live frame start therefore leaves 0 to (n - 1) L byte cycles after its own
+fixed point, and the interval between two of a channel's live frame starts
+differs from its camera's frame period by at most the steady wait
+
+   W_s = (n - 1) L
+
+either way.
 
 The first frame after a relock cut or a parity re-phase waits longer. The
 frame that was closed still has up to two lines in the line SRAM, which leave
@@ -611,16 +623,40 @@ frame's start entry waits for them as well. When the camera's usable tick
 comes shortly after a flywheel tick, which a camera slightly slower than the
 flywheel gives, the credit of the last black line falls just before line 1 of
 the live frame is complete. The frame start then follows that line, the bare
-frame end with its generic packet, and at most one entry of the other channel
+frame end with its generic packet, and at most one entry of each other channel
 ahead of each of the three:
 
-   682 + 4 + 2 x 41 + 4 + 3 x 815 = 3217 byte cycles (43.33 us)
+   W_r = B + g + 2 S + g + 3 (n - 1) L = 3 o + 652 + 3 (n - 1) L
 
-The interval from that frame start to the next can thus be up to 43.33 us
-shorter than the camera's frame period, and at most 10.98 us longer. The
-timer's frame start keeps camera timing, and only the instant at the port
-moves. The three waits are an upper bound taken from the round robin rule and
-have not been shown to occur together.
+The interval from that frame start to the next can thus be up to W_r shorter
+than the camera's frame period, and at most W_s longer. The timer's frame
+start keeps camera timing, and only the instant at the port moves. The three
+waits are an upper bound taken from the round robin rule and have not been
+shown to occur together. At 13.468 ns a byte cycle:
+
+============================== ============= =============== =================
+Counts, channels on the port   W_s           W_r             Where it is judged
+============================== ============= =============== =================
+reset, n = 2                   815 (10.98    3217 (43.33 us) ``tb-full``, the
+                               us)                           acceptance and
+                                                             off-range runs
+reset, n = 4                   2445 (32.93   8107 (109.19    failover runs
+                               us)           us)
+maxima, n = 2                  1379 (18.57   5332 (71.81 us) none
+                               us)
+maxima, n = 4                  4137 (55.72   13606 (183.25   ``tb_port_full``
+                               us)           us)
+============================== ============= =============== =================
+
+A bench that judges port intervals takes W_s and W_r from the counts it has
+written and the channels that the port carries, and adds the tolerance it
+gives the timer's own intervals. The timer's intervals still tell the camera's
+rate from its neighbours': the port's bound only widens what a single
+interval at the port may do. W_s also needs the channel's own earlier entries
+to have left when its start entry is released. The blanking lines before every
+frame start give that whenever the port's backlog stays under a line period,
+and at the D-PHY maxima with four channels inside sent frames it stays under a
+third of one (*Worst load and extra frames*).
 
 Packetizer
 ----------
