@@ -27,7 +27,8 @@ installs). `make model` also installs Debian's rumur.
 | `make pnr`, `make synth`, `make ooc UNIT=...` | Single stages of the flow. |
 
 `build/` holds every output and is never committed. CI runs `.ci/run`, which
-installs its packages, checks the tools and runs `make -j15 test`.
+installs its packages, checks the tools and the free space (20 GiB) and runs
+`make -j15 test`.
 
 ## Layout
 
@@ -70,7 +71,7 @@ growth table; release 1.2's figures stand there too.
 | Every check of the release | 3599 result lines: 3589 passed, 10 listed misses, none failed | 786b93b |
 | Planted faults caught | M1 to M8 and M13 to M17 caught; M9 to M12 equivalent (listed misses, known issue 40) | 786b93b |
 | Murphi models of the field store protocol and SDRAM pipeline | both pass, all 12 planted faults found | 786b93b |
-| `make test`, aim 20 minutes | on a clean clone through `.ci/run` with an empty HOME, 2864 passed, 0 failed, 6 listed misses in 19.1 minutes on the idle machine | 9da6062 |
+| `make test`, aim 20 minutes | on a clean clone through `.ci/run` with an empty HOME, 2864 passed, 0 failed, 6 listed misses in 20.2 minutes beside one bench build; it needs 20 GiB free and kept at most 10.7 GB (`runs/ci_room.md`) | 22e6ba0 |
 | I/O budgets at both corners | every margin positive with cited and assumed figures (ADC setup 1.50 ns, SDRAM read hold 0.71 ns at the tightest); lane skew misses when added linearly (known issue 1) | 55df1fa, `doc/io_timing.rst` |
 
 ## Known issues

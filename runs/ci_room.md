@@ -1,0 +1,33 @@
+# CI out of room (22e6ba0)
+
+The CI run of 4b196ac stopped after 648 s with a copy error in the planted-fault
+runner, because the disk held only 12 GiB free: the release, candidate and
+work folders of the release 1.3 runs filled the rest. A clean clone's test
+command kept 15 GB of builds at its end, 6.5 GB of them in the mutation copies
+(a full copy of the tracked files and the check's build for each of 17 rows and
+their clean baselines).
+
+```
+  File "scripts/mutate.py", line 176, in copy_tree
+    shutil.copy2(source, target)
+OSError: [Errno 28] No space left on device: '.../doc/output.rst' -> ...
+```
+
+Fixes in 22e6ba0:
+
+- `.ci/run` measures the free space where the build folder is and fails
+  with "0 passed, 1 failed" below 20 GiB, so a full disk shows as such and
+  not as a crash half way. With the limit set to 2000 GiB on this machine it
+  printed `ci: fewer than 2000 GiB free, the test command would run out of
+  room` and exited 1.
+- The planted-fault runner keeps only the results folder of each judged copy.
+- The summary self-test reads the whole summary through `grep` instead of
+  `grep -q`, which closed the pipe early and made `scripts/summary.py` print a
+  broken-pipe trace.
+
+| Clean clone through `.ci/run`, empty HOME | Result | Build folder at the end | Largest seen |
+|---|---|---|---|
+| 4b196ac, 12 GiB free | stopped at 648 s, copy error | not measured | not measured |
+| 22e6ba0, 94 GiB free | 2864 passed, 0 failed, 6 listed misses, 1210 s | 8.9 GB | 10.7 GB (sampled every 20 s) |
+
+The 22e6ba0 run shared the machine with one bench build at -j4.
