@@ -10,6 +10,7 @@
 #include <string>
 #include <vector>
 
+#include "../top/frame_start_waits.h"
 #include "../top/harness.h"
 #include "Vtb_top.h"
 #include "Vtb_top___024root.h"
@@ -21,24 +22,12 @@ namespace {
 
 const double kLinePs = 1e12 / 22.5e3;
 const double kLaneBytesPerSecond = 594e6 / 8;
-const double kBytePs = 1e12 / 74.25e6;
-
-// Frame start bounds at the port, from *CSI-2 ports*, *Frame start timing*,
-// in byte cycles at the reset counts
-// burst: idle, LP-01, LP-00, HS-0, sync, trail and exit around the data cycles
-const int kBurstOverhead = 1 + 5 + 5 + 11 + 1 + 7 + 10;
-const int kShortBurst = kBurstOverhead + 1;
-const int kEmbeddedBurst = kBurstOverhead + 7;
-const int kLineBurst = kBurstOverhead + 642;
-const int kEntryGap = 4;
-const int kLongestEntry = 2 * kShortBurst + kEmbeddedBurst + kLineBurst + kEntryGap;
-const int kRelockWait = kLineBurst + 2 * kShortBurst + 2 * kEntryGap + 3 * kLongestEntry;
-
-// Tolerance of a frame interval at the timer, as in the acceptance runs
+// Frame start bounds at the port, two channels on each at the reset counts,
+// with the tolerance of a frame interval at the timer as in the acceptance runs
 const double kTimerPs = 0.5e6;
-
-const double kSteadyBoundPs = kLongestEntry * kBytePs + kTimerPs;
-const double kRelockBoundPs = kRelockWait * kBytePs + kTimerPs;
+const FrameStartWaits kWaits;
+const double kSteadyBoundPs = kWaits.steady_ps(2) + kTimerPs;
+const double kRelockBoundPs = kWaits.after_relock_ps(2) + kTimerPs;
 
 struct ChannelRecord {
     std::vector<uint64_t> starts;

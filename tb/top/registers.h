@@ -44,11 +44,12 @@ constexpr uint16_t kIrqVcEnable = 0x0043;
 constexpr uint16_t kTimestamp = 0x0044;     // bits 31:24 first, read in order for one coherent value
 constexpr uint8_t kVcMapReset = 0xE4;
 
-// Limits of the D-PHY counts from 0x0032 on, in register order; a write
+// Limits and reset values of the D-PHY counts from 0x0032 on, in register order; a write
 // outside is clamped. t_init is limited to 7426 and above.
 constexpr uint16_t kTimingInitMin = 7426;
 constexpr uint8_t kTimingMin[10] = {4, 4, 9, 6, 8, 4, 19, 2, 12, 5};
 constexpr uint8_t kTimingMax[10] = {55, 6, 55, 8, 55, 6, 255, 255, 255, 9};
+constexpr uint8_t kTimingReset[10] = {5, 5, 11, 7, 10, 5, 23, 4, 14, 6};
 
 // channel block at 0x0100 + 0x20 c, 32-bit counters with the high byte first
 constexpr uint16_t channel_block(int c) { return uint16_t(0x0100 + 0x20 * c); }

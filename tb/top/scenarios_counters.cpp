@@ -1,10 +1,13 @@
 // Line SRAM counter and frame timer scenarios
 
+#include <algorithm>
 #include <array>
 #include <cstdio>
+#include <map>
 #include <string>
 #include <vector>
 
+#include "frame_start_waits.h"
 #include "scenarios.h"
 
 namespace ks {
@@ -82,6 +85,14 @@ struct FrameEnds {
     std::array<int, 4> starts{}, ends{}, flagged{}, sram_flagged{}, short_frames{}, lines{};
     std::array<std::vector<uint16_t>, 4> numbers;
 
+    // frame starts at the port, and whether a generic packet of the frame carried reason bit 4
+    struct PortStart {
+        uint64_t time_ps = 0;
+        uint16_t number = 0;
+        bool cut = false;
+    };
+    std::array<std::vector<PortStart>, 4> port_starts;
+
     void watch(Harness& bench) {
         bench.on_packet = [this](int, const Packet& packet, uint64_t time) {
             int c = packet.virtual_channel;
@@ -89,12 +100,15 @@ struct FrameEnds {
             if (packet.data_type == kFrameStart) {
                 ++starts[c];
                 numbers[c].push_back(packet.word_count);
+                port_starts[c].push_back({time, packet.word_count, false});
                 lines[c] = 0;
                 reason_[c] = 0;
             } else if (packet.data_type == kYuv422) {
                 ++lines[c];
             } else if (packet.data_type == kGenericShort1) {
                 reason_[c] = packet.word_count;
+                if ((packet.word_count & sys::kCut) && !port_starts[c].empty())
+                    port_starts[c].back().cut = true;
             } else if (packet.data_type == kFrameEnd) {
                 ++ends[c];
                 flagged[c] += reason_[c] != 0;
@@ -110,6 +124,19 @@ struct FrameEnds {
     std::array<uint16_t, 4> reason_{};
 };
 
+// Frame starts of every channel at the first model's timer, by frame number
+struct TimerStarts {
+    std::array<std::map<uint16_t, uint64_t>, 4> at;
+
+    void watch(Harness& bench) {
+        bench.on_model_tick = [this, &bench](int c, uint64_t, const sys::TickOutput& out) {
+            for (const sys::Command& command : out.commands)
+                if (command.tag.frame_start)
+                    at[c][command.tag.frame_number] = bench.now();
+        };
+    }
+};
+
 // All four channels on port A with every D-PHY count written to its maximum
 // while frames run. The CSI-2 ports chapter gives 823 byte cycles a line burst
 // at the maxima, so four lines take 3292 of the 3299.3 cycles of the shortest
@@ -119,6 +146,8 @@ void port_full(HarnessConfig config) {
     FrameEnds ends;
     ends.active_lines = config.active_lines;
     ends.watch(bench);
+    TimerStarts timer;
+    timer.watch(bench);
     bench.run_for_us(300);
 
     std::printf("%s: all four channels on port A\n", config.name.c_str());
@@ -159,6 +188,82 @@ void port_full(HarnessConfig config) {
                           "overruns/underruns/frame ends with reason bit 3/short frames: " + note + "IRQ_STATUS bit 3 " +
                               std::to_string((irq >> 3) & 1) + ", port A errors " + std::to_string(port_errors) + ", " +
                               std::to_string(starts_after - starts_before) + " frame starts at the maxima");
+
+    // Port intervals between frames sent one after the other at the maxima,
+    // against the same pairs at the timer, four channels on the port. The port
+    // decimates, so such frames are two numbers apart, and the bound holds for
+    // any pair because it bounds each frame start's own wait.
+    FrameStartBound bound(DphyCounts::from_registers(counts.data()), 0.5e6);
+    std::vector<PortInterval> judged;
+    std::vector<double> delays;
+    int untimed = 0;
+    for (int c = 0; c < 4; ++c) {
+        const auto& starts = ends.port_starts[c];
+        for (size_t k = 0; k < starts.size(); ++k) {
+            if (starts[k].time_ps < maxima_from)
+                continue;
+            auto at = timer.at[c].find(starts[k].number);
+            if (at == timer.at[c].end()) {
+                ++untimed;
+                continue;
+            }
+            bool after_relock = k >= 1 && starts[k - 1].cut;
+            double delay = double(starts[k].time_ps) - double(at->second);
+            if (!after_relock)
+                delays.push_back(delay);
+            std::printf("%s: vc%d frame %u starts %.3f us after its timer start%s\n", config.name.c_str(), c,
+                        starts[k].number, delay * 1e-6, after_relock ? ", the first after a cut" : "");
+            if (k == 0 || starts[k - 1].time_ps < maxima_from)
+                continue;
+            auto before = timer.at[c].find(starts[k - 1].number);
+            if (before == timer.at[c].end())
+                continue;
+            judged.push_back({double(starts[k].time_ps) - double(starts[k - 1].time_ps),
+                              double(at->second) - double(before->second), 4, k >= 2 && starts[k - 2].cut,
+                              "vc" + std::to_string(c) + " " + std::to_string(starts[k - 1].number) + "-" +
+                                  std::to_string(starts[k].number)});
+        }
+    }
+    char waits[160];
+    std::snprintf(waits, sizeof waits, "W_s %d and W_r %d byte cycles (%.3f and %.3f us) with 0.5 us at the timer; ",
+                  bound.waits.steady(4), bound.waits.after_relock(4), bound.waits.steady_ps(4) * 1e-6,
+                  bound.waits.after_relock_ps(4) * 1e-6);
+    bench.results().check(config.name + "_frame_start_wait",
+                          judged.size() >= 4 && untimed == 0 && bound.all_hold(judged), std::string(waits) + std::to_string(untimed) + " frame starts without their timer start; " +
+                              bound.summary(judged));
+    for (bool after_relock : {false, true}) {
+        std::string note;
+        std::vector<PortInterval> planted = bound.planted(judged, after_relock, note);
+        bool refused = !planted.empty() && !bound.all_hold(planted);
+        bench.results().check(config.name + (after_relock ? "_frame_start_wait_relock_negative"
+                                                          : "_frame_start_wait_negative"),
+                              refused, note + (planted.empty() ? "" : refused ? ", refused" : ", accepted"));
+    }
+
+    // The cameras run in phase, so every interval repeats exactly. Each frame
+    // start's delay after its timer start shows the wait itself, and the delays
+    // of all four channels share one fixed point.
+    double spread_bound = bound.waits.steady_ps(4) + bound.timer_ps;
+    auto spread = [](const std::vector<double>& values) {
+        return values.empty() ? 0.0
+                              : *std::max_element(values.begin(), values.end()) -
+                                    *std::min_element(values.begin(), values.end());
+    };
+    char spread_text[200];
+    std::snprintf(spread_text, sizeof spread_text,
+                  "%zu steady frame starts at the maxima, %.3f to %.3f us after their timer starts, spread %.3f us "
+                  "against %.3f us",
+                  delays.size(), delays.empty() ? 0.0 : *std::min_element(delays.begin(), delays.end()) * 1e-6,
+                  delays.empty() ? 0.0 : *std::max_element(delays.begin(), delays.end()) * 1e-6,
+                  spread(delays) * 1e-6, spread_bound * 1e-6);
+    bench.results().check(config.name + "_frame_start_spread", delays.size() >= 8 && spread(delays) <= spread_bound,
+                          spread_text);
+    std::vector<double> widened = delays;
+    if (!widened.empty())
+        widened.front() = *std::max_element(delays.begin(), delays.end()) - spread_bound - 1e6;
+    bench.results().check(config.name + "_frame_start_spread_negative",
+                          !widened.empty() && spread(widened) > spread_bound,
+                          "the same delays with one 1 us beyond the spread bound are rejected");
 
     // every frame at the maxima carries its embedded packet in place
     auto embedded_faults = [&](const std::array<std::vector<EmbeddedFrame>, 4>& frames, std::string& first) {

@@ -6,17 +6,17 @@
 #include <string>
 #include <vector>
 
+#include "frame_start_waits.h"
 #include "scenarios.h"
 
 namespace ks {
 
 namespace {
 
-// A frame start at the port can wait behind one line packet of the other
-// channel on its port, and a model tick lies within a decoder block of its
-// sample. These are the tolerances of a lost camera at full size.
-const double kPortJitterPs = 12e6;
+// A model tick lies within a decoder block of its sample, and a frame start
+// at the port waits as the CSI-2 ports chapter derives it at the reset counts.
 const double kTimerJitterPs = 0.5e6;
+const FrameStartBound kPortBound(dphy_reset_counts(), kTimerJitterPs);
 
 struct TimerStart {
     uint64_t time_ps = 0;
@@ -89,24 +89,29 @@ class FrameRecord {
 // Intervals between consecutive flagged frame starts inside a time range,
 // where neither frame was cut at a relock
 struct Spacing {
-    std::vector<double> timer, port;
-    double worst_timer = 0, worst_port = 0;
+    std::vector<double> timer;
+    std::vector<PortInterval> port;
+    double worst_timer = 0;
+
+    std::vector<PortInterval> expecting(double period_ps) const {
+        std::vector<PortInterval> result = port;
+        for (PortInterval& interval : result)
+            interval.expected_ps = period_ps;
+        return result;
+    }
 
     bool nominal(double period_ps, size_t least) const {
         bool passed = timer.size() >= least && port.size() >= least;
         for (double value : timer)
             passed &= std::fabs(value - period_ps) < kTimerJitterPs;
-        for (double value : port)
-            passed &= std::fabs(value - period_ps) < kPortJitterPs;
-        return passed;
+        return passed && kPortBound.all_hold(expecting(period_ps));
     }
 
     std::string note(double period_ps) const {
-        char text[240];
-        std::snprintf(text, sizeof text, "%zu intervals at the timer, worst %.3f us off, %zu at the port, worst %.3f "
-                      "us off, against %.3f us",
-                      timer.size(), worst_timer * 1e-6, port.size(), worst_port * 1e-6, period_ps * 1e-6);
-        return text;
+        char text[160];
+        std::snprintf(text, sizeof text, "%zu intervals at the timer, worst %.3f us off %.3f us; port ",
+                      timer.size(), worst_timer * 1e-6, period_ps * 1e-6);
+        return text + kPortBound.summary(expecting(period_ps));
     }
 };
 
@@ -122,11 +127,11 @@ Spacing flagged_spacing(const FrameRecord& record, int c, uint64_t from_ps, uint
         if (port[k - 1].start_ps >= from_ps && port[k].start_ps < to_ps && port[k - 1].flag_start &&
             port[k].flag_start && !(port[k - 1].end_reason & sys::kCut) &&
             uint16_t(port[k - 1].number + 1) == port[k].number)
-            spacing.port.push_back(double(port[k].start_ps - port[k - 1].start_ps));
+            spacing.port.push_back({double(port[k].start_ps) - double(port[k - 1].start_ps), period_ps, 2,
+                                    k >= 2 && (port[k - 2].end_reason & sys::kCut),
+                                    std::to_string(port[k - 1].number) + "-" + std::to_string(port[k].number)});
     for (double value : spacing.timer)
         spacing.worst_timer = std::max(spacing.worst_timer, std::fabs(value - period_ps));
-    for (double value : spacing.port)
-        spacing.worst_port = std::max(spacing.worst_port, std::fabs(value - period_ps));
     return spacing;
 }
 
@@ -157,17 +162,27 @@ int packets_lost(const FrameRecord& record, int skip, int lines, uint64_t before
     return lost;
 }
 
-// The spacing at the flywheel's rate, and the same with one frame start a line period late rejected
+// The spacing at the flywheel's rate, the same with one frame start a line
+// period late rejected, and one port interval just beyond each frame start
+// bound refused
 void check_nominal(Harness& bench, const std::string& check, const Spacing& spacing, double period_ps, size_t least,
                    const std::string& note) {
     bench.results().check(check, spacing.nominal(period_ps, least), note + spacing.note(period_ps));
     Spacing slipped = spacing;
     if (!slipped.timer.empty() && !slipped.port.empty()) {
         slipped.timer[0] += bench.line_us() * 1e6;
-        slipped.port[0] += bench.line_us() * 1e6;
+        slipped.port[0].port_ps += bench.line_us() * 1e6;
     }
     bench.results().check(check + "_negative", !slipped.nominal(period_ps, least),
                           "the same intervals with one frame start a line period late are rejected");
+    for (bool after_relock : {false, true}) {
+        std::string planted_note;
+        std::vector<PortInterval> planted =
+            kPortBound.planted(spacing.expecting(period_ps), after_relock, planted_note);
+        bool refused = !planted.empty() && !kPortBound.all_hold(planted);
+        bench.results().check(check + (after_relock ? "_port_relock_negative" : "_port_negative"), refused,
+                              planted_note + (planted.empty() ? "" : refused ? ", refused" : ", accepted"));
+    }
 }
 
 double flywheel_frame_ps(const HarnessConfig& config) {
