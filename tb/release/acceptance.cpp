@@ -12,6 +12,7 @@
 #include <string>
 #include <vector>
 
+#include "../top/frame_start_waits.h"
 #include "../top/harness.h"
 #include "../top/vc_watch.h"
 #include "Vtb_top.h"
@@ -33,11 +34,11 @@ const double kCameraPpm[4] = {100, -100, 50, -20};
 const double kLaneBytesPerSecond = 594e6 / 8;
 const uint64_t kNcoModulus = uint64_t(3300) << 20;
 
-// A frame start packet can wait behind one line packet of the other channels on its port.
-const double kPortJitterPs = 12e6;
-
 // Model ticks come within one decoder block of their sample, well under a microsecond.
 const double kTimerJitterPs = 0.5e6;
+
+// Frame start waits at the port, at the reset counts
+const FrameStartBound kPortBound(dphy_reset_counts(), kTimerJitterPs);
 
 std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
 std::string format(const char* pattern, ...) {
@@ -83,6 +84,7 @@ struct ReceivedFrame {
     uint16_t m = 0;
     int embedded = 0;
     bool embedded_late = false;
+    bool cut = false;  // a generic packet with reason bit 4
 };
 
 struct ReceivedLine {
@@ -318,6 +320,7 @@ class Recorder {
             ++frame.embedded;
             frame.embedded_late |= frame.lines > 0;
         } else if (packet.data_type == kGenericShort1) {
+            frame.cut |= (packet.word_count & sys::kCut) != 0;
             if (frame.lines == 0) {
                 frame.flag_start = true;
             } else {
@@ -409,9 +412,30 @@ Intervals intervals(const std::vector<std::pair<uint64_t, uint16_t>>& starts, do
 
 double ppm_from_nominal(double interval_ps) { return interval_ps > 0 ? (kSlot * kLinePs / interval_ps - 1) * 1e6 : 0; }
 
-// Live frame starts of one channel in a window, at its frame timer and at its port
-void check_rate(Harness& bench, Recorder& recorder, const std::string& name, int c, uint64_t from_ps,
-                uint64_t to_ps, size_t needed) {
+// The received frame at index k is the first after a frame cut at a relock or closed at a parity re-phase
+bool after_cut(const std::vector<ReceivedFrame>& frames, size_t k) { return k >= 1 && frames[k - 1].cut; }
+
+// Port intervals between live frame starts with consecutive numbers inside a window
+std::vector<PortInterval> live_port_intervals(const std::vector<ReceivedFrame>& frames, int c, uint64_t from_ps,
+                                              uint64_t to_ps, double expected_ps) {
+    std::vector<PortInterval> result;
+    for (size_t k = 1; k < frames.size(); ++k) {
+        const ReceivedFrame& before = frames[k - 1];
+        const ReceivedFrame& frame = frames[k];
+        if (before.flag_start || frame.flag_start || before.start_ps < from_ps || frame.start_ps >= to_ps ||
+            uint16_t(before.number + 1) != frame.number)
+            continue;
+        result.push_back({double(frame.start_ps) - double(before.start_ps), expected_ps, 2, after_cut(frames, k - 1),
+                          format("vc%d %u-%u", c, before.number, frame.number)});
+    }
+    return result;
+}
+
+// Live frame starts of one channel in a window, at its frame timer against the
+// camera's period and at its port against the frame start bounds. Returns the
+// port intervals judged.
+std::vector<PortInterval> check_rate(Harness& bench, Recorder& recorder, const std::string& name, int c,
+                                     uint64_t from_ps, uint64_t to_ps, size_t needed) {
     const ChannelRecord& record = recorder.channel(c);
     double expected = camera_frame_ps(c);
     std::vector<std::pair<uint64_t, uint16_t>> timer, port;
@@ -421,26 +445,37 @@ void check_rate(Harness& bench, Recorder& recorder, const std::string& name, int
     for (const ReceivedFrame& frame : record.frames)
         if (!frame.flag_start && frame.start_ps >= from_ps && frame.start_ps < to_ps)
             port.push_back({frame.start_ps, frame.number});
-    auto judge = [&](double period_ps) {
-        Intervals at_timer = intervals(timer, period_ps), at_port = intervals(port, period_ps);
-        return at_timer.values.size() >= needed && at_port.values.size() >= needed &&
-               at_timer.worst < kTimerJitterPs && at_port.worst < kPortJitterPs;
+    std::vector<PortInterval> judged = live_port_intervals(record.frames, c, from_ps, to_ps, expected);
+    auto timer_within = [&](double period_ps) {
+        Intervals at_timer = intervals(timer, period_ps);
+        return at_timer.values.size() >= needed && at_timer.worst < kTimerJitterPs;
     };
     Intervals at_timer = intervals(timer, expected), at_port = intervals(port, expected);
-    bool passed = judge(expected);
+    bool passed = timer_within(expected) && judged.size() >= needed && kPortBound.all_hold(judged);
     bench.results().check(
         channel_name(name, c) + "_frame_interval", passed,
         format("camera %+.0f ppm, expected %.5f ms (%+.1f ppm from 33.33333 ms); timer %zu intervals, mean %.5f ms "
-               "(%+.1f ppm), worst %.3f us off; port %zu intervals, mean %.5f ms (%+.1f ppm), worst %.3f us off, "
-               "intervals",
+               "(%+.1f ppm), worst %.3f us off; port %zu intervals, mean %.5f ms (%+.1f ppm), ",
                kCameraPpm[c], expected * 1e-9, ppm_from_nominal(expected), at_timer.values.size(), at_timer.mean * 1e-9,
                ppm_from_nominal(at_timer.mean), at_timer.worst * 1e-6, at_port.values.size(), at_port.mean * 1e-9,
-               ppm_from_nominal(at_port.mean), at_port.worst * 1e-6) +
-            at_port.listed + " ms");
+               ppm_from_nominal(at_port.mean)) +
+            kPortBound.summary(judged) + "; intervals" + at_port.listed + " ms");
     int other = (c + 1) % 4;
-    bench.results().check(channel_name(name, c) + "_frame_interval_negative", !judge(camera_frame_ps(other)),
-                          format("the same starts are rejected against camera %d at %+.0f ppm", other,
+    bench.results().check(channel_name(name, c) + "_frame_interval_negative", !timer_within(camera_frame_ps(other)),
+                          format("the same timer intervals are rejected against camera %d at %+.0f ppm", other,
                                  kCameraPpm[other]));
+    return judged;
+}
+
+// One port interval just beyond each bound, steady and after a relock, must be refused.
+void check_port_plants(Harness& bench, const std::string& name, const std::vector<PortInterval>& judged) {
+    for (bool after_relock : {false, true}) {
+        std::string note;
+        std::vector<PortInterval> planted = kPortBound.planted(judged, after_relock, note);
+        bool refused = !planted.empty() && !kPortBound.all_hold(planted);
+        bench.results().check(name + (after_relock ? "_port_relock_interval_negative" : "_port_interval_negative"),
+                              refused, note + (planted.empty() ? "" : refused ? ", refused" : ", accepted"));
+    }
 }
 
 void check_latency(Harness& bench, Recorder& recorder, const std::string& name, int c) {
@@ -760,9 +795,11 @@ struct BalanceSettings {
     uint64_t load_from = 0;  // no two-frame load check when zero
 };
 
-// Interval limit between sent frames: two of the camera's frame periods and
-// three line packets of the other channels ahead of the frame start
-double sent_interval_limit(int c) { return 2 * camera_frame_ps(c) + 3 * kPortJitterPs; }
+// Interval limit between sent frames: two of the camera's frame periods, the
+// frame start wait of the later frame on its port and the timer's tolerance
+double sent_interval_limit(int c, int channels, bool after_relock) {
+    return 2 * camera_frame_ps(c) + kPortBound.waits.wait_ps(channels, after_relock) + kTimerJitterPs;
+}
 
 // The checks of a decimating port: channels inside a sent frame at once, lane
 // load over line periods and over two frame periods, intervals between sent
@@ -926,12 +963,26 @@ void check_balance(Harness& bench, Recorder& recorder, const std::string& name, 
                               "the same windows with every frame sent, as without decimation, are rejected");
     }
 
+    // Channels on a port at a frame start: four on a carrying port from its
+    // port-down write until a frame period after the next write, because the
+    // frames under way at that write finish there, and two otherwise
+    auto channels_at = [&](int port, uint64_t time_ps) {
+        for (const Decimating& window : settings.windows)
+            if (port == window.port && time_ps + uint64_t(3 * kLinePs) >= window.from &&
+                time_ps < window.to + uint64_t(frame_ps + 3 * kLinePs))
+                return 4;
+        return 2;
+    };
+
     // Intervals between sent frames of each channel up to and from its first
     // live frame. A frame that starts no later than the one before it, or whose
     // number does not advance, is out of order and gives no interval.
     struct SentSteps {
         double worst = -1;
         int counted = 0;
+        int beyond = 0;
+        double over[2] = {-1e18, -1e18};  // most over two frame periods, steady and after a relock
+        double over_bound[2] = {0, 0};
         std::string worst_at;
         std::string disorder;
     };
@@ -958,13 +1009,33 @@ void check_balance(Harness& bench, Recorder& recorder, const std::string& name, 
             if (frame.start_ps < live)
                 continue;
             double interval = double(frame.start_ps) - double(before.start_ps);
+            bool after_relock = after_cut(frames, k);
+            int channels = channels_at(frame.port, frame.start_ps);
+            double limit = sent_interval_limit(c, channels, after_relock);
             ++steps.counted;
+            steps.beyond += interval > limit;
+            double over = interval - 2 * camera_frame_ps(c);
+            if (over > steps.over[after_relock]) {
+                steps.over[after_relock] = over;
+                steps.over_bound[after_relock] = limit - 2 * camera_frame_ps(c);
+            }
             if (interval > steps.worst) {
                 steps.worst = interval;
-                steps.worst_at = format("%.5f ms before frame %u", interval * 1e-9, frame.number);
+                steps.worst_at = format("%.5f ms before frame %u (limit %.5f ms, %d channels on port %c%s)",
+                                        interval * 1e-9, frame.number, limit * 1e-9, channels, 'A' + frame.port,
+                                        after_relock ? ", after a relock" : "");
             }
         }
         return steps;
+    };
+    auto over_text = [](const SentSteps& steps) {
+        std::string text;
+        for (int kind : {0, 1})
+            text += steps.over[kind] > -1e17 ? format(", %s %+.3f us over two periods against %.3f us",
+                                                      kind ? "after a relock" : "steady", steps.over[kind] * 1e-6,
+                                                      steps.over_bound[kind] * 1e-6)
+                                             : format(", none %s", kind ? "after a relock" : "steady");
+        return text;
     };
 
     // every healthy channel within the limit over at least three intervals
@@ -975,17 +1046,18 @@ void check_balance(Harness& bench, Recorder& recorder, const std::string& name, 
         SentSteps steps = sent_steps(c, recorder.channel(c).frames);
         bool healthy = settings.healthy >> c & 1;
         if (healthy)
-            intervals_pass &= steps.counted >= needed_intervals && steps.worst <= sent_interval_limit(c);
-        interval_listed += format(" vc%d%s %d intervals, longest %s, limit %.5f ms;", c,
-                                  healthy ? "" : " (relocking, not judged)", steps.counted,
-                                  steps.counted ? steps.worst_at.c_str() : "none", sent_interval_limit(c) * 1e-9);
+            intervals_pass &= steps.counted >= needed_intervals && steps.beyond == 0;
+        interval_listed += format(" vc%d%s %d intervals, %d beyond their limit, longest %s", c,
+                                  healthy ? "" : " (relocking, not judged)", steps.counted, steps.beyond,
+                                  steps.counted ? steps.worst_at.c_str() : "none") +
+                           (steps.counted ? over_text(steps) : std::string()) + ";";
         disorder += steps.disorder;
     }
     interval_listed.pop_back();
     bench.results().check(name + "_sent_intervals", intervals_pass,
                           format("between sent frames from each channel's first live frame, at least %d, limit two of "
-                                 "its camera's frame periods and 36 us:",
-                                 needed_intervals) +
+                                 "its camera's frame periods, the frame start wait of the later frame and %.1f us:",
+                                 needed_intervals, kTimerJitterPs * 1e-6) +
                               interval_listed);
 
     // Take out the judged frame of the healthy channel with the most intervals
@@ -1017,13 +1089,64 @@ void check_balance(Harness& bench, Recorder& recorder, const std::string& name, 
         thinned_steps = sent_steps(victim, thinned);
     }
     bool rejected_for_plant = removed && thinned_steps.disorder.empty() && thinned_steps.worst == planted_interval &&
-                              planted_interval > sent_interval_limit(victim);
+                              thinned_steps.beyond > 0;
     bench.results().check(name + "_sent_intervals_negative", rejected_for_plant,
-                          format("vc%d without %s is rejected for the planted interval of %.5f ms, longest %s, "
-                                 "limit %.5f ms",
+                          format("vc%d without %s is rejected for the planted interval of %.5f ms, longest %s",
                                  victim, removed_text.c_str(), planted_interval * 1e-9,
-                                 thinned_steps.counted ? thinned_steps.worst_at.c_str() : "none",
-                                 victim < 0 ? 0.0 : sent_interval_limit(victim) * 1e-9));
+                                 thinned_steps.counted ? thinned_steps.worst_at.c_str() : "none"));
+
+    // Move the victim's last judged frame of each kind, steady and after a
+    // relock, so that its interval is 1 us past its limit, with every later
+    // frame. Without a frame after a relock, the frame before a steady one is
+    // taken as cut.
+    for (bool after_relock : {false, true}) {
+        std::vector<ReceivedFrame> moved = victim < 0 ? std::vector<ReceivedFrame>() : recorder.channel(victim).frames;
+        auto limit_of = [&](size_t k) {
+            return sent_interval_limit(victim, channels_at(moved[k].port, moved[k].start_ps), after_relock);
+        };
+        size_t chosen = 0, fallback = 0;
+        for (size_t k = 1; k < moved.size() && moved[k].start_ps < stop; ++k)
+            if (moved[k].start_ps >= victim_live && moved[k].start_ps > moved[k - 1].start_ps &&
+                double(moved[k - 1].start_ps) + sent_interval_limit(victim, 4, after_relock) + 1e6 < double(stop)) {
+                fallback = k;
+                if (after_cut(moved, k) == after_relock)
+                    chosen = k;
+            }
+        bool marked = !chosen && after_relock && fallback;
+        if (marked) {
+            chosen = fallback;
+            moved[chosen - 1].cut = true;
+        }
+        std::string note = "no judged interval to move";
+        SentSteps moved_steps;
+        if (chosen) {
+            // The move can take the frame onto a port with more channels, so
+            // the limit is the larger of the two places.
+            double limit = limit_of(chosen);
+            double target = double(moved[chosen - 1].start_ps) + limit + 1e6;
+            int64_t shift = int64_t(target) - int64_t(moved[chosen].start_ps);
+            double moved_limit = sent_interval_limit(
+                victim, channels_at(moved[chosen].port, uint64_t(int64_t(moved[chosen].start_ps) + shift)),
+                after_relock);
+            if (moved_limit > limit) {
+                limit = moved_limit;
+                target = double(moved[chosen - 1].start_ps) + limit + 1e6;
+                shift = int64_t(target) - int64_t(moved[chosen].start_ps);
+            }
+            for (size_t k = chosen; k < moved.size(); ++k) {
+                moved[k].start_ps = uint64_t(int64_t(moved[k].start_ps) + shift);
+                moved[k].end_ps = uint64_t(int64_t(moved[k].end_ps) + shift);
+            }
+            moved_steps = sent_steps(victim, moved);
+            note = format("vc%d frame %u moved to %.5f ms after the frame before it, limit %.5f ms%s, is ", victim,
+                          moved[chosen].number, (target - double(moved[chosen - 1].start_ps)) * 1e-9, limit * 1e-9,
+                          marked ? " (a steady interval taken as one after a relock, since the run has none)" : "");
+            note += moved_steps.beyond > 0 ? "rejected" : "accepted";
+        }
+        bench.results().check(name + (after_relock ? "_sent_intervals_relock_bound_negative"
+                                                   : "_sent_intervals_bound_negative"),
+                              chosen && moved_steps.beyond > 0, note);
+    }
 
     // every channel's frames in start and number order
     bench.results().check(name + "_sent_order", disorder.empty(),
@@ -1104,11 +1227,14 @@ void bringup(const std::string& result_path) {
     bench.results().check(name + "_one_at_a_time_negative", !alone_only(stretched, unused),
                           "the last window stretched over the four channels together is rejected");
 
+    std::vector<PortInterval> judged;
     for (int c = 0; c < 4; ++c) {
-        check_rate(bench, recorder, name, c, together, stop, 4);
+        std::vector<PortInterval> rate = check_rate(bench, recorder, name, c, together, stop, 4);
+        judged.insert(judged.end(), rate.begin(), rate.end());
         check_latency(bench, recorder, name, c);
         check_fill(bench, recorder, name, c);
     }
+    check_port_plants(bench, name, judged);
     check_embedded(bench, recorder, name, stop - uint64_t(kSlot * kLinePs));
     std::printf("%s: %s\n", name.c_str(), run_time(wall_start, bench).c_str());
 }
@@ -1203,26 +1329,48 @@ void unplug(const std::string& result_path) {
     // unplug. A no-signal interval lies wholly inside the camera's absence. The
     // frame in which it returns holds the decoder's long acquisition line, which
     // keeps a flywheel tick at the nominal line end and so ends the frame early.
+    // The longest interval may exceed the longer of the camera's and the
+    // flywheel's frame periods by the frame start wait of its later frame.
     struct Spacing {
         std::string listed;
-        std::vector<double> port, timer;
+        std::vector<PortInterval> port;
+        std::vector<double> timer;
+        std::vector<std::pair<double, double>> limited;
         double longest = 0;
-        bool nominal(double period_ps) const {
+        double longest_limit = 0;
+        bool timer_nominal(double period_ps) const {
             bool passed = port.size() >= 2 && port.size() == timer.size();
-            for (size_t k = 0; k < port.size() && k < timer.size(); ++k)
-                passed &= std::fabs(port[k] - period_ps) < kPortJitterPs && std::fabs(timer[k] - period_ps) < kTimerJitterPs;
+            for (double value : timer)
+                passed &= std::fabs(value - period_ps) < kTimerJitterPs;
             return passed;
         }
-        bool bounded() const { return longest > 0 && longest <= kSlot * kLinePs + kPortJitterPs; }
+        bool nominal(double period_ps) const {
+            std::vector<PortInterval> expected = port;
+            for (PortInterval& interval : expected)
+                interval.expected_ps = period_ps;
+            return timer_nominal(period_ps) && kPortBound.all_hold(expected);
+        }
+        bool bounded() const {
+            bool passed = !limited.empty();
+            for (const auto& interval : limited)
+                passed &= interval.first <= interval.second;
+            return passed;
+        }
     };
+    double slot_ps = std::max(camera_frame_ps(c), flywheel_frame_ps());
     auto spacing = [&](const std::vector<ReceivedFrame>& frames) {
         Spacing result;
         for (size_t k = 1; k < frames.size(); ++k) {
             const ReceivedFrame& before = frames[k - 1];
             if (frames[k].start_ps < live || frames[k].start_ps >= stop)
                 continue;
-            double interval = double(frames[k].start_ps - before.start_ps);
-            result.longest = std::max(result.longest, interval);
+            double interval = double(frames[k].start_ps) - double(before.start_ps);
+            double limit = slot_ps + kPortBound.waits.wait_ps(2, after_cut(frames, k)) + kTimerJitterPs;
+            result.limited.push_back({interval, limit});
+            if (interval > result.longest) {
+                result.longest = interval;
+                result.longest_limit = limit;
+            }
             bool absent = before.start_ps > unplugged_at && frames[k].start_ps < replug_at;
             const char* kind = cut_at_relock(before) ? "cut"
                                : absent              ? "no signal"
@@ -1232,7 +1380,8 @@ void unplug(const std::string& result_path) {
             result.listed += format(" %.5f %s,", interval * 1e-9, kind);
             if (!absent)
                 continue;
-            result.port.push_back(interval);
+            result.port.push_back({interval, flywheel_frame_ps(), 2, after_cut(frames, k - 1),
+                                   format("vc1 %u-%u", before.number, frames[k].number)});
             auto previous = record.start_by_number.find(before.number);
             auto next = record.start_by_number.find(frames[k].number);
             if (previous != record.start_by_number.end() && next != record.start_by_number.end())
@@ -1244,22 +1393,22 @@ void unplug(const std::string& result_path) {
         return result;
     };
     Spacing seen = spacing(record.frames);
-    double worst_port = 0, worst_timer = 0;
-    for (double interval : seen.port)
-        worst_port = std::max(worst_port, std::fabs(interval - flywheel_frame_ps()));
+    double worst_timer = 0;
     for (double interval : seen.timer)
         worst_timer = std::max(worst_timer, std::fabs(interval - flywheel_frame_ps()));
     bench.results().check(name + "_vc1_no_signal_rate", seen.nominal(flywheel_frame_ps()),
                           format("%zu intervals between no-signal frames, nominal %.5f ms, worst %.3f us off at the "
-                                 "port and %.3f us at the timer; every interval in ms:",
-                                 seen.port.size(), flywheel_frame_ps() * 1e-9, worst_port * 1e-6, worst_timer * 1e-6) +
-                              seen.listed);
-    bench.results().check(name + "_vc1_no_signal_rate_negative", !seen.nominal(camera_frame_ps(c)),
-                          "the same intervals are rejected against the camera's own rate");
+                                 "timer; port ",
+                                 seen.port.size(), flywheel_frame_ps() * 1e-9, worst_timer * 1e-6) +
+                              kPortBound.summary(seen.port) + "; every interval in ms:" + seen.listed);
+    bench.results().check(name + "_vc1_no_signal_rate_negative", !seen.timer_nominal(camera_frame_ps(c)),
+                          "the same timer intervals are rejected against the camera's own rate");
     bench.results().check(name + "_vc1_longest_interval", seen.bounded(),
-                          format("longest frame start interval %.5f ms (%.2f line periods), limit 750 line periods "
-                                 "(%.5f ms) plus one line packet of another channel",
-                                 seen.longest * 1e-9, seen.longest / kLinePs, kSlot * kLinePs * 1e-9));
+                          format("longest frame start interval %.5f ms (%.2f line periods), limit %.5f ms: the longer "
+                                 "of the camera's and the flywheel's frame periods (%.5f ms) and the frame start wait "
+                                 "of the later frame",
+                                 seen.longest * 1e-9, seen.longest / kLinePs, seen.longest_limit * 1e-9,
+                                 slot_ps * 1e-9));
 
     // drop the second no-signal frame start, as a timer that skipped a slot would
     std::vector<ReceivedFrame> skipped = record.frames;
@@ -1271,7 +1420,9 @@ void unplug(const std::string& result_path) {
         }
     bench.results().check(name + "_vc1_longest_interval_negative", flagged_seen == 2 && !spacing(skipped).bounded(),
                           "the same starts without the second no-signal frame are rejected");
-    check_rate(bench, recorder, name, c, relocked, stop, 1);
+    std::vector<PortInterval> judged = check_rate(bench, recorder, name, c, relocked, stop, 1);
+    judged.insert(judged.end(), seen.port.begin(), seen.port.end());
+    check_port_plants(bench, name, judged);
 
     // the other three channels lose nothing
     uint64_t settled = stop - uint64_t(kSlot * kLinePs);

@@ -172,6 +172,12 @@ void end_cut_frames(Recorder& recorder, const VcSorting& sorting) {
 // cuts, in line periods of its camera (CSI-2 ports, Balanced failover)
 const int kCutGapLines = 3000;
 
+// The same gap at the port, with the frame start wait of the next whole frame
+// among the four channels of the carrying port
+double cut_gap_limit(int c) {
+    return kCutGapLines * camera_frame_ps(c) / kSlot + kPortBound.waits.steady_ps(4) + kTimerJitterPs;
+}
+
 // A dec reset or an sclk reset of the carrying port while port B carries all
 // four channels at spread phases, a frame period after the last camera locked
 void failover_reset(const std::string& result_path, uint8_t domain) {
@@ -285,9 +291,14 @@ void failover_reset(const std::string& result_path, uint8_t domain) {
                 ++judged;
                 double starts = double(next->start_ps - before->start_ps);
                 double idle = double(next->start_ps - before->end_ps);
-                within &= starts <= kCutGapLines * camera_frame_ps(cut.channel) / kSlot + kPortJitterPs;
-                text += format(" vc%d whole frames %.2f line periods apart start to start, %.2f end to start;",
-                               cut.channel, starts / kLinePs, idle / kLinePs);
+                within &= starts <= cut_gap_limit(cut.channel);
+                text += format(" vc%d whole frames %.2f line periods apart start to start (%.3f us over %d of its "
+                               "camera's, limit %.3f us over), %.2f end to start;",
+                               cut.channel, starts / kLinePs,
+                               (starts - kCutGapLines * camera_frame_ps(cut.channel) / kSlot) * 1e-6, kCutGapLines,
+                               (cut_gap_limit(cut.channel) - kCutGapLines * camera_frame_ps(cut.channel) / kSlot) *
+                                   1e-6,
+                               idle / kLinePs);
             }
             if (!text.empty())
                 text.pop_back();
@@ -312,6 +323,35 @@ void failover_reset(const std::string& result_path, uint8_t domain) {
         bench.results().check(name + "_cut_gap_negative", !gaps(longer, unused),
                               "the same frames with the first whole frame after each cut a frame period later are "
                               "rejected");
+
+        // the first whole frame after each cut 1 us past the limit
+        VcSorting beyond = sorting;
+        int moved = 0;
+        for (const VcFrame& cut : sorting.frames) {
+            if (!cut.cut || cut.port != 1 || cut.channel < 0 || cut.end_ps < reset_at || cut.end_ps > stop)
+                continue;
+            const VcFrame* before = nullptr;
+            VcFrame* next = nullptr;
+            for (VcFrame& frame : beyond.frames) {
+                if (frame.channel != cut.channel || !frame.ended || frame.cut)
+                    continue;
+                if (frame.start_ps < cut.start_ps)
+                    before = &frame;
+                else if (!next && frame.start_ps > cut.start_ps)
+                    next = &frame;
+            }
+            if (!before || !next)
+                continue;
+            uint64_t target = before->start_ps + uint64_t(cut_gap_limit(cut.channel) + 1e6);
+            next->end_ps = next->end_ps - next->start_ps + target;
+            next->start_ps = target;
+            ++moved;
+        }
+        bench.results().check(name + "_cut_gap_bound_negative", moved > 0 && !gaps(beyond, unused),
+                              format("the same frames with the first whole frame after each of %d cuts 1 us past the "
+                                     "limit are ",
+                                     moved) +
+                                  (gaps(beyond, unused) ? "accepted" : "rejected"));
 
         // A cut frame ends at the link loss. The recorder, which sees no
         // frame end, would keep it inside until the stop.

@@ -9,6 +9,7 @@
 #include <string>
 #include <vector>
 
+#include "../top/frame_start_waits.h"
 #include "../top/harness.h"
 #include "Vtb_top.h"
 #include "Vtb_top___024root.h"
@@ -30,11 +31,11 @@ const uint64_t kNcoModulus = uint64_t(3300) << 20;
 const int kOdd = 1;
 const double kRunFrames = 6;
 
-// A frame start packet can wait behind one line packet of the other channels on its port.
-const double kPortJitterPs = 12e6;
-
 // Model ticks come within one decoder block of their sample, well under a microsecond.
 const double kTimerJitterPs = 0.5e6;
+
+// Frame start waits at the port, at the reset counts
+const FrameStartBound kPortBound(dphy_reset_counts(), kTimerJitterPs);
 
 std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
 std::string format(const char* pattern, ...) {
@@ -79,6 +80,7 @@ struct ReceivedFrame {
     bool flag_end = false;
     uint8_t end_reason = 0;
     bool ended = false;
+    bool cut = false;     // a generic packet with reason bit 4
     int lock_state = -1;  // byte 1 of the embedded data
 };
 
@@ -187,6 +189,7 @@ class Recorder {
         if (packet.data_type == kEmbedded8 && packet.payload.size() > 1) {
             frame.lock_state = packet.payload[1];
         } else if (packet.data_type == kGenericShort1) {
+            frame.cut |= (packet.word_count & sys::kCut) != 0;
             if (frame.lines == 0) {
                 frame.flag_start = true;
                 frame.start_reason = uint8_t(packet.word_count);
@@ -318,9 +321,12 @@ PacingJudgement judge_pacing(const std::vector<PacedFrame>& paced, const Channel
     return result;
 }
 
-// Intervals between timer starts and port starts of consecutive frames
+// Intervals between timer starts and port starts of consecutive frames. A port
+// interval that begins at the first frame after a cut or closed frame is
+// marked as one after a relock.
 struct Intervals {
-    std::vector<double> timer, port;
+    std::vector<double> timer;
+    std::vector<PortInterval> port;
     double timer_mean = 0, port_mean = 0;
 };
 
@@ -340,29 +346,42 @@ Intervals intervals(const ChannelRecord& record, uint64_t from_ps, uint64_t to_p
         if (before.start_ps < from_ps || frame.start_ps >= to_ps || uint16_t(before.number + 1) != frame.number ||
             (live_only && (before.flag_start || frame.flag_start)))
             continue;
-        result.port.push_back(double(frame.start_ps - before.start_ps));
+        result.port.push_back({double(frame.start_ps) - double(before.start_ps), 0, 2,
+                               k >= 2 && record.frames[k - 2].cut, format("%u-%u", before.number, frame.number)});
     }
     for (double value : result.timer)
         result.timer_mean += value / result.timer.size();
-    for (double value : result.port)
-        result.port_mean += value / result.port.size();
+    for (const PortInterval& interval : result.port)
+        result.port_mean += interval.port_ps / result.port.size();
     return result;
 }
 
+std::vector<PortInterval> expecting(const Intervals& measured, double period_ps) {
+    std::vector<PortInterval> port = measured.port;
+    for (PortInterval& interval : port)
+        interval.expected_ps = period_ps;
+    return port;
+}
+
+bool timer_within(const Intervals& measured, double period_ps) {
+    bool passed = measured.timer.size() >= 3;
+    for (double value : measured.timer)
+        passed &= std::fabs(value - period_ps) < kTimerJitterPs;
+    return passed;
+}
+
 bool within(const Intervals& measured, double period_ps, std::string* listed = nullptr) {
-    bool passed = measured.timer.size() >= 3 && measured.port.size() >= 3;
-    double worst_timer = 0, worst_port = 0;
+    std::vector<PortInterval> port = expecting(measured, period_ps);
+    bool passed = timer_within(measured, period_ps) && port.size() >= 3 && kPortBound.all_hold(port);
+    double worst_timer = 0;
     for (double value : measured.timer)
         worst_timer = std::max(worst_timer, std::fabs(value - period_ps));
-    for (double value : measured.port)
-        worst_port = std::max(worst_port, std::fabs(value - period_ps));
-    passed &= worst_timer < kTimerJitterPs && worst_port < kPortJitterPs;
     if (listed)
         *listed = format("expected %.5f ms (%+.0f ppm from 33.33333 ms); timer %zu intervals, mean %.5f ms, worst "
-                         "%.3f us off; port %zu intervals, mean %.5f ms, worst %.3f us off",
+                         "%.3f us off; port %zu intervals, mean %.5f ms, ",
                          period_ps * 1e-9, (kSlot * kLinePs / period_ps - 1) * 1e6, measured.timer.size(),
-                         measured.timer_mean * 1e-9, worst_timer * 1e-6, measured.port.size(),
-                         measured.port_mean * 1e-9, worst_port * 1e-6);
+                         measured.timer_mean * 1e-9, worst_timer * 1e-6, port.size(), measured.port_mean * 1e-9) +
+                  kPortBound.summary(port);
     return passed;
 }
 
@@ -526,21 +545,33 @@ void run(const Case& test, const std::string& result_path) {
                               listed);
     double further = test.ppm + (test.ppm < 0 ? -100 : 100);
     double wrong_ps = test.off_range() ? camera_frame_ps(test.ppm) : camera_frame_ps(further);
-    bench.results().check(channel_name(name, kOdd) + "_frame_interval_negative", !within(measured, wrong_ps),
+    bench.results().check(channel_name(name, kOdd) + "_frame_interval_negative", !timer_within(measured, wrong_ps),
                           test.off_range()
-                              ? format("the same starts are rejected against the camera's own %+.0f ppm", test.ppm)
-                              : format("the same starts are rejected against a camera at %+.0f ppm", further));
+                              ? format("the same timer intervals are rejected against the camera's own %+.0f ppm",
+                                       test.ppm)
+                              : format("the same timer intervals are rejected against a camera at %+.0f ppm", further));
+
+    // one port interval just beyond each bound, steady and after a relock
+    for (bool after_relock : {false, true}) {
+        std::string note;
+        std::vector<PortInterval> planted = kPortBound.planted(expecting(measured, expected_ps), after_relock, note);
+        bool refused = !planted.empty() && !kPortBound.all_hold(planted);
+        bench.results().check(channel_name(name, kOdd) +
+                                  (after_relock ? "_port_relock_interval_negative" : "_port_interval_negative"),
+                              refused, note + (planted.empty() ? "" : refused ? ", refused" : ", accepted"));
+    }
 
     // no-signal frames against the nominal rate of the flywheel
     if (test.off_range()) {
         bool nominal = within(measured, flywheel_frame_ps(), &listed);
         bench.results().check(channel_name(name, kOdd) + "_nominal_rate", nominal, "no-signal frames: " + listed);
-        Intervals slipped;
+        Intervals slipped = measured;
         slipped.timer.assign(measured.timer.size(), flywheel_frame_ps());
-        slipped.port.assign(measured.port.size(), flywheel_frame_ps());
+        for (PortInterval& interval : slipped.port)
+            interval.port_ps = flywheel_frame_ps();
         if (!slipped.timer.empty() && !slipped.port.empty()) {
             slipped.timer[0] += kLinePs;
-            slipped.port[0] += kLinePs;
+            slipped.port[0].port_ps += kLinePs;
         }
         bench.results().check(channel_name(name, kOdd) + "_nominal_rate_negative", !within(slipped, flywheel_frame_ps()),
                               "nominal intervals with one frame start a line period late are rejected");

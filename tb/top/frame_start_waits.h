@@ -117,8 +117,10 @@ class FrameStartBound {
                 outside_listed += text(" %s %+.3f us,", interval.label.c_str(), off * 1e-6);
             }
         }
-        std::string result = text("%d steady intervals, worst %.3f us off against %.3f us; %d after a relock, ", steady,
-                                  steady_worst * 1e-6, steady_bound * 1e-6, relock);
+        std::string result = text("%d steady intervals", steady);
+        if (steady)
+            result += text(", worst %.3f us off against %.3f us", steady_worst * 1e-6, steady_bound * 1e-6);
+        result += text("; %d after a relock, ", relock);
         result += relock ? text("worst %+.3f us against %.3f us short", relock_worst * 1e-6, relock_bound * 1e-6)
                          : std::string("none");
         result += text("; %d outside", outside);

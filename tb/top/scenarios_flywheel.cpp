@@ -109,7 +109,7 @@ struct Spacing {
 
     std::string note(double period_ps) const {
         char text[160];
-        std::snprintf(text, sizeof text, "%zu intervals at the timer, worst %.3f us off %.3f us; port ",
+        std::snprintf(text, sizeof text, "%zu intervals at the timer, worst %.3f us off a period of %.3f us; port ",
                       timer.size(), worst_timer * 1e-6, period_ps * 1e-6);
         return text + kPortBound.summary(expecting(period_ps));
     }
