@@ -634,25 +634,32 @@ start keeps camera timing, and only the instant at the port moves. The three
 waits are an upper bound taken from the round robin rule and have not been
 shown to occur together. At 13.468 ns a byte cycle:
 
-============================== ============= =============== =================
+============================== ============= =============== ==================
 Counts, channels on the port   W_s           W_r             Where it is judged
-============================== ============= =============== =================
+============================== ============= =============== ==================
 reset, n = 2                   815 (10.98    3217 (43.33 us) ``tb-full``, the
                                us)                           acceptance and
-                                                             off-range runs
-reset, n = 4                   2445 (32.93   8107 (109.19    failover runs
-                               us)           us)
+                                                             off-range runs,
+                                                             the flywheel
+                                                             scenarios
+reset, n = 4                   2445 (32.93   8107 (109.19    the failover
+                               us)           us)             acceptance runs,
+                                                             between sent
+                                                             frames
 maxima, n = 2                  1379 (18.57   5332 (71.81 us) none
                                us)
 maxima, n = 4                  4137 (55.72   13606 (183.25   ``tb_port_full``
                                us)           us)
-============================== ============= =============== =================
+============================== ============= =============== ==================
 
 A bench that judges port intervals takes W_s and W_r from the counts it has
 written and the channels that the port carries, and adds the tolerance it
-gives the timer's own intervals. The timer's intervals still tell the camera's
-rate from its neighbours': the port's bound only widens what a single
-interval at the port may do. W_s also needs the channel's own earlier entries
+gives the timer's own intervals. Each wait is bounded on its own, so the same
+bounds hold between any two frame starts of a channel against their timer
+interval, such as the sent frames of a decimated channel, and an interval can
+be longer by at most the wait of its later frame. The timer's intervals still
+tell the camera's rate from its neighbours': the port's bound only widens what
+a single interval at the port may do. W_s also needs the channel's own earlier entries
 to have left when its start entry is released. The blanking lines before every
 frame start give that whenever the port's backlog stays under a line period,
 and at the D-PHY maxima with four channels inside sent frames it stays under a

@@ -590,11 +590,18 @@ Scenario             Case                                                       
                      count an underrun, raise interrupt bit 3 and end that frame
                      with reason bit 3, and no other channel may count or flag
                      anything
-``port_full``        all four channels on port A with every D-PHY count written   lane budget
-                     to its maximum: the counts read back at the maxima, no
-                     overrun, underrun or short frame in four frame periods,
+``port_full``        all four channels on port A with every D-PHY count written   lane budget,
+                     to its maximum: the counts read back at the maxima, no       frame start
+                     overrun, underrun or short frame in four frame periods,      timing
                      exactly one embedded-data packet in place in every frame,
-                     frames skipped but never two in a row
+                     frames skipped but never two in a row. Every interval
+                     between two frames that a channel sends one after the
+                     other at the maxima is within W_s for four channels
+                     (55.72 us) and 0.5 us of the same pair's interval at the
+                     model's timer (W_r after a cut), and the delays of all
+                     frame starts after their timer starts spread over no more
+                     than that. A planted interval and a planted delay 1 us
+                     beyond are refused
 ``embedded_off``     ``EMBEDDED_ENABLE`` read at 0x0F, channel 1's bit cleared    embedded data
                      for three frame periods and set again. Channel 1 carries no
                      0x12 packet while it is clear, and every other frame one in
@@ -888,10 +895,11 @@ Cameras without lock
 The scenarios of ``mk/flywheeltests.mk`` hold a camera that line lock tracks
 but cannot keep locked, and check *Output path*, *Slot ticks* from outside:
 every flagged frame runs on the flywheel, 46 x 3600 dec cycles (2.0444 ms) a
-frame, whatever the camera does. The tolerances are those of a lost camera at
-full size, 0.5 us between frame starts at the model's timer and 12 us at the
-port, where a frame start can wait behind a line packet of the other channel.
-Camera 1 is the odd one, and the maps keep their reset values.
+frame, whatever the camera does. Frame starts at the model's timer must lie
+within 0.5 us of that, and at the port within the bounds of *CSI-2 ports*,
+*Frame start timing* for two channels at the reset counts and the same 0.5 us
+(11.48 us, or 43.83 us short from the first frame after a cut). Camera 1 is
+the odd one, and the maps keep their reset values.
 
 ======================= ============================================================
 Scenario                Case
@@ -910,9 +918,11 @@ Scenario                Case
 Check                           Passes when                                       Negative case
 =============================== ================================================= ===============================
 ``_vc1_nominal_rate``           at least four (three before the range in          the same intervals with one
-                                ``flywheel_drift_in``) intervals between          frame start a line period late
-                                consecutive flagged frames of vc1, none cut at a
-                                relock, each within the tolerances above
+                                ``flywheel_drift_in``) intervals between          frame start a line period
+                                consecutive flagged frames of vc1, none cut at a  late; one port interval 1 us
+                                relock, each within the tolerances above          beyond each bound
+                                                                                  (``_port_negative``,
+                                                                                  ``_port_relock_negative``)
 ``_vc1_no_overrun``             ``OVERRUNS`` of channel 1 reads 0 and every frame one overrun counted
                                 of vc1 ends whole or is the cut frame of a relock
 ``_vc1_relock``                 the first live frame of vc1 leaves the port       a limit of two fields
@@ -1686,20 +1696,23 @@ Scenario     Case and checks                                           Negative 
 ============ ========================================================= ===============================
 bringup      each channel alone, then all four for 5.0 frame           a window stretched over the
              periods. Only the enabled channel sends while alone.      four channels, another
-             Frame start intervals at the timer (within 0.5 us) and    camera's rate, every line sent
-             at the port (within 12 us) follow each camera's rate      one field later, the field
-             over at least four intervals. Every line of a live        write behind the longest line
-             frame leaves within two fields of its start at the ADC    taken out, one flywheel step
-             (see below). The line SRAM fill stays at 1 or more at     counted as a camera tick
-             every NCO tick inside a frame, with fewer than 6 slots    before it, one NCO tick at
-             in use                                                    fill 0
+             Frame start intervals at the timer (within 0.5 us)        camera's rate at the timer,
+             follow each camera's rate over at least four intervals,   one port interval 1 us beyond
+             and at the port within the frame start bounds below.      each frame start bound, every
+             Every line of a live frame leaves within two fields of    line sent one field later, the
+             its start at the ADC (see below). The line SRAM fill      field write behind the longest
+             stays at 1 or more at every NCO tick inside a frame,      line taken out, one flywheel
+             with fewer than 6 slots in use                            step counted as a camera tick
+                                                                       before it, one NCO tick at
+                                                                       fill 0
 unplug       camera 1 unplugged in the middle of a live frame and      a limit of two fields, the
-             back 5 lines after a bottom field's VS end, so that two   camera's own rate, one
-             no-signal frames pass whole. It must relock within ten    no-signal frame taken out, one
-             fields, send no-signal frames at the flywheel rate with   line removed from channel 0
-             no interval longer than a frame period, and return to its
-             camera's rate. The other channels lose no packet and no
-             frame number
+             back 5 lines after a bottom field's VS end, so that two   camera's own rate at the
+             no-signal frames pass whole. It must relock within ten    timer, one port interval 1 us
+             fields, send no-signal frames at the flywheel rate with   beyond each frame start bound,
+             no interval longer than the longer of the camera's and    one no-signal frame taken out,
+             the flywheel's frame periods and the frame start wait of  one line removed from channel
+             the later frame, and return to its camera's rate. The     0
+             other channels lose no packet and no frame number
 failover     port A reported down in the middle of a channel 0 frame   every frame sent, one frame on
              for 3.1 frame periods, up for 1.0, then port B down for   the other port, a frame end
              3.1. Over the two frame periods that start one frame      removed
@@ -1724,6 +1737,19 @@ cut. The tick must write line k of buffer 2 (m mod 2) for T(m) or 2 (m mod 2)
 + 1 for B(m), or the line has no camera line and the check fails. The latency
 runs from that tick less the decoder's tick latency (``kTickLatency``) to the
 end of the line's packet, and it must stay below 750 line periods.
+
+The frame start bounds are those of *CSI-2 ports*, *Frame start timing* at
+the reset counts, with the 0.5 us of the timer. With two channels on a port,
+an interval at the port may differ from the camera's frame period by 11.48 us
+either way, and the interval that begins at the first frame after a frame cut
+at a relock or closed at a parity re-phase may be up to 43.83 us short. That
+frame is told at the port by a generic packet with reason bit 4 in the frame
+before it. A port carries four channels from its port-down write until a frame
+period after the next write, and there the waits are those of four channels
+(33.43 us and 109.69 us). Each scenario also plants one port interval 1 us
+beyond each bound, which the same judge must refuse
+(``_port_interval_negative`` and ``_port_relock_interval_negative``). Where
+the run has no interval after a relock, a steady one is taken as one.
 
 The three scenarios of balanced failover report port A down from the start,
 so port B decimates all four channels. Before the decoders lock, the cameras
@@ -1771,8 +1797,13 @@ Check                     Passes when                                    Negativ
 ``*_sent_intervals``      each healthy channel has at least three        the sent frame of the healthy
                           intervals between sent frames from its first   channel with the most intervals
                           live frame, each at most two of its camera's   whose removal leaves the longest
-                          frame periods and 36 us                        gap taken out, rejected for
-                                                                         exactly that interval
+                          frame periods, the frame start wait of the     gap taken out, rejected for
+                          later frame (W_s, or W_r for the first frame   exactly that interval; that
+                          after a cut) and 0.5 us                        channel's last judged frame of
+                                                                         each kind moved 1 us beyond its
+                                                                         limit
+                                                                         (``_sent_intervals_bound_negative``,
+                                                                         ``_relock_bound_negative``)
 ``*_sent_order``          every channel's sent frames start after the    a frame moved one line period
                           one before and carry a later frame number, so  ahead of the frame before it
                           an out-of-order frame is reported here and
@@ -1817,10 +1848,12 @@ Scenario                    Case and checks                                  Neg
                             judge everything after the release
 ``failover_reset_sclk``     an sclk reset of port B, 100 line periods into   the next frame of the first cut
                             a frame that it sends. Each cut frame is         channel sent; the first whole
-                            followed by a skipped and then a sent frame of   frame after a cut removed
-                            its channel (``_cut_counts_as_sent``), and that
-                            channel's whole frames around the cut start at
-                            most 3000 of its camera's line periods apart
+                            followed by a skipped and then a sent frame of   frame after a cut removed, and
+                            its channel (``_cut_counts_as_sent``), and that  moved 1 us beyond the gap limit
+                            channel's whole frames around the cut start at   (``_cut_gap_bound_negative``)
+                            most 3000 of its camera's line periods and the
+                            wait of a frame start among four channels
+                            (33.43 us with the timer's 0.5 us) apart
                             (``_cut_gap``). The decimation checks judge the
                             other channels from a frame period after the
                             last lock
@@ -1876,10 +1909,13 @@ Check                        Passes when                                  Negati
                              channel never relocks; ``sync_drop``: every
                              frame from the first live one is live,
                              unbroken and locked, after one relock
-``*_vc1_frame_interval``     frame start intervals within 0.5 us at the   the camera's own lines beyond
-                             timer and 12 us at the port of 750 lines,    the range, a camera 100 ppm
-                             of 3600 samples beyond the range and of the  further off in ``sync_drop``
-                             camera's own lines in ``sync_drop``
+``*_vc1_frame_interval``     frame start intervals of 750 lines, of 3600  at the timer, the camera's own
+                             samples beyond the range and of the          lines beyond the range, a
+                             camera's own lines in ``sync_drop``, within  camera 100 ppm further off in
+                             0.5 us at the timer and within the frame     ``sync_drop``; one port
+                             start bounds of the acceptance scenarios at  interval 1 us beyond each bound
+                             the port (11.48 us, or 43.83 us short from   (``_vc1_port_interval_negative``,
+                             the first frame after a cut)                 ``_vc1_port_relock_interval_negative``)
 ``*_vc1_nominal_rate``       the same intervals against 750 lines of 3600 nominal intervals with one
                              samples (beyond the range only)              start a line period late
 ``*_vc1_underruns``          in every whole frame the underruns start     one more underrun at NCO

@@ -484,19 +484,29 @@ keeps them visible in every run without failing CI or the release.
     was complete, and the live frame start followed that line and the bare
     frame end, as *Output path*, *Depth* specifies, 17.09 us late in all
     (`runs/frame_start_wait_1_3.md`). *CSI-2 ports*, *Frame start timing*
-    now derives the bounds: a frame start waits for at most one entry of the
-    other channel (10.98 us at the reset counts), and the first frame after a
-    relock cut or a parity re-phase for up to 43.33 us. `tb-full` judges
-    against those, with a planted interval beyond each bound, and in the
-    release run every interval passes (vc3 12.56 us short after its relock,
-    2.27 us otherwise). The other
-    release benches still judge every port interval, that after a relock
-    included, against 12 us, so another camera phase could fail them
-    (`tb_off_range_sync_drop_vc1_frame_interval` was 10.41 us off by the same
-    path). The bound is derived at the reset D-PHY counts and for two
-    channels on a port: at the D-PHY maxima the longest entry is 1375 byte
-    cycles (18.5 us), which no bench checks, and the bound after a relock
-    with three or four channels on a port (failover) is not derived.
+    now derives the steady wait W_s and the wait after a relock cut or
+    parity re-phase W_r for any D-PHY counts and two to four channels on a
+    port. Every bench that judges port intervals (`tb-full`, the acceptance
+    and off-range scenarios, the flywheel scenarios and `tb_port_full`)
+    takes them from the counts in use and the channels on the judged port,
+    and refuses a planted interval 1 us beyond each bound. In a run of the
+    ten acceptance scenarios and the four off-range scenarios at f850f90
+    every port interval passes: `tb_off_range_sync_drop_vc1_frame_interval`
+    10.41 us short after its relock against 43.83 us, the other two-channel
+    intervals at most 6.96 us off against 11.48 us, the sent frames of the
+    failover scenarios at most 9.40 us over two frame periods against
+    33.43 us, and the sclk cut gap 1.76 us over against 33.43 us. The
+    waits with four channels on a port are an upper bound that no run comes
+    near. No bench judges port intervals at the D-PHY maxima with two
+    channels on a port. In `tb_port_full` the four cameras run in phase, so
+    every interval at the maxima repeats exactly (0 us off against
+    56.22 us), and only the spread of the frame start delays after their
+    timer starts (48.20 us against 56.22 us) shows the waits. A sent
+    interval that ends at the first frame after a cut begins at the cut
+    frame and is far shorter than its limit, so W_r with four channels is
+    not approached either. Where a scenario has no interval after a relock,
+    its planted relock interval is a steady one taken as one. `tb-full` takes the same figures as before (11.48 and 43.83 us)
+    and was not run again.
 54. In the candidate release run (86e2d73) `tb_acceptance_bringup_vc0_latency`
     failed although its longest latency, 742.53 line periods, is within the
     750 limit, because 366 lines of vc0's live frames had no camera line to
