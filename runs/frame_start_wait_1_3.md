@@ -81,3 +81,45 @@ port bound for every interval, including one that begins at the first live
 frame after a relock (`tb_off_range_sync_drop_vc1_frame_interval` was
 10.405 us off in the candidate run by the same path). The 43.33 us is an upper
 bound from the round robin rule. No run has shown the three waits together.
+
+## Every bench on the derived bounds (f850f90)
+
+*Frame start timing* now gives W_s and W_r for any D-PHY counts and two to
+four channels on a port, and one testbench header (`tb/top/frame_start_waits.h`)
+computes them for the acceptance, off-range, flywheel, `tb_port_full` and
+`tb-full` benches. Each scenario also refuses a port interval planted 1 us
+beyond each bound. The ten acceptance and four off-range scenarios ran side
+by side from their make-built binaries with the recipes' commands and time
+limits (23 to 51 minutes each), the CI scenarios through make:
+
+```
+make tb_port_full tb_flywheel_sync_loss tb_flywheel_drift_in BUILD=<build>
+<build>/release/acceptance/obj/tb_acceptance --scenario <name> --result ...
+<build>/release/off_range/obj/tb_off_range --scenario <name> --result ...
+```
+
+| Check | Worst | Bound |
+|---|---|---|
+| bringup, steady | 3.51 us | 11.48 us |
+| unplug, after relock | +0.06 us | 43.83 us short |
+| unplug, longest interval | 33.33573 ms | 33.34714 ms |
+| off-range, no-signal frames | 6.96 us | 11.48 us |
+| `tb_off_range_sync_drop_vc1_frame_interval`, after relock | 10.41 us short | 43.83 us |
+| failover sent intervals over two frame periods (8 scenarios) | +0.36 to +9.40 us | 33.43 us |
+| sclk cut gap | +1.76 us | 33.43 us |
+| `tb_port_full` at the maxima, intervals | 0.000 us | 56.22 us |
+| `tb_port_full` at the maxima, spread of start delays | 48.20 us | 56.22 us |
+| flywheel scenarios | 1.94 us | 11.48 us |
+
+Every check passed but the four listed misses of `failover_drift` and
+`failover_relock_1200` (`_channels_at_once`, `_line_load`). The first run of
+the fourteen failed `tb_acceptance_failover_vcmap_sent_intervals_bound_negative`:
+the planted frame moved into a window where its port carried four channels,
+which raised its limit, so the plant was accepted. The plant now takes the
+larger of the two limits, and the figures above are from the second run.
+
+Not run: `tb-full` (its bounds are unchanged, 815 and 3217 byte cycles plus
+0.5 us). In `tb_port_full` the four cameras are in phase at 0 ppm, so every
+interval repeats exactly, and only the spread check sees the waits. No bench
+has two channels on a port at the D-PHY maxima, and no run comes near W_r
+with four channels on a port.
