@@ -1,6 +1,22 @@
 Release notes
 =============
 
+Since release 1.3
+-----------------
+
+The RTL, constraints and flow settings are those of release 1.3, so its
+bitstream, ``SOURCE_ID`` and timing stand. The changes are in the testbenches
+and the CI script.
+
+* *CSI-2 ports*, *Frame start timing* derives the steady and post-relock
+  frame start waits for any D-PHY counts and two to four channels on a port.
+  The acceptance, off-range and flywheel scenarios and ``tb_port_full``
+  judge their port intervals against them instead of a fixed 12 us, each
+  with a planted interval beyond each bound refused
+  (``runs/frame_start_wait_1_3.md``, run of f850f90).
+* ``.ci/run`` fails plainly with less than 20 GiB free, and the planted-fault
+  runner keeps only the results of each judged copy (``runs/ci_room.md``).
+
 Release 1.3
 -----------
 
