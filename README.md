@@ -506,8 +506,10 @@ keeps them visible in every run without failing CI or the release.
     interval that ends at the first frame after a cut begins at the cut
     frame and is far shorter than its limit, so W_r with four channels is
     not approached either. Where a scenario has no interval after a relock,
-    its planted relock interval is a steady one taken as one. `tb-full` takes the same figures as before (11.48 and 43.83 us)
-    and was not run again.
+    its planted relock interval is a steady one taken as one. `tb-full`
+    takes the same figures as before (11.48 and 43.83 us), and `make tb-full`
+    at fae552e passed 42 of 42 (vc3 12.56 us short after its relock, vc1
+    10.41 us).
 54. In the candidate release run (86e2d73) `tb_acceptance_bringup_vc0_latency`
     failed although its longest latency, 742.53 line periods, is within the
     750 limit, because 366 lines of vc0's live frames had no camera line to

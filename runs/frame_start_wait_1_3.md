@@ -118,8 +118,9 @@ the planted frame moved into a window where its port carried four channels,
 which raised its limit, so the plant was accepted. The plant now takes the
 larger of the two limits, and the figures above are from the second run.
 
-Not run: `tb-full` (its bounds are unchanged, 815 and 3217 byte cycles plus
-0.5 us). In `tb_port_full` the four cameras are in phase at 0 ppm, so every
+`make tb-full` at fae552e (5 frames, bounds unchanged at 815 and 3217 byte
+cycles plus 0.5 us) passed 42 of 42, vc3 12.559 us and vc1 10.405 us short
+after their relocks against 43.827 us, at most 2.270 us off otherwise. In `tb_port_full` the four cameras are in phase at 0 ppm, so every
 interval repeats exactly, and only the spread check sees the waits. No bench
 has two channels on a port at the D-PHY maxima, and no run comes near W_r
 with four channels on a port.
