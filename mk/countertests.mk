@@ -1,6 +1,6 @@
 # Counter and frame timer scenarios of the top-level testbench
 
-COUNTERTEST_SCENARIOS := channel_off port_full late_lines
+COUNTERTEST_SCENARIOS := channel_off port_full late_lines port_maxima_two
 COUNTERTEST_TARGETS := $(addprefix tb_,$(COUNTERTEST_SCENARIOS))
 
 .PHONY: $(COUNTERTEST_TARGETS)

@@ -2,6 +2,7 @@
 
 #include <algorithm>
 #include <array>
+#include <cmath>
 #include <cstdio>
 #include <map>
 #include <string>
@@ -127,12 +128,15 @@ struct FrameEnds {
 // Frame starts of every channel at the first model's timer, by frame number
 struct TimerStarts {
     std::array<std::map<uint16_t, uint64_t>, 4> at;
+    std::array<std::map<uint16_t, bool>, 4> flagged;
 
     void watch(Harness& bench) {
         bench.on_model_tick = [this, &bench](int c, uint64_t, const sys::TickOutput& out) {
             for (const sys::Command& command : out.commands)
-                if (command.tag.frame_start)
+                if (command.tag.frame_start) {
                     at[c][command.tag.frame_number] = bench.now();
+                    flagged[c][command.tag.frame_number] = command.tag.flag_start;
+                }
         };
     }
 };
@@ -313,6 +317,158 @@ void port_full(HarnessConfig config) {
     bench.finish_checks();
 }
 
+// Two channels on each port in the normal map, with every D-PHY count written
+// to its maximum before the cameras lock. The cameras run at distinct rates
+// within the 100 ppm of the plan, so that the two channels of a port slide
+// against each other by 0.35 to 0.41 us a frame, and their start phases are
+// chosen in periods of 26.94 ns. On port A camera 1 leads camera 0 by about
+// 0.9 us when the frames turn live, so channel 0's frame start waits behind
+// channel 1's start entry until it passes it between frames 5 and 6. On port
+// B channel 3's frame start lands about 1 us into one of channel 2's line
+// entries and passes its beginning at the same time. The flagged frames
+// before the lock start together on the flywheel, so one channel of each
+// port waits for the other's whole start entry.
+void port_maxima_two(HarnessConfig config) {
+    const std::array<double, 4> ppm{{100, -100, -90, 80}};
+    const std::array<double, 4> start{{0, 60, 3600, 237}};
+    for (int c = 0; c < 4; ++c) {
+        config.cameras[c].ppm = ppm[c];
+        config.cameras[c].start_position = start[c];
+    }
+    Harness bench(config);
+    FrameEnds ends;
+    ends.active_lines = config.active_lines;
+    ends.watch(bench);
+    TimerStarts timer;
+    timer.watch(bench);
+    bench.run_for_us(300);
+
+    std::printf("%s: D-PHY counts to their maxima\n", config.name.c_str());
+    bench.write_register(reg::kTimingLpx, 0xFFFFFFFF, 4);
+    bench.write_register(reg::kTimingHsExit, 0xFFFFFFFF, 4);
+    bench.write_register(reg::kTimingClkPost, 0xFFFF, 2);
+    std::vector<uint8_t> counts = bench.read_bytes(reg::kTimingLpx, 10);
+    int clamped = 0;
+    for (int i = 0; i < 10; ++i)
+        clamped += counts[i] == reg::kTimingMax[i];
+    bench.results().check(config.name + "_counts_at_maxima", clamped == 10,
+                          std::to_string(clamped) + " of 10 counts read back at the maximum of the limits table");
+    uint64_t maxima_from = bench.now();
+
+    std::printf("%s: two channels on each port\n", config.name.c_str());
+    bring_up(bench, {0, 1, 2, 3}, 1);
+    for (int frame = 1; frame <= 6; ++frame) {
+        bench.run_lines(frame_lines(config));
+        std::printf("%s: frame period %d at the maxima\n", config.name.c_str(), frame);
+    }
+
+    std::string note;
+    bool quiet = true;
+    int starts = 0;
+    for (int c = 0; c < 4; ++c) {
+        uint32_t overruns = channel_counter(bench, c, reg::kOverruns);
+        uint32_t underruns = channel_counter(bench, c, reg::kUnderruns);
+        quiet &= overruns == 0 && underruns == 0 && ends.sram_flagged[c] == 0 && ends.short_frames[c] == 0;
+        note += "vc" + std::to_string(c) + " " + std::to_string(overruns) + "/" + std::to_string(underruns) + "/" +
+                std::to_string(ends.sram_flagged[c]) + "/" + std::to_string(ends.short_frames[c]) + " ";
+        starts += ends.starts[c];
+    }
+    uint32_t irq = bench.read_register(reg::kIrqStatus);
+    uint32_t errors_a = bench.read_register(uint16_t(reg::port_block(0) + reg::kPortErrors));
+    uint32_t errors_b = bench.read_register(uint16_t(reg::port_block(1) + reg::kPortErrors));
+    bench.results().check(config.name + "_no_overrun",
+                          quiet && !(irq & 0x08) && errors_a == 0 && errors_b == 0 && starts >= 24,
+                          "overruns/underruns/frame ends with reason bit 3/short frames: " + note + "IRQ_STATUS bit 3 " +
+                              std::to_string((irq >> 3) & 1) + ", port errors " + std::to_string(errors_a) + " and " +
+                              std::to_string(errors_b) + ", " + std::to_string(starts) + " frame starts at the maxima");
+
+    // Intervals between consecutive frame starts of each channel at the port,
+    // against the same pairs at the timer, with two channels on either port.
+    // A frame start's delay after its timer start less the least delay of the
+    // run is its wait.
+    FrameStartBound bound(DphyCounts::from_registers(counts.data()), 0.5e6);
+    std::vector<PortInterval> judged;
+    std::vector<bool> live;
+    std::vector<int> ports;
+    std::vector<double> delays;
+    int untimed = 0;
+    for (int c = 0; c < 4; ++c) {
+        const auto& port = ends.port_starts[c];
+        for (size_t k = 0; k < port.size(); ++k) {
+            if (port[k].time_ps < maxima_from)
+                continue;
+            auto at = timer.at[c].find(port[k].number);
+            if (at == timer.at[c].end()) {
+                ++untimed;
+                continue;
+            }
+            delays.push_back(double(port[k].time_ps) - double(at->second));
+            if (k == 0 || port[k - 1].time_ps < maxima_from)
+                continue;
+            auto before = timer.at[c].find(port[k - 1].number);
+            if (before == timer.at[c].end())
+                continue;
+            judged.push_back({double(port[k].time_ps) - double(port[k - 1].time_ps),
+                              double(at->second) - double(before->second), 2, k >= 2 && port[k - 2].cut,
+                              "vc" + std::to_string(c) + " " + std::to_string(port[k - 1].number) + "-" +
+                                  std::to_string(port[k].number)});
+            live.push_back(!timer.flagged[c][port[k - 1].number] && !timer.flagged[c][port[k].number]);
+            ports.push_back(c / 2);
+        }
+    }
+    double least = delays.empty() ? 0.0 : *std::min_element(delays.begin(), delays.end());
+    double most = delays.empty() ? 0.0 : *std::max_element(delays.begin(), delays.end());
+    for (size_t i = 0; i < judged.size(); ++i)
+        std::printf("%s: %s %s interval %+.3f us off its timer interval%s\n", config.name.c_str(),
+                    judged[i].label.c_str(), live[i] ? "live" : "flagged", (judged[i].port_ps - judged[i].expected_ps) * 1e-6,
+                    judged[i].after_relock ? ", the first after a cut" : "");
+
+    char waits[240];
+    std::snprintf(waits, sizeof waits,
+                  "W_s %d and W_r %d byte cycles (%.3f and %.3f us) with 0.5 us at the timer; %zu frame starts "
+                  "%.3f to %.3f us after their timer starts, %d without one; ",
+                  bound.waits.steady(2), bound.waits.after_relock(2), bound.waits.steady_ps(2) * 1e-6,
+                  bound.waits.after_relock_ps(2) * 1e-6, delays.size(), least * 1e-6, most * 1e-6, untimed);
+    bench.results().check(config.name + "_frame_start_wait",
+                          judged.size() >= 16 && untimed == 0 && bound.all_hold(judged),
+                          std::string(waits) + bound.summary(judged));
+    for (bool after_relock : {false, true}) {
+        std::string planted_note;
+        std::vector<PortInterval> planted = bound.planted(judged, after_relock, planted_note);
+        bool refused = !planted.empty() && !bound.all_hold(planted);
+        bench.results().check(config.name + (after_relock ? "_frame_start_wait_relock_negative"
+                                                          : "_frame_start_wait_negative"),
+                              refused, planted_note + (planted.empty() ? "" : refused ? ", refused" : ", accepted"));
+    }
+
+    // The run shows real waits only if on each port a live frame start has
+    // passed the other channel's entry, so that an interval between two live
+    // frames is off by more than half of W_s.
+    auto largest_live = [&](const std::vector<PortInterval>& intervals, int port) {
+        double largest = 0;
+        for (size_t i = 0; i < intervals.size(); ++i)
+            if (live[i] && ports[i] == port)
+                largest = std::max(largest, std::fabs(intervals[i].port_ps - intervals[i].expected_ps));
+        return largest;
+    };
+    double half = bound.waits.steady_ps(2) / 2;
+    auto slides = [&](const std::vector<PortInterval>& intervals) {
+        return largest_live(intervals, 0) > half && largest_live(intervals, 1) > half;
+    };
+    char slide_text[200];
+    std::snprintf(slide_text, sizeof slide_text,
+                  "largest live interval off its timer interval %.3f us on port A and %.3f us on port B, against "
+                  "half of W_s %.3f us",
+                  largest_live(judged, 0) * 1e-6, largest_live(judged, 1) * 1e-6, half * 1e-6);
+    bench.results().check(config.name + "_frame_start_slide", slides(judged), slide_text);
+    std::vector<PortInterval> steady = judged;
+    for (PortInterval& interval : steady)
+        interval.port_ps = interval.expected_ps;
+    bench.results().check(config.name + "_frame_start_slide_negative", !slides(steady),
+                          "the same intervals each at its timer interval are rejected");
+    bench.finish_checks();
+}
+
 // Camera 1 stretches the front porch of two lines by 0.9 of a line each. Line
 // lock then misses eight syncs and takes one acquisition line of 1.9 periods,
 // so every later tick comes 0.9 of a period late. The frame start hold leaves
@@ -398,6 +554,7 @@ void late_lines(HarnessConfig config) {
 const ScenarioTable kCounterScenarios = {
     {"channel_off", channel_off},
     {"port_full", port_full},
+    {"port_maxima_two", port_maxima_two},
     {"late_lines", late_lines},
 };
 
