@@ -634,9 +634,9 @@ start keeps camera timing, and only the instant at the port moves. The three
 waits are an upper bound taken from the round robin rule and have not been
 shown to occur together. At 13.468 ns a byte cycle:
 
-============================== ============= =============== ==================
+============================== ============= =============== =======================
 Counts, channels on the port   W_s           W_r             Where it is judged
-============================== ============= =============== ==================
+============================== ============= =============== =======================
 reset, n = 2                   815 (10.98    3217 (43.33 us) ``tb-full``, the
                                us)                           acceptance and
                                                              off-range runs,
@@ -646,11 +646,11 @@ reset, n = 4                   2445 (32.93   8107 (109.19    the failover
                                us)           us)             acceptance runs,
                                                              between sent
                                                              frames
-maxima, n = 2                  1379 (18.57   5332 (71.81 us) none
+maxima, n = 2                  1379 (18.57   5332 (71.81 us) ``tb_port_maxima_two``
                                us)
 maxima, n = 4                  4137 (55.72   13606 (183.25   ``tb_port_full``
                                us)           us)
-============================== ============= =============== ==================
+============================== ============= =============== =======================
 
 A bench that judges port intervals takes W_s and W_r from the counts it has
 written and the channels that the port carries, and adds the tolerance it

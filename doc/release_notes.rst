@@ -14,6 +14,9 @@ and the CI script.
   judge their port intervals against them instead of a fixed 12 us, each
   with a planted interval beyond each bound refused
   (``runs/frame_start_wait_1_3.md``, run of f850f90).
+* ``tb_port_maxima_two`` judges the port intervals of two channels on each
+  port at the D-PHY maxima, with the cameras at distinct rates and phases so
+  that a frame start passes the other channel's entries.
 * ``.ci/run`` fails plainly with less than 20 GiB free, and the planted-fault
   runner keeps only the results of each judged copy (``runs/ci_room.md``).
 

@@ -475,8 +475,8 @@ Every scenario is one target ``tb_<scenario>`` of the same Verilator build of
 ``kingsnake_top`` with ``ACTIVE_LINES`` = 8 (a frame of 46 line periods,
 2.04 ms) at full width. ``mk/tb.mk`` holds the first fourteen,
 ``mk/regtests.mk`` the register, embedded-data and I2C scenarios,
-``mk/countertests.mk`` the channel enable, full port and late line
-scenarios, ``mk/modetests.mk`` those of the virtual channel maps, the
+``mk/countertests.mk`` the channel enable, full port, late line and
+two-channel maxima scenarios, ``mk/modetests.mk`` those of the virtual channel maps, the
 timestamp, the resets in failover and the streaming I2C transfers,
 ``mk/memtests.mk`` those of the SDRAM test, ``mk/flywheeltests.mk`` those
 of cameras without lock, and ``mk/adctests.mk`` those of the ADC input check
@@ -602,6 +602,20 @@ Scenario             Case                                                       
                      frame starts after their timer starts spread over no more
                      than that. A planted interval and a planted delay 1 us
                      beyond are refused
+``port_maxima_two``  two channels on each port with every D-PHY count written to  frame start
+                     its maximum before the cameras lock. The cameras run at      timing
+                     +100, -100, -90 and +80 ppm from start phases chosen so
+                     that, between frames 5 and 6, channel 0's frame start passes
+                     channel 1's start entry and channel 3's passes the
+                     beginning of one of channel 2's line entries. The counts
+                     read back at the maxima, and no overrun, underrun or short
+                     frame comes in six frame periods. Every interval between
+                     two frame starts of a channel at the maxima is within W_s
+                     for two channels (18.57 us) and 0.5 us of the same pair's
+                     interval at the model's timer (W_r after a cut), each port
+                     has an interval between live frames off by more than half
+                     of W_s, and a planted interval 1 us beyond each bound is
+                     refused
 ``embedded_off``     ``EMBEDDED_ENABLE`` read at 0x0F, channel 1's bit cleared    embedded data
                      for three frame periods and set again. Channel 1 carries no
                      0x12 packet while it is clear, and every other frame one in
@@ -2241,6 +2255,10 @@ Known gaps
 * The testbench has no flow control on the lanes, so the only stalls are
   those of the I2C master and those of the field store's arbitration and
   refresh.
+* At the D-PHY maxima with two channels on a port, the frame start waits
+  are judged in one run at fixed camera phases (``tb_port_maxima_two``),
+  and no interval there follows a relock cut, so W_r at the maxima is not
+  exercised.
 * The top-level register scenarios have no negative case of their own. The
   faults planted in ``control_registers`` and ``control_block`` cover the
   strap read, the port error interrupt, clears against the sweep and the

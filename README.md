@@ -488,8 +488,8 @@ keeps them visible in every run without failing CI or the release.
     now derives the steady wait W_s and the wait after a relock cut or
     parity re-phase W_r for any D-PHY counts and two to four channels on a
     port. Every bench that judges port intervals (`tb-full`, the acceptance
-    and off-range scenarios, the flywheel scenarios and `tb_port_full`)
-    takes them from the counts in use and the channels on the judged port,
+    and off-range scenarios, the flywheel scenarios, `tb_port_full` and
+    `tb_port_maxima_two`) takes them from the counts in use and the channels on the judged port,
     and refuses a planted interval 1 us beyond each bound. In a run of the
     ten acceptance scenarios and the four off-range scenarios at f850f90
     every port interval passes: `tb_off_range_sync_drop_vc1_frame_interval`
@@ -498,11 +498,19 @@ keeps them visible in every run without failing CI or the release.
     failover scenarios at most 9.40 us over two frame periods against
     33.43 us, and the sclk cut gap 1.76 us over against 33.43 us. The
     waits with four channels on a port are an upper bound that no run comes
-    near. No bench judges port intervals at the D-PHY maxima with two
-    channels on a port. In `tb_port_full` the four cameras run in phase, so
+    near. `tb_port_maxima_two` judges two channels on each port at the
+    D-PHY maxima with the cameras at distinct rates and phases. Its worst
+    interval is 18.47 us short against 19.07 us, at the first live frame
+    after the flagged ones, and its frame start delays spread 18.52 us, 4
+    byte cycles under W_s. Where a live frame start passes the other
+    channel's entry, the interval is 16.09 us off on port A and 10.74 us on
+    port B. No interval of it follows a cut, so W_r at the maxima is not
+    approached. In `tb_port_full` the four cameras still run in phase, so
     every interval at the maxima repeats exactly (0 us off against
     56.22 us), and only the spread of the frame start delays after their
-    timer starts (48.20 us against 56.22 us) shows the waits. A sent
+    timer starts (48.20 us against 56.22 us) shows the waits. Its cameras
+    stay in phase, because only that start stacks three start entries and
+    gives that spread. A sent
     interval that ends at the first frame after a cut begins at the cut
     frame and is far shorter than its limit, so W_r with four channels is
     not approached either. Where a scenario has no interval after a relock,
