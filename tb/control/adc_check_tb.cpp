@@ -377,6 +377,13 @@ int main(int argc, char** argv) {
             oldest_deferred = std::max(oldest_deferred, judgement.oldest_deferred_ps);
         }
 
+        // Stop at the first set that matches no run. Later reads would be
+        // judged from stale cut points, which grows the search with every read.
+        if (failures) {
+            std::printf("adc_check: stopped after read %d, %s\n", r, first_failure.c_str());
+            break;
+        }
+
         // a dec reset halfway, between two reads
         if (r == reads / 2) {
             std::printf("adc_check: dec reset\n");

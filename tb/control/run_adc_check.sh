@@ -64,7 +64,9 @@ plant() {
     fi
     echo "adc_check: planted fault $name"
     timeout 120 "$dir/obj/Vadc_check_top" "$dir/run.result" 1 $reads > "$dir/run.log" 2>&1
-    if grep -q "^adc_check_every_code_once fail " "$dir/run.result"; then
+    if [ $? -eq 124 ]; then
+        echo "control_adc_check_fault_$name fail the planted run had not ended after 120 s" >> "$result"
+    elif grep -q "^adc_check_every_code_once fail " "$dir/run.result"; then
         echo "control_adc_check_fault_$name pass caught: $(grep -m1 ' fail ' "$dir/run.result" | cut -d' ' -f3-)" >> "$result"
     else
         echo "control_adc_check_fault_$name fail not caught" >> "$result"

@@ -31,3 +31,15 @@ Fixes in 22e6ba0:
 | 22e6ba0, 94 GiB free | 2864 passed, 0 failed, 6 listed misses, 1210 s | 8.9 GB | 10.7 GB (sampled every 20 s) |
 
 The 22e6ba0 run shared the machine with one bench build at -j4.
+
+## A planted ADC check run out of time (8f611a2)
+
+The next clean clone through `.ci/run` (8f611a2, 1499 s) failed one check,
+`control_adc_check_fault_split_kept fail not caught`. The planted run had
+left an empty log and no result: it had passed its 120 s limit. Alone on
+the machine it took 72 s against 10 to 14 s for the other four plants,
+because after its first unmatched set the bench judged every later read from
+stale cut points, a search that grows with every read. The bench now stops at
+the first set that matches no run, and the runner reports a planted run that
+reaches its limit as such instead of "not caught". `make control_adc_check`
+then passed 12 of 12 with every plant caught in 59 s, build included.
