@@ -71,7 +71,7 @@ growth table; release 1.2's figures stand there too.
 | Every check of the release | 3599 result lines: 3589 passed, 10 listed misses, none failed | 786b93b |
 | Planted faults caught | M1 to M8 and M13 to M17 caught; M9 to M12 equivalent (listed misses, known issue 40) | 786b93b |
 | Murphi models of the field store protocol and SDRAM pipeline | both pass, all 12 planted faults found | 786b93b |
-| `make test`, aim 20 minutes | on a clean clone through `.ci/run` with an empty HOME, 2873 passed, 0 failed, 6 listed misses in 20.4 minutes beside the full-size rate run; it needs 20 GiB free, and at 22e6ba0 it kept at most 10.7 GB (`runs/ci_room.md`) | fae552e |
+| `make test`, aim 20 minutes | on a clean clone through `.ci/run` with an empty HOME, 2904 passed, 0 failed, 6 listed misses in 18.5 minutes on the idle machine; it needs 20 GiB free, and at 22e6ba0 it kept at most 10.7 GB (`runs/ci_room.md`) | f489792 |
 | I/O budgets at both corners | every margin positive with cited and assumed figures (ADC setup 1.50 ns, SDRAM read hold 0.71 ns at the tightest); lane skew misses when added linearly (known issue 1) | 55df1fa, `doc/io_timing.rst` |
 
 ## Known issues

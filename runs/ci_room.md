@@ -43,3 +43,6 @@ stale cut points, a search that grows with every read. The bench now stops at
 the first set that matches no run, and the runner reports a planted run that
 reaches its limit as such instead of "not caught". `make control_adc_check`
 then passed 12 of 12 with every plant caught in 59 s, build included.
+
+A clean clone of f489792 through `.ci/run` then passed 2904 checks with none
+failed in 1108 s on the idle machine.
