@@ -188,7 +188,8 @@ Cameras
 Clear ``PATTERN_ENABLE``. Each channel's ``CH_STATUS`` reads line lock,
 carrier lock and signal within ten fields, with the frame timer in locked,
 and ``RELOCKS`` counts one. The frames then carry the cameras' pictures.
-``FLAGGED_FRAMES``, ``OVERRUNS``, ``UNDERRUNS``, ``STORE_ERRORS`` and
-``FRAMES_DROPPED`` stay at 0 over a run of a few seconds. A channel that does
+Clear the channel counters once every channel is locked. ``FLAGGED_FRAMES``,
+``OVERRUNS``, ``UNDERRUNS``, ``STORE_ERRORS`` and ``FRAMES_DROPPED`` then stay
+at 0 over a run of a few seconds. A channel that does
 not lock while its ADC input check is good points at the camera or its
 cable, because the check has already shown the ADC and its lines.

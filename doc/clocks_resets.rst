@@ -219,16 +219,15 @@ dec    7      channels 0 to 3, field store (DCCA), control block, stamp
               and timestamp counters
 mem    2      field store (DCCA), control block
 byte   8      channels 0 to 3, port scheduler, port A, port B, control block
-sclk_a 1      port A
-sclk_b 1      port B
+sclk_a 0      port A
+sclk_b 0      port B
 ====== ====== ================================================================
 
-Each port takes its lane reset from a copy of its own. The clock lane takes
-that reset on a falling edge of sclk, half a period after the release, and
-from the synchronizer beside the control block the route crossed the die.
-The control block's status crossing from sclk still takes ``rst_sclk_a`` and
-``rst_sclk_b`` themselves, so the port leaves reset one sclk edge after
-``RESET_STATE`` shows the release.
+Ports A and B take ``rst_sclk_a`` and ``rst_sclk_b`` straight from their
+synchronizers, as does the control block's status crossing. The clock lane
+retimes the reset on a rising sclk edge ahead of its falling-edge stage,
+because the route from the synchronizer beside the control block leaves that
+stage only half a period.
 
 Stamp counter
 ~~~~~~~~~~~~~

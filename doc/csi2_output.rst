@@ -24,7 +24,7 @@ Packet                    Data type Data field or payload
 frame start               0x00      frame number
 generic short packet      0x08      reason bits, only if the frame is flagged
                                     at its start
-embedded data             0x12      16 bytes of *Embedded data*, only if the
+embedded data             0x12      20 bytes of *Embedded data*, only if the
                                     channel's bit of ``EMBEDDED_ENABLE`` was
                                     set at the frame start
 720 lines                 0x1E      2560 bytes, Cb Y Cr Y from pixel 0

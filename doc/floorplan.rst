@@ -186,10 +186,11 @@ Long paths
 Six kinds of path crossed the die in earlier runs. Each now has a
 structural fix:
 
-* Domain resets. Every unit takes its own reset copy, each CSI-2 port its own
-  copy of its sclk reset, and the field store's copies drive DCCAs. The field store clears its read and write credits from a
-  register of each channel, so the reset no longer reaches their LSR through
-  logic.
+* Domain resets. Every unit in dec, mem and byte takes its own reset copy,
+  and the field store's copies drive DCCAs. Each CSI-2 clock lane retimes its
+  sclk reset on a rising edge ahead of its falling-edge stage. The field store
+  clears its read and write credits from a register of each channel, so the
+  reset no longer reaches their LSR through logic.
 * SDRAM pins. Every pin has two fabric stages on each side and its own reset
   synchronizer, so no single net runs from the field store to bank 8 in the
   bottom corner. The 64 drive enable stages share their input, and synthesis

@@ -80,8 +80,8 @@ R/W = 1, and the slave returns bytes until you answer one with a NACK. The
 address increments after every data byte in both directions and wraps from
 0xFFFF to 0x0000. The address stays set after a stop, so a read without the
 address phase continues where the last transfer ended. The last register is
-at 0x030F, and a read that runs on past it returns 0x00 up to 0xFFFF and then
-continues at 0x0000.
+at 0x0439 (``ADC_SEEN_SPLIT`` of channel 3), and a read that runs on past it
+returns 0x00 up to 0xFFFF and then continues at 0x0000.
 
 The slave acknowledges its own device address, both address bytes and every
 written byte. It does not acknowledge another device address, never drives
@@ -372,8 +372,10 @@ Offset  Name                  Access Reset   Contents
                                              2 locked)
 0x04    ``RELOCKS``           WC     0       changes of the frame timer into
                                              Locked
-0x08    ``FLAGGED_FRAMES``    WC     0       flagged frames sent (no signal
-                                             or field store not ready)
+0x08    ``FLAGGED_FRAMES``    WC     0       flagged frames started with
+                                             the channel enabled (no signal
+                                             or field store not ready), sent
+                                             on a port or not
 0x0C    ``OVERRUNS``          WC     0       line SRAM overruns
 0x10    ``UNDERRUNS``         WC     0       line SRAM underruns
 0x14    ``STORE_ERRORS``      WC     0       field-store write words lost
@@ -387,7 +389,8 @@ when its frame end packet was sent whole, and as dropped otherwise: the
 scheduler dropped the entry (frame not sent, no port, link down, or an
 earlier entry of the frame cut short), or the frame end packet was
 abandoned or never started because the link went down. Every frame end entry
-is counted exactly once in one of the two.
+is counted exactly once in one of the two, except one that a byte reset
+discards, which counts in neither.
 
 Port p (0 for A, 1 for B) has its block at 0x0200 + 0x10 p.
 
@@ -864,7 +867,7 @@ a repeated start to another device address          the bridge gives no
                                                     before it take effect at
                                                     the stop that ends the
                                                     transfer on the bus
-a read runs on past the last register (0x030F)      0x00 up to 0xFFFF, then
+a read runs on past the last register (0x0439)      0x00 up to 0xFFFF, then
                                                     0x0000 onwards. The
                                                     counter shadow is left as
                                                     it is
