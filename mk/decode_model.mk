@@ -7,7 +7,7 @@ DECODE_LIB_OBJECTS := $(DECODE_BUILD)/obj/ks_decode.o $(DECODE_BUILD)/obj/ks_dec
 DECODE_HEADERS := $(wildcard model/decode/*.h model/common/*.h model/encoder/*.h model/scenes/*.h)
 DECODE_ENCODER_LIB := $(BUILD)/encoder/libks_encoder.a
 
-.PHONY: decode-model decode-tables decode-quality decode-thresholds quality decode-model-test decode-rtl-test
+.PHONY: decode-model decode-tables decode-quality quality decode-model-test decode-rtl-test
 
 $(DECODE_BUILD)/obj/ks_decode_tables.o: model/decode/ks_decode_tables.cpp $(DECODE_HEADERS)
 	@mkdir -p $(dir $@)
@@ -89,12 +89,6 @@ decode-quality: decode-model
 	@mkdir -p $(DECODE_BUILD)/quality $(DECODE_RESULTS)
 	python3 model/decode/quality.py --tool $(DECODE_BUILD)/ks_quality --report $(DECODE_BUILD)/quality/report.txt \
 	  --result $(DECODE_RESULTS)/decode_quality.result
-
-# Measure again and rewrite the thresholds, for a deliberate change of the chain
-decode-thresholds: decode-model
-	@mkdir -p $(DECODE_BUILD)/quality
-	python3 model/decode/quality.py --tool $(DECODE_BUILD)/ks_quality --report $(DECODE_BUILD)/quality/report.txt \
-	  --write-thresholds
 
 quality: decode-quality
 
