@@ -5,8 +5,14 @@ Since release 1.3
 -----------------
 
 The RTL, constraints and flow settings are those of release 1.3, so its
-bitstream, ``SOURCE_ID`` and timing stand. The changes are in the testbenches
-and the CI script.
+bitstream, ``SOURCE_ID`` and timing stand. The changes are in the testbenches,
+the CI script and the decode quality thresholds.
+
+* The decode quality thresholds are those set before the decode RTL
+  (*Decode quality*, *Thresholds*), 0.3 to 0.5 dB above the ones that
+  release 1.3 was checked against. The release 1.3 decode chain meets them
+  at every scene and offset with noise seed 7, and with seeds 1 to 13
+  (``runs/decode_quality.md``, run of d596826).
 
 * *CSI-2 ports*, *Frame start timing* derives the steady and post-relock
   frame start waits for any D-PHY counts and two to four channels on a port.

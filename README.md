@@ -70,6 +70,7 @@ growth table; release 1.2's figures stand there too.
 | Growth against release 1.2 in the same flow | whole design 60,191 LUT4 against 55,117 (+9.2 %); channel +4.1 %, field store +35.8 %, control block +23.0 %, port scheduler +3.9 % | `runs/growth_1_3.md`, 786b93b |
 | Every check of the release | 3599 result lines: 3589 passed, 10 listed misses, none failed | 786b93b |
 | Planted faults caught | M1 to M8 and M13 to M17 caught; M9 to M12 equivalent (listed misses, known issue 40) | 786b93b |
+| Decode quality against the thresholds fixed before the decode RTL | every scene at -100 to +100 ppm meets its Y and Cb/Cr thresholds, 40 of 40 at noise seed 7 (closest text Y 39.91 dB against 39.6); over seeds 1 to 13, 520 of 520, closest ramp chroma 49.89 dB against 49.8 (`runs/decode_quality.md`, known issue 56) | d596826 |
 | Murphi models of the field store protocol and SDRAM pipeline | both pass, all 12 planted faults found | 786b93b |
 | `make test`, aim 20 minutes | on a clean clone through `.ci/run` with an empty HOME, 2904 passed, 0 failed, 6 listed misses in 18.5 minutes on the idle machine; it needs 20 GiB free, and at 22e6ba0 it kept at most 10.7 GB (`runs/ci_room.md`) | f489792 |
 | I/O budgets at both corners | every margin positive with cited and assumed figures (ADC setup 1.50 ns, SDRAM read hold 0.71 ns at the tightest); lane skew misses when added linearly (known issue 1) | 55df1fa, `doc/io_timing.rst` |
@@ -538,3 +539,10 @@ keeps them visible in every run without failing CI or the release.
     unsynchronized request refused). It trusts that the take also toggles the
     answer in the same cycle as the load, which the structure check does not
     see. The `tb_memtest_*` scenarios read the result over I2C at the top level.
+56. The decode quality thresholds are met with little room by the chroma of
+    the ramp scenes: 49.89 dB against 49.8 with noise seed 3 at 0 ppm, while
+    every other figure of seeds 1 to 13 is at least 0.2 dB above its
+    threshold. `make release` checks noise seed 7 only, where that room is
+    0.42 dB, so a change of the chain that costs about 0.1 dB of ramp chroma
+    can pass the release and fail at another seed
+    (`model/decode/quality.py --seed`).

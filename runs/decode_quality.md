@@ -98,9 +98,48 @@ high at about 86000; without tilt it wanders below 1500.
 
 ## Thresholds
 
-The full-size run that set the thresholds is in the decode quality chapter,
-with its table. A second run from a fresh clone at an earlier commit gave the
-same report to the last digit. The margin was raised from 0.5 to 0.8 dB after
-five noise seeds spread zone plate and text by 0.46 dB. Tilt is not covered by
-the thresholds; the CI check `decode-tilt` holds colour bars on short fields
-above 37 dB of Y at 1 kHz.
+The first full-size run, before any decode RTL (5c6bf59), set each threshold
+at the lowest figure of its scene over the five offsets less 0.5 dB. After
+the tilt work, with the decode RTL already in, the thresholds were measured
+again at 683cf2b and the margin raised to 0.8 dB after five noise seeds spread
+zone plate and text by 0.46 dB (74c9679). That lowered every row by 0.3 to
+0.5 dB, which eased a target fixed before the RTL. d596826 puts the first
+values back, and a measurement no longer writes the thresholds file.
+
+Run of d596826 from a fresh clone with an empty build folder:
+
+```
+make -j15 decode-quality decode-model-test
+for s in $(seq 1 13); do
+  python3 model/decode/quality.py --tool build/decode_model/ks_quality --seed $s \
+    --report report_$s.txt --result seed_$s.result
+done
+```
+
+| Check | Result |
+|---|---|
+| `make decode-quality` (seed 7) | 40 of 40, the same figures as at 683cf2b to the last digit |
+| `decode-bars` in CI | pass, Y 50.66 C 30.88 dB against 50.1 and 30.3 |
+| seeds 1 to 13, every scene and offset | 520 of 520 |
+| thresholds 0.4 dB higher (a chain 0.4 dB worse) | 38 of 40, `zone_plate` and `text` at -100 ppm fail |
+| thresholds file without `zone_plate` | 35 of 40, each `zone_plate` line fails with no threshold |
+| thresholds file with a line of two fields | stops with exit 1 and writes no result file |
+
+Lowest margins over the 13 seeds:
+
+```
+ramp_cb    C 49.89 >= 49.8  seed 3 +0 ppm
+ramp_cr    C 49.89 >= 49.8  seed 3 +0 ppm
+zone_plate Y 36.02 >= 35.8  seed 3 +50 ppm
+text       Y 39.84 >= 39.6  seed 3 +0 ppm
+ramp_cr    Y 51.30 >= 50.8  seed 7 +0 ppm
+```
+
+The spread between seeds at one offset is at most 0.46 dB (text at 0 ppm,
+39.84 to 40.30). The runs under other conditions in the decode quality
+chapter were repeated at d596826 with `ks_quality --frames 1` and give the
+chapter's figures to 0.1 dB.
+
+Tilt is not covered by the thresholds; the CI check `decode-tilt` holds
+colour bars on short fields above 37 dB of Y at 1 kHz. The seed sweep is not
+part of `make release`, which checks seed 7.
