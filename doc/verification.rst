@@ -628,7 +628,7 @@ Scenario             Case                                                       
                      The enable and the clear of one ``IRQ_STATUS`` bit take
                      effect in one cycle, so ``irq_n`` stays high
 ``i2c_bus_errors``   stops and starts inside written, address, device and read    I2C transfers
-                     bytes, other device addresses, reads past 0x030F and the
+                     bytes, other device addresses, reads past 0x0439 and the
                      wrap to 0x0000
 ==================== ============================================================ ==============
 

@@ -19,7 +19,7 @@ constexpr uint16_t kClockPre = reg::kTimingClkPre;
 constexpr uint16_t kClockPost = reg::kTimingClkPost;
 
 // last byte of VC_DROPS of channel 3, the end of the register map
-constexpr uint16_t kLastRegister = 0x030F;
+constexpr uint16_t kLastRegister = 0x0439;
 
 // writes take effect at most 8 reference cycles after SDA rises for the stop
 constexpr uint64_t kStopToEffectPs = 300000;
@@ -300,11 +300,11 @@ void bus_errors_part(Harness& bench, const std::string& name) {
 
     // reads past the end of the map and across the wrap
     std::printf("%s: reads past the end of the map\n", name.c_str());
-    std::vector<uint8_t> tail = soc_read(bench, kLastRegister - 1, 4);
+    std::vector<uint8_t> tail = soc_read(bench, kLastRegister + 1, 4);
     std::vector<uint8_t> wrap = soc_read(bench, 0xFFFE, 4);
     std::vector<uint8_t> after = current_read(bench, 1);
     std::snprintf(note, sizeof note, "0x%04X on read %s, 0xFFFE on read %s, then %s from the current address",
-                  kLastRegister - 1, hex(tail).c_str(), hex(wrap).c_str(), hex(after).c_str());
+                  kLastRegister + 1, hex(tail).c_str(), hex(wrap).c_str(), hex(after).c_str());
     results.check(name + "_read_past_end",
                   tail == std::vector<uint8_t>({0x00, 0x00, 0x00, 0x00}) &&
                       wrap == std::vector<uint8_t>({0x00, 0x00, 0x4B, 0x53}) &&
