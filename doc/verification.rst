@@ -413,9 +413,12 @@ build that fails, a crash, a time-out or a result file left empty. A failing
 check that is named in ``tests/known_misses.txt`` still runs and prints, but
 does not fail the summary. Each line of that file names one check in full,
 and the summary fails on a name with a wildcard, which would also hide any
-later check that it matches. You can run any target alone, for example
-``make tb_smoke`` or ``make unit_output``, and you should give each run its
-own ``BUILD`` folder when others share the machine.
+later check that it matches. ``make test`` runs the top-level scenarios
+through one target, ``tb-scenarios``, which starts the longest first and
+takes a slot from ``make`` for every scenario beyond its first. You can run
+any scenario or target alone, for example ``make tb_smoke`` or
+``make unit_output``, and you should give each run its own ``BUILD`` folder
+when others share the machine.
 
 The bus models test themselves first.
 

@@ -4,7 +4,7 @@ ADCTEST_SCENARIOS := adc_faults adc_round adc_resets source_id
 ADCTEST_TARGETS := $(addprefix tb_,$(ADCTEST_SCENARIOS))
 
 .PHONY: $(ADCTEST_TARGETS)
-TEST_TARGETS += $(ADCTEST_TARGETS)
+TB_POOL_SCENARIOS += $(ADCTEST_SCENARIOS)
 
 # tb.mk is read after this file and sets its scenario list plainly.
 tb-coverage: TB_SCENARIOS += $(ADCTEST_SCENARIOS)

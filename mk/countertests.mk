@@ -4,7 +4,7 @@ COUNTERTEST_SCENARIOS := channel_off port_full late_lines port_maxima_two
 COUNTERTEST_TARGETS := $(addprefix tb_,$(COUNTERTEST_SCENARIOS))
 
 .PHONY: $(COUNTERTEST_TARGETS)
-TEST_TARGETS += $(COUNTERTEST_TARGETS)
+TB_POOL_SCENARIOS += $(COUNTERTEST_SCENARIOS)
 
 # tb.mk is read after this file and sets its scenario list plainly, so the
 # coverage run adds these through a target-specific value.

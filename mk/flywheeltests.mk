@@ -4,7 +4,7 @@ FLYWHEELTEST_SCENARIOS := flywheel_sync_loss flywheel_drift_in
 FLYWHEELTEST_TARGETS := $(addprefix tb_,$(FLYWHEELTEST_SCENARIOS))
 
 .PHONY: $(FLYWHEELTEST_TARGETS)
-TEST_TARGETS += $(FLYWHEELTEST_TARGETS)
+TB_POOL_SCENARIOS += $(FLYWHEELTEST_SCENARIOS)
 
 # tb.mk is read after this file and sets its scenario list plainly.
 tb-coverage: TB_SCENARIOS += $(FLYWHEELTEST_SCENARIOS)

@@ -5,7 +5,7 @@ MEMTEST_SCENARIOS := memtest_streaming memtest_failover memtest_queued_reads mem
 MEMTEST_TARGETS := $(addprefix tb_,$(MEMTEST_SCENARIOS))
 
 .PHONY: $(MEMTEST_TARGETS)
-TEST_TARGETS += $(MEMTEST_TARGETS)
+TB_POOL_SCENARIOS += $(MEMTEST_SCENARIOS)
 
 # tb.mk is read after this file and sets its scenario list plainly.
 tb-coverage: TB_SCENARIOS += $(MEMTEST_SCENARIOS)

@@ -6,7 +6,7 @@ MODETEST_SCENARIOS := reset_dec_failover reset_mem_failover reset_byte_failover 
 MODETEST_TARGETS := $(addprefix tb_,$(MODETEST_SCENARIOS))
 
 .PHONY: $(MODETEST_TARGETS)
-TEST_TARGETS += $(MODETEST_TARGETS)
+TB_POOL_SCENARIOS += $(MODETEST_SCENARIOS)
 
 # tb.mk is read after this file and sets its scenario list plainly.
 tb-coverage: TB_SCENARIOS += $(MODETEST_SCENARIOS)

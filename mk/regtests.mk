@@ -5,7 +5,7 @@ REGTEST_SCENARIOS += i2c_repeated_start i2c_sr_writes i2c_bus_errors
 REGTEST_TARGETS := $(addprefix tb_,$(REGTEST_SCENARIOS))
 
 .PHONY: $(REGTEST_TARGETS)
-TEST_TARGETS += $(REGTEST_TARGETS)
+TB_POOL_SCENARIOS += $(REGTEST_SCENARIOS)
 
 # This file is read before tb.mk, whose scenario list is a plain assignment,
 # so the coverage run takes these scenarios through its own variable.

@@ -74,7 +74,23 @@ $(TB_SCENARIO_TARGETS): tb_%: tb_top_build
 	else echo "tb_$* fail testbench $$(cat $(TB_TOP_BUILD)/build.status 2>/dev/null)" > $(BUILD)/results/tb_$*.result; fi
 	@echo "tb: $* $$(grep -c ' pass' $(BUILD)/results/tb_$*.result) passed, $$(grep -c ' fail' $(BUILD)/results/tb_$*.result) failed"
 
-TEST_TARGETS += $(TB_SCENARIO_TARGETS)
+# make test runs every scenario in one pool on slots taken from make, in the
+# order of their wall times in the CI run of 6da2372 so that no long one
+# starts last
+TB_POOL_SCENARIOS += $(TB_SCENARIOS)
+TB_POOL_FIRST := unplug bringup parity failover reset_mem reset_byte reset_dec vc_drop_failover late_port \
+  reset_sclk_a reset_sclk_b memtest_start_tick smoke vc_in_phase dphy_timing flywheel_drift_in adc_round \
+  flywheel_sync_loss channel_off memtest_second_start pattern adc_resets memtest_queued_reads late_lines \
+  port_counters port_full memtest_failover memtest_reset_mem port_maxima_two memtest_start_in_mem_reset \
+  mem_reset_tick memtest_streaming memtest_reset_dec lane_error embedded_off adc_faults
+
+.PHONY: tb-scenarios
+tb-scenarios: tb_top_build
+	+@python3 scripts/run_scenarios.py --sim $(TB_TOP_SIM) --build-status $(TB_TOP_BUILD)/build.status \
+	  --results $(BUILD)/results --logs $(TB_TOP_BUILD) --timeout $(TB_SCENARIO_TIMEOUT) \
+	  --first "$(TB_POOL_FIRST)" $(TB_POOL_SCENARIOS)
+
+TEST_TARGETS += tb-scenarios
 
 # Line coverage of the RTL over every scenario
 TB_COVERAGE_BUILD := $(TB_BUILD)/coverage
