@@ -25,6 +25,8 @@ the CI script and the decode quality thresholds.
   that a frame start passes the other channel's entries.
 * ``.ci/run`` fails plainly with less than 20 GiB free, and the planted-fault
   runner keeps only the results of each judged copy (``runs/ci_room.md``).
+* ``make test`` runs the top-level scenarios through one pool, longest
+  first, on slots from make (``runs/ci_room.md``).
 
 Release 1.3
 -----------

@@ -72,7 +72,7 @@ growth table; release 1.2's figures stand there too.
 | Planted faults caught | M1 to M8 and M13 to M17 caught; M9 to M12 equivalent (listed misses, known issue 40) | 786b93b |
 | Decode quality against the thresholds fixed before the decode RTL | every scene at -100 to +100 ppm meets its Y and Cb/Cr thresholds, 40 of 40 at noise seed 7 (closest text Y 39.91 dB against 39.6); over seeds 1 to 13, 520 of 520, closest ramp chroma 49.89 dB against 49.8 (`runs/decode_quality.md`, known issue 56) | d596826 |
 | Murphi models of the field store protocol and SDRAM pipeline | both pass, all 12 planted faults found | 786b93b |
-| `make test`, aim 20 minutes | on a clean clone through `.ci/run` with an empty HOME, 2904 passed, 0 failed, 6 listed misses in 18.5 minutes on the idle machine; it needs 20 GiB free, and at 22e6ba0 it kept at most 10.7 GB (`runs/ci_room.md`) | f489792 |
+| `make test`, aim 20 minutes | not met on the present machine: on a clean clone through `.ci/run` with an empty HOME, 2904 passed, 0 failed, 6 listed misses in 30.4 minutes on the idle machine (18.5 minutes for the same tests at f489792 on the machine before); it needs 20 GiB free, and at 22e6ba0 it kept at most 10.7 GB (`runs/ci_room.md`, known issue 57) | 79f014b |
 | I/O budgets at both corners | every margin positive with cited and assumed figures (ADC setup 1.50 ns, SDRAM read hold 0.71 ns at the tightest); lane skew misses when added linearly (known issue 1) | 55df1fa, `doc/io_timing.rst` |
 
 ## Known issues
@@ -546,3 +546,9 @@ keeps them visible in every run without failing CI or the release.
     0.42 dB, so a change of the chain that costs about 0.1 dB of ramp chroma
     can pass the release and fail at another seed
     (`model/decode/quality.py --seed`).
+57. `make test` takes 30.4 minutes on the present machine against the
+    20-minute aim. The top-level scenarios alone take about 16,900 s of one
+    core (`tb_vc_drop_failover` 455 s by itself), which 15 cores cannot run
+    in under about 19 minutes after the testbench build. The Verilator builds
+    run their compilers outside make's slots, so the critical testbench build
+    shares the machine at a load average of up to 42 (`runs/ci_room.md`).

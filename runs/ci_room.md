@@ -46,3 +46,34 @@ then passed 12 of 12 with every plant caught in 59 s, build included.
 
 A clean clone of f489792 through `.ci/run` then passed 2904 checks with none
 failed in 1108 s on the idle machine.
+
+## Slower on the present machine, scenario pool (6da2372, 79f014b)
+
+The project moved to another machine of the same size (15 cores, Debian 13,
+Xeon at 2.0 GHz). A clean clone of 6da2372 through `.ci/run` on the idle
+machine passed 2904 checks with none failed, but took 2061 s against 1108 s
+for f489792 on the machine before, with the same tests. The top-level
+scenarios alone took 16,917 s of wall time summed over their runs, and
+`tb_vc_drop_failover` took 455 s run by itself, so 15 cores cannot finish
+them in under about 1,130 s after the 370 s build of the testbench. In that
+run make started the scenarios in its own order: `tb_vc_drop_failover`
+(482 s) started 1579 s in and ended the run.
+
+79f014b runs every top-level scenario of `make test` through one target,
+`tb-scenarios` (`scripts/run_scenarios.py`), which starts them longest
+first in the order of the 6da2372 run and takes a slot from make's jobserver
+for each scenario beyond its first. Sampled every 30 s, 15 scenarios ran at
+once from 1170 s to 1680 s, and before that the mutation runs and the
+synthesis check held slots.
+
+| Clean clone through `.ci/run`, idle machine | Result | Time |
+|---|---|---|
+| 6da2372, make's order | 2904 passed, 0 failed, 6 listed misses | 2061 s |
+| 79f014b, scenario pool | 2904 passed, 0 failed, 6 listed misses | 1823 s |
+
+The load average reached 42 in the first ten minutes, because the Verilator
+builds run their compilers with `-j 4` (the top-level testbench with
+`-j 8`) outside make's slots. The testbench build sits on the critical path
+and finished about 570 s in. Not done: jobserver-aware Verilator builds and
+any shortening of the scenarios, so the 20-minute aim is not met on this
+machine.
