@@ -418,9 +418,12 @@ module ks_line_sram (
             credit <= 2'd0;
         end
 
-        // fetch the head line
+        // Fetch the head line. Only the entry in progress when the crossing
+        // dropped is finished in black; an entry loaded after it is fetched
+        // as written, from its first word.
         if (load) begin
             loaded <= 1'b1;
+            invalid <= 1'b0;
             read_slot <= fifo_out[2:0];
             issued <= 10'd0;
         end
