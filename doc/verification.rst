@@ -1092,14 +1092,15 @@ crossing resets do. The field writes at ``wr_*`` are checked
 against the model's buffer, line and pixels, and ``stat_relock``,
 ``stat_flagged``, ``stat_overrun`` and ``stat_underrun`` against the model or
 against zero. Every scenario makes these checks (``-entries``, ``-pairing``,
-``-field-writes``, ``-relocks``, ``-flagged``, ``-sram``).
+``-field-writes``, ``-relocks``, ``-flagged``, ``-sram``), except that the
+``reset_cut`` scenarios below make only ``-entries`` and ``-pairing``.
 
-The last five scenarios are also judged against the output chapter's rules
-without the system model: the buffer of every field write under the index m,
-the field behind every read of a fetch, the blend and copy lines rebuilt from
-the camera's own pixels, the line SRAM's drops, carried frame starts and
-flags, and the underruns of the pacing NCO replayed on the recorded pushes and
-releases.
+The rotation, glitch, strays, overrun and underrun scenarios are also judged
+against the output chapter's rules without the system model: the buffer of
+every field write under the index m, the field behind every read of a fetch,
+the blend and copy lines rebuilt from the camera's own pixels, the line SRAM's
+drops, carried frame starts and flags, and the underruns of the pacing NCO
+replayed on the recorded pushes and releases.
 
 =============== ============================================================== ==========
 Scenario        Case                                                           Covers
@@ -1165,7 +1166,34 @@ flywheel        a camera tracked without lock 0.3 % slow: the timestamps of    R
                 a flagged frame that holds only its line 0 while its start
                 entry waits behind the fetch of pair 0. Every snapshot is
                 checked against the reference
+reset_cut_hold  ``rst_dec`` at every byte cycle from 16 before the tag push of R7, R14
+                a start entry with the embedded-data packet to 801 before its
+                release, so that the entry is loaded and held
+reset_cut_start the same from 800 before the release through the entry's       R7, R14
+                words to 40 after its ``entry_done``, with line 1 fetched
+reset_cut_wait  without the packet, from 24 before the start entry's release   R7
+                through its words and the fetch of line 1 to half way through
+                line 1's wait for its credit
+reset_cut_line  from half way through that wait through line 1's release and   R7
+                words to 40 after its ``entry_done``, with line 2 fetched
 =============== ============================================================== ==========
+
+The four ``reset_cut`` scenarios send the colour bars without a camera and end
+every frame with a ``rst_dec`` of 24 cycles, moved one dec cycle at a time.
+The next frame's tick is forced on a dec cycle that is a multiple of 12, at
+least 100 cycles after the release. Twelve dec cycles are exactly eleven byte
+cycles, so every frame meets the byte clock at the same phase, and
+``-coverage`` requires a fall of ``crossing_ready`` in every byte cycle of the
+window. The entry in progress at the fall must carry its own words up to the
+fall, at most two more (the words already fetched) and then black words
+(``-black-rest``), followed by the bare frame end of frame 1 with reason 0x04
+(``-frame-end``). The first entry of the next frame must arrive whole and
+equal to a reference built from the interface chapter and the colour bar
+table (``-next-entries``). Where the next reset would fall before that entry
+is done, a follower reset 20 byte cycles after its ``entry_done`` comes in
+between. ``-negative`` plants each of these faults, and ``-entries`` pairs the
+model's frames with the received ones by the cycle of their start, because
+every frame is frame 1.
 
 Field store
 ~~~~~~~~~~~
@@ -2305,9 +2333,13 @@ Known gaps
 * The ``timestamp`` counter of ``kingsnake_top`` is in no unit bench.
   ``unit_output`` and ``control_timestamp`` drive their own counter in its
   place.
-* No test aims a dec reset at the snapshot words of a start entry, and no
-  test resets a domain while a port decimates, so the black snapshot words
-  and the balance state across a reset (*Clocks and resets*, *A reset of
-  one domain alone*) are read from the RTL only.
+* No test resets a domain while a port decimates, so the balance state
+  across a reset (*Clocks and resets*, *A reset of one domain alone*) is read
+  from the RTL only. The black snapshot words of a cut start entry are
+  checked in ``unit_output`` only, not at the CSI-2 receiver.
+* The ``reset_cut`` scenarios sweep the first lines of a frame with
+  ``ACTIVE_LINES`` = 8 at one phase of the two clocks, and the port side
+  takes one word a cycle. A reset inside a later line, at another clock
+  phase or against a stalled port side is not swept.
 * The I2C transfer scenarios run with both ports disabled, so no repeated
   start or cut byte meets camera traffic.

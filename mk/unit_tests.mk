@@ -32,7 +32,8 @@ endef
 # Output path: timer, de-interlacer and line SRAM against the system model
 UNIT_OUTPUT_RTL := rtl/ks_frame_timer.sv rtl/ks_deinterlacer.sv rtl/ks_test_pattern.sv rtl/ks_line_sram.sv $(UNIT_CDC)
 UNIT_OUTPUT_SCENARIOS := lock lost relock parity pattern hold starved resets rotation glitch strays overrun underrun \
-	embedded embedded_store embedded_resets timestamp flywheel
+	embedded embedded_store embedded_resets timestamp flywheel reset_cut_hold reset_cut_start \
+	reset_cut_wait reset_cut_line
 
 unit_output:
 	@mkdir -p $(UNIT_BUILD)/unit_output $(UNIT_RESULTS)

@@ -97,6 +97,7 @@ struct Record {
     bool first_after_reset = false;  // reason bit 1 of its flag_start is not fixed by the documents
     uint64_t cycle = 0;  // dec cycle of issue, or byte cycle of release
     uint64_t tick = 0;
+    uint64_t taken_byte = 0, first_word_byte = 0, done_byte = 0;  // port side, byte cycles
     uint64_t raw_tag = 0;
     std::vector<uint32_t> embedded;  // snapshot words ahead of the line
 };
@@ -322,6 +323,10 @@ class Bench {
 
     // called on a tick before the RTL and the model see it
     std::function<void()> before_tick;
+
+    // camera tick on the next dec cycle, whatever the line phase
+    void force_tick() { force_tick_ = true; }
+
     int frame_start_ahead() const { return model_->frame_slot() - model_->frame_position(); }
 
     // reference payloads of every frame start, the stamp counter and the timestamp
@@ -443,6 +448,7 @@ class Bench {
     std::vector<Written> written;
     std::vector<Release> releases;
     std::vector<uint64_t> done_bytes, overrun_bytes, underrun_bytes;
+    std::vector<uint64_t> crossing_falls;  // first byte cycle of each crossing_ready low
     std::vector<uint64_t> overrun_cycles;  // dec cycles of the stat_overrun pulses
 
   private:
@@ -472,6 +478,7 @@ class Bench {
     int dec_reset_cycles_ = 0, byte_reset_cycles_ = 0;
     bool tick_after_reset_ = false, access_after_reset_ = false;
     bool dec_running_ = false, byte_running_ = false;
+    bool crossing_was_ready_ = false;
 
     // camera timing
     double line_phase_ = 0;
@@ -1020,6 +1027,10 @@ void Bench::byte_edge() {
         }
     }
 
+    if (crossing_was_ready_ && !top_->crossing_ready)
+        crossing_falls.push_back(byte_cycles_);
+    crossing_was_ready_ = top_->crossing_ready;
+
     if (top_->rst_byte) {
         consumer_ = Consumer::idle;
         top_->word_ready = 0;
@@ -1072,6 +1083,7 @@ void Bench::byte_consumer() {
             current_.raw_tag = top_->entry_tag;
             current_.tag = Tag::unpack(uint32_t(current_.raw_tag & kTagLow));
             current_.cycle = dec_cycles_;
+            current_.taken_byte = byte_cycles_;
             if (access_after_reset_ && !first_entry_after_byte_reset_checked) {
                 first_entry_after_byte_reset_checked = true;
                 first_entry_after_byte_reset_ok = current_.tag.has_line && current_.tag.frame_start;
@@ -1097,6 +1109,8 @@ void Bench::byte_consumer() {
         top_->eval();
         if (!top_->word_valid)
             ++word_valid_gaps;
+        if (current_.embedded.empty() && current_.words.empty())
+            current_.first_word_byte = byte_cycles_;
         if (tag_embedded(current_.raw_tag) && current_.embedded.size() < kSnapshotWords)
             current_.embedded.push_back(top_->word_data);
         else
@@ -1109,6 +1123,7 @@ void Bench::byte_consumer() {
     case Consumer::trail:
         if (--consumer_wait_ <= 0) {
             top_->entry_done = 1;
+            current_.done_byte = byte_cycles_;
             received.push_back(current_);
             consumer_ = Consumer::idle;
             ignore_valid_ = 2;
@@ -3363,6 +3378,638 @@ void scenario_embedded_resets(Bench& bench) {
     standard_checks(bench, "unit_output-embedded-resets", true);
 }
 
+// ---------------------------------------------------------------------------
+// Dec resets swept across the entries of the line SRAM's port side
+
+const uint32_t kBlackWord = 0x10801080;
+
+// Colour bars, the same 640 words on every pattern line
+std::vector<uint32_t> colour_bar_words() {
+    static const uint8_t bars[8][3] = {{180, 128, 128}, {168, 44, 136}, {145, 147, 44}, {133, 63, 52},
+                                       {63, 193, 204},  {51, 109, 212}, {28, 212, 120}, {16, 128, 128}};
+    std::vector<uint32_t> words(640);
+    for (int w = 0; w < 640; ++w) {
+        const uint8_t* bar = bars[2 * w / 160];
+        words[w] = uint32_t(bar[1]) | uint32_t(bar[0]) << 8 | uint32_t(bar[2]) << 16 | uint32_t(bar[0]) << 24;
+    }
+    return words;
+}
+
+// One dec reset. Its frame started on `tick`, the reset came `offset` dec
+// cycles later and the port side saw crossing_ready fall in byte cycle `fall`.
+struct Cut {
+    uint64_t tick = 0, tick_byte = 0;
+    long offset = 0;
+    uint64_t fall = 0;
+    bool follower = false;  // only restarts the frame after an early reset
+};
+
+// Byte cycles from a frame's tick to the port-side events of its first lines
+struct CutTimes {
+    long push = 0;                   // start entry's tag pushed on the write side
+    long start_taken = 0, start_done = 0;
+    long line_taken = 0, line_done = 0;  // line 1
+    long next_taken = 0;             // line 2
+};
+
+// Hold dec in reset, then tick on the first dec cycle at least kCutLead after
+// the release whose number is a multiple of 12. Twelve dec cycles are exactly
+// eleven byte cycles, so every frame meets the byte clock at the same phase and
+// a reset moved by one dec cycle moves the fall by at most one byte cycle.
+const int kCutReset = 24, kCutLead = 100;
+
+void reset_then_tick(Bench& bench, Cut& next) {
+    bench.reset_dec(kCutReset, false);
+    uint64_t target = bench.dec_cycle() + kCutReset + kCutLead;
+    target += (12 - target % 12) % 12;
+    bench.run_until([&] { return bench.dec_cycle() + 1 >= target; }, 2);
+    bench.force_tick();
+    uint64_t ticks = bench.ticks();
+    bench.run_until([&] { return bench.ticks() > ticks; }, 1);
+    next.tick = bench.dec_cycle();
+    next.tick_byte = bench.byte_cycle();
+}
+
+void cut_frame(Bench& bench, Cut& cut, Cut& next) {
+    bench.run_until([&] { return bench.dec_cycle() >= cut.tick + uint64_t(cut.offset); },
+                    double(cut.offset) / kLinePeriod + 2);
+    size_t falls = bench.crossing_falls.size();
+    reset_then_tick(bench, next);
+    cut.fall = falls < bench.crossing_falls.size() ? bench.crossing_falls[falls] : 0;
+}
+
+// Port-side events of the frame started on `cut.tick`, from its own entries
+bool frame_times(const Bench& bench, const Cut& cut, CutTimes& times) {
+    int found = 0;
+    for (const auto& entry : bench.written)
+        if (entry.record.cycle >= cut.tick && entry.record.tag.frame_start && entry.push_byte &&
+            entry.push_byte <= cut.fall) {
+            times.push = long(entry.push_byte) - long(cut.tick_byte);
+            ++found;
+            break;
+        }
+    int line = 0;
+    for (const Record& record : bench.received) {
+        if (record.taken_byte <= cut.tick_byte || !record.tag.has_line)
+            continue;
+        if (record.taken_byte > cut.fall)
+            break;
+        long taken = long(record.taken_byte - cut.tick_byte), done = long(record.done_byte - cut.tick_byte);
+        if (line == 0) {
+            times.start_taken = taken;
+            times.start_done = done;
+        } else if (line == 1) {
+            times.line_taken = taken;
+            times.line_done = done;
+        } else {
+            times.next_taken = taken;
+            break;
+        }
+        ++line;
+    }
+    return found && line == 2;
+}
+
+// Snapshot reference of the frame whose tick was on dec cycle `tick`
+const Snapshot* tick_snapshot(const std::vector<Snapshot>& snapshots, uint64_t tick) {
+    for (const Snapshot& snapshot : snapshots)
+        if (snapshot.cycle >= tick && snapshot.cycle < tick + 100)
+            return &snapshot;
+    return nullptr;
+}
+
+// Words that an entry of these frames must carry
+std::vector<uint32_t> reference_words(const Snapshot* snapshot, bool embedded) {
+    std::vector<uint32_t> words;
+    if (embedded) {
+        Payload bytes = snapshot ? snapshot->bytes : Payload{};
+        for (int w = 0; w < kSnapshotWords; ++w)
+            words.push_back(pack_word(&bytes[4 * w]));
+    }
+    std::vector<uint32_t> bars = colour_bar_words();
+    words.insert(words.end(), bars.begin(), bars.end());
+    return words;
+}
+
+// Every frame here is the first after a dec reset, so the store bit of byte 1
+// and reason bit 1 of byte 12 are left out, as in same_payload.
+uint32_t word_mask(size_t index, bool embedded) {
+    if (!embedded)
+        return 0xFFFFFFFF;
+    if (index == 0)
+        return ~(uint32_t(0x40) << 8);
+    if (index == 3)
+        return ~uint32_t(kStoreNotReady);
+    return 0xFFFFFFFF;
+}
+
+std::vector<uint32_t> all_words(const Record& record) {
+    std::vector<uint32_t> words = record.embedded;
+    words.insert(words.end(), record.words.begin(), record.words.end());
+    return words;
+}
+
+// From the fall on, an entry may carry at most `allowance` more reference
+// words, then only black words.
+bool black_rest(const std::vector<uint32_t>& got, const std::vector<uint32_t>& want, bool embedded, size_t before,
+                size_t allowance, size_t& real_after) {
+    if (got.size() != want.size())
+        return false;
+    auto same = [&](size_t i) { return (got[i] & word_mask(i, embedded)) == (want[i] & word_mask(i, embedded)); };
+    before = std::min(before, got.size());
+    for (size_t end = before; end <= std::min(got.size(), before + allowance); ++end) {
+        if (end > before && !same(end - 1))
+            return false;
+        bool black = true;
+        for (size_t i = end; i < got.size() && black; ++i)
+            black = got[i] == kBlackWord;
+        if (black) {
+            real_after = end - before;
+            return true;
+        }
+    }
+    return false;
+}
+
+bool exact_words(const std::vector<uint32_t>& got, const std::vector<uint32_t>& want, bool embedded,
+                 size_t& first_wrong) {
+    if (got.size() != want.size()) {
+        first_wrong = std::min(got.size(), want.size());
+        return false;
+    }
+    for (size_t i = 0; i < got.size(); ++i)
+        if ((got[i] & word_mask(i, embedded)) != (want[i] & word_mask(i, embedded))) {
+            first_wrong = i;
+            return false;
+        }
+    return true;
+}
+
+// Judgement of every cut against the entries received around it
+struct CutResult {
+    int cuts = 0, frames_open = 0, ends = 0, ends_wrong = 0, tails = 0, tails_wrong = 0;
+    int starts = 0, starts_wrong = 0, lines = 0, lines_wrong = 0, left_over = 0;
+    size_t most_real_after = 0;
+    std::vector<bool> whole_start;  // by frame: its start entry taken whole and equal to the reference
+    std::vector<bool> cut_inside;   // by frame: an entry in progress at its fall
+    std::string first_end, first_tail, first_start, first_line;
+};
+
+// Words already fetched when the crossing drops may still go out as written.
+const size_t kRealAfterFall = 2;
+
+// The last element of `frames` is the frame after the last cut, with no fall.
+CutResult judge_cuts(const Bench& bench, const std::vector<Record>& received, const std::vector<Cut>& frames,
+                     bool embedded) {
+    CutResult result;
+    auto note = [](std::string& first, const std::string& text) {
+        if (first.empty())
+            first = text;
+    };
+    size_t next = 0;
+    while (next < received.size() && received[next].taken_byte <= frames[0].tick_byte)
+        ++next;
+
+    result.whole_start.assign(frames.size(), false);
+    result.cut_inside.assign(frames.size(), false);
+    bool open = false;
+    for (size_t c = 0; c < frames.size(); ++c) {
+        const Cut& frame = frames[c];
+        bool last = c + 1 == frames.size();
+        uint64_t fall = last ? UINT64_MAX : frame.fall;
+        std::string head = c == 0 ? std::string("timed frame: ")
+                                  : "frame " + std::to_string(c) + ", after a reset " +
+                                        std::to_string(frames[c - 1].offset) + " dec cycles into the frame before: ";
+        std::vector<const Record*> segment;
+        while (next < received.size() && received[next].taken_byte <= fall)
+            segment.push_back(&received[next++]);
+        size_t i = 0;
+
+        // bare frame end of the frame cut before
+        if (open) {
+            const Record* end = segment.empty() ? nullptr : segment[0];
+            ++result.ends;
+            if (!end || end->tag.has_line || !end->tag.frame_end || !end->tag.flag_end || end->tag.reason != kReset ||
+                end->tag.frame_number != 1) {
+                ++result.ends_wrong;
+                note(result.first_end, head + "first entry " + (end ? tag_text(end->tag) : std::string("none")) +
+                                           ", not the bare frame end of frame 1 with reason 0x04");
+            } else {
+                ++i;
+            }
+        }
+
+        // lines of the frame started on this tick, the last one maybe cut
+        const Snapshot* snapshot = tick_snapshot(bench.snapshots, frame.tick);
+        bool started = false;
+        for (int line = 0; i < segment.size(); ++i, ++line) {
+            const Record& record = *segment[i];
+            bool start = line == 0;
+            bool packet = start && embedded;
+            int& count = start ? result.starts : result.lines;
+            int& wrong = start ? result.starts_wrong : result.lines_wrong;
+            std::string& first = start ? result.first_start : result.first_line;
+            ++count;
+            started |= start;
+            bool tag_ok = record.tag.has_line && record.tag.frame_start == start && !record.tag.frame_end &&
+                          !record.tag.flag_start && !record.tag.flag_end && record.tag.frame_number == 1 &&
+                          tag_embedded(record.raw_tag) == packet;
+            if (!tag_ok || (packet && !snapshot)) {
+                ++wrong;
+                note(first, head + "entry " + tag_text(record.tag) + (packet && !snapshot ? " without a reference snapshot" : "") +
+                                ", line " + std::to_string(line) + " of frame 1 wanted");
+                continue;
+            }
+            std::vector<uint32_t> want = reference_words(snapshot, packet);
+            std::vector<uint32_t> got = all_words(record);
+            bool cut = !last && record.done_byte >= fall;
+            size_t before = got.size();
+            if (cut)
+                before = std::min(got.size(), fall > record.first_word_byte ? size_t(fall - record.first_word_byte) : 0);
+
+            // words taken before the fall, or every word of an entry not cut
+            std::vector<uint32_t> taken(got.begin(), got.begin() + long(before));
+            std::vector<uint32_t> owed(want.begin(), want.begin() + long(std::min(before, want.size())));
+            size_t mismatch = 0;
+            char text[200];
+            bool own = got.size() == want.size() && exact_words(taken, owed, packet, mismatch);
+            if (!own) {
+                ++wrong;
+                std::snprintf(text, sizeof text, "line %d word %zu of %zu is %08x, reference %08x%s", line, mismatch,
+                              got.size(), mismatch < got.size() ? got[mismatch] : 0,
+                              mismatch < want.size() ? want[mismatch] : 0, packet ? " (snapshot words first)" : "");
+                note(first, head + text);
+            }
+            if (start && !cut)
+                result.whole_start[c] = own;
+
+            // the rest of the entry in progress at the fall
+            if (cut) {
+                size_t real_after = 0;
+                ++result.tails;
+                result.cut_inside[c] = true;
+                if (!black_rest(got, want, packet, before, kRealAfterFall, real_after)) {
+                    ++result.tails_wrong;
+                    size_t word = before;
+                    while (word < got.size() && word < want.size() && got[word] == want[word])
+                        ++word;
+                    std::snprintf(text, sizeof text,
+                                  "line %d, cut %ld dec cycles after its tick and %zu words in, is not the "
+                                  "reference then black: word %zu is %08x, reference %08x",
+                                  line, frame.offset, before, word, word < got.size() ? got[word] : 0,
+                                  word < want.size() ? want[word] : 0);
+                    note(result.first_tail, head + text);
+                }
+                result.most_real_after = std::max(result.most_real_after, real_after);
+            }
+        }
+
+        // the frame was in progress at the fall once its start entry was released
+        if (!last) {
+            ++result.cuts;
+            open = started;
+            result.frames_open += open;
+        }
+    }
+    result.left_over = int(received.size() - next);
+    return result;
+}
+
+std::string cut_place(const Cut& cut, const CutTimes& times) {
+    long fall = long(cut.fall - cut.tick_byte);
+    if (fall <= times.push)
+        return "before the start entry's tag is pushed";
+    if (fall < times.start_taken)
+        return "start entry held";
+    if (fall <= times.start_done)
+        return "start entry in progress";
+    if (fall < times.line_taken)
+        return "line 1 fetched and waiting";
+    if (fall <= times.line_done)
+        return "line 1 in progress";
+    return "after line 1";
+}
+
+// Byte-cycle offsets from the tick that no fall hit, inside the windows
+std::vector<long> cut_holes(const std::vector<Cut>& cuts, const std::vector<std::pair<long, long>>& windows) {
+    std::set<long> hit;
+    for (const Cut& cut : cuts)
+        if (cut.fall)
+            hit.insert(long(cut.fall - cut.tick_byte));
+    std::vector<long> holes;
+    for (auto& window : windows)
+        for (long offset = window.first; offset <= window.second; ++offset)
+            if (!hit.count(offset))
+                holes.push_back(offset);
+    return holes;
+}
+
+// Model frames against received frames, paired by the dec cycle of their
+// start, because every frame of a sweep has frame number 1
+std::vector<std::string> cut_frame_errors(const std::vector<FrameRecord>& got, const std::vector<FrameRecord>& want,
+                                          Comparison& comparison) {
+    std::vector<std::string> errors;
+    size_t j = 0;
+    for (size_t i = 0; i < want.size(); ++i) {
+        const FrameRecord& w = want[i];
+        uint64_t limit = i + 1 < want.size() ? want[i + 1].first_cycle : UINT64_MAX;
+        for (; j < got.size() && got[j].first_cycle < w.first_cycle; ++j)
+            errors.push_back("received frame " + tag_text(got[j].entries[0].tag) + " before any model frame");
+        if (j == got.size() || got[j].first_cycle >= limit) {
+            if (w.cut_allowed || w.optional)
+                ++comparison.frames_skipped;
+            else
+                errors.push_back("model frame of dec cycle " + std::to_string(w.first_cycle) + " missing");
+            continue;
+        }
+        FrameRecord trimmed = w;
+        if (j + 1 == got.size() && !got[j].entries.back().tag.frame_end && got[j].entries.size() < w.entries.size())
+            trimmed.entries.resize(got[j].entries.size());
+        std::string error = comparison.exact(got[j], trimmed);
+        if (error.empty()) {
+            ++comparison.frames_matched;
+        } else if (w.cut_allowed) {
+            error = comparison.cut(got[j], w);
+            comparison.frames_cut += error.empty();
+        }
+        if (!error.empty())
+            errors.push_back("frame of dec cycle " + std::to_string(w.first_cycle) + ": " + error);
+        ++j;
+    }
+    for (; j < got.size(); ++j)
+        errors.push_back("received frame " + tag_text(got[j].entries[0].tag) + " not in the model");
+    return errors;
+}
+
+void compare_cut_frames(Bench& bench, const std::string& name) {
+    std::vector<FrameRecord> want = mark_frames(bench, bench.expected);
+    Comparison comparison;
+    std::vector<std::string> errors = cut_frame_errors(Comparison::split(bench.received), want, comparison);
+    char note[300];
+    std::snprintf(note, sizeof note, "%d frames equal entry by entry, %d cut at a reset, %d skipped, %zu entries%s%s",
+                  comparison.frames_matched, comparison.frames_cut, comparison.frames_skipped, bench.received.size(),
+                  errors.empty() ? "" : ", first error: ", errors.empty() ? "" : errors[0].c_str());
+    bench.results().check(name + "-entries", errors.empty() && comparison.frames_matched > 0, note);
+
+    // one word of a line taken before its fall changed
+    std::vector<Record> corrupt = bench.received;
+    for (Record& record : corrupt)
+        if (record.tag.has_line && record.words.size() == 640 && record.words[100] != kBlackWord) {
+            record.words[100] ^= 0x00000100;
+            break;
+        }
+    Comparison negative;
+    std::vector<std::string> found = cut_frame_errors(Comparison::split(corrupt), want, negative);
+    bench.results().check(name + "-entries-negative", !found.empty(),
+                          found.empty() ? "a changed word was not found" : "a changed word is rejected: " + found[0]);
+}
+
+// Dec resets at every dec cycle that moves the fall of crossing_ready across
+// the window of byte cycles after the frame's tick. Each reset cuts the frame
+// started after the reset before, so every frame is frame 1 of its run.
+void sweep_cuts(Bench& bench, const std::string& name, bool embedded,
+                const std::function<std::pair<long, long>(const CutTimes&)>& window_of) {
+    bench.settings.pattern_enable = true;
+    bench.settings.pattern_kind = 0;
+    bench.embedded_enable = embedded;
+    bench.period_override = 1 << 30;
+    start(bench);
+
+    // time the port side on one whole frame, then cut it late
+    std::vector<Cut> frames(1);
+    reset_then_tick(bench, frames[0]);
+    frames[0].offset = 4 * kLinePeriod;
+    frames[0].follower = true;
+    Cut next;
+    cut_frame(bench, frames[0], next);
+    CutTimes times;
+    bool timed = frame_times(bench, frames[0], times);
+    std::printf("%s: tag pushed %ld, start entry taken %ld and done %ld, line 1 taken %ld and done %ld, line 2 taken "
+                "%ld byte cycles after the tick\n",
+                name.c_str(), times.push, times.start_taken, times.start_done, times.line_taken, times.line_done,
+                times.next_taken);
+
+    // Plan in dec cycles from the fall of the timed frame. A frame is judged on
+    // the first entry of the frame after it, so a reset whose successor would
+    // fall before that entry is done gets a follower reset just after it.
+    long latency = long(frames[0].fall - frames[0].tick_byte) - frames[0].offset * 11 / 12;
+    auto offset_of = [&](long fall) { return (fall - latency) * 12 / 11; };
+    auto fall_of = [&](long offset) { return offset * 11 / 12 + latency; };
+    std::vector<std::pair<long, long>> windows{window_of(times)};
+    long follower = offset_of(times.start_done + 20);
+    std::vector<Cut> plan;
+    for (long offset = offset_of(windows[0].first) - 2; offset <= offset_of(windows[0].second) + 2; ++offset) {
+        Cut cut;
+        cut.offset = offset;
+        if (fall_of(offset) <= times.start_done + 2)
+            plan.push_back(cut);
+    }
+    size_t early = plan.size();
+    for (size_t i = 0; i < early; ++i) {
+        Cut cut;
+        cut.offset = follower;
+        cut.follower = true;
+        plan.insert(plan.begin() + long(2 * i + 1), cut);
+    }
+    for (long offset = offset_of(windows[0].first) - 2; offset <= offset_of(windows[0].second) + 2; ++offset) {
+        Cut cut;
+        cut.offset = offset;
+        if (fall_of(offset) > times.start_done + 2)
+            plan.push_back(cut);
+    }
+    std::printf("%s: %zu dec resets planned, %zu of them followers\n", name.c_str(), plan.size(), early);
+
+    // sweep
+    for (size_t i = 0; i < plan.size(); ++i) {
+        Cut cut = next;
+        cut.offset = plan[i].offset;
+        cut.follower = plan[i].follower;
+        cut_frame(bench, cut, next);
+        frames.push_back(cut);
+        if (i % 500 == 499)
+            std::printf("%s: %zu of %zu resets done\n", name.c_str(), i + 1, plan.size());
+    }
+    bench.run_lines(4);
+    frames.push_back(next);
+    std::vector<Cut> cuts(frames.begin(), frames.end() - 1);
+
+    // every byte cycle of the windows hit, and where the falls were
+    std::vector<long> holes = cut_holes(cuts, windows);
+    int missed = 0, followers = 0, inside = 0;
+    int started = 2;
+    std::set<long> start_times, line_times;
+    std::map<std::string, int> places;
+    for (size_t c = 1; c < cuts.size(); ++c) {
+        missed += cuts[c].fall == 0;
+        started += long(cuts[c].fall - cuts[c].tick_byte) >= times.start_taken;
+        followers += cuts[c].follower;
+        std::string place = cut_place(cuts[c], times);
+        inside += place.find("in progress") != std::string::npos;
+        if (!cuts[c].follower)
+            ++places[place];
+        CutTimes own;
+        frame_times(bench, cuts[c], own);
+        if (own.start_taken)
+            start_times.insert(own.start_taken);
+        if (own.line_taken)
+            line_times.insert(own.line_taken);
+    }
+    std::string coverage;
+    for (auto& window : windows)
+        coverage += (coverage.empty() ? "" : ", ") + std::to_string(window.first) + " to " + std::to_string(window.second);
+    std::string spread;
+    for (auto& place : places)
+        spread += (spread.empty() ? "" : ", ") + std::to_string(place.second) + " " + place.first;
+
+    // every frame must meet the byte clock as the timed one did
+    auto only = [](const std::set<long>& seen, long value) {
+        return seen.empty() || (seen.size() == 1 && *seen.begin() == value);
+    };
+    auto range = [](const std::set<long>& seen) {
+        return seen.empty() ? std::string("none") : std::to_string(*seen.begin()) + " to " + std::to_string(*seen.rbegin());
+    };
+    bool steady = only(start_times, times.start_taken) && only(line_times, times.line_taken);
+    bench.results().check(name + "-coverage", timed && steady && holes.empty() && missed == 0,
+                          std::to_string(cuts.size() - 1 - followers) + " dec resets and " +
+                              std::to_string(followers) + " followers, crossing_ready fell in every byte cycle " +
+                              coverage + " after the tick" +
+                              (holes.empty() ? "" : " except " + std::to_string(holes.size()) + " from " +
+                                                        std::to_string(holes.front())) +
+                              ", " + std::to_string(missed) + " without a fall; " + spread +
+                              "; start entries taken " + range(start_times) + " and line 1 " + range(line_times) +
+                              " byte cycles after their tick");
+    std::vector<Cut> thinned;
+    for (const Cut& cut : cuts)
+        if (long(cut.fall - cut.tick_byte) != windows.back().first + 1)
+            thinned.push_back(cut);
+    bench.results().check(name + "-coverage-negative", !cut_holes(thinned, windows).empty(),
+                          "the same resets without those that fell in one byte cycle leave a hole");
+
+    // the cut entries, the frame ends and the entries after every reset
+    CutResult result = judge_cuts(bench, bench.received, frames, embedded);
+    char text[700];
+    std::snprintf(text, sizeof text,
+                  "%d entries in progress at the fall ended in black words after at most %zu more reference words, "
+                  "%d did not%s%s",
+                  result.tails, result.most_real_after, result.tails_wrong, result.first_tail.empty() ? "" : ", first: ",
+                  result.first_tail.c_str());
+    // The judgement must agree with the timed frame, except at a fall in the
+    // cycle of a release or of entry_done, where either outcome is legal.
+    std::string disagree;
+    int edges = 0;
+    for (size_t c = 1; c < cuts.size(); ++c) {
+        long fall = long(cuts[c].fall - cuts[c].tick_byte);
+        bool timed_inside = cut_place(cuts[c], times).find("in progress") != std::string::npos;
+        if (result.cut_inside[c] == timed_inside)
+            continue;
+        bool edge = false;
+        for (long event : {times.start_taken, times.start_done, times.line_taken, times.line_done})
+            edge |= std::labs(fall - event) <= 1;
+        edges += edge;
+        if (!edge && disagree.empty())
+            disagree = ", reset " + std::to_string(c) + " at fall " + std::to_string(fall) + " " +
+                       (result.cut_inside[c] ? "cut an entry" : "cut no entry") + " against its timing";
+    }
+    bench.results().check(name + "-black-rest",
+                          result.tails + edges >= inside && result.tails_wrong == 0 && disagree.empty() &&
+                              bench.word_valid_gaps == 0,
+                          std::string(text) + ", " + std::to_string(inside) + " falls inside an entry by its timing, " +
+                              std::to_string(edges) + " at a release or entry_done judged the other way, " +
+                              std::to_string(bench.word_valid_gaps) + " words taken without word_valid" + disagree);
+    std::snprintf(text, sizeof text,
+                  "%d of %d cuts inside a frame closed by a bare frame end with reason 0x04, %d not%s%s", result.ends -
+                  result.ends_wrong, result.frames_open, result.ends_wrong, result.first_end.empty() ? "" : ", first: ",
+                  result.first_end.c_str());
+    bench.results().check(name + "-frame-end", result.ends > 0 && result.ends_wrong == 0, text);
+    int judged = 0, whole = 0;
+    for (size_t c = 1; c < cuts.size(); ++c)
+        if (!cuts[c].follower) {
+            ++judged;
+            whole += result.whole_start[c + 1];
+        }
+    std::snprintf(text, sizeof text,
+                  "%d of %d resets followed by a whole first entry equal to the reference%s; %d of %d frame starts "
+                  "received, %d wrong; %d later lines, %d wrong; %d entries left over%s%s",
+                  whole, judged, embedded ? " (format 0x02 and own snapshot, then the colour bars)" : " (colour bars from word 0)",
+                  result.starts, started, result.starts_wrong, result.lines, result.lines_wrong, result.left_over,
+                  result.first_start.empty() && result.first_line.empty() ? "" : ", first: ",
+                  (result.first_start.empty() ? result.first_line : result.first_start).c_str());
+    bench.results().check(name + "-next-entries",
+                          whole == judged && result.starts == started && result.starts_wrong == 0 &&
+                              result.lines_wrong == 0 && result.left_over == 0,
+                          text);
+
+    // plant the faults of a cut: words 0 and 1 of a next entry black, a cut
+    // line finished with its own words, and a frame end with reason 0x10
+    std::vector<Record> planted = bench.received;
+    bool blackened = false, finished = false, reason = false;
+    for (size_t c = 1; c + 1 < frames.size(); ++c) {
+        for (Record& record : planted) {
+            if (record.taken_byte <= frames[c].tick_byte || record.taken_byte > frames[c].fall)
+                continue;
+            if (!blackened && record.tag.frame_start && record.done_byte < frames[c].fall) {
+                std::vector<uint32_t>& words = embedded ? record.embedded : record.words;
+                words[0] = words[1] = kBlackWord;
+                blackened = true;
+            } else if (!finished && record.first_word_byte + 20 < frames[c].fall &&
+                       record.first_word_byte + 500 > frames[c].fall) {
+                std::vector<uint32_t> want = reference_words(tick_snapshot(bench.snapshots, frames[c].tick),
+                                                             record.tag.frame_start && embedded);
+                record.embedded.assign(want.begin(), want.begin() + long(record.embedded.size()));
+                record.words.assign(want.begin() + long(record.embedded.size()), want.end());
+                finished = true;
+            }
+        }
+    }
+    for (Record& record : planted)
+        if (!reason && !record.tag.has_line && record.tag.reason == kReset) {
+            record.tag.reason = kCut;
+            reason = true;
+        }
+    CutResult faults = judge_cuts(bench, planted, frames, embedded);
+    bench.results().check(name + "-negative",
+                          blackened && reason && faults.starts_wrong > 0 && faults.ends_wrong > 0 &&
+                              (inside == 0 || (finished && faults.tails_wrong > 0)),
+                          std::to_string(faults.starts_wrong) + " frame start with words 0 and 1 black, " +
+                              (inside ? std::to_string(faults.tails_wrong) + " cut line sent whole" : "no cut line to plant") +
+                              " and " +
+                              std::to_string(faults.ends_wrong) + " frame end with reason 0x10 rejected");
+    bench.finish();
+    compare_cut_frames(bench, name);
+    check_pairing(bench, name, false);
+}
+
+// A start entry with the embedded-data packet from its tag push through the
+// hold. The hold is split from its end to share the run time.
+void scenario_reset_cut_hold(Bench& bench) {
+    sweep_cuts(bench, "unit_output-reset-cut-hold", true, [](const CutTimes& times) {
+        return std::make_pair(times.push - 16, times.start_taken - 801);
+    });
+}
+
+// The same start entry from the end of its hold through its release and words
+// to the fetch of line 1
+void scenario_reset_cut_start(Bench& bench) {
+    sweep_cuts(bench, "unit_output-reset-cut-start", true, [](const CutTimes& times) {
+        return std::make_pair(times.start_taken - 800, times.start_done + 40);
+    });
+}
+
+// A start entry without the packet, then line 1 fetched and waiting for its
+// credit, as far as half way to its release
+void scenario_reset_cut_wait(Bench& bench) {
+    sweep_cuts(bench, "unit_output-reset-cut-wait", false, [](const CutTimes& times) {
+        return std::make_pair(times.start_taken - 24, (times.start_done + times.line_taken) / 2);
+    });
+}
+
+// Line 1 waiting from half way, then its release and words to the fetch of line 2
+void scenario_reset_cut_line(Bench& bench) {
+    sweep_cuts(bench, "unit_output-reset-cut-line", false, [](const CutTimes& times) {
+        return std::make_pair((times.start_done + times.line_taken) / 2 + 1, times.line_done + 40);
+    });
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -3414,6 +4061,14 @@ int main(int argc, char** argv) {
         scenario_timestamp(bench);
     else if (options.scenario == "flywheel")
         scenario_flywheel(bench);
+    else if (options.scenario == "reset_cut_hold")
+        scenario_reset_cut_hold(bench);
+    else if (options.scenario == "reset_cut_start")
+        scenario_reset_cut_start(bench);
+    else if (options.scenario == "reset_cut_wait")
+        scenario_reset_cut_wait(bench);
+    else if (options.scenario == "reset_cut_line")
+        scenario_reset_cut_line(bench);
     else
         bench.results().check("unit_output-" + options.scenario, false, "unknown scenario");
     std::printf("unit_output: %s done after %llu ticks\n", options.scenario.c_str(),

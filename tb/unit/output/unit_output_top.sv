@@ -55,6 +55,7 @@ module unit_output_top #(
     output logic [31:0] word_data,
     input  logic        word_ready,
     input  logic        entry_done,
+    output logic        crossing_ready,
 
     output logic [1:0]  stat_state,
     output logic        stat_relock,
@@ -113,7 +114,7 @@ module unit_output_top #(
         .clk_byte(clk_byte), .rst_byte(rst_byte),
         .entry_valid(entry_valid), .entry_tag(entry_tag),
         .word_valid(word_valid), .word_data(word_data), .word_ready(word_ready),
-        .entry_done(entry_done), .stat_underrun(stat_underrun), .crossing_ready()
+        .entry_done(entry_done), .stat_underrun(stat_underrun), .crossing_ready(crossing_ready)
     );
 
 endmodule
