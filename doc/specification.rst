@@ -134,7 +134,7 @@ Tag field        Width Meaning
 ================ ===== ========================================================
 ``stamp``        11    common dec line-period count at the frame start tick,
                        in an entry with ``frame_start``, 0 in any other
-``has_embedded`` 1     the frame start entry carries the four snapshot words
+``has_embedded`` 1     the frame start entry carries the five snapshot words
                        of its embedded-data packet ahead of its line
 ``has_line``     1     the entry holds 640 words; 0 for a bare frame end
 ``frame_start``  1     send a frame start before this line
@@ -356,7 +356,7 @@ Port                  Dir Width Meaning
 ``entry_tag``         out 38    tag fields, in the order of the tag table,
                                 ``stamp`` in the top bits
 ``word_valid``        out 1     next 32-bit word of the head entry, the
-                                four snapshot words first
+                                five snapshot words first
 ``word_data``         out 32
 ``word_ready``        in  1     takes the word
 ``entry_done``        in  1     one cycle: the head entry is finished, sent

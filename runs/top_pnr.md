@@ -1016,3 +1016,33 @@ pnr-crossings pass 16 clock pairs within their bound, 793 synchronizer and 508 h
 Every clock keeps at least 7.6 % on each of the four seeds, with no hold
 violation, which meets the release 1.3 target of 5 %. The packed seed stays
 23. The run shared the machine with two simulation jobs.
+
+## Line SRAM fix (6e622e6)
+
+The line SRAM's read side now clears its black-word flag when it loads the
+next entry, and the register file reads `REVISION` 4. Nothing else in the
+RTL, constraints or flow settings changed against 786b93b. Synthesis gives
+`SOURCE_ID` 0x0a4b6eba. `make pnr` on main at 6e622e6, the four seeds side
+by side: synthesis 5 minutes, place and route 23 to 25 minutes a seed, with two simulation
+jobs on the machine:
+
+```
+clock          target     seed 23      seed 1     seed 11     seed 37  worst margin
+clk_byte        74.25       93.38       90.18       88.68       90.32         19.4%
+clk_dec         81.00       97.27       87.04       95.03       84.60          4.4%
+clk_mem        135.01      143.84      146.52      149.01      146.31          6.5%
+clk_ref_27      27.00       78.52       82.37       85.10       86.44        190.8%
+sclk_a         148.50      177.90      177.90      186.46      181.55         19.8%
+sclk_b         148.50      292.06      263.64      246.31      269.76         65.9%
+hold                            0           0           0           0
+pnr-crossings pass 16 clock pairs within their bound, 793 synchronizer and 508 held-word endpoints in 8 listed held words, 20 endpoints between clocks of one VCO, 12 asynchronous reset and stop inputs, 545 pin paths left out
+```
+
+Every clock is met on all four seeds with no hold violation, and the
+packed seed stays 23 (dec 20.1 %, mem 6.5 %). dec keeps only 4.4 % on
+seed 37, under the 5 % that the release 1.3 runs kept. Its worst path is
+the resampler's tilt queue control in channel 1 (`fly_sample_valid` through
+ten LUTs to `tilt_queue_mean`, 11.82 ns of 12.35 ns, 1.65 ns of its first
+route alone). That logic did not change. The placement moved because the
+netlist changed, as known issue 43 of README describes, so no change was
+made for it.
