@@ -394,7 +394,8 @@ A soft reset opens a window from the write of the reset bit to one frame
 period after its release (two line periods for mem alone). A frame that
 touches the window is compared as a cut frame: its packets must be the
 predicted ones in order, packets may be missing, and it may end with a generic
-packet of reason 0x04 and its frame end. A frame that loses its end is
+packet of reason 0x04 and its frame end. Before such an end, a long packet may
+turn black from any word to its end, as the rest of an entry in progress. A frame that loses its end is
 dropped at the next frame start, and frames that start inside the window may
 be absent. Inside the window the receiver may count a cut trail, a short
 burst and a clock stop without its exit, because a port reset stops the lanes
@@ -482,8 +483,9 @@ Every scenario is one target ``tb_<scenario>`` of the same Verilator build of
 two-channel maxima scenarios, ``mk/modetests.mk`` those of the virtual channel maps, the
 timestamp, the resets in failover and the streaming I2C transfers,
 ``mk/memtests.mk`` those of the SDRAM test, ``mk/flywheeltests.mk`` those
-of cameras without lock, and ``mk/adctests.mk`` those of the ADC input check
-and ``SOURCE_ID``. The testbench build gives ``kingsnake_top`` a
+of cameras without lock, ``mk/adctests.mk`` those of the ADC input check
+and ``SOURCE_ID``, and ``mk/linesramtests.mk`` those of line SRAM entries cut
+by a dec reset. The testbench build gives ``kingsnake_top`` a
 ``SOURCE_ID`` of 0x5A3C96E1. At the end of each scenario both ports are disabled,
 which must show the clock lane's exit, and the counters are read over I2C.
 These checks are made in every scenario.
@@ -1037,6 +1039,75 @@ The negatives of the reset checks are reported together as
 has only the board reset, which resets every domain and its models with
 them. A short between two bits that are not neighbours is not planted, and
 no mask of the interface would show it.
+
+Line SRAM entries cut by a dec reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scenarios of ``mk/linesramtests.mk`` place dec resets at chosen points of
+the line SRAM entries that channel 0 sends on port A, with no camera and the
+test pattern on every channel, so that every byte on the lanes is known from
+*Output path*, *Test pattern* and *Interface*, *Embedded data*. Channels 0 and
+1 are on port A, which is the only port enabled. Frames without a camera run
+on the flywheel, so each burst keeps its place to the last release of
+``rst_dec``, and the scenario takes that place from the first frame it sees.
+Each ``SOFT_RESET`` 0x01 write is started so that ``rst_dec`` rises at the
+planned point, and ``SOFT_RESET`` 0x00 is written 10 us after its end. A reset
+that cuts the embedded-data packet of a frame hides that frame's snapshot, so
+such a reset falls on a frame that is not the first after a release, and
+every other reset falls on the first frame after the one before, once its
+snapshot or line 0 has been sent.
+
+================== ================================================================ ============
+Scenario           Case                                                             Covers
+================== ================================================================ ============
+``dec_cut_``       ``PATTERN_ENABLE`` 0x0F and ``PATTERN_KIND`` 0x00 in one         R7,
+``embedded``       transfer. ``rst_dec`` rises 0.2 us into channel 0's frame start  embedded
+                   burst and 0.8 us after its start (in the embedded-data burst),   data
+                   then in line 0's burst 3.0 and 9.8 us after the frame start
+                   burst begins, and 25 us after it, between entries
+``dec_cut_line``   ``PATTERN_KIND`` 0x0C (colour bars on channel 0, flat grey on    R7
+                   channel 1), ``EMBEDDED_ENABLE`` 0x00. ``rst_dec`` rises 0.5 us
+                   into the burst of line 6, then 4.5 and 8.6 us into the burst of
+                   line 1, and 22 us after the start of line 1's burst, between
+                   entries
+================== ================================================================ ============
+
+The frames of channels 0 and 1 are judged in three kinds. A frame in progress
+at a reset is one whose frame end comes after the reset and whose frame start
+comes before the release, because an entry released before the drop may still
+be waiting for the port. All results start with the scenario's name.
+
+======================== ============================================================ ========================
+Check                    Passes when                                                  Negative case
+======================== ============================================================ ========================
+``_aims``                every ``rst_dec`` rise landed in the burst or gap it was     none, the check only
+                         aimed at, and no write started late                          places the resets
+``_first_frames``        the first frame after each release has frame number 1, the   word 1 of the embedded
+                         embedded-data packet with format 0x02, lock state with only  packet or of line 0 of
+                         the parity and store ready bits free (store ready must be    every first frame made
+                         set in later frames), gain 32768, clamp 896, field count 0,  black
+                         its own frame number, reason 0, a timestamp no larger than
+                         the dec cycles from the release to its frame start burst,
+                         and every line of the pattern. A first frame that the next
+                         reset cuts is also judged as a cut frame
+``_cut_frames``          a frame in progress at a reset has the predicted words up    the last word of the
+                         to some word and black words from there to the end of the    first cut frame's last
+                         entry in progress, no black word sent before the reset, at   long packet changed
+                         most one line begun after it, then the generic short packet
+                         0x04 and its frame end
+``_later_frames``        every other frame is whole and exactly the pattern, numbered one pixel changed in the
+                         on from the one before, and in ``dec_cut_embedded`` with a   last line of each later
+                         timestamp 165,600 cycles (one frame slot) a frame after it   frame
+                         and the same parity bit
+``_port_a_counters``     every receiver counter of port A at zero
+``_vc<c>_model``         the frame checker of channels 0 and 1 found no error
+======================== ============================================================ ========================
+
+The negatives are reported together as ``_negative``. These scenarios do not
+disable the ports or read the counters at their end, because those reads take
+about 3 ms of simulated time, so the checks of every scenario above are not
+made in them apart from the frame checker's. A black word is 0x80 0x10 0x80
+0x10 on the lanes.
 
 Unit benches
 ------------

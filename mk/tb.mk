@@ -39,7 +39,7 @@ TB_SCENARIO_TIMEOUT := 1800
 TB_MODEL_LIBS := $(SYSTEM_LIB) $(ENCODER_OBJECT) $(DECODE_BUILD)/libks_decode.a
 TB_TOP_CXX_FLAGS := -O2 -std=c++17 -DTB_SOURCE_ID=$(TB_SOURCE_ID) -I$(abspath model/system) -I$(abspath model/common) \
   -I$(abspath model/encoder) -I$(abspath model/decode)
-TB_TOP_SOURCES := tb/top/tb_top.sv $(abspath tb/top/tb_main.cpp tb/top/scenarios_registers.cpp tb/top/scenarios_counters.cpp tb/top/scenarios_i2c.cpp tb/top/scenarios_embedded.cpp tb/top/scenarios_modes.cpp tb/top/scenarios_memtest.cpp tb/top/scenarios_flywheel.cpp tb/top/scenarios_adc.cpp tb/top/scenarios_failover_vc.cpp tb/top/vc_watch.cpp tb/top/harness.cpp \
+TB_TOP_SOURCES := tb/top/tb_top.sv $(abspath tb/top/tb_main.cpp tb/top/scenarios_registers.cpp tb/top/scenarios_counters.cpp tb/top/scenarios_i2c.cpp tb/top/scenarios_embedded.cpp tb/top/scenarios_modes.cpp tb/top/scenarios_memtest.cpp tb/top/scenarios_flywheel.cpp tb/top/scenarios_adc.cpp tb/top/scenarios_failover_vc.cpp tb/top/scenarios_line_sram.cpp tb/top/vc_watch.cpp tb/top/harness.cpp \
   tb/top/frame_checker.cpp \
   $(TB_BFM_SOURCES))
 # Split the generated C++ into small files. Unsplit, one file of the top level

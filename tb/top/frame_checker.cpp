@@ -264,6 +264,25 @@ bool FrameChecker::expects_embedded(uint16_t number) const {
     return true;
 }
 
+namespace {
+
+// Predicted words up to some word and black words from there to the end,
+// as the rest of a line SRAM entry in progress when the crossing dropped
+bool black_after_drop(const std::vector<uint8_t>& got, const std::vector<uint8_t>& want) {
+    static const uint8_t kBlack[4] = {0x80, 0x10, 0x80, 0x10};
+    if (got.size() != want.size() || got.size() % 4)
+        return false;
+    size_t word = 0;
+    while (word < got.size() / 4 && std::equal(got.begin() + 4 * word, got.begin() + 4 * word + 4, want.begin() + 4 * word))
+        ++word;
+    for (; word < got.size() / 4; ++word)
+        if (!std::equal(kBlack, kBlack + 4, got.begin() + 4 * word))
+            return false;
+    return true;
+}
+
+}  // namespace
+
 // A frame near a reset: its packets must be the predicted ones in order with
 // gaps, and it may end with the reset flag and frame end in place of the rest.
 // A frame that a link down cut ends anywhere.
@@ -296,7 +315,8 @@ void FrameChecker::compare_cut_frame(const ExpectedFrame& frame, const ReceivedF
             if (!got.is_long())
                 found = want.data == got.word_count;
             else
-                found = last_line || want.unpredictable || want.payload == got.payload;
+                found = last_line || want.unpredictable || want.payload == got.payload ||
+                        (reset_end && black_after_drop(got.payload, want.payload));
         }
         if (!found) {
             count("cut_frame", where + ": packet " + std::to_string(i) + " " + describe(got) + " not predicted");

@@ -40,6 +40,9 @@ extern const ScenarioTable kAdcScenarios;
 // open-VC drop scenarios in failover
 extern const ScenarioTable kFailoverVcScenarios;
 
+// line SRAM entries cut by a dec reset
+extern const ScenarioTable kLineSramScenarios;
+
 constexpr uint16_t kEmbeddedEnableRegister = 0x0026;
 constexpr uint8_t kEmbeddedData = 0x12;
 

@@ -225,7 +225,7 @@ int main(int argc, char** argv) {
     ScenarioTable table = kScenarios;
     for (const ScenarioTable* extra : {&kRegisterScenarios, &kCounterScenarios, &kI2cScenarios, &kEmbeddedScenarios,
                                       &kModeScenarios, &kMemTestScenarios, &kFlywheelScenarios,
-                                      &kAdcScenarios, &kFailoverVcScenarios})
+                                      &kAdcScenarios, &kFailoverVcScenarios, &kLineSramScenarios})
         table.insert(extra->begin(), extra->end());
     auto found = table.find(scenario);
     if (found == table.end()) {
