@@ -282,7 +282,8 @@ dec    ``adc_clk`` keeps running. Every channel restarts its decoder and frame
        with reason 0x04, and the next frame of the channel has frame number
        1. Black words also replace the snapshot words that an entry in
        progress has not yet sent, so a cut embedded-data packet carries 0x10
-       and 0x80 bytes in their place. The next snapshot counts fields from
+       and 0x80 bytes in their place. The channel's next entry keeps
+       every word of its snapshot and line. The next snapshot counts fields from
        0. The port scheduler sees the reset on the line SRAM crossings and
        forgets every channel's balance decisions, so the first frame of each
        decimated channel after it is sent on channels 0 and 2 and skipped on

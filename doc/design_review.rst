@@ -61,7 +61,7 @@ Findings
      - high
      - Crossings reset as a unit through a handshake. Configuration is
        transferred whole after a reset on either side.
-     - ``cdc_fifo_depth2``, ``cdc_fifo_depth5`` (mid-traffic resets on both sides), ``unit_output-dec-reset-*``, ``unit_output-byte-reset-first-cycle``, ``unit_field_store-mem-reset-*``, ``unit_csi_port-sclk-reset``, ``unit_csi_port-byte-reset-first-cycle``, ``control_cfg_valid_after_reset``; top level ``tb_resets``
+     - ``cdc_fifo_depth2``, ``cdc_fifo_depth5`` (mid-traffic resets on both sides), ``unit_output-dec-reset-*``, ``unit_output-byte-reset-first-cycle``, ``unit_field_store-mem-reset-*``, ``unit_csi_port-sclk-reset``, ``unit_csi_port-byte-reset-first-cycle``, ``control_cfg_valid_after_reset``, ``unit_output-reset-cut-*`` (X21); top level ``tb_resets``, ``tb_dec_cut_embedded``, ``tb_dec_cut_line``
    * - R8
      - A D-PHY count applied during another channel's packet breaks that burst.
      - medium
@@ -443,7 +443,10 @@ reading of release 1.0 by a board team added cases X1 to X6.
        SRAM, its words ahead of the first line.
      - ``unit_output`` scenario ``embedded_resets`` (byte resets released at
        eleven points across the start entry), ``unit_csi_port`` scenario
-       ``embedded`` (sclk and byte resets inside the snapshot burst)
+       ``embedded`` (sclk and byte resets inside the snapshot burst),
+       ``unit_output`` scenarios ``reset_cut_hold`` and ``reset_cut_start``
+       (dec resets at every byte cycle across the start entry, X21),
+       top level ``tb_dec_cut_embedded``
    * - R15
      - Three payload words per channel turn each port's four-input word
        multiplexer into a sixteen-input one, about 320 LUT4 for two ports
@@ -861,3 +864,35 @@ main at 75738ed on a loaded machine. It added cases X15 to X20.
        candidate release run of 86e2d73 it ran its five frames, 172.3 ms, in
        49.3 minutes, and in the release run of 786b93b in 34.1 minutes,
        without reaching the limit
+
+Release 1.3 as built
+--------------------
+
+After release 1.3 (786b93b) a dec reset aimed into a line burst of a port
+showed case X21, which release 1.4 fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X21
+     - A dec reset that drops the line SRAM crossing while an entry is on
+       the lanes also turns the first two words of the channel's next entry
+       black. These are bytes 0 to 7 of the next frame's embedded-data
+       payload (format, lock state, gain, clamp and the low half of the field
+       count) or the first four pixels of its line 0. No earlier test aimed
+       a dec reset into an entry in progress.
+     - high
+     - The read side clears its black-word flag when it loads the next
+       entry, so only the entry in progress at the drop finishes in black.
+     - ``unit_output`` scenarios ``reset_cut_hold``, ``reset_cut_start``,
+       ``reset_cut_wait`` and ``reset_cut_line`` (a dec reset at every byte
+       cycle from the start entry's load to line 2), top level
+       ``tb_dec_cut_embedded`` and ``tb_dec_cut_line`` (resets aimed into the
+       frame start, embedded-data and line bursts and between entries). Each
+       fails on the release 1.3 line SRAM.

@@ -883,14 +883,17 @@ Resets
 The tag FIFO resets as a unit through its handshake. When the byte side sees
 the crossing drop (a reset on either side) while a frame is in progress, it
 sends the rest of the entry in progress as black words, then releases a bare
-frame end with ``flag_end``, reason 0x04 and the frame's number. After that,
-and after a byte-side reset, it pops every entry without releasing it until the
-head is a line with ``frame_start``. A dec-side reset restarts the frame timer,
-so the next frame starts afresh with frame number 1. Entries that reach the
-write side before the handshake has finished are dropped, so when the first
-tick comes within a few cycles of the reset, frame 1 is lost and frame 2 is
-the first one sent. A byte-side reset ends the frame in progress without a
-frame end, together with the rest of the byte domain.
+frame end with ``flag_end``, reason 0x04 and the frame's number. At most two
+words that were already in the output buffer at the drop still go out as
+written. The next entry that the byte side loads is sent whole from its first
+word, its snapshot words included. After that, and after a byte-side reset, it
+pops every entry without releasing it until the head is a line with
+``frame_start``. A dec-side reset restarts the frame timer, so the next frame
+starts afresh with frame number 1. Entries that reach the write side before
+the handshake has finished are dropped, so when the first tick comes within a
+few cycles of the reset, frame 1 is lost and frame 2 is the first one sent. A
+byte-side reset ends the frame in progress without a frame end, together with
+the rest of the byte domain.
 
 Crossings
 ~~~~~~~~~
