@@ -395,13 +395,13 @@ period after its release (two line periods for mem alone). A frame that
 touches the window is compared as a cut frame: its packets must be the
 predicted ones in order, packets may be missing, and it may end with a generic
 packet of reason 0x04 and its frame end. Before such an end, a long packet may
-turn black from any word to its end, as the rest of an entry in progress. A frame that loses its end is
-dropped at the next frame start, and frames that start inside the window may
-be absent. Inside the window the receiver may count a cut trail, a short
-burst and a clock stop without its exit, because a port reset stops the lanes
-at once, and a frame start on an open VC or a packet on a closed one, because
-a byte reset ends a frame without its frame end. Every other counter must
-stay at zero there too.
+turn black from any word to its end, as the rest of an entry in progress. A
+frame that loses its end is dropped at the next frame start, and frames that
+start inside the window may be absent. Inside the window the receiver may
+count a cut trail, a short burst and a clock stop without its exit, because a
+port reset stops the lanes at once, and a frame start on an open VC or a
+packet on a closed one, because a byte reset ends a frame without its frame
+end. Every other counter must stay at zero there too.
 
 Running the tests
 -----------------
@@ -2404,10 +2404,13 @@ Known gaps
 * The ``timestamp`` counter of ``kingsnake_top`` is in no unit bench.
   ``unit_output`` and ``control_timestamp`` drive their own counter in its
   place.
-* No test resets a domain while a port decimates, so the balance state
-  across a reset (*Clocks and resets*, *A reset of one domain alone*) is read
-  from the RTL only. The black snapshot words of a cut start entry are
-  checked in ``unit_output`` only, not at the CSI-2 receiver.
+* The balance state across a reset (*Clocks and resets*, *A reset of one
+  domain alone*) is judged at the top level only through the sent frames of
+  ``tb_reset_<domain>_failover`` and the acceptance reset runs, not state by
+  state.
+* The dec reset scenarios of the line SRAM never chain two resets so that the
+  second cuts the first frame's own embedded-data packet, and channel 1's
+  start entry waiting behind channel 0's is cut only as it happens to fall.
 * The ``reset_cut`` scenarios sweep the first lines of a frame with
   ``ACTIVE_LINES`` = 8 at one phase of the two clocks, and the port side
   takes one word a cycle. A reset inside a later line, at another clock
