@@ -552,3 +552,18 @@ keeps them visible in every run without failing CI or the release.
     in under about 19 minutes after the testbench build. The Verilator builds
     run their compilers outside make's slots, so the critical testbench build
     shares the machine at a load average of up to 42 (`runs/ci_room.md`).
+58. The dec reset cases of the line SRAM are swept in the output unit bench
+    at one phase of the dec and byte clocks, over the start entry and lines 1
+    and 2 of short frames, with the port side taking a word every cycle
+    (`unit_output-reset-cut-*`). A reset inside a later line, at another
+    clock phase or against a stalled port side is not swept. Where a reset
+    ends a frame before its next start entry is done, the bench puts a
+    second reset after that entry, and the entry after that second reset is
+    not judged. *Output path*, *Resets* allows at most two written words
+    after the drop, which is the depth of the output buffer and what the
+    bench measured. The top-level scenarios `tb_dec_cut_embedded` and
+    `tb_dec_cut_line` aim their resets at nine points of port A's bursts
+    and do not read the counters at their end. Near a reset's frame end the
+    frame checker of every scenario now accepts a long packet that turns
+    black from some word to its end, as *Output path*, *Resets* specifies
+    for the entry in progress.
