@@ -43,6 +43,9 @@ TEST_TARGETS += unit_sdram_test_full
 unit_sdram_test_full:
 	$(call sdram_test_build,unit_sdram_test_full,360)
 
+# Allow 1200 s a scenario, because the release runs it beside the full-size
+# scenarios, where the cell scenario passed the 300 s of the other benches.
+unit_sdram_test_full_run: UNIT_TIMEOUT := 1200
 unit_sdram_test_full_run:
 	$(call unit_run,unit_sdram_test_full,clean cell bank3_dead)
 
