@@ -406,6 +406,31 @@ more leave the timestamp word out of the listing and stretch a held word past
 two destination periods. Each of these must also be refused. Each case is a line of
 ``pnr.result`` (``pnr-crossings-negative``).
 
+Routed figures of release 1.4
+-----------------------------
+
+The release run of 1.4 (commit bafa8b2, seed 23) passed the crossing check
+with 16 clock pairs, 793 synchronizer and 508 held-word endpoints in eight
+listed held words and 20 endpoints between clocks of one VCO. The held words
+and their worst routed delays:
+
+========== ========== ======= ======= ============================================
+From       To         Worst   Bound   Held word
+                      ns      ns
+========== ========== ======= ======= ============================================
+ref        dec        2.83    24.69   configuration lane 0, 20 endpoints
+ref        byte       1.87    26.94   configuration lane 1, 124 endpoints
+dec        ref        1.94    74.07   dec status, 20 endpoints
+mem        ref        3.04    74.07   mem status, 1 endpoint
+byte       ref        2.34    74.07   byte status, 4 endpoints
+dec        ref        1.49    74.07   timestamp, 32 endpoints
+mem        ref        3.34    74.07   SDRAM test result, 111 endpoints
+dec        ref        1.68    74.07   ADC input check, 196 endpoints
+========== ========== ======= ======= ============================================
+
+The worst synchronizer delay of any pair is 3.49 ns (the SDRAM test's
+snapshot request from ref into mem, bound 7.41 ns).
+
 Routed figures of release 1.3
 -----------------------------
 

@@ -151,6 +151,16 @@ the global copy of the dec reset. The frame timer's tick evaluation, which
 limited dec in the trial runs, is split over two cycles (run record). sclk_a
 gained from the clock lane's reset stage on a rising edge.
 
+The release run of 1.4 (bafa8b2) met every clock on all four seeds with no
+hold violation. Its worst seeds are byte 88.68 MHz (19.4 %, seed 11), dec
+84.60 (4.4 %, seed 37), mem 143.84 (6.5 %, seed 23), sclk_a 177.90 (19.8 %,
+seeds 23 and 1) and sclk_b 246.31 (65.9 %, seed 11). dec on seed 37 is limited
+by the resampler's tilt queue control in channel 1, ten LUTs with 1.65 ns on
+the first route, and mem on seed 23 by the SDRAM test's expected word
+(``check_expected``, 6.95 ns of 7.41 ns). The only change against 1.3 is in
+the line SRAM's read side and the revision value, and the placement moved with
+the netlist.
+
 The release run of 1.3 (786b93b) met every clock on all four seeds with no
 hold violation and at least 7.6 % on each. Its worst seeds are byte 85.81 MHz
 (15.6 %, seed 1), dec 87.12 (7.6 %, seed 23), mem 145.94 (8.1 %, seed 11),

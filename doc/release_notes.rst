@@ -1,19 +1,52 @@
 Release notes
 =============
 
-Since release 1.3
------------------
+Release 1.4
+-----------
 
-The RTL, constraints and flow settings are those of release 1.3, so its
-bitstream, ``SOURCE_ID`` and timing stand. The changes are in the testbenches,
-the CI script and the decode quality thresholds.
+Release 1.4 is the image of commit bafa8b2. It mends the line SRAM's
+black words after a dec reset and changes nothing else in the RTL,
+constraints or flow settings of release 1.3, apart from the revision. Its
+register file reads ``VERSION`` 1 and ``REVISION`` 4. Every figure below comes
+from one ``make release`` run of that commit, from a fresh clone with an
+empty build folder (run record ``runs/release_1_4.md``), unless a row names
+another run. The layout was run again from synthesis, and no engineering
+change order was made.
 
+=================== ===========================================================
+Bitstream           ``kingsnake_top.bit``, 1,499,515 bytes, SHA-256
+                    ``3c1b184aca9d06a4b713c70b3daed78d018d8001e99f7df2cb6ed4f3bb2cadde``
+``SOURCE_ID``       0x0a4b6eba
+Device              LFE5U-85F, speed grade 8, CABGA381
+Committed seed      23, with seeds 1, 11 and 37 also run
+=================== ===========================================================
+
+What changed
+~~~~~~~~~~~~
+
+* A dec reset that drops a channel's line SRAM crossing while an entry is
+  on the lanes no longer blackens the first two words of the channel's next
+  entry. In release 1.3 these were bytes 0 to 7 of the next frame's
+  embedded-data payload (format, lock state, gain, clamp and the low half
+  of the field count) or the first four pixels of its line 0. Only the entry
+  in progress at the drop now ends in black (*Output path*, *Resets*, and
+  review case X21).
+* ``REVISION`` reads 4. The register map is that of release 1.3.
 * The decode quality thresholds are those set before the decode RTL
   (*Decode quality*, *Thresholds*), 0.3 to 0.5 dB above the ones that
-  release 1.3 was checked against. The release 1.3 decode chain meets them
-  at every scene and offset with noise seed 7, and with seeds 1 to 13
+  release 1.3 was checked against. The decode chain meets them at every
+  scene and offset with noise seed 7, and with seeds 1 to 13
   (``runs/decode_quality.md``, run of d596826).
 
+Changes to the testbenches and CI:
+
+* The output unit bench sweeps a dec reset over every byte cycle of a start
+  entry with the embedded-data packet and of lines 1 and 2
+  (``reset_cut_hold``, ``reset_cut_start``, ``reset_cut_wait``,
+  ``reset_cut_line``). The top-level scenarios ``tb_dec_cut_embedded`` and
+  ``tb_dec_cut_line`` aim dec resets into port A's frame start,
+  embedded-data and line bursts and between entries. Each fails on the
+  release 1.3 line SRAM.
 * *CSI-2 ports*, *Frame start timing* derives the steady and post-relock
   frame start waits for any D-PHY counts and two to four channels on a port.
   The acceptance, off-range and flywheel scenarios and ``tb_port_full``
@@ -23,10 +56,96 @@ the CI script and the decode quality thresholds.
 * ``tb_port_maxima_two`` judges the port intervals of two channels on each
   port at the D-PHY maxima, with the cameras at distinct rates and phases so
   that a frame start passes the other channel's entries.
-* ``.ci/run`` fails plainly with less than 20 GiB free, and the planted-fault
-  runner keeps only the results of each judged copy (``runs/ci_room.md``).
-* ``make test`` runs the top-level scenarios through one pool, longest
-  first, on slots from make (``runs/ci_room.md``).
+* ``.ci/run`` fails plainly with less than 20 GiB free, the planted-fault
+  runner keeps only the results of each judged copy, and ``make test`` runs
+  the top-level scenarios through one pool, longest first
+  (``runs/ci_room.md``).
+
+The whole design takes 60,195 LUT4 after pack against 60,191 in release
+1.3 (+4).
+
+What is met
+~~~~~~~~~~~
+
+========================================= ====================================================
+Target                                    Result
+========================================= ====================================================
+Whole function at full size               four channels, both ports, the real pinout (166
+                                          ports on 176 balls)
+Resources after pack                      60,195 LUT4 (72.0 %), 53,100 FF, 116 of 208 EBR,
+                                          92 of 156 MULT18X18D, 3 of 4 PLLs
+Every clock met, hold too                 on all four seeds, no hold violation; at least
+                                          6.5 % on the committed seed, dec 4.4 % on seed 37
+Crossings bounded in the routed delays    16 clock pairs within their bounds, eight listed
+                                          held words, the SDRAM test result 3.34 ns and the
+                                          ADC check word 1.68 ns against 74.07 ns, seven
+                                          planted faults refused
+Dec resets that cut a line SRAM entry     the next entry of the channel whole after every
+                                          swept reset (``unit_output``, 312 checks) and at
+                                          the receiver (``tb_dec_cut_embedded``,
+                                          ``tb_dec_cut_line``, 16 checks)
+SDRAM test                                eight top-level scenarios (268 checks) with the
+                                          result read over I2C, no packet lost
+ADC input check                           stuck and shorted bits on their channel only, no
+                                          one-sample marker lost (85 checks)
+Cameras without lock                      no-signal frames at the nominal rate beyond the
+                                          line-lock range (150 checks), after sync loss and
+                                          while drifting back into the range (62 checks)
+Acceptance scenarios at 720 lines         ten scenarios match the bit-exact model frame for
+                                          frame with every embedded payload and no receiver
+                                          error; bringup latency at most 742.67 of 750 line
+                                          periods; unplug relock in 4.03 fields
+Full-length rates                         720 lines a frame, lane load 37.7 % a port, every
+                                          frame start within the bounds of *CSI-2 ports*,
+                                          *Frame start timing*
+Line coverage                             96.9 % of 4,503 RTL lines (target 90 %)
+Four-state run after reset                2,474,501 checks, no unknown control output
+Smoke test on the synthesized netlist     26 of 26 checks on the ``synth_ecp5`` netlist
+Murphi models                             both pass, all 12 planted faults found
+Planted faults                            M1 to M8 and M13 to M17 caught, M9 to M12
+                                          equivalent
+Checks of the release run                 3708 passed, 10 listed misses, 1 failed (the
+                                          full-array SDRAM test bench's cell scenario on
+                                          its time limit, passed when run again)
+========================================= ====================================================
+
+=========== ======= ============ ============ ============ ============ ============
+Clock       Target  Seed 23      Seed 1       Seed 11      Seed 37      Margin
+            MHz
+=========== ======= ============ ============ ============ ============ ============
+clk_byte    74.25   93.38        90.18        88.68        90.32        19.4 %
+clk_dec     81.00   97.27        87.04        95.03        84.60        4.4 %
+clk_mem     135.01  143.84       146.52       149.01       146.31       6.5 %
+clk_ref     27.00   78.52        82.37        85.10        86.44        190.8 %
+sclk_a      148.50  177.90       177.90       186.46       181.55       19.8 %
+sclk_b      148.50  292.06       263.64       246.31       269.76       65.9 %
+=========== ======= ============ ============ ============ ============ ============
+
+What is open
+~~~~~~~~~~~~
+
+The known-issues list of ``README.md`` gives every open point with its
+reason. The points that bear on a board or a system are these:
+
+* The ten listed misses of the release run: four equivalent planted faults
+  of the timestamp read, the late-line scenario, which can no longer run a
+  line SRAM dry, and the four-channel overlap of the relock at stamp 1200
+  and of the drift run in failover (82.7 % of each lane for a few line
+  periods).
+* One check of the release run failed: the cell scenario of
+  ``unit_sdram_test_full`` passed its 300 s limit beside the full-size runs.
+  Its limit is now 1200 s, and it passes when run again
+  (``runs/release_1_4.md``).
+* dec keeps 4.4 % on seed 37, under the 5 % of release 1.3's seeds. The
+  committed seed keeps 20.1 % on dec and 6.5 % on mem.
+* The ADC input check shows a short only between neighbouring bits.
+* The frame start of the first live frame after a relock can leave the port
+  up to 43.33 us late with two channels on a port. The bound with three or
+  four channels in failover is not derived.
+* ``SOURCE_ID`` does not hash the tool versions.
+* The CSI-2 lane skew budget misses the D-PHY limit when its terms are added
+  linearly, and the I/O budgets use assumed FPGA figures and a stand-in SDRAM
+  data sheet.
 
 Release 1.3
 -----------

@@ -2175,6 +2175,14 @@ Check                        Passes when
 Results
 -------
 
+The release run of 1.4, ``make release`` on a fresh clone of commit bafa8b2
+with an empty build folder, gave 3708 passed, 10 listed misses and 1 failed
+(``runs/release_1_4.md``). The listed misses are those of release 1.3. The
+failed check is the cell scenario of ``unit_sdram_test_full``, which passed
+its 300 s limit beside the full-size scenarios. That bench now has 1200 s a
+scenario, and run again it passes 25 of 25. The per-target table of this run
+has not been written here.
+
 The release run of 1.3, ``make release`` on a fresh clone of commit 786b93b
 with an empty build folder, gave 3589 passed, 10 listed misses and none
 failed (``runs/release_1_3.md``). The listed misses are rows M9 to M12 of the

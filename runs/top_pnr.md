@@ -363,7 +363,7 @@ pnr-crossings pass 16 clock pairs within their bound, 738 synchronizer and 149 h
 
 ## Placement
 
-![Units on seed 23 of the release 1.3 run (786b93b), one block a tile coloured by the unit with most cells in it](top_pnr_units.png)
+![Units on seed 23 of the release 1.4 run (bafa8b2), one block a tile coloured by the unit with most cells in it](top_pnr_units.png)
 
 The picture is `units.png` of the release 1.3 run (786b93b) on seed 23,
 the packed seed, which `make pnr` draws from the placement with
