@@ -59,7 +59,7 @@ earlier releases stand there too.
 |---|---|---|
 | Whole function at full size: four channels, both ports, real pinout | every unit built and wired in `kingsnake_top`, 166 ports on 176 balls; `VERSION` and `REVISION` read 1.4 | bafa8b2 |
 | Resources after synthesis and pack | 60,195 LUT4 (72.0 %), 53,100 FF (63.5 %), 116 of 208 EBR, 92 of 156 MULT18X18D, 3 of 4 PLLs | bafa8b2 |
-| Every clock met, hold too, on the committed seed and on three others | met on all four seeds (23, 1, 11, 37), no hold violation; worst margins byte 88.68 MHz (19.4 %, seed 11), dec 84.60 (4.4 %, seed 37), mem 143.84 (6.5 %, seed 23), sclk_a 177.90 (19.8 %), sclk_b 246.31 (65.9 %, seed 11). dec on seed 37 is under the 5 % that every seed kept in release 1.3 (known issue 43) | bafa8b2, `runs/top_pnr.md` |
+| Every clock met, hold too, on the committed seed and on three others, each with at least 5 % | met on all four seeds (23, 1, 11, 37), no hold violation; 5 % missed by dec on seed 37 (4.4 %, known issue 43), met on the other three seeds; worst margins byte 88.68 MHz (19.4 %, seed 11), dec 84.60 (4.4 %, seed 37), mem 143.84 (6.5 %, seed 23), sclk_a 177.90 (19.8 %), sclk_b 246.31 (65.9 %, seed 11) | bafa8b2, `runs/top_pnr.md` |
 | Bitstream packs | `ecppack` packs seed 23, 1,499,515 bytes, SHA-256 `3c1b184a...cadde` (*Release notes*), `SOURCE_ID` 0x0a4b6eba read back from the netlist and over I2C | bafa8b2 |
 | Every crossing listed, synchronized and bounded in the routed delays | 16 clock pairs within their bounds, 793 synchronizer and 508 held-word endpoints in 8 listed held words (the SDRAM test result 3.34 ns and the ADC check word 1.68 ns against 74.07 ns), 20 sclk to `sclk_90` paths within their window, seven planted faults refused | bafa8b2 |
 | A dec reset that cuts a line SRAM entry blackens only that entry | `unit_output` sweeps the reset over every byte cycle of a start entry with the embedded-data packet and of lines 1 and 2 (312 of 312); `tb_dec_cut_embedded` and `tb_dec_cut_line` aim it into port A's bursts and judge every first frame after a release at the receiver (16 of 16); each fails on the release 1.3 line SRAM | bafa8b2 |
