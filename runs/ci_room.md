@@ -77,3 +77,18 @@ builds run their compilers with `-j 4` (the top-level testbench with
 and finished about 570 s in. Not done: jobserver-aware Verilator builds and
 any shortening of the scenarios, so the 20-minute aim is not met on this
 machine.
+
+## Clean clone of 2ab6b96
+
+With the four `reset_cut` scenarios of the output unit bench, the two
+dec-cut scenarios of the top level and the 1200 s limit of the full-array
+SDRAM test bench, a clean clone of 2ab6b96 through `.ci/run` with an empty
+HOME on the idle machine:
+
+```
+2960 passed, 0 failed
+ci: finished in 1761 s with status 0
+```
+
+29.4 minutes against 30.4 at 79f014b. The 20-minute aim stays unmet
+(README known issue 57).
