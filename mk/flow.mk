@@ -250,6 +250,18 @@ pnr: $(SYNTH)/$(TOP).json
 
 RELEASE_TARGETS += pnr
 
+# The margin judge of the summary on planted seed folders: a clock 4.4 %
+# over its target must fail the 5 % aim
+.PHONY: pnr-margin-selftest
+TEST_TARGETS += pnr-margin-selftest
+pnr-margin-selftest:
+	@mkdir -p $(RESULTS)
+	@rm -rf $(FLOW)/pnr_selftest
+	@python3 flow/pnr_summary.py --folder $(FLOW)/pnr_selftest --self-test > $(RESULTS)/pnr_margin_selftest.result \
+	    || grep -q " fail " $(RESULTS)/pnr_margin_selftest.result \
+	    || echo "pnr-margin-selftest fail the self-test stopped" >> $(RESULTS)/pnr_margin_selftest.result
+	@cat $(RESULTS)/pnr_margin_selftest.result
+
 # Out-of-context timing of one unit, a third above its clocks
 # (make ooc UNIT=ks_port_sched, optional OOC_CLOCKS="clk=108" and PARAMS="-G NAME=VALUE")
 OOC = $(FLOW)/ooc/$(UNIT)
