@@ -927,6 +927,15 @@ from ``ks_chroma``, the ``rec_*`` ports from ``ks_line_lock`` and the
 ``pix_c`` of *Decode chain output*. A record always arrives more than 800
 samples before its tick is due, so a queue of two records is enough.
 
+The line tick, the tilt take at position 528 and the drop of a stale tilt
+record each come from at most two LUTs, because the comparisons behind them
+are registered. Four flags hold, for the present cycle, whether the oldest
+record starts at the present sample, whether the line is at position 528 of a
+locked line, and whether the oldest tilt record belongs to the present line or
+an older one. Each flag is computed in the cycle before from every register
+value it can take next, so it equals its comparison in every cycle after
+reset.
+
 Stage dumps
 -----------
 

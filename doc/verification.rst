@@ -1630,6 +1630,15 @@ Target                   Contents                                               
 ``decode-rtl-fire-``      ``ks_resampler`` on one line at the minimum step of line
 ``spacing``              lock in Icarus and Verilator, and at a step of 1.5
                          samples, which must stop at the second pixel
+``resampler-flags-``      a k-induction proof (SymbiYosys with Yices, depth 8)
+``proof``                that the resampler's four control flags equal the
+                         comparisons they stand for in every cycle after reset
+                         (*Decode chain*, ``ks_resampler``), then four
+                         copies with one planted fault each, which must fail
+                         with a trace from reset
+``pnr-margin-selftest``  the margin judge of the place-and-route summary on
+                         planted seed folders: a clock 4.4 % over its target
+                         and a seed without timing must fail, 5.0 % must pass
 ``summary-selftest``     an unlisted fail, an unparsed line, an empty results
                          folder and a listed miss given as a pattern must fail the
                          summary, a listed miss must not
@@ -1795,7 +1804,9 @@ Target                     Run
 ``tb-netlist``             the smoke scenario on the netlist that ``synth_ecp5``
                            makes for place and route
 ``pnr``                    place and route on the committed seed and three others,
-                           crossing check, bitstream
+                           crossing check, bitstream. Each seed gives a
+                           ``pnr-margin-seed-N`` line that fails unless every
+                           clock is at least 5 % above its target
 ========================== ==========================================================
 
 Acceptance scenarios

@@ -135,3 +135,49 @@ decode-rtl-ooc-decoder:
 	@$(call decode_rtl_unit,ks_decoder,$(DECODE_RTL_CHAIN),clk_dec,ooc,$(DECODE_RTL)/decoder)
 	@cp $(DECODE_RTL)/decoder/ks_decoder.result $(DECODE_RTL_RESULTS)/decode_rtl_ooc_decoder.result
 	@cat $(DECODE_RTL_RESULTS)/decode_rtl_ooc_decoder.result
+
+# The resampler's tick, tilt take and tilt queue flags are registers that
+# stand for comparisons of the queue heads and counters. A k-induction proof
+# shows each equal to its comparison in every cycle after reset, then four
+# copies with one planted fault each must fail it.
+FLAGS_PROOF := $(DECODE_RTL)/flags_proof
+FLAGS_PROOF_PLANTS := \
+	entry 's/entry_start == sample_plus : entry_start == sample;/entry_start == sample : entry_start == sample;/' \
+	take 's/!tick \&\& line_seen \&\& line_locked_front/!tick \&\& line_locked_front/' \
+	current 's/tilt_queue_valid\[0\] \&\& tilt_queue_start\[0\] == queue_start\[0\];/tilt_queue_start[0] == queue_start[0];/' \
+	older 's/: line_seen \&\& behind(tilt_start, line_start);/: behind(tilt_start, line_start);/'
+
+.PHONY: resampler-flags-proof
+TEST_TARGETS += resampler-flags-proof
+
+# $(1) name, $(2) resampler source
+define flags_proof_run
+	{ printf '[options]\nmode prove\ndepth 8\n\n[engines]\nsmtbmc yices\n\n[script]\n'; \
+	  printf 'read_slang -D FORMAL ks_dec_pkg.sv ks_dec_rom.sv ks_resampler.sv --top ks_resampler\nprep -top ks_resampler\n\n'; \
+	  printf '[files]\n%s\n%s\nks_resampler.sv %s\nmodel/tables/ks_luma_phase.hex %s\n' \
+	    $(abspath rtl/ks_dec_pkg.sv) $(abspath rtl/ks_dec_rom.sv) $(abspath $(2)) $(abspath model/tables/ks_luma_phase.hex); \
+	} > $(FLAGS_PROOF)/$(1).sby; \
+	timeout 300 sby -f -d $(FLAGS_PROOF)/$(1) $(FLAGS_PROOF)/$(1).sby > $(FLAGS_PROOF)/$(1).log 2>&1
+endef
+
+resampler-flags-proof:
+	@mkdir -p $(FLAGS_PROOF) $(DECODE_RTL_RESULTS)
+	@rm -f $(DECODE_RTL_RESULTS)/resampler_flags_proof.result
+	@echo "resampler-flags-proof: k-induction on rtl/ks_resampler.sv"
+	@$(call flags_proof_run,resampler,rtl/ks_resampler.sv); \
+	asserts=$$(grep -c 'assert (' rtl/ks_resampler.sv); \
+	if grep -q "DONE (PASS" $(FLAGS_PROOF)/resampler.log && grep -q "successful proof by k-induction" $(FLAGS_PROOF)/resampler.log \
+	   && [ "$$asserts" = 4 ]; \
+	then echo "resampler-flags-proof pass tick_ready, take_ready, head_current and head_older equal their comparisons in every cycle after reset (k-induction, depth 8)"; \
+	else echo "resampler-flags-proof fail $$asserts assertions, see $(FLAGS_PROOF)/resampler.log"; fi >> $(DECODE_RTL_RESULTS)/resampler_flags_proof.result
+	@set -- $(FLAGS_PROOF_PLANTS); while [ $$# -ge 2 ]; do \
+	  name=$$1; edit=$$2; shift 2; \
+	  sed "$$edit" rtl/ks_resampler.sv > $(FLAGS_PROOF)/planted_$$name.sv; \
+	  if cmp -s rtl/ks_resampler.sv $(FLAGS_PROOF)/planted_$$name.sv; then \
+	    echo "resampler-flags-proof-negative-$$name fail the planted fault did not apply"; continue; fi; \
+	  $(call flags_proof_run,planted_$$name,$(FLAGS_PROOF)/planted_$$name.sv); \
+	  if grep -q "DONE (FAIL" $(FLAGS_PROOF)/planted_$$name.log && grep -q "failed assertion.* step [0-9]" $(FLAGS_PROOF)/planted_$$name.log; \
+	  then echo "resampler-flags-proof-negative-$$name pass a planted fault is refused with a trace from reset"; \
+	  else echo "resampler-flags-proof-negative-$$name fail a planted fault was not refused from reset, see $(FLAGS_PROOF)/planted_$$name.log"; fi; \
+	done >> $(DECODE_RTL_RESULTS)/resampler_flags_proof.result
+	@cat $(DECODE_RTL_RESULTS)/resampler_flags_proof.result

@@ -124,8 +124,8 @@ module ks_decoder #(
     );
 
     // resampler
-    logic       resampler_tick, resampler_locked;
-    logic [1:0] resampler_kind;
+    logic       resampler_tick, resampler_locked, resampler_tick_due, resampler_locked_due;
+    logic [1:0] resampler_kind, resampler_kind_due;
 
     ks_resampler #(.LUMA_TABLE(LUMA_TABLE)) resampler (
         .clk(clk_dec),
@@ -147,6 +147,9 @@ module ks_decoder #(
         .line_tick(resampler_tick),
         .line_kind(resampler_kind),
         .line_locked(resampler_locked),
+        .line_tick_due(resampler_tick_due),
+        .line_kind_due(resampler_kind_due),
+        .line_locked_due(resampler_locked_due),
         .pix_valid(pix_valid),
         .pix_y(pix_y),
         .pix_c(pix_c)
@@ -183,8 +186,35 @@ module ks_decoder #(
         end
     end
 
-    assign line_tick = resampler_tick || fly_stage[FLY_DELAY-1];
-    assign line_kind = fly_stage[FLY_DELAY-1] ? 2'd3 : resampler_kind;
-    assign line_locked = resampler_locked && !fly_stage[FLY_DELAY-1];
+    // Register the line outputs from the next values of the resampler's and
+    // the flywheel's registers. The frame timer's logic behind the tick is
+    // nine LUTs deep, and an OR of two far registers in front of it cost
+    // 1.8 ns of the dec cycle.
+    logic fly_tick_due;
+
+    assign fly_tick_due = !rst_chain && fly_stage[FLY_DELAY-2];
+
+    always_ff @(posedge clk_dec) begin
+        line_tick <= resampler_tick_due || fly_tick_due;
+        line_kind <= fly_tick_due ? 2'd3 : resampler_kind_due;
+        line_locked <= resampler_locked_due && !fly_tick_due;
+    end
+
+`ifndef SYNTHESIS
+    // Stop on a line output that differs from the resampler's and the
+    // flywheel's registers, in any cycle after the first reset.
+    /* verilator lint_off PROCASSINIT */
+    logic reset_seen = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge clk_dec) begin
+        if (rst_chain)
+            reset_seen <= 1'b1;
+        if (reset_seen && (line_tick !== (resampler_tick || fly_stage[FLY_DELAY-1])
+                           || line_kind !== (fly_stage[FLY_DELAY-1] ? 2'd3 : resampler_kind)
+                           || line_locked !== (resampler_locked && !fly_stage[FLY_DELAY-1])))
+            $fatal(1, "%m: line outputs %b %0d %b differ from the resampler and flywheel", line_tick, line_kind, line_locked);
+    end
+`endif
 
 endmodule

@@ -28,6 +28,9 @@ module ks_resampler
     output logic               line_tick,
     output logic [1:0]         line_kind,
     output logic               line_locked,
+    output logic               line_tick_due,
+    output logic [1:0]         line_kind_due,
+    output logic               line_locked_due,
     output logic               pix_valid,
     output logic [7:0]         pix_y,
     output logic [7:0]         pix_c
@@ -95,7 +98,7 @@ module ks_resampler
         in_v <= chroma_v;
     end
 
-    logic [15:0] sample;
+    logic [15:0] sample, sample_plus;
     logic        tick;
     logic        line_seen;
     logic [15:0] line_start;
@@ -105,7 +108,22 @@ module ks_resampler
     logic [1:0]  line_kind_front;
     logic [12:0] front_relative;
 
-    assign tick = in_valid && queue_valid[0] && queue_start[0] == sample;
+    // The tick, the tilt take and the tilt queue pop are one or two LUTs
+    // from flags that hold the comparisons for the queue heads and counters
+    // of this cycle, each computed in the cycle before from what every
+    // candidate register will hold:
+    //   tick_ready    queue_valid[0] && queue_start[0] == sample
+    //   take_ready    line_seen && line_locked_front && front_relative == TILT_FIRST
+    //   head_current  tilt_queue_valid[0] && tilt_queue_start[0] == line_start
+    //   head_older    line_seen && tilt_queue_valid[0] && tilt_queue_start[0] - line_start < 0
+    // (starts modulo 2^16). resampler-flags-proof proves the four equal.
+    logic        tick_ready, take_ready, head_current, head_older;
+    logic        entry_to_head;
+
+    assign sample_plus = sample + 1'b1;
+    assign tick = in_valid && tick_ready;
+    // the record behind the head, or an empty queue, takes the new entry
+    assign entry_to_head = entry_valid && (tick ? !queue_valid[1] : !queue_valid[0]);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -121,7 +139,7 @@ module ks_resampler
                 queue_locked[0] <= queue_locked[1];
             end
             if (entry_valid) begin
-                if (tick ? !queue_valid[1] : !queue_valid[0]) begin
+                if (entry_to_head) begin
                     queue_valid[0] <= 1'b1;
                     queue_start[0] <= entry_start;
                     queue_position[0] <= entry_position;
@@ -145,7 +163,7 @@ module ks_resampler
             sample <= '0;
             line_seen <= 1'b0;
         end else if (in_valid) begin
-            sample <= sample + 1'b1;
+            sample <= sample_plus;
             front_relative <= front_relative + 1'b1;
             if (tick) begin
                 line_seen <= 1'b1;
@@ -159,24 +177,41 @@ module ks_resampler
         end
     end
 
+    // next head against next sample: a new head from the entry, the second
+    // record at a tick, or the same head
+    always_ff @(posedge clk) begin
+        if (rst)
+            tick_ready <= 1'b0;
+        else if (entry_to_head)
+            tick_ready <= in_valid ? entry_start == sample_plus : entry_start == sample;
+        else if (tick)
+            tick_ready <= queue_valid[1] && queue_start[1] == sample_plus;
+        else if (in_valid)
+            tick_ready <= queue_valid[0] && queue_start[0] == sample_plus;
+    end
+
+    // a tick restarts the count at 1, short of TILT_FIRST
+    always_ff @(posedge clk) begin
+        if (rst)
+            take_ready <= 1'b0;
+        else if (in_valid)
+            take_ready <= !tick && line_seen && line_locked_front && front_relative == 13'(TILT_FIRST - 1);
+    end
+
     // Queue the tilt records and drop every one older than the current
-    // line, one a cycle. Starts are compared modulo 2^16.
+    // line, one a cycle.
     logic [1:0]         tilt_queue_valid;
     logic [15:0]        tilt_queue_start [2];
     logic [16:0]        tilt_queue_gain [2];
     logic signed [11:0] tilt_queue_mean [2];
-    logic signed [15:0] head_offset;
-    logic               head_older, head_current, tilt_take, tilt_pop;
+    logic               tilt_take, tilt_pop, tilt_to_head;
     logic               tilt_active;
     logic [16:0]        active_gain;
     logic signed [11:0] active_mean;
 
-    assign head_offset = tilt_queue_start[0] - line_start;
-    assign head_older = line_seen && tilt_queue_valid[0] && head_offset < 0;
-    assign head_current = tilt_queue_valid[0] && tilt_queue_start[0] == line_start;
-    assign tilt_take = in_valid && !tick && line_seen && line_locked_front
-                       && front_relative == 13'(TILT_FIRST);
+    assign tilt_take = in_valid && take_ready && !tick_ready;
     assign tilt_pop = head_older || (tilt_take && head_current);
+    assign tilt_to_head = tilt_valid && (tilt_pop ? !tilt_queue_valid[1] : !tilt_queue_valid[0]);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -189,7 +224,7 @@ module ks_resampler
                 tilt_queue_mean[0] <= tilt_queue_mean[1];
             end
             if (tilt_valid) begin
-                if (tilt_pop ? !tilt_queue_valid[1] : !tilt_queue_valid[0]) begin
+                if (tilt_to_head) begin
                     tilt_queue_valid[0] <= 1'b1;
                     tilt_queue_start[0] <= tilt_start;
                     tilt_queue_gain[0] <= tilt_gain;
@@ -203,6 +238,54 @@ module ks_resampler
             end
         end
     end
+
+    // Next tilt head (the new record, the second record at a pop, or the
+    // same head) against the next line start (the record head's start at a
+    // tick, or the same start). Each pair is compared on its own and the
+    // events choose among the results.
+    function automatic logic behind(input logic [15:0] start, input logic [15:0] line);
+        return 1'((start - line) >> 15);
+    endfunction
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            head_current <= 1'b0;
+            head_older <= 1'b0;
+        end else if (tilt_to_head) begin
+            head_current <= tick ? tilt_start == queue_start[0] : tilt_start == line_start;
+            head_older <= tick ? behind(tilt_start, queue_start[0]) : line_seen && behind(tilt_start, line_start);
+        end else if (tilt_pop) begin
+            head_current <= tilt_queue_valid[1]
+                            && (tick ? tilt_queue_start[1] == queue_start[0] : tilt_queue_start[1] == line_start);
+            head_older <= tilt_queue_valid[1]
+                          && (tick ? behind(tilt_queue_start[1], queue_start[0])
+                                   : line_seen && behind(tilt_queue_start[1], line_start));
+        end else if (tick) begin
+            head_current <= tilt_queue_valid[0] && tilt_queue_start[0] == queue_start[0];
+            head_older <= tilt_queue_valid[0] && behind(tilt_queue_start[0], queue_start[0]);
+        end
+    end
+
+`ifdef FORMAL
+    // The four flags equal the comparisons they stand for in every cycle
+    // after the first reset.
+    logic reset_seen;
+    initial reset_seen = 1'b0;
+    logic signed [15:0] head_offset;
+
+    assign head_offset = tilt_queue_start[0] - line_start;
+
+    always @(posedge clk) begin
+        if (rst)
+            reset_seen <= 1'b1;
+        if (reset_seen) begin
+            assert (tick_ready == (queue_valid[0] && queue_start[0] == sample));
+            assert (take_ready == (line_seen && line_locked_front && front_relative == 13'(TILT_FIRST)));
+            assert (head_current == (tilt_queue_valid[0] && tilt_queue_start[0] == line_start));
+            assert (head_older == (line_seen && tilt_queue_valid[0] && head_offset < 0));
+        end
+    end
+`endif
 
     // Sum the luma less the line's mean from position 528 of a locked line,
     // and add the droop it predicts back to the luma. The correction runs
@@ -504,6 +587,11 @@ module ks_resampler
     // output
 
     logic signed [18:0] luma_rounded;
+
+    // the line outputs of the next cycle, for a user that registers them
+    assign line_tick_due = !rst && tick_stage[LATENCY-1];
+    assign line_kind_due = tick_kind;
+    assign line_locked_due = tick_locked;
 
     assign luma_rounded = 19'((luma_sum + 36'sd65536) >>> 17) + 19'sd16;
 

@@ -16,7 +16,7 @@ crossings, I/O timing, decode quality, verification and the design review.
 
 The tools are those of the project's machine: yosys with read_slang,
 nextpnr-ecp5 and ecppack with the Trellis database, Verilator 5, Icarus
-Verilog, g++ and Python 3 with numpy (Debian's python3-numpy, which `.ci/run`
+Verilog, SymbiYosys (sby) with Yices, g++ and Python 3 with numpy (Debian's python3-numpy, which `.ci/run`
 installs). `make model` also installs Debian's rumur.
 
 | Command | What it does |
