@@ -73,10 +73,12 @@ module kingsnake_top #(
 
     // Local reset copies, one per unit, so no reset net spans the die. The
     // field store's copies go on global lines, because the field store
-    // reaches from the channels to pins on three edges.
+    // reaches from the channels to pins on three edges. Each port's gearbox
+    // has a copy of its own (8 and 9): its link ready, which the scheduler
+    // and line SRAMs wait on, is formed beside the lane pins.
     logic [6:0] rst_dec_local;
     logic [1:0] rst_mem_local;
-    logic [7:0] rst_byte_local;
+    logic [9:0] rst_byte_local;
 
     for (genvar i = 0; i < 7; i++) begin : g_rst_dec
         ks_reset_copy #(.GLOBAL(i == 4)) copy (
@@ -88,7 +90,7 @@ module kingsnake_top #(
             .clk(clk_mem), .reset_in(rst_mem), .reset_out(rst_mem_local[i]));
     end
 
-    for (genvar i = 0; i < 8; i++) begin : g_rst_byte
+    for (genvar i = 0; i < 10; i++) begin : g_rst_byte
         ks_reset_copy copy (.clk(clk_byte), .reset_in(rst_byte), .reset_out(rst_byte_local[i]));
     end
 
@@ -278,7 +280,7 @@ module kingsnake_top #(
     // lane runs on its side's second edge clock, a quarter period later.
 
     ks_csi_port port_a (
-        .clk_byte(clk_byte), .rst_byte(rst_byte_local[5]),
+        .clk_byte(clk_byte), .rst_byte(rst_byte_local[5]), .rst_byte_link(rst_byte_local[8]),
         .sclk(sclk_a), .eclk(eclk_a), .rst_sclk(rst_sclk_a), .sclk_90(sclk_90_a), .eclk_90(eclk_90_a),
         .cfg_valid(cfg_byte_valid), .cfg_port_enable(cfg_port_enable[0]),
         .cfg_t_init(cfg_t_init), .cfg_t_lpx(cfg_t_lpx),
@@ -298,7 +300,7 @@ module kingsnake_top #(
     );
 
     ks_csi_port port_b (
-        .clk_byte(clk_byte), .rst_byte(rst_byte_local[6]),
+        .clk_byte(clk_byte), .rst_byte(rst_byte_local[6]), .rst_byte_link(rst_byte_local[9]),
         .sclk(sclk_b), .eclk(eclk_b), .rst_sclk(rst_sclk_b), .sclk_90(sclk_90_b), .eclk_90(eclk_90_b),
         .cfg_valid(cfg_byte_valid), .cfg_port_enable(cfg_port_enable[1]),
         .cfg_t_init(cfg_t_init), .cfg_t_lpx(cfg_t_lpx),

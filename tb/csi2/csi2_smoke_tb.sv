@@ -101,7 +101,7 @@ module csi2_smoke_tb;
         wire [4:0] hs_pad, lp_p_pad, lp_n_pad;
 
         ks_csi_port port (
-            .clk_byte(clk_byte), .rst_byte(rst_byte), .sclk(sclk), .eclk(eclk), .rst_sclk(rst_sclk),
+            .clk_byte(clk_byte), .rst_byte(rst_byte), .rst_byte_link(rst_byte), .sclk(sclk), .eclk(eclk), .rst_sclk(rst_sclk),
             .sclk_90(sclk_90), .eclk_90(eclk_90),
             .cfg_valid(cfg_valid), .cfg_port_enable(cfg_port_enable[p]),
             .cfg_t_init(cfg_t_init), .cfg_t_lpx(T_LPX_DEFAULT),

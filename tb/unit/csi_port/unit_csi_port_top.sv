@@ -96,7 +96,7 @@ module unit_csi_port_top (
     assign sched_balance_send = sched.balance_send;
 
     ks_csi_port port_a (
-        .clk_byte(clk_byte), .rst_byte(rst_byte), .sclk(sclk_a), .eclk(eclk_a), .rst_sclk(rst_sclk_a),
+        .clk_byte(clk_byte), .rst_byte(rst_byte), .rst_byte_link(rst_byte), .sclk(sclk_a), .eclk(eclk_a), .rst_sclk(rst_sclk_a),
         .sclk_90(sclk_90_a), .eclk_90(eclk_90_a),
         .cfg_valid(cfg_valid), .cfg_port_enable(cfg_port_enable[0]),
         .cfg_t_init(cfg_t_init), .cfg_t_lpx(cfg_t_lpx), .cfg_t_hs_prepare(cfg_t_hs_prepare),
@@ -113,7 +113,7 @@ module unit_csi_port_top (
     );
 
     ks_csi_port port_b (
-        .clk_byte(clk_byte), .rst_byte(rst_byte), .sclk(sclk_b), .eclk(eclk_b), .rst_sclk(rst_sclk_b),
+        .clk_byte(clk_byte), .rst_byte(rst_byte), .rst_byte_link(rst_byte), .sclk(sclk_b), .eclk(eclk_b), .rst_sclk(rst_sclk_b),
         .sclk_90(sclk_90_b), .eclk_90(eclk_90_b),
         .cfg_valid(cfg_valid), .cfg_port_enable(cfg_port_enable[1]),
         .cfg_t_init(cfg_t_init), .cfg_t_lpx(cfg_t_lpx), .cfg_t_hs_prepare(cfg_t_hs_prepare),
