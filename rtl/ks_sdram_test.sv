@@ -509,13 +509,16 @@ module ks_sdram_test #(
     // Read words: registered as they arrive, then placed by local counters
     logic        read_q, place_q;
     logic [2:0]  place_phase;
-    logic [7:0]  column_count, place_column, place_column_j;
-    logic [8:0]  read_tag;
+    logic [7:0]  column_count, place_column;
+    logic [6:0]  read_tag;
+    logic [3:0]  read_row_j;
+    logic [7:0]  read_column_j;
     logic [11:0] array_row, place_row;
     logic [1:0]  array_bank, place_bank;
     logic [63:0] read_word, place_word, place_random, read_sequence;
     logic [13:0] place_test_row;
-    logic        place_in_row, place_is_j, place_device, place_complement;
+    logic        place_in_row, place_flip, place_device, place_complement;
+    logic        place_column_zero, place_column_power;
     logic [63:0] place_walking;
 
     always_ff @(posedge clk) begin
@@ -523,7 +526,9 @@ module ks_sdram_test #(
             read_q <= 1'b0;
         else
             read_q <= rd_valid && owner;
-        read_tag <= rd_tag[8:0];
+        read_tag <= rd_tag[6:0];
+        read_row_j <= row_of_index(rd_tag[8:4]);
+        read_column_j <= column_of_index(rd_tag[8:4]);
         read_word <= rd_data;
     end
 
@@ -559,8 +564,9 @@ module ks_sdram_test #(
         place_bank <= array_bank;
         place_row <= array_row;
         place_test_row <= test_row(read_tag[3:0]);
-        place_column_j <= column_of_index(read_tag[8:4]);
-        place_is_j <= read_tag[3:0] == row_of_index(read_tag[8:4]);
+        place_column_zero <= column_count == 8'd0;
+        place_column_power <= (column_count & (column_count - 8'd1)) == 8'd0;
+        place_flip <= read_tag[3:0] == read_row_j && column_count == read_column_j;
         place_in_row <= read_tag[3:0] == 4'd0;
         place_walking <= walking(read_tag[6:0]);
         place_device <= read_tag[2];
@@ -568,21 +574,18 @@ module ks_sdram_test #(
     end
 
     // expected word, compare enable and word address
-    logic        check_q, column_zero, column_power;
+    logic        check_q;
     logic [63:0] check_word, check_expected;
     logic [21:0] check_address;
-
-    assign column_zero = place_column == 8'd0;
-    assign column_power = (place_column & (place_column - 8'd1)) == 8'd0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             check_q <= 1'b0;
         end else begin
             case (place_phase)
-                3'd1: check_q <= place_q && column_zero;
-                3'd2: check_q <= place_q && (column_zero || (place_in_row && column_power));
-                3'd3: check_q <= place_q && column_zero;
+                3'd1: check_q <= place_q && place_column_zero;
+                3'd2: check_q <= place_q && (place_column_zero || (place_in_row && place_column_power));
+                3'd3: check_q <= place_q && place_column_zero;
                 default: check_q <= place_q;
             endcase
         end
@@ -593,8 +596,7 @@ module ks_sdram_test #(
                 check_address <= '0;
             end
             3'd2: begin
-                check_expected <= set_value({place_test_row, place_column})
-                                  ^ {64{place_is_j && place_column == place_column_j}};
+                check_expected <= set_value({place_test_row, place_column}) ^ {64{place_flip}};
                 check_address <= {place_test_row, place_column};
             end
             3'd3: begin
