@@ -217,7 +217,9 @@ structural fix:
   registers.
 * Link state. The port scheduler registers each port's ``port_running``, so
   a byte reset copy no longer reaches every channel's entry logic in one
-  cycle.
+  cycle. Each gearbox takes its own byte reset copy, so the link ready that
+  the packetizer, scheduler and line SRAM wait on starts beside the lane
+  pins rather than at the port's copy in the middle of the die.
 * Crossings. Each crossing net ends at a synchronizer close to its
   destination, and ``flow/crossings.py`` bounds its routed delay by the
   shorter of its two clock periods.

@@ -57,3 +57,74 @@ for channel, (columns, dsp_row, rams) in enumerate([
     memories = [name for name, cell in cells.items() if cell.type == "DP16KD" and name.startswith(prefix)]
     constrain(f"channel_{channel}_dsp", (columns[0], dsp_row, columns[1], dsp_row), multipliers)
     constrain(f"channel_{channel}_ram", (columns[0], rams[0], columns[1], rams[-1]), memories)
+
+# Pin each reset copy that drives a DCCA into the logic row below the DCCAs.
+# The placer leaves a net into a clock buffer out of its wirelength, so the
+# copies landed anywhere on the die, and the route to the DCCA, the only timed
+# part of those resets, took up to 4.65 ns of the 7.41 ns mem cycle.
+pinned = []
+for name, cell in cells.items():
+    if cell.type != "DCCA":
+        continue
+    net = cell.ports["CLKI"].net
+    source = net.driver.cell if net is not None else None
+    if source is None or source.type != "TRELLIS_FF":
+        continue
+    if cell.bel is None:
+        fail(f"DCCA {name} has no site before placement")
+    location = ctx.getBelLocation(cell.bel)
+    pinned.append((source.name, location.x, location.y, f"its DCCA {name}"))
+if len(pinned) != 2:
+    fail(f"{len(pinned)} reset copies drive a DCCA, 2 expected")
+
+# Pin the SDRAM pins' fabric stages next to their I/O registers: the last
+# output and drive enable stage, the first capture stage and the pin's reset
+# synchronizer output. Each stage exists only to reach its pin, but the placer
+# left the last stages of pins 60 and 61 across the die from their pads
+# (7.6 ns of route in a 7.41 ns cycle).
+for name, cell in cells.items():
+    if cell.type != "SIOLOGIC" or not name.startswith("io_sdram."):
+        continue
+    site = None
+    for key, value in cell.attrs:
+        if key == "BEL":
+            site = str(value)
+    if site is None:
+        fail(f"{name} has no site before placement")
+    x, y = (int(part[1:]) for part in site.split("/")[:2])
+    stages = []
+    for port_name, port in cell.ports:
+        net = port.net
+        if net is None:
+            continue
+        if port_name in ("TXDATA0", "TSDATA0", "LSR") and net.driver.cell is not None \
+                and net.driver.cell.type == "TRELLIS_FF":
+            stages.append(net.driver.cell.name)
+        if port_name == "INFF":
+            for user in net.users:
+                if user.cell.type == "TRELLIS_FF":
+                    stages.append(user.cell.name)
+    if not stages:
+        fail(f"no fabric stage found at {name}")
+    for stage in stages:
+        pinned.append((stage, x, y, f"pad {site}"))
+if len(pinned) < 2 + 64 * 4:
+    fail(f"{len(pinned)} cells to pin, fewer than the DCCA copies and four stages of each SDRAM data pin")
+
+# Each pinned flip-flop takes a slice of its own, nearest first, because a
+# slice's two flip-flops share clock, enable and set or reset.
+free_slices = {}
+for bel in ctx.getBels():
+    name = str(bel)
+    if ctx.getBelType(bel) == "TRELLIS_FF" and name.endswith(".FF0") and ctx.checkBelAvail(bel):
+        location = ctx.getBelLocation(bel)
+        free_slices[name] = (location.x, location.y)
+farthest = 0
+for cell_name, x, y, target in sorted(pinned):
+    distance, bel = min((abs(bx - x) + abs(by - y), name) for name, (bx, by) in free_slices.items())
+    del free_slices[bel]
+    ctx.bindBel(bel, cells[cell_name], STRENGTH_LOCKED)
+    farthest = max(farthest, distance)
+    if "DCCA" in target:
+        print(f"floorplan: {cell_name} at {bel}, {distance} tiles from {target}")
+print(f"floorplan: {len(pinned)} flip-flops pinned, each at most {farthest} tiles from its DCCA or pad")
