@@ -32,7 +32,7 @@ Identification
 
 Read 0x0000 to 0x0008 in one transfer. ``ID_HIGH`` and ``ID_LOW`` read 0x4B
 and 0x53 (``KS``), ``VERSION`` and ``REVISION`` give the register map's
-release (1.4), and ``STRAP`` gives the two strap pins. ``SOURCE_ID`` identifies the
+release (1.5), and ``STRAP`` gives the two strap pins. ``SOURCE_ID`` identifies the
 exact source that the image was built from, and the release report prints it
 beside the bitstream checksum. Log it with every board, because two builds
 between releases read the same ``VERSION`` and ``REVISION``.

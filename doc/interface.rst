@@ -208,7 +208,7 @@ Address Name             Access Reset   Bits
 0x0000  ``ID_HIGH``      R      0x4B    ASCII K
 0x0001  ``ID_LOW``       R      0x53    ASCII S
 0x0002  ``VERSION``      R      0x01    major version, 1
-0x0003  ``REVISION``     R      0x04    minor version, 4
+0x0003  ``REVISION``     R      0x05    minor version, 5
 0x0004  ``STRAP``        R      strap   1:0 low bits of the device address
 0x0005  ``SOURCE_ID``    R      build   bits 31:24 of the build's source
                                         identity
@@ -224,7 +224,7 @@ Address Name             Access Reset   Bits
 0x0013  ``STORE_STATE``  R      0x00    0 SDRAM initialized
 ======= ================ ====== ======= ======================================
 
-``VERSION`` and ``REVISION`` read 1.4, the register map of this chapter.
+``VERSION`` and ``REVISION`` read 1.5, the register map of this chapter.
 
 ``SOURCE_ID`` is a constant of the image: the first 32 bits (the first four
 bytes, most significant first) of a SHA-256 hash that the build flow computes

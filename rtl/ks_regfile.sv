@@ -590,7 +590,7 @@ module ks_regfile
                 16'h0000: read_value = 8'h4B;
                 16'h0001: read_value = 8'h53;
                 16'h0002: read_value = 8'h01;
-                16'h0003: read_value = 8'h04;
+                16'h0003: read_value = 8'h05;
                 16'h0004: read_value = {6'b0, ADDRESS_STRAP};
                 16'h0005: read_value = source_id_word[31:24];
                 16'h0006: read_value = source_id_word[23:16];

@@ -397,8 +397,8 @@ int main(int argc, char** argv) {
     // An access starts in the first ref cycle after the reset ends.
     std::printf("control: identification and reset values\n");
     auto ident = bench.read(0x0000, 5);
-    result.check("control_ident", ident == std::vector<uint8_t>{0x4B, 0x53, 0x01, 0x04, 0x00},
-                 "ID 4B 53, version 1.4, strap 0, read from the first cycle after reset");
+    result.check("control_ident", ident == std::vector<uint8_t>{0x4B, 0x53, 0x01, 0x05, 0x00},
+                 "ID 4B 53, version 1.5, strap 0, read from the first cycle after reset");
     const std::vector<uint8_t> kSettingsReset = {0x0F, 0x00, 0x00, 0x00, 0x0C, 0x00, 0x0F, 0xE4, 0xE4};
     auto defaults = bench.read(kChEnable, 9);
     auto dphy = bench.read(0x0030, 12);

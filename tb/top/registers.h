@@ -14,7 +14,7 @@ namespace ks {
 namespace reg {
 constexpr uint8_t kDevice = 0x3C;
 constexpr uint16_t kVersion = 0x0002;   // 0x01, major version
-constexpr uint16_t kRevision = 0x0003;  // 0x04, minor version
+constexpr uint16_t kRevision = 0x0003;  // 0x05, minor version
 constexpr uint16_t kStoreState = 0x0013;
 constexpr uint16_t kSoftReset = 0x0012;  // dec, mem, byte, sclk_a, sclk_b in bits 0 to 4
 constexpr uint16_t kChannelEnable = 0x0020;

@@ -115,7 +115,7 @@ void repeated_start_part(Harness& bench, IrqWatch& irq, const std::string& name,
     std::snprintf(note, sizeof note, "0x0000 to 0x0004 read %s, 0x0020 to 0x0024 read %s after writing 1B",
                   hex(identification).c_str(), hex(settings).c_str());
     results.check(name + "_soc_read",
-                  identification == std::vector<uint8_t>({0x4B, 0x53, 0x01, 0x04, 0x00}) &&
+                  identification == std::vector<uint8_t>({0x4B, 0x53, 0x01, 0x05, 0x00}) &&
                       settings == std::vector<uint8_t>({0x0F, 0x00, 0x1B, port_enable, 0x0C}),
                   note);
 

@@ -261,7 +261,7 @@ void register_file(HarnessConfig config) {
     std::printf("%s: identification and reset values\n", name.c_str());
     std::vector<uint8_t> ident = bench.read_bytes(kIdentification, 6);
     results.check(name + "_identification",
-                  ident == std::vector<uint8_t>{0x4B, 0x53, 0x01, 0x04, 0x00, uint8_t(uint32_t(TB_SOURCE_ID) >> 24)},
+                  ident == std::vector<uint8_t>{0x4B, 0x53, 0x01, 0x05, 0x00, uint8_t(uint32_t(TB_SOURCE_ID) >> 24)},
                   "0x0000 to 0x0005 read " + hex(ident) + ", strap 0 for device 0x3C");
 
     // reset values of the soft resets, settings, D-PHY counts and interrupt enable
