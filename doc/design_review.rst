@@ -896,3 +896,37 @@ showed case X21, which release 1.4 fixes.
        ``tb_dec_cut_embedded`` and ``tb_dec_cut_line`` (resets aimed into the
        frame start, embedded-data and line bursts and between entries). Each
        fails on the release 1.3 line SRAM.
+
+Release 1.4 as built
+--------------------
+
+The layout of release 1.4 (bafa8b2) met every clock on its four seeds, but
+dec kept only 4.4 % on seed 37, under the 5 % that every clock keeps on
+each seed. That is case X22, which release 1.5 fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X22
+     - A deep cone that the placer spreads takes a clock below 5 % on some
+       seed whenever the netlist changes: the resampler's tilt queue control
+       (dec 4.4 %, ten LUTs behind a 1.65 ns route), and, in the first layout
+       with that fixed, the byte path from the port's reset copy through the
+       gearbox's link ready to the line SRAM reads (byte as low as 74.11 MHz)
+       and the SDRAM test's expected word and the mem reset copy's route to
+       its DCCA (mem as low as 137.31 MHz). No check judged the 5 % aim.
+     - medium
+     - The resampler's tick, tilt take and tilt queue pop come from four
+       flags computed a cycle ahead, each gearbox takes a byte reset copy of
+       its own, the SDRAM test compares the read tag a stage earlier, and
+       the floorplan pins each reset copy that drives a DCCA beside the DCCA.
+     - ``pnr-margin-seed-N`` for each seed of ``make pnr`` (fails on the
+       release 1.4 layout of seed 37), ``pnr-margin-selftest``,
+       ``resampler-flags-proof`` with its four planted faults, the decode
+       RTL tests against the model (*Place and route* run record)
