@@ -78,10 +78,13 @@ if len(pinned) != 2:
     fail(f"{len(pinned)} reset copies drive a DCCA, 2 expected")
 
 # Pin the SDRAM pins' fabric stages next to their I/O registers: the last
-# output and drive enable stage, the first capture stage and the pin's reset
-# synchronizer output. Each stage exists only to reach its pin, but the placer
-# left the last stages of pins 60 and 61 across the die from their pads
-# (7.6 ns of route in a 7.41 ns cycle).
+# output stage, the first capture stage and the pin's reset synchronizer
+# output. Each stage exists only to reach its pin, but the placer left the
+# last stages of pins 60 and 61 across the die from their pads (7.6 ns of
+# route in a 7.41 ns cycle). A flip-flop fed by a LUT on its DI input, such
+# as the last drive enable stage behind its inverter, is packed with that LUT
+# and moves with it, and binding it alone stopped nextpnr at the start of its
+# annealing, so only flip-flops fed on their M input are pinned.
 for name, cell in cells.items():
     if cell.type != "SIOLOGIC" or not name.startswith("io_sdram."):
         continue
@@ -99,17 +102,22 @@ for name, cell in cells.items():
             continue
         if port_name in ("TXDATA0", "TSDATA0", "LSR") and net.driver.cell is not None \
                 and net.driver.cell.type == "TRELLIS_FF":
-            stages.append(net.driver.cell.name)
+            stages.append(net.driver.cell)
         if port_name == "INFF":
             for user in net.users:
                 if user.cell.type == "TRELLIS_FF":
-                    stages.append(user.cell.name)
+                    stages.append(user.cell)
     if not stages:
         fail(f"no fabric stage found at {name}")
     for stage in stages:
-        pinned.append((stage, x, y, f"pad {site}"))
-if len(pinned) < 2 + 64 * 4:
-    fail(f"{len(pinned)} cells to pin, fewer than the DCCA copies and four stages of each SDRAM data pin")
+        fed_by_lut = False
+        for port_name, port in stage.ports:
+            if port_name == "DI" and port.net is not None:
+                fed_by_lut = True
+        if not fed_by_lut:
+            pinned.append((stage.name, x, y, f"pad {site}"))
+if len(pinned) < 2 + 64 * 3:
+    fail(f"{len(pinned)} cells to pin, fewer than the DCCA copies and three stages of each SDRAM data pin")
 
 # Each pinned flip-flop takes a slice of its own, nearest first, because a
 # slice's two flip-flops share clock, enable and set or reset.
