@@ -3,6 +3,7 @@
 module ks_csi_gearbox (
     input  logic        clk_byte,
     input  logic        rst_byte,
+    input  logic        rst_link,
     input  logic [47:0] lane_word,
     output logic        link_ready,
     output logic        overflow,
@@ -33,13 +34,16 @@ module ks_csi_gearbox (
     endfunction
 
     // Reset both sides as a unit. Bridge outputs other than the ones below
-    // are left open.
+    // are left open. The bridge takes the link's own copy of the byte reset,
+    // which holds the port's value in every cycle, so that the link ready
+    // starts beside the gearbox. The full flag clears on the port's copy, to
+    // share its reset net with the sequencer's.
     logic wr_req, wr_ack, wr_run, wr_clear, wr_sample, wr_ready;
     logic rd_req, rd_ack, rd_run, rd_clear, rd_sample, rd_ready;
 
     /* verilator lint_off PINMISSING */
     ks_reset_bridge wr_bridge (
-        .clk(clk_byte), .rst(rst_byte),
+        .clk(clk_byte), .rst(rst_link),
         .peer_req(rd_req), .peer_ack(rd_ack), .peer_run(rd_run),
         .req(wr_req), .ack(wr_ack), .run(wr_run),
         .clear(wr_clear), .sample(wr_sample), .ready(wr_ready)

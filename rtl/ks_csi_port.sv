@@ -93,7 +93,7 @@ module ks_csi_port (
     logic [4:0]  hs_off, lp_p, lp_n, lp_off;
 
     ks_csi_gearbox gearbox (
-        .clk_byte(clk_byte), .rst_byte(rst_byte_link), .lane_word(lane_word),
+        .clk_byte(clk_byte), .rst_byte(rst_byte), .rst_link(rst_byte_link), .lane_word(lane_word),
         .link_ready(link_ready), .overflow(status_overflow),
         .sclk(sclk), .rst_sclk(rst_sclk),
         .hs_bits(hs_bits), .hs_off(hs_off), .lp_p(lp_p), .lp_n(lp_n), .lp_off(lp_off),

@@ -96,7 +96,7 @@ module csi2_ooc_top (
         );
 
         ks_csi_gearbox gearbox (
-            .clk_byte(clk_byte), .rst_byte(rst_byte), .lane_word(lane_word),
+            .clk_byte(clk_byte), .rst_byte(rst_byte), .rst_link(rst_byte), .lane_word(lane_word),
             .link_ready(link_ready), .overflow(status[3*p+1]),
             .sclk(sclk), .rst_sclk(rst_sclk),
             .hs_bits(hs_bits[20*p +: 20]), .hs_off(hs_off[5*p +: 5]), .lp_p(lp_p[5*p +: 5]),
