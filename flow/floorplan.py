@@ -77,14 +77,45 @@ for name, cell in cells.items():
 if len(pinned) != 2:
     fail(f"{len(pinned)} reset copies drive a DCCA, 2 expected")
 
-# Pin the SDRAM pins' fabric stages next to their I/O registers: the last
-# output stage, the first capture stage and the pin's reset synchronizer
-# output. Each stage exists only to reach its pin, but the placer left the
-# last stages of pins 60 and 61 across the die from their pads (7.6 ns of
-# route in a 7.41 ns cycle). A flip-flop fed by a LUT on its DI input, such
-# as the last drive enable stage behind its inverter, is packed with that LUT
-# and moves with it, and binding it alone stopped nextpnr at the start of its
-# annealing, so only flip-flops fed on their M input are pinned.
+# Pin the SDRAM pins' fabric stages. The stage next to each I/O register
+# (the last output stage, the first capture stage and the pin's reset
+# synchronizer output) goes beside its pad, and the stage on the field
+# store's side of it (the first output and drive enable stage, the second
+# capture stage) halfway between the pad and the field store's block RAM row.
+# Each stage exists only to carry its pin's bit across the die, but the
+# placer left the stages of pins 60 and 61 next to the field store, with
+# 6.9 to 7.6 ns of route to or from the bottom-left corner in a 7.41 ns
+# cycle. A flip-flop fed by a LUT on its DI input, such as the last drive
+# enable stage behind its inverter, is packed with that LUT and moves with
+# it, and binding it alone stopped nextpnr at the start of its annealing, so
+# only flip-flops fed on their M input are pinned.
+store_x, store_y = 62, min(ebr_rows)
+
+
+def fed_on_m(cell):
+    for port_name, port in cell.ports:
+        if port_name == "DI" and port.net is not None:
+            return False
+    return cell.type == "TRELLIS_FF"
+
+
+def input_drivers(cell):
+    found = []
+    for port_name, port in cell.ports:
+        if port.net is not None and port.net.driver.cell is not None and port_name not in ("Q", "F", "CLK", "LSR"):
+            found.append(port.net.driver.cell)
+    return found
+
+
+def output_users(cell):
+    found = []
+    for port_name, port in cell.ports:
+        if port_name == "Q" and port.net is not None:
+            for user in port.net.users:
+                found.append(user.cell)
+    return found
+
+
 for name, cell in cells.items():
     if cell.type != "SIOLOGIC" or not name.startswith("io_sdram."):
         continue
@@ -95,29 +126,36 @@ for name, cell in cells.items():
     if site is None:
         fail(f"{name} has no site before placement")
     x, y = (int(part[1:]) for part in site.split("/")[:2])
-    stages = []
+    middle = ((x + store_x) // 2, (y + store_y) // 2)
+    outer, inner = [], []
     for port_name, port in cell.ports:
         net = port.net
         if net is None:
             continue
         if port_name in ("TXDATA0", "TSDATA0", "LSR") and net.driver.cell is not None \
                 and net.driver.cell.type == "TRELLIS_FF":
-            stages.append(net.driver.cell)
+            last = net.driver.cell
+            outer.append(last)
+            if port_name != "LSR":
+                # the stage before it, through the drive enable's inverter
+                for source in input_drivers(last):
+                    inner += [source] if source.type == "TRELLIS_FF" else \
+                        [s for s in input_drivers(source) if s.type == "TRELLIS_FF"]
         if port_name == "INFF":
             for user in net.users:
                 if user.cell.type == "TRELLIS_FF":
-                    stages.append(user.cell)
-    if not stages:
+                    outer.append(user.cell)
+                    inner += [u for u in output_users(user.cell) if u.type == "TRELLIS_FF"]
+    if not outer:
         fail(f"no fabric stage found at {name}")
-    for stage in stages:
-        fed_by_lut = False
-        for port_name, port in stage.ports:
-            if port_name == "DI" and port.net is not None:
-                fed_by_lut = True
-        if not fed_by_lut:
+    for stage in outer:
+        if fed_on_m(stage):
             pinned.append((stage.name, x, y, f"pad {site}"))
-if len(pinned) < 2 + 64 * 3:
-    fail(f"{len(pinned)} cells to pin, fewer than the DCCA copies and three stages of each SDRAM data pin")
+    for stage in inner:
+        if fed_on_m(stage):
+            pinned.append((stage.name, middle[0], middle[1], f"the middle of pad {site}"))
+if len(pinned) < 2 + 64 * 6:
+    fail(f"{len(pinned)} cells to pin, fewer than the DCCA copies and six stages of each SDRAM data pin")
 
 # Each pinned flip-flop takes a slice of its own, nearest first, because a
 # slice's two flip-flops share clock, enable and set or reset.
@@ -128,6 +166,8 @@ for bel in ctx.getBels():
         location = ctx.getBelLocation(bel)
         free_slices[name] = (location.x, location.y)
 farthest = 0
+if len(set(name for name, _, _, _ in pinned)) != len(pinned):
+    fail("a flip-flop was chosen for two sites")
 for cell_name, x, y, target in sorted(pinned):
     distance, bel = min((abs(bx - x) + abs(by - y), name) for name, (bx, by) in free_slices.items())
     del free_slices[bel]
@@ -135,4 +175,4 @@ for cell_name, x, y, target in sorted(pinned):
     farthest = max(farthest, distance)
     if "DCCA" in target:
         print(f"floorplan: {cell_name} at {bel}, {distance} tiles from {target}")
-print(f"floorplan: {len(pinned)} flip-flops pinned, each at most {farthest} tiles from its DCCA or pad")
+print(f"floorplan: {len(pinned)} flip-flops pinned, each at most {farthest} tiles from its site")
