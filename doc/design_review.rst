@@ -902,7 +902,8 @@ Release 1.4 as built
 
 The layout of release 1.4 (bafa8b2) met every clock on its four seeds, but
 dec kept only 4.4 % on seed 37, under the 5 % that every clock keeps on
-each seed. That is case X22, which release 1.5 fixes.
+each seed. That is case X22. main fixes the cones listed below; the link
+ready cone of byte still misses 5 % on one seed (README, known issue 43).
 
 .. list-table::
    :header-rows: 1
@@ -923,9 +924,13 @@ each seed. That is case X22, which release 1.5 fixes.
        its DCCA (mem as low as 137.31 MHz). No check judged the 5 % aim.
      - medium
      - The resampler's tick, tilt take and tilt queue pop come from four
-       flags computed a cycle ahead, each gearbox takes a byte reset copy of
-       its own, the SDRAM test compares the read tag a stage earlier, and
-       the floorplan pins each reset copy that drives a DCCA beside the DCCA.
+       flags computed a cycle ahead, the decoder registers its line outputs,
+       each gearbox's reset bridge takes a byte reset copy of its own, the
+       SDRAM test compares the read tag a stage earlier, and the floorplan
+       pins each reset copy that drives a DCCA beside the DCCA and each
+       SDRAM data pin's fabric stages beside the pad and halfway to the
+       field store. Layout of 205765e: dec at least 12.7 %, mem 24.8 %, byte
+       3.9 % on seed 23 and at least 8.9 % on the other seeds.
      - ``pnr-margin-seed-N`` for each seed of ``make pnr`` (fails on the
        release 1.4 layout of seed 37), ``pnr-margin-selftest``,
        ``resampler-flags-proof`` with its four planted faults, the decode

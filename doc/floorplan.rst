@@ -81,8 +81,10 @@ nextpnr routes the first eight clock buffers, in name order, on the global
 lines that reach the fabric. The two reset DCCAs of the field store come last
 and are routed by the general router from the DCCA at the top centre, and the
 timing report gives that part of each reset net no delay. Only the route from
-the reset copy to its DCCA is timed (up to 3.7 ns on the sixth run, below
-85 % of the cycle since the seventh).
+the reset copy to its DCCA is timed. The placer leaves a net into a clock
+buffer out of its wirelength and put the copies anywhere on the die (4.65 ns
+from the DCCA on one seed), so ``flow/floorplan.py`` binds each copy to a
+slice two tiles below the DCCAs.
 
 Where the units land
 --------------------
@@ -151,15 +153,16 @@ the global copy of the dec reset. The frame timer's tick evaluation, which
 limited dec in the trial runs, is split over two cycles (run record). sclk_a
 gained from the clock lane's reset stage on a rising edge.
 
-The release run of 1.4 (bafa8b2) met every clock on all four seeds with no
-hold violation. Its worst seeds are byte 88.68 MHz (19.4 %, seed 11), dec
-84.60 (4.4 %, seed 37), mem 143.84 (6.5 %, seed 23), sclk_a 177.90 (19.8 %,
-seeds 23 and 1) and sclk_b 246.31 (65.9 %, seed 11). dec on seed 37 is limited
-by the resampler's tilt queue control in channel 1, ten LUTs with 1.65 ns on
-the first route, and mem on seed 23 by the SDRAM test's expected word
-(``check_expected``, 6.95 ns of 7.41 ns). The only change against 1.3 is in
-the line SRAM's read side and the revision value, and the placement moved with
-the netlist.
+The layout of main at 205765e (``make pnr``, *Place and route* run record,
+*Margin on every seed*) meets every clock on all four seeds with no hold
+violation. Its worst seeds are byte 77.15 MHz (3.9 %, seed 23), dec 91.31
+(12.7 %, seed 37), mem 168.55 (24.8 %, seed 11), sclk_a 226.30 (52.4 %,
+seed 37) and sclk_b 188.11 (26.7 %, seed 37). byte on seed 23 is limited by
+port A's link ready: the ready is formed beside the gearbox's memory near
+the lane pins and runs back to the packetizer, the scheduler and the line
+SRAM's read issue, ten LUTs behind two routes of 2 to 2.6 ns. The release
+run of 1.4 (bafa8b2) met every clock on its four seeds with dec at 4.4 % on
+seed 37.
 
 The release run of 1.3 (786b93b) met every clock on all four seeds with no
 hold violation and at least 7.6 % on each. Its worst seeds are byte 85.81 MHz
@@ -203,7 +206,13 @@ structural fix:
   reset no longer reaches their LSR through logic.
 * SDRAM pins. Every pin has two fabric stages on each side and its own reset
   synchronizer, so no single net runs from the field store to bank 8 in the
-  bottom corner. The 64 drive enable stages share their input, and synthesis
+  bottom corner. The placer still left both stages of a pin beside the field
+  store at times, with 6.9 to 7.6 ns of route to the pad, so
+  ``flow/floorplan.py`` binds each data pin's stage next to its I/O register
+  beside the pad and the stage before it halfway between the pad and the
+  field store's block RAM row. The last drive enable stage is packed with
+  its inverter LUT and is left to the placer, because nextpnr stopped when
+  that flip-flop was bound alone. The 64 drive enable stages share their input, and synthesis
   merged them into one chain until the stages were kept, so one pin's stage
   drove the pads of all 64 (mem 2.6 % in the release 1.2 run, on pin 26's
   stage to the pad of pin 62). ``make synth`` now checks that every data and
@@ -217,9 +226,9 @@ structural fix:
   registers.
 * Link state. The port scheduler registers each port's ``port_running``, so
   a byte reset copy no longer reaches every channel's entry logic in one
-  cycle. Each gearbox takes its own byte reset copy, so the link ready that
-  the packetizer, scheduler and line SRAM wait on starts beside the lane
-  pins rather than at the port's copy in the middle of the die.
+  cycle. Each gearbox's reset bridge takes its own byte reset copy, so the link
+  ready that the packetizer, scheduler and line SRAM wait on no longer
+  starts at the port's copy in the middle of the die.
 * Crossings. Each crossing net ends at a synchronizer close to its
   destination, and ``flow/crossings.py`` bounds its routed delay by the
   shorter of its two clock periods.

@@ -1,6 +1,37 @@
 Release notes
 =============
 
+Since release 1.4
+-----------------
+
+main (205765e) is not a release: no release run of it has passed every
+check yet. Against release 1.4 it changes the timing of four cones that the
+placer spread, and reads ``REVISION`` 5. The register map and the behaviour
+at the pins are those of release 1.4.
+
+* The resampler's line tick, tilt take and tilt queue pop come from four
+  flags that hold the comparisons of the present cycle, each formed in the
+  cycle before (*Decode chain*). ``resampler-flags-proof`` proves each equal
+  to its comparison after reset.
+* The decoder registers its line tick, kind and locked outputs from the
+  next values of the resampler's and the flywheel's registers.
+* Each port's gearbox runs its reset bridge, and so its link ready, on a
+  byte reset copy of its own (*Clocks and resets*).
+* The SDRAM test forms the flip flag and the column tests of a read word a
+  stage earlier.
+* The floorplan binds the two reset copies that drive DCCAs beside the
+  DCCAs, and each SDRAM data pin's fabric stages beside its pad and halfway
+  to the field store's block RAM row (*Floorplan*).
+* ``make pnr`` writes a ``pnr-margin-seed-N`` line for each seed, which
+  fails unless every clock is at least 5 % above its target.
+
+``make pnr`` at 205765e meets every clock on seeds 23, 1, 11 and 37 with no
+hold violation, dec at least 12.7 % and mem 24.8 %, and byte 3.9 % on seed
+23 (77.15 MHz), under the 5 % aim. The crossing check passes. Seed 23 packs
+to 1,510,313 bytes with SHA-256
+``2cb56f6835c75bd906df45e2e11fc3b050274b8040f0b02fbad39ec422ec1b3f`` and
+``SOURCE_ID`` 0x45f1a2ef, a build that no release run has signed off.
+
 Release 1.4
 -----------
 

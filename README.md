@@ -47,19 +47,22 @@ installs its packages, checks the tools and the free space (20 GiB) and runs
 
 Release 1.4 is commit bafa8b2. Unless a row says otherwise, each figure comes
 from one `make release` run of that commit on a fresh clone with an empty
-build folder (`runs/release_1_4.md`). It mends the line SRAM's black words
-after a dec reset (review case X21) and changes nothing else in the RTL,
-constraints or flow settings of release 1.3 (786b93b) but the revision. The
-layout was run again from synthesis. No engineering change order was made,
-so no ECO script or patch is kept. *Release notes* in `doc/` gives the same
-figures with the bitstream's checksum and the changes; the figures of
+build folder (`runs/release_1_4.md`). *Release notes* in `doc/` gives the
+same figures with the bitstream's checksum and the changes; the figures of
 earlier releases stand there too.
+
+main (205765e) adds the timing fixes of review case X22 and reads
+`REVISION` 5. Its layout figures come from `make pnr` at 205765e
+(`runs/top_pnr.md`, *Margin on every seed*), and its other checks from the
+candidate release run of 21c187e (`runs/release_candidate_1_5.md`), whose
+RTL differs only in the byte reset copy that two gearbox registers take. No
+release run of main has passed every check yet (known issue 59).
 
 | Target | Result | Commit |
 |---|---|---|
 | Whole function at full size: four channels, both ports, real pinout | every unit built and wired in `kingsnake_top`, 166 ports on 176 balls; `VERSION` and `REVISION` read 1.4 | bafa8b2 |
-| Resources after synthesis and pack | 60,195 LUT4 (72.0 %), 53,100 FF (63.5 %), 116 of 208 EBR, 92 of 156 MULT18X18D, 3 of 4 PLLs | bafa8b2 |
-| Every clock met, hold too, on the committed seed and on three others, each with at least 5 % | met on all four seeds (23, 1, 11, 37), no hold violation; 5 % missed by dec on seed 37 (4.4 %, known issue 43), met on the other three seeds; worst margins byte 88.68 MHz (19.4 %, seed 11), dec 84.60 (4.4 %, seed 37), mem 143.84 (6.5 %, seed 23), sclk_a 177.90 (19.8 %), sclk_b 246.31 (65.9 %, seed 11) | bafa8b2, `runs/top_pnr.md` |
+| Resources after synthesis and pack | 60,195 LUT4 (72.0 %), 53,100 FF (63.5 %), 116 of 208 EBR, 92 of 156 MULT18X18D, 3 of 4 PLLs; main at 21c187e 61,086 LUT4 (73.0 %), 53,118 FF | bafa8b2, 21c187e |
+| Every clock met, hold too, on the committed seed and on three others, each with at least 5 % | main: met on all four seeds (23, 1, 11, 37), no hold violation; 5 % met on seeds 1, 11 and 37 and missed by byte on seed 23 (77.15 MHz, 3.9 %, known issue 43); worst margins byte 3.9 % (seed 23), dec 91.31 MHz (12.7 %, seed 37), mem 168.55 (24.8 %, seed 11), sclk_a 52.4 %, sclk_b 26.7 %. Release 1.4 met every clock with dec 4.4 % on seed 37 | 205765e, `runs/top_pnr.md` |
 | Bitstream packs | `ecppack` packs seed 23, 1,499,515 bytes, SHA-256 `3c1b184a...cadde` (*Release notes*), `SOURCE_ID` 0x0a4b6eba read back from the netlist and over I2C | bafa8b2 |
 | Every crossing listed, synchronized and bounded in the routed delays | 16 clock pairs within their bounds, 793 synchronizer and 508 held-word endpoints in 8 listed held words (the SDRAM test result 3.34 ns and the ADC check word 1.68 ns against 74.07 ns), 20 sclk to `sclk_90` paths within their window, seven planted faults refused | bafa8b2 |
 | A dec reset that cuts a line SRAM entry blackens only that entry | `unit_output` sweeps the reset over every byte cycle of a start entry with the embedded-data packet and of lines 1 and 2 (312 of 312); `tb_dec_cut_embedded` and `tb_dec_cut_line` aim it into port A's bursts and judge every first frame after a release at the receiver (16 of 16); each fails on the release 1.3 line SRAM | bafa8b2 |
@@ -73,7 +76,7 @@ earlier releases stand there too.
 | Smoke test on the synthesized netlist | 26 of 26 checks on the `synth_ecp5` netlist with the project's block RAM and multiplier models | bafa8b2 |
 | Units alone out of context, a third above their clocks | decoder 128.4 MHz against 108 (bafa8b2); field store mem 182.6 against 180 and dec 169.1 against 108 (4614b03, whose field store RTL is the release's); channel, control block, port scheduler, packetizer, sequencer and gearbox met at 86e2d73 (`runs/growth_1_3.md`) | bafa8b2, 4614b03 |
 | Growth against release 1.3 | whole design 60,195 LUT4 against 60,191 (+4); growth of 1.3 against 1.2 in `runs/growth_1_3.md` | bafa8b2 |
-| Every check of the release | 3719 result lines: 3708 passed, 10 listed misses, 1 failed (the full-array SDRAM test bench's cell scenario on its time limit, above) | bafa8b2 |
+| Every check of the release | 3719 result lines: 3708 passed, 10 listed misses, 1 failed (the full-array SDRAM test bench's cell scenario on its time limit, above). The candidate run of 21c187e: 3706 passed, 10 listed misses, 2 failed (place and route stopped on every seed, small reset groups), both fixed after it (known issue 59) | bafa8b2, 21c187e |
 | Planted faults caught | M1 to M8 and M13 to M17 caught; M9 to M12 equivalent (listed misses, known issue 40) | bafa8b2 |
 | Decode quality against the thresholds fixed before the decode RTL | every scene at -100 to +100 ppm meets its Y and Cb/Cr thresholds, 40 of 40 at noise seed 7 (closest text Y 39.91 dB against 39.6); over seeds 1 to 13, 520 of 520, closest ramp chroma 49.89 dB against 49.8 (`runs/decode_quality.md`, known issue 56). The release run of bafa8b2 passed the same 40 | d596826, bafa8b2 |
 | Murphi models of the field store protocol and SDRAM pipeline | both pass, all 12 planted faults found | bafa8b2 |
@@ -395,21 +398,19 @@ keeps them visible in every run without failing CI or the release.
     10.5 ns after the CKE fall). The 0.31 us come from the top-level runs and
     not from a specification, so a tick within a few ns of the predicted fall
     fails `timing_unambiguous` rather than passing unchecked.
-43. Every clock is met on each of the four seeds in the release run of
-    bafa8b2 with no hold violation, and the committed seed 23 keeps at least
-    6.5 % (mem). dec keeps only 4.4 % on seed 37, under the 5 % that every
-    seed kept in release 1.3 (7.6 %). Its path is the resampler's tilt queue
-    control in channel 1, ten LUTs with 1.65 ns on the first route, logic
-    that release 1.4 did not change. The margins rest on one
-    placement of one netlist, and each edit of the RTL, constraints or flow
-    settings moves the placement by several per cent (the release 1.4 fix,
-    one flag's clear condition and the revision value, moved dec on seed 37
-    from 97.13 to 84.60 MHz; in the runs of release 1.3 mem ranged from
-    -6.2 % to +17.1 % across trees and seeds). The
-    SDRAM data pins in the bottom-left corner (60 to 63) are reached from the
-    field store through two fabric stages that the placer does not always
-    spread, and regions holding those stages beside their pins stalled the
-    static placer's legaliser (`runs/top_pnr.md`, *Release 1.3, legaliser*).
+43. The layout of main (205765e) meets every clock on the four seeds with no
+    hold violation, but byte keeps only 3.9 % (77.15 MHz) on seed 23, under
+    the 5 % aim; seeds 1, 11 and 37 keep at least 8.9 % on every clock, and
+    `pnr-margin-seed-23` fails. The path is port A's link ready: a register
+    of the gearbox's reset bridge placed mid-die, 2.05 ns to the ready LUT
+    beside the gearbox's memory near the lane pins, 2.61 ns back to the
+    packetizer, then ten LUTs through the scheduler and the line SRAM's pop
+    and read issue. The ready is one LUT that serves both the gearbox's
+    write side and the port, and the line SRAM issues a read in the cycle
+    it pops a word. Six layout runs with fixes for the reported paths took
+    dec from 4.4 % to at least 12.7 % and mem to at least 24.8 %, and each
+    moved the placement enough to bring another cone out (`runs/top_pnr.md`,
+    *Margin on every seed*); this one was not restructured.
 44. `tb_late_lines` stretches two lines of camera 1 by 0.9 of a line each to
     make its line SRAM run dry. On the flywheel frame timer the stretches
     break the channel's live frame (`RELOCKS` 2 and two more flagged frames,
@@ -576,11 +577,24 @@ keeps them visible in every run without failing CI or the release.
     frame checker of every scenario now accepts a long packet that turns
     black from some word to its end, as *Output path*, *Resets* specifies
     for the entry in progress.
-59. The release run of bafa8b2 failed one check,
-    `unit_sdram_test_full-cell-run`: the full-array SDRAM test bench's cell
-    scenario ran beside the full-size scenarios at a load average of 44 and
-    passed the 300 s limit of the unit benches, while its other two
-    scenarios passed. That bench holds neither the line SRAM nor the
-    register file. Its limit is 1200 s since 2ab6b96, where
-    `make unit_sdram_test_full` passed 25 of 25 in about 3 minutes with its
-    build. The release run was not repeated (`runs/release_1_4.md`).
+59. No release run has passed every check. The release run of bafa8b2
+    failed `unit_sdram_test_full-cell-run` on the 300 s limit of the unit
+    benches beside the full-size scenarios (1200 s since 2ab6b96). The
+    candidate run of main at 21c187e passed that bench and 3706 checks, but
+    nextpnr stopped on every seed (a flip-flop bound without the LUT it is
+    packed with) and `synth-control-sets` counted 46 flip-flops in small
+    reset groups against 32. Both are fixed (97d5d53, a5bcf3b): nextpnr
+    routes every seed at 205765e, and the control-set check gives 32 on the
+    netlist of a5bcf3b, whose RTL is that of 205765e. The release run was
+    not repeated (`runs/release_candidate_1_5.md`).
+60. The resampler's take flag assumes that `TILT_FIRST` is not 1, because a
+    tick restarts the sample count at 1 and the flag is formed from the
+    count before it; at 528 it is exact. The flags are not reset-free: in
+    the cycle of the first reset after power-up `corrected_active` can
+    differ from the release 1.4 resampler, and the next input sample
+    rewrites it before any output uses it. The decoder's check that its
+    registered line outputs equal the old expressions runs in simulation
+    only. An equivalence of the whole resampler against release 1.4 was
+    proved outside the tree with the multipliers abstracted; with the real
+    multipliers the induction did not finish (`runs/top_pnr.md`, *Margin on
+    every seed*).

@@ -1046,3 +1046,194 @@ ten LUTs to `tilt_queue_mean`, 11.82 ns of 12.35 ns, 1.65 ns of its first
 route alone). That logic did not change. The placement moved because the
 netlist changed, as known issue 43 of README describes, so no change was
 made for it.
+
+## Margin on every seed (release 1.5)
+
+The release 1.4 layout met every clock, but dec kept 4.4 % on seed 37. The
+aim is at least 5 % for every clock on each of the four seeds, and until
+now no result line judged it. `flow/pnr_summary.py` now writes a
+`pnr-margin-seed-N` line for each seed. `make build/flow/pnr/seed_37/route.done`
+on a fresh build of 1eae6e0 (RTL of bafa8b2, `SOURCE_ID` 0x0a4b6eba) gave
+the release figures again, and the summary of that folder fails:
+
+```
+Info: Max frequency for clock '$glbnet$clk_dec': 84.60 MHz (PASS at 81.00 MHz)
+pnr-margin-seed-37 fail seed 37: clk_dec 84.60 MHz is 4.4 % over 81.00, under the 5 % aim
+```
+
+Its dec path runs from the input valid (`fly_sample_valid`, which synthesis
+merges with the resampler's own input valid) 1.65 ns across to the
+resampler of channel 1, then through ten LUTs: the 16-bit compare of the
+record head with the sample count for the tick, the tilt take at position
+528, the compare and subtraction of the tilt record's start with the line
+start for the pop, and the enable of `tilt_queue_mean`. 11.82 ns of
+12.35 ns, 9.27 ns of it routing.
+
+### Runs
+
+Each run is `make pnr` on the main checkout, four seeds side by side with
+the static placer, about 25 minutes. The trees of the first three runs
+were not committed; each run added its fixes to the one before.
+
+| Run | Tree | `SOURCE_ID` | Change |
+|---|---|---|---|
+| 1 | 1eae6e0 and the resampler flags, `REVISION` 5 | 0xa3202258 | tick, tilt take and pop from four flags computed a cycle ahead |
+| 2 | run 1 and two fixes | 0x00167232 | gearbox byte reset copies; SDRAM test flip flag and column tests a stage earlier |
+| 3 | run 2 and two fixes | 0xba9098b3 | DCCA reset copies pinned beside the DCCA; set row and column registered with the read tag |
+| 4 | 21c187e | 0x61ab9f2f | SDRAM data pin stages pinned beside their pads; decoder line outputs registered |
+| 5 | a5bcf3b | 0x7fe622a8 | only flip-flops fed on their M input pinned; gearbox clear back on the port's reset copy |
+| 6 | 205765e | 0x45f1a2ef | each pin's field-store-side stage pinned halfway between pad and field store |
+
+```
+run 1          target     seed 23      seed 1     seed 11     seed 37
+clk_byte        74.25       75.57       74.11       79.99           -
+clk_dec         81.00       90.37       90.09       92.68           -
+clk_mem        135.01      140.86      137.31      141.30           -
+run 2
+clk_byte        74.25       88.41       84.07       84.61       82.24
+clk_dec         81.00       94.39       96.08       99.08       98.74
+clk_mem        135.01      137.46      144.68      146.56      150.42
+run 3
+clk_byte        74.25       86.52       79.54       91.51       85.46
+clk_dec         81.00       81.35       94.06       97.64       97.64
+clk_mem        135.01      136.24      158.33      161.13      122.97
+run 5
+clk_byte        74.25       89.75       86.55       84.06       82.67
+clk_dec         81.00       95.51       97.61       98.14       94.22
+clk_mem        135.01      154.70      156.81      150.35      137.34
+run 6
+clk_byte        74.25       77.15       86.15       80.83       81.76
+clk_dec         81.00       92.08       92.47       93.12       91.31
+clk_mem        135.01      169.35      184.77      168.55      188.43
+```
+
+sclk_a and sclk_b kept at least 19 % and hold was clean in every run. Run 1
+lost seed 37: the second run was started on the same build folder while its
+seed 37 was still routing, and overwrote it.
+
+Run 1 took dec to at least 11.2 % on the three seeds that finished; its
+tilt queue cone was gone from every seed's report. The placement moved,
+and two other cones came out. byte (74.11 MHz on seed 1, below its target)
+ran from port A's reset copy in the middle of the die 2.3 to 3.3 ns to the
+gearbox beside the lane pins for `link_ready`, then back through the
+packetizer's word ready, the scheduler and the line SRAM's pop and read
+issue, twelve LUTs in all. mem (137.31 MHz) was the SDRAM test's expected
+word: a compare of the column counter with the set's column, behind the
+decode of the read tag, nine LUTs to `check_expected`.
+
+Run 2 gave every gearbox a byte reset copy of its own and moved the SDRAM
+test's compares a stage ahead. byte kept at least 10.8 % and dec 16.5 %,
+and mem passed 5 % on three seeds, but on seed 23 the field store's global
+mem reset copy sat at (25,50), 4.65 ns from its DCCA at the top centre,
+and the logic after the global line took the rest of the cycle (137.46
+MHz). The cells file of each seed showed both global reset copies
+anywhere on the die: the placer leaves a net into a clock buffer out of its
+wirelength.
+
+Run 3 pinned both copies two tiles below their DCCAs and registered the set
+row and column with the read tag. Two other cones came out. mem fell to
+122.97 MHz on seed 37 and 136.24 on seed 23 because the last output stages
+of SDRAM data pins 61 and 60 landed at (124,35) and (98,27), 6.8 to 7.6 ns
+from their pads in the bottom-left corner. dec fell to 81.35 MHz on seed
+23 on the frame timer's tick logic in channel 2, nine LUTs behind the
+decoder's line tick, itself an OR of two registers 1.6 ns apart.
+
+Run 4 pinned each SDRAM data pin's last output and drive enable stage,
+first capture stage and reset synchronizer output to a free slice beside
+its pad (258 flip-flops with the two copies), and the decoder registers its
+line outputs from the next values of the resampler's and the flywheel's
+registers. It ran inside the release run of 21c187e
+(`runs/release_candidate_1_5.md`), and nextpnr stopped with status 134 on
+all four seeds at the first step of its annealing: the last drive enable
+stage is packed with the inverter LUT in front of it, and binding the
+flip-flop alone broke the pair. The same run failed `synth-control-sets`,
+because the gearbox's full flag clear had become a reset net of its own.
+
+Run 5 pins only flip-flops fed on their M input (194) and clears the full
+flag on the port's copy again. Every clock kept at least 11.3 % on seeds
+23, 1 and 11, and the crossing check passed, but on seed 37 the first
+output stage of data pin 61 sat at (114,33) beside the field store, 6.89 ns
+from its pinned second stage at the pad (mem 137.34 MHz, 1.7 %).
+
+Run 6 also pins each pin's first output and drive enable stage and second
+capture stage halfway between the pad and the field store's block RAM row
+(386 flip-flops, each at most 3 tiles from its site). mem rose to at least
+24.8 % and dec kept at least 12.7 % on every seed, and seeds 1, 11 and 37
+keep at least 8.9 % on every clock. byte fell to 77.15 MHz (3.9 %) on seed
+23, on the same link ready cone as run 1: a register of port A's reset
+bridge at (61,53), 2.05 ns to the `wr_ready` LUT beside the gearbox's
+memory at (21,53), 2.61 ns back to the packetizer at (68,57), then ten LUTs
+through the scheduler and the line SRAM's pop and read issue to
+`read_bank`, 12.96 ns of 13.47 ns. The gearbox's own reset copy took one of
+the two long routes out of that cone; the other remains because
+`wr_ready` drives both the gearbox's write side beside the lane pins and
+the port's logic in the middle of the die.
+
+### Result (205765e)
+
+```
+clock          target     seed 23      seed 1     seed 11     seed 37  worst margin
+clk_byte        74.25       77.15       86.15       80.83       81.76          3.9%
+clk_dec         81.00       92.08       92.47       93.12       91.31         12.7%
+clk_mem        135.01      169.35      184.77      168.55      188.43         24.8%
+clk_ref_27      27.00       83.46       79.29       74.42       83.36        175.6%
+sclk_a         148.50      283.61      295.68      288.93      226.30         52.4%
+sclk_b         148.50      211.33      251.13      263.30      188.11         26.7%
+hold                            0           0           0           0
+pnr-margin-seed-23 fail seed 23: clk_byte 77.15 MHz is 3.9 % over 74.25, under the 5 % aim
+pnr-margin-seed-1 pass seed 1: 8 clocks at least 5 % over target, least clk_dec 14.2 %
+pnr-margin-seed-11 pass seed 11: 8 clocks at least 5 % over target, least clk_byte 8.9 %
+pnr-margin-seed-37 pass seed 37: 8 clocks at least 5 % over target, least clk_byte 10.1 %
+pnr-crossings pass 16 clock pairs within their bound, 793 synchronizer and 508 held-word endpoints in 8 listed held words, 20 endpoints between clocks of one VCO, 12 asynchronous reset and stop inputs, 545 pin paths left out
+```
+
+Every clock is met on the four seeds with no hold violation, the crossing
+check passes with its seven planted faults refused (the SDRAM test result
+2.99 ns and the ADC check word 1.86 ns against 74.07 ns), and seed 23 packs
+to a bitstream of 1,510,313 bytes. The 5 % aim is met on seeds 1, 11 and 37
+and missed by byte on seed 23 (3.9 %). dec, the clock of the release 1.4
+miss, keeps at least 12.7 % on every seed. `runs/top_pnr_units.png` is the
+unit map of seed 23 of this run.
+
+### Not done
+
+- The byte link ready cone is not restructured. Registering the link ready
+  would move a port's reaction to a link drop by one byte cycle, and the
+  line SRAM issues a read in the cycle it pops a word to keep its two-word
+  buffer full; either change needs its own tests against the model.
+- The release checks were not run on 205765e; the run of 21c187e covers
+  the same RTL but for the gearbox's reset wiring.
+
+
+### Checks of the fixes
+
+- `resampler-flags-proof`: k-induction at depth 8 proves the four flags
+  equal to the comparisons they replace in every cycle after reset, in
+  about a second; four planted faults are each refused with a trace from
+  reset.
+- The decoder stops any simulation whose registered line outputs differ
+  from the old expressions after reset. A copy whose `line_tick` took the
+  resampler's present tick instead of its next one stopped
+  `decode-rtl-test`'s decoder run at once (`line outputs 0 3 0 differ from
+  the resampler and flywheel`).
+- `decode-rtl-test` stays bit-exact against the model (resampler 700521
+  pixels, decoder 701072 events), `unit_csi_port` 79 of 79,
+  `unit_sdram_test` 131 of 131 and `unit_sdram_test_full` 25 of 25 on the
+  fixed tree. The release run of 21c187e ran every other check.
+- A miter of the release 1.4 resampler against the new one, written
+  without the proof's invariants and run once outside the tree (not
+  committed), with the ROM replaced in both copies by the same registered
+  abstraction. With the multipliers abstracted as well, k-induction proved
+  every output, `pix_y` and `pix_c` included, equal after the first reset
+  (52 s). With the real multipliers the induction did not finish in 40
+  minutes, and a bounded check of every output passed 5 frames before it
+  was stopped. Bounded checks of the control signals passed 60 cycles, also
+  with `TILT_FIRST` set to 4 so that tilt takes are reachable. Both planted
+  faults tried were caught. Side-by-side Verilator runs of both versions
+  with random records, tilt records, gaps and resets (3 seeds of 5 million
+  cycles, 4 of 20 million, about 4,000 tilt takes and 1,600 stale-record
+  pops a seed) showed no mismatch. Two differences were found by reading:
+  in the cycle of the first reset after power-up `corrected_active` can
+  differ, and is rewritten before any output uses it, and `take_ready`
+  would be wrong for a `TILT_FIRST` of 1, which a tick's restart of the
+  count at 1 would meet.
