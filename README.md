@@ -55,7 +55,7 @@ main (205765e) adds the timing fixes of review case X22 and reads
 `REVISION` 5. Its layout figures come from `make pnr` at 205765e
 (`runs/top_pnr.md`, *Margin on every seed*), and its other checks from the
 candidate release run of 21c187e (`runs/release_candidate_1_5.md`), whose
-RTL differs only in the byte reset copy that two gearbox registers take. No
+RTL differs only in which byte reset copy clears the gearbox's fill counters. No
 release run of main has passed every check yet (known issue 59). Every
 layout was run from synthesis; no engineering change order was made, so no
 ECO script or patch is kept.
