@@ -92,3 +92,19 @@ ci: finished in 1761 s with status 0
 
 29.4 minutes against 30.4 at 79f014b. The 20-minute aim stays unmet
 (README known issue 57).
+
+## Clean clone of 8c75318
+
+The machine was replaced before this run (15 cores, 48 GiB, as before).
+With `resampler-flags-proof` and `pnr-margin-selftest` added, a clean clone
+of 8c75318 through `.ci/run` with an empty HOME on the otherwise idle
+machine:
+
+```
+2966 passed, 0 failed
+ci: finished in 1173 s with status 0
+```
+
+19.6 minutes, 24 s inside the 20-minute aim. The same tests took 29.4
+minutes at 2ab6b96 on the machine before, so the margin belongs to this
+machine (README known issue 57).
