@@ -95,7 +95,7 @@ ci: finished in 1761 s with status 0
 
 ## Clean clone of 8c75318
 
-The machine was replaced before this run (15 cores, 48 GiB, as before).
+The machine was replaced before this run (AMD EPYC in place of the 2.0 GHz Xeon, 15 cores and 48 GiB as before).
 With `resampler-flags-proof` and `pnr-margin-selftest` added, a clean clone
 of 8c75318 through `.ci/run` with an empty HOME on the otherwise idle
 machine:
