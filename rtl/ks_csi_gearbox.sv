@@ -38,7 +38,7 @@ module ks_csi_gearbox (
     // which holds the port's value in every cycle, so that the link ready
     // starts beside the gearbox. The full flag clears on the port's copy, to
     // share its reset net with the sequencer's.
-    logic wr_req, wr_ack, wr_run, wr_clear, wr_sample, wr_ready;
+    logic wr_req, wr_ack, wr_run, wr_clear, wr_sample, wr_ready_now;
     logic rd_req, rd_ack, rd_run, rd_clear, rd_sample, rd_ready;
 
     /* verilator lint_off PINMISSING */
@@ -46,7 +46,7 @@ module ks_csi_gearbox (
         .clk(clk_byte), .rst(rst_link),
         .peer_req(rd_req), .peer_ack(rd_ack), .peer_run(rd_run),
         .req(wr_req), .ack(wr_ack), .run(wr_run),
-        .clear(wr_clear), .sample(wr_sample), .ready(wr_ready)
+        .clear(wr_clear), .sample(wr_sample), .ready(wr_ready_now)
     );
 
     ks_reset_bridge rd_bridge (
@@ -61,6 +61,23 @@ module ks_csi_gearbox (
 
     // Write one word every byte cycle once both sides are out of reset
     logic [4:0] wr_ptr, wr_gray, rd_gray, rd_gray_at_wr, rd_ptr_at_wr, wr_used;
+
+    // The write side and the port take the bridge's ready through one
+    // register, so both still see it in the same cycle, one byte cycle after
+    // the bridge forms it. The ready is a level that the handshake raises
+    // some cycles after both resets end, and a reset that drops it holds for
+    // at least two cycles, so the extra cycle only lengthens the handshake.
+    // Without the register, the route from the bridge to the ready gate and
+    // the route on from the gate to the port's logic both fell inside the
+    // byte cycle of the port's longest cone (sequencer, scheduler, line SRAM
+    // read issue). Every ECP5 flip-flop holds 0 after configuration, and the
+    // state below says so, as the bridge's do.
+    /* verilator lint_off PROCASSINIT */
+    logic wr_ready = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk_byte)
+        wr_ready <= wr_ready_now;
 
     assign link_ready = wr_ready;
 
