@@ -205,7 +205,8 @@ Each unit takes its reset from its own ``ks_reset_copy``, one flip-flop in the
 domain that is set with the domain reset and released one edge after it, so
 nextpnr can place every copy next to its unit. Each port's gearbox runs its reset
 bridge on a byte copy of its own, because the bridge forms the port's link
-ready beside the lane pins. All copies of a domain hold the same value in
+ready, which a register carries to the write side beside the lane pins and
+to the port's logic. All copies of a domain hold the same value in
 every cycle. The two copies of the field
 store each drive a DCCA, because the field store spreads from the channels to
 pins on three edges and a single copy in general routing cost up to 3.8 ns of

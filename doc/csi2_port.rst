@@ -771,7 +771,13 @@ with a fixed read rate and a pipelined fill. Its sclk logic reached 241 to
 While the link is not ready (a reset on either side), the sequencer holds the
 port in its disabled state and refuses packets. A packet in progress is
 abandoned with ``pkt_done``, so the scheduler still finishes the entry, and
-the scheduler drops the rest of the frame.
+the scheduler drops the rest of the frame. The link ready is one register
+after the reset bridge's handshake, and the gearbox's write side and the
+sequencer both take that register, so they see the link come up and go down
+in the same byte cycle, one cycle after the handshake or the byte reset.
+Every byte reset lasts at least two cycles, so the write side takes at most
+one word in the first cycle of a byte reset, in which the sequencer is
+already held.
 
 I/O cells
 ---------

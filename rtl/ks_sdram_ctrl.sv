@@ -393,18 +393,24 @@ module ks_sdram_ctrl #(
 
     // refresh timer
     always_ff @(posedge clk) begin
-        if (rst || !ready) begin
+        if (rst || !ready || do_refresh)
             refresh_timer <= '0;
-            refresh_due <= 1'b0;
-        end else if (do_refresh) begin
-            refresh_timer <= '0;
-            refresh_due <= 1'b0;
-        end else if (refresh_timer == REFRESH_BITS'(REFRESH_INTERVAL)) begin
-            refresh_due <= 1'b1;
-        end else begin
+        else if (refresh_timer != REFRESH_BITS'(REFRESH_INTERVAL))
             refresh_timer <= refresh_timer + 1'b1;
-        end
     end
+
+    // The refresh request is formed as plain logic, so that its flip-flop
+    // takes its data from a LUT and is packed with it beside the command
+    // choice. Written with the timer's enable and reset, it had a constant
+    // data input, was packed alone, and the placer put it across the die
+    // from the command choice that reads it.
+    logic refresh_due_next;
+
+    assign refresh_due_next = !rst && ready && !do_refresh
+                              && (refresh_due || refresh_timer == REFRESH_BITS'(REFRESH_INTERVAL));
+
+    always_ff @(posedge clk)
+        refresh_due <= refresh_due_next;
 
     // Three stage registers before the outputs: a write word is taken in
     // the first and arrives from the field store, registered, in the third.
