@@ -155,6 +155,29 @@ burst past its half line inside the mem reset window and excuses only tRAS
 max and the refresh interval. It fails with the same counts on the RTL from
 before this change, so it does not come from this change.
 
+## Release 1.5 (857c2ce)
+
+`make ooc UNIT=ks_field_store` (the whole-design synthesis script, static
+placer) on four seeds, with the field store of 857c2ce and, for
+comparison, that of 4e48e91, before the SDRAM controller's refresh request
+became plain logic:
+
+```
+seed        23      1     11     37    (clk_mem MHz against 180)
+857c2ce  179.9  190.7  191.6  195.2
+4e48e91  191.9  182.4  192.1  192.8
+```
+
+clk_dec passes on every seed (155.8 to 174.4 MHz against 108). At 857c2ce
+seed 23 misses by 0.1 MHz on the SDRAM test's address stepping: the column
+count's carry chain, its wrap, and the enable of `array_row`, 1.76 ns of
+logic and 3.80 ns of route in 5.56 ns. The two trees differ by a seed's
+placement rather than by the logic on that path, which the refresh change
+does not touch. `make fs_ooc` (the default synthesis and placer) at 857c2ce
+gives 179.7, 200.8, 176.9 and 193.1 MHz on its seeds 1 to 4. In the whole
+design mem keeps at least 17.5 % on every seed (`runs/top_pnr.md`,
+*Margin on every seed*).
+
 ## Not checked
 
 The SDRAM pins and the I/O registers were left out, so this run says nothing

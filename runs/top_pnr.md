@@ -363,28 +363,28 @@ pnr-crossings pass 16 clock pairs within their bound, 738 synchronizer and 149 h
 
 ## Placement
 
-![Units on seed 23 of the release 1.4 run (bafa8b2), one block a tile coloured by the unit with most cells in it](top_pnr_units.png)
+![Units on seed 23 of make pnr at 857c2ce, one block a tile coloured by the unit with most cells in it](top_pnr_units.png)
 
-The picture is `units.png` of the release 1.3 run (786b93b) on seed 23,
-the packed seed, which `make pnr` draws from the placement with
-`flow/unit_png.py`. Channel 0 is blue (top left), channel 1 orange (bottom
-left), channel 2 green (top right), channel 3 red (bottom right), the field
-store purple along the top, control yellow in the middle right, the port
-scheduler cyan in the centre, port B pink above control. The unit table of
-that run:
+The picture is `units.png` of `make pnr` at 857c2ce on seed 23 (*Margin
+on every seed*, run 8), the packed seed, which `make pnr` draws from the
+placement with `flow/unit_png.py`. Channel 0 is blue (top left), channel 1
+orange (bottom left), channel 2 green (top right), channel 3 red (bottom
+right), the field store purple along the top, control yellow in the middle
+right, the port scheduler cyan in the centre, port B pink above control.
+The unit table of that seed:
 
 ```
 unit             cells   columns      rows    centre
-channel 0        21228    3-55      6-56     26,31
-channel 1        21177    4-56     52-91     28,71
-channel 2        21214   62-123     5-52     95,27
-channel 3        21379   59-121    50-92     91,73
-control           7145   57-120    28-86     93,54
-field store       9372   34-88      3-20     60,11
-other             9534    5-120     2-90     60,41
-port A             946    2-80     40-59     36,49
-port B            1496   62-123    38-57     91,43
-port scheduler     814   66-87     55-67     76,61
+channel 0        21347    3-55      7-56     26,31
+channel 1        21350    4-55     52-91     28,71
+channel 2        21570   74-123     5-54    100,26
+channel 3        21370   61-122    50-92     93,73
+control           7315   62-113    37-73     88,51
+field store       9411   34-75      3-31     56,14
+other             9582    6-120     3-90     60,41
+port A             882    2-59     35-56     30,46
+port B            1561   54-105    32-56     73,39
+port scheduler     840   61-78     52-63     68,58
 ```
 
 ## Not checked
@@ -1083,6 +1083,8 @@ were not committed; each run added its fixes to the one before.
 | 4 | 21c187e | 0x61ab9f2f | SDRAM data pin stages pinned beside their pads; decoder line outputs registered |
 | 5 | a5bcf3b | 0x7fe622a8 | only flip-flops fed on their M input pinned; gearbox clear back on the port's reset copy |
 | 6 | 205765e | 0x45f1a2ef | each pin's field-store-side stage pinned halfway between pad and field store |
+| 7 | 4e48e91 | 0x912cb6bc | the gearbox's link ready through one register |
+| 8 | 857c2ce | 0xd76bf569 | the SDRAM controller's refresh request as plain logic |
 
 ```
 run 1          target     seed 23      seed 1     seed 11     seed 37
@@ -1105,6 +1107,14 @@ run 6
 clk_byte        74.25       77.15       86.15       80.83       81.76
 clk_dec         81.00       92.08       92.47       93.12       91.31
 clk_mem        135.01      169.35      184.77      168.55      188.43
+run 7
+clk_byte        74.25      100.81       93.97       93.12       94.14
+clk_dec         81.00      100.01       94.36       99.50       93.97
+clk_mem        135.01      174.28      135.94      151.10      168.04
+run 8
+clk_byte        74.25       91.26       90.46       89.22       91.94
+clk_dec         81.00       92.35       96.42       94.79       99.20
+clk_mem        135.01      174.28      177.71      180.64      158.58
 ```
 
 sclk_a and sclk_b kept at least 19 % and hold was clean in every run. Run 1
@@ -1169,44 +1179,76 @@ the two long routes out of that cone; the other remains because
 `wr_ready` drives both the gearbox's write side beside the lane pins and
 the port's logic in the middle of the die.
 
-### Result (205765e)
+Run 7 puts one register after the bridge's ready gate, and the gearbox's
+write side and the sequencer both take that register, so they still see
+the link in the same byte cycle, one cycle after the handshake forms it
+(4e48e91; *CSI-2 port*, *Gearbox*). byte rose to at least 25.4 % on every
+seed, and dec to 16.0 %. mem fell to 135.94 MHz (0.7 %) on seed 1: the
+SDRAM controller's `refresh_due` sat at (120,24), 2.43 ns from the
+ACTIVE decision at (93,4) that reads it, then five LUTs through the bank
+table to `since_act[1]`, 7.36 ns of 7.41 ns. The refresh timer's twelve
+flip-flops share one enable and one reset, and all the timer's own
+flip-flops sat with its carry chain at (101..104, 2..3); `refresh_due`,
+whose data input was the constant 1 (set by the enable, cleared by the
+reset), was packed alone, 47 tiles from its nearest reader. Of the 252
+flip-flops with a constant data input in that netlist it was the
+farthest from its readers.
+
+Run 8 forms `refresh_due` from its next-state expression, so its
+flip-flop takes its data from a LUT and has no enable or reset (857c2ce).
+yosys `equiv_simple -seq 5` proves the controller equal to the one before
+(425 of 425 equivalence cells; a copy whose request ignores the refresh
+command leaves one unproven). Every clock keeps at least 14.0 % on every
+seed.
+
+### Result (857c2ce)
 
 ```
 clock          target     seed 23      seed 1     seed 11     seed 37  worst margin
-clk_byte        74.25       77.15       86.15       80.83       81.76          3.9%
-clk_dec         81.00       92.08       92.47       93.12       91.31         12.7%
-clk_mem        135.01      169.35      184.77      168.55      188.43         24.8%
-clk_ref_27      27.00       83.46       79.29       74.42       83.36        175.6%
-sclk_a         148.50      283.61      295.68      288.93      226.30         52.4%
-sclk_b         148.50      211.33      251.13      263.30      188.11         26.7%
+clk_byte        74.25       91.26       90.46       89.22       91.94         20.2%
+clk_dec         81.00       92.35       96.42       94.79       99.20         14.0%
+clk_mem        135.01      174.28      177.71      180.64      158.58         17.5%
+clk_ref_27      27.00       87.94       89.08       86.87       87.83        221.7%
+sclk_90_a      148.50     1154.73     1154.73     1154.73     1154.73        677.6%
+sclk_90_b      148.50      968.99     1154.73     1154.73     1154.73        552.5%
+sclk_a         148.50      249.75      284.82      259.20      233.32         57.1%
+sclk_b         148.50      260.21      295.33      172.71      231.37         16.3%
 hold                            0           0           0           0
-pnr-margin-seed-23 fail seed 23: clk_byte 77.15 MHz is 3.9 % over 74.25, under the 5 % aim
-pnr-margin-seed-1 pass seed 1: 8 clocks at least 5 % over target, least clk_dec 14.2 %
-pnr-margin-seed-11 pass seed 11: 8 clocks at least 5 % over target, least clk_byte 8.9 %
-pnr-margin-seed-37 pass seed 37: 8 clocks at least 5 % over target, least clk_byte 10.1 %
+pnr-margin-seed-23 pass seed 23: 8 clocks at least 5 % over target, least clk_dec 14.0 %
+pnr-margin-seed-1 pass seed 1: 8 clocks at least 5 % over target, least clk_dec 19.0 %
+pnr-margin-seed-11 pass seed 11: 8 clocks at least 5 % over target, least sclk_b 16.3 %
+pnr-margin-seed-37 pass seed 37: 8 clocks at least 5 % over target, least clk_mem 17.5 %
 pnr-crossings pass 16 clock pairs within their bound, 793 synchronizer and 508 held-word endpoints in 8 listed held words, 20 endpoints between clocks of one VCO, 12 asynchronous reset and stop inputs, 545 pin paths left out
 ```
 
-Every clock is met on the four seeds with no hold violation, the crossing
-check passes with its seven planted faults refused (the SDRAM test result
-2.99 ns and the ADC check word 1.86 ns against 74.07 ns), and seed 23 packs
-to a bitstream of 1,510,313 bytes. The 5 % aim is met on seeds 1, 11 and 37
-and missed by byte on seed 23 (3.9 %). dec, the clock of the release 1.4
-miss, keeps at least 12.7 % on every seed. `runs/top_pnr_units.png` is the
-unit map of seed 23 of this run.
+Every clock is met on the four seeds with at least 14.0 % and no hold
+violation, so the 5 % aim holds on every seed. The crossing check passes
+with its planted faults refused (the SDRAM test result 3.62 ns and the ADC
+check word 2.59 ns against 74.07 ns), and seed 23 packs to a bitstream of
+1,512,135 bytes. The slowest endpoints left are channel 2's frame timer on
+dec (10.54 ns of 12.34 ns on seeds 23 and 11) and the SDRAM test's phase on
+mem (6.31 ns of 7.41 ns on seed 37). `runs/top_pnr_units.png` is the unit
+map of seed 23 of this run.
 
 ### Not done
 
-- The byte link ready cone is not restructured. Registering the link ready
-  would move a port's reaction to a link drop by one byte cycle, and the
-  line SRAM issues a read in the cycle it pops a word to keep its two-word
-  buffer full; either change needs its own tests against the model.
-- The release checks were not run on 205765e; the run of 21c187e covers
-  the same RTL but for the gearbox's reset wiring.
+- This record holds only the `make pnr` runs. The release checks of
+  857c2ce are those of the release 1.5 run (`runs/release_1_5.md`), which
+  gave the same timing and bitstream.
+- Every layout of this record was run from synthesis. No engineering
+  change order was made, so no ECO script or patch is kept.
 
 
 ### Checks of the fixes
 
+- Link ready register (4e48e91): `unit_csi_port` 79 of 79 and
+  `csi2-smoke` with its planted faults, `link-late` and `link-wait` among
+  them, pass; `.ci/run` on a clean clone of 4e48e91 passed 2966 checks with
+  none failed (1213 s, with `make pnr` running beside it).
+- Refresh request (857c2ce): the equivalence proof above, run once outside
+  the tree with the controller of 4e48e91 as the reference; `fs_unit`,
+  `fs_unit_negative`, `fs_xcheck`, `fs_memtest` and `unit_field_store` (54
+  of 54) pass, and `synth-control-sets` stays at 32 of 32.
 - `resampler-flags-proof`: k-induction at depth 8 proves the four flags
   equal to the comparisons they replace in every cycle after reset, in
   about a second; four planted faults are each refused with a trace from
