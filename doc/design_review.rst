@@ -902,8 +902,8 @@ Release 1.4 as built
 
 The layout of release 1.4 (bafa8b2) met every clock on its four seeds, but
 dec kept only 4.4 % on seed 37, under the 5 % that every clock keeps on
-each seed. That is case X22. main fixes the cones listed below; the link
-ready cone of byte still misses 5 % on one seed (README, known issue 43).
+each seed. That is case X22. main fixes the cones listed below, and its
+layout keeps at least 14.0 % on every clock and seed.
 
 .. list-table::
    :header-rows: 1
@@ -921,7 +921,9 @@ ready cone of byte still misses 5 % on one seed (README, known issue 43).
        with that fixed, the byte path from the port's reset copy through the
        gearbox's link ready to the line SRAM reads (byte as low as 74.11 MHz)
        and the SDRAM test's expected word and the mem reset copy's route to
-       its DCCA (mem as low as 137.31 MHz). No check judged the 5 % aim.
+       its DCCA (mem as low as 137.31 MHz), and, after those, the SDRAM
+       controller's refresh request, packed alone far from its readers
+       (mem 135.94 MHz). No check judged the 5 % aim.
      - medium
      - The resampler's tick, tilt take and tilt queue pop come from four
        flags computed a cycle ahead, the decoder registers its line outputs,
@@ -929,9 +931,14 @@ ready cone of byte still misses 5 % on one seed (README, known issue 43).
        SDRAM test compares the read tag a stage earlier, and the floorplan
        pins each reset copy that drives a DCCA beside the DCCA and each
        SDRAM data pin's fabric stages beside the pad and halfway to the
-       field store. Layout of 205765e: dec at least 12.7 %, mem 24.8 %, byte
-       3.9 % on seed 23 and at least 8.9 % on the other seeds.
+       field store. The gearbox hands its link ready to its write side and
+       to the port through one register, and the SDRAM controller forms its
+       refresh request with no enable or reset. Layout of 857c2ce: byte at
+       least 20.2 %, dec 14.0 %, mem 17.5 % on every seed.
      - ``pnr-margin-seed-N`` for each seed of ``make pnr`` (fails on the
        release 1.4 layout of seed 37), ``pnr-margin-selftest``,
        ``resampler-flags-proof`` with its four planted faults, the decode
-       RTL tests against the model (*Place and route* run record)
+       RTL tests against the model, ``unit_csi_port`` and ``csi2-smoke``
+       with their planted link faults, the field store unit benches, and a
+       one-time equivalence proof of the refresh request (*Place and route*
+       run record)

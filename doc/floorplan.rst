@@ -153,16 +153,18 @@ the global copy of the dec reset. The frame timer's tick evaluation, which
 limited dec in the trial runs, is split over two cycles (run record). sclk_a
 gained from the clock lane's reset stage on a rising edge.
 
-The layout of main at 205765e (``make pnr``, *Place and route* run record,
-*Margin on every seed*) meets every clock on all four seeds with no hold
-violation. Its worst seeds are byte 77.15 MHz (3.9 %, seed 23), dec 91.31
-(12.7 %, seed 37), mem 168.55 (24.8 %, seed 11), sclk_a 226.30 (52.4 %,
-seed 37) and sclk_b 188.11 (26.7 %, seed 37). byte on seed 23 is limited by
-port A's link ready: the ready is formed beside the gearbox's memory near
-the lane pins and runs back to the packetizer, the scheduler and the line
-SRAM's read issue, ten LUTs behind two routes of 2 to 2.6 ns. The release
-run of 1.4 (bafa8b2) met every clock on its four seeds with dec at 4.4 % on
-seed 37.
+The layout of main at 857c2ce (``make pnr``, *Place and route* run record,
+*Margin on every seed*, run 8) meets every clock on all four seeds with no
+hold violation and at least 14.0 % on each. Its worst seeds are byte 89.22
+MHz (20.2 %, seed 11), dec 92.35 (14.0 %, seed 23), mem 158.58 (17.5 %,
+seed 37), sclk_a 233.32 (57.1 %, seed 37) and sclk_b 172.71 (16.3 %, seed
+11). Two cones that the placer had spread are gone: port A's link ready,
+formed beside the gearbox's memory near the lane pins, now reaches the
+port's logic through a register, and the SDRAM controller's refresh
+request, whose flip-flop had a constant data input and was packed alone
+47 tiles from the command choice on one seed, is formed by a LUT. The
+release run of 1.4 (bafa8b2) met every clock on its four seeds with dec at
+4.4 % on seed 37.
 
 The release run of 1.3 (786b93b) met every clock on all four seeds with no
 hold violation and at least 7.6 % on each. Its worst seeds are byte 85.81 MHz

@@ -1,13 +1,28 @@
 Release notes
 =============
 
-Since release 1.4
------------------
+Release 1.5
+-----------
 
-main (205765e) is not a release: no release run of it has passed every
-check yet. Against release 1.4 it changes the timing of four cones that the
-placer spread, and reads ``REVISION`` 5. The register map and the behaviour
-at the pins are those of release 1.4.
+Release 1.5 is the image of commit 857c2ce. It restructures the deep cones
+that the placer spread (review case X22). Its one change of behaviour is
+that a port sees its link come up and go down one byte cycle later. Its register
+file reads ``VERSION`` 1 and ``REVISION`` 5. Every figure below comes from
+one ``make release`` run of that commit, from a fresh clone with an empty
+build folder (run record ``runs/release_1_5.md``), unless a row names
+another run. The layout was run from synthesis, and no engineering change
+order was made.
+
+=================== ===========================================================
+Bitstream           ``kingsnake_top.bit``, 1,512,135 bytes, SHA-256
+                    ``91942b9981a73de97a25cca7255d65ff41f8f810b64d615ae67a54fa770734e0``
+``SOURCE_ID``       0xd76bf569
+Device              LFE5U-85F, speed grade 8, CABGA381
+Committed seed      23, with seeds 1, 11 and 37 also run
+=================== ===========================================================
+
+What changed
+~~~~~~~~~~~~
 
 * The resampler's line tick, tilt take and tilt queue pop come from four
   flags that hold the comparisons of the present cycle, each formed in the
@@ -15,22 +30,98 @@ at the pins are those of release 1.4.
   to its comparison after reset.
 * The decoder registers its line tick, kind and locked outputs from the
   next values of the resampler's and the flywheel's registers.
-* Each port's gearbox runs its reset bridge, and so its link ready, on a
-  byte reset copy of its own (*Clocks and resets*).
+* Each port's gearbox runs its reset bridge on a byte reset copy of its own,
+  and one register carries the bridge's link ready to the gearbox's write
+  side and to the sequencer, so both see the link one byte cycle after the
+  handshake (*CSI-2 port*, *Gearbox*; *Clocks and resets*).
 * The SDRAM test forms the flip flag and the column tests of a read word a
-  stage earlier.
+  stage earlier. The SDRAM controller forms its refresh request as plain
+  logic, proven equal to the release 1.4 controller.
 * The floorplan binds the two reset copies that drive DCCAs beside the
   DCCAs, and each SDRAM data pin's fabric stages beside its pad and halfway
   to the field store's block RAM row (*Floorplan*).
 * ``make pnr`` writes a ``pnr-margin-seed-N`` line for each seed, which
   fails unless every clock is at least 5 % above its target.
+* ``REVISION`` reads 5. The register map is that of release 1.4.
 
-``make pnr`` at 205765e meets every clock on seeds 23, 1, 11 and 37 with no
-hold violation, dec at least 12.7 % and mem 24.8 %, and byte 3.9 % on seed
-23 (77.15 MHz), under the 5 % aim. The crossing check passes. Seed 23 packs
-to 1,510,313 bytes with SHA-256
-``2cb56f6835c75bd906df45e2e11fc3b050274b8040f0b02fbad39ec422ec1b3f`` and
-``SOURCE_ID`` 0x45f1a2ef, a build that no release run has signed off.
+The whole design takes 61,094 LUT4 after pack against 60,195 in release
+1.4 (+899, +1.5 %).
+
+What is met
+~~~~~~~~~~~
+
+========================================= ====================================================
+Target                                    Result
+========================================= ====================================================
+Whole function at full size               four channels, both ports, the real pinout (166
+                                          ports on 176 balls)
+Resources after pack                      61,094 LUT4 (73.0 %), 53,120 FF, 116 of 208 EBR,
+                                          92 of 156 MULT18X18D, 3 of 4 PLLs
+Every clock met, hold too                 on all four seeds, no hold violation, at least
+                                          14.0 % on every clock and seed
+Crossings bounded in the routed delays    16 clock pairs within their bounds, eight listed
+                                          held words, the SDRAM test result 3.62 ns and the
+                                          ADC check word 2.59 ns against 74.07 ns, planted
+                                          faults refused
+Dec resets that cut a line SRAM entry     ``unit_output`` 312 checks, ``tb_dec_cut_embedded``
+                                          and ``tb_dec_cut_line`` 16 checks
+SDRAM test                                eight top-level scenarios (268 checks) with the
+                                          result read over I2C, no packet lost
+ADC input check                           stuck and shorted bits on their channel only, no
+                                          one-sample marker lost (85 checks)
+Cameras without lock                      no-signal frames at the nominal rate beyond the
+                                          line-lock range (150 checks), after sync loss and
+                                          while drifting back into the range (62 checks)
+Acceptance scenarios at 720 lines         ten scenarios match the bit-exact model frame for
+                                          frame with every embedded payload and no receiver
+                                          error; bringup latency at most 742.53 of 750 line
+                                          periods; unplug relock in 4.03 fields
+Full-length rates                         720 lines a frame, lane load 37.7 % a port, every
+                                          frame start within the bounds of *CSI-2 ports*,
+                                          *Frame start timing*
+Line coverage                             96.9 % of 4,543 RTL lines (target 90 %)
+Four-state run after reset                2,474,501 checks, no unknown control output
+Smoke test on the synthesized netlist     26 of 26 checks on the ``synth_ecp5`` netlist
+Murphi models                             both pass, all 12 planted faults found
+Planted faults                            M1 to M8 and M13 to M17 caught, M9 to M12
+                                          equivalent
+Checks of the release run                 3724 passed, 10 listed misses, none failed
+========================================= ====================================================
+
+=========== ======= ============ ============ ============ ============ ============
+Clock       Target  Seed 23      Seed 1       Seed 11      Seed 37      Margin
+            MHz
+=========== ======= ============ ============ ============ ============ ============
+clk_byte    74.25   91.26        90.46        89.22        91.94        20.2 %
+clk_dec     81.00   92.35        96.42        94.79        99.20        14.0 %
+clk_mem     135.01  174.28       177.71       180.64       158.58       17.5 %
+clk_ref     27.00   87.94        89.08        86.87        87.83        221.7 %
+sclk_a      148.50  249.75       284.82       259.20       233.32       57.1 %
+sclk_b      148.50  260.21       295.33       172.71       231.37       16.3 %
+=========== ======= ============ ============ ============ ============ ============
+
+What is open
+~~~~~~~~~~~~
+
+The known-issues list of ``README.md`` gives every open point with its
+reason. The points that bear on a board or a system are these:
+
+* The ten listed misses of the release run: four equivalent planted faults
+  of the timestamp read, the late-line scenario, which can no longer run a
+  line SRAM dry, and the four-channel overlap of the relock at stamp 1200
+  and of the drift run in failover (82.7 % of each lane for a few line
+  periods).
+* The margins rest on where the placer puts a few deep cones; an edit of
+  the RTL moves them by several per cent, and ``pnr-margin-seed-N`` fails
+  any seed under 5 %.
+* The ADC input check shows a short only between neighbouring bits.
+* The frame start of the first live frame after a relock can leave the port
+  up to 43.33 us late with two channels on a port. The bound with three or
+  four channels in failover is not derived.
+* ``SOURCE_ID`` does not hash the tool versions.
+* The CSI-2 lane skew budget misses the D-PHY limit when its terms are added
+  linearly, and the I/O budgets use assumed FPGA figures and a stand-in SDRAM
+  data sheet.
 
 Release 1.4
 -----------

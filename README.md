@@ -45,43 +45,36 @@ installs its packages, checks the tools and the free space (20 GiB) and runs
 
 ## Status
 
-Release 1.4 is commit bafa8b2. Unless a row says otherwise, each figure comes
+Release 1.5 is commit 857c2ce. Unless a row says otherwise, each figure comes
 from one `make release` run of that commit on a fresh clone with an empty
-build folder (`runs/release_1_4.md`). *Release notes* in `doc/` gives the
-same figures with the bitstream's checksum and the changes; the figures of
-earlier releases stand there too.
-
-main (205765e) adds the timing fixes of review case X22 and reads
-`REVISION` 5. Its layout figures come from `make pnr` at 205765e
-(`runs/top_pnr.md`, *Margin on every seed*), and its other checks from the
-candidate release run of 21c187e (`runs/release_candidate_1_5.md`), whose
-RTL differs only in which byte reset copy clears the gearbox's fill counters. No
-release run of main has passed every check yet (known issue 59). Every
-layout was run from synthesis; no engineering change order was made, so no
-ECO script or patch is kept.
+build folder, in which every check passed but the ten listed misses
+(`runs/release_1_5.md`). *Release notes* in `doc/` gives the same figures
+with the bitstream's checksum and the changes; the figures of earlier
+releases stand there too. The layout was run from synthesis; no engineering
+change order was made, so no ECO script or patch is kept.
 
 | Target | Result | Commit |
 |---|---|---|
-| Whole function at full size: four channels, both ports, real pinout | every unit built and wired in `kingsnake_top`, 166 ports on 176 balls; `VERSION` and `REVISION` read 1.4 | bafa8b2 |
-| Resources after synthesis and pack | 60,195 LUT4 (72.0 %), 53,100 FF (63.5 %), 116 of 208 EBR, 92 of 156 MULT18X18D, 3 of 4 PLLs; main at 21c187e 61,086 LUT4 (73.0 %), 53,118 FF | bafa8b2, 21c187e |
-| Every clock met, hold too, on the committed seed and on three others, each with at least 5 % | main: met on all four seeds (23, 1, 11, 37), no hold violation; 5 % met on seeds 1, 11 and 37 and missed by byte on seed 23 (77.15 MHz, 3.9 %, known issue 43); worst margins byte 3.9 % (seed 23), dec 91.31 MHz (12.7 %, seed 37), mem 168.55 (24.8 %, seed 11), sclk_a 52.4 %, sclk_b 26.7 %. Release 1.4 met every clock with dec 4.4 % on seed 37 | 205765e, `runs/top_pnr.md` |
-| Bitstream packs | `ecppack` packs seed 23, 1,499,515 bytes, SHA-256 `3c1b184a...cadde` (*Release notes*), `SOURCE_ID` 0x0a4b6eba read back from the netlist and over I2C | bafa8b2 |
-| Every crossing listed, synchronized and bounded in the routed delays | 16 clock pairs within their bounds, 793 synchronizer and 508 held-word endpoints in 8 listed held words (the SDRAM test result 3.34 ns and the ADC check word 1.68 ns against 74.07 ns), 20 sclk to `sclk_90` paths within their window, seven planted faults refused | bafa8b2 |
-| A dec reset that cuts a line SRAM entry blackens only that entry | `unit_output` sweeps the reset over every byte cycle of a start entry with the embedded-data packet and of lines 1 and 2 (312 of 312); `tb_dec_cut_embedded` and `tb_dec_cut_line` aim it into port A's bursts and judge every first frame after a release at the receiver (16 of 16); each fails on the release 1.3 line SRAM | bafa8b2 |
-| SDRAM test | eight top-level scenarios, 268 checks: started while four cameras stream, in failover with port B decimating and non-identity maps, with reads queued and words owed (R22), under a second start, a mem and a dec reset and a start inside a mem reset; no packet lost; the engine bench finds ten planted board faults in twelve cases; at the full array a clean board passes in 55.90 ms against the derived 55.96 ms. The full-array bench's cell scenario passed its 300 s limit in the release run (the one failed check) and passes when run again with 1200 s (2ab6b96) | bafa8b2, 2ab6b96 |
-| ADC input check | a stuck bit and two shorted neighbouring bits shown on their channel only, extremes against the stimulus, one-sample markers at every phase of the status round each read once, reads across resets (85 checks); planted faults M14 and M15 caught | bafa8b2 |
-| Cameras without lock at the nominal rate | three cameras beyond the line-lock range and one dropping 3 syncs in every 40 lines at 720 lines (150 checks); a camera losing sync on 10 of every 40 lines and one drifting back into the range (62 checks); unplug relock 4.03 fields | bafa8b2 |
-| Acceptance scenarios at 720 lines against the bit-exact model | 10 scenarios, every frame and embedded payload matched, no receiver error; bringup latency at most 742.67 of 750 line periods with every live line paired; failover at most three channels inside sent frames, except the relock at stamp 1200 and the drift run (four listed misses, known issue 34) | bafa8b2 |
-| Full-length rates | 720 lines a frame, four frames of each channel matched, 5,909 packets a port with none lost, lane load 37.7 % a port; every frame interval within the bounds of *CSI-2 ports*, *Frame start timing* (vc3 12.56 us short after its relock against 43.83 us, 2.27 us otherwise against 11.48 us) | bafa8b2 |
-| Line coverage of the RTL by the testbench, 90 % | 96.9 % of 4,503 lines | bafa8b2 |
-| Four-state run shows no unknown control output after reset | 2,474,501 checks, no unknown; prepare times at the pads of every lane within their limits; both negative runs caught | bafa8b2 |
-| Smoke test on the synthesized netlist | 26 of 26 checks on the `synth_ecp5` netlist with the project's block RAM and multiplier models | bafa8b2 |
-| Units alone out of context, a third above their clocks | decoder 128.4 MHz against 108 (bafa8b2); field store mem 182.6 against 180 and dec 169.1 against 108 (4614b03, whose field store RTL is the release's); channel, control block, port scheduler, packetizer, sequencer and gearbox met at 86e2d73 (`runs/growth_1_3.md`) | bafa8b2, 4614b03 |
-| Growth against release 1.3 | whole design 60,195 LUT4 against 60,191 (+4); growth of 1.3 against 1.2 in `runs/growth_1_3.md` | bafa8b2 |
-| Every check of the release | 3719 result lines: 3708 passed, 10 listed misses, 1 failed (the full-array SDRAM test bench's cell scenario on its time limit, above). The candidate run of 21c187e: 3706 passed, 10 listed misses, 2 failed (place and route stopped on every seed, small reset groups), both fixed after it (known issue 59) | bafa8b2, 21c187e |
-| Planted faults caught | M1 to M8 and M13 to M17 caught; M9 to M12 equivalent (listed misses, known issue 40) | bafa8b2 |
-| Decode quality against the thresholds fixed before the decode RTL | every scene at -100 to +100 ppm meets its Y and Cb/Cr thresholds, 40 of 40 at noise seed 7 (closest text Y 39.91 dB against 39.6); over seeds 1 to 13, 520 of 520, closest ramp chroma 49.89 dB against 49.8 (`runs/decode_quality.md`, known issue 56). The release run of bafa8b2 passed the same 40 | d596826, bafa8b2 |
-| Murphi models of the field store protocol and SDRAM pipeline | both pass, all 12 planted faults found | bafa8b2 |
+| Whole function at full size: four channels, both ports, real pinout | every unit built and wired in `kingsnake_top`, 166 ports on 176 balls; `VERSION` and `REVISION` read 1.5 | 857c2ce |
+| Resources after synthesis and pack | 61,094 LUT4 (73.0 %), 53,120 FF (63.5 %), 116 of 208 EBR, 92 of 156 MULT18X18D, 3 of 4 PLLs | 857c2ce |
+| Every clock met, hold too, on the committed seed and on three others, each with at least 5 % | met on all four seeds (23, 1, 11, 37) with no hold violation and at least 14.0 % on every clock and seed: byte 89.22 MHz (20.2 %, seed 11), dec 92.35 (14.0 %, seed 23), mem 158.58 (17.5 %, seed 37), sclk_a 57.1 %, sclk_b 16.3 %; `pnr-margin-seed-N` passes on every seed (`runs/top_pnr.md`, *Margin on every seed*) | 857c2ce |
+| Bitstream packs | `ecppack` packs seed 23, 1,512,135 bytes, SHA-256 `91942b99...734e0` (*Release notes*), `SOURCE_ID` 0xd76bf569 read back from the netlist; the I2C read of `SOURCE_ID` passes in `tb_source_id` | 857c2ce |
+| Every crossing listed, synchronized and bounded in the routed delays | 16 clock pairs within their bounds, 793 synchronizer and 508 held-word endpoints in 8 listed held words (the SDRAM test result 3.62 ns and the ADC check word 2.59 ns against 74.07 ns), 20 sclk to `sclk_90` paths within their window, the planted faults refused | 857c2ce |
+| A dec reset that cuts a line SRAM entry blackens only that entry | `unit_output` sweeps the reset over every byte cycle of a start entry with the embedded-data packet and of lines 1 and 2 (312 of 312); `tb_dec_cut_embedded` and `tb_dec_cut_line` aim it into port A's bursts and judge every first frame after a release at the receiver (16 of 16); each fails on the release 1.3 line SRAM | 857c2ce |
+| SDRAM test | eight top-level scenarios, 268 checks: started while four cameras stream, in failover with port B decimating and non-identity maps, with reads queued and words owed (R22), under a second start, a mem and a dec reset and a start inside a mem reset; no packet lost; the engine bench finds ten planted board faults in twelve cases; the full-array bench passes its three scenarios (25 checks) | 857c2ce |
+| ADC input check | a stuck bit and two shorted neighbouring bits shown on their channel only, extremes against the stimulus, one-sample markers at every phase of the status round each read once, reads across resets (85 checks); planted faults M14 and M15 caught | 857c2ce |
+| Cameras without lock at the nominal rate | three cameras beyond the line-lock range and one dropping 3 syncs in every 40 lines at 720 lines (150 checks); a camera losing sync on 10 of every 40 lines and one drifting back into the range (62 checks); unplug relock 4.03 fields | 857c2ce |
+| Acceptance scenarios at 720 lines against the bit-exact model | 10 scenarios, every frame and embedded payload matched, no receiver error; bringup latency at most 742.53 of 750 line periods with every live line paired; failover at most three channels inside sent frames, except the relock at stamp 1200 and the drift run (four listed misses, known issue 34) | 857c2ce |
+| Full-length rates | 720 lines a frame, four frames of each channel matched, 5,909 packets a port with none lost, lane load 37.7 % a port; every frame interval within the bounds of *CSI-2 ports*, *Frame start timing* (vc3 12.56 us short after its relock against 43.83 us, 2.27 us otherwise against 11.48 us) | 857c2ce |
+| Line coverage of the RTL by the testbench, 90 % | 96.9 % of 4,543 lines | 857c2ce |
+| Four-state run shows no unknown control output after reset | 2,474,501 checks, no unknown; prepare times at the pads of every lane within their limits; both negative runs caught | 857c2ce |
+| Smoke test on the synthesized netlist | 26 of 26 checks on the `synth_ecp5` netlist with the project's block RAM and multiplier models | 857c2ce |
+| Units alone out of context, a third above their clocks | decoder 125.1 MHz and resampler 128.4 against 108, CSI-2 port byte 133.7 against 99 and sclk 298.1 against 198, control block and its FIFOs met (release run); field store mem 190.7, 191.6 and 195.2 against 180 on seeds 1, 11 and 37 and 179.9 on seed 23, dec at least 155.8 against 108 (`make ooc`, `runs/field_store_ooc.md`, known issue 20); channel, port scheduler, packetizer and sequencer met at 86e2d73 (`runs/growth_1_3.md`) | 857c2ce, 86e2d73 |
+| Growth against release 1.4 | whole design 61,094 LUT4 against 60,195 (+899, +1.5 %); growth of 1.3 against 1.2 in `runs/growth_1_3.md` | 857c2ce |
+| Every check of the release | 3734 result lines: 3724 passed, 10 listed misses, none failed | 857c2ce |
+| Planted faults caught | M1 to M8 and M13 to M17 caught; M9 to M12 equivalent (listed misses, known issue 40) | 857c2ce |
+| Decode quality against the thresholds fixed before the decode RTL | every scene at -100 to +100 ppm meets its Y and Cb/Cr thresholds, 40 of 40 at noise seed 7; over seeds 1 to 13, 520 of 520, closest ramp chroma 49.89 dB against 49.8 (`runs/decode_quality.md`, known issue 56). The release run of 857c2ce passed the same 40 | d596826, 857c2ce |
+| Murphi models of the field store protocol and SDRAM pipeline | both pass, all 12 planted faults found | 857c2ce |
 | `make test`, aim 20 minutes | met on the present machine, with 24 s to spare: on a clean clone of 8c75318 through `.ci/run` with an empty HOME, 2966 passed, 0 failed, 6 listed misses in 19.6 minutes on the idle machine (29.4 minutes at 2ab6b96 on the machine before). It needs 20 GiB free (`runs/ci_room.md`, known issue 57) | 8c75318 |
 | I/O budgets at both corners | every margin positive with cited and assumed figures (ADC setup 1.50 ns, SDRAM read hold 0.71 ns at the tightest); lane skew misses when added linearly (known issue 1) | 55df1fa, `doc/io_timing.rst` |
 
@@ -220,11 +213,15 @@ keeps them visible in every run without failing CI or the release.
     three channels, and the SDRAM pipeline model uses 2 banks, 2 rows and
     5-word bursts and leaves out initialization. `make release` runs them
     and lists both models with their planted faults in its report.
-20. The field store alone out of context meets its target with 1.4 % to
-    spare: 182.6 MHz on mem against the 180 MHz that a third above 135 MHz
-    asks (`make ooc UNIT=ks_field_store`, seed 23, at 4614b03), on the SDRAM
-    controller's command decision (four LUTs and two LUT muxes). At 86e2d73 it reached
-    171.6 MHz (`runs/growth_1_3.md`).
+20. The field store alone out of context misses its target on one of four
+    seeds: `make ooc UNIT=ks_field_store` at 857c2ce gives mem 179.9 MHz on
+    seed 23 against the 180 MHz that a third above 135 MHz asks, and 190.7,
+    191.6 and 195.2 on seeds 1, 11 and 37. The seed 23 path is the SDRAM
+    test's address stepping (the column count's carry chain, its wrap and
+    the row enable). The field store of 4e48e91 gave 191.9 on seed 23 and
+    182.4 on seed 1 in the same flow, so the seeds differ by placement
+    (`runs/field_store_ooc.md`, *Release 1.5*). In the whole design mem
+    keeps at least 17.5 % on every seed.
 21. A byte reset ends the frame in progress with no frame end on the lanes,
     and an sclk reset drops the rest of the interrupted frame, as specified.
     A packet lost to a byte reset is counted in neither packet counter.
@@ -400,19 +397,19 @@ keeps them visible in every run without failing CI or the release.
     10.5 ns after the CKE fall). The 0.31 us come from the top-level runs and
     not from a specification, so a tick within a few ns of the predicted fall
     fails `timing_unambiguous` rather than passing unchecked.
-43. The layout of main (205765e) meets every clock on the four seeds with no
-    hold violation, but byte keeps only 3.9 % (77.15 MHz) on seed 23, under
-    the 5 % aim; seeds 1, 11 and 37 keep at least 8.9 % on every clock, and
-    `pnr-margin-seed-23` fails. The path is port A's link ready: a register
-    of the gearbox's reset bridge placed mid-die, 2.05 ns to the ready LUT
-    beside the gearbox's memory near the lane pins, 2.61 ns back to the
-    packetizer, then ten LUTs through the scheduler and the line SRAM's pop
-    and read issue. The ready is one LUT that serves both the gearbox's
-    write side and the port, and the line SRAM issues a read in the cycle
-    it pops a word. Six layout runs with fixes for the reported paths took
-    dec from 4.4 % to at least 12.7 % and mem to at least 24.8 %, and each
-    moved the placement enough to bring another cone out (`runs/top_pnr.md`,
-    *Margin on every seed*); this one was not restructured.
+43. The 5 % margin on every seed rests on where the placer puts a few deep
+    cones, and an edit of the RTL moves the placement by several per cent.
+    Release 1.5 keeps at least 14.0 % on every clock and seed, but eight
+    layout runs were needed, each bringing another cone out (the
+    resampler's tilt queue, port A's link ready, the SDRAM test's expected
+    word, the mem reset copies' routes to their DCCAs, the SDRAM pins'
+    fabric stages, the SDRAM controller's refresh request;
+    `runs/top_pnr.md`, *Margin on every seed*). `pnr-margin-seed-N` fails
+    any seed under 5 %. The slowest endpoints left are channel 2's frame
+    timer on dec (10.54 ns of 12.34 ns) and the SDRAM test's phase on mem
+    (6.31 ns of 7.41 ns). The netlist still holds 252 flip-flops with a
+    constant data input, each packed alone; only the refresh request among
+    them was found on a failing path.
 44. `tb_late_lines` stretches two lines of camera 1 by 0.9 of a line each to
     make its line SRAM run dry. On the flywheel frame timer the stretches
     break the channel's live frame (`RELOCKS` 2 and two more flagged frames,
@@ -579,16 +576,14 @@ keeps them visible in every run without failing CI or the release.
     frame checker of every scenario now accepts a long packet that turns
     black from some word to its end, as *Output path*, *Resets* specifies
     for the entry in progress.
-59. No release run has passed every check. The release run of bafa8b2
-    failed `unit_sdram_test_full-cell-run` on the 300 s limit of the unit
-    benches beside the full-size scenarios (1200 s since 2ab6b96). The
-    candidate run of main at 21c187e passed that bench and 3706 checks, but
-    nextpnr stopped on every seed (a flip-flop bound without the LUT it is
-    packed with) and `synth-control-sets` counted 46 flip-flops in small
-    reset groups against 32. Both are fixed (97d5d53, a5bcf3b): nextpnr
-    routes every seed at 205765e, and the control-set check gives 32 on the
-    netlist of a5bcf3b, whose RTL is that of 205765e. The release run was
-    not repeated (`runs/release_candidate_1_5.md`).
+59. The release run of 857c2ce (release 1.5) passed every check but the
+    ten listed misses. It ran on an otherwise idle machine in 83 minutes.
+    The runs before it did not: release 1.4 (bafa8b2) failed the full-array
+    SDRAM test bench's cell scenario on its time limit (1200 s since
+    2ab6b96), and the candidate run of 21c187e stopped nextpnr on every
+    seed and failed `synth-control-sets` (`runs/release_candidate_1_5.md`).
+    A release run under load has not been repeated since the limit was
+    raised.
 60. The resampler's take flag assumes that `TILT_FIRST` is not 1, because a
     tick restarts the sample count at 1 and the flag is formed from the
     count before it; at 528 it is exact. The flags are not reset-free: in
