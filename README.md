@@ -75,7 +75,7 @@ change order was made, so no ECO script or patch is kept.
 | Planted faults caught | M1 to M8 and M13 to M17 caught; M9 to M12 equivalent (listed misses, known issue 40) | 857c2ce |
 | Decode quality against the thresholds fixed before the decode RTL | every scene at -100 to +100 ppm meets its Y and Cb/Cr thresholds, 40 of 40 at noise seed 7; over seeds 1 to 13, 520 of 520, closest ramp chroma 49.89 dB against 49.8 (`runs/decode_quality.md`, known issue 56). The release run of 857c2ce passed the same 40 | d596826, 857c2ce |
 | Murphi models of the field store protocol and SDRAM pipeline | both pass, all 12 planted faults found | 857c2ce |
-| `make test`, aim 20 minutes | met on the present machine, with 24 s to spare: on a clean clone of 8c75318 through `.ci/run` with an empty HOME, 2966 passed, 0 failed, 6 listed misses in 19.6 minutes on the idle machine (29.4 minutes at 2ab6b96 on the machine before). It needs 20 GiB free (`runs/ci_room.md`, known issue 57) | 8c75318 |
+| `make test`, aim 20 minutes | met on the present machine: on a clean clone of 349d94d through `.ci/run` with an empty HOME, 2966 passed, 0 failed, 6 listed misses in 17.2 minutes on the idle machine (29.4 minutes at 2ab6b96 on the machine before). It needs 20 GiB free (`runs/ci_room.md`, known issue 57) | 349d94d |
 | I/O budgets at both corners | every margin positive with cited and assumed figures (ADC setup 1.50 ns, SDRAM read hold 0.71 ns at the tightest); lane skew misses when added linearly (known issue 1) | 55df1fa, `doc/io_timing.rst` |
 
 ## Known issues
@@ -409,7 +409,10 @@ keeps them visible in every run without failing CI or the release.
     timer on dec (10.54 ns of 12.34 ns) and the SDRAM test's phase on mem
     (6.31 ns of 7.41 ns). The netlist still holds 252 flip-flops with a
     constant data input, each packed alone; only the refresh request among
-    them was found on a failing path.
+    them was found on a failing path. The new refresh request was proved
+    equal to the old one once, outside the tree (yosys `equiv_simple`, with
+    a planted copy refused); `make test` runs no such proof, only the field
+    store benches.
 44. `tb_late_lines` stretches two lines of camera 1 by 0.9 of a line each to
     make its line SRAM run dry. On the flywheel frame timer the stretches
     break the channel's live frame (`RELOCKS` 2 and two more flagged frames,
@@ -555,12 +558,13 @@ keeps them visible in every run without failing CI or the release.
     0.42 dB, so a change of the chain that costs about 0.1 dB of ramp chroma
     can pass the release and fail at another seed
     (`model/decode/quality.py --seed`).
-57. `make test` takes 19.6 minutes on the present machine (8c75318), 24 s
-    inside the 20-minute aim, and took 29.4 minutes on the machine before
-    (2ab6b96). The top-level scenarios alone take about 16,900 s of one
-    core on that machine (`tb_vc_drop_failover` 455 s by itself), and the
-    Verilator builds run their compilers outside make's slots, so the aim
-    rests on the machine (`runs/ci_room.md`).
+57. `make test` takes 17.2 minutes on the present machine (349d94d), 2.8
+    minutes inside the 20-minute aim, and took 29.4 minutes on the machine
+    before (2ab6b96). The top-level scenarios alone take about 16,900 s of
+    one core on that machine (`tb_vc_drop_failover` 455 s by itself), and
+    the Verilator builds run their compilers outside make's slots, so the
+    aim rests on the machine: with `make pnr` running beside it, a clean
+    clone of 4e48e91 took 20.2 minutes (`runs/ci_room.md`).
 58. The dec reset cases of the line SRAM are swept in the output unit bench
     at one phase of the dec and byte clocks, over the start entry and lines 1
     and 2 of short frames, with the port side taking a word every cycle

@@ -108,3 +108,16 @@ ci: finished in 1173 s with status 0
 19.6 minutes, 24 s inside the 20-minute aim. The same tests took 29.4
 minutes at 2ab6b96 on the machine before, so the margin belongs to this
 machine (README known issue 57).
+
+## Clean clone of 349d94d
+
+The tree of release 1.5 with its records. A clean clone of 349d94d through
+`.ci/run` with an empty HOME on the otherwise idle machine:
+
+```
+2966 passed, 0 failed
+ci: finished in 1030 s with status 0
+```
+
+17.2 minutes. A clean clone of 4e48e91 took 1213 s with `make pnr` of the
+main checkout running beside it.
